@@ -1,0 +1,15 @@
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
