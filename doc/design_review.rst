@@ -1,0 +1,167 @@
+Anticosti-MCB design review
+===========================
+
+The plan was reviewed before design work began, by working concrete cases
+through it and recomputing its budgets. Each fault below was shown with a
+failing case and fixed in the plan, and Anticosti-MCB specification describes
+the plan as fixed. Faults R1 to R12 were found in that review. Faults R13 to
+R17 were found in the plan later, in cases that the interface had to decide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Scaling the taps by 1/abs(P) keeps the data bit and the carrier phase in
+       the shape. A data-bit flip every 20 ms inverts every tap, and at a
+       weight of 1/8 the smoothed prompt passes through zero about five epochs
+       later, so the fit sees amplitudes near zero and a singular system in
+       about 8 epochs of every 40.
+     - serious
+     - The shape is the real part of tap x conj(P) / abs(P)\ :sup:`2`. The
+       prompt becomes 1.0, the data bit and carrier phase cancel, and only the
+       real shape is stored.
+     - ``databits``
+   * - R2
+     - No prompt I and Q left the chip. The host could neither close its
+       carrier loop nor read the 50 bit/s navigation data.
+     - serious
+     - The shape-ready event carries the raw prompt sums, which go straight
+       into the measurement queue as a ``PROMPT`` packet.
+     - ``workload``
+   * - R3
+     - A four-parameter Gauss-Newton fit needs at least 16 products per tap and
+       iteration, about 1,900 cycles per fit on one multiplier rather than the
+       1,000 planned. At 28 taps 24 fits take 53,000 of the 68,500 cycles of a
+       0.5 ms epoch.
+     - serious
+     - Two multiply-accumulate units with two-stage multipliers. A fit takes
+       at most about 1,400 cycles at 28 taps, and 24 fits at most 34,000.
+     - ``workload``, at the chosen tap count and at 28
+   * - R4
+     - Nothing initialized ``u_acc`` or ``u_hist``. After power-up the
+       smoothed shape starts from random data (X in simulation) and keeps it,
+       and a channel enabled at block 5 of 16 adds 11 new blocks to 5 stale
+       ones and reports a valid epoch.
+     - serious
+     - A restart bit per channel, set by reset and by enable, band, code and
+       phase changes. The first block writes instead of adding, its epoch is
+       reported partial, and the first complete shape fills all three history
+       slots.
+     - ``restart``, ``reset``, four-state reset simulation
+   * - R5
+     - A host write of a channel's code phase at cycle 2,000, while the
+       channel runs from cycle 1,740 to 2,320, lands in its context and is
+       silently overwritten by the lane's context save at cycle 2,310.
+     - serious
+     - Context words are host-owned or lane-owned. Host-owned words take
+       effect at the next context load. Lane-owned words are written only
+       while the channel is disabled, and a write to an enabled channel is
+       dropped with an error bit. ``cfg_ready`` is low at most 80 cycles, and
+       the receive FIFO covers that time.
+     - ``inflight``
+   * - R6
+     - The frozen decoder dropped the reserved bits, so the smoothing weight
+       would have needed new lane pins and a change of the top. Twelve weight
+       flops without spare enable flops also need load muxes, a decode and a
+       select, about 30 cells more than the spares planned.
+     - serious
+     - ``cfg_`` carries whole packet words, reserved bits included, and the
+       spare group beside the shape unit holds about 16 flops and 60 gates.
+     - ECO run
+   * - R7
+     - A chain that ends on a lane-exit lockup latch drives ``scan_out`` after
+       the falling edge, about 29 ns into the 40 ns shift cycle, where the
+       20 ns output budget allows 18.8 ns.
+     - minor
+     - Every chain ends on a top-level flop.
+     - scan flush simulation, shift-mode timing of the chip
+   * - R8
+     - Mirroring lanes 1 and 3 puts four SRAMs at MY or R180, which a rule
+       allowing only R0 and MX forbade.
+     - minor
+     - Any orientation without 90 degree rotation is allowed.
+     - floorplan check script
+   * - R9
+     - At a die height of 2.2 mm an edge has 1,560 um between its corner
+       cells, while the west and east edges each needed 20 pads, 1,600 um
+       before fillers.
+     - serious
+     - The die is at least 2.3 mm high, and three east supply pads move to
+       the north and south edges.
+     - chip placement run with the pad ring
+   * - R10
+     - A lane of 860 x 590 um with two SRAMs and 6,000 cells is 65.6% full,
+       and its logic band would reach about 75% after the clock tree and
+       repair.
+     - serious
+     - Lanes of about 860 x 660 um. The first floorplan's east column is
+       dropped and ``u_ref``
+       moves into the band, which keeps the chip at 52% on a core of about
+       1.94 x 1.66 mm.
+     - lane and chip placement runs, floorplan check script
+   * - R11
+     - Skew as the timer reports it includes the derate on about 1.8 ns of
+       unshared tree, about 0.18 ns. Trees built to 0.2 ns in a lane and
+       0.4 ns at the top can then read 0.78 ns against the 0.6 ns limit.
+     - serious
+     - Skew is measured with the sign-off derates, and the physical budgets
+       are 0.15 ns in a lane and 0.25 ns at the top.
+     - insertion delay and skew script, at both corners
+   * - R12
+     - A placement gate of -5% of the period with ideal clocks lets a path
+       between the levels reach about -1.15 ns once the tree's skew and
+       variation are added.
+     - minor
+     - The flow adds 0.4 ns of setup uncertainty until the clock tree is
+       built.
+     - lane and chip placement runs
+   * - R13
+     - A data-bit edge near mid-epoch nearly cancels the prompt sum. The
+       product tap x conj(P) / abs(P)\ :sup:`2` is then noise divided by
+       noise, P = 0 gives no result at all, and the bad shape enters the
+       history with no flag.
+     - serious
+     - A prompt floor. Below it the epoch is reported weak, the history is
+       left unchanged and no fit is run. A restarted channel waits for its
+       first complete epoch that is not weak.
+     - ``databits``
+   * - R14
+     - With no reflected path the reflected amplitude tends to zero, the
+       column of its delay in the fit vanishes, and the four-parameter system
+       is singular.
+     - serious
+     - Limits on the pivot, the reflected amplitude and the reflected delay.
+       Past them the fit falls back to the line of sight alone and says so in
+       its status, or reports no fit.
+     - ``reftable``
+   * - R15
+     - A channel that is disabled, given a new code phase and enabled again
+       within its own block loses the new phase, because the save at the end
+       of that block overwrites it.
+     - serious
+     - A disable abandons the block in flight at once, with no dump and no
+       context save.
+     - ``inflight``
+   * - R16
+     - Reset does not disable channels whose enables are kept in SRAM, so
+       after power-up channels run from random contexts.
+     - serious
+     - Enables are held in flops cleared by reset. SRAM contents are undefined
+       after reset, and the host writes a channel's context before enabling
+       it.
+     - ``restart``, ``reset``
+   * - R17
+     - A time mark stamped in the core domain resolves only whole sample
+       words (489 ns), and reading a counter of the sample domain directly
+       from the core domain can catch it while it changes.
+     - serious
+     - ``time_mark`` is synchronized into ``sample_clk`` and stamped there with
+       the sample count. The held stamp crosses by a toggle, with a fixed
+       latency.
+     - ``timemark``

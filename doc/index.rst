@@ -1,0 +1,9 @@
+Anticosti-MCB
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review

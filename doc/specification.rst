@@ -1,0 +1,848 @@
+Anticosti-MCB specification
+===========================
+
+Anticosti-MCB is a GNSS correlator that tracks 24 channels on the L1 and L2
+bands and measures the multipath error of each. It is built in IHP SG13G2 with
+a 137 MHz core clock (7.299 ns) and fits the 80-lead package and pinout of the
+dual-frequency baseband chip that it replaces. The RF front end and the host
+that closes the tracking loops are separate parts.
+
+Samples of both bands arrive as 4-bit I and Q at 16.368 Msps and fill two
+sample ring buffers. Four correlator lanes each serve six channels, one
+512-sample block at a time, and accumulate ``TAPS`` complex taps per channel,
+spaced 1/8 chip, into epoch sums. At the end of each epoch (16 or 32 blocks,
+0.5 or 1 ms) a lane turns each channel's taps into a normalized real shape and
+smooths it. A shared estimator then fits a line-of-sight path and one
+reflected path to the smoothed shape and reports the corrected code-phase
+error. A 4-bit host link carries configuration in and measurements out.
+
+Pins, packets, word maps, reset behaviour and ordering rules are specified in
+Anticosti-MCB interface and are not repeated here.
+
+Levels
+------
+
+The design has two levels. The lane ``corr_lane`` is hardened once, with its
+two SRAMs, and is placed four times in the top level ``anticosti``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Standard cells, planned
+     - Standard cells, synthesized
+   * - ``corr_lane``
+     - channel sequencer, sample fetch, carrier and code NCOs, tap bank, dump
+       pipeline, shape unit, ``u_acc``, ``u_hist``
+     - 6,000 at 24 taps
+     - to be filled from the first synthesis
+   * - ``anticosti``
+     - pad ring, sample capture, ``u_sbuf_l1``, ``u_sbuf_l2``, estimator with
+       ``u_ref``, host link, packet decoder and configuration, measurement
+       queue, epoch timer, reset synchronizers, four ``corr_lane``
+     - 7,000 of its own
+     - to be filled from the first synthesis
+
+The chip total is planned at about 31,000 cells. The tap count ``TAPS`` (a
+multiple of 4 from 20 to 28) sizes the lane more than any other choice, while
+throughput does not depend on it. It is set after the first synthesis of both
+levels to the value that brings the total nearest 31,000. The value chosen is
+to be filled from the first synthesis.
+
+Correlator lane
+---------------
+
+Channel sequencer and contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer takes each block that the epoch timer announces on ``blk_`` and
+runs the enabled local channels on it in the order given in Anticosti-MCB
+interface, section Channel scheduling. For each channel it loads the context
+from ``u_acc``, correlates 512 samples at one sample per cycle, dumps the taps
+into the epoch sums and saves the lane-owned words. The context of a channel
+is eight words of ``u_acc`` (interface, section ``u_acc`` word map). Host-owned
+words are only read by the lane. Lane-owned words (carrier phase, code phase,
+generator state and the two code delay-line words) are read at the load and
+written back at the end of the dump.
+
+The enable and band of each channel are held in flops in the lane and not in
+``u_acc``. Reset clears the enables and sets all restart bits, and a channel
+cannot run from a context that the SRAM held at power-up. A restart bit
+changes how the channel's first block is accumulated and how its first shapes
+enter the history, as given in the interface, section Configuration rules.
+
+The sequencer keeps one pending block. When a second block is announced while
+one is pending, the older pending block is skipped and ``stat_overrun`` pulses
+for one cycle (interface, section Channel scheduling). The ring buffers keep
+four blocks, so a lane that starts a block no more than two block periods after
+it is complete always reads it before the writer reuses its words.
+
+Sample fetch
+~~~~~~~~~~~~
+
+A channel reads one band. The lane presents a request for the next word of the
+block on ``smp_req_*``, and the top takes it in the lane's slot of that band's
+eight-cycle wheel. The response is in the lane's input register four cycles
+after the request register, as the section Pipeline and cycle budgets derives.
+A word holds eight samples and the wheel gives the lane one word of each band
+per eight cycles, which equals the correlation rate. The lane therefore
+holds two words ahead in a small sample buffer, and it requests the first two
+words of the next enabled channel during the current channel's dump. The next
+channel then starts correlating in the cycle after its context load.
+
+Carrier NCO and wipe-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The carrier NCO is a 32-bit phase accumulator advanced by the carrier rate each
+sample. Its top 4 bits select a sine and cosine of amplitude 7 from a
+16-entry table, and the wipe-off forms ``I'`` and ``Q'`` as the interface
+defines in section Correlation. With 4-bit signed inputs the largest result is
+80 in magnitude, and the wiped sample fits 8 bits signed.
+
+Code NCO and generators
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The code NCO is a 32-bit phase accumulator advanced by the code rate, and each
+carry out of bit 31 advances the code generator by one chip. The generator is
+either the L1 C/A pair G1 and G2 or the L2 CM register with its CM and CL
+slots, chosen by the channel's band. The output chip enters a delay line with
+one stage per sample. Tap k sees the chip 2k samples late, so the line has
+2 x (``TAPS`` - 1) + 1 stages, 47 at 24 taps and 55 at 28, and fits the 64
+stages of the two delay-line context words.
+
+Tap bank
+~~~~~~~~
+
+The tap bank holds ``TAPS`` complex accumulators, each an 18-bit I and an
+18-bit Q. Each sample adds the wiped sample to a tap, subtracts it or leaves
+the tap unchanged, from the tap's replica chip. Over a block the largest sum is
+512 x 80 = 40,960, below 2\ :sup:`17`, which 18 bits signed hold. The
+bank's clock gate is open only while the lane correlates, and the accumulators
+hold their sums through the dump.
+
+Dump pipeline
+~~~~~~~~~~~~~
+
+At the end of a channel's block a registered ``TAPS``-way mux selects one tap
+at a time into a read-add-write pipeline on ``u_acc``. The pipeline has four
+stages: address register, SRAM read into the read register at the macro pins,
+add, and write back. Because ``u_acc`` has one port, the read of one word and
+the write of another alternate, so one word enters every two cycles. The
+first block of an epoch, and the first block after a restart, write the tap
+sums instead of adding. The 32-bit epoch sums cannot overflow, since 32 blocks
+give at most 32 x 40,960, below 2\ :sup:`21`. The lane-owned context words
+are saved as the dump ends.
+
+The mux output is registered before the add, because a ``TAPS``-way mux of 36
+bits followed by a 64-bit adder would not fit one cycle.
+
+Shape unit
+~~~~~~~~~~
+
+The dump of an epoch's last block sends the final sums to the shape unit
+instead of writing them back. The prompt tap is dumped first. From the prompt
+sums the unit makes the weak test, the normalization shift and the reciprocal
+``r = floor(2^37 / m)``, once per channel and epoch. Each tap is then rotated
+onto the conjugate prompt and scaled, so that its shape is the real part of
+tap x conj(P) / abs(P)\ :sup:`2`, and the prompt is 1.0. The data bit and
+the carrier phase cancel in this product, so shapes of successive epochs can
+be averaged. The arithmetic, its widths and its saturation are given in the
+interface, section Shapes.
+
+Four 16-bit shapes make one ``u_hist`` word. For each word the unit reads the
+smoothed shape, writes the new shape over the older of slots 0 and 1, and
+writes the smoothed shape updated by
+``smooth + ((shape - smooth) >>> 3)``, the fixed weight of 1/8. That is three
+``u_hist`` accesses per four taps, well within the eight cycles that the dump
+takes for four taps. The first complete shape that is not weak after a
+restart is written into all three slots. A weak or partial epoch leaves the
+history unchanged.
+
+When the channel is done, the unit raises ``est_evt_valid`` with the channel,
+the epoch, the flags and the raw prompt sums, which become a ``PROMPT`` packet
+and, with the updated flag, a fit request. The unit's clock gate is open only
+at epoch ends.
+
+``est_`` port
+~~~~~~~~~~~~~
+
+``u_hist`` has one port, shared by the shape unit and the ``est_`` reads of
+the estimator and of ``HIST_READ``. The shape unit has priority, and
+``est_rd_ready`` is low in the cycles that it uses the SRAM. Read data
+returns three cycles after the take. The outcome when an ``est_`` read meets a
+shape update is given in the interface, section Ordering.
+
+``cfg_`` port
+~~~~~~~~~~~~~
+
+``cfg_`` delivers whole packet words, reserved bits included. A host-owned
+word is written into ``u_acc`` in the first cycle that the SRAM is free, and
+``cfg_ready`` is low only while a context load or a dump holds ``u_acc``. The
+longest such stretch is a dump followed by the next context load, at most 80
+core cycles. When the dump waits for the shape unit's reciprocal or for a full
+measurement queue, ``u_acc`` is free and writes are taken. A lane-owned word
+is written only while its channel is disabled, and otherwise is dropped with a
+pulse on ``stat_cfg_drop``. A ``CHAN_CTRL`` updates the enable and band flops
+and the restart bit. The frozen lane ignores control bits 7:2, but bits 3:2
+reach the shape unit's spare cells for the late change.
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+All lane flops are on one scan chain from ``scan_in`` to ``scan_out``. The
+lane's two clock gates (tap bank and shape unit) use ``sg13g2_slgcp_1``
+through the clock-gate wrapper. Their test enable is ``test_mode``, which
+holds them open in shift mode.
+
+Top level
+---------
+
+Pad ring
+~~~~~~~~
+
+The ring holds 80 pads: 42 signal pads, 10 core VDD, 10 core VSS, 9 I/O VDD
+and 9 I/O VSS, with corner cells and fillers. Inputs use ``sg13g2_IOPadIn``
+and outputs ``sg13g2_IOPadOut16mA``. The edge of each signal is given in the
+interface, section Chip pins, and the number of pads on each edge in the
+section Floorplan.
+
+Sample capture
+~~~~~~~~~~~~~~
+
+Each band's eight bits are registered at the pads on ``sample_clk`` and packed
+into a 64-bit word. A full word is held for eight sample clocks (489 ns, 67
+core cycles) while a toggle crosses into ``core_clk`` through a two-flop
+synchronizer. The core side then writes both bands' words in their buffers'
+write slots, within about 12 core cycles, well before the held word changes.
+The sample domain starts packing only when a synchronized flag shows the core
+domain out of reset, which makes sample 0 the first sample after both are out
+of reset.
+
+Sample buffers
+~~~~~~~~~~~~~~
+
+``u_sbuf_l1`` and ``u_sbuf_l2`` each hold 256 words, 2,048 samples or four
+blocks. Each has an address register and a read register beside the macro.
+One three-bit slot counter drives both wheels. The slot of each lane and of
+each write is given in the interface, section Ordering. The two buffers answer
+in different slots, so one 64-bit response bus, with a valid bit per lane,
+serves all four lanes. Block completion is announced to the lanes and the
+epoch timer when the block's last word is written.
+
+Estimator
+~~~~~~~~~
+
+The estimator keeps one pending request per channel and serves them in
+channel order, starting after the channel last served. For each fit it reads
+the smoothed shape through the lane's ``est_`` port and runs up to four
+Gauss-Newton iterations on the line-of-sight delay and amplitude and the
+reflected path's relative delay and amplitude, against the reference table in
+``u_ref``. The model, its start values, the stop rule and the line-of-sight
+fallback are given in the interface, section Estimator.
+
+It has two 16 x 16 multiply-accumulate units. Each multiplier has two pipeline
+stages, and the accumulate loop contains only the adder. A 4 x 4 solver with a
+pivot check follows each iteration's accumulation. ``u_ref`` has one port,
+shared by the fit's reads and ``REF_WRITE``, which waits for a free cycle. The
+estimator's clock gate is open while a fit runs.
+
+Host link
+~~~~~~~~~
+
+The receive framer registers ``host_rx_*`` at the pads on ``host_clk`` and
+writes each nibble, and a packet end when the frame falls, into a 64-entry
+asynchronous FIFO with Gray-coded pointers. On the core side the packet
+decoder checks each packet's length and type and the ranges of its fields. It
+sends channel packets to lane ``c / 6`` on ``cfg_`` and ``EPOCH_CFG`` to the
+epoch timer and to ``cfg_floor``. ``REF_WRITE`` goes to ``u_ref``, and
+``STATUS_REQ`` places a status report in the measurement queue, and
+``HIST_READ`` reads a lane's ``u_hist`` through ``est_`` and queues the word.
+Channel packets carry their reserved bits through to ``cfg_data``.
+
+The transmit side formats each report of the measurement queue into nibbles
+and writes them, with a packet end, into an asynchronous FIFO that holds at
+least one longest packet. The transmit framer on ``host_clk`` starts a packet
+only when the whole packet is in the FIFO, and ``host_tx_frame`` stays high
+through a packet.
+
+Measurement queue
+~~~~~~~~~~~~~~~~~
+
+The queue takes the lanes' shape-ready events, fit results, time marks,
+status and history data, in the order of priority given in the interface,
+section Ordering. A source waits while the queue is full, and no report is
+dropped. In a 0.5 ms epoch 24 ``PROMPT`` and 24 ``FIT`` packets take 1,200
+host cycles with their gaps, 10% of the link. The lanes' events arrive about
+four per 600 core cycles at an epoch end, while the link sends four
+``PROMPT`` packets in 92 host cycles (3.7 us, 504 core cycles). The queue
+therefore needs only a few entries. It holds at least eight reports, enough
+for a fit result and a time mark to wait behind a burst of events.
+
+Epoch timer and time marks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The epoch timer counts complete blocks, announces each to the lanes on
+``blk_`` with its ring position, its first and last flags and its epoch
+number, and drives ``epoch_strobe``. A new epoch length takes effect at the
+next epoch start.
+
+``time_mark`` is synchronized into ``sample_clk`` and stamped there with the
+sample count. The held stamp crosses to ``core_clk`` by a toggle and becomes a
+``TIME_MARK`` report. The latency from the pin to the stamp is fixed, and the
+stamp's value is given in the interface, section Time marks.
+
+Resets and DFT clock muxes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock domain has a reset synchronizer, with asynchronous assertion
+and release on the second rising edge of the domain's clock. In test mode the
+synchronizer is bypassed and ``rst_n`` drives the domain's reset directly. The
+lanes get the synchronized core reset. Two clock muxes, selected by
+``test_mode``, put the ``sample_clk`` and ``host_clk`` domains on ``core_clk``
+for scan. The selection is static in both modes.
+
+Memories
+--------
+
+Every SRAM is a single-port ``RM_IHPSG13_1P_*_c2_bm_bist`` macro behind a
+wrapper that ties the BIST inputs inactive, ``A_DLY`` high and the bit mask
+to full words. Read data is registered directly at the macro pins with no
+logic in between, because the slow-corner access time is about 5.3 ns of the
+7.3 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Level
+     - Use
+     - Word map
+   * - ``u_sbuf_l1``, ``u_sbuf_l2``
+     - 256x64
+     - 784.48 x 118.78
+     - ``anticosti``
+     - sample ring buffer, eight samples a word, four blocks
+     - interface, section Sample ports
+   * - ``u_acc`` (one per lane)
+     - 256x64
+     - 784.48 x 118.78
+     - ``corr_lane``
+     - epoch sums and channel contexts
+     - interface, section ``u_acc`` word map
+   * - ``u_hist`` (one per lane)
+     - 256x64
+     - 784.48 x 118.78
+     - ``corr_lane``
+     - newest, previous and smoothed shape of each channel
+     - interface, section ``u_hist`` word map
+   * - ``u_ref``
+     - 256x16
+     - 236.8 x 118.78
+     - ``anticosti``
+     - reference correlation table, loaded by the host
+     - interface, section Estimator
+
+SRAM contents are undefined after reset. The design reads no word before it
+is written, provided that the host writes a channel's context and the
+reference table before it enables the channel (interface, section Reset). Only
+a ``HIST_READ`` can return a word that was never written.
+
+Pipeline and cycle budgets
+--------------------------
+
+A block of 512 samples at 16.368 Msps lasts 31.28 us, which is 4,285 core
+cycles. The figures below are counted in core cycles of 7.299 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Derivation
+   * - sample read
+     - 4
+     - request register, address register at the SRAM, SRAM capture into
+       the read register at its pins, lane input register
+   * - context load
+     - 8 to 10
+     - eight context words, read back to back through the read register
+   * - correlation
+     - 512
+     - one sample per cycle, one word per slot of the wheel
+   * - dump
+     - about 60
+     - ``TAPS`` words at one every two cycles (48 at 24 taps), pipeline fill
+       and the context save
+   * - channel
+     - about 580
+     - load, correlation and dump
+   * - lane round
+     - about 3,480
+     - six channels, 81% of the block period
+   * - shape unit at an epoch end
+     - at most 24 per channel
+     - the reciprocal of ``m`` (18 quotient bits) and the pipeline drain,
+       at most 144 in a round, which is then at most 3,624 (85%)
+   * - fit
+     - at most about 1,400
+     - 28 taps, four iterations, 9 cycles per tap and iteration, the solves
+       and the shape read
+   * - fits in an epoch
+     - at most 34,000
+     - 24 fits, against about 68,500 cycles in a 0.5 ms epoch
+
+Capacity. Four lanes of six channels process 4 x 6 x 512 channel-samples
+per round. At a round of 3,480 cycles this is 484 M channel-samples/s, and
+at the epoch-end round of 3,624 cycles it is 465 M. The 24 channels need
+24 x 16.368 = 393 M, which is what a round of one block period (4,285 cycles)
+would give. At 28 taps the dump grows by eight cycles per channel and the
+round by 48, and throughput hardly depends on ``TAPS``.
+
+Sample read. Each of the two wire stages of the read (lane to the SRAM
+address register and read register back to the lane) has a full cycle for up
+to about 1.2 mm of wire, and the SRAM access has a cycle to itself.
+
+Fit. A Gauss-Newton iteration needs 14 products per tap for the normal
+equations (10 entries of the symmetric 4 x 4 matrix and 4 of the right-hand
+side) and 4 for the model and its slopes. The two multiply-accumulate units
+take 18 products in 9 cycles. The table reads (the nearest entry and its two
+neighbours for each of the two paths) are 6 per tap and fit in the same 9
+cycles on the one port of ``u_ref``. At 28 taps four iterations take 1,008
+cycles, and the solves and the shape read take the rest of the 1,400. The 24
+fits of a 0.5 ms epoch then use at most 49% of it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - ``core_clk``
+     - 137 MHz
+     - 7.299 ns
+     - 0.219 ns
+     - lanes, sample buffers, estimator, decoder, queue, epoch timer
+   * - ``core_clk`` in shift mode
+     - 25 MHz
+     - 40.0 ns
+     - 1.2 ns
+     - all flops
+   * - ``sample_clk``
+     - 16.368 MHz
+     - 61.09 ns
+     - 1.833 ns
+     - sample capture and time-mark stamp
+   * - ``host_clk``
+     - 25 MHz
+     - 40.0 ns
+     - 1.2 ns
+     - host link framers and the pad side of both FIFOs
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 0.05 ns on
+each clock. The three clocks are mutually asynchronous, and each crossing
+uses one of the schemes below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - sample word
+     - ``sample_clk``, ``core_clk``
+     - word held for eight sample clocks, qualified by a two-flop
+       synchronized toggle
+   * - core-ready flag
+     - ``core_clk``, ``sample_clk``
+     - two-flop synchronizer
+   * - time mark
+     - pin, ``sample_clk``
+     - two-flop synchronizer
+   * - time-mark stamp
+     - ``sample_clk``, ``core_clk``
+     - stamp held, qualified by a synchronized toggle
+   * - receive and transmit FIFOs
+     - ``host_clk``, ``core_clk`` and back
+     - asynchronous FIFO with Gray-coded pointers
+   * - ``epoch_strobe``
+     - ``core_clk``, pin
+     - driven from a register, no timing relation to other pins
+   * - ``rst_n``
+     - pin, each domain
+     - reset synchronizer
+
+``rst_n`` is the only reset. What it clears in each domain, its minimum length
+and the order in which the domains and ports come out of reset are given in
+the interface, section Reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Clocks
+     - Clock gates
+     - Reset synchronizers
+   * - ``func``
+     - 0, 0
+     - three clocks, asynchronous
+     - driven by their enables
+     - in use
+   * - ``shift``
+     - 1, 1
+     - ``core_clk`` at 25 MHz on all flops, through the clock muxes
+     - forced open
+     - bypassed
+
+Scan
+----
+
+There are four scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k
+passes through lane k's chain and a quarter of the top's flops. A lockup latch
+follows each lane exit, because the lane's flops and the top's flops see
+different clock arrivals. Every chain ends on a top-level flop, and never on a
+latch or on the first stage of a synchronizer. A chain that ended on a lockup
+latch would drive ``scan_out`` after the falling edge, about 29 ns into the
+40 ns shift cycle, where the 20 ns output budget leaves 18.8 ns. Chains are
+shifted at 25 MHz with the host link's port budgets (interface, section Port
+timing). SRAMs are not on the chains.
+
+The chain lengths, and with them the shift time of a pattern, are to be filled
+from the first synthesis with scan.
+
+Floorplan
+---------
+
+Core area. The ten 256x64 SRAMs and the 256x16 SRAM take 0.960 mm\ :sup:`2`.
+About 31,000 cells at an average of 24 um\ :sup:`2` take 0.744 mm\ :sup:`2`.
+At the specification's 52% utilization, counted over all cells and SRAMs on
+the chip core, the core is about 3.28 mm\ :sup:`2`. The outline is fixed at
+RTL freeze from the synthesized area.
+
+Arrangement. The four lanes fill the four quadrants of the core. Lanes 1 and
+3 are mirrored about the vertical axis and lanes 2 and 3 about the horizontal
+axis, so that the pins of each lane face a vertical spine, 180 um wide, in
+the middle. A horizontal band, 300 um high, between the two rows of lanes
+holds ``u_sbuf_l1`` at its west end, ``u_ref`` in the middle and
+``u_sbuf_l2`` at its east end, with their address and read registers. Sample
+capture sits at the west end of the band beside the sample pads, and the host
+link at the east end beside the host pads. The estimator, the decoder and
+configuration, the measurement queue and the epoch timer sit around the
+crossing of band and spine. The lane abstracts block all layers that
+top-level signals use. Those signals route only in the spine, the band and
+the core margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - lane
+     - about 860 x 660 um
+     - two SRAM strips of 784.48 x 118.78 um along the north and south edges,
+       with a logic band of about 422 um between them
+   * - lane utilization
+     - 58%, logic band about 42%
+     - 6,000 cells at 24 um\ :sup:`2` and two SRAMs, leaving room for the
+       clock tree, hold buffers at about 150 SRAM inputs and timing repair,
+       so that the band stays near 55%
+   * - spine
+     - 180 um
+     - lane pins and the wires from the lanes to the crossing
+   * - band
+     - 300 um
+     - a row of SRAMs 118.78 um high (1,806 um of SRAM across the row) and
+       about 160 um of logic rows and halos
+   * - core
+     - about 1.94 x 1.66 mm
+     - 2 x 860 + 180 and 2 x 660 + 300, with a 20 um margin on each side,
+       53% at the cell estimate
+   * - die
+     - about 2.64 x 2.36 mm
+     - core plus 350 um on each side: 70 um seal ring offset, 70 um bond pad,
+       180 um pad and 30 um for the core supply ring
+   * - core and die at RTL freeze
+     - to be filled from the first synthesis
+     - 52% of the core at the synthesized cell area
+
+Inside a lane, ``u_hist`` and ``u_acc`` lie along its north and south edges
+with their pins facing the logic band, and the lane pins sit on the spine edge
+of that band. A lane has 382 pins, which take about 320 um of the band's edge
+at two horizontal tracks (0.84 um) apart. Each SRAM is a horizontal strip
+that blocks Metal1 to Metal4. It is placed without 90 degree rotation (R0, MX,
+MY or R180), because the Metal5 supply straps must cross its vertical Metal4
+supply pins.
+
+Pad ring. Each pad is 80 um wide and 180 um deep, and each corner cell is 180
+x 180 um. An edge has the die length less 640 um between its corner cells
+(70 um seal ring offset, 70 um bond pad and 180 um pad or corner at each
+end).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pads
+     - VDD, VSS, IOVDD, IOVSS
+     - Pads
+     - Length needed
+   * - west
+     - 17
+     - 1, 1, 1, 0
+     - 20
+     - 1,600 um
+   * - north
+     - 3
+     - 4, 4, 5, 6
+     - 22
+     - 1,760 um
+   * - east
+     - 11
+     - 2, 2, 1, 1
+     - 17
+     - 1,360 um
+   * - south
+     - 11
+     - 3, 3, 2, 2
+     - 21
+     - 1,680 um
+
+The west edge sets the die height. It needs 1,600 um for its pads and more for
+the fillers that separate its supply pads, so the die must be at least
+1,600 + 640 um, about 2.3 mm high. At 2.36 mm the west edge has 1,720 um
+between its corners. The north edge fits in the 2,000 um that a 2.64 mm die
+width gives. The order of the pads is written in the floorplan script.
+
+Clock tree
+----------
+
+``core_clk`` enters at the north-east corner, while nearly all of its sinks
+lie to the west and south. A trunk of large clock buffers on Metal5 and
+TopMetal1 runs from the pad along the north core margin and down the spine to
+the crossing of band and spine, about 1.8 mm. From the crossing a balanced
+tree drives the four lane clock pins and the band. ``sample_clk`` and
+``host_clk`` have small local trees at the west and east ends of the
+band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Insertion delay budget
+   * - pad and input buffer
+     - 0.35 ns
+   * - trunk to the crossing
+     - 1.0 ns
+   * - crossing to the lane clock pins and the band
+     - 0.4 ns
+   * - inside a lane
+     - 1.2 ns
+   * - total, against 3.5 ns
+     - 2.95 ns
+
+Skew is measured as the spread of clock arrival over every ``core_clk`` flop
+and SRAM clock pin of both levels, with the sign-off derates applied. Below
+the last shared trunk buffers about 1.8 ns of each clock path is not shared
+with sinks in other branches. A 5% derate, early on one side and late on the
+other, takes 2 x 0.05 x 1.8 = 0.18 ns of the 0.6 ns limit. The physical
+skew budgets are therefore 0.15 ns inside a lane and 0.25 ns at the top,
+0.40 ns in all.
+
+Before the clock tree is built, the flow adds 0.4 ns to the setup uncertainty
+of ``core_clk``. It stands for the physical skew that a path between the two
+levels can meet, so that placement timing with ideal clocks predicts the
+timing after the tree.
+
+Timing budgets
+--------------
+
+The likely critical paths are:
+
+* the ``TAPS``-way tap mux into the dump adder, cut by the mux register
+* the estimator's multiply-accumulate loop, which holds only the adder
+* SRAM read data into the read register at the macro pins, after about
+  5.3 ns of access
+* the sample-buffer request and response wires, up to about 1.2 mm each
+  within one cycle
+
+With scan flops, clock gates, the 5% derate and the uncertainty, slow-corner
+setup must be within about 5% of the period (0.365 ns) at global placement
+before detailed routing starts. The SRAM address, data and enable inputs need
+about 1 ns of hold at the slow corner, which the flow meets with delay
+buffers placed beside each macro.
+
+The port budgets are given in the interface, section Port timing. Sample
+inputs leave 61.09 - 1.833 - 27.0 = 32.3 ns from pad to the capture flop, and
+host inputs 40.0 - 1.2 - 16.0 = 22.8 ns. Host and scan outputs leave 18.8 ns
+for the clock insertion, the clock-to-output delay and the pad into 10 pF.
+
+Power grid
+----------
+
+The core grid is a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal)
+stripes with a ring around the core, fed by the 10 core VDD and 10 core VSS
+pads. Each lane has a grid of Metal1 rails in its rows, Metal5 straps
+over its SRAMs and TopMetal1 stripes, which are the lane's supply pins. The
+top joins the lane stripes from its TopMetal2 stripes. The band's SRAMs have
+Metal5 straps from the top grid.
+
+The static IR-drop limit of 3% per rail is shared between the levels because
+the drops add. A lane may drop 1.0% from its supply pins to its cells, and the
+top 2.0% from the pads to the lane pins and the top's cells. The core power,
+and with it the current per supply pad and per grid segment for the
+electromigration check, is to be filled from the workload run's activity on
+the first routed design.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - setup, ``func``, slow corner (1.08 V, 125 C), 5% OCV on all clocks,
+       uncertainty 3% of each period
+     - slack at least 0
+     - sign-off at each level, flat timing script
+   * - setup, ``shift``, ``core_clk`` at 25 MHz
+     - slack at least 0
+     - sign-off at each level, flat timing script
+   * - hold, slow and fast (1.32 V, -40 C) corners, 0.05 ns uncertainty
+     - slack at least 0
+     - sign-off at each level, flat timing script
+   * - port budgets
+     - interface, section Port timing
+     - sign-off at the chip level
+   * - ``core_clk`` insertion delay, pad to every flop and SRAM clock pin
+     - at most 3.5 ns
+     - insertion delay and skew script
+   * - ``core_clk`` skew over the same pins, with derates
+     - at most 0.6 ns
+     - insertion delay and skew script
+   * - utilization, all cells and SRAMs over the chip core
+     - 52% at RTL freeze
+     - floorplan check script
+   * - static IR drop per rail
+     - 3% (1.0% lane, 2.0% top)
+     - sign-off at each level
+   * - grid and supply-pad currents
+     - DC electromigration limits of the PDK
+     - electromigration script
+   * - throughput, 24 channels
+     - at least 393 M channel-samples/s
+     - workload run
+   * - late change
+     - outline, pads, macro placement and pin order kept, at most 3% of
+       standard-cell instances moved, all limits above held
+     - ECO run
+
+Verification
+------------
+
+The reference model, in SystemVerilog under ``model/``, computes each
+report that the chip sends (``PROMPT``, ``FIT``, ``TIME_MARK``, ``STATUS``
+and ``HIST_DATA``) from the samples and packets applied, bit for bit, with the
+arithmetic of the interface. It shares no code with the RTL.
+
+The self-checking top-level testbench is written from this specification and
+the interface, independently of the RTL and not by its author. It drives
+the sample ports from a generated signal (code, carrier, data bits, noise and a
+reflected path), drives the host link with packets and compares each packet
+on ``host_tx_*`` with the reference model. The lane has no separate bench and
+is tested where it stands, in all four places, by the chip testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - 24 channels for several epochs at 0.5 ms, a ``PROMPT`` for each channel
+       in each epoch, throughput from the longest lane round
+       (``FIGURE channel_msps``), the longest fit and the estimator's busy
+       cycles, and the activity for power
+   * - ``databits``
+     - data-bit flips and carrier phase steps between epochs, a bit edge near
+       mid-epoch, the weak flag and an unchanged history
+   * - ``restart``
+     - channels enabled after reset and in mid-epoch, partial flags, the first
+       complete shape in all three slots
+   * - ``inflight``
+     - host-owned and lane-owned writes to the channel in flight in each phase
+       of its slot, and a disable, rephase and enable within one block
+   * - ``reset``
+     - ``rst_n`` at its minimum length in mid-traffic, from random states, in
+       each cycle of each crossing, and a packet in the first cycle after
+       reset
+   * - ``overrun``
+     - a lane held two blocks behind, the skipped block, the partial flag and
+       the overrun bit
+   * - ``timemark``
+     - marks at every phase against ``sample_clk``, the stamp's value and
+       latency, and marks closer than 8 samples
+   * - ``framing``
+     - short, long and unknown packets, field errors, a full receive FIFO, and
+       packets during a long ``cfg_ready`` low
+   * - ``reftable``
+     - fits with and without a reflected path, the fallback and no-fit
+       statuses, and ``REF_WRITE`` during a fit
+
+The sign-off command runs the testbench on the RTL and on both netlists, from
+random starts, and measures coverage and mutants. The workload run is repeated
+at 28 taps for the fit budget. The project's scripts add a scan flush
+simulation through every chain in shift mode, a four-state simulation
+(Icarus) in which no control output is unknown after reset with all SRAMs
+holding X, and flat timing of the chip with both levels' final netlists and
+parasitics, at both corners and in both modes.
+
+Late change provisions
+----------------------
+
+The late change turns the smoothing weight into a per-channel 2-bit field,
+from 1/4 to 1/32, in control bits 3:2 of ``CHAN_CTRL``. A field of 0 must keep
+the weight of 1/8, so that a host that writes the bits as zero sees no change.
+The frozen top already carries these bits through the packet decoder and
+``cfg_data`` into the lane, so neither the top nor the lane pins change.
+
+The frozen lane places a group of spare cells beside the shape unit. The
+change needs twelve weight flops (2 bits for each of six channels), a load
+mux for each because the library has no flop with an enable, a six-way write
+decode from ``cfg_chan`` and ``cfg_kind``, the per-channel select of the
+weight during the update, and a four-way shift mux across the 16-bit update
+datapath. That is
+about 16 flops and 60 gates, and the group is sized to hold them.
+
+The change is made as an ECO of the signed-off lane database with a separate
+sign-off variant and the same limits. Outline, pads, macro placement and pin
+order are kept, and at most 3% of the lane's standard-cell instances, about
+180 at 6,000, may move. The chip then takes the new lane views unchanged in
+size and pins.
+
+Decisions fixed by the interface
+--------------------------------
+
+Five decisions were taken beyond the original plan, and each is fixed in the
+interface:
+
+* Channel enables are held in flops cleared by reset, and SRAM contents are
+  undefined after reset (interface, section Reset).
+* A prompt below the prompt floor makes the epoch weak, with no history
+  update and no fit (interface, sections Shapes and Packets to the host).
+* The fit falls back to the line of sight alone, or to no fit, when its
+  system is near singular, and reports this in its status (interface,
+  section Estimator).
+* A disable abandons the channel's block in flight at once, with no dump and
+  no context save (interface, section Configuration rules).
+* Time marks are stamped in the sample domain with the sample count
+  (interface, section Time marks).
