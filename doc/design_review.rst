@@ -101,9 +101,8 @@ R17 were found in the plan later, in cases that the interface had to decide.
        repair.
      - serious
      - Lanes of about 860 x 660 um. The first floorplan's east column is
-       dropped and ``u_ref``
-       moves into the band, which keeps the chip at 52% on a core of about
-       1.94 x 1.66 mm.
+       dropped and ``u_ref`` moves into the band, which keeps the chip at 52%
+       on a core of about 1.94 x 1.66 mm.
      - lane and chip placement runs, floorplan check script
    * - R11
      - Skew as the timer reports it includes the derate on about 1.8 ns of
