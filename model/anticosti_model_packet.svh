@@ -150,7 +150,7 @@ function automatic bit parse_chip_packet(nibble_queue_t nibbles, output chip_pac
 
   case (packet.kind)
     PKT_PROMPT: begin
-      packet.prompt = prompt_packet_t'(read_field(nibbles, position, 80));
+      packet.prompt = prompt_packet_t'(80'(read_field(nibbles, position, 80)));
       return packet.prompt.flags[7:3] == 5'd0;
     end
     PKT_FIT: begin
@@ -165,12 +165,12 @@ function automatic bit parse_chip_packet(nibble_queue_t nibbles, output chip_pac
       packet.fit.reflection_amplitude = 16'(read_field(nibbles, position, 16));
       return result[7:6] == 2'd0 && result[3] == 1'b0;
     end
-    PKT_TIME_MARK: packet.time_mark = time_mark_packet_t'(read_field(nibbles, position, 32));
+    PKT_TIME_MARK: packet.time_mark = time_mark_packet_t'(32'(read_field(nibbles, position, 32)));
     PKT_STATUS: begin
-      packet.status = status_packet_t'(read_field(nibbles, position, 88));
+      packet.status = status_packet_t'(88'(read_field(nibbles, position, 88)));
       return packet.status.errors[15:13] == 3'd0;
     end
-    PKT_HIST_DATA: packet.hist_data = hist_data_packet_t'(read_field(nibbles, position, 80));
+    PKT_HIST_DATA: packet.hist_data = hist_data_packet_t'(80'(read_field(nibbles, position, 80)));
     default: return 1'b0;
   endcase
   return 1'b1;
