@@ -1,0 +1,64 @@
+module packet_encoder
+  import anticosti_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  input  logic        head_valid,
+  input  logic [2:0]  head_kind,
+  input  logic [95:0] head_payload,
+  output logic        pop,
+
+  input  logic [5:0]  tx_level,
+  output logic        tx_write,
+  output logic [4:0]  tx_entry
+);
+
+  logic         sending;
+  logic [103:0] shift;
+  logic [4:0]   remaining;
+  logic [4:0]   head_length;
+  logic [7:0]   head_type;
+
+  // nibbles per packet, type included
+  assign head_type = {5'b10000, head_kind};
+
+  always_comb begin
+    case (head_type)
+      PKT_PROMPT:    head_length = 5'd22;
+      PKT_FIT:       head_length = 5'd26;
+      PKT_TIME_MARK: head_length = 5'd10;
+      PKT_STATUS:    head_length = 5'd24;
+      PKT_HIST_DATA: head_length = 5'd22;
+      default:       head_length = 5'd22;
+    endcase
+  end
+
+  // a packet starts only when all of it fits in the transmit fifo
+  assign pop = head_valid && !sending && 6'(head_length) + tx_level <= 6'd32;
+
+  assign tx_write = sending;
+  assign tx_entry = {remaining == 5'd1, shift[103:100]};
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending   <= 1'b0;
+      remaining <= 5'd0;
+    end else if (pop) begin
+      sending   <= 1'b1;
+      remaining <= head_length;
+    end else if (sending) begin
+      remaining <= remaining - 5'd1;
+      sending   <= remaining != 5'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pop) begin
+      shift <= {head_type, head_payload};
+    end else if (sending) begin
+      shift <= {shift[99:0], 4'd0};
+    end
+  end
+
+endmodule
