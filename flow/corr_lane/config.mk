@@ -1,0 +1,28 @@
+export DESIGN_NAME = corr_lane
+LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist
+include $(LANE_DIR)/../common.mk
+
+# synthesis
+LANE_VERILOG ?= $(PROJECT_ROOT)/rtl/corr_lane.sv $(wildcard $(PROJECT_ROOT)/rtl/lane_*.sv)
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/anticosti_pkg.sv \
+                       $(LANE_VERILOG) \
+                       $(PROJECT_ROOT)/rtl/clock_gate.sv \
+                       $(PROJECT_ROOT)/rtl/sram_256x64.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/corr_lane.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 7299
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(LANE_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_replace.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(LANE_DIR)/pdn.tcl
+
+# place
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/place.tcl
+
+# clock tree
+export POST_CTS_TCL = $(LANE_DIR)/clock.tcl

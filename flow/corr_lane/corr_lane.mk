@@ -1,0 +1,35 @@
+FLOW_LIB = $(PROJECT_ROOT)/flow/lib
+LANE_WORK = $(BUILD)/flow_lane
+LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/corr_lane/base
+LANE_REPORTS = $(LANE_WORK)/reports/ihp-sg13g2/corr_lane/base
+LANE_LOGS = $(LANE_WORK)/logs/ihp-sg13g2/corr_lane/base
+LANE_VIEWS = $(LANE_WORK)/views
+lane = $(call orfs,corr_lane,$(LANE_WORK),$(1))
+lane_script = $(call orfs_script,corr_lane,$(LANE_WORK),$(1),$(2),$(3))
+
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views lane-early lane-ci lane-clean
+
+lane-synth:
+	$(call lane,synth)
+
+lane-floorplan:
+	$(call lane,floorplan)
+
+lane-global-place:
+	$(call lane,$(LANE_RESULTS)/3_3_place_gp.odb)
+
+lane-place:
+	$(call lane,place)
+	$(call lane_script,$(FLOW_LIB)/report_timing.tcl,3_report_timing,REPORT_ODB=3_place.odb)
+
+lane-clean:
+	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects $(LANE_VIEWS)
+
+LANE_SDC = $(PROJECT_ROOT)/constraints/corr_lane.sdc
+LANE_PLACED_GP = $(LANE_RESULTS)/3_3_place_gp.odb
+
+lane-check-design:
+	$(call lane_script,$(FLOW_LIB)/check_design.tcl,3_check_design,CHECK_ODB=$(LANE_PLACED_GP) CHECK_SDC=$(LANE_SDC))
+
+lane-check-floorplan:
+	$(call lane_script,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,3_check_floorplan,CHECK_ODB=$(LANE_PLACED_GP))

@@ -1,0 +1,110 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "check: FAIL $message"
+}
+
+# constraints
+# A pattern that matches nothing only warns in OpenSTA, so every warning while the SDC is
+# read counts as a failure here.
+utl::teeStringBegin
+read_sdc $::env(CHECK_SDC)
+set sdc_log [utl::teeStringEnd]
+foreach line [split $sdc_log "\n"] {
+  if {[string match {*WARNING*} $line] || [string match {*not found*} $line]} {
+    fail "constraints: $line"
+  }
+}
+
+utl::teeStringBegin
+check_setup -verbose
+set setup_log [utl::teeStringEnd]
+foreach line [split $setup_log "\n"] {
+  if {[string trim $line] ne ""} {
+    fail "check_setup: $line"
+  }
+}
+
+# macros
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    fail "macro $name is not fixed"
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    fail "macro $name is turned by 90 degrees ([$inst getOrient])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    fail "macro $name is off the manufacturing grid at ($x, $y)"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [[lindex $macros $i] getBBox]
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+    }
+  }
+}
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    } elseif {[$net getSigType] ne $type} {
+      fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
+    }
+  }
+}
+
+# A global placement leaves cells off the rows and so off the rails. They are legalized
+# in memory for the grid check, and the database file stays as it is.
+if {[catch {check_placement} message]} {
+  detailed_placement
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  utl::teeStringBegin
+  set status [catch {check_power_grid -net [$net getName]} message]
+  set grid_log [utl::teeStringEnd]
+  if {$status || [string match {*WARNING*} $grid_log] || [string match {*ERROR*} $grid_log]} {
+    fail "power grid of [$net getName]: $message"
+  }
+}
+
+if {[llength $failures]} {
+  puts "check: [llength $failures] failures in [file tail $::env(CHECK_ODB)]"
+  exit 1
+}
+puts "check: constraints, macros and supplies of [file tail $::env(CHECK_ODB)] pass"

@@ -1,0 +1,3 @@
+# rows stop at each macro's halo, which is the macro keep-out
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,91 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage_sdc [lindex [find_sdc_file $::env(REPORT_ODB)] 1]
+load_design $::env(REPORT_ODB) [file tail $stage_sdc]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stem [file rootname $::env(REPORT_ODB)]
+set report $::env(REPORTS_DIR)/${stem}_timing.rpt
+
+# setup at the slow corner and hold at the fast one
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set setup_wns [sta::worst_slack_scene $slow max]
+set setup_tns [sta::total_negative_slack_scene_cmd $slow max]
+set hold_wns [sta::worst_slack_scene $fast min]
+
+# the worst path and its depth
+set path_end [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
+set stages 0
+set logic 0
+foreach pin [[$path_end path] pins] {
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  incr stages
+  set cell [get_property [get_property $pin cell] ref_name]
+  if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_inv_* $cell]} {
+    incr logic
+  }
+}
+set start [get_full_name [get_property $path_end startpoint]]
+set end [get_full_name [get_property $path_end endpoint]]
+
+# cells, area and utilization
+set cells 0
+set buffers 0
+set flops 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set name [$master getName]
+  if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+    incr buffers
+  }
+  if {[string match sg13g2_*df* $name]} {
+    incr flops
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+
+set summary [list \
+  "stage $stem" \
+  "setup_wns_slow_ns [format %.3f $setup_wns]" \
+  "setup_tns_slow_ns [format %.3f $setup_tns]" \
+  "hold_wns_fast_ns [format %.3f $hold_wns]" \
+  "worst_path $start -> $end" \
+  "worst_path_stages $stages" \
+  "worst_path_logic_stages $logic" \
+  "cells $cells" \
+  "buffers $buffers" \
+  "flops $flops" \
+  "cell_area_um2 [format %.0f $cell_area]" \
+  "macro_area_um2 [format %.0f $macro_area]" \
+  "row_utilization_pct [format %.1f [expr {100.0 * $cell_area / $row_area}]]" \
+  "core_utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"]
+set out [open $report w]
+foreach line $summary {
+  puts "report: $line"
+  puts $out $line
+}
+close $out
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {fanout capacitance slew} >> $report
+report_checks -scenes fast -path_delay min -group_path_count 5 >> $report
