@@ -207,10 +207,10 @@ module anticosti (
   sg13g2_IOPadIn u_pad_rst_n (.pad (rst_n), .p2c (pin_rst_n));
   sg13g2_IOPadIn u_pad_test_mode (.pad (test_mode), .p2c (pin_test_mode));
   sg13g2_IOPadIn u_pad_scan_en (.pad (scan_en), .p2c (pin_scan_en));
-  sg13g2_IOPadIn u_pad_scan_in_0 (.pad (scan_in[0]), .p2c (pin_scan_in[0]));
-  sg13g2_IOPadIn u_pad_scan_in_1 (.pad (scan_in[1]), .p2c (pin_scan_in[1]));
-  sg13g2_IOPadIn u_pad_scan_in_2 (.pad (scan_in[2]), .p2c (pin_scan_in[2]));
-  sg13g2_IOPadIn u_pad_scan_in_3 (.pad (scan_in[3]), .p2c (pin_scan_in[3]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_0 (.pad (scan_in[0]), .p2c (pin_scan_in[0]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_1 (.pad (scan_in[1]), .p2c (pin_scan_in[1]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_2 (.pad (scan_in[2]), .p2c (pin_scan_in[2]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in_3 (.pad (scan_in[3]), .p2c (pin_scan_in[3]));
   sg13g2_IOPadOut16mA u_pad_host_tx_frame (.pad (host_tx_frame), .c2p (pad_host_tx_frame));
   sg13g2_IOPadOut16mA u_pad_host_tx_data_0 (.pad (host_tx_data[0]), .c2p (pad_host_tx_data[0]));
   sg13g2_IOPadOut16mA u_pad_host_tx_data_1 (.pad (host_tx_data[1]), .c2p (pad_host_tx_data[1]));
