@@ -1,0 +1,103 @@
+module lane_carrier (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               load_rate,
+  input  logic               load_phase,
+  input  logic [31:0]        load_data,
+  input  logic               flush,
+
+  input  logic               sample_valid,
+  input  logic [7:0]         sample,
+  output logic               held_valid,
+
+  output logic               wiped_valid,
+  output logic signed [7:0]  wiped_i,
+  output logic signed [7:0]  wiped_q,
+  output logic signed [7:0]  negated_i,
+  output logic signed [7:0]  negated_q,
+
+  output logic [31:0]        save_phase
+);
+
+  logic [31:0] rate;
+  logic [31:0] phase;
+
+  logic signed [3:0]  held_i;
+  logic signed [3:0]  held_q;
+  logic signed [3:0]  cosine;
+  logic signed [3:0]  sine;
+  logic signed [3:0]  cosine_next;
+  logic signed [3:0]  sine_next;
+
+  logic signed [7:0]  mixed_i;
+  logic signed [7:0]  mixed_q;
+
+  // round(7 cos) and round(7 sin) of the top four phase bits
+  always_comb begin
+    case (phase[31:28])
+      4'd0:    begin cosine_next =  4'sd7; sine_next =  4'sd0; end
+      4'd1:    begin cosine_next =  4'sd6; sine_next =  4'sd3; end
+      4'd2:    begin cosine_next =  4'sd5; sine_next =  4'sd5; end
+      4'd3:    begin cosine_next =  4'sd3; sine_next =  4'sd6; end
+      4'd4:    begin cosine_next =  4'sd0; sine_next =  4'sd7; end
+      4'd5:    begin cosine_next = -4'sd3; sine_next =  4'sd6; end
+      4'd6:    begin cosine_next = -4'sd5; sine_next =  4'sd5; end
+      4'd7:    begin cosine_next = -4'sd6; sine_next =  4'sd3; end
+      4'd8:    begin cosine_next = -4'sd7; sine_next =  4'sd0; end
+      4'd9:    begin cosine_next = -4'sd6; sine_next = -4'sd3; end
+      4'd10:   begin cosine_next = -4'sd5; sine_next = -4'sd5; end
+      4'd11:   begin cosine_next = -4'sd3; sine_next = -4'sd6; end
+      4'd12:   begin cosine_next =  4'sd0; sine_next = -4'sd7; end
+      4'd13:   begin cosine_next =  4'sd3; sine_next = -4'sd6; end
+      4'd14:   begin cosine_next =  4'sd5; sine_next = -4'sd5; end
+      default: begin cosine_next =  4'sd6; sine_next = -4'sd3; end
+    endcase
+  end
+
+  // carrier phase
+  always_ff @(posedge clk) begin
+    if (load_rate)
+      rate <= load_data;
+    if (load_phase)
+      phase <= load_data;
+    else if (sample_valid)
+      phase <= phase + rate;
+  end
+
+  assign save_phase = phase;
+
+  // sample and table value
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      held_i <= sample[7:4];
+      held_q <= sample[3:0];
+      cosine <= cosine_next;
+      sine <= sine_next;
+    end
+  end
+
+  // wipe-off
+  assign mixed_i = 8'(held_i) * 8'(cosine) + 8'(held_q) * 8'(sine);
+  assign mixed_q = 8'(held_q) * 8'(cosine) - 8'(held_i) * 8'(sine);
+
+  always_ff @(posedge clk) begin
+    if (held_valid) begin
+      wiped_i <= mixed_i;
+      wiped_q <= mixed_q;
+      negated_i <= -mixed_i;
+      negated_q <= -mixed_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      wiped_valid <= 1'b0;
+    end else begin
+      held_valid <= sample_valid & ~flush;
+      wiped_valid <= held_valid & ~flush;
+    end
+  end
+
+endmodule
