@@ -4,6 +4,11 @@ BUILD = $(PROJECT_ROOT)/build
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
 
+define newline
+
+
+endef
+
 # four threads everywhere, so that runs repeat exactly
 NUM_CORES = 4
 

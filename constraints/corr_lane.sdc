@@ -38,7 +38,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 
 # the timing views leave the clock driver out, since write_timing_model would add it to every arc
 if {![info exists ::lane_views] || !$::lane_views} {
-  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports core_clk]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports core_clk]
 }
 
 # variation

@@ -4,6 +4,9 @@ LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/corr_lane/base
 LANE_REPORTS = $(LANE_WORK)/reports/ihp-sg13g2/corr_lane/base
 LANE_LOGS = $(LANE_WORK)/logs/ihp-sg13g2/corr_lane/base
 LANE_VIEWS = $(LANE_WORK)/views
+LANE_SDC = $(PROJECT_ROOT)/constraints/corr_lane.sdc
+LANE_PLACED_GP = $(LANE_RESULTS)/3_3_place_gp.odb
+LANE_PLACED = $(LANE_RESULTS)/3_place.odb
 lane = $(call orfs,corr_lane,$(LANE_WORK),$(1))
 lane_script = $(call orfs_script,corr_lane,$(LANE_WORK),$(1),$(2),$(3))
 
@@ -22,11 +25,19 @@ lane-place:
 	$(call lane,place)
 	$(call lane_script,$(FLOW_LIB)/report_timing.tcl,3_report_timing,REPORT_ODB=3_place.odb)
 
+# each corner's view in a session of its own, or the fast view gets the slow clock-to-output
+lane-views: $(LANE_PLACED)
+	$(foreach corner,fast typ slow,$(call lane_script,$(FLOW_LIB)/write_views.tcl,views_$(corner),VIEW_ODB=3_place.odb VIEWS_DIR=$(LANE_VIEWS) CORNERS=$(corner))$(newline))
+
+lane-early: $(LANE_PLACED)
+	signoff run signoff/corr_lane.toml --early $(LANE_PLACED) --out $(LANE_WORK)/early
+
+$(LANE_PLACED):
+	$(MAKE) lane-place
+
 lane-clean:
 	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects $(LANE_VIEWS)
 
-LANE_SDC = $(PROJECT_ROOT)/constraints/corr_lane.sdc
-LANE_PLACED_GP = $(LANE_RESULTS)/3_3_place_gp.odb
 
 lane-check-design:
 	$(call lane_script,$(FLOW_LIB)/check_design.tcl,3_check_design,CHECK_ODB=$(LANE_PLACED_GP) CHECK_SDC=$(LANE_SDC))

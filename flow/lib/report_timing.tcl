@@ -11,20 +11,20 @@ set report $::env(REPORTS_DIR)/${stem}_timing.rpt
 # setup at the slow corner and hold at the fast one
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
-set setup_wns [sta::worst_slack_scene $slow max]
-set setup_tns [sta::total_negative_slack_scene_cmd $slow max]
-set hold_wns [sta::worst_slack_scene $fast min]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
 
 # the worst path and its depth
-set path_end [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
+set path_end [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0]
 set stages 0
 set logic 0
 foreach pin [[$path_end path] pins] {
-  if {[get_property $pin direction] ne "output"} {
+  if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
     continue
   }
   incr stages
-  set cell [get_property [get_property $pin cell] ref_name]
+  set cell [[[$pin instance] cell] name]
   if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_inv_* $cell]} {
     incr logic
   }
@@ -87,5 +87,5 @@ foreach line $summary {
   puts $out $line
 }
 close $out
-report_checks -scenes slow -path_delay max -group_path_count 5 -fields {fanout capacitance slew} >> $report
-report_checks -scenes fast -path_delay min -group_path_count 5 >> $report
+report_checks -scenes slow -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} >> $report
+report_checks -scenes fast -path_delay min -group_path_count 5 -sort_by_slack >> $report

@@ -1,0 +1,33 @@
+include = "signoff/corr_lane.limits.toml"
+design = "designs/corr_lane.json"
+
+[files]
+synth = "build/flow_lane/results/ihp-sg13g2/corr_lane/base/1_2_yosys.v"
+odb = "build/flow_lane/results/ihp-sg13g2/corr_lane/base/6_final.odb"
+gds = "build/flow_lane/results/ihp-sg13g2/corr_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corr_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corr_lane.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Every lane port is registered at the pin, and the top's registers sit at the spine, so
+# each side of a lane-to-top hop gets about a third of the 7.299 ns period.
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops are swapped for scan flops after synthesis and the chain is stitched after placement"
