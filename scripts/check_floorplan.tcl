@@ -25,8 +25,8 @@ set block [ord::get_db_block]
 
 # A global placement leaves cells overlapping the halos' edges. They are legalized in
 # memory, as the next step would, and the database file stays as it is.
-if {[catch {check_placement} message]} {
-  detailed_placement
+if {[catch {check_placement}] && [catch {detailed_placement} message]} {
+  fail "cells cannot be legalized: $message"
 }
 set dbu [$block getDbUnitsPerMicron]
 set failures {}

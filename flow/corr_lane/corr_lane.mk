@@ -10,7 +10,8 @@ LANE_PLACED = $(LANE_RESULTS)/3_place.odb
 lane = $(call orfs,corr_lane,$(LANE_WORK),$(1))
 lane_script = $(call orfs_script,corr_lane,$(LANE_WORK),$(1),$(2),$(3))
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views lane-early lane-ci lane-clean
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views lane-early lane-ci lane-clean \
+  lane-check-design lane-check-floorplan lane-check-cases
 
 lane-synth:
 	$(call lane,synth)
@@ -44,3 +45,20 @@ lane-check-design:
 
 lane-check-floorplan:
 	$(call lane_script,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,3_check_floorplan,CHECK_ODB=$(LANE_PLACED_GP))
+
+# Both checks must fail on a damaged copy of the placement, each with the reasons listed.
+LANE_CASES = $(LANE_WORK)/cases
+lane-check-cases:
+	mkdir -p $(LANE_CASES)
+	$(call lane_script,$(PROJECT_ROOT)/tests/cases/lane_bad.tcl,case_lane_bad,SOURCE_ODB=$(LANE_PLACED_GP) DAMAGED_ODB=$(LANE_CASES)/lane_bad.odb)
+	! $(call lane_script,$(FLOW_LIB)/check_design.tcl,case_check_design,CHECK_ODB=$(LANE_CASES)/lane_bad.odb CHECK_SDC=$(PROJECT_ROOT)/tests/cases/lane_bad.sdc) > $(LANE_CASES)/check_design.log 2>&1
+	! $(call lane_script,$(PROJECT_ROOT)/scripts/check_floorplan.tcl,case_check_floorplan,CHECK_ODB=$(LANE_CASES)/lane_bad.odb) > $(LANE_CASES)/check_floorplan.log 2>&1
+	missing=0; while read -r pattern; do \
+	  grep -Eq "$$pattern" $(LANE_CASES)/check_design.log $(LANE_CASES)/check_floorplan.log || \
+	    { echo "the bad case does not show: $$pattern"; missing=1; }; \
+	done < $(PROJECT_ROOT)/tests/cases/lane_bad.expected; exit $$missing
+	@echo "lane-check-cases: both placement checks fail on the bad case for every listed reason"
+
+lane-ci:
+	$(call lane,$(LANE_PLACED_GP))
+	$(MAKE) --no-print-directory lane-check-design lane-check-floorplan lane-check-cases

@@ -88,8 +88,8 @@ foreach inst [$block getInsts] {
 
 # A global placement leaves cells off the rows and so off the rails. They are legalized
 # in memory for the grid check, and the database file stays as it is.
-if {[catch {check_placement} message]} {
-  detailed_placement
+if {[catch {check_placement}] && [catch {detailed_placement} message]} {
+  fail "cells cannot be legalized: $message"
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
