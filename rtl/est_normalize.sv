@@ -1,21 +1,25 @@
-module est_normalize (
-  input  logic signed [39:0] value,
-  output logic signed [15:0] mantissa,
-  output logic        [4:0]  exponent
+module est_normalize #(
+  parameter int WIDTH = 16
+) (
+  input  logic signed [39:0]      value,
+  output logic signed [WIDTH-1:0] mantissa,
+  output logic        [4:0]       exponent
 );
+
+  localparam int MAX_SHIFT = 40 - WIDTH;
 
   logic signed [39:0] upper;
 
-  // smallest right shift that leaves a 16-bit signed value
+  // smallest right shift that leaves a WIDTH-bit signed value
   always_comb begin
-    exponent = 5'd24;
-    for (int s = 24; s >= 0; s--) begin
-      upper = value >>> (15 + s);
+    exponent = 5'(MAX_SHIFT);
+    for (int s = MAX_SHIFT; s >= 0; s--) begin
+      upper = value >>> (WIDTH - 1 + s);
       if ((upper == 40'sd0) || (upper == -40'sd1)) begin
         exponent = 5'(s);
       end
     end
-    mantissa = 16'(value >>> exponent);
+    mantissa = WIDTH'(value >>> exponent);
   end
 
 endmodule

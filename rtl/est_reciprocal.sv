@@ -2,14 +2,14 @@ module est_reciprocal (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [14:0] divisor,
+  input  logic [15:0] divisor,
   output logic        busy,
   output logic        done,
   output logic [15:0] quotient
 );
 
   logic [15:0] remainder;
-  logic [14:0] divisor_held;
+  logic [15:0] divisor_held;
   logic [2:0]  count;
   logic [16:0] trial_first;
   logic [16:0] trial_second;
@@ -21,16 +21,16 @@ module est_reciprocal (
   // two restoring steps a cycle, dividend 2^29 - 1
   always_comb begin
     trial_first = {remainder, 1'b1};
-    bit_first   = (trial_first >= {2'b00, divisor_held});
+    bit_first   = (trial_first >= {1'b0, divisor_held});
     if (bit_first) begin
-      remainder_first = 16'(trial_first - {2'b00, divisor_held});
+      remainder_first = 16'(trial_first - {1'b0, divisor_held});
     end else begin
       remainder_first = trial_first[15:0];
     end
     trial_second = {remainder_first, 1'b1};
-    bit_second   = (trial_second >= {2'b00, divisor_held});
+    bit_second   = (trial_second >= {1'b0, divisor_held});
     if (bit_second) begin
-      remainder_second = 16'(trial_second - {2'b00, divisor_held});
+      remainder_second = 16'(trial_second - {1'b0, divisor_held});
     end else begin
       remainder_second = trial_second[15:0];
     end

@@ -14,14 +14,14 @@ module est_requests (
 
   logic [CHANNELS-1:0] pending;
   logic [15:0]         epoch [CHANNELS];
-  logic [4:0]          last_served;
+  logic [CHANNELS-1:0] after_served;
   logic                found_after;
   logic                found_any;
   logic [4:0]          first_after;
   logic [4:0]          first_any;
   logic                merge;
 
-  // round robin from the channel after the last one served
+  // round robin from the channel after the last one served, kept as a mask of the channels above it
   always_comb begin
     found_after = 1'b0;
     found_any   = 1'b0;
@@ -31,7 +31,7 @@ module est_requests (
       if (pending[c]) begin
         found_any = 1'b1;
         first_any = 5'(c);
-        if (5'(c) > last_served) begin
+        if (after_served[c]) begin
           found_after = 1'b1;
           first_after = 5'(c);
         end
@@ -47,12 +47,14 @@ module est_requests (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending     <= '0;
-      last_served <= 5'(CHANNELS - 1);
+      pending      <= '0;
+      after_served <= '0;
     end else begin
       if (take) begin
         pending[pick_chan] <= 1'b0;
-        last_served        <= pick_chan;
+        for (int c = 0; c < CHANNELS; c++) begin
+          after_served[c] <= (5'(c) > pick_chan);
+        end
       end
       if (req_valid && (req_chan < 5'(CHANNELS)) && !(take && merge)) begin
         pending[req_chan] <= 1'b1;

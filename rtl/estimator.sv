@@ -90,7 +90,7 @@ module estimator (
   localparam logic signed [15:0] B_FLOOR = 16'sd512;
   localparam logic signed [19:0] D_LOW = 20'sd4096;
   localparam logic signed [19:0] D_HIGH = 20'sd98304;
-  localparam logic signed [39:0] STEP_LIMIT = 40'sd16384;
+  localparam logic signed [39:0] STEP_LIMIT = 40'sd65536;
   localparam logic signed [39:0] PIVOT_FLOOR = 40'sd16384;
   localparam logic signed [13:0] INDEX_START = 14'sd128 - 14'(4 * TAPS);
 
@@ -163,7 +163,7 @@ module estimator (
   logic signed [15:0] value_refl;
   logic signed [15:0] slope_refl;
 
-  // jacobian and residual of one tap, 2^-13
+  // jacobian and residual of one tap, 2^-14
   logic signed [15:0] next_grad_tau;
   logic signed [15:0] next_grad_los;
   logic signed [15:0] next_grad_delay;
@@ -194,13 +194,19 @@ module estimator (
   logic signed [31:0] a_raw_product;
   logic signed [39:0] a_scaled;
   logic signed [39:0] a_product;
-  logic signed [40:0] a_sum;
+  logic signed [41:0] a_sum;
   logic signed [39:0] a_result;
 
   logic signed [15:0] b_operand_a;
   logic signed [15:0] b_operand_b;
+  logic signed [6:0]  b_scale;
+  logic signed [6:0]  b_scale_stage;
+  logic signed [39:0] b_scaled;
   logic signed [15:0] b_next_a;
   logic signed [15:0] b_next_b;
+  logic signed [6:0]  b_next_scale;
+  logic [2:0]         a_wide;
+  logic signed [40:0] a_addend;
   logic               b_next_valid;
   logic [4:0]         b_next_dest;
   logic [1:0]         b_next_mode;
@@ -226,6 +232,9 @@ module estimator (
   logic signed [39:0] solve_b;
   logic signed [15:0] solve_a_mantissa;
   logic [4:0]         solve_a_exponent;
+  logic signed [30:0] wide_mantissa;
+  logic [4:0]         wide_exponent;
+  logic signed [6:0]  solve_scale;
   logic signed [15:0] solve_b_mantissa;
   logic [4:0]         solve_b_exponent;
   logic signed [15:0] b_mantissa;
@@ -576,11 +585,11 @@ module estimator (
 
   always_ff @(posedge gclk) begin
     if ((state == S_TAP) && (cycle == 4'd5)) begin
-      next_residual   <= saturate16(((41'(shape[0]) <<< 14) - 41'(acc[MODEL]) + 41'sd16384) >>> 15);
-      next_grad_tau   <= saturate16((41'sd512 - 41'(acc[SLOPE])) >>> 10);
-      next_grad_delay <= saturate16((41'sd512 - 41'(acc[SLOPE_REFL])) >>> 10);
-      next_grad_los   <= 16'((17'(value_los) + 17'sd1) >>> 1);
-      next_grad_refl  <= 16'((17'(value_refl) + 17'sd1) >>> 1);
+      next_residual   <= saturate16(((41'(shape[0]) <<< 14) - 41'(acc[MODEL]) + 41'sd8192) >>> 14);
+      next_grad_tau   <= saturate16((41'sd256 - 41'(acc[SLOPE])) >>> 9);
+      next_grad_delay <= saturate16((41'sd256 - 41'(acc[SLOPE_REFL])) >>> 9);
+      next_grad_los   <= value_los;
+      next_grad_refl  <= value_refl;
     end
     if ((state == S_TAP) && (cycle == 4'd8)) begin
       residual   <= next_residual;
@@ -602,6 +611,7 @@ module estimator (
     b_next_valid = 1'b0;
     b_next_a     = grad_los;
     b_next_b     = grad_refl;
+    b_next_scale = 7'sd0;
     b_next_dest  = U13;
     b_next_mode  = (slot == 5'd2) ? ACC_WRITE : ACC_ADD;
     if (state == S_TAP) begin
@@ -689,11 +699,14 @@ module estimator (
       end
     end else if (op_issue && (op_kind != OP_RCP)) begin
       a_next_valid = 1'b1;
-      a_next_a     = solve_a_mantissa;
+      a_next_a     = wide_mantissa[30:15];
       a_next_b     = b_mantissa;
-      a_next_scale = 7'(solve_a_exponent) + b_exponent - 7'sd26;
+      a_next_scale = solve_scale + 7'sd15;
       a_next_dest  = op_dest;
       a_next_mode  = (op_kind == OP_SUB) ? ACC_SUB : ACC_WRITE;
+      b_next_a     = {1'b0, wide_mantissa[14:0]};
+      b_next_b     = b_mantissa;
+      b_next_scale = solve_scale;
     end
   end
 
@@ -703,11 +716,13 @@ module estimator (
     a_scale     <= a_next_scale;
     b_operand_a <= b_next_a;
     b_operand_b <= b_next_b;
+    b_scale     <= b_next_scale;
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 3'd0;
+      a_wide  <= 3'd0;
       b_valid <= 3'd0;
       for (int s = 0; s < 3; s++) begin
         a_dest[s] <= 5'd0;
@@ -717,6 +732,7 @@ module estimator (
       end
     end else begin
       a_valid <= {a_valid[1:0], a_next_valid};
+      a_wide  <= {a_wide[1:0], a_next_valid && (state == S_SOLVE)};
       b_valid <= {b_valid[1:0], b_next_valid};
       a_dest[0] <= a_next_dest;
       a_mode[0] <= a_next_mode;
@@ -751,21 +767,30 @@ module estimator (
     .product   (b_raw_product)
   );
 
+  est_scale u_scale_b (
+    .product (b_raw_product),
+    .scale   (b_scale_stage),
+    .scaled  (b_scaled)
+  );
+
   always_ff @(posedge gclk) begin
     a_scale_stage <= a_scale;
     a_product     <= a_scaled;
-    b_product     <= 40'(b_raw_product);
+    b_scale_stage <= b_scale;
+    b_product     <= b_scaled;
   end
 
   // accumulate
+  // a solve product adds the low half of its first operand, formed by mac b
   always_comb begin
+    a_addend = a_wide[2] ? (41'(a_product) + 41'(b_product)) : 41'(a_product);
     case (a_mode[2])
-      ACC_ADD: a_sum = 41'(acc[a_dest[2]]) + 41'(a_product);
-      ACC_SUB: a_sum = 41'(acc[a_dest[2]]) - 41'(a_product);
-      default: a_sum = 41'(a_product);
+      ACC_ADD: a_sum = 42'(acc[a_dest[2]]) + 42'(a_addend);
+      ACC_SUB: a_sum = 42'(acc[a_dest[2]]) - 42'(a_addend);
+      default: a_sum = 42'(a_addend);
     endcase
-    if (a_sum[40] != a_sum[39]) begin
-      a_result = a_sum[40] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}};
+    if (a_sum[41:39] != {3{a_sum[41]}}) begin
+      a_result = a_sum[41] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}};
     end else begin
       a_result = a_sum[39:0];
     end
@@ -852,7 +877,7 @@ module estimator (
     endcase
   end
 
-  // operands of the solve, each scaled to a 16-bit mantissa
+  // first operand with a 31-bit mantissa split across both multipliers, second with a 16-bit one
   assign solve_a = acc[op_a];
 
   always_comb begin
@@ -866,13 +891,25 @@ module estimator (
     endcase
   end
 
-  est_normalize u_normalize_a (
+  est_normalize #(
+    .WIDTH (31)
+  ) u_normalize_wide (
+    .value    (solve_a),
+    .mantissa (wide_mantissa),
+    .exponent (wide_exponent)
+  );
+
+  est_normalize #(
+    .WIDTH (16)
+  ) u_normalize_a (
     .value    (solve_a),
     .mantissa (solve_a_mantissa),
     .exponent (solve_a_exponent)
   );
 
-  est_normalize u_normalize_b (
+  est_normalize #(
+    .WIDTH (16)
+  ) u_normalize_b (
     .value    (solve_b),
     .mantissa (solve_b_mantissa),
     .exponent (solve_b_exponent)
@@ -889,6 +926,7 @@ module estimator (
       b_mantissa = solve_b_mantissa;
       b_exponent = 7'(solve_b_exponent);
     end
+    solve_scale = 7'(wide_exponent) + b_exponent - 7'sd28;
   end
 
   // issue in order, holding an operation while a source or its destination is in flight
@@ -932,13 +970,13 @@ module estimator (
     .clk      (gclk),
     .rst_n    (rst_n),
     .start    (recip_start),
-    .divisor  (solve_a_mantissa[14:0]),
+    .divisor  (solve_a_mantissa),
     .busy     (recip_busy),
     .done     (recip_done),
     .quotient (recip_quotient)
   );
 
-  // reciprocal of m 2^e is q 2^(23-e) in the same 2^-26 units
+  // reciprocal of m 2^e is q 2^(27-e) in the same 2^-28 units
   always_ff @(posedge gclk) begin
     if (recip_start) begin
       recip_dest             <= op_dest[0];
@@ -946,7 +984,7 @@ module estimator (
     end
     if (recip_done) begin
       recip_mantissa[recip_dest] <= recip_quotient;
-      recip_exponent[recip_dest] <= 7'sd23 - 7'(recip_pending_exponent);
+      recip_exponent[recip_dest] <= 7'sd27 - 7'(recip_pending_exponent);
     end
   end
 
@@ -976,12 +1014,12 @@ module estimator (
     end
   end
 
-  // steps: x0 and x2 in chips, x1 and x3 plain, all 2^-26
+  // steps: x0 and x2 in chips, x1 and x3 plain, all 2^-28
   always_comb begin
-    tau_next      = 21'(tau) + 21'((acc[V0] + 40'sd512) >>> 10);
-    amp_los_next  = 17'(amp_los) + 17'((acc[V1] + 40'sd2048) >>> 12);
-    delay_next    = 21'(delay) + 21'((acc[V2] + 40'sd512) >>> 10);
-    amp_refl_next = 17'(amp_refl) + 17'((acc[V3] + 40'sd2048) >>> 12);
+    tau_next      = 21'(tau) + 21'((acc[V0] + 40'sd2048) >>> 12);
+    amp_los_next  = 17'(amp_los) + 17'((acc[V1] + 40'sd8192) >>> 14);
+    delay_next    = 21'(delay) + 21'((acc[V2] + 40'sd2048) >>> 12);
+    amp_refl_next = 17'(amp_refl) + 17'((acc[V3] + 40'sd8192) >>> 14);
     tau_sat       = (tau_next > 21'sd524287) ? 20'sd524287 : (tau_next < -21'sd524288) ? -20'sd524288 : tau_next[19:0];
     delay_sat     = (delay_next > 21'sd524287) ? 20'sd524287 : (delay_next < -21'sd524288) ? -20'sd524288 : delay_next[19:0];
     amp_los_sat   = (amp_los_next > 17'sd32767) ? 16'sd32767 : (amp_los_next < -17'sd32768) ? -16'sd32768 : amp_los_next[15:0];
