@@ -118,8 +118,7 @@ class anticosti_channel;
     reset();
   endfunction
 
-  // Reset clears the enable, sets restart and empties the history state. The
-  // SRAM words (sums, contexts, shapes) keep their values.
+  // reset leaves the SRAM words (sums, contexts, shapes) and the band as they were
   function void reset();
     control[0] = 1'b0;
     restart = 1'b1;
@@ -214,8 +213,8 @@ class anticosti_channel;
         end
       end
 
-      // The chip that enters stage 0 is the generator output of this sample,
-      // taken before the code advance of the same sample.
+      // the chip that enters stage 0 is the generator output of this sample,
+      // taken before the code advance of the same sample
       generator_output(band(), generator_state, chip, valid);
       carrier_phase = carrier_phase + carrier_rate;
       code_next = {1'b0, code_phase} + {1'b0, code_rate};
@@ -235,7 +234,7 @@ class anticosti_channel;
     epoch_partial = 1'b1;
   endfunction
 
-  // Block-end dump. Returns 1 at the end of an epoch, with the PROMPT fields.
+  // block-end dump, 1 with the PROMPT fields at the end of an epoch
   function bit dump_block(tap_array_t tap_i, tap_array_t tap_q, bit first_of_epoch, bit last_of_epoch,
                           logic [15:0] epoch, logic [23:0] prompt_floor, output prompt_packet_t prompt);
     shape_vector_t shape;

@@ -1,6 +1,6 @@
-// G2 initial states typed in from the first ten C/A chips (octal) of the
-// GPS interface specification, table of code phase assignments. Bit 9 is the
-// first chip out, and G1 starts at all ones, so G2 is the complement.
+// first ten C/A chips (octal) typed in from Navstar GPS Space Segment/Navigation
+// User Segment Interfaces, table of code phase assignments. Bit 9 is the first
+// chip out and G1 starts at all ones, so G2 is their complement.
 function automatic logic [9:0] ca_g2_initial(int prn);
   logic [9:0] first_chips;
   case (prn)
@@ -15,8 +15,9 @@ function automatic logic [9:0] ca_g2_initial(int prn);
   return ~first_chips;
 endfunction
 
-// Initial and final CM register states typed in from the GPS interface
-// specification, table of L2 CM and CL code phase assignments, octal.
+// initial and final CM register states (octal) typed in from Navstar GPS Space
+// Segment/Navigation User Segment Interfaces, table of L2 CM and CL code phase
+// assignments. PRN 1 is checked against its final state, PRN 2 to 5 are not.
 function automatic logic [26:0] cm_initial(int prn);
   case (prn)
     1: return 27'o742417664;
@@ -47,10 +48,10 @@ function automatic logic [9:0] g2_step(logic [9:0] g2);
   return {g2[8:0], g2[9] ^ g2[8] ^ g2[7] ^ g2[5] ^ g2[2] ^ g2[1]};
 endfunction
 
-// The register shifts towards bit 0, which is the output. The output enters
-// bit 26 and is added into the stages of the feedback taps as they shift,
-// bit n - 1 holding stage n. This is the orientation in which the published
-// initial states give the published final states.
+// the register shifts towards bit 0, which is the output. The output enters
+// bit 26 and is added into the tap stages as they shift, bit n - 1 holding
+// stage n. Only this orientation takes the published initial states to the
+// published final states.
 function automatic logic [26:0] cm_step(logic [26:0] register);
   logic [26:0] taps;
   taps = '0;

@@ -27,8 +27,8 @@ function automatic void reference_lookup(reference_table_t reference, real t, ou
   slope = (reference_entry(reference, index + 1) - reference_entry(reference, index - 1)) * 32.0;
 endfunction
 
-// Elimination in parameter order without row exchange. Fails when a pivot is
-// below 2^-10 of the largest diagonal entry.
+// elimination in parameter order without row exchange, failing on a pivot
+// below 2^-10 of the largest diagonal entry
 function automatic bit solve_normal(int size, real matrix[4][4], real vector[4], output real solution[4]);
   real largest;
   real factor;
@@ -64,8 +64,7 @@ function automatic int quantize(real value, real scale, int low, int high);
   return int'(scaled >= 0.0 ? $floor(scaled + 0.5) : -$floor(0.5 - scaled));
 endfunction
 
-// Gauss-Newton fit of the smoothed shape. Parameters in chips (tau, d) and
-// units of the prompt (a, b).
+// Gauss-Newton fit, tau and d in chips, a and b in units of the prompt
 function automatic fit_packet_t fit_shape_real(shape_vector_t shape, reference_table_t reference,
                                                output real tau, output real a, output real d, output real b);
   fit_packet_t result;
@@ -121,9 +120,9 @@ function automatic fit_packet_t fit_shape_real(shape_vector_t shape, reference_t
       end
     end
 
-    // A failed four-parameter solve changes nothing and drops to line of
-    // sight for the remaining iterations. A failed two-parameter solve ends
-    // the fit.
+    // a failed four-parameter solve changes no parameter and drops to line of
+    // sight for the remaining iterations, a failed two-parameter solve ends
+    // the fit
     if (!solve_normal(size, matrix, vector, delta)) begin
       if (two_paths) begin
         two_paths = 1'b0;

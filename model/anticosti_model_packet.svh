@@ -135,8 +135,8 @@ function automatic nibble_queue_t hist_data_nibbles(hist_data_packet_t packet);
   return nibbles;
 endfunction
 
-// Parser for packets to the host. Returns 0 for an unknown type, a length
-// other than the type's, or nonzero bits where the tables give zero.
+// packets to the host, 0 for an unknown type, a wrong length or a nonzero
+// reserved bit
 function automatic bit parse_chip_packet(nibble_queue_t nibbles, output chip_packet_t packet);
   int position;
   logic [7:0] result;
@@ -176,9 +176,8 @@ function automatic bit parse_chip_packet(nibble_queue_t nibbles, output chip_pac
   return 1'b1;
 endfunction
 
-// Parser for packets from the host, as the chip's decoder reads them: type,
-// then every field after it right-aligned in order. Returns 0 on a length
-// error or an unknown type.
+// packets from the host, fields after the type right-aligned in order, 0 for
+// an unknown type or a wrong length
 function automatic bit parse_host_packet(nibble_queue_t nibbles, output logic [7:0] kind, output logic [95:0] fields);
   int position;
   kind = '0;

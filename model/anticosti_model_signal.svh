@@ -60,7 +60,9 @@ class satellite_signal;
   bit chips[$];
 
   // code_phase in chips (L2 slots) and code_rate in chips per sample, carrier
-  // in cycles and cycles per sample, all at sample 0
+  // in cycles and cycles per sample, all at sample 0. Verilator 5.046 passes 0
+  // for a function call given as a constructor argument, so put such a value
+  // in a variable first.
   function new(bit band, logic [31:0] code_select, real code_phase, real code_rate,
                real carrier_frequency, real carrier_phase, real amplitude);
     this.band = band;

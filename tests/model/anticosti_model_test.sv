@@ -158,9 +158,9 @@ module anticosti_model_test;
     return channel;
   endfunction
 
-  // Clean L1 signal on I only, no carrier, aligned with the prompt. Each
-  // valid tap sample adds 7, so the prompt is 7 x 512 less the samples before
-  // the prompt stage fills (TAPS + 1) after a restart.
+  // clean L1 signal on I only, no carrier, aligned with the prompt. Each
+  // valid tap sample adds 7, so the prompt is 7 x 512 less the TAPS + 1
+  // samples before the prompt stage fills after a restart.
   function automatic void check_correlation_exact();
     anticosti_channel channel;
     satellite_signal satellite;
@@ -188,6 +188,71 @@ module anticosti_model_test;
     check(tap_i[PROMPT_TAP] == 18'sd7 * 18'(SAMPLES_PER_BLOCK), $sformatf("prompt of the second block %0d", tap_i[PROMPT_TAP]));
     check(tap_i[PROMPT_TAP - 8] < 18'sd300 && tap_i[PROMPT_TAP - 8] > -18'sd300, $sformatf("tap one chip early %0d", tap_i[PROMPT_TAP - 8]));
     check(tap_i[PROMPT_TAP - 4] > 18'sd1500 && tap_i[PROMPT_TAP - 4] < 18'sd2100, $sformatf("tap half a chip early %0d", tap_i[PROMPT_TAP - 4]));
+
+    // a restart within an epoch empties the delay line and writes the sums
+    channel.write_code_select(code_select);
+    band.block(2, samples);
+    channel.correlate_block(samples, tap_i, tap_q);
+    void'(channel.dump_block(tap_i, tap_q, 1'b0, 1'b0, 16'd0, 24'd1, prompt));
+    check(tap_i[PROMPT_TAP] == 18'sd7 * 18'(SAMPLES_PER_BLOCK - TAPS - 1), $sformatf("prompt after a restart %0d", tap_i[PROMPT_TAP]));
+    check(channel.sum_i[PROMPT_TAP] == 32'(tap_i[PROMPT_TAP]) && channel.sum_i[0] == 32'(tap_i[0]), "restart block writes its sums");
+    check(!channel.restart, "restart cleared by the dump");
+  endfunction
+
+  // clean signal at 45 degrees against a carrier phase of 45 degrees, where
+  // the wiped sample is (1 x 5 + 1 x 5, 1 x 5 - 1 x 5)
+  function automatic void check_wipe_off();
+    anticosti_channel channel;
+    satellite_signal satellite;
+    band_signal band;
+    block_samples_t samples;
+    tap_array_t tap_i;
+    tap_array_t tap_q;
+    prompt_packet_t prompt;
+    logic [31:0] code_select;
+    bit accepted;
+
+    code_select = 32'(ca_g2_initial(5));
+    channel = tracking_channel(2, BAND_L1, code_select, 600.0, 32'd0);
+    channel.write_control(8'h00);
+    accepted = channel.write_carrier_phase(32'h2000_0000);
+    check(accepted, "carrier phase written after a disable");
+    channel.write_control(8'h01);
+    satellite = new(BAND_L1, code_select, 600.0, 1.0 / 16.0, 0.0, 0.125, 1.4142);
+    band = new(64'd2, 0.0);
+    band.add(satellite);
+    for (int b = 0; b < 2; b++) begin
+      band.block(b, samples);
+      channel.correlate_block(samples, tap_i, tap_q);
+      void'(channel.dump_block(tap_i, tap_q, b == 0, 1'b0, 16'd0, 24'd1, prompt));
+    end
+    check(tap_i[PROMPT_TAP] == 18'sd10 * 18'sd512 && tap_q[PROMPT_TAP] == 18'sd0,
+          $sformatf("wiped prompt %0d %0d", tap_i[PROMPT_TAP], tap_q[PROMPT_TAP]));
+    check(channel.carrier_phase == 32'h2000_0000, "carrier phase holds at rate 0");
+  endfunction
+
+  // clean L2 signal, of which the prompt sees only the CM slots
+  function automatic void check_l2_slots();
+    anticosti_channel channel;
+    satellite_signal satellite;
+    band_signal band;
+    block_samples_t samples;
+    tap_array_t tap_i;
+    tap_array_t tap_q;
+    prompt_packet_t prompt;
+    logic [31:0] code_select;
+
+    code_select = 32'(cm_initial(3));
+    channel = tracking_channel(3, BAND_L2, code_select, 20450.0, 32'd0);
+    satellite = new(BAND_L2, code_select, 20450.0, 1.0 / 16.0, 0.0, 0.0, 1.0);
+    band = new(64'd5, 0.0);
+    band.add(satellite);
+    for (int b = 0; b < 2; b++) begin
+      band.block(b, samples);
+      channel.correlate_block(samples, tap_i, tap_q);
+      void'(channel.dump_block(tap_i, tap_q, b == 0, 1'b0, 16'd0, 24'd1, prompt));
+    end
+    check(tap_i[PROMPT_TAP] == 18'sd7 * 18'sd256, $sformatf("L2 prompt across the code reload %0d", tap_i[PROMPT_TAP]));
   endfunction
 
   // signal with carrier, phase offset and noise, late by a quarter chip
@@ -398,7 +463,7 @@ module anticosti_model_test;
     check(reference[128] == 16'sd16384 && reference[96] == 16'sd8192 && reference[64] == 16'sd0 && reference[200] == 16'sd0,
           "triangle reference entries");
 
-    // Expected fields from a separate implementation of the same fit. The
+    // expected fields from a separate implementation of the same fit. The
     // nearest-entry lookup leaves tau up to about a quarter of a table step
     // (16 LSB) off on clean two-path shapes.
     check_fit_case("reflection 0.3 at 0.375 chip", two_path_shape(0.0, 0.3, 0.375), reference,
@@ -578,6 +643,8 @@ module anticosti_model_test;
     check_ca_correlation();
     check_cm_code();
     check_correlation_exact();
+    check_wipe_off();
+    check_l2_slots();
     check_correlation_triangle();
     check_shape_arithmetic();
     check_epoch_and_history();
