@@ -10,6 +10,7 @@ module est_reciprocal (
 
   logic [15:0] remainder;
   logic [15:0] divisor_held;
+  logic [13:0] partial;
   logic [2:0]  count;
   logic [16:0] trial_first;
   logic [16:0] trial_second;
@@ -36,13 +37,15 @@ module est_reciprocal (
     end
   end
 
+  // the last pair of bits goes straight to the caller, which saves a cycle on the solve's critical path
+  assign done     = busy && (count == 3'd7);
+  assign quotient = {partial, bit_first, bit_second};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy  <= 1'b0;
-      done  <= 1'b0;
       count <= 3'd0;
     end else begin
-      done <= 1'b0;
       if (start) begin
         busy  <= 1'b1;
         count <= 3'd0;
@@ -50,7 +53,6 @@ module est_reciprocal (
         count <= count + 3'd1;
         if (count == 3'd7) begin
           busy <= 1'b0;
-          done <= 1'b1;
         end
       end
     end
@@ -60,10 +62,10 @@ module est_reciprocal (
     if (start) begin
       remainder    <= 16'h1fff;
       divisor_held <= divisor;
-      quotient     <= 16'd0;
+      partial      <= 14'd0;
     end else if (busy) begin
       remainder <= remainder_second;
-      quotient  <= {quotient[13:0], bit_first, bit_second};
+      partial   <= {partial[11:0], bit_first, bit_second};
     end
   end
 

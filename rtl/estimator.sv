@@ -406,7 +406,7 @@ module estimator (
         end
 
         S_WAIT: begin
-          if ((busy_reg == 20'd0) && !recip_busy && !recip_done && (a_valid == 3'd0)) begin
+          if ((busy_reg == 20'd0) && !recip_busy && (a_valid == 3'd0)) begin
             state <= S_UPDATE;
           end
         end
@@ -837,11 +837,11 @@ module estimator (
       6'd12: begin op_kind = OP_SUB; op_a = V0; op_b = B_T2; op_dest = V2; end
       6'd13: begin op_kind = OP_SUB; op_a = V0; op_b = B_T3; op_dest = V3; end
       6'd14: begin op_kind = OP_MUL; op_a = U01; op_b = B_R0; op_dest = U01; end
-      6'd15: begin op_kind = OP_MUL; op_a = U02; op_b = B_R0; op_dest = U02; end
-      6'd16: begin op_kind = OP_MUL; op_a = U03; op_b = B_R0; op_dest = U03; end
-      6'd17: begin op_kind = OP_MUL; op_a = V0; op_b = B_R0; op_dest = V0; end
-      6'd18: begin op_kind = OP_MUL; op_a = U12; op_b = B_R1; op_dest = T2; end
-      6'd19: begin op_kind = OP_MUL; op_a = U13; op_b = B_R1; op_dest = T3; end
+      6'd15: begin op_kind = OP_MUL; op_a = U12; op_b = B_R1; op_dest = T2; end
+      6'd16: begin op_kind = OP_MUL; op_a = U13; op_b = B_R1; op_dest = T3; end
+      6'd17: begin op_kind = OP_MUL; op_a = U02; op_b = B_R0; op_dest = U02; end
+      6'd18: begin op_kind = OP_MUL; op_a = U03; op_b = B_R0; op_dest = U03; end
+      6'd19: begin op_kind = OP_MUL; op_a = V0; op_b = B_R0; op_dest = V0; end
       6'd20: begin op_kind = OP_SUB; op_a = U12; op_b = B_T2; op_dest = U22; end
       6'd21: begin op_kind = OP_RCP; op_a = U22; op_dest = 5'd0; end
       6'd22: begin op_kind = OP_SUB; op_a = U12; op_b = B_T3; op_dest = U23; end
@@ -932,8 +932,8 @@ module estimator (
   // issue in order, holding an operation while a source or its destination is in flight
   always_comb begin
     case (op_b)
-      B_R0: busy_b = (recip_busy || recip_done) && !recip_dest;
-      B_R1: busy_b = (recip_busy || recip_done) && recip_dest;
+      B_R0: busy_b = recip_busy && !recip_dest;
+      B_R1: busy_b = recip_busy && recip_dest;
       B_T1: busy_b = busy_reg[T1];
       B_T2: busy_b = busy_reg[T2];
       B_T3: busy_b = busy_reg[T3];
@@ -942,7 +942,7 @@ module estimator (
       default: busy_b = busy_reg[V3];
     endcase
     if (op_kind == OP_RCP) begin
-      op_ready = (state == S_SOLVE) && !program_done && !busy_reg[op_a] && !recip_busy && !recip_done;
+      op_ready = (state == S_SOLVE) && !program_done && !busy_reg[op_a] && !recip_busy;
     end else begin
       op_ready = (state == S_SOLVE) && !program_done && !busy_reg[op_a] && !busy_b && !busy_reg[op_dest];
     end
