@@ -1,7 +1,7 @@
 package anticosti_pkg;
 
   // taps per channel, a multiple of 4 from 20 to 28
-  localparam int TAPS = 24;
+  localparam int TAPS = 20;
 
   localparam int CHANNELS_PER_LANE = 6;
   localparam int LANES = 4;
