@@ -209,8 +209,8 @@ sample after reset and is shared by both bands. Word w holds samples ``8w`` to
 buffers keep the last four blocks.
 
 Block b is complete when its last word is written into both buffers. That is
-between 8 and 9 ``sample_clk`` periods plus about 12 core cycles after the
-capture of its last sample.
+one to two ``sample_clk`` periods plus 5 to 14 core cycles after the capture
+of its last sample.
 
 Host link
 ---------
@@ -439,7 +439,10 @@ The longest lane round is the most core cycles that any lane has taken from
 the start of a block to the end of its last channel's dump, since reset. The
 longest fit is the most core cycles of one fit since reset. The busy count is
 the number of core cycles in which the estimator worked during the last
-complete epoch. These three figures are how the throughput and the fit budget
+complete epoch. The epoch field is the epoch in progress. A lane's round ends
+when its ``stat_busy`` falls, and the round figure saturates at 16 bits. The
+fit figures count from the start of a fit to its result, without any wait for
+the queue. These figures are how the throughput and the fit budget
 are measured.
 
 Errors and framing
@@ -448,15 +451,19 @@ Errors and framing
 A packet takes effect only when ``host_rx_frame`` falls after exactly the
 number of nibbles that its type gives. A packet that ends early or runs long
 is discarded whole and sets the framing error. A packet of unknown type is
-discarded and sets its error bit. If the receive FIFO is full when a nibble
+discarded and sets its own error bit only, whatever its length. A packet of
+fewer than two nibbles is a framing error. If the receive FIFO is full when a nibble
 arrives, the nibble is lost, the packet in progress is discarded and the
-overflow bit is set. The receive FIFO holds 64 entries, one for each nibble and
+overflow bit is set when that packet's end is decoded. The receive FIFO holds 64 entries, one for each nibble and
 one for each packet end, which is one longest packet (25 entries) and more than
 the 16 nibbles that can arrive while the lane holds ``cfg_ready`` low.
 
 Packets to the host are sent back to back with one idle cycle between them.
 The order among packets to the host is set by the measurement queue (see
-Ordering).
+Ordering). The decoder holds the next packet until the reply to a
+``STATUS_REQ`` or ``HIST_READ`` is in the queue, so replies come in request
+order, and a long run of requests against a full queue can overflow the
+receive FIFO.
 
 Configuration rules
 -------------------
@@ -488,7 +495,11 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
 * writes the shape of its first epoch that is neither partial nor weak into
   all three history slots, and later shapes by the smoothing rule.
 
-A restart bit is cleared when the channel's first block is dumped.
+A ``CHAN_CTRL`` that leaves enable and band as they were does not restart the
+channel, and a dropped write restarts nothing. A restart that arrives while
+the channel's block is in flight applies from the channel's next block. The
+restart bit is cleared when the channel's first block is dumped. Reset leaves
+the band as it was.
 
 Channel scheduling
 ------------------
@@ -524,7 +535,9 @@ Per sample, for each enabled channel:
    L2 CL slot, or not yet filled after a restart, adds nothing.
 
 The order within a sample is: the replica of the current delay line is used,
-then the carrier and code phases advance and the delay line shifts.
+then the generator's current output chip shifts into stage 0, and the carrier
+and code phases advance. Tap k therefore carries the chip of ``2k + 1``
+samples earlier, and after a restart tap k is empty for ``2k + 1`` samples.
 
 L1 C/A generator: G1 with feedback ``x^10 + x^3 + 1`` and G2 with
 ``x^10 + x^9 + x^8 + x^6 + x^3 + x^2 + 1``, each shifting towards bit 9, the
@@ -532,13 +545,19 @@ output chip being ``G1[9] xor G2[9]``. The host chooses the satellite through
 the G2 initial state (code select). G1 starts at all ones.
 
 L2 CM generator: the 27-stage modular shift register of the GPS L2C
-definition, with feedback taps at stages 3, 4, 5, 6, 9, 11, 13, 16, 19, 21
-and 24, output from stage 27. The chip rate of the code NCO is the combined
+definition. Bit ``n - 1`` of the register holds stage n, and the code select
+word is the published initial state with stage 1 in bit 0. Each shift moves
+the register towards bit 0. The output is bit 0, which enters bit 26, and for
+each feedback tap t in 3, 4, 5, 6, 9, 11, 13, 16, 19, 21 and 24, bit ``t - 1``
+takes bit t exclusive-or the output. L1 C/A registers likewise hold stage n in
+bit ``n - 1``, shift towards bit 9 and take the feedback into bit 0. The chip
+rate of the code NCO is the combined
 rate of 1.023 Mchip/s. Chips alternate between CM and CL slots, starting with
 CM when the CL slot flag is 0. In a CM slot the output is the register's
 output, and the register shifts when the slot ends. In a CL slot the replica
 is empty. After 10230 CM chips the register is reloaded from the code select
-word.
+word. The chip count counts CM shifts since the last reload, and the reload
+takes the place of the shift at the end of CM chip 10229.
 
 Epoch sums. At the end of each block the lane adds the tap accumulators into
 32-bit signed epoch sums in ``u_acc``, or writes them if the block is the first
@@ -600,8 +619,9 @@ above ``18W - 1`` are unused.
    * - ``192 + 8c + 5``
      - generator state (48 bits)
    * - ``192 + 8c + 6``, ``192 + 8c + 7``
-     - code delay line, two bits a stage (chip, valid), stages 0 to 31 in
-       word 6 and 32 onwards in word 7
+     - code delay line, stage s with its chip in bit ``2s + 1`` and its
+       valid bit in bit ``2s``, stages 0 to 31 in word 6 and 32 onwards in
+       word 7
 
 Estimator
 ---------
@@ -622,17 +642,30 @@ iteration solves the normal equations of the residual ``y_k - model_k`` and
 updates the parameters. The fit stops after four iterations, or earlier once
 ``abs(delta tau)`` is below 2\ :sup:`-12` chip.
 
-Line-of-sight fallback. The fit drops to the two parameters (tau, a), with
-``b = 0``, for the rest of its iterations when any of these hold after an
-iteration: ``abs(b)`` below 1/32, d outside [1/16, 1.5] chip, or a pivot of
-the four-parameter solve below 2\ :sup:`-10` of the largest diagonal entry.
-Status is then 1. If a pivot of the two-parameter solve is below that limit
-too, or a is not positive, the fit reports status 2. A fit that does not
-converge within four iterations reports its last values with its status.
+The normal equations take tau and d in chips and a and b in units of the
+prompt. They are solved by elimination in the order tau, a, d, b without row
+exchange. A pivot fails when it is below 2\ :sup:`-10` of the largest
+diagonal entry or below 2\ :sup:`-14`. The table entry nearest to t is
+``floor(64t + 128.5)``, and entries outside 0 to 255 read as 0, in the slope
+too.
+
+Line-of-sight fallback. A four-parameter iteration whose solve fails changes
+no parameter, and the fit drops to the two parameters (tau, a) with
+``b = 0``. After a four-parameter update, the fit drops to them likewise when
+``abs(b)`` is below 1/32 or d lies outside [1/16, 1.5] chip, and the stop rule
+is not applied to that iteration. Status is then 1, and at least one
+two-parameter iteration follows unless the drop came on the fourth. A
+two-parameter iteration whose solve fails, or after which a is not positive,
+ends the fit with status 2. A fit that does not converge within four
+iterations reports its last values with its status. Every iteration, failed
+or not, counts in the iteration field. Outputs are rounded to the nearest unit
+and saturated, and the reflection delay is limited to 0 to 65535.
 
 Fits are served in channel order, starting after the last channel served,
 once per request. A request for a channel whose fit has not started replaces
-the older one (one pending request per channel). The fit reads the smoothed
+the older one (one pending request per channel). A request that arrives in the cycle
+in which its channel's fit starts is merged into that fit, which then reports
+the new epoch. The fit reads the smoothed
 shape once, at its start.
 
 Time marks
@@ -644,7 +677,9 @@ captured on that same ``sample_clk`` edge, minus 2. For a mark that rises more
 than the flop's setup time before a ``sample_clk`` edge, the stamp is the
 index of the sample captured on that edge. The stamp is held and passed to
 ``core_clk`` with a toggle, and a ``TIME_MARK`` packet is queued. A mark that
-arrives within 8 samples of the previous one is lost and sets its status bit.
+arrives within 8 samples of the previous stamped mark is lost and sets its
+status bit, and a lost mark does not restart that window. Marks before sample
+0 are ignored, and the stamp wraps modulo 2\ :sup:`32`.
 
 Epoch timer
 -----------

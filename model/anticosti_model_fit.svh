@@ -28,7 +28,7 @@ function automatic void reference_lookup(reference_table_t reference, real t, ou
 endfunction
 
 // elimination in parameter order without row exchange, failing on a pivot
-// below 2^-10 of the largest diagonal entry
+// below 2^-10 of the largest diagonal entry or below 2^-14
 function automatic bit solve_normal(int size, real matrix[4][4], real vector[4], output real solution[4]);
   real largest;
   real factor;
@@ -40,7 +40,7 @@ function automatic bit solve_normal(int size, real matrix[4][4], real vector[4],
   foreach (solution[i]) solution[i] = 0.0;
 
   for (int k = 0; k < size; k++) begin
-    if (!(matrix[k][k] >= limit) || matrix[k][k] <= 0.0) return 1'b0;
+    if (!(matrix[k][k] >= limit) || matrix[k][k] < 1.0 / 16384.0) return 1'b0;
     for (int i = k + 1; i < size; i++) begin
       factor = matrix[i][k] / matrix[k][k];
       for (int j = k; j < size; j++) matrix[i][j] -= factor * matrix[k][j];
@@ -142,7 +142,9 @@ function automatic fit_packet_t fit_shape_real(shape_vector_t shape, reference_t
     end
     converged = (delta[0] < 0.0 ? -delta[0] : delta[0]) < 1.0 / 4096.0;
 
-    if (!(a > 0.0)) begin
+    // a is held positive only in line of sight, and the iteration that
+    // drops to line of sight is followed by at least one more
+    if (!two_paths && !(a > 0.0)) begin
       status = FIT_NONE;
       break;
     end
@@ -150,6 +152,7 @@ function automatic fit_packet_t fit_shape_real(shape_vector_t shape, reference_t
       two_paths = 1'b0;
       b = 0.0;
       status = FIT_LINE_OF_SIGHT;
+      continue;
     end
     if (converged) break;
   end

@@ -467,19 +467,19 @@ module anticosti_model_test;
     // nearest-entry lookup leaves tau up to about a quarter of a table step
     // (16 LSB) off on clean two-path shapes.
     check_fit_case("reflection 0.3 at 0.375 chip", two_path_shape(0.0, 0.3, 0.375), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd2, status: 2'd0, code_error: 16'sd17,
-                     los_amplitude: 16'sd13797, reflection_delay: 16'd1480, reflection_amplitude: 16'sd4139});
+                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd2, status: 2'd0, code_error: 16'sd18,
+                     los_amplitude: 16'sd13797, reflection_delay: 16'd1494, reflection_amplitude: 16'sd4139});
     check_fit_case("reflection 0.3 at 0.4 chip", two_path_shape(0.0, 0.3, 0.4), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd2, status: 2'd0, code_error: 16'sd14,
-                     los_amplitude: 16'sd13885, reflection_delay: 16'd1609, reflection_amplitude: 16'sd4165});
+                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd2, status: 2'd0, code_error: 16'sd15,
+                     los_amplitude: 16'sd13885, reflection_delay: 16'd1620, reflection_amplitude: 16'sd4165});
     check_fit_case("reference shape", two_path_shape(0.0, 0.0, 0.0), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd1, status: 2'd1, code_error: 16'sd0,
+                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd2, status: 2'd1, code_error: 16'sd0,
                      los_amplitude: 16'sd16384, reflection_delay: 16'd0, reflection_amplitude: 16'sd0});
     check_fit_case("reference shape 0.1 chip late", two_path_shape(0.1, 0.0, 0.0), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd4, status: 2'd1, code_error: 16'sd415,
+                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd4, status: 2'd1, code_error: 16'sd413,
                      los_amplitude: 16'sd18204, reflection_delay: 16'd0, reflection_amplitude: 16'sd0});
     check_fit_case("inverted shape", inverted_shape(), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd2, status: 2'd2, code_error: 16'sd0,
+                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd4, status: 2'd2, code_error: 16'sd0,
                      los_amplitude: 16'sd0, reflection_delay: 16'd0, reflection_amplitude: 16'sd0});
 
     // against the true paths
