@@ -1,0 +1,96 @@
+{
+  "top": "corr_lane",
+  "files": [
+    "rtl/anticosti_pkg.sv",
+    "rtl/lane_carrier.sv",
+    "rtl/lane_code.sv",
+    "rtl/lane_fetch.sv",
+    "rtl/lane_shape.sv",
+    "rtl/lane_taps.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/corr_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.299,
+      "target_ns": 7.299
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "anticosti_tb",
+    "files": [
+      "rtl/anticosti_pkg.sv",
+      "rtl/anticosti.sv",
+      "rtl/async_fifo.sv",
+      "rtl/clock_gate.sv",
+      "rtl/clock_mux.sv",
+      "rtl/epoch_timer.sv",
+      "rtl/est_multiplier.sv",
+      "rtl/est_normalize.sv",
+      "rtl/est_reciprocal.sv",
+      "rtl/est_requests.sv",
+      "rtl/est_scale.sv",
+      "rtl/estimator.sv",
+      "rtl/hist_reader.sv",
+      "rtl/host_rx.sv",
+      "rtl/host_tx.sv",
+      "rtl/meas_queue.sv",
+      "rtl/packet_decoder.sv",
+      "rtl/packet_encoder.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sample_capture.sv",
+      "rtl/sbuf_wheel.sv",
+      "rtl/sram_256x16.sv",
+      "rtl/sram_256x64.sv",
+      "rtl/status_regs.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/time_mark_stamp.sv",
+      "model/anticosti_model_pkg.sv",
+      "tb/anticosti_bench_pkg.sv",
+      "tb/anticosti_tb.sv"
+    ],
+    "inc": [
+      "model",
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=databits",
+      "+test=restart",
+      "+test=inflight",
+      "+test=reset",
+      "+test=overrun",
+      "+test=timemark",
+      "+test=framing",
+      "+test=reftable"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/anticosti_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/corr_lane/config.mk",
+    "sdc": [
+      "constraints/corr_lane.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
