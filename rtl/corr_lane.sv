@@ -435,6 +435,7 @@ module corr_lane
       dump_partial <= 1'b0;
       shape_owned <= 1'b0;
       stat_busy <= 1'b0;
+      tap_clear <= 1'b0;
     end else begin
       state <= state_next;
       stat_busy <= (state_next != IDLE);
@@ -445,6 +446,8 @@ module corr_lane
                || (state == SAVE && state_next == PICK)
                || (state == FLUSH && state_next == PICK))
         chan <= chan + 3'd1;
+
+      tap_clear <= begin_channel;
 
       if (begin_channel) begin
         work_restart <= restart[chan];
@@ -586,15 +589,19 @@ module corr_lane
     shape_word_prompt <= tag3_prompt;
   end
 
-  // context words into the working registers
+  // context words into the working registers, decoded a cycle ahead of the read data
   for (genvar w = 0; w < 8; w++) begin : g_load
-    assign load_word[w] = tag3_valid && !tag3_dump && tag3_index == 5'(w);
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n)
+        load_word[w] <= 1'b0;
+      else
+        load_word[w] <= tag2_valid && !tag2_dump && tag2_index == 5'(w);
+    end
   end
 
   // sample fetch, wipe-off, code and taps
   assign fetch_start = begin_channel;
   assign fetch_flush = (state == FLUSH);
-  assign tap_clear = begin_channel;
 
   lane_fetch u_fetch (
     .clk           (core_clk),

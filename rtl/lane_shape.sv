@@ -42,7 +42,7 @@ module lane_shape
 
   localparam int WORDS = TAPS / 4;
   localparam int PROMPT = TAPS / 2;
-  localparam int LAST_SLOT = TAPS + 4;
+  localparam int LAST_SLOT = TAPS + 5;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -54,6 +54,7 @@ module lane_shape
     SHIFT_Q,
     SQUARE_I,
     SQUARE_Q,
+    SQUARE_SUM,
     DIVIDE,
     WAIT_TAPS,
     STREAM,
@@ -93,6 +94,9 @@ module lane_shape
   logic [17:0] r;
   logic [4:0]  div_count;
 
+  logic signed [25:0] product;
+  logic signed [32:0] part_low;
+  logic signed [31:0] part_high;
   logic signed [36:0] prod_lo;
   logic signed [36:0] prod_hi;
   logic signed [15:0] shape;
@@ -104,14 +108,15 @@ module lane_shape
   logic        stream_now;
   logic [3:0]  group;
   logic [1:0]  lane;
-  logic [5:0]  tap_s4;
+  logic [5:0]  tap_scaled;
 
   logic signed [31:0] shift_in;
   logic signed [13:0] shift_out;
+  logic        select_i;
   logic signed [13:0] mult_a;
   logic signed [11:0] mult_b;
-  logic signed [25:0] mult_ab;
-  logic signed [36:0] mult_nr;
+  logic [8:0]  r_part;
+  logic signed [36:0] part_sum;
 
   logic signed [45:0] full;
   logic signed [22:0] scaled;
@@ -150,7 +155,8 @@ module lane_shape
       SHIFT_I:   state_next = SHIFT_Q;
       SHIFT_Q:   state_next = SQUARE_I;
       SQUARE_I:  state_next = SQUARE_Q;
-      SQUARE_Q:  state_next = DIVIDE;
+      SQUARE_Q:  state_next = SQUARE_SUM;
+      SQUARE_SUM: state_next = DIVIDE;
       DIVIDE:    if (div_count == 5'd17) state_next = WAIT_TAPS;
       WAIT_TAPS: if (word_valid) state_next = STREAM;
       STREAM:    if (slot == 6'(LAST_SLOT) && !phase) state_next = REPORT;
@@ -247,41 +253,48 @@ module lane_shape
       shift_out = moved[13:0];
   end
 
-  // shared multipliers
-  always_comb begin
-    if (state == SQUARE_I) begin
-      mult_a = 14'(pi);
-      mult_b = pi;
-    end else if (state == SQUARE_Q) begin
-      mult_a = 14'(pq);
-      mult_b = pq;
-    end else if (phase) begin
-      mult_a = tq;
-      mult_b = pq;
-    end else begin
-      mult_a = ti;
-      mult_b = pi;
-    end
-    mult_ab = mult_a * mult_b;
-    mult_nr = n * $signed({1'b0, phase ? r[17:9] : r[8:0]});
+  // shared multipliers, each with a register after it
+  // the squares of the prompt use the tap path, with ti and tq loaded from pi and pq
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      select_i <= 1'b0;
+    else if (stream_now)
+      select_i <= ~phase;
+    else
+      select_i <= (state_next == SQUARE_I);
   end
+
+  assign mult_a = select_i ? ti : tq;
+  assign mult_b = select_i ? pi : pq;
+
+  assign r_part = phase ? r[17:9] : r[8:0];
+  assign part_sum = 37'(part_low) + (37'(part_high) <<< 5);
 
   // reciprocal of m, one quotient bit a cycle
   assign trial = {remainder, 1'b0} - {1'b0, n[23:0]};
 
   always_ff @(posedge gclk) begin
-    if (state == SHIFT_I)
+    if (state == SHIFT_I) begin
       pi <= shift_out[11:0];
-    if (state == SHIFT_Q)
+      ti <= shift_out;
+    end else if (stream_now && !phase) begin
+      ti <= shift_out;
+    end
+    if (state == SHIFT_Q) begin
       pq <= shift_out[11:0];
+      tq <= shift_out;
+    end else if (stream_now && phase) begin
+      tq <= shift_out;
+    end
 
-    if (state == SQUARE_I || (stream_now && !phase))
-      n_part <= mult_ab;
-    if (state == SQUARE_Q || (stream_now && phase))
-      n <= 27'(n_part) + 27'(mult_ab);
+    product <= mult_a * mult_b;
+    if (state == SQUARE_Q || (stream_now && !phase))
+      n_part <= product;
+    if (state == SQUARE_SUM || (stream_now && phase))
+      n <= 27'(n_part) + 27'(product);
 
     // m stays in n while dividing; it can reach 2^23 when both prompt parts are -2048
-    if (state == SQUARE_Q)
+    if (state == SQUARE_SUM)
       remainder <= 24'h080000;
     if (state == DIVIDE) begin
       if (trial[24]) begin
@@ -294,14 +307,14 @@ module lane_shape
     end
   end
 
-  // per-tap stages, two cycles a tap: shift, project, scale, saturate, smooth
-  assign tap_s4 = slot - 6'd3;
-  assign lane = tap_s4[1:0];
+  // per-tap stages, two cycles a tap: shift, project, scale in two halves, saturate, smooth
+  assign tap_scaled = slot - 6'd3;
+  assign lane = slot[1:0];
   assign full = (46'(prod_hi) <<< 9) + 46'(prod_lo);
   assign scaled = 23'(full >>> 23);
 
   always_comb begin
-    if (tap_s4 == 6'(PROMPT))
+    if (tap_scaled == 6'(PROMPT))
       shape_next = 16'sd16384;
     else if (scaled > 23'sd32767)
       shape_next = 16'sd32767;
@@ -316,14 +329,14 @@ module lane_shape
   assign smooth_next = old_smooth + 16'(difference >>> 3);
 
   always_ff @(posedge gclk) begin
+    part_low <= n * $signed({1'b0, r_part[4:0]});
+    part_high <= n * $signed({1'b0, r_part[8:5]});
     if (stream_now) begin
       if (!phase) begin
-        ti <= shift_out;
-        prod_lo <= mult_nr;
-        shape <= shape_next;
+        prod_hi <= part_sum;
       end else begin
-        tq <= shift_out;
-        prod_hi <= mult_nr;
+        prod_lo <= part_sum;
+        shape <= shape_next;
         word_new[16 * lane +: 16] <= shape;
         word_smooth[16 * lane +: 16] <= empty ? shape : smooth_next;
       end
@@ -332,10 +345,10 @@ module lane_shape
 
   // history port, smoothed word read ahead of each group of four taps
   assign group = slot[5:2];
-  assign read_now = (state == STREAM) && !empty && !phase && slot[1:0] == 2'd2 && group < 4'(WORDS);
-  assign write_new_now = (state == STREAM) && !phase && slot[1:0] == 2'd3 && group >= 4'd1 && group <= 4'(WORDS);
-  assign write_second_now = (state == STREAM) && phase && slot[1:0] == 2'd3 && group >= 4'd1 && group <= 4'(WORDS);
-  assign write_fill_now = (state == STREAM) && empty && !phase && slot[1:0] == 2'd0 && group >= 4'd2 && group <= 4'(WORDS + 1);
+  assign read_now = (state == STREAM) && !empty && !phase && slot[1:0] == 2'd3 && group < 4'(WORDS);
+  assign write_new_now = (state == STREAM) && !phase && slot[1:0] == 2'd0 && group >= 4'd2 && group <= 4'(WORDS + 1);
+  assign write_second_now = (state == STREAM) && phase && slot[1:0] == 2'd0 && group >= 4'd2 && group <= 4'(WORDS + 1);
+  assign write_fill_now = (state == STREAM) && empty && !phase && slot[1:0] == 2'd1 && group >= 4'd2 && group <= 4'(WORDS + 1);
 
   assign slot_offset = (empty || newest) ? 8'd0 : 8'(WORDS);
 
@@ -345,9 +358,9 @@ module lane_shape
     if (read_now)
       hist_address = base + 8'(2 * WORDS) + 8'(group);
     else if (write_new_now)
-      hist_address = base + slot_offset + 8'(group) - 8'd1;
+      hist_address = base + slot_offset + 8'(group) - 8'd2;
     else if (write_second_now)
-      hist_address = base + (empty ? 8'(WORDS) : 8'(2 * WORDS)) + 8'(group) - 8'd1;
+      hist_address = base + (empty ? 8'(WORDS) : 8'(2 * WORDS)) + 8'(group) - 8'd2;
     else
       hist_address = base + 8'(2 * WORDS) + 8'(group) - 8'd2;
   end
