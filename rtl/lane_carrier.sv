@@ -36,22 +36,43 @@ module lane_carrier (
   // round(7 cos) and round(7 sin) of the top four phase bits
   always_comb begin
     case (phase[31:28])
-      4'd0:    begin cosine_next =  4'sd7; sine_next =  4'sd0; end
-      4'd1:    begin cosine_next =  4'sd6; sine_next =  4'sd3; end
-      4'd2:    begin cosine_next =  4'sd5; sine_next =  4'sd5; end
-      4'd3:    begin cosine_next =  4'sd3; sine_next =  4'sd6; end
-      4'd4:    begin cosine_next =  4'sd0; sine_next =  4'sd7; end
-      4'd5:    begin cosine_next = -4'sd3; sine_next =  4'sd6; end
-      4'd6:    begin cosine_next = -4'sd5; sine_next =  4'sd5; end
-      4'd7:    begin cosine_next = -4'sd6; sine_next =  4'sd3; end
-      4'd8:    begin cosine_next = -4'sd7; sine_next =  4'sd0; end
-      4'd9:    begin cosine_next = -4'sd6; sine_next = -4'sd3; end
-      4'd10:   begin cosine_next = -4'sd5; sine_next = -4'sd5; end
-      4'd11:   begin cosine_next = -4'sd3; sine_next = -4'sd6; end
-      4'd12:   begin cosine_next =  4'sd0; sine_next = -4'sd7; end
-      4'd13:   begin cosine_next =  4'sd3; sine_next = -4'sd6; end
-      4'd14:   begin cosine_next =  4'sd5; sine_next = -4'sd5; end
-      default: begin cosine_next =  4'sd6; sine_next = -4'sd3; end
+      4'd0:     cosine_next = 4'sd7;
+      4'd1:     cosine_next = 4'sd6;
+      4'd2:     cosine_next = 4'sd5;
+      4'd3:     cosine_next = 4'sd3;
+      4'd4:     cosine_next = 4'sd0;
+      4'd5:     cosine_next = -4'sd3;
+      4'd6:     cosine_next = -4'sd5;
+      4'd7:     cosine_next = -4'sd6;
+      4'd8:     cosine_next = -4'sd7;
+      4'd9:     cosine_next = -4'sd6;
+      4'd10:    cosine_next = -4'sd5;
+      4'd11:    cosine_next = -4'sd3;
+      4'd12:    cosine_next = 4'sd0;
+      4'd13:    cosine_next = 4'sd3;
+      4'd14:    cosine_next = 4'sd5;
+      default:  cosine_next = 4'sd6;
+    endcase
+  end
+
+  always_comb begin
+    case (phase[31:28])
+      4'd0:     sine_next = 4'sd0;
+      4'd1:     sine_next = 4'sd3;
+      4'd2:     sine_next = 4'sd5;
+      4'd3:     sine_next = 4'sd6;
+      4'd4:     sine_next = 4'sd7;
+      4'd5:     sine_next = 4'sd6;
+      4'd6:     sine_next = 4'sd5;
+      4'd7:     sine_next = 4'sd3;
+      4'd8:     sine_next = 4'sd0;
+      4'd9:     sine_next = -4'sd3;
+      4'd10:    sine_next = -4'sd5;
+      4'd11:    sine_next = -4'sd6;
+      4'd12:    sine_next = -4'sd7;
+      4'd13:    sine_next = -4'sd6;
+      4'd14:    sine_next = -4'sd5;
+      default:  sine_next = -4'sd3;
     endcase
   end
 

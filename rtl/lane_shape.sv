@@ -72,7 +72,7 @@ module lane_shape
   logic        partial;
   logic        empty;
   logic        newest;
-  logic        faint;
+  logic        weak_epoch;
   logic [7:0]  base;
 
   logic signed [31:0] prompt_i;
@@ -151,7 +151,7 @@ module lane_shape
       ABSOLUTE:  state_next = MAXIMUM;
       MAXIMUM:   state_next = LENGTH;
       LENGTH:    state_next = DECIDE;
-      DECIDE:    state_next = (partial | faint) ? REPORT : SHIFT_I;
+      DECIDE:    state_next = (partial | weak_epoch) ? REPORT : SHIFT_I;
       SHIFT_I:   state_next = SHIFT_Q;
       SHIFT_Q:   state_next = SQUARE_I;
       SQUARE_I:  state_next = SQUARE_Q;
@@ -210,7 +210,7 @@ module lane_shape
     end
   end
 
-  // faint test and normalization length
+  // weak test and normalization length
   always_comb begin
     length_next = '0;
     for (int b = 0; b < 32; b++)
@@ -227,7 +227,7 @@ module lane_shape
       magnitude <= (abs_i > abs_q) ? abs_i : abs_q;
     if (state == LENGTH) begin
       length <= length_next;
-      faint <= (magnitude < {8'd0, floor_level}) | (magnitude == 32'd0);
+      weak_epoch <= (magnitude < {8'd0, floor_level}) | (magnitude == 32'd0);
     end
   end
 
@@ -382,7 +382,7 @@ module lane_shape
         evt_valid <= 1'b1;
       else if (evt_ready)
         evt_valid <= 1'b0;
-      update_valid <= (state == REPORT) && (state_next == IDLE) && !partial && !faint;
+      update_valid <= (state == REPORT) && (state_next == IDLE) && !partial && !weak_epoch;
     end
   end
 
@@ -390,7 +390,7 @@ module lane_shape
     if (state == REPORT && state_next == IDLE) begin
       evt_chan <= chan;
       evt_epoch <= epoch;
-      evt_flags <= {~partial & ~faint, faint, partial};
+      evt_flags <= {~partial & ~weak_epoch, weak_epoch, partial};
       evt_pi <= prompt_i;
       evt_pq <= prompt_q;
       update_chan <= chan;
