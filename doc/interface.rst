@@ -510,7 +510,9 @@ that is idle starts the block at once. A lane that is busy keeps one pending
 block. If a second block arrives while one is pending, the older pending
 block is skipped, the newer one takes its place, the lane's overrun bit is
 set, and the epoch that contains the skipped block is reported partial for
-every enabled channel of the lane. A channel whose enable is 0 when the lane
+every enabled channel of the lane. If the skipped block is the last of its
+epoch, that epoch ends without a ``PROMPT`` on any channel of the lane, and
+the next epoch starts afresh. A channel whose enable is 0 when the lane
 reaches it is skipped with no context load. A channel that is enabled while
 its lane runs a block takes part in that block if the lane has not yet
 reached it.
@@ -619,8 +621,8 @@ above ``18W - 1`` are unused.
    * - ``192 + 8c + 5``
      - generator state (48 bits)
    * - ``192 + 8c + 6``, ``192 + 8c + 7``
-     - code delay line, stage s with its chip in bit ``2s + 1`` and its
-       valid bit in bit ``2s``, stages 0 to 31 in word 6 and 32 onwards in
+     - code delay line, stage s with its chip in bit ``2s`` and its valid
+       bit in bit ``2s + 1``, stages 0 to 31 in word 6 and 32 onwards in
        word 7
 
 Estimator
