@@ -23,12 +23,12 @@ $hist setPlacementStatus FIRM
 # accumulator SRAM off the manufacturing grid and over the history SRAM
 set acc [find_one *u_acc* 1]
 $acc setPlacementStatus PLACED
-$acc setLocation [expr {[lindex [$acc getLocation] 0] + 1}] [expr {600 * $dbu}]
+$acc setLocation [expr {[lindex [$acc getLocation] 0] + 1}] [expr {[lindex $origin 1] + 50 * $dbu}]
 $acc setPlacementStatus FIRM
 
 # a row inside the history SRAM's halo
 set site [[lindex [$block getRows] 0] getSite]
-odb::dbRow_create $block bad_row $site [expr {10 * $dbu}] [expr {540 * $dbu}] R0 HORIZONTAL 10 [$site getWidth]
+odb::dbRow_create $block bad_row $site [expr {10 * $dbu}] [expr {[lindex $origin 1] - 5 * $dbu}] R0 HORIZONTAL 10 [$site getWidth]
 
 # stat_busy on the north edge, on Metal2
 set bterm [$block findBTerm stat_busy]
