@@ -1,5 +1,6 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD = $(PROJECT_ROOT)/build
+FLOW_LIB = $(PROJECT_ROOT)/flow/lib
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp

@@ -15,9 +15,6 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-# the floorplan scripts place pins and pads themselves, so the platform must not add the pad views
-export LOAD_ADDITIONAL_FILES = 0
-
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export LIB_FILES = $(SLOW_LIB_FILES)

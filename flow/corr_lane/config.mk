@@ -14,6 +14,8 @@ export LEVEL_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 7299
 
 # floorplan
+# FOOTPRINT_TCL places the lane pins here, and must not pull in the platform's pad views
+export LOAD_ADDITIONAL_FILES = 0
 export PRE_FLOORPLAN_TCL = $(LANE_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_replace.tcl

@@ -1,8 +1,5 @@
-FLOW_LIB = $(PROJECT_ROOT)/flow/lib
 LANE_WORK = $(BUILD)/flow_lane
 LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/corr_lane/base
-LANE_REPORTS = $(LANE_WORK)/reports/ihp-sg13g2/corr_lane/base
-LANE_LOGS = $(LANE_WORK)/logs/ihp-sg13g2/corr_lane/base
 LANE_VIEWS = $(LANE_WORK)/views
 LANE_SDC = $(PROJECT_ROOT)/constraints/corr_lane.sdc
 LANE_PLACED_GP = $(LANE_RESULTS)/3_3_place_gp.odb
@@ -38,7 +35,6 @@ $(LANE_PLACED):
 
 lane-clean:
 	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects $(LANE_VIEWS)
-
 
 lane-check-design:
 	$(call lane_script,$(FLOW_LIB)/check_design.tcl,3_check_design,CHECK_ODB=$(LANE_PLACED_GP) CHECK_SDC=$(LANE_SDC))
