@@ -46,8 +46,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port budgets
-# Every lane port is registered at the pin on both sides, and the top's registers sit at the
-# spine about 1 mm away, so the outside gets about a third of the period each way.
+# The top's registers sit at the spine up to about 1 mm from the lane pins, so the outside gets
+# about a third of the period each way. Outputs leave lane registers directly, and inputs enter
+# them directly apart from the sample take strobes, which pass a dozen gates inside the lane.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set input_max 2.5

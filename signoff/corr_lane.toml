@@ -17,8 +17,8 @@ sdc = ["constraints/corr_lane.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Every lane port is registered at the pin, and the top's registers sit at the spine, so
-# each side of a lane-to-top hop gets about a third of the 7.299 ns period.
+# The top's registers sit at the spine, so each side of a lane-to-top hop gets about a third
+# of the 7.299 ns period.
 [[timing.port]]
 name = "*"
 input_ns = [0.2, 2.5]
