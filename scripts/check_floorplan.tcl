@@ -1,4 +1,5 @@
 # targets
+# the band holds the cells at global placement with room for tree and repair to reach about 55%
 set row_utilization_pct {30 50}
 set signal_layers {Metal3 Metal5}
 set supply_layer TopMetal1
