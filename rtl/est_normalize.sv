@@ -1,25 +1,37 @@
-module est_normalize #(
-  parameter int WIDTH = 16
-) (
-  input  logic signed [39:0]      value,
-  output logic signed [WIDTH-1:0] mantissa,
-  output logic        [4:0]       exponent
+module est_normalize (
+  input  logic signed [31:0] value,
+  output logic signed [15:0] mantissa,
+  output logic signed [5:0]  exponent
 );
 
-  localparam int MAX_SHIFT = 40 - WIDTH;
+  logic [31:0]        flipped;
+  logic [4:0]         lead;
+  logic signed [31:0] shifted;
+  logic signed [16:0] upper;
+  logic signed [16:0] rounded;
 
-  logic signed [39:0] upper;
-
-  // smallest right shift that leaves a WIDTH-bit signed value
+  // redundant sign bits
   always_comb begin
-    exponent = 5'(MAX_SHIFT);
-    for (int s = MAX_SHIFT; s >= 0; s--) begin
-      upper = value >>> (WIDTH - 1 + s);
-      if ((upper == 40'sd0) || (upper == -40'sd1)) begin
-        exponent = 5'(s);
+    flipped = value ^ {32{value[31]}};
+    lead    = 5'd31;
+    for (int b = 0; b < 31; b++) begin
+      if (flipped[b]) begin
+        lead = 5'(30 - b);
       end
     end
-    mantissa = WIDTH'(value >>> exponent);
+  end
+
+  // value is about mantissa * 2^exponent, mantissa rounded to nearest
+  always_comb begin
+    shifted  = value <<< lead;
+    upper    = 17'(shifted >>> 15);
+    rounded  = (upper >>> 1) + $signed({16'd0, upper[0]});
+    exponent = 6'sd16 - 6'(lead);
+    if (rounded[16] != rounded[15]) begin
+      mantissa = 16'sh7fff;
+    end else begin
+      mantissa = rounded[15:0];
+    end
   end
 
 endmodule

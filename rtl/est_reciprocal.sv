@@ -3,11 +3,11 @@ module est_reciprocal (
   input  logic        rst_n,
   input  logic        start,
   input  logic [15:0] divisor,
-  output logic        busy,
   output logic        done,
   output logic [15:0] quotient
 );
 
+  logic        busy;
   logic [15:0] remainder;
   logic [15:0] divisor_held;
   logic [13:0] partial;

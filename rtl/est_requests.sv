@@ -13,12 +13,15 @@ module est_requests (
   localparam int CHANNELS = anticosti_pkg::CHANNELS;
 
   logic [CHANNELS-1:0] pending;
-  logic [15:0]         epoch [CHANNELS];
+  logic [1:0]          epoch_low [CHANNELS];
+  logic [15:0]         latest;
+  logic [1:0]          age;
   logic [CHANNELS-1:0] after_served;
   logic                found_after;
   logic                found_any;
   logic [4:0]          first_after;
   logic [4:0]          first_any;
+  logic                accept;
   logic                merge;
 
   // round robin from the channel after the last one served, kept as a mask of the channels above it
@@ -41,9 +44,12 @@ module est_requests (
     any_pending = found_any;
   end
 
-  // a request in the cycle its channel starts goes to that fit
+  // Only the two low bits of each request's epoch are kept and the rest comes from the newest request,
+  // which is exact while a request waits fewer than four epochs. The fit queue drains within one.
+  assign accept     = req_valid && (req_chan < 5'(CHANNELS));
   assign merge      = req_valid && (req_chan == pick_chan);
-  assign pick_epoch = merge ? req_epoch : epoch[pick_chan];
+  assign age        = latest[1:0] - epoch_low[pick_chan];
+  assign pick_epoch = merge ? req_epoch : latest - 16'(age);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,15 +62,16 @@ module est_requests (
           after_served[c] <= (5'(c) > pick_chan);
         end
       end
-      if (req_valid && (req_chan < 5'(CHANNELS)) && !(take && merge)) begin
+      if (accept && !(take && merge)) begin
         pending[req_chan] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (req_valid && (req_chan < 5'(CHANNELS))) begin
-      epoch[req_chan] <= req_epoch;
+    if (accept) begin
+      latest              <= req_epoch;
+      epoch_low[req_chan] <= req_epoch[1:0];
     end
   end
 

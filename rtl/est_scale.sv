@@ -1,22 +1,24 @@
 module est_scale (
   input  logic signed [31:0] product,
-  input  logic signed [6:0]  scale,
-  output logic signed [39:0] scaled
+  input  logic signed [7:0]  shift,
+  output logic signed [31:0] scaled
 );
 
-  logic signed [54:0] widened;
-  logic signed [54:0] shifted;
-  logic        [5:0]  distance;
+  logic signed [34:0] widened;
+  logic [4:0]         distance;
 
-  // product times 2^scale, scale from -28 to 23, saturated to 40 bits
+  // product times 2^shift, saturated to 32 bits
   always_comb begin
-    widened  = {product, 23'd0};
-    distance = 6'(7'sd23 - scale);
-    shifted  = widened >>> distance;
-    if (shifted[54:39] != {16{shifted[54]}}) begin
-      scaled = shifted[54] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}};
+    widened  = 35'(product) <<< shift[1:0];
+    distance = (shift < -8'sd31) ? 5'd31 : 5'(-shift);
+    if (shift < 8'sd0) begin
+      scaled = product >>> distance;
+    end else if ((shift >= 8'sd3) && (product != 32'sd0)) begin
+      scaled = product[31] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
+    end else if (widened[34:31] != {4{widened[31]}}) begin
+      scaled = widened[34] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
     end else begin
-      scaled = shifted[39:0];
+      scaled = widened[31:0];
     end
   end
 

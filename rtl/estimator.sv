@@ -36,53 +36,8 @@ module estimator (
 
   localparam int TAPS = anticosti_pkg::TAPS;
   localparam int WORDS = TAPS / 4;
-  localparam int LAST_SLOT = TAPS + 1;
 
-  // register file slots
-  localparam logic [4:0] U00 = 5'd0;
-  localparam logic [4:0] U01 = 5'd1;
-  localparam logic [4:0] U02 = 5'd2;
-  localparam logic [4:0] U03 = 5'd3;
-  localparam logic [4:0] U11 = 5'd4;
-  localparam logic [4:0] U12 = 5'd5;
-  localparam logic [4:0] U13 = 5'd6;
-  localparam logic [4:0] U22 = 5'd7;
-  localparam logic [4:0] U23 = 5'd8;
-  localparam logic [4:0] U33 = 5'd9;
-  localparam logic [4:0] V0 = 5'd10;
-  localparam logic [4:0] V1 = 5'd11;
-  localparam logic [4:0] V2 = 5'd12;
-  localparam logic [4:0] V3 = 5'd13;
-  localparam logic [4:0] T1 = 5'd14;
-  localparam logic [4:0] T2 = 5'd15;
-  localparam logic [4:0] T3 = 5'd16;
-  localparam logic [4:0] MODEL = 5'd17;
-  localparam logic [4:0] SLOPE = 5'd18;
-  localparam logic [4:0] SLOPE_REFL = 5'd19;
-
-  // second operands of the solve
-  localparam logic [2:0] B_R0 = 3'd0;
-  localparam logic [2:0] B_R1 = 3'd1;
-  localparam logic [2:0] B_T1 = 3'd2;
-  localparam logic [2:0] B_T2 = 3'd3;
-  localparam logic [2:0] B_T3 = 3'd4;
-  localparam logic [2:0] B_V1 = 3'd5;
-  localparam logic [2:0] B_V2 = 3'd6;
-  localparam logic [2:0] B_V3 = 3'd7;
-
-  // solve operations and accumulate modes
-  localparam logic [1:0] OP_MUL = 2'd0;
-  localparam logic [1:0] OP_SUB = 2'd1;
-  localparam logic [1:0] OP_RCP = 2'd2;
-  localparam logic [1:0] ACC_WRITE = 2'd0;
-  localparam logic [1:0] ACC_ADD = 2'd1;
-  localparam logic [1:0] ACC_SUB = 2'd2;
-  localparam logic [1:0] ACC_SPLIT = 2'd3;
-
-  localparam logic [5:0] PROGRAM_FOUR = 6'd0;
-  localparam logic [5:0] PROGRAM_TWO = 6'd42;
-
-  // fixed-point constants
+  // fixed-point constants: tau and d in 2^-16 chip, a and b in 2^-14, ring values in 2^-24
   localparam logic signed [19:0] TAU_START = 20'sd0;
   localparam logic signed [15:0] A_START = 16'sd16384;
   localparam logic signed [19:0] D_START = 20'sd32768;
@@ -90,19 +45,43 @@ module estimator (
   localparam logic signed [15:0] B_FLOOR = 16'sd512;
   localparam logic signed [19:0] D_LOW = 20'sd4096;
   localparam logic signed [19:0] D_HIGH = 20'sd98304;
-  localparam logic signed [39:0] STEP_LIMIT = 40'sd65536;
-  localparam logic signed [39:0] PIVOT_FLOOR = 40'sd16384;
+  localparam logic signed [31:0] STEP_LIMIT = 32'sd4096;
+  localparam logic signed [31:0] PIVOT_FLOOR = 32'sd1024;
   localparam logic signed [13:0] INDEX_START = 14'sd128 - 14'(4 * TAPS);
 
-  typedef enum logic [3:0] {
+  // solve schedule, in cycles from the first solve cycle
+  localparam logic [6:0] SOLVE_LAST_FOUR = 7'd83;
+  localparam logic [6:0] SOLVE_LAST_TWO = 7'd55;
+  localparam logic [6:0] SOLVE_DONE_FOUR = 7'd77;
+  localparam logic [6:0] SOLVE_DONE_TWO = 7'd49;
+
+  // mac a operations
+  localparam logic [2:0] A_NONE = 3'd0;
+  localparam logic [2:0] A_FIRST = 3'd1;
+  localparam logic [2:0] A_ADD = 3'd2;
+  localparam logic [2:0] A_MODEL = 3'd3;
+  localparam logic [2:0] A_RESIDUAL = 3'd4;
+  localparam logic [2:0] A_WRITE = 3'd5;
+  localparam logic [2:0] A_SUB = 3'd6;
+
+  // mac b operations
+  localparam logic [1:0] B_NONE = 2'd0;
+  localparam logic [1:0] B_FIRST = 2'd1;
+  localparam logic [1:0] B_ADD = 2'd2;
+  localparam logic [1:0] B_SLOPE = 2'd3;
+
+  // solve issue kinds
+  localparam logic [1:0] K_NONE = 2'd0;
+  localparam logic [1:0] K_PIVOT = 2'd1;
+  localparam logic [1:0] K_BELOW = 2'd2;
+  localparam logic [1:0] K_ABOVE = 2'd3;
+
+  typedef enum logic [2:0] {
     S_IDLE,
     S_READ,
     S_START,
     S_TAP,
-    S_DRAIN,
-    S_SOLVE_INIT,
     S_SOLVE,
-    S_WAIT,
     S_UPDATE,
     S_FINISH
   } state_t;
@@ -111,6 +90,7 @@ module estimator (
 
   logic gclk;
   logic gate_enable;
+  logic working;
 
   logic        any_pending;
   logic [4:0]  pick_chan;
@@ -127,21 +107,24 @@ module estimator (
 
   logic [4:0]  slot;
   logic [3:0]  cycle;
-  logic [1:0]  drain;
   logic [2:0]  iteration;
   logic        four;
   logic [1:0]  status;
   logic        pivot_failed;
-  logic [5:0]  pc;
-  logic        program_done;
 
-  // parameters: tau and d in 2^-16 chip, a and b in 2^-14
   logic signed [19:0] tau;
   logic signed [15:0] amp_los;
   logic signed [19:0] delay;
   logic signed [15:0] amp_refl;
 
+  // shape store
+  logic               shape_clock;
+  logic               shape_load;
+  logic               shape_turn;
+  logic               shape_use;
+  logic [1:0]         shape_phase;
   logic signed [15:0] shape [TAPS];
+  logic signed [15:0] shape_value;
 
   // table reads
   logic signed [13:0] index_los;
@@ -155,101 +138,104 @@ module estimator (
   logic signed [15:0] table_lower;
   logic signed [16:0] table_difference;
   logic signed [15:0] table_slope;
-  logic signed [15:0] next_slope_los;
-  logic signed [15:0] next_value_los;
-  logic signed [15:0] next_slope_refl;
   logic signed [15:0] value_los;
   logic signed [15:0] slope_los;
   logic signed [15:0] value_refl;
   logic signed [15:0] slope_refl;
 
   // jacobian and residual of one tap, 2^-14
-  logic signed [15:0] next_grad_tau;
-  logic signed [15:0] next_grad_los;
-  logic signed [15:0] next_grad_delay;
-  logic signed [15:0] next_grad_refl;
-  logic signed [15:0] next_residual;
   logic signed [15:0] grad_tau;
   logic signed [15:0] grad_los;
   logic signed [15:0] grad_delay;
   logic signed [15:0] grad_refl;
   logic signed [15:0] residual;
+  logic signed [31:0] model_partial;
+  logic signed [31:0] slope_partial;
 
-  logic signed [39:0] acc [20];
+  // tap schedule
+  logic       tap_model;
+  logic       tap_early;
+  logic       tap_late;
+  logic [2:0] tap_product;
+  logic       tap_first;
 
-  // multiply-accumulate units
+  // accumulator ring
+  logic               ring_move;
+  logic               ring_solve;
+  logic signed [31:0] ring [14];
+  logic signed [31:0] head_a;
+  logic signed [31:0] head_b;
+
+  // mac a
   logic signed [15:0] a_operand_a;
   logic signed [15:0] a_operand_b;
-  logic signed [6:0]  a_scale;
-  logic signed [15:0] a_next_a;
-  logic signed [15:0] a_next_b;
-  logic signed [6:0]  a_next_scale;
-  logic               a_next_valid;
-  logic [4:0]         a_next_dest;
-  logic [1:0]         a_next_mode;
-  logic [2:0]         a_valid;
-  logic [4:0]         a_dest [3];
-  logic [1:0]         a_mode [3];
-  logic signed [6:0]  a_scale_stage;
+  logic signed [7:0]  a_shift;
+  logic [2:0]         a_operation;
+  logic [2:0]         a_target;
   logic signed [31:0] a_raw_product;
-  logic signed [39:0] a_scaled;
-  logic signed [39:0] a_product;
-  logic signed [41:0] a_sum;
-  logic signed [39:0] a_result;
+  logic signed [31:0] a_scaled;
+  logic signed [7:0]  a_shift_stage;
+  logic [2:0]         a_operation_stage [2];
+  logic [2:0]         a_target_stage;
+  logic signed [31:0] a_product;
+  logic signed [32:0] a_augend;
+  logic signed [32:0] a_addend;
+  logic signed [32:0] a_sum;
+  logic signed [31:0] a_saturated;
 
+  // mac b
   logic signed [15:0] b_operand_a;
   logic signed [15:0] b_operand_b;
-  logic signed [6:0]  b_scale;
-  logic signed [6:0]  b_scale_stage;
-  logic signed [39:0] b_scaled;
-  logic signed [15:0] b_next_a;
-  logic signed [15:0] b_next_b;
-  logic signed [6:0]  b_next_scale;
-  logic [2:0]         a_wide;
-  logic signed [40:0] a_addend;
-  logic               b_next_valid;
-  logic [4:0]         b_next_dest;
-  logic [1:0]         b_next_mode;
-  logic [2:0]         b_valid;
-  logic [4:0]         b_dest [3];
-  logic [1:0]         b_mode [3];
+  logic [1:0]         b_operation;
   logic signed [31:0] b_raw_product;
-  logic signed [39:0] b_product;
-  logic signed [39:0] b_sum;
+  logic [1:0]         b_operation_stage [2];
+  logic signed [31:0] b_product;
+  logic signed [32:0] b_augend;
+  logic signed [32:0] b_addend;
+  logic signed [32:0] b_sum;
 
   // solve
-  logic [1:0]         op_kind;
-  logic [4:0]         op_a;
-  logic [2:0]         op_b;
-  logic [4:0]         op_dest;
-  logic               op_last;
-  logic [19:0]        busy_reg;
-  logic               busy_b;
-  logic               op_ready;
-  logic               op_issue;
-  logic               pivot_ok;
-  logic signed [39:0] solve_a;
-  logic signed [39:0] solve_b;
+  logic [6:0]         solve_count;
+  logic               solve_four;
+  logic [3:0]         solve_slot;
+  logic [2:0]         solve_pass;
+  logic [1:0]         slot_row;
+  logic [2:0]         slot_column;
+  logic signed [3:0]  pivot;
+  logic               slot_live;
+  logic               normalize_load;
+  logic [1:0]         normalize_source;
+  logic [1:0]         issue_kind;
+  logic [1:0]         next_kind;
+  logic [1:0]         issue_row;
+  logic [2:0]         issue_column;
+  logic signed [31:0] normalize_in;
+  logic signed [15:0] normalize_mantissa;
+  logic signed [5:0]  normalize_exponent;
+  logic signed [15:0] held_mantissa;
+  logic signed [5:0]  held_exponent;
+  logic signed [15:0] raw_mantissa [1:3];
+  logic signed [5:0]  raw_exponent [1:3];
+  logic signed [15:0] step_mantissa [1:4];
+  logic signed [6:0]  step_exponent [1:4];
   logic signed [15:0] solve_a_mantissa;
-  logic [4:0]         solve_a_exponent;
-  logic signed [30:0] wide_mantissa;
-  logic [4:0]         wide_exponent;
-  logic signed [6:0]  solve_scale;
+  logic signed [5:0]  solve_a_exponent;
   logic signed [15:0] solve_b_mantissa;
-  logic [4:0]         solve_b_exponent;
-  logic signed [15:0] b_mantissa;
-  logic signed [6:0]  b_exponent;
-  logic signed [39:0] largest_diagonal;
-  logic signed [39:0] diagonal_pair;
-  logic signed [39:0] diagonal_rest;
-  logic signed [15:0] recip_mantissa [2];
-  logic signed [6:0]  recip_exponent [2];
-  logic [4:0]         recip_pending_exponent;
-  logic               recip_dest;
-  logic               recip_start;
-  logic               recip_busy;
+  logic signed [6:0]  solve_b_exponent;
+  logic               narrow_high;
+  logic signed [16:0] narrow_rounded;
+  logic signed [15:0] narrow_mantissa;
+  logic signed [6:0]  narrow_exponent;
+  logic               capture;
+  logic               pivot_test;
+  logic               diagonal_load;
+  logic               diagonal_compare;
+  logic signed [31:0] largest_diagonal;
   logic               recip_done;
   logic [15:0]        recip_quotient;
+  logic signed [6:0]  recip_pending_exponent;
+  logic signed [15:0] recip_mantissa;
+  logic signed [6:0]  recip_exponent;
 
   // update
   logic signed [20:0] tau_next;
@@ -266,7 +252,6 @@ module estimator (
   // statistics
   logic [15:0] fit_count;
   logic [23:0] busy_count;
-  logic        working;
 
   assign working = (state != S_IDLE) && (state != S_FINISH);
   assign gate_enable = any_pending || working;
@@ -320,12 +305,9 @@ module estimator (
       words_received <= 4'd0;
       slot           <= 5'd0;
       cycle          <= 4'd0;
-      drain          <= 2'd0;
       iteration      <= 3'd0;
       four           <= 1'b1;
       status         <= 2'd0;
-      pivot_failed   <= 1'b0;
-      pc             <= 6'd0;
     end else begin
       case (state)
         S_IDLE: begin
@@ -371,42 +353,16 @@ module estimator (
           if (cycle == 4'd8) begin
             cycle <= 4'd0;
             slot  <= slot + 5'd1;
-            if (slot == 5'(LAST_SLOT)) begin
-              state <= S_DRAIN;
-              drain <= 2'd0;
-            end
           end else begin
             cycle <= cycle + 4'd1;
           end
-        end
-
-        S_DRAIN: begin
-          drain <= drain + 2'd1;
-          if (drain == 2'd2) begin
-            state <= S_SOLVE_INIT;
+          if ((slot == 5'(TAPS + 1)) && (cycle == 4'd5)) begin
+            state <= S_SOLVE;
           end
-        end
-
-        S_SOLVE_INIT: begin
-          state        <= S_SOLVE;
-          pc           <= four ? PROGRAM_FOUR : PROGRAM_TWO;
-          pivot_failed <= 1'b0;
         end
 
         S_SOLVE: begin
-          if (op_ready && (op_kind == OP_RCP) && !pivot_ok) begin
-            pivot_failed <= 1'b1;
-            state        <= S_WAIT;
-          end else if (op_issue) begin
-            pc <= pc + 6'd1;
-            if (op_last) begin
-              state <= S_WAIT;
-            end
-          end
-        end
-
-        S_WAIT: begin
-          if ((busy_reg == 20'd0) && !recip_busy && (a_valid == 3'd0)) begin
+          if (solve_count == (four ? SOLVE_DONE_FOUR : SOLVE_DONE_TWO)) begin
             state <= S_UPDATE;
           end
         end
@@ -439,7 +395,7 @@ module estimator (
         end
 
         S_FINISH: begin
-          if (!res_valid || res_ready) begin
+          if (res_ready) begin
             state <= S_IDLE;
           end
         end
@@ -473,20 +429,33 @@ module estimator (
     end
   end
 
-  // smoothed shape, loaded four taps a word and turned one tap a slot
+  // smoothed shape, loaded four taps a word and turned four taps after every fourth tap
+  assign shape_load  = (state == S_READ) && hist_rd_data_valid;
+  assign shape_use   = (state == S_TAP) && (a_operation_stage[1] == A_MODEL);
+  assign shape_turn  = shape_use && (shape_phase == 2'd3);
+  assign shape_value = shape[5'(shape_phase)];
+
+  clock_gate u_shape_gate (
+    .clk     (core_clk),
+    .enable  (shape_load || shape_turn),
+    .test_en (test_mode),
+    .gclk    (shape_clock)
+  );
+
+  always_ff @(posedge shape_clock) begin
+    for (int k = 0; k < TAPS - 4; k++) begin
+      shape[k] <= shape[k + 4];
+    end
+    for (int i = 0; i < 4; i++) begin
+      shape[TAPS - 4 + i] <= shape_load ? hist_rd_data[16 * i +: 16] : shape[i];
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    if ((state == S_READ) && hist_rd_data_valid) begin
-      for (int k = 0; k < TAPS - 4; k++) begin
-        shape[k] <= shape[k + 4];
-      end
-      for (int i = 0; i < 4; i++) begin
-        shape[TAPS - 4 + i] <= hist_rd_data[16 * i +: 16];
-      end
-    end else if ((state == S_TAP) && (cycle == 4'd8) && (slot != 5'd0) && (slot <= 5'(TAPS))) begin
-      for (int k = 0; k < TAPS - 1; k++) begin
-        shape[k] <= shape[k + 1];
-      end
-      shape[TAPS - 1] <= shape[0];
+    if (state == S_START) begin
+      shape_phase <= 2'd0;
+    end else if (shape_use) begin
+      shape_phase <= shape_phase + 2'd1;
     end
   end
 
@@ -552,31 +521,36 @@ module estimator (
   assign table_difference = 17'(table_value) - 17'(table_lower);
   assign table_slope      = (table_difference > 17'sd32767) ? 16'sd32767 : (table_difference < -17'sd32768) ? -16'sd32768 : table_difference[15:0];
 
+  // entries of one tap, used by its model products in the next slot
   always_ff @(posedge gclk) begin
     if (state == S_TAP) begin
       case (cycle)
         4'd3: table_lower <= table_value;
-        4'd4: next_slope_los <= table_slope;
-        4'd5: next_value_los <= table_value;
+        4'd4: slope_los <= table_slope;
+        4'd5: value_los <= table_value;
         4'd6: table_lower <= table_value;
-        4'd7: next_slope_refl <= table_slope;
-        4'd8: begin
-          slope_los  <= next_slope_los;
-          value_los  <= next_value_los;
-          slope_refl <= next_slope_refl;
-          value_refl <= table_value;
-        end
+        4'd7: slope_refl <= table_slope;
+        4'd8: value_refl <= table_value;
         default: begin
         end
       endcase
     end
   end
 
-  // residual and jacobian of the tap whose model was formed at cycles 0 and 1
-  function automatic logic signed [15:0] saturate16(input logic signed [40:0] value);
-    if (value > 41'sd32767) begin
+  // tap schedule: model products at slot cycles 0 and 1, normal equations at cycles 4 to 8 and 2 to 3 of the next slot
+  always_comb begin
+    tap_model   = (state == S_TAP) && (slot != 5'd0) && (slot <= 5'(TAPS)) && (cycle < 4'd2);
+    tap_early   = (state == S_TAP) && (slot != 5'd0) && (slot <= 5'(TAPS)) && (cycle >= 4'd4);
+    tap_late    = (state == S_TAP) && (slot >= 5'd2) && ((cycle == 4'd2) || (cycle == 4'd3));
+    tap_product = tap_early ? 3'(cycle - 4'd4) : 3'(cycle + 4'd3);
+    tap_first   = tap_early ? (slot == 5'd1) : (slot == 5'd2);
+  end
+
+  // residual and jacobian, ready as the last normal-equation product of the previous tap issues
+  function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);
+    if (value > 33'sd32767) begin
       return 16'sd32767;
-    end else if (value < -41'sd32768) begin
+    end else if (value < -33'sd32768) begin
       return -16'sd32768;
     end else begin
       return value[15:0];
@@ -584,166 +558,50 @@ module estimator (
   endfunction
 
   always_ff @(posedge gclk) begin
-    if ((state == S_TAP) && (cycle == 4'd5)) begin
-      next_residual   <= saturate16(((41'(shape[0]) <<< 14) - 41'(acc[MODEL]) + 41'sd8192) >>> 14);
-      next_grad_tau   <= saturate16((41'sd256 - 41'(acc[SLOPE])) >>> 9);
-      next_grad_delay <= saturate16((41'sd256 - 41'(acc[SLOPE_REFL])) >>> 9);
-      next_grad_los   <= value_los;
-      next_grad_refl  <= value_refl;
+    if ((state == S_TAP) && (b_operation_stage[1] == B_SLOPE) && (cycle == 4'd2)) begin
+      slope_partial <= b_sum[31:0];
     end
-    if ((state == S_TAP) && (cycle == 4'd8)) begin
-      residual   <= next_residual;
-      grad_tau   <= next_grad_tau;
-      grad_los   <= next_grad_los;
-      grad_delay <= next_grad_delay;
-      grad_refl  <= next_grad_refl;
+    if ((state == S_TAP) && (a_operation_stage[1] == A_MODEL)) begin
+      model_partial <= a_sum[31:0];
+    end
+    if ((state == S_TAP) && (a_operation_stage[1] == A_RESIDUAL)) begin
+      residual   <= saturate16(a_sum >>> 14);
+      grad_tau   <= saturate16(b_sum >>> 9);
+      grad_delay <= saturate16(33'(slope_partial) >>> 9);
+      grad_los   <= value_los;
+      grad_refl  <= value_refl;
     end
   end
 
-  // tap schedule: model at cycles 0 and 1, normal equations at cycles 2 to 8
+  // mac a: model and normal equations while accumulating, every solve product
   always_comb begin
-    a_next_valid = 1'b0;
-    a_next_a     = grad_tau;
-    a_next_b     = grad_tau;
-    a_next_scale = 7'sd0;
-    a_next_dest  = U00;
-    a_next_mode  = (slot == 5'd2) ? ACC_WRITE : ACC_ADD;
-    b_next_valid = 1'b0;
-    b_next_a     = grad_los;
-    b_next_b     = grad_refl;
-    b_next_scale = 7'sd0;
-    b_next_dest  = U13;
-    b_next_mode  = (slot == 5'd2) ? ACC_WRITE : ACC_ADD;
-    if (state == S_TAP) begin
-      if ((cycle < 4'd2) && (slot != 5'd0) && (slot <= 5'(TAPS))) begin
-        a_next_valid = 1'b1;
-        b_next_valid = 1'b1;
-        a_next_dest  = MODEL;
-        b_next_dest  = SLOPE;
-        if (cycle == 4'd0) begin
-          a_next_a    = amp_los;
-          a_next_b    = value_los;
-          a_next_mode = ACC_WRITE;
-          b_next_a    = amp_los;
-          b_next_b    = slope_los;
-          b_next_mode = ACC_WRITE;
-        end else begin
-          a_next_a    = amp_refl;
-          a_next_b    = value_refl;
-          a_next_mode = ACC_ADD;
-          b_next_a    = amp_refl;
-          b_next_b    = slope_refl;
-          b_next_mode = ACC_SPLIT;
-        end
-      end else if ((cycle >= 4'd2) && (slot >= 5'd2)) begin
-        a_next_valid = 1'b1;
-        b_next_valid = 1'b1;
-        case (cycle)
-          4'd2: begin
-            a_next_a    = grad_tau;
-            a_next_b    = grad_tau;
-            a_next_dest = U00;
-            b_next_a    = grad_los;
-            b_next_b    = grad_refl;
-            b_next_dest = U13;
-          end
-          4'd3: begin
-            a_next_a    = grad_tau;
-            a_next_b    = grad_los;
-            a_next_dest = U01;
-            b_next_a    = grad_los;
-            b_next_b    = residual;
-            b_next_dest = V1;
-          end
-          4'd4: begin
-            a_next_a    = grad_tau;
-            a_next_b    = grad_delay;
-            a_next_dest = U02;
-            b_next_a    = grad_delay;
-            b_next_b    = grad_delay;
-            b_next_dest = U22;
-          end
-          4'd5: begin
-            a_next_a    = grad_tau;
-            a_next_b    = grad_refl;
-            a_next_dest = U03;
-            b_next_a    = grad_delay;
-            b_next_b    = grad_refl;
-            b_next_dest = U23;
-          end
-          4'd6: begin
-            a_next_a    = grad_tau;
-            a_next_b    = residual;
-            a_next_dest = V0;
-            b_next_a    = grad_delay;
-            b_next_b    = residual;
-            b_next_dest = V2;
-          end
-          4'd7: begin
-            a_next_a    = grad_los;
-            a_next_b    = grad_los;
-            a_next_dest = U11;
-            b_next_a    = grad_refl;
-            b_next_b    = grad_refl;
-            b_next_dest = U33;
-          end
-          default: begin
-            a_next_a    = grad_los;
-            a_next_b    = grad_delay;
-            a_next_dest = U12;
-            b_next_a    = grad_refl;
-            b_next_b    = residual;
-            b_next_dest = V3;
-          end
-        endcase
-      end
-    end else if (op_issue && (op_kind != OP_RCP)) begin
-      a_next_valid = 1'b1;
-      a_next_a     = wide_mantissa[30:15];
-      a_next_b     = b_mantissa;
-      a_next_scale = solve_scale + 7'sd15;
-      a_next_dest  = op_dest;
-      a_next_mode  = (op_kind == OP_SUB) ? ACC_SUB : ACC_WRITE;
-      b_next_a     = {1'b0, wide_mantissa[14:0]};
-      b_next_b     = b_mantissa;
-      b_next_scale = solve_scale;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    a_operand_a <= a_next_a;
-    a_operand_b <= a_next_b;
-    a_scale     <= a_next_scale;
-    b_operand_a <= b_next_a;
-    b_operand_b <= b_next_b;
-    b_scale     <= b_next_scale;
-  end
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_valid <= 3'd0;
-      a_wide  <= 3'd0;
-      b_valid <= 3'd0;
-      for (int s = 0; s < 3; s++) begin
-        a_dest[s] <= 5'd0;
-        a_mode[s] <= ACC_WRITE;
-        b_dest[s] <= 5'd0;
-        b_mode[s] <= ACC_WRITE;
-      end
-    end else begin
-      a_valid <= {a_valid[1:0], a_next_valid};
-      a_wide  <= {a_wide[1:0], a_next_valid && (state == S_SOLVE)};
-      b_valid <= {b_valid[1:0], b_next_valid};
-      a_dest[0] <= a_next_dest;
-      a_mode[0] <= a_next_mode;
-      b_dest[0] <= b_next_dest;
-      b_mode[0] <= b_next_mode;
-      for (int s = 1; s < 3; s++) begin
-        a_dest[s] <= a_dest[s - 1];
-        a_mode[s] <= a_mode[s - 1];
-        b_dest[s] <= b_dest[s - 1];
-        b_mode[s] <= b_mode[s - 1];
-      end
+    a_operand_a = grad_tau;
+    a_operand_b = grad_tau;
+    a_shift     = -8'sd4;
+    a_operation = A_NONE;
+    a_target    = 3'd0;
+    if (tap_model) begin
+      a_shift     = 8'sd0;
+      a_operation = (cycle == 4'd0) ? A_MODEL : A_RESIDUAL;
+      a_operand_a = (cycle == 4'd0) ? amp_los : amp_refl;
+      a_operand_b = (cycle == 4'd0) ? value_los : value_refl;
+    end else if (tap_early || tap_late) begin
+      a_operation = tap_first ? A_FIRST : A_ADD;
+      case (tap_product)
+        3'd0: begin a_operand_a = grad_delay; a_operand_b = residual; end
+        3'd1: begin a_operand_a = grad_refl; a_operand_b = grad_refl; end
+        3'd2: begin a_operand_a = grad_refl; a_operand_b = residual; end
+        3'd3: begin a_operand_a = grad_tau; a_operand_b = grad_tau; end
+        3'd4: begin a_operand_a = grad_tau; a_operand_b = grad_los; end
+        3'd5: begin a_operand_a = grad_tau; a_operand_b = grad_delay; end
+        default: begin a_operand_a = grad_tau; a_operand_b = grad_refl; end
+      endcase
+    end else if (issue_kind != K_NONE) begin
+      a_operand_a = solve_a_mantissa;
+      a_operand_b = solve_b_mantissa;
+      a_shift     = 8'(solve_a_exponent) + 8'(solve_b_exponent) - 8'sd24;
+      a_operation = (issue_kind == K_PIVOT) ? A_WRITE : A_SUB;
+      a_target    = (issue_kind == K_PIVOT) ? issue_column : 3'd0;
     end
   end
 
@@ -756,9 +614,79 @@ module estimator (
 
   est_scale u_scale (
     .product (a_raw_product),
-    .scale   (a_scale_stage),
+    .shift   (a_shift_stage),
     .scaled  (a_scaled)
   );
+
+  always_ff @(posedge gclk) begin
+    a_shift_stage  <= a_shift;
+    a_target_stage <= a_target;
+    a_product      <= a_scaled;
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_operation_stage[0] <= A_NONE;
+      a_operation_stage[1] <= A_NONE;
+      b_operation_stage[0] <= B_NONE;
+      b_operation_stage[1] <= B_NONE;
+    end else begin
+      a_operation_stage[0] <= a_operation;
+      a_operation_stage[1] <= a_operation_stage[0];
+      b_operation_stage[0] <= b_operation;
+      b_operation_stage[1] <= b_operation_stage[0];
+    end
+  end
+
+  // accumulate
+  always_comb begin
+    case (a_operation_stage[1])
+      A_ADD: a_augend = 33'(ring[6]);
+      A_SUB: a_augend = 33'(ring[13]);
+      A_MODEL: a_augend = (33'(shape_value) <<< 14) + 33'sd8192;
+      A_RESIDUAL: a_augend = 33'(model_partial);
+      default: a_augend = 33'sd0;
+    endcase
+    if ((a_operation_stage[1] == A_SUB) || (a_operation_stage[1] == A_MODEL) || (a_operation_stage[1] == A_RESIDUAL)) begin
+      a_addend = -33'(a_product);
+    end else begin
+      a_addend = 33'(a_product);
+    end
+    a_sum = a_augend + a_addend;
+    if (a_sum[32] != a_sum[31]) begin
+      a_saturated = a_sum[32] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
+    end else begin
+      a_saturated = a_sum[31:0];
+    end
+    if ((a_operation_stage[1] == A_FIRST) || (a_operation_stage[1] == A_ADD) || (a_operation_stage[1] == A_WRITE) || (a_operation_stage[1] == A_SUB)) begin
+      head_a = a_saturated;
+    end else begin
+      head_a = ring_solve ? ring[13] : ring[6];
+    end
+  end
+
+  // mac b: slope products and the other half of the normal equations
+  always_comb begin
+    b_operand_a = grad_los;
+    b_operand_b = grad_los;
+    b_operation = B_NONE;
+    if (tap_model) begin
+      b_operation = B_SLOPE;
+      b_operand_a = (cycle == 4'd0) ? amp_refl : amp_los;
+      b_operand_b = (cycle == 4'd0) ? slope_refl : slope_los;
+    end else if (tap_early || tap_late) begin
+      b_operation = tap_first ? B_FIRST : B_ADD;
+      case (tap_product)
+        3'd0: begin b_operand_a = grad_tau; b_operand_b = residual; end
+        3'd1: begin b_operand_a = grad_los; b_operand_b = grad_los; end
+        3'd2: begin b_operand_a = grad_los; b_operand_b = grad_delay; end
+        3'd3: begin b_operand_a = grad_los; b_operand_b = grad_refl; end
+        3'd4: begin b_operand_a = grad_los; b_operand_b = residual; end
+        3'd5: begin b_operand_a = grad_delay; b_operand_b = grad_delay; end
+        default: begin b_operand_a = grad_delay; b_operand_b = grad_refl; end
+      endcase
+    end
+  end
 
   est_multiplier u_multiplier_b (
     .clk       (gclk),
@@ -767,302 +695,279 @@ module estimator (
     .product   (b_raw_product)
   );
 
-  est_scale u_scale_b (
-    .product (b_raw_product),
-    .scale   (b_scale_stage),
-    .scaled  (b_scaled)
-  );
-
   always_ff @(posedge gclk) begin
-    a_scale_stage <= a_scale;
-    a_product     <= a_scaled;
-    b_scale_stage <= b_scale;
-    b_product     <= b_scaled;
-  end
-
-  // accumulate
-  // a solve product adds the low half of its first operand, formed by mac b
-  always_comb begin
-    a_addend = a_wide[2] ? (41'(a_product) + 41'(b_product)) : 41'(a_product);
-    case (a_mode[2])
-      ACC_ADD: a_sum = 42'(acc[a_dest[2]]) + 42'(a_addend);
-      ACC_SUB: a_sum = 42'(acc[a_dest[2]]) - 42'(a_addend);
-      default: a_sum = 42'(a_addend);
-    endcase
-    if (a_sum[41:39] != {3{a_sum[41]}}) begin
-      a_result = a_sum[41] ? {1'b1, 39'd0} : {1'b0, {39{1'b1}}};
+    if (b_operation_stage[0] == B_SLOPE) begin
+      b_product <= b_raw_product;
     end else begin
-      a_result = a_sum[39:0];
+      b_product <= b_raw_product >>> 4;
     end
-    if (b_mode[2] == ACC_WRITE) begin
-      b_sum = b_product;
+  end
+
+  // the first slope product is b S2, so the partial alone also gives the delay gradient
+  always_comb begin
+    case (b_operation_stage[1])
+      B_ADD: b_augend = 33'(ring[13]);
+      B_SLOPE: b_augend = (cycle == 4'd2) ? 33'sd256 : 33'(slope_partial);
+      default: b_augend = 33'sd0;
+    endcase
+    if (b_operation_stage[1] == B_SLOPE) begin
+      b_addend = -33'(b_product);
     end else begin
-      b_sum = acc[b_dest[2]] + b_product;
+      b_addend = 33'(b_product);
     end
+    b_sum = b_augend + b_addend;
   end
 
-  // mac b sums stay far inside 40 bits, so it needs no saturation
-  always_ff @(posedge gclk) begin
-    if (a_valid[2]) begin
-      acc[a_dest[2]] <= a_result;
-    end
-    if (b_valid[2]) begin
-      acc[b_dest[2]] <= b_sum;
-    end
-    if (b_valid[2] && (b_mode[2] == ACC_SPLIT)) begin
-      acc[SLOPE_REFL] <= b_product;
-    end
-  end
-
-  // solve program
+  // normal-equation sums stay inside 32 bits, so mac b needs no saturation
   always_comb begin
-    op_kind = OP_MUL;
-    op_a    = U00;
-    op_b    = B_R0;
-    op_dest = T1;
-    op_last = 1'b0;
-    case (pc)
-      6'd0: begin op_kind = OP_RCP; op_a = U00; op_dest = 5'd0; end
-      6'd1: begin op_kind = OP_MUL; op_a = U01; op_b = B_R0; op_dest = T1; end
-      6'd2: begin op_kind = OP_MUL; op_a = U02; op_b = B_R0; op_dest = T2; end
-      6'd3: begin op_kind = OP_MUL; op_a = U03; op_b = B_R0; op_dest = T3; end
-      6'd4: begin op_kind = OP_SUB; op_a = U01; op_b = B_T1; op_dest = U11; end
-      6'd5: begin op_kind = OP_RCP; op_a = U11; op_dest = 5'd1; end
-      6'd6: begin op_kind = OP_SUB; op_a = U01; op_b = B_T2; op_dest = U12; end
-      6'd7: begin op_kind = OP_SUB; op_a = U01; op_b = B_T3; op_dest = U13; end
-      6'd8: begin op_kind = OP_SUB; op_a = U02; op_b = B_T2; op_dest = U22; end
-      6'd9: begin op_kind = OP_SUB; op_a = U02; op_b = B_T3; op_dest = U23; end
-      6'd10: begin op_kind = OP_SUB; op_a = U03; op_b = B_T3; op_dest = U33; end
-      6'd11: begin op_kind = OP_SUB; op_a = V0; op_b = B_T1; op_dest = V1; end
-      6'd12: begin op_kind = OP_SUB; op_a = V0; op_b = B_T2; op_dest = V2; end
-      6'd13: begin op_kind = OP_SUB; op_a = V0; op_b = B_T3; op_dest = V3; end
-      6'd14: begin op_kind = OP_MUL; op_a = U01; op_b = B_R0; op_dest = U01; end
-      6'd15: begin op_kind = OP_MUL; op_a = U12; op_b = B_R1; op_dest = T2; end
-      6'd16: begin op_kind = OP_MUL; op_a = U13; op_b = B_R1; op_dest = T3; end
-      6'd17: begin op_kind = OP_MUL; op_a = U02; op_b = B_R0; op_dest = U02; end
-      6'd18: begin op_kind = OP_MUL; op_a = U03; op_b = B_R0; op_dest = U03; end
-      6'd19: begin op_kind = OP_MUL; op_a = V0; op_b = B_R0; op_dest = V0; end
-      6'd20: begin op_kind = OP_SUB; op_a = U12; op_b = B_T2; op_dest = U22; end
-      6'd21: begin op_kind = OP_RCP; op_a = U22; op_dest = 5'd0; end
-      6'd22: begin op_kind = OP_SUB; op_a = U12; op_b = B_T3; op_dest = U23; end
-      6'd23: begin op_kind = OP_SUB; op_a = U13; op_b = B_T3; op_dest = U33; end
-      6'd24: begin op_kind = OP_SUB; op_a = V1; op_b = B_T2; op_dest = V2; end
-      6'd25: begin op_kind = OP_SUB; op_a = V1; op_b = B_T3; op_dest = V3; end
-      6'd26: begin op_kind = OP_MUL; op_a = U12; op_b = B_R1; op_dest = U12; end
-      6'd27: begin op_kind = OP_MUL; op_a = U13; op_b = B_R1; op_dest = U13; end
-      6'd28: begin op_kind = OP_MUL; op_a = V1; op_b = B_R1; op_dest = V1; end
-      6'd29: begin op_kind = OP_MUL; op_a = U23; op_b = B_R0; op_dest = T3; end
-      6'd30: begin op_kind = OP_SUB; op_a = U23; op_b = B_T3; op_dest = U33; end
-      6'd31: begin op_kind = OP_RCP; op_a = U33; op_dest = 5'd1; end
-      6'd32: begin op_kind = OP_SUB; op_a = V2; op_b = B_T3; op_dest = V3; end
-      6'd33: begin op_kind = OP_MUL; op_a = U23; op_b = B_R0; op_dest = U23; end
-      6'd34: begin op_kind = OP_MUL; op_a = V2; op_b = B_R0; op_dest = V2; end
-      6'd35: begin op_kind = OP_MUL; op_a = V3; op_b = B_R1; op_dest = V3; end
-      6'd36: begin op_kind = OP_SUB; op_a = U23; op_b = B_V3; op_dest = V2; end
-      6'd37: begin op_kind = OP_SUB; op_a = U13; op_b = B_V3; op_dest = V1; end
-      6'd38: begin op_kind = OP_SUB; op_a = U03; op_b = B_V3; op_dest = V0; end
-      6'd39: begin op_kind = OP_SUB; op_a = U12; op_b = B_V2; op_dest = V1; end
-      6'd40: begin op_kind = OP_SUB; op_a = U02; op_b = B_V2; op_dest = V0; end
-      6'd41: begin op_kind = OP_SUB; op_a = U01; op_b = B_V1; op_dest = V0; op_last = 1'b1; end
-      6'd42: begin op_kind = OP_RCP; op_a = U00; op_dest = 5'd0; end
-      6'd43: begin op_kind = OP_MUL; op_a = U01; op_b = B_R0; op_dest = T1; end
-      6'd44: begin op_kind = OP_SUB; op_a = U01; op_b = B_T1; op_dest = U11; end
-      6'd45: begin op_kind = OP_RCP; op_a = U11; op_dest = 5'd1; end
-      6'd46: begin op_kind = OP_SUB; op_a = V0; op_b = B_T1; op_dest = V1; end
-      6'd47: begin op_kind = OP_MUL; op_a = U01; op_b = B_R0; op_dest = U01; end
-      6'd48: begin op_kind = OP_MUL; op_a = V0; op_b = B_R0; op_dest = V0; end
-      6'd49: begin op_kind = OP_MUL; op_a = V1; op_b = B_R1; op_dest = V1; end
-      6'd50: begin op_kind = OP_SUB; op_a = U01; op_b = B_V1; op_dest = V0; op_last = 1'b1; end
-      default: begin op_kind = OP_MUL; op_last = 1'b1; end
-    endcase
+    if ((b_operation_stage[1] == B_FIRST) || (b_operation_stage[1] == B_ADD)) begin
+      head_b = b_sum[31:0];
+    end else begin
+      head_b = ring[13];
+    end
   end
 
-  // first operand with a 31-bit mantissa split across both multipliers, second with a 16-bit one
-  assign solve_a = acc[op_a];
+  assign ring_move = ring_solve || (a_operation_stage[1] == A_FIRST) || (a_operation_stage[1] == A_ADD);
 
-  always_comb begin
-    case (op_b)
-      B_T1: solve_b = acc[T1];
-      B_T2: solve_b = acc[T2];
-      B_T3: solve_b = acc[T3];
-      B_V1: solve_b = acc[V1];
-      B_V2: solve_b = acc[V2];
-      default: solve_b = acc[V3];
-    endcase
-  end
-
-  est_normalize #(
-    .WIDTH (31)
-  ) u_normalize_wide (
-    .value    (solve_a),
-    .mantissa (wide_mantissa),
-    .exponent (wide_exponent)
+  est_ring u_ring (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .move      (ring_move),
+    .merged    (ring_solve),
+    .head_a    (head_a),
+    .head_b    (head_b),
+    .slot      (ring)
   );
 
-  est_normalize #(
-    .WIDTH (16)
-  ) u_normalize_a (
-    .value    (solve_a),
-    .mantissa (solve_a_mantissa),
-    .exponent (solve_a_exponent)
-  );
-
-  est_normalize #(
-    .WIDTH (16)
-  ) u_normalize_b (
-    .value    (solve_b),
-    .mantissa (solve_b_mantissa),
-    .exponent (solve_b_exponent)
-  );
-
-  always_comb begin
-    if (op_b == B_R0) begin
-      b_mantissa = recip_mantissa[0];
-      b_exponent = recip_exponent[0];
-    end else if (op_b == B_R1) begin
-      b_mantissa = recip_mantissa[1];
-      b_exponent = recip_exponent[1];
-    end else begin
-      b_mantissa = solve_b_mantissa;
-      b_exponent = 7'(solve_b_exponent);
-    end
-    solve_scale = 7'(wide_exponent) + b_exponent - 7'sd28;
-  end
-
-  // issue in order, holding an operation while a source or its destination is in flight
-  always_comb begin
-    case (op_b)
-      B_R0: busy_b = recip_busy && !recip_dest;
-      B_R1: busy_b = recip_busy && recip_dest;
-      B_T1: busy_b = busy_reg[T1];
-      B_T2: busy_b = busy_reg[T2];
-      B_T3: busy_b = busy_reg[T3];
-      B_V1: busy_b = busy_reg[V1];
-      B_V2: busy_b = busy_reg[V2];
-      default: busy_b = busy_reg[V3];
-    endcase
-    if (op_kind == OP_RCP) begin
-      op_ready = (state == S_SOLVE) && !program_done && !busy_reg[op_a] && !recip_busy;
-    end else begin
-      op_ready = (state == S_SOLVE) && !program_done && !busy_reg[op_a] && !busy_b && !busy_reg[op_dest];
-    end
-    pivot_ok = ($signed({solve_a, 10'd0}) > 50'(largest_diagonal)) && (solve_a >= PIVOT_FLOOR);
-    op_issue = op_ready && ((op_kind != OP_RCP) || pivot_ok);
-  end
-
+  // gauss-jordan on the ring, upper triangle and right side in row order
+  // Pivot p scales its own row by 1/D, then rows below subtract their pivot-row entry times the
+  // scaled row and rows above their own column-p entry times it. Position 10 is three cycles ahead of the head.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_reg <= 20'd0;
+      ring_solve   <= 1'b0;
+      solve_four   <= 1'b1;
+      solve_count  <= 7'd0;
+      solve_slot   <= 4'd0;
+      solve_pass   <= 3'd0;
+      issue_kind   <= K_NONE;
+      issue_row    <= 2'd0;
+      issue_column <= 3'd0;
     end else begin
-      for (int r = 0; r < 20; r++) begin
-        if (op_issue && (op_kind != OP_RCP) && (op_dest == 5'(r))) begin
-          busy_reg[r] <= 1'b1;
-        end else if (a_valid[2] && (a_dest[2] == 5'(r))) begin
-          busy_reg[r] <= 1'b0;
+      if ((state == S_TAP) && (slot == 5'(TAPS + 1)) && (cycle == 4'd5)) begin
+        ring_solve  <= 1'b1;
+        solve_four  <= four;
+        solve_count <= 7'd0;
+        solve_slot  <= 4'd7;
+        solve_pass  <= 3'd0;
+      end else if (ring_solve) begin
+        solve_count <= solve_count + 7'd1;
+        if (solve_count == (solve_four ? SOLVE_LAST_FOUR : SOLVE_LAST_TWO)) begin
+          ring_solve <= 1'b0;
         end
+        if (solve_slot == 4'd13) begin
+          solve_slot <= 4'd0;
+          solve_pass <= solve_pass + 3'd1;
+        end else begin
+          solve_slot <= solve_slot + 4'd1;
+        end
+      end
+      issue_kind   <= next_kind;
+      issue_row    <= slot_row;
+      issue_column <= slot_column;
+    end
+  end
+
+  // row and column of the slot at position 10, column 4 being the right side
+  always_comb begin
+    case (solve_slot)
+      4'd0: begin slot_row = 2'd0; slot_column = 3'd0; end
+      4'd1: begin slot_row = 2'd0; slot_column = 3'd1; end
+      4'd2: begin slot_row = 2'd0; slot_column = 3'd2; end
+      4'd3: begin slot_row = 2'd0; slot_column = 3'd3; end
+      4'd4: begin slot_row = 2'd0; slot_column = 3'd4; end
+      4'd5: begin slot_row = 2'd1; slot_column = 3'd1; end
+      4'd6: begin slot_row = 2'd1; slot_column = 3'd2; end
+      4'd7: begin slot_row = 2'd1; slot_column = 3'd3; end
+      4'd8: begin slot_row = 2'd1; slot_column = 3'd4; end
+      4'd9: begin slot_row = 2'd2; slot_column = 3'd2; end
+      4'd10: begin slot_row = 2'd2; slot_column = 3'd3; end
+      4'd11: begin slot_row = 2'd2; slot_column = 3'd4; end
+      4'd12: begin slot_row = 2'd3; slot_column = 3'd3; end
+      default: begin slot_row = 2'd3; slot_column = 3'd4; end
+    endcase
+  end
+
+  // pass 0 is the lead-in; pivot p works on rows p to 3 in pass p + 1 and on rows above p in the next
+  always_comb begin
+    if (3'(slot_row) + 3'd1 >= solve_pass) begin
+      pivot = 4'(solve_pass) - 4'sd1;
+    end else if (3'(slot_row) + 3'd2 < solve_pass) begin
+      pivot = 4'(solve_pass) - 4'sd2;
+    end else begin
+      pivot = -4'sd1;
+    end
+    slot_live = ring_solve && (state == S_SOLVE) && (pivot >= 4'sd0) && (pivot < (four ? 4'sd4 : 4'sd2))
+             && (four || (slot_row < 2'd2))
+             && ((slot_column == 3'd4) || (slot_column < (four ? 3'd4 : 3'd2)));
+    next_kind      = K_NONE;
+    normalize_load = 1'b0;
+    if (slot_live) begin
+      if (4'(slot_row) == pivot) begin
+        if (4'(slot_column) > pivot) begin
+          next_kind      = K_PIVOT;
+          normalize_load = 1'b1;
+        end
+      end else if (4'(slot_row) > pivot) begin
+        next_kind = K_BELOW;
+      end else if (4'(slot_column) == pivot) begin
+        normalize_load = 1'b1;
+      end else if (4'(slot_column) > pivot) begin
+        next_kind = K_ABOVE;
       end
     end
   end
 
-  assign recip_start = op_issue && (op_kind == OP_RCP);
+  // pivots pass position 1 two cycles after their last update, d0 starts at position 3
+  always_comb begin
+    capture          = 1'b0;
+    pivot_test       = 1'b0;
+    diagonal_load    = 1'b0;
+    diagonal_compare = 1'b0;
+    normalize_source = 2'd0;
+    if ((state == S_SOLVE) && ring_solve) begin
+      case (solve_count)
+        7'd0: begin capture = 1'b1; normalize_source = 2'd2; end
+        7'd3: diagonal_load = 1'b1;
+        7'd7: diagonal_compare = four;
+        7'd10: diagonal_compare = four;
+        7'd12: begin diagonal_compare = 1'b1; pivot_test = 1'b1; end
+        7'd17: begin capture = 1'b1; pivot_test = 1'b1; normalize_source = 2'd1; end
+        7'd35: begin capture = four; pivot_test = four; normalize_source = 2'd1; end
+        7'd52: begin capture = four; pivot_test = four; normalize_source = 2'd1; end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    case (normalize_source)
+      2'd1: normalize_in = ring[1];
+      2'd2: normalize_in = ring[3];
+      default: normalize_in = ring[10];
+    endcase
+  end
+
+  est_normalize u_normalize (
+    .value    (normalize_in),
+    .mantissa (normalize_mantissa),
+    .exponent (normalize_exponent)
+  );
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot_failed <= 1'b0;
+    end else if (state == S_START) begin
+      pivot_failed <= 1'b0;
+    end else if (pivot_test && !((ring[1] > (largest_diagonal >>> 10)) && (ring[1] >= PIVOT_FLOOR))) begin
+      pivot_failed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (diagonal_load || (diagonal_compare && (ring[1] > largest_diagonal))) begin
+      largest_diagonal <= ring[1];
+    end
+  end
+
+  // operands of the solve
+  always_ff @(posedge gclk) begin
+    if (normalize_load) begin
+      held_mantissa <= normalize_mantissa;
+      held_exponent <= normalize_exponent;
+    end
+    if ((issue_kind == K_PIVOT) && (issue_column != 3'd4)) begin
+      raw_mantissa[issue_column[1:0]] <= held_mantissa;
+      raw_exponent[issue_column[1:0]] <= held_exponent;
+    end
+  end
+
+  always_comb begin
+    if (issue_kind == K_BELOW) begin
+      solve_a_mantissa = raw_mantissa[issue_row];
+      solve_a_exponent = raw_exponent[issue_row];
+    end else begin
+      solve_a_mantissa = held_mantissa;
+      solve_a_exponent = held_exponent;
+    end
+    if (issue_kind == K_PIVOT) begin
+      solve_b_mantissa = recip_mantissa;
+      solve_b_exponent = recip_exponent;
+    end else begin
+      solve_b_mantissa = step_mantissa[issue_column];
+      solve_b_exponent = step_exponent[issue_column];
+    end
+  end
+
+  // scaled pivot-row entries rounded to 16 bits, for the rows that follow
+  always_comb begin
+    narrow_high = a_raw_product[30] != a_raw_product[29];
+    if (narrow_high) begin
+      narrow_rounded  = 17'(a_raw_product >>> 15) + 17'(a_raw_product[14]);
+      narrow_exponent = 7'(a_shift_stage) + 7'sd15;
+    end else begin
+      narrow_rounded  = 17'(a_raw_product >>> 14) + 17'(a_raw_product[13]);
+      narrow_exponent = 7'(a_shift_stage) + 7'sd14;
+    end
+    if (narrow_rounded[16] != narrow_rounded[15]) begin
+      narrow_mantissa = 16'sh7fff;
+    end else begin
+      narrow_mantissa = narrow_rounded[15:0];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if ((a_operation_stage[0] == A_WRITE) && (a_target_stage != 3'd0)) begin
+      step_mantissa[a_target_stage] <= narrow_mantissa;
+      step_exponent[a_target_stage] <= narrow_exponent;
+    end
+  end
 
   est_reciprocal u_reciprocal (
     .clk      (gclk),
     .rst_n    (rst_n),
-    .start    (recip_start),
-    .divisor  (solve_a_mantissa),
-    .busy     (recip_busy),
+    .start    (capture),
+    .divisor  (normalize_mantissa),
     .done     (recip_done),
     .quotient (recip_quotient)
   );
 
-  // reciprocal of m 2^e is q 2^(27-e) in the same 2^-28 units
+  // reciprocal of m 2^e is q 2^(19-e) in ring units
   always_ff @(posedge gclk) begin
-    if (recip_start) begin
-      recip_dest             <= op_dest[0];
-      recip_pending_exponent <= solve_a_exponent;
+    if (capture) begin
+      recip_pending_exponent <= 7'sd19 - 7'(normalize_exponent);
     end
     if (recip_done) begin
-      recip_mantissa[recip_dest] <= recip_quotient;
-      recip_exponent[recip_dest] <= 7'sd27 - 7'(recip_pending_exponent);
+      recip_mantissa <= recip_quotient;
+      recip_exponent <= recip_pending_exponent;
     end
   end
 
-  // largest diagonal entry for the pivot test
+  // steps in ring units: x0 and x2 in chips, x1 and x3 plain
   always_comb begin
-    diagonal_pair = (acc[U00] > acc[U11]) ? acc[U00] : acc[U11];
-    diagonal_rest = (acc[U22] > acc[U33]) ? acc[U22] : acc[U33];
-  end
-
-  always_ff @(posedge gclk) begin
-    if (state == S_SOLVE_INIT) begin
-      if (four && (diagonal_rest > diagonal_pair)) begin
-        largest_diagonal <= diagonal_rest;
-      end else begin
-        largest_diagonal <= diagonal_pair;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      program_done <= 1'b0;
-    end else if (state == S_SOLVE_INIT) begin
-      program_done <= 1'b0;
-    end else if (op_issue && op_last) begin
-      program_done <= 1'b1;
-    end
-  end
-
-  // steps: x0 and x2 in chips, x1 and x3 plain, all 2^-28
-  always_comb begin
-    tau_next      = 21'(tau) + 21'((acc[V0] + 40'sd2048) >>> 12);
-    amp_los_next  = 17'(amp_los) + 17'((acc[V1] + 40'sd8192) >>> 14);
-    delay_next    = 21'(delay) + 21'((acc[V2] + 40'sd2048) >>> 12);
-    amp_refl_next = 17'(amp_refl) + 17'((acc[V3] + 40'sd8192) >>> 14);
+    tau_next      = 21'(tau) + 21'((ring[7] + 32'sd128) >>> 8);
+    amp_los_next  = 17'(amp_los) + 17'((ring[3] + 32'sd512) >>> 10);
+    delay_next    = 21'(delay) + 21'((ring[0] + 32'sd128) >>> 8);
+    amp_refl_next = 17'(amp_refl) + 17'((ring[12] + 32'sd512) >>> 10);
     tau_sat       = (tau_next > 21'sd524287) ? 20'sd524287 : (tau_next < -21'sd524288) ? -20'sd524288 : tau_next[19:0];
     delay_sat     = (delay_next > 21'sd524287) ? 20'sd524287 : (delay_next < -21'sd524288) ? -20'sd524288 : delay_next[19:0];
     amp_los_sat   = (amp_los_next > 17'sd32767) ? 16'sd32767 : (amp_los_next < -17'sd32768) ? -16'sd32768 : amp_los_next[15:0];
     amp_refl_sat  = (amp_refl_next > 17'sd32767) ? 16'sd32767 : (amp_refl_next < -17'sd32768) ? -16'sd32768 : amp_refl_next[15:0];
-    converged       = (acc[V0] < STEP_LIMIT) && (acc[V0] > -STEP_LIMIT);
+    converged       = (ring[7] < STEP_LIMIT) && (ring[7] > -STEP_LIMIT);
     reflection_lost = ((amp_refl_sat < B_FLOOR) && (amp_refl_sat > -B_FLOOR)) || (delay_sat < D_LOW) || (delay_sat > D_HIGH);
   end
 
-  // result
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      res_valid    <= 1'b0;
-      res_chan     <= 5'd0;
-      res_epoch    <= 16'd0;
-      res_result   <= 8'd0;
-      res_tau      <= 16'd0;
-      res_amp_los  <= 16'd0;
-      res_delay    <= 16'd0;
-      res_amp_refl <= 16'd0;
-    end else begin
-      if (res_valid && res_ready) begin
-        res_valid <= 1'b0;
-      end
-      if ((state == S_FINISH) && (!res_valid || res_ready)) begin
-        res_valid  <= 1'b1;
-        res_chan   <= fit_chan;
-        res_epoch  <= fit_epoch;
-        res_result <= {2'b00, status, 1'b0, iteration};
-        if (status == 2'd2) begin
-          res_tau      <= 16'd0;
-          res_amp_los  <= 16'd0;
-          res_delay    <= 16'd0;
-          res_amp_refl <= 16'd0;
-        end else begin
-          res_tau      <= rounded_tau(tau);
-          res_amp_los  <= amp_los;
-          res_delay    <= (status == 2'd0) ? rounded_delay(delay) : 16'd0;
-          res_amp_refl <= (status == 2'd0) ? amp_refl : 16'd0;
-        end
-      end
-    end
-  end
-
+  // result, held until taken
   function automatic logic [15:0] rounded_tau(input logic signed [19:0] value);
     logic signed [20:0] rounded;
     rounded = (21'(value) + 21'sd8) >>> 4;
@@ -1084,6 +989,25 @@ module estimator (
       return rounded[15:0];
     end
   endfunction
+
+  always_comb begin
+    res_valid    = (state == S_FINISH);
+    res_chan     = fit_chan;
+    res_epoch    = fit_epoch;
+    res_result   = {2'b00, status, 1'b0, iteration};
+    res_tau      = 16'd0;
+    res_amp_los  = 16'd0;
+    res_delay    = 16'd0;
+    res_amp_refl = 16'd0;
+    if (status != 2'd2) begin
+      res_tau     = rounded_tau(tau);
+      res_amp_los = amp_los;
+    end
+    if (status == 2'd0) begin
+      res_delay    = rounded_delay(delay);
+      res_amp_refl = amp_refl;
+    end
+  end
 
   // statistics
   always_ff @(posedge core_clk or negedge rst_n) begin
