@@ -112,16 +112,16 @@ module anticosti (
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic                  rx_write;
-  logic [5:0]            rx_write_entry;
+  logic [4:0]            rx_write_entry;
   logic                  rx_full;
   logic                  rx_empty;
-  logic [5:0]            rx_entry;
+  logic [4:0]            rx_entry;
   logic                  rx_ready;
   logic                  short_epochs;
   logic                  status_request;
   logic                  status_taken;
   logic                  report_busy;
-  logic [87:0]           status_report;
+  logic [84:0]           status_report;
   logic                  hist_request;
   logic [1:0]            hist_lane;
   logic [7:0]            hist_word;
@@ -413,7 +413,7 @@ module anticosti (
   );
 
   async_fifo #(
-    .WIDTH     (6),
+    .WIDTH     (5),
     .ADDR_BITS (6)
   ) u_rx_fifo (
     .wr_clk   (host_clock),

@@ -6,7 +6,7 @@ module host_rx (
   input  logic [3:0] rx_data,
   input  logic       fifo_full,
   output logic       fifo_write,
-  output logic [5:0] fifo_entry
+  output logic [4:0] fifo_entry
 );
 
   logic       core_ready_sync;
@@ -40,10 +40,11 @@ module host_rx (
     end
   end
 
-  // entries are {start, end, nibble}, and an end entry carries the lost flag in bit 0
+  // entries are {end, nibble}, and an end entry carries the lost flag in bit 0.
+  // A packet's first entry is always its first nibble or its end, so no start flag is sent.
   always_comb begin
     fifo_write       = 1'b0;
-    fifo_entry       = 6'd0;
+    fifo_entry       = 5'd0;
     lost_next        = lost;
     end_pending_next = end_pending;
     end_lost_next    = end_lost;
@@ -51,7 +52,7 @@ module host_rx (
     if (listening) begin
       if (end_pending && !fifo_full) begin
         fifo_write       = 1'b1;
-        fifo_entry       = {2'b01, 3'b000, end_lost};
+        fifo_entry       = {1'b1, 3'b000, end_lost};
         end_pending_next = 1'b0;
       end
       if (frame_in) begin
@@ -60,7 +61,7 @@ module host_rx (
         end else begin
           lost_next  = packet_lost;
           fifo_write = !packet_lost;
-          fifo_entry = {!frame_seen, 1'b0, data_in};
+          fifo_entry = {1'b0, data_in};
         end
       end else if (frame_seen) begin
         if (fifo_full || end_pending) begin
@@ -68,7 +69,7 @@ module host_rx (
           end_lost_next    = lost || end_pending;
         end else begin
           fifo_write = 1'b1;
-          fifo_entry = {2'b01, 3'b000, lost};
+          fifo_entry = {1'b1, 3'b000, lost};
         end
       end
     end

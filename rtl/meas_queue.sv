@@ -10,7 +10,7 @@ module meas_queue
   output logic             mark_lost,
 
   input  logic             status_request,
-  input  logic [87:0]      status_report,
+  input  logic [84:0]      status_report,
   output logic             status_taken,
   input  logic             debug_busy,
   output logic             report_busy,
@@ -66,11 +66,11 @@ module meas_queue
 
   logic        full;
   logic        push;
-  logic [2:0]  push_kind;
-  logic [95:0] push_payload;
   logic        take_mark;
   logic        take_status;
   logic        take_dump;
+  logic        take_fit;
+  logic        take_lane;
   logic        lanes_open;
   logic [1:0]  lane_last;
   logic [1:0]  lane_pick;
@@ -84,12 +84,15 @@ module meas_queue
   logic [31:0] pick_pq;
   logic [23:0] prompt_i;
   logic [23:0] prompt_q;
+  logic [2:0]  incoming_kind;
+  logic [92:0] incoming;
 
   logic [2:0]  kind_store [8];
-  logic [95:0] payload_store [8];
-  logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
+  logic [92:0] payload_store [8];
+  logic [7:0]  write_select;
+  logic [7:0]  read_select;
   logic [3:0]  count;
+  logic [92:0] head_body;
 
   // time mark from the sample domain
   sync_2ff u_mark_toggle (
@@ -153,7 +156,9 @@ module meas_queue
   assign take_status = !full && !mark_valid && status_pending;
   assign take_dump = !full && !mark_valid && !status_pending && dump_valid;
   assign res_ready = !full && !mark_valid && !status_pending && !dump_valid;
+  assign take_fit = res_ready && res_valid;
   assign lanes_open = res_ready && !res_valid;
+  assign take_lane = lanes_open && lane_found;
   assign status_taken = take_status;
   assign dump_taken = take_dump;
 
@@ -171,7 +176,7 @@ module meas_queue
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      evt_ready[k] = lanes_open && lane_found && lane_pick == 2'(k);
+      evt_ready[k] = take_lane && lane_pick == 2'(k);
     end
   end
 
@@ -197,25 +202,26 @@ module meas_queue
 
   assign lane_channel = 5'(lane_pick) * 5'd6 + 5'(pick_chan);
 
-  // payloads are left-aligned, the most significant nibble goes first
+  // one incoming word without the payload's top three bits, which only a time mark uses.
+  // A time mark keeps them in the low bits instead, which its packet never sends.
+  assign push = take_mark || take_status || take_dump || take_fit || take_lane;
+
   always_comb begin
-    push = 1'b1;
     if (take_mark) begin
-      push_kind    = KIND_TIME_MARK;
-      push_payload = {mark_value, 64'd0};
+      incoming_kind = KIND_TIME_MARK;
+      incoming      = {mark_value[28:0], 61'd0, mark_value[31:29]};
     end else if (take_status) begin
-      push_kind    = KIND_STATUS;
-      push_payload = {status_report, 8'd0};
+      incoming_kind = KIND_STATUS;
+      incoming      = {status_report, 8'd0};
     end else if (take_dump) begin
-      push_kind    = KIND_HIST_DATA;
-      push_payload = {6'd0, dump_lane, dump_word, dump_data, 16'd0};
-    end else if (res_ready && res_valid) begin
-      push_kind    = KIND_FIT;
-      push_payload = {3'd0, res_chan, res_epoch, res_result, res_tau, res_amp_los, res_delay, res_amp_refl};
+      incoming_kind = KIND_HIST_DATA;
+      incoming      = {3'd0, dump_lane, dump_word, dump_data, 16'd0};
+    end else if (take_fit) begin
+      incoming_kind = KIND_FIT;
+      incoming      = {res_chan, res_epoch, res_result, res_tau, res_amp_los, res_delay, res_amp_refl};
     end else begin
-      push         = lanes_open && lane_found;
-      push_kind    = KIND_PROMPT;
-      push_payload = {3'd0, lane_channel, pick_epoch, 5'd0, pick_flags, prompt_i, prompt_q, 16'd0};
+      incoming_kind = KIND_PROMPT;
+      incoming      = {lane_channel, pick_epoch, 5'd0, pick_flags, prompt_i, prompt_q, 16'd0};
     end
   end
 
@@ -225,46 +231,56 @@ module meas_queue
       req_valid <= 1'b0;
       lane_last <= 2'd3;
     end else begin
-      req_valid <= |evt_ready && pick_flags[2];
-      if (|evt_ready) begin
+      req_valid <= take_lane && pick_flags[2];
+      if (take_lane) begin
         lane_last <= lane_pick;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (|evt_ready) begin
+    if (take_lane) begin
       req_chan  <= lane_channel;
       req_epoch <= pick_epoch;
     end
   end
 
-  // eight entries
+  // eight entries, written by a one-hot pointer and read through one and-or mux
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer  <= 3'd0;
-      count         <= 4'd0;
+      write_select <= 8'd1;
+      read_select  <= 8'd1;
+      count        <= 4'd0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_select <= {write_select[6:0], write_select[7]};
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_select <= {read_select[6:0], read_select[7]};
       end
       count <= count + 4'(push) - 4'(pop);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (push) begin
-      kind_store[write_pointer]    <= push_kind;
-      payload_store[write_pointer] <= push_payload;
+    for (int k = 0; k < 8; k++) begin
+      if (push && write_select[k]) begin
+        kind_store[k]    <= incoming_kind;
+        payload_store[k] <= incoming;
+      end
+    end
+  end
+
+  always_comb begin
+    head_kind = 3'd0;
+    head_body = 93'd0;
+    for (int k = 0; k < 8; k++) begin
+      head_kind = head_kind | {3{read_select[k]}} & kind_store[k];
+      head_body = head_body | {93{read_select[k]}} & payload_store[k];
     end
   end
 
   assign head_valid = count != 4'd0;
-  assign head_kind = kind_store[read_pointer];
-  assign head_payload = payload_store[read_pointer];
+  assign head_payload = {head_kind == KIND_TIME_MARK ? head_body[2:0] : 3'd0, head_body};
 
 endmodule

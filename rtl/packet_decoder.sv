@@ -5,7 +5,7 @@ module packet_decoder
   input  logic        rst_n,
 
   input  logic        rx_empty,
-  input  logic [5:0]  rx_entry,
+  input  logic [4:0]  rx_entry,
   output logic        rx_ready,
 
   output logic [3:0]  cfg_valid,
@@ -37,6 +37,7 @@ module packet_decoder
   logic [4:0]  nibble_count;
   logic [87:0] fields;
 
+  logic        expect_start;
   logic        entry_start;
   logic        entry_end;
   logic [3:0]  entry_nibble;
@@ -52,8 +53,8 @@ module packet_decoder
   logic        length_bad;
   logic        packet_ok;
 
-  assign entry_start = rx_entry[5];
   assign entry_end = rx_entry[4];
+  assign entry_start = expect_start && !entry_end;
   assign entry_nibble = rx_entry[3:0];
 
   // a packet end waits until every target of a command is free
@@ -84,19 +85,20 @@ module packet_decoder
   always_comb begin
     case (packet_type)
       PKT_CHAN_CTRL: begin
-        channel      = fields[15:8];
-        channel_word = {72'd0, fields[7:0]};
+        channel = fields[15:8];
       end
       PKT_CODE_PHASE: begin
-        channel      = fields[87:80];
-        channel_word = fields[79:0];
+        channel = fields[87:80];
       end
       default: begin
-        channel      = fields[39:32];
-        channel_word = {48'd0, fields[31:0]};
+        channel = fields[39:32];
       end
     endcase
   end
+
+  assign channel_word[79:32] = packet_type == PKT_CODE_PHASE ? fields[79:32] : 48'd0;
+  assign channel_word[31:8] = packet_type == PKT_CHAN_CTRL ? 24'd0 : fields[31:8];
+  assign channel_word[7:0] = fields[7:0];
 
   assign channel_bad = channel >= 8'(CHANNELS);
 
@@ -119,12 +121,14 @@ module packet_decoder
   assign length_bad = nibble_count < 5'd2 || nibble_count != packet_length;
   assign packet_ok = take && entry_end && !entry_nibble[0] && packet_length != 5'd0 && !length_bad;
 
-  // packet assembly
+  // packet assembly, the entry after an end starts a packet
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      expect_start <= 1'b1;
       packet_type  <= 8'd0;
       nibble_count <= 5'd0;
     end else if (take) begin
+      expect_start <= entry_end;
       if (entry_end) begin
         nibble_count <= 5'd0;
       end else if (entry_start) begin
@@ -141,13 +145,10 @@ module packet_decoder
     end
   end
 
+  // no clear at a packet start, because a packet of the right length refills every bit that it uses
   always_ff @(posedge core_clk) begin
     if (take && !entry_end) begin
-      if (entry_start) begin
-        fields <= 88'd0;
-      end else if (nibble_count != 5'd1) begin
-        fields <= {fields[83:0], entry_nibble};
-      end
+      fields <= {fields[83:0], entry_nibble};
     end
   end
 

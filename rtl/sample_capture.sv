@@ -52,12 +52,10 @@ module sample_capture (
     end
   end
 
-  // packing, earliest sample in the low byte
+  // packing, earliest sample in the low byte, without an enable because seven shifts refill it before the first word
   always_ff @(posedge sample_clk) begin
-    if (live) begin
-      pack_l1 <= {pin_l1, pack_l1[55:8]};
-      pack_l2 <= {pin_l2, pack_l2[55:8]};
-    end
+    pack_l1 <= {pin_l1, pack_l1[55:8]};
+    pack_l2 <= {pin_l2, pack_l2[55:8]};
     if (word_end) begin
       word_l1 <= {pin_l1, pack_l1};
       word_l2 <= {pin_l2, pack_l2};

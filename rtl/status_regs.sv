@@ -16,7 +16,7 @@ module status_regs (
   input  logic [23:0] busy_cycles,
 
   input  logic        report_taken,
-  output logic [87:0] report
+  output logic [84:0] report
 );
 
   logic [3:0]       busy_in;
@@ -78,6 +78,6 @@ module status_regs (
     end
   end
 
-  assign report = {3'd0, errors, epoch, round_max, fit_cycles_max, busy_cycles};
+  assign report = {errors, epoch, round_max, fit_cycles_max, busy_cycles};
 
 endmodule
