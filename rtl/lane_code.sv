@@ -34,16 +34,17 @@ module lane_code
   logic [STAGES-1:0] line_filled;
 
   logic [32:0] phase_sum;
-  logic [41:0] state_next;
-  logic        chip_next;
-  logic        filled_next;
+  logic        carry;
+  logic [41:0] state_advanced;
+  logic        chip_in;
+  logic        filled_in;
 
-  // generator advance by one chip
   logic [9:0]  g1;
   logic [9:0]  g2;
   logic [26:0] cm;
   logic [13:0] cm_count;
   logic        cl_slot;
+  logic        reload;
   logic [26:0] cm_shifted;
 
   assign g1 = state[9:0];
@@ -51,48 +52,51 @@ module lane_code
   assign cm = state[26:0];
   assign cm_count = state[40:27];
   assign cl_slot = state[41];
+  assign reload = (cm_count >= 14'd10229);
 
-  // modular register: stage 27 feeds stage 1 and the listed stages
+  // modular register: bit 0 is the output, which enters bit 26 and the tap stages
   always_comb begin
-    cm_shifted[0] = cm[26];
-    for (int i = 1; i < 27; i++) begin
+    cm_shifted[26] = cm[0];
+    for (int i = 0; i < 26; i++) begin
       case (i + 1)
-        3, 4, 5, 6, 9, 11, 13, 16, 19, 21, 24: cm_shifted[i] = cm[i - 1] ^ cm[26];
-        default:                               cm_shifted[i] = cm[i - 1];
+        3, 4, 5, 6, 9, 11, 13, 16, 19, 21, 24: cm_shifted[i] = cm[i + 1] ^ cm[0];
+        default:                               cm_shifted[i] = cm[i + 1];
       endcase
+    end
+  end
+
+  // generator advance by one chip
+  always_comb begin
+    state_advanced = state;
+    if (!band) begin
+      state_advanced[9:0] = {g1[8:0], g1[2] ^ g1[9]};
+      state_advanced[19:10] = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
+    end else if (cl_slot) begin
+      state_advanced[41] = 1'b0;
+    end else begin
+      state_advanced[41] = 1'b1;
+      if (reload) begin
+        state_advanced[26:0] = select;
+        state_advanced[40:27] = '0;
+      end else begin
+        state_advanced[26:0] = cm_shifted;
+        state_advanced[40:27] = cm_count + 14'd1;
+      end
     end
   end
 
   assign phase_sum = {1'b0, phase} + {1'b0, rate};
 
-  always_comb begin
-    state_next = state;
-    if (phase_sum[32]) begin
-      if (!band) begin
-        state_next[9:0] = {g1[8:0], g1[2] ^ g1[9]};
-        state_next[19:10] = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
-      end else if (cl_slot) begin
-        state_next[41] = 1'b0;
-      end else begin
-        state_next[41] = 1'b1;
-        if (cm_count == 14'd10229) begin
-          state_next[26:0] = select;
-          state_next[40:27] = '0;
-        end else begin
-          state_next[26:0] = cm_shifted;
-          state_next[40:27] = cm_count + 14'd1;
-        end
-      end
-    end
-  end
-
+  // The carry of one sample advances the generator in the next cycle, so the
+  // chip into the delay line looks ahead through a pending advance. This keeps
+  // the output chip of each sample ahead of its own advance.
   always_comb begin
     if (!band) begin
-      chip_next = state_next[9] ^ state_next[19];
-      filled_next = 1'b1;
+      chip_in = carry ? (g1[8] ^ g2[8]) : (g1[9] ^ g2[9]);
+      filled_in = 1'b1;
     end else begin
-      chip_next = state_next[26];
-      filled_next = ~state_next[41];
+      chip_in = (carry && !cl_slot) ? (reload ? select[0] : cm[1]) : cm[0];
+      filled_in = ~(cl_slot ^ carry);
     end
   end
 
@@ -108,10 +112,12 @@ module lane_code
     else if (step)
       phase <= phase_sum[31:0];
 
+    carry <= step & phase_sum[32];
+
     if (load_state)
       state <= load_data[41:0];
-    else if (step)
-      state <= state_next;
+    else if (carry)
+      state <= state_advanced;
 
     if (clear_line) begin
       line_chip <= '0;
@@ -128,8 +134,8 @@ module lane_code
         end
       end
     end else if (step) begin
-      line_chip <= {line_chip[STAGES-2:0], chip_next};
-      line_filled <= {line_filled[STAGES-2:0], filled_next};
+      line_chip <= {line_chip[STAGES-2:0], chip_in};
+      line_filled <= {line_filled[STAGES-2:0], filled_in};
     end
   end
 
