@@ -1,0 +1,30 @@
+TOP_WORK = $(BUILD)/flow_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/anticosti/base
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/anticosti/base
+TOP_SDC = $(PROJECT_ROOT)/constraints/anticosti.sdc
+top = $(call orfs,anticosti,$(TOP_WORK),LANE_VIEWS=$(LANE_VIEWS) $(1))
+top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),LANE_VIEWS=$(LANE_VIEWS) $(3))
+
+.PHONY: top-synth top-floorplan top-place top-early top-check-design top-picture top-clean
+
+top-synth:
+	$(call top,synth)
+
+top-floorplan:
+	$(call top,floorplan)
+
+top-place:
+	$(call top,place)
+	$(call top_script,$(FLOW_LIB)/report_timing.tcl,3_report_timing,REPORT_ODB=3_place.odb)
+
+top-check-design:
+	$(call top_script,$(FLOW_LIB)/check_design.tcl,3_check_design,CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(TOP_SDC))
+
+top-early:
+	cd $(PROJECT_ROOT) && signoff run signoff/anticosti.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
+
+top-picture:
+	$(call top_script,$(PROJECT_ROOT)/flow/anticosti/picture.tcl,3_picture,PICTURE_ODB=3_place.odb PICTURE=$(TOP_WORK)/anticosti_placed.png)
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/early
