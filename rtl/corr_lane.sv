@@ -169,8 +169,8 @@ module corr_lane
   logic [4:0]  issue_index;
   logic [63:0] save_data;
 
-  logic signed [17:0] dump_i;
-  logic signed [17:0] dump_q;
+  logic signed [16:0] dump_i;
+  logic signed [16:0] dump_q;
   logic [31:0] sum_i;
   logic [31:0] sum_q;
   logic        shape_word_valid;
@@ -506,8 +506,9 @@ module corr_lane
     endcase
   end
 
-  assign sum_i = (write_only ? 32'd0 : acc_rdata[31:0]) + 32'(dump_i);
-  assign sum_q = (write_only ? 32'd0 : acc_rdata[63:32]) + 32'(dump_q);
+  // the write-only choice comes after the adder, off its carry path
+  assign sum_i = write_only ? 32'(dump_i) : acc_rdata[31:0] + 32'(dump_i);
+  assign sum_q = write_only ? 32'(dump_q) : acc_rdata[63:32] + 32'(dump_q);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin

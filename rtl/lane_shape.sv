@@ -47,13 +47,11 @@ module lane_shape
   typedef enum logic [3:0] {
     IDLE,
     ABSOLUTE,
-    MAXIMUM,
     LENGTH,
     DECIDE,
     SHIFT_I,
     SHIFT_Q,
     SQUARE_I,
-    SQUARE_Q,
     SQUARE_SUM,
     DIVIDE,
     WAIT_TAPS,
@@ -79,26 +77,34 @@ module lane_shape
   logic signed [31:0] prompt_q;
   logic [31:0] abs_i;
   logic [31:0] abs_q;
-  logic [31:0] magnitude;
+  logic [31:0] abs_either;
   logic [5:0]  length;
   logic [5:0]  length_next;
 
   logic signed [11:0] pi;
   logic signed [11:0] pq;
-  logic signed [13:0] ti;
-  logic signed [13:0] tq;
+  logic signed [13:0] operand_tap;
+  logic signed [11:0] operand_prompt;
   logic signed [25:0] n_part;
   logic signed [26:0] n;
-  logic [23:0] remainder;
-  logic [24:0] trial;
+  logic signed [23:0] remainder;
+  logic signed [24:0] trial;
   logic [17:0] r;
   logic [4:0]  div_count;
 
+  logic signed [19:0] product_low;
+  logic signed [19:0] product_high;
   logic signed [25:0] product;
   logic signed [32:0] part_low;
   logic signed [31:0] part_high;
-  logic signed [36:0] prod_lo;
-  logic signed [36:0] prod_hi;
+  logic signed [27:0] prod_lo;
+  logic signed [36:0] term_low;
+  logic signed [36:0] term_high;
+  logic signed [36:0] term_last;
+  logic [1:0]  low_carry;
+  logic signed [22:0] high_sum;
+  logic signed [22:0] scaled_high;
+  logic [1:0]  scaled_carry;
   logic signed [15:0] shape;
   logic [63:0] word_new;
   logic [63:0] word_smooth;
@@ -112,13 +118,9 @@ module lane_shape
 
   logic signed [31:0] shift_in;
   logic signed [13:0] shift_out;
-  logic        select_i;
-  logic signed [13:0] mult_a;
-  logic signed [11:0] mult_b;
-  logic [8:0]  r_part;
-  logic signed [36:0] part_sum;
+  logic [8:0]  r_half;
+  logic signed [27:0] part_shifted;
 
-  logic signed [45:0] full;
   logic signed [22:0] scaled;
   logic signed [15:0] shape_next;
   logic signed [15:0] old_smooth;
@@ -148,19 +150,17 @@ module lane_shape
     state_next = state;
     case (state)
       IDLE:      if (word_valid & word_prompt) state_next = ABSOLUTE;
-      ABSOLUTE:  state_next = MAXIMUM;
-      MAXIMUM:   state_next = LENGTH;
+      ABSOLUTE:  state_next = LENGTH;
       LENGTH:    state_next = DECIDE;
       DECIDE:    state_next = (partial | weak_epoch) ? REPORT : SHIFT_I;
       SHIFT_I:   state_next = SHIFT_Q;
       SHIFT_Q:   state_next = SQUARE_I;
-      SQUARE_I:  state_next = SQUARE_Q;
-      SQUARE_Q:  state_next = SQUARE_SUM;
+      SQUARE_I:  state_next = SQUARE_SUM;
       SQUARE_SUM: state_next = DIVIDE;
       DIVIDE:    if (div_count == 5'd17) state_next = WAIT_TAPS;
       WAIT_TAPS: if (word_valid) state_next = STREAM;
       STREAM:    if (slot == 6'(LAST_SLOT) && !phase) state_next = REPORT;
-      REPORT:    if (!evt_valid || evt_ready) state_next = IDLE;
+      REPORT:    state_next = IDLE;
       default:   state_next = IDLE;
     endcase
     if (abort) state_next = IDLE;
@@ -191,7 +191,8 @@ module lane_shape
     end
   end
 
-  assign busy = (state != IDLE);
+  // a new epoch is taken only once the last event is gone, so the event reads the working registers
+  assign busy = (state != IDLE) | evt_valid;
   assign go = (state == WAIT_TAPS);
   assign skip = (state == REPORT);
   assign hist_next_stream = (state_next == STREAM);
@@ -211,10 +212,13 @@ module lane_shape
   end
 
   // weak test and normalization length
+  // the larger magnitude has the bit length of the two ored, and is below the floor when both are
+  assign abs_either = abs_i | abs_q;
+
   always_comb begin
     length_next = '0;
     for (int b = 0; b < 32; b++)
-      if (magnitude[b])
+      if (abs_either[b])
         length_next = 6'(b + 1);
   end
 
@@ -223,11 +227,9 @@ module lane_shape
       abs_i <= prompt_i[31] ? 32'(-prompt_i) : prompt_i;
       abs_q <= prompt_q[31] ? 32'(-prompt_q) : prompt_q;
     end
-    if (state == MAXIMUM)
-      magnitude <= (abs_i > abs_q) ? abs_i : abs_q;
     if (state == LENGTH) begin
       length <= length_next;
-      weak_epoch <= (magnitude < {8'd0, floor_level}) | (magnitude == 32'd0);
+      weak_epoch <= ((abs_i < {8'd0, floor_level}) & (abs_q < {8'd0, floor_level})) | (length_next == 6'd0);
     end
   end
 
@@ -253,65 +255,50 @@ module lane_shape
       shift_out = moved[13:0];
   end
 
-  // shared multipliers, each with a register after it
-  // the squares of the prompt use the tap path, with ti and tq loaded from pi and pq
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      select_i <= 1'b0;
-    else if (stream_now)
-      select_i <= ~phase;
-    else
-      select_i <= (state_next == SQUARE_I);
-  end
+  // shared multipliers, with registered operands and a register after each
+  assign product = 26'(product_low) + (26'(product_high) <<< 6);
 
-  assign mult_a = select_i ? ti : tq;
-  assign mult_b = select_i ? pi : pq;
+  assign part_shifted = 28'((37'(part_low) + (37'(part_high) <<< 5)) >>> 9);
 
-  assign r_part = phase ? r[17:9] : r[8:0];
-  assign part_sum = 37'(part_low) + (37'(part_high) <<< 5);
+  // reciprocal of m, one quotient bit a cycle, without restoring
+  assign trial = remainder[23] ? ({remainder, 1'b0} + {1'b0, n[23:0]}) : ({remainder, 1'b0} - {1'b0, n[23:0]});
 
-  // reciprocal of m, one quotient bit a cycle
-  assign trial = {remainder, 1'b0} - {1'b0, n[23:0]};
-
+  // the squares of the prompt go through the tap path, pi squared in SHIFT_Q and pq squared after it
   always_ff @(posedge gclk) begin
-    if (state == SHIFT_I) begin
+    if (state == SHIFT_I)
       pi <= shift_out[11:0];
-      ti <= shift_out;
-    end else if (stream_now && !phase) begin
-      ti <= shift_out;
-    end
-    if (state == SHIFT_Q) begin
+    if (state == SHIFT_Q)
       pq <= shift_out[11:0];
-      tq <= shift_out;
-    end else if (stream_now && phase) begin
-      tq <= shift_out;
+
+    if (state == SHIFT_I || state == SHIFT_Q) begin
+      operand_tap <= shift_out;
+      operand_prompt <= shift_out[11:0];
+    end else if (stream_now) begin
+      operand_tap <= shift_out;
+      operand_prompt <= phase ? pq : pi;
     end
 
-    product <= mult_a * mult_b;
-    if (state == SQUARE_Q || (stream_now && !phase))
+    product_low <= operand_tap * $signed({1'b0, operand_prompt[5:0]});
+    product_high <= operand_tap * $signed(operand_prompt[11:6]);
+    if (state == SQUARE_I || (stream_now && !phase))
       n_part <= product;
     if (state == SQUARE_SUM || (stream_now && phase))
       n <= 27'(n_part) + 27'(product);
 
     // m stays in n while dividing; it can reach 2^23 when both prompt parts are -2048
+    // a negative remainder stands for the restoring one less m, so the quotient bits are the same
     if (state == SQUARE_SUM)
-      remainder <= 24'h080000;
+      remainder <= 24'sh080000;
     if (state == DIVIDE) begin
-      if (trial[24]) begin
-        remainder <= {remainder[22:0], 1'b0};
-        r <= {r[16:0], 1'b0};
-      end else begin
-        remainder <= trial[23:0];
-        r <= {r[16:0], 1'b1};
-      end
+      remainder <= trial[23:0];
+      r <= {r[16:0], ~trial[24]};
     end
   end
 
   // per-tap stages, two cycles a tap: shift, project, scale in two halves, saturate, smooth
   assign tap_scaled = slot - 6'd3;
   assign lane = slot[1:0];
-  assign full = (46'(prod_hi) <<< 9) + 46'(prod_lo);
-  assign scaled = 23'(full >>> 23);
+  assign scaled = scaled_high + 23'(scaled_carry);
 
   always_comb begin
     if (tap_scaled == 6'(PROMPT))
@@ -328,17 +315,27 @@ module lane_shape
   assign difference = 17'(shape) - 17'(old_smooth);
   assign smooth_next = old_smooth + 16'(difference >>> 3);
 
+  // n times r in two halves of r, the low half ahead and shifted right by 9 bits
+  // the sum shifted right by 14 more bits is kept as its upper part and the carry out of its lower part
+  assign term_low = 37'(part_low);
+  assign term_high = 37'(part_high) <<< 5;
+  assign term_last = 37'(prod_lo);
+  assign low_carry = 2'((16'(term_low[13:0]) + 16'(term_high[13:0]) + 16'(term_last[13:0])) >> 14);
+  assign high_sum = term_low[36:14] + term_high[36:14] + term_last[36:14];
+
   always_ff @(posedge gclk) begin
-    part_low <= n * $signed({1'b0, r_part[4:0]});
-    part_high <= n * $signed({1'b0, r_part[8:5]});
+    r_half <= (stream_now && !phase) ? r[17:9] : r[8:0];
+    part_low <= n * $signed({1'b0, r_half[4:0]});
+    part_high <= n * $signed({1'b0, r_half[8:5]});
     if (stream_now) begin
       if (!phase) begin
-        prod_hi <= part_sum;
+        scaled_high <= high_sum;
+        scaled_carry <= low_carry;
       end else begin
-        prod_lo <= part_sum;
+        prod_lo <= part_shifted;
         shape <= shape_next;
         word_new[16 * lane +: 16] <= shape;
-        word_smooth[16 * lane +: 16] <= empty ? shape : smooth_next;
+        word_smooth[16 * lane +: 16] <= smooth_next;
       end
     end
   end
@@ -378,24 +375,25 @@ module lane_shape
       evt_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
-      if (state == REPORT && state_next == IDLE)
+      if (state == REPORT)
         evt_valid <= 1'b1;
       else if (evt_ready)
         evt_valid <= 1'b0;
-      update_valid <= (state == REPORT) && (state_next == IDLE) && !partial && !weak_epoch;
+      update_valid <= (state == REPORT) && !partial && !weak_epoch;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == REPORT && state_next == IDLE) begin
-      evt_chan <= chan;
-      evt_epoch <= epoch;
+    if (state == REPORT) begin
       evt_flags <= {~partial & ~weak_epoch, weak_epoch, partial};
-      evt_pi <= prompt_i;
-      evt_pq <= prompt_q;
-      update_chan <= chan;
       update_newest <= empty ? 1'b0 : ~newest;
     end
   end
+
+  assign evt_chan = chan;
+  assign evt_epoch = epoch;
+  assign evt_pi = prompt_i;
+  assign evt_pq = prompt_q;
+  assign update_chan = chan;
 
 endmodule

@@ -15,14 +15,15 @@ module lane_taps
 
   input  logic                   dump_load,
   input  logic [4:0]             dump_select,
-  output logic signed [17:0]     dump_i,
-  output logic signed [17:0]     dump_q
+  output logic signed [16:0]     dump_i,
+  output logic signed [16:0]     dump_q
 );
 
   logic gclk;
 
-  logic signed [17:0] sum_i [TAPS];
-  logic signed [17:0] sum_q [TAPS];
+  // 512 samples of at most 80 in magnitude fit in 17 bits
+  logic signed [16:0] sum_i [TAPS];
+  logic signed [16:0] sum_q [TAPS];
 
   // accumulator clock runs only while correlating or clearing
   clock_gate u_gate (
@@ -45,8 +46,8 @@ module lane_taps
         sum_i[k] <= '0;
         sum_q[k] <= '0;
       end else begin
-        sum_i[k] <= sum_i[k] + 18'(add_i);
-        sum_q[k] <= sum_q[k] + 18'(add_q);
+        sum_i[k] <= sum_i[k] + 17'(add_i);
+        sum_q[k] <= sum_q[k] + 17'(add_q);
       end
     end
   end
