@@ -95,11 +95,15 @@ module lane_shape
   logic signed [19:0] product_low;
   logic signed [19:0] product_high;
   logic signed [25:0] product;
-  logic signed [32:0] part_low;
-  logic signed [31:0] part_high;
+  logic [18:0] part_low;
+  logic signed [17:0] part_low_upper;
+  logic [17:0] part_high;
+  logic signed [16:0] part_high_upper;
   logic signed [27:0] prod_lo;
   logic signed [36:0] term_low;
+  logic signed [36:0] term_low_upper;
   logic signed [36:0] term_high;
+  logic signed [36:0] term_high_upper;
   logic signed [36:0] term_last;
   logic [1:0]  low_carry;
   logic signed [22:0] high_sum;
@@ -116,6 +120,7 @@ module lane_shape
   logic [1:0]  lane;
   logic [5:0]  tap_scaled;
 
+  logic [1:0]  shift_source;
   logic signed [31:0] shift_in;
   logic signed [13:0] shift_out;
   logic [8:0]  r_half;
@@ -233,18 +238,28 @@ module lane_shape
     end
   end
 
+  // shifter input chosen a cycle ahead, which keeps the heavily loaded phase off the shifter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      shift_source <= 2'd0;
+    else if (state_next == SHIFT_I)
+      shift_source <= 2'd2;
+    else if (state_next == SHIFT_Q)
+      shift_source <= 2'd3;
+    else
+      shift_source <= {1'b0, stream_now & ~phase};
+  end
+
   // shared shifter, value times 2^(11 - length), saturated to 14 bits
   always_comb begin
     logic signed [42:0] wide;
     logic signed [42:0] moved;
-    if (state == SHIFT_I)
-      shift_in = prompt_i;
-    else if (state == SHIFT_Q)
-      shift_in = prompt_q;
-    else if (phase)
-      shift_in = word_sum[63:32];
-    else
-      shift_in = word_sum[31:0];
+    case (shift_source)
+      2'd0:    shift_in = word_sum[31:0];
+      2'd1:    shift_in = word_sum[63:32];
+      2'd2:    shift_in = prompt_i;
+      default: shift_in = prompt_q;
+    endcase
     wide = {shift_in, 11'd0};
     moved = wide >>> length;
     if (moved > 43'sd8191)
@@ -258,7 +273,7 @@ module lane_shape
   // shared multipliers, with registered operands and a register after each
   assign product = 26'(product_low) + (26'(product_high) <<< 6);
 
-  assign part_shifted = 28'((37'(part_low) + (37'(part_high) <<< 5)) >>> 9);
+  assign part_shifted = 28'((term_low + term_low_upper + term_high + term_high_upper) >>> 9);
 
   // reciprocal of m, one quotient bit a cycle, without restoring
   assign trial = remainder[23] ? ({remainder, 1'b0} + {1'b0, n[23:0]}) : ({remainder, 1'b0} - {1'b0, n[23:0]});
@@ -315,18 +330,22 @@ module lane_shape
   assign difference = 17'(shape) - 17'(old_smooth);
   assign smooth_next = old_smooth + 16'(difference >>> 3);
 
-  // n times r in two halves of r, the low half ahead and shifted right by 9 bits
+  // n times r in two halves of r, each in four parts, the low half ahead and shifted right by 9 bits
   // the sum shifted right by 14 more bits is kept as its upper part and the carry out of its lower part
-  assign term_low = 37'(part_low);
-  assign term_high = 37'(part_high) <<< 5;
+  assign term_low = 37'(signed'({1'b0, part_low}));
+  assign term_low_upper = 37'(part_low_upper) <<< 14;
+  assign term_high = 37'(signed'({1'b0, part_high})) <<< 5;
+  assign term_high_upper = 37'(part_high_upper) <<< 19;
   assign term_last = 37'(prod_lo);
   assign low_carry = 2'((16'(term_low[13:0]) + 16'(term_high[13:0]) + 16'(term_last[13:0])) >> 14);
-  assign high_sum = term_low[36:14] + term_high[36:14] + term_last[36:14];
+  assign high_sum = term_low[36:14] + term_low_upper[36:14] + term_high[36:14] + term_high_upper[36:14] + term_last[36:14];
 
   always_ff @(posedge gclk) begin
     r_half <= (stream_now && !phase) ? r[17:9] : r[8:0];
-    part_low <= n * $signed({1'b0, r_half[4:0]});
-    part_high <= n * $signed({1'b0, r_half[8:5]});
+    part_low <= n[13:0] * r_half[4:0];
+    part_low_upper <= $signed(n[26:14]) * $signed({1'b0, r_half[4:0]});
+    part_high <= n[13:0] * r_half[8:5];
+    part_high_upper <= $signed(n[26:14]) * $signed({1'b0, r_half[8:5]});
     if (stream_now) begin
       if (!phase) begin
         scaled_high <= high_sum;
