@@ -489,7 +489,7 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
 ``CODE_PHASE`` write. A restarted channel:
 
 * starts with an empty code delay line (no replica on any tap until it
-  fills, 2 x (``TAPS`` - 1) samples);
+  fills, 2 x (``TAPS`` - 1) + 1 samples);
 * writes its first block's sums into ``u_acc`` instead of adding them;
 * reports the epoch that contains that block as partial;
 * writes the shape of its first epoch that is neither partial nor weak into
@@ -533,7 +533,7 @@ Per sample, for each enabled channel:
    The prompt tap is ``TAPS/2``, so tap k lies ``(k - TAPS/2) / 8`` chip from
    the prompt at the nominal rate, and tap 0 is the earliest.
 4. Taps. Each tap adds ``(I', Q')`` when its chip is 0 and subtracts it when
-   its chip is 1, into 18-bit I and Q accumulators. A tap whose chip is in an
+   its chip is 1, into 17-bit I and Q accumulators. A tap whose chip is in an
    L2 CL slot, or not yet filled after a restart, adds nothing.
 
 The order within a sample is: the replica of the current delay line is used,

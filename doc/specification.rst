@@ -114,10 +114,10 @@ stages of the two delay-line context words.
 Tap bank
 ~~~~~~~~
 
-The tap bank holds ``TAPS`` complex accumulators, each an 18-bit I and an
-18-bit Q. Each sample adds the wiped sample to a tap, subtracts it or leaves
+The tap bank holds ``TAPS`` complex accumulators, each a 17-bit I and a
+17-bit Q. Each sample adds the wiped sample to a tap, subtracts it or leaves
 the tap unchanged, from the tap's replica chip. Over a block the largest sum is
-512 x 80 = 40,960, below 2\ :sup:`17`, which 18 bits signed hold. The
+512 x 80 = 40,960, below 2\ :sup:`16`, which 17 bits signed hold. The
 bank's clock gate is open only while the lane correlates, and the accumulators
 hold their sums through the dump.
 

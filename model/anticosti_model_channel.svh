@@ -320,8 +320,8 @@ class anticosti_channel;
     logic [63:0] data;
     data = '0;
     for (int s = 32 * index; s < 32 * index + 32 && s < DELAY_STAGES; s++) begin
-      data[2 * (s - 32 * index) + 1] = delay_chip[s];
-      data[2 * (s - 32 * index)] = delay_valid[s];
+      data[2 * (s - 32 * index)] = delay_chip[s];
+      data[2 * (s - 32 * index) + 1] = delay_valid[s];
     end
     return data;
   endfunction
