@@ -165,3 +165,20 @@ set sbuf_l2_x [expr {floor(($core_right - $sbuf_width) / $site_width) * $site_wi
 place_exactly $sbuf_l1 $core_left $sram_y R0
 place_exactly $ref $ref_x $sram_y R0
 place_exactly $sbuf_l2 $sbuf_l2_x $sram_y R0
+
+# The core margin beside the lanes is only a few rows wide. It carries the wires to the pads
+# and the clock trunk, so it gets no logic, which would otherwise pile up there near its pads
+# and fail to legalize. The band's ends and the spine's ends stay open.
+set lane_east_x [expr {$west_x + $lane_width}]
+set lane_top_y [expr {$north_y + $lane_height}]
+foreach region [list \
+  [list $core_left $core_bottom $west_x $band_bottom] \
+  [list $core_left $band_top $west_x $core_top] \
+  [list [expr {$east_x + $lane_width}] $core_bottom $core_right $band_bottom] \
+  [list [expr {$east_x + $lane_width}] $band_top $core_right $core_top] \
+  [list $west_x $core_bottom $lane_east_x $south_y] \
+  [list $east_x $core_bottom [expr {$east_x + $lane_width}] $south_y] \
+  [list $west_x $lane_top_y $lane_east_x $core_top] \
+  [list $east_x $lane_top_y [expr {$east_x + $lane_width}] $core_top]] {
+  create_blockage -region $region
+}
