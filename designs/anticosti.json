@@ -12,6 +12,7 @@
     "rtl/est_normalize.sv",
     "rtl/est_reciprocal.sv",
     "rtl/est_requests.sv",
+    "rtl/est_ring.sv",
     "rtl/est_scale.sv",
     "rtl/estimator.sv",
     "rtl/hist_reader.sv",
