@@ -76,12 +76,14 @@ module estimator (
   localparam logic [1:0] K_BELOW = 2'd2;
   localparam logic [1:0] K_ABOVE = 2'd3;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     S_IDLE,
     S_READ,
     S_START,
     S_TAP,
     S_SOLVE,
+    S_STEP,
+    S_SUM,
     S_UPDATE,
     S_FINISH
   } state_t;
@@ -166,6 +168,28 @@ module estimator (
   logic signed [31:0] head_a;
   logic signed [31:0] head_b;
 
+  // operand registers of the tap schedule, zero when idle
+  logic signed [15:0] a_tap_a;
+  logic signed [15:0] a_tap_b;
+  logic signed [7:0]  a_tap_shift;
+  logic [2:0]         a_tap_operation;
+  logic signed [15:0] b_tap_a;
+  logic signed [15:0] b_tap_b;
+  logic [1:0]         b_tap_operation;
+
+  // accumulate controls, decoded a stage ahead
+  logic a_take_ring;
+  logic a_take_pivot_row;
+  logic a_take_shape;
+  logic a_take_model;
+  logic a_subtract;
+  logic a_to_ring;
+  logic b_take_ring;
+  logic b_take_round;
+  logic b_take_slope;
+  logic b_subtract;
+  logic b_to_ring;
+
   // mac a
   logic signed [15:0] a_operand_a;
   logic signed [15:0] a_operand_b;
@@ -204,10 +228,8 @@ module estimator (
   logic signed [3:0]  pivot;
   logic               slot_live;
   logic               normalize_load;
-  logic [1:0]         normalize_source;
   logic [1:0]         issue_kind;
   logic [1:0]         next_kind;
-  logic [1:0]         issue_row;
   logic [2:0]         issue_column;
   logic signed [31:0] normalize_in;
   logic signed [15:0] normalize_mantissa;
@@ -222,6 +244,13 @@ module estimator (
   logic signed [5:0]  solve_a_exponent;
   logic signed [15:0] solve_b_mantissa;
   logic signed [6:0]  solve_b_exponent;
+  logic               use_held;
+  logic [3:1]         use_raw;
+  logic               use_recip;
+  logic [4:1]         use_step;
+  logic               next_held;
+  logic               next_recip;
+  logic signed [31:0] normalize_value;
   logic               narrow_high;
   logic signed [16:0] narrow_rounded;
   logic signed [15:0] narrow_mantissa;
@@ -248,6 +277,14 @@ module estimator (
   logic signed [15:0] amp_refl_sat;
   logic               converged;
   logic               reflection_lost;
+  logic signed [20:0] step_tau;
+  logic signed [16:0] step_los;
+  logic signed [20:0] step_delay;
+  logic signed [16:0] step_refl;
+  logic signed [19:0] tau_held;
+  logic signed [15:0] amp_los_held;
+  logic signed [19:0] delay_held;
+  logic signed [15:0] amp_refl_held;
 
   // statistics
   logic [15:0] fit_count;
@@ -356,15 +393,23 @@ module estimator (
           end else begin
             cycle <= cycle + 4'd1;
           end
-          if ((slot == 5'(TAPS + 1)) && (cycle == 4'd5)) begin
+          if ((slot == 5'(TAPS + 1)) && (cycle == 4'd7)) begin
             state <= S_SOLVE;
           end
         end
 
         S_SOLVE: begin
           if (solve_count == (four ? SOLVE_DONE_FOUR : SOLVE_DONE_TWO)) begin
-            state <= S_UPDATE;
+            state <= S_STEP;
           end
+        end
+
+        S_STEP: begin
+          state <= S_SUM;
+        end
+
+        S_SUM: begin
+          state <= S_UPDATE;
         end
 
         S_UPDATE: begin
@@ -386,7 +431,7 @@ module estimator (
             if (iteration == 3'd4) begin
               state <= S_FINISH;
             end
-          end else if (!four && (amp_los_sat <= 16'sd0)) begin
+          end else if (!four && (amp_los_held <= 16'sd0)) begin
             status <= 2'd2;
             state  <= S_FINISH;
           end else if (converged || (iteration == 3'd4)) begin
@@ -416,15 +461,15 @@ module estimator (
       amp_refl <= B_START;
     end else if (state == S_UPDATE) begin
       if (!pivot_failed) begin
-        tau     <= tau_sat;
-        amp_los <= amp_los_sat;
+        tau     <= tau_held;
+        amp_los <= amp_los_held;
       end
       if (pivot_failed || reflection_lost || !four) begin
         delay    <= 20'sd0;
         amp_refl <= 16'sd0;
       end else begin
-        delay    <= delay_sat;
-        amp_refl <= amp_refl_sat;
+        delay    <= delay_held;
+        amp_refl <= amp_refl_held;
       end
     end
   end
@@ -537,28 +582,27 @@ module estimator (
     end
   end
 
-  // tap schedule: model products at slot cycles 0 and 1, normal equations at cycles 4 to 8 and 2 to 3 of the next slot
+  // tap schedule, operands registered at the slot cycle given: model products at cycles 0 and 1,
+  // normal equations at cycles 5 to 8 and 2 to 4 of the next slot
   always_comb begin
     tap_model   = (state == S_TAP) && (slot != 5'd0) && (slot <= 5'(TAPS)) && (cycle < 4'd2);
-    tap_early   = (state == S_TAP) && (slot != 5'd0) && (slot <= 5'(TAPS)) && (cycle >= 4'd4);
-    tap_late    = (state == S_TAP) && (slot >= 5'd2) && ((cycle == 4'd2) || (cycle == 4'd3));
-    tap_product = tap_early ? 3'(cycle - 4'd4) : 3'(cycle + 4'd3);
+    tap_early   = (state == S_TAP) && (slot != 5'd0) && (slot <= 5'(TAPS)) && (cycle >= 4'd5);
+    tap_late    = (state == S_TAP) && (slot >= 5'd2) && (cycle >= 4'd2) && (cycle < 4'd5);
+    tap_product = tap_early ? 3'(cycle - 4'd5) : 3'(cycle + 4'd2);
     tap_first   = tap_early ? (slot == 5'd1) : (slot == 5'd2);
   end
 
   // residual and jacobian, ready as the last normal-equation product of the previous tap issues
   function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);
-    if (value > 33'sd32767) begin
-      return 16'sd32767;
-    end else if (value < -33'sd32768) begin
-      return -16'sd32768;
+    if (value[32:15] != {18{value[32]}}) begin
+      return {value[32], {15{!value[32]}}};
     end else begin
       return value[15:0];
     end
   endfunction
 
   always_ff @(posedge gclk) begin
-    if ((state == S_TAP) && (b_operation_stage[1] == B_SLOPE) && (cycle == 4'd2)) begin
+    if ((state == S_TAP) && (b_operation_stage[1] == B_SLOPE) && (cycle == 4'd3)) begin
       slope_partial <= b_sum[31:0];
     end
     if ((state == S_TAP) && (a_operation_stage[1] == A_MODEL)) begin
@@ -574,31 +618,52 @@ module estimator (
   end
 
   // mac a: model and normal equations while accumulating, every solve product
-  always_comb begin
-    a_operand_a = grad_tau;
-    a_operand_b = grad_tau;
-    a_shift     = -8'sd4;
-    a_operation = A_NONE;
-    a_target    = 3'd0;
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_tap_operation <= A_NONE;
+      b_tap_operation <= B_NONE;
+    end else begin
+      a_tap_operation <= A_NONE;
+      b_tap_operation <= B_NONE;
+      if (tap_model) begin
+        a_tap_operation <= (cycle == 4'd0) ? A_MODEL : A_RESIDUAL;
+        b_tap_operation <= B_SLOPE;
+      end else if (tap_early || tap_late) begin
+        a_tap_operation <= tap_first ? A_FIRST : A_ADD;
+        b_tap_operation <= tap_first ? B_FIRST : B_ADD;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    a_tap_a     <= 16'sd0;
+    a_tap_b     <= 16'sd0;
+    a_tap_shift <= 8'sd0;
     if (tap_model) begin
-      a_shift     = 8'sd0;
-      a_operation = (cycle == 4'd0) ? A_MODEL : A_RESIDUAL;
-      a_operand_a = (cycle == 4'd0) ? amp_los : amp_refl;
-      a_operand_b = (cycle == 4'd0) ? value_los : value_refl;
+      a_tap_a <= (cycle == 4'd0) ? amp_los : amp_refl;
+      a_tap_b <= (cycle == 4'd0) ? value_los : value_refl;
     end else if (tap_early || tap_late) begin
-      a_operation = tap_first ? A_FIRST : A_ADD;
+      a_tap_shift <= -8'sd4;
       case (tap_product)
-        3'd0: begin a_operand_a = grad_delay; a_operand_b = residual; end
-        3'd1: begin a_operand_a = grad_refl; a_operand_b = grad_refl; end
-        3'd2: begin a_operand_a = grad_refl; a_operand_b = residual; end
-        3'd3: begin a_operand_a = grad_tau; a_operand_b = grad_tau; end
-        3'd4: begin a_operand_a = grad_tau; a_operand_b = grad_los; end
-        3'd5: begin a_operand_a = grad_tau; a_operand_b = grad_delay; end
-        default: begin a_operand_a = grad_tau; a_operand_b = grad_refl; end
+        3'd0: begin a_tap_a <= grad_delay; a_tap_b <= residual; end
+        3'd1: begin a_tap_a <= grad_refl; a_tap_b <= grad_refl; end
+        3'd2: begin a_tap_a <= grad_refl; a_tap_b <= residual; end
+        3'd3: begin a_tap_a <= grad_tau; a_tap_b <= grad_tau; end
+        3'd4: begin a_tap_a <= grad_tau; a_tap_b <= grad_los; end
+        3'd5: begin a_tap_a <= grad_tau; a_tap_b <= grad_delay; end
+        default: begin a_tap_a <= grad_tau; a_tap_b <= grad_refl; end
       endcase
-    end else if (issue_kind != K_NONE) begin
-      a_operand_a = solve_a_mantissa;
-      a_operand_b = solve_b_mantissa;
+    end
+  end
+
+  // the tap and solve operands are never live together, and an idle one is zero
+  always_comb begin
+    a_operand_a = a_tap_a | solve_a_mantissa;
+    a_operand_b = a_tap_b | solve_b_mantissa;
+    a_shift     = a_tap_shift;
+    a_operation = a_tap_operation;
+    a_target    = 3'd0;
+    if (issue_kind != K_NONE) begin
       a_shift     = 8'(solve_a_exponent) + 8'(solve_b_exponent) - 8'sd24;
       a_operation = (issue_kind == K_PIVOT) ? A_WRITE : A_SUB;
       a_target    = (issue_kind == K_PIVOT) ? issue_column : 3'd0;
@@ -638,27 +703,34 @@ module estimator (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    a_take_ring      <= (a_operation_stage[0] == A_ADD);
+    a_take_pivot_row <= (a_operation_stage[0] == A_SUB);
+    a_take_shape     <= (a_operation_stage[0] == A_MODEL);
+    a_take_model     <= (a_operation_stage[0] == A_RESIDUAL);
+    a_subtract       <= (a_operation_stage[0] == A_SUB) || (a_operation_stage[0] == A_MODEL) || (a_operation_stage[0] == A_RESIDUAL);
+    a_to_ring        <= (a_operation_stage[0] == A_FIRST) || (a_operation_stage[0] == A_ADD) || (a_operation_stage[0] == A_WRITE) || (a_operation_stage[0] == A_SUB);
+    b_take_ring      <= (b_operation_stage[0] == B_ADD);
+    b_take_round     <= (b_operation_stage[0] == B_SLOPE) && (cycle == 4'd2);
+    b_take_slope     <= (b_operation_stage[0] == B_SLOPE) && (cycle != 4'd2);
+    b_subtract       <= (b_operation_stage[0] == B_SLOPE);
+    b_to_ring        <= (b_operation_stage[0] == B_FIRST) || (b_operation_stage[0] == B_ADD);
+  end
+
   // accumulate
   always_comb begin
-    case (a_operation_stage[1])
-      A_ADD: a_augend = 33'(ring[6]);
-      A_SUB: a_augend = 33'(ring[13]);
-      A_MODEL: a_augend = (33'(shape_value) <<< 14) + 33'sd8192;
-      A_RESIDUAL: a_augend = 33'(model_partial);
-      default: a_augend = 33'sd0;
-    endcase
-    if ((a_operation_stage[1] == A_SUB) || (a_operation_stage[1] == A_MODEL) || (a_operation_stage[1] == A_RESIDUAL)) begin
-      a_addend = -33'(a_product);
-    end else begin
-      a_addend = 33'(a_product);
-    end
-    a_sum = a_augend + a_addend;
+    a_augend = 33'(ring[6]) & {33{a_take_ring}};
+    a_augend = a_augend | (33'(ring[13]) & {33{a_take_pivot_row}});
+    a_augend = a_augend | ({{3{shape_value[15]}}, shape_value, 14'h2000} & {33{a_take_shape}});
+    a_augend = a_augend | (33'(model_partial) & {33{a_take_model}});
+    a_addend = 33'(a_product) ^ {33{a_subtract}};
+    a_sum    = a_augend + a_addend + 33'(a_subtract);
     if (a_sum[32] != a_sum[31]) begin
       a_saturated = a_sum[32] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
     end else begin
       a_saturated = a_sum[31:0];
     end
-    if ((a_operation_stage[1] == A_FIRST) || (a_operation_stage[1] == A_ADD) || (a_operation_stage[1] == A_WRITE) || (a_operation_stage[1] == A_SUB)) begin
+    if (a_to_ring) begin
       head_a = a_saturated;
     end else begin
       head_a = ring_solve ? ring[13] : ring[6];
@@ -666,27 +738,26 @@ module estimator (
   end
 
   // mac b: slope products and the other half of the normal equations
-  always_comb begin
-    b_operand_a = grad_los;
-    b_operand_b = grad_los;
-    b_operation = B_NONE;
+  always_ff @(posedge gclk) begin
     if (tap_model) begin
-      b_operation = B_SLOPE;
-      b_operand_a = (cycle == 4'd0) ? amp_refl : amp_los;
-      b_operand_b = (cycle == 4'd0) ? slope_refl : slope_los;
-    end else if (tap_early || tap_late) begin
-      b_operation = tap_first ? B_FIRST : B_ADD;
+      b_tap_a <= (cycle == 4'd0) ? amp_refl : amp_los;
+      b_tap_b <= (cycle == 4'd0) ? slope_refl : slope_los;
+    end else begin
       case (tap_product)
-        3'd0: begin b_operand_a = grad_tau; b_operand_b = residual; end
-        3'd1: begin b_operand_a = grad_los; b_operand_b = grad_los; end
-        3'd2: begin b_operand_a = grad_los; b_operand_b = grad_delay; end
-        3'd3: begin b_operand_a = grad_los; b_operand_b = grad_refl; end
-        3'd4: begin b_operand_a = grad_los; b_operand_b = residual; end
-        3'd5: begin b_operand_a = grad_delay; b_operand_b = grad_delay; end
-        default: begin b_operand_a = grad_delay; b_operand_b = grad_refl; end
+        3'd0: begin b_tap_a <= grad_tau; b_tap_b <= residual; end
+        3'd1: begin b_tap_a <= grad_los; b_tap_b <= grad_los; end
+        3'd2: begin b_tap_a <= grad_los; b_tap_b <= grad_delay; end
+        3'd3: begin b_tap_a <= grad_los; b_tap_b <= grad_refl; end
+        3'd4: begin b_tap_a <= grad_los; b_tap_b <= residual; end
+        3'd5: begin b_tap_a <= grad_delay; b_tap_b <= grad_delay; end
+        default: begin b_tap_a <= grad_delay; b_tap_b <= grad_refl; end
       endcase
     end
   end
+
+  assign b_operand_a = b_tap_a;
+  assign b_operand_b = b_tap_b;
+  assign b_operation = b_tap_operation;
 
   est_multiplier u_multiplier_b (
     .clk       (gclk),
@@ -705,22 +776,16 @@ module estimator (
 
   // the first slope product is b S2, so the partial alone also gives the delay gradient
   always_comb begin
-    case (b_operation_stage[1])
-      B_ADD: b_augend = 33'(ring[13]);
-      B_SLOPE: b_augend = (cycle == 4'd2) ? 33'sd256 : 33'(slope_partial);
-      default: b_augend = 33'sd0;
-    endcase
-    if (b_operation_stage[1] == B_SLOPE) begin
-      b_addend = -33'(b_product);
-    end else begin
-      b_addend = 33'(b_product);
-    end
-    b_sum = b_augend + b_addend;
+    b_augend = 33'(ring[13]) & {33{b_take_ring}};
+    b_augend = b_augend | (33'(slope_partial) & {33{b_take_slope}});
+    b_augend = b_augend | {24'd0, b_take_round, 8'd0};
+    b_addend = 33'(b_product) ^ {33{b_subtract}};
+    b_sum    = b_augend + b_addend + 33'(b_subtract);
   end
 
   // normal-equation sums stay inside 32 bits, so mac b needs no saturation
   always_comb begin
-    if ((b_operation_stage[1] == B_FIRST) || (b_operation_stage[1] == B_ADD)) begin
+    if (b_to_ring) begin
       head_b = b_sum[31:0];
     end else begin
       head_b = ring[13];
@@ -750,10 +815,9 @@ module estimator (
       solve_slot   <= 4'd0;
       solve_pass   <= 3'd0;
       issue_kind   <= K_NONE;
-      issue_row    <= 2'd0;
       issue_column <= 3'd0;
     end else begin
-      if ((state == S_TAP) && (slot == 5'(TAPS + 1)) && (cycle == 4'd5)) begin
+      if ((state == S_TAP) && (slot == 5'(TAPS + 1)) && (cycle == 4'd7)) begin
         ring_solve  <= 1'b1;
         solve_four  <= four;
         solve_count <= 7'd0;
@@ -772,7 +836,6 @@ module estimator (
         end
       end
       issue_kind   <= next_kind;
-      issue_row    <= slot_row;
       issue_column <= slot_column;
     end
   end
@@ -833,33 +896,38 @@ module estimator (
     pivot_test       = 1'b0;
     diagonal_load    = 1'b0;
     diagonal_compare = 1'b0;
-    normalize_source = 2'd0;
     if ((state == S_SOLVE) && ring_solve) begin
       case (solve_count)
-        7'd0: begin capture = 1'b1; normalize_source = 2'd2; end
+        7'd0: capture = 1'b1;
         7'd3: diagonal_load = 1'b1;
         7'd7: diagonal_compare = four;
         7'd10: diagonal_compare = four;
         7'd12: begin diagonal_compare = 1'b1; pivot_test = 1'b1; end
-        7'd17: begin capture = 1'b1; pivot_test = 1'b1; normalize_source = 2'd1; end
-        7'd35: begin capture = four; pivot_test = four; normalize_source = 2'd1; end
-        7'd52: begin capture = four; pivot_test = four; normalize_source = 2'd1; end
+        7'd17: begin capture = 1'b1; pivot_test = 1'b1; end
+        7'd35: begin capture = four; pivot_test = four; end
+        7'd52: begin capture = four; pivot_test = four; end
         default: begin
         end
       endcase
     end
   end
 
+  // the ring turns every solve cycle, so each source is taken one position earlier and registered
   always_comb begin
-    case (normalize_source)
-      2'd1: normalize_in = ring[1];
-      2'd2: normalize_in = ring[3];
-      default: normalize_in = ring[10];
-    endcase
+    normalize_in = ring[9];
+    if ((state == S_TAP) && (cycle == 4'd7)) begin
+      normalize_in = ring[2];
+    end else if ((solve_count == 7'd16) || (solve_count == 7'd34) || (solve_count == 7'd51)) begin
+      normalize_in = ring[0];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    normalize_value <= normalize_in;
   end
 
   est_normalize u_normalize (
-    .value    (normalize_in),
+    .value    (normalize_value),
     .mantissa (normalize_mantissa),
     .exponent (normalize_exponent)
   );
@@ -892,20 +960,40 @@ module estimator (
     end
   end
 
-  always_comb begin
-    if (issue_kind == K_BELOW) begin
-      solve_a_mantissa = raw_mantissa[issue_row];
-      solve_a_exponent = raw_exponent[issue_row];
+  // source selects registered with the issue, each source gated so that no issue reads zero
+  assign next_held  = (next_kind == K_PIVOT) || (next_kind == K_ABOVE);
+  assign next_recip = (next_kind == K_PIVOT);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      use_held  <= 1'b0;
+      use_raw   <= 3'd0;
+      use_recip <= 1'b0;
+      use_step  <= 4'd0;
     end else begin
-      solve_a_mantissa = held_mantissa;
-      solve_a_exponent = held_exponent;
+      use_held  <= next_held;
+      use_recip <= next_recip;
+      for (int r = 1; r < 4; r++) begin
+        use_raw[r] <= (next_kind == K_BELOW) && (slot_row == 2'(r));
+      end
+      for (int c = 1; c < 5; c++) begin
+        use_step[c] <= (next_kind == K_BELOW || next_kind == K_ABOVE) && (slot_column == 3'(c));
+      end
     end
-    if (issue_kind == K_PIVOT) begin
-      solve_b_mantissa = recip_mantissa;
-      solve_b_exponent = recip_exponent;
-    end else begin
-      solve_b_mantissa = step_mantissa[issue_column];
-      solve_b_exponent = step_exponent[issue_column];
+  end
+
+  always_comb begin
+    solve_a_mantissa = held_mantissa & {16{use_held}};
+    solve_a_exponent = held_exponent & {6{use_held}};
+    solve_b_mantissa = recip_mantissa & {16{use_recip}};
+    solve_b_exponent = recip_exponent & {7{use_recip}};
+    for (int r = 1; r < 4; r++) begin
+      solve_a_mantissa = solve_a_mantissa | (raw_mantissa[r] & {16{use_raw[r]}});
+      solve_a_exponent = solve_a_exponent | (raw_exponent[r] & {6{use_raw[r]}});
+    end
+    for (int c = 1; c < 5; c++) begin
+      solve_b_mantissa = solve_b_mantissa | (step_mantissa[c] & {16{use_step[c]}});
+      solve_b_exponent = solve_b_exponent | (step_exponent[c] & {7{use_step[c]}});
     end
   end
 
@@ -954,18 +1042,37 @@ module estimator (
   end
 
   // steps in ring units: x0 and x2 in chips, x1 and x3 plain
-  always_comb begin
-    tau_next      = 21'(tau) + 21'((ring[7] + 32'sd128) >>> 8);
-    amp_los_next  = 17'(amp_los) + 17'((ring[3] + 32'sd512) >>> 10);
-    delay_next    = 21'(delay) + 21'((ring[0] + 32'sd128) >>> 8);
-    amp_refl_next = 17'(amp_refl) + 17'((ring[12] + 32'sd512) >>> 10);
-    tau_sat       = (tau_next > 21'sd524287) ? 20'sd524287 : (tau_next < -21'sd524288) ? -20'sd524288 : tau_next[19:0];
-    delay_sat     = (delay_next > 21'sd524287) ? 20'sd524287 : (delay_next < -21'sd524288) ? -20'sd524288 : delay_next[19:0];
-    amp_los_sat   = (amp_los_next > 17'sd32767) ? 16'sd32767 : (amp_los_next < -17'sd32768) ? -16'sd32768 : amp_los_next[15:0];
-    amp_refl_sat  = (amp_refl_next > 17'sd32767) ? 16'sd32767 : (amp_refl_next < -17'sd32768) ? -16'sd32768 : amp_refl_next[15:0];
-    converged       = (ring[7] < STEP_LIMIT) && (ring[7] > -STEP_LIMIT);
-    reflection_lost = ((amp_refl_sat < B_FLOOR) && (amp_refl_sat > -B_FLOOR)) || (delay_sat < D_LOW) || (delay_sat > D_HIGH);
+  always_ff @(posedge gclk) begin
+    if (state == S_STEP) begin
+      step_tau   <= 21'((ring[7] + 32'sd128) >>> 8);
+      step_los   <= 17'((ring[3] + 32'sd512) >>> 10);
+      step_delay <= 21'((ring[0] + 32'sd128) >>> 8);
+      step_refl  <= 17'((ring[12] + 32'sd512) >>> 10);
+      converged  <= (ring[7] < STEP_LIMIT) && (ring[7] > -STEP_LIMIT);
+    end
   end
+
+  always_comb begin
+    tau_next      = 21'(tau) + step_tau;
+    amp_los_next  = 17'(amp_los) + step_los;
+    delay_next    = 21'(delay) + step_delay;
+    amp_refl_next = 17'(amp_refl) + step_refl;
+    tau_sat       = (tau_next[20] != tau_next[19]) ? {tau_next[20], {19{!tau_next[20]}}} : tau_next[19:0];
+    delay_sat     = (delay_next[20] != delay_next[19]) ? {delay_next[20], {19{!delay_next[20]}}} : delay_next[19:0];
+    amp_los_sat   = (amp_los_next[16] != amp_los_next[15]) ? {amp_los_next[16], {15{!amp_los_next[16]}}} : amp_los_next[15:0];
+    amp_refl_sat  = (amp_refl_next[16] != amp_refl_next[15]) ? {amp_refl_next[16], {15{!amp_refl_next[16]}}} : amp_refl_next[15:0];
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state == S_SUM) begin
+      tau_held      <= tau_sat;
+      amp_los_held  <= amp_los_sat;
+      delay_held    <= delay_sat;
+      amp_refl_held <= amp_refl_sat;
+    end
+  end
+
+  assign reflection_lost = ((amp_refl_held < B_FLOOR) && (amp_refl_held > -B_FLOOR)) || (delay_held < D_LOW) || (delay_held > D_HIGH);
 
   // result, held until taken
   function automatic logic [15:0] rounded_tau(input logic signed [19:0] value);
