@@ -58,3 +58,7 @@ lane-check-cases:
 lane-ci:
 	$(call lane,$(LANE_PLACED_GP))
 	$(MAKE) --no-print-directory lane-check-design lane-check-floorplan lane-check-cases
+
+# placed lane at 3 um a pixel, for runs/
+lane-picture: $(LANE_PLACED)
+	QT_QPA_PLATFORM=offscreen $(call lane_script,$(FLOW_LIB)/picture.tcl,3_picture,PICTURE_ODB=3_place.odb PICTURE=$(PROJECT_ROOT)/runs/corr_lane_placed.png PICTURE_RESOLUTION=3.0)
