@@ -478,7 +478,6 @@ module estimator (
   assign shape_load  = (state == S_READ) && hist_rd_data_valid;
   assign shape_use   = (state == S_TAP) && (a_operation_stage[1] == A_MODEL);
   assign shape_turn  = shape_use && (shape_phase == 2'd3);
-  assign shape_value = shape[5'(shape_phase)];
 
   clock_gate u_shape_gate (
     .clk     (core_clk),
@@ -501,6 +500,13 @@ module estimator (
       shape_phase <= 2'd0;
     end else if (shape_use) begin
       shape_phase <= shape_phase + 2'd1;
+    end
+  end
+
+  // tap in use, taken a cycle ahead of its model sum
+  always_ff @(posedge gclk) begin
+    if (a_operation_stage[0] == A_MODEL) begin
+      shape_value <= shape[5'(shape_phase)];
     end
   end
 
