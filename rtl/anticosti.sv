@@ -47,6 +47,8 @@ module anticosti (
   logic                  sample_rst_n;
   logic                  host_rst_n;
   logic                  core_ready;
+  logic                  core_ready_sample;
+  logic                  core_ready_host;
 
   logic [63:0]           word_l1;
   logic [63:0]           word_l2;
@@ -311,11 +313,27 @@ module anticosti (
     end
   end
 
+  // These synchronizers are cleared by the pin alone, so that they already count while their
+  // own domain is held in reset. Their release is safe because core_ready is low until later.
+  sync_2ff u_sample_core_ready (
+    .clk   (sample_clock),
+    .rst_n (pin_rst_n),
+    .d     (core_ready),
+    .q     (core_ready_sample)
+  );
+
+  sync_2ff u_host_core_ready (
+    .clk   (host_clock),
+    .rst_n (pin_rst_n),
+    .d     (core_ready),
+    .q     (core_ready_host)
+  );
+
   // sample domain
   sample_capture u_capture (
     .sample_clk   (sample_clock),
     .rst_n        (sample_rst_n),
-    .core_ready   (core_ready),
+    .core_ready   (core_ready_sample),
     .l1_i         (pin_sample_l1_i),
     .l1_q         (pin_sample_l1_q),
     .l2_i         (pin_sample_l2_i),
@@ -404,7 +422,7 @@ module anticosti (
   host_rx u_host_rx (
     .host_clk   (host_clock),
     .rst_n      (host_rst_n),
-    .core_ready (core_ready),
+    .core_ready (core_ready_host),
     .rx_frame   (pin_host_rx_frame),
     .rx_data    (pin_host_rx_data),
     .fifo_full  (rx_full),
@@ -581,7 +599,7 @@ module anticosti (
   host_tx u_host_tx (
     .host_clk   (host_clock),
     .rst_n      (host_rst_n),
-    .core_ready (core_ready),
+    .core_ready (core_ready_host),
     .fifo_empty (tx_empty),
     .fifo_entry (tx_entry),
     .fifo_read  (tx_read),

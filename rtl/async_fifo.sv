@@ -27,9 +27,10 @@ module async_fifo #(
   logic [ADDR_BITS:0] wr_gray_sync;
 
   logic [ADDR_BITS:0] rd_bin;
-  logic [ADDR_BITS:0] rd_bin_next;
+  logic [ADDR_BITS:0] rd_bin_step;
   logic [ADDR_BITS:0] rd_gray;
-  logic [ADDR_BITS:0] rd_gray_next;
+  logic [ADDR_BITS:0] rd_gray_step;
+  logic               rd_take;
   logic [ADDR_BITS:0] rd_gray_sync;
   logic [ADDR_BITS:0] rd_seen_bin;
 
@@ -81,19 +82,22 @@ module async_fifo #(
     );
   end
 
-  // read side
-  assign rd_bin_next = rd_bin + {{ADDR_BITS{1'b0}}, rd_ready & ~rd_empty};
-  assign rd_gray_next = (rd_bin_next >> 1) ^ rd_bin_next;
+  // read side, both outcomes of a read prepared so that rd_ready only selects between them
+  assign rd_take = rd_ready & ~rd_empty;
+  assign rd_bin_step = rd_bin + {{ADDR_BITS{1'b0}}, 1'b1};
+  assign rd_gray_step = (rd_bin_step >> 1) ^ rd_bin_step;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin   <= '0;
       rd_gray  <= '0;
       rd_empty <= 1'b1;
+    end else if (rd_take) begin
+      rd_bin   <= rd_bin_step;
+      rd_gray  <= rd_gray_step;
+      rd_empty <= rd_gray_step == wr_gray_sync;
     end else begin
-      rd_bin   <= rd_bin_next;
-      rd_gray  <= rd_gray_next;
-      rd_empty <= rd_gray_next == wr_gray_sync;
+      rd_empty <= rd_gray == wr_gray_sync;
     end
   end
 

@@ -9,11 +9,11 @@ module host_rx (
   output logic [4:0] fifo_entry
 );
 
-  logic       core_ready_sync;
   logic       frame_in;
   logic [3:0] data_in;
   logic       frame_seen;
   logic       listening;
+  logic       open;
   logic       lost;
   logic       lost_next;
   logic       end_pending;
@@ -22,23 +22,14 @@ module host_rx (
   logic       end_lost_next;
   logic       packet_lost;
 
-  sync_2ff u_core_ready (
-    .clk   (host_clk),
-    .rst_n (rst_n),
-    .d     (core_ready),
-    .q     (core_ready_sync)
-  );
-
-  // input registers
-  always_ff @(posedge host_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_in <= 1'b0;
-      data_in  <= 4'd0;
-    end else begin
-      frame_in <= rx_frame;
-      data_in  <= rx_data;
-    end
+  // input registers without reset, so that the pins are seen on the edge that ends the reset
+  always_ff @(posedge host_clk) begin
+    frame_in <= rx_frame;
+    data_in  <= rx_data;
   end
+
+  // a packet may start once the core is ready and the frame was seen low out of reset
+  assign open = listening || core_ready && !frame_seen;
 
   // entries are {end, nibble}, and an end entry carries the lost flag in bit 0.
   // A packet's first entry is always its first nibble or its end, so no start flag is sent.
@@ -49,7 +40,7 @@ module host_rx (
     end_pending_next = end_pending;
     end_lost_next    = end_lost;
     packet_lost      = frame_seen ? lost : 1'b0;
-    if (listening) begin
+    if (open) begin
       if (end_pending && !fifo_full) begin
         fifo_write       = 1'b1;
         fifo_entry       = {1'b1, 3'b000, end_lost};
@@ -75,10 +66,10 @@ module host_rx (
     end
   end
 
-  // a packet in progress when listening starts is skipped up to its end
+  // frame_seen leaves reset high, so a packet in progress at the release is skipped up to its end
   always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_seen  <= 1'b0;
+      frame_seen  <= 1'b1;
       listening   <= 1'b0;
       lost        <= 1'b0;
       end_pending <= 1'b0;
@@ -88,9 +79,7 @@ module host_rx (
       lost        <= lost_next;
       end_pending <= end_pending_next;
       end_lost    <= end_lost_next;
-      if (!listening) begin
-        listening <= core_ready_sync && !frame_in;
-      end
+      listening   <= open;
     end
   end
 

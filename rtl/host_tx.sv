@@ -9,18 +9,10 @@ module host_tx (
   output logic [3:0] tx_data
 );
 
-  logic core_ready_sync;
   logic gap;
 
-  sync_2ff u_core_ready (
-    .clk   (host_clk),
-    .rst_n (rst_n),
-    .d     (core_ready),
-    .q     (core_ready_sync)
-  );
-
   // one idle cycle after the last nibble of a packet
-  assign fifo_read = core_ready_sync && !fifo_empty && !gap;
+  assign fifo_read = core_ready && !fifo_empty && !gap;
 
   always_ff @(posedge host_clk or negedge rst_n) begin
     if (!rst_n) begin

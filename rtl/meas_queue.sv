@@ -64,24 +64,30 @@ module meas_queue
   logic [31:0] mark_value;
   logic        status_pending;
 
-  logic        full;
+  logic [7:0]  select;
+  logic [7:0]  select_next;
+  logic        room;
   logic        push;
   logic        take_mark;
   logic        take_status;
   logic        take_dump;
   logic        take_fit;
   logic        take_lane;
-  logic        lanes_open;
+  logic [3:0]  lanes_waiting;
   logic [1:0]  lane_last;
   logic [1:0]  lane_pick;
   logic        lane_found;
   logic [1:0]  lane_candidate;
   logic [4:0]  lane_channel;
+  logic [3:0]  over_i;
+  logic [3:0]  over_q;
   logic [2:0]  pick_chan;
   logic [15:0] pick_epoch;
   logic [2:0]  pick_flags;
   logic [31:0] pick_pi;
   logic [31:0] pick_pq;
+  logic        pick_over_i;
+  logic        pick_over_q;
   logic [23:0] prompt_i;
   logic [23:0] prompt_q;
   logic [2:0]  incoming_kind;
@@ -150,91 +156,117 @@ module meas_queue
 
   assign report_busy = status_pending || debug_busy;
 
-  // source priority: time mark, reports, fit result, lanes in turn
-  assign full = count[3];
-  assign take_mark = !full && mark_valid;
-  assign take_status = !full && !mark_valid && status_pending;
-  assign take_dump = !full && !mark_valid && !status_pending && dump_valid;
-  assign res_ready = !full && !mark_valid && !status_pending && !dump_valid;
-  assign take_fit = res_ready && res_valid;
-  assign lanes_open = res_ready && !res_valid;
-  assign take_lane = lanes_open && lane_found;
+  // the source is chosen a cycle ahead and taken from the select register.
+  // A source in its take cycle is not chosen again, and a pop frees its entry a cycle late.
+  assign take_mark = select[0];
+  assign take_status = select[1];
+  assign take_dump = select[2];
+  assign take_fit = select[3];
+  assign take_lane = |select[7:4];
+  assign push = |select;
+  assign evt_ready = select[7:4];
+  assign res_ready = take_fit;
   assign status_taken = take_status;
   assign dump_taken = take_dump;
 
+  assign room = !count[3] && !(count == 4'd7 && push);
+  assign lanes_waiting = evt_valid & ~select[7:4];
+
+  // lanes in turn after the lane last chosen
   always_comb begin
     lane_found = 1'b0;
     lane_pick  = lane_last;
     for (int i = 1; i <= 4; i++) begin
       lane_candidate = lane_last + 2'(i);
-      if (!lane_found && evt_valid[lane_candidate]) begin
+      if (!lane_found && lanes_waiting[lane_candidate]) begin
         lane_found = 1'b1;
         lane_pick  = lane_candidate;
       end
     end
   end
 
+  // source priority: time mark, reports, fit result, lanes
   always_comb begin
+    select_next = 8'd0;
+    if (room) begin
+      if (mark_valid && !take_mark) begin
+        select_next[0] = 1'b1;
+      end else if (status_pending && !take_status) begin
+        select_next[1] = 1'b1;
+      end else if (dump_valid && !take_dump) begin
+        select_next[2] = 1'b1;
+      end else if (res_valid && !take_fit) begin
+        select_next[3] = 1'b1;
+      end else if (lane_found) begin
+        select_next[4 + lane_pick] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select    <= 8'd0;
+      lane_last <= 2'd3;
+    end else begin
+      select <= select_next;
+      if (|select_next[7:4]) begin
+        lane_last <= lane_pick;
+      end
+    end
+  end
+
+  // the chosen lane's event, lane_last being the lane in its take cycle
+  always_comb begin
+    pick_chan   = 3'd0;
+    pick_epoch  = 16'd0;
+    pick_flags  = 3'd0;
+    pick_pi     = 32'd0;
+    pick_pq     = 32'd0;
+    pick_over_i = 1'b0;
+    pick_over_q = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      evt_ready[k] = take_lane && lane_pick == 2'(k);
+      pick_chan   = pick_chan | {3{select[4 + k]}} & evt_chan[k];
+      pick_epoch  = pick_epoch | {16{select[4 + k]}} & evt_epoch[k];
+      pick_flags  = pick_flags | {3{select[4 + k]}} & evt_flags[k];
+      pick_pi     = pick_pi | {32{select[4 + k]}} & evt_pi[k];
+      pick_pq     = pick_pq | {32{select[4 + k]}} & evt_pq[k];
+      pick_over_i = pick_over_i | select[4 + k] & over_i[k];
+      pick_over_q = pick_over_q | select[4 + k] & over_q[k];
     end
   end
 
-  // prompt sums saturated to 24 bits
-  assign pick_chan = evt_chan[lane_pick];
-  assign pick_epoch = evt_epoch[lane_pick];
-  assign pick_flags = evt_flags[lane_pick];
-  assign pick_pi = evt_pi[lane_pick];
-  assign pick_pq = evt_pq[lane_pick];
-
-  always_comb begin
-    if (pick_pi[31:23] == {9{pick_pi[31]}}) begin
-      prompt_i = pick_pi[23:0];
-    end else begin
-      prompt_i = {pick_pi[31], {23{!pick_pi[31]}}};
-    end
-    if (pick_pq[31:23] == {9{pick_pq[31]}}) begin
-      prompt_q = pick_pq[23:0];
-    end else begin
-      prompt_q = {pick_pq[31], {23{!pick_pq[31]}}};
-    end
+  // prompt sums saturated to 24 bits, overflow found per lane ahead of the mux
+  for (genvar k = 0; k < 4; k++) begin : g_over
+    assign over_i[k] = evt_pi[k][31:23] != {9{evt_pi[k][31]}};
+    assign over_q[k] = evt_pq[k][31:23] != {9{evt_pq[k][31]}};
   end
 
-  assign lane_channel = 5'(lane_pick) * 5'd6 + 5'(pick_chan);
+  assign prompt_i = pick_over_i ? {pick_pi[31], {23{!pick_pi[31]}}} : pick_pi[23:0];
+  assign prompt_q = pick_over_q ? {pick_pq[31], {23{!pick_pq[31]}}} : pick_pq[23:0];
+
+  assign lane_channel = 5'(lane_last) * 5'd6 + 5'(pick_chan);
 
   // one incoming word without the payload's top three bits, which only a time mark uses.
   // A time mark keeps them in the low bits instead, which its packet never sends.
-  assign push = take_mark || take_status || take_dump || take_fit || take_lane;
-
   always_comb begin
-    if (take_mark) begin
-      incoming_kind = KIND_TIME_MARK;
-      incoming      = {mark_value[28:0], 61'd0, mark_value[31:29]};
-    end else if (take_status) begin
-      incoming_kind = KIND_STATUS;
-      incoming      = {status_report, 8'd0};
-    end else if (take_dump) begin
-      incoming_kind = KIND_HIST_DATA;
-      incoming      = {3'd0, dump_lane, dump_word, dump_data, 16'd0};
-    end else if (take_fit) begin
-      incoming_kind = KIND_FIT;
-      incoming      = {res_chan, res_epoch, res_result, res_tau, res_amp_los, res_delay, res_amp_refl};
-    end else begin
-      incoming_kind = KIND_PROMPT;
-      incoming      = {lane_channel, pick_epoch, 5'd0, pick_flags, prompt_i, prompt_q, 16'd0};
-    end
+    incoming_kind = {3{take_mark}} & KIND_TIME_MARK
+                  | {3{take_status}} & KIND_STATUS
+                  | {3{take_dump}} & KIND_HIST_DATA
+                  | {3{take_fit}} & KIND_FIT
+                  | {3{take_lane}} & KIND_PROMPT;
+    incoming      = {93{take_mark}} & {mark_value[28:0], 61'd0, mark_value[31:29]}
+                  | {93{take_status}} & {status_report, 8'd0}
+                  | {93{take_dump}} & {3'd0, dump_lane, dump_word, dump_data, 16'd0}
+                  | {93{take_fit}} & {res_chan, res_epoch, res_result, res_tau, res_amp_los, res_delay, res_amp_refl}
+                  | {93{take_lane}} & {lane_channel, pick_epoch, 5'd0, pick_flags, prompt_i, prompt_q, 16'd0};
   end
 
   // fit request for every updated shape
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-      lane_last <= 2'd3;
     end else begin
       req_valid <= take_lane && pick_flags[2];
-      if (take_lane) begin
-        lane_last <= lane_pick;
-      end
     end
   end
 

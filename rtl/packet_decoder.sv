@@ -37,6 +37,8 @@ module packet_decoder
   logic [4:0]  nibble_count;
   logic [87:0] fields;
 
+  logic        entry_valid;
+  logic [4:0]  entry;
   logic        expect_start;
   logic        entry_start;
   logic        entry_end;
@@ -53,14 +55,30 @@ module packet_decoder
   logic        length_bad;
   logic        packet_ok;
 
-  assign entry_end = rx_entry[4];
+  // entry register, refilled in the cycle that its entry is taken
+  assign rx_ready = !rx_empty && (!entry_valid || take);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= rx_ready || entry_valid && !take;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rx_ready) begin
+      entry <= rx_entry;
+    end
+  end
+
+  assign entry_end = entry[4];
   assign entry_start = expect_start && !entry_end;
-  assign entry_nibble = rx_entry[3:0];
+  assign entry_nibble = entry[3:0];
 
   // a packet end waits until every target of a command is free
   assign busy = |cfg_valid || ref_wr_valid || report_busy || status_request || hist_request;
-  assign rx_ready = !rx_empty && !(entry_end && busy);
-  assign take = rx_ready;
+  assign take = entry_valid && !(entry_end && busy);
 
   // expected length by type
   always_comb begin

@@ -19,23 +19,38 @@ module packet_encoder
   logic [4:0]   remaining;
   logic [4:0]   head_length;
   logic [7:0]   head_type;
+  logic         head_fits;
 
-  // nibbles per packet, type included
+  // nibbles per packet, type included, and whether all of it fits in the transmit fifo.
+  // The fit is compared per type against the level, so that the queue's head mux only selects.
   assign head_type = {5'b10000, head_kind};
 
   always_comb begin
     case (head_type)
-      PKT_PROMPT:    head_length = 5'd22;
-      PKT_FIT:       head_length = 5'd26;
-      PKT_TIME_MARK: head_length = 5'd10;
-      PKT_STATUS:    head_length = 5'd24;
-      PKT_HIST_DATA: head_length = 5'd22;
-      default:       head_length = 5'd22;
+      PKT_PROMPT: begin
+        head_length = 5'd22;
+        head_fits   = tx_level <= 6'd10;
+      end
+      PKT_FIT: begin
+        head_length = 5'd26;
+        head_fits   = tx_level <= 6'd6;
+      end
+      PKT_TIME_MARK: begin
+        head_length = 5'd10;
+        head_fits   = tx_level <= 6'd22;
+      end
+      PKT_STATUS: begin
+        head_length = 5'd24;
+        head_fits   = tx_level <= 6'd8;
+      end
+      default: begin
+        head_length = 5'd22;
+        head_fits   = tx_level <= 6'd10;
+      end
     endcase
   end
 
-  // a packet starts only when all of it fits in the transmit fifo
-  assign pop = head_valid && !sending && 6'(head_length) + tx_level <= 6'd32;
+  assign pop = head_valid && !sending && head_fits;
 
   assign tx_write = sending;
   assign tx_entry = {remaining == 5'd1, shift[103:100]};

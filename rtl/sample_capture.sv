@@ -13,19 +13,11 @@ module sample_capture (
   output logic [31:0] sample_index
 );
 
-  logic        run;
   logic [7:0]  pin_l1;
   logic [7:0]  pin_l2;
   logic [55:0] pack_l1;
   logic [55:0] pack_l2;
   logic        word_end;
-
-  sync_2ff u_core_ready (
-    .clk   (sample_clk),
-    .rst_n (rst_n),
-    .d     (core_ready),
-    .q     (run)
-  );
 
   // input registers
   always_ff @(posedge sample_clk) begin
@@ -42,7 +34,7 @@ module sample_capture (
       sample_index <= '0;
       word_toggle  <= 1'b0;
     end else begin
-      live <= run;
+      live <= core_ready;
       if (live) begin
         sample_index <= sample_index + 32'd1;
       end
