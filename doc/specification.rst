@@ -36,19 +36,31 @@ two SRAMs, and is placed four times in the top level ``anticosti``.
      - channel sequencer, sample fetch, carrier and code NCOs, tap bank, dump
        pipeline, shape unit, ``u_acc``, ``u_hist``
      - 6,000 at 24 taps
-     - to be filled from the first synthesis
+     - 16,680, 18,143 and 19,283 at 20, 24 and 28 taps (first synthesis);
+       20,230 at 20 taps in the flow
    * - ``anticosti``
      - pad ring, sample capture, ``u_sbuf_l1``, ``u_sbuf_l2``, estimator with
        ``u_ref``, host link, packet decoder and configuration, measurement
        queue, epoch timer, reset synchronizers, four ``corr_lane``
      - 7,000 of its own
-     - to be filled from the first synthesis
+     - about 32,200 of its own at the first synthesis (estimator 22,287);
+       25,373 in the flow after the estimator and queue were reworked
 
 The chip total is planned at about 31,000 cells. The tap count ``TAPS`` (a
 multiple of 4 from 20 to 28) sizes the lane more than any other choice, while
 throughput does not depend on it. It is set after the first synthesis of both
-levels to the value that brings the total nearest 31,000. The value chosen is
-to be filled from the first synthesis.
+levels to the value that brings the total nearest 31,000.
+
+The first synthesis (Yosys with the typical Liberty, before scan) put the
+chip far above the plan at every tap count: four lanes of 16,680 to 19,283
+cells and a top of about 32,200 cells of its own give 99,000 to 109,000 cells
+against 31,000. Each step of 4 taps moves the total by about 5,000 cells, so
+``TAPS`` is 20, the smallest accepted value and the nearest to 31,000. The
+counts under "in the flow" are those of the flow's own synthesis (area
+mapping, ABC buffers and ties left out), which the sign-off size check reads.
+Both levels are above the 1.5 times their planned size that synthesis may
+hold (18,000 for the lane and 21,000 for the top), and the lane's area sets
+its outline (see Floorplan).
 
 Correlator lane
 ---------------
@@ -515,8 +527,9 @@ latch would drive ``scan_out`` after the falling edge, about 29 ns into the
 shifted at 25 MHz with the host link's port budgets (interface, section Port
 timing). SRAMs are not on the chains.
 
-The chain lengths, and with them the shift time of a pattern, are to be filled
-from the first synthesis with scan.
+Scan flops replace the plain flops after the floorplan (2,497 in a lane and
+about 4,600 in the top at the runs recorded in runs/). The chain lengths, and
+with them the shift time of a pattern, follow when the chains are stitched.
 
 Floorplan
 ---------
@@ -524,8 +537,11 @@ Floorplan
 Core area. The ten 256x64 SRAMs and the 256x16 SRAM take 0.960 mm\ :sup:`2`.
 About 31,000 cells at an average of 24 um\ :sup:`2` take 0.744 mm\ :sup:`2`.
 At the specification's 52% utilization, counted over all cells and SRAMs on
-the chip core, the core is about 3.28 mm\ :sup:`2`. The outline is fixed at
-RTL freeze from the synthesized area.
+the chip core, the core would be about 3.28 mm\ :sup:`2`. The synthesized
+design is about three times the planned cell count, so the outline in use
+until RTL freeze is derived from the lane as synthesized (below and in
+Anticosti-MCB pad ring). The outline is fixed at RTL freeze from the
+synthesized area.
 
 Arrangement. The four lanes fill the four quadrants of the core. Lanes 1 and
 3 are mirrored about the vertical axis and lanes 2 and 3 about the horizontal
@@ -546,15 +562,16 @@ the core margin.
    * - Item
      - Size
      - Derivation
-   * - lane
+   * - lane, planned
      - about 860 x 660 um
      - two SRAM strips of 784.48 x 118.78 um along the north and south edges,
-       with a logic band of about 422 um between them
-   * - lane utilization
-     - 58%, logic band about 42%
-     - 6,000 cells at 24 um\ :sup:`2` and two SRAMs, leaving room for the
-       clock tree, hold buffers at about 150 SRAM inputs and timing repair,
-       so that the band stays near 55%
+       with a logic band of about 422 um between them, for 6,000 cells at
+       24 um\ :sup:`2`
+   * - lane, as synthesized
+     - 860.16 x 1217.16 um
+     - the same width and SRAM strips, with the logic band grown to hold about
+       358,000 um\ :sup:`2` of placed cells at 44% of its rows, which leaves
+       room for the clock tree, hold buffers and repair
    * - spine
      - 180 um
      - lane pins and the wires from the lanes to the crossing
@@ -563,15 +580,15 @@ the core margin.
      - a row of SRAMs 118.78 um high (1,806 um of SRAM across the row) and
        about 160 um of logic rows and halos
    * - core
-     - about 1.94 x 1.66 mm
-     - 2 x 860 + 180 and 2 x 660 + 300, with a 20 um margin on each side,
-       53% at the cell estimate
+     - 1.94 x 2.78 mm (planned about 1.94 x 1.66 mm)
+     - 2 x 860.16 + 180 and 2 x 1217.16 + 300, with a margin of about 20 um
+       on each side, rounded to whole sites and rows
    * - die
-     - about 2.64 x 2.36 mm
+     - 2.642 x 3.486 mm (planned about 2.64 x 2.36 mm)
      - core plus 350 um on each side: 70 um seal ring offset, 70 um bond pad,
        180 um pad and 30 um for the core supply ring
    * - core and die at RTL freeze
-     - to be filled from the first synthesis
+     - set when the RTL is frozen
      - 52% of the core at the synthesized cell area
 
 Inside a lane, ``u_hist`` and ``u_acc`` lie along its north and south edges
