@@ -87,7 +87,8 @@
   "model": "model/anticosti_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "corr_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
