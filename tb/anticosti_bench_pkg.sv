@@ -254,12 +254,14 @@ package anticosti_bench_pkg;
     int prompts_checked;
     int fits_checked;
     int history_checked;
+    int narrowed;
     int fit_status_seen[4];
 
     function new();
       prompts_checked = 0;
       fits_checked = 0;
       history_checked = 0;
+      narrowed = 0;
       foreach (fit_status_seen[s]) fit_status_seen[s] = 0;
     endfunction
 
@@ -311,230 +313,237 @@ package anticosti_bench_pkg;
                      prompt.flags[2:0], prompt.prompt_i, prompt.prompt_q);
   endfunction
 
-  function automatic void apply_event(anticosti_channel model, config_event item);
-    case (item.kind)
-      PKT_CHAN_CTRL: model.write_control(item.fields[7:0]);
-      PKT_CARR_RATE: model.write_carrier_rate(item.fields[31:0]);
-      PKT_CODE_RATE: model.write_code_rate(item.fields[31:0]);
-      PKT_CODE_SEL: model.write_code_select(item.fields[31:0]);
-      PKT_CARR_PHASE: void'(model.write_carrier_phase(item.fields[31:0]));
-      PKT_CODE_PHASE: void'(model.write_code_phase(item.fields[79:48], item.fields[47:0]));
-      default: ;
-    endcase
-  endfunction
+  // static functions of a class stay calls instead of being copied into
+  // every caller
+  class record_check;
 
-  function automatic bit same_prompt(prompt_packet_t expected, prompt_packet_t actual, bit sums);
-    if (expected.flags != actual.flags) return 1'b0;
-    if (!sums) return 1'b1;
-    return expected.prompt_i == actual.prompt_i && expected.prompt_q == actual.prompt_q;
-  endfunction
+    static function automatic void apply_event(anticosti_channel model, config_event item);
+      case (item.kind)
+        PKT_CHAN_CTRL: model.write_control(item.fields[7:0]);
+        PKT_CARR_RATE: model.write_carrier_rate(item.fields[31:0]);
+        PKT_CODE_RATE: model.write_code_rate(item.fields[31:0]);
+        PKT_CODE_SEL: model.write_code_select(item.fields[31:0]);
+        PKT_CARR_PHASE: void'(model.write_carrier_phase(item.fields[31:0]));
+        PKT_CODE_PHASE: void'(model.write_code_phase(item.fields[79:48], item.fields[47:0]));
+        default: ;
+      endcase
+    endfunction
 
-  function automatic bit agrees(replay_branch branch, received_packet actual, bit sums);
-    if (actual == null) return !branch.reported;
-    return branch.reported && same_prompt(branch.prompt, actual.packet.prompt, sums);
-  endfunction
+    static function automatic bit same_prompt(prompt_packet_t expected, prompt_packet_t actual, bit sums);
+      if (expected.flags != actual.flags) return 1'b0;
+      if (!sums) return 1'b1;
+      return expected.prompt_i == actual.prompt_i && expected.prompt_q == actual.prompt_q;
+    endfunction
 
-  function automatic void replay_channel(bench_record record, int channel);
-    replay_branch branches[$];
-    replay_branch survivors[$];
-    replay_branch start;
-    replay_branch copy;
-    era_record era;
-    block_samples_t data;
-    received_packet actual;
-    received_packet actual_fit;
-    fit_packet_t expected_fit;
-    string reason;
-    string key;
-    int lane;
-    int epoch;
-    bit last;
-    bit sums;
-    bit optional;
+    static function automatic bit agrees(replay_branch branch, received_packet actual, bit sums);
+      if (actual == null) return !branch.reported;
+      return branch.reported && same_prompt(branch.prompt, actual.packet.prompt, sums);
+    endfunction
 
-    lane = channel / CHANNELS_PER_LANE;
-    start = new();
-    start.model = new(channel);
-    start.skips = 0;
-    branches.push_back(start);
+    static function automatic void replay_channel(bench_record record, int channel);
+      replay_branch branches[$];
+      replay_branch survivors[$];
+      replay_branch start;
+      replay_branch copy;
+      era_record era;
+      block_samples_t data;
+      received_packet actual;
+      received_packet actual_fit;
+      fit_packet_t expected_fit;
+      string reason;
+      string key;
+      int lane;
+      int epoch;
+      bit last;
+      bit sums;
+      bit optional;
 
-    foreach (record.eras[r]) begin
-      era = record.eras[r];
-      if (r > 0) foreach (branches[n]) begin
-        branches[n].model.reset();
-        branches[n].deferred.delete();
-      end
-      if (!era.aligned || era.final_epoch < 0) continue;
+      lane = channel / CHANNELS_PER_LANE;
+      start = new();
+      start.model = new(channel);
+      start.skips = 0;
+      branches.push_back(start);
 
-      for (int b = 0; b <= era.epoch_end_block[era.final_epoch]; b++) begin
-        epoch = era.epoch_of(b);
-        last = era.last_of_epoch(b);
+      foreach (record.eras[r]) begin
+        era = record.eras[r];
+        if (r > 0) foreach (branches[n]) begin
+          branches[n].model.reset();
+          branches[n].deferred.delete();
+        end
+        if (!era.aligned || era.final_epoch < 0) continue;
 
-        // configuration that the channel sees from this block
-        foreach (branches[n]) begin
-          for (int d = 0; d < branches[n].deferred.size(); d++) begin
-            if (branches[n].deferred[d].alternative == b) begin
-              apply_event(branches[n].model, branches[n].deferred[d]);
-              branches[n].deferred.delete(d);
-              d--;
+        for (int b = 0; b <= era.epoch_end_block[era.final_epoch]; b++) begin
+          epoch = era.epoch_of(b);
+          last = era.last_of_epoch(b);
+
+          // configuration that the channel sees from this block
+          foreach (branches[n]) begin
+            for (int d = 0; d < branches[n].deferred.size(); d++) begin
+              if (branches[n].deferred[d].alternative == b) begin
+                apply_event(branches[n].model, branches[n].deferred[d]);
+                branches[n].deferred.delete(d);
+                d--;
+              end
             end
           end
-        end
-        foreach (record.events[v]) begin
-          if (record.events[v].era != r || record.events[v].channel != channel) continue;
-          if (record.events[v].block != b) continue;
-          if (record.events[v].alternative < 0) begin
-            foreach (branches[n]) apply_event(branches[n].model, record.events[v]);
-            continue;
-          end
-          survivors.delete();
-          foreach (branches[n]) begin
-            copy = new();
-            copy.model = new branches[n].model;
-            copy.deferred = branches[n].deferred;
-            copy.deferred.push_back(record.events[v]);
-            copy.skips = branches[n].skips;
-            apply_event(branches[n].model, record.events[v]);
-            survivors.push_back(branches[n]);
-            survivors.push_back(copy);
-          end
-          branches = survivors;
-        end
-
-        // overrun candidates: the lane skipped up to skip_most blocks
-        if (b == era.skip_first_block[lane]) begin
-          survivors.delete();
-          foreach (branches[n]) begin
-            for (int k = 0; k <= era.skip_most[lane]; k++) begin
+          foreach (record.events[v]) begin
+            if (record.events[v].era != r || record.events[v].channel != channel) continue;
+            if (record.events[v].block != b) continue;
+            if (record.events[v].alternative < 0) begin
+              foreach (branches[n]) apply_event(branches[n].model, record.events[v]);
+              continue;
+            end
+            survivors.delete();
+            foreach (branches[n]) begin
               copy = new();
               copy.model = new branches[n].model;
               copy.deferred = branches[n].deferred;
-              copy.skips = k;
+              copy.deferred.push_back(record.events[v]);
+              copy.skips = branches[n].skips;
+              apply_event(branches[n].model, record.events[v]);
+              survivors.push_back(branches[n]);
               survivors.push_back(copy);
             end
+            branches = survivors;
           end
-          branches = survivors;
-        end
 
-        // the block itself
-        foreach (branches[n]) begin
-          branches[n].reported = 1'b0;
-          if (!branches[n].model.enabled()) continue;
-          if (era.skip_first_block[lane] >= 0 && b <= era.skip_last_block[lane]
-              && b > era.skip_last_block[lane] - branches[n].skips) begin
-            branches[n].model.mark_skipped();
-            continue;
-          end
-          record.block_samples(r, branches[n].model.band(), b, data);
-          branches[n].reported = branches[n].model.run_block(data, era.first_of_epoch(b), last, 16'(epoch),
-                                                              era.prompt_floor, branches[n].prompt);
-        end
-        if (!last) continue;
-
-        // epoch end: keep the branches that agree with what the chip sent
-        optional = epoch >= era.optional_from_epoch;
-        sums = epoch != era.unchecked_sums_epoch[lane];
-        actual = record.find(PKT_PROMPT, r, channel, epoch);
-        if (actual != null) actual.used = 1'b1;
-        if (branches.size() > 1) begin
-          survivors.delete();
-          foreach (branches[n]) if (agrees(branches[n], actual, sums)) survivors.push_back(branches[n]);
-          if (survivors.size() == 0) begin
+          // overrun candidates: the lane skipped up to skip_most blocks
+          if (b == era.skip_first_block[lane]) begin
+            survivors.delete();
             foreach (branches[n]) begin
-              if (branches[n].reported) $display("  candidate %0d: %s", n, describe_prompt(branches[n].prompt));
-              else $display("  candidate %0d: no PROMPT", n);
+              for (int k = 0; k <= era.skip_most[lane]; k++) begin
+                copy = new();
+                copy.model = new branches[n].model;
+                copy.deferred = branches[n].deferred;
+                copy.skips = k;
+                survivors.push_back(copy);
+              end
             end
-            survivors.push_back(branches[0]);
+            branches = survivors;
           end
-          while (survivors.size() > 8) void'(survivors.pop_back());
-          branches = survivors;
-        end
 
-        if (branches[0].reported && actual == null && !optional)
-          bench_log::miss($sformatf("era %0d: no PROMPT for %s", r, describe_prompt(branches[0].prompt)));
-        else if (!branches[0].reported && actual != null)
-          bench_log::miss($sformatf("era %0d: unexpected PROMPT %s", r, describe_prompt(actual.packet.prompt)));
-        else if (actual != null) begin
-          record.prompts_checked++;
-          if (!same_prompt(branches[0].prompt, actual.packet.prompt, sums))
-            bench_log::miss($sformatf("era %0d: PROMPT expected %s, got %s at %0t", r,
-                                      describe_prompt(branches[0].prompt),
-                                      describe_prompt(actual.packet.prompt), actual.arrival));
-        end
-
-        // the fit that follows an updated epoch
-        actual_fit = record.find(PKT_FIT, r, channel, epoch);
-        if (actual_fit != null) actual_fit.used = 1'b1;
-        if (branches[0].reported && branches[0].prompt.flags[FLAG_UPDATED]) begin
-          expected_fit = fit_shape(branches[0].model.smoothed_shape(), record.reference_at(era.epoch_end_time[epoch]));
-          expected_fit.channel = 8'(channel);
-          expected_fit.epoch = 16'(epoch);
-          if (actual_fit == null) begin
-            if (!optional && epoch < era.optional_fit_from_epoch)
-              bench_log::miss($sformatf("era %0d: no FIT for %s", r, describe_fit(expected_fit)));
-          end else begin
-            record.fits_checked++;
-            record.fit_status_seen[actual_fit.packet.fit.status]++;
-            if (!fit_matches(expected_fit, actual_fit.packet.fit, reason))
-              bench_log::miss($sformatf("era %0d: FIT %s differs, expected %s, got %s at %0t", r, reason,
-                                        describe_fit(expected_fit), describe_fit(actual_fit.packet.fit),
-                                        actual_fit.arrival));
+          // the block itself
+          foreach (branches[n]) begin
+            branches[n].reported = 1'b0;
+            if (!branches[n].model.enabled()) continue;
+            if (era.skip_first_block[lane] >= 0 && b <= era.skip_last_block[lane]
+                && b > era.skip_last_block[lane] - branches[n].skips) begin
+              branches[n].model.mark_skipped();
+              continue;
+            end
+            record.block_samples(r, branches[n].model.band(), b, data);
+            branches[n].reported = branches[n].model.run_block(data, era.first_of_epoch(b), last, 16'(epoch),
+                                                                era.prompt_floor, branches[n].prompt);
           end
-        end else if (actual_fit != null)
-          bench_log::miss($sformatf("era %0d: unexpected FIT %s", r, describe_fit(actual_fit.packet.fit)));
+          if (!last) continue;
 
-        // history words after this epoch
-        for (int w = 0; w < CHANNEL_HIST_WORDS; w++) begin
-          key = $sformatf("%0d/%0d/%0d/%0d", r, channel, epoch, w);
-          record.history_snapshot[key] = branches[0].model.history_word(w, record.history_snapshot_known[key]);
-          if (!branches[0].model.history_filled) record.history_snapshot_known[key] = 1'b0;
+          // epoch end: keep the branches that agree with what the chip sent
+          optional = epoch >= era.optional_from_epoch;
+          sums = epoch != era.unchecked_sums_epoch[lane];
+          actual = record.find(PKT_PROMPT, r, channel, epoch);
+          if (actual != null) actual.used = 1'b1;
+          if (branches.size() > 1) begin
+            survivors.delete();
+            foreach (branches[n]) if (agrees(branches[n], actual, sums)) survivors.push_back(branches[n]);
+            if (survivors.size() == 0) begin
+              foreach (branches[n]) begin
+                if (branches[n].reported) $display("  candidate %0d: %s", n, describe_prompt(branches[n].prompt));
+                else $display("  candidate %0d: no PROMPT", n);
+              end
+              survivors.push_back(branches[0]);
+            end
+            while (survivors.size() > 8) void'(survivors.pop_back());
+            if (survivors.size() < branches.size()) record.narrowed++;
+            branches = survivors;
+          end
+
+          if (branches[0].reported && actual == null && !optional)
+            bench_log::miss($sformatf("era %0d: no PROMPT for %s", r, describe_prompt(branches[0].prompt)));
+          else if (!branches[0].reported && actual != null)
+            bench_log::miss($sformatf("era %0d: unexpected PROMPT %s", r, describe_prompt(actual.packet.prompt)));
+          else if (actual != null) begin
+            record.prompts_checked++;
+            if (!same_prompt(branches[0].prompt, actual.packet.prompt, sums))
+              bench_log::miss($sformatf("era %0d: PROMPT expected %s, got %s at %0t", r,
+                                        describe_prompt(branches[0].prompt),
+                                        describe_prompt(actual.packet.prompt), actual.arrival));
+          end
+
+          // the fit that follows an updated epoch
+          actual_fit = record.find(PKT_FIT, r, channel, epoch);
+          if (actual_fit != null) actual_fit.used = 1'b1;
+          if (branches[0].reported && branches[0].prompt.flags[FLAG_UPDATED]) begin
+            expected_fit = fit_shape(branches[0].model.smoothed_shape(), record.reference_at(era.epoch_end_time[epoch]));
+            expected_fit.channel = 8'(channel);
+            expected_fit.epoch = 16'(epoch);
+            if (actual_fit == null) begin
+              if (!optional && epoch < era.optional_fit_from_epoch)
+                bench_log::miss($sformatf("era %0d: no FIT for %s", r, describe_fit(expected_fit)));
+            end else begin
+              record.fits_checked++;
+              record.fit_status_seen[actual_fit.packet.fit.status]++;
+              if (!fit_matches(expected_fit, actual_fit.packet.fit, reason))
+                bench_log::miss($sformatf("era %0d: FIT %s differs, expected %s, got %s at %0t", r, reason,
+                                          describe_fit(expected_fit), describe_fit(actual_fit.packet.fit),
+                                          actual_fit.arrival));
+            end
+          end else if (actual_fit != null)
+            bench_log::miss($sformatf("era %0d: unexpected FIT %s", r, describe_fit(actual_fit.packet.fit)));
+
+          // history words after this epoch
+          for (int w = 0; w < CHANNEL_HIST_WORDS; w++) begin
+            key = $sformatf("%0d/%0d/%0d/%0d", r, channel, epoch, w);
+            record.history_snapshot[key] = branches[0].model.history_word(w, record.history_snapshot_known[key]);
+            if (!branches[0].model.history_filled) record.history_snapshot_known[key] = 1'b0;
+          end
         end
       end
-    end
-  endfunction
+    endfunction
 
-  function automatic void check_history(bench_record record);
-    received_packet reply;
-    history_request request;
-    string key;
-    int channel;
-    int matched;
+    static function automatic void check_history(bench_record record);
+      received_packet reply;
+      history_request request;
+      string key;
+      int channel;
+      int matched;
 
-    matched = 0;
-    foreach (record.received[n]) begin
-      reply = record.received[n];
-      if (reply.packet.kind != PKT_HIST_DATA) continue;
-      reply.used = 1'b1;
-      request = null;
-      foreach (record.history_requests[q]) begin
-        if (record.history_requests[q] == null) continue;
-        if (record.history_requests[q].lane == int'(reply.packet.hist_data.lane)
-            && record.history_requests[q].word == int'(reply.packet.hist_data.word)
-            && record.history_requests[q].era == reply.era) begin
-          request = record.history_requests[q];
-          record.history_requests[q] = null;
-          break;
+      matched = 0;
+      foreach (record.received[n]) begin
+        reply = record.received[n];
+        if (reply.packet.kind != PKT_HIST_DATA) continue;
+        reply.used = 1'b1;
+        request = null;
+        foreach (record.history_requests[q]) begin
+          if (record.history_requests[q] == null) continue;
+          if (record.history_requests[q].lane == int'(reply.packet.hist_data.lane)
+              && record.history_requests[q].word == int'(reply.packet.hist_data.word)
+              && record.history_requests[q].era == reply.era) begin
+            request = record.history_requests[q];
+            record.history_requests[q] = null;
+            break;
+          end
         end
+        if (request == null) begin
+          bench_log::miss($sformatf("HIST_DATA lane %0d word %0d with no request", reply.packet.hist_data.lane,
+                                    reply.packet.hist_data.word));
+          continue;
+        end
+        if (request.word >= LANE_HIST_WORDS || request.epoch < 0) continue;
+        channel = request.lane * CHANNELS_PER_LANE + request.word / CHANNEL_HIST_WORDS;
+        key = $sformatf("%0d/%0d/%0d/%0d", request.era, channel, request.epoch, request.word % CHANNEL_HIST_WORDS);
+        if (!record.history_snapshot.exists(key) || !record.history_snapshot_known[key]) continue;
+        record.history_checked++;
+        if (reply.packet.hist_data.data !== record.history_snapshot[key])
+          bench_log::miss($sformatf("HIST_DATA lane %0d word %0d after epoch %0d: expected %h, got %h at %0t",
+                                    request.lane, request.word, request.epoch, record.history_snapshot[key],
+                                    reply.packet.hist_data.data, reply.arrival));
       end
-      if (request == null) begin
-        bench_log::miss($sformatf("HIST_DATA lane %0d word %0d with no request", reply.packet.hist_data.lane,
-                                  reply.packet.hist_data.word));
-        continue;
-      end
-      if (request.word >= LANE_HIST_WORDS || request.epoch < 0) continue;
-      channel = request.lane * CHANNELS_PER_LANE + request.word / CHANNEL_HIST_WORDS;
-      key = $sformatf("%0d/%0d/%0d/%0d", request.era, channel, request.epoch, request.word % CHANNEL_HIST_WORDS);
-      if (!record.history_snapshot.exists(key) || !record.history_snapshot_known[key]) continue;
-      record.history_checked++;
-      if (reply.packet.hist_data.data !== record.history_snapshot[key])
-        bench_log::miss($sformatf("HIST_DATA lane %0d word %0d after epoch %0d: expected %h, got %h at %0t",
-                                  request.lane, request.word, request.epoch, record.history_snapshot[key],
-                                  reply.packet.hist_data.data, reply.arrival));
-    end
-    foreach (record.history_requests[q])
-      if (record.history_requests[q] != null)
-        bench_log::miss($sformatf("no HIST_DATA for lane %0d word %0d", record.history_requests[q].lane,
-                                  record.history_requests[q].word));
-  endfunction
+      foreach (record.history_requests[q])
+        if (record.history_requests[q] != null)
+          bench_log::miss($sformatf("no HIST_DATA for lane %0d word %0d", record.history_requests[q].lane,
+                                    record.history_requests[q].word));
+    endfunction
+
+  endclass
 
 endpackage

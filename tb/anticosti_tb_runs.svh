@@ -1,766 +1,800 @@
-  // scenes
+    // scenes
 
-  function automatic real wrap(real value, real length);
-    return value - length * $floor(value / length);
-  endfunction
+    function automatic real wrap(real value, real length);
+      return value - length * $floor(value / length);
+    endfunction
 
-  function automatic void build_scene(logic [63:0] seed, real noise_sigma);
-    scene[BAND_L1] = new(seed, noise_sigma);
-    scene[BAND_L2] = new(seed ^ 64'h0000_5a5a_0000_a5a5, noise_sigma);
-  endfunction
+    function automatic void build_scene(logic [63:0] seed, real noise_sigma);
+      scene[BAND_L1] = new(seed, noise_sigma);
+      scene[BAND_L2] = new(seed ^ 64'h0000_5a5a_0000_a5a5, noise_sigma);
+    endfunction
 
-  // one satellite per channel, L1 on even channels, reflections on every third
-  function automatic void full_sky(real amplitude);
-    bit band;
-    real code_phase;
-    for (int c = 0; c < CHANNELS; c++) begin
-      band = c % 2 == 0 ? BAND_L1 : BAND_L2;
-      code_phase = band == BAND_L1 ? wrap(37.0 + 83.3 * c, 1023.0) : wrap(511.0 + 1693.7 * c, 20460.0);
-      channel_signal[c] = make_satellite(band, c / 2 + 1, code_phase, -3500.0 + 310.0 * c, 0.07 * c, amplitude);
-      if (c % 3 == 0) channel_signal[c].set_reflection(0.3 + 0.06 * (c % 5), 0.4, 0.0);
-      void'(scene[band].add(channel_signal[c]));
-    end
-  endfunction
-
-  function automatic void enable_scene();
-    scene_ready = 1'b1;
-  endfunction
-
-  task automatic power_on(logic [23:0] prompt_floor);
-    enable_scene();
-    apply_reset(320.0);
-    repeat (4) @(posedge host_clk);
-    fork
-      set_epoch(8'd16, prompt_floor);
-      align();
-    join
-  endtask
-
-  task automatic start_all(int channels[$], int first_block, real code_offset);
-    foreach (channels[n]) start_channel(channels[n], first_block, code_offset);
-    wait_until(block_done_time(first_block - 1) + 3000.0);
-    foreach (channels[n]) enable(channels[n], channel_signal[channels[n]].band);
-  endtask
-
-  task automatic wait_fits(int epoch, int count, real timeout_ns);
-    realtime limit;
-    int seen;
-    limit = $realtime + timeout_ns;
-    forever begin
-      seen = 0;
-      foreach (record.received[n])
-        if (record.received[n].era == era && record.received[n].packet.kind == PKT_FIT
-            && record.received[n].packet.fit.epoch == 16'(epoch)) seen++;
-      if (seen >= count || $realtime >= limit) break;
-      @(negedge host_clk);
-    end
-  endtask
-
-  task automatic wait_quiet(int cycles);
-    int idle;
-    idle = 0;
-    while (idle < cycles) begin
-      @(negedge host_clk);
-      idle = host_tx_frame === 1'b1 ? 0 : idle + 1;
-    end
-  endtask
-
-  task automatic wait_history_replies();
-    realtime limit;
-    int requests;
-    int replies;
-    limit = $realtime + 200000.0;
-    forever begin
-      requests = 0;
-      replies = 0;
-      foreach (record.history_requests[q]) if (record.history_requests[q].era == era) requests++;
-      foreach (record.received[n])
-        if (record.received[n].era == era && record.received[n].packet.kind == PKT_HIST_DATA) replies++;
-      if (replies >= requests || $realtime >= limit) break;
-      repeat (16) @(negedge host_clk);
-    end
-  endtask
-
-  function automatic received_packet find_prompt(int era_number, int channel, int epoch);
-    return record.find(PKT_PROMPT, era_number, channel, epoch);
-  endfunction
-
-  function automatic received_packet find_fit(int era_number, int channel, int epoch);
-    return record.find(PKT_FIT, era_number, channel, epoch);
-  endfunction
-
-  // workload: 24 channels for three epochs
-
-  task automatic run_workload();
-    status_packet_t status;
-    int channels[$];
-    int first;
-    real msps;
-
-    build_scene(64'h77, 1.8);
-    full_sky(0.45);
-    power_on(24'd256);
-    load_reference(triangle_reference());
-    first = current_block() + 4;
-    for (int c = 0; c < CHANNELS; c++) channels.push_back(c);
-    start_all(channels, first, 0.02);
-
-    wait_epoch_end(2);
-    wait_fits(2, CHANNELS, 600000.0);
-    request_status(status, "workload");
-    if (status.errors != 0) bench_log::miss($sformatf("workload: STATUS errors %h", status.errors));
-    if (status.longest_round == 0) bench_log::miss("workload: longest lane round is 0");
-    else begin
-      msps = real'(CHANNELS * 512) / (real'(status.longest_round) * 7.299e-3);
-      $display("FIGURE channel_msps %0.1f", msps);
-    end
-    $display("FIGURE fit_cycles_max %0d", status.longest_fit);
-    $display("FIGURE est_busy_cycles %0d", status.busy_cycles);
-    $display("longest lane round %0d core cycles", status.longest_round);
-    record.eras[era].final_epoch = 2;
-  endtask
-
-  // databits: data bit edges and a carrier phase step, with a weak epoch
-
-  task automatic run_databits();
-    modulated_satellite data_l1;
-    modulated_satellite data_l2;
-    int channels[$];
-    int first;
-    longint boundary;
-    longint middle;
-    received_packet weak_prompt;
-
-    build_scene(64'hdb, 2.0);
-    channel_signal[0] = make_satellite(BAND_L1, 3, 211.0, 1200.0, 0.15, 1.2);
-    channel_signal[0].set_reflection(0.45, 0.35, 0.0);
-    channel_signal[6] = make_satellite(BAND_L2, 2, 4009.0, -800.0, 0.6, 1.2);
-    channel_signal[12] = make_satellite(BAND_L1, 5, 777.0, -2100.0, 0.3, 0.9);
-    data_l1 = scene[BAND_L1].add(channel_signal[0]);
-    data_l2 = scene[BAND_L2].add(channel_signal[6]);
-    void'(scene[BAND_L1].add(channel_signal[12]));
-    power_on(24'd16384);
-    load_reference(triangle_reference());
-    first = current_block() + 3;
-    channels = '{0, 6, 12};
-    start_all(channels, first, 0.03);
-
-    // a data bit edge and a carrier step at the start of epoch 2, an edge in the middle of epoch 3
-    boundary = sample0() + longint'(epoch_first_block(2)) * 512;
-    middle = sample0() + longint'(epoch_first_block(3) + EPOCH_BLOCKS / 2) * 512;
-    data_l1.add_flip(boundary);
-    data_l1.add_step(boundary, 0.3);
-    data_l2.add_flip(boundary);
-    data_l2.add_step(boundary, -0.2);
-    data_l1.add_flip(middle);
-    data_l2.add_flip(middle);
-
-    wait_epoch_end(2);
-    read_channel_history(0);
-    read_channel_history(6);
-    wait_epoch_end(3);
-    read_channel_history(0);
-    read_channel_history(6);
-    read_channel_history(12);
-    wait_history_replies();
-    record.eras[era].final_epoch = 3;
-
-    foreach (channels[n]) begin
-      if (channels[n] == 12) continue;
-      weak_prompt = find_prompt(era, channels[n], 3);
-      if (weak_prompt != null && !weak_prompt.packet.prompt.flags[FLAG_WEAK])
-        bench_log::miss($sformatf("databits: channel %0d epoch 3 was meant to be weak: %s", channels[n],
-                                  describe_prompt(weak_prompt.packet.prompt)));
-    end
-  endtask
-
-  // restart: enables mid-epoch, and after a reset
-
-  task automatic run_restart();
-    status_packet_t status;
-    longint latency;
-    channel_words_t words;
-    channel_words_t late_words;
-
-    build_scene(64'h4e, 1.8);
-    channel_signal[0] = make_satellite(BAND_L1, 2, 400.0, 900.0, 0.0, 0.9);
-    channel_signal[1] = make_satellite(BAND_L2, 3, 9000.0, -1500.0, 0.4, 0.9);
-    channel_signal[7] = make_satellite(BAND_L1, 4, 100.0, 2500.0, 0.2, 0.9);
-    channel_signal[0].set_reflection(0.5, 0.4, 0.0);
-    void'(scene[BAND_L1].add(channel_signal[0]));
-    void'(scene[BAND_L2].add(channel_signal[1]));
-    void'(scene[BAND_L1].add(channel_signal[7]));
-    power_on(24'd256);
-    load_reference(triangle_reference());
-
-    // channel 0 mid-epoch, channel 1 while channel 0 runs, channel 7 never
-    start_channel(0, 8, 0.05);
-    start_channel(1, 12, 0.0);
-    start_channel(7, 8, 0.0);
-    wait_until(block_done_time(7) + 3000.0);
-    enable(0, BAND_L1);
-    wait_until(block_done_time(11) + 12000.0);
-    enable(1, BAND_L2);
-
-    wait_epoch_end(1);
-    read_channel_history(0);
-    read_channel_history(1);
-    wait_history_replies();
-    record.eras[era].final_epoch = 1;
-    latency = record.eras[era].sample0_edge - release_edge[era];
-
-    // reset while lane 0 runs its block
-    wait_until(block_done_time(epoch_first_block(2) + 5) + 2000.0);
-    apply_reset(RESET_LOW_NS);
-    record.eras[era].sample0_edge = release_edge[era] + latency;
-
-    // lane-owned words first, while every channel is disabled
-    words = channel_words(0, 4, 0.3);
-    late_words = channel_words(7, 6, 0.0);
-    repeat (3) @(posedge host_clk);
-    write_config(carr_phase_packet(0, words.carrier_phase));
-    write_config(code_phase_packet(0, words.code_phase, words.generator_state));
-    write_config(carr_phase_packet(7, late_words.carrier_phase));
-    write_config(code_phase_packet(7, late_words.code_phase, late_words.generator_state));
-    expect_errors(16'h0000, "lane-owned writes after reset");
-    fork
-      set_epoch(8'd16, 24'd256);
-      align();
-    join
-    if (record.eras[era].sample0_edge - release_edge[era] != latency)
-      $display("note: sample 0 latency moved from %0d to %0d edges", latency,
-               record.eras[era].sample0_edge - release_edge[era]);
-    write_config(carr_rate_packet(0, words.carrier_rate));
-    write_config(code_rate_packet(0, words.code_rate));
-    write_config(code_sel_packet(0, words.code_select));
-    write_config(carr_rate_packet(7, late_words.carrier_rate));
-    write_config(code_rate_packet(7, late_words.code_rate));
-    write_config(code_sel_packet(7, late_words.code_select));
-    wait_until(block_done_time(3) + 3000.0);
-    enable(0, BAND_L1);
-    wait_until(block_done_time(5) + 12000.0);
-    enable(7, BAND_L1);
-
-    wait_epoch_end(1);
-    read_channel_history(0);
-    read_channel_history(7);
-    wait_history_replies();
-    wait_fits(1, 2, 100000.0);
-    record.eras[era].final_epoch = 1;
-  endtask
-
-  // inflight: writes to the channel in flight at points of its slot
-
-  task automatic timed_write(nibble_queue_t nibbles, realtime landing, inout int count);
-    real duration;
-    duration = real'(nibbles.size() + 2) * host_period + 100.0;
-    if (landing - duration < $realtime) return;
-    wait_until(landing - duration);
-    write_config(nibbles);
-    count++;
-  endtask
-
-  task automatic run_inflight();
-    status_packet_t status;
-    int channels[$];
-    int first;
-    int channel;
-    int lane;
-    int local_channel;
-    int block;
-    int count;
-    real points[$];
-    real point;
-    int sent;
-    realtime reach;
-    channel_words_t words;
-    logic [31:0] carrier_rate[CHANNELS];
-    logic [31:0] code_rate[CHANNELS];
-    int restarted[$];
-
-    build_scene(64'h1f, 1.8);
-    full_sky(0.45);
-    power_on(24'd256);
-    load_reference(triangle_reference());
-    first = current_block() + 4;
-    for (int c = 0; c < CHANNELS; c++) channels.push_back(c);
-    start_all(channels, first, 0.0);
-    for (int c = 0; c < CHANNELS; c++) begin
-      words = channel_words(c, first, 0.0);
-      carrier_rate[c] = words.carrier_rate;
-      code_rate[c] = words.code_rate;
-    end
-
-    // slot length from the longest round
-    wait_until(block_done_time(first + 1) + 28000.0);
-    request_status(status, "slot length");
-    if (status.longest_round > 0) slot_ns = real'(status.longest_round) * core_period / 6.0;
-    $display("[%0t] channel slot about %0.0f ns", $realtime, slot_ns);
-
-    // around the context load, mid-slot and around the end of the dump
-    for (int k = -6; k <= 6; k++) points.push_back(real'(k) * 45.0);
-    points.push_back(-800.0);
-    points.push_back(800.0);
-    points.push_back(slot_ns / 2.0);
-    for (int k = -6; k <= 6; k++) points.push_back(slot_ns + real'(k) * 45.0);
-
-    // one channel of each lane is disabled, moved and enabled during its own block
-    sent = 0;
-    restarted = '{2, 8, 14, 20};
-    foreach (restarted[n]) begin
-      channel = restarted[n];
-      block = epoch_first_block(1) + 1 + n;
-      words = channel_words(channel, block + 1, 0.25);
-      wait_block_done(block);
-      reach = block_done_time(block) + 30.0 * core_period + real'(channel % CHANNELS_PER_LANE) * slot_ns;
-      timed_write(chan_ctrl_packet(channel, {6'd0, channel_signal[channel].band, 1'b0}), reach + 1000.0, sent);
-      write_config(carr_phase_packet(channel, words.carrier_phase));
-      write_config(code_phase_packet(channel, words.code_phase, words.generator_state));
-      enable(channel, channel_signal[channel].band);
-    end
-
-    // rates, which are used from the next block, and phases, which are dropped
-    count = 0;
-    for (block = epoch_first_block(1) + 6; block < epoch_first_block(3) - 1; block++) begin
-      wait_edge(block_done_edge(block) - 40);
-      for (local_channel = 0; local_channel < CHANNELS_PER_LANE; local_channel++) begin
-        lane = (block + local_channel) % LANES;
-        channel = lane * CHANNELS_PER_LANE + local_channel;
-        reach = block_done_time(block) + 30.0 * core_period + real'(local_channel) * slot_ns;
-        point = points[count % points.size()];
-        if ((block / 4) % 2 == 0) begin
-          if ((block / 8) % 2 == 0) begin
-            carrier_rate[channel] = carrier_rate[channel] ^ 32'h0100_0000;
-            timed_write(carr_rate_packet(channel, carrier_rate[channel]), reach + point, sent);
-          end else begin
-            code_rate[channel] = code_rate[channel] ^ 32'h0040_0000;
-            timed_write(code_rate_packet(channel, code_rate[channel]), reach + point, sent);
-          end
-        end else begin
-          if (count % 2 == 0) timed_write(carr_phase_packet(channel, 32'h1234_5678), reach + point, sent);
-          else timed_write(code_phase_packet(channel, 32'h0800_0000, 48'h0000_0003_ffff), reach + point, sent);
-        end
-        count++;
+    // one satellite per channel, L1 on even channels, reflections on every third
+    function automatic void full_sky(real amplitude);
+      bit band;
+      real code_phase;
+      for (int c = 0; c < CHANNELS; c++) begin
+        band = c % 2 == 0 ? BAND_L1 : BAND_L2;
+        code_phase = band == BAND_L1 ? wrap(37.0 + 83.3 * c, 1023.0) : wrap(511.0 + 1693.7 * c, 20460.0);
+        channel_signal[c] = make_satellite(band, c / 2 + 1, code_phase, -3500.0 + 310.0 * c, 0.07 * c, amplitude);
+        if (c % 3 == 0) channel_signal[c].set_reflection(0.3 + 0.06 * (c % 5), 0.4, 0.0);
+        void'(scene[band].add(channel_signal[c]));
       end
-      if (block == epoch_first_block(2) - 2) expect_errors(16'h00f0, "phases written to enabled channels");
-    end
+    endfunction
 
-    wait_epoch_end(2);
-    expect_errors(16'h00f0, "phases written to enabled channels");
-    wait_fits(2, CHANNELS, 100000.0);
-    record.eras[era].final_epoch = 2;
-    record.eras[era].optional_fit_from_epoch = 2;
-    $display("inflight: %0d of %0d timed writes sent", sent, count + restarted.size());
-  endtask
+    function automatic void enable_scene();
+      scene_ready = 1'b1;
+    endfunction
 
-  // reset: alone, mid-traffic, at its minimum length
-
-  task automatic first_cycle_status(string purpose);
-    status_packet_t status;
-    received_packet reply;
-    int after;
-    after = last_order();
-    @(posedge host_clk);
-    send_now(status_req_packet());
-    wait_packet(PKT_STATUS, after, 20000.0, reply);
-    if (reply == null) begin
-      bench_log::miss($sformatf("no STATUS for a request in the first host cycle after reset (%s)", purpose));
-      return;
-    end
-    reply.used = 1'b1;
-    if (reply.packet.status.errors != 0 || reply.packet.status.epoch != 0)
-      bench_log::miss($sformatf("STATUS after reset (%s): errors %h epoch %0d", purpose,
-                                reply.packet.status.errors, reply.packet.status.epoch));
-  endtask
-
-  task automatic run_reset();
-    int channels[$];
-    int first;
-    received_packet reply;
-    nibble_queue_t long_packet;
-    longint latency;
-
-    build_scene(64'h5e, 1.8);
-    for (int lane = 0; lane < LANES; lane++) begin
-      channel_signal[6 * lane] = make_satellite(lane % 2 == 0 ? BAND_L1 : BAND_L2, lane + 1, 300.0 + 2000.0 * lane,
-                                                -1000.0 + 700.0 * lane, 0.1 * lane, 0.8);
-      void'(scene[channel_signal[6 * lane].band].add(channel_signal[6 * lane]));
-      channels.push_back(6 * lane);
-    end
-    power_on(24'd256);
-    load_reference(triangle_reference());
-    first = current_block() + 3;
-    start_all(channels, first, 0.0);
-    latency = record.eras[era].sample0_edge - release_edge[era];
-
-    // while the PROMPT packets of epoch 0 go out
-    wait_epoch_end(0);
-    wait_packet(PKT_PROMPT, last_order(), 200000.0, reply);
-    repeat (9) @(posedge host_clk);
-    #13.0;
-    record.eras[era].final_epoch = 0;
-    record.eras[era].optional_from_epoch = 0;
-    apply_reset(RESET_LOW_NS);
-    first_cycle_status("mid-traffic");
-    align();
-
-    // at offsets of the sample-word toggle
-    for (int k = 0; k < 8; k++) begin
-      do @(sample_tick); while ((sample_edge - sample0()) % 8 != 7);
-      #(2.0 + 7.0 * k);
-      apply_reset(RESET_LOW_NS);
-      first_cycle_status($sformatf("word toggle offset %0d", k));
-      align();
-      if (record.eras[era].sample0_edge - release_edge[era] != latency)
-        $display("note: sample 0 latency %0d edges after a reset at toggle offset %0d",
-                 record.eras[era].sample0_edge - release_edge[era], k);
-    end
-
-    // inside a packet towards the chip whose tail reads as an enable of channel 23
-    long_packet = code_phase_packet(5, 32'h0, 48'h0000_0001_1701);
-    for (int nibble = 6; nibble <= 11; nibble++) begin
+    task automatic power_on(logic [23:0] prompt_floor);
+      enable_scene();
+      apply_reset(320.0);
+      repeat (4) @(posedge host_clk);
       fork
-        send_now(long_packet);
-        begin
-          repeat (nibble + 1) @(posedge host_clk);
-          #20.0;
-          apply_reset(RESET_LOW_NS);
-        end
+        set_epoch(8'd16, prompt_floor);
+        align();
       join
-      wait_quiet(4);
-      expect_errors(16'h0000, $sformatf("reset at nibble %0d of a packet", nibble));
+    endtask
+
+    task automatic start_all(int channels[$], int first_block, real code_offset);
+      foreach (channels[n]) start_channel(channels[n], first_block, code_offset);
+      wait_until(block_done_time(first_block - 1) + 3000.0);
+      foreach (channels[n]) enable(channels[n], channel_signal[channels[n]].band);
+    endtask
+
+    task automatic wait_fits(int epoch, int count, real timeout_ns);
+      realtime limit;
+      int seen;
+      limit = $realtime + timeout_ns;
+      forever begin
+        seen = 0;
+        foreach (record.received[n])
+          if (record.received[n].era == era && record.received[n].packet.kind == PKT_FIT
+              && record.received[n].packet.fit.epoch == 16'(epoch)) seen++;
+        if (seen >= count || $realtime >= limit) break;
+        @(negedge host_clk);
+      end
+    endtask
+
+    task automatic wait_quiet(int cycles);
+      int idle;
+      idle = 0;
+      while (idle < cycles) begin
+        @(negedge host_clk);
+        idle = host_tx_frame === 1'b1 ? 0 : idle + 1;
+      end
+    endtask
+
+    task automatic wait_history_replies();
+      realtime limit;
+      int requests;
+      int replies;
+      limit = $realtime + 200000.0;
+      forever begin
+        requests = 0;
+        replies = 0;
+        foreach (record.history_requests[q]) if (record.history_requests[q].era == era) requests++;
+        foreach (record.received[n])
+          if (record.received[n].era == era && record.received[n].packet.kind == PKT_HIST_DATA) replies++;
+        if (replies >= requests || $realtime >= limit) break;
+        repeat (16) @(negedge host_clk);
+      end
+    endtask
+
+    function automatic received_packet find_prompt(int era_number, int channel, int epoch);
+      return record.find(PKT_PROMPT, era_number, channel, epoch);
+    endfunction
+
+    function automatic received_packet find_fit(int era_number, int channel, int epoch);
+      return record.find(PKT_FIT, era_number, channel, epoch);
+    endfunction
+
+    // workload: 24 channels for three epochs
+
+    task automatic run_workload();
+      status_packet_t status;
+      int channels[$];
+      int first;
+      real msps;
+
+      build_scene(64'h77, 1.8);
+      full_sky(0.45);
+      power_on(24'd256);
+      load_reference(triangle_reference());
+      first = current_block() + 4;
+      for (int c = 0; c < CHANNELS; c++) channels.push_back(c);
+      start_all(channels, first, 0.02);
+
+      wait_epoch_end(2);
+      wait_fits(2, CHANNELS, 600000.0);
+      request_status(status, "workload");
+      if (status.errors != 0) bench_log::miss($sformatf("workload: STATUS errors %h", status.errors));
+      if (status.longest_round == 0) bench_log::miss("workload: longest lane round is 0");
+      else begin
+        msps = real'(CHANNELS * 512) / (real'(status.longest_round) * 7.299e-3);
+        $display("FIGURE channel_msps %0.1f", msps);
+      end
+      $display("FIGURE fit_cycles_max %0d", status.longest_fit);
+      $display("FIGURE est_busy_cycles %0d", status.busy_cycles);
+      $display("longest lane round %0d core cycles", status.longest_round);
+      record.eras[era].final_epoch = 2;
+    endtask
+
+    // databits: data bit edges and a carrier phase step, with a weak epoch
+
+    task automatic run_databits();
+      modulated_satellite data_l1;
+      modulated_satellite data_l2;
+      int channels[$];
+      int first;
+      longint boundary;
+      longint middle;
+      received_packet weak_prompt;
+
+      build_scene(64'hdb, 2.0);
+      channel_signal[0] = make_satellite(BAND_L1, 3, 211.0, 1200.0, 0.15, 1.2);
+      channel_signal[0].set_reflection(0.45, 0.35, 0.0);
+      channel_signal[6] = make_satellite(BAND_L2, 2, 4009.0, -800.0, 0.6, 1.2);
+      channel_signal[12] = make_satellite(BAND_L1, 5, 777.0, -2100.0, 0.3, 0.9);
+      data_l1 = scene[BAND_L1].add(channel_signal[0]);
+      data_l2 = scene[BAND_L2].add(channel_signal[6]);
+      void'(scene[BAND_L1].add(channel_signal[12]));
+      power_on(24'd16384);
+      load_reference(triangle_reference());
+      first = current_block() + 3;
+      channels = '{0, 6, 12};
+      start_all(channels, first, 0.03);
+
+      // a data bit edge and a carrier step at the start of epoch 2, an edge in the middle of epoch 3
+      boundary = sample0() + longint'(epoch_first_block(2)) * 512;
+      middle = sample0() + longint'(epoch_first_block(3) + EPOCH_BLOCKS / 2) * 512;
+      data_l1.add_flip(boundary);
+      data_l1.add_step(boundary, 0.3);
+      data_l2.add_flip(boundary);
+      data_l2.add_step(boundary, -0.2);
+      data_l1.add_flip(middle);
+      data_l2.add_flip(middle);
+
+      wait_epoch_end(2);
+      read_channel_history(0);
+      read_channel_history(6);
+      wait_epoch_end(3);
+      read_channel_history(0);
+      read_channel_history(6);
+      read_channel_history(12);
+      wait_history_replies();
+      record.eras[era].final_epoch = 3;
+
+      foreach (channels[n]) begin
+        if (channels[n] == 12) continue;
+        weak_prompt = find_prompt(era, channels[n], 3);
+        if (weak_prompt != null && !weak_prompt.packet.prompt.flags[FLAG_WEAK])
+          bench_log::miss($sformatf("databits: channel %0d epoch 3 was meant to be weak: %s", channels[n],
+                                    describe_prompt(weak_prompt.packet.prompt)));
+      end
+    endtask
+
+    // restart: enables mid-epoch, and after a reset
+
+    task automatic run_restart();
+      status_packet_t status;
+      longint latency;
+      channel_words_t words;
+      channel_words_t late_words;
+
+      build_scene(64'h4e, 1.8);
+      channel_signal[0] = make_satellite(BAND_L1, 2, 400.0, 900.0, 0.0, 0.9);
+      channel_signal[1] = make_satellite(BAND_L2, 3, 9000.0, -1500.0, 0.4, 0.9);
+      channel_signal[7] = make_satellite(BAND_L1, 4, 100.0, 2500.0, 0.2, 0.9);
+      channel_signal[0].set_reflection(0.5, 0.4, 0.0);
+      void'(scene[BAND_L1].add(channel_signal[0]));
+      void'(scene[BAND_L2].add(channel_signal[1]));
+      void'(scene[BAND_L1].add(channel_signal[7]));
+      power_on(24'd256);
+      load_reference(triangle_reference());
+
+      // channel 0 mid-epoch, channel 1 while channel 0 runs, channel 7 never
+      start_channel(0, 8, 0.05);
+      start_channel(1, 12, 0.0);
+      start_channel(7, 8, 0.0);
+      wait_until(block_done_time(7) + 3000.0);
+      enable(0, BAND_L1);
+      wait_until(block_done_time(11) + 12000.0);
+      enable(1, BAND_L2);
+
+      wait_epoch_end(1);
+      read_channel_history(0);
+      read_channel_history(1);
+      wait_history_replies();
+      record.eras[era].final_epoch = 1;
+      latency = record.eras[era].sample0_edge - release_edge[era];
+
+      // reset while lane 0 runs its block
+      wait_until(block_done_time(epoch_first_block(2) + 5) + 2000.0);
+      apply_reset(RESET_LOW_NS);
+      record.eras[era].sample0_edge = release_edge[era] + latency;
+
+      // lane-owned words first, while every channel is disabled
+      words = channel_words(0, 4, 0.3);
+      late_words = channel_words(7, 6, 0.0);
+      repeat (3) @(posedge host_clk);
+      write_config(carr_phase_packet(0, words.carrier_phase));
+      write_config(code_phase_packet(0, words.code_phase, words.generator_state));
+      write_config(carr_phase_packet(7, late_words.carrier_phase));
+      write_config(code_phase_packet(7, late_words.code_phase, late_words.generator_state));
+      expect_errors(16'h0000, "lane-owned writes after reset");
+      fork
+        set_epoch(8'd16, 24'd256);
+        align();
+      join
+      if (record.eras[era].sample0_edge - release_edge[era] != latency)
+        $display("note: sample 0 latency moved from %0d to %0d edges", latency,
+                 record.eras[era].sample0_edge - release_edge[era]);
+      write_config(carr_rate_packet(0, words.carrier_rate));
+      write_config(code_rate_packet(0, words.code_rate));
+      write_config(code_sel_packet(0, words.code_select));
+      write_config(carr_rate_packet(7, late_words.carrier_rate));
+      write_config(code_rate_packet(7, late_words.code_rate));
+      write_config(code_sel_packet(7, late_words.code_select));
+      wait_until(block_done_time(3) + 3000.0);
+      enable(0, BAND_L1);
+      wait_until(block_done_time(5) + 12000.0);
+      enable(7, BAND_L1);
+
+      wait_epoch_end(1);
+      read_channel_history(0);
+      read_channel_history(7);
+      wait_history_replies();
+      wait_fits(1, 2, 100000.0);
+      record.eras[era].final_epoch = 1;
+    endtask
+
+    // inflight: writes to the channel in flight at points of its slot
+
+    task automatic timed_write(nibble_queue_t nibbles, realtime landing, inout int count);
+      real duration;
+      duration = real'(nibbles.size() + 2) * host_period + 100.0;
+      if (landing - duration < $realtime) return;
+      wait_until(landing - duration);
+      write_config(nibbles);
+      count++;
+    endtask
+
+    task automatic run_inflight();
+      status_packet_t status;
+      int channels[$];
+      int first;
+      int channel;
+      int lane;
+      int local_channel;
+      int block;
+      int count;
+      real points[$];
+      real point;
+      int sent;
+      realtime reach;
+      channel_words_t words;
+      logic [31:0] carrier_rate[CHANNELS];
+      logic [31:0] code_rate[CHANNELS];
+      int restarted[$];
+      int exact;
+      int near;
+      received_packet prompt;
+
+      build_scene(64'h1f, 1.8);
+      full_sky(0.45);
+      power_on(24'd256);
+      load_reference(triangle_reference());
+      first = current_block() + 4;
+      for (int c = 0; c < CHANNELS; c++) channels.push_back(c);
+      start_all(channels, first, 0.0);
+      for (int c = 0; c < CHANNELS; c++) begin
+        words = channel_words(c, first, 0.0);
+        carrier_rate[c] = words.carrier_rate;
+        code_rate[c] = words.code_rate;
+      end
+
+      // slot length from the longest round
+      wait_until(block_done_time(first + 1) + 28000.0);
+      request_status(status, "slot length");
+      if (status.longest_round > 0) slot_ns = real'(status.longest_round) * core_period / 6.0;
+      $display("[%0t] channel slot about %0.0f ns", $realtime, slot_ns);
+
+      // around the context load, mid-slot and around the end of the dump
+      for (int k = -6; k <= 6; k++) points.push_back(real'(k) * 45.0);
+      points.push_back(-800.0);
+      points.push_back(800.0);
+      points.push_back(slot_ns / 2.0);
+      for (int k = -6; k <= 6; k++) points.push_back(slot_ns + real'(k) * 45.0);
+
+      // one channel of each lane is disabled, moved and enabled during its own block
+      sent = 0;
+      restarted = '{2, 8, 14, 20};
+      foreach (restarted[n]) begin
+        channel = restarted[n];
+        block = epoch_first_block(1) + 1 + n;
+        words = channel_words(channel, block + 1, 0.25);
+        wait_block_done(block);
+        reach = block_done_time(block) + 30.0 * core_period + real'(channel % CHANNELS_PER_LANE) * slot_ns;
+        timed_write(chan_ctrl_packet(channel, {6'd0, channel_signal[channel].band, 1'b0}), reach + 1000.0, sent);
+        write_config(carr_phase_packet(channel, words.carrier_phase));
+        write_config(code_phase_packet(channel, words.code_phase, words.generator_state));
+        enable(channel, channel_signal[channel].band);
+      end
+
+      // rates, which are used from the next block, and phases, which are dropped
+      count = 0;
+      for (block = epoch_first_block(1) + 6; block < epoch_first_block(3) - 1; block++) begin
+        wait_edge(block_done_edge(block) - 40);
+        for (local_channel = 0; local_channel < CHANNELS_PER_LANE; local_channel++) begin
+          lane = (block + local_channel) % LANES;
+          channel = lane * CHANNELS_PER_LANE + local_channel;
+          reach = block_done_time(block) + 30.0 * core_period + real'(local_channel) * slot_ns;
+          point = points[count % points.size()];
+          if ((block / 4) % 2 == 0) begin
+            if ((block / 8) % 2 == 0) begin
+              carrier_rate[channel] = carrier_rate[channel] ^ 32'h0100_0000;
+              timed_write(carr_rate_packet(channel, carrier_rate[channel]), reach + point, sent);
+            end else begin
+              code_rate[channel] = code_rate[channel] ^ 32'h0040_0000;
+              timed_write(code_rate_packet(channel, code_rate[channel]), reach + point, sent);
+            end
+          end else begin
+            if (count % 2 == 0) timed_write(carr_phase_packet(channel, 32'h1234_5678), reach + point, sent);
+            else timed_write(code_phase_packet(channel, 32'h0800_0000, 48'h0000_0003_ffff), reach + point, sent);
+          end
+          count++;
+        end
+        if (block == epoch_first_block(2) - 2) expect_errors(16'h00f0, "phases written to enabled channels");
+      end
+
+      wait_epoch_end(2);
+      expect_errors(16'h00f0, "phases written to enabled channels");
+      wait_fits(2, CHANNELS, 100000.0);
+      record.eras[era].final_epoch = 2;
+      record.eras[era].optional_fit_from_epoch = 2;
+      $display("inflight: %0d of %0d timed writes sent", sent, count + restarted.size());
+      exact = 0;
+      near = 0;
+      foreach (record.events[v]) begin
+        if (record.events[v].kind != PKT_CARR_RATE && record.events[v].kind != PKT_CODE_RATE) continue;
+        if (record.events[v].landed < block_done_time(epoch_first_block(1))) continue;
+        if (record.events[v].alternative < 0) exact++;
+        else near++;
+      end
+      $display("inflight: rate writes %0d with a known first block, %0d near a context load", exact, near);
+      foreach (restarted[n]) begin
+        prompt = find_prompt(era, restarted[n], 1);
+        if (prompt != null && !prompt.packet.prompt.flags[FLAG_PARTIAL])
+          bench_log::miss($sformatf("inflight: channel %0d was restarted in epoch 1 but reports %s", restarted[n],
+                                    describe_prompt(prompt.packet.prompt)));
+        prompt = find_prompt(era, restarted[n], 2);
+        if (prompt != null && prompt.packet.prompt.flags[FLAG_PARTIAL])
+          bench_log::miss($sformatf("inflight: channel %0d is still partial in epoch 2", restarted[n]));
+      end
+    endtask
+
+    // reset: alone, mid-traffic, at its minimum length
+
+    task automatic first_cycle_status(string purpose);
+      status_packet_t status;
+      received_packet reply;
+      int after;
+      after = last_order();
+      @(posedge host_clk);
+      send_now(status_req_packet());
+      wait_packet(PKT_STATUS, after, 20000.0, reply);
+      if (reply == null) begin
+        bench_log::miss($sformatf("no STATUS for a request in the first host cycle after reset (%s)", purpose));
+        return;
+      end
+      reply.used = 1'b1;
+      if (reply.packet.status.errors != 0 || reply.packet.status.epoch != 0)
+        bench_log::miss($sformatf("STATUS after reset (%s): errors %h epoch %0d", purpose,
+                                  reply.packet.status.errors, reply.packet.status.epoch));
+    endtask
+
+    task automatic run_reset();
+      int channels[$];
+      int first;
+      received_packet reply;
+      nibble_queue_t long_packet;
+      longint latency;
+
+      build_scene(64'h5e, 1.8);
+      for (int lane = 0; lane < LANES; lane++) begin
+        channel_signal[6 * lane] = make_satellite(lane % 2 == 0 ? BAND_L1 : BAND_L2, lane + 1, 300.0 + 2000.0 * lane,
+                                                  -1000.0 + 700.0 * lane, 0.1 * lane, 0.8);
+        void'(scene[channel_signal[6 * lane].band].add(channel_signal[6 * lane]));
+        channels.push_back(6 * lane);
+      end
+      power_on(24'd256);
+      load_reference(triangle_reference());
+      first = current_block() + 3;
+      start_all(channels, first, 0.0);
+      latency = record.eras[era].sample0_edge - release_edge[era];
+
+      // while the PROMPT packets of epoch 0 go out
+      wait_epoch_end(0);
+      wait_packet(PKT_PROMPT, last_order(), 200000.0, reply);
+      repeat (9) @(posedge host_clk);
+      #13.0;
+      record.eras[era].final_epoch = 0;
+      record.eras[era].optional_from_epoch = 0;
+      apply_reset(RESET_LOW_NS);
+      first_cycle_status("mid-traffic");
       align();
-    end
 
-    // inside a packet from the chip
-    send_now(status_req_packet());
-    while (host_tx_frame !== 1'b1) @(negedge host_clk);
-    repeat (10) @(negedge host_clk);
-    #5.0;
-    apply_reset(RESET_LOW_NS);
-    first_cycle_status("inside a STATUS packet");
+      // at offsets of the sample-word toggle
+      for (int k = 0; k < 8; k++) begin
+        do @(sample_tick); while ((sample_edge - sample0()) % 8 != 7);
+        #(2.0 + 7.0 * k);
+        apply_reset(RESET_LOW_NS);
+        first_cycle_status($sformatf("word toggle offset %0d", k));
+        align();
+        if (record.eras[era].sample0_edge - release_edge[era] != latency)
+          $display("note: sample 0 latency %0d edges after a reset at toggle offset %0d",
+                   record.eras[era].sample0_edge - release_edge[era], k);
+      end
 
-    // a clean run after all of them
-    fork
-      set_epoch(8'd16, 24'd256);
-      align();
-    join
-    first = current_block() + 2;
-    start_all(channels, first, 0.1);
-    wait_epoch_end(0);
-    wait_quiet(200);
-    record.eras[era].final_epoch = 0;
-  endtask
+      // inside a packet towards the chip whose tail reads as an enable of channel 23
+      long_packet = code_phase_packet(5, 32'h0, 48'h0000_0001_1701);
+      for (int nibble = 6; nibble <= 11; nibble++) begin
+        fork
+          send_now(long_packet);
+          begin
+            repeat (nibble + 1) @(posedge host_clk);
+            #20.0;
+            apply_reset(RESET_LOW_NS);
+          end
+        join
+        wait_quiet(4);
+        expect_errors(16'h0000, $sformatf("reset at nibble %0d of a packet", nibble));
+        align();
+      end
 
-  // overrun: lane 0 falls behind while the sample clock runs fast
+      // inside a packet from the chip
+      send_now(status_req_packet());
+      while (host_tx_frame !== 1'b1) @(negedge host_clk);
+      repeat (10) @(negedge host_clk);
+      #5.0;
+      apply_reset(RESET_LOW_NS);
+      first_cycle_status("inside a STATUS packet");
 
-  task automatic run_overrun();
-    status_packet_t status;
-    int channels[$];
-    int first;
-    int fast_first;
-    received_packet prompt;
+      // a clean run after all of them
+      fork
+        set_epoch(8'd16, 24'd256);
+        align();
+      join
+      first = current_block() + 2;
+      start_all(channels, first, 0.1);
+      wait_epoch_end(0);
+      wait_quiet(200);
+      record.eras[era].final_epoch = 0;
+    endtask
 
-    build_scene(64'h0e, 1.8);
-    for (int c = 0; c <= 6; c++) begin
-      channel_signal[c] = make_satellite(c % 2 == 0 ? BAND_L1 : BAND_L2, c + 1, 50.0 + 310.0 * c, -2000.0 + 600.0 * c,
-                                         0.05 * c, 0.5);
-      void'(scene[channel_signal[c].band].add(channel_signal[c]));
-      channels.push_back(c);
-    end
-    power_on(24'd256);
-    load_reference(triangle_reference());
-    first = current_block() + 3;
-    start_all(channels, first, 0.0);
+    // overrun: lane 0 falls behind while the sample clock runs fast
 
-    fast_first = epoch_first_block(1) + 4;
-    record.eras[era].skip_first_block[0] = fast_first;
-    record.eras[era].skip_last_block[0] = fast_first + 9;
-    record.eras[era].skip_most[0] = 5;
-    record.eras[era].unchecked_sums_epoch[0] = 1;
-    wait_edge(sample0() + longint'(fast_first) * 512);
-    sample_period = 20.0;
-    wait_edge(sample0() + longint'(fast_first + 6) * 512);
-    sample_period = 61.09;
-    wait_block_done(fast_first + 10);
-    expect_errors(16'h0001, "overrun of lane 0");
-    expect_errors(16'h0000, "overrun bit reported once");
+    task automatic run_overrun();
+      status_packet_t status;
+      int channels[$];
+      int first;
+      int fast_first;
+      received_packet prompt;
 
-    wait_epoch_end(2);
-    wait_fits(2, 7, 100000.0);
-    record.eras[era].final_epoch = 2;
-    for (int c = 0; c < CHANNELS_PER_LANE; c++) begin
-      prompt = find_prompt(era, c, 1);
-      if (prompt != null && !prompt.packet.prompt.flags[FLAG_PARTIAL])
-        bench_log::miss($sformatf("overrun: channel %0d epoch 1 is not partial", c));
-    end
-  endtask
+      build_scene(64'h0e, 1.8);
+      for (int c = 0; c <= 6; c++) begin
+        channel_signal[c] = make_satellite(c % 2 == 0 ? BAND_L1 : BAND_L2, c + 1, 50.0 + 310.0 * c, -2000.0 + 600.0 * c,
+                                           0.05 * c, 0.5);
+        void'(scene[channel_signal[c].band].add(channel_signal[c]));
+        channels.push_back(c);
+      end
+      power_on(24'd256);
+      load_reference(triangle_reference());
+      first = current_block() + 3;
+      start_all(channels, first, 0.0);
 
-  // timemark: stamps at every sample phase, near epoch ends, and lost marks
+      fast_first = epoch_first_block(1) + 4;
+      record.eras[era].skip_first_block[0] = fast_first;
+      record.eras[era].skip_last_block[0] = fast_first + 9;
+      record.eras[era].skip_most[0] = 5;
+      record.eras[era].unchecked_sums_epoch[0] = 1;
+      wait_edge(sample0() + longint'(fast_first) * 512);
+      sample_period = 20.0;
+      wait_edge(sample0() + longint'(fast_first + 6) * 512);
+      sample_period = 61.09;
+      wait_block_done(fast_first + 10);
+      expect_errors(16'h0001, "overrun of lane 0");
+      expect_errors(16'h0000, "overrun bit reported once");
 
-  task automatic run_timemark();
-    int channels[$];
-    int first;
-    longint stamped_edge;
-    longint last_sample;
-    real delays[5] = '{3.0, 17.0, 31.0, 45.0, 57.0};
-    received_packet mark;
-    int first_prompt;
+      wait_epoch_end(2);
+      wait_fits(2, 7, 100000.0);
+      record.eras[era].final_epoch = 2;
+      for (int c = 0; c < CHANNELS_PER_LANE; c++) begin
+        prompt = find_prompt(era, c, 1);
+        if (prompt != null && !prompt.packet.prompt.flags[FLAG_PARTIAL])
+          bench_log::miss($sformatf("overrun: channel %0d epoch 1 is not partial", c));
+      end
+    endtask
 
-    build_scene(64'h7e, 1.8);
-    channel_signal[0] = make_satellite(BAND_L1, 1, 333.0, 700.0, 0.0, 0.9);
-    channel_signal[6] = make_satellite(BAND_L2, 1, 7000.0, -700.0, 0.0, 0.9);
-    void'(scene[BAND_L1].add(channel_signal[0]));
-    void'(scene[BAND_L2].add(channel_signal[6]));
-    power_on(24'd256);
-    load_reference(triangle_reference());
-    first = current_block() + 2;
-    channels = '{0, 6};
-    start_all(channels, first, 0.0);
+    // timemark: stamps at every sample phase, near epoch ends, and lost marks
 
-    // every phase inside a word, at several delays after the edge
-    for (int n = 0; n < 16; n++) begin
-      wait_edge(sample_edge + 10);
-      while ((sample_edge + 2 - sample0()) % 8 != n % 8) @(sample_tick);
-      raise_mark(delays[n % 5], 1'b0, stamped_edge);
-    end
+    task automatic run_timemark();
+      int channels[$];
+      int first;
+      longint stamped_edge;
+      longint first_edge;
+      longint last_sample;
+      real delays[5] = '{3.0, 17.0, 31.0, 45.0, 57.0};
+      received_packet mark;
+      int first_prompt;
 
-    // a second mark within 8 samples is lost, one 9 samples later is kept
-    wait_edge(sample_edge + 12);
-    raise_mark(10.0, 1'b0, stamped_edge);
-    raise_mark(10.0, 1'b1, stamped_edge);
-    wait_quiet(40);
-    expect_errors(16'h1000, "lost time mark");
-    wait_edge(sample_edge + 12);
-    raise_mark(10.0, 1'b0, stamped_edge);
-    wait_edge(stamped_edge + 7);
-    raise_mark(10.0, 1'b0, stamped_edge);
-    wait_quiet(40);
-    expect_errors(16'h0000, "marks 9 samples apart");
+      build_scene(64'h7e, 1.8);
+      channel_signal[0] = make_satellite(BAND_L1, 1, 333.0, 700.0, 0.0, 0.9);
+      channel_signal[6] = make_satellite(BAND_L2, 1, 7000.0, -700.0, 0.0, 0.9);
+      void'(scene[BAND_L1].add(channel_signal[0]));
+      void'(scene[BAND_L2].add(channel_signal[6]));
+      power_on(24'd256);
+      load_reference(triangle_reference());
+      first = current_block() + 2;
+      channels = '{0, 6};
+      start_all(channels, first, 0.0);
 
-    // marks that reach the core with the end of epochs 0 and 1
-    for (int e = 0; e < 2; e++) begin
-      last_sample = sample0() + longint'(epoch_first_block(e + 1)) * 512 - 1;
-      wait_edge(last_sample + 5 + 2 * e);
-      raise_mark(20.0, 1'b0, stamped_edge);
-      wait_epoch_end(e);
-      wait_quiet(400);
-      mark = null;
-      first_prompt = 1 << 30;
+      // every phase inside a word, at several delays after the edge
+      for (int n = 0; n < 16; n++) begin
+        wait_edge(sample_edge + 10);
+        while ((sample_edge + 2 - sample0()) % 8 != n % 8) @(sample_tick);
+        raise_mark(delays[n % 5], 1'b0, stamped_edge);
+      end
+
+      // A second mark within 8 samples is lost. A third one 6 samples after
+      // the lost one is kept, since a lost mark does not restart the window.
+      wait_edge(sample_edge + 12);
+      raise_mark(10.0, 1'b0, first_edge);
+      raise_mark(10.0, 1'b1, stamped_edge);
+      if (stamped_edge - first_edge >= 8) bench_log::miss("timemark: the second mark came too late to be lost");
+      raise_mark(10.0, 1'b0, stamped_edge);
+      if (stamped_edge - first_edge < 8) bench_log::miss("timemark: the third mark came too early");
+      wait_quiet(40);
+      expect_errors(16'h1000, "lost time mark");
+      wait_edge(sample_edge + 12);
+      raise_mark(10.0, 1'b0, stamped_edge);
+      wait_edge(stamped_edge + 7);
+      raise_mark(10.0, 1'b0, stamped_edge);
+      wait_quiet(40);
+      expect_errors(16'h0000, "marks 9 samples apart");
+
+      // marks that reach the core with the end of epochs 0 and 1
+      for (int e = 0; e < 2; e++) begin
+        last_sample = sample0() + longint'(epoch_first_block(e + 1)) * 512 - 1;
+        wait_edge(last_sample + 5 + 2 * e);
+        raise_mark(20.0, 1'b0, stamped_edge);
+        wait_epoch_end(e);
+        wait_quiet(400);
+        mark = null;
+        first_prompt = 1 << 30;
+        foreach (record.received[n]) begin
+          if (record.received[n].era != era) continue;
+          if (record.received[n].packet.kind == PKT_TIME_MARK
+              && longint'(record.received[n].packet.time_mark.sample_count) == stamped_edge - sample0())
+            mark = record.received[n];
+          if (record.received[n].packet.kind == PKT_PROMPT && record.received[n].packet.prompt.epoch == 16'(e)
+              && record.received[n].order < first_prompt) first_prompt = record.received[n].order;
+        end
+        if (mark == null) bench_log::miss($sformatf("timemark: no TIME_MARK for the mark at the end of epoch %0d", e));
+        else if (mark.order > first_prompt)
+          bench_log::miss($sformatf("timemark: TIME_MARK came after a PROMPT of epoch %0d", e));
+      end
+      record.eras[era].final_epoch = 1;
+      record.eras[era].optional_fit_from_epoch = 1;
+    endtask
+
+    // framing: bad packets, each followed at once by a good one
+
+    function automatic nibble_queue_t shortened(nibble_queue_t nibbles, int length);
+      nibble_queue_t result;
+      for (int i = 0; i < length; i++) result.push_back(i < nibbles.size() ? nibbles[i] : 4'h0);
+      return result;
+    endfunction
+
+    task automatic bad_then_status(nibble_queue_t bad, logic [15:0] errors, string purpose);
+      received_packet reply;
+      int after;
+      after = last_order();
+      send_now(bad);
+      send_now(status_req_packet());
+      wait_packet(PKT_STATUS, after, 20000.0, reply);
+      if (reply == null) begin
+        bench_log::miss($sformatf("framing: no STATUS right after %s", purpose));
+        return;
+      end
+      reply.used = 1'b1;
+      if (reply.packet.status.errors != errors)
+        bench_log::miss($sformatf("framing: STATUS errors %h after %s, expected %h", reply.packet.status.errors,
+                                  purpose, errors));
+    endtask
+
+    task automatic run_framing();
+      int channels[$];
+      int first;
+      nibble_queue_t packet;
+      int after;
+      int replies;
+      int overflow_reports;
+      status_packet_t status;
+
+      build_scene(64'hf4, 1.8);
+      channel_signal[0] = make_satellite(BAND_L1, 2, 123.0, 300.0, 0.0, 0.9);
+      channel_signal[3] = make_satellite(BAND_L2, 4, 3210.0, -300.0, 0.0, 0.9);
+      void'(scene[BAND_L1].add(channel_signal[0]));
+      void'(scene[BAND_L2].add(channel_signal[3]));
+      power_on(24'd256);
+      first = current_block() + 2;
+      channels = '{0};
+      start_all(channels, first, 0.0);
+      start_channel(3, first + 2, 0.0);
+
+      // lengths and types
+      bad_then_status(shortened(chan_ctrl_packet(1, 8'h01), 5), 16'h0100, "a short CHAN_CTRL");
+      bad_then_status(shortened(chan_ctrl_packet(2, 8'h01), 7), 16'h0100, "a long CHAN_CTRL");
+      packet = '{4'h0};
+      bad_then_status(packet, 16'h0100, "a single nibble");
+      packet = '{4'h2, 4'h0, 4'h0, 4'h1};
+      bad_then_status(packet, 16'h0200, "type 0x20");
+      bad_then_status(prompt_nibbles('0), 16'h0200, "an outbound type");
+
+      // fields
+      bad_then_status(epoch_cfg_packet(8'd20, 24'd256), 16'h0400, "epoch length 20");
+      bad_then_status(chan_ctrl_packet(24, 8'h01), 16'h0400, "channel 24");
+      bad_then_status(chan_ctrl_packet(30, 8'h01), 16'h0400, "channel 30");
+      bad_then_status(chan_ctrl_packet(134, 8'h01), 16'h0400, "channel 134");
+      bad_then_status(hist_read_packet(8'd4, 8'd0), 16'h0400, "lane 4");
+
+      // an enable right after a short packet
+      wait_until(block_done_time(first + 1) + 3000.0);
+      send_now(shortened(chan_ctrl_packet(4, 8'h01), 4));
+      enable(3, BAND_L2);
+      expect_errors(16'h0100, "an enable after a short packet");
+
+      // flood of status requests until the receive FIFO overflows
+      after = last_order();
+      packet = status_req_packet();
+      repeat (400) send_now(packet);
+      wait_quiet(100);
+      replies = 0;
+      overflow_reports = 0;
       foreach (record.received[n]) begin
-        if (record.received[n].era != era) continue;
-        if (record.received[n].packet.kind == PKT_TIME_MARK
-            && longint'(record.received[n].packet.time_mark.sample_count) == stamped_edge - sample0())
-          mark = record.received[n];
-        if (record.received[n].packet.kind == PKT_PROMPT && record.received[n].packet.prompt.epoch == 16'(e)
-            && record.received[n].order < first_prompt) first_prompt = record.received[n].order;
+        if (record.received[n].order <= after || record.received[n].packet.kind != PKT_STATUS) continue;
+        record.received[n].used = 1'b1;
+        replies++;
+        if (record.received[n].packet.status.errors[11]) overflow_reports++;
+        if ((record.received[n].packet.status.errors & ~16'h0800) != 0)
+          bench_log::miss($sformatf("framing: STATUS errors %h during the flood", record.received[n].packet.status.errors));
       end
-      if (mark == null) bench_log::miss($sformatf("timemark: no TIME_MARK for the mark at the end of epoch %0d", e));
-      else if (mark.order > first_prompt)
-        bench_log::miss($sformatf("timemark: TIME_MARK came after a PROMPT of epoch %0d", e));
-    end
-    record.eras[era].final_epoch = 1;
-    record.eras[era].optional_fit_from_epoch = 1;
-  endtask
+      $display("framing: %0d of 400 status requests answered", replies);
+      $display("framing: overflow reported by %0d of them", overflow_reports);
 
-  // framing: bad packets, each followed at once by a good one
+      // the last discarded packet may end after the last answered request
+      request_status(status, "a good packet after the overflow");
+      if (status.errors[11]) overflow_reports++;
+      if ((status.errors & ~16'h0800) != 0)
+        bench_log::miss($sformatf("framing: STATUS errors %h after the flood", status.errors));
+      if (overflow_reports == 0) bench_log::miss("framing: the receive FIFO overflow was never reported");
+      expect_errors(16'h0000, "overflow bit cleared by its report");
 
-  function automatic nibble_queue_t shortened(nibble_queue_t nibbles, int length);
-    nibble_queue_t result;
-    for (int i = 0; i < length; i++) result.push_back(i < nibbles.size() ? nibbles[i] : 4'h0);
-    return result;
-  endfunction
+      wait_epoch_end(0);
+      wait_quiet(400);
+      record.eras[era].final_epoch = 0;
+    endtask
 
-  task automatic bad_then_status(nibble_queue_t bad, logic [15:0] errors, string purpose);
-    received_packet reply;
-    int after;
-    after = last_order();
-    send_now(bad);
-    send_now(status_req_packet());
-    wait_packet(PKT_STATUS, after, 20000.0, reply);
-    if (reply == null) begin
-      bench_log::miss($sformatf("framing: no STATUS right after %s", purpose));
-      return;
-    end
-    reply.used = 1'b1;
-    if (reply.packet.status.errors != errors)
-      bench_log::miss($sformatf("framing: STATUS errors %h after %s, expected %h", reply.packet.status.errors,
-                                purpose, errors));
-  endtask
+    // reftable: two tables, a shape equal to the entries, a shape of noise
 
-  task automatic run_framing();
-    int channels[$];
-    int first;
-    nibble_queue_t packet;
-    int after;
-    int replies;
-    int overflow_reports;
+    function automatic shape_vector_t predicted_smoothing(int channel, channel_words_t words, int first_block,
+                                                          int last_block);
+      anticosti_channel model;
+      block_samples_t data;
+      prompt_packet_t prompt;
 
-    build_scene(64'hf4, 1.8);
-    channel_signal[0] = make_satellite(BAND_L1, 2, 123.0, 300.0, 0.0, 0.9);
-    channel_signal[3] = make_satellite(BAND_L2, 4, 3210.0, -300.0, 0.0, 0.9);
-    void'(scene[BAND_L1].add(channel_signal[0]));
-    void'(scene[BAND_L2].add(channel_signal[3]));
-    power_on(24'd256);
-    first = current_block() + 2;
-    channels = '{0};
-    start_all(channels, first, 0.0);
-    start_channel(3, first + 2, 0.0);
-
-    // lengths and types
-    bad_then_status(shortened(chan_ctrl_packet(1, 8'h01), 5), 16'h0100, "a short CHAN_CTRL");
-    bad_then_status(shortened(chan_ctrl_packet(2, 8'h01), 7), 16'h0100, "a long CHAN_CTRL");
-    packet = '{4'h0};
-    bad_then_status(packet, 16'h0100, "a single nibble");
-    packet = '{4'h2, 4'h0, 4'h0, 4'h1};
-    bad_then_status(packet, 16'h0200, "type 0x20");
-    bad_then_status(prompt_nibbles('0), 16'h0200, "an outbound type");
-
-    // fields
-    bad_then_status(epoch_cfg_packet(8'd20, 24'd256), 16'h0400, "epoch length 20");
-    bad_then_status(chan_ctrl_packet(24, 8'h01), 16'h0400, "channel 24");
-    bad_then_status(chan_ctrl_packet(30, 8'h01), 16'h0400, "channel 30");
-    bad_then_status(chan_ctrl_packet(134, 8'h01), 16'h0400, "channel 134");
-    bad_then_status(hist_read_packet(8'd4, 8'd0), 16'h0400, "lane 4");
-
-    // an enable right after a short packet
-    wait_until(block_done_time(first + 1) + 3000.0);
-    send_now(shortened(chan_ctrl_packet(4, 8'h01), 4));
-    enable(3, BAND_L2);
-    expect_errors(16'h0100, "an enable after a short packet");
-
-    // flood of status requests until the receive FIFO overflows
-    after = last_order();
-    packet = status_req_packet();
-    repeat (400) send_now(packet);
-    wait_quiet(100);
-    replies = 0;
-    overflow_reports = 0;
-    foreach (record.received[n]) begin
-      if (record.received[n].order <= after || record.received[n].packet.kind != PKT_STATUS) continue;
-      record.received[n].used = 1'b1;
-      replies++;
-      if (record.received[n].packet.status.errors[11]) overflow_reports++;
-      if ((record.received[n].packet.status.errors & ~16'h0800) != 0)
-        bench_log::miss($sformatf("framing: STATUS errors %h during the flood", record.received[n].packet.status.errors));
-    end
-    $display("framing: %0d of 400 status requests answered", replies);
-    $display("framing: overflow reported by %0d of them", overflow_reports);
-    if (overflow_reports == 0) bench_log::miss("framing: the receive FIFO overflow was never reported");
-    expect_errors(16'h0000, "a good packet after the overflow");
-
-    wait_epoch_end(0);
-    wait_quiet(400);
-    record.eras[era].final_epoch = 0;
-  endtask
-
-  // reftable: two tables, a shape equal to the entries, a shape of noise
-
-  function automatic shape_vector_t predicted_smoothing(int channel, channel_words_t words, int first_block,
-                                                        int last_block);
-    anticosti_channel model;
-    block_samples_t data;
-    prompt_packet_t prompt;
-
-    model = new(channel);
-    model.write_carrier_rate(words.carrier_rate);
-    model.write_code_rate(words.code_rate);
-    model.write_code_select(words.code_select);
-    void'(model.write_carrier_phase(words.carrier_phase));
-    void'(model.write_code_phase(words.code_phase, words.generator_state));
-    model.write_control({6'd0, words.band, 1'b1});
-    for (int b = first_block; b <= last_block; b++) begin
-      for (int t = 0; t < 512; t++) data[t] = scene[words.band].sample(sample0() + longint'(b) * 512 + t);
-      void'(model.run_block(data, b % EPOCH_BLOCKS == 0, b % EPOCH_BLOCKS == EPOCH_BLOCKS - 1,
-                            16'(b / EPOCH_BLOCKS), record.eras[era].prompt_floor, prompt));
-    end
-    return model.smoothed_shape();
-  endfunction
-
-  // Two anti-phase copies half a chip either side of the direct path leave
-  // the prompt on a small ridge with every other tap below zero, so that the
-  // fitted amplitude comes out negative.
-  function automatic void add_ridge(satellite_signal direct);
-    satellite_signal copy;
-    for (int side = -1; side <= 1; side += 2) begin
-      copy = new(direct.band, direct.code_select, direct.code_phase + 0.5 * side, direct.code_rate,
-                 direct.carrier_frequency, direct.carrier_phase + 0.5, 0.9 * direct.amplitude);
-      void'(scene[direct.band].add(copy));
-    end
-  endfunction
-
-  task automatic run_reftable();
-    int channels[$];
-    int first;
-    reference_table_t matched;
-    received_packet fit;
-    received_packet later;
-
-    build_scene(64'h4ef, 1.5);
-    channel_signal[0] = make_satellite(BAND_L1, 6, 640.0, 1500.0, 0.0, 1.0);
-    channel_signal[6] = make_satellite(BAND_L2, 5, 15000.0, -2500.0, 0.3, 1.0);
-    channel_signal[6].set_reflection(0.4, 0.45, 0.0);
-    channel_signal[12] = make_satellite(BAND_L1, 9, 10.0, 600.0, 0.0, 1.0);
-    void'(scene[BAND_L1].add(channel_signal[0]));
-    void'(scene[BAND_L2].add(channel_signal[6]));
-    void'(scene[BAND_L1].add(channel_signal[12]));
-    add_ridge(channel_signal[12]);
-    power_on(24'd1);
-    load_reference(triangle_reference());
-    first = current_block() + 2;
-    channels = '{0, 6, 12};
-    start_all(channels, first, 0.0);
-
-    // channel 0's smoothed shape after epoch 1 becomes the table
-    wait_epoch_end(0);
-    if (record.eras[era].epoch_end_block[0] != EPOCH_BLOCKS - 1)
-      bench_log::miss("reftable: epoch 0 did not end with block 15, the table will not match the shape");
-    matched = reference_from_shape(predicted_smoothing(0, channel_words(0, first, 0.0), first,
-                                                       epoch_first_block(2) - 1));
-    load_reference(matched);
-
-    wait_epoch_end(1);
-    wait_fits(1, 3, 100000.0);
-    load_reference(triangle_reference());
-    wait_epoch_end(2);
-    wait_fits(2, 3, 100000.0);
-    record.eras[era].final_epoch = 2;
-
-    fit = find_fit(era, 0, 1);
-    if (fit != null && fit.packet.fit.status != FIT_LINE_OF_SIGHT)
-      bench_log::miss($sformatf("reftable: a shape equal to the table gave %s", describe_fit(fit.packet.fit)));
-    for (int e = 1; e <= 2; e++) begin
-      fit = find_fit(era, 12, e);
-      if (fit != null && fit.packet.fit.status != FIT_NONE)
-        bench_log::miss($sformatf("reftable: a shape below zero around the prompt gave %s", describe_fit(fit.packet.fit)));
-    end
-    foreach (channels[n]) begin
-      fit = find_fit(era, channels[n], 1);
-      later = find_fit(era, channels[n], 2);
-      if (fit != null && later != null && fit.packet.fit.status != FIT_NONE
-          && fit.packet.fit.code_error == later.packet.fit.code_error
-          && fit.packet.fit.los_amplitude == later.packet.fit.los_amplitude)
-        bench_log::miss($sformatf("reftable: channel %0d fits the same against both tables", channels[n]));
-    end
-  endtask
-
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    $display("run %s, core clock %0.3f ns", test_name, core_period);
-    case (test_name)
-      "workload": run_workload();
-      "databits": run_databits();
-      "restart": run_restart();
-      "inflight": run_inflight();
-      "reset": run_reset();
-      "overrun": run_overrun();
-      "timemark": run_timemark();
-      "framing": run_framing();
-      "reftable": run_reftable();
-      default: begin
-        enable_scene();
-        bench_log::miss($sformatf("no run named %s", test_name));
+      model = new(channel);
+      model.write_carrier_rate(words.carrier_rate);
+      model.write_code_rate(words.code_rate);
+      model.write_code_select(words.code_select);
+      void'(model.write_carrier_phase(words.carrier_phase));
+      void'(model.write_code_phase(words.code_phase, words.generator_state));
+      model.write_control({6'd0, words.band, 1'b1});
+      for (int b = first_block; b <= last_block; b++) begin
+        for (int t = 0; t < 512; t++) data[t] = scene[words.band].sample(sample0() + longint'(b) * 512 + t);
+        void'(model.run_block(data, b == epoch_first_block(planned_epoch(b)),
+                              b == epoch_first_block(planned_epoch(b) + 1) - 1, 16'(planned_epoch(b)),
+                              record.eras[era].prompt_floor, prompt));
       end
-    endcase
-    finish_run();
-  end
+      return model.smoothed_shape();
+    endfunction
+
+    // Two anti-phase copies half a chip either side of the direct path leave
+    // the prompt on a small ridge with every other tap below zero, so that the
+    // fitted amplitude comes out negative.
+    function automatic void add_ridge(satellite_signal direct);
+      satellite_signal copy;
+      for (int side = -1; side <= 1; side += 2) begin
+        copy = new(direct.band, direct.code_select, direct.code_phase + 0.5 * side, direct.code_rate,
+                   direct.carrier_frequency, direct.carrier_phase + 0.5, 0.9 * direct.amplitude);
+        void'(scene[direct.band].add(copy));
+      end
+    endfunction
+
+    task automatic run_reftable();
+      int channels[$];
+      int first;
+      reference_table_t matched;
+      received_packet fit;
+      received_packet later;
+
+      build_scene(64'h4ef, 1.5);
+      channel_signal[0] = make_satellite(BAND_L1, 6, 640.0, 1500.0, 0.0, 1.0);
+      channel_signal[6] = make_satellite(BAND_L2, 5, 15000.0, -2500.0, 0.3, 1.0);
+      channel_signal[6].set_reflection(0.4, 0.45, 0.0);
+      channel_signal[12] = make_satellite(BAND_L1, 9, 10.0, 600.0, 0.0, 1.0);
+      void'(scene[BAND_L1].add(channel_signal[0]));
+      void'(scene[BAND_L2].add(channel_signal[6]));
+      void'(scene[BAND_L1].add(channel_signal[12]));
+      add_ridge(channel_signal[12]);
+      power_on(24'd1);
+      load_reference(triangle_reference());
+      first = current_block() + 2;
+      channels = '{0, 6, 12};
+      start_all(channels, first, 0.0);
+
+      // channel 0's smoothed shape after epoch 1 becomes the table
+      wait_epoch_end(0);
+      if (record.eras[era].epoch_end_block[0] != epoch_first_block(1) - 1)
+        bench_log::miss("reftable: epoch 0 ended off plan, the table will not match the shape");
+      matched = reference_from_shape(predicted_smoothing(0, channel_words(0, first, 0.0), first,
+                                                         epoch_first_block(2) - 1));
+      load_reference(matched);
+
+      wait_epoch_end(1);
+      wait_fits(1, 3, 100000.0);
+      load_reference(triangle_reference());
+      wait_epoch_end(2);
+      wait_fits(2, 3, 100000.0);
+      record.eras[era].final_epoch = 2;
+
+      fit = find_fit(era, 0, 1);
+      if (fit != null && fit.packet.fit.status != FIT_LINE_OF_SIGHT)
+        bench_log::miss($sformatf("reftable: a shape equal to the table gave %s", describe_fit(fit.packet.fit)));
+      for (int e = 1; e <= 2; e++) begin
+        fit = find_fit(era, 12, e);
+        if (fit != null && fit.packet.fit.status != FIT_NONE)
+          bench_log::miss($sformatf("reftable: a shape below zero around the prompt gave %s", describe_fit(fit.packet.fit)));
+      end
+      foreach (channels[n]) begin
+        fit = find_fit(era, channels[n], 1);
+        later = find_fit(era, channels[n], 2);
+        if (fit != null && later != null && fit.packet.fit.status != FIT_NONE
+            && fit.packet.fit.code_error == later.packet.fit.code_error
+            && fit.packet.fit.los_amplitude == later.packet.fit.los_amplitude)
+          bench_log::miss($sformatf("reftable: channel %0d fits the same against both tables", channels[n]));
+      end
+    endtask
+
+    task automatic run();
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      $display("run %s, core clock %0.3f ns", test_name, core_period);
+      case (test_name)
+        "workload": run_workload();
+        "databits": run_databits();
+        "restart": run_restart();
+        "inflight": run_inflight();
+        "reset": run_reset();
+        "overrun": run_overrun();
+        "timemark": run_timemark();
+        "framing": run_framing();
+        "reftable": run_reftable();
+        default: begin
+          enable_scene();
+          bench_log::miss($sformatf("no run named %s", test_name));
+        end
+      endcase
+      finish_run();
+    endtask
