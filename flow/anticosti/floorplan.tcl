@@ -141,8 +141,23 @@ proc place_exactly {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# The lane's pins lie in the upper half of its east edge, so unmirrored lanes take the south
+# row and lanes mirrored about the horizontal axis the north row, all pins near the band.
+set pin_bottom $lane_height
+set pin_west $lane_width
+foreach mterm [[[$block findInst [lindex $lanes 0]] getMaster] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$mterm getBBox]
+  set pin_bottom [expr {min($pin_bottom, [ord::dbu_to_microns [$box yMin]])}]
+  set pin_west [expr {min($pin_west, [ord::dbu_to_microns [$box xMin]])}]
+}
+if {$pin_bottom < $lane_height / 2 || $pin_west < $lane_width - 1.0} {
+  utl::error FLW 906 "lane pins reach ($pin_west, $pin_bottom) um, outside the upper half of the east edge"
+}
 foreach name $lanes location [list \
-  "$west_x $north_y R0" "$east_x $north_y MY" "$west_x $south_y MX" "$east_x $south_y R180"] {
+  "$west_x $south_y R0" "$east_x $south_y MY" "$west_x $north_y MX" "$east_x $north_y R180"] {
   place_exactly [$block findInst $name] {*}$location
 }
 
