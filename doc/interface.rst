@@ -192,8 +192,14 @@ transfer until the logic behind it is out of reset:
   starts listening is discarded up to the next low on ``host_rx_frame``;
 * ``host_tx_frame`` stays low while either domain is in reset.
 
-A packet sent in the first ``host_clk`` cycle after reset ends, once both
-domains are out of reset, is accepted. The host can tell that both are out of
+The first nibble of a packet may arrive on the third rising ``host_clk`` edge
+after ``rst_n`` rises, with ``host_rx_frame`` low on the second edge. A packet
+that starts earlier is discarded up to the next low on ``host_rx_frame``.
+Sample 0 is the sample captured on the third or fourth rising ``sample_clk``
+edge after ``rst_n`` rises: the third when the first edge comes after the
+core-ready flag is set, on the third ``core_clk`` edge after ``rst_n`` rises,
+and the fourth otherwise. Both counts start at the first edge that meets the
+recovery time of the reset synchronizers, with ``core_clk`` running. The host can tell that both are out of
 reset by sending a status request and waiting for the reply.
 
 Sample ports
@@ -454,7 +460,8 @@ is discarded whole and sets the framing error. A packet of unknown type is
 discarded and sets its own error bit only, whatever its length. A packet of
 fewer than two nibbles is a framing error. If the receive FIFO is full when a nibble
 arrives, the nibble is lost, the packet in progress is discarded and the
-overflow bit is set when that packet's end is decoded. The receive FIFO holds 64 entries, one for each nibble and
+overflow bit is set when that packet's end is decoded. The receive FIFO, with
+the decoder's entry register behind it, holds 65 entries. The FIFO holds 64 entries, one for each nibble and
 one for each packet end, which is one longest packet (25 entries) and more than
 the 16 nibbles that can arrive while the lane holds ``cfg_ready`` low.
 
