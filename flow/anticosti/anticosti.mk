@@ -5,7 +5,7 @@ TOP_SDC = $(PROJECT_ROOT)/constraints/anticosti.sdc
 top = $(call orfs,anticosti,$(TOP_WORK),LANE_VIEWS=$(LANE_VIEWS) $(1))
 top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),LANE_VIEWS=$(LANE_VIEWS) $(3))
 
-.PHONY: top-synth top-floorplan top-place top-early top-check-design top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-early top-check-design top-check-cases top-picture top-clean
 
 top-synth:
 	$(call top,synth)
@@ -28,3 +28,14 @@ top-picture:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/early
+
+# The design check must pass on the placed top with its own constraints, and fail with the
+# listed reasons once time_mark and epoch_strobe lose their bounds.
+TOP_CASES = $(TOP_WORK)/cases
+top-check-cases:
+	mkdir -p $(TOP_CASES)
+	! $(call top_script,$(FLOW_LIB)/check_design.tcl,case_check_design,CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(PROJECT_ROOT)/tests/cases/top_bad.sdc) > $(TOP_CASES)/check_design.log 2>&1
+	missing=0; while read -r pattern; do \
+	  grep -Eq "$$pattern" $(TOP_CASES)/check_design.log || { echo "the bad case does not show: $$pattern"; missing=1; }; \
+	done < $(PROJECT_ROOT)/tests/cases/top_bad.expected; exit $$missing
+	@echo "top-check-cases: the design check fails on the top's bad constraints for every listed reason"

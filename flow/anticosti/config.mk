@@ -35,7 +35,7 @@ export SYNTH_ARGS = -nofsm
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/setup.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan.tcl
 export MACRO_PLACE_HALO = 4 4
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 

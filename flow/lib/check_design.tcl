@@ -25,13 +25,99 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
+# Ports that the SDC bounds only by set_max_delay (asynchronous pins, and scan pins outside
+# shift mode) have no port delay, so check_setup lists them. They are taken from the
+# constraints as the timer holds them, and only they are accepted.
+set written_sdc [file join $::env(TMPDIR) check_design_[pid].sdc]
+write_sdc -no_timestamp $written_sdc
+set in [open $written_sdc]
+set written [read $in]
+close $in
+file delete $written_sdc
+set bounded_ports {}
+proc record_max_delay {args} {
+  global bounded_ports
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set side [lindex $args $index]
+    if {$side ni {-from -to}} {
+      continue
+    }
+    incr index
+    foreach object [lindex $args $index] {
+      if {[sta::object_type $object] eq "Port"} {
+        dict set bounded_ports "$side [get_full_name $object]" $object
+      }
+    }
+  }
+}
+set command ""
+foreach line [split $written "\n"] {
+  append command $line "\n"
+  if {![info complete $command]} {
+    continue
+  }
+  if {[regexp {^set_max_delay\s} $command]} {
+    eval [regsub {^set_max_delay} $command record_max_delay]
+  }
+  set command ""
+}
+
+# Endpoints behind those inputs are timed by the bound alone, and check_setup counts them as
+# unconstrained as well.
+set bounded_endpoints {}
+set bounded_inputs [dict values [dict filter $bounded_ports key {-from *}]]
+if {[llength $bounded_inputs]} {
+  foreach path_end [find_timing_paths -from $bounded_inputs -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+    if {[$path_end is_path_delay]} {
+      dict set bounded_endpoints "-to [get_full_name [get_property $path_end endpoint]]" 1
+    }
+  }
+}
+
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [utl::teeStringEnd]
+set warnings {}
 foreach line [split $setup_log "\n"] {
-  if {[string trim $line] ne ""} {
-    fail "check_setup: $line"
+  if {[string trim $line] eq ""} {
+    continue
   }
+  if {[string match {  *} $line] && [llength $warnings]} {
+    dict lappend warnings $heading [string trim $line]
+  } else {
+    set heading $line
+    dict set warnings $heading {}
+  }
+}
+set bounded_behind 0
+dict for {heading items} $warnings {
+  set open_items {}
+  foreach item $items {
+    if {[regexp {input ports? missing} $heading]} {
+      set side -from
+    } elseif {[regexp {output ports? missing|unconstrained endpoints?} $heading]} {
+      set side -to
+    } else {
+      set side none
+    }
+    if {[dict exists $bounded_ports "$side $item"]} {
+      puts "check: $item is bounded by set_max_delay $side"
+    } elseif {[dict exists $bounded_endpoints "$side $item"]} {
+      incr bounded_behind
+    } else {
+      lappend open_items $item
+    }
+  }
+  if {![llength $items] || [llength $open_items]} {
+    fail "check_setup: $heading"
+  }
+  foreach item $open_items {
+    fail "check_setup:   $item"
+  }
+}
+if {$bounded_behind} {
+  puts "check: $bounded_behind endpoints are reached only under those bounds"
 }
 
 # macros

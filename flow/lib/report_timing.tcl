@@ -32,7 +32,31 @@ foreach pin [[$path_end path] pins] {
 set start [get_full_name [get_property $path_end startpoint]]
 set end [get_full_name [get_property $path_end endpoint]]
 
+# the five worst register groups among the 2000 worst endpoints, bit indices and cell suffixes folded
+proc path_group_name {pin} {
+  set name [get_full_name $pin]
+  if {![$pin is_top_level_port] && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    regsub {/[^/]+$} $name {} name
+    regsub {\$_.*$} $name {} name
+  }
+  regsub -all {\[[0-9]+\]} $name {[*]}
+}
+set worst_groups {}
+foreach group_end [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 2000 -endpoint_path_count 1] {
+  set key "[path_group_name [get_property $group_end startpoint]] -> [path_group_name [get_property $group_end endpoint]]"
+  if {[dict exists $worst_groups $key]} {
+    dict with worst_groups $key {incr endpoints}
+    continue
+  }
+  if {[dict size $worst_groups] == 5} {
+    continue
+  }
+  dict set worst_groups $key [dict create slack [get_property $group_end slack] endpoints 1]
+}
+
 # cells, area and utilization
+# Cells are standard cells (CORE masters) without fillers and decaps, so that pads, corners,
+# I/O fillers and bond pads count in neither the cells nor the area.
 set cells 0
 set buffers 0
 set flops 0
@@ -46,7 +70,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
-  if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} {
+  if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER" ||
+      [string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} {
     continue
   }
   incr cells
@@ -74,6 +99,9 @@ set summary [list \
   "worst_path $start -> $end" \
   "worst_path_stages $stages" \
   "worst_path_logic_stages $logic" \
+  {*}[lmap {key group} $worst_groups {
+    format "path %.3f %s (%d endpoints)" [dict get $group slack] $key [dict get $group endpoints]
+  }] \
   "cells $cells" \
   "buffers $buffers" \
   "flops $flops" \
