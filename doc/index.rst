@@ -6,4 +6,5 @@ Anticosti-MCB
 
    specification
    interface
+   pads
    design_review

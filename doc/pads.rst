@@ -25,7 +25,7 @@ minimum below is rounded up to the next site or row.
      - Upward (um)
    * - lane ``corr_lane``, from its abstract
      - 860.16
-     - 669.06
+     - 1217.16
    * - spine between the lane columns (at least 180)
      - 180.00
      -
@@ -37,7 +37,36 @@ minimum below is rounded up to the next site or row.
      - 22.68
    * - core: two lanes, spine or band, two margins
      - 1940.64
-     - 1685.88
+     - 2782.08
+
+The lane's pins lie 743 to 1084 um up its east edge, in its upper half.
+Unmirrored lanes therefore take the south row, and lanes mirrored about the
+horizontal axis the north row, so that the pins of every lane face the spine
+next to the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Quadrant
+     - Orientation
+     - Lower left corner (um)
+   * - ``u_lane0``
+     - south-west
+     - R0
+     - (370.56, 374.22)
+   * - ``u_lane1``
+     - south-east
+     - MY
+     - (1410.72, 374.22)
+   * - ``u_lane2``
+     - north-west
+     - MX
+     - (370.56, 1893.78)
+   * - ``u_lane3``
+     - north-east
+     - R180
+     - (1410.72, 1893.78)
 
 The pad rows start 140 um inside the die edge (the seal ring offset of 70 um
 and the bond pad of 70 um), so the inner edge of the pads lies 320 um inside
@@ -56,16 +85,16 @@ of 1 um filler sites.
      - Upward (um)
    * - die
      - 2642
-     - 2390
+     - 3486
    * - core, lower left corner at (350.40, 351.54)
      - 1940.64
-     - 1685.88
+     - 2782.08
    * - pad row between the corner cells (die less 2 x 320)
      - 2002
-     - 1750
+     - 2846
 
-The die is 2.39 mm high, above the 2.3 mm that the west edge needs for its 20
-pads with a filler between every two of them.
+The die is 3.49 mm high, well above the 2.3 mm that the west edge needs for
+its 20 pads with a filler between every two of them.
 
 Pad rows
 --------
@@ -89,8 +118,8 @@ pads break the kit's rules where they touch another pad.
      - 20
      - 17
      - 1, 1, 1, 0
-     - 87
-     - 7
+     - 142
+     - 62
    * - north
      - 22
      - 3
@@ -101,8 +130,8 @@ pads break the kit's rules where they touch another pad.
      - 17
      - 11
      - 2, 2, 1, 1
-     - 102
-     - 22
+     - 167
+     - 87
    * - south
      - 21
      - 11
@@ -131,8 +160,8 @@ timer at the crossing, between an IOVSS pad and an IOVDD pad. The four VDD
 and four VSS pads feed the core ring along the whole edge, one of each in every
 quarter of it, and the I/O supplies fill the places between them.
 
-East edge. ``host_clk`` sits level with the band, where the host link lies at
-the band's east end, between a VSS and a VDD pad. The receive pads are south
+East edge. ``host_clk`` sits at the lower edge of the band, where the host link
+lies at the band's east end, between a VSS and a VDD pad. The receive pads are south
 of it and the transmit pads north of it. The five transmit outputs have an
 IOVSS pad below them and an IOVDD pad above them.
 
@@ -161,121 +190,121 @@ coordinates: y on the west and east edges, x on the north and south edges.
      - Cell
    * - 1
      - west
-     - 2021
+     - 3092
      - ``sample_l1_i[3]``
      - ``u_pad_sample_l1_i_3``
      - ``sg13g2_IOPadIn``
    * - 2
      - west
-     - 1934
+     - 2950
      - ``sample_l1_i[2]``
      - ``u_pad_sample_l1_i_2``
      - ``sg13g2_IOPadIn``
    * - 3
      - west
-     - 1847
+     - 2808
      - ``sample_l1_i[1]``
      - ``u_pad_sample_l1_i_1``
      - ``sg13g2_IOPadIn``
    * - 4
      - west
-     - 1760
+     - 2666
      - ``sample_l1_i[0]``
      - ``u_pad_sample_l1_i_0``
      - ``sg13g2_IOPadIn``
    * - 5
      - west
-     - 1673
+     - 2524
      - ``sample_l1_q[3]``
      - ``u_pad_sample_l1_q_3``
      - ``sg13g2_IOPadIn``
    * - 6
      - west
-     - 1586
+     - 2382
      - ``sample_l1_q[2]``
      - ``u_pad_sample_l1_q_2``
      - ``sg13g2_IOPadIn``
    * - 7
      - west
-     - 1499
+     - 2240
      - ``sample_l1_q[1]``
      - ``u_pad_sample_l1_q_1``
      - ``sg13g2_IOPadIn``
    * - 8
      - west
-     - 1412
+     - 2098
      - ``sample_l1_q[0]``
      - ``u_pad_sample_l1_q_0``
      - ``sg13g2_IOPadIn``
    * - 9
      - west
-     - 1325
+     - 1956
      - IOVDD
      - ``u_pad_iovdd_west_0``
      - ``sg13g2_IOPadIOVdd``
    * - 10
      - west
-     - 1238
+     - 1814
      - ``sample_clk``
      - ``u_pad_sample_clk``
      - ``sg13g2_IOPadIn``
    * - 11
      - west
-     - 1151
+     - 1672
      - VSS
      - ``u_pad_vss_west_0``
      - ``sg13g2_IOPadVss``
    * - 12
      - west
-     - 1064
+     - 1530
      - ``sample_l2_q[0]``
      - ``u_pad_sample_l2_q_0``
      - ``sg13g2_IOPadIn``
    * - 13
      - west
-     - 977
+     - 1388
      - ``sample_l2_q[1]``
      - ``u_pad_sample_l2_q_1``
      - ``sg13g2_IOPadIn``
    * - 14
      - west
-     - 890
+     - 1246
      - ``sample_l2_q[2]``
      - ``u_pad_sample_l2_q_2``
      - ``sg13g2_IOPadIn``
    * - 15
      - west
-     - 803
+     - 1104
      - ``sample_l2_q[3]``
      - ``u_pad_sample_l2_q_3``
      - ``sg13g2_IOPadIn``
    * - 16
      - west
-     - 716
+     - 962
      - ``sample_l2_i[0]``
      - ``u_pad_sample_l2_i_0``
      - ``sg13g2_IOPadIn``
    * - 17
      - west
-     - 629
+     - 820
      - ``sample_l2_i[1]``
      - ``u_pad_sample_l2_i_1``
      - ``sg13g2_IOPadIn``
    * - 18
      - west
-     - 542
+     - 678
      - ``sample_l2_i[2]``
      - ``u_pad_sample_l2_i_2``
      - ``sg13g2_IOPadIn``
    * - 19
      - west
-     - 455
+     - 536
      - ``sample_l2_i[3]``
      - ``u_pad_sample_l2_i_3``
      - ``sg13g2_IOPadIn``
    * - 20
      - west
-     - 368
+     - 394
      - VDD
      - ``u_pad_vdd_west_0``
      - ``sg13g2_IOPadVdd``
@@ -407,103 +436,103 @@ coordinates: y on the west and east edges, x on the north and south edges.
      - ``sg13g2_IOPadVdd``
    * - 42
      - east
-     - 379
+     - 407
      - VDD
      - ``u_pad_vdd_east_0``
      - ``sg13g2_IOPadVdd``
    * - 43
      - east
-     - 481
+     - 574
      - ``host_rx_data[0]``
      - ``u_pad_host_rx_data_0``
      - ``sg13g2_IOPadIn``
    * - 44
      - east
-     - 583
+     - 741
      - ``host_rx_data[1]``
      - ``u_pad_host_rx_data_1``
      - ``sg13g2_IOPadIn``
    * - 45
      - east
-     - 685
+     - 908
      - ``host_rx_data[2]``
      - ``u_pad_host_rx_data_2``
      - ``sg13g2_IOPadIn``
    * - 46
      - east
-     - 787
+     - 1075
      - ``host_rx_data[3]``
      - ``u_pad_host_rx_data_3``
      - ``sg13g2_IOPadIn``
    * - 47
      - east
-     - 889
+     - 1242
      - ``host_rx_frame``
      - ``u_pad_host_rx_frame``
      - ``sg13g2_IOPadIn``
    * - 48
      - east
-     - 991
+     - 1409
      - VSS
      - ``u_pad_vss_east_0``
      - ``sg13g2_IOPadVss``
    * - 49
      - east
-     - 1093
+     - 1576
      - ``host_clk``
      - ``u_pad_host_clk``
      - ``sg13g2_IOPadIn``
    * - 50
      - east
-     - 1195
+     - 1743
      - VDD
      - ``u_pad_vdd_east_1``
      - ``sg13g2_IOPadVdd``
    * - 51
      - east
-     - 1297
+     - 1910
      - IOVSS
      - ``u_pad_iovss_east_0``
      - ``sg13g2_IOPadIOVss``
    * - 52
      - east
-     - 1399
+     - 2077
      - ``host_tx_frame``
      - ``u_pad_host_tx_frame``
      - ``sg13g2_IOPadOut16mA``
    * - 53
      - east
-     - 1501
+     - 2244
      - ``host_tx_data[0]``
      - ``u_pad_host_tx_data_0``
      - ``sg13g2_IOPadOut16mA``
    * - 54
      - east
-     - 1603
+     - 2411
      - ``host_tx_data[1]``
      - ``u_pad_host_tx_data_1``
      - ``sg13g2_IOPadOut16mA``
    * - 55
      - east
-     - 1705
+     - 2578
      - ``host_tx_data[2]``
      - ``u_pad_host_tx_data_2``
      - ``sg13g2_IOPadOut16mA``
    * - 56
      - east
-     - 1807
+     - 2745
      - ``host_tx_data[3]``
      - ``u_pad_host_tx_data_3``
      - ``sg13g2_IOPadOut16mA``
    * - 57
      - east
-     - 1909
+     - 2912
      - IOVDD
      - ``u_pad_iovdd_east_0``
      - ``sg13g2_IOPadIOVdd``
    * - 58
      - east
-     - 2011
+     - 3079
      - VSS
      - ``u_pad_vss_east_1``
      - ``sg13g2_IOPadVss``
