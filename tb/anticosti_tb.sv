@@ -57,7 +57,7 @@ module anticosti_tb;
   band_scene scene[2];
   bit scene_ready = 1'b0;
   int era = -1;
-  real watchdog_ns = 4.0e6;
+  real watchdog_ns = 6.0e6;
 
   // clocks
   real core_period = 7.299;
@@ -125,8 +125,10 @@ module anticosti_tb;
     end
   end
 
-  // reset
+  // reset, with the times that decide on which edge sample 0 is captured
   longint release_edge[$];
+  realtime core_ready_at[$];
+  realtime first_sample_after[$];
 
   // host link, towards the chip
   bit host_busy = 1'b0;
@@ -174,9 +176,6 @@ module anticosti_tb;
       end
     end
   end
-
-  // status
-  status_packet_t last_status;
 
   // time marks
   class mark_record;
@@ -284,6 +283,18 @@ module anticosti_tb;
       rst_n = 1'b1;
       next.started = $realtime;
       release_edge.push_back(sample_edge);
+      core_ready_at.push_back(0.0);
+      first_sample_after.push_back(0.0);
+      fork
+        begin
+          repeat (3) @(posedge core_clk);
+          core_ready_at[era] = $realtime;
+        end
+        begin
+          @(posedge sample_clk);
+          first_sample_after[era] = $realtime;
+        end
+      join_none
     endtask
 
     task automatic send(nibble_queue_t nibbles, output realtime frame_end);
@@ -456,7 +467,6 @@ module anticosti_tb;
       end
       reply.used = 1'b1;
       status = reply.packet.status;
-      last_status = status;
     endtask
 
     task automatic expect_errors(logic [15:0] errors, string purpose);
@@ -533,6 +543,8 @@ module anticosti_tb;
       received_packet reply;
       int after;
       era_record current;
+      longint latency;
+      longint expected;
 
       current = record.eras[era];
       wait_edge(release_edge[era] + 12);
@@ -545,11 +557,12 @@ module anticosti_tb;
         current.sample0_edge = release_edge[era] + 4;
       end else begin
         current.sample0_edge = stamped_edge - longint'(reply.packet.time_mark.sample_count);
-        $display("[%0t] era %0d: sample 0 is captured %0d sample edges after rst_n rises", $realtime, era,
-                 current.sample0_edge - release_edge[era]);
-        if (current.sample0_edge <= release_edge[era] || current.sample0_edge > release_edge[era] + 8)
-          bench_log::miss($sformatf("era %0d: sample 0 at edge %0d, rst_n released after edge %0d", era,
-                                    current.sample0_edge, release_edge[era]));
+        latency = current.sample0_edge - release_edge[era];
+        expected = first_sample_after[era] > core_ready_at[era] ? 3 : 4;
+        $display("[%0t] era %0d: sample 0 is captured on sample edge %0d after rst_n rises", $realtime, era, latency);
+        if (latency != expected && first_sample_after[era] - core_ready_at[era] != 0.0)
+          bench_log::miss($sformatf("era %0d: the time mark puts sample 0 on edge %0d after rst_n rises, expected %0d",
+                                    era, latency, expected));
       end
       current.aligned = 1'b1;
     endtask

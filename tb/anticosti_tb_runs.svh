@@ -36,8 +36,12 @@
       join
     endtask
 
-    task automatic start_all(int channels[$], int first_block, real code_offset);
+    // The first block leaves room for about 3.3 us of packets per channel.
+    task automatic start_all(int channels[$], real code_offset, output int first_block);
+      first_block = current_block() + 3 + int'($floor(3300.0 * channels.size() / (512.0 * sample_period)));
       foreach (channels[n]) start_channel(channels[n], first_block, code_offset);
+      if ($realtime > block_done_time(first_block - 1) + 3000.0)
+        bench_log::miss($sformatf("setup ran past block %0d, the channels will start a block late", first_block - 1));
       wait_until(block_done_time(first_block - 1) + 3000.0);
       foreach (channels[n]) enable(channels[n], channel_signal[channels[n]].band);
     endtask
@@ -101,9 +105,8 @@
       full_sky(0.45);
       power_on(24'd256);
       load_reference(triangle_reference());
-      first = current_block() + 4;
       for (int c = 0; c < CHANNELS; c++) channels.push_back(c);
-      start_all(channels, first, 0.02);
+      start_all(channels, 0.02, first);
 
       wait_epoch_end(2);
       wait_fits(2, CHANNELS, 600000.0);
@@ -141,9 +144,8 @@
       void'(scene[BAND_L1].add(channel_signal[12]));
       power_on(24'd16384);
       load_reference(triangle_reference());
-      first = current_block() + 3;
       channels = '{0, 6, 12};
-      start_all(channels, first, 0.03);
+      start_all(channels, 0.03, first);
 
       // a data bit edge and a carrier step at the start of epoch 2, an edge in the middle of epoch 3
       boundary = sample0() + longint'(epoch_first_block(2)) * 512;
@@ -285,9 +287,8 @@
       full_sky(0.45);
       power_on(24'd256);
       load_reference(triangle_reference());
-      first = current_block() + 4;
       for (int c = 0; c < CHANNELS; c++) channels.push_back(c);
-      start_all(channels, first, 0.0);
+      start_all(channels, 0.0, first);
       for (int c = 0; c < CHANNELS; c++) begin
         words = channel_words(c, first, 0.0);
         carrier_rate[c] = words.carrier_rate;
@@ -410,8 +411,7 @@
       end
       power_on(24'd256);
       load_reference(triangle_reference());
-      first = current_block() + 3;
-      start_all(channels, first, 0.0);
+      start_all(channels, 0.0, first);
       latency = record.eras[era].sample0_edge - release_edge[era];
 
       // while the PROMPT packets of epoch 0 go out
@@ -466,8 +466,7 @@
         set_epoch(8'd16, 24'd256);
         align();
       join
-      first = current_block() + 2;
-      start_all(channels, first, 0.1);
+      start_all(channels, 0.1, first);
       wait_epoch_end(0);
       wait_quiet(200);
       record.eras[era].final_epoch = 0;
@@ -491,8 +490,7 @@
       end
       power_on(24'd256);
       load_reference(triangle_reference());
-      first = current_block() + 3;
-      start_all(channels, first, 0.0);
+      start_all(channels, 0.0, first);
 
       fast_first = epoch_first_block(1) + 4;
       record.eras[era].skip_first_block[0] = fast_first;
@@ -536,9 +534,8 @@
       void'(scene[BAND_L2].add(channel_signal[6]));
       power_on(24'd256);
       load_reference(triangle_reference());
-      first = current_block() + 2;
       channels = '{0, 6};
-      start_all(channels, first, 0.0);
+      start_all(channels, 0.0, first);
 
       // every phase inside a word, at several delays after the edge
       for (int n = 0; n < 16; n++) begin
@@ -629,9 +626,8 @@
       void'(scene[BAND_L1].add(channel_signal[0]));
       void'(scene[BAND_L2].add(channel_signal[3]));
       power_on(24'd256);
-      first = current_block() + 2;
       channels = '{0};
-      start_all(channels, first, 0.0);
+      start_all(channels, 0.0, first);
       start_channel(3, first + 2, 0.0);
 
       // lengths and types
@@ -741,9 +737,8 @@
       add_ridge(channel_signal[12]);
       power_on(24'd1);
       load_reference(triangle_reference());
-      first = current_block() + 2;
       channels = '{0, 6, 12};
-      start_all(channels, first, 0.0);
+      start_all(channels, 0.0, first);
 
       // channel 0's smoothed shape after epoch 1 becomes the table
       wait_epoch_end(0);
