@@ -180,7 +180,6 @@
 
     task automatic run_restart();
       status_packet_t status;
-      longint latency;
       channel_words_t words;
       channel_words_t late_words;
 
@@ -209,12 +208,13 @@
       read_channel_history(1);
       wait_history_replies();
       record.eras[era].final_epoch = 1;
-      latency = record.eras[era].sample0_edge - release_edge[era];
 
       // reset while lane 0 runs its block
       wait_until(block_done_time(epoch_first_block(2) + 5) + 2000.0);
       apply_reset(RESET_LOW_NS);
-      record.eras[era].sample0_edge = release_edge[era] + latency;
+      wait_edge(release_edge[era] + 1);
+      #1.0;
+      record.eras[era].sample0_edge = release_edge[era] + (first_sample_after[era] > core_ready_at[era] ? 3 : 4);
 
       // lane-owned words first, while every channel is disabled
       words = channel_words(0, 4, 0.3);
@@ -229,9 +229,6 @@
         set_epoch(8'd16, 24'd256);
         align();
       join
-      if (record.eras[era].sample0_edge - release_edge[era] != latency)
-        $display("note: sample 0 latency moved from %0d to %0d edges", latency,
-                 record.eras[era].sample0_edge - release_edge[era]);
       write_config(carr_rate_packet(0, words.carrier_rate));
       write_config(code_rate_packet(0, words.code_rate));
       write_config(code_sel_packet(0, words.code_select));
@@ -400,7 +397,7 @@
       int first;
       received_packet reply;
       nibble_queue_t long_packet;
-      longint latency;
+      int replies;
 
       build_scene(64'h5e, 1.8);
       for (int lane = 0; lane < LANES; lane++) begin
@@ -412,7 +409,6 @@
       power_on(24'd256);
       load_reference(triangle_reference());
       start_all(channels, 0.0, first);
-      latency = record.eras[era].sample0_edge - release_edge[era];
 
       // while the PROMPT packets of epoch 0 go out
       wait_epoch_end(0);
@@ -432,14 +428,11 @@
         apply_reset(RESET_LOW_NS);
         first_cycle_status($sformatf("word toggle offset %0d", k));
         align();
-        if (record.eras[era].sample0_edge - release_edge[era] != latency)
-          $display("note: sample 0 latency %0d edges after a reset at toggle offset %0d",
-                   record.eras[era].sample0_edge - release_edge[era], k);
       end
 
-      // inside a packet towards the chip whose tail reads as an enable of channel 23
-      long_packet = code_phase_packet(5, 32'h0, 48'h0000_0001_1701);
-      for (int nibble = 6; nibble <= 11; nibble++) begin
+      // inside a packet towards the chip whose tail reads as a STATUS_REQ
+      long_packet = code_phase_packet(5, 32'h0, 48'h0000_0001_1712);
+      for (int nibble = 6; nibble <= 14; nibble++) begin
         fork
           send_now(long_packet);
           begin
@@ -450,6 +443,9 @@
         join
         wait_quiet(4);
         expect_errors(16'h0000, $sformatf("reset at nibble %0d of a packet", nibble));
+        replies = 0;
+        foreach (record.received[n]) if (record.received[n].era == era && record.received[n].packet.kind == PKT_STATUS) replies++;
+        if (replies != 1) bench_log::miss($sformatf("%0d STATUS packets after a reset at nibble %0d of a packet", replies, nibble));
         align();
       end
 
