@@ -189,7 +189,8 @@ transfer until the logic behind it is out of reset:
   first sample captured after both are out of reset;
 * the host receive framer ignores ``host_rx_frame`` until both the host and
   core domains are out of reset, and a packet already in progress when it
-  starts listening is discarded up to the next low on ``host_rx_frame``;
+  starts listening is discarded up to the next low on ``host_rx_frame``,
+  without an error bit;
 * ``host_tx_frame`` stays low while either domain is in reset.
 
 The first nibble of a packet may arrive on the third rising ``host_clk`` edge
@@ -470,7 +471,9 @@ The order among packets to the host is set by the measurement queue (see
 Ordering). The decoder holds the next packet until the reply to a
 ``STATUS_REQ`` or ``HIST_READ`` is in the queue, so replies come in request
 order, and a long run of requests against a full queue can overflow the
-receive FIFO.
+receive FIFO. A host that keeps at most four ``STATUS_REQ`` or ``HIST_READ``
+packets outstanding, each reply taking about 23 ``host_clk`` cycles to send,
+never overflows it.
 
 Configuration rules
 -------------------
@@ -680,11 +683,11 @@ shape once, at its start.
 Time marks
 ----------
 
-``time_mark`` is synchronized to ``sample_clk`` by two flops. The rising edge
-seen at the second flop stamps the mark with the sample count of the sample
-captured on that same ``sample_clk`` edge, minus 2. For a mark that rises more
-than the flop's setup time before a ``sample_clk`` edge, the stamp is the
-index of the sample captured on that edge. The stamp is held and passed to
+``time_mark`` is synchronized to ``sample_clk`` by two flops. A mark that
+rises more than the first flop's setup time before a ``sample_clk`` edge is
+stamped with the index of the sample captured on that edge. A mark that rises
+within the setup window of an edge takes that edge's index or the next one.
+The stamp is held and passed to
 ``core_clk`` with a toggle, and a ``TIME_MARK`` packet is queued. A mark that
 arrives within 8 samples of the previous stamped mark is lost and sets its
 status bit, and a lost mark does not restart that window. Marks before sample
@@ -693,8 +696,10 @@ status bit, and a lost mark does not restart that window. Marks before sample
 Epoch timer
 -----------
 
-Epoch e covers blocks ``eL`` to ``eL + L - 1`` after the last length change,
-where L is the epoch length. The epoch number is 16 bits and wraps.
+Epoch 0 starts with block 0 and always has the reset length of 32 blocks.
+Each later epoch takes the length in force when it starts, so an
+``EPOCH_CFG`` applies from the next epoch start. The epoch number counts epoch
+ends since reset, in 16 bits, and wraps.
 ``epoch_strobe`` rises in the core cycle after the epoch's last block is
 complete and stays high for 64 core cycles.
 
