@@ -121,3 +121,9 @@ input_ns = [2.0, 27.0]
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_IOPadOut16mA"
+
+# the kit's clock gate latches its enable while the clock is low; read as plain
+# logic it passes a second edge when the enable changes after the rising edge
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the kit's latch-based clock gate cell, whose latch is its function"
