@@ -816,8 +816,10 @@ is tested where it stands, in all four places, by the chip testbench.
        statuses, and ``REF_WRITE`` during a fit
 
 The sign-off command runs the testbench on the RTL and on both netlists, from
-random starts, and measures coverage and mutants. The workload run is repeated
-at 28 taps for the fit budget. The project's scripts add a scan flush
+random starts, and measures coverage and mutants. The bench cannot change
+``TAPS``, so the fit budget at 28 taps is measured by the estimator's own
+unit bench at that tap count (1,420 cycles) and the workload run measures it
+at the chosen count. The project's scripts add a scan flush
 simulation through every chain in shift mode, a four-state simulation
 (Icarus) in which no control output is unknown after reset with all SRAMs
 holding X, and flat timing of the chip with both levels' final netlists and
