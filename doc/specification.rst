@@ -817,9 +817,10 @@ is tested where it stands, in all four places, by the chip testbench.
 
 The sign-off command runs the testbench on the RTL and on both netlists, from
 random starts, and measures coverage and mutants. The bench cannot change
-``TAPS``, so the fit budget at 28 taps is measured by the estimator's own
-unit bench at that tap count (1,420 cycles) and the workload run measures it
-at the chosen count. The project's scripts add a scan flush
+``TAPS``, so the workload run measures the fit budget at the chosen count
+only. At 28 taps the longest fit was 1,420 cycles in a simulation of the
+estimator alone, which is not part of the repository and is not repeated by
+CI. The project's scripts add a scan flush
 simulation through every chain in shift mode, a four-state simulation
 (Icarus) in which no control output is unknown after reset with all SRAMs
 holding X, and flat timing of the chip with both levels' final netlists and
