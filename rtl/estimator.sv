@@ -39,10 +39,11 @@ module estimator (
 
   // fixed-point constants: tau and d in 2^-16 chip, a and b in 2^-14, ring values in 2^-24
   localparam logic signed [19:0] TAU_START = 20'sd0;
-  localparam logic signed [15:0] A_START = 16'sd16384;
+  localparam logic signed [16:0] A_START = 17'sd16384;
   localparam logic signed [19:0] D_START = 20'sd32768;
-  localparam logic signed [15:0] B_START = 16'sd4096;
-  localparam logic signed [15:0] B_FLOOR = 16'sd512;
+  localparam logic signed [16:0] B_START = 17'sd4096;
+  localparam logic signed [16:0] AMP_LIMIT = 17'sd65535;
+  localparam logic signed [16:0] B_FLOOR = 17'sd512;
   localparam logic signed [19:0] D_LOW = 20'sd4096;
   localparam logic signed [19:0] D_HIGH = 20'sd98304;
   localparam logic signed [31:0] STEP_LIMIT = 32'sd4096;
@@ -115,9 +116,9 @@ module estimator (
   logic        pivot_failed;
 
   logic signed [19:0] tau;
-  logic signed [15:0] amp_los;
+  logic signed [16:0] amp_los;
   logic signed [19:0] delay;
-  logic signed [15:0] amp_refl;
+  logic signed [16:0] amp_refl;
 
   // shape store
   logic               shape_clock;
@@ -146,13 +147,13 @@ module estimator (
   logic signed [15:0] slope_refl;
 
   // jacobian and residual of one tap, 2^-14
-  logic signed [15:0] grad_tau;
-  logic signed [15:0] grad_los;
-  logic signed [15:0] grad_delay;
-  logic signed [15:0] grad_refl;
-  logic signed [15:0] residual;
-  logic signed [31:0] model_partial;
-  logic signed [31:0] slope_partial;
+  logic signed [16:0] grad_tau;
+  logic signed [16:0] grad_los;
+  logic signed [16:0] grad_delay;
+  logic signed [16:0] grad_refl;
+  logic signed [16:0] residual;
+  logic signed [32:0] model_partial;
+  logic signed [32:0] slope_partial;
 
   // tap schedule
   logic       tap_model;
@@ -169,12 +170,13 @@ module estimator (
   logic signed [31:0] head_b;
 
   // operand registers of the tap schedule, zero when idle
-  logic signed [15:0] a_tap_a;
-  logic signed [15:0] a_tap_b;
+  logic signed [16:0] a_tap_a;
+  logic signed [16:0] a_tap_b;
   logic signed [7:0]  a_tap_shift;
+  logic               a_tap_sixteenth;
   logic [2:0]         a_tap_operation;
-  logic signed [15:0] b_tap_a;
-  logic signed [15:0] b_tap_b;
+  logic signed [16:0] b_tap_a;
+  logic signed [16:0] b_tap_b;
   logic [1:0]         b_tap_operation;
 
   // accumulate controls, decoded a stage ahead
@@ -191,32 +193,36 @@ module estimator (
   logic b_to_ring;
 
   // mac a
-  logic signed [15:0] a_operand_a;
-  logic signed [15:0] a_operand_b;
+  logic signed [16:0] a_operand_a;
+  logic signed [16:0] a_operand_b;
   logic signed [7:0]  a_shift;
   logic [2:0]         a_operation;
   logic [2:0]         a_target;
   logic signed [31:0] a_raw_product;
+  logic signed [31:0] a_shifted_product;
   logic signed [31:0] a_scaled;
   logic signed [7:0]  a_shift_stage;
+  logic               a_sixteenth_stage;
   logic [2:0]         a_operation_stage [2];
   logic [2:0]         a_target_stage;
   logic signed [31:0] a_product;
-  logic signed [32:0] a_augend;
-  logic signed [32:0] a_addend;
-  logic signed [32:0] a_sum;
+  logic signed [33:0] a_augend;
+  logic signed [33:0] a_addend;
+  logic signed [33:0] a_sum;
   logic signed [31:0] a_saturated;
 
   // mac b
-  logic signed [15:0] b_operand_a;
-  logic signed [15:0] b_operand_b;
+  logic signed [16:0] b_operand_a;
+  logic signed [16:0] b_operand_b;
   logic [1:0]         b_operation;
   logic signed [31:0] b_raw_product;
+  logic signed [31:0] b_shifted_product;
   logic [1:0]         b_operation_stage [2];
   logic signed [31:0] b_product;
   logic signed [32:0] b_augend;
   logic signed [32:0] b_addend;
   logic signed [32:0] b_sum;
+  logic signed [31:0] b_saturated;
 
   // solve
   logic [6:0]         solve_count;
@@ -267,24 +273,24 @@ module estimator (
   logic signed [6:0]  recip_exponent;
 
   // update
-  logic signed [20:0] tau_next;
-  logic signed [16:0] amp_los_next;
-  logic signed [20:0] delay_next;
-  logic signed [16:0] amp_refl_next;
+  logic signed [25:0] tau_next;
+  logic signed [23:0] amp_los_next;
+  logic signed [25:0] delay_next;
+  logic signed [23:0] amp_refl_next;
   logic signed [19:0] tau_sat;
-  logic signed [15:0] amp_los_sat;
+  logic signed [16:0] amp_los_sat;
   logic signed [19:0] delay_sat;
-  logic signed [15:0] amp_refl_sat;
+  logic signed [16:0] amp_refl_sat;
   logic               converged;
   logic               reflection_lost;
-  logic signed [20:0] step_tau;
-  logic signed [16:0] step_los;
-  logic signed [20:0] step_delay;
-  logic signed [16:0] step_refl;
+  logic signed [24:0] step_tau;
+  logic signed [22:0] step_los;
+  logic signed [24:0] step_delay;
+  logic signed [22:0] step_refl;
   logic signed [19:0] tau_held;
-  logic signed [15:0] amp_los_held;
+  logic signed [16:0] amp_los_held;
   logic signed [19:0] delay_held;
-  logic signed [15:0] amp_refl_held;
+  logic signed [16:0] amp_refl_held;
 
   // statistics
   logic [15:0] fit_count;
@@ -431,7 +437,7 @@ module estimator (
             if (iteration == 3'd4) begin
               state <= S_FINISH;
             end
-          end else if (!four && (amp_los_held <= 16'sd0)) begin
+          end else if (!four && (amp_los_held <= 17'sd0)) begin
             status <= 2'd2;
             state  <= S_FINISH;
           end else if (converged || (iteration == 3'd4)) begin
@@ -466,7 +472,7 @@ module estimator (
       end
       if (pivot_failed || reflection_lost || !four) begin
         delay    <= 20'sd0;
-        amp_refl <= 16'sd0;
+        amp_refl <= 17'sd0;
       end else begin
         delay    <= delay_held;
         amp_refl <= amp_refl_held;
@@ -599,27 +605,27 @@ module estimator (
   end
 
   // residual and jacobian, ready as the last normal-equation product of the previous tap issues
-  function automatic logic signed [15:0] saturate16(input logic signed [32:0] value);
-    if (value[32:15] != {18{value[32]}}) begin
-      return {value[32], {15{!value[32]}}};
+  function automatic logic signed [16:0] saturate17(input logic signed [33:0] value);
+    if (value[33:16] != {18{value[33]}}) begin
+      return {value[33], {16{!value[33]}}};
     end else begin
-      return value[15:0];
+      return value[16:0];
     end
   endfunction
 
   always_ff @(posedge gclk) begin
     if ((state == S_TAP) && (b_operation_stage[1] == B_SLOPE) && (cycle == 4'd3)) begin
-      slope_partial <= b_sum[31:0];
+      slope_partial <= b_sum;
     end
     if ((state == S_TAP) && (a_operation_stage[1] == A_MODEL)) begin
-      model_partial <= a_sum[31:0];
+      model_partial <= a_sum[32:0];
     end
     if ((state == S_TAP) && (a_operation_stage[1] == A_RESIDUAL)) begin
-      residual   <= saturate16(a_sum >>> 14);
-      grad_tau   <= saturate16(b_sum >>> 9);
-      grad_delay <= saturate16(33'(slope_partial) >>> 9);
-      grad_los   <= value_los;
-      grad_refl  <= value_refl;
+      residual   <= saturate17(a_sum >>> 14);
+      grad_tau   <= saturate17(34'(b_sum) >>> 9);
+      grad_delay <= saturate17(34'(slope_partial) >>> 9);
+      grad_los   <= 17'(value_los);
+      grad_refl  <= 17'(value_refl);
     end
   end
 
@@ -642,14 +648,16 @@ module estimator (
   end
 
   always_ff @(posedge gclk) begin
-    a_tap_a     <= 16'sd0;
-    a_tap_b     <= 16'sd0;
-    a_tap_shift <= 8'sd0;
+    a_tap_a         <= 17'sd0;
+    a_tap_b         <= 17'sd0;
+    a_tap_shift     <= 8'sd0;
+    a_tap_sixteenth <= 1'b0;
     if (tap_model) begin
       a_tap_a <= (cycle == 4'd0) ? amp_los : amp_refl;
-      a_tap_b <= (cycle == 4'd0) ? value_los : value_refl;
+      a_tap_b <= (cycle == 4'd0) ? 17'(value_los) : 17'(value_refl);
     end else if (tap_early || tap_late) begin
-      a_tap_shift <= -8'sd4;
+      a_tap_shift     <= -8'sd4;
+      a_tap_sixteenth <= 1'b1;
       case (tap_product)
         3'd0: begin a_tap_a <= grad_delay; a_tap_b <= residual; end
         3'd1: begin a_tap_a <= grad_refl; a_tap_b <= grad_refl; end
@@ -664,8 +672,8 @@ module estimator (
 
   // the tap and solve operands are never live together, and an idle one is zero
   always_comb begin
-    a_operand_a = a_tap_a | solve_a_mantissa;
-    a_operand_b = a_tap_b | solve_b_mantissa;
+    a_operand_a = a_tap_a | 17'(solve_a_mantissa);
+    a_operand_b = a_tap_b | 17'(solve_b_mantissa);
     a_shift     = a_tap_shift;
     a_operation = a_tap_operation;
     a_target    = 3'd0;
@@ -677,22 +685,26 @@ module estimator (
   end
 
   est_multiplier u_multiplier_a (
-    .clk       (gclk),
-    .operand_a (a_operand_a),
-    .operand_b (a_operand_b),
-    .product   (a_raw_product)
+    .clk             (gclk),
+    .operand_a       (a_operand_a),
+    .operand_b       (a_operand_b),
+    .product         (a_raw_product),
+    .product_shifted (a_shifted_product)
   );
 
   est_scale u_scale (
-    .product (a_raw_product),
-    .shift   (a_shift_stage),
-    .scaled  (a_scaled)
+    .product         (a_raw_product),
+    .product_shifted (a_shifted_product),
+    .shift           (a_shift_stage),
+    .sixteenth       (a_sixteenth_stage),
+    .scaled          (a_scaled)
   );
 
   always_ff @(posedge gclk) begin
-    a_shift_stage  <= a_shift;
-    a_target_stage <= a_target;
-    a_product      <= a_scaled;
+    a_shift_stage     <= a_shift;
+    a_sixteenth_stage <= a_tap_sixteenth;
+    a_target_stage    <= a_target;
+    a_product         <= a_scaled;
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -725,14 +737,14 @@ module estimator (
 
   // accumulate
   always_comb begin
-    a_augend = 33'(ring[6]) & {33{a_take_ring}};
-    a_augend = a_augend | (33'(ring[13]) & {33{a_take_pivot_row}});
-    a_augend = a_augend | ({{3{shape_value[15]}}, shape_value, 14'h2000} & {33{a_take_shape}});
-    a_augend = a_augend | (33'(model_partial) & {33{a_take_model}});
-    a_addend = 33'(a_product) ^ {33{a_subtract}};
-    a_sum    = a_augend + a_addend + 33'(a_subtract);
-    if (a_sum[32] != a_sum[31]) begin
-      a_saturated = a_sum[32] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
+    a_augend = 34'(ring[6]) & {34{a_take_ring}};
+    a_augend = a_augend | (34'(ring[13]) & {34{a_take_pivot_row}});
+    a_augend = a_augend | ({{4{shape_value[15]}}, shape_value, 14'h2000} & {34{a_take_shape}});
+    a_augend = a_augend | (34'(model_partial) & {34{a_take_model}});
+    a_addend = 34'(a_product) ^ {34{a_subtract}};
+    a_sum    = a_augend + a_addend + 34'(a_subtract);
+    if (a_sum[33:31] != {3{a_sum[31]}}) begin
+      a_saturated = a_sum[33] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
     end else begin
       a_saturated = a_sum[31:0];
     end
@@ -747,7 +759,7 @@ module estimator (
   always_ff @(posedge gclk) begin
     if (tap_model) begin
       b_tap_a <= (cycle == 4'd0) ? amp_refl : amp_los;
-      b_tap_b <= (cycle == 4'd0) ? slope_refl : slope_los;
+      b_tap_b <= (cycle == 4'd0) ? 17'(slope_refl) : 17'(slope_los);
     end else begin
       case (tap_product)
         3'd0: begin b_tap_a <= grad_tau; b_tap_b <= residual; end
@@ -766,17 +778,18 @@ module estimator (
   assign b_operation = b_tap_operation;
 
   est_multiplier u_multiplier_b (
-    .clk       (gclk),
-    .operand_a (b_operand_a),
-    .operand_b (b_operand_b),
-    .product   (b_raw_product)
+    .clk             (gclk),
+    .operand_a       (b_operand_a),
+    .operand_b       (b_operand_b),
+    .product         (b_raw_product),
+    .product_shifted (b_shifted_product)
   );
 
   always_ff @(posedge gclk) begin
     if (b_operation_stage[0] == B_SLOPE) begin
       b_product <= b_raw_product;
     end else begin
-      b_product <= b_raw_product >>> 4;
+      b_product <= b_shifted_product;
     end
   end
 
@@ -789,10 +802,14 @@ module estimator (
     b_sum    = b_augend + b_addend + 33'(b_subtract);
   end
 
-  // normal-equation sums stay inside 32 bits, so mac b needs no saturation
   always_comb begin
+    if (b_sum[32] != b_sum[31]) begin
+      b_saturated = b_sum[32] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
+    end else begin
+      b_saturated = b_sum[31:0];
+    end
     if (b_to_ring) begin
-      head_b = b_sum[31:0];
+      head_b = b_saturated;
     end else begin
       head_b = ring[13];
     end
@@ -1050,23 +1067,42 @@ module estimator (
   // steps in ring units: x0 and x2 in chips, x1 and x3 plain
   always_ff @(posedge gclk) begin
     if (state == S_STEP) begin
-      step_tau   <= 21'((ring[7] + 32'sd128) >>> 8);
-      step_los   <= 17'((ring[3] + 32'sd512) >>> 10);
-      step_delay <= 21'((ring[0] + 32'sd128) >>> 8);
-      step_refl  <= 17'((ring[12] + 32'sd512) >>> 10);
+      step_tau   <= 25'((33'(ring[7]) + 33'sd128) >>> 8);
+      step_los   <= 23'((33'(ring[3]) + 33'sd512) >>> 10);
+      step_delay <= 25'((33'(ring[0]) + 33'sd128) >>> 8);
+      step_refl  <= 23'((33'(ring[12]) + 33'sd512) >>> 10);
       converged  <= (ring[7] < STEP_LIMIT) && (ring[7] > -STEP_LIMIT);
     end
   end
 
+  function automatic logic signed [19:0] saturate20(input logic signed [25:0] value);
+    if (value[25:19] != {7{value[19]}}) begin
+      return {value[25], {19{!value[25]}}};
+    end else begin
+      return value[19:0];
+    end
+  endfunction
+
+  // Amplitudes are held within +-4, symmetric so that a product with a table entry or slope stays inside 32 bits.
+  function automatic logic signed [16:0] limit_amplitude(input logic signed [23:0] value);
+    if (value > 24'(AMP_LIMIT)) begin
+      return AMP_LIMIT;
+    end else if (value < -24'(AMP_LIMIT)) begin
+      return -AMP_LIMIT;
+    end else begin
+      return value[16:0];
+    end
+  endfunction
+
   always_comb begin
-    tau_next      = 21'(tau) + step_tau;
-    amp_los_next  = 17'(amp_los) + step_los;
-    delay_next    = 21'(delay) + step_delay;
-    amp_refl_next = 17'(amp_refl) + step_refl;
-    tau_sat       = (tau_next[20] != tau_next[19]) ? {tau_next[20], {19{!tau_next[20]}}} : tau_next[19:0];
-    delay_sat     = (delay_next[20] != delay_next[19]) ? {delay_next[20], {19{!delay_next[20]}}} : delay_next[19:0];
-    amp_los_sat   = (amp_los_next[16] != amp_los_next[15]) ? {amp_los_next[16], {15{!amp_los_next[16]}}} : amp_los_next[15:0];
-    amp_refl_sat  = (amp_refl_next[16] != amp_refl_next[15]) ? {amp_refl_next[16], {15{!amp_refl_next[16]}}} : amp_refl_next[15:0];
+    tau_next      = 26'(tau) + 26'(step_tau);
+    amp_los_next  = 24'(amp_los) + 24'(step_los);
+    delay_next    = 26'(delay) + 26'(step_delay);
+    amp_refl_next = 24'(amp_refl) + 24'(step_refl);
+    tau_sat       = saturate20(tau_next);
+    delay_sat     = saturate20(delay_next);
+    amp_los_sat   = limit_amplitude(amp_los_next);
+    amp_refl_sat  = limit_amplitude(amp_refl_next);
   end
 
   always_ff @(posedge gclk) begin
@@ -1103,6 +1139,14 @@ module estimator (
     end
   endfunction
 
+  function automatic logic [15:0] saturated_amplitude(input logic signed [16:0] value);
+    if (value[16] != value[15]) begin
+      return {value[16], {15{!value[16]}}};
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
   always_comb begin
     res_valid    = (state == S_FINISH);
     res_chan     = fit_chan;
@@ -1114,11 +1158,11 @@ module estimator (
     res_amp_refl = 16'd0;
     if (status != 2'd2) begin
       res_tau     = rounded_tau(tau);
-      res_amp_los = amp_los;
+      res_amp_los = saturated_amplitude(amp_los);
     end
     if (status == 2'd0) begin
       res_delay    = rounded_delay(delay);
-      res_amp_refl = amp_refl;
+      res_amp_refl = saturated_amplitude(amp_refl);
     end
   end
 
