@@ -353,8 +353,14 @@ module lane_shape
       end else begin
         prod_lo <= part_shifted;
         shape <= shape_next;
-        word_new[16 * lane +: 16] <= shape;
-        word_smooth[16 * lane +: 16] <= smooth_next;
+        // constant field positions: the variable part-select reads back as a
+        // negative-index select, which Verilator simulates wrongly
+        for (int k = 0; k < 4; k++) begin
+          if (lane == 2'(k)) begin
+            word_new[16 * k +: 16] <= shape;
+            word_smooth[16 * k +: 16] <= smooth_next;
+          end
+        end
       end
     end
   end
