@@ -17,6 +17,15 @@ spine between the columns and a horizontal band between the rows. All sizes are
 whole placement sites (0.48 um) across and whole rows (3.78 um) upward, so each
 minimum below is rounded up to the next site or row.
 
+The spine and the band are sized from the top's own cells, about 25,000 at
+placement, three times the 7,000 of the plan. The estimator with its reference
+table is about 16,500 of them (264,000 um2 with scan flops). It is fenced in
+the spine around the crossing of band and spine, at 0.65 of its cell area, so
+that a 400 um spine holds it in a fence that reaches 575 um above and below
+the band, where the last outline spread it over 1.7 mm of the spine. The band holds the SRAM row (119 um)
+with a logic channel of about 150 um above and below it, where the last
+outline had 92 um.
+
 .. list-table::
    :header-rows: 1
 
@@ -26,18 +35,18 @@ minimum below is rounded up to the next site or row.
    * - lane ``corr_lane``, from its abstract
      - 860.16
      - 1217.16
-   * - spine between the lane columns (at least 180)
-     - 180.00
+   * - spine between the lane columns (at least 400)
+     - 400.32
      -
-   * - band between the lane rows (at least 300)
+   * - band between the lane rows (at least 420)
      -
-     - 302.40
+     - 423.36
    * - core margin on each side (at least 20)
      - 20.16
      - 22.68
    * - core: two lanes, spine or band, two margins
-     - 1940.64
-     - 2782.08
+     - 2160.96
+     - 2903.04
 
 The lane's pins lie 743 to 1084 um up its east edge, in its upper half.
 Unmirrored lanes therefore take the south row, and lanes mirrored about the
@@ -58,15 +67,15 @@ next to the band.
    * - ``u_lane1``
      - south-east
      - MY
-     - (1410.72, 374.22)
+     - (1631.04, 374.22)
    * - ``u_lane2``
      - north-west
      - MX
-     - (370.56, 1893.78)
+     - (370.56, 2014.74)
    * - ``u_lane3``
      - north-east
      - R180
-     - (1410.72, 1893.78)
+     - (1631.04, 2014.74)
 
 The pad rows start 140 um inside the die edge (the seal ring offset of 70 um
 and the bond pad of 70 um), so the inner edge of the pads lies 320 um inside
@@ -84,16 +93,16 @@ of 1 um filler sites.
      - Across (um)
      - Upward (um)
    * - die
-     - 2642
-     - 3486
+     - 2862
+     - 3608
    * - core, lower left corner at (350.40, 351.54)
-     - 1940.64
-     - 2782.08
+     - 2160.96
+     - 2903.04
    * - pad row between the corner cells (die less 2 x 320)
-     - 2002
-     - 2846
+     - 2222
+     - 2968
 
-The die is 3.49 mm high, well above the 2.3 mm that the west edge needs for
+The die is 3.61 mm high, well above the 2.3 mm that the west edge needs for
 its 20 pads with a filler between every two of them.
 
 Pad rows
@@ -118,26 +127,26 @@ pads break the kit's rules where they touch another pad.
      - 20
      - 17
      - 1, 1, 1, 0
-     - 142
-     - 62
+     - 148
+     - 68
    * - north
      - 22
      - 3
      - 4, 4, 5, 6
-     - 91
-     - 11
+     - 101
+     - 21
    * - east
      - 17
      - 11
      - 2, 2, 1, 1
-     - 167
-     - 87
+     - 174
+     - 94
    * - south
      - 21
      - 11
      - 3, 3, 2, 2
-     - 95
-     - 15
+     - 105
+     - 25
 
 The pad ring's own supply rails (``vdd``, ``vss``, ``iovdd``, ``iovss``) are
 joined from pad to pad by abutment through the fillers and corners. The core
@@ -147,8 +156,8 @@ Order
 -----
 
 West edge. The sample clock sits in the middle of the edge, level with the
-band, where sample capture lies at the band's west end. It has VSS on one side
-and IOVDD on the other, so that no data pad is its neighbour. The L1 sample
+band's west end, where the architecture puts sample capture. It has VSS on one
+side and IOVDD on the other, so that no data pad is its neighbour. The L1 sample
 pads run north of it and the L2 sample pads south of it, each band from bit 3
 of I at the outer end to bit 0 of Q next to the clock, and the edge's VDD pad
 is at the south end.
@@ -190,481 +199,481 @@ coordinates: y on the west and east edges, x on the north and south edges.
      - Cell
    * - 1
      - west
-     - 3092
+     - 3210
      - ``sample_l1_i[3]``
      - ``u_pad_sample_l1_i_3``
      - ``sg13g2_IOPadIn``
    * - 2
      - west
-     - 2950
+     - 3062
      - ``sample_l1_i[2]``
      - ``u_pad_sample_l1_i_2``
      - ``sg13g2_IOPadIn``
    * - 3
      - west
-     - 2808
+     - 2914
      - ``sample_l1_i[1]``
      - ``u_pad_sample_l1_i_1``
      - ``sg13g2_IOPadIn``
    * - 4
      - west
-     - 2666
+     - 2766
      - ``sample_l1_i[0]``
      - ``u_pad_sample_l1_i_0``
      - ``sg13g2_IOPadIn``
    * - 5
      - west
-     - 2524
+     - 2618
      - ``sample_l1_q[3]``
      - ``u_pad_sample_l1_q_3``
      - ``sg13g2_IOPadIn``
    * - 6
      - west
-     - 2382
+     - 2470
      - ``sample_l1_q[2]``
      - ``u_pad_sample_l1_q_2``
      - ``sg13g2_IOPadIn``
    * - 7
      - west
-     - 2240
+     - 2322
      - ``sample_l1_q[1]``
      - ``u_pad_sample_l1_q_1``
      - ``sg13g2_IOPadIn``
    * - 8
      - west
-     - 2098
+     - 2174
      - ``sample_l1_q[0]``
      - ``u_pad_sample_l1_q_0``
      - ``sg13g2_IOPadIn``
    * - 9
      - west
-     - 1956
+     - 2026
      - IOVDD
      - ``u_pad_iovdd_west_0``
      - ``sg13g2_IOPadIOVdd``
    * - 10
      - west
-     - 1814
+     - 1878
      - ``sample_clk``
      - ``u_pad_sample_clk``
      - ``sg13g2_IOPadIn``
    * - 11
      - west
-     - 1672
+     - 1730
      - VSS
      - ``u_pad_vss_west_0``
      - ``sg13g2_IOPadVss``
    * - 12
      - west
-     - 1530
+     - 1582
      - ``sample_l2_q[0]``
      - ``u_pad_sample_l2_q_0``
      - ``sg13g2_IOPadIn``
    * - 13
      - west
-     - 1388
+     - 1434
      - ``sample_l2_q[1]``
      - ``u_pad_sample_l2_q_1``
      - ``sg13g2_IOPadIn``
    * - 14
      - west
-     - 1246
+     - 1286
      - ``sample_l2_q[2]``
      - ``u_pad_sample_l2_q_2``
      - ``sg13g2_IOPadIn``
    * - 15
      - west
-     - 1104
+     - 1138
      - ``sample_l2_q[3]``
      - ``u_pad_sample_l2_q_3``
      - ``sg13g2_IOPadIn``
    * - 16
      - west
-     - 962
+     - 990
      - ``sample_l2_i[0]``
      - ``u_pad_sample_l2_i_0``
      - ``sg13g2_IOPadIn``
    * - 17
      - west
-     - 820
+     - 842
      - ``sample_l2_i[1]``
      - ``u_pad_sample_l2_i_1``
      - ``sg13g2_IOPadIn``
    * - 18
      - west
-     - 678
+     - 694
      - ``sample_l2_i[2]``
      - ``u_pad_sample_l2_i_2``
      - ``sg13g2_IOPadIn``
    * - 19
      - west
-     - 536
+     - 546
      - ``sample_l2_i[3]``
      - ``u_pad_sample_l2_i_3``
      - ``sg13g2_IOPadIn``
    * - 20
      - west
-     - 394
+     - 398
      - VDD
      - ``u_pad_vdd_west_0``
      - ``sg13g2_IOPadVdd``
    * - 21
      - south
-     - 371
+     - 381
      - VSS
      - ``u_pad_vss_south_0``
      - ``sg13g2_IOPadVss``
    * - 22
      - south
-     - 466
+     - 486
      - ``scan_in[0]``
      - ``u_pad_scan_in_0``
      - ``sg13g2_IOPadIn``
    * - 23
      - south
-     - 561
+     - 591
      - ``scan_out[0]``
      - ``u_pad_scan_out_0``
      - ``sg13g2_IOPadOut16mA``
    * - 24
      - south
-     - 656
+     - 696
      - IOVDD
      - ``u_pad_iovdd_south_0``
      - ``sg13g2_IOPadIOVdd``
    * - 25
      - south
-     - 751
+     - 801
      - ``scan_in[2]``
      - ``u_pad_scan_in_2``
      - ``sg13g2_IOPadIn``
    * - 26
      - south
-     - 846
+     - 906
      - ``scan_out[2]``
      - ``u_pad_scan_out_2``
      - ``sg13g2_IOPadOut16mA``
    * - 27
      - south
-     - 941
+     - 1011
      - IOVSS
      - ``u_pad_iovss_south_0``
      - ``sg13g2_IOPadIOVss``
    * - 28
      - south
-     - 1036
+     - 1116
      - VDD
      - ``u_pad_vdd_south_0``
      - ``sg13g2_IOPadVdd``
    * - 29
      - south
-     - 1131
+     - 1221
      - ``rst_n``
      - ``u_pad_rst_n``
      - ``sg13g2_IOPadIn``
    * - 30
      - south
-     - 1226
+     - 1326
      - VSS
      - ``u_pad_vss_south_1``
      - ``sg13g2_IOPadVss``
    * - 31
      - south
-     - 1321
+     - 1431
      - ``test_mode``
      - ``u_pad_test_mode``
      - ``sg13g2_IOPadIn``
    * - 32
      - south
-     - 1416
+     - 1536
      - VDD
      - ``u_pad_vdd_south_1``
      - ``sg13g2_IOPadVdd``
    * - 33
      - south
-     - 1511
+     - 1641
      - ``scan_en``
      - ``u_pad_scan_en``
      - ``sg13g2_IOPadIn``
    * - 34
      - south
-     - 1606
+     - 1746
      - VSS
      - ``u_pad_vss_south_2``
      - ``sg13g2_IOPadVss``
    * - 35
      - south
-     - 1701
+     - 1851
      - IOVDD
      - ``u_pad_iovdd_south_1``
      - ``sg13g2_IOPadIOVdd``
    * - 36
      - south
-     - 1796
+     - 1956
      - ``scan_in[1]``
      - ``u_pad_scan_in_1``
      - ``sg13g2_IOPadIn``
    * - 37
      - south
-     - 1891
+     - 2061
      - ``scan_out[1]``
      - ``u_pad_scan_out_1``
      - ``sg13g2_IOPadOut16mA``
    * - 38
      - south
-     - 1986
+     - 2166
      - IOVSS
      - ``u_pad_iovss_south_1``
      - ``sg13g2_IOPadIOVss``
    * - 39
      - south
-     - 2081
+     - 2271
      - ``scan_in[3]``
      - ``u_pad_scan_in_3``
      - ``sg13g2_IOPadIn``
    * - 40
      - south
-     - 2176
+     - 2376
      - ``scan_out[3]``
      - ``u_pad_scan_out_3``
      - ``sg13g2_IOPadOut16mA``
    * - 41
      - south
-     - 2271
+     - 2481
      - VDD
      - ``u_pad_vdd_south_2``
      - ``sg13g2_IOPadVdd``
    * - 42
      - east
-     - 407
+     - 412
      - VDD
      - ``u_pad_vdd_east_0``
      - ``sg13g2_IOPadVdd``
    * - 43
      - east
-     - 574
+     - 586
      - ``host_rx_data[0]``
      - ``u_pad_host_rx_data_0``
      - ``sg13g2_IOPadIn``
    * - 44
      - east
-     - 741
+     - 760
      - ``host_rx_data[1]``
      - ``u_pad_host_rx_data_1``
      - ``sg13g2_IOPadIn``
    * - 45
      - east
-     - 908
+     - 934
      - ``host_rx_data[2]``
      - ``u_pad_host_rx_data_2``
      - ``sg13g2_IOPadIn``
    * - 46
      - east
-     - 1075
+     - 1108
      - ``host_rx_data[3]``
      - ``u_pad_host_rx_data_3``
      - ``sg13g2_IOPadIn``
    * - 47
      - east
-     - 1242
+     - 1282
      - ``host_rx_frame``
      - ``u_pad_host_rx_frame``
      - ``sg13g2_IOPadIn``
    * - 48
      - east
-     - 1409
+     - 1456
      - VSS
      - ``u_pad_vss_east_0``
      - ``sg13g2_IOPadVss``
    * - 49
      - east
-     - 1576
+     - 1630
      - ``host_clk``
      - ``u_pad_host_clk``
      - ``sg13g2_IOPadIn``
    * - 50
      - east
-     - 1743
+     - 1804
      - VDD
      - ``u_pad_vdd_east_1``
      - ``sg13g2_IOPadVdd``
    * - 51
      - east
-     - 1910
+     - 1978
      - IOVSS
      - ``u_pad_iovss_east_0``
      - ``sg13g2_IOPadIOVss``
    * - 52
      - east
-     - 2077
+     - 2152
      - ``host_tx_frame``
      - ``u_pad_host_tx_frame``
      - ``sg13g2_IOPadOut16mA``
    * - 53
      - east
-     - 2244
+     - 2326
      - ``host_tx_data[0]``
      - ``u_pad_host_tx_data_0``
      - ``sg13g2_IOPadOut16mA``
    * - 54
      - east
-     - 2411
+     - 2500
      - ``host_tx_data[1]``
      - ``u_pad_host_tx_data_1``
      - ``sg13g2_IOPadOut16mA``
    * - 55
      - east
-     - 2578
+     - 2674
      - ``host_tx_data[2]``
      - ``u_pad_host_tx_data_2``
      - ``sg13g2_IOPadOut16mA``
    * - 56
      - east
-     - 2745
+     - 2848
      - ``host_tx_data[3]``
      - ``u_pad_host_tx_data_3``
      - ``sg13g2_IOPadOut16mA``
    * - 57
      - east
-     - 2912
+     - 3022
      - IOVDD
      - ``u_pad_iovdd_east_0``
      - ``sg13g2_IOPadIOVdd``
    * - 58
      - east
-     - 3079
+     - 3196
      - VSS
      - ``u_pad_vss_east_1``
      - ``sg13g2_IOPadVss``
    * - 59
      - north
-     - 2276
+     - 2491
      - ``core_clk``
      - ``u_pad_core_clk``
      - ``sg13g2_IOPadIn``
    * - 60
      - north
-     - 2185
+     - 2390
      - IOVSS
      - ``u_pad_iovss_north_5``
      - ``sg13g2_IOPadIOVss``
    * - 61
      - north
-     - 2094
+     - 2289
      - VSS
      - ``u_pad_vss_north_3``
      - ``sg13g2_IOPadVss``
    * - 62
      - north
-     - 2003
+     - 2188
      - IOVDD
      - ``u_pad_iovdd_north_4``
      - ``sg13g2_IOPadIOVdd``
    * - 63
      - north
-     - 1912
+     - 2087
      - VDD
      - ``u_pad_vdd_north_3``
      - ``sg13g2_IOPadVdd``
    * - 64
      - north
-     - 1821
+     - 1986
      - IOVSS
      - ``u_pad_iovss_north_4``
      - ``sg13g2_IOPadIOVss``
    * - 65
      - north
-     - 1730
+     - 1885
      - VSS
      - ``u_pad_vss_north_2``
      - ``sg13g2_IOPadVss``
    * - 66
      - north
-     - 1639
+     - 1784
      - IOVDD
      - ``u_pad_iovdd_north_3``
      - ``sg13g2_IOPadIOVdd``
    * - 67
      - north
-     - 1548
+     - 1683
      - VDD
      - ``u_pad_vdd_north_2``
      - ``sg13g2_IOPadVdd``
    * - 68
      - north
-     - 1457
+     - 1582
      - IOVSS
      - ``u_pad_iovss_north_3``
      - ``sg13g2_IOPadIOVss``
    * - 69
      - north
-     - 1366
+     - 1481
      - IOVDD
      - ``u_pad_iovdd_north_2``
      - ``sg13g2_IOPadIOVdd``
    * - 70
      - north
-     - 1275
+     - 1380
      - ``epoch_strobe``
      - ``u_pad_epoch_strobe``
      - ``sg13g2_IOPadOut16mA``
    * - 71
      - north
-     - 1184
+     - 1279
      - ``time_mark``
      - ``u_pad_time_mark``
      - ``sg13g2_IOPadIn``
    * - 72
      - north
-     - 1093
+     - 1178
      - IOVSS
      - ``u_pad_iovss_north_2``
      - ``sg13g2_IOPadIOVss``
    * - 73
      - north
-     - 1002
+     - 1077
      - VSS
      - ``u_pad_vss_north_1``
      - ``sg13g2_IOPadVss``
    * - 74
      - north
-     - 911
+     - 976
      - IOVDD
      - ``u_pad_iovdd_north_1``
      - ``sg13g2_IOPadIOVdd``
    * - 75
      - north
-     - 820
+     - 875
      - VDD
      - ``u_pad_vdd_north_1``
      - ``sg13g2_IOPadVdd``
    * - 76
      - north
-     - 729
+     - 774
      - IOVSS
      - ``u_pad_iovss_north_1``
      - ``sg13g2_IOPadIOVss``
    * - 77
      - north
-     - 638
+     - 673
      - IOVDD
      - ``u_pad_iovdd_north_0``
      - ``sg13g2_IOPadIOVdd``
    * - 78
      - north
-     - 547
+     - 572
      - VSS
      - ``u_pad_vss_north_0``
      - ``sg13g2_IOPadVss``
    * - 79
      - north
-     - 456
+     - 471
      - IOVSS
      - ``u_pad_iovss_north_0``
      - ``sg13g2_IOPadIOVss``
    * - 80
      - north
-     - 365
+     - 370
      - VDD
      - ``u_pad_vdd_north_0``
      - ``sg13g2_IOPadVdd``

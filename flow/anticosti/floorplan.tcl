@@ -197,3 +197,121 @@ foreach region [list \
   [list $east_x $lane_top_y [expr {$east_x + $lane_width}] $core_top]] {
   create_blockage -region $region
 }
+
+# Fences. A fence holds the registers under its prefixes and the logic in their data fan-in.
+# The scan step makes them once scan flops have their size, and repair buffers that land
+# inside join them before detailed placement (place.tcl). Global placement takes the area of
+# every placement blockage (the core margins', 178,014 um2) off each fence, so a fence is that
+# much larger, and a small one got a negative density: sample capture has no fence.
+# Cells that global placement's timing repair adds join no fence, so it keeps none of them.
+proc ::fence_members {block prefixes} {
+  set members [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string match $prefix.* [$inst getName]]} {
+        dict set members [$inst getName] $inst
+        lappend queue $inst
+        break
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set sequential [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      # registers: data only, not clock, reset or scan
+      if {$sequential && [[$iterm getMTerm] getName] ne "D"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$driver isOutputSignal] || [dict exists $members [$source getName]] ||
+            [$master isBlock] || [$master isPad] ||
+            [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]} {
+          continue
+        }
+        dict set members [$source getName] $source
+        lappend queue $source
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+proc ::cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# free area of a box less the macros in it with their halo
+proc ::free_area {block box halo} {
+  lassign $box x0 y0 x1 y1
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set dx [expr {min($x1, [ord::dbu_to_microns [$bbox xMax]] + $halo) - max($x0, [ord::dbu_to_microns [$bbox xMin]] - $halo)}]
+    set dy [expr {min($y1, [ord::dbu_to_microns [$bbox yMax]] + $halo) - max($y0, [ord::dbu_to_microns [$bbox yMin]] - $halo)}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area - $dx * $dy}]
+    }
+  }
+  return $area
+}
+
+proc ::make_fence {block name members boxes} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "fence %s: %d cells, %.0f um2, boxes %s" $name [llength $members] [cell_area $members] $boxes]
+}
+
+set ::outline::band_bottom $band_bottom
+set ::outline::band_top $band_top
+set ::outline::spine_west $lane_east_x
+set ::outline::spine_east $east_x
+
+# The estimator with its reference table fills the spine around the crossing at 0.65 of its
+# cell area. Global placement ignored the lanes inside a fence's outline, so the fence is one
+# rectangle, and only u_ref lies in it.
+proc ::make_fences {block} {
+  namespace upvar ::outline band_bottom band_bottom band_top band_top spine_west spine_west \
+    spine_east spine_east row_height row_height site_width site_width
+  set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+  set left [expr {ceil(($spine_west + $halo) / $site_width) * $site_width}]
+  set right [expr {floor(($spine_east - $halo) / $site_width) * $site_width}]
+  set est_cells [fence_members $block {u_est u_ref}]
+  set band_free [free_area $block [list $left $band_bottom $right $band_top] $halo]
+  set blocked 0.0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set blocked [expr {$blocked + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+  }
+  set reach [expr {max(0.0, ([cell_area $est_cells] / 0.65 + $blocked - $band_free) / (2 * ($right - $left)))}]
+  set reach [expr {ceil($reach / $row_height) * $row_height}]
+  make_fence $block est_fence $est_cells \
+    [list [list $left [expr {$band_bottom - $reach}] $right [expr {$band_top + $reach}]]]
+}
