@@ -27,8 +27,9 @@ estimator and ``u_ref`` get an exclusive fence in the spine around the crossing,
 found by query in the scan step and sized at 0.65 of their cell area. Repair
 buffers that land inside it join it before detailed placement.
 
-Six placements were started on RTL 5c8a3e5, the latest commit under ``rtl/``
-(the same RTL as d154c0f). Two were stopped in global placement on a sample
+Six placements were started on RTL 5c8a3e5 (the same RTL as d154c0f), the
+latest commit under ``rtl/`` when it was synthesized; the estimator change of
+7aba720, committed later, is not in them. Two were stopped in global placement on a sample
 capture fence, one failed at the start of global placement on the fence's
 density and one in detailed placement's region check. Two finished: one with a
 fence of three boxes (WNS -4.835 ns) and the last, which the table compares
