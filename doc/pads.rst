@@ -17,15 +17,6 @@ spine between the columns and a horizontal band between the rows. All sizes are
 whole placement sites (0.48 um) across and whole rows (3.78 um) upward, so each
 minimum below is rounded up to the next site or row.
 
-The spine and the band are sized from the top's own cells, about 25,000 at
-placement, three times the 7,000 of the plan. The estimator with its reference
-table is about 16,500 of them (264,000 um2 with scan flops). It is fenced in
-the spine around the crossing of band and spine, at 0.65 of its cell area, so
-that a 400 um spine holds it in a fence that reaches 575 um above and below
-the band, where the last outline spread it over 1.7 mm of the spine. The band holds the SRAM row (119 um)
-with a logic channel of about 150 um above and below it, where the last
-outline had 92 um.
-
 .. list-table::
    :header-rows: 1
 
@@ -35,18 +26,18 @@ outline had 92 um.
    * - lane ``corr_lane``, from its abstract
      - 860.16
      - 1217.16
-   * - spine between the lane columns (at least 400)
-     - 400.32
+   * - spine between the lane columns (at least 180)
+     - 180.00
      -
-   * - band between the lane rows (at least 420)
+   * - band between the lane rows (at least 300)
      -
-     - 423.36
+     - 302.40
    * - core margin on each side (at least 20)
      - 20.16
      - 22.68
    * - core: two lanes, spine or band, two margins
-     - 2160.96
-     - 2903.04
+     - 1940.64
+     - 2782.08
 
 The lane's pins lie 743 to 1084 um up its east edge, in its upper half.
 Unmirrored lanes therefore take the south row, and lanes mirrored about the
@@ -67,15 +58,15 @@ next to the band.
    * - ``u_lane1``
      - south-east
      - MY
-     - (1631.04, 374.22)
+     - (1410.72, 374.22)
    * - ``u_lane2``
      - north-west
      - MX
-     - (370.56, 2014.74)
+     - (370.56, 1893.78)
    * - ``u_lane3``
      - north-east
      - R180
-     - (1631.04, 2014.74)
+     - (1410.72, 1893.78)
 
 The pad rows start 140 um inside the die edge (the seal ring offset of 70 um
 and the bond pad of 70 um), so the inner edge of the pads lies 320 um inside
@@ -93,16 +84,16 @@ of 1 um filler sites.
      - Across (um)
      - Upward (um)
    * - die
-     - 2862
-     - 3608
+     - 2642
+     - 3486
    * - core, lower left corner at (350.40, 351.54)
-     - 2160.96
-     - 2903.04
+     - 1940.64
+     - 2782.08
    * - pad row between the corner cells (die less 2 x 320)
-     - 2222
-     - 2968
+     - 2002
+     - 2846
 
-The die is 3.61 mm high, well above the 2.3 mm that the west edge needs for
+The die is 3.49 mm high, well above the 2.3 mm that the west edge needs for
 its 20 pads with a filler between every two of them.
 
 Pad rows
@@ -127,26 +118,26 @@ pads break the kit's rules where they touch another pad.
      - 20
      - 17
      - 1, 1, 1, 0
-     - 148
-     - 68
+     - 142
+     - 62
    * - north
      - 22
      - 3
      - 4, 4, 5, 6
-     - 101
-     - 21
+     - 91
+     - 11
    * - east
      - 17
      - 11
      - 2, 2, 1, 1
-     - 174
-     - 94
+     - 167
+     - 87
    * - south
      - 21
      - 11
      - 3, 3, 2, 2
-     - 105
-     - 25
+     - 95
+     - 15
 
 The pad ring's own supply rails (``vdd``, ``vss``, ``iovdd``, ``iovss``) are
 joined from pad to pad by abutment through the fillers and corners. The core
@@ -156,8 +147,8 @@ Order
 -----
 
 West edge. The sample clock sits in the middle of the edge, level with the
-band's west end, where the architecture puts sample capture. It has VSS on one
-side and IOVDD on the other, so that no data pad is its neighbour. The L1 sample
+band, where sample capture lies at the band's west end. It has VSS on one side
+and IOVDD on the other, so that no data pad is its neighbour. The L1 sample
 pads run north of it and the L2 sample pads south of it, each band from bit 3
 of I at the outer end to bit 0 of Q next to the clock, and the edge's VDD pad
 is at the south end.
@@ -199,481 +190,481 @@ coordinates: y on the west and east edges, x on the north and south edges.
      - Cell
    * - 1
      - west
-     - 3210
+     - 3092
      - ``sample_l1_i[3]``
      - ``u_pad_sample_l1_i_3``
      - ``sg13g2_IOPadIn``
    * - 2
      - west
-     - 3062
+     - 2950
      - ``sample_l1_i[2]``
      - ``u_pad_sample_l1_i_2``
      - ``sg13g2_IOPadIn``
    * - 3
      - west
-     - 2914
+     - 2808
      - ``sample_l1_i[1]``
      - ``u_pad_sample_l1_i_1``
      - ``sg13g2_IOPadIn``
    * - 4
      - west
-     - 2766
+     - 2666
      - ``sample_l1_i[0]``
      - ``u_pad_sample_l1_i_0``
      - ``sg13g2_IOPadIn``
    * - 5
      - west
-     - 2618
+     - 2524
      - ``sample_l1_q[3]``
      - ``u_pad_sample_l1_q_3``
      - ``sg13g2_IOPadIn``
    * - 6
      - west
-     - 2470
+     - 2382
      - ``sample_l1_q[2]``
      - ``u_pad_sample_l1_q_2``
      - ``sg13g2_IOPadIn``
    * - 7
      - west
-     - 2322
+     - 2240
      - ``sample_l1_q[1]``
      - ``u_pad_sample_l1_q_1``
      - ``sg13g2_IOPadIn``
    * - 8
      - west
-     - 2174
+     - 2098
      - ``sample_l1_q[0]``
      - ``u_pad_sample_l1_q_0``
      - ``sg13g2_IOPadIn``
    * - 9
      - west
-     - 2026
+     - 1956
      - IOVDD
      - ``u_pad_iovdd_west_0``
      - ``sg13g2_IOPadIOVdd``
    * - 10
      - west
-     - 1878
+     - 1814
      - ``sample_clk``
      - ``u_pad_sample_clk``
      - ``sg13g2_IOPadIn``
    * - 11
      - west
-     - 1730
+     - 1672
      - VSS
      - ``u_pad_vss_west_0``
      - ``sg13g2_IOPadVss``
    * - 12
      - west
-     - 1582
+     - 1530
      - ``sample_l2_q[0]``
      - ``u_pad_sample_l2_q_0``
      - ``sg13g2_IOPadIn``
    * - 13
      - west
-     - 1434
+     - 1388
      - ``sample_l2_q[1]``
      - ``u_pad_sample_l2_q_1``
      - ``sg13g2_IOPadIn``
    * - 14
      - west
-     - 1286
+     - 1246
      - ``sample_l2_q[2]``
      - ``u_pad_sample_l2_q_2``
      - ``sg13g2_IOPadIn``
    * - 15
      - west
-     - 1138
+     - 1104
      - ``sample_l2_q[3]``
      - ``u_pad_sample_l2_q_3``
      - ``sg13g2_IOPadIn``
    * - 16
      - west
-     - 990
+     - 962
      - ``sample_l2_i[0]``
      - ``u_pad_sample_l2_i_0``
      - ``sg13g2_IOPadIn``
    * - 17
      - west
-     - 842
+     - 820
      - ``sample_l2_i[1]``
      - ``u_pad_sample_l2_i_1``
      - ``sg13g2_IOPadIn``
    * - 18
      - west
-     - 694
+     - 678
      - ``sample_l2_i[2]``
      - ``u_pad_sample_l2_i_2``
      - ``sg13g2_IOPadIn``
    * - 19
      - west
-     - 546
+     - 536
      - ``sample_l2_i[3]``
      - ``u_pad_sample_l2_i_3``
      - ``sg13g2_IOPadIn``
    * - 20
      - west
-     - 398
+     - 394
      - VDD
      - ``u_pad_vdd_west_0``
      - ``sg13g2_IOPadVdd``
    * - 21
      - south
-     - 381
+     - 371
      - VSS
      - ``u_pad_vss_south_0``
      - ``sg13g2_IOPadVss``
    * - 22
      - south
-     - 486
+     - 466
      - ``scan_in[0]``
      - ``u_pad_scan_in_0``
      - ``sg13g2_IOPadIn``
    * - 23
      - south
-     - 591
+     - 561
      - ``scan_out[0]``
      - ``u_pad_scan_out_0``
      - ``sg13g2_IOPadOut16mA``
    * - 24
      - south
-     - 696
+     - 656
      - IOVDD
      - ``u_pad_iovdd_south_0``
      - ``sg13g2_IOPadIOVdd``
    * - 25
      - south
-     - 801
+     - 751
      - ``scan_in[2]``
      - ``u_pad_scan_in_2``
      - ``sg13g2_IOPadIn``
    * - 26
      - south
-     - 906
+     - 846
      - ``scan_out[2]``
      - ``u_pad_scan_out_2``
      - ``sg13g2_IOPadOut16mA``
    * - 27
      - south
-     - 1011
+     - 941
      - IOVSS
      - ``u_pad_iovss_south_0``
      - ``sg13g2_IOPadIOVss``
    * - 28
      - south
-     - 1116
+     - 1036
      - VDD
      - ``u_pad_vdd_south_0``
      - ``sg13g2_IOPadVdd``
    * - 29
      - south
-     - 1221
+     - 1131
      - ``rst_n``
      - ``u_pad_rst_n``
      - ``sg13g2_IOPadIn``
    * - 30
      - south
-     - 1326
+     - 1226
      - VSS
      - ``u_pad_vss_south_1``
      - ``sg13g2_IOPadVss``
    * - 31
      - south
-     - 1431
+     - 1321
      - ``test_mode``
      - ``u_pad_test_mode``
      - ``sg13g2_IOPadIn``
    * - 32
      - south
-     - 1536
+     - 1416
      - VDD
      - ``u_pad_vdd_south_1``
      - ``sg13g2_IOPadVdd``
    * - 33
      - south
-     - 1641
+     - 1511
      - ``scan_en``
      - ``u_pad_scan_en``
      - ``sg13g2_IOPadIn``
    * - 34
      - south
-     - 1746
+     - 1606
      - VSS
      - ``u_pad_vss_south_2``
      - ``sg13g2_IOPadVss``
    * - 35
      - south
-     - 1851
+     - 1701
      - IOVDD
      - ``u_pad_iovdd_south_1``
      - ``sg13g2_IOPadIOVdd``
    * - 36
      - south
-     - 1956
+     - 1796
      - ``scan_in[1]``
      - ``u_pad_scan_in_1``
      - ``sg13g2_IOPadIn``
    * - 37
      - south
-     - 2061
+     - 1891
      - ``scan_out[1]``
      - ``u_pad_scan_out_1``
      - ``sg13g2_IOPadOut16mA``
    * - 38
      - south
-     - 2166
+     - 1986
      - IOVSS
      - ``u_pad_iovss_south_1``
      - ``sg13g2_IOPadIOVss``
    * - 39
      - south
-     - 2271
+     - 2081
      - ``scan_in[3]``
      - ``u_pad_scan_in_3``
      - ``sg13g2_IOPadIn``
    * - 40
      - south
-     - 2376
+     - 2176
      - ``scan_out[3]``
      - ``u_pad_scan_out_3``
      - ``sg13g2_IOPadOut16mA``
    * - 41
      - south
-     - 2481
+     - 2271
      - VDD
      - ``u_pad_vdd_south_2``
      - ``sg13g2_IOPadVdd``
    * - 42
      - east
-     - 412
+     - 407
      - VDD
      - ``u_pad_vdd_east_0``
      - ``sg13g2_IOPadVdd``
    * - 43
      - east
-     - 586
+     - 574
      - ``host_rx_data[0]``
      - ``u_pad_host_rx_data_0``
      - ``sg13g2_IOPadIn``
    * - 44
      - east
-     - 760
+     - 741
      - ``host_rx_data[1]``
      - ``u_pad_host_rx_data_1``
      - ``sg13g2_IOPadIn``
    * - 45
      - east
-     - 934
+     - 908
      - ``host_rx_data[2]``
      - ``u_pad_host_rx_data_2``
      - ``sg13g2_IOPadIn``
    * - 46
      - east
-     - 1108
+     - 1075
      - ``host_rx_data[3]``
      - ``u_pad_host_rx_data_3``
      - ``sg13g2_IOPadIn``
    * - 47
      - east
-     - 1282
+     - 1242
      - ``host_rx_frame``
      - ``u_pad_host_rx_frame``
      - ``sg13g2_IOPadIn``
    * - 48
      - east
-     - 1456
+     - 1409
      - VSS
      - ``u_pad_vss_east_0``
      - ``sg13g2_IOPadVss``
    * - 49
      - east
-     - 1630
+     - 1576
      - ``host_clk``
      - ``u_pad_host_clk``
      - ``sg13g2_IOPadIn``
    * - 50
      - east
-     - 1804
+     - 1743
      - VDD
      - ``u_pad_vdd_east_1``
      - ``sg13g2_IOPadVdd``
    * - 51
      - east
-     - 1978
+     - 1910
      - IOVSS
      - ``u_pad_iovss_east_0``
      - ``sg13g2_IOPadIOVss``
    * - 52
      - east
-     - 2152
+     - 2077
      - ``host_tx_frame``
      - ``u_pad_host_tx_frame``
      - ``sg13g2_IOPadOut16mA``
    * - 53
      - east
-     - 2326
+     - 2244
      - ``host_tx_data[0]``
      - ``u_pad_host_tx_data_0``
      - ``sg13g2_IOPadOut16mA``
    * - 54
      - east
-     - 2500
+     - 2411
      - ``host_tx_data[1]``
      - ``u_pad_host_tx_data_1``
      - ``sg13g2_IOPadOut16mA``
    * - 55
      - east
-     - 2674
+     - 2578
      - ``host_tx_data[2]``
      - ``u_pad_host_tx_data_2``
      - ``sg13g2_IOPadOut16mA``
    * - 56
      - east
-     - 2848
+     - 2745
      - ``host_tx_data[3]``
      - ``u_pad_host_tx_data_3``
      - ``sg13g2_IOPadOut16mA``
    * - 57
      - east
-     - 3022
+     - 2912
      - IOVDD
      - ``u_pad_iovdd_east_0``
      - ``sg13g2_IOPadIOVdd``
    * - 58
      - east
-     - 3196
+     - 3079
      - VSS
      - ``u_pad_vss_east_1``
      - ``sg13g2_IOPadVss``
    * - 59
      - north
-     - 2491
+     - 2276
      - ``core_clk``
      - ``u_pad_core_clk``
      - ``sg13g2_IOPadIn``
    * - 60
      - north
-     - 2390
+     - 2185
      - IOVSS
      - ``u_pad_iovss_north_5``
      - ``sg13g2_IOPadIOVss``
    * - 61
      - north
-     - 2289
+     - 2094
      - VSS
      - ``u_pad_vss_north_3``
      - ``sg13g2_IOPadVss``
    * - 62
      - north
-     - 2188
+     - 2003
      - IOVDD
      - ``u_pad_iovdd_north_4``
      - ``sg13g2_IOPadIOVdd``
    * - 63
      - north
-     - 2087
+     - 1912
      - VDD
      - ``u_pad_vdd_north_3``
      - ``sg13g2_IOPadVdd``
    * - 64
      - north
-     - 1986
+     - 1821
      - IOVSS
      - ``u_pad_iovss_north_4``
      - ``sg13g2_IOPadIOVss``
    * - 65
      - north
-     - 1885
+     - 1730
      - VSS
      - ``u_pad_vss_north_2``
      - ``sg13g2_IOPadVss``
    * - 66
      - north
-     - 1784
+     - 1639
      - IOVDD
      - ``u_pad_iovdd_north_3``
      - ``sg13g2_IOPadIOVdd``
    * - 67
      - north
-     - 1683
+     - 1548
      - VDD
      - ``u_pad_vdd_north_2``
      - ``sg13g2_IOPadVdd``
    * - 68
      - north
-     - 1582
+     - 1457
      - IOVSS
      - ``u_pad_iovss_north_3``
      - ``sg13g2_IOPadIOVss``
    * - 69
      - north
-     - 1481
+     - 1366
      - IOVDD
      - ``u_pad_iovdd_north_2``
      - ``sg13g2_IOPadIOVdd``
    * - 70
      - north
-     - 1380
+     - 1275
      - ``epoch_strobe``
      - ``u_pad_epoch_strobe``
      - ``sg13g2_IOPadOut16mA``
    * - 71
      - north
-     - 1279
+     - 1184
      - ``time_mark``
      - ``u_pad_time_mark``
      - ``sg13g2_IOPadIn``
    * - 72
      - north
-     - 1178
+     - 1093
      - IOVSS
      - ``u_pad_iovss_north_2``
      - ``sg13g2_IOPadIOVss``
    * - 73
      - north
-     - 1077
+     - 1002
      - VSS
      - ``u_pad_vss_north_1``
      - ``sg13g2_IOPadVss``
    * - 74
      - north
-     - 976
+     - 911
      - IOVDD
      - ``u_pad_iovdd_north_1``
      - ``sg13g2_IOPadIOVdd``
    * - 75
      - north
-     - 875
+     - 820
      - VDD
      - ``u_pad_vdd_north_1``
      - ``sg13g2_IOPadVdd``
    * - 76
      - north
-     - 774
+     - 729
      - IOVSS
      - ``u_pad_iovss_north_1``
      - ``sg13g2_IOPadIOVss``
    * - 77
      - north
-     - 673
+     - 638
      - IOVDD
      - ``u_pad_iovdd_north_0``
      - ``sg13g2_IOPadIOVdd``
    * - 78
      - north
-     - 572
+     - 547
      - VSS
      - ``u_pad_vss_north_0``
      - ``sg13g2_IOPadVss``
    * - 79
      - north
-     - 471
+     - 456
      - IOVSS
      - ``u_pad_iovss_north_0``
      - ``sg13g2_IOPadIOVss``
    * - 80
      - north
-     - 370
+     - 365
      - VDD
      - ``u_pad_vdd_north_0``
      - ``sg13g2_IOPadVdd``

@@ -21,6 +21,3 @@ foreach iterm [$pad_net getITerms] {
   incr moved
 }
 puts "scan enables: $moved moved from [$pad_net getName] to [$scan_enable getName]"
-
-# fences, sized on the scan flops
-make_fences [ord::get_db_block]

@@ -1,7 +1,7 @@
 # outline
-# The core holds two rows of two lanes with a spine between the columns, a band between the
-# rows and a margin of at least 20 um all round, each in whole sites across and whole rows
-# upward. The floorplan step places by the same figures.
+# The core holds two rows of two lanes with a spine of at least 180 um between the columns,
+# a band of at least 300 um between the rows and a margin of at least 20 um all round, each
+# in whole sites across and whole rows upward. The floorplan step places by the same figures.
 namespace eval ::outline {
   variable site_width 0.48
   variable row_height 3.78
@@ -18,10 +18,8 @@ if {$lane eq "NULL"} {
 }
 set ::outline::lane_width [ord::dbu_to_microns [$lane getWidth]]
 set ::outline::lane_height [ord::dbu_to_microns [$lane getHeight]]
-# spine: 400 um, so that a fence of the estimator's 264,000 um2 at 0.65 across it stays near the crossing
-set ::outline::spine [grid_up 400.0 $site_width]
-# band: the SRAM row (119 um) with a 150 um logic channel above and below
-set ::outline::band [grid_up 420.0 $row_height]
+set ::outline::spine [grid_up 180.0 $site_width]
+set ::outline::band [grid_up 300.0 $row_height]
 set ::outline::margin_x [grid_up 20.0 $site_width]
 set ::outline::margin_y [grid_up 20.0 $row_height]
 namespace upvar ::outline lane_width lane_width lane_height lane_height spine spine band band \
