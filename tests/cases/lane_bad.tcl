@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 
 # a cell cut off its supply
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_nand2_1 [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_nand2_1 [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     [$inst findITerm VDD] disconnect
     break
   }
