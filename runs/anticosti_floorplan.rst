@@ -116,3 +116,14 @@ host link's FIFOs are at the east end. The clock tree step does not yet add
 its buffers to the fence. The
 overflowed tiles of the routability estimate stay near 41%. None of the runs
 meets the gate.
+
+Afterwards
+----------
+
+The flow was returned to the outline and floorplan of the -1.811 ns run, and
+that flow placed the current RTL at -2.735 ns (top 5 in the runs table), the
+worst paths now from ``u_est.b_subtract`` into the gradient and ring
+registers after the estimator's operands were widened to 17 bits. The fence
+remains the next step, with the timing-driven placer's repairs kept and those
+inside the fence joined to it, together with a place of its own for the
+measurement queue.

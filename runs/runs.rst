@@ -72,10 +72,30 @@ and fillers.
      - 44.3% of tiles
      - not run
      - 577,567
+   * - top 4
+     - ``anticosti``
+     - 5b681cb (5c8a3e5)
+     - placement
+     - -11.456
+     - -6394.0
+     - -0.263
+     - 41.4% of tiles
+     - not run
+     - not recorded
+   * - top 5
+     - ``anticosti``
+     - b21cf53
+     - placement
+     - -2.735
+     - -274.69
+     - -0.270
+     - 45.2% of tiles
+     - not run
+     - 590,874
 
 Records: lane_outline.rst (lane 1 and the outline), anticosti_floorplan.rst
 (top runs). Report excerpts: corr_lane_place.txt (lane 2),
-anticosti_place.txt (latest top run). Pictures: corr_lane_placed.png,
+anticosti_place.txt (top 5). Pictures: corr_lane_placed.png,
 anticosti_placed.png.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,
@@ -83,3 +103,10 @@ the lane rows placed with every pin column next to the band, and the
 estimator's registered multiplier operands. Top 1 had the lanes in the other
 rows, with lanes 0 and 1 reaching the band over about 1 mm, and the
 estimator before its pipelining.
+
+Top 4 widened the spine and band and fenced the estimator, and lost the
+timing-driven placer's sizing on the way (anticosti_floorplan.rst). Top 5 is
+the flow of top 3 again, on the RTL with the estimator's 17-bit operands
+(7aba720), which fixed the fits that saturated at 2.0 but lengthened the
+estimator's gradient paths by about 0.9 ns at placement. No top run meets
+the placement gate of -0.365 ns.

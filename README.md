@@ -8,24 +8,30 @@ and fits a line-of-sight path and one reflected path to it in a shared
 estimator. Configuration comes in and measurements go out over a 4-bit host
 link. The chip has 11 SRAMs and an 80-pad ring.
 
-![corr_lane placed](runs/corr_lane_placed.png)
+![anticosti placed](runs/anticosti_placed.png)
 
-The design is not signed off. It has been synthesized and placed at both
-levels; clock trees, routing, GDS and the sign-off runs have not been done.
+The design is not signed off. Both levels have been synthesized and placed;
+the top misses its placement timing gate. Clock trees, routing, GDS and the
+full sign-off runs have not been done.
 
 ## Targets and results
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 137 MHz: setup at the slow corner with 5% OCV, scan flops and the pre-tree uncertainty (0.619 ns), placement gate -0.365 ns | `corr_lane` +0.242 ns WNS, 0 TNS | lane placement, RTL 4c815be (runs/corr_lane_place.txt) |
-| same, `anticosti` | -3.640 ns WNS before the estimator was pipelined; new run open | top placement, c5c09e8 (runs/ table) |
-| hold at slow and fast corners, 50 ps | not measured (no clock tree yet); fast-corner hold at placement -0.257 ns in the lane | lane placement, 4c815be |
-| throughput of 24 channels, at least 393 M channel-samples/s | 460.6 (bench, not yet passing) | workload run, bench at 472852d |
+| 137 MHz, placement gate: slow-corner setup with 5% OCV, scan flops and the pre-tree uncertainty (0.619 ns) at least -0.365 ns | `corr_lane` +0.242 ns WNS, 0 TNS (met) | lane 2, RTL 4c815be (runs/corr_lane_place.txt) |
+| same, `anticosti` | -2.735 ns WNS, -274.7 ns TNS (missed; best -1.811 ns on RTL d154c0f) | top 5, b21cf53 (runs/anticosti_place.txt) |
+| hold at the slow and fast corners, 50 ps | not measured (no clock tree or hold repair yet); fast hold at placement -0.257 ns (lane), -0.270 ns (top) | lane 2, top 5 |
+| throughput of 24 channels, at least 393 M channel-samples/s | 460.6 (bench figure `channel_msps`, longest lane round 3,655 cycles) | workload run, b21cf53 |
 | insertion delay 3.5 ns, skew 0.6 ns | not built yet | |
-| starting utilization 52% | outline set from the lane as synthesized: lane 860.16 x 1217.16 um, die 2.642 x 3.486 mm; lane core 52.9% | lane placement, 4c815be |
-| static IR drop 3% (lane 1.0%, top 2.0%) and EM | not run | |
-| planned size: lane 12,000 cells (1.5 times allowed), top 14,000 own | lane 20,230, top 25,373 (flow synthesis, no ABC buffers) | open, see signoff/pending |
-| `TAPS` set from the first synthesis | 20 | doc/specification.rst, section Levels |
+| starting utilization 52% | outline not frozen; set from the lane as synthesized: lane 860.16 x 1217.16 um (52.9% of its core), die 2.642 x 3.486 mm | runs/lane_outline.rst |
+| static IR drop 3% (lane 1.0%, top 2.0%), electromigration | not run | |
+| planned size: lane 12,000 cells, top 14,000 own (1.5 times allowed in synthesis) | lane 20,228, top 25,876 logic cells (missed) | `signoff --only size`, b21cf53 |
+| `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
+
+Testbench (`signoff --only bench`, b21cf53): 11 of 14 items pass at the chip
+level (workload, databits, reset, timemark, framing, reftable). The restart,
+inflight and overrun runs fail only on fit results outside the model's
+tolerance; their causes are in signoff/pending.
 
 ## What is closed and open
 
@@ -35,12 +41,13 @@ list (doc/pads.rst), the reference model (model/, with its own self-check in
 tests/model/), the RTL of both levels, the constraints of both modes, and the
 flow of both levels through placement.
 
-Open, each listed in tb/pending or signoff/pending with its figure: the
-testbench runs that still fail, the cell counts over the planned size, the
-top's placed timing, scan chain stitching, the clock trees, routing, GDS,
-full sign-off runs, and the project's own scripts for insertion delay and
-skew, the scan flush, the four-state reset simulation, flat timing and
-electromigration.
+Open, each listed in signoff/pending with its figure: the three testbench
+runs with fit precision misses, mutants (which need every run to pass), the
+cell counts over the planned size, the top's placed timing, scan chain
+stitching, the clock trees, routing, GDS and the full sign-off runs. The
+project's own scripts for insertion delay and skew, the scan flush, the
+four-state reset simulation, flat timing and electromigration are not written
+yet.
 
 ## Building and testing
 
@@ -48,8 +55,8 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants`
-at both levels, the lane's flow through global placement with its design and
+which `.ci/run` calls. It runs the reference model's self-check,
+`signoff run --only lock,design,bench,mutants` at both levels, the lane's flow through global placement with its design and
 floorplan checks (each shown failing on the damaged case in tests/cases/),
 and `signoff run --early` on the placed lane and the synthesized top.
 
