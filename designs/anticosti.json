@@ -21,7 +21,9 @@
     "rtl/lane_carrier.sv",
     "rtl/lane_code.sv",
     "rtl/lane_fetch.sv",
+    "rtl/lane_multiplier.sv",
     "rtl/lane_shape.sv",
+    "rtl/lane_tap_adder.sv",
     "rtl/lane_taps.sv",
     "rtl/meas_queue.sv",
     "rtl/packet_decoder.sv",

@@ -5,7 +5,9 @@
     "rtl/lane_carrier.sv",
     "rtl/lane_code.sv",
     "rtl/lane_fetch.sv",
+    "rtl/lane_multiplier.sv",
     "rtl/lane_shape.sv",
+    "rtl/lane_tap_adder.sv",
     "rtl/lane_taps.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",

@@ -171,8 +171,8 @@ module corr_lane
 
   logic signed [16:0] dump_i;
   logic signed [16:0] dump_q;
-  logic [31:0] sum_i;
-  logic [31:0] sum_q;
+  logic signed [21:0] sum_i;
+  logic signed [21:0] sum_q;
   logic        shape_word_valid;
   logic        shape_word_prompt;
 
@@ -506,9 +506,11 @@ module corr_lane
     endcase
   end
 
+  // Epoch sums stay below 2^21 in magnitude, so 22 bits are added and the
+  // words are written sign-extended to 32 bits.
   // the write-only choice comes after the adder, off its carry path
-  assign sum_i = write_only ? 32'(dump_i) : acc_rdata[31:0] + 32'(dump_i);
-  assign sum_q = write_only ? 32'(dump_q) : acc_rdata[63:32] + 32'(dump_q);
+  assign sum_i = write_only ? 22'(dump_i) : acc_rdata[21:0] + 22'(dump_i);
+  assign sum_q = write_only ? 22'(dump_q) : acc_rdata[53:32] + 22'(dump_q);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -535,7 +537,7 @@ module corr_lane
   always_ff @(posedge core_clk) begin
     if (tag3_valid && tag3_dump) begin
       acc_address <= {chan, tag3_index};
-      acc_wdata <= {sum_q, sum_i};
+      acc_wdata <= {32'(sum_q), 32'(sum_i)};
     end else if (issue_context) begin
       acc_address <= {2'b11, chan, load_count};
     end else if (issue_dump) begin

@@ -30,6 +30,10 @@ module lane_carrier (
   logic signed [3:0]  cosine_next;
   logic signed [3:0]  sine_next;
 
+  logic signed [7:0]  i_cosine;
+  logic signed [7:0]  q_sine;
+  logic signed [7:0]  q_cosine;
+  logic signed [7:0]  i_sine;
   logic signed [7:0]  mixed_i;
   logic signed [7:0]  mixed_q;
 
@@ -99,8 +103,32 @@ module lane_carrier (
   end
 
   // wipe-off
-  assign mixed_i = 8'(held_i) * 8'(cosine) + 8'(held_q) * 8'(sine);
-  assign mixed_q = 8'(held_q) * 8'(cosine) - 8'(held_i) * 8'(sine);
+  lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_i_cosine (
+    .a       (held_i),
+    .b       (cosine),
+    .product (i_cosine)
+  );
+
+  lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_q_sine (
+    .a       (held_q),
+    .b       (sine),
+    .product (q_sine)
+  );
+
+  lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_q_cosine (
+    .a       (held_q),
+    .b       (cosine),
+    .product (q_cosine)
+  );
+
+  lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_i_sine (
+    .a       (held_i),
+    .b       (sine),
+    .product (i_sine)
+  );
+
+  assign mixed_i = i_cosine + q_sine;
+  assign mixed_q = q_cosine - i_sine;
 
   always_ff @(posedge clk) begin
     if (held_valid) begin

@@ -46,7 +46,6 @@ module lane_shape
 
   typedef enum logic [3:0] {
     IDLE,
-    ABSOLUTE,
     LENGTH,
     DECIDE,
     SHIFT_I,
@@ -73,11 +72,11 @@ module lane_shape
   logic        weak_epoch;
   logic [7:0]  base;
 
-  logic signed [31:0] prompt_i;
-  logic signed [31:0] prompt_q;
-  logic [31:0] abs_i;
-  logic [31:0] abs_q;
-  logic [31:0] abs_either;
+  logic signed [21:0] prompt_i;
+  logic signed [21:0] prompt_q;
+  logic [21:0] abs_i;
+  logic [21:0] abs_q;
+  logic [21:0] abs_either;
   logic [5:0]  length;
   logic [5:0]  length_next;
 
@@ -92,23 +91,12 @@ module lane_shape
   logic [17:0] r;
   logic [4:0]  div_count;
 
-  logic signed [19:0] product_low;
-  logic signed [19:0] product_high;
   logic signed [25:0] product;
-  logic [18:0] part_low;
-  logic signed [17:0] part_low_upper;
-  logic [17:0] part_high;
-  logic signed [16:0] part_high_upper;
-  logic signed [27:0] prod_lo;
-  logic signed [36:0] term_low;
-  logic signed [36:0] term_low_upper;
-  logic signed [36:0] term_high;
-  logic signed [36:0] term_high_upper;
-  logic signed [36:0] term_last;
-  logic [1:0]  low_carry;
-  logic signed [22:0] high_sum;
-  logic signed [22:0] scaled_high;
-  logic [1:0]  scaled_carry;
+  logic signed [25:0] product_next;
+  logic signed [36:0] scaled_product;
+  logic signed [36:0] scaled_product_next;
+  logic signed [27:0] low_product;
+  logic signed [36:0] scaled_sum;
   logic signed [15:0] shape;
   logic [63:0] word_new;
   logic [63:0] word_smooth;
@@ -121,10 +109,9 @@ module lane_shape
   logic [5:0]  tap_scaled;
 
   logic [1:0]  shift_source;
-  logic signed [31:0] shift_in;
+  logic signed [21:0] shift_in;
   logic signed [13:0] shift_out;
   logic [8:0]  r_half;
-  logic signed [27:0] part_shifted;
 
   logic signed [22:0] scaled;
   logic signed [15:0] shape_next;
@@ -154,8 +141,7 @@ module lane_shape
   always_comb begin
     state_next = state;
     case (state)
-      IDLE:      if (word_valid & word_prompt) state_next = ABSOLUTE;
-      ABSOLUTE:  state_next = LENGTH;
+      IDLE:      if (word_valid & word_prompt) state_next = LENGTH;
       LENGTH:    state_next = DECIDE;
       DECIDE:    state_next = (partial | weak_epoch) ? REPORT : SHIFT_I;
       SHIFT_I:   state_next = SHIFT_Q;
@@ -205,8 +191,8 @@ module lane_shape
   // prompt capture
   always_ff @(posedge gclk) begin
     if (state == IDLE) begin
-      prompt_i <= word_sum[31:0];
-      prompt_q <= word_sum[63:32];
+      prompt_i <= word_sum[21:0];
+      prompt_q <= word_sum[53:32];
       chan <= start_chan;
       epoch <= start_epoch;
       partial <= start_partial;
@@ -218,23 +204,21 @@ module lane_shape
 
   // weak test and normalization length
   // the larger magnitude has the bit length of the two ored, and is below the floor when both are
+  assign abs_i = prompt_i[21] ? 22'(-prompt_i) : prompt_i;
+  assign abs_q = prompt_q[21] ? 22'(-prompt_q) : prompt_q;
   assign abs_either = abs_i | abs_q;
 
   always_comb begin
     length_next = '0;
-    for (int b = 0; b < 32; b++)
+    for (int b = 0; b < 22; b++)
       if (abs_either[b])
         length_next = 6'(b + 1);
   end
 
   always_ff @(posedge gclk) begin
-    if (state == ABSOLUTE) begin
-      abs_i <= prompt_i[31] ? 32'(-prompt_i) : prompt_i;
-      abs_q <= prompt_q[31] ? 32'(-prompt_q) : prompt_q;
-    end
     if (state == LENGTH) begin
       length <= length_next;
-      weak_epoch <= ((abs_i < {8'd0, floor_level}) & (abs_q < {8'd0, floor_level})) | (length_next == 6'd0);
+      weak_epoch <= ((24'(abs_i) < floor_level) & (24'(abs_q) < floor_level)) | (length_next == 6'd0);
     end
   end
 
@@ -252,28 +236,30 @@ module lane_shape
 
   // shared shifter, value times 2^(11 - length), saturated to 14 bits
   always_comb begin
-    logic signed [42:0] wide;
-    logic signed [42:0] moved;
+    logic signed [32:0] wide;
+    logic signed [32:0] moved;
     case (shift_source)
-      2'd0:    shift_in = word_sum[31:0];
-      2'd1:    shift_in = word_sum[63:32];
+      2'd0:    shift_in = word_sum[21:0];
+      2'd1:    shift_in = word_sum[53:32];
       2'd2:    shift_in = prompt_i;
       default: shift_in = prompt_q;
     endcase
     wide = {shift_in, 11'd0};
     moved = wide >>> length;
-    if (moved > 43'sd8191)
+    if (moved > 33'sd8191)
       shift_out = 14'sd8191;
-    else if (moved < -43'sd8192)
+    else if (moved < -33'sd8192)
       shift_out = -14'sd8192;
     else
       shift_out = moved[13:0];
   end
 
   // shared multipliers, with registered operands and a register after each
-  assign product = 26'(product_low) + (26'(product_high) <<< 6);
-
-  assign part_shifted = 28'((term_low + term_low_upper + term_high + term_high_upper) >>> 9);
+  lane_multiplier #(.A_WIDTH(14), .B_WIDTH(12)) u_project (
+    .a       (operand_tap),
+    .b       (operand_prompt),
+    .product (product_next)
+  );
 
   // reciprocal of m, one quotient bit a cycle, without restoring
   assign trial = remainder[23] ? ({remainder, 1'b0} + {1'b0, n[23:0]}) : ({remainder, 1'b0} - {1'b0, n[23:0]});
@@ -293,8 +279,7 @@ module lane_shape
       operand_prompt <= phase ? pq : pi;
     end
 
-    product_low <= operand_tap * $signed({1'b0, operand_prompt[5:0]});
-    product_high <= operand_tap * $signed(operand_prompt[11:6]);
+    product <= product_next;
     if (state == SQUARE_I || (stream_now && !phase))
       n_part <= product;
     if (state == SQUARE_SUM || (stream_now && phase))
@@ -313,7 +298,6 @@ module lane_shape
   // per-tap stages, two cycles a tap: shift, project, scale in two halves, saturate, smooth
   assign tap_scaled = slot - 6'd3;
   assign lane = slot[1:0];
-  assign scaled = scaled_high + 23'(scaled_carry);
 
   always_comb begin
     if (tap_scaled == 6'(PROMPT))
@@ -330,28 +314,23 @@ module lane_shape
   assign difference = 17'(shape) - 17'(old_smooth);
   assign smooth_next = old_smooth + 16'(difference >>> 3);
 
-  // n times r in two halves of r, each in four parts, the low half ahead and shifted right by 9 bits
-  // the sum shifted right by 14 more bits is kept as its upper part and the carry out of its lower part
-  assign term_low = 37'(signed'({1'b0, part_low}));
-  assign term_low_upper = 37'(part_low_upper) <<< 14;
-  assign term_high = 37'(signed'({1'b0, part_high})) <<< 5;
-  assign term_high_upper = 37'(part_high_upper) <<< 19;
-  assign term_last = 37'(prod_lo);
-  assign low_carry = 2'((16'(term_low[13:0]) + 16'(term_high[13:0]) + 16'(term_last[13:0])) >> 14);
-  assign high_sum = term_low[36:14] + term_low_upper[36:14] + term_high[36:14] + term_high_upper[36:14] + term_last[36:14];
+  // n times r in two halves of r, the low half first and kept shifted right by 9 bits
+  lane_multiplier #(.A_WIDTH(27), .B_WIDTH(10)) u_scale (
+    .a       (n),
+    .b       ({1'b0, r_half}),
+    .product (scaled_product_next)
+  );
+
+  assign scaled_sum = scaled_product + 37'(low_product);
 
   always_ff @(posedge gclk) begin
     r_half <= (stream_now && !phase) ? r[17:9] : r[8:0];
-    part_low <= n[13:0] * r_half[4:0];
-    part_low_upper <= $signed(n[26:14]) * $signed({1'b0, r_half[4:0]});
-    part_high <= n[13:0] * r_half[8:5];
-    part_high_upper <= $signed(n[26:14]) * $signed({1'b0, r_half[8:5]});
+    scaled_product <= scaled_product_next;
     if (stream_now) begin
       if (!phase) begin
-        scaled_high <= high_sum;
-        scaled_carry <= low_carry;
+        scaled <= 23'(scaled_sum >>> 14);
       end else begin
-        prod_lo <= part_shifted;
+        low_product <= 28'(scaled_product >>> 9);
         shape <= shape_next;
         // constant field positions: the variable part-select reads back as a
         // negative-index select, which Verilator simulates wrongly
@@ -417,8 +396,8 @@ module lane_shape
 
   assign evt_chan = chan;
   assign evt_epoch = epoch;
-  assign evt_pi = prompt_i;
-  assign evt_pq = prompt_q;
+  assign evt_pi = 32'(prompt_i);
+  assign evt_pq = 32'(prompt_q);
   assign update_chan = chan;
 
 endmodule

@@ -34,20 +34,34 @@ module lane_taps
   );
 
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    logic signed [7:0] add_i;
-    logic signed [7:0] add_q;
+    logic signed [7:0]  add_i;
+    logic signed [7:0]  add_q;
+    logic signed [16:0] next_i;
+    logic signed [16:0] next_q;
 
     // a tap with no replica chip adds nothing
     assign add_i = !filled[k] ? 8'sd0 : chip[k] ? negated_i : wiped_i;
     assign add_q = !filled[k] ? 8'sd0 : chip[k] ? negated_q : wiped_q;
+
+    lane_tap_adder u_add_i (
+      .sum  (sum_i[k]),
+      .add  (add_i),
+      .next (next_i)
+    );
+
+    lane_tap_adder u_add_q (
+      .sum  (sum_q[k]),
+      .add  (add_q),
+      .next (next_q)
+    );
 
     always_ff @(posedge gclk) begin
       if (clear) begin
         sum_i[k] <= '0;
         sum_q[k] <= '0;
       end else begin
-        sum_i[k] <= sum_i[k] + 17'(add_i);
-        sum_q[k] <= sum_q[k] + 17'(add_q);
+        sum_i[k] <= next_i;
+        sum_q[k] <= next_q;
       end
     end
   end
