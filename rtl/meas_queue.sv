@@ -95,10 +95,9 @@ module meas_queue
 
   logic [2:0]  kind_store [8];
   logic [92:0] payload_store [8];
-  logic [7:0]  write_select;
-  logic [7:0]  read_select;
+  logic [7:0]  filled;
+  logic [7:0]  leave;
   logic [3:0]  count;
-  logic [92:0] head_body;
 
   // time mark from the sample domain
   sync_2ff u_mark_toggle (
@@ -277,42 +276,44 @@ module meas_queue
     end
   end
 
-  // eight entries, written by a one-hot pointer and read through one and-or mux
+  // Eight entries that move one place towards the head whenever the place ahead is free or
+  // freed in the same cycle. Reports enter at entry 7 and leave from entry 0, so there is no
+  // write decode or read mux, at the cost of up to seven cycles from entry to head.
+  always_comb begin
+    leave[0] = filled[0] & pop;
+    for (int k = 1; k < 8; k++) begin
+      leave[k] = filled[k] & (!filled[k - 1] | leave[k - 1]);
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_select <= 8'd1;
-      read_select  <= 8'd1;
-      count        <= 4'd0;
+      filled <= 8'd0;
+      count  <= 4'd0;
     end else begin
-      if (push) begin
-        write_select <= {write_select[6:0], write_select[7]};
+      for (int k = 0; k < 7; k++) begin
+        filled[k] <= (filled[k] & ~leave[k]) | leave[k + 1];
       end
-      if (pop) begin
-        read_select <= {read_select[6:0], read_select[7]};
-      end
+      filled[7] <= (filled[7] & ~leave[7]) | push;
       count <= count + 4'(push) - 4'(pop);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (push && write_select[k]) begin
-        kind_store[k]    <= incoming_kind;
-        payload_store[k] <= incoming;
+    for (int k = 0; k < 7; k++) begin
+      if (leave[k + 1]) begin
+        kind_store[k]    <= kind_store[k + 1];
+        payload_store[k] <= payload_store[k + 1];
       end
     end
-  end
-
-  always_comb begin
-    head_kind = 3'd0;
-    head_body = 93'd0;
-    for (int k = 0; k < 8; k++) begin
-      head_kind = head_kind | {3{read_select[k]}} & kind_store[k];
-      head_body = head_body | {93{read_select[k]}} & payload_store[k];
+    if (push) begin
+      kind_store[7]    <= incoming_kind;
+      payload_store[7] <= incoming;
     end
   end
 
-  assign head_valid = count != 4'd0;
-  assign head_payload = {head_kind == KIND_TIME_MARK ? head_body[2:0] : 3'd0, head_body};
+  assign head_valid = filled[0];
+  assign head_kind = kind_store[0];
+  assign head_payload = {head_kind == KIND_TIME_MARK ? payload_store[0][2:0] : 3'd0, payload_store[0]};
 
 endmodule
