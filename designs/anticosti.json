@@ -18,6 +18,7 @@
     "rtl/hist_reader.sv",
     "rtl/host_rx.sv",
     "rtl/host_tx.sv",
+    "rtl/lane_booth.sv",
     "rtl/lane_carrier.sv",
     "rtl/lane_code.sv",
     "rtl/lane_fetch.sv",

@@ -2,6 +2,7 @@
   "top": "corr_lane",
   "files": [
     "rtl/anticosti_pkg.sv",
+    "rtl/lane_booth.sv",
     "rtl/lane_carrier.sv",
     "rtl/lane_code.sv",
     "rtl/lane_fetch.sv",

@@ -30,6 +30,12 @@ module lane_carrier (
   logic signed [3:0]  cosine_next;
   logic signed [3:0]  sine_next;
 
+  logic [1:0]         cosine_one;
+  logic [1:0]         cosine_two;
+  logic [1:0]         cosine_negate;
+  logic [1:0]         sine_one;
+  logic [1:0]         sine_two;
+  logic [1:0]         sine_negate;
   logic signed [7:0]  i_cosine;
   logic signed [7:0]  q_sine;
   logic signed [7:0]  q_cosine;
@@ -103,27 +109,49 @@ module lane_carrier (
   end
 
   // wipe-off
+  lane_booth #(.WIDTH(4)) u_cosine_digits (
+    .b      (cosine),
+    .one    (cosine_one),
+    .two    (cosine_two),
+    .negate (cosine_negate)
+  );
+
+  lane_booth #(.WIDTH(4)) u_sine_digits (
+    .b      (sine),
+    .one    (sine_one),
+    .two    (sine_two),
+    .negate (sine_negate)
+  );
+
   lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_i_cosine (
     .a       (held_i),
-    .b       (cosine),
+    .one     (cosine_one),
+    .two     (cosine_two),
+    .negate  (cosine_negate),
     .product (i_cosine)
   );
 
   lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_q_sine (
     .a       (held_q),
-    .b       (sine),
+    .one     (sine_one),
+    .two     (sine_two),
+    .negate  (sine_negate),
     .product (q_sine)
   );
 
   lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_q_cosine (
     .a       (held_q),
-    .b       (cosine),
+    .one     (cosine_one),
+    .two     (cosine_two),
+    .negate  (cosine_negate),
     .product (q_cosine)
   );
 
   lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_i_sine (
     .a       (held_i),
-    .b       (sine),
+    .one     (sine_one),
+    .two     (sine_two),
+    .negate  (sine_negate),
     .product (i_sine)
   );
 

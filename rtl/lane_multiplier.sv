@@ -3,7 +3,9 @@ module lane_multiplier #(
   parameter int B_WIDTH = 16
 ) (
   input  logic signed [A_WIDTH-1:0]         a,
-  input  logic signed [B_WIDTH-1:0]         b,
+  input  logic [B_WIDTH/2-1:0]              one,
+  input  logic [B_WIDTH/2-1:0]              two,
+  input  logic [B_WIDTH/2-1:0]              negate,
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
@@ -24,32 +26,16 @@ module lane_multiplier #(
   logic [WIDTH-1:0] rows [DIGITS];
   logic [WIDTH-1:0] negates [DIGITS];
 
-  // radix-4 Booth digits of b, each selecting 0, a or 2a and its sign
-  for (genvar j = 0; j < DIGITS; j++) begin : g_digit
-    logic       high;
-    logic       middle;
-    logic       low;
-    logic       one;
-    logic       two;
+  // one row per Booth digit of b (lane_booth): 0, a or 2a, inverted when negative
+  for (genvar j = 0; j < DIGITS; j++) begin : g_row
     logic [ROW-1:0] pick;
     logic [ROW-1:0] row;
 
-    assign high = b[2 * j + 1];
-    assign middle = b[2 * j];
-
-    if (j == 0) begin : g_first
-      assign low = 1'b0;
-    end else begin : g_next
-      assign low = b[2 * j - 1];
-    end
-
-    assign one = middle ^ low;
-    assign two = (high & ~middle & ~low) | (~high & middle & low);
-    assign pick = one ? ROW'(a) : two ? {a, 1'b0} : '0;
-    assign row = high ? ~pick : pick;
+    assign pick = one[j] ? ROW'(a) : two[j] ? {a, 1'b0} : '0;
+    assign row = negate[j] ? ~pick : pick;
 
     assign rows[j] = WIDTH'({~row[ROW-1], row[ROW-2:0]}) << (2 * j);
-    assign negates[j] = WIDTH'(high) << (2 * j);
+    assign negates[j] = WIDTH'(negate[j]) << (2 * j);
   end
 
   always_comb begin

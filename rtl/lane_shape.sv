@@ -83,7 +83,13 @@ module lane_shape
   logic signed [11:0] pi;
   logic signed [11:0] pq;
   logic signed [13:0] operand_tap;
-  logic signed [11:0] operand_prompt;
+  logic [11:0] prompt_source;
+  logic [5:0]  prompt_one;
+  logic [5:0]  prompt_two;
+  logic [5:0]  prompt_negate;
+  logic [5:0]  prompt_one_next;
+  logic [5:0]  prompt_two_next;
+  logic [5:0]  prompt_negate_next;
   logic signed [25:0] n_part;
   logic signed [26:0] n;
   logic signed [23:0] remainder;
@@ -111,7 +117,13 @@ module lane_shape
   logic [1:0]  shift_source;
   logic signed [21:0] shift_in;
   logic signed [13:0] shift_out;
-  logic [8:0]  r_half;
+  logic [8:0]  r_source;
+  logic [4:0]  r_one;
+  logic [4:0]  r_two;
+  logic [4:0]  r_negate;
+  logic [4:0]  r_one_next;
+  logic [4:0]  r_two_next;
+  logic [4:0]  r_negate_next;
 
   logic signed [22:0] scaled;
   logic signed [15:0] shape_next;
@@ -255,9 +267,22 @@ module lane_shape
   end
 
   // shared multipliers, with registered operands and a register after each
+  // The prompt operand and r are registered as their Booth digits, which takes the
+  // recoding out of the multiplier paths.
+  assign prompt_source = (state == SHIFT_I || state == SHIFT_Q) ? shift_out[11:0] : phase ? pq : pi;
+
+  lane_booth #(.WIDTH(12)) u_prompt_digits (
+    .b      (prompt_source),
+    .one    (prompt_one_next),
+    .two    (prompt_two_next),
+    .negate (prompt_negate_next)
+  );
+
   lane_multiplier #(.A_WIDTH(14), .B_WIDTH(12)) u_project (
     .a       (operand_tap),
-    .b       (operand_prompt),
+    .one     (prompt_one),
+    .two     (prompt_two),
+    .negate  (prompt_negate),
     .product (product_next)
   );
 
@@ -271,12 +296,11 @@ module lane_shape
     if (state == SHIFT_Q)
       pq <= shift_out[11:0];
 
-    if (state == SHIFT_I || state == SHIFT_Q) begin
+    if (state == SHIFT_I || state == SHIFT_Q || stream_now) begin
       operand_tap <= shift_out;
-      operand_prompt <= shift_out[11:0];
-    end else if (stream_now) begin
-      operand_tap <= shift_out;
-      operand_prompt <= phase ? pq : pi;
+      prompt_one <= prompt_one_next;
+      prompt_two <= prompt_two_next;
+      prompt_negate <= prompt_negate_next;
     end
 
     product <= product_next;
@@ -315,16 +339,29 @@ module lane_shape
   assign smooth_next = old_smooth + 16'(difference >>> 3);
 
   // n times r in two halves of r, the low half first and kept shifted right by 9 bits
+  assign r_source = (stream_now && !phase) ? r[17:9] : r[8:0];
+
+  lane_booth #(.WIDTH(10)) u_r_digits (
+    .b      ({1'b0, r_source}),
+    .one    (r_one_next),
+    .two    (r_two_next),
+    .negate (r_negate_next)
+  );
+
   lane_multiplier #(.A_WIDTH(27), .B_WIDTH(10)) u_scale (
     .a       (n),
-    .b       ({1'b0, r_half}),
+    .one     (r_one),
+    .two     (r_two),
+    .negate  (r_negate),
     .product (scaled_product_next)
   );
 
   assign scaled_sum = scaled_product + 37'(low_product);
 
   always_ff @(posedge gclk) begin
-    r_half <= (stream_now && !phase) ? r[17:9] : r[8:0];
+    r_one <= r_one_next;
+    r_two <= r_two_next;
+    r_negate <= r_negate_next;
     scaled_product <= scaled_product_next;
     if (stream_now) begin
       if (!phase) begin
