@@ -37,7 +37,8 @@ two SRAMs, and is placed four times in the top level ``anticosti``.
        pipeline, shape unit, ``u_acc``, ``u_hist``
      - 6,000 at 24 taps
      - 16,680, 18,143 and 19,283 at 20, 24 and 28 taps (first synthesis);
-       20,230 at 20 taps in the flow
+       20,230 at 20 taps in the flow, 17,922 after the arithmetic was
+       reworked
    * - ``anticosti``
      - pad ring, sample capture, ``u_sbuf_l1``, ``u_sbuf_l2``, estimator with
        ``u_ref``, host link, packet decoder and configuration, measurement
@@ -58,9 +59,9 @@ against 31,000. Each step of 4 taps moves the total by about 5,000 cells, so
 ``TAPS`` is 20, the smallest accepted value and the nearest to 31,000. The
 counts under "in the flow" are those of the flow's own synthesis (area
 mapping, ABC buffers and ties left out), which the sign-off size check reads.
-Both levels are above the 1.5 times their planned size that synthesis may
-hold (18,000 for the lane and 21,000 for the top), and the lane's area sets
-its outline (see Floorplan).
+Synthesis may hold 1.5 times the planned size, 18,000 cells for the lane and
+21,000 for the top. The lane is within its limit, and the top is not. The
+lane's area sets its outline (see Floorplan).
 
 Correlator lane
 ---------------
@@ -133,6 +134,12 @@ the tap unchanged, from the tap's replica chip. Over a block the largest sum is
 bank's clock gate is open only while the lane correlates, and the accumulators
 hold their sums through the dump.
 
+Each accumulator adds the wiped sample into its low byte with a ripple carry.
+Its upper nine bits can only move by one, so they take the value stepped up,
+stepped down or unchanged, chosen by the carry and the sign of the low byte.
+The sample path then holds eight bits of carry, and the bank needs fewer
+cells than with 17-bit adders.
+
 Dump pipeline
 ~~~~~~~~~~~~~
 
@@ -143,11 +150,12 @@ add, and write back. Because ``u_acc`` has one port, the read of one word and
 the write of another alternate, so one word enters every two cycles. The
 first block of an epoch, and the first block after a restart, write the tap
 sums instead of adding. The 32-bit epoch sums cannot overflow, since 32 blocks
-give at most 32 x 40,960, below 2\ :sup:`21`. The lane-owned context words
-are saved as the dump ends.
+give at most 32 x 40,960, below 2\ :sup:`21`. The adder is therefore 22 bits
+wide, and the sums are written sign-extended to 32 bits. The lane-owned
+context words are saved as the dump ends.
 
-The mux output is registered before the add, because a ``TAPS``-way mux of 36
-bits followed by a 64-bit adder would not fit one cycle.
+The mux output is registered before the add, because a ``TAPS``-way mux of 34
+bits followed by the two adds would not fit one cycle.
 
 Shape unit
 ~~~~~~~~~~
@@ -161,6 +169,12 @@ tap x conj(P) / abs(P)\ :sup:`2`, and the prompt is 1.0. The data bit and
 the carrier phase cancel in this product, so shapes of successive epochs can
 be averaged. The arithmetic, its widths and its saturation are given in the
 interface, section Shapes.
+
+At two cycles a tap the unit uses two multipliers, one 14 x 12 for the
+projection of a tap onto the prompt and one 27 x 10 for the product of n and
+one half of r. Both are radix-4 Booth multipliers. Their prompt and r operands
+are registered as Booth digits, so that the recoding is not in the multiplier
+path.
 
 Four 16-bit shapes make one ``u_hist`` word. For each word the unit reads the
 smoothed shape, writes the new shape over the older of slots 0 and 1, and
@@ -290,6 +304,11 @@ four per 600 core cycles at an epoch end, while the link sends four
 ``PROMPT`` packets in 92 host cycles (3.7 us, 504 core cycles). The queue
 therefore needs only a few entries. It holds at least eight reports, enough
 for a fit result and a time mark to wait behind a burst of events.
+
+The eight entries move one place towards the head in each cycle in which the
+place ahead is free or is being freed. A report enters at the tail and reaches
+the head at most seven cycles later, so no write decode or read mux is
+needed.
 
 Epoch timer and time marks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
