@@ -45,7 +45,8 @@ two SRAMs, and is placed four times in the top level ``anticosti``.
        queue, epoch timer, reset synchronizers, four ``corr_lane``
      - 7,000 of its own
      - about 32,200 of its own at the first synthesis (estimator 22,287);
-       25,373 in the flow after the estimator and queue were reworked
+       25,373 in the flow after the estimator and queue were reworked,
+       24,931 after the queue's entries were made to move
 
 The chip total is planned at about 31,000 cells. The tap count ``TAPS`` (a
 multiple of 4 from 20 to 28) sizes the lane more than any other choice, while
