@@ -37,7 +37,7 @@ two SRAMs, and is placed four times in the top level ``anticosti``.
        pipeline, shape unit, ``u_acc``, ``u_hist``
      - 6,000 at 24 taps
      - 16,680, 18,143 and 19,283 at 20, 24 and 28 taps (first synthesis);
-       20,230 at 20 taps in the flow, 17,922 after the arithmetic was
+       20,230 at 20 taps in the flow, 17,793 after the arithmetic was
        reworked
    * - ``anticosti``
      - pad ring, sample capture, ``u_sbuf_l1``, ``u_sbuf_l2``, estimator with

@@ -7,8 +7,8 @@ module lane_tap_adder (
   logic [8:0] carry;
   logic [7:0] low;
   logic [8:0] upper;
-  logic [9:0] ones;
-  logic [9:0] zeros;
+  logic [8:0] ones;
+  logic [8:0] zeros;
   logic [8:0] up;
   logic [8:0] down;
 
@@ -27,12 +27,13 @@ module lane_tap_adder (
   assign ones[0] = 1'b1;
   assign zeros[0] = 1'b1;
 
-  for (genvar b = 0; b < 9; b++) begin : g_step
+  for (genvar b = 0; b < 8; b++) begin : g_step
     assign ones[b + 1] = ones[b] & upper[b];
     assign zeros[b + 1] = zeros[b] & ~upper[b];
-    assign up[b] = upper[b] ^ ones[b];
-    assign down[b] = upper[b] ^ zeros[b];
   end
+
+  assign up = upper ^ ones;
+  assign down = upper ^ zeros;
 
   always_comb begin
     case ({carry[8], add[7]})
