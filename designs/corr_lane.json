@@ -2,10 +2,13 @@
   "top": "corr_lane",
   "files": [
     "rtl/anticosti_pkg.sv",
+    "rtl/lane_booth.sv",
     "rtl/lane_carrier.sv",
     "rtl/lane_code.sv",
     "rtl/lane_fetch.sv",
+    "rtl/lane_multiplier.sv",
     "rtl/lane_shape.sv",
+    "rtl/lane_tap_adder.sv",
     "rtl/lane_taps.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",

@@ -30,6 +30,16 @@ module lane_carrier (
   logic signed [3:0]  cosine_next;
   logic signed [3:0]  sine_next;
 
+  logic [1:0]         cosine_one;
+  logic [1:0]         cosine_two;
+  logic [1:0]         cosine_negate;
+  logic [1:0]         sine_one;
+  logic [1:0]         sine_two;
+  logic [1:0]         sine_negate;
+  logic signed [7:0]  i_cosine;
+  logic signed [7:0]  q_sine;
+  logic signed [7:0]  q_cosine;
+  logic signed [7:0]  i_sine;
   logic signed [7:0]  mixed_i;
   logic signed [7:0]  mixed_q;
 
@@ -99,8 +109,54 @@ module lane_carrier (
   end
 
   // wipe-off
-  assign mixed_i = 8'(held_i) * 8'(cosine) + 8'(held_q) * 8'(sine);
-  assign mixed_q = 8'(held_q) * 8'(cosine) - 8'(held_i) * 8'(sine);
+  lane_booth #(.WIDTH(4)) u_cosine_digits (
+    .b      (cosine),
+    .one    (cosine_one),
+    .two    (cosine_two),
+    .negate (cosine_negate)
+  );
+
+  lane_booth #(.WIDTH(4)) u_sine_digits (
+    .b      (sine),
+    .one    (sine_one),
+    .two    (sine_two),
+    .negate (sine_negate)
+  );
+
+  lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_i_cosine (
+    .a       (held_i),
+    .one     (cosine_one),
+    .two     (cosine_two),
+    .negate  (cosine_negate),
+    .product (i_cosine)
+  );
+
+  lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_q_sine (
+    .a       (held_q),
+    .one     (sine_one),
+    .two     (sine_two),
+    .negate  (sine_negate),
+    .product (q_sine)
+  );
+
+  lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_q_cosine (
+    .a       (held_q),
+    .one     (cosine_one),
+    .two     (cosine_two),
+    .negate  (cosine_negate),
+    .product (q_cosine)
+  );
+
+  lane_multiplier #(.A_WIDTH(4), .B_WIDTH(4)) u_i_sine (
+    .a       (held_i),
+    .one     (sine_one),
+    .two     (sine_two),
+    .negate  (sine_negate),
+    .product (i_sine)
+  );
+
+  assign mixed_i = i_cosine + q_sine;
+  assign mixed_q = q_cosine - i_sine;
 
   always_ff @(posedge clk) begin
     if (held_valid) begin
