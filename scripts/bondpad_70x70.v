@@ -1,0 +1,2 @@
+module bondpad_70x70 (inout pad);
+endmodule
