@@ -1,0 +1,233 @@
+SIGNOFF_OUT = $(BUILD)/signoff
+OWN_OUT = $(SIGNOFF_OUT)/own
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# targets that take each level to GDS, and what they leave
+LANE_GDS_TARGETS ?= lane-final lane-views
+TOP_GDS_TARGETS ?= top-final
+ECO_GDS_TARGETS ?=
+SIGNOFF_CONFIGS ?= corr_lane anticosti
+LANE_FINAL_ODB ?= $(LANE_RESULTS)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+LANE_SYNTH_ODB ?= $(LANE_RESULTS)/1_synth.odb
+TOP_SYNTH_ODB ?= $(TOP_RESULTS)/1_synth.odb
+
+# netlists and parasitics as the sign-off runs exported and extracted them
+LANE_NETLIST ?= $(SIGNOFF_OUT)/corr_lane/layout/final.v
+TOP_NETLIST ?= $(SIGNOFF_OUT)/anticosti/layout/final.v
+LANE_SPEF_slow ?= $(SIGNOFF_OUT)/corr_lane/parasitics/slow_1p08V_125C.spef
+LANE_SPEF_fast ?= $(SIGNOFF_OUT)/corr_lane/parasitics/fast_1p32V_m40C.spef
+TOP_SPEF_slow ?= $(SIGNOFF_OUT)/anticosti/parasitics/slow_1p08V_125C.spef
+TOP_SPEF_fast ?= $(SIGNOFF_OUT)/anticosti/parasitics/fast_1p32V_m40C.spef
+
+# Our SDCs set no clock-path slew limit. One that does must give its value here, or the clock
+# tree check stops.
+CLOCK_SLEW_LIMIT ?=
+
+SIGNOFF_MODES = func shift
+SIGNOFF_CORNERS = slow fast
+OWN_CHECKS = signoff-clock-tree signoff-flat-timing signoff-reset-sim signoff-scan-flush \
+  signoff-utilization signoff-electromigration
+
+.PHONY: signoff signoff-levels signoff-own signoff-cases $(OWN_CHECKS) \
+  signoff-cases-clock-tree signoff-cases-flat-timing signoff-cases-reset-sim \
+  signoff-cases-scan-flush signoff-cases-utilization signoff-cases-electromigration \
+  signoff-scan-flush-lane signoff-scan-flush-chip
+
+# From a clean checkout: both levels to GDS, the command at each level, then the own checks.
+# Every step runs, so that one run shows every miss.
+signoff:
+	$(foreach target,$(LANE_GDS_TARGETS) $(TOP_GDS_TARGETS) $(ECO_GDS_TARGETS),$(MAKE) --no-print-directory $(target)$(newline))
+	@status=0; \
+	for step in signoff-levels $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "signoff step failed: $$step"; }; \
+	done; \
+	echo "own checks in $(OWN_OUT)"; exit $$status
+
+signoff-levels:
+	@cd $(PROJECT_ROOT) && status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || status=1; \
+	done; exit $$status
+
+signoff-own:
+	@status=0; \
+	for step in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "own check failed: $$step"; }; \
+	done; exit $$status
+
+# $(call flat_sta,SCRIPT,MODE,CORNER,LOG,SETTINGS)
+flat_sta = SIGNOFF_MODE=$(2) CORNER=$(3) TOP_SDC=$(PROJECT_ROOT)/constraints/anticosti.sdc \
+  LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+  LANE_SPEF=$(LANE_SPEF_$(3)) TOP_SPEF=$(TOP_SPEF_$(3)) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+  $(5) sta -no_splash -exit $(PROJECT_ROOT)/scripts/$(1) > $(4) 2>&1
+
+# $(call expect_failure,LOG,EXPECTED): the log must show every listed reason
+expect_failure = missing=0; while read -r pattern; do \
+	  grep -Eq "$$pattern" $(1) || { echo "$(1) does not show: $$pattern"; missing=1; }; \
+	done < $(2); exit $$missing
+
+# insertion delay, skew and clock tree slew
+signoff-clock-tree:
+	mkdir -p $(OWN_OUT)
+	@if grep -q -- '-clock_path' $(PROJECT_ROOT)/constraints/*.sdc && [ -z "$(CLOCK_SLEW_LIMIT)" ]; then \
+	  echo "an SDC limits clock-path slew: give its value as CLOCK_SLEW_LIMIT"; exit 1; fi
+	@status=0; \
+	$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS), \
+	  $(call flat_sta,clock_tree.tcl,$(mode),$(corner),$(OWN_OUT)/clock_tree_$(mode)_$(corner).log) || status=1; \
+	  grep '^clock_tree' $(OWN_OUT)/clock_tree_$(mode)_$(corner).log || grep -m3 Error $(OWN_OUT)/clock_tree_$(mode)_$(corner).log;)) \
+	exit $$status
+
+# setup and hold over both levels, each lane under its instance path
+signoff-flat-timing:
+	mkdir -p $(OWN_OUT)
+	@status=0; \
+	$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS), \
+	  $(call flat_sta,flat_timing.tcl,$(mode),$(corner),$(OWN_OUT)/flat_timing_$(mode)_$(corner).log,REPORT=$(OWN_OUT)/flat_timing_$(mode)_$(corner).rpt) || status=1; \
+	  grep '^flat_timing' $(OWN_OUT)/flat_timing_$(mode)_$(corner).log || grep -m3 Error $(OWN_OUT)/flat_timing_$(mode)_$(corner).log;)) \
+	exit $$status
+
+# four-state simulations
+# Flop and latch outputs get 0.1 ns in a run-time copy of the kit's models, because with
+# zero-delay cells Icarus can let a flop behind a clock buffer take its neighbour's new value.
+SIM_CELLS = $(OWN_OUT)/sg13g2_stdcell_qdelay.v
+SIM_MODELS = $(SIM_CELLS) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PROJECT_ROOT)/scripts/bondpad_70x70.v
+
+$(SIM_CELLS): $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	mkdir -p $(OWN_OUT)
+	sed -E '/^module sg13g2_(s?df|dl)/,/^endmodule/ s/buf \((Q|Q_N), /buf #(0.1) (\1, /' $< > $@
+
+# $(call icarus,OUTPUT,SOURCES,DEFINES): the kit's models print a 'sorry' for each ifnone path
+icarus = iverilog -g2012 -DFUNCTIONAL $(3) -o $(1) $(2) $(SIM_MODELS) > $(1).log 2>&1 \
+  || { grep -v "sorry: ifnone" $(1).log | head -20; exit 1; }
+
+# $(call vvp_run,IMAGE,LOG,PLUSARGS,NAME): a run passes only on its own PASS line
+vvp_run = timeout 3600 vvp -n $(1) $(3) > $(2) 2>&1; grep '^$(4)' $(2); grep -q '^$(4) .*PASS' $(2)
+
+RESET_SIM = $(OWN_OUT)/reset_sim
+signoff-reset-sim: $(SIM_CELLS)
+	mkdir -p $(RESET_SIM)
+	$(call icarus,$(RESET_SIM)/lane.vvp,$(PROJECT_ROOT)/scripts/reset_sim_lane.sv $(LANE_NETLIST))
+	$(call icarus,$(RESET_SIM)/chip.vvp,$(PROJECT_ROOT)/scripts/reset_sim_chip.sv $(TOP_NETLIST) $(LANE_NETLIST))
+	@status=0; \
+	$(call vvp_run,$(RESET_SIM)/lane.vvp,$(RESET_SIM)/lane_run.log,,reset_sim lane) || status=1; \
+	$(call vvp_run,$(RESET_SIM)/chip.vvp,$(RESET_SIM)/chip_run.log,,reset_sim chip) || status=1; \
+	exit $$status
+
+# scan flush: chain lengths traced in the layouts, then a pattern through every chain
+SCAN_FLUSH = $(OWN_OUT)/scan_flush
+# $(call scan_plusargs,CHAINS FILE)
+scan_plusargs = $$(awk '{ sub(/.*\[/, "", $$2); sub(/\]/, "", $$2); \
+  k = ($$2 ~ /^[0-9]+$$/) ? $$2 : 0; printf "+length%d=%s +inverted%d=%s ", k, $$4, k, $$6 }' $(1))
+
+signoff-scan-flush:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-scan-flush-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-scan-flush-chip || status=1; \
+	exit $$status
+
+signoff-scan-flush-lane: $(SIM_CELLS)
+	mkdir -p $(SCAN_FLUSH)
+	SCAN_ODB=$(LANE_FINAL_ODB) SCAN_CHAINS=$(SCAN_FLUSH)/lane_chains.txt \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/scan_chains.tcl > $(SCAN_FLUSH)/lane_chains.log 2>&1 \
+	  || { tail -3 $(SCAN_FLUSH)/lane_chains.log; exit 1; }
+	$(call icarus,$(SCAN_FLUSH)/lane.vvp,$(PROJECT_ROOT)/scripts/scan_flush.sv $(LANE_NETLIST))
+	@$(call vvp_run,$(SCAN_FLUSH)/lane.vvp,$(SCAN_FLUSH)/lane_run.log,$(call scan_plusargs,$(SCAN_FLUSH)/lane_chains.txt),scan_flush)
+
+# the top's chains pass through the lanes, so the lane's chain is traced first
+signoff-scan-flush-chip: $(SIM_CELLS)
+	mkdir -p $(SCAN_FLUSH)
+	SCAN_ODB=$(LANE_FINAL_ODB) SCAN_CHAINS=$(SCAN_FLUSH)/lane_chains.txt \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/scan_chains.tcl > $(SCAN_FLUSH)/lane_chains.log 2>&1 \
+	  || { tail -3 $(SCAN_FLUSH)/lane_chains.log; exit 1; }
+	SCAN_ODB=$(TOP_FINAL_ODB) SCAN_CHAINS=$(SCAN_FLUSH)/chip_chains.txt LANE_CHAINS=$(SCAN_FLUSH)/lane_chains.txt \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/scan_chains.tcl > $(SCAN_FLUSH)/chip_chains.log 2>&1 \
+	  || { tail -3 $(SCAN_FLUSH)/chip_chains.log; exit 1; }
+	$(call icarus,$(SCAN_FLUSH)/chip.vvp,$(PROJECT_ROOT)/scripts/scan_flush.sv $(TOP_NETLIST) $(LANE_NETLIST),-DCHIP)
+	@$(call vvp_run,$(SCAN_FLUSH)/chip.vvp,$(SCAN_FLUSH)/chip_run.log,$(call scan_plusargs,$(SCAN_FLUSH)/chip_chains.txt),scan_flush)
+
+# all cells and SRAMs over the chip core, lanes counted by their contents
+signoff-utilization:
+	mkdir -p $(OWN_OUT)
+	LANE_SYNTH_ODB=$(LANE_SYNTH_ODB) LANE_FINAL_ODB=$(LANE_FINAL_ODB) \
+	  TOP_SYNTH_ODB=$(TOP_SYNTH_ODB) TOP_FINAL_ODB=$(TOP_FINAL_ODB) \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/utilization.tcl > $(OWN_OUT)/utilization.log 2>&1; \
+	  status=$$?; grep '^utilization' $(OWN_OUT)/utilization.log || tail -3 $(OWN_OUT)/utilization.log; exit $$status
+
+# grid and supply pad currents against the technology LEF's DC limits, the lane first, since the
+# top draws each lane's power from the lane's own figure
+signoff-electromigration:
+	mkdir -p $(OWN_OUT)/electromigration
+	$(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(OWN_OUT)/electromigration/corr_lane) \
+	  > $(OWN_OUT)/electromigration/corr_lane.log 2>&1; status=$$?; \
+	  grep '^electromigration' $(OWN_OUT)/electromigration/corr_lane.log || tail -3 $(OWN_OUT)/electromigration/corr_lane.log; exit $$status
+	lane_power=$$(awk '/^electromigration corr_lane power_w/ { print $$4 }' $(OWN_OUT)/electromigration/corr_lane.log); \
+	  [ -n "$$lane_power" ] || { echo "no lane power in corr_lane.log"; exit 1; }; \
+	  $(call top_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(TOP_FINAL_ODB)) EM_SDC=$(basename $(notdir $(TOP_FINAL_ODB))).sdc EM_OUT=$(OWN_OUT)/electromigration/anticosti LANE_POWER=$$lane_power) \
+	  > $(OWN_OUT)/electromigration/anticosti.log 2>&1; status=$$?; \
+	  grep '^electromigration' $(OWN_OUT)/electromigration/anticosti.log || tail -3 $(OWN_OUT)/electromigration/anticosti.log; exit $$status
+
+# Each own check must fail on its bad input in tests/cases, for every reason listed beside it.
+CASES_OUT = $(OWN_OUT)/cases
+CASES = $(PROJECT_ROOT)/tests/cases
+SCAN_CASE_ODB ?= $(LANE_FINAL_ODB)
+
+signoff-cases:
+	@status=0; \
+	for step in clock-tree flat-timing reset-sim scan-flush utilization electromigration; do \
+	  $(MAKE) --no-print-directory signoff-cases-$$step || { status=1; echo "bad case not seen failing: $$step"; }; \
+	done; exit $$status
+
+signoff-cases-clock-tree:
+	mkdir -p $(CASES_OUT)
+	! $(call flat_sta,clock_tree.tcl,func,slow,$(CASES_OUT)/clock_tree.log,TOP_SDC=$(CASES)/clock_tree_late.sdc CLOCK_SLEW_LIMIT=0.01)
+	grep FAIL $(CASES_OUT)/clock_tree.log
+	@$(call expect_failure,$(CASES_OUT)/clock_tree.log,$(CASES)/clock_tree_late.expected)
+
+signoff-cases-flat-timing:
+	mkdir -p $(CASES_OUT)
+	! $(call flat_sta,flat_timing.tcl,func,slow,$(CASES_OUT)/flat_timing.log,TOP_SDC=$(CASES)/flat_timing_tight.sdc LANE_SPEF=$(CASES)/flat_timing_empty.spef REPORT=$(CASES_OUT)/flat_timing.rpt)
+	grep FAIL $(CASES_OUT)/flat_timing.log
+	@$(call expect_failure,$(CASES_OUT)/flat_timing.log,$(CASES)/flat_timing_tight.expected)
+
+signoff-cases-reset-sim: $(SIM_CELLS)
+	mkdir -p $(CASES_OUT)
+	$(call icarus,$(CASES_OUT)/reset_lane.vvp,$(PROJECT_ROOT)/scripts/reset_sim_lane.sv $(LANE_NETLIST))
+	$(call icarus,$(CASES_OUT)/reset_chip.vvp,$(PROJECT_ROOT)/scripts/reset_sim_chip.sv $(TOP_NETLIST) $(LANE_NETLIST))
+	! { $(call vvp_run,$(CASES_OUT)/reset_lane.vvp,$(CASES_OUT)/reset_lane.log,$$(cat $(CASES)/reset_sim_none.args),reset_sim lane); }
+	! { $(call vvp_run,$(CASES_OUT)/reset_chip.vvp,$(CASES_OUT)/reset_chip.log,$$(cat $(CASES)/reset_sim_none.args),reset_sim chip); }
+	cat $(CASES_OUT)/reset_lane.log $(CASES_OUT)/reset_chip.log > $(CASES_OUT)/reset_sim.log
+	@$(call expect_failure,$(CASES_OUT)/reset_sim.log,$(CASES)/reset_sim_none.expected)
+
+# a cut chain must stop the trace, and a flop without scan enable must stop the flush
+signoff-cases-scan-flush: $(SIM_CELLS)
+	mkdir -p $(CASES_OUT)
+	$(foreach fault,cut enable,FAULT=$(fault) STITCHED_ODB=$(SCAN_CASE_ODB) BROKEN_ODB=$(CASES_OUT)/scan_$(fault).odb \
+	  BROKEN_NETLIST=$(CASES_OUT)/scan_$(fault).v openroad -no_splash -exit $(CASES)/scan_flush_break.tcl \
+	  > $(CASES_OUT)/scan_$(fault)_break.log 2>&1$(newline))
+	! SCAN_ODB=$(CASES_OUT)/scan_cut.odb SCAN_CHAINS=$(CASES_OUT)/scan_cut_chains.txt \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/scan_chains.tcl > $(CASES_OUT)/scan_cut.log 2>&1
+	SCAN_ODB=$(CASES_OUT)/scan_enable.odb SCAN_CHAINS=$(CASES_OUT)/scan_enable_chains.txt \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/scan_chains.tcl > $(CASES_OUT)/scan_enable_chains.log 2>&1
+	$(call icarus,$(CASES_OUT)/scan_enable.vvp,$(PROJECT_ROOT)/scripts/scan_flush.sv $(CASES_OUT)/scan_enable.v)
+	! { $(call vvp_run,$(CASES_OUT)/scan_enable.vvp,$(CASES_OUT)/scan_enable.log,$(call scan_plusargs,$(CASES_OUT)/scan_enable_chains.txt),scan_flush); }
+	cat $(CASES_OUT)/scan_cut.log $(CASES_OUT)/scan_enable.log > $(CASES_OUT)/scan_flush.log
+	@$(call expect_failure,$(CASES_OUT)/scan_flush.log,$(CASES)/scan_flush_break.expected)
+
+signoff-cases-utilization:
+	mkdir -p $(CASES_OUT)
+	SOURCE_ODB=$(TOP_SYNTH_ODB) DAMAGED_ODB=$(CASES_OUT)/top_extra_cells.odb \
+	  openroad -no_splash -exit $(CASES)/utilization_extra_cells.tcl > $(CASES_OUT)/utilization_damage.log 2>&1
+	! $(MAKE) --no-print-directory signoff-utilization OWN_OUT=$(CASES_OUT) TOP_SYNTH_ODB=$(CASES_OUT)/top_extra_cells.odb
+	@$(call expect_failure,$(CASES_OUT)/utilization.log,$(CASES)/utilization_extra_cells.expected)
+
+signoff-cases-electromigration:
+	mkdir -p $(CASES_OUT)
+	! $(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,case_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(CASES_OUT)/electromigration LEVEL_SDC=$(CASES)/electromigration_fast_clock.sdc) \
+	  > $(CASES_OUT)/electromigration.log 2>&1
+	grep '^electromigration' $(CASES_OUT)/electromigration.log
+	@$(call expect_failure,$(CASES_OUT)/electromigration.log,$(CASES)/electromigration_fast_clock.expected)
