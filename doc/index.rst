@@ -8,3 +8,4 @@ Anticosti-MCB
    interface
    pads
    design_review
+   signoff_scripts

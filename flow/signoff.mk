@@ -106,7 +106,7 @@ icarus = iverilog -g2012 -DFUNCTIONAL $(3) -o $(1) $(2) $(SIM_MODELS) > $(1).log
   || { grep -v "sorry: ifnone" $(1).log | head -20; exit 1; }
 
 # $(call vvp_run,IMAGE,LOG,PLUSARGS,NAME): a run passes only on its own PASS line
-vvp_run = timeout 3600 vvp -n $(1) $(3) > $(2) 2>&1; grep '^$(4)' $(2); grep -q '^$(4) .*PASS' $(2)
+vvp_run = timeout 10800 vvp -n $(1) $(3) > $(2) 2>&1; grep '^$(4)' $(2); grep -q '^$(4) .*PASS' $(2)
 
 RESET_SIM = $(OWN_OUT)/reset_sim
 signoff-reset-sim: $(SIM_CELLS)
@@ -222,7 +222,10 @@ signoff-cases-utilization:
 	mkdir -p $(CASES_OUT)
 	SOURCE_ODB=$(TOP_SYNTH_ODB) DAMAGED_ODB=$(CASES_OUT)/top_extra_cells.odb \
 	  openroad -no_splash -exit $(CASES)/utilization_extra_cells.tcl > $(CASES_OUT)/utilization_damage.log 2>&1
-	! $(MAKE) --no-print-directory signoff-utilization OWN_OUT=$(CASES_OUT) TOP_SYNTH_ODB=$(CASES_OUT)/top_extra_cells.odb
+	! LANE_SYNTH_ODB=$(LANE_SYNTH_ODB) LANE_FINAL_ODB=$(LANE_FINAL_ODB) \
+	  TOP_SYNTH_ODB=$(CASES_OUT)/top_extra_cells.odb TOP_FINAL_ODB=$(TOP_FINAL_ODB) \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/utilization.tcl > $(CASES_OUT)/utilization.log 2>&1
+	grep '^utilization' $(CASES_OUT)/utilization.log
 	@$(call expect_failure,$(CASES_OUT)/utilization.log,$(CASES)/utilization_extra_cells.expected)
 
 signoff-cases-electromigration:

@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
 }
 
 # The kit's I/O documentation gives no current rating, so a supply pad is held to what the
-# metal of its core-side pin carries on the two layers that the core ring joins.
+# metal of its pin towards the bond pad carries (70 um on Metal2 to TopMetal2).
 proc pad_rating {master net_name} {
   global limits dbu
   set rating 0.0
@@ -84,7 +84,7 @@ proc pad_rating {master net_name} {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         set layer [[$box getTechLayer] getName]
-        if {[$box yMin] == 0 && $layer in {TopMetal1 TopMetal2}} {
+        if {[$box yMin] == 0 && [dict exists $limits $layer]} {
           set rating [expr {$rating + [dict get $limits $layer] * [$box getDX] / double($dbu)}]
         }
       }
@@ -102,8 +102,9 @@ foreach net_name {VDD VSS} {
   analyze_power_grid -net $net_name -corner $corner -source_type $source_type -enable_em \
     -em_outfile $em_file -voltage_file $out/$net_name.voltage.csv
 
-  # shapes of the net, and the fewest cuts of its vias between two layers
+  # shapes of the net, its vias with their cuts, and the fewest cuts between two layers
   set shapes {}
+  set vias {}
   set fewest {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -120,13 +121,14 @@ foreach net_name {VDD VSS} {
         }
       }
       set key "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+      dict lappend vias $key [list {*}[microns $box] $cuts]
       if {![dict exists $fewest $key] || $cuts < [dict get $fewest $key]} {
         dict set fewest $key $cuts
       }
     }
   }
   foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock] && ![[[$iterm getInst] getMaster] isPad]} continue
+    if {[string match CORE* [[[$iterm getInst] getMaster] getType]]} continue
     foreach geometry [$iterm getGeometries] {
       lassign $geometry layer rect
       dict lappend shapes [$layer getName] [microns $rect]
@@ -140,27 +142,27 @@ foreach net_name {VDD VSS} {
     }]]
   }
 
-  # supply pads, each with the line of its core-facing edge
+  # supply pads, each with the line of its edge towards the bond pad
   set pads {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getType] ne "PAD_POWER"} continue
     lassign [microns [$inst getBBox]] x0 y0 x1 y1
     if {$y0 >= $core_y1} {
-      set edge [list y $y0 $x0 $x1]
-    } elseif {$y1 <= $core_y0} {
       set edge [list y $y1 $x0 $x1]
+    } elseif {$y1 <= $core_y0} {
+      set edge [list y $y0 $x0 $x1]
     } elseif {$x0 >= $core_x1} {
-      set edge [list x $x0 $y0 $y1]
-    } else {
       set edge [list x $x1 $y0 $y1]
+    } else {
+      set edge [list x $x0 $y0 $y1]
     }
     dict set pads [$inst getName] [dict create edge $edge current 0.0 \
       rating [pad_rating [$inst getMaster] $net_name]]
   }
 
   # every segment against its limit, first by the narrowest shape or the smallest via on its
-  # layer, then by the shape that it lies on
+  # layer, then by the shape or via that it lies on
   set worst_ratio 0.0
   set over {}
   set segments 0
@@ -171,7 +173,7 @@ foreach net_name {VDD VSS} {
     lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
     set milliamps [expr {1000.0 * abs($current)}]
 
-    # a segment across a supply pad's core-facing edge carries that pad's current
+    # a segment across a supply pad's outer edge carries that pad's current
     if {$x0 < $core_x0 || $x0 > $core_x1 || $y0 < $core_y0 || $y0 > $core_y1} {
       dict for {pad entry} $pads {
         lassign [dict get $entry edge] axis line from to
@@ -209,12 +211,17 @@ foreach net_name {VDD VSS} {
       set density [dict get $limits $layer0]
       if {$milliamps > $density * $width} {
         set width 0.0
+        set middle_x [expr {($x0 + $x1) / 2.0}]
+        set middle_y [expr {($y0 + $y1) / 2.0}]
         foreach box [expr {[dict exists $shapes $layer0] ? [dict get $shapes $layer0] : {}}] {
-          if {[inside $x0 $y0 $box] && [inside $x1 $y1 $box]} {
+          if {[inside $middle_x $middle_y $box]} {
             lassign $box bx0 by0 bx1 by1
             set across [expr {$y0 == $y1 ? $by1 - $by0 : $bx1 - $bx0}]
             set width [expr {max($width, $across)}]
           }
+        }
+        if {$width == 0} {
+          append where ", where no shape of the net lies"
         }
       }
       set limit [expr {$density * $width}]
@@ -222,7 +229,15 @@ foreach net_name {VDD VSS} {
       set cut [[[$tech findLayer $layer0] getUpperLayer] getName]
       set key "$layer0-$layer1"
       set cuts [expr {[dict exists $fewest $key] ? [dict get $fewest $key] : 1}]
-      set limit [expr {[dict get $limits $cut] * $cuts}]
+      set density [dict get $limits $cut]
+      if {$milliamps > $density * $cuts} {
+        foreach box [expr {[dict exists $vias $key] ? [dict get $vias $key] : {}}] {
+          if {[inside $x0 $y0 [lrange $box 0 3]]} {
+            set cuts [expr {max($cuts, [lindex $box 4])}]
+          }
+        }
+      }
+      set limit [expr {$density * $cuts}]
       set where "$cut at ($x0, $y0)"
     }
     set ratio [expr {$limit > 0 ? $milliamps / $limit : ($milliamps > 0 ? 1e9 : 0.0)}]

@@ -1,0 +1,278 @@
+Anticosti-MCB sign-off scripts
+==============================
+
+The sign-off command judges each level on its own, with the lane at the top
+seen through its abstract and Liberty views. Six targets of the specification
+(section Targets) need both levels at once, a simulation the command does not
+run, or a limit it does not read, and the project's own scripts measure them.
+Each script reads the final layouts of both levels, or the netlists and
+parasitics that the sign-off runs exported from them, and fails when its input
+is missing or cannot be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Check
+     - Measures
+     - Limit
+     - Make target
+   * - insertion delay and skew
+     - ``core_clk`` arrival at every flop and SRAM clock pin of both levels,
+       from the pad, in ``func`` at the slow and fast corners with the 5%
+       derates of the SDC
+     - 3.5 ns insertion delay, 0.6 ns skew
+     - ``signoff-clock-tree``
+   * - flat timing
+     - setup and hold slack of the chip with each lane's netlist and
+       parasitics under its instance path, in ``func`` and ``shift`` at the
+       slow and fast corners
+     - slack of at least 0
+     - ``signoff-flat-timing``
+   * - reset simulation
+     - the control outputs of the chip and of a lane for 2 us after ``rst_n``
+       is held low for its minimum of 250 ns, with every flop and SRAM word
+       unknown at the start and all clocks running
+     - no unknown bit
+     - ``signoff-reset-sim``
+   * - scan flush
+     - a random stream through every chain in ``shift`` at 25 MHz, compared at
+       ``scan_out`` after the chain length traced in the layout
+     - every bit back, none unknown
+     - ``signoff-scan-flush``
+   * - utilization
+     - standard cells and SRAMs of both levels over the chip core, each lane
+       counted by its contents
+     - 52% at the synthesized netlists
+     - ``signoff-utilization``
+   * - electromigration
+     - current in every grid segment and via, and through every supply pad,
+       at each level
+     - DC limits of the PDK's technology LEF
+     - ``signoff-electromigration``
+
+Running the checks
+------------------
+
+``make signoff`` builds both levels to GDS from a clean checkout, runs
+``signoff run`` on ``signoff/corr_lane.toml`` and ``signoff/anticosti.toml``
+(each into ``build/signoff/NAME``), and then every own check into
+``build/signoff/own``. Every step runs even when an earlier one fails, and the
+target fails if any did. ``make signoff-own`` runs the own checks alone on what
+is built. The flat checks take their netlists from ``layout/final.v`` and
+their parasitics from ``parasitics/CORNER.spef`` of the sign-off runs, so the
+two levels are timed with the same extraction as the sign-off itself. The
+paths of the databases, netlists and parasitics, and the targets that build
+the levels, are variables at the top of ``flow/signoff.mk``.
+
+``make signoff-cases`` shows each check failing on a bad input kept in
+``tests/cases``. A case passes only if its check fails and the log shows every
+reason listed in the case's ``.expected`` file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Check
+     - Bad input
+     - Reasons expected
+   * - insertion delay and skew
+     - ``clock_tree_late.sdc``: 3.0 ns early and 3.7 ns late source latency
+       on ``core_clk``, and a clock slew limit of 0.01 ns
+     - sinks over 3.5 ns, skew over 0.6 ns, tree pins over the slew limit
+   * - flat timing
+     - ``flat_timing_tight.sdc`` with 8 ns of setup and hold uncertainty, and
+       ``flat_timing_empty.spef`` for the lanes
+     - loaded nets without parasitics, negative setup and hold slack
+   * - reset simulation
+     - ``reset_sim_none.args``: ``rst_n`` never asserted
+     - an output unknown at the lane and at the chip
+   * - scan flush
+     - ``scan_flush_break.tcl`` on a copy of the stitched lane: the middle
+       flop shifting its own output (cut), or with its scan enable tied low
+     - the trace ends inside the chain, the flush returns wrong bits
+   * - utilization
+     - ``utilization_extra_cells.tcl``: unplaced cells of 600,000 um\ :sup:`2`
+       (about a tenth of the chip core) added to a copy of the synthesized top
+     - starting utilization outside its range
+   * - electromigration
+     - ``electromigration_fast_clock.sdc``: the lane clocked at 6.8 GHz
+     - segments over their limit
+
+Insertion delay and skew
+------------------------
+
+The script reads both levels in one session of OpenSTA at one corner, with the
+chip's SDC in ``func``, and takes the late and early arrival of the rising
+edge at every edge-triggered ``core_clk`` sink: flops of the top and of the
+four lanes, and the 11 SRAM clock pins. It stops if the SRAM count is not 11.
+Insertion delay is the latest late arrival, and skew is the latest late
+arrival less the earliest early arrival, so that the derates count as the
+specification's section Clock tree requires. Lockup latches and clock gates
+are not sinks.
+
+With the derates set to 1.0 the script then reports the physical skew as
+figures against the budgets of the same section: the spread of arrival inside
+each lane (0.15 ns), and the spread over the top's own sinks with each lane
+entered at the mean arrival of its sinks (0.25 ns). Neither figure fails the
+check.
+
+In ``shift`` the clock muxes bring the sample and host domains onto
+``core_clk`` at 25 MHz, where the insertion and skew limits do not apply, so
+only the slew is read there. The slew is read at every pin of the clock tree,
+traced back from the sinks, at each corner and mode. Our SDCs set no
+clock-path slew limit (``set_max_transition -clock_path``), so the worst slew
+is a figure only, and the sign-off command judges clock-pin slew. If an SDC
+gains such a limit, its value must be given as ``CLOCK_SLEW_LIMIT`` or the
+target stops.
+
+Flat timing
+-----------
+
+The script links the top's netlist with the lane's, reads the top's
+parasitics and each lane's under its instance path (``read_spef -path``), and
+reads the chip's SDC in the named mode with the clock tree built. It fails on
+negative setup or hold slack, on a design with no constrained path, and on any
+loaded net without parasitics. Nets with no load (dummy clock loads and spare
+cells) and the nets between ports and their pads, which end on the bond side,
+carry no parasitics and are not counted. The five worst paths of each check go
+to ``flat_timing_MODE_CORNER.rpt``.
+
+Reset simulation
+----------------
+
+Icarus simulates the final netlists with the PDK's cell, SRAM and I/O models.
+The cell models are copied at run time under ``build/`` with a delay of
+0.1 ns on every flop and latch output, because the PDK's zero-delay models
+let a flop behind a clock buffer take its neighbour's new value in the same
+time step. Flops and SRAM words start unknown, as the models leave them.
+``rst_n`` is held low for 250 ns (interface, section Reset) with
+``core_clk``, ``sample_clk`` and ``host_clk`` running and every input idle,
+and is then released. Each output is sampled every nanosecond for 2 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outputs that must be known
+   * - chip
+     - ``host_tx_frame``, ``host_tx_data``, ``epoch_strobe``, ``scan_out``
+   * - lane
+     - ``smp_req_valid``, ``cfg_ready``, ``est_evt_valid``, ``est_rd_ready``,
+       ``est_rd_data_valid``, ``stat_busy``, ``stat_overrun``,
+       ``stat_cfg_drop``
+
+Icarus 13 reports ``$isunknown`` as true for a concatenation of known nets, so
+the benches test the reduction XOR of the outputs against X instead.
+
+Scan flush
+----------
+
+``scripts/scan_chains.tcl`` traces each chain in the layout from
+``scan_in[k]`` to ``scan_out[k]`` through scan inputs, buffers, delay cells,
+inverters, lockup latches and pads, and counts the scan flops. At the top, a
+lane on the chain adds the length traced in the lane's layout. The trace fails
+where a chain stops, branches or loops. The bench then holds ``test_mode``,
+``scan_en`` and ``rst_n`` at 1, shifts a pseudo-random stream into every chain
+at 25 MHz for the chain length plus 256 cycles, and compares the last 256 bits
+at each ``scan_out`` with what went in, inverted where the trace found an odd
+number of inverters.
+
+Utilization
+-----------
+
+The script reads the synthesized and the final database of each level. It
+counts standard cells without fill and decap cells by their outline, SRAMs by
+their outline, and each lane instance by the cells and SRAMs of the lane
+rather than by its outline. It reports the chip's figure over the chip core
+and the lane's over the lane core, both as synthesized and as laid out.
+
+The starting utilization fixes the outline at RTL freeze (specification,
+section Floorplan). The outline is built from the lane outlines, the spine,
+the band and the margins, rounded to whole sites and rows, so it can come out
+slightly larger than 52% of the synthesized area requires, but never smaller.
+Rounding changes the core by far less than one point, so the check fails when
+the synthesized cells and SRAMs fill more than 52% or less than 51% of the
+chip core. The laid-out figures include the clock tree and repair, and have
+no limit.
+
+Electromigration
+----------------
+
+OpenROAD's ``analyze_power_grid -enable_em`` gives the current in every
+segment and via of VDD and VSS at the fast corner, where currents are highest,
+with the power of the SDC's activity. The lane is fed on a grid of about
+76 um over its TopMetal1 supply pins, which stands for the crossings of the
+top's TopMetal2 stripes (75.6 um apart). The top is fed at its bond pads, and
+each lane instance draws the power of the lane's own run.
+
+Each segment is held to ``DCCURRENTDENSITY`` of the PDK's technology LEF
+(in mA per um of width, or per cut). A wire segment is first compared with
+the narrowest shape of the net on its layer, and where it exceeds that, with
+the width of the shape that it lies on. A via is held to the fewest cuts of
+the net's vias between its two layers. PSM draws a macro's current at a
+single node of its pins, so segments on an SRAM's own Metal4 pins are left
+out, and at the top everything below TopMetal2 inside each lane and 20 um
+around it. The lane's own run judges the lane's grid, and the count of
+segments left out is printed.
+
+The PDK's I/O documentation gives no current rating for the supply pads. Each
+supply pad is held to what its pin towards the bond pad carries by the same
+limits: 70 um on Metal2 to Metal5 (2 mA/um) and on TopMetal1 and TopMetal2
+(15 and 16 mA/um), 2,730 mA in all. A pad's current is the sum over the
+segments that cross its outer edge. A pad that does not carry the net, and
+yet passes current, fails.
+
+What was run
+------------
+
+No level has a routed database yet, so every script was proved on copies of
+the placed databases under ``build/proof`` (lane placement of RTL 4c815be,
+top placement of RTL 5c8a3e5): a clock tree built on each copy with
+``clock_tree_synthesis`` and no timing repair, netlists and placement-estimated
+parasitics written from them, and a chain stitched through all the lane's scan
+flops and four chains through the top's flops, the lanes and a lockup latch at
+each lane exit (``tests/cases/scan_flush_stitch.tcl`` and
+``scan_flush_stitch_chip.tcl``). The top's tree stopped in detailed placement
+(DPL-0036), so its database is the unlegalized one of that step. The figures
+below describe these trial inputs, not the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Result on the trial inputs
+     - Bad case
+   * - insertion delay and skew
+     - fails as expected of an unbalanced trial tree: insertion 4.313 ns,
+       skew 2.514 ns (slow, ``func``), lane spread 0.341 to 0.360 ns, top
+       spread 2.174 ns, worst tree slew 1.047 ns over 21,432 tree pins
+     - fails for all three reasons
+   * - flat timing
+     - fails: ``func`` slow setup -3.637 ns, hold -0.734 ns, on a tree
+       without repair
+     - fails for all three reasons
+   * - reset simulation
+     - passes at the chip and the lane, on the synthesized netlists and on
+       the trial netlists with scan flops and clock trees
+     - fails at both levels
+   * - scan flush
+     - passes: lane chain of 2,481 flops, and four chip chains of 3,728
+       (1,247 top flops and a lane); a length one short returns 134 of 256
+       bits wrong
+     - fails for both faults
+   * - utilization
+     - fails: 49.0% of the chip core as synthesized (lane 46.9% of its own
+       core), 58.8% at the trial tree (lane 56.2%), outline not yet frozen
+     - fails
+   * - electromigration
+     - lane passes, worst 23.6% of the limit (0.104 mA on a Metal1 rail at
+       39.3 mW); top carries 225 mA through ten VDD pads, worst pad 72.5 mA
+       of 2,730 mA
+     - fails
+
+Not yet proved: every check on the routed databases and on the sign-off
+runs' netlists and parasitics, and the chip flush on chains that the flow
+stitches. The scripts assume the sign-off runs' file names given in
+``flow/signoff.mk``.
