@@ -209,8 +209,10 @@ each lane instance draws the power of the lane's own run.
 Each segment is held to ``DCCURRENTDENSITY`` of the PDK's technology LEF
 (in mA per um of width, or per cut). A wire segment is first compared with
 the narrowest shape of the net on its layer, and where it exceeds that, with
-the width of the shape that it lies on. A via is held to the fewest cuts of
-the net's vias between its two layers. PSM draws a macro's current at a
+the width of the shape that it lies on. The worst figure printed is
+therefore against the narrowest shape unless that was exceeded. A via is held in the same way to the
+fewest cuts among the net's vias between its two layers, and then to the cuts
+of the via at its place. A segment on which no shape of the net lies fails. PSM draws a macro's current at a
 single node of its pins, so segments on an SRAM's own Metal4 pins are left
 out, and at the top everything below TopMetal2 inside each lane and 20 um
 around it. The lane's own run judges the lane's grid, and the count of
@@ -245,32 +247,37 @@ below describe these trial inputs, not the design.
      - Result on the trial inputs
      - Bad case
    * - insertion delay and skew
-     - fails as expected of an unbalanced trial tree: insertion 4.313 ns,
-       skew 2.514 ns (slow, ``func``), lane spread 0.341 to 0.360 ns, top
-       spread 2.174 ns, worst tree slew 1.047 ns over 21,432 tree pins
+     - fails, as an unbalanced tree without repair must: insertion 4.313 ns
+       (slow) and 2.506 ns (fast), skew 2.514 and 1.422 ns, lane spread
+       0.341 to 0.360 ns (slow), top spread 2.174 ns (slow), worst tree slew
+       1.047 ns over 21,432 tree pins (22,546 in ``shift``)
      - fails for all three reasons
    * - flat timing
-     - fails: ``func`` slow setup -3.637 ns, hold -0.734 ns, on a tree
-       without repair
+     - fails: setup -3.637 ns (``func`` slow), hold -0.734 ns (slow) and
+       -0.517 ns (fast) in both modes, ``shift`` setup +1.808 ns
      - fails for all three reasons
    * - reset simulation
-     - passes at the chip and the lane, on the synthesized netlists and on
-       the trial netlists with scan flops and clock trees
+     - passes at the chip and the lane, on the synthesized netlists, on the
+       trial netlists with scan flops and clock trees, and with the lane
+       netlist that an early sign-off run exported
      - fails at both levels
    * - scan flush
-     - passes: lane chain of 2,481 flops, and four chip chains of 3,728
-       (1,247 top flops and a lane); a length one short returns 134 of 256
-       bits wrong
+     - passes: a lane chain of 2,481 flops (1.2 minutes), and four chip
+       chains of 3,728 (1,247 top flops and a lane each, 16 minutes); a
+       length one short returns 134 of 256 bits wrong
      - fails for both faults
    * - utilization
      - fails: 49.0% of the chip core as synthesized (lane 46.9% of its own
-       core), 58.8% at the trial tree (lane 56.2%), outline not yet frozen
-     - fails
+       core), 58.8% with the trial tree (lane 56.2%), since the outline is
+       not yet frozen
+     - fails at 60.1%
    * - electromigration
-     - lane passes, worst 23.6% of the limit (0.104 mA on a Metal1 rail at
-       39.3 mW); top carries 225 mA through ten VDD pads, worst pad 72.5 mA
-       of 2,730 mA
-     - fails
+     - passes: lane worst 23.9% of its limit (0.105 mA on a Metal1 rail, at
+       39.3 mW), top worst 99.9% of the limit of the narrowest Metal4 shape
+       (2.0 mA on the wider ring pin of an east pad, at 244 mW with the
+       lanes), 225 mA through each of VDD and VSS, worst pads 72.5 mA (VDD)
+       and 68.6 mA (VSS) of 2,730 mA
+     - fails on 4,380 VDD and 4,605 VSS segments at 1.88 W
 
 Not yet proved: every check on the routed databases and on the sign-off
 runs' netlists and parasitics, and the chip flush on chains that the flow
