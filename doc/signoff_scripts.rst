@@ -229,13 +229,13 @@ What was run
 ------------
 
 No level has a routed database yet, so every script was proved on copies of
-the placed databases under ``build/proof`` (lane placement of RTL 4c815be,
-top placement of RTL 5c8a3e5): a clock tree built on each copy with
-``clock_tree_synthesis`` and no timing repair, netlists and placement-estimated
-parasitics written from them, and a chain stitched through all the lane's scan
-flops and four chains through the top's flops, the lanes and a lockup latch at
-each lane exit (``tests/cases/scan_flush_stitch.tcl`` and
-``scan_flush_stitch_chip.tcl``). The top's tree stopped in detailed placement
+the placed databases under ``build/proof``, the lane's second and the top's fifth
+placement in the runs table. A clock tree was built on each copy with
+``clock_tree_synthesis`` and no timing repair, and netlists and
+placement-estimated parasitics were written from them. One chain was stitched
+through all the lane's scan flops, and four chains through the top's flops,
+the lanes and a lockup latch at each lane exit (``tests/cases/scan_flush_stitch.tcl``
+and ``scan_flush_stitch_chip.tcl``). The top's tree stopped in detailed placement
 (DPL-0036), so its database is the unlegalized one of that step. The figures
 below describe these trial inputs, not the design.
 

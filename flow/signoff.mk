@@ -160,16 +160,19 @@ signoff-utilization:
 
 # grid and supply pad currents against the technology LEF's DC limits, the lane first, since the
 # top draws each lane's power from the lane's own figure
+EM_OUT = $(OWN_OUT)/electromigration
 signoff-electromigration:
-	mkdir -p $(OWN_OUT)/electromigration
-	$(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(OWN_OUT)/electromigration/corr_lane) \
-	  > $(OWN_OUT)/electromigration/corr_lane.log 2>&1; status=$$?; \
-	  grep '^electromigration' $(OWN_OUT)/electromigration/corr_lane.log || tail -3 $(OWN_OUT)/electromigration/corr_lane.log; exit $$status
-	lane_power=$$(awk '/^electromigration corr_lane power_w/ { print $$4 }' $(OWN_OUT)/electromigration/corr_lane.log); \
-	  [ -n "$$lane_power" ] || { echo "no lane power in corr_lane.log"; exit 1; }; \
-	  $(call top_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(TOP_FINAL_ODB)) EM_SDC=$(basename $(notdir $(TOP_FINAL_ODB))).sdc EM_OUT=$(OWN_OUT)/electromigration/anticosti LANE_POWER=$$lane_power) \
-	  > $(OWN_OUT)/electromigration/anticosti.log 2>&1; status=$$?; \
-	  grep '^electromigration' $(OWN_OUT)/electromigration/anticosti.log || tail -3 $(OWN_OUT)/electromigration/anticosti.log; exit $$status
+	mkdir -p $(EM_OUT)
+	@status=0; \
+	$(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/corr_lane) \
+	  > $(EM_OUT)/corr_lane.log 2>&1 || status=1; \
+	grep '^electromigration' $(EM_OUT)/corr_lane.log || tail -3 $(EM_OUT)/corr_lane.log; \
+	lane_power=$$(awk '/^electromigration corr_lane power_w/ { print $$4 }' $(EM_OUT)/corr_lane.log); \
+	if [ -z "$$lane_power" ]; then echo "no lane power in $(EM_OUT)/corr_lane.log"; exit 1; fi; \
+	$(call top_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(TOP_FINAL_ODB)) EM_SDC=$(basename $(notdir $(TOP_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/anticosti LANE_POWER=$$lane_power) \
+	  > $(EM_OUT)/anticosti.log 2>&1 || status=1; \
+	grep '^electromigration' $(EM_OUT)/anticosti.log || tail -3 $(EM_OUT)/anticosti.log; \
+	exit $$status
 
 # Each own check must fail on its bad input in tests/cases, for every reason listed beside it.
 CASES_OUT = $(OWN_OUT)/cases
