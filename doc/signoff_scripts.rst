@@ -200,19 +200,24 @@ Electromigration
 ----------------
 
 OpenROAD's ``analyze_power_grid -enable_em`` gives the current in every
-segment and via of VDD and VSS at the fast corner, where currents are highest,
-with the power of the SDC's activity. The lane is fed on a grid of about
+segment and via of VDD and VSS at the fast corner. Each instance draws the
+power that the sign-off run computed for it in the workload
+(``power/instances.tsv``), which the specification's section Power grid asks
+for. With ``LANE_POWER_TABLE`` and ``TOP_POWER_TABLE`` set empty, the power of
+the SDC's activity is used instead, as in the trial runs below. Pads are left
+out in both cases, since their current is not on the core grid. The lane is fed on a grid of about
 76 um over its TopMetal1 supply pins, which stands for the crossings of the
 top's TopMetal2 stripes (75.6 um apart). The top is fed at its bond pads, and
 each lane instance draws the power of the lane's own run.
 
 Each segment is held to ``DCCURRENTDENSITY`` of the PDK's technology LEF
-(in mA per um of width, or per cut). A wire segment is first compared with
-the narrowest shape of the net on its layer, and where it exceeds that, with
-the width of the shape that it lies on. The worst figure printed is
-therefore against the narrowest shape unless that was exceeded. A via is held in the same way to the
-fewest cuts among the net's vias between its two layers, and then to the cuts
-of the via at its place. A segment on which no shape of the net lies fails. PSM draws a macro's current at a
+(in mA per um of width, or per cut). A wire segment whose current is under
+half the limit of the narrowest shape of the net on its layer passes, and any
+other is held to the width of the shape that it lies on. A via is held in the
+same way to the fewest cuts among the net's vias between its two layers, and
+then to the cuts of the via at its place. The worst figure printed is
+therefore exact wherever it is above 50%. A segment on which no shape of the
+net lies fails. PSM draws a macro's current at a
 single node of its pins, so segments on an SRAM's own Metal4 pins are left
 out, and at the top everything below TopMetal2 inside each lane and 20 um
 around it. The lane's own run judges the lane's grid, and the count of
@@ -273,10 +278,12 @@ below describe these trial inputs, not the design.
      - fails at 60.1%
    * - electromigration
      - passes: lane worst 23.9% of its limit (0.105 mA on a Metal1 rail, at
-       39.3 mW), top worst 99.9% of the limit of the narrowest Metal4 shape
-       (2.0 mA on the wider ring pin of an east pad, at 244 mW with the
-       lanes), 225 mA through each of VDD and VSS, worst pads 72.5 mA (VDD)
-       and 68.6 mA (VSS) of 2,730 mA
+       39.3 mW), top worst 77.0% (0.339 mA on a Metal1 rail where it meets
+       the core ring, at 244 mW with the lanes), 225 mA through each of VDD
+       and VSS, worst pads 72.5 mA (VDD)
+       and 68.6 mA (VSS) of 2,730 mA, all with the power of the SDC's
+       activity. A table of 2 uW for every lane cell gave 53.2 mW and a worst
+       of 33.4%, which proves the path from the power table.
      - fails on 4,380 VDD and 4,605 VSS segments at 1.88 W
 
 Not yet proved: every check on the routed databases and on the sign-off

@@ -20,6 +20,11 @@ LANE_SPEF_fast ?= $(SIGNOFF_OUT)/corr_lane/parasitics/fast_1p32V_m40C.spef
 TOP_SPEF_slow ?= $(SIGNOFF_OUT)/anticosti/parasitics/slow_1p08V_125C.spef
 TOP_SPEF_fast ?= $(SIGNOFF_OUT)/anticosti/parasitics/fast_1p32V_m40C.spef
 
+# power of each instance in the workload, as the sign-off runs computed it; empty for the
+# power of the SDC's activity
+LANE_POWER_TABLE ?= $(SIGNOFF_OUT)/corr_lane/power/instances.tsv
+TOP_POWER_TABLE ?= $(SIGNOFF_OUT)/anticosti/power/instances.tsv
+
 # Our SDCs set no clock-path slew limit. One that does must give its value here, or the clock
 # tree check stops.
 CLOCK_SLEW_LIMIT ?=
@@ -164,12 +169,12 @@ EM_OUT = $(OWN_OUT)/electromigration
 signoff-electromigration:
 	mkdir -p $(EM_OUT)
 	@status=0; \
-	$(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/corr_lane) \
+	$(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/corr_lane POWER_TABLE=$(LANE_POWER_TABLE)) \
 	  > $(EM_OUT)/corr_lane.log 2>&1 || status=1; \
 	grep '^electromigration' $(EM_OUT)/corr_lane.log || tail -3 $(EM_OUT)/corr_lane.log; \
 	lane_power=$$(awk '/^electromigration corr_lane power_w/ { print $$4 }' $(EM_OUT)/corr_lane.log); \
 	if [ -z "$$lane_power" ]; then echo "no lane power in $(EM_OUT)/corr_lane.log"; exit 1; fi; \
-	$(call top_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(TOP_FINAL_ODB)) EM_SDC=$(basename $(notdir $(TOP_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/anticosti LANE_POWER=$$lane_power) \
+	$(call top_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(TOP_FINAL_ODB)) EM_SDC=$(basename $(notdir $(TOP_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/anticosti LANE_POWER=$$lane_power POWER_TABLE=$(TOP_POWER_TABLE)) \
 	  > $(EM_OUT)/anticosti.log 2>&1 || status=1; \
 	grep '^electromigration' $(EM_OUT)/anticosti.log || tail -3 $(EM_OUT)/anticosti.log; \
 	exit $$status
@@ -233,7 +238,7 @@ signoff-cases-utilization:
 
 signoff-cases-electromigration:
 	mkdir -p $(CASES_OUT)
-	! $(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,case_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(CASES_OUT)/electromigration LEVEL_SDC=$(CASES)/electromigration_fast_clock.sdc) \
+	! $(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,case_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(CASES_OUT)/electromigration LEVEL_SDC=$(CASES)/electromigration_fast_clock.sdc POWER_TABLE=) \
 	  > $(CASES_OUT)/electromigration.log 2>&1
 	grep '^electromigration' $(CASES_OUT)/electromigration.log
 	@$(call expect_failure,$(CASES_OUT)/electromigration.log,$(CASES)/electromigration_fast_clock.expected)

@@ -32,22 +32,49 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# Currents are taken at the fast corner, where they are highest, with the SDC's activity. Each
-# lane instance at the top draws its own level's power, which its abstract does not carry.
+# Currents are taken at the fast corner, where the supply is highest. Each cell draws the
+# workload's power from the sign-off run's table when one is given, and otherwise the power of
+# the SDC's activity, pads left out in both. Each lane instance at the top draws its own level's power, which its
+# abstract does not carry.
 set corner fast
+set scene [sta::find_scene $corner]
+if {$::env(POWER_TABLE) ne ""} {
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [string map {\\ {}} [$inst getName]] $inst
+  }
+  set file [open $::env(POWER_TABLE)]
+  gets $file
+  set power 0.0
+  set found 0
+  set rows 0
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name cell internal switching leakage total
+    incr rows
+    if {![dict exists $names $name]} continue
+    incr found
+    set inst [dict get $names $name]
+    if {[[$inst getMaster] isPad] || [[$inst getMaster] getName] eq "corr_lane"} continue
+    psm::set_inst_power $inst $scene $total
+    set power [expr {$power + $total}]
+  }
+  close $file
+  if {$rows == 0 || $found < $rows} {
+    error "[expr {$rows - $found}] of $rows instances in $::env(POWER_TABLE) are not in the layout"
+  }
+  set source "the workload"
+} else {
+  set groups [sta::design_power $scene]
+  set power [expr {[lindex $groups 3] - [lindex $groups 23]}]
+  set source "the SDC's activity"
+}
 if {$level eq "anticosti"} {
   foreach lane [get_cells -filter "ref_name == corr_lane" *] {
     set_pdnsim_inst_power -inst [get_full_name $lane] -power $::env(LANE_POWER) -corner $corner
   }
-}
-
-# the design's total less the pads', whose own current is not on the core grid
-set groups [sta::design_power [sta::find_scene $corner]]
-set power [expr {[lindex $groups 3] - [lindex $groups 23]}]
-if {$level eq "anticosti"} {
   set power [expr {$power + 4 * $::env(LANE_POWER)}]
 }
-puts [format "electromigration %s power_w %.4f" $level $power]
+puts [format "electromigration %s power_w %.4f from %s" $level $power $source]
 
 # sources
 # The top is fed at its supply pads. A lane is fed where the top's TopMetal2 stripes, 75.6 um
@@ -161,8 +188,8 @@ foreach net_name {VDD VSS} {
       rating [pad_rating [$inst getMaster] $net_name]]
   }
 
-  # every segment against its limit, first by the narrowest shape or the smallest via on its
-  # layer, then by the shape or via that it lies on
+  # every segment against its limit: the narrowest shape or smallest via on its layer settles
+  # those under half of that limit, and the rest are held to the shape or via they lie on
   set worst_ratio 0.0
   set over {}
   set segments 0
@@ -209,7 +236,7 @@ foreach net_name {VDD VSS} {
       }
       set where "$layer0 at ($x0, $y0)"
       set density [dict get $limits $layer0]
-      if {$milliamps > $density * $width} {
+      if {$milliamps > 0.5 * $density * $width} {
         set width 0.0
         set middle_x [expr {($x0 + $x1) / 2.0}]
         set middle_y [expr {($y0 + $y1) / 2.0}]
@@ -230,7 +257,7 @@ foreach net_name {VDD VSS} {
       set key "$layer0-$layer1"
       set cuts [expr {[dict exists $fewest $key] ? [dict get $fewest $key] : 1}]
       set density [dict get $limits $cut]
-      if {$milliamps > $density * $cuts} {
+      if {$milliamps > 0.5 * $density * $cuts} {
         foreach box [expr {[dict exists $vias $key] ? [dict get $vias $key] : {}}] {
           if {[inside $x0 $y0 [lrange $box 0 3]]} {
             set cuts [expr {max($cuts, [lindex $box 4])}]
