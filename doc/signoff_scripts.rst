@@ -216,8 +216,10 @@ half the limit of the narrowest shape of the net on its layer passes, and any
 other is held to the width of the shape that it lies on. A via is held in the
 same way to the fewest cuts among the net's vias between its two layers, and
 then to the cuts of the via at its place. The worst figure printed is
-therefore exact wherever it is above 50%. A segment on which no shape of the
-net lies fails. PSM draws a macro's current at a
+therefore exact wherever it is above 50%. PSM joins each cell to its rail by
+a short Metal1 segment that no shape covers, and such a segment is held to the
+rail's width, since the same current runs in the rail beside it. Any other
+segment on which no shape of the net lies fails. PSM draws a macro's current at a
 single node of its pins, so segments on an SRAM's own Metal4 pins are left
 out, and at the top everything below TopMetal2 inside each lane and 20 um
 around it. The lane's own run judges the lane's grid, and the count of
@@ -284,7 +286,8 @@ below describe these trial inputs, not the design.
        and 68.6 mA (VSS) of 2,730 mA, all with the power of the SDC's
        activity. A table of 2 uW for every lane cell gave 53.2 mW and a worst
        of 33.4%, which proves the path from the power table.
-     - fails on 4,380 VDD and 4,605 VSS segments at 1.88 W
+     - fails on 4,380 VDD and 4,605 VSS segments at 1.88 W, worst 5.27 mA
+       on a 0.44 um Metal1 rail
 
 Not yet proved: every check on the routed databases and on the sign-off
 runs' netlists and parasitics, and the chip flush on chains that the flow

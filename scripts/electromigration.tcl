@@ -247,7 +247,11 @@ foreach net_name {VDD VSS} {
             set width [expr {max($width, $across)}]
           }
         }
-        if {$width == 0} {
+        # PSM joins each cell to its rail by a short Metal1 segment that no shape covers, and the
+        # same current runs in the rail beside it, so the rail's width holds for both.
+        if {$width == 0 && $layer0 eq "Metal1"} {
+          set width [dict get $narrowest Metal1]
+        } elseif {$width == 0} {
           append where ", where no shape of the net lies"
         }
       }
