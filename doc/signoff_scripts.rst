@@ -120,7 +120,7 @@ check.
 In ``shift`` the clock muxes bring the sample and host domains onto
 ``core_clk`` at 25 MHz, where the insertion and skew limits do not apply, so
 only the slew is read there. The slew is read at every pin of the clock tree,
-traced back from the sinks, at each corner and mode. Our SDCs set no
+traced back from the sinks, at each corner and mode. The SDCs of both levels set no
 clock-path slew limit (``set_max_transition -clock_path``), so the worst slew
 is a figure only, and the sign-off command judges clock-pin slew. If an SDC
 gains such a limit, its value must be given as ``CLOCK_SLEW_LIMIT`` or the

@@ -25,7 +25,7 @@ TOP_SPEF_fast ?= $(SIGNOFF_OUT)/anticosti/parasitics/fast_1p32V_m40C.spef
 LANE_POWER_TABLE ?= $(SIGNOFF_OUT)/corr_lane/power/instances.tsv
 TOP_POWER_TABLE ?= $(SIGNOFF_OUT)/anticosti/power/instances.tsv
 
-# Our SDCs set no clock-path slew limit. One that does must give its value here, or the clock
+# Neither SDC sets a clock-path slew limit. One that does must give its value here, or the clock
 # tree check stops.
 CLOCK_SLEW_LIMIT ?=
 
