@@ -289,6 +289,13 @@ below describe these trial inputs, not the design.
      - fails on 4,380 VDD and 4,605 VSS segments at 1.88 W, worst 5.27 mA
        on a 0.44 um Metal1 rail
 
+``make signoff-own`` on the trial inputs took 12 minutes and failed, as it
+must, on insertion delay and skew, flat timing, utilization and the scan flush,
+whose trace stops at once on the unstitched lane (``chain from scan_in has 0
+ways on from net scan_in after 0 flops``). The reset simulation and
+electromigration passed. ``make signoff-cases`` took 5 minutes and saw every
+bad case fail for every listed reason.
+
 Not yet proved: every check on the routed databases and on the sign-off
 runs' netlists and parasitics, and the chip flush on chains that the flow
 stitches. The scripts assume the sign-off runs' file names given in
