@@ -1,3 +1,16 @@
+# scan chain
+# Every lane flop joins one chain by location, now that global placement has put them. The
+# spare flops are created below and stay off it.
+source $::env(FLOW_LIB)/scan_stitch.tcl
+set block [ord::get_db_block]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+stitch_scan_chain $block scan_in scan_out $scan_flops
+
 # spare group
 # The late change adds twelve weight flops with load muxes, a six-way write decode, a
 # per-channel select and a four-way shift mux across the smoothing update. This group covers
@@ -15,7 +28,6 @@ set spares {
   sg13g2_inv_1 4
 }
 
-set block [ord::get_db_block]
 set db [ord::get_db]
 
 set shape_cells [get_cells -quiet u_shape*]
