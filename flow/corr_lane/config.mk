@@ -27,4 +27,8 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/place.tcl
 
 # clock tree
+# Repeaters every 100 um put two buffers on each of the upper branches of the tree, about
+# 0.2 ns of insertion delay that the lane's 1.2 ns budget cannot spare.
+export CTS_BUF_DISTANCE = 200
 export POST_CTS_TCL = $(LANE_DIR)/clock.tcl
+

@@ -1,12 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage_sdc [lindex [find_sdc_file $::env(REPORT_ODB)] 1]
 load_design $::env(REPORT_ODB) [file tail $stage_sdc]
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stem [file rootname $::env(REPORT_ODB)]
 set report $::env(REPORTS_DIR)/${stem}_timing.rpt
+
+# Clocks are ideal before the tree and propagated from it on. Routed stages read their own
+# SPEF, global routing its guides, and earlier stages the placement estimate.
+set tree_built [regexp {^[4-6]_} $stem]
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set guides $::env(RESULTS_DIR)/route.guide
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_spef $::env(RESULTS_DIR)/$::env(REPORT_SPEF)
+} elseif {[string match 5_1_* $stem] && [file exists $guides]} {
+  read_guides $guides
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # setup at the slow corner and hold at the fast one
 set slow [sta::find_scene slow]
@@ -14,6 +29,7 @@ set fast [sta::find_scene fast]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+set hold_wns_slow [sta::time_sta_ui [sta::worst_slack_scene $slow min]]
 
 # the worst path and its depth
 set path_end [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0]
@@ -96,6 +112,7 @@ set summary [list \
   "setup_wns_slow_ns [format %.3f $setup_wns]" \
   "setup_tns_slow_ns [format %.3f $setup_tns]" \
   "hold_wns_fast_ns [format %.3f $hold_wns]" \
+  "hold_wns_slow_ns [format %.3f $hold_wns_slow]" \
   "worst_path $start -> $end" \
   "worst_path_stages $stages" \
   "worst_path_logic_stages $logic" \
@@ -109,6 +126,29 @@ set summary [list \
   "macro_area_um2 [format %.0f $macro_area]" \
   "row_utilization_pct [format %.1f [expr {100.0 * $cell_area / $row_area}]]" \
   "core_utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"]
+# Insertion delay and physical skew without derates, over the register clock pins at each
+# corner as report_clock_latency gives them, and the latest arrival at each SRAM clock pin.
+if {$tree_built} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach corner {slow fast} {
+    utl::teeStringBegin
+    report_clock_latency -scenes $corner
+    set latency_log [utl::teeStringEnd]
+    if {[regexp {([-0-9.]+)\s+([-0-9.]+) latency\s+([-0-9.]+) skew} $latency_log -> early late skew]} {
+      lappend summary "clock_latency_${corner}_ns $early to $late" "clock_skew_${corner}_ns $skew"
+    }
+  }
+  foreach pin [get_pins -quiet */A_CLK] {
+    foreach vertex [$pin vertices] {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+      if {$path ne "NULL"} {
+        lappend summary "clock_arrival_slow_ns [format %.3f [sta::time_sta_ui [$path arrival]]] [get_full_name $pin]"
+      }
+    }
+  }
+}
+
 set out [open $report w]
 foreach line $summary {
   puts "report: $line"
