@@ -32,3 +32,9 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/place.tcl
 export CTS_BUF_DISTANCE = 200
 export POST_CTS_TCL = $(LANE_DIR)/clock.tcl
 
+# route
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_DIR)/route.tcl
+
+# finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1

@@ -8,16 +8,17 @@ set stem [file rootname $::env(REPORT_ODB)]
 set report $::env(REPORTS_DIR)/${stem}_timing.rpt
 
 # Clocks are ideal before the tree and propagated from it on. Routed stages read their own
-# SPEF, global routing its guides, and earlier stages the placement estimate.
+# SPEF, and earlier stages the placement estimate. Guides read from a file give no
+# parasitics, so the global routing stage is routed again here, which takes a minute.
 set tree_built [regexp {^[4-6]_} $stem]
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-set guides $::env(RESULTS_DIR)/route.guide
 if {[info exists ::env(REPORT_SPEF)]} {
   read_spef $::env(RESULTS_DIR)/$::env(REPORT_SPEF)
-} elseif {[string match 5_1_* $stem] && [file exists $guides]} {
-  read_guides $guides
+} elseif {[string match 5_1_* $stem]} {
+  source $::env(FASTROUTE_TCL)
+  global_route
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
