@@ -27,4 +27,14 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/place.tcl
 
 # clock tree
+# Repeaters every 100 um put two buffers on each of the upper branches of the tree, about
+# 0.2 ns of insertion delay that the lane's 1.2 ns budget cannot spare.
+export CTS_BUF_DISTANCE = 200
 export POST_CTS_TCL = $(LANE_DIR)/clock.tcl
+
+# route
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_DIR)/route.tcl
+
+# finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1
