@@ -1,0 +1,154 @@
+source $::env(FLOW_LIB)/chip_scan.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set lanes [chip_lanes $block]
+if {[llength $lanes] != 4} {
+  utl::error FLW 920 "expected four corr_lane instances, found [llength $lanes]"
+}
+set exits {}
+foreach lane $lanes {
+  lappend exits [lrange [[$lane findITerm scan_out] getAvgXY] 1 2]
+}
+
+# quarters
+# Every lane chain has the same length, so each quarter takes an equal share of the top's
+# flops. A flop goes to the lane with the nearest exit, and the flops that would lose most by
+# going elsewhere are assigned first.
+set flops [top_scan_flops $block]
+set keyed {}
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  set distances [lmap exit $exits {
+    lassign $exit exit_x exit_y
+    expr {abs($x - $exit_x) + abs($y - $exit_y)}
+  }]
+  set ranked [lsort -integer $distances]
+  lappend keyed [list [expr {[lindex $ranked 1] - [lindex $ranked 0]}] [$inst getName] $inst $distances]
+}
+set shares {}
+set quarters {}
+for {set k 0} {$k < 4} {incr k} {
+  lappend shares [expr {[llength $flops] / 4 + ($k < [llength $flops] % 4)}]
+  lappend quarters {}
+}
+foreach item [lsort -index 0 -integer -decreasing [lsort -index 1 $keyed]] {
+  lassign $item regret name inst distances
+  set best -1
+  for {set k 0} {$k < 4} {incr k} {
+    if {[llength [lindex $quarters $k]] < [lindex $shares $k] &&
+        ($best < 0 || [lindex $distances $k] < [lindex $distances $best])} {
+      set best $k
+    }
+  }
+  lset quarters $best end+1 $inst
+}
+
+# chains
+# Within a quarter the flops are grouped by clock root, the lane's own clock first. In shift
+# mode all roots carry core_clk, but the flow times the sample and host domains only against
+# their own clocks and repairs no hold between them, so a lockup latch follows each group too.
+set first_stages [synchronizer_first_stages $block]
+set die [$block getDieArea]
+set strip [expr {20 * $dbu}]
+set buffer_master [[$block getDataBase] findMaster sg13g2_buf_2]
+for {set k 0} {$k < 4} {incr k} {
+  set lane [lindex $lanes $k]
+  set lane_clock [[$lane findITerm core_clk] getNet]
+  set lane_root [clock_root $lane_clock]
+
+  set groups {}
+  foreach inst [lindex $quarters $k] {
+    dict lappend groups [clock_root [[$inst findITerm CLK] getNet]] $inst
+  }
+  set sizes [lmap root [dict keys $groups] {list $root [llength [dict get $groups $root]]}]
+  set roots [lmap item [lsort -index 1 -integer -decreasing $sizes] {lindex $item 0}]
+  if {$lane_root in $roots} {
+    set roots [linsert [lsearch -all -inline -exact -not $roots $lane_root] 0 $lane_root]
+  }
+
+  set out_pin [pad_core_iterm $block scan_out\[$k\]]
+  lassign [lrange [$out_pin getAvgXY] 1 2] end_x end_y
+  set horizontal [expr {min($end_y - [$die yMin], [$die yMax] - $end_y) < min($end_x - [$die xMin], [$die xMax] - $end_x)}]
+
+  # scan_in pad to the lane
+  set in_pin [pad_core_iterm $block scan_in\[$k\]]
+  set in_net [$in_pin getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block scan_in_${k}_core]
+    $in_pin connect $in_net
+  }
+  set lane_in [$lane findITerm scan_in]
+  drop_tie_off $lane_in
+  $lane_in connect $in_net
+
+  # lockup latch just outside the lane's edge, level with its scan_out pin
+  set previous [[$lane findITerm scan_out] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block lane_scan_out_$k]
+    [$lane findITerm scan_out] connect $previous
+  }
+  lassign [lindex $exits $k] exit_x exit_y
+  set box [$lane getBBox]
+  if {abs($exit_x - [$box xMax]) <= abs($exit_x - [$box xMin])} {
+    set latch_x [expr {[$box xMax] + 4 * $dbu}]
+  } else {
+    set latch_x [expr {[$box xMin] - 20 * $dbu}]
+  }
+  set previous [add_lockup_latch $block scan_lockup_${k}_0 $lane_clock $previous $latch_x $exit_y]
+  set latches 1
+  set last_point [list $latch_x $exit_y]
+  set hops 0
+  set order {}
+  foreach root $roots {
+    set group [order_by_strips [dict get $groups $root] $end_x $end_y $horizontal $strip]
+
+    # No group ends on a synchronizer's first stage, since it would feed a latch or the pad.
+    if {[dict exists $first_stages [[lindex $group end] getName]]} {
+      for {set i [expr {[llength $group] - 2}]} {$i >= 0} {incr i -1} {
+        if {![dict exists $first_stages [[lindex $group $i] getName]]} {
+          set group [concat [lreplace $group $i $i] [list [lindex $group $i]]]
+          break
+        }
+      }
+    }
+
+    if {[llength $order]} {
+      set launch [lindex $order end]
+      lassign [$launch getLocation] x y
+      set previous [add_lockup_latch $block scan_lockup_${k}_$latches [[$launch findITerm CLK] getNet] $previous $x $y]
+      incr latches
+    }
+    foreach inst $group {
+      [$inst findITerm SCD] connect $previous
+      set previous [[$inst findITerm Q] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan]
+        [$inst findITerm Q] connect $previous
+      }
+      set point [$inst getLocation]
+      set hops [expr {$hops + abs([lindex $point 0] - [lindex $last_point 0]) + abs([lindex $point 1] - [lindex $last_point 1])}]
+      set last_point $point
+    }
+    lappend order {*}$group
+  }
+
+  # The last flop drives the pad through a buffer beside it, so that the long wire to the pad
+  # does not load its functional fanout.
+  set last [lindex $order end]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_${k}_buffer]
+  set buffered [odb::dbNet_create $block scan_out_${k}_buffered]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  drop_tie_off $out_pin
+  $out_pin connect $buffered
+  set hops [expr {$hops + abs($end_x - [lindex $last_point 0]) + abs($end_y - [lindex $last_point 1])}]
+
+  puts [format "scan chain %d: scan_in\[%d\] -> %s -> %d top flops on %d clock roots, %d lockup latches -> scan_out\[%d\], %.0f um of hops, last %s" \
+    $k $k [$lane getName] [llength $order] [llength $roots] $latches $k [expr {$hops / double($dbu)}] [$last getName]]
+}
+
+# supplies of the latches, ties and buffers
+global_connect
