@@ -45,13 +45,15 @@ foreach item [lsort -index 0 -integer -decreasing [lsort -index 1 $keyed]] {
 }
 
 # chains
-# Within a quarter the flops are grouped by clock root, the lane's own clock first. In shift
-# mode all roots carry core_clk, but the flow times the sample and host domains only against
-# their own clocks and repairs no hold between them, so a lockup latch follows each group too.
+# Within a quarter the flops are grouped by clock root. In shift mode all roots carry core_clk,
+# but the flow times the sample and host domains only against their own clocks and repairs no
+# hold between roots, so a lockup latch follows each group too. The lane's root goes between
+# the other two, because the constraints bound crossings to and from core_clk only.
 set first_stages [synchronizer_first_stages $block]
 set die [$block getDieArea]
 set strip [expr {20 * $dbu}]
 set buffer_master [[$block getDataBase] findMaster sg13g2_buf_2]
+set hop_master [[$block getDataBase] findMaster sg13g2_buf_1]
 for {set k 0} {$k < 4} {incr k} {
   set lane [lindex $lanes $k]
   set lane_clock [[$lane findITerm core_clk] getNet]
@@ -64,7 +66,8 @@ for {set k 0} {$k < 4} {incr k} {
   set sizes [lmap root [dict keys $groups] {list $root [llength [dict get $groups $root]]}]
   set roots [lmap item [lsort -index 1 -integer -decreasing $sizes] {lindex $item 0}]
   if {$lane_root in $roots} {
-    set roots [linsert [lsearch -all -inline -exact -not $roots $lane_root] 0 $lane_root]
+    set roots [lsearch -all -inline -exact -not $roots $lane_root]
+    set roots [linsert $roots [expr {min(1, [llength $roots])}] $lane_root]
   }
 
   set out_pin [pad_core_iterm $block scan_out\[$k\]]
@@ -99,9 +102,29 @@ for {set k 0} {$k < 4} {incr k} {
   set latches 1
   set last_point [list $latch_x $exit_y]
   set hops 0
+  set hop_buffers 0
   set order {}
   foreach root $roots {
+    if {[llength $order]} {
+      set launch_clock [[[lindex $order end] findITerm CLK] getNet]
+      set previous [add_lockup_latch $block scan_lockup_${k}_$latches $launch_clock $previous {*}$last_point]
+      incr latches
+    }
     set group [order_by_strips [dict get $groups $root] $end_x $end_y $horizontal $strip]
+
+    # The flop nearest the latch before the group comes first. Out of a latch on core_clk the
+    # flow times the hop in half a period, so it must stay short.
+    set nearest 0
+    set nearest_distance {}
+    for {set i 0} {$i < [llength $group]} {incr i} {
+      lassign [[lindex $group $i] getLocation] x y
+      set distance [expr {abs($x - [lindex $last_point 0]) + abs($y - [lindex $last_point 1])}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $i
+        set nearest_distance $distance
+      }
+    }
+    set group [linsert [lreplace $group $nearest $nearest] 0 [lindex $group $nearest]]
 
     # No group ends on a synchronizer's first stage, since it would feed a latch or the pad.
     if {[dict exists $first_stages [[lindex $group end] getName]]} {
@@ -113,22 +136,31 @@ for {set k 0} {$k < 4} {incr k} {
       }
     }
 
-    if {[llength $order]} {
-      set launch [lindex $order end]
-      lassign [$launch getLocation] x y
-      set previous [add_lockup_latch $block scan_lockup_${k}_$latches [[$launch findITerm CLK] getNet] $previous $x $y]
-      incr latches
-    }
+    # A flop reaches the next one more than 30 um away through a buffer beside it, so that the
+    # chain's wire does not slow its functional paths.
+    set from_flop 0
     foreach inst $group {
+      set point [$inst getLocation]
+      set hop [expr {abs([lindex $point 0] - [lindex $last_point 0]) + abs([lindex $point 1] - [lindex $last_point 1])}]
+      if {$from_flop && $hop > 30 * $dbu} {
+        set buffer [odb::dbInst_create $block $hop_master scan_hop_${k}_$hop_buffers]
+        set buffered [odb::dbNet_create $block scan_hop_${k}_${hop_buffers}_out]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $buffered
+        $buffer setLocation {*}$last_point
+        $buffer setPlacementStatus PLACED
+        set previous $buffered
+        incr hop_buffers
+      }
       [$inst findITerm SCD] connect $previous
       set previous [[$inst findITerm Q] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block [$inst getName]_scan]
         [$inst findITerm Q] connect $previous
       }
-      set point [$inst getLocation]
-      set hops [expr {$hops + abs([lindex $point 0] - [lindex $last_point 0]) + abs([lindex $point 1] - [lindex $last_point 1])}]
+      set hops [expr {$hops + $hop}]
       set last_point $point
+      set from_flop 1
     }
     lappend order {*}$group
   }
@@ -146,8 +178,8 @@ for {set k 0} {$k < 4} {incr k} {
   $out_pin connect $buffered
   set hops [expr {$hops + abs($end_x - [lindex $last_point 0]) + abs($end_y - [lindex $last_point 1])}]
 
-  puts [format "scan chain %d: scan_in\[%d\] -> %s -> %d top flops on %d clock roots, %d lockup latches -> scan_out\[%d\], %.0f um of hops, last %s" \
-    $k $k [$lane getName] [llength $order] [llength $roots] $latches $k [expr {$hops / double($dbu)}] [$last getName]]
+  puts [format "scan chain %d: scan_in\[%d\] -> %s -> %d top flops on %d clock roots, %d lockup latches -> scan_out\[%d\], %.0f um of hops, %d hop buffers, last %s" \
+    $k $k [$lane getName] [llength $order] [llength $roots] $latches $k [expr {$hops / double($dbu)}] $hop_buffers [$last getName]]
 }
 
 # supplies of the latches, ties and buffers

@@ -3,13 +3,25 @@ read_db $::env(SOURCE_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# the scan input that a net feeds, through the chain's buffers
 proc scan_input_on {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      return $iterm
+  set name [$net getName]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $iterm
+      }
+      if {[string match scan_hop_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+        set buffer [$iterm getInst]
+      }
     }
+    if {$buffer eq "NULL"} {
+      break
+    }
+    set net [[$buffer findITerm X] getNet]
   }
-  error "[$net getName] feeds no scan input"
+  error "$name feeds no scan input"
 }
 
 proc pad_buffer {block k} {
