@@ -537,19 +537,91 @@ the interface, section Reset.
 Scan
 ----
 
-There are four scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k
-passes through lane k's chain and a quarter of the top's flops. A lockup latch
-follows each lane exit, because the lane's flops and the top's flops see
-different clock arrivals. Every chain ends on a top-level flop, and never on a
-latch or on the first stage of a synchronizer. A chain that ended on a lockup
-latch would drive ``scan_out`` after the falling edge, about 29 ns into the
-40 ns shift cycle, where the 20 ns output budget leaves 18.8 ns. Chains are
-shifted at 25 MHz with the host link's port budgets (interface, section Port
-timing). SRAMs are not on the chains.
+There are four scan chains, from ``scan_in[k]`` to ``scan_out[k]``, shifted at
+25 MHz in shift mode with the host link's port budgets (interface, section
+Port timing). Chain k enters lane k at its ``scan_in`` pin, runs through the
+lane's chain, leaves at the lane's ``scan_out`` pin into a lockup latch beside
+that pin, and then passes a quarter of the top's flops before it reaches the
+``scan_out[k]`` pad. SRAMs are not on the chains, and neither are the lane's
+spare flops.
 
-Scan flops replace the plain flops after the floorplan (2,497 in a lane and
-about 4,600 in the top at the runs recorded in runs/). The chain lengths, and
-with them the shift time of a pattern, follow when the chains are stitched.
+The chains are stitched after global placement on the core side of the scan
+pads (``p2c`` of an input pad, ``c2p`` of an output pad, where the RTL ties
+``scan_out`` low). Every lane chain has the same length, so each quarter takes
+an equal share of the top's flops. A flop joins the lane whose ``scan_out`` pin
+is nearest, unless that quarter is full. Within a quarter the flops are
+grouped by clock root (the ``core_clk`` pad or one of the two clock muxes).
+The ``core_clk`` group lies between the sample and host groups, because the
+constraints bound crossings only to and from ``core_clk``. Each group is
+ordered along strips 20 um wide that lie parallel to the pad edge of
+``scan_out[k]``, from the far strip to the near one, so that the chain ends
+close to its pad. The flop nearest the lockup latch before a group is taken
+first. A flop reaches the next one more than 30 um away through a buffer
+beside it, to keep the chain's wire off its functional paths, and the last
+flop drives the pad through a buffer in the same way.
+
+A lockup latch is an ``sg13g2_dllrq_1`` with ``RESET_B`` tied high, which is
+transparent while its clock is low. The latch at a lane exit is clocked from
+the lane's ``core_clk`` net, because the lane's flops see a later clock than
+the top's. A latch also stands between two groups, clocked from the last flop
+of the group before it. In shift mode every clock root
+carries ``core_clk``, but the flow times the sample and host domains only
+against their own clocks and repairs no hold between roots. Each latch gives
+its hop half a cycle, 20 ns less 1.2 ns of uncertainty, whatever the skew.
+
+Every chain ends on a top-level flop, never on a latch or on the first stage
+of a synchronizer (the register ``stage1`` of the ``sync_2ff`` and
+``reset_sync`` wrappers). A chain that ended on a lockup latch would drive
+``scan_out`` after the falling edge, about 29 ns into the 40 ns shift cycle,
+where the 20 ns output budget leaves 18.8 ns. The scan enable of every scan
+flop and of every lane comes from the core side of the ``scan_en`` pad. A
+check after placement traces each chain from pad to pad. It fails on a
+missing, forked or doubled chain, on a chain that passes another lane or ends
+on anything but a top flop, on a latch clocked from another root than the
+flop before it, and on a flop that no chain reaches.
+
+Scan flops replace the plain flops after the floorplan. In the lane
+placement of commit 7907581 a lane has 2,497, of which 16 are spares, and its
+chain holds 2,481. The top had 4,988 in top run 5 (commit b21cf53). Stitched
+on that placement by the flow of commit 5e1d1a1, the chains are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Lane
+     - Lane flops
+     - Top flops
+     - Lockup latches
+     - Flops in the chain
+   * - 0
+     - ``u_lane0``
+     - 2,481
+     - 1,247
+     - 2
+     - 3,728
+   * - 1
+     - ``u_lane1``
+     - 2,481
+     - 1,247
+     - 3
+     - 3,728
+   * - 2
+     - ``u_lane2``
+     - 2,481
+     - 1,247
+     - 2
+     - 3,728
+   * - 3
+     - ``u_lane3``
+     - 2,481
+     - 1,247
+     - 3
+     - 3,728
+
+A pattern takes 3,728 shift cycles, or 149.1 us at 25 MHz. The top's share
+follows its netlist, and the check prints the lengths of every placed
+design.
 
 Floorplan
 ---------

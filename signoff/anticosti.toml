@@ -109,7 +109,12 @@ reason = "in test mode the reset synchronizers are bypassed and the tester holds
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after synthesis and are stitched into chains after placement"
+reason = "scan flops replace the plain ones after synthesis, and after global placement each scan_in pad is joined to its lane's scan_in and each scan_out pad, in place of the RTL's tie-off, to the last flop of its chain"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow puts on the scan chains at each lane exit and between flops of different clock roots, transparent while the clock is low"
 
 # in shift mode the sample domain runs on core_clk, and the sample pins keep their budgets against it
 [[timing.port]]
