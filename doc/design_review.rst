@@ -5,7 +5,8 @@ The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. Each fault below was shown with a
 failing case and fixed in the plan, and Anticosti-MCB specification describes
 the plan as fixed. Faults R1 to R12 were found in that review. Faults R13 to
-R17 were found in the plan later, in cases that the interface had to decide.
+R17 were found in the plan later, in cases that the interface had to decide,
+and R18 was found by the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,19 @@ R17 were found in the plan later, in cases that the interface had to decide.
        the sample count. The held stamp crosses by a toggle, with a fixed
        latency.
      - ``timemark``
+   * - R18
+     - The fit read the table entry nearest to its argument, so the model
+       jumped by a table step wherever ``x_k - tau`` crossed half an entry. In
+       the ``inflight`` run the double-precision model's tau lay 6e-6 chip
+       from such a boundary, and the design's tau came out 24 LSB away. On
+       fits that run four iterations without converging, and on decisions
+       near the fallback limits, any rounding difference grows, so the
+       design missed a tolerance of 4 LSB against a double-precision model in
+       the ``restart``, ``inflight`` and ``overrun`` runs.
+     - serious
+     - Linear interpolation between entries, so that the model is continuous
+       in tau and d. The fit's arithmetic is specified bit for bit, the
+       reference model follows it, and ``FIT`` packets are compared exactly.
+       The model's self-check holds the fixed-point fit to a double-precision
+       fit on converged shapes.
+     - ``restart``, ``inflight``, ``overrun``, ``reftable``, model self-check

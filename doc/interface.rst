@@ -644,41 +644,142 @@ smoothed shape ``y_k`` with a line-of-sight path and one reflected path:
 ``model_k = a R(x_k - tau) + b R(x_k - tau - d)``, with ``x_k = (k - TAPS/2) / 8``
 
 R is the reference correlation table: entry i (0 to 255) is R at
-``(i - 128) / 64`` chip, signed, 1.0 at 16384. Outside the table R is 0.
-The estimator uses the entry nearest to its argument, and the slope
-``R'(t) = (R[i+1] - R[i-1]) * 32`` per chip.
+``(i - 128) / 64`` chip, signed, 1.0 at 16384, and entries outside 0 to 255
+read as 0. Between entries R is interpolated linearly, so that the model is
+continuous in tau and d. Its slope is the difference of the two entries either
+side of the argument, times 64 per chip.
 
 The fit starts from ``tau = 0``, ``a = 1``, ``d = 0.5`` chip and ``b = 0.25``,
 and runs Gauss-Newton iterations on the four parameters (tau, a, d, b). Each
 iteration solves the normal equations of the residual ``y_k - model_k`` and
 updates the parameters. The fit stops after four iterations, or earlier once
-``abs(delta tau)`` is below 2\ :sup:`-12` chip.
-
-The normal equations take tau and d in chips and a and b in units of the
-prompt. They are solved by elimination in the order tau, a, d, b without row
-exchange. A pivot fails when it is below 2\ :sup:`-10` of the largest
-diagonal entry or below 2\ :sup:`-14`. The table entry nearest to t is
-``floor(64t + 128.5)``, and entries outside 0 to 255 read as 0, in the slope
-too.
+``abs(delta tau)`` is below 2\ :sup:`-12` chip. The equations are solved by
+elimination in the order tau, a, d, b without row exchange, and a pivot fails
+when it is not above 2\ :sup:`-10` of the largest diagonal entry or is below
+2\ :sup:`-14`.
 
 Line-of-sight fallback. A four-parameter iteration whose solve fails changes
 no parameter, and the fit drops to the two parameters (tau, a) with
-``b = 0``. After a four-parameter update, the fit drops to them likewise when
-``abs(b)`` is below 1/32 or d lies outside [1/16, 1.5] chip, and the stop rule
-is not applied to that iteration. Status is then 1, and at least one
-two-parameter iteration follows unless the drop came on the fourth. A
-two-parameter iteration whose solve fails, or after which a is not positive,
-ends the fit with status 2. A fit that does not converge within four
+``b = 0`` and ``d = 0``. After a four-parameter update, the fit drops to them
+likewise when ``abs(b)`` is below 1/32 or d lies outside [1/16, 1.5] chip,
+and the stop rule is not applied to that iteration. Status is then 1, and at
+least one two-parameter iteration follows unless the drop came on the fourth.
+A two-parameter iteration whose solve fails, or after which a is not
+positive, ends the fit with status 2. A fit that does not converge within four
 iterations reports its last values with its status. Every iteration, failed
-or not, counts in the iteration field. Outputs are rounded to the nearest unit
-and saturated, and the reflection delay is limited to 0 to 65535.
+or not, counts in the iteration field.
 
 Fits are served in channel order, starting after the last channel served,
 once per request. A request for a channel whose fit has not started replaces
-the older one (one pending request per channel). A request that arrives in the cycle
-in which its channel's fit starts is merged into that fit, which then reports
-the new epoch. The fit reads the smoothed
-shape once, at its start.
+the older one (one pending request per channel). A request that arrives in the
+cycle in which its channel's fit starts is merged into that fit, which then
+reports the new epoch. The fit reads the smoothed shape once, at its start.
+
+Fit arithmetic
+~~~~~~~~~~~~~~
+
+The fit is specified bit for bit, and the ``FIT`` fields must equal those of
+the reference model exactly. A tolerance against an exact fit cannot be held
+on every shape, because a fit that runs four iterations without converging
+carries each rounding difference into its next step and magnifies it, and a
+decision near one of its limits (the stop rule, the fallback, the pivot test)
+can go either way.
+
+All quantities are two's complement integers. ``>>>`` is an arithmetic shift
+right (rounding towards minus infinity), and ``sat_n`` saturates to n bits
+signed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Unit
+     - Range
+   * - tau, d
+     - 2\ :sup:`-16` chip
+     - 20 bits, saturated after each update
+   * - a, b
+     - 2\ :sup:`-14`
+     - -65535 to 65535, limited after each update
+   * - shape ``y_k``, table entries, values V
+     - 2\ :sup:`-14`
+     - 16 bits
+   * - slopes S
+     - 2\ :sup:`-9` per chip
+     - 16 bits, saturated
+   * - Jacobian ``J0``, ``J2``
+     - 2\ :sup:`-14` per chip
+     - 17 bits, saturated
+   * - Jacobian ``J1``, ``J3``, residual r
+     - 2\ :sup:`-14`
+     - 17 bits, saturated
+   * - sums of the normal equations and the solve
+     - 2\ :sup:`-24` (chip and per chip as the parameters need)
+     - 32 bits, saturated after each addition
+
+Each iteration runs the steps below. In a two-parameter iteration b and d are
+0, and only the rows and columns of tau and a are solved.
+
+1. Table. For tap k and a path with delay ``u`` (tau for the direct path,
+   tau + d for the reflected one), the position is
+   ``p = 1024 (128 + 8 (k - TAPS/2)) - u`` in 2\ :sup:`-10` of an entry.
+   With ``i = p >>> 10``, ``f = p mod 1024`` and ``D = R[i+1] - R[i]``, the
+   value is ``V = R[i] + ((f D + 512) >>> 10)`` and the slope is
+   ``S = sat16(2 D)``.
+2. Tap. With Vd, Sd of the direct path and Vr, Sr of the reflected path:
+   ``m = 16384 y_k + 8192 - a Vd - b Vr``, ``r = sat17(m >>> 14)``,
+   ``s = 256 - b Sr``, ``J0 = sat17((s - a Sd) >>> 9)``, ``J1 = Vd``,
+   ``J2 = sat17(s >>> 9)`` and ``J3 = Vr``.
+3. Sums. Over the taps in order, ``N_ij += (J_i J_j) >>> 4`` for
+   ``i <= j <= 3`` and ``g_i += (J_i r) >>> 4``, each from 0 and saturated
+   to 32 bits after every addition.
+4. Solve, by Gauss-Jordan elimination on the upper triangle of N with g as
+   its fifth column (below).
+5. Update. With the solution x, ``tau = sat20(tau + ((x0 + 128) >>> 8))``,
+   ``a += (x1 + 512) >>> 10``, ``d = sat20(d + ((x2 + 128) >>> 8))`` and
+   ``b += (x3 + 512) >>> 10``, a and b then limited to +-65535. The stop rule
+   holds when ``-4096 < x0 < 4096``. The fallback limits are ``abs(b) < 512``,
+   ``d < 4096`` and ``d > 98304``.
+
+The solve multiplies 16-bit mantissas. A sum v is taken as ``M 2^E``: shift
+the 32-bit v left by the number L of its redundant sign bits (31 for 0 and
+-1), take bits 31 to 15 as the 17-bit w, and set ``M = sat16((w >>> 1) +
+w[0])`` and ``E = 16 - L``. A product of ``M1 2^E1`` and ``M2 2^E2`` has
+``P = M1 M2`` and the shift ``h = E1 + E2 - 24``. In sum units it is
+``P >>> -h`` for h below 0 (at most 31 places), ``sat32(P << h)`` for h from
+0 to 2, and the saturated value of the sign of P for larger h, unless P is 0.
+Its rounded form, used for the pivot row, has ``M = sat16((P >>> 15) +
+P[14])`` and ``E = h + 15`` when ``abs(P)`` is at least 2\ :sup:`29`, and
+``M = sat16((P >>> 14) + P[13])`` and ``E = h + 14`` otherwise.
+
+For each pivot q in order:
+
+1. The pivot fails when ``N_qq`` is not above ``Nmax >>> 10`` or is below
+   1024, where Nmax is the largest diagonal sum of the iteration before the
+   solve.
+2. The reciprocal of ``N_qq = M 2^E`` is ``floor((2^29 - 1) / M) 2^(19 - E)``.
+3. Each entry of the pivot row right of the diagonal, g included, is taken as
+   a mantissa and exponent, multiplied by the reciprocal, and replaced by the
+   product in sum units. Its rounded form is kept as the step of its column.
+4. Each row r below the pivot subtracts, in every column from r onwards and
+   in g, the product of its column's step and the pivot row's entry in column
+   r as taken in step 3.
+5. Each row above the pivot subtracts, in every column right of the pivot and
+   in g, the product of its column's step and its own entry in the pivot
+   column.
+
+Every subtraction is saturated to 32 bits. After the last pivot the solution
+is ``x_i = g_i``.
+
+The outputs are ``sat16((tau + 8) >>> 4)`` for the code-phase error, a and b
+saturated to 16 bits, and ``(d + 8) >>> 4`` limited to 0 to 65535 for the
+reflection delay.
+
+Against a double-precision fit of the same shape, the fixed-point fit agrees
+in status and iteration count on 596 of the 600 noisy two-path shapes of the
+model's self-check. Where the exact fit converges with a line-of-sight
+amplitude of at least 1/4, the code-phase error is within 1 LSB, the
+amplitudes within 4 LSB and the reflection delay within 2 LSB.
 
 Time marks
 ----------

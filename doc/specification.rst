@@ -254,8 +254,10 @@ reflected path's relative delay and amplitude, against the reference table in
 fallback are given in the interface, section Estimator.
 
 It has two 16 x 16 multiply-accumulate units. Each multiplier has two pipeline
-stages, and the accumulate loop contains only the adder. A 4 x 4 solver with a
-pivot check follows each iteration's accumulation. ``u_ref`` has one port,
+stages, and the accumulate loop contains only the adder. A 10 x 17 multiplier
+interpolates between table entries. A 4 x 4 solver with a pivot check follows
+each iteration's accumulation. The arithmetic is fixed bit for bit in the
+interface, section Fit arithmetic. ``u_ref`` has one port,
 shared by the fit's reads and ``REF_WRITE``, which waits for a free cycle. The
 estimator's clock gate is open while a fit runs.
 
@@ -420,9 +422,10 @@ to about 1.2 mm of wire, and the SRAM access has a cycle to itself.
 Fit. A Gauss-Newton iteration needs 14 products per tap for the normal
 equations (10 entries of the symmetric 4 x 4 matrix and 4 of the right-hand
 side) and 4 for the model and its slopes. The two multiply-accumulate units
-take 18 products in 9 cycles. The table reads (the nearest entry and its two
-neighbours for each of the two paths) are 6 per tap and fit in the same 9
-cycles on the one port of ``u_ref``. At 28 taps four iterations take 1,008
+take 18 products in 9 cycles. The table reads (the two entries either side of
+the argument, for each of the two paths) are 4 per tap on the one port of
+``u_ref``, and a small multiplier of its own interpolates between them within
+the same 9 cycles. At 28 taps four iterations take 1,008
 cycles, and the solves and the shape read take the rest of the 1,400. The 24
 fits of a 0.5 ms epoch then use at most 49% of it.
 
@@ -818,9 +821,9 @@ is tested where it stands, in all four places, by the chip testbench.
 The sign-off command runs the testbench on the RTL and on both netlists, from
 random starts, and measures coverage and mutants. The bench cannot change
 ``TAPS``, so the workload run measures the fit budget at the chosen count
-only. At 28 taps the longest fit was 1,420 cycles in a simulation of the
-estimator alone, which is not part of the repository and is not repeated by
-CI. The project's scripts add a scan flush
+only. At 28 taps the longest fit was 1,416 cycles over 2,000 random shapes,
+in a simulation of the estimator alone, which is not part of the repository
+and is not repeated by CI. The project's scripts add a scan flush
 simulation through every chain in shift mode, a four-state simulation
 (Icarus) in which no control output is unknown after reset with all SRAMs
 holding X, and flat timing of the chip with both levels' final netlists and

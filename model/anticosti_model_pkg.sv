@@ -28,10 +28,10 @@ package anticosti_model_pkg;
   localparam int FIT_LINE_OF_SIGHT = 1;
   localparam int FIT_NONE = 2;
 
-  // fit tolerances, in output LSB
-  localparam int FIT_TAU_TOLERANCE = 4;
-  localparam int FIT_AMPLITUDE_TOLERANCE = 64;
-  localparam int FIT_DELAY_TOLERANCE = 16;
+  // The fit is specified bit for bit, so FIT fields must equal the model's.
+  localparam int FIT_TAU_TOLERANCE = 0;
+  localparam int FIT_AMPLITUDE_TOLERANCE = 0;
+  localparam int FIT_DELAY_TOLERANCE = 0;
 
   // PROMPT flags
   localparam int FLAG_PARTIAL = 0;

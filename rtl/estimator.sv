@@ -129,9 +129,13 @@ module estimator (
   logic signed [15:0] shape [TAPS];
   logic signed [15:0] shape_value;
 
-  // table reads
+  // table reads and interpolation
+  logic signed [20:0] offset_los;
+  logic signed [21:0] offset_refl;
   logic signed [13:0] index_los;
   logic signed [13:0] index_refl;
+  logic [9:0]         fraction_los;
+  logic [9:0]         fraction_refl;
   logic signed [13:0] index_read;
   logic               read_issue;
   logic               read_in_range;
@@ -141,6 +145,11 @@ module estimator (
   logic signed [15:0] table_lower;
   logic signed [16:0] table_difference;
   logic signed [15:0] table_slope;
+  logic signed [15:0] interpolation_base;
+  logic signed [16:0] interpolation_difference;
+  logic [9:0]         interpolation_fraction;
+  logic signed [26:0] interpolation_product;
+  logic signed [15:0] interpolated;
   logic signed [15:0] value_los;
   logic signed [15:0] slope_los;
   logic signed [15:0] value_refl;
@@ -516,28 +525,31 @@ module estimator (
     end
   end
 
-  // table index of the nearest entry, a tie going to the higher entry
+  // entry below each path's argument and the fraction past it, the same for every tap
+  assign offset_los  = -21'(tau);
+  assign offset_refl = -22'(tau) - 22'(delay);
+
   always_ff @(posedge gclk) begin
     if (state == S_START) begin
-      index_los  <= INDEX_START + 14'((21'sd512 - 21'(tau)) >>> 10);
-      index_refl <= INDEX_START + 14'((21'sd512 - 21'(tau) - 21'(delay)) >>> 10);
+      index_los     <= INDEX_START + 14'(offset_los >>> 10);
+      index_refl    <= INDEX_START + 14'(offset_refl >>> 10);
+      fraction_los  <= offset_los[9:0];
+      fraction_refl <= offset_refl[9:0];
     end else if ((state == S_TAP) && (cycle == 4'd8)) begin
       index_los  <= index_los + 14'sd8;
       index_refl <= index_refl + 14'sd8;
     end
   end
 
-  // reads at slot cycles 0 to 5: los -1, +1, 0, then reflection -1, +1, 0
-  assign read_issue = (state == S_TAP) && (slot < 5'(TAPS)) && (cycle < 4'd6);
+  // reads at slot cycles 0 to 3: los entry and the next, then reflection entry and the next
+  assign read_issue = (state == S_TAP) && (slot < 5'(TAPS)) && (cycle < 4'd4);
 
   always_comb begin
     case (cycle)
-      4'd0: index_read = index_los - 14'sd1;
+      4'd0: index_read = index_los;
       4'd1: index_read = index_los + 14'sd1;
-      4'd2: index_read = index_los;
-      4'd3: index_read = index_refl - 14'sd1;
-      4'd4: index_read = index_refl + 14'sd1;
-      default: index_read = index_refl;
+      4'd2: index_read = index_refl;
+      default: index_read = index_refl + 14'sd1;
     endcase
     read_in_range = (index_read[13:8] == 6'd0);
   end
@@ -576,18 +588,38 @@ module estimator (
 
   assign table_value      = read_valid[2] ? read_data : 16'sd0;
   assign table_difference = 17'(table_value) - 17'(table_lower);
-  assign table_slope      = (table_difference > 17'sd32767) ? 16'sd32767 : (table_difference < -17'sd32768) ? -16'sd32768 : table_difference[15:0];
+  assign table_slope      = (table_difference > 17'sd16383) ? 16'sd32767 : (table_difference < -17'sd16384) ? -16'sd32768 : {table_difference[14:0], 1'b0};
+
+  // value = lower + fraction x difference, rounded, so that the model is continuous in its argument
+  assign interpolation_product = $signed({1'b0, interpolation_fraction}) * interpolation_difference;
+  assign interpolated          = 16'(17'(interpolation_base) + 17'((interpolation_product + 27'sd512) >>> 10));
 
   // entries of one tap, used by its model products in the next slot
   always_ff @(posedge gclk) begin
     if (state == S_TAP) begin
       case (cycle)
-        4'd3: table_lower <= table_value;
-        4'd4: slope_los <= table_slope;
-        4'd5: value_los <= table_value;
-        4'd6: table_lower <= table_value;
-        4'd7: slope_refl <= table_slope;
-        4'd8: value_refl <= table_value;
+        4'd3: begin
+          table_lower <= table_value;
+        end
+        4'd4: begin
+          slope_los                <= table_slope;
+          interpolation_base       <= table_lower;
+          interpolation_difference <= table_difference;
+          interpolation_fraction   <= fraction_los;
+        end
+        4'd5: begin
+          value_los   <= interpolated;
+          table_lower <= table_value;
+        end
+        4'd6: begin
+          slope_refl               <= table_slope;
+          interpolation_base       <= table_lower;
+          interpolation_difference <= table_difference;
+          interpolation_fraction   <= fraction_refl;
+        end
+        4'd7: begin
+          value_refl <= interpolated;
+        end
         default: begin
         end
       endcase

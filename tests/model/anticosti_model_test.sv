@@ -438,49 +438,106 @@ module anticosti_model_test;
     return magnitude >= 1.0 ? 0.0 : 1.0 - magnitude;
   endfunction
 
-  function automatic void check_fit_case(string name, shape_vector_t shape, reference_table_t reference, fit_packet_t expected);
+  // fixed-point fit against the exact fit of the same shape: the same status
+  // and iteration count, and fields within the accuracy of the interface
+  function automatic bit fit_near_exact(shape_vector_t shape, reference_table_t reference, output string text);
     fit_packet_t fit;
-    string reason;
-    bit matched;
+    fit_packet_t exact;
+    real tau;
+    real a;
+    real d;
+    real b;
     fit = fit_shape(shape, reference);
-    matched = fit_matches(expected, fit, reason);
-    check(matched, $sformatf("fit of %s: %s differs, %s", name, reason, describe_fit(fit)));
-    check(fit == expected, $sformatf("fit of %s not exact: %s", name, describe_fit(fit)));
+    exact = fit_shape_real(shape, reference, tau, a, d, b);
+    text = $sformatf("fixed %s, exact %s", describe_fit(fit), describe_fit(exact));
+    return fit.status == exact.status && fit.iterations == exact.iterations
+           && absolute_difference(int'(fit.code_error), int'(exact.code_error)) <= 1
+           && absolute_difference(int'(fit.los_amplitude), int'(exact.los_amplitude)) <= 4
+           && absolute_difference(int'(fit.reflection_delay), int'(exact.reflection_delay)) <= 2
+           && absolute_difference(int'(fit.reflection_amplitude), int'(exact.reflection_amplitude)) <= 4;
+  endfunction
+
+  // two paths with noise, from a fixed linear congruential sequence
+  function automatic shape_vector_t noisy_shape(ref int unsigned state);
+    real value[TAPS];
+    real draw[6];
+    real x;
+    real prompt;
+    shape_vector_t shape;
+    foreach (draw[n]) begin
+      state = state * 1664525 + 1013904223;
+      draw[n] = real'(state) / 4294967296.0;
+    end
+    foreach (value[k]) begin
+      x = real'(k - PROMPT_TAP) / 8.0;
+      state = state * 1664525 + 1013904223;
+      value[k] = triangle(x - (draw[0] - 0.5)) + (draw[1] < 0.3 ? 0.0 : draw[2] - 0.2) * triangle(x - (draw[0] - 0.5) - 0.1 - 0.8 * draw[3])
+                 + 0.02 * draw[4] * (real'(state) / 4294967296.0 - 0.5);
+    end
+    prompt = value[PROMPT_TAP] < 0.3 ? 0.3 : value[PROMPT_TAP];
+    foreach (shape[k]) shape[k] = 16'(quantize(value[k] / prompt, 16384.0, -32768, 32767));
+    shape[PROMPT_TAP] = 16'sd16384;
+    return shape;
   endfunction
 
   function automatic void check_fit();
     reference_table_t reference;
     fit_packet_t fit;
     fit_packet_t expected;
+    shape_vector_t shape;
     real tau;
     real a;
     real d;
     real b;
     real prompt;
     string reason;
+    string text;
+    int unsigned state;
+    int converged;
+    int agreed;
+    int far;
 
     reference = triangle_reference();
     check(reference[128] == 16'sd16384 && reference[96] == 16'sd8192 && reference[64] == 16'sd0 && reference[200] == 16'sd0,
           "triangle reference entries");
 
-    // expected fields from a separate implementation of the same fit. The
-    // nearest-entry lookup leaves tau up to about a quarter of a table step
-    // (16 LSB) off on clean two-path shapes.
-    check_fit_case("reflection 0.3 at 0.375 chip", two_path_shape(0.0, 0.3, 0.375), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd2, status: 2'd0, code_error: 16'sd18,
-                     los_amplitude: 16'sd13797, reflection_delay: 16'd1494, reflection_amplitude: 16'sd4139});
-    check_fit_case("reflection 0.3 at 0.4 chip", two_path_shape(0.0, 0.3, 0.4), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd2, status: 2'd0, code_error: 16'sd15,
-                     los_amplitude: 16'sd13885, reflection_delay: 16'd1620, reflection_amplitude: 16'sd4165});
-    check_fit_case("reference shape", two_path_shape(0.0, 0.0, 0.0), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd2, status: 2'd1, code_error: 16'sd0,
-                     los_amplitude: 16'sd16384, reflection_delay: 16'd0, reflection_amplitude: 16'sd0});
-    check_fit_case("reference shape 0.1 chip late", two_path_shape(0.1, 0.0, 0.0), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd4, status: 2'd1, code_error: 16'sd413,
-                     los_amplitude: 16'sd18204, reflection_delay: 16'd0, reflection_amplitude: 16'sd0});
-    check_fit_case("inverted shape", inverted_shape(), reference,
-                   '{channel: 8'd0, epoch: 16'd0, iterations: 3'd4, status: 2'd2, code_error: 16'sd0,
-                     los_amplitude: 16'sd0, reflection_delay: 16'd0, reflection_amplitude: 16'sd0});
+    // interpolation between entries, and the table edges
+    fit = fit_shape(two_path_shape(0.0, 0.0, 0.0), reference);
+    check(fit.status == 2'(FIT_LINE_OF_SIGHT) && fit.iterations == 3'd2 && fit.code_error == 0 && fit.los_amplitude == 16'sd16384
+          && fit.reflection_delay == 0 && fit.reflection_amplitude == 0,
+          $sformatf("pure reference falls back to line of sight, %s", describe_fit(fit)));
+    check(fit_shape(inverted_shape(), reference).status == 2'(FIT_NONE), "inverted shape gives no fit");
+
+    // the fixed-point fit against the exact one on clean shapes
+    check(fit_near_exact(two_path_shape(0.0, 0.3, 0.375), reference, text), $sformatf("reflection 0.3 at 0.375 chip: %s", text));
+    check(fit_near_exact(two_path_shape(0.0, 0.3, 0.4), reference, text), $sformatf("reflection 0.3 at 0.4 chip: %s", text));
+    check(fit_near_exact(two_path_shape(0.1, 0.0, 0.0), reference, text), $sformatf("reference shape 0.1 chip late: %s", text));
+
+    // Noisy shapes. Where the exact fit converges with a line-of-sight
+    // amplitude of at least 1/4, the fixed-point fit must be within its
+    // accuracy. Elsewhere only the share that agrees in status and
+    // iterations is checked, since a fit that runs four iterations without
+    // converging depends on every rounding.
+    state = 32'd20261;
+    converged = 0;
+    agreed = 0;
+    far = 0;
+    for (int n = 0; n < 600; n++) begin
+      shape = noisy_shape(state);
+      fit = fit_shape(shape, reference);
+      expected = fit_shape_real(shape, reference, tau, a, d, b);
+      if (fit.status == expected.status && fit.iterations == expected.iterations) agreed++;
+      if (expected.iterations < 4 && expected.los_amplitude >= 16'sd4096) begin
+        converged++;
+        if (!fit_near_exact(shape, reference, text)) begin
+          far++;
+          if (far <= 3) $display("fit of noisy shape %0d beyond the accuracy: %s", n, text);
+        end
+      end
+    end
+    check(far == 0 && converged >= 50, $sformatf("%0d of %0d converged noisy fits beyond the accuracy", far, converged));
+    check(agreed >= 588, $sformatf("%0d of 600 noisy fits agree in status and iterations", agreed));
+    $display("noisy fits: %0d of 600 agree with the exact fit in status and iterations, %0d converged", agreed, converged);
 
     // against the true paths
     fit = fit_shape_real(two_path_shape(0.0, 0.3, 0.4), reference, tau, a, d, b);
@@ -493,15 +550,16 @@ module anticosti_model_test;
           $sformatf("two-path d %0d", fit.reflection_delay));
     check(absolute_difference(int'(fit.reflection_amplitude), quantize(0.3 / prompt, 16384.0, 0, 32767)) <= 4,
           $sformatf("two-path b %0d", fit.reflection_amplitude));
-    fit = fit_shape(two_path_shape(0.0, 0.0, 0.0), reference);
-    check(fit.status == 2'(FIT_LINE_OF_SIGHT) && fit.code_error == 0 && fit.los_amplitude == 16'sd16384
-          && fit.reflection_delay == 0 && fit.reflection_amplitude == 0, "pure reference falls back to line of sight");
 
+    // the bench compares FIT packets exactly
+    fit = fit_shape(two_path_shape(0.0, 0.3, 0.4), reference);
     expected = fit;
-    expected.code_error = fit.code_error + 16'sd4;
-    check(fit_matches(expected, fit, reason), "fit compare accepts 4 LSB of tau");
-    expected.code_error = fit.code_error + 16'sd5;
-    check(!fit_matches(expected, fit, reason) && reason == "code-phase error", "fit compare rejects 5 LSB of tau");
+    check(fit_matches(expected, fit, reason), "fit compare accepts an equal fit");
+    expected.code_error = fit.code_error + 16'sd1;
+    check(!fit_matches(expected, fit, reason) && reason == "code-phase error", "fit compare rejects 1 LSB of tau");
+    expected = fit;
+    expected.reflection_amplitude = fit.reflection_amplitude - 16'sd1;
+    check(!fit_matches(expected, fit, reason) && reason == "reflection amplitude", "fit compare rejects 1 LSB of b");
     expected = fit;
     expected.iterations = fit.iterations + 3'd1;
     check(!fit_matches(expected, fit, reason), "fit compare rejects another iteration count");
