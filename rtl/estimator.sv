@@ -85,6 +85,7 @@ module estimator (
     S_SOLVE,
     S_STEP,
     S_SUM,
+    S_LIMIT,
     S_UPDATE,
     S_FINISH
   } state_t;
@@ -149,6 +150,7 @@ module estimator (
   logic signed [16:0] interpolation_difference;
   logic [9:0]         interpolation_fraction;
   logic signed [26:0] interpolation_product;
+  logic signed [16:0] interpolation_step;
   logic signed [15:0] interpolated;
   logic signed [15:0] value_los;
   logic signed [15:0] slope_los;
@@ -175,8 +177,8 @@ module estimator (
   logic               ring_move;
   logic               ring_solve;
   logic signed [31:0] ring [14];
-  logic signed [31:0] head_a;
-  logic signed [31:0] head_b;
+  logic signed [33:0] head_a;
+  logic signed [33:0] head_b;
 
   // operand registers of the tap schedule, zero when idle
   logic signed [16:0] a_tap_a;
@@ -218,7 +220,6 @@ module estimator (
   logic signed [33:0] a_augend;
   logic signed [33:0] a_addend;
   logic signed [33:0] a_sum;
-  logic signed [31:0] a_saturated;
 
   // mac b
   logic signed [16:0] b_operand_a;
@@ -231,7 +232,6 @@ module estimator (
   logic signed [32:0] b_augend;
   logic signed [32:0] b_addend;
   logic signed [32:0] b_sum;
-  logic signed [31:0] b_saturated;
 
   // solve
   logic [6:0]         solve_count;
@@ -424,6 +424,10 @@ module estimator (
         end
 
         S_SUM: begin
+          state <= S_LIMIT;
+        end
+
+        S_LIMIT: begin
           state <= S_UPDATE;
         end
 
@@ -591,8 +595,13 @@ module estimator (
   assign table_slope      = (table_difference > 17'sd16383) ? 16'sd32767 : (table_difference < -17'sd16384) ? -16'sd32768 : {table_difference[14:0], 1'b0};
 
   // value = lower + fraction x difference, rounded, so that the model is continuous in its argument
-  assign interpolation_product = $signed({1'b0, interpolation_fraction}) * interpolation_difference;
-  assign interpolated          = 16'(17'(interpolation_base) + 17'((interpolation_product + 27'sd512) >>> 10));
+  assign interpolated = 16'(17'(interpolation_base) + interpolation_step);
+
+  always_ff @(posedge gclk) begin
+    interpolation_product <= $signed({1'b0, interpolation_fraction}) * interpolation_difference;
+  end
+
+  assign interpolation_step = 17'((interpolation_product + 27'sd512) >>> 10);
 
   // entries of one tap, used by its model products in the next slot
   always_ff @(posedge gclk) begin
@@ -608,16 +617,16 @@ module estimator (
           interpolation_fraction   <= fraction_los;
         end
         4'd5: begin
-          value_los   <= interpolated;
           table_lower <= table_value;
         end
         4'd6: begin
+          value_los                <= interpolated;
           slope_refl               <= table_slope;
           interpolation_base       <= table_lower;
           interpolation_difference <= table_difference;
           interpolation_fraction   <= fraction_refl;
         end
-        4'd7: begin
+        4'd8: begin
           value_refl <= interpolated;
         end
         default: begin
@@ -775,15 +784,10 @@ module estimator (
     a_augend = a_augend | (34'(model_partial) & {34{a_take_model}});
     a_addend = 34'(a_product) ^ {34{a_subtract}};
     a_sum    = a_augend + a_addend + 34'(a_subtract);
-    if (a_sum[33:31] != {3{a_sum[31]}}) begin
-      a_saturated = a_sum[33] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
-    end else begin
-      a_saturated = a_sum[31:0];
-    end
     if (a_to_ring) begin
-      head_a = a_saturated;
+      head_a = a_sum;
     end else begin
-      head_a = ring_solve ? ring[13] : ring[6];
+      head_a = 34'(ring_solve ? ring[13] : ring[6]);
     end
   end
 
@@ -835,15 +839,10 @@ module estimator (
   end
 
   always_comb begin
-    if (b_sum[32] != b_sum[31]) begin
-      b_saturated = b_sum[32] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
-    end else begin
-      b_saturated = b_sum[31:0];
-    end
     if (b_to_ring) begin
-      head_b = b_saturated;
+      head_b = 34'(b_sum);
     end else begin
-      head_b = ring[13];
+      head_b = 34'(ring[13]);
     end
   end
 
@@ -1126,19 +1125,24 @@ module estimator (
     end
   endfunction
 
+  always_ff @(posedge gclk) begin
+    if (state == S_SUM) begin
+      tau_next      <= 26'(tau) + 26'(step_tau);
+      amp_los_next  <= 24'(amp_los) + 24'(step_los);
+      delay_next    <= 26'(delay) + 26'(step_delay);
+      amp_refl_next <= 24'(amp_refl) + 24'(step_refl);
+    end
+  end
+
   always_comb begin
-    tau_next      = 26'(tau) + 26'(step_tau);
-    amp_los_next  = 24'(amp_los) + 24'(step_los);
-    delay_next    = 26'(delay) + 26'(step_delay);
-    amp_refl_next = 24'(amp_refl) + 24'(step_refl);
-    tau_sat       = saturate20(tau_next);
-    delay_sat     = saturate20(delay_next);
-    amp_los_sat   = limit_amplitude(amp_los_next);
-    amp_refl_sat  = limit_amplitude(amp_refl_next);
+    tau_sat      = saturate20(tau_next);
+    delay_sat    = saturate20(delay_next);
+    amp_los_sat  = limit_amplitude(amp_los_next);
+    amp_refl_sat = limit_amplitude(amp_refl_next);
   end
 
   always_ff @(posedge gclk) begin
-    if (state == S_SUM) begin
+    if (state == S_LIMIT) begin
       tau_held      <= tau_sat;
       amp_los_held  <= amp_los_sat;
       delay_held    <= delay_sat;
