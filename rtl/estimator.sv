@@ -165,6 +165,8 @@ module estimator (
   logic signed [16:0] residual;
   logic signed [32:0] model_partial;
   logic signed [32:0] slope_partial;
+  logic signed [33:0] residual_sum;
+  logic signed [32:0] slope_sum;
 
   // tap schedule
   logic       tap_model;
@@ -246,9 +248,16 @@ module estimator (
   logic [1:0]         issue_kind;
   logic [1:0]         next_kind;
   logic [2:0]         issue_column;
-  logic signed [31:0] normalize_in;
+  logic signed [31:0] held_value;
+  logic signed [15:0] held_normalized_mantissa;
+  logic signed [5:0]  held_normalized_exponent;
   logic signed [15:0] normalize_mantissa;
   logic signed [5:0]  normalize_exponent;
+  logic signed [31:0] divisor_value;
+  logic signed [15:0] divisor_mantissa;
+  logic signed [5:0]  divisor_exponent;
+  logic signed [15:0] divisor_normalized_mantissa;
+  logic signed [5:0]  divisor_normalized_exponent;
   logic signed [15:0] held_mantissa;
   logic signed [5:0]  held_exponent;
   logic signed [15:0] raw_mantissa [1:3];
@@ -265,7 +274,6 @@ module estimator (
   logic [4:1]         use_step;
   logic               next_held;
   logic               next_recip;
-  logic signed [31:0] normalize_value;
   logic               narrow_high;
   logic signed [16:0] narrow_rounded;
   logic signed [15:0] narrow_mantissa;
@@ -662,13 +670,17 @@ module estimator (
       model_partial <= a_sum[32:0];
     end
     if ((state == S_TAP) && (a_operation_stage[1] == A_RESIDUAL)) begin
-      residual   <= saturate17(a_sum >>> 14);
-      grad_tau   <= saturate17(34'(b_sum) >>> 9);
-      grad_delay <= saturate17(34'(slope_partial) >>> 9);
+      residual_sum <= a_sum;
+      slope_sum    <= b_sum;
+      grad_delay   <= saturate17(34'(slope_partial) >>> 9);
       grad_los   <= 17'(value_los);
       grad_refl  <= 17'(value_refl);
     end
   end
+
+  // the last two sums are registered whole and saturated on the way into the operands
+  assign residual = saturate17(residual_sum >>> 14);
+  assign grad_tau = saturate17(34'(slope_sum) >>> 9);
 
   // mac a: model and normal equations while accumulating, every solve product
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -957,33 +969,44 @@ module estimator (
         7'd7: diagonal_compare = four;
         7'd10: diagonal_compare = four;
         7'd12: begin diagonal_compare = 1'b1; pivot_test = 1'b1; end
-        7'd17: begin capture = 1'b1; pivot_test = 1'b1; end
-        7'd35: begin capture = four; pivot_test = four; end
-        7'd52: begin capture = four; pivot_test = four; end
+        7'd17: pivot_test = 1'b1;
+        7'd18: capture = 1'b1;
+        7'd35: pivot_test = four;
+        7'd36: capture = four;
+        7'd52: pivot_test = four;
+        7'd53: capture = four;
         default: begin
         end
       endcase
     end
   end
 
-  // the ring turns every solve cycle, so each source is taken one position earlier and registered
-  always_comb begin
-    normalize_in = ring[9];
-    if ((state == S_TAP) && (cycle == 4'd7)) begin
-      normalize_in = ring[2];
-    end else if ((solve_count == 7'd16) || (solve_count == 7'd34) || (solve_count == 7'd51)) begin
-      normalize_in = ring[0];
-    end
-  end
-
+  // The ring turns every solve cycle, so the held operand is taken two positions before the issue and
+  // normalized in a stage of its own. The pivot for the reciprocal is its fresh sum at the head, or
+  // for the first pivot the diagonal one position on before the solve starts.
   always_ff @(posedge gclk) begin
-    normalize_value <= normalize_in;
+    held_value               <= ring[8];
+    held_normalized_mantissa <= normalize_mantissa;
+    held_normalized_exponent <= normalize_exponent;
+    if ((state == S_TAP) && (cycle == 4'd6)) begin
+      divisor_value <= ring[1];
+    end else begin
+      divisor_value <= ring[0];
+    end
+    divisor_mantissa <= divisor_normalized_mantissa;
+    divisor_exponent <= divisor_normalized_exponent;
   end
 
   est_normalize u_normalize (
-    .value    (normalize_value),
+    .value    (held_value),
     .mantissa (normalize_mantissa),
     .exponent (normalize_exponent)
+  );
+
+  est_normalize u_normalize_divisor (
+    .value    (divisor_value),
+    .mantissa (divisor_normalized_mantissa),
+    .exponent (divisor_normalized_exponent)
   );
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -1005,8 +1028,8 @@ module estimator (
   // operands of the solve
   always_ff @(posedge gclk) begin
     if (normalize_load) begin
-      held_mantissa <= normalize_mantissa;
-      held_exponent <= normalize_exponent;
+      held_mantissa <= held_normalized_mantissa;
+      held_exponent <= held_normalized_exponent;
     end
     if ((issue_kind == K_PIVOT) && (issue_column != 3'd4)) begin
       raw_mantissa[issue_column[1:0]] <= held_mantissa;
@@ -1079,7 +1102,7 @@ module estimator (
     .clk      (gclk),
     .rst_n    (rst_n),
     .start    (capture),
-    .divisor  (normalize_mantissa),
+    .divisor  (divisor_mantissa),
     .done     (recip_done),
     .quotient (recip_quotient)
   );
@@ -1087,7 +1110,7 @@ module estimator (
   // reciprocal of m 2^e is q 2^(19-e) in ring units
   always_ff @(posedge gclk) begin
     if (capture) begin
-      recip_pending_exponent <= 7'sd19 - 7'(normalize_exponent);
+      recip_pending_exponent <= 7'sd19 - 7'(divisor_exponent);
     end
     if (recip_done) begin
       recip_mantissa <= recip_quotient;
