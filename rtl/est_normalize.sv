@@ -1,4 +1,5 @@
 module est_normalize (
+  input  logic               clk,
   input  logic signed [31:0] value,
   output logic signed [15:0] mantissa,
   output logic signed [5:0]  exponent
@@ -6,6 +7,8 @@ module est_normalize (
 
   logic [31:0]        flipped;
   logic [4:0]         lead;
+  logic signed [31:0] value_held;
+  logic [4:0]         lead_held;
   logic signed [31:0] shifted;
   logic signed [16:0] upper;
   logic signed [16:0] rounded;
@@ -21,12 +24,17 @@ module est_normalize (
     end
   end
 
-  // value is about mantissa * 2^exponent, mantissa rounded to nearest
+  always_ff @(posedge clk) begin
+    value_held <= value;
+    lead_held  <= lead;
+  end
+
+  // value is about mantissa * 2^exponent, mantissa rounded to nearest, a cycle later
   always_comb begin
-    shifted  = value <<< lead;
+    shifted  = value_held <<< lead_held;
     upper    = 17'(shifted >>> 15);
     rounded  = (upper >>> 1) + $signed({16'd0, upper[0]});
-    exponent = 6'sd16 - 6'(lead);
+    exponent = 6'sd16 - 6'(lead_held);
     if (rounded[16] != rounded[15]) begin
       mantissa = 16'sh7fff;
     end else begin

@@ -970,40 +970,38 @@ module estimator (
         7'd10: diagonal_compare = four;
         7'd12: begin diagonal_compare = 1'b1; pivot_test = 1'b1; end
         7'd17: pivot_test = 1'b1;
-        7'd18: capture = 1'b1;
+        7'd19: capture = 1'b1;
         7'd35: pivot_test = four;
-        7'd36: capture = four;
+        7'd37: capture = four;
         7'd52: pivot_test = four;
-        7'd53: capture = four;
+        7'd54: capture = four;
         default: begin
         end
       endcase
     end
   end
 
-  // The ring turns every solve cycle, so the held operand is taken two positions before the issue and
-  // normalized in a stage of its own. The pivot for the reciprocal is its fresh sum at the head, or
-  // for the first pivot the diagonal one position on before the solve starts.
+  // The ring turns every solve cycle, so the held operand is taken three positions before the issue
+  // and normalized over two stages. The pivot for the reciprocal is taken as its fresh sum passes the
+  // head, and the first pivot's diagonal passes it three cycles before the solve starts.
   always_ff @(posedge gclk) begin
-    held_value               <= ring[8];
+    held_value               <= ring[7];
     held_normalized_mantissa <= normalize_mantissa;
     held_normalized_exponent <= normalize_exponent;
-    if ((state == S_TAP) && (cycle == 4'd6)) begin
-      divisor_value <= ring[1];
-    end else begin
-      divisor_value <= ring[0];
-    end
-    divisor_mantissa <= divisor_normalized_mantissa;
-    divisor_exponent <= divisor_normalized_exponent;
+    divisor_value            <= ring[0];
+    divisor_mantissa         <= divisor_normalized_mantissa;
+    divisor_exponent         <= divisor_normalized_exponent;
   end
 
   est_normalize u_normalize (
+    .clk      (gclk),
     .value    (held_value),
     .mantissa (normalize_mantissa),
     .exponent (normalize_exponent)
   );
 
   est_normalize u_normalize_divisor (
+    .clk      (gclk),
     .value    (divisor_value),
     .mantissa (divisor_normalized_mantissa),
     .exponent (divisor_normalized_exponent)
