@@ -10,36 +10,36 @@ module est_reciprocal (
   logic        busy;
   logic [15:0] remainder;
   logic [15:0] divisor_held;
+  logic [17:0] divisor_triple;
   logic [13:0] partial;
   logic [2:0]  count;
-  logic [16:0] trial_first;
-  logic [16:0] trial_second;
-  logic [15:0] remainder_first;
-  logic [15:0] remainder_second;
-  logic        bit_first;
-  logic        bit_second;
+  logic [17:0] trial;
+  logic [18:0] less_single;
+  logic [18:0] less_double;
+  logic [18:0] less_triple;
+  logic [1:0]  digit;
 
-  // two restoring steps a cycle, dividend 2^29 - 1
+  // two quotient bits a cycle, from the remainder against one, two and three divisors side by side;
+  // dividend 2^29 - 1
   always_comb begin
-    trial_first = {remainder, 1'b1};
-    bit_first   = (trial_first >= {1'b0, divisor_held});
-    if (bit_first) begin
-      remainder_first = 16'(trial_first - {1'b0, divisor_held});
+    trial       = {remainder, 2'b11};
+    less_single = {1'b0, trial} - {3'b000, divisor_held};
+    less_double = {1'b0, trial} - {2'b00, divisor_held, 1'b0};
+    less_triple = {1'b0, trial} - {1'b0, divisor_triple};
+    if (!less_triple[18]) begin
+      digit = 2'd3;
+    end else if (!less_double[18]) begin
+      digit = 2'd2;
+    end else if (!less_single[18]) begin
+      digit = 2'd1;
     end else begin
-      remainder_first = trial_first[15:0];
-    end
-    trial_second = {remainder_first, 1'b1};
-    bit_second   = (trial_second >= {1'b0, divisor_held});
-    if (bit_second) begin
-      remainder_second = 16'(trial_second - {1'b0, divisor_held});
-    end else begin
-      remainder_second = trial_second[15:0];
+      digit = 2'd0;
     end
   end
 
   // the last pair of bits goes straight to the caller, which saves a cycle on the solve's critical path
   assign done     = busy && (count == 3'd7);
-  assign quotient = {partial, bit_first, bit_second};
+  assign quotient = {partial, digit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,12 +60,18 @@ module est_reciprocal (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder    <= 16'h1fff;
-      divisor_held <= divisor;
-      partial      <= 14'd0;
+      remainder      <= 16'h1fff;
+      divisor_held   <= divisor;
+      divisor_triple <= 18'(divisor) + {1'b0, divisor, 1'b0};
+      partial        <= 14'd0;
     end else if (busy) begin
-      remainder <= remainder_second;
-      partial   <= {partial[11:0], bit_first, bit_second};
+      case (digit)
+        2'd3: remainder <= less_triple[15:0];
+        2'd2: remainder <= less_double[15:0];
+        2'd1: remainder <= less_single[15:0];
+        default: remainder <= trial[15:0];
+      endcase
+      partial <= {partial[11:0], digit};
     end
   end
 

@@ -149,8 +149,12 @@ module estimator (
   logic signed [15:0] interpolation_base;
   logic signed [16:0] interpolation_difference;
   logic [9:0]         interpolation_fraction;
-  logic signed [26:0] interpolation_product;
+  logic signed [21:0] interpolation_first;
+  logic signed [21:0] interpolation_second;
+  logic signed [19:0] interpolation_third;
+  logic signed [15:0] interpolation_base_product;
   logic signed [16:0] interpolation_step;
+  logic signed [15:0] interpolation_base_step;
   logic signed [15:0] interpolated;
   logic signed [15:0] value_los;
   logic signed [15:0] slope_los;
@@ -602,14 +606,19 @@ module estimator (
   assign table_difference = 17'(table_value) - 17'(table_lower);
   assign table_slope      = (table_difference > 17'sd16383) ? 16'sd32767 : (table_difference < -17'sd16384) ? -16'sd32768 : {table_difference[14:0], 1'b0};
 
-  // value = lower + fraction x difference, rounded, so that the model is continuous in its argument
-  assign interpolated = 16'(17'(interpolation_base) + interpolation_step);
-
+  // Value = lower + fraction x difference, rounded, so that the model is continuous in its argument.
+  // The direct path's operands are taken at slot cycle 4 and its value is ready at 7, the reflected
+  // path's at 6 and at cycle 0 of the next slot, over three stages that both paths share.
   always_ff @(posedge gclk) begin
-    interpolation_product <= $signed({1'b0, interpolation_fraction}) * interpolation_difference;
+    interpolation_first        <= $signed({1'b0, interpolation_fraction[3:0]}) * interpolation_difference;
+    interpolation_second       <= $signed({1'b0, interpolation_fraction[7:4]}) * interpolation_difference;
+    interpolation_third        <= $signed({1'b0, interpolation_fraction[9:8]}) * interpolation_difference;
+    interpolation_base_product <= interpolation_base;
+    interpolation_step         <= 17'((27'(interpolation_third) * 27'sd256 + 27'(interpolation_second) * 27'sd16 + 27'(interpolation_first) + 27'sd512) >>> 10);
+    interpolation_base_step    <= interpolation_base_product;
   end
 
-  assign interpolation_step = 17'((interpolation_product + 27'sd512) >>> 10);
+  assign interpolated = 16'(17'(interpolation_base_step) + interpolation_step);
 
   // entries of one tap, used by its model products in the next slot
   always_ff @(posedge gclk) begin
@@ -628,13 +637,15 @@ module estimator (
           table_lower <= table_value;
         end
         4'd6: begin
-          value_los                <= interpolated;
           slope_refl               <= table_slope;
           interpolation_base       <= table_lower;
           interpolation_difference <= table_difference;
           interpolation_fraction   <= fraction_refl;
         end
-        4'd8: begin
+        4'd7: begin
+          value_los <= interpolated;
+        end
+        4'd0: begin
           value_refl <= interpolated;
         end
         default: begin
