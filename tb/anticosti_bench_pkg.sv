@@ -500,6 +500,48 @@ package anticosti_bench_pkg;
       end
     endfunction
 
+    // Fits are served in channel order after the channel last served. The
+    // queue takes a fit result ahead of any lane event, so an updated PROMPT
+    // queued ahead of a FIT was a pending request when the next fit was chosen.
+    static function automatic void check_fit_order(bench_record record);
+      int pending[int];
+      received_packet item;
+      int era_number;
+      int channel;
+      int expected;
+      int checked;
+
+      era_number = -1;
+      expected = -1;
+      checked = 0;
+      foreach (record.received[n]) begin
+        item = record.received[n];
+        if (item.era != era_number) begin
+          era_number = item.era;
+          pending.delete();
+          expected = -1;
+        end
+
+        if (item.packet.kind == PKT_PROMPT && item.packet.prompt.flags[FLAG_UPDATED])
+          pending[int'(item.packet.prompt.channel)] = int'(item.packet.prompt.epoch);
+        if (item.packet.kind != PKT_FIT) continue;
+
+        channel = int'(item.packet.fit.channel);
+        if (expected >= 0) begin
+          checked++;
+          if (channel != expected)
+            bench_log::miss($sformatf("era %0d: FIT of channel %0d at %0t, but channel %0d was the next request after the last fit",
+                                      era_number, channel, item.arrival, expected));
+        end
+        if (pending.exists(channel) && pending[channel] == int'(item.packet.fit.epoch)) pending.delete(channel);
+
+        expected = -1;
+        for (int step = 1; step <= CHANNELS && expected < 0; step++)
+          if (pending.exists((channel + step) % CHANNELS)) expected = (channel + step) % CHANNELS;
+      end
+      $display("fit order checked at %0d fits", checked);
+    endfunction
+
     static function automatic void check_history(bench_record record);
       received_packet reply;
       history_request request;

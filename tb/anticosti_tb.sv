@@ -661,6 +661,7 @@ module anticosti_tb;
       check_marks();
       for (int c = 0; c < CHANNELS; c++) record_check::replay_channel(record, c);
       record_check::check_history(record);
+      record_check::check_fit_order(record);
       foreach (record.received[n]) begin
         if (record.received[n].used) continue;
         case (record.received[n].packet.kind)

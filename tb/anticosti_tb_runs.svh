@@ -120,14 +120,56 @@
       $display("FIGURE fit_cycles_max %0d", status.longest_fit);
       $display("FIGURE est_busy_cycles %0d", status.busy_cycles);
       $display("longest lane round %0d core cycles", status.longest_round);
+      check_status_figures(status, 3, 1, CHANNELS_PER_LANE);
       record.eras[era].final_epoch = 2;
     endtask
+
+    // STATUS figures against the work that the packets show. Each channel of
+    // the busiest lane takes at least 512 cycles of its round, and the
+    // 393 M channel-samples/s target allows a round of one block period. A
+    // fit takes at least 9 cycles per tap and iteration and at most 1,400
+    // cycles. The estimator's busy count covers the fits of the epoch before
+    // the last complete one.
+    function automatic void check_status_figures(status_packet_t status, int epoch_now, int fitted_epoch,
+                                                 int lane_channels);
+      int block_cycles;
+      int iterations_most;
+      int fits;
+      int fit_floor;
+      fit_packet_t fit;
+
+      block_cycles = int'(real'(SAMPLES_PER_BLOCK) * sample_period / core_period);
+      if (int'(status.epoch) != epoch_now)
+        bench_log::miss($sformatf("STATUS epoch %0d, expected epoch %0d in progress", status.epoch, epoch_now));
+      if (int'(status.longest_round) < lane_channels * SAMPLES_PER_BLOCK || int'(status.longest_round) > block_cycles)
+        bench_log::miss($sformatf("STATUS longest lane round %0d, expected %0d to %0d for %0d channels in a lane",
+                                  status.longest_round, lane_channels * SAMPLES_PER_BLOCK, block_cycles, lane_channels));
+
+      iterations_most = 0;
+      fits = 0;
+      fit_floor = 0;
+      foreach (record.received[n]) begin
+        if (record.received[n].era != era || record.received[n].packet.kind != PKT_FIT) continue;
+        fit = record.received[n].packet.fit;
+        if (int'(fit.iterations) > iterations_most) iterations_most = int'(fit.iterations);
+        if (int'(fit.epoch) != fitted_epoch) continue;
+        fits++;
+        fit_floor += 9 * TAPS * int'(fit.iterations);
+      end
+      if (int'(status.longest_fit) < 9 * TAPS * iterations_most || int'(status.longest_fit) > 1400)
+        bench_log::miss($sformatf("STATUS longest fit %0d, expected %0d to 1400 after fits of %0d iterations",
+                                  status.longest_fit, 9 * TAPS * iterations_most, iterations_most));
+      if (int'(status.busy_cycles) < fit_floor || int'(status.busy_cycles) > fits * int'(status.longest_fit))
+        bench_log::miss($sformatf("STATUS estimator busy %0d cycles, expected %0d to %0d for the %0d fits of epoch %0d",
+                                  status.busy_cycles, fit_floor, fits * int'(status.longest_fit), fits, fitted_epoch));
+    endfunction
 
     // databits: data bit edges and a carrier phase step, with a weak epoch
 
     task automatic run_databits();
       modulated_satellite data_l1;
       modulated_satellite data_l2;
+      modulated_satellite data_12;
       int channels[$];
       int first;
       longint boundary;
