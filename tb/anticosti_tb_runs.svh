@@ -671,6 +671,8 @@
       // lengths and types
       bad_then_status(shortened(chan_ctrl_packet(1, 8'h01), 5), 16'h0100, "a short CHAN_CTRL");
       bad_then_status(shortened(chan_ctrl_packet(2, 8'h01), 7), 16'h0100, "a long CHAN_CTRL");
+      // 56 nibbles would wrap a five-bit count onto the 24 of a CODE_PHASE
+      bad_then_status(shortened(code_phase_packet(2, 32'h0, 48'h0), 56), 16'h0100, "a CODE_PHASE of 56 nibbles");
       packet = '{4'h0};
       bad_then_status(packet, 16'h0100, "a single nibble");
       packet = '{4'h2, 4'h0, 4'h0, 4'h1};
@@ -716,8 +718,25 @@
       if (overflow_reports == 0) bench_log::miss("framing: the receive FIFO overflow was never reported");
       expect_errors(16'h0000, "overflow bit cleared by its report");
 
+      // Status replies fill the measurement queue from just before the end of
+      // epoch 0 for about 16 us, so that both PROMPT events of lane 0 wait and
+      // channel 3's dump stops behind channel 0's event. The receive FIFO holds
+      // the 48 entries of the requests that wait.
+      wait_until(block_done_time(epoch_first_block(1) - 1) - 1000.0);
+      after = last_order();
+      repeat (24) send_now(status_req_packet());
       wait_epoch_end(0);
       wait_quiet(400);
+      replies = 0;
+      foreach (record.received[n]) begin
+        if (record.received[n].order <= after || record.received[n].packet.kind != PKT_STATUS) continue;
+        record.received[n].used = 1'b1;
+        replies++;
+        if (record.received[n].packet.status.errors != 0)
+          bench_log::miss($sformatf("framing: STATUS errors %h with the queue full at an epoch end",
+                                    record.received[n].packet.status.errors));
+      end
+      if (replies != 24) bench_log::miss($sformatf("framing: %0d of 24 status requests answered at the epoch end", replies));
       record.eras[era].final_epoch = 0;
     endtask
 
