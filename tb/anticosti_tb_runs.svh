@@ -779,6 +779,9 @@
     task automatic run_reftable();
       int channels[$];
       int first;
+      channel_words_t silent;
+      received_packet weak_prompt;
+      status_packet_t status;
       reference_table_t matched;
       received_packet fit;
       received_packet later;
@@ -792,10 +795,23 @@
       void'(scene[BAND_L2].add(channel_signal[6]));
       void'(scene[BAND_L1].add(channel_signal[12]));
       add_ridge(channel_signal[12]);
-      power_on(24'd1);
+      power_on(24'd0);
       load_reference(triangle_reference());
       channels = '{0, 6, 12};
       start_all(channels, 0.0, first);
+
+      // Channel 13 stays in a CL slot with no code advance, so no tap ever
+      // fills and its prompt is 0. A floor of 0 is taken as 1, which makes
+      // every complete epoch of it weak.
+      silent.band = BAND_L2;
+      silent.code_select = 32'h1;
+      silent.carrier_rate = 32'h0123_4567;
+      silent.code_rate = '0;
+      silent.carrier_phase = '0;
+      silent.code_phase = '0;
+      silent.generator_state = 48'h0200_0000_0000;
+      configure(13, silent);
+      enable(13, BAND_L2);
 
       // channel 0's smoothed shape after epoch 1 becomes the table
       wait_epoch_end(0);
@@ -812,6 +828,11 @@
       wait_fits(2, 3, 100000.0);
       record.eras[era].final_epoch = 2;
 
+      // lane 2 runs two channels and the other lanes one
+      request_status(status, "reftable");
+      if (status.errors != 0) bench_log::miss($sformatf("reftable: STATUS errors %h", status.errors));
+      check_status_figures(status, 3, 1, 2);
+
       fit = find_fit(era, 0, 1);
       if (fit != null && fit.packet.fit.status != FIT_LINE_OF_SIGHT)
         bench_log::miss($sformatf("reftable: a shape equal to the table gave %s", describe_fit(fit.packet.fit)));
@@ -819,6 +840,11 @@
         fit = find_fit(era, 12, e);
         if (fit != null && fit.packet.fit.status != FIT_NONE)
           bench_log::miss($sformatf("reftable: a shape below zero around the prompt gave %s", describe_fit(fit.packet.fit)));
+      end
+      for (int e = 1; e <= 2; e++) begin
+        weak_prompt = find_prompt(era, 13, e);
+        if (weak_prompt == null || weak_prompt.packet.prompt.flags != 8'h02)
+          bench_log::miss($sformatf("reftable: channel 13 with a prompt of 0 is not weak in epoch %0d", e));
       end
       foreach (channels[n]) begin
         fit = find_fit(era, channels[n], 1);
