@@ -530,11 +530,12 @@
       load_reference(triangle_reference());
       start_all(channels, 0.0, first);
 
-      fast_first = epoch_first_block(1) + 4;
+      // Epoch 1 fills the history, so that the partial epoch 2 must leave it as it was
+      fast_first = epoch_first_block(2) + 4;
       record.eras[era].skip_first_block[0] = fast_first;
       record.eras[era].skip_last_block[0] = fast_first + 9;
       record.eras[era].skip_most[0] = 5;
-      record.eras[era].unchecked_sums_epoch[0] = 1;
+      record.eras[era].unchecked_sums_epoch[0] = 2;
       wait_edge(sample0() + longint'(fast_first) * 512);
       sample_period = 20.0;
       wait_edge(sample0() + longint'(fast_first + 6) * 512);
@@ -544,13 +545,56 @@
       expect_errors(16'h0000, "overrun bit reported once");
 
       wait_epoch_end(2);
-      wait_fits(2, 7, 100000.0);
-      record.eras[era].final_epoch = 2;
+      read_channel_history(0);
+      read_channel_history(1);
+      wait_epoch_end(3);
+      wait_fits(3, 7, 100000.0);
+      wait_history_replies();
+      record.eras[era].final_epoch = 3;
       for (int c = 0; c < CHANNELS_PER_LANE; c++) begin
-        prompt = find_prompt(era, c, 1);
+        prompt = find_prompt(era, c, 2);
         if (prompt != null && !prompt.packet.prompt.flags[FLAG_PARTIAL])
-          bench_log::miss($sformatf("overrun: channel %0d epoch 1 is not partial", c));
+          bench_log::miss($sformatf("overrun: channel %0d epoch 2 is not partial", c));
       end
+    endtask
+
+    // Channels 4 and 5 run on set words with no satellite behind them, and
+    // their sums are compared with the model's. Channel 4 starts 29 CM chips
+    // before its register reloads, with bit 3 of the chip count set at every
+    // block start. Channel 5 runs at 1.3 times the nominal code rate, so that
+    // its CL slots do not repeat every 32 delay-line stages. The last code
+    // phase write of each lands in channel 0's dump and waits there.
+    task automatic start_set_channels(int block);
+      channel_words_t words[2];
+      channel_words_t early;
+      realtime dump;
+      int sent;
+
+      words[0].code_select = 32'h0123_4567;
+      words[0].carrier_rate = 32'h0251_7c4e;
+      words[0].code_rate = 32'h1000_0000;
+      words[0].carrier_phase = 32'h1234_5678;
+      words[0].code_phase = 32'h4000_0000;
+      words[0].generator_state = {7'd0, 14'd10200, 27'h5a5_a5a5};
+      words[1].code_select = 32'h0765_4321;
+      words[1].carrier_rate = 32'hfe3a_11c0;
+      words[1].code_rate = 32'h14cc_cccd;
+      words[1].carrier_phase = 32'h9abc_def0;
+      words[1].code_phase = 32'hc000_0000;
+      words[1].generator_state = {6'd0, 1'b1, 14'd300, 27'h765_4321};
+
+      sent = 0;
+      for (int n = 0; n < 2; n++) begin
+        words[n].band = BAND_L2;
+        early = words[n];
+        early.code_phase = ~words[n].code_phase;
+        configure(4 + n, early);
+        dump = block_done_time(block + n) + real'(30 + SAMPLES_PER_BLOCK) * core_period + 150.0;
+        timed_write(code_phase_packet(4 + n, words[n].code_phase, words[n].generator_state), dump, sent);
+      end
+      if (sent != 2) bench_log::miss($sformatf("timemark: %0d of 2 code phase writes landed in a dump", sent));
+      enable(4, BAND_L2);
+      enable(5, BAND_L2);
     endtask
 
     // timemark: stamps at every sample phase, near epoch ends, and lost marks
@@ -570,10 +614,12 @@
       channel_signal[6] = make_satellite(BAND_L2, 1, 7000.0, -700.0, 0.0, 0.9);
       void'(scene[BAND_L1].add(channel_signal[0]));
       void'(scene[BAND_L2].add(channel_signal[6]));
-      power_on(24'd256);
+      // every epoch is weak, so that the channels on set words give sums and no fits
+      power_on(24'hffffff);
       load_reference(triangle_reference());
       channels = '{0, 6};
       start_all(channels, 0.0, first);
+      start_set_channels(first + 1);
 
       // every phase inside a word, at several delays after the edge
       for (int n = 0; n < 16; n++) begin
