@@ -183,10 +183,25 @@
       channel_signal[12] = make_satellite(BAND_L1, 5, 777.0, -2100.0, 0.3, 0.9);
       data_l1 = scene[BAND_L1].add(channel_signal[0]);
       data_l2 = scene[BAND_L2].add(channel_signal[6]);
-      void'(scene[BAND_L1].add(channel_signal[12]));
+      data_12 = scene[BAND_L1].add(channel_signal[12]);
+
+      // Channel 1 runs at 1.3 times the nominal code rate, so that its CL
+      // slots do not repeat every 32 delay-line stages. At the end of epoch 3
+      // the first channels of lanes 0 to 2 are weak, so that channel 18's fit
+      // runs while channels 1, 13 and 19 request theirs, and channel 19 must
+      // follow it.
+      channel_signal[1] = make_satellite(BAND_L2, 4, 9100.0, 400.0, 0.8, 1.0);
+      channel_signal[1].code_rate = 1.3 * channel_signal[1].code_rate;
+      channel_signal[13] = make_satellite(BAND_L1, 2, 880.0, -1300.0, 0.2, 1.0);
+      channel_signal[18] = make_satellite(BAND_L1, 6, 505.0, 1700.0, 0.5, 1.0);
+      channel_signal[19] = make_satellite(BAND_L2, 5, 16200.0, 2600.0, 0.9, 1.0);
+      void'(scene[BAND_L2].add(channel_signal[1]));
+      void'(scene[BAND_L1].add(channel_signal[13]));
+      void'(scene[BAND_L1].add(channel_signal[18]));
+      void'(scene[BAND_L2].add(channel_signal[19]));
       power_on(24'd16384);
       load_reference(triangle_reference());
-      channels = '{0, 6, 12};
+      channels = '{0, 1, 6, 12, 13, 18, 19};
       start_all(channels, 0.03, first);
 
       // a data bit edge and a carrier step at the start of epoch 2, an edge in the middle of epoch 3
@@ -198,19 +213,21 @@
       data_l2.add_step(boundary, -0.2);
       data_l1.add_flip(middle);
       data_l2.add_flip(middle);
+      data_12.add_flip(middle);
 
       wait_epoch_end(2);
       read_channel_history(0);
       read_channel_history(6);
       wait_epoch_end(3);
       read_channel_history(0);
+      read_channel_history(1);
       read_channel_history(6);
       read_channel_history(12);
       wait_history_replies();
       record.eras[era].final_epoch = 3;
 
       foreach (channels[n]) begin
-        if (channels[n] == 12) continue;
+        if (channels[n] != 0 && channels[n] != 6 && channels[n] != 12) continue;
         weak_prompt = find_prompt(era, channels[n], 3);
         if (weak_prompt != null && !weak_prompt.packet.prompt.flags[FLAG_WEAK])
           bench_log::miss($sformatf("databits: channel %0d epoch 3 was meant to be weak: %s", channels[n],
