@@ -127,3 +127,18 @@ driver = "sg13g2_IOPadOut16mA"
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the kit's latch-based clock gate cell, whose latch is its function"
+
+[[coverage.exclude]]
+module = "corr_lane"
+text = ["default: state_next = IDLE"]
+reason = "the sequencer state is only ever assigned one of the named states that the case lists, so its default arm cannot be reached"
+
+[[coverage.exclude]]
+module = "lane_shape"
+text = ["default: state_next = IDLE"]
+reason = "the shape unit state is only ever assigned one of the named states that the case lists, so its default arm cannot be reached"
+
+[[coverage.exclude]]
+module = "estimator"
+text = ["default: begin"]
+reason = "the estimator state is only ever assigned one of the named states that the case lists, so its default arm cannot be reached"

@@ -54,3 +54,13 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the kit's latch-based clock gate cell, whose latch is its function"
+
+[[coverage.exclude]]
+module = "corr_lane"
+text = ["default: state_next = IDLE"]
+reason = "the sequencer state is only ever assigned one of the named states that the case lists, so its default arm cannot be reached"
+
+[[coverage.exclude]]
+module = "lane_shape"
+text = ["default: state_next = IDLE"]
+reason = "the shape unit state is only ever assigned one of the named states that the case lists, so its default arm cannot be reached"

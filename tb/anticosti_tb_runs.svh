@@ -580,7 +580,7 @@
     // before its register reloads, with bit 3 of the chip count set at every
     // block start. Channel 5 runs at 1.3 times the nominal code rate, so that
     // its CL slots do not repeat every 32 delay-line stages. The last code
-    // phase write of each lands in channel 0's dump and waits there.
+    // phase write of each is timed for channel 0's dump, where it waits.
     task automatic start_set_channels(int block);
       channel_words_t words[2];
       channel_words_t early;
@@ -609,7 +609,7 @@
         dump = block_done_time(block + n) + real'(30 + SAMPLES_PER_BLOCK) * core_period + 150.0;
         timed_write(code_phase_packet(4 + n, words[n].code_phase, words[n].generator_state), dump, sent);
       end
-      if (sent != 2) bench_log::miss($sformatf("timemark: %0d of 2 code phase writes landed in a dump", sent));
+      if (sent != 2) bench_log::miss($sformatf("timemark: %0d of 2 code phase writes sent in time for a dump", sent));
       enable(4, BAND_L2);
       enable(5, BAND_L2);
     endtask
