@@ -137,8 +137,3 @@ reason = "the sequencer state is only ever assigned one of the named states that
 module = "lane_shape"
 text = ["default: state_next = IDLE"]
 reason = "the shape unit state is only ever assigned one of the named states that the case lists, so its default arm cannot be reached"
-
-[[coverage.exclude]]
-module = "estimator"
-text = ["default: begin"]
-reason = "the estimator state is only ever assigned one of the named states that the case lists, so its default arm cannot be reached"
