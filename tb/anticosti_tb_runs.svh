@@ -120,14 +120,56 @@
       $display("FIGURE fit_cycles_max %0d", status.longest_fit);
       $display("FIGURE est_busy_cycles %0d", status.busy_cycles);
       $display("longest lane round %0d core cycles", status.longest_round);
+      check_status_figures(status, 3, 1, CHANNELS_PER_LANE);
       record.eras[era].final_epoch = 2;
     endtask
+
+    // STATUS figures against the work that the packets show. Each channel of
+    // the busiest lane takes at least 512 cycles of its round, and the
+    // 393 M channel-samples/s target allows a round of one block period. A
+    // fit takes at least 9 cycles per tap and iteration and at most 1,400
+    // cycles. The estimator's busy count covers the fits of the epoch before
+    // the last complete one.
+    function automatic void check_status_figures(status_packet_t status, int epoch_now, int fitted_epoch,
+                                                 int lane_channels);
+      int block_cycles;
+      int iterations_most;
+      int fits;
+      int fit_floor;
+      fit_packet_t fit;
+
+      block_cycles = int'(real'(SAMPLES_PER_BLOCK) * sample_period / core_period);
+      if (int'(status.epoch) != epoch_now)
+        bench_log::miss($sformatf("STATUS epoch %0d, expected epoch %0d in progress", status.epoch, epoch_now));
+      if (int'(status.longest_round) < lane_channels * SAMPLES_PER_BLOCK || int'(status.longest_round) > block_cycles)
+        bench_log::miss($sformatf("STATUS longest lane round %0d, expected %0d to %0d for %0d channels in a lane",
+                                  status.longest_round, lane_channels * SAMPLES_PER_BLOCK, block_cycles, lane_channels));
+
+      iterations_most = 0;
+      fits = 0;
+      fit_floor = 0;
+      foreach (record.received[n]) begin
+        if (record.received[n].era != era || record.received[n].packet.kind != PKT_FIT) continue;
+        fit = record.received[n].packet.fit;
+        if (int'(fit.iterations) > iterations_most) iterations_most = int'(fit.iterations);
+        if (int'(fit.epoch) != fitted_epoch) continue;
+        fits++;
+        fit_floor += 9 * TAPS * int'(fit.iterations);
+      end
+      if (int'(status.longest_fit) < 9 * TAPS * iterations_most || int'(status.longest_fit) > 1400)
+        bench_log::miss($sformatf("STATUS longest fit %0d, expected %0d to 1400 after fits of %0d iterations",
+                                  status.longest_fit, 9 * TAPS * iterations_most, iterations_most));
+      if (int'(status.busy_cycles) < fit_floor || int'(status.busy_cycles) > fits * int'(status.longest_fit))
+        bench_log::miss($sformatf("STATUS estimator busy %0d cycles, expected %0d to %0d for the %0d fits of epoch %0d",
+                                  status.busy_cycles, fit_floor, fits * int'(status.longest_fit), fits, fitted_epoch));
+    endfunction
 
     // databits: data bit edges and a carrier phase step, with a weak epoch
 
     task automatic run_databits();
       modulated_satellite data_l1;
       modulated_satellite data_l2;
+      modulated_satellite data_12;
       int channels[$];
       int first;
       longint boundary;
@@ -141,10 +183,25 @@
       channel_signal[12] = make_satellite(BAND_L1, 5, 777.0, -2100.0, 0.3, 0.9);
       data_l1 = scene[BAND_L1].add(channel_signal[0]);
       data_l2 = scene[BAND_L2].add(channel_signal[6]);
-      void'(scene[BAND_L1].add(channel_signal[12]));
+      data_12 = scene[BAND_L1].add(channel_signal[12]);
+
+      // Channel 1 runs at 1.3 times the nominal code rate, so that its CL
+      // slots do not repeat every 32 delay-line stages. At the end of epoch 3
+      // the first channels of lanes 0 to 2 are weak, so that channel 18's fit
+      // runs while channels 1, 13 and 19 request theirs, and channel 19 must
+      // follow it.
+      channel_signal[1] = make_satellite(BAND_L2, 4, 9100.0, 400.0, 0.8, 1.0);
+      channel_signal[1].code_rate = 1.3 * channel_signal[1].code_rate;
+      channel_signal[13] = make_satellite(BAND_L1, 2, 880.0, -1300.0, 0.2, 1.0);
+      channel_signal[18] = make_satellite(BAND_L1, 6, 505.0, 1700.0, 0.5, 1.0);
+      channel_signal[19] = make_satellite(BAND_L2, 5, 16200.0, 2600.0, 0.9, 1.0);
+      void'(scene[BAND_L2].add(channel_signal[1]));
+      void'(scene[BAND_L1].add(channel_signal[13]));
+      void'(scene[BAND_L1].add(channel_signal[18]));
+      void'(scene[BAND_L2].add(channel_signal[19]));
       power_on(24'd16384);
       load_reference(triangle_reference());
-      channels = '{0, 6, 12};
+      channels = '{0, 1, 6, 12, 13, 18, 19};
       start_all(channels, 0.03, first);
 
       // a data bit edge and a carrier step at the start of epoch 2, an edge in the middle of epoch 3
@@ -156,19 +213,21 @@
       data_l2.add_step(boundary, -0.2);
       data_l1.add_flip(middle);
       data_l2.add_flip(middle);
+      data_12.add_flip(middle);
 
       wait_epoch_end(2);
       read_channel_history(0);
       read_channel_history(6);
       wait_epoch_end(3);
       read_channel_history(0);
+      read_channel_history(1);
       read_channel_history(6);
       read_channel_history(12);
       wait_history_replies();
       record.eras[era].final_epoch = 3;
 
       foreach (channels[n]) begin
-        if (channels[n] == 12) continue;
+        if (channels[n] != 0 && channels[n] != 6 && channels[n] != 12) continue;
         weak_prompt = find_prompt(era, channels[n], 3);
         if (weak_prompt != null && !weak_prompt.packet.prompt.flags[FLAG_WEAK])
           bench_log::miss($sformatf("databits: channel %0d epoch 3 was meant to be weak: %s", channels[n],
@@ -488,11 +547,12 @@
       load_reference(triangle_reference());
       start_all(channels, 0.0, first);
 
-      fast_first = epoch_first_block(1) + 4;
+      // Epoch 1 fills the history, so that the partial epoch 2 must leave it as it was
+      fast_first = epoch_first_block(2) + 4;
       record.eras[era].skip_first_block[0] = fast_first;
       record.eras[era].skip_last_block[0] = fast_first + 9;
       record.eras[era].skip_most[0] = 5;
-      record.eras[era].unchecked_sums_epoch[0] = 1;
+      record.eras[era].unchecked_sums_epoch[0] = 2;
       wait_edge(sample0() + longint'(fast_first) * 512);
       sample_period = 20.0;
       wait_edge(sample0() + longint'(fast_first + 6) * 512);
@@ -502,13 +562,56 @@
       expect_errors(16'h0000, "overrun bit reported once");
 
       wait_epoch_end(2);
-      wait_fits(2, 7, 100000.0);
-      record.eras[era].final_epoch = 2;
+      read_channel_history(0);
+      read_channel_history(1);
+      wait_epoch_end(3);
+      wait_fits(3, 7, 100000.0);
+      wait_history_replies();
+      record.eras[era].final_epoch = 3;
       for (int c = 0; c < CHANNELS_PER_LANE; c++) begin
-        prompt = find_prompt(era, c, 1);
+        prompt = find_prompt(era, c, 2);
         if (prompt != null && !prompt.packet.prompt.flags[FLAG_PARTIAL])
-          bench_log::miss($sformatf("overrun: channel %0d epoch 1 is not partial", c));
+          bench_log::miss($sformatf("overrun: channel %0d epoch 2 is not partial", c));
       end
+    endtask
+
+    // Channels 4 and 5 run on set words with no satellite behind them, and
+    // their sums are compared with the model's. Channel 4 starts 29 CM chips
+    // before its register reloads, with bit 3 of the chip count set at every
+    // block start. Channel 5 runs at 1.3 times the nominal code rate, so that
+    // its CL slots do not repeat every 32 delay-line stages. The last code
+    // phase write of each is timed for channel 0's dump, where it waits.
+    task automatic start_set_channels(int block);
+      channel_words_t words[2];
+      channel_words_t early;
+      realtime dump;
+      int sent;
+
+      words[0].code_select = 32'h0123_4567;
+      words[0].carrier_rate = 32'h0251_7c4e;
+      words[0].code_rate = 32'h1000_0000;
+      words[0].carrier_phase = 32'h1234_5678;
+      words[0].code_phase = 32'h4000_0000;
+      words[0].generator_state = {7'd0, 14'd10200, 27'h5a5_a5a5};
+      words[1].code_select = 32'h0765_4321;
+      words[1].carrier_rate = 32'hfe3a_11c0;
+      words[1].code_rate = 32'h14cc_cccd;
+      words[1].carrier_phase = 32'h9abc_def0;
+      words[1].code_phase = 32'hc000_0000;
+      words[1].generator_state = {6'd0, 1'b1, 14'd300, 27'h765_4321};
+
+      sent = 0;
+      for (int n = 0; n < 2; n++) begin
+        words[n].band = BAND_L2;
+        early = words[n];
+        early.code_phase = ~words[n].code_phase;
+        configure(4 + n, early);
+        dump = block_done_time(block + n) + real'(30 + SAMPLES_PER_BLOCK) * core_period + 150.0;
+        timed_write(code_phase_packet(4 + n, words[n].code_phase, words[n].generator_state), dump, sent);
+      end
+      if (sent != 2) bench_log::miss($sformatf("timemark: %0d of 2 code phase writes sent in time for a dump", sent));
+      enable(4, BAND_L2);
+      enable(5, BAND_L2);
     endtask
 
     // timemark: stamps at every sample phase, near epoch ends, and lost marks
@@ -528,10 +631,12 @@
       channel_signal[6] = make_satellite(BAND_L2, 1, 7000.0, -700.0, 0.0, 0.9);
       void'(scene[BAND_L1].add(channel_signal[0]));
       void'(scene[BAND_L2].add(channel_signal[6]));
-      power_on(24'd256);
+      // every epoch is weak, so that the channels on set words give sums and no fits
+      power_on(24'hffffff);
       load_reference(triangle_reference());
       channels = '{0, 6};
       start_all(channels, 0.0, first);
+      start_set_channels(first + 1);
 
       // every phase inside a word, at several delays after the edge
       for (int n = 0; n < 16; n++) begin
@@ -629,6 +734,8 @@
       // lengths and types
       bad_then_status(shortened(chan_ctrl_packet(1, 8'h01), 5), 16'h0100, "a short CHAN_CTRL");
       bad_then_status(shortened(chan_ctrl_packet(2, 8'h01), 7), 16'h0100, "a long CHAN_CTRL");
+      // 56 nibbles would wrap a five-bit count onto the 24 of a CODE_PHASE
+      bad_then_status(shortened(code_phase_packet(2, 32'h0, 48'h0), 56), 16'h0100, "a CODE_PHASE of 56 nibbles");
       packet = '{4'h0};
       bad_then_status(packet, 16'h0100, "a single nibble");
       packet = '{4'h2, 4'h0, 4'h0, 4'h1};
@@ -674,8 +781,25 @@
       if (overflow_reports == 0) bench_log::miss("framing: the receive FIFO overflow was never reported");
       expect_errors(16'h0000, "overflow bit cleared by its report");
 
+      // Status replies fill the measurement queue from just before the end of
+      // epoch 0 for about 16 us, so that both PROMPT events of lane 0 wait and
+      // channel 3's dump stops behind channel 0's event. The receive FIFO holds
+      // the 48 entries of the requests that wait.
+      wait_until(block_done_time(epoch_first_block(1) - 1) - 1000.0);
+      after = last_order();
+      repeat (24) send_now(status_req_packet());
       wait_epoch_end(0);
       wait_quiet(400);
+      replies = 0;
+      foreach (record.received[n]) begin
+        if (record.received[n].order <= after || record.received[n].packet.kind != PKT_STATUS) continue;
+        record.received[n].used = 1'b1;
+        replies++;
+        if (record.received[n].packet.status.errors != 0)
+          bench_log::miss($sformatf("framing: STATUS errors %h with the queue full at an epoch end",
+                                    record.received[n].packet.status.errors));
+      end
+      if (replies != 24) bench_log::miss($sformatf("framing: %0d of 24 status requests answered at the epoch end", replies));
       record.eras[era].final_epoch = 0;
     endtask
 
@@ -718,6 +842,9 @@
     task automatic run_reftable();
       int channels[$];
       int first;
+      channel_words_t silent;
+      received_packet weak_prompt;
+      status_packet_t status;
       reference_table_t matched;
       received_packet fit;
       received_packet later;
@@ -731,10 +858,23 @@
       void'(scene[BAND_L2].add(channel_signal[6]));
       void'(scene[BAND_L1].add(channel_signal[12]));
       add_ridge(channel_signal[12]);
-      power_on(24'd1);
+      power_on(24'd0);
       load_reference(triangle_reference());
       channels = '{0, 6, 12};
       start_all(channels, 0.0, first);
+
+      // Channel 13 stays in a CL slot with no code advance, so no tap ever
+      // fills and its prompt is 0. A floor of 0 is taken as 1, which makes
+      // every complete epoch of it weak.
+      silent.band = BAND_L2;
+      silent.code_select = 32'h1;
+      silent.carrier_rate = 32'h0123_4567;
+      silent.code_rate = '0;
+      silent.carrier_phase = '0;
+      silent.code_phase = '0;
+      silent.generator_state = 48'h0200_0000_0000;
+      configure(13, silent);
+      enable(13, BAND_L2);
 
       // channel 0's smoothed shape after epoch 1 becomes the table
       wait_epoch_end(0);
@@ -751,6 +891,11 @@
       wait_fits(2, 3, 100000.0);
       record.eras[era].final_epoch = 2;
 
+      // lane 2 runs two channels and the other lanes one
+      request_status(status, "reftable");
+      if (status.errors != 0) bench_log::miss($sformatf("reftable: STATUS errors %h", status.errors));
+      check_status_figures(status, 3, 1, 2);
+
       fit = find_fit(era, 0, 1);
       if (fit != null && fit.packet.fit.status != FIT_LINE_OF_SIGHT)
         bench_log::miss($sformatf("reftable: a shape equal to the table gave %s", describe_fit(fit.packet.fit)));
@@ -758,6 +903,11 @@
         fit = find_fit(era, 12, e);
         if (fit != null && fit.packet.fit.status != FIT_NONE)
           bench_log::miss($sformatf("reftable: a shape below zero around the prompt gave %s", describe_fit(fit.packet.fit)));
+      end
+      for (int e = 1; e <= 2; e++) begin
+        weak_prompt = find_prompt(era, 13, e);
+        if (weak_prompt == null || weak_prompt.packet.prompt.flags != 8'h02)
+          bench_log::miss($sformatf("reftable: channel 13 with a prompt of 0 is not weak in epoch %0d", e));
       end
       foreach (channels[n]) begin
         fit = find_fit(era, channels[n], 1);
