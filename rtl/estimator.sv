@@ -85,8 +85,8 @@ module estimator (
     S_SOLVE,
     S_STEP,
     S_SUM,
-    S_LIMIT,
     S_UPDATE,
+    S_ROUND,
     S_FINISH
   } state_t;
 
@@ -252,12 +252,10 @@ module estimator (
   logic [1:0]         issue_kind;
   logic [1:0]         next_kind;
   logic [2:0]         issue_column;
-  logic signed [31:0] held_value;
   logic signed [15:0] held_normalized_mantissa;
   logic signed [5:0]  held_normalized_exponent;
   logic signed [15:0] normalize_mantissa;
   logic signed [5:0]  normalize_exponent;
-  logic signed [31:0] divisor_value;
   logic signed [15:0] divisor_mantissa;
   logic signed [5:0]  divisor_exponent;
   logic signed [15:0] divisor_normalized_mantissa;
@@ -294,24 +292,16 @@ module estimator (
   logic signed [6:0]  recip_exponent;
 
   // update
-  logic signed [25:0] tau_next;
-  logic signed [23:0] amp_los_next;
-  logic signed [25:0] delay_next;
-  logic signed [23:0] amp_refl_next;
   logic signed [19:0] tau_sat;
   logic signed [16:0] amp_los_sat;
   logic signed [19:0] delay_sat;
   logic signed [16:0] amp_refl_sat;
   logic               converged;
   logic               reflection_lost;
-  logic signed [24:0] step_tau;
-  logic signed [22:0] step_los;
-  logic signed [24:0] step_delay;
-  logic signed [22:0] step_refl;
-  logic signed [19:0] tau_held;
-  logic signed [16:0] amp_los_held;
-  logic signed [19:0] delay_held;
-  logic signed [16:0] amp_refl_held;
+  logic signed [25:0] update_tau;
+  logic signed [23:0] update_los;
+  logic signed [25:0] update_delay;
+  logic signed [23:0] update_refl;
 
   // statistics
   logic [15:0] fit_count;
@@ -436,10 +426,6 @@ module estimator (
         end
 
         S_SUM: begin
-          state <= S_LIMIT;
-        end
-
-        S_LIMIT: begin
           state <= S_UPDATE;
         end
 
@@ -450,24 +436,28 @@ module estimator (
               four   <= 1'b0;
               status <= 2'd1;
               if (iteration == 3'd4) begin
-                state <= S_FINISH;
+                state <= S_ROUND;
               end
             end else begin
               status <= 2'd2;
-              state  <= S_FINISH;
+              state  <= S_ROUND;
             end
           end else if (four && reflection_lost) begin
             four   <= 1'b0;
             status <= 2'd1;
             if (iteration == 3'd4) begin
-              state <= S_FINISH;
+              state <= S_ROUND;
             end
-          end else if (!four && (amp_los_held <= 17'sd0)) begin
+          end else if (!four && (amp_los_sat <= 17'sd0)) begin
             status <= 2'd2;
-            state  <= S_FINISH;
+            state  <= S_ROUND;
           end else if (converged || (iteration == 3'd4)) begin
-            state <= S_FINISH;
+            state <= S_ROUND;
           end
+        end
+
+        S_ROUND: begin
+          state <= S_FINISH;
         end
 
         S_FINISH: begin
@@ -492,15 +482,15 @@ module estimator (
       amp_refl <= B_START;
     end else if (state == S_UPDATE) begin
       if (!pivot_failed) begin
-        tau     <= tau_held;
-        amp_los <= amp_los_held;
+        tau     <= tau_sat;
+        amp_los <= amp_los_sat;
       end
       if (pivot_failed || reflection_lost || !four) begin
         delay    <= 20'sd0;
         amp_refl <= 17'sd0;
       end else begin
-        delay    <= delay_held;
-        amp_refl <= amp_refl_held;
+        delay    <= delay_sat;
+        amp_refl <= amp_refl_sat;
       end
     end
   end
@@ -992,28 +982,26 @@ module estimator (
     end
   end
 
-  // The ring turns every solve cycle, so the held operand is taken three positions before the issue
-  // and normalized over two stages. The pivot for the reciprocal is taken as its fresh sum passes the
-  // head, and the first pivot's diagonal passes it three cycles before the solve starts.
+  // The ring turns every solve cycle, so the held operand is taken two positions before the issue and
+  // normalized over two stages. The pivot for the reciprocal is taken a position after its fresh sum
+  // leaves the head, and the first pivot's diagonal passes there two cycles before the solve starts.
   always_ff @(posedge gclk) begin
-    held_value               <= ring[7];
     held_normalized_mantissa <= normalize_mantissa;
     held_normalized_exponent <= normalize_exponent;
-    divisor_value            <= ring[0];
     divisor_mantissa         <= divisor_normalized_mantissa;
     divisor_exponent         <= divisor_normalized_exponent;
   end
 
   est_normalize u_normalize (
     .clk      (gclk),
-    .value    (held_value),
+    .value    (ring[8]),
     .mantissa (normalize_mantissa),
     .exponent (normalize_exponent)
   );
 
   est_normalize u_normalize_divisor (
     .clk      (gclk),
-    .value    (divisor_value),
+    .value    (ring[1]),
     .mantissa (divisor_normalized_mantissa),
     .exponent (divisor_normalized_exponent)
   );
@@ -1127,64 +1115,7 @@ module estimator (
     end
   end
 
-  // steps in ring units: x0 and x2 in chips, x1 and x3 plain
-  always_ff @(posedge gclk) begin
-    if (state == S_STEP) begin
-      step_tau   <= 25'((33'(ring[7]) + 33'sd128) >>> 8);
-      step_los   <= 23'((33'(ring[3]) + 33'sd512) >>> 10);
-      step_delay <= 25'((33'(ring[0]) + 33'sd128) >>> 8);
-      step_refl  <= 23'((33'(ring[12]) + 33'sd512) >>> 10);
-      converged  <= (ring[7] < STEP_LIMIT) && (ring[7] > -STEP_LIMIT);
-    end
-  end
-
-  function automatic logic signed [19:0] saturate20(input logic signed [25:0] value);
-    if (value[25:19] != {7{value[19]}}) begin
-      return {value[25], {19{!value[25]}}};
-    end else begin
-      return value[19:0];
-    end
-  endfunction
-
-  // Amplitudes are held within +-4, symmetric so that a product with a table entry or slope stays inside 32 bits.
-  function automatic logic signed [16:0] limit_amplitude(input logic signed [23:0] value);
-    if (value > 24'(AMP_LIMIT)) begin
-      return AMP_LIMIT;
-    end else if (value < -24'(AMP_LIMIT)) begin
-      return -AMP_LIMIT;
-    end else begin
-      return value[16:0];
-    end
-  endfunction
-
-  always_ff @(posedge gclk) begin
-    if (state == S_SUM) begin
-      tau_next      <= 26'(tau) + 26'(step_tau);
-      amp_los_next  <= 24'(amp_los) + 24'(step_los);
-      delay_next    <= 26'(delay) + 26'(step_delay);
-      amp_refl_next <= 24'(amp_refl) + 24'(step_refl);
-    end
-  end
-
-  always_comb begin
-    tau_sat      = saturate20(tau_next);
-    delay_sat    = saturate20(delay_next);
-    amp_los_sat  = limit_amplitude(amp_los_next);
-    amp_refl_sat = limit_amplitude(amp_refl_next);
-  end
-
-  always_ff @(posedge gclk) begin
-    if (state == S_LIMIT) begin
-      tau_held      <= tau_sat;
-      amp_los_held  <= amp_los_sat;
-      delay_held    <= delay_sat;
-      amp_refl_held <= amp_refl_sat;
-    end
-  end
-
-  assign reflection_lost = ((amp_refl_held < B_FLOOR) && (amp_refl_held > -B_FLOOR)) || (delay_held < D_LOW) || (delay_held > D_HIGH);
-
-  // result, held until taken
+  // result rounding
   function automatic logic [15:0] rounded_tau(input logic signed [19:0] value);
     logic signed [20:0] rounded;
     rounded = (21'(value) + 21'sd8) >>> 4;
@@ -1215,24 +1146,74 @@ module estimator (
     end
   endfunction
 
-  always_comb begin
-    res_valid    = (state == S_FINISH);
-    res_chan     = fit_chan;
-    res_epoch    = fit_epoch;
-    res_result   = {2'b00, status, 1'b0, iteration};
-    res_tau      = 16'd0;
-    res_amp_los  = 16'd0;
-    res_delay    = 16'd0;
-    res_amp_refl = 16'd0;
-    if (status != 2'd2) begin
-      res_tau     = rounded_tau(tau);
-      res_amp_los = saturated_amplitude(amp_los);
-    end
-    if (status == 2'd0) begin
-      res_delay    = rounded_delay(delay);
-      res_amp_refl = saturated_amplitude(amp_refl);
+  assign res_valid  = (state == S_FINISH);
+  assign res_chan   = fit_chan;
+  assign res_epoch  = fit_epoch;
+  assign res_result = {2'b00, status, 1'b0, iteration};
+
+  // Steps in ring units (x0 and x2 in chips, x1 and x3 plain), then the parameters after the step,
+  // and at the end the rounded result, which they hold until it is taken.
+  always_ff @(posedge gclk) begin
+    if (state == S_ROUND) begin
+      update_tau   <= 26'd0;
+      update_los   <= 24'd0;
+      update_delay <= 26'd0;
+      update_refl  <= 24'd0;
+      if (status != 2'd2) begin
+        update_tau <= 26'(rounded_tau(tau));
+        update_los <= 24'(saturated_amplitude(amp_los));
+      end
+      if (status == 2'd0) begin
+        update_delay <= 26'(rounded_delay(delay));
+        update_refl  <= 24'(saturated_amplitude(amp_refl));
+      end
+    end else if (state == S_SUM) begin
+      update_tau   <= 26'(tau) + update_tau;
+      update_los   <= 24'(amp_los) + update_los;
+      update_delay <= 26'(delay) + update_delay;
+      update_refl  <= 24'(amp_refl) + update_refl;
+    end else if (state == S_STEP) begin
+      update_tau   <= 26'((33'(ring[7]) + 33'sd128) >>> 8);
+      update_los   <= 24'((33'(ring[3]) + 33'sd512) >>> 10);
+      update_delay <= 26'((33'(ring[0]) + 33'sd128) >>> 8);
+      update_refl  <= 24'((33'(ring[12]) + 33'sd512) >>> 10);
+      converged    <= (ring[7] < STEP_LIMIT) && (ring[7] > -STEP_LIMIT);
     end
   end
+
+  function automatic logic signed [19:0] saturate20(input logic signed [25:0] value);
+    if (value[25:19] != {7{value[19]}}) begin
+      return {value[25], {19{!value[25]}}};
+    end else begin
+      return value[19:0];
+    end
+  endfunction
+
+  // Amplitudes are held within +-4, symmetric so that a product with a table entry or slope stays inside 32 bits.
+  function automatic logic signed [16:0] limit_amplitude(input logic signed [23:0] value);
+    if (value > 24'(AMP_LIMIT)) begin
+      return AMP_LIMIT;
+    end else if (value < -24'(AMP_LIMIT)) begin
+      return -AMP_LIMIT;
+    end else begin
+      return value[16:0];
+    end
+  endfunction
+
+  always_comb begin
+    tau_sat      = saturate20(update_tau);
+    delay_sat    = saturate20(update_delay);
+    amp_los_sat  = limit_amplitude(update_los);
+    amp_refl_sat = limit_amplitude(update_refl);
+  end
+
+  assign reflection_lost = ((amp_refl_sat < B_FLOOR) && (amp_refl_sat > -B_FLOOR)) || (delay_sat < D_LOW) || (delay_sat > D_HIGH);
+
+  // rounded a cycle before the result is offered, so that the queue takes it from flops
+  assign res_tau      = update_tau[15:0];
+  assign res_amp_los  = update_los[15:0];
+  assign res_delay    = update_delay[15:0];
+  assign res_amp_refl = update_refl[15:0];
 
   // statistics
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -1247,7 +1228,7 @@ module estimator (
       end else if (working && (fit_count != 16'hffff)) begin
         fit_count <= fit_count + 16'd1;
       end
-      if ((state == S_UPDATE) && (fit_count >= fit_cycles_max) && (fit_count != 16'hffff)) begin
+      if ((state == S_ROUND) && (fit_count >= fit_cycles_max) && (fit_count != 16'hffff)) begin
         fit_cycles_max <= fit_count + 16'd1;
       end
       if (epoch_tick) begin
