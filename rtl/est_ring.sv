@@ -28,9 +28,9 @@ module est_ring (
     end
   endfunction
 
-  // Each head keeps its full sum and is saturated on the way to the next slot, which keeps the
-  // saturation out of the accumulate loop. Readers of the heads see them saturated.
-  // two rings of seven while accumulating, one ring of fourteen while solving
+  // Two rings of seven while accumulating, one ring of fourteen while solving. Each head keeps its
+  // full sum and is saturated on the way to the next slot, which keeps the saturation out of the
+  // accumulate loop, and readers of the heads see them saturated.
   always_ff @(posedge ring_clock) begin
     first_a <= head_a;
     rest[1] <= saturate32(first_a);
@@ -44,11 +44,12 @@ module est_ring (
   end
 
   always_comb begin
-    for (int k = 0; k < 14; k++) begin
-      slot[k] = rest[k];
-    end
     slot[0] = saturate32(first_a);
     slot[7] = saturate32(first_b);
+    for (int k = 1; k < 7; k++) begin
+      slot[k]     = rest[k];
+      slot[k + 7] = rest[k + 7];
+    end
   end
 
 endmodule

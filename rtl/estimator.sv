@@ -135,8 +135,6 @@ module estimator (
   logic signed [21:0] offset_refl;
   logic signed [13:0] index_los;
   logic signed [13:0] index_refl;
-  logic [9:0]         fraction_los;
-  logic [9:0]         fraction_refl;
   logic signed [13:0] index_read;
   logic               read_issue;
   logic               read_in_range;
@@ -169,8 +167,8 @@ module estimator (
   logic signed [16:0] residual;
   logic signed [32:0] model_partial;
   logic signed [32:0] slope_partial;
-  logic signed [33:0] residual_sum;
-  logic signed [32:0] slope_sum;
+  logic signed [19:0] residual_sum;
+  logic signed [23:0] slope_sum;
 
   // tap schedule
   logic       tap_model;
@@ -270,11 +268,8 @@ module estimator (
   logic signed [5:0]  solve_a_exponent;
   logic signed [15:0] solve_b_mantissa;
   logic signed [6:0]  solve_b_exponent;
-  logic               use_held;
-  logic [3:1]         use_raw;
   logic               use_recip;
   logic [4:1]         use_step;
-  logic               next_held;
   logic               next_recip;
   logic               narrow_high;
   logic signed [16:0] narrow_rounded;
@@ -537,10 +532,8 @@ module estimator (
 
   always_ff @(posedge gclk) begin
     if (state == S_START) begin
-      index_los     <= INDEX_START + 14'(offset_los >>> 10);
-      index_refl    <= INDEX_START + 14'(offset_refl >>> 10);
-      fraction_los  <= offset_los[9:0];
-      fraction_refl <= offset_refl[9:0];
+      index_los  <= INDEX_START + 14'(offset_los >>> 10);
+      index_refl <= INDEX_START + 14'(offset_refl >>> 10);
     end else if ((state == S_TAP) && (cycle == 4'd8)) begin
       index_los  <= index_los + 14'sd8;
       index_refl <= index_refl + 14'sd8;
@@ -621,7 +614,7 @@ module estimator (
           slope_los                <= table_slope;
           interpolation_base       <= table_lower;
           interpolation_difference <= table_difference;
-          interpolation_fraction   <= fraction_los;
+          interpolation_fraction   <= offset_los[9:0];
         end
         4'd5: begin
           table_lower <= table_value;
@@ -630,7 +623,7 @@ module estimator (
           slope_refl               <= table_slope;
           interpolation_base       <= table_lower;
           interpolation_difference <= table_difference;
-          interpolation_fraction   <= fraction_refl;
+          interpolation_fraction   <= offset_refl[9:0];
         end
         4'd7: begin
           value_los <= interpolated;
@@ -671,17 +664,17 @@ module estimator (
       model_partial <= a_sum[32:0];
     end
     if ((state == S_TAP) && (a_operation_stage[1] == A_RESIDUAL)) begin
-      residual_sum <= a_sum;
-      slope_sum    <= b_sum;
+      residual_sum <= a_sum[33:14];
+      slope_sum    <= b_sum[32:9];
       grad_delay   <= saturate17(34'(slope_partial) >>> 9);
       grad_los   <= 17'(value_los);
       grad_refl  <= 17'(value_refl);
     end
   end
 
-  // the last two sums are registered whole and saturated on the way into the operands
-  assign residual = saturate17(residual_sum >>> 14);
-  assign grad_tau = saturate17(34'(slope_sum) >>> 9);
+  // the last two sums are registered shifted and saturated on the way into the operands
+  assign residual = saturate17(34'(residual_sum));
+  assign grad_tau = saturate17(34'(slope_sum));
 
   // mac a: model and normal equations while accumulating, every solve product
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -1034,22 +1027,32 @@ module estimator (
     end
   end
 
-  // source selects registered with the issue, each source gated so that no issue reads zero
-  assign next_held  = (next_kind == K_PIVOT) || (next_kind == K_ABOVE);
+  // The first operand is chosen as its op issues, the pivot row's entry straight from the normalizer
+  // because it reaches the held register only in that cycle. It is zero when no op issues.
+  always_ff @(posedge gclk) begin
+    solve_a_mantissa <= 16'sd0;
+    solve_a_exponent <= 6'sd0;
+    if (next_kind == K_PIVOT) begin
+      solve_a_mantissa <= held_normalized_mantissa;
+      solve_a_exponent <= held_normalized_exponent;
+    end else if (next_kind == K_ABOVE) begin
+      solve_a_mantissa <= held_mantissa;
+      solve_a_exponent <= held_exponent;
+    end else if (next_kind == K_BELOW) begin
+      solve_a_mantissa <= raw_mantissa[slot_row];
+      solve_a_exponent <= raw_exponent[slot_row];
+    end
+  end
+
+  // second operand selects registered with the issue, each source gated so that no issue reads zero
   assign next_recip = (next_kind == K_PIVOT);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      use_held  <= 1'b0;
-      use_raw   <= 3'd0;
       use_recip <= 1'b0;
       use_step  <= 4'd0;
     end else begin
-      use_held  <= next_held;
       use_recip <= next_recip;
-      for (int r = 1; r < 4; r++) begin
-        use_raw[r] <= (next_kind == K_BELOW) && (slot_row == 2'(r));
-      end
       for (int c = 1; c < 5; c++) begin
         use_step[c] <= (next_kind == K_BELOW || next_kind == K_ABOVE) && (slot_column == 3'(c));
       end
@@ -1057,14 +1060,8 @@ module estimator (
   end
 
   always_comb begin
-    solve_a_mantissa = held_mantissa & {16{use_held}};
-    solve_a_exponent = held_exponent & {6{use_held}};
     solve_b_mantissa = recip_mantissa & {16{use_recip}};
     solve_b_exponent = recip_exponent & {7{use_recip}};
-    for (int r = 1; r < 4; r++) begin
-      solve_a_mantissa = solve_a_mantissa | (raw_mantissa[r] & {16{use_raw[r]}});
-      solve_a_exponent = solve_a_exponent | (raw_exponent[r] & {6{use_raw[r]}});
-    end
     for (int c = 1; c < 5; c++) begin
       solve_b_mantissa = solve_b_mantissa | (step_mantissa[c] & {16{use_step[c]}});
       solve_b_exponent = solve_b_exponent | (step_exponent[c] & {7{use_step[c]}});
