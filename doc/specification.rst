@@ -254,12 +254,26 @@ reflected path's relative delay and amplitude, against the reference table in
 fallback are given in the interface, section Estimator.
 
 It has two 16 x 16 multiply-accumulate units. Each multiplier has two pipeline
-stages, and the accumulate loop contains only the adder. A 10 x 17 multiplier
-interpolates between table entries. A 4 x 4 solver with a pivot check follows
-each iteration's accumulation. The arithmetic is fixed bit for bit in the
-interface, section Fit arithmetic. ``u_ref`` has one port,
+stages, and the accumulate loop contains only the adder, because each sum is
+saturated as it moves on from the head of the accumulator ring. A 10 x 17
+multiplier in three stages interpolates between table entries. A 4 x 4
+Gauss-Jordan solver with a pivot check follows each iteration's
+accumulation on the same ring and multipliers. The arithmetic is fixed bit
+for bit in the interface, section Fit arithmetic. ``u_ref`` has one port,
 shared by the fit's reads and ``REF_WRITE``, which waits for a free cycle. The
 estimator's clock gate is open while a fit runs.
+
+Every operation of the solve issues three cycles before its ring entry
+reaches the accumulator, so that its product arrives with the entry. The
+multiplier operands come from registers, two normalizers of two stages each
+turn ring entries into 16-bit mantissas for the operands and for the
+reciprocal, and the reciprocal takes two quotient bits a cycle. The steps of
+a pivot row are written two cycles after their products issue, and in a
+four-parameter solve the row below the third pivot reads them in the very
+next cycle. This loop has no spare cycle, so its two stages set the
+estimator's shortest setup slack. The
+result fields are rounded into flops in the cycle before ``res_valid`` rises,
+so that the measurement queue takes them straight from flops.
 
 Host link
 ~~~~~~~~~
@@ -821,9 +835,9 @@ is tested where it stands, in all four places, by the chip testbench.
 The sign-off command runs the testbench on the RTL and on both netlists, from
 random starts, and measures coverage and mutants. The bench cannot change
 ``TAPS``, so the workload run measures the fit budget at the chosen count
-only. At 28 taps the longest fit was 1,416 cycles over 2,000 random shapes,
-in a simulation of the estimator alone, which is not part of the repository
-and is not repeated by CI. The project's scripts add a scan flush
+only. At 28 taps the longest fit was 1,417 cycles over 2,000 random shapes
+(RTL 494d375), in a simulation of the estimator alone, which is not part of
+the repository and is not repeated by CI. The project's scripts add a scan flush
 simulation through every chain in shift mode, a four-state simulation
 (Icarus) in which no control output is unknown after reset with all SRAMs
 holding X, and flat timing of the chip with both levels' final netlists and
