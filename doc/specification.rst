@@ -261,7 +261,11 @@ Gauss-Jordan solver with a pivot check follows each iteration's
 accumulation on the same ring and multipliers. The arithmetic is fixed bit
 for bit in the interface, section Fit arithmetic. ``u_ref`` has one port,
 shared by the fit's reads and ``REF_WRITE``, which waits for a free cycle. The
-estimator's clock gate is open while a fit runs.
+estimator's main clock gate is open while a fit runs. Register groups that
+load in few cycles (parameters, update, tap sums and Jacobian, table values,
+the solve's held, raw and step operands, the reciprocal and the largest
+diagonal) sit behind clock gates of their own, 25 gates in all with the ring
+and the shape store, because a gate costs less than the hold multiplexers.
 
 Every operation of the solve issues three cycles before its ring entry
 reaches the accumulator, so that its product arrives with the entry. The

@@ -93,6 +93,19 @@ module estimator (
   state_t state;
 
   logic gclk;
+  logic parameter_clock;
+  logic update_clock;
+  logic slope_clock;
+  logic model_clock;
+  logic jacobian_clock;
+  logic diagonal_clock;
+  logic held_clock;
+  logic reciprocal_clock;
+  logic [3:1] raw_clock;
+  logic [4:1] step_clock;
+  logic [5:0] table_enable;
+  logic [5:0] table_clock;
+  logic       shape_value_clock;
   logic gate_enable;
   logic working;
 
@@ -260,10 +273,10 @@ module estimator (
   logic signed [5:0]  divisor_normalized_exponent;
   logic signed [15:0] held_mantissa;
   logic signed [5:0]  held_exponent;
-  logic signed [15:0] raw_mantissa [1:3];
-  logic signed [5:0]  raw_exponent [1:3];
-  logic signed [15:0] step_mantissa [1:4];
-  logic signed [6:0]  step_exponent [1:4];
+  logic [3:1][15:0]   raw_mantissa;
+  logic [3:1][5:0]    raw_exponent;
+  logic [4:1][15:0]   step_mantissa;
+  logic [4:1][6:0]    step_exponent;
   logic signed [15:0] solve_a_mantissa;
   logic signed [5:0]  solve_a_exponent;
   logic signed [15:0] solve_b_mantissa;
@@ -469,13 +482,20 @@ module estimator (
   end
 
   // parameters
-  always_ff @(posedge gclk) begin
+  clock_gate u_parameter_gate (
+    .clk     (core_clk),
+    .enable  (take || (state == S_UPDATE)),
+    .test_en (test_mode),
+    .gclk    (parameter_clock)
+  );
+
+  always_ff @(posedge parameter_clock) begin
     if (take) begin
       tau      <= TAU_START;
       amp_los  <= A_START;
       delay    <= D_START;
       amp_refl <= B_START;
-    end else if (state == S_UPDATE) begin
+    end else begin
       if (!pivot_failed) begin
         tau     <= tau_sat;
         amp_los <= amp_los_sat;
@@ -520,10 +540,15 @@ module estimator (
   end
 
   // tap in use, taken a cycle ahead of its model sum
-  always_ff @(posedge gclk) begin
-    if (a_operation_stage[0] == A_MODEL) begin
-      shape_value <= shape[5'(shape_phase)];
-    end
+  clock_gate u_shape_value_gate (
+    .clk     (core_clk),
+    .enable  (a_operation_stage[0] == A_MODEL),
+    .test_en (test_mode),
+    .gclk    (shape_value_clock)
+  );
+
+  always_ff @(posedge shape_value_clock) begin
+    shape_value <= shape[5'(shape_phase)];
   end
 
   // entry below each path's argument and the fraction past it, the same for every tap
@@ -603,38 +628,52 @@ module estimator (
 
   assign interpolated = 16'(17'(interpolation_base_step) + interpolation_step);
 
-  // entries of one tap, used by its model products in the next slot
-  always_ff @(posedge gclk) begin
+  // entries of one tap, used by its model products in the next slot, each on a gate of its own
+  always_comb begin
+    table_enable = '0;
     if (state == S_TAP) begin
-      case (cycle)
-        4'd3: begin
-          table_lower <= table_value;
-        end
-        4'd4: begin
-          slope_los                <= table_slope;
-          interpolation_base       <= table_lower;
-          interpolation_difference <= table_difference;
-          interpolation_fraction   <= offset_los[9:0];
-        end
-        4'd5: begin
-          table_lower <= table_value;
-        end
-        4'd6: begin
-          slope_refl               <= table_slope;
-          interpolation_base       <= table_lower;
-          interpolation_difference <= table_difference;
-          interpolation_fraction   <= offset_refl[9:0];
-        end
-        4'd7: begin
-          value_los <= interpolated;
-        end
-        4'd0: begin
-          value_refl <= interpolated;
-        end
-        default: begin
-        end
-      endcase
+      table_enable[0] = (cycle == 4'd3) || (cycle == 4'd5);
+      table_enable[1] = (cycle == 4'd4) || (cycle == 4'd6);
+      table_enable[2] = (cycle == 4'd4);
+      table_enable[3] = (cycle == 4'd6);
+      table_enable[4] = (cycle == 4'd7);
+      table_enable[5] = (cycle == 4'd0);
     end
+  end
+
+  for (genvar g = 0; g < 6; g++) begin : g_table
+    clock_gate u_table_gate (
+      .clk     (core_clk),
+      .enable  (table_enable[g]),
+      .test_en (test_mode),
+      .gclk    (table_clock[g])
+    );
+  end
+
+  always_ff @(posedge table_clock[0]) begin
+    table_lower <= table_value;
+  end
+
+  always_ff @(posedge table_clock[1]) begin
+    interpolation_base       <= table_lower;
+    interpolation_difference <= table_difference;
+    interpolation_fraction   <= (cycle == 4'd4) ? offset_los[9:0] : offset_refl[9:0];
+  end
+
+  always_ff @(posedge table_clock[2]) begin
+    slope_los <= table_slope;
+  end
+
+  always_ff @(posedge table_clock[3]) begin
+    slope_refl <= table_slope;
+  end
+
+  always_ff @(posedge table_clock[4]) begin
+    value_los <= interpolated;
+  end
+
+  always_ff @(posedge table_clock[5]) begin
+    value_refl <= interpolated;
   end
 
   // tap schedule, operands registered at the slot cycle given: model products at cycles 0 and 1,
@@ -656,20 +695,42 @@ module estimator (
     end
   endfunction
 
-  always_ff @(posedge gclk) begin
-    if ((state == S_TAP) && (b_operation_stage[1] == B_SLOPE) && (cycle == 4'd3)) begin
-      slope_partial <= b_sum;
-    end
-    if ((state == S_TAP) && (a_operation_stage[1] == A_MODEL)) begin
-      model_partial <= a_sum[32:0];
-    end
-    if ((state == S_TAP) && (a_operation_stage[1] == A_RESIDUAL)) begin
-      residual_sum <= a_sum[33:14];
-      slope_sum    <= b_sum[32:9];
-      grad_delay   <= saturate17(34'(slope_partial) >>> 9);
-      grad_los   <= 17'(value_los);
-      grad_refl  <= 17'(value_refl);
-    end
+  // each group on a clock gate of its own, which saves the hold muxes
+  clock_gate u_slope_gate (
+    .clk     (core_clk),
+    .enable  ((state == S_TAP) && (b_operation_stage[1] == B_SLOPE) && (cycle == 4'd3)),
+    .test_en (test_mode),
+    .gclk    (slope_clock)
+  );
+
+  clock_gate u_model_gate (
+    .clk     (core_clk),
+    .enable  ((state == S_TAP) && (a_operation_stage[1] == A_MODEL)),
+    .test_en (test_mode),
+    .gclk    (model_clock)
+  );
+
+  clock_gate u_jacobian_gate (
+    .clk     (core_clk),
+    .enable  ((state == S_TAP) && (a_operation_stage[1] == A_RESIDUAL)),
+    .test_en (test_mode),
+    .gclk    (jacobian_clock)
+  );
+
+  always_ff @(posedge slope_clock) begin
+    slope_partial <= b_sum;
+  end
+
+  always_ff @(posedge model_clock) begin
+    model_partial <= a_sum[32:0];
+  end
+
+  always_ff @(posedge jacobian_clock) begin
+    residual_sum <= a_sum[33:14];
+    slope_sum    <= b_sum[32:9];
+    grad_delay   <= saturate17(34'(slope_partial) >>> 9);
+    grad_los     <= 17'(value_los);
+    grad_refl    <= 17'(value_refl);
   end
 
   // the last two sums are registered shifted and saturated on the way into the operands
@@ -1009,21 +1070,41 @@ module estimator (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (diagonal_load || (diagonal_compare && (ring[1] > largest_diagonal))) begin
-      largest_diagonal <= ring[1];
-    end
+  clock_gate u_diagonal_gate (
+    .clk     (core_clk),
+    .enable  (diagonal_load || (diagonal_compare && (ring[1] > largest_diagonal))),
+    .test_en (test_mode),
+    .gclk    (diagonal_clock)
+  );
+
+  always_ff @(posedge diagonal_clock) begin
+    largest_diagonal <= ring[1];
   end
 
   // operands of the solve
-  always_ff @(posedge gclk) begin
-    if (normalize_load) begin
-      held_mantissa <= held_normalized_mantissa;
-      held_exponent <= held_normalized_exponent;
-    end
-    if ((issue_kind == K_PIVOT) && (issue_column != 3'd4)) begin
-      raw_mantissa[issue_column[1:0]] <= held_mantissa;
-      raw_exponent[issue_column[1:0]] <= held_exponent;
+  clock_gate u_held_gate (
+    .clk     (core_clk),
+    .enable  (normalize_load),
+    .test_en (test_mode),
+    .gclk    (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_mantissa <= held_normalized_mantissa;
+    held_exponent <= held_normalized_exponent;
+  end
+
+  for (genvar r = 1; r < 4; r++) begin : g_raw
+    clock_gate u_raw_gate (
+      .clk     (core_clk),
+      .enable  ((issue_kind == K_PIVOT) && (issue_column == 3'(r))),
+      .test_en (test_mode),
+      .gclk    (raw_clock[r])
+    );
+
+    always_ff @(posedge raw_clock[r]) begin
+      raw_mantissa[r] <= held_mantissa;
+      raw_exponent[r] <= held_exponent;
     end
   end
 
@@ -1085,10 +1166,17 @@ module estimator (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if ((a_operation_stage[0] == A_WRITE) && (a_target_stage != 3'd0)) begin
-      step_mantissa[a_target_stage] <= narrow_mantissa;
-      step_exponent[a_target_stage] <= narrow_exponent;
+  for (genvar c = 1; c < 5; c++) begin : g_step
+    clock_gate u_step_gate (
+      .clk     (core_clk),
+      .enable  ((a_operation_stage[0] == A_WRITE) && (a_target_stage == 3'(c))),
+      .test_en (test_mode),
+      .gclk    (step_clock[c])
+    );
+
+    always_ff @(posedge step_clock[c]) begin
+      step_mantissa[c] <= narrow_mantissa;
+      step_exponent[c] <= narrow_exponent;
     end
   end
 
@@ -1106,10 +1194,18 @@ module estimator (
     if (capture) begin
       recip_pending_exponent <= 7'sd19 - 7'(divisor_exponent);
     end
-    if (recip_done) begin
-      recip_mantissa <= recip_quotient;
-      recip_exponent <= recip_pending_exponent;
-    end
+  end
+
+  clock_gate u_reciprocal_gate (
+    .clk     (core_clk),
+    .enable  (recip_done),
+    .test_en (test_mode),
+    .gclk    (reciprocal_clock)
+  );
+
+  always_ff @(posedge reciprocal_clock) begin
+    recip_mantissa <= recip_quotient;
+    recip_exponent <= recip_pending_exponent;
   end
 
   // result rounding
@@ -1150,7 +1246,14 @@ module estimator (
 
   // Steps in ring units (x0 and x2 in chips, x1 and x3 plain), then the parameters after the step,
   // and at the end the rounded result, which they hold until it is taken.
-  always_ff @(posedge gclk) begin
+  clock_gate u_update_gate (
+    .clk     (core_clk),
+    .enable  ((state == S_STEP) || (state == S_SUM) || (state == S_ROUND)),
+    .test_en (test_mode),
+    .gclk    (update_clock)
+  );
+
+  always_ff @(posedge update_clock) begin
     if (state == S_ROUND) begin
       update_tau   <= 26'd0;
       update_los   <= 24'd0;
@@ -1169,7 +1272,7 @@ module estimator (
       update_los   <= 24'(amp_los) + update_los;
       update_delay <= 26'(delay) + update_delay;
       update_refl  <= 24'(amp_refl) + update_refl;
-    end else if (state == S_STEP) begin
+    end else begin
       update_tau   <= 26'((33'(ring[7]) + 33'sd128) >>> 8);
       update_los   <= 24'((33'(ring[3]) + 33'sd512) >>> 10);
       update_delay <= 26'((33'(ring[0]) + 33'sd128) >>> 8);
