@@ -85,14 +85,27 @@ module estimator (
     S_SOLVE,
     S_STEP,
     S_SUM,
-    S_LIMIT,
     S_UPDATE,
+    S_ROUND,
     S_FINISH
   } state_t;
 
   state_t state;
 
   logic gclk;
+  logic parameter_clock;
+  logic update_clock;
+  logic slope_clock;
+  logic model_clock;
+  logic jacobian_clock;
+  logic diagonal_clock;
+  logic held_clock;
+  logic reciprocal_clock;
+  logic [3:1] raw_clock;
+  logic [4:1] step_clock;
+  logic [5:0] table_enable;
+  logic [5:0] table_clock;
+  logic       shape_value_clock;
   logic gate_enable;
   logic working;
 
@@ -135,8 +148,6 @@ module estimator (
   logic signed [21:0] offset_refl;
   logic signed [13:0] index_los;
   logic signed [13:0] index_refl;
-  logic [9:0]         fraction_los;
-  logic [9:0]         fraction_refl;
   logic signed [13:0] index_read;
   logic               read_issue;
   logic               read_in_range;
@@ -169,8 +180,8 @@ module estimator (
   logic signed [16:0] residual;
   logic signed [32:0] model_partial;
   logic signed [32:0] slope_partial;
-  logic signed [33:0] residual_sum;
-  logic signed [32:0] slope_sum;
+  logic signed [19:0] residual_sum;
+  logic signed [23:0] slope_sum;
 
   // tap schedule
   logic       tap_model;
@@ -252,31 +263,26 @@ module estimator (
   logic [1:0]         issue_kind;
   logic [1:0]         next_kind;
   logic [2:0]         issue_column;
-  logic signed [31:0] held_value;
   logic signed [15:0] held_normalized_mantissa;
   logic signed [5:0]  held_normalized_exponent;
   logic signed [15:0] normalize_mantissa;
   logic signed [5:0]  normalize_exponent;
-  logic signed [31:0] divisor_value;
   logic signed [15:0] divisor_mantissa;
   logic signed [5:0]  divisor_exponent;
   logic signed [15:0] divisor_normalized_mantissa;
   logic signed [5:0]  divisor_normalized_exponent;
   logic signed [15:0] held_mantissa;
   logic signed [5:0]  held_exponent;
-  logic signed [15:0] raw_mantissa [1:3];
-  logic signed [5:0]  raw_exponent [1:3];
-  logic signed [15:0] step_mantissa [1:4];
-  logic signed [6:0]  step_exponent [1:4];
+  logic [3:1][15:0]   raw_mantissa;
+  logic [3:1][5:0]    raw_exponent;
+  logic [4:1][15:0]   step_mantissa;
+  logic [4:1][6:0]    step_exponent;
   logic signed [15:0] solve_a_mantissa;
   logic signed [5:0]  solve_a_exponent;
   logic signed [15:0] solve_b_mantissa;
   logic signed [6:0]  solve_b_exponent;
-  logic               use_held;
-  logic [3:1]         use_raw;
   logic               use_recip;
   logic [4:1]         use_step;
-  logic               next_held;
   logic               next_recip;
   logic               narrow_high;
   logic signed [16:0] narrow_rounded;
@@ -294,24 +300,16 @@ module estimator (
   logic signed [6:0]  recip_exponent;
 
   // update
-  logic signed [25:0] tau_next;
-  logic signed [23:0] amp_los_next;
-  logic signed [25:0] delay_next;
-  logic signed [23:0] amp_refl_next;
   logic signed [19:0] tau_sat;
   logic signed [16:0] amp_los_sat;
   logic signed [19:0] delay_sat;
   logic signed [16:0] amp_refl_sat;
   logic               converged;
   logic               reflection_lost;
-  logic signed [24:0] step_tau;
-  logic signed [22:0] step_los;
-  logic signed [24:0] step_delay;
-  logic signed [22:0] step_refl;
-  logic signed [19:0] tau_held;
-  logic signed [16:0] amp_los_held;
-  logic signed [19:0] delay_held;
-  logic signed [16:0] amp_refl_held;
+  logic signed [25:0] update_tau;
+  logic signed [23:0] update_los;
+  logic signed [25:0] update_delay;
+  logic signed [23:0] update_refl;
 
   // statistics
   logic [15:0] fit_count;
@@ -436,10 +434,6 @@ module estimator (
         end
 
         S_SUM: begin
-          state <= S_LIMIT;
-        end
-
-        S_LIMIT: begin
           state <= S_UPDATE;
         end
 
@@ -450,24 +444,28 @@ module estimator (
               four   <= 1'b0;
               status <= 2'd1;
               if (iteration == 3'd4) begin
-                state <= S_FINISH;
+                state <= S_ROUND;
               end
             end else begin
               status <= 2'd2;
-              state  <= S_FINISH;
+              state  <= S_ROUND;
             end
           end else if (four && reflection_lost) begin
             four   <= 1'b0;
             status <= 2'd1;
             if (iteration == 3'd4) begin
-              state <= S_FINISH;
+              state <= S_ROUND;
             end
-          end else if (!four && (amp_los_held <= 17'sd0)) begin
+          end else if (!four && (amp_los_sat <= 17'sd0)) begin
             status <= 2'd2;
-            state  <= S_FINISH;
+            state  <= S_ROUND;
           end else if (converged || (iteration == 3'd4)) begin
-            state <= S_FINISH;
+            state <= S_ROUND;
           end
+        end
+
+        S_ROUND: begin
+          state <= S_FINISH;
         end
 
         S_FINISH: begin
@@ -484,23 +482,30 @@ module estimator (
   end
 
   // parameters
-  always_ff @(posedge gclk) begin
+  clock_gate u_parameter_gate (
+    .clk     (core_clk),
+    .enable  (take || (state == S_UPDATE)),
+    .test_en (test_mode),
+    .gclk    (parameter_clock)
+  );
+
+  always_ff @(posedge parameter_clock) begin
     if (take) begin
       tau      <= TAU_START;
       amp_los  <= A_START;
       delay    <= D_START;
       amp_refl <= B_START;
-    end else if (state == S_UPDATE) begin
+    end else begin
       if (!pivot_failed) begin
-        tau     <= tau_held;
-        amp_los <= amp_los_held;
+        tau     <= tau_sat;
+        amp_los <= amp_los_sat;
       end
       if (pivot_failed || reflection_lost || !four) begin
         delay    <= 20'sd0;
         amp_refl <= 17'sd0;
       end else begin
-        delay    <= delay_held;
-        amp_refl <= amp_refl_held;
+        delay    <= delay_sat;
+        amp_refl <= amp_refl_sat;
       end
     end
   end
@@ -535,10 +540,15 @@ module estimator (
   end
 
   // tap in use, taken a cycle ahead of its model sum
-  always_ff @(posedge gclk) begin
-    if (a_operation_stage[0] == A_MODEL) begin
-      shape_value <= shape[5'(shape_phase)];
-    end
+  clock_gate u_shape_value_gate (
+    .clk     (core_clk),
+    .enable  (a_operation_stage[0] == A_MODEL),
+    .test_en (test_mode),
+    .gclk    (shape_value_clock)
+  );
+
+  always_ff @(posedge shape_value_clock) begin
+    shape_value <= shape[5'(shape_phase)];
   end
 
   // entry below each path's argument and the fraction past it, the same for every tap
@@ -547,10 +557,8 @@ module estimator (
 
   always_ff @(posedge gclk) begin
     if (state == S_START) begin
-      index_los     <= INDEX_START + 14'(offset_los >>> 10);
-      index_refl    <= INDEX_START + 14'(offset_refl >>> 10);
-      fraction_los  <= offset_los[9:0];
-      fraction_refl <= offset_refl[9:0];
+      index_los  <= INDEX_START + 14'(offset_los >>> 10);
+      index_refl <= INDEX_START + 14'(offset_refl >>> 10);
     end else if ((state == S_TAP) && (cycle == 4'd8)) begin
       index_los  <= index_los + 14'sd8;
       index_refl <= index_refl + 14'sd8;
@@ -620,38 +628,52 @@ module estimator (
 
   assign interpolated = 16'(17'(interpolation_base_step) + interpolation_step);
 
-  // entries of one tap, used by its model products in the next slot
-  always_ff @(posedge gclk) begin
+  // entries of one tap, used by its model products in the next slot, each on a gate of its own
+  always_comb begin
+    table_enable = '0;
     if (state == S_TAP) begin
-      case (cycle)
-        4'd3: begin
-          table_lower <= table_value;
-        end
-        4'd4: begin
-          slope_los                <= table_slope;
-          interpolation_base       <= table_lower;
-          interpolation_difference <= table_difference;
-          interpolation_fraction   <= fraction_los;
-        end
-        4'd5: begin
-          table_lower <= table_value;
-        end
-        4'd6: begin
-          slope_refl               <= table_slope;
-          interpolation_base       <= table_lower;
-          interpolation_difference <= table_difference;
-          interpolation_fraction   <= fraction_refl;
-        end
-        4'd7: begin
-          value_los <= interpolated;
-        end
-        4'd0: begin
-          value_refl <= interpolated;
-        end
-        default: begin
-        end
-      endcase
+      table_enable[0] = (cycle == 4'd3) || (cycle == 4'd5);
+      table_enable[1] = (cycle == 4'd4) || (cycle == 4'd6);
+      table_enable[2] = (cycle == 4'd4);
+      table_enable[3] = (cycle == 4'd6);
+      table_enable[4] = (cycle == 4'd7);
+      table_enable[5] = (cycle == 4'd0);
     end
+  end
+
+  for (genvar g = 0; g < 6; g++) begin : g_table
+    clock_gate u_table_gate (
+      .clk     (core_clk),
+      .enable  (table_enable[g]),
+      .test_en (test_mode),
+      .gclk    (table_clock[g])
+    );
+  end
+
+  always_ff @(posedge table_clock[0]) begin
+    table_lower <= table_value;
+  end
+
+  always_ff @(posedge table_clock[1]) begin
+    interpolation_base       <= table_lower;
+    interpolation_difference <= table_difference;
+    interpolation_fraction   <= (cycle == 4'd4) ? offset_los[9:0] : offset_refl[9:0];
+  end
+
+  always_ff @(posedge table_clock[2]) begin
+    slope_los <= table_slope;
+  end
+
+  always_ff @(posedge table_clock[3]) begin
+    slope_refl <= table_slope;
+  end
+
+  always_ff @(posedge table_clock[4]) begin
+    value_los <= interpolated;
+  end
+
+  always_ff @(posedge table_clock[5]) begin
+    value_refl <= interpolated;
   end
 
   // tap schedule, operands registered at the slot cycle given: model products at cycles 0 and 1,
@@ -673,25 +695,47 @@ module estimator (
     end
   endfunction
 
-  always_ff @(posedge gclk) begin
-    if ((state == S_TAP) && (b_operation_stage[1] == B_SLOPE) && (cycle == 4'd3)) begin
-      slope_partial <= b_sum;
-    end
-    if ((state == S_TAP) && (a_operation_stage[1] == A_MODEL)) begin
-      model_partial <= a_sum[32:0];
-    end
-    if ((state == S_TAP) && (a_operation_stage[1] == A_RESIDUAL)) begin
-      residual_sum <= a_sum;
-      slope_sum    <= b_sum;
-      grad_delay   <= saturate17(34'(slope_partial) >>> 9);
-      grad_los   <= 17'(value_los);
-      grad_refl  <= 17'(value_refl);
-    end
+  // each group on a clock gate of its own, which saves the hold muxes
+  clock_gate u_slope_gate (
+    .clk     (core_clk),
+    .enable  ((state == S_TAP) && (b_operation_stage[1] == B_SLOPE) && (cycle == 4'd3)),
+    .test_en (test_mode),
+    .gclk    (slope_clock)
+  );
+
+  clock_gate u_model_gate (
+    .clk     (core_clk),
+    .enable  ((state == S_TAP) && (a_operation_stage[1] == A_MODEL)),
+    .test_en (test_mode),
+    .gclk    (model_clock)
+  );
+
+  clock_gate u_jacobian_gate (
+    .clk     (core_clk),
+    .enable  ((state == S_TAP) && (a_operation_stage[1] == A_RESIDUAL)),
+    .test_en (test_mode),
+    .gclk    (jacobian_clock)
+  );
+
+  always_ff @(posedge slope_clock) begin
+    slope_partial <= b_sum;
   end
 
-  // the last two sums are registered whole and saturated on the way into the operands
-  assign residual = saturate17(residual_sum >>> 14);
-  assign grad_tau = saturate17(34'(slope_sum) >>> 9);
+  always_ff @(posedge model_clock) begin
+    model_partial <= a_sum[32:0];
+  end
+
+  always_ff @(posedge jacobian_clock) begin
+    residual_sum <= a_sum[33:14];
+    slope_sum    <= b_sum[32:9];
+    grad_delay   <= saturate17(34'(slope_partial) >>> 9);
+    grad_los     <= 17'(value_los);
+    grad_refl    <= 17'(value_refl);
+  end
+
+  // the last two sums are registered shifted and saturated on the way into the operands
+  assign residual = saturate17(34'(residual_sum));
+  assign grad_tau = saturate17(34'(slope_sum));
 
   // mac a: model and normal equations while accumulating, every solve product
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -992,28 +1036,26 @@ module estimator (
     end
   end
 
-  // The ring turns every solve cycle, so the held operand is taken three positions before the issue
-  // and normalized over two stages. The pivot for the reciprocal is taken as its fresh sum passes the
-  // head, and the first pivot's diagonal passes it three cycles before the solve starts.
+  // The ring turns every solve cycle, so the held operand is taken two positions before the issue and
+  // normalized over two stages. The pivot for the reciprocal is taken a position after its fresh sum
+  // leaves the head, and the first pivot's diagonal passes there two cycles before the solve starts.
   always_ff @(posedge gclk) begin
-    held_value               <= ring[7];
     held_normalized_mantissa <= normalize_mantissa;
     held_normalized_exponent <= normalize_exponent;
-    divisor_value            <= ring[0];
     divisor_mantissa         <= divisor_normalized_mantissa;
     divisor_exponent         <= divisor_normalized_exponent;
   end
 
   est_normalize u_normalize (
     .clk      (gclk),
-    .value    (held_value),
+    .value    (ring[8]),
     .mantissa (normalize_mantissa),
     .exponent (normalize_exponent)
   );
 
   est_normalize u_normalize_divisor (
     .clk      (gclk),
-    .value    (divisor_value),
+    .value    (ring[1]),
     .mantissa (divisor_normalized_mantissa),
     .exponent (divisor_normalized_exponent)
   );
@@ -1028,40 +1070,70 @@ module estimator (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (diagonal_load || (diagonal_compare && (ring[1] > largest_diagonal))) begin
-      largest_diagonal <= ring[1];
-    end
+  clock_gate u_diagonal_gate (
+    .clk     (core_clk),
+    .enable  (diagonal_load || (diagonal_compare && (ring[1] > largest_diagonal))),
+    .test_en (test_mode),
+    .gclk    (diagonal_clock)
+  );
+
+  always_ff @(posedge diagonal_clock) begin
+    largest_diagonal <= ring[1];
   end
 
   // operands of the solve
-  always_ff @(posedge gclk) begin
-    if (normalize_load) begin
-      held_mantissa <= held_normalized_mantissa;
-      held_exponent <= held_normalized_exponent;
-    end
-    if ((issue_kind == K_PIVOT) && (issue_column != 3'd4)) begin
-      raw_mantissa[issue_column[1:0]] <= held_mantissa;
-      raw_exponent[issue_column[1:0]] <= held_exponent;
+  clock_gate u_held_gate (
+    .clk     (core_clk),
+    .enable  (normalize_load),
+    .test_en (test_mode),
+    .gclk    (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_mantissa <= held_normalized_mantissa;
+    held_exponent <= held_normalized_exponent;
+  end
+
+  for (genvar r = 1; r < 4; r++) begin : g_raw
+    clock_gate u_raw_gate (
+      .clk     (core_clk),
+      .enable  ((issue_kind == K_PIVOT) && (issue_column == 3'(r))),
+      .test_en (test_mode),
+      .gclk    (raw_clock[r])
+    );
+
+    always_ff @(posedge raw_clock[r]) begin
+      raw_mantissa[r] <= held_mantissa;
+      raw_exponent[r] <= held_exponent;
     end
   end
 
-  // source selects registered with the issue, each source gated so that no issue reads zero
-  assign next_held  = (next_kind == K_PIVOT) || (next_kind == K_ABOVE);
+  // The first operand is chosen as its op issues, the pivot row's entry straight from the normalizer
+  // because it reaches the held register only in that cycle. It is zero when no op issues.
+  always_ff @(posedge gclk) begin
+    solve_a_mantissa <= 16'sd0;
+    solve_a_exponent <= 6'sd0;
+    if (next_kind == K_PIVOT) begin
+      solve_a_mantissa <= held_normalized_mantissa;
+      solve_a_exponent <= held_normalized_exponent;
+    end else if (next_kind == K_ABOVE) begin
+      solve_a_mantissa <= held_mantissa;
+      solve_a_exponent <= held_exponent;
+    end else if (next_kind == K_BELOW) begin
+      solve_a_mantissa <= raw_mantissa[slot_row];
+      solve_a_exponent <= raw_exponent[slot_row];
+    end
+  end
+
+  // second operand selects registered with the issue, each source gated so that no issue reads zero
   assign next_recip = (next_kind == K_PIVOT);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      use_held  <= 1'b0;
-      use_raw   <= 3'd0;
       use_recip <= 1'b0;
       use_step  <= 4'd0;
     end else begin
-      use_held  <= next_held;
       use_recip <= next_recip;
-      for (int r = 1; r < 4; r++) begin
-        use_raw[r] <= (next_kind == K_BELOW) && (slot_row == 2'(r));
-      end
       for (int c = 1; c < 5; c++) begin
         use_step[c] <= (next_kind == K_BELOW || next_kind == K_ABOVE) && (slot_column == 3'(c));
       end
@@ -1069,14 +1141,8 @@ module estimator (
   end
 
   always_comb begin
-    solve_a_mantissa = held_mantissa & {16{use_held}};
-    solve_a_exponent = held_exponent & {6{use_held}};
     solve_b_mantissa = recip_mantissa & {16{use_recip}};
     solve_b_exponent = recip_exponent & {7{use_recip}};
-    for (int r = 1; r < 4; r++) begin
-      solve_a_mantissa = solve_a_mantissa | (raw_mantissa[r] & {16{use_raw[r]}});
-      solve_a_exponent = solve_a_exponent | (raw_exponent[r] & {6{use_raw[r]}});
-    end
     for (int c = 1; c < 5; c++) begin
       solve_b_mantissa = solve_b_mantissa | (step_mantissa[c] & {16{use_step[c]}});
       solve_b_exponent = solve_b_exponent | (step_exponent[c] & {7{use_step[c]}});
@@ -1100,10 +1166,17 @@ module estimator (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if ((a_operation_stage[0] == A_WRITE) && (a_target_stage != 3'd0)) begin
-      step_mantissa[a_target_stage] <= narrow_mantissa;
-      step_exponent[a_target_stage] <= narrow_exponent;
+  for (genvar c = 1; c < 5; c++) begin : g_step
+    clock_gate u_step_gate (
+      .clk     (core_clk),
+      .enable  ((a_operation_stage[0] == A_WRITE) && (a_target_stage == 3'(c))),
+      .test_en (test_mode),
+      .gclk    (step_clock[c])
+    );
+
+    always_ff @(posedge step_clock[c]) begin
+      step_mantissa[c] <= narrow_mantissa;
+      step_exponent[c] <= narrow_exponent;
     end
   end
 
@@ -1121,70 +1194,21 @@ module estimator (
     if (capture) begin
       recip_pending_exponent <= 7'sd19 - 7'(divisor_exponent);
     end
-    if (recip_done) begin
-      recip_mantissa <= recip_quotient;
-      recip_exponent <= recip_pending_exponent;
-    end
   end
 
-  // steps in ring units: x0 and x2 in chips, x1 and x3 plain
-  always_ff @(posedge gclk) begin
-    if (state == S_STEP) begin
-      step_tau   <= 25'((33'(ring[7]) + 33'sd128) >>> 8);
-      step_los   <= 23'((33'(ring[3]) + 33'sd512) >>> 10);
-      step_delay <= 25'((33'(ring[0]) + 33'sd128) >>> 8);
-      step_refl  <= 23'((33'(ring[12]) + 33'sd512) >>> 10);
-      converged  <= (ring[7] < STEP_LIMIT) && (ring[7] > -STEP_LIMIT);
-    end
+  clock_gate u_reciprocal_gate (
+    .clk     (core_clk),
+    .enable  (recip_done),
+    .test_en (test_mode),
+    .gclk    (reciprocal_clock)
+  );
+
+  always_ff @(posedge reciprocal_clock) begin
+    recip_mantissa <= recip_quotient;
+    recip_exponent <= recip_pending_exponent;
   end
 
-  function automatic logic signed [19:0] saturate20(input logic signed [25:0] value);
-    if (value[25:19] != {7{value[19]}}) begin
-      return {value[25], {19{!value[25]}}};
-    end else begin
-      return value[19:0];
-    end
-  endfunction
-
-  // Amplitudes are held within +-4, symmetric so that a product with a table entry or slope stays inside 32 bits.
-  function automatic logic signed [16:0] limit_amplitude(input logic signed [23:0] value);
-    if (value > 24'(AMP_LIMIT)) begin
-      return AMP_LIMIT;
-    end else if (value < -24'(AMP_LIMIT)) begin
-      return -AMP_LIMIT;
-    end else begin
-      return value[16:0];
-    end
-  endfunction
-
-  always_ff @(posedge gclk) begin
-    if (state == S_SUM) begin
-      tau_next      <= 26'(tau) + 26'(step_tau);
-      amp_los_next  <= 24'(amp_los) + 24'(step_los);
-      delay_next    <= 26'(delay) + 26'(step_delay);
-      amp_refl_next <= 24'(amp_refl) + 24'(step_refl);
-    end
-  end
-
-  always_comb begin
-    tau_sat      = saturate20(tau_next);
-    delay_sat    = saturate20(delay_next);
-    amp_los_sat  = limit_amplitude(amp_los_next);
-    amp_refl_sat = limit_amplitude(amp_refl_next);
-  end
-
-  always_ff @(posedge gclk) begin
-    if (state == S_LIMIT) begin
-      tau_held      <= tau_sat;
-      amp_los_held  <= amp_los_sat;
-      delay_held    <= delay_sat;
-      amp_refl_held <= amp_refl_sat;
-    end
-  end
-
-  assign reflection_lost = ((amp_refl_held < B_FLOOR) && (amp_refl_held > -B_FLOOR)) || (delay_held < D_LOW) || (delay_held > D_HIGH);
-
-  // result, held until taken
+  // result rounding
   function automatic logic [15:0] rounded_tau(input logic signed [19:0] value);
     logic signed [20:0] rounded;
     rounded = (21'(value) + 21'sd8) >>> 4;
@@ -1215,24 +1239,81 @@ module estimator (
     end
   endfunction
 
-  always_comb begin
-    res_valid    = (state == S_FINISH);
-    res_chan     = fit_chan;
-    res_epoch    = fit_epoch;
-    res_result   = {2'b00, status, 1'b0, iteration};
-    res_tau      = 16'd0;
-    res_amp_los  = 16'd0;
-    res_delay    = 16'd0;
-    res_amp_refl = 16'd0;
-    if (status != 2'd2) begin
-      res_tau     = rounded_tau(tau);
-      res_amp_los = saturated_amplitude(amp_los);
-    end
-    if (status == 2'd0) begin
-      res_delay    = rounded_delay(delay);
-      res_amp_refl = saturated_amplitude(amp_refl);
+  assign res_valid  = (state == S_FINISH);
+  assign res_chan   = fit_chan;
+  assign res_epoch  = fit_epoch;
+  assign res_result = {2'b00, status, 1'b0, iteration};
+
+  // Steps in ring units (x0 and x2 in chips, x1 and x3 plain), then the parameters after the step,
+  // and at the end the rounded result, which they hold until it is taken.
+  clock_gate u_update_gate (
+    .clk     (core_clk),
+    .enable  ((state == S_STEP) || (state == S_SUM) || (state == S_ROUND)),
+    .test_en (test_mode),
+    .gclk    (update_clock)
+  );
+
+  always_ff @(posedge update_clock) begin
+    if (state == S_ROUND) begin
+      update_tau   <= 26'd0;
+      update_los   <= 24'd0;
+      update_delay <= 26'd0;
+      update_refl  <= 24'd0;
+      if (status != 2'd2) begin
+        update_tau <= 26'(rounded_tau(tau));
+        update_los <= 24'(saturated_amplitude(amp_los));
+      end
+      if (status == 2'd0) begin
+        update_delay <= 26'(rounded_delay(delay));
+        update_refl  <= 24'(saturated_amplitude(amp_refl));
+      end
+    end else if (state == S_SUM) begin
+      update_tau   <= 26'(tau) + update_tau;
+      update_los   <= 24'(amp_los) + update_los;
+      update_delay <= 26'(delay) + update_delay;
+      update_refl  <= 24'(amp_refl) + update_refl;
+    end else begin
+      update_tau   <= 26'((33'(ring[7]) + 33'sd128) >>> 8);
+      update_los   <= 24'((33'(ring[3]) + 33'sd512) >>> 10);
+      update_delay <= 26'((33'(ring[0]) + 33'sd128) >>> 8);
+      update_refl  <= 24'((33'(ring[12]) + 33'sd512) >>> 10);
+      converged    <= (ring[7] < STEP_LIMIT) && (ring[7] > -STEP_LIMIT);
     end
   end
+
+  function automatic logic signed [19:0] saturate20(input logic signed [25:0] value);
+    if (value[25:19] != {7{value[19]}}) begin
+      return {value[25], {19{!value[25]}}};
+    end else begin
+      return value[19:0];
+    end
+  endfunction
+
+  // Amplitudes are held within +-4, symmetric so that a product with a table entry or slope stays inside 32 bits.
+  function automatic logic signed [16:0] limit_amplitude(input logic signed [23:0] value);
+    if (value > 24'(AMP_LIMIT)) begin
+      return AMP_LIMIT;
+    end else if (value < -24'(AMP_LIMIT)) begin
+      return -AMP_LIMIT;
+    end else begin
+      return value[16:0];
+    end
+  endfunction
+
+  always_comb begin
+    tau_sat      = saturate20(update_tau);
+    delay_sat    = saturate20(update_delay);
+    amp_los_sat  = limit_amplitude(update_los);
+    amp_refl_sat = limit_amplitude(update_refl);
+  end
+
+  assign reflection_lost = ((amp_refl_sat < B_FLOOR) && (amp_refl_sat > -B_FLOOR)) || (delay_sat < D_LOW) || (delay_sat > D_HIGH);
+
+  // rounded a cycle before the result is offered, so that the queue takes it from flops
+  assign res_tau      = update_tau[15:0];
+  assign res_amp_los  = update_los[15:0];
+  assign res_delay    = update_delay[15:0];
+  assign res_amp_refl = update_refl[15:0];
 
   // statistics
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -1247,7 +1328,7 @@ module estimator (
       end else if (working && (fit_count != 16'hffff)) begin
         fit_count <= fit_count + 16'd1;
       end
-      if ((state == S_UPDATE) && (fit_count >= fit_cycles_max) && (fit_count != 16'hffff)) begin
+      if ((state == S_ROUND) && (fit_count >= fit_cycles_max) && (fit_count != 16'hffff)) begin
         fit_cycles_max <= fit_count + 16'd1;
       end
       if (epoch_tick) begin
