@@ -43,9 +43,9 @@ and R18 was found by the testbench.
      - serious
      - Two multiply-accumulate units with two-stage multipliers. A fit takes
        at most about 1,400 cycles at 28 taps, and 24 fits at most 34,000.
-     - ``workload`` at the chosen tap count (longest fit 1,125 cycles at 20
+     - ``workload`` at the chosen tap count (longest fit 1,126 cycles at 20
        taps); at 28 taps only a simulation of the estimator alone, outside the
-       repository (1,420 cycles)
+       repository (1,417 cycles)
    * - R4
      - Nothing initialized ``u_acc`` or ``u_hist``. After power-up the
        smoothed shape starts from random data (X in simulation) and keeps it,
