@@ -5,7 +5,7 @@ TOP_SDC = $(PROJECT_ROOT)/constraints/anticosti.sdc
 top = $(call orfs,anticosti,$(TOP_WORK),LANE_VIEWS=$(LANE_VIEWS) $(1))
 top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),LANE_VIEWS=$(LANE_VIEWS) $(3))
 
-.PHONY: top-synth top-floorplan top-place top-early top-check-design top-check-cases top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-picture top-clean
 
 top-synth:
 	$(call top,synth)
@@ -16,6 +16,10 @@ top-floorplan:
 top-place:
 	$(call top,place)
 	$(call top_script,$(FLOW_LIB)/report_timing.tcl,3_report_timing,REPORT_ODB=3_place.odb)
+
+# global routing of the placed chip, to read its overflow before there is a clock tree
+top-groute:
+	$(call top_script,$(FLOW_LIB)/global_route.tcl,3_groute,ROUTE_ODB=3_place.odb)
 
 top-check-design:
 	$(call top_script,$(FLOW_LIB)/check_design.tcl,3_check_design,CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(TOP_SDC))
