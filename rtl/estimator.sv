@@ -85,6 +85,7 @@ module estimator (
     S_SOLVE,
     S_STEP,
     S_SUM,
+    S_LIMIT,
     S_UPDATE,
     S_FINISH
   } state_t;
@@ -129,9 +130,13 @@ module estimator (
   logic signed [15:0] shape [TAPS];
   logic signed [15:0] shape_value;
 
-  // table reads
+  // table reads and interpolation
+  logic signed [20:0] offset_los;
+  logic signed [21:0] offset_refl;
   logic signed [13:0] index_los;
   logic signed [13:0] index_refl;
+  logic [9:0]         fraction_los;
+  logic [9:0]         fraction_refl;
   logic signed [13:0] index_read;
   logic               read_issue;
   logic               read_in_range;
@@ -141,6 +146,12 @@ module estimator (
   logic signed [15:0] table_lower;
   logic signed [16:0] table_difference;
   logic signed [15:0] table_slope;
+  logic signed [15:0] interpolation_base;
+  logic signed [16:0] interpolation_difference;
+  logic [9:0]         interpolation_fraction;
+  logic signed [26:0] interpolation_product;
+  logic signed [16:0] interpolation_step;
+  logic signed [15:0] interpolated;
   logic signed [15:0] value_los;
   logic signed [15:0] slope_los;
   logic signed [15:0] value_refl;
@@ -154,6 +165,8 @@ module estimator (
   logic signed [16:0] residual;
   logic signed [32:0] model_partial;
   logic signed [32:0] slope_partial;
+  logic signed [33:0] residual_sum;
+  logic signed [32:0] slope_sum;
 
   // tap schedule
   logic       tap_model;
@@ -166,8 +179,8 @@ module estimator (
   logic               ring_move;
   logic               ring_solve;
   logic signed [31:0] ring [14];
-  logic signed [31:0] head_a;
-  logic signed [31:0] head_b;
+  logic signed [33:0] head_a;
+  logic signed [33:0] head_b;
 
   // operand registers of the tap schedule, zero when idle
   logic signed [16:0] a_tap_a;
@@ -209,7 +222,6 @@ module estimator (
   logic signed [33:0] a_augend;
   logic signed [33:0] a_addend;
   logic signed [33:0] a_sum;
-  logic signed [31:0] a_saturated;
 
   // mac b
   logic signed [16:0] b_operand_a;
@@ -222,7 +234,6 @@ module estimator (
   logic signed [32:0] b_augend;
   logic signed [32:0] b_addend;
   logic signed [32:0] b_sum;
-  logic signed [31:0] b_saturated;
 
   // solve
   logic [6:0]         solve_count;
@@ -237,9 +248,16 @@ module estimator (
   logic [1:0]         issue_kind;
   logic [1:0]         next_kind;
   logic [2:0]         issue_column;
-  logic signed [31:0] normalize_in;
+  logic signed [31:0] held_value;
+  logic signed [15:0] held_normalized_mantissa;
+  logic signed [5:0]  held_normalized_exponent;
   logic signed [15:0] normalize_mantissa;
   logic signed [5:0]  normalize_exponent;
+  logic signed [31:0] divisor_value;
+  logic signed [15:0] divisor_mantissa;
+  logic signed [5:0]  divisor_exponent;
+  logic signed [15:0] divisor_normalized_mantissa;
+  logic signed [5:0]  divisor_normalized_exponent;
   logic signed [15:0] held_mantissa;
   logic signed [5:0]  held_exponent;
   logic signed [15:0] raw_mantissa [1:3];
@@ -256,7 +274,6 @@ module estimator (
   logic [4:1]         use_step;
   logic               next_held;
   logic               next_recip;
-  logic signed [31:0] normalize_value;
   logic               narrow_high;
   logic signed [16:0] narrow_rounded;
   logic signed [15:0] narrow_mantissa;
@@ -415,6 +432,10 @@ module estimator (
         end
 
         S_SUM: begin
+          state <= S_LIMIT;
+        end
+
+        S_LIMIT: begin
           state <= S_UPDATE;
         end
 
@@ -516,28 +537,31 @@ module estimator (
     end
   end
 
-  // table index of the nearest entry, a tie going to the higher entry
+  // entry below each path's argument and the fraction past it, the same for every tap
+  assign offset_los  = -21'(tau);
+  assign offset_refl = -22'(tau) - 22'(delay);
+
   always_ff @(posedge gclk) begin
     if (state == S_START) begin
-      index_los  <= INDEX_START + 14'((21'sd512 - 21'(tau)) >>> 10);
-      index_refl <= INDEX_START + 14'((21'sd512 - 21'(tau) - 21'(delay)) >>> 10);
+      index_los     <= INDEX_START + 14'(offset_los >>> 10);
+      index_refl    <= INDEX_START + 14'(offset_refl >>> 10);
+      fraction_los  <= offset_los[9:0];
+      fraction_refl <= offset_refl[9:0];
     end else if ((state == S_TAP) && (cycle == 4'd8)) begin
       index_los  <= index_los + 14'sd8;
       index_refl <= index_refl + 14'sd8;
     end
   end
 
-  // reads at slot cycles 0 to 5: los -1, +1, 0, then reflection -1, +1, 0
-  assign read_issue = (state == S_TAP) && (slot < 5'(TAPS)) && (cycle < 4'd6);
+  // reads at slot cycles 0 to 3: los entry and the next, then reflection entry and the next
+  assign read_issue = (state == S_TAP) && (slot < 5'(TAPS)) && (cycle < 4'd4);
 
   always_comb begin
     case (cycle)
-      4'd0: index_read = index_los - 14'sd1;
+      4'd0: index_read = index_los;
       4'd1: index_read = index_los + 14'sd1;
-      4'd2: index_read = index_los;
-      4'd3: index_read = index_refl - 14'sd1;
-      4'd4: index_read = index_refl + 14'sd1;
-      default: index_read = index_refl;
+      4'd2: index_read = index_refl;
+      default: index_read = index_refl + 14'sd1;
     endcase
     read_in_range = (index_read[13:8] == 6'd0);
   end
@@ -576,18 +600,43 @@ module estimator (
 
   assign table_value      = read_valid[2] ? read_data : 16'sd0;
   assign table_difference = 17'(table_value) - 17'(table_lower);
-  assign table_slope      = (table_difference > 17'sd32767) ? 16'sd32767 : (table_difference < -17'sd32768) ? -16'sd32768 : table_difference[15:0];
+  assign table_slope      = (table_difference > 17'sd16383) ? 16'sd32767 : (table_difference < -17'sd16384) ? -16'sd32768 : {table_difference[14:0], 1'b0};
+
+  // value = lower + fraction x difference, rounded, so that the model is continuous in its argument
+  assign interpolated = 16'(17'(interpolation_base) + interpolation_step);
+
+  always_ff @(posedge gclk) begin
+    interpolation_product <= $signed({1'b0, interpolation_fraction}) * interpolation_difference;
+  end
+
+  assign interpolation_step = 17'((interpolation_product + 27'sd512) >>> 10);
 
   // entries of one tap, used by its model products in the next slot
   always_ff @(posedge gclk) begin
     if (state == S_TAP) begin
       case (cycle)
-        4'd3: table_lower <= table_value;
-        4'd4: slope_los <= table_slope;
-        4'd5: value_los <= table_value;
-        4'd6: table_lower <= table_value;
-        4'd7: slope_refl <= table_slope;
-        4'd8: value_refl <= table_value;
+        4'd3: begin
+          table_lower <= table_value;
+        end
+        4'd4: begin
+          slope_los                <= table_slope;
+          interpolation_base       <= table_lower;
+          interpolation_difference <= table_difference;
+          interpolation_fraction   <= fraction_los;
+        end
+        4'd5: begin
+          table_lower <= table_value;
+        end
+        4'd6: begin
+          value_los                <= interpolated;
+          slope_refl               <= table_slope;
+          interpolation_base       <= table_lower;
+          interpolation_difference <= table_difference;
+          interpolation_fraction   <= fraction_refl;
+        end
+        4'd8: begin
+          value_refl <= interpolated;
+        end
         default: begin
         end
       endcase
@@ -621,13 +670,17 @@ module estimator (
       model_partial <= a_sum[32:0];
     end
     if ((state == S_TAP) && (a_operation_stage[1] == A_RESIDUAL)) begin
-      residual   <= saturate17(a_sum >>> 14);
-      grad_tau   <= saturate17(34'(b_sum) >>> 9);
-      grad_delay <= saturate17(34'(slope_partial) >>> 9);
+      residual_sum <= a_sum;
+      slope_sum    <= b_sum;
+      grad_delay   <= saturate17(34'(slope_partial) >>> 9);
       grad_los   <= 17'(value_los);
       grad_refl  <= 17'(value_refl);
     end
   end
+
+  // the last two sums are registered whole and saturated on the way into the operands
+  assign residual = saturate17(residual_sum >>> 14);
+  assign grad_tau = saturate17(34'(slope_sum) >>> 9);
 
   // mac a: model and normal equations while accumulating, every solve product
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -743,15 +796,10 @@ module estimator (
     a_augend = a_augend | (34'(model_partial) & {34{a_take_model}});
     a_addend = 34'(a_product) ^ {34{a_subtract}};
     a_sum    = a_augend + a_addend + 34'(a_subtract);
-    if (a_sum[33:31] != {3{a_sum[31]}}) begin
-      a_saturated = a_sum[33] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
-    end else begin
-      a_saturated = a_sum[31:0];
-    end
     if (a_to_ring) begin
-      head_a = a_saturated;
+      head_a = a_sum;
     end else begin
-      head_a = ring_solve ? ring[13] : ring[6];
+      head_a = 34'(ring_solve ? ring[13] : ring[6]);
     end
   end
 
@@ -803,15 +851,10 @@ module estimator (
   end
 
   always_comb begin
-    if (b_sum[32] != b_sum[31]) begin
-      b_saturated = b_sum[32] ? {1'b1, 31'd0} : {1'b0, {31{1'b1}}};
-    end else begin
-      b_saturated = b_sum[31:0];
-    end
     if (b_to_ring) begin
-      head_b = b_saturated;
+      head_b = 34'(b_sum);
     end else begin
-      head_b = ring[13];
+      head_b = 34'(ring[13]);
     end
   end
 
@@ -926,33 +969,42 @@ module estimator (
         7'd7: diagonal_compare = four;
         7'd10: diagonal_compare = four;
         7'd12: begin diagonal_compare = 1'b1; pivot_test = 1'b1; end
-        7'd17: begin capture = 1'b1; pivot_test = 1'b1; end
-        7'd35: begin capture = four; pivot_test = four; end
-        7'd52: begin capture = four; pivot_test = four; end
+        7'd17: pivot_test = 1'b1;
+        7'd19: capture = 1'b1;
+        7'd35: pivot_test = four;
+        7'd37: capture = four;
+        7'd52: pivot_test = four;
+        7'd54: capture = four;
         default: begin
         end
       endcase
     end
   end
 
-  // the ring turns every solve cycle, so each source is taken one position earlier and registered
-  always_comb begin
-    normalize_in = ring[9];
-    if ((state == S_TAP) && (cycle == 4'd7)) begin
-      normalize_in = ring[2];
-    end else if ((solve_count == 7'd16) || (solve_count == 7'd34) || (solve_count == 7'd51)) begin
-      normalize_in = ring[0];
-    end
-  end
-
+  // The ring turns every solve cycle, so the held operand is taken three positions before the issue
+  // and normalized over two stages. The pivot for the reciprocal is taken as its fresh sum passes the
+  // head, and the first pivot's diagonal passes it three cycles before the solve starts.
   always_ff @(posedge gclk) begin
-    normalize_value <= normalize_in;
+    held_value               <= ring[7];
+    held_normalized_mantissa <= normalize_mantissa;
+    held_normalized_exponent <= normalize_exponent;
+    divisor_value            <= ring[0];
+    divisor_mantissa         <= divisor_normalized_mantissa;
+    divisor_exponent         <= divisor_normalized_exponent;
   end
 
   est_normalize u_normalize (
-    .value    (normalize_value),
+    .clk      (gclk),
+    .value    (held_value),
     .mantissa (normalize_mantissa),
     .exponent (normalize_exponent)
+  );
+
+  est_normalize u_normalize_divisor (
+    .clk      (gclk),
+    .value    (divisor_value),
+    .mantissa (divisor_normalized_mantissa),
+    .exponent (divisor_normalized_exponent)
   );
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -974,8 +1026,8 @@ module estimator (
   // operands of the solve
   always_ff @(posedge gclk) begin
     if (normalize_load) begin
-      held_mantissa <= normalize_mantissa;
-      held_exponent <= normalize_exponent;
+      held_mantissa <= held_normalized_mantissa;
+      held_exponent <= held_normalized_exponent;
     end
     if ((issue_kind == K_PIVOT) && (issue_column != 3'd4)) begin
       raw_mantissa[issue_column[1:0]] <= held_mantissa;
@@ -1048,7 +1100,7 @@ module estimator (
     .clk      (gclk),
     .rst_n    (rst_n),
     .start    (capture),
-    .divisor  (normalize_mantissa),
+    .divisor  (divisor_mantissa),
     .done     (recip_done),
     .quotient (recip_quotient)
   );
@@ -1056,7 +1108,7 @@ module estimator (
   // reciprocal of m 2^e is q 2^(19-e) in ring units
   always_ff @(posedge gclk) begin
     if (capture) begin
-      recip_pending_exponent <= 7'sd19 - 7'(normalize_exponent);
+      recip_pending_exponent <= 7'sd19 - 7'(divisor_exponent);
     end
     if (recip_done) begin
       recip_mantissa <= recip_quotient;
@@ -1094,19 +1146,24 @@ module estimator (
     end
   endfunction
 
+  always_ff @(posedge gclk) begin
+    if (state == S_SUM) begin
+      tau_next      <= 26'(tau) + 26'(step_tau);
+      amp_los_next  <= 24'(amp_los) + 24'(step_los);
+      delay_next    <= 26'(delay) + 26'(step_delay);
+      amp_refl_next <= 24'(amp_refl) + 24'(step_refl);
+    end
+  end
+
   always_comb begin
-    tau_next      = 26'(tau) + 26'(step_tau);
-    amp_los_next  = 24'(amp_los) + 24'(step_los);
-    delay_next    = 26'(delay) + 26'(step_delay);
-    amp_refl_next = 24'(amp_refl) + 24'(step_refl);
-    tau_sat       = saturate20(tau_next);
-    delay_sat     = saturate20(delay_next);
-    amp_los_sat   = limit_amplitude(amp_los_next);
-    amp_refl_sat  = limit_amplitude(amp_refl_next);
+    tau_sat      = saturate20(tau_next);
+    delay_sat    = saturate20(delay_next);
+    amp_los_sat  = limit_amplitude(amp_los_next);
+    amp_refl_sat = limit_amplitude(amp_refl_next);
   end
 
   always_ff @(posedge gclk) begin
-    if (state == S_SUM) begin
+    if (state == S_LIMIT) begin
       tau_held      <= tau_sat;
       amp_los_held  <= amp_los_sat;
       delay_held    <= delay_sat;
