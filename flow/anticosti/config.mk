@@ -42,6 +42,8 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 # place
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/pad_registers.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place.tcl
 # Cells that the placer pulls towards pads in the blocked core margin may have to travel to the
 # spine's end to find a row, further than the default 500 sites.

@@ -197,3 +197,21 @@ foreach region [list \
   [list $east_x $lane_top_y [expr {$east_x + $lane_width}] $core_top]] {
   create_blockage -region $region
 }
+
+# density limits for global placement, removed again before legalization (detail_place.tcl)
+
+# The gaps beside the reference table are the only way below Metal5 through the band's row of
+# SRAMs for the wires between the two lane rows, so the logic in them is held to half density.
+set sbuf_l1_east [ord::dbu_to_microns [[$sbuf_l1 getBBox] xMax]]
+set ref_west [ord::dbu_to_microns [[$ref getBBox] xMin]]
+set ref_east [ord::dbu_to_microns [[$ref getBBox] xMax]]
+set sbuf_l2_west [ord::dbu_to_microns [[$sbuf_l2 getBBox] xMin]]
+create_blockage -region [list $sbuf_l1_east $band_bottom $ref_west $band_top] -max_density 50
+create_blockage -region [list $ref_east $band_bottom $sbuf_l2_west $band_top] -max_density 50
+
+# From the band to the far end of the lane pins, the spine carries every wire between the
+# pins of a lane row and the band, and global routing overflowed there at full density. The
+# logic in those two stretches is held to 40%.
+set reach [expr {$lane_height - $pin_bottom}]
+create_blockage -region [list $lane_east_x [expr {$band_bottom - $reach}] $east_x $band_bottom] -max_density 40
+create_blockage -region [list $lane_east_x $band_top $east_x [expr {$band_top + $reach}]] -max_density 40

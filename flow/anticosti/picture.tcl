@@ -9,6 +9,6 @@ proc ::save_picture {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 3.0 $::env(PICTURE)
+  save_image -resolution 4.0 $::env(PICTURE)
 }
 gui::show ::save_picture false

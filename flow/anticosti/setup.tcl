@@ -1,5 +1,5 @@
 # outline
-# The core holds two rows of two lanes with a spine of at least 400 um between the columns,
+# The core holds two rows of two lanes with a spine of at least 440 um between the columns,
 # a band of at least 300 um between the rows and a margin of at least 20 um all round, each
 # in whole sites across and whole rows upward. The spine is sized for the wires that run along
 # it between the lane pins and the band, not for its cells (Floorplan in the specification).
@@ -20,7 +20,7 @@ if {$lane eq "NULL"} {
 }
 set ::outline::lane_width [ord::dbu_to_microns [$lane getWidth]]
 set ::outline::lane_height [ord::dbu_to_microns [$lane getHeight]]
-set ::outline::spine [grid_up 400.0 $site_width]
+set ::outline::spine [grid_up 440.0 $site_width]
 set ::outline::band [grid_up 300.0 $row_height]
 set ::outline::margin_x [grid_up 20.0 $site_width]
 set ::outline::margin_y [grid_up 20.0 $row_height]
