@@ -26,8 +26,8 @@ minimum below is rounded up to the next site or row.
    * - lane ``corr_lane``, from its abstract
      - 860.16
      - 1217.16
-   * - spine between the lane columns (at least 180)
-     - 180.00
+   * - spine between the lane columns (at least 440)
+     - 440.16
      -
    * - band between the lane rows (at least 300)
      -
@@ -36,13 +36,15 @@ minimum below is rounded up to the next site or row.
      - 20.16
      - 22.68
    * - core: two lanes, spine or band, two margins
-     - 1940.64
+     - 2200.80
      - 2782.08
 
 The lane's pins lie 743 to 1084 um up its east edge, in its upper half.
 Unmirrored lanes therefore take the south row, and lanes mirrored about the
 horizontal axis the north row, so that the pins of every lane face the spine
-next to the band.
+next to the band. The spine is sized for the wires between the lane
+pins and the band, as derived in Anticosti-MCB specification, section
+Floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +60,7 @@ next to the band.
    * - ``u_lane1``
      - south-east
      - MY
-     - (1410.72, 374.22)
+     - (1670.88, 374.22)
    * - ``u_lane2``
      - north-west
      - MX
@@ -66,7 +68,7 @@ next to the band.
    * - ``u_lane3``
      - north-east
      - R180
-     - (1410.72, 1893.78)
+     - (1670.88, 1893.78)
 
 The pad rows start 140 um inside the die edge (the seal ring offset of 70 um
 and the bond pad of 70 um), so the inner edge of the pads lies 320 um inside
@@ -84,13 +86,13 @@ of 1 um filler sites.
      - Across (um)
      - Upward (um)
    * - die
-     - 2642
+     - 2902
      - 3486
    * - core, lower left corner at (350.40, 351.54)
-     - 1940.64
+     - 2200.80
      - 2782.08
    * - pad row between the corner cells (die less 2 x 320)
-     - 2002
+     - 2262
      - 2846
 
 The die is 3.49 mm high, well above the 2.3 mm that the west edge needs for
@@ -124,8 +126,8 @@ pads break the kit's rules where they touch another pad.
      - 22
      - 3
      - 4, 4, 5, 6
-     - 91
-     - 11
+     - 102
+     - 22
    * - east
      - 17
      - 11
@@ -136,8 +138,8 @@ pads break the kit's rules where they touch another pad.
      - 21
      - 11
      - 3, 3, 2, 2
-     - 95
-     - 15
+     - 107
+     - 27
 
 The pad ring's own supply rails (``vdd``, ``vss``, ``iovdd``, ``iovss``) are
 joined from pad to pad by abutment through the fillers and corners. The core
@@ -310,127 +312,127 @@ coordinates: y on the west and east edges, x on the north and south edges.
      - ``sg13g2_IOPadVdd``
    * - 21
      - south
-     - 371
+     - 381
      - VSS
      - ``u_pad_vss_south_0``
      - ``sg13g2_IOPadVss``
    * - 22
      - south
-     - 466
+     - 488
      - ``scan_in[0]``
      - ``u_pad_scan_in_0``
      - ``sg13g2_IOPadIn``
    * - 23
      - south
-     - 561
+     - 595
      - ``scan_out[0]``
      - ``u_pad_scan_out_0``
      - ``sg13g2_IOPadOut16mA``
    * - 24
      - south
-     - 656
+     - 702
      - IOVDD
      - ``u_pad_iovdd_south_0``
      - ``sg13g2_IOPadIOVdd``
    * - 25
      - south
-     - 751
+     - 809
      - ``scan_in[2]``
      - ``u_pad_scan_in_2``
      - ``sg13g2_IOPadIn``
    * - 26
      - south
-     - 846
+     - 916
      - ``scan_out[2]``
      - ``u_pad_scan_out_2``
      - ``sg13g2_IOPadOut16mA``
    * - 27
      - south
-     - 941
+     - 1023
      - IOVSS
      - ``u_pad_iovss_south_0``
      - ``sg13g2_IOPadIOVss``
    * - 28
      - south
-     - 1036
+     - 1130
      - VDD
      - ``u_pad_vdd_south_0``
      - ``sg13g2_IOPadVdd``
    * - 29
      - south
-     - 1131
+     - 1237
      - ``rst_n``
      - ``u_pad_rst_n``
      - ``sg13g2_IOPadIn``
    * - 30
      - south
-     - 1226
+     - 1344
      - VSS
      - ``u_pad_vss_south_1``
      - ``sg13g2_IOPadVss``
    * - 31
      - south
-     - 1321
+     - 1451
      - ``test_mode``
      - ``u_pad_test_mode``
      - ``sg13g2_IOPadIn``
    * - 32
      - south
-     - 1416
+     - 1558
      - VDD
      - ``u_pad_vdd_south_1``
      - ``sg13g2_IOPadVdd``
    * - 33
      - south
-     - 1511
+     - 1665
      - ``scan_en``
      - ``u_pad_scan_en``
      - ``sg13g2_IOPadIn``
    * - 34
      - south
-     - 1606
+     - 1772
      - VSS
      - ``u_pad_vss_south_2``
      - ``sg13g2_IOPadVss``
    * - 35
      - south
-     - 1701
+     - 1879
      - IOVDD
      - ``u_pad_iovdd_south_1``
      - ``sg13g2_IOPadIOVdd``
    * - 36
      - south
-     - 1796
+     - 1986
      - ``scan_in[1]``
      - ``u_pad_scan_in_1``
      - ``sg13g2_IOPadIn``
    * - 37
      - south
-     - 1891
+     - 2093
      - ``scan_out[1]``
      - ``u_pad_scan_out_1``
      - ``sg13g2_IOPadOut16mA``
    * - 38
      - south
-     - 1986
+     - 2200
      - IOVSS
      - ``u_pad_iovss_south_1``
      - ``sg13g2_IOPadIOVss``
    * - 39
      - south
-     - 2081
+     - 2307
      - ``scan_in[3]``
      - ``u_pad_scan_in_3``
      - ``sg13g2_IOPadIn``
    * - 40
      - south
-     - 2176
+     - 2414
      - ``scan_out[3]``
      - ``u_pad_scan_out_3``
      - ``sg13g2_IOPadOut16mA``
    * - 41
      - south
-     - 2271
+     - 2521
      - VDD
      - ``u_pad_vdd_south_2``
      - ``sg13g2_IOPadVdd``
@@ -538,133 +540,133 @@ coordinates: y on the west and east edges, x on the north and south edges.
      - ``sg13g2_IOPadVss``
    * - 59
      - north
-     - 2276
+     - 2522
      - ``core_clk``
      - ``u_pad_core_clk``
      - ``sg13g2_IOPadIn``
    * - 60
      - north
-     - 2185
+     - 2420
      - IOVSS
      - ``u_pad_iovss_north_5``
      - ``sg13g2_IOPadIOVss``
    * - 61
      - north
-     - 2094
+     - 2318
      - VSS
      - ``u_pad_vss_north_3``
      - ``sg13g2_IOPadVss``
    * - 62
      - north
-     - 2003
+     - 2216
      - IOVDD
      - ``u_pad_iovdd_north_4``
      - ``sg13g2_IOPadIOVdd``
    * - 63
      - north
-     - 1912
+     - 2114
      - VDD
      - ``u_pad_vdd_north_3``
      - ``sg13g2_IOPadVdd``
    * - 64
      - north
-     - 1821
+     - 2012
      - IOVSS
      - ``u_pad_iovss_north_4``
      - ``sg13g2_IOPadIOVss``
    * - 65
      - north
-     - 1730
+     - 1910
      - VSS
      - ``u_pad_vss_north_2``
      - ``sg13g2_IOPadVss``
    * - 66
      - north
-     - 1639
+     - 1808
      - IOVDD
      - ``u_pad_iovdd_north_3``
      - ``sg13g2_IOPadIOVdd``
    * - 67
      - north
-     - 1548
+     - 1706
      - VDD
      - ``u_pad_vdd_north_2``
      - ``sg13g2_IOPadVdd``
    * - 68
      - north
-     - 1457
+     - 1604
      - IOVSS
      - ``u_pad_iovss_north_3``
      - ``sg13g2_IOPadIOVss``
    * - 69
      - north
-     - 1366
+     - 1502
      - IOVDD
      - ``u_pad_iovdd_north_2``
      - ``sg13g2_IOPadIOVdd``
    * - 70
      - north
-     - 1275
+     - 1400
      - ``epoch_strobe``
      - ``u_pad_epoch_strobe``
      - ``sg13g2_IOPadOut16mA``
    * - 71
      - north
-     - 1184
+     - 1298
      - ``time_mark``
      - ``u_pad_time_mark``
      - ``sg13g2_IOPadIn``
    * - 72
      - north
-     - 1093
+     - 1196
      - IOVSS
      - ``u_pad_iovss_north_2``
      - ``sg13g2_IOPadIOVss``
    * - 73
      - north
-     - 1002
+     - 1094
      - VSS
      - ``u_pad_vss_north_1``
      - ``sg13g2_IOPadVss``
    * - 74
      - north
-     - 911
+     - 992
      - IOVDD
      - ``u_pad_iovdd_north_1``
      - ``sg13g2_IOPadIOVdd``
    * - 75
      - north
-     - 820
+     - 890
      - VDD
      - ``u_pad_vdd_north_1``
      - ``sg13g2_IOPadVdd``
    * - 76
      - north
-     - 729
+     - 788
      - IOVSS
      - ``u_pad_iovss_north_1``
      - ``sg13g2_IOPadIOVss``
    * - 77
      - north
-     - 638
+     - 686
      - IOVDD
      - ``u_pad_iovdd_north_0``
      - ``sg13g2_IOPadIOVdd``
    * - 78
      - north
-     - 547
+     - 584
      - VSS
      - ``u_pad_vss_north_0``
      - ``sg13g2_IOPadVss``
    * - 79
      - north
-     - 456
+     - 482
      - IOVSS
      - ``u_pad_iovss_north_0``
      - ``sg13g2_IOPadIOVss``
    * - 80
      - north
-     - 365
+     - 380
      - VDD
      - ``u_pad_vdd_north_0``
      - ``sg13g2_IOPadVdd``

@@ -542,20 +542,20 @@ About 31,000 cells at an average of 24 um\ :sup:`2` take 0.744 mm\ :sup:`2`.
 At the specification's 52% utilization, counted over all cells and SRAMs on
 the chip core, the core would be about 3.28 mm\ :sup:`2`. The synthesized
 design is about three times the planned cell count, so the outline in use
-until RTL freeze is derived from the lane as synthesized (below and in
-Anticosti-MCB pad ring). The outline is fixed at RTL freeze from the
-synthesized area.
+until RTL freeze is derived from the lane as synthesized and from the wires
+that the top must carry between the lanes (below and in Anticosti-MCB pad
+ring). The outline is fixed at RTL freeze.
 
 Arrangement. The four lanes fill the four quadrants of the core. Lanes 1 and
 3 are mirrored about the vertical axis and lanes 2 and 3 about the horizontal
-axis, so that the pins of each lane face a vertical spine, 180 um wide, in
-the middle. A horizontal band, 300 um high, between the two rows of lanes
-holds ``u_sbuf_l1`` at its west end, ``u_ref`` in the middle and
-``u_sbuf_l2`` at its east end, with their address and read registers. Sample
-capture sits at the west end of the band beside the sample pads, and the host
-link at the east end beside the host pads. The estimator, the decoder and
-configuration, the measurement queue and the epoch timer sit around the
-crossing of band and spine. The lane abstracts block all layers that
+axis, so that the pins of each lane face a vertical spine in the middle. A
+horizontal band between the two rows of lanes holds ``u_sbuf_l1`` at its west
+end, ``u_ref`` in the middle and ``u_sbuf_l2`` at its east end, with their
+address and read registers. Sample capture sits at the west end of the band
+beside the sample pads, and the host link's receive side at the east end
+beside the host pads. The estimator, the decoder and configuration, the
+measurement queue with the packet encoder and the transmit FIFO, and the epoch
+timer are placed in the spine. The lane abstracts block all layers that
 top-level signals use. Those signals route only in the spine, the band and
 the core margin.
 
@@ -576,31 +576,75 @@ the core margin.
        358,000 um\ :sup:`2` of placed cells at 44% of its rows, which leaves
        room for the clock tree, hold buffers and repair
    * - spine
-     - 180 um
-     - lane pins and the wires from the lanes to the crossing
+     - 440.16 um
+     - vertical routing tracks for the wires between the lane pins and the
+       band (below)
    * - band
-     - 300 um
+     - 302.4 um
      - a row of SRAMs 118.78 um high (1,806 um of SRAM across the row) and
        about 160 um of logic rows and halos
    * - core
-     - 1.94 x 2.78 mm (planned about 1.94 x 1.66 mm)
-     - 2 x 860.16 + 180 and 2 x 1217.16 + 300, with a margin of about 20 um
-       on each side, rounded to whole sites and rows
+     - 2.20 x 2.78 mm (planned about 1.94 x 1.66 mm)
+     - 2 x 860.16 + 440.16 and 2 x 1217.16 + 302.4, with a margin of about
+       20 um on each side, rounded to whole sites and rows
    * - die
-     - 2.642 x 3.486 mm (planned about 2.64 x 2.36 mm)
+     - 2.902 x 3.486 mm (planned about 2.64 x 2.36 mm)
      - core plus 350 um on each side: 70 um seal ring offset, 70 um bond pad,
        180 um pad and 30 um for the core supply ring
-   * - core and die at RTL freeze
-     - set when the RTL is frozen
-     - 52% of the core at the synthesized cell area
+
+Spine width. A lane has 382 signal pins on Metal3, 0.84 um apart, from 743 to
+1084 um up its east edge. Once the lanes are placed, every pin lies 133 to
+474 um from the band, so the wires from both lanes of a row to the logic at
+the band all run along the spine next to the band. The global router leaves
+about 2.87 vertical tracks per micron after its reserves (Metal2 at 0.35 of
+its 0.48 um tracks, Metal4 at 0.85, TopMetal1 at 0.85 of its 2.28 um tracks).
+A 180 um spine therefore has about 517 vertical tracks, while about 900 nets
+crossed it 90 um below the band, and its global routing overflowed over the
+lanes. The spine carries those nets at about 80% of its tracks when it is
+900 / (0.8 x 2.87) = 392 um wide. At 400 um the overflow stayed near the band,
+where the pins of a lane row and the band's logic meet, so the spine is
+440.16 um (917 sites).
+
+The spine is wider than its cells need. The top's 634,000 um\ :sup:`2` of
+placed cells fill about 40% of its rows, and the chip's utilization, all
+cells and SRAMs of both levels over the core, is about 49% rather than 52%.
+The 52% outline at RTL freeze can hold this spine only if the lanes are made
+denser.
+
+Placement aids. The floorplan scripts set four aids, each found by query
+from the placed lanes, SRAMs and pads. The density limits guide global
+placement only and are removed before legalization, since the legalizer
+would take them as full blockages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aid
+     - Where
+     - Reason
+   * - density held to 40%
+     - the spine from the band to the far end of the lane pins, on both sides
+     - leaves tracks for the wires between the lane pins and the band
+   * - density held to 50%
+     - the gaps between ``u_ref`` and the sample buffers
+     - the only passage below Metal5 through the band's row of SRAMs
+   * - input registers and clock muxes fixed
+     - the band's end on their pad's edge, in the band row nearest to the pad
+     - the placer pulls them towards the spine, and their pad wires would
+       cross a lane
+   * - output registers fixed
+     - the core's outermost row on their pad's side, at the spine's edge
+       towards the pad
+     - keeps the transmit FIFO beside the packet encoder, while the pad wire
+       runs along the margin, unbuffered, from the stronger scan flop
 
 Inside a lane, ``u_hist`` and ``u_acc`` lie along its north and south edges
 with their pins facing the logic band, and the lane pins sit on the spine edge
-of that band. A lane has 382 pins, which take about 320 um of the band's edge
-at two horizontal tracks (0.84 um) apart. Each SRAM is a horizontal strip
-that blocks Metal1 to Metal4. It is placed without 90 degree rotation (R0, MX,
-MY or R180), because the Metal5 supply straps must cross its vertical Metal4
-supply pins.
+of that band. A lane's pins take about 320 um of the band's edge at two
+horizontal tracks (0.84 um) apart. Each SRAM is a horizontal strip that blocks
+Metal1 to Metal4. It is placed without 90 degree rotation (R0, MX, MY or
+R180), because the Metal5 supply straps must cross its vertical Metal4 supply
+pins.
 
 Pad ring. Each pad is 80 um wide and 180 um deep, and each corner cell is 180
 x 180 um. An edge has the die length less 640 um between its corner cells
@@ -638,8 +682,8 @@ end).
 
 The west edge sets the die height. It needs 1,600 um for its pads and more for
 the fillers that separate its supply pads, so the die must be at least
-1,600 + 640 um, about 2.3 mm high. At 2.36 mm the west edge has 1,720 um
-between its corners. The north edge fits in the 2,000 um that a 2.64 mm die
+1,600 + 640 um, about 2.3 mm high. At 3.486 mm the west edge has 2,846 um
+between its corners. The north edge fits in the 2,262 um that a 2.902 mm die
 width gives. The order of the pads is written in the floorplan script.
 
 Clock tree
@@ -648,7 +692,7 @@ Clock tree
 ``core_clk`` enters at the north-east corner, while nearly all of its sinks
 lie to the west and south. A trunk of large clock buffers on Metal5 and
 TopMetal1 runs from the pad along the north core margin and down the spine to
-the crossing of band and spine, about 1.8 mm. From the crossing a balanced
+the crossing of band and spine, about 2.4 mm. From the crossing a balanced
 tree drives the four lane clock pins and the band. ``sample_clk`` and
 ``host_clk`` have small local trees at the west and east ends of the
 band.

@@ -1,129 +1,142 @@
-Top floorplan: spine, band and estimator fence
-==============================================
+Top floorplan: spine width and placement aids
+=============================================
 
 Cause
 -----
 
-The top placement at RTL d154c0f (die 2642 x 3486 um, spine 180 um, band
-302.4 um) missed the placed gate of -0.365 ns (5% of 7.299 ns, Timing budgets
-in the architecture document) with a slow-corner WNS of -1.811 ns. The top's
-own logic is about 25,000 standard cells, 577,567 um2 at placement, three times
-the 7,000 of the plan. It filled 75.8% of the placer's free area, so global
-placement raised its density target from 0.55 to 0.76 and spread the cells
-evenly over the thin spine and band. The estimator with its reference table,
-16,499 cells and 264,436 um2 once scan flops replace plain ones (the registers
-under ``u_est`` and ``u_ref`` and the logic in their data fan-in), lay along
-1.7 mm of the spine: 10 to 90% of its cells between y = 480 and 2196 um. Its
-worst path had a net of seven loads at 0.23 pF and an ``a21oi_1`` driving
-0.17 pF (1.71 ns).
+The top placement at commit 227c732 (top 5 in the runs table, spine 180 um,
+band 302.4 um) missed the placed gate of -0.365 ns with a slow-corner WNS of
+-2.735 ns, and its global placement reported 45% of tiles overflowed. Global
+routing of that placement (``make top-groute``, two rip-up rounds) showed why
+it could not be routed::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          221122         64952           29.37%             2 /  8 / 13585
+    Metal4          544812        111240           20.42%             1 / 10 / 20331
+    Total          1950254        358462           18.38%            20 / 24 / 48532
+
+Every lane pin lies 133 to 474 um from the band, so the wires between the two
+lanes of a row and the logic at the band all run along the spine beside the
+band. About 900 nets crossed the spine 90 um below the band, against about
+517 vertical tracks in 180 um once the router's reserves are taken off (2.87
+tracks per micron). Of the overflow, 27,929 lay over the lanes, which have no
+capacity on any layer: the router spilled the spine's wires up to 300 um into
+them. Rows counted 67.5% full, but the blocked core margins hold 178,000 um2
+of those rows, so the usable rows were about 84% full.
 
 Fix
 ---
 
-The spine is 400.32 um and the band 423.36 um, so the die is 2862 x 3608 um and
-the core 2160.96 x 2903.04 um; pads, pad order, lane orientations and the
-band's SRAM order are unchanged (Pad ring document, Die and core). The
-estimator and ``u_ref`` get an exclusive fence in the spine around the crossing,
-found by query in the scan step and sized at 0.65 of their cell area. Repair
-buffers that land inside it join it before detailed placement.
+The spine was widened to 400.32 um and then to 440.16 um (die 2902 x
+3486 um), the width at which the spine carries those nets at about 80% of its
+tracks with room for the logic near the band (Anticosti-MCB specification,
+section Floorplan). Four placement aids followed from the next placements:
 
-Six placements were started on RTL 5c8a3e5 (the same RTL as d154c0f), the
-latest commit under ``rtl/`` when it was synthesized; the estimator change of
-7aba720, committed later, is not in them. Two were stopped in global placement on a sample
-capture fence, one failed at the start of global placement on the fence's
-density and one in detailed placement's region check. Two finished: one with a
-fence of three boxes (WNS -4.835 ns) and the last, which the table compares
-with the run before this work.
+* The input register or clock mux behind each west and east pad is fixed at
+  the band's end, in the band row nearest to its pad. The host link's
+  output registers had been pulled into the spine, and their pad wires
+  crossed lane 3 (four nets of 119 overflow each).
+* The host link's output registers are fixed in the core's top row at the
+  spine's east edge, beside the packet encoder, with their pad nets
+  unbuffered from ``sg13g2_sdfrbpq_2``. Fixed at the band's east end instead,
+  they pulled the transmit FIFO away from the encoder (top 7, WNS -1.428 ns
+  from ``u_encoder.tx_write`` to ``u_tx_fifo.wr_level``).
+* Global placement is held to 40% density in the spine from the band to the
+  far end of the lane pins, and to 50% in the gaps beside ``u_ref``. The
+  legalizer takes such blockages as full ones, so they are removed before
+  detailed placement.
+* Setup repair runs on the legal placement. The timing-driven placer had left
+  long spine wires on ``a21oi_1`` and ``buf_1`` drivers (0.13 pF, 1.04 ns).
+
+The estimator's pipelining (RTL 3f96f67) was merged before top 7, and every
+run from top 7 on uses it.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before (spine 180, band 302.4, no fence)
-     - After (spine 400.32, band 423.36, fence)
+     - Top 5 (before)
+     - Top 9 (no setup repair)
+     - Top 10 (after)
+   * - spine (um)
+     - 180.00
+     - 440.16
+     - 440.16
+   * - die (um)
+     - 2642 x 3486
+     - 2902 x 3486
+     - 2902 x 3486
    * - slow-corner WNS (ns)
-     - -1.811
-     - -11.456
+     - -2.735
+     - -1.379
+     - -0.013
    * - slow-corner TNS (ns)
-     - -117.9
-     - -6394.0
+     - -274.7
+     - -8.361
+     - -0.013
    * - fast-corner hold WNS (ns)
-     - -0.269
-     - -0.263
+     - -0.270
+     - -0.267
+     - -0.267
+   * - global-route overflow
+     - 48,532 (two rounds)
+     - 227 (three rounds)
+     - 23 (fifty rounds)
    * - standard cells
-     - 35,009
-     - 33,257
-   * - buffers
-     - 5,213
-     - 3,461
-   * - rows used
-     - 66.0%
-     - 32.2%
-   * - placer's free area used at the start of global placement
-     - 75.8%
-     - 26.8% outside the fence, 65.6% in it
-   * - overflowed tiles in the routability estimate
-     - 44.3%
-     - 41.4%
-   * - worst group
-     - ``u_est.b_operand_b`` to ``u_multiplier_b.partial_high``
-     - ``u_queue.select`` to ``u_queue.payload_store`` (744 endpoints)
+     - 36,060
+     - 38,721
+     - 38,723
+   * - rows used (blocked margins included)
+     - 67.5%
+     - 39.6%
+     - 39.6%
 
-The larger outline does not reach the 50 to 55% of rows that was aimed at. A
-spine 1 um wider adds about 2,900 um2 of rows and a band 1 um taller about
-2,200 um2, so any spine wide enough to hold the estimator near the crossing
-leaves the rows about a third full. The fence's cells now lie within its
-392 um width, but over 1.33 mm of its height (10 to 90% between y = 1123 and
-2457 um), since the fence is 1,572 um tall.
+Top 10's worst path is inside the estimator (``u_multiplier_a.partial_middle``
+to ``a_product``, 43 logic stages), and the next groups are the estimator's
+step registers and ``u_queue.select`` to ``payload_store``, all within 0.04 ns
+of zero. The 23 units of overflow left after fifty rounds lie in 16 global
+routing cells along the bottom edges of the band's SRAMs, where their pins
+are, and between the core and the pad ring beside the sample buffers.
 
-Four placer traps were met on the way:
+The global route itself is not yet clean in timing. To clear the overflow the
+router detoured nets near the band, and with its parasitics the slow-corner
+WNS reads -6.584 ns (TNS -599.9 ns) before any repair, the worst on a
+``nand2_1`` of the ``u_status`` round counter driving 0.18 pF::
 
-.. list-table::
-   :header-rows: 1
+    3    0.18    1.70    1.41    1.91 v _47010_/Y (sg13g2_nand2_1)
+    2    0.20    2.66    2.84    4.75 ^ _47012_/Y (sg13g2_nor2_1)
 
-   * - Trap
-     - Effect
-   * - a fence of three boxes (the band 700 um across and the spine's middle)
-     - global placement used its outline and put cells on the lanes in it;
-       legalization moved them up to 874 um, WNS -4.835 ns
-   * - global placement takes the area of every placement blockage (the core
-       margins', 178,014 um2) off each fence
-     - the fence is that much larger; a sample capture fence got a negative
-       density and never converged, so capture has none
-   * - a fence edge off the site grid
-     - detailed placement failed its region check on eight cells
-   * - buffers that timing-driven global placement keeps join no fence
-     - the last run kept none (``GPL_KEEP_OVERFLOW = 0``); see below
+Demand rose from 405,809 to 491,170 tracks between the third and the
+fiftieth round.
 
-Timing-driven global placement was already on (the flow's default). No
-buffering of high-fanout nets was added before placement: the worst loads on
-the old paths were long wires of seven loads or fewer.
+What failed
+-----------
 
-Still open
-----------
+Top 6 (spine 400.32 um, same RTL as top 5) cut the overflow to 715 after two
+rounds, but its full global route was stopped after 21 rounds with overflow
+left, and its WNS was -3.371 ns on the old estimator's 49-stage normalizer.
+The first attempts at top 7 stopped in macro placement, which refuses fixed
+standard cells (MPL-0050), and in detailed placement, where a register had
+been fixed on a 15 um row segment beside a lane's halo (DPL-0004). The
+registers are therefore fixed before global placement, in rows at least
+100 um long. In top 8 the density limits were still in place at detailed
+placement, which emptied the spine beside the band and moved the overflow just
+beyond it (2,131 after three rounds). The first attempt at top 9 stalled in
+detailed placement for over eight minutes for the same reason, and the next
+one failed DPL-0004 on output registers fixed inside the blocked core margin.
 
-The last run is far worse than the first, and the cause is the last row of the
-table. With ``GPL_KEEP_OVERFLOW = 0`` the timing-driven placer's sizing and
-buffering are dropped, and the placement step repairs only slew, capacitance
-and fanout: the worst path runs through ``buf_1`` and ``nand2_1`` cells driving
-0.1 to 0.24 pF. The placer's own estimate before that was -0.84 ns. The next
-run keeps those changes again and instead adds the kept buffers that lie inside
-the fence to it after global placement. The measurement queue (``u_queue``) spreads
-beside and north of the fence (10 to 90% of its cells between y = 1682 and
-2895 um) and needs a place of its own. Sample capture is spread along the band (10 to 90% of
-its cells between x = 509 and 2278 um) and is not at the band's west end; the
-host link's FIFOs are at the east end. The clock tree step does not yet add
-its buffers to the fence. The
-overflowed tiles of the routability estimate stay near 41%. None of the runs
-meets the gate.
+Not checked: global routing after the clock tree, which does not exist yet,
+repair at global route, and the slew of the unbuffered host output nets,
+which sign-off will judge. The chip's utilization at this outline is
+about 49% rather than the 52% that the outline at RTL freeze is set from.
 
-Afterwards
-----------
+Earlier: estimator fence
+------------------------
 
-The flow was returned to the outline and floorplan of the -1.811 ns run, and
-that flow placed the current RTL at -2.735 ns (top 5 in the runs table), the
-worst paths now from ``u_est.b_subtract`` into the gradient and ring
-registers after the estimator's operands were widened to 17 bits. The fence
-remains the next step, with the timing-driven placer's repairs kept and those
-inside the fence joined to it, together with a place of its own for the
-measurement queue.
+Before this work, one run (top 4, spine 400.32 um and band 423.36 um) put the
+estimator and ``u_ref`` in an exclusive fence around the crossing, with the
+timing-driven placer's repairs dropped (``GPL_KEEP_OVERFLOW = 0``). Its WNS
+fell to -11.456 ns on unsized ``buf_1`` and ``nand2_1`` cells, and global
+placement takes the area of every blockage off each fence, so a sample
+capture fence never converged. The fence was dropped, and the estimator has no
+region in the runs above.
