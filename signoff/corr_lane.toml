@@ -3,8 +3,8 @@ design = "designs/corr_lane.json"
 
 [files]
 synth = "build/flow_lane/results/ihp-sg13g2/corr_lane/base/1_2_yosys.v"
-odb = "build/flow_lane/results/ihp-sg13g2/corr_lane/base/6_final.odb"
-gds = "build/flow_lane/results/ihp-sg13g2/corr_lane/base/6_final.gds"
+odb = "build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.odb"
+gds = "build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"

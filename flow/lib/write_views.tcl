@@ -5,9 +5,20 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_ODB)
 # The views are read from the level's own SDC without the clock port's driver, which
 # write_timing_model would otherwise add to every arc.
 set ::lane_views 1
-read_sdc $::env(LEVEL_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed database is timed on its own tree and extracted wires, so that every arc carries
+# the clock insertion delay that the parent must balance.
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/$::env(VIEW_SPEF)
+} else {
+  read_sdc $::env(LEVEL_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The parent applies its own uncertainty and derates to this instance, so the view
 # carries neither.
