@@ -1,0 +1,91 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/5_route.odb
+read_sdc $::env(ECO_SOURCE)/5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+
+proc eco_slacks {label} {
+  global slow fast
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+  set hold_slow [sta::time_sta_ui [sta::worst_slack_scene $slow min]]
+  set hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+  puts [format "eco %s: setup %.3f ns (TNS %.3f), hold slow %.3f ns, hold fast %.3f ns" \
+    $label $setup $tns $hold_slow $hold_fast]
+}
+
+# Extracted parasitics reach the timer only through a SPEF, which is written and read back.
+proc extract_wires {} {
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+define_process_corner -ext_model_index 0 X
+extract_wires
+eco_slacks before
+
+remove_fillers
+
+# Sign-off reads the slow corner with 12% more wire capacitance than this extraction, which
+# put an SRAM output over its 64 fF limit (69.7 fF on u_hist A_DOUT[22]), so design repair
+# keeps 20% in hand.
+set ::env(CAP_MARGIN) 20
+set ::env(SLEW_MARGIN) 20
+repair_design_helper
+
+# Setup first, then hold, on the extracted wires. The hold margin is twice the flow's, since
+# every net is routed again afterwards and sign-off reads the fast corner with minimum RC.
+set ::env(HOLD_SLACK_MARGIN) 0.1
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# A routed database read from disk cannot be routed incrementally here: the router took its
+# own wires to ports and SRAM pins for non-orthogonal ones (DRT-1010), and with guides for
+# every net it did not converge. Every signal wire is routed again instead.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $destroyed signal nets to route again"
+
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1
+
+# antenna repair as in the routing step
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# The database is written first, since extraction drops the router's patches.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+extract_wires
+eco_slacks after
+
+file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
