@@ -21,7 +21,7 @@ ci-lane-flow:
 
 ci-early:
 	signoff run signoff/corr_lane.toml --early $(LANE_PLACED_GP) --out $(CI_OUT)/corr_lane_early
-	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory lane-views-placed
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/anticosti.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/anticosti_early
 

@@ -5,7 +5,7 @@ TOP_SDC = $(PROJECT_ROOT)/constraints/anticosti.sdc
 top = $(call orfs,anticosti,$(TOP_WORK),LANE_VIEWS=$(LANE_VIEWS) $(1))
 top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),LANE_VIEWS=$(LANE_VIEWS) $(3))
 
-.PHONY: top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
 
 top-synth:
 	$(call top,synth)
@@ -43,3 +43,17 @@ top-check-cases:
 	  grep -Eq "$$pattern" $(TOP_CASES)/check_design.log || { echo "the bad case does not show: $$pattern"; missing=1; }; \
 	done < $(PROJECT_ROOT)/tests/cases/top_bad.expected; exit $$missing
 	@echo "top-check-cases: the design check fails on the top's bad constraints for every listed reason"
+
+top-check-chains:
+	$(call top_script,$(PROJECT_ROOT)/flow/anticosti/check_scan_chains.tcl,3_check_scan_chains,CHECK_ODB=$(TOP_RESULTS)/3_place.odb)
+
+# The chain check must pass on the placed top, and fail with the listed reasons on a copy
+# of its global placement whose chains are damaged.
+top-check-chain-cases:
+	mkdir -p $(TOP_CASES)
+	$(call top_script,$(PROJECT_ROOT)/tests/cases/top_scan_bad.tcl,case_top_scan_bad,SOURCE_ODB=$(TOP_RESULTS)/3_3_place_gp.odb DAMAGED_ODB=$(TOP_CASES)/top_scan_bad.odb)
+	! $(call top_script,$(PROJECT_ROOT)/flow/anticosti/check_scan_chains.tcl,case_check_scan_chains,CHECK_ODB=$(TOP_CASES)/top_scan_bad.odb) > $(TOP_CASES)/check_scan_chains.log 2>&1
+	missing=0; while read -r pattern; do \
+	  grep -Eq "$$pattern" $(TOP_CASES)/check_scan_chains.log || { echo "the bad case does not show: $$pattern"; missing=1; }; \
+	done < $(PROJECT_ROOT)/tests/cases/top_scan_bad.expected; exit $$missing
+	@echo "top-check-chain-cases: the chain check fails on the damaged chains for every listed reason"
