@@ -1,5 +1,5 @@
 CI_OUT = $(BUILD)/ci
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-lane-flow ci-early model-check
 
