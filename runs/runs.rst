@@ -4,10 +4,13 @@ Runs
 Every run that decided something, in order. Slack is setup at the slow corner
 (1.08 V, 125 C) with scan flops, clock gates, 5% derates and 0.619 ns of
 uncertainty on ``core_clk`` (the 0.4 ns pre-tree allowance included), on ideal
-clocks. Hold is at the fast corner before any hold repair. No run has reached
-global routing, so overflow is the global placer's routability estimate and
-no DRC has been run. Area is placed standard-cell area without macros, pads
-and fillers.
+clocks, until the run reaches the clock tree, and after it with propagated
+clocks and extracted parasitics. Hold is at the fast corner, before any hold
+repair for placement runs. Overflow is the global placer's routability
+estimate up to top 5 and the global router's count (after its rip-up rounds)
+from lane 3 and top 6 on. DRC is the router's count and, for lane 3, the kit's
+deck in the sign-off run. Area is standard-cell area without macros, pads and
+fillers.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +95,93 @@ and fillers.
      - 45.2% of tiles
      - not run
      - 590,874
+   * - lane 3
+     - ``corr_lane``
+     - c102f47 (fff2965)
+     - GDS, full sign-off
+     - +0.467
+     - 0.000
+     - +0.099
+     - 0
+     - 0
+     - 394,806
+   * - lane 4
+     - ``corr_lane``
+     - cfb9c15 (092da51)
+     - placement
+     - -0.372
+     - -1.828
+     - -0.246
+     - 0.10% of tiles
+     - not run
+     - 323,959
+   * - top 6
+     - ``anticosti``
+     - 4279c97 (b21cf53)
+     - global route
+     - -3.371
+     - -223.7
+     - -0.262
+     - 715
+     - not run
+     - 594,151
+   * - top 7
+     - ``anticosti``
+     - toward 9739d10 (3f96f67)
+     - global route
+     - -1.428
+     - -30.54
+     - -0.267
+     - 1,771
+     - not run
+     - 636,388
+   * - top 8
+     - ``anticosti``
+     - toward 9739d10 (3f96f67)
+     - global route
+     - -0.896
+     - -99.14
+     - -0.267
+     - 2,131
+     - not run
+     - 631,144
+   * - top 9
+     - ``anticosti``
+     - toward 9739d10 (3f96f67)
+     - global route
+     - -1.379
+     - -8.361
+     - -0.267
+     - 227
+     - not run
+     - 633,726
+   * - top 10
+     - ``anticosti``
+     - a345c25 (3f96f67)
+     - global route
+     - -0.013
+     - -0.013
+     - -0.267
+     - 23
+     - not run
+     - 633,817
+   * - scan 1
+     - ``anticosti``
+     - 5e1d1a1 (b21cf53)
+     - global placement, stitched
+     - -2.758
+     - -271.3
+     - -0.267
+     - not recorded
+     - not run
+     - not recorded
 
-Records: lane_outline.rst (lane 1 and the outline), anticosti_floorplan.rst
-(top runs). Report excerpts: corr_lane_place.txt (lane 2),
-anticosti_place.txt (top 5). Pictures: corr_lane_placed.png,
-anticosti_placed.png.
+Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
+(lane 3), lane_size.rst (lane 4 and the lane's cell counts),
+anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
+(lane 2), corr_lane_route.txt (lane 3), anticosti_place.txt (top 10).
+Pictures: corr_lane_placed.png, corr_lane_routed.png (lane 3),
+anticosti_placed.png (top 10).
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,
 the lane rows placed with every pin column next to the band, and the
@@ -110,3 +195,22 @@ the flow of top 3 again, on the RTL with the estimator's 17-bit operands
 (7aba720), which fixed the fits that saturated at 2.0 but lengthened the
 estimator's gradient paths by about 0.9 ns at placement. No top run meets
 the placement gate of -0.365 ns.
+
+Lane 3 is the first lane taken to GDS: scan chain stitched by location, clock
+tree, routing, an ECO stage on the routed database and the full sign-off run,
+on the RTL before the lane's area rework. Its only sign-off misses were one
+SRAM output over its capacitance limit and the fit misses of the bench of
+that time, since fixed. Lane 4 placed the first area rework and missed on
+the shape unit's Booth recoding, which the next commit registered; the lane
+RTL as merged (b525816) has not been placed in this table.
+
+Tops 6 to 10 widened the spine from 180 to 440.16 um for the wires between
+the lane pins and the band, fixed the pad-side registers by their pads and
+capped the density at the lane pins and in the band gaps; top 10 meets the
+placement gate on the estimator of 3f96f67. Its global route clears all but
+23 overflow, but the router's detours near the band read -6.584 ns before any
+repair, which no run has addressed yet. Scan 1 stitched the chip's four
+chains on a copy of top 5's placement. In shift mode every chain hop, each
+lockup latch and the scan_out paths had positive setup and hold slack, the
+worst setup in shift mode being +1.777 ns on reset pins in the decoder and
+the worst hold -0.267 ns on SRAM data pins before any repair.

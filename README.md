@@ -8,46 +8,49 @@ and fits a line-of-sight path and one reflected path to it in a shared
 estimator. Configuration comes in and measurements go out over a 4-bit host
 link. The chip has 11 SRAMs and an 80-pad ring.
 
-![anticosti placed](runs/anticosti_placed.png)
+![corr_lane routed](runs/corr_lane_routed.png)
 
-The design is not signed off. Both levels have been synthesized and placed;
-the top misses its placement timing gate. Clock trees, routing, GDS and the
-full sign-off runs have not been done.
+The design is not signed off. The lane has been taken to GDS once and through
+a full sign-off run, on the RTL before its area rework (lane 3). The chip is
+placed within its placement gate (top 10) but has no clock tree or routing
+yet. The RTL is not frozen.
 
 ## Targets and results
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 137 MHz, placement gate: slow-corner setup with 5% OCV, scan flops and the pre-tree uncertainty (0.619 ns) at least -0.365 ns | `corr_lane` +0.242 ns WNS, 0 TNS (met) | lane 2, RTL 4c815be (runs/corr_lane_place.txt) |
-| same, `anticosti` | -2.735 ns WNS, -274.7 ns TNS (missed; best -1.811 ns on RTL d154c0f) | top 5, b21cf53 (runs/anticosti_place.txt) |
-| hold at the slow and fast corners, 50 ps | not measured (no clock tree or hold repair yet); fast hold at placement -0.257 ns (lane), -0.270 ns (top) | lane 2, top 5 |
-| throughput of 24 channels, at least 393 M channel-samples/s | 460.6 (bench figure `channel_msps`, longest lane round 3,655 cycles) | workload run, b21cf53 |
-| insertion delay 3.5 ns, skew 0.6 ns | not built yet | |
-| starting utilization 52% | outline not frozen; set from the lane as synthesized: lane 860.16 x 1217.16 um (52.9% of its core), die 2.642 x 3.486 mm | runs/lane_outline.rst |
-| static IR drop 3% (lane 1.0%, top 2.0%), electromigration | not run | |
-| planned size: lane 12,000 cells, top 14,000 own (1.5 times allowed in synthesis) | lane 20,228, top 25,876 logic cells (missed) | `signoff --only size`, b21cf53 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` routed: +0.467 ns WNS at sign-off (met) | lane 3, c102f47 (RTL fff2965), runs/corr_lane_route.txt |
+| same, `anticosti` | not routed; placed -0.013 ns WNS, -0.013 ns TNS, inside the placement gate of -0.365 ns (with the 0.4 ns pre-tree allowance) | top 10, a345c25 (RTL 3f96f67), runs/anticosti_place.txt |
+| hold at the slow and fast corners, 50 ps | `corr_lane` +0.261 ns slow, +0.099 ns fast at sign-off (met); chip not measured (no clock tree) | lane 3 |
+| core clock insertion 3.5 ns, skew 0.6 ns | lane alone: insertion 1.478 ns, skew 0.122 ns at sign-off (the plan's lane share is 1.2 ns and 0.15 ns); chip tree not built | lane 3 |
+| starting utilization 52% | 49.4% of the chip core at the 2902 x 3486 um die (outline not frozen) | top 10; `make signoff-utilization` |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09% at sign-off; chip not run | lane 3 |
+| electromigration | script proved on trial trees only (lane 23.9%, top 77.0% of the limit, SDC activity) | doc/signoff_scripts.rst |
+| throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
+| synthesized size, at most 1.5 times the planned cells | lane 19,639 cells with buffers (size check passes, at most 18,000 logic cells); top 26,819 logic cells against at most 21,000 (missed) | `signoff --only size`, c5a1a81 |
+| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | `signoff --only coverage`, c5a1a81 |
+| mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 29/30 and 19/20 | `signoff --only mutants`, c5a1a81 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
-Testbench (`signoff --only bench`, b21cf53): 11 of 14 items pass at the chip
-level (workload, databits, reset, timemark, framing, reftable). The restart,
-inflight and overrun runs fail only on fit results outside the model's
-tolerance; their causes are in signoff/pending.
+Every run of the testbench passes at both levels (`signoff --only bench`,
+c5a1a81), with fit results compared exactly against the model.
 
 ## What is closed and open
 
-Closed: the specification (doc/specification.rst), the interface
-(doc/interface.rst), the design review table (doc/design_review.rst), the pad
-list (doc/pads.rst), the reference model (model/, with its own self-check in
-tests/model/), the RTL of both levels, the constraints of both modes, and the
-flow of both levels through placement.
+Closed: the specification, the interface, the design review table, the pad
+list, the reference model and its self-check, the RTL of both levels with
+the interpolated fit, the testbench with coverage and mutants at both levels,
+the constraints of both modes, the lane's flow to GDS with its ECO stage and
+views, the chip's flow through placement with its four scan chains, and the
+project's own sign-off scripts (document "Anticosti-MCB sign-off scripts").
 
-Open, each listed in signoff/pending with its figure: the three testbench
-runs with fit precision misses, mutants (which need every run to pass), the
-cell counts over the planned size, the top's placed timing, scan chain
-stitching, the clock trees, routing, GDS and the full sign-off runs. The
-project's own scripts for insertion delay and skew, the scan flush, the
-four-state reset simulation, flat timing and electromigration are not written
-yet.
+Open, each listed in signoff/pending with its figure: the top's cell count;
+the lane's last full sign-off run on its current RTL, one SRAM output over
+its capacitance limit and the record; the chip's clock trunk and tree,
+routing, GDS and full sign-off run, where the global route of the placed chip
+still reads -6.584 ns from detours near the band; the own scripts on final
+databases (they have run only on trial inputs); the RTL freeze and the
+outline at 52% utilization.
 
 ## Building and testing
 
@@ -56,13 +59,20 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the reference model's self-check,
-`signoff run --only lock,design,bench,mutants` at both levels, the lane's flow through global placement with its design and
-floorplan checks (each shown failing on the damaged case in tests/cases/),
-and `signoff run --early` on the placed lane and the synthesized top.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+lane's flow through global placement with its design and floorplan checks
+(each shown failing on the damaged case in tests/cases/), and
+`signoff run --early` on the placed lane and the synthesized top.
 
-Other targets: `make lane-place lane-views lane-picture` for the lane, and
-`make top-synth top-place top-picture top-early` for the chip, which needs the
-lane's views first.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make lane-final lane-views lane-signoff` | lane to GDS, its LEF and Liberty (one session a corner), its full sign-off run |
+| `make top-synth top-floorplan top-place top-groute top-picture top-early` | chip through placement and a global route, with the lane's views |
+| `make top-check-chains top-check-chain-cases` | chip scan chain check, and its bad case |
+| `make signoff` | every level from a clean build to GDS, `signoff run` at each level, then the own checks |
+| `make signoff-cases` | each own check failing on its bad input |
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and its
@@ -80,6 +90,6 @@ under `$PDK_ROOT`.
 | constraints/ | SDC of both levels, both modes |
 | flow/ | make fragments and Tcl of the flow, per level, and the shared library |
 | designs/, signoff/ | sign-off configuration of both levels and the specification's limits |
-| scripts/, tests/ | floorplan and scan target check, its bad cases, the model's self-check |
-| doc/ | specification, interface, design review, pad list |
+| scripts/, tests/ | own sign-off checks, floorplan and scan target check, their bad cases, the model's self-check |
+| doc/ | specification, interface, design review, pad list, sign-off scripts |
 | runs/ | run records, report excerpts and pictures |
