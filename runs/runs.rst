@@ -175,6 +175,26 @@ fillers.
      - not recorded
      - not run
      - not recorded
+   * - top 11
+     - ``anticosti``
+     - e142acc (c5a1a81)
+     - global placement, failed
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+   * - lane 5
+     - ``corr_lane``
+     - e142acc (c5a1a81)
+     - detailed route, ECO stage running
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (router)
+     - not recorded
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -214,3 +234,18 @@ chains on a copy of top 5's placement. In shift mode every chain hop, each
 lockup latch and the scan_out paths had positive setup and hold slack, the
 worst setup in shift mode being +1.777 ns on reset pins in the decoder and
 the worst hold -0.267 ns on SRAM data pins before any repair.
+
+Top 11 was the first run of the merged flow: the final estimator, the lane
+views of lane 3 and the chain stitching inside the placement. It stopped in
+global placement when the stitching moved a scan input off a pad register's
+output net, which the pad placement had made dont_touch::
+
+  [ERROR ODB-1105] Attempt to disconnect iterm u_host_tx.tx_frame$_DFF_PN0_/SCD of dont_touch net pad_host_tx_frame
+
+The stitching now lifts dont_touch while it works and sets it again after.
+The rerun of top 11 with that fix was started but has not finished, so the
+placement gate is confirmed only by top 10, on the estimator of 3f96f67 and
+without stitched chains. Lane 5 is the lane's current RTL (after the area
+rework) through the same flow as lane 3. It had detailed-routed with no
+router violations and no global-route overflow, and its ECO stage and
+sign-off run had not finished, so none of its timing is recorded here.

@@ -2,6 +2,17 @@ source $::env(FLOW_LIB)/chip_scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# held nets
+# The pad-side output registers keep their pad wires dont_touch, which also refuses the
+# scan pins that the chains move, so the hold is lifted while stitching and set again after.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
+
 set lanes [chip_lanes $block]
 if {[llength $lanes] != 4} {
   utl::error FLW 920 "expected four corr_lane instances, found [llength $lanes]"
@@ -184,3 +195,7 @@ for {set k 0} {$k < 4} {incr k} {
 
 # supplies of the latches, ties and buffers
 global_connect
+
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
