@@ -12,8 +12,11 @@ link. The chip has 11 SRAMs and an 80-pad ring.
 
 The design is not signed off. The lane has been taken to GDS once and through
 a full sign-off run, on the RTL before its area rework (lane 3). The chip is
-placed within its placement gate (top 10) but has no clock tree or routing
-yet. The RTL is not frozen.
+placed within its placement gate (top 10, on the estimator of 3f96f67 and
+without scan chains), but has no clock tree or routing yet. The run on the
+merged RTL with the chains stitched inside placement (top 11) stopped in
+global placement on a dont_touch net, and its fix has not been run to the
+end (runs/runs.rst). The RTL is not frozen.
 
 ## Targets and results
 
