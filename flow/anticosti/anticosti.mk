@@ -5,7 +5,7 @@ TOP_SDC = $(PROJECT_ROOT)/constraints/anticosti.sdc
 top = $(call orfs,anticosti,$(TOP_WORK),LANE_VIEWS=$(LANE_VIEWS) $(1))
 top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),LANE_VIEWS=$(LANE_VIEWS) $(3))
 
-.PHONY: top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
+.PHONY: top-cts top-grt top-route top-final top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
 
 top-synth:
 	$(call top,synth)
@@ -16,6 +16,14 @@ top-floorplan:
 top-place:
 	$(call top,place)
 	$(call top_script,$(FLOW_LIB)/report_timing.tcl,3_report_timing,REPORT_ODB=3_place.odb)
+
+top-cts:
+	$(call top,cts)
+	$(call top_script,$(FLOW_LIB)/report_timing.tcl,4_report_timing,REPORT_ODB=4_cts.odb)
+
+top-grt:
+	$(call top,$(TOP_RESULTS)/5_1_grt.odb)
+	$(call top_script,$(FLOW_LIB)/report_timing.tcl,5_1_report_timing,REPORT_ODB=5_1_grt.odb)
 
 # global routing of the placed chip, to read its overflow before there is a clock tree
 top-groute:

@@ -51,4 +51,5 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 600}
 
 # clock tree
+export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl

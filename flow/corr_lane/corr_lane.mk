@@ -73,7 +73,7 @@ lane-final:
 	$(MAKE) --no-print-directory $(LANE_GDS)
 
 lane-signoff: $(LANE_FINAL) $(LANE_GDS)
-	cd $(PROJECT_ROOT) && signoff run signoff/corr_lane.toml --out $(BUILD)/signoff/corr_lane
+	cd $(PROJECT_ROOT) && signoff run signoff/corr_lane.toml --record -j $(NUM_CORES) --out $(BUILD)/signoff/corr_lane
 
 lane-early: $(LANE_PLACED)
 	signoff run signoff/corr_lane.toml --early $(LANE_PLACED) --out $(LANE_WORK)/early

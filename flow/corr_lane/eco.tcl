@@ -41,6 +41,49 @@ set ::env(CAP_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
 repair_design_helper
 
+# The kit's SRAM Liberty, which the flow reads, gives the macro outputs no capacitance limit,
+# so design repair leaves them; sign-off holds them to 64 fF. The margin above did not reach
+# them (lane 3: u_hist A_DOUT[25] at 65.5 fF over a 292 um net). Each SRAM output whose load
+# lies further than SRAM_SPAN_UM from its pin gets a buffer halfway, which halves the wire
+# that the macro drives (about 0.2 fF/um on Metal2 and Metal3).
+set sram_span_um 150
+set sram_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok dx dy
+    set far 0
+    set far_xy [list $dx $dy]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      lassign [$load getAvgXY] ok x y
+      set d [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$d > $far} {
+        set far $d
+        set far_xy [list $x $y]
+      }
+    }
+    if {$far <= $sram_span_um * $dbu} {
+      continue
+    }
+    lassign $far_xy lx ly
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+      -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
+      -buffer_name eco_sram_buf_
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers SRAM outputs buffered halfway to loads further than $sram_span_um um"
+
 # Setup first, then hold, on the extracted wires. The hold margin is twice the flow's, since
 # every net is routed again afterwards and sign-off reads the fast corner with minimum RC.
 set ::env(HOLD_SLACK_MARGIN) 0.1

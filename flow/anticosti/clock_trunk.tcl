@@ -1,0 +1,187 @@
+# core_clk trunk (Clock tree in the specification)
+# The core clock enters at the north-east corner and nearly all of its sinks lie to the west
+# and south. A chain of large clock buffers carries it from the pad's core-side pin into the
+# north core margin, west along the margin to the spine, and down the spine's centre to the
+# crossing of band and spine, where the tree builder takes over. The builder is then given
+# only the nets below the trunk, so that it builds the balanced tree from the crossing and
+# does not buffer the trunk again.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cell sg13g2_buf_16
+# about 0.1 ns a stage at the slow corner, so that the 2.3 mm trunk stays near its 1.0 ns budget
+set trunk_step 250.0
+
+proc ::um {value} {
+  ord::dbu_to_microns $value
+}
+
+# the pad's core-side net
+set port_net [[$block findBTerm core_clk] getNet]
+set pad "NULL"
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isPad]} {
+    set pad [$iterm getInst]
+  }
+}
+if {$pad eq "NULL"} {
+  utl::error FLW 930 "core_clk has no pad cell"
+}
+set p2c [$pad findITerm p2c]
+set root_net [$p2c getNet]
+if {$root_net eq "NULL"} {
+  utl::error FLW 931 "the core_clk pad's p2c pin is not connected"
+}
+lassign [$p2c getAvgXY] ok pad_x pad_y
+set pad_x [um $pad_x]
+
+# the path: the north margin's middle row, the spine's centre, and the band's upper channel
+# above the reference table
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set core_middle [expr {([um [$core yMin]] + $core_top) / 2}]
+set lane_top 0.0
+set band_top $core_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "corr_lane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set lane_top [expr {max($lane_top, [um [$box yMax]])}]
+  if {[um [$box yMin]] > $core_middle} {
+    set band_top [expr {min($band_top, [um [$box yMin]])}]
+  }
+}
+set ref_box [[$block findInst u_ref.u_macro] getBBox]
+set spine_x [expr {($core_left + $core_right) / 2}]
+set pad_x [expr {min(max($pad_x, $core_left + 20.0), $core_right - 20.0)}]
+set margin_y [expr {($lane_top + $core_top) / 2}]
+set crossing_y [expr {([um [$ref_box yMax]] + $band_top) / 2}]
+set path [list [list $pad_x $margin_y] [list $spine_x $margin_y] [list $spine_x $crossing_y]]
+
+# buffer positions every trunk_step along the path, the last one at the crossing
+set points {}
+set carried $trunk_step
+set previous [lindex $path 0]
+foreach corner [lrange $path 1 end] {
+  lassign $previous x0 y0
+  lassign $corner x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set at [expr {$trunk_step - $carried}]
+  while {$at < $length} {
+    set f [expr {$at / $length}]
+    lappend points [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+    set at [expr {$at + $trunk_step}]
+  }
+  set carried [expr {$length - ($at - $trunk_step)}]
+  set previous $corner
+}
+lappend points [lindex $path end]
+
+# Each buffer goes on a row site that no fixed cell holds; the margin rows are blocked for
+# the placer, so the buffers there are fixed where they are put.
+proc ::row_at {block y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  return "NULL"
+}
+
+proc ::site_is_free {block master x y} {
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set master [[ord::get_db] findMaster $trunk_cell]
+set net $root_net
+set stage 0
+foreach point $points {
+  lassign $point x y
+  set row [row_at $block [expr {round($y * $dbu)}]]
+  if {$row eq "NULL"} {
+    utl::error FLW 932 "no row at trunk point ($x, $y) um"
+  }
+  set site_width [[$row getSite] getWidth]
+  set row_box [$row getBBox]
+  set origin [$row_box xMin]
+  set sx [expr {$origin + round(($x * $dbu - $origin) / $site_width) * $site_width}]
+  set sy [$row_box yMin]
+  set tries 0
+  while {![site_is_free $block $master $sx $sy]} {
+    set sx [expr {$sx - 4 * $site_width}]
+    if {[incr tries] > 200} {
+      utl::error FLW 933 "no free site near trunk point ($x, $y) um"
+    }
+  }
+  insert_buffer -buffer_cell $trunk_cell -net [$net getName] -location [list [um $sx] [um $sy]] \
+    -buffer_name clock_trunk_${stage}_ -net_name clock_trunk_${stage}
+  # the new buffer drives every load of the net it was put on
+  set buffer "NULL"
+  foreach iterm [$net getITerms] {
+    if {[string match clock_trunk_${stage}_* [[$iterm getInst] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL"} {
+    utl::error FLW 934 "trunk stage $stage was not inserted"
+  }
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $sx $sy
+  $buffer setPlacementStatus FIRM
+  [[$buffer findITerm A] getNet] setSigType CLOCK
+  set net [[$buffer findITerm X] getNet]
+  $net setSigType CLOCK
+  puts [format "clock trunk: stage %d at (%.2f, %.2f) um" $stage [um $sx] [um $sy]]
+  incr stage
+}
+set ::trunk_end_net [$net getName]
+puts "clock trunk: $stage stages, the tree grows from $::trunk_end_net"
+
+# The tree builder is given the trunk's end and every clock net below it: the outputs of the
+# clock gates and of the test clock muxes, which also carry the sample and host clocks.
+proc ::clock_nets_below {net} {
+  set nets [list $net]
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {![string match sg13g2_*lgcp* $name] && ![string match sg13g2_mux2* $name]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL" && [$out getNet] ni $nets} {
+          lappend nets [$out getNet]
+          lappend todo [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+set tree_nets [clock_nets_below $net]
+puts "clock trunk: [llength $tree_nets] clock nets for the tree builder: [lmap n $tree_nets {$n getName}]"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -balance_levels -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -clk_nets [join [lmap n $tree_nets {$n getName}] " "]]
