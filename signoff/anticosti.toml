@@ -41,6 +41,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "corr_lane"
 lef = "$lane/corr_lane.lef"
+gds = "build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.gds"
 lib = { slow = "$lane/corr_lane_slow.lib", typical = "$lane/corr_lane_typ.lib", fast = "$lane/corr_lane_fast.lib" }
 
 [[timing.macro_pin]]

@@ -2,8 +2,10 @@ TOP_WORK = $(BUILD)/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/anticosti/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/anticosti/base
 TOP_SDC = $(PROJECT_ROOT)/constraints/anticosti.sdc
-top = $(call orfs,anticosti,$(TOP_WORK),LANE_VIEWS=$(LANE_VIEWS) $(1))
-top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),LANE_VIEWS=$(LANE_VIEWS) $(3))
+# the top runs on eight threads, beside the lane's four
+TOP_CORES = 8
+top = $(call orfs,anticosti,$(TOP_WORK),NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(LANE_VIEWS) $(1))
+top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(LANE_VIEWS) $(3))
 
 .PHONY: top-cts top-grt top-route top-final top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
 
@@ -24,6 +26,14 @@ top-cts:
 top-grt:
 	$(call top,$(TOP_RESULTS)/5_1_grt.odb)
 	$(call top_script,$(FLOW_LIB)/report_timing.tcl,5_1_report_timing,REPORT_ODB=5_1_grt.odb)
+
+top-route:
+	$(call top,route)
+
+# the final report draws its own pictures, which needs a display
+top-final: top-route
+	QT_QPA_PLATFORM=offscreen $(call top,finish)
+	$(call top_script,$(FLOW_LIB)/report_timing.tcl,6_report_timing,REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef)
 
 # global routing of the placed chip, to read its overflow before there is a clock tree
 top-groute:

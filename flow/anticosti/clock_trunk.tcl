@@ -9,8 +9,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell sg13g2_buf_16
-# about 0.1 ns a stage at the slow corner, so that the 2.3 mm trunk stays near its 1.0 ns budget
-set trunk_step 250.0
+# about 0.15 ns a stage at the slow corner, so that the 2.3 mm trunk stays near its 1.0 ns budget
+set trunk_step 450.0
 
 proc ::um {value} {
   ord::dbu_to_microns $value
@@ -56,29 +56,38 @@ foreach inst [$block getInsts] {
 }
 set ref_box [[$block findInst u_ref.u_macro] getBBox]
 set spine_x [expr {($core_left + $core_right) / 2}]
-set pad_x [expr {min(max($pad_x, $core_left + 20.0), $core_right - 20.0)}]
+# the first stage stays clear of the east margin, whose blockage is not cut for it
+set pad_x [expr {min(max($pad_x, $core_left + 60.0), $core_right - 60.0)}]
 set margin_y [expr {($lane_top + $core_top) / 2}]
 set crossing_y [expr {([um [$ref_box yMax]] + $band_top) / 2}]
 set path [list [list $pad_x $margin_y] [list $spine_x $margin_y] [list $spine_x $crossing_y]]
 
-# buffer positions every trunk_step along the path, the last one at the crossing
-set points {}
-set carried $trunk_step
+# buffer positions at even steps of at most trunk_step along the path, the last one at the crossing
+set length 0.0
 set previous [lindex $path 0]
 foreach corner [lrange $path 1 end] {
-  lassign $previous x0 y0
-  lassign $corner x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set at [expr {$trunk_step - $carried}]
-  while {$at < $length} {
-    set f [expr {$at / $length}]
-    lappend points [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
-    set at [expr {$at + $trunk_step}]
-  }
-  set carried [expr {$length - ($at - $trunk_step)}]
+  set length [expr {$length + abs([lindex $corner 0] - [lindex $previous 0]) + abs([lindex $corner 1] - [lindex $previous 1])}]
   set previous $corner
 }
-lappend points [lindex $path end]
+set stages [expr {int(ceil($length / $trunk_step))}]
+set step [expr {$length / $stages}]
+set points {}
+for {set k 0} {$k <= $stages} {incr k} {
+  set at [expr {$k * $step}]
+  set previous [lindex $path 0]
+  foreach corner [lrange $path 1 end] {
+    lassign $previous x0 y0
+    lassign $corner x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$at <= $leg + 1e-6} {
+      set f [expr {$leg > 0 ? $at / $leg : 0.0}]
+      lappend points [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+      break
+    }
+    set at [expr {$at - $leg}]
+    set previous $corner
+  }
+}
 
 # Each buffer goes on a row site that no fixed cell holds; the margin rows are blocked for
 # the placer, so the buffers there are fixed where they are put.
@@ -107,11 +116,8 @@ proc ::site_is_free {block master x y} {
   return 1
 }
 
-set master [[ord::get_db] findMaster $trunk_cell]
-set net $root_net
-set stage 0
-foreach point $points {
-  lassign $point x y
+proc ::free_site {block master x y} {
+  set dbu [$block getDbUnitsPerMicron]
   set row [row_at $block [expr {round($y * $dbu)}]]
   if {$row eq "NULL"} {
     utl::error FLW 932 "no row at trunk point ($x, $y) um"
@@ -128,7 +134,17 @@ foreach point $points {
       utl::error FLW 933 "no free site near trunk point ($x, $y) um"
     }
   }
-  insert_buffer -buffer_cell $trunk_cell -net [$net getName] -location [list [um $sx] [um $sy]] \
+  return [list $sx $sy [$row getOrient]]
+}
+
+set net $root_net
+set stage 0
+foreach point [lrange $points 0 end-1] {
+  lassign $point x y
+  set cell $trunk_cell
+  set master [[ord::get_db] findMaster $cell]
+  lassign [free_site $block $master $x $y] sx sy orient
+  insert_buffer -buffer_cell $cell -net [$net getName] -location [list [um $sx] [um $sy]] \
     -buffer_name clock_trunk_${stage}_ -net_name clock_trunk_${stage}
   # the new buffer drives every load of the net it was put on
   set buffer "NULL"
@@ -140,7 +156,7 @@ foreach point $points {
   if {$buffer eq "NULL"} {
     utl::error FLW 934 "trunk stage $stage was not inserted"
   }
-  $buffer setOrient [$row getOrient]
+  $buffer setOrient $orient
   $buffer setLocation $sx $sy
   $buffer setPlacementStatus FIRM
   [[$buffer findITerm A] getNet] setSigType CLOCK
@@ -149,6 +165,62 @@ foreach point $points {
   puts [format "clock trunk: stage %d at (%.2f, %.2f) um" $stage [um $sx] [um $sy]]
   incr stage
 }
+
+# The tree builder skips a root net that any buffer drives (CTS-0105), so the trunk ends in an
+# AND gate held open by a tie cell, which times as a buffer.
+lassign [lindex $points end] x y
+set and_master [[ord::get_db] findMaster sg13g2_and2_2]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+lassign [free_site $block $and_master $x $y] sx sy orient
+set tree_net [odb::dbNet_create $block clock_trunk_root]
+$tree_net setSigType CLOCK
+foreach iterm [$net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+}
+set root_gate [odb::dbInst_create $block $and_master clock_trunk_gate]
+[$root_gate findITerm A] connect $net
+[$root_gate findITerm X] connect $tree_net
+$root_gate setOrient $orient
+$root_gate setLocation $sx $sy
+$root_gate setPlacementStatus FIRM
+set tie [odb::dbInst_create $block $tie_master clock_trunk_tie]
+set tie_net [odb::dbNet_create $block clock_trunk_enable]
+[$tie findITerm L_HI] connect $tie_net
+[$root_gate findITerm B] connect $tie_net
+$tie setOrient $orient
+$tie setLocation [expr {$sx - [$tie_master getWidth]}] $sy
+$tie setPlacementStatus PLACED
+set net $tree_net
+puts [format "clock trunk: gate at (%.2f, %.2f) um" [um $sx] [um $sy]]
+
+# The legalizer counts a site under a placement blockage as outside the rows, so each margin
+# blockage that holds a trunk buffer is cut around that buffer's row.
+foreach buffer [lmap inst [$block getInsts] {
+  if {![string match clock_trunk_* [$inst getName]]} continue
+  set inst
+}] {
+  set cell [$buffer getBBox]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage getMaxDensity] > 0.0 || [$box xMin] > [$cell xMin] || [$box xMax] < [$cell xMax] ||
+        [$box yMin] > [$cell yMin] || [$box yMax] < [$cell yMax]} {
+      continue
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    odb::dbBlockage_destroy $blockage
+    if {[$cell yMin] > $y0} {
+      odb::dbBlockage_create $block $x0 $y0 $x1 [$cell yMin]
+    }
+    if {[$cell yMax] < $y1} {
+      odb::dbBlockage_create $block $x0 [$cell yMax] $x1 $y1
+    }
+    break
+  }
+}
+
 set ::trunk_end_net [$net getName]
 puts "clock trunk: $stage stages, the tree grows from $::trunk_end_net"
 

@@ -51,5 +51,17 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 600}
 
 # clock tree
+# Repeaters every 100 um put eight or more levels under each clock gate of the estimator, whose
+# registers spread over a millimetre of the spine.
+export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
+
+# route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
+
+# finish
+LANE_GDS ?= $(PROJECT_ROOT)/build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.gds
+export ADDITIONAL_GDS += $(LANE_GDS)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1
