@@ -831,6 +831,22 @@ other, takes 2 x 0.05 x 1.8 = 0.18 ns of the 0.6 ns limit. The physical
 skew budgets are therefore 0.15 ns inside a lane and 0.25 ns at the top,
 0.40 ns in all.
 
+The trunk is built before the tree builder runs. Buffers of the largest
+size (``sg13g2_buf_16``) stand at even steps of at most 450 um along the path,
+fixed in the trunk row of the north margin and in the spine, and the trunk
+ends at the crossing in an AND gate whose other input is tied high. The gate
+is needed because the tree builder skips a root net that a buffer drives. The
+builder is then given only the gate's output and the nets behind the clock
+gates and the test clock muxes, so that it does not buffer the trunk again.
+
+The builder balances neither the branches behind the estimator's clock gates
+against the free register tree nor the lane pins against the lane latency.
+After it has run, every ``core_clk`` sink is traced back to its group root
+(a clock gate, the trunk gate, or a macro clock pin), a lane pin counting
+1.21 ns later for the lane's own tree. Each group whose median arrival lies
+ahead of the earliest sink of the latest group gets a chain of
+``sg13g2_buf_4`` at its root, one buffer for each 0.12 ns.
+
 Before the clock tree is built, the flow adds 0.4 ns to the setup uncertainty
 of ``core_clk``. It stands for the physical skew that a path between the two
 levels can meet, so that placement timing with ideal clocks predicts the

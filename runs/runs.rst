@@ -187,20 +187,31 @@ fillers.
      - not reached
    * - lane 5
      - ``corr_lane``
-     - e142acc (c5a1a81)
-     - detailed route, ECO stage running
-     - not recorded
-     - not recorded
-     - not recorded
+     - 3034579 (c5a1a81)
+     - GDS, sign-off run
+     - +0.101
+     - 0.000
+     - +0.026
      - 0
-     - 0 (router)
+     - 0
+     - 364,791
+   * - top 12
+     - ``anticosti``
+     - cbcc859 (c5a1a81)
+     - placement, stitched
+     - -0.053
+     - -0.101
+     - -0.284
      - not recorded
+     - not run
+     - 613,692
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
 anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
-(lane 2), corr_lane_route.txt (lane 3), anticosti_place.txt (top 10).
-Pictures: corr_lane_placed.png, corr_lane_routed.png (lane 3),
+(lane 2), corr_lane_route.txt (lane 3), corr_lane_signoff.txt (lane 5),
+anticosti_place.txt (top 10). Sign-off figures of each full run: signoff.csv.
+Pictures: corr_lane_placed.png, corr_lane_routed.png (lane 5),
 anticosti_placed.png (top 10).
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,
@@ -246,6 +257,28 @@ The stitching now lifts dont_touch while it works and sets it again after.
 The rerun of top 11 with that fix was started but has not finished, so the
 placement gate is confirmed only by top 10, on the estimator of 3f96f67 and
 without stitched chains. Lane 5 is the lane's current RTL (after the area
-rework) through the same flow as lane 3. It had detailed-routed with no
-router violations and no global-route overflow, and its ECO stage and
-sign-off run had not finished, so none of its timing is recorded here.
+rework) through the same flow as lane 3, taken again from its routed database
+through the ECO stage, the final report, the views and a full sign-off run.
+The ECO now buffers every SRAM output whose load lies further than 150 um
+from its pin, halfway along the net (23 outputs), since the kit's Liberty
+that the flow reads gives those pins no capacitance limit and sign-off holds
+them to 64 fF. Sign-off passed every check but two pending rows that no
+longer failed (the SRAM output's capacitance and the record), which were
+then removed. Its slack in the table is sign-off's, at the slow corner for
+setup and the worst corner for hold. The flow's own report of the same
+database reads +0.285 ns setup and +0.038 ns hold (fast), with the
+extraction's nominal capacitance.
+
+==========  ==================  ===================
+ECO         before (routed)     after (final)
+==========  ==================  ===================
+setup       +0.680 ns           +0.285 ns
+hold slow   -0.070 ns           +0.139 ns
+hold fast   -0.061 ns           +0.038 ns
+==========  ==================  ===================
+
+Top 12 is top 11 rerun with the stitching fix. The four chains were stitched
+after global placement (1,300 top flops each, two or three clock roots with
+a lockup latch at each change, 138 to 231 hop buffers), and the placed chip
+met the placement gate at -0.053 ns (-0.101 ns TNS), the worst path inside
+the estimator's multiplier.

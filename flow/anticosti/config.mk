@@ -59,6 +59,9 @@ export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
+# A few edges at the band SRAMs' pin rows stay over capacity after the extra rounds (23 in the
+# placed chip of top 10), which detailed routing can take, so global routing goes on.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # finish
 LANE_GDS ?= $(PROJECT_ROOT)/build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.gds

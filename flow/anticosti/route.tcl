@@ -46,3 +46,16 @@ global_connect
 detailed_placement
 check_placement -verbose
 puts "lane antenna diodes: $diodes"
+
+# clock wiring rules
+# The tree builder gives the upper levels of every tree double spacing. Global routing of the
+# chip then spent an hour lifting those rules one net at a time around the band, so they are
+# taken off before it starts.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "clock wiring rules: $ndr_nets nets back on the default rule"
