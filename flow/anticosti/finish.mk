@@ -1,0 +1,28 @@
+FINISH_SCRIPT = $(PROJECT_ROOT)/flow/anticosti/finish_gds.py
+FINISH_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -zz -n sg13g2
+
+# $(call finish_gds,IN,OUT,SETTINGS): seal ring and fill drawn into the top cell of IN
+finish_gds = $(FINISH_KLAYOUT) -r $(FINISH_SCRIPT) -rd input=$(1) -rd output=$(2) $(3)
+
+TOP_FINISH_LOG = $(TOP_WORK)/logs/ihp-sg13g2/anticosti/base/6_finish_gds.log
+
+# The lane's abstract leaves its west 4.8 um open up to TopMetal1, and the chip's TopMetal2
+# stripes cross the lanes, so the lane is filled 5 um inside its edge and below TopMetal2.
+LANE_FILLED_GDS = $(LANE_ECO_RESULTS)/6_final_filled.gds
+LANE_FINISH_LOG = $(LANE_WORK)/logs/ihp-sg13g2/corr_lane/eco/6_finish_gds.log
+LANE_FINISH_SETTINGS = -rd topcell=corr_lane -rd seal=0 -rd margin=5 \
+  -rd layers=Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+
+.PHONY: top-finish-gds lane-finish-gds
+
+top-finish-gds:
+	mkdir -p $(dir $(TOP_FINISH_LOG))
+	$(call finish_gds,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_final_finished.gds,-rd topcell=anticosti) \
+	  > $(TOP_FINISH_LOG) 2>&1 || { tail -n 20 $(TOP_FINISH_LOG); exit 1; }
+	mv $(TOP_RESULTS)/6_final_finished.gds $(TOP_RESULTS)/6_final.gds
+
+lane-finish-gds:
+	mkdir -p $(dir $(LANE_FINISH_LOG))
+	$(call finish_gds,$(LANE_GDS),$(LANE_ECO_RESULTS)/6_final_filling.gds,$(LANE_FINISH_SETTINGS)) \
+	  > $(LANE_FINISH_LOG) 2>&1 || { tail -n 20 $(LANE_FINISH_LOG); exit 1; }
+	mv $(LANE_ECO_RESULTS)/6_final_filling.gds $(LANE_FILLED_GDS)
