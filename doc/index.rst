@@ -9,3 +9,4 @@ Anticosti-MCB
    pads
    design_review
    signoff_scripts
+   gds_finishing

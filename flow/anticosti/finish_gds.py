@@ -32,14 +32,17 @@ DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31
 # metal fill: each pass fills what the ones before it left, the later passes on grids
 # shifted by half a pitch, so that the bars and small squares also find the gaps between wires
 # passes: size, pitch, number of shifted grids
-LOWER_PASSES = [((4.0, 4.0), (5.6, 5.6), 1), ((5.0, 1.0), (5.6, 1.6), 2), ((1.0, 5.0), (1.6, 5.6), 2),
-                ((1.0, 1.0), (1.6, 1.6), 4)]
+# Metal2 takes larger squares in open areas, since the routed lane leaves it the least room
+# and with 4 um squares it stayed below its global minimum of 35%.
+SMALL_PASSES = [((5.0, 1.0), (5.6, 1.6), 2), ((1.0, 5.0), (1.6, 5.6), 2), ((1.0, 1.0), (1.6, 1.6), 4)]
+LOWER_PASSES = [((4.0, 4.0), (5.6, 5.6), 1)] + SMALL_PASSES
+METAL2_PASSES = [((4.4, 4.4), (5.6, 5.6), 1)] + SMALL_PASSES
 UPPER_PASSES = [((5.0, 10.0), (8.05, 13.05), 1), ((5.0, 5.0), (8.05, 8.05), 2)]
 
 # name: layer, passes, gap between fill shapes, clearance to other shapes, clearance to TRANS
 METALS = {
     "Metal1": (8, LOWER_PASSES, 0.6, 0.42, 1.0),
-    "Metal2": (10, LOWER_PASSES, 0.6, 0.42, 1.0),
+    "Metal2": (10, METAL2_PASSES, 0.6, 0.42, 1.0),
     "Metal3": (30, LOWER_PASSES, 0.6, 0.42, 1.0),
     "Metal4": (50, LOWER_PASSES, 0.6, 0.42, 1.0),
     "Metal5": (67, LOWER_PASSES, 0.6, 0.42, 1.0),
@@ -81,10 +84,12 @@ def top_shapes(number, datatype):
     return pya.Region(top.shapes(layer(number, datatype)))
 
 
-# A top cell that already holds a seal ring or fill of its own was finished before, and a
-# second run would draw both again.
-own_layers = [(39, 0), (1, 22), (5, 22)] + [(entry[0], 22) for entry in METALS.values()]
-finished = [f"{number}/{datatype}" for number, datatype in own_layers if not top_shapes(number, datatype).is_empty()]
+# A layout with a seal ring anywhere, or fill in the top cell itself, was finished before,
+# and a second run would draw both again.
+fill_datatypes = [(1, 22), (5, 22)] + [(entry[0], 22) for entry in METALS.values()]
+finished = [f"{number}/{datatype}" for number, datatype in fill_datatypes if not top_shapes(number, datatype).is_empty()]
+if not pya.Region(top.begin_shapes_rec(layer(39, 0))).is_empty():
+    finished.insert(0, "39/0")
 if finished:
     raise RuntimeError(f"{top.name} already holds shapes on {', '.join(finished)}, so it was finished before")
 
