@@ -109,6 +109,7 @@ alone.
 The windows (Activ 25 to 65%, Metal1 to Metal5 25 to 75%) listed for the routed
 lane fall below their minimum. No window of the filled lane or the stand-in
 fails. On one core, the lane is filled in 70 s with 0.54 GB and the stand-in is
-finished in 94 s with 0.70 GB. The kit's fill spacing tables found no violation
-on the filled lane. The full rule deck and the sign-off have not been run on a
-finished GDS, since there is no chip GDS yet.
+finished in 94 s with 0.70 GB. The kit's fill rule tables found no violation on
+the filled lane or on the stand-in, nor did its seal ring table on the stand-in.
+The kit's extra fill rules (widths and spaces of fill shapes), the rest of its
+rule deck and the sign-off have not been run, since there is no chip GDS yet.
