@@ -937,6 +937,44 @@ Targets
        standard-cell instances moved, all limits above held
      - ECO run
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c5a1a81. Later changes need a reason from a
+report, a review or a failing test. The areas below are the flow's
+synthesis of that commit (slow library, ABC area script, buffers removed),
+as the utilization script counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard cells
+     - SRAMs
+     - Core
+     - Utilization
+   * - ``corr_lane``
+     - 19,639 cells, 268,903 um\ :sup:`2`
+     - 2, 186,361 um\ :sup:`2`
+     - 850.56 x 1209.60 um
+     - 44.3%
+   * - ``anticosti``, each lane by its contents
+     - 1,586,970 um\ :sup:`2`
+     - 11, 959,932 um\ :sup:`2`
+     - 2200.80 x 2782.08 um
+     - 41.6%
+
+At 52% the chip core would be 4.90 mm\ :sup:`2` against the 6.12
+mm\ :sup:`2` of the outline above. The outline stays as derived in section
+Floorplan: die 2902 x 3486 um, core 2200.80 x 2782.08 um at (350.40, 351.54)
+um. The lanes keep the 860.16 x 1217.16 um outline that was sized before the
+lane's area rework, and the
+440.16 um spine is set by the wires between the lane pins and the band, not
+by its cells. A core of 4.90 mm\ :sup:`2` would need lanes of about 860 x
+1030 um and a spine of about 210 um, and the spine then overflows in
+global routing (tops 1 to 5 of the run records). The utilization target is
+therefore missed at freeze and stands in the pending list with its figure.
+
 Verification
 ------------
 

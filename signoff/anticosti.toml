@@ -1,5 +1,7 @@
 include = "signoff/anticosti.limits.toml"
 design = "designs/anticosti.json"
+# the chip takes about three times the lane's tool times (drc and lvs over a 10 mm2 die)
+patience = 3
 
 [vars]
 top = "build/flow_top/results/ihp-sg13g2/anticosti/base"
@@ -8,7 +10,7 @@ lane = "build/flow_lane/views"
 [files]
 synth = "$top/1_2_yosys.v"
 odb = "$top/6_final.odb"
-gds = "$top/6_final.gds"
+gds = "$top/6_finished.gds"
 
 # one SDC, which takes its mode from SIGNOFF_MODE
 [[mode]]
@@ -41,7 +43,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "corr_lane"
 lef = "$lane/corr_lane.lef"
-gds = "build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.gds"
+gds = "build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final_filled.gds"
 lib = { slow = "$lane/corr_lane_slow.lib", typical = "$lane/corr_lane_typ.lib", fast = "$lane/corr_lane_fast.lib" }
 
 [[timing.macro_pin]]
@@ -143,3 +145,7 @@ reason = "the sequencer state is only ever assigned one of the named states that
 module = "lane_shape"
 text = ["default: state_next = IDLE"]
 reason = "the shape unit state is only ever assigned one of the named states that the case lists, so its default arm cannot be reached"
+
+# the chip carries fill for the kit's density rules (document "GDS finishing")
+[decks]
+density = true

@@ -4,7 +4,7 @@ design = "designs/corr_lane.json"
 [files]
 synth = "build/flow_lane/results/ihp-sg13g2/corr_lane/base/1_2_yosys.v"
 odb = "build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.odb"
-gds = "build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.gds"
+gds = "build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final_filled.gds"
 
 [[mode]]
 name = "func"

@@ -23,17 +23,25 @@ top-cts:
 	$(call top,cts)
 	$(call top_script,$(FLOW_LIB)/report_timing.tcl,4_report_timing,REPORT_ODB=4_cts.odb)
 
-top-grt:
-	$(call top,$(TOP_RESULTS)/5_1_grt.odb)
+# The stock stage ends its rounds of incremental routing without leave to stay congested
+# (GRT-0116), so the chip's global route is a script of its own, with no repair after it.
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/anticosti/global_route.tcl $(PROJECT_ROOT)/flow/anticosti/route.tcl
+	$(call top_script,$(PROJECT_ROOT)/flow/anticosti/global_route.tcl,5_1_grt)
 	$(call top_script,$(FLOW_LIB)/report_timing.tcl,5_1_report_timing,REPORT_ODB=5_1_grt.odb)
 
-top-route:
+$(TOP_RESULTS)/4_cts.odb:
+	$(call top,cts)
+
+top-route: $(TOP_RESULTS)/5_1_grt.odb
 	$(call top,route)
 
 # the final report draws its own pictures, which needs a display
 top-final: top-route
 	QT_QPA_PLATFORM=offscreen $(call top,finish)
 	$(call top_script,$(FLOW_LIB)/report_timing.tcl,6_report_timing,REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef)
+	$(MAKE) --no-print-directory top-finish-gds
 
 # global routing of the placed chip, to read its overflow before there is a clock tree
 top-groute:
@@ -75,3 +83,5 @@ top-check-chain-cases:
 	  grep -Eq "$$pattern" $(TOP_CASES)/check_scan_chains.log || { echo "the bad case does not show: $$pattern"; missing=1; }; \
 	done < $(PROJECT_ROOT)/tests/cases/top_scan_bad.expected; exit $$missing
 	@echo "top-check-chain-cases: the chain check fails on the damaged chains for every listed reason"
+
+include $(PROJECT_ROOT)/flow/anticosti/finish.mk

@@ -59,12 +59,14 @@ export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
-# A few edges at the band SRAMs' pin rows stay over capacity after the extra rounds (23 in the
-# placed chip of top 10), which detailed routing can take, so global routing goes on.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing is the chip's own script (global_route.tcl), since a few edges around the
+# crossing stay over capacity (67 of 2.6 million in top 13), which detailed routing can take.
+# Design repair on global-route parasitics put 122 repeaters on long top-level nets where
+# the legalizer could not reach a row (DPL-0036, top 13), so that script repairs nothing.
 
 # finish
-LANE_GDS ?= $(PROJECT_ROOT)/build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.gds
-export ADDITIONAL_GDS += $(LANE_GDS)
+# the lane with its own fill, which the chip's fill cannot reach
+LANE_FILLED_GDS ?= $(PROJECT_ROOT)/build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final_filled.gds
+export ADDITIONAL_GDS += $(LANE_FILLED_GDS)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1

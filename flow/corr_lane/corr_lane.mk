@@ -8,6 +8,7 @@ LANE_ECO_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/corr_lane/eco
 LANE_ROUTED = $(LANE_RESULTS)/5_route.odb
 LANE_FINAL = $(LANE_ECO_RESULTS)/6_final.odb
 LANE_GDS = $(LANE_ECO_RESULTS)/6_final.gds
+LANE_FILLED_GDS = $(LANE_ECO_RESULTS)/6_final_filled.gds
 lane = $(call orfs,corr_lane,$(LANE_WORK),$(1))
 lane_script = $(call orfs_script,corr_lane,$(LANE_WORK),$(1),$(2),$(3))
 lane_eco = $(call orfs,corr_lane,$(LANE_WORK),FLOW_VARIANT=eco $(1))
@@ -70,9 +71,9 @@ $(LANE_ROUTED):
 # The base flow decides for itself which stages are out of date, and the eco variant follows it.
 lane-final:
 	$(call lane,route)
-	$(MAKE) --no-print-directory $(LANE_GDS)
+	$(MAKE) --no-print-directory $(LANE_GDS) lane-finish-gds
 
-lane-signoff: $(LANE_FINAL) $(LANE_GDS)
+lane-signoff: $(LANE_FINAL) $(LANE_FILLED_GDS)
 	cd $(PROJECT_ROOT) && signoff run signoff/corr_lane.toml --record -j $(NUM_CORES) --out $(BUILD)/signoff/corr_lane
 
 lane-early: $(LANE_PLACED)
