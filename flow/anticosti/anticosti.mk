@@ -7,7 +7,7 @@ TOP_CORES = 8
 top = $(call orfs,anticosti,$(TOP_WORK),NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(LANE_VIEWS) $(1))
 top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(LANE_VIEWS) $(3))
 
-.PHONY: top-cts top-grt top-route top-final top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
+.PHONY: top-signoff top-route-picture top-cts top-grt top-route top-final top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
 
 top-synth:
 	$(call top,synth)
@@ -29,7 +29,6 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(PROJECT_ROOT)/flow/anticosti/global_route.tcl $(PROJECT_ROOT)/flow/anticosti/route.tcl
 	$(call top_script,$(PROJECT_ROOT)/flow/anticosti/global_route.tcl,5_1_grt)
-	$(call top_script,$(FLOW_LIB)/report_timing.tcl,5_1_report_timing,REPORT_ODB=5_1_grt.odb)
 
 $(TOP_RESULTS)/4_cts.odb:
 	$(call top,cts)
@@ -43,6 +42,9 @@ top-final: top-route
 	$(call top_script,$(FLOW_LIB)/report_timing.tcl,6_report_timing,REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef)
 	$(MAKE) --no-print-directory top-finish-gds
 
+top-signoff:
+	cd $(PROJECT_ROOT) && signoff run signoff/anticosti.toml --record -j $(TOP_CORES) --out $(BUILD)/signoff/anticosti
+
 # global routing of the placed chip, to read its overflow before there is a clock tree
 top-groute:
 	$(call top_script,$(FLOW_LIB)/global_route.tcl,3_groute,ROUTE_ODB=3_place.odb)
@@ -55,6 +57,10 @@ top-early:
 
 top-picture:
 	$(call top_script,$(PROJECT_ROOT)/flow/anticosti/picture.tcl,3_picture,PICTURE_ODB=3_place.odb PICTURE=$(TOP_WORK)/anticosti_placed.png)
+
+# routed chip at 4 um a pixel, for runs/
+top-route-picture:
+	QT_QPA_PLATFORM=offscreen $(call top_script,$(FLOW_LIB)/picture.tcl,6_picture,PICTURE_ODB=6_final.odb PICTURE=$(PROJECT_ROOT)/runs/anticosti_routed.png PICTURE_RESOLUTION=4.0 PICTURE_ROUTING=1)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/early
