@@ -205,14 +205,25 @@ fillers.
      - not recorded
      - not run
      - 613,692
+   * - top 13
+     - ``anticosti``
+     - 5bca94f (c5a1a81)
+     - GDS, sign-off run
+     - -12.282
+     - -609.7
+     - -1.432
+     - 67
+     - 0 (router)
+     - 707,177
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
 anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 (lane 2), corr_lane_route.txt (lane 3), corr_lane_signoff.txt (lane 5),
-anticosti_place.txt (top 10). Sign-off figures of each full run: signoff.csv.
+anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
+anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
 Pictures: corr_lane_placed.png, corr_lane_routed.png (lane 5),
-anticosti_placed.png (top 10).
+anticosti_placed.png (top 10), anticosti_routed.png (top 13).
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,
 the lane rows placed with every pin column next to the band, and the
@@ -282,3 +293,11 @@ after global placement (1,300 top flops each, two or three clock roots with
 a lockup latch at each change, 138 to 231 hop buffers), and the placed chip
 met the placement gate at -0.053 ns (-0.101 ns TNS), the worst path inside
 the estimator's multiplier.
+
+Top 13 is the chip's first pass from synthesis to GDS, on the lane 5 views.
+It has the clock trunk and the group-balanced tree, global routing by the
+chip's own script, and no repair after the tree stage. Its detailed route
+ended with no violation and no antenna, but its timing is far off, because
+the nets around the crossing were detoured and nothing repaired them after
+global routing (anticosti_route.rst).
+

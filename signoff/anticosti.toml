@@ -89,6 +89,12 @@ scheme = "synchroniser"
 from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray"]
 reason = "Gray-coded FIFO pointers"
 
+# Synthesis merges each write pointer's top Gray bit with the equal top bit of its binary count.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_bin[6]", "u_tx_fifo.wr_bin[5]"]
+reason = "top bit of the binary write pointer, which equals the top Gray bit and stands for it after synthesis, into the same two-flop synchronizer"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_rx_fifo.storage", "u_tx_fifo.storage"]
@@ -106,6 +112,14 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed and the tester holds rst_n high while it shifts"
+
+# scan data
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan data pins reach only the scan inputs of the first flops in each lane, which the scan enable, held at 0 outside shift mode, keeps from the flops"
 
 # scan is inserted after synthesis
 [[inserted]]

@@ -12,9 +12,11 @@ link. The chip has 11 SRAMs and an 80-pad ring.
 
 The design is not signed off. The lane (`corr_lane`) is signed off on its
 current RTL: `signoff run` gives SIGNOFF PASS on its filled GDS (lane 5,
-commit 3034579 for the flow, RTL c5a1a81). The chip (`anticosti`) has its
-clock trunk and balanced tree and is being taken through detailed routing
-for the first time (top 13). The RTL is frozen at c5a1a81 (specification,
+commit 3034579 for the flow, RTL c5a1a81). The chip (`anticosti`) has been taken once from synthesis to a
+finished GDS with seal ring and fill (top 13, commit 5bca94f): detailed
+routing ended with no violation and no antenna, but its timing is far from
+met, because nets detoured around the crossing were not repaired after
+global routing (runs/anticosti_route.rst). The RTL is frozen at c5a1a81 (specification,
 section RTL freeze).
 
 ## Targets and results
@@ -22,17 +24,17 @@ section RTL freeze).
 | Target (specification) | Result | Run, commit |
 |---|---|---|
 | 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.101 ns at sign-off (met) | lane 5, 3034579 (RTL c5a1a81), runs/corr_lane_signoff.txt |
-| same, `anticosti` | CHIP_SETUP | CHIP_RUN |
-| hold at the slow and fast corners | `corr_lane` +0.026 ns at sign-off, worst corner (met) | lane 5 |
-| core clock insertion 3.5 ns, skew 0.6 ns | lane alone: port-register skew 0.107 ns at the slow corner in sign-off, latency about 1.5 ns; CHIP_CLOCK | lane 5; CHIP_RUN |
+| same, `anticosti` | -12.282 ns at sign-off, 386 endpoints (missed) | top 13, 5bca94f (RTL c5a1a81), runs/anticosti_route.txt |
+| hold at the slow and fast corners | `corr_lane` +0.026 ns at sign-off, worst corner (met); `anticosti` -1.432 ns slow, -1.352 ns typical at sign-off (missed) | lane 5; top 13 |
+| core clock insertion 3.5 ns, skew 0.6 ns | lane alone: port-register skew 0.107 ns at the slow corner in sign-off, latency about 1.5 ns; chip: latency 5.06 to 6.57 ns, skew 1.51 ns at the slow corner in the flow's final report (missed) | lane 5; top 13 |
 | starting utilization 52% | 41.6% of the chip core as synthesized (missed, see RTL freeze) | `make signoff-utilization`, c5a1a81 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09% at sign-off; CHIP_IR | lane 5; CHIP_RUN |
-| electromigration | CHIP_EM | CHIP_RUN |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09% at sign-off; chip in the running sign-off run | lane 5; top 13 |
+| electromigration | not yet run on the routed chip | doc/signoff_scripts.rst |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size, at most 1.5 times the planned cells | lane 19,639 cells with buffers (passes, at most 18,000 logic cells); top 26,819 logic cells against at most 21,000 (missed) | `signoff --only size`, c5a1a81 |
 | coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | `signoff --only coverage`, c5a1a81 (in CI) |
 | mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 29/30 and 19/20 | `signoff --only mutants`, c5a1a81 (in CI) |
-| scan flush through every chain | lane chain of 2,356 flops: pass; CHIP_SCAN | `make signoff-scan-flush-lane` on lane 5 |
+| scan flush through every chain | lane chain of 2,356 flops: pass; chip chains not yet flushed | `make signoff-scan-flush-lane` on lane 5 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 Every run of the testbench passes at both levels, with fit results compared
@@ -49,7 +51,14 @@ its four scan chains, its clock trunk and group-balanced tree, the chip GDS
 finishing (seal ring and fill, document "GDS finishing"), and the project's
 own sign-off scripts (document "Anticosti-MCB sign-off scripts").
 
-OPEN_TEXT
+Open, each listed in signoff/pending with its figure: the chip's timing,
+clock latency and skew, slew and capacitance after routing (the routed chip
+needs design and timing repair on its extracted wires, and its clock groups
+balanced again there); the port budgets, which count from a clock arrival of
+about 6 ns; 42 pad nets that reach TopMetal2 through the bond pads; the
+top's cell count; the utilization at freeze; and the own scripts on the
+final chip (flat timing, insertion delay and skew, the chip's scan flush,
+reset simulation, electromigration), which follow the chip's sign-off run.
 
 ## Building and testing
 
