@@ -169,7 +169,7 @@ EM_OUT = $(OWN_OUT)/electromigration
 signoff-electromigration:
 	mkdir -p $(EM_OUT)
 	@status=0; \
-	$(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/corr_lane POWER_TABLE=$(LANE_POWER_TABLE)) \
+	$(call lane_eco_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/corr_lane POWER_TABLE=$(LANE_POWER_TABLE)) \
 	  > $(EM_OUT)/corr_lane.log 2>&1 || status=1; \
 	grep '^electromigration' $(EM_OUT)/corr_lane.log || tail -3 $(EM_OUT)/corr_lane.log; \
 	lane_power=$$(awk '/^electromigration corr_lane power_w/ { print $$4 }' $(EM_OUT)/corr_lane.log); \
