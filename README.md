@@ -26,15 +26,15 @@ section RTL freeze).
 | 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.101 ns at sign-off (met) | lane 5, 3034579 (RTL c5a1a81), runs/corr_lane_signoff.txt |
 | same, `anticosti` | -12.282 ns at sign-off, 386 endpoints (missed) | top 13, 5bca94f (RTL c5a1a81), runs/anticosti_route.txt |
 | hold at the slow and fast corners | `corr_lane` +0.026 ns at sign-off, worst corner (met); `anticosti` -1.432 ns slow, -1.352 ns typical at sign-off (missed) | lane 5; top 13 |
-| core clock insertion 3.5 ns, skew 0.6 ns | lane alone: port-register skew 0.107 ns at the slow corner in sign-off, latency about 1.5 ns; chip: latency 5.06 to 6.57 ns, skew 1.51 ns at the slow corner in the flow's final report (missed) | lane 5; top 13 |
+| core clock insertion 3.5 ns, skew 0.6 ns | lane alone: port-register skew 0.107 ns at the slow corner in sign-off, latency about 1.5 ns; both levels: insertion 7.666 ns, skew 2.649 ns at the slow corner (missed) | lane 5; `make signoff-clock-tree` on top 13 |
 | starting utilization 52% | 41.6% of the chip core as synthesized (missed, see RTL freeze) | `make signoff-utilization`, c5a1a81 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09% at sign-off; chip in the running sign-off run | lane 5; top 13 |
-| electromigration | not yet run on the routed chip | doc/signoff_scripts.rst |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09% at sign-off; chip passes (ir check) | lane 5; top 13 |
+| electromigration | workload power: lane Metal1 rails up to 122.8% of the limit, chip VSS one segment at 104.0%, supply pads at most 71.6 of 2,730 mA (missed) | `make signoff-electromigration`, lane 5 and top 13 |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size, at most 1.5 times the planned cells | lane 19,639 cells with buffers (passes, at most 18,000 logic cells); top 26,819 logic cells against at most 21,000 (missed) | `signoff --only size`, c5a1a81 |
 | coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | `signoff --only coverage`, c5a1a81 (in CI) |
 | mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 29/30 and 19/20 | `signoff --only mutants`, c5a1a81 (in CI) |
-| scan flush through every chain | lane chain of 2,356 flops: pass; chip chains not yet flushed | `make signoff-scan-flush-lane` on lane 5 |
+| scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 flops: pass | `make signoff-scan-flush`, lane 5 and top 13 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 Every run of the testbench passes at both levels, with fit results compared
@@ -51,14 +51,17 @@ its four scan chains, its clock trunk and group-balanced tree, the chip GDS
 finishing (seal ring and fill, document "GDS finishing"), and the project's
 own sign-off scripts (document "Anticosti-MCB sign-off scripts").
 
-Open, each listed in signoff/pending with its figure: the chip's timing,
-clock latency and skew, slew and capacitance after routing (the routed chip
-needs design and timing repair on its extracted wires, and its clock groups
-balanced again there); the port budgets, which count from a clock arrival of
-about 6 ns; 42 pad nets that reach TopMetal2 through the bond pads; the
-top's cell count; the utilization at freeze; and the own scripts on the
-final chip (flat timing, insertion delay and skew, the chip's scan flush,
-reset simulation, electromigration), which follow the chip's sign-off run.
+The chip's first sign-off run (top 13) passes LVS, the grid, IR drop,
+antennas, equivalence, gate-level simulation, coverage and mutants. Open,
+each listed in signoff/pending with its figure: the chip's timing (flat
+setup -12.472 ns, hold -2.281 ns in shift mode), clock insertion and skew,
+slew and capacitance after routing, since the nets detoured around the
+crossing got no repair after global routing and the clock groups were not
+balanced again there; the port budgets, which count from a clock arrival of
+about 6 ns; 42 pad nets that reach TopMetal2 through the bond pads; two scan
+outputs unknown after reset, since two chains end on flops without a reset;
+electromigration on the lane's Metal1 rails; the chip's DRC; the top's cell
+count; and the utilization at freeze.
 
 ## Building and testing
 
