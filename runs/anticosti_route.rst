@@ -84,6 +84,25 @@ Next pass
   lane ports meet there, and spreading the estimator along the spine would
   free the tracks that the detours took.
 
-Not checked here: the skew and insertion delay over both levels (own
-script), flat timing, and the chip's scan flush, which follow the chip's
-sign-off run.
+Sign-off
+--------
+
+The first full ``signoff run`` at the chip (``make top-signoff``, 8 cores,
+about 60 minutes) passed LVS, grid, IR drop, antennas, macros, placement,
+equivalence, structure, gate-level simulation, bench, coverage, mutants and
+the levels check against the lane's passing run. It missed setup (-12.282 ns)
+and hold (-2.220 ns worst, shift mode), slew, capacitance and one clock
+fanout, clock slew and port-register skew, the port budgets, the cell count,
+six unlisted crossings (listed since), 42 pad nets on TopMetal2, and two
+Metal2 density rules. The own scripts on the same netlists and parasitics:
+
+================  =====================================================
+Script            Result
+================  =====================================================
+clock tree        insertion 7.666 ns, skew 2.649 ns (slow corner), fail
+flat timing       func setup -12.472 ns, shift hold -2.281 ns, fail
+scan flush        four chains of 3,655 flops, pass
+reset simulation  scan_out[0] and [2] unknown after reset, fail
+utilization       41.6% at synthesis, 51.1% laid out, fail (start)
+electromigration  lane Metal1 rails 122.8%, chip VSS 104.0%, fail
+================  =====================================================

@@ -211,7 +211,7 @@ fillers.
      - GDS, sign-off run
      - -12.282
      - -609.7
-     - -1.432
+     - -2.220
      - 67
      - 0 (router)
      - 707,177
@@ -294,7 +294,8 @@ a lockup latch at each change, 138 to 231 hop buffers), and the placed chip
 met the placement gate at -0.053 ns (-0.101 ns TNS), the worst path inside
 the estimator's multiplier.
 
-Top 13 is the chip's first pass from synthesis to GDS, on the lane 5 views.
+The chip's hold in the table is sign-off's worst over both modes and all
+corners. Top 13 is the chip's first pass from synthesis to GDS, on the lane 5 views.
 It has the clock trunk and the group-balanced tree, global routing by the
 chip's own script, and no repair after the tree stage. Its detailed route
 ended with no violation and no antenna, but its timing is far off, because

@@ -25,7 +25,7 @@ section RTL freeze).
 |---|---|---|
 | 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.101 ns at sign-off (met) | lane 5, 3034579 (RTL c5a1a81), runs/corr_lane_signoff.txt |
 | same, `anticosti` | -12.282 ns at sign-off, 386 endpoints (missed) | top 13, 5bca94f (RTL c5a1a81), runs/anticosti_route.txt |
-| hold at the slow and fast corners | `corr_lane` +0.026 ns at sign-off, worst corner (met); `anticosti` -1.432 ns slow, -1.352 ns typical at sign-off (missed) | lane 5; top 13 |
+| hold at the slow and fast corners | `corr_lane` +0.026 ns at sign-off, worst corner (met); `anticosti` -2.220 ns at sign-off, worst mode and corner (missed) | lane 5; top 13 |
 | core clock insertion 3.5 ns, skew 0.6 ns | lane alone: port-register skew 0.107 ns at the slow corner in sign-off, latency about 1.5 ns; both levels: insertion 7.666 ns, skew 2.649 ns at the slow corner (missed) | lane 5; `make signoff-clock-tree` on top 13 |
 | starting utilization 52% | 41.6% of the chip core as synthesized (missed, see RTL freeze) | `make signoff-utilization`, c5a1a81 |
 | static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09% at sign-off; chip passes (ir check) | lane 5; top 13 |
@@ -60,7 +60,8 @@ crossing got no repair after global routing and the clock groups were not
 balanced again there; the port budgets, which count from a clock arrival of
 about 6 ns; 42 pad nets that reach TopMetal2 through the bond pads; two scan
 outputs unknown after reset, since two chains end on flops without a reset;
-electromigration on the lane's Metal1 rails; the chip's DRC; the top's cell
+electromigration on the lane's Metal1 rails; two Metal2 density rules over
+the lanes in the chip's DRC; the top's cell
 count; and the utilization at freeze.
 
 ## Building and testing
