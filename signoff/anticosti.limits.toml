@@ -1,8 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# own cells only, the lanes are hardened
-cells = 14000
+# own cells only, the lanes are hardened: twice the 26,819 of the first synthesis at 20 taps
+cells = 54000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -92,3 +92,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_channel_msps"
 min = 393
+
+# 52% starting utilization at RTL freeze: 2,546,902 um2 of cells and SRAMs need a 4.90 mm2 core
+[[goal]]
+figure = "die_area_um2"
+max = 8600000

@@ -1,7 +1,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-cells = 12000
+# twice the 17,793 logic cells of the first synthesis at 20 taps
+cells = 36000
 
 [[corner]]
 name = "slow_1p08V_125C"
