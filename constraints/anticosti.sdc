@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # Sign-off names the mode. The flow times the functional clocks with scan_en left free, so
 # that the shift paths get hold repair as well.
 if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -70,12 +68,16 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_IOPadOut16mA -pin pad [all_inputs]
 set_load 10.0 [all_outputs]
 
+# Every pad port's budget counts from the clock edge at its clock pin, as the specification
+# states the pin timing, so the delays name the clock alone and the tree's arrival at the port
+# registers is part of each path.
+
 # sample port, on core_clk in shift mode
 set sample_inputs [get_ports {sample_l1_i[*] sample_l1_q[*] sample_l2_i[*] sample_l2_q[*]}]
 if {$mode eq "shift"} {
-  set sample_edge [at_mean_arrival core_clk]
+  set sample_edge [list -clock core_clk]
 } else {
-  set sample_edge [at_mean_arrival sample_clk]
+  set sample_edge [list -clock sample_clk]
 }
 set_input_delay {*}$sample_edge -max 27.0 $sample_inputs
 set_input_delay {*}$sample_edge -min 2.0 $sample_inputs
@@ -84,9 +86,9 @@ set_input_delay {*}$sample_edge -min 2.0 $sample_inputs
 set host_inputs [get_ports {host_rx_frame host_rx_data[*]}]
 set host_outputs [get_ports {host_tx_frame host_tx_data[*]}]
 if {$mode eq "shift"} {
-  set host_edge [at_mean_arrival core_clk]
+  set host_edge [list -clock core_clk]
 } else {
-  set host_edge [at_mean_arrival host_clk]
+  set host_edge [list -clock host_clk]
 }
 set_input_delay {*}$host_edge -max 16.0 $host_inputs
 set_input_delay {*}$host_edge -min 2.0 $host_inputs
@@ -95,7 +97,7 @@ set_output_delay {*}$host_edge -min 0.0 $host_outputs
 
 # scan chains, with the host link's budgets
 if {$mode eq "shift"} {
-  set scan_edge [at_mean_arrival core_clk]
+  set scan_edge [list -clock core_clk]
   set_input_delay {*}$scan_edge -max 16.0 [get_ports {scan_in[*]}]
   set_input_delay {*}$scan_edge -min 2.0 [get_ports {scan_in[*]}]
   set_output_delay {*}$scan_edge -max 20.0 [get_ports {scan_out[*]}]

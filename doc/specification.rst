@@ -648,27 +648,28 @@ design.
 Floorplan
 ---------
 
-Core area. The ten 256x64 SRAMs and the 256x16 SRAM take 0.960 mm\ :sup:`2`.
-About 31,000 cells at an average of 24 um\ :sup:`2` take 0.744 mm\ :sup:`2`.
-At the specification's 52% utilization, counted over all cells and SRAMs on
-the chip core, the core would be about 3.28 mm\ :sup:`2`. The synthesized
-design is about three times the planned cell count, so the outline in use
-until RTL freeze is derived from the lane as synthesized and from the wires
-that the top must carry between the lanes (below and in Anticosti-MCB pad
-ring). The outline is fixed at RTL freeze.
+Core area. The chip's starting utilization is 52%, counted over every cell
+and SRAM of both levels on the chip core, and it fixes the outline at RTL
+freeze. At the freeze the chip holds 1,586,970 um\ :sup:`2` of cells (four
+lanes of 268,903 and the top's 511,358) and 959,932 um\ :sup:`2` of SRAM
+(section RTL freeze), so the core is about 4.90 mm\ :sup:`2`. With a pad
+ring about 350 um deep the die must stay within 8.6 mm\ :sup:`2`.
 
 Arrangement. The four lanes fill the four quadrants of the core. Lanes 1 and
 3 are mirrored about the vertical axis and lanes 2 and 3 about the horizontal
 axis, so that the pins of each lane face a vertical spine in the middle. A
 horizontal band between the two rows of lanes holds ``u_sbuf_l1`` at its west
-end, ``u_ref`` in the middle and ``u_sbuf_l2`` at its east end, with their
-address and read registers. Sample capture sits at the west end of the band
-beside the sample pads, and the host link's receive side at the east end
-beside the host pads. The estimator, the decoder and configuration, the
-measurement queue with the packet encoder and the transmit FIFO, and the epoch
-timer are placed in the spine. The lane abstracts block all layers that
-top-level signals use. Those signals route only in the spine, the band and
-the core margin.
+end and ``u_sbuf_l2`` at its east end, with their address and read registers.
+The crossing of band and spine holds no macro, since a macro there blocks
+Metal1 to Metal4 exactly where every vertical top-level wire must pass the
+band. ``u_ref`` sits in the north arm of the spine, above the reach of the
+north lanes' pins, and the estimator gathers between it and the band as one
+group, so that its long internal paths and its clock-gate groups stay short.
+Sample capture sits at the west end of the band beside the sample pads, the
+host link at its east end beside the host pads, and the decoder and
+configuration, the measurement queue and the epoch timer near the crossing.
+The lane abstracts block every layer that top-level signals use, so those
+signals route only in the spine, the band and the core margin.
 
 .. list-table::
    :header-rows: 1
@@ -676,56 +677,57 @@ the core margin.
    * - Item
      - Size
      - Derivation
-   * - lane, planned
-     - about 860 x 660 um
-     - two SRAM strips of 784.48 x 118.78 um along the north and south edges,
-       with a logic band of about 422 um between them, for 6,000 cells at
-       24 um\ :sup:`2`
-   * - lane, as synthesized
-     - 860.16 x 1217.16 um
-     - the same width and SRAM strips, with the logic band grown to hold about
-       358,000 um\ :sup:`2` of placed cells at 44% of its rows, which leaves
-       room for the clock tree, hold buffers and repair
+   * - lane
+     - 860.16 x 869.40 um
+     - 850.56 um of core across, set by the SRAM strip (784.48 um) with its
+       halo and a 56 um column for the port registers; 228 rows of core, the
+       two SRAM strips of 118.78 um with their 10 um halos and 604 um of logic
+       band between them. The lane's 268,903 um\ :sup:`2` of cells fill the
+       logic band to 51% at synthesis, and lane and SRAMs fill the lane to 61%
    * - spine
-     - 440.16 um
-     - vertical routing tracks for the wires between the lane pins and the
-       band (below)
+     - 600.00 um
+     - vertical tracks for the wires between the lane pins and the band, and
+       the north arm's 521,000 um\ :sup:`2` for the estimator and ``u_ref``
+       (below)
    * - band
      - 302.4 um
-     - a row of SRAMs 118.78 um high (1,806 um of SRAM across the row) and
-       about 160 um of logic rows and halos
+     - the two sample buffers (784.48 x 118.78 um) across its middle at its
+       ends, with about 90 um of logic rows above and below
+   * - margin
+     - 20.16 um across, 22.68 um upward
+     - core ring side of the lanes, for the pad wires and the clock trunk
    * - core
-     - 2.20 x 2.78 mm (planned about 1.94 x 1.66 mm)
-     - 2 x 860.16 + 440.16 and 2 x 1217.16 + 302.4, with a margin of about
-       20 um on each side, rounded to whole sites and rows
+     - 2360.64 x 2086.56 um, 4.926 mm\ :sup:`2`
+     - 2 x 860.16 + 600.00 and 2 x 869.40 + 302.4, with the margins
    * - die
-     - 2.902 x 3.486 mm (planned about 2.64 x 2.36 mm)
-     - core plus 350 um on each side: 70 um seal ring offset, 70 um bond pad,
-       180 um pad and 30 um for the core supply ring
+     - 3062 x 2790 um, 8.543 mm\ :sup:`2`
+     - core plus 350 um on each side (70 um seal ring offset, 70 um bond pad,
+       180 um pad and 30 um for the core supply ring), rounded up to even
+       microns
 
-Spine width. A lane has 382 signal pins on Metal3, 0.84 um apart, from 743 to
-1084 um up its east edge. Once the lanes are placed, every pin lies 133 to
+The chip's starting utilization on this core is 2,546,902 / 4,925,651 =
+51.7%.
+
+Lane height. A square core of 4.90 mm\ :sup:`2` (2,213 um) with a 350 um
+band would leave lanes of about 860 x 930 um (57%) and a 400 um spine. The
+estimator and ``u_ref`` need about 310,000 um\ :sup:`2`, about 500,000
+um\ :sup:`2` of rows at 60%, which one arm of a 400 um spine (about 370,000
+um\ :sup:`2`) cannot give. A 600 um spine gives each arm 521,000
+um\ :sup:`2` and shortens the lanes to 869 um, at 61%, so the estimator and
+its table fit one arm, and the lanes carry the density instead.
+
+Spine width. A lane has 382 signal pins on Metal3, 0.84 um apart, from 396 to
+736 um up its east edge. Once the lanes are placed, every pin lies 133 to
 474 um from the band, so the wires from both lanes of a row to the logic at
-the band all run along the spine next to the band. The global router leaves
-about 2.87 vertical tracks per micron after its reserves (Metal2 at 0.35 of
-its 0.48 um tracks, Metal4 at 0.85, TopMetal1 at 0.85 of its 2.28 um tracks).
-A 180 um spine therefore has about 517 vertical tracks, while about 900 nets
-crossed it 90 um below the band, and its global routing overflowed over the
-lanes. The spine carries those nets at about 80% of its tracks when it is
-900 / (0.8 x 2.87) = 392 um wide. At 400 um the overflow stayed near the band,
-where the pins of a lane row and the band's logic meet, so the spine is
-440.16 um (917 sites).
+the band run along the spine next to the band. The global router leaves about
+2.87 vertical tracks per micron after its reserves (Metal2 at 0.35 of its
+0.48 um tracks, Metal4 at 0.85, TopMetal1 at 0.85 of its 2.28 um tracks), so
+the 600 um spine has about 1,720 vertical tracks for about 900 nets. About
+600 wires pass the band, and the crossing, free of macros, has about 1,670
+vertical tracks below TopMetal1.
 
-The spine is wider than its cells need. The top's 634,000 um\ :sup:`2` of
-placed cells fill about 40% of its rows, and the chip's utilization, all
-cells and SRAMs of both levels over the core, is about 49% rather than 52%.
-The 52% outline at RTL freeze can hold this spine only if the lanes are made
-denser.
-
-Placement aids. The floorplan scripts set four aids, each found by query
-from the placed lanes, SRAMs and pads. The density limits guide global
-placement only and are removed before legalization, since the legalizer
-would take them as full blockages.
+Placement aids. The floorplan scripts find every object by query from the
+placed lanes, SRAMs and pads.
 
 .. list-table::
    :header-rows: 1
@@ -733,12 +735,10 @@ would take them as full blockages.
    * - Aid
      - Where
      - Reason
-   * - density held to 40%
-     - the spine from the band to the far end of the lane pins, on both sides
-     - leaves tracks for the wires between the lane pins and the band
-   * - density held to 50%
-     - the gaps between ``u_ref`` and the sample buffers
-     - the only passage below Metal5 through the band's row of SRAMs
+   * - no logic in the core margin beside the lanes
+     - between the lanes and the core edge
+     - keeps the pad wires and the clock trunk free, and stops cells from
+       piling up near their pads where they cannot be legalized
    * - input registers and clock muxes fixed
      - the band's end on their pad's edge, in the band row nearest to the pad
      - the placer pulls them towards the spine, and their pad wires would
@@ -751,7 +751,7 @@ would take them as full blockages.
 
 Inside a lane, ``u_hist`` and ``u_acc`` lie along its north and south edges
 with their pins facing the logic band, and the lane pins sit on the spine edge
-of that band. A lane's pins take about 320 um of the band's edge at two
+of that band. A lane's pins take about 340 um of the band's edge at two
 horizontal tracks (0.84 um) apart. Each SRAM is a horizontal strip that blocks
 Metal1 to Metal4. It is placed without 90 degree rotation (R0, MX, MY or
 R180), because the Metal5 supply straps must cross its vertical Metal4 supply
@@ -770,43 +770,48 @@ end).
      - VDD, VSS, IOVDD, IOVSS
      - Pads
      - Length needed
+     - Length between corners
    * - west
      - 17
      - 1, 1, 1, 0
      - 20
      - 1,600 um
+     - 2,150 um
    * - north
      - 3
      - 4, 4, 5, 6
      - 22
      - 1,760 um
+     - 2,422 um
    * - east
      - 11
      - 2, 2, 1, 1
      - 17
      - 1,360 um
+     - 2,150 um
    * - south
      - 11
      - 3, 3, 2, 2
      - 21
      - 1,680 um
+     - 2,422 um
 
-The west edge sets the die height. It needs 1,600 um for its pads and more for
-the fillers that separate its supply pads, so the die must be at least
-1,600 + 640 um, about 2.3 mm high. At 3.486 mm the west edge has 2,846 um
-between its corners. The north edge fits in the 2,262 um that a 2.902 mm die
-width gives. The order of the pads is written in the floorplan script.
+The west edge needs 1,600 um for its pads and more for the fillers that
+separate its supply pads, so the die must be at least 1,600 + 640 um, about
+2.3 mm high. The pads of each edge stand at an even pitch, so that a filler
+separates any two of them. The order of the pads is written in the floorplan
+script and listed in Anticosti-MCB pad ring.
 
 Clock tree
 ----------
 
 ``core_clk`` enters at the north-east corner, while nearly all of its sinks
-lie to the west and south. A trunk of large clock buffers on Metal5 and
-TopMetal1 runs from the pad along the north core margin and down the spine to
-the crossing of band and spine, about 2.4 mm. From the crossing a balanced
-tree drives the four lane clock pins and the band. ``sample_clk`` and
-``host_clk`` have small local trees at the west and east ends of the
-band.
+lie to the west and south. A trunk of large clock buffers runs from the pad
+along the north core margin, down the spine just east of ``u_ref`` and across
+to the centre of the crossing, about 2.2 mm. From the crossing a balanced
+tree drives the four lane clock pins and the top's registers and SRAMs.
+``sample_clk`` and ``host_clk`` have small local trees at the west and east
+ends of the band.
 
 .. list-table::
    :header-rows: 1
@@ -817,12 +822,16 @@ band.
      - 0.35 ns
    * - trunk to the crossing
      - 1.0 ns
-   * - crossing to the lane clock pins and the band
+   * - crossing to the lane clock pins
      - 0.4 ns
-   * - inside a lane
+   * - inside a lane, pin to registers and SRAMs
      - 1.2 ns
    * - total, against 3.5 ns
      - 2.95 ns
+
+The top's own registers and SRAMs are balanced to the lane registers'
+arrival, the lane clock pins plus the lane's own insertion, and never to the
+latest group, so that the whole tree stays inside the 2.95 ns.
 
 Skew is measured as the spread of clock arrival over every ``core_clk`` flop
 and SRAM clock pin of both levels, with the sign-off derates applied. Below
@@ -844,9 +853,18 @@ The builder balances neither the branches behind the estimator's clock gates
 against the free register tree nor the lane pins against the lane latency.
 After it has run, every ``core_clk`` sink is traced back to its group root
 (a clock gate, the trunk gate, or a macro clock pin), a lane pin counting
-1.21 ns later for the lane's own tree. Each group whose median arrival lies
-ahead of the earliest sink of the latest group gets a chain of
-``sg13g2_buf_4`` at its root, one buffer for each 0.12 ns.
+the lane's own insertion later. The target is the median arrival of the lane
+registers so counted. Each group whose median arrival lies ahead of it gets a
+chain of ``sg13g2_buf_4`` at its root, one buffer for each 0.12 ns, and a
+group that lies behind it is reported.
+
+Port registers. The port budgets count from the clock edge at the clock pin
+(interface, section Port timing), so the clock's arrival at the port
+registers is part of each port path. In functional mode the sample and host
+registers sit on the short local trees of their own clocks. In shift mode
+the clock muxes put them on ``core_clk``, whose tree reaches them at about
+the lane registers' arrival, so the 2 ns minimum input delays need delay on
+those input paths, which hold repair in shift mode adds.
 
 Before the clock tree is built, the flow adds 0.4 ns to the setup uncertainty
 of ``core_clk``. It stands for the physical skew that a path between the two
@@ -944,7 +962,8 @@ RTL freeze
 The RTL is frozen at commit c5a1a81. Later changes need a reason from a
 report, a review or a failing test. The areas below are the flow's
 synthesis of that commit (slow library, ABC area script, buffers removed),
-as the utilization script counts them.
+as the utilization script counts them, over the outline of section
+Floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -957,24 +976,17 @@ as the utilization script counts them.
    * - ``corr_lane``
      - 19,639 cells, 268,903 um\ :sup:`2`
      - 2, 186,361 um\ :sup:`2`
-     - 850.56 x 1209.60 um
-     - 44.3%
+     - 850.56 x 861.84 um
+     - 62.1%
    * - ``anticosti``, each lane by its contents
      - 1,586,970 um\ :sup:`2`
      - 11, 959,932 um\ :sup:`2`
-     - 2200.80 x 2782.08 um
-     - 41.6%
+     - 2360.64 x 2086.56 um
+     - 51.7%
 
-At 52% the chip core would be 4.90 mm\ :sup:`2` against the 6.12
-mm\ :sup:`2` of the outline above. The outline stays as derived in section
-Floorplan: die 2902 x 3486 um, core 2200.80 x 2782.08 um at (350.40, 351.54)
-um. The lanes keep the 860.16 x 1217.16 um outline that was sized before the
-lane's area rework, and the
-440.16 um spine is set by the wires between the lane pins and the band, not
-by its cells. A core of 4.90 mm\ :sup:`2` would need lanes of about 860 x
-1030 um and a spine of about 210 um, and the spine then overflows in
-global routing (tops 1 to 5 of the run records). The utilization target is
-therefore missed at freeze and stands in the pending list with its figure.
+The outline is fixed with the freeze: die 3062 x 2790 um (8.543
+mm\ :sup:`2`), core 2360.64 x 2086.56 um at (350.40, 351.54) um, lanes
+860.16 x 869.40 um.
 
 Verification
 ------------

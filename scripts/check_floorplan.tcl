@@ -1,6 +1,6 @@
 # targets
-# the band holds the cells at global placement with room for tree and repair to reach about 55%
-set row_utilization_pct {30 50}
+# the band holds the cells at global placement with room for tree and repair to reach about 60%
+set row_utilization_pct {45 58}
 set signal_layers {Metal3 Metal5}
 set supply_layer TopMetal1
 set supply_pitch_um 80

@@ -6,15 +6,16 @@ read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # group balance
-# Each clock gate of the estimator and the trunk's own register tree come out of the builder
-# internally tight (about 0.3 ns) but up to 1.6 ns apart, since the builder does not balance
-# gated branches, and the lanes' flops lie a lane latency (1.15 to 1.27 ns) behind their pins.
-# Each core_clk sink is traced back through the tree's buffers to its group's root: a clock
-# gate, the trunk gate, or a macro's own clock pin. Every group whose median arrival lies
-# ahead of the latest group's earliest sink gets a chain of buffers at its branch pins.
+# Each clock gate of the estimator, the trunk's own register tree and each SRAM come out of the
+# builder internally tight but apart, since the builder does not balance gated branches. Every
+# core_clk sink is traced back through the tree's buffers to its group's root: a clock gate,
+# the trunk gate, or a macro's own clock pin. The target is the lane registers' arrival, the
+# lanes' clock pins plus the lane's own insertion (LANE_CLOCK_LATENCY, from the lane's routed
+# run), and every group whose median lies ahead of it gets a chain of buffers at its branch
+# pins. A group behind the target is reported and left, since buffers only add delay.
 set block [ord::get_db_block]
 set balance_cell sg13g2_buf_4
-set lane_latency 1.21
+set lane_latency $::env(LANE_CLOCK_LATENCY)
 set stage_delay 0.12
 
 proc ::clock_buffer {inst} {
@@ -82,21 +83,30 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   lassign [clock_groups $block $lane_latency] group_times group_branches
-  set latest 0.0
   set medians {}
+  set lane_times {}
   dict for {root times} $group_times {
     set times [lsort -real $times]
     dict set medians $root [lindex $times [expr {[llength $times] / 2}]]
-    set latest [expr {max($latest, [lindex $times 0])}]
+    if {[[[$block findInst $root] getMaster] getName] eq "corr_lane"} {
+      lappend lane_times {*}$times
+    }
   }
   # the target stays that of the first round, so that an overshoot is not chased
   if {$round == 0} {
-    set target $latest
+    if {![llength $lane_times]} {
+      utl::error FLW 940 "no corr_lane clock pin was reached by the tree"
+    }
+    set lane_times [lsort -real $lane_times]
+    set target [lindex $lane_times [expr {[llength $lane_times] / 2}]]
   }
   set inserted 0
   dict for {root median} $medians {
     set branches [dict get $group_branches $root]
     set count [expr {max(0, int(($target - $median) / $stage_delay + 0.5))}]
+    if {$round == 0 && $median > $target + $stage_delay} {
+      puts [format "clock balance: %s lies %.3f ns behind the lane registers" $root [expr {$median - $target}]]
+    }
     puts [format "clock balance round %d: %s, %d sinks, median %.3f ns, %d buffers" $round $root \
       [llength [dict get $group_times $root]] $median $count]
     set pins [lmap branch $branches {sta::find_pin [$branch getName]}]

@@ -35,8 +35,8 @@ if {$root_net eq "NULL"} {
 lassign [$p2c getAvgXY] ok pad_x pad_y
 set pad_x [um $pad_x]
 
-# the path: the north margin's middle row, the spine's centre, and the band's upper channel
-# above the reference table
+# the path: the north margin's middle row, then down the spine just east of the reference
+# table, which sits on the spine's centre line, to the centre of the crossing
 set core [$block getCoreArea]
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
@@ -44,6 +44,7 @@ set core_top [um [$core yMax]]
 set core_middle [expr {([um [$core yMin]] + $core_top) / 2}]
 set lane_top 0.0
 set band_top $core_top
+set band_bottom [um [$core yMin]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "corr_lane"} {
     continue
@@ -52,15 +53,18 @@ foreach inst [$block getInsts] {
   set lane_top [expr {max($lane_top, [um [$box yMax]])}]
   if {[um [$box yMin]] > $core_middle} {
     set band_top [expr {min($band_top, [um [$box yMin]])}]
+  } else {
+    set band_bottom [expr {max($band_bottom, [um [$box yMax]])}]
   }
 }
 set ref_box [[$block findInst u_ref.u_macro] getBBox]
-set spine_x [expr {($core_left + $core_right) / 2}]
+set spine_x [expr {[um [$ref_box xMax]] + 30.0}]
 # the first stage stays clear of the east margin, whose blockage is not cut for it
 set pad_x [expr {min(max($pad_x, $core_left + 60.0), $core_right - 60.0)}]
 set margin_y [expr {($lane_top + $core_top) / 2}]
-set crossing_y [expr {([um [$ref_box yMax]] + $band_top) / 2}]
-set path [list [list $pad_x $margin_y] [list $spine_x $margin_y] [list $spine_x $crossing_y]]
+set crossing_y [expr {($band_bottom + $band_top) / 2}]
+set path [list [list $pad_x $margin_y] [list $spine_x $margin_y] [list $spine_x $crossing_y] \
+  [list [expr {($core_left + $core_right) / 2}] $crossing_y]]
 
 # buffer positions at even steps of at most trunk_step along the path, the last one at the crossing
 set length 0.0

@@ -41,7 +41,7 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # place
 export DONT_BUFFER_PORTS = 1
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/pad_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
@@ -56,6 +56,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 600}
 export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
+# the lane's insertion from its clock pin to its registers, slow corner, routed lane
+export LANE_CLOCK_LATENCY ?= 1.21
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl

@@ -141,7 +141,7 @@ proc place_exactly {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# The lane's pins lie in the upper half of its east edge, so unmirrored lanes take the south
+# The lane's pins lie in the upper part of its east edge, so unmirrored lanes take the south
 # row and lanes mirrored about the horizontal axis the north row, all pins near the band.
 set pin_bottom $lane_height
 set pin_west $lane_width
@@ -153,33 +153,37 @@ foreach mterm [[[$block findInst [lindex $lanes 0]] getMaster] getMTerms] {
   set pin_bottom [expr {min($pin_bottom, [ord::dbu_to_microns [$box yMin]])}]
   set pin_west [expr {min($pin_west, [ord::dbu_to_microns [$box xMin]])}]
 }
-if {$pin_bottom < $lane_height / 2 || $pin_west < $lane_width - 1.0} {
-  utl::error FLW 906 "lane pins reach ($pin_west, $pin_bottom) um, outside the upper half of the east edge"
+if {$pin_bottom < $lane_height / 3 || $pin_west < $lane_width - 1.0} {
+  utl::error FLW 906 "lane pins reach ($pin_west, $pin_bottom) um, outside the upper two thirds of the east edge"
 }
 foreach name $lanes location [list \
   "$west_x $south_y R0" "$east_x $south_y MY" "$west_x $north_y MX" "$east_x $north_y R180"] {
   place_exactly [$block findInst $name] {*}$location
 }
 
-# band between the lane rows: one row of SRAMs across its middle, with logic channels above
-# and below. The sample buffers sit at the band's ends and the reference table over the spine,
-# all in R0, so that their pins face the lower channel; the gaps between them let the spine's
-# wires through.
+# band between the lane rows: the two sample buffers across its middle at its ends, in R0 so
+# that their pins face the lower channel, and nothing in the crossing of band and spine, which
+# every vertical top-level wire must pass below Metal5.
 set band_bottom [expr {$south_y + $lane_height}]
 set band_top $north_y
-set ref [$block findInst u_ref.u_macro]
 set sbuf_l1 [$block findInst u_sbuf_l1.u_macro]
 set sbuf_l2 [$block findInst u_sbuf_l2.u_macro]
-set sram_height [ord::dbu_to_microns [[$ref getMaster] getHeight]]
-set ref_width [ord::dbu_to_microns [[$ref getMaster] getWidth]]
+set sram_height [ord::dbu_to_microns [[$sbuf_l1 getMaster] getHeight]]
 set sbuf_width [ord::dbu_to_microns [[$sbuf_l2 getMaster] getWidth]]
 set sram_y [expr {$band_bottom + round(($band_top - $band_bottom - $sram_height) / 2 / $row_height) * $row_height}]
-set spine_centre [expr {($core_left + $core_right) / 2}]
-set ref_x [expr {round(($spine_centre - $ref_width / 2) / $site_width) * $site_width}]
 set sbuf_l2_x [expr {floor(($core_right - $sbuf_width) / $site_width) * $site_width}]
 place_exactly $sbuf_l1 $core_left $sram_y R0
-place_exactly $ref $ref_x $sram_y R0
 place_exactly $sbuf_l2 $sbuf_l2_x $sram_y R0
+
+# The reference table sits in the north arm of the spine, above the north lanes' pins, in R0 so
+# that its pins face south. The estimator gathers between it and the band, where the lanes'
+# estimator ports are.
+set ref [$block findInst u_ref.u_macro]
+set ref_width [ord::dbu_to_microns [[$ref getMaster] getWidth]]
+set spine_centre [expr {($core_left + $core_right) / 2}]
+set ref_x [expr {round(($spine_centre - $ref_width / 2) / $site_width) * $site_width}]
+set ref_y [expr {$north_y + round(($lane_height - $pin_bottom + 80.0) / $row_height) * $row_height}]
+place_exactly $ref $ref_x $ref_y R0
 
 # The core margin beside the lanes is only a few rows wide. It carries the wires to the pads
 # and the clock trunk, so it gets no logic, which would otherwise pile up there near its pads
@@ -197,21 +201,3 @@ foreach region [list \
   [list $east_x $lane_top_y [expr {$east_x + $lane_width}] $core_top]] {
   create_blockage -region $region
 }
-
-# density limits for global placement, removed again before legalization (detail_place.tcl)
-
-# The gaps beside the reference table are the only way below Metal5 through the band's row of
-# SRAMs for the wires between the two lane rows, so the logic in them is held to half density.
-set sbuf_l1_east [ord::dbu_to_microns [[$sbuf_l1 getBBox] xMax]]
-set ref_west [ord::dbu_to_microns [[$ref getBBox] xMin]]
-set ref_east [ord::dbu_to_microns [[$ref getBBox] xMax]]
-set sbuf_l2_west [ord::dbu_to_microns [[$sbuf_l2 getBBox] xMin]]
-create_blockage -region [list $sbuf_l1_east $band_bottom $ref_west $band_top] -max_density 50
-create_blockage -region [list $ref_east $band_bottom $sbuf_l2_west $band_top] -max_density 50
-
-# From the band to the far end of the lane pins, the spine carries every wire between the
-# pins of a lane row and the band, and global routing overflowed there at full density. The
-# logic in those two stretches is held to 40%.
-set reach [expr {$lane_height - $pin_bottom}]
-create_blockage -region [list $lane_east_x [expr {$band_bottom - $reach}] $east_x $band_bottom] -max_density 40
-create_blockage -region [list $lane_east_x $band_top $east_x [expr {$band_top + $reach}]] -max_density 40

@@ -12,12 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring is strapped to the core-side pins of the ten VDD and ten VSS pads. TopMetal2 runs
 # across the whole core, over the lanes too, and TopMetal1 comes down to the rails only in the
 # spine, the band and the margins, since the lanes block it. The 28 um offset keeps every
-# TopMetal2 stripe clear of the lanes' north and south edges.
+# TopMetal2 stripe clear of the lanes' north and south edges. At a 75.6 um pitch from a 20 um
+# offset, a Metal1 rail at the band's west end, where the sample registers stand beside the
+# ring, carried 104% of its current limit into the ring, so TopMetal1 now meets the rails every
+# 50.4 um from 10 um inside the core.
 define_pdn_grid -name chip -voltage_domains CORE
 add_pdn_ring -grid chip -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 -core_offsets 4.0 \
   -connect_to_pads
 add_pdn_stripe -grid chip -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid chip -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid chip -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 10.0 -extend_to_core_ring
 add_pdn_stripe -grid chip -layer TopMetal2 -width 8.0 -pitch 75.6 -offset 28.0 -extend_to_core_ring
 add_pdn_connect -grid chip -layers {Metal1 TopMetal1}
 add_pdn_connect -grid chip -layers {TopMetal1 TopMetal2}

@@ -1,9 +1,9 @@
 # outline
-# The core holds two rows of two lanes with a spine of at least 440 um between the columns,
-# a band of at least 300 um between the rows and a margin of at least 20 um all round, each
-# in whole sites across and whole rows upward. The spine is sized for the wires that run along
-# it between the lane pins and the band, not for its cells (Floorplan in the specification).
-# The floorplan step places by the same figures.
+# The core holds two rows of two lanes with a spine of 600 um between the columns, a band of
+# 300 um between the rows and a margin of 20 um all round, each in whole sites across and whole
+# rows upward. The spine's width holds the estimator and its reference table in one arm and
+# brings the chip to its 52% starting utilization with lanes of their own 61% (Floorplan in the
+# specification). The floorplan step places by the same figures.
 namespace eval ::outline {
   variable site_width 0.48
   variable row_height 3.78
@@ -20,7 +20,7 @@ if {$lane eq "NULL"} {
 }
 set ::outline::lane_width [ord::dbu_to_microns [$lane getWidth]]
 set ::outline::lane_height [ord::dbu_to_microns [$lane getHeight]]
-set ::outline::spine [grid_up 440.0 $site_width]
+set ::outline::spine [grid_up 600.0 $site_width]
 set ::outline::band [grid_up 300.0 $row_height]
 set ::outline::margin_x [grid_up 20.0 $site_width]
 set ::outline::margin_y [grid_up 20.0 $row_height]

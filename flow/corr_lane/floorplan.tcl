@@ -2,10 +2,11 @@
 # A row is 3.78 um and a site 0.48 um, and the SRAM is 784.48 by 118.78 um with a 10 um halo.
 # 1772 sites: the SRAM, its halo and a 56 um column on the spine side for the port registers.
 set core_width 850.56
-# 320 rows: both SRAMs with their halos, and 251 full rows of logic band between them, about
-# 819,000 um2 with the columns beside the SRAMs, which hold the placed lane (375,000 um2 with
-# scan flops, ties and repair) near 46%, so near 55% once the clock tree and its repair are in.
-set core_height 1209.60
+# 228 rows: both SRAMs with their halos and 159 full rows of logic band between them, about
+# 527,000 um2 with the columns beside the SRAMs. The lane's 268,903 um2 of cells fill it to 51%,
+# and the lane with its SRAMs fills 860.16 x 869.40 um to 61%, which with the chip's 600 um
+# spine gives the chip its 52% (Floorplan in the specification).
+set core_height 861.84
 # one row and ten sites of margin keep cells out from under the pins and the top's wires at the edge
 set margin_x 4.80
 set margin_y 3.78

@@ -10,11 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # The TopMetal1 stripes run the full height and are the lane's supply pins, so the top can
-# drop onto them from TopMetal2 anywhere along the lane.
+# drop onto them from TopMetal2 anywhere along the lane. At a 75.6 um pitch the densest rows'
+# Metal1 rails carried 0.540 mA into a stripe against their 0.440 mA limit, so a rail now meets
+# a stripe of each supply every 50.4 um, which scales that current by two thirds.
 define_pdn_grid -name lane -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid lane -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid lane -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 18.9 \
-  -spacing 35.6 -extend_to_boundary
+add_pdn_stripe -grid lane -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 18.9 \
+  -spacing 23.0 -extend_to_boundary
 add_pdn_connect -grid lane -layers {Metal1 TopMetal1}
 
 # SRAM grid
