@@ -571,16 +571,18 @@ The chains are stitched after global placement on the core side of the scan
 pads (``p2c`` of an input pad, ``c2p`` of an output pad, where the RTL ties
 ``scan_out`` low). Every lane chain has the same length, so each quarter takes
 an equal share of the top's flops. A flop joins the lane whose ``scan_out`` pin
-is nearest, unless that quarter is full. Within a quarter the flops are
-grouped by clock root (the ``core_clk`` pad or one of the two clock muxes).
-The ``core_clk`` group lies between the sample and host groups, because the
+is nearest, unless that quarter is full. Within a quarter the flops are grouped
+by clock root (the ``core_clk`` pad or one of the two clock muxes). The
+``core_clk`` group lies between the sample and host groups, because the
 constraints bound crossings only to and from ``core_clk``. Each group is
 ordered along strips 20 um wide that lie parallel to the pad edge of
 ``scan_out[k]``, from the far strip to the near one, so that the chain ends
 close to its pad. The flop nearest the lockup latch before a group is taken
-first. A flop reaches the next one more than 30 um away through a buffer
-beside it, to keep the chain's wire off its functional paths, and the last
-flop drives the pad through a buffer in the same way.
+first. The chain's last group then ends on the latest flop in its order that
+may end a chain (see below), and a group without such a flop is not put last. A
+flop reaches the next one more than 30 um away through a buffer beside it, to
+keep the chain's wire off its functional paths, and the last flop drives the
+pad through a buffer in the same way.
 
 A lockup latch is an ``sg13g2_dllrq_1`` with ``RESET_B`` tied high, which is
 transparent while its clock is low. The latch at a lane exit is clocked from
@@ -591,16 +593,20 @@ carries ``core_clk``, but the flow times the sample and host domains only
 against their own clocks and repairs no hold between roots. Each latch gives
 its hop half a cycle, 20 ns less 1.2 ns of uncertainty, whatever the skew.
 
-Every chain ends on a top-level flop, never on a latch or on the first stage
-of a synchronizer (the register ``stage1`` of the ``sync_2ff`` and
-``reset_sync`` wrappers). A chain that ended on a lockup latch would drive
-``scan_out`` after the falling edge, about 29 ns into the 40 ns shift cycle,
-where the 20 ns output budget leaves 18.8 ns. The scan enable of every scan
-flop and of every lane comes from the core side of the ``scan_en`` pad. A
-check after placement traces each chain from pad to pad. It fails on a
+Every chain ends on a top-level flop with an asynchronous reset that ``rst_n``
+clears, never on a latch, a lane-exit lockup latch or the first stage of a
+synchronizer (the register ``stage1`` of the ``sync_2ff`` and ``reset_sync``
+wrappers). The flop's ``RESET_B`` must come from the ``rst_n`` pad through the
+reset network (buffers and the test-mode reset gates), not from a tie cell.
+Most top flops have ``RESET_B`` tied high, and a chain that ended on one would
+leave ``scan_out`` unknown after reset. A chain that ended on a lockup latch
+would drive ``scan_out`` after the falling edge, about 29 ns into the 40 ns
+shift cycle, where the 20 ns output budget leaves 18.8 ns. The scan enable of
+every scan flop and of every lane comes from the core side of the ``scan_en``
+pad. A check after placement traces each chain from pad to pad. It fails on a
 missing, forked or doubled chain, on a chain that passes another lane or ends
-on anything but a top flop, on a latch clocked from another root than the
-flop before it, and on a flop that no chain reaches.
+on anything but a top flop that ``rst_n`` clears, on a latch clocked from
+another root than the flop before it, and on a flop that no chain reaches.
 
 Scan flops replace the plain flops after the floorplan. In the lane
 placement of commit 7907581 a lane has 2,497, of which 16 are spares, and its

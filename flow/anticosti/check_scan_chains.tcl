@@ -141,6 +141,8 @@ for {set k 0} {$k < 4} {incr k} {
       fail "chain $k ends on [$last getName], not on a top flop"
     } elseif {[dict exists $first_stages [$last getName]]} {
       fail "chain $k ends on the synchronizer first stage [$last getName]"
+    } elseif {![reset_from_pad $block $last]} {
+      fail "chain $k ends on [$last getName], a flop that rst_n does not clear"
     }
   }
   lappend lengths $flops

@@ -61,6 +61,16 @@ foreach item [lsort -index 0 -integer -decreasing [lsort -index 1 $keyed]] {
 # hold between roots, so a lockup latch follows each group too. The lane's root goes between
 # the other two, because the constraints bound crossings to and from core_clk only.
 set first_stages [synchronizer_first_stages $block]
+
+# Most top flops have RESET_B tied high. Only a flop that rst_n clears, and not a
+# synchronizer's first stage, may end a chain, so that scan_out is known after reset.
+set ends {}
+foreach inst $flops {
+  if {![dict exists $first_stages [$inst getName]] && [reset_from_pad $block $inst]} {
+    dict set ends [$inst getName] 1
+  }
+}
+
 set die [$block getDieArea]
 set strip [expr {20 * $dbu}]
 set buffer_master [[$block getDataBase] findMaster sg13g2_buf_2]
@@ -79,6 +89,27 @@ for {set k 0} {$k < 4} {incr k} {
   if {$lane_root in $roots} {
     set roots [lsearch -all -inline -exact -not $roots $lane_root]
     set roots [linsert $roots [expr {min(1, [llength $roots])}] $lane_root]
+  }
+
+  # The last group must hold a flop that can end the chain. Otherwise it trades places
+  # with such a group, the lane's root being taken only when no other has one.
+  set closing {}
+  foreach root $roots {
+    foreach inst [dict get $groups $root] {
+      if {[dict exists $ends [$inst getName]]} {
+        lappend closing $root
+        break
+      }
+    }
+  }
+  if {![llength $closing]} {
+    utl::error FLW 921 "quarter $k has no flop that rst_n clears to end its chain"
+  }
+  if {[lindex $roots end] ni $closing} {
+    set others [lsearch -all -inline -exact -not $closing $lane_root]
+    set swap [lindex [expr {[llength $others] ? $others : $closing}] 0]
+    lset roots [lsearch -exact $roots $swap] [lindex $roots end]
+    lset roots end $swap
   }
 
   set out_pin [pad_core_iterm $block scan_out\[$k\]]
@@ -138,12 +169,13 @@ for {set k 0} {$k < 4} {incr k} {
     set group [linsert [lreplace $group $nearest $nearest] 0 [lindex $group $nearest]]
 
     # No group ends on a synchronizer's first stage, since it would feed a latch or the pad.
-    if {[dict exists $first_stages [[lindex $group end] getName]]} {
-      for {set i [expr {[llength $group] - 2}]} {$i >= 0} {incr i -1} {
-        if {![dict exists $first_stages [[lindex $group $i] getName]]} {
-          set group [concat [lreplace $group $i $i] [list [lindex $group $i]]]
-          break
-        }
+    # The last group ends on the latest flop in its order that may end the chain.
+    set final [expr {$root eq [lindex $roots end]}]
+    for {set i [expr {[llength $group] - 1}]} {$i >= 0} {incr i -1} {
+      set name [[lindex $group $i] getName]
+      if {$final ? [dict exists $ends $name] : ![dict exists $first_stages $name]} {
+        set group [concat [lreplace $group $i $i] [list [lindex $group $i]]]
+        break
       }
     }
 

@@ -39,6 +39,48 @@ proc synchronizer_first_stages {block} {
   return $stages
 }
 
+# A flop's reset counts when its RESET_B net leads back to the core side of the rst_n pad
+# through gates, such as the test-mode reset muxes. The search stops at registers and tie
+# cells, so a pin tied high or fed by a register output has no reset.
+proc reset_from_pad {block inst} {
+  set pad_net [[pad_core_iterm $block rst_n] getNet]
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set nets [list [$pin getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set following {}
+    foreach net $nets {
+      if {$net eq $pad_net} {
+        return 1
+      }
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$master isPad] || [$master isBlock] || [$master findMTerm CLK] ne "NULL" ||
+          [$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
+        continue
+      }
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend following [$iterm getNet]
+        }
+      }
+    }
+    set nets $following
+  }
+  return 0
+}
+
 proc top_scan_flops {block} {
   lmap inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue

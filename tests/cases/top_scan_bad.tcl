@@ -60,6 +60,13 @@ set lane_out [[$latch findITerm D] getNet]
 [scan_input_on [[$latch findITerm Q] getNet]] connect $lane_out
 odb::dbInst_destroy $latch
 
+# chain 2 also ends on a flop whose reset is tied off
+set last [[[[[pad_buffer $block 2] findITerm A] getNet] getFirstOutput] getInst]
+set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] bad_end_reset_tie]
+set high [odb::dbNet_create $block bad_end_reset_high]
+[$tie findITerm L_HI] connect $high
+[$last findITerm RESET_B] connect $high
+
 # chain 3 forks: a flop takes its scan input from two places back, and the flop it skips
 # leaves the rest of the chain with no driver
 set net [[[$block findInst scan_lockup_3_0] findITerm Q] getNet]
