@@ -183,3 +183,88 @@ and R18 was found by the testbench.
        The model's self-check holds the fixed-point fit to a double-precision
        fit on converged shapes.
      - ``restart``, ``inflight``, ``overrun``, ``reftable``, model self-check
+
+Floorplan at the 52% outline
+----------------------------
+
+The floorplan was revised at RTL freeze for the 52% outline: the lanes are
+re-outlined from their contents, ``u_ref`` leaves the crossing of band and
+spine, and the estimator is gathered around it. F1 and F2 were found in the
+plan's own revision. F3 to F7 were found by a review of the revised sections
+Floorplan, Clock tree and RTL freeze of the specification against the
+requirements, which worked the area per region, the tracks through the
+crossing, the clock path and the pad ring. The cases that held are the core
+and die figures (51.7%, 8.543 mm\ :sup:`2`), the pad lengths against the
+lengths between corners on every edge, the trunk (five ``sg13g2_buf_16``
+stages, 0.66 to 0.82 ns at the slow corner), the shift-mode port hold repair
+by one delay cell, and the host outputs into 10 pF (about 10.5 ns of 20 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The estimator and ``u_ref`` (about 310,000 um\ :sup:`2`) gathered in one
+       400 um spine arm beside the lanes (about 370,000 um\ :sup:`2`) fill it
+       to 83%, while the rest of the top sits at about 31%.
+     - serious
+     - The spine is 600 um wide, so each arm has 521,000 um\ :sup:`2`, and the
+       lanes are 869 um high at 61%.
+     - chip placement and global routing runs (top 14 on)
+   * - F2
+     - Lanes of 900 to 1,050 um cannot fit: a square 4.90 mm\ :sup:`2` core
+       leaves at most about 930 um a lane, and a 1,050 um lane needs a 9.18
+       mm\ :sup:`2` die.
+     - serious
+     - The lane outline is derived from the chosen core shape: 860.16 x
+       869.40 um beside a 600 um spine.
+     - lane 6 run, utilization script
+   * - F3
+     - Skew as the spread of derated arrival over all sinks takes the 5%
+       derate on the whole arrival: 1.05 x 2.95 - 0.95 x 2.55 = 0.675 ns for a
+       physical spread of 0.40 ns, over the 0.6 ns limit.
+     - serious
+     - The skew script credits back the early-late spread of the path that
+       every sink shares, from the pad to the trunk's end, as common path
+       pessimism removal does (about 0.14 ns on 1.4 ns of shared path).
+     - insertion delay and skew script on the routed chip
+   * - F4
+     - The north arm, less ``u_ref`` and its halo, has 486,000 um\ :sup:`2` of
+       rows. The estimator's 280,000 um\ :sup:`2` fills it to 58% at synthesis
+       and 66 to 69% after 15 to 20% growth, above the 60% by which the 400 um
+       spine was rejected.
+     - serious
+     - The estimator also takes the crossing's free rows, which lie next to
+       the lanes' estimator ports. Global placement with ``u_ref`` in the north
+       arm spread the top's cells over both arms and the band at about 40%
+       each and met the placement gate.
+     - chip placement runs (top 14 on)
+   * - F5
+     - The 0.4 ns from the crossing to the lane clock pins cannot be met at the
+       slow corner: the trunk's AND gate takes 0.25 ns, and the tree must
+       cover 584 to 925 um, 0.48 to 0.69 ns in all.
+     - minor
+     - The trunk's share is 0.85 ns and the crossing's 0.6 ns. The lane's own
+       insertion was 1.57 ns after its tree (lane 6) against 1.2 ns, so the
+       total stands at 3.37 ns against 3.5 ns.
+     - insertion delay and skew script on the routed chip
+   * - F6
+     - The track counts were misstated: the crossing has 600 / 0.48 x (0.35 +
+       0.85) = 1,500 vertical tracks below TopMetal1, not 1,670.
+     - minor
+     - Figures corrected in the specification: 1,500 tracks for about 600
+       wires, 40%.
+     - chip global routing runs
+   * - F7
+     - The chip holds about 115,000 cells against the requirements' estimate
+       of about 31,000.
+     - minor
+     - None needed in the floorplan. The specification records the first
+       synthesis at 20 taps as the planned size (section Levels), and the
+       outline follows the synthesized areas.
+     - size check of the sign-off command

@@ -106,9 +106,13 @@ The script reads both levels in one session of OpenSTA at one corner, with the
 chip's SDC in ``func``, and takes the late and early arrival of the rising
 edge at every edge-triggered ``core_clk`` sink: flops of the top and of the
 four lanes, and the 11 SRAM clock pins. It stops if the SRAM count is not 11.
-Insertion delay is the latest late arrival, and skew is the latest late
-arrival less the earliest early arrival, so that the derates count as the
-specification's section Clock tree requires. Lockup latches and clock gates
+Insertion delay is the latest late arrival. Skew is the latest late arrival
+less the earliest early arrival, so that the derates count as the
+specification's section Clock tree requires, less the early-late spread that
+builds up along the path that every sink shares, from the clock pad to the
+last pin before the tree first fans out (the trunk's end). The derates cannot
+differ along a shared path, so that spread is credited back as common path
+pessimism removal does in the sign-off timer. Lockup latches and clock gates
 are not sinks.
 
 With the derates set to 1.0 the script then reports the physical skew as

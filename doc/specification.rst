@@ -729,8 +729,8 @@ the band run along the spine next to the band. The global router leaves about
 2.87 vertical tracks per micron after its reserves (Metal2 at 0.35 of its
 0.48 um tracks, Metal4 at 0.85, TopMetal1 at 0.85 of its 2.28 um tracks), so
 the 600 um spine has about 1,720 vertical tracks for about 900 nets. About
-600 wires pass the band, and the crossing, free of macros, has about 1,670
-vertical tracks below TopMetal1.
+600 wires pass the band, and the crossing, free of macros, has about 1,500
+vertical tracks below TopMetal1 (600 / 0.48 x (0.35 + 0.85)).
 
 Placement aids. The floorplan scripts find every object by query from the
 placed lanes, SRAMs and pads.
@@ -826,18 +826,21 @@ ends of the band.
      - Insertion delay budget
    * - pad and input buffer
      - 0.35 ns
-   * - trunk to the crossing
-     - 1.0 ns
+   * - trunk to the crossing, with its AND gate
+     - 0.85 ns
    * - crossing to the lane clock pins
-     - 0.4 ns
+     - 0.6 ns
    * - inside a lane, pin to registers and SRAMs
      - 1.2 ns
    * - total, against 3.5 ns
-     - 2.95 ns
+     - 3.0 ns
 
 The top's own registers and SRAMs are balanced to the lane registers'
 arrival, the lane clock pins plus the lane's own insertion, and never to the
-latest group, so that the whole tree stays inside the 2.95 ns.
+latest group, so that the whole tree stays inside the 3.0 ns. The lane's own
+insertion came out at 1.57 ns after its tree (lane 6), since 2,372 flops
+behind a fanout limit of 8 take about eight buffer levels, so the chip's
+total is about 3.4 ns against the limit of 3.5 ns.
 
 Skew is measured as the spread of clock arrival over every ``core_clk`` flop
 and SRAM clock pin of both levels, with the sign-off derates applied. Below
@@ -845,7 +848,9 @@ the last shared trunk buffers about 1.8 ns of each clock path is not shared
 with sinks in other branches. A 5% derate, early on one side and late on the
 other, takes 2 x 0.05 x 1.8 = 0.18 ns of the 0.6 ns limit. The physical
 skew budgets are therefore 0.15 ns inside a lane and 0.25 ns at the top,
-0.40 ns in all.
+0.40 ns in all. The derates cannot differ along the path that every sink
+shares, from the pad to the trunk's end, so its early-late spread is credited
+back when the skew is measured, as common path pessimism removal does.
 
 The trunk is built before the tree builder runs. Buffers of the largest
 size (``sg13g2_buf_16``) stand at even steps of at most 450 um along the path,

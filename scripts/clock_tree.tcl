@@ -45,9 +45,42 @@ if {$mode eq "func"} {
       lappend over [get_full_name $pin]
     }
   }
-  set skew [expr {$latest - $earliest}]
+  # Every sink shares the path from the pad to the trunk's end, and the derates cannot differ
+  # along a shared path, so its early-late spread is credited back (common path pessimism
+  # removal). The shared path ends at the last pin before the tree first fans out.
+  set common [get_ports core_clk]
+  set entry ""
+  while 1 {
+    set loads {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $common]] {
+      if {[get_property $load direction] eq "input"} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} break
+    if {$entry eq ""} {
+      set entry [lindex $loads 0]
+    }
+    set outputs {}
+    foreach out [get_pins -quiet -of_objects [[lindex $loads 0] instance]] {
+      if {[get_property $out direction] eq "output"} {
+        lappend outputs $out
+      }
+    }
+    if {[llength $outputs] != 1} break
+    set common [lindex $outputs 0]
+  }
+  if {[get_full_name $common] eq "core_clk"} {
+    set credit 0.0
+  } else {
+    # a source latency's own spread lies outside the chip and earns no credit
+    set credit [expr {[get_property $common arrival_max_rise] - [get_property $common arrival_min_rise] -
+      ([get_property $entry arrival_max_rise] - [get_property $entry arrival_min_rise])}]
+  }
+  set skew [expr {$latest - $earliest - $credit}]
   puts [format "clock_tree %s %s insertion_ns %.3f at %s" $mode $corner $latest $latest_pin]
   puts [format "clock_tree %s %s earliest_ns %.3f at %s" $mode $corner $earliest $earliest_pin]
+  puts [format "clock_tree %s %s common_path_credit_ns %.3f to %s" $mode $corner $credit [get_full_name $common]]
   puts [format "clock_tree %s %s skew_ns %.3f over %d sinks" $mode $corner $skew [llength $sinks]]
   if {[llength $over] > 0} {
     lappend failures "[llength $over] sinks over 3.5 ns of insertion delay, such as [lindex $over 0]"
