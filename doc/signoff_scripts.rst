@@ -7,7 +7,9 @@ seen through its abstract and Liberty views. Six targets of the specification
 run, or a limit it does not read, and the project's own scripts measure them.
 Each script reads the final layouts of both levels, or the netlists and
 parasitics that the sign-off runs exported from them, and fails when its input
-is missing or cannot be read.
+is missing or cannot be read. A seventh script reads the layers of the routed
+signal and clock wiring, which the sign-off command judges together with the
+pins of the chip's pad cells (see Routing layers).
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +52,11 @@ is missing or cannot be read.
        at each level
      - DC limits of the PDK's technology LEF
      - ``signoff-electromigration``
+   * - routing layers
+     - every wire segment and via of the signal and clock nets of both
+       levels, regular and special wiring, pins not counted
+     - nothing above TopMetal1
+     - ``signoff-routing-layers``
 
 Running the checks
 ------------------
@@ -98,6 +105,10 @@ reason listed in the case's ``.expected`` file.
    * - electromigration
      - ``electromigration_fast_clock.sdc``: the lane clocked at 6.8 GHz
      - segments over their limit
+   * - routing layers
+     - ``routing_layers_topmetal2.tcl``: a 20 um TopMetal2 segment added to
+       one signal net in a copy of the chip's final database
+     - a segment on TopMetal2
 
 Insertion delay and skew
 ------------------------
@@ -231,6 +242,53 @@ limits: 70 um on Metal2 to Metal5 (2 mA/um) and on TopMetal1 and TopMetal2
 (15 and 16 mA/um), 2,730 mA in all. A pad's current is the sum over the
 segments that cross its outer edge. A pad that does not carry the net, and
 yet passes current, fails.
+
+Routing layers
+--------------
+
+Signal and clock nets are routed on Metal1 to TopMetal1, the top signal layer
+of the specification's limits, and TopMetal2 is left to the supply grid. The
+PDK's I/O cells draw their ``pad`` pin on Metal2 to TopMetal2, and the bond
+pad (``bondpad_70x70``) and the chip's port on it are TopMetal2 squares of
+70 um. The sign-off command's routing check counts these pins as layers that
+the net uses. On top 13 it reports each of the 42 signal and clock pad nets on
+TopMetal2 at the centre of its bond pad, while the same run gives no TopMetal2
+wire length.
+
+``scripts/routing_layers.tcl`` reads a final database in OpenROAD and decodes
+the routing of every net that is not a supply net: each segment, via and
+patch of its regular wiring (``odb::dbWireDecoder``) and each box of its
+special wiring. A via counts at its upper layer. Pins of cells, macros, pads
+and ports are not read. The script fails on any segment or via above
+``ROUTING_TOP_LAYER`` (TopMetal1, set in ``flow/signoff.mk``), printing the
+first 20 with their net and place, and it fails on a database without any
+routed segment. The target runs it on the lane's and the chip's final
+databases, about 40 seconds in all.
+
+On the chip's first sign-off run (top 13) with lane 5, both levels pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets read
+     - Segments
+     - Vias
+     - Highest layer
+   * - chip (top 13)
+     - 40,802
+     - 334,489
+     - 289,427
+     - TopMetal1
+   * - lane (lane 5, ECO database)
+     - 24,073
+     - 178,219
+     - 154,086
+     - TopMetal1
+
+The chip's count includes the 42 pad nets, which carry no wire of their own.
+The bad case fails with ``routing_layers FAIL anticosti above TopMetal1: 1
+segments and vias on 1 nets (_00000_)``.
 
 What was run
 ------------

@@ -32,12 +32,12 @@ CLOCK_SLEW_LIMIT ?=
 SIGNOFF_MODES = func shift
 SIGNOFF_CORNERS = slow fast
 OWN_CHECKS = signoff-clock-tree signoff-flat-timing signoff-reset-sim signoff-scan-flush \
-  signoff-utilization signoff-electromigration
+  signoff-utilization signoff-electromigration signoff-routing-layers
 
 .PHONY: signoff signoff-levels signoff-own signoff-cases $(OWN_CHECKS) \
   signoff-cases-clock-tree signoff-cases-flat-timing signoff-cases-reset-sim \
   signoff-cases-scan-flush signoff-cases-utilization signoff-cases-electromigration \
-  signoff-scan-flush-lane signoff-scan-flush-chip
+  signoff-cases-routing-layers signoff-scan-flush-lane signoff-scan-flush-chip
 
 # From a clean checkout: both levels to GDS, the command at each level, then the own checks.
 # Every step runs, so that one run shows every miss.
@@ -179,6 +179,19 @@ signoff-electromigration:
 	grep '^electromigration' $(EM_OUT)/anticosti.log || tail -3 $(EM_OUT)/anticosti.log; \
 	exit $$status
 
+# signal and clock wiring of both levels, pins aside
+ROUTING_TOP_LAYER = TopMetal1
+ROUTING_ODB_lane = $(LANE_FINAL_ODB)
+ROUTING_ODB_chip = $(TOP_FINAL_ODB)
+signoff-routing-layers:
+	mkdir -p $(OWN_OUT)
+	@status=0; \
+	$(foreach level,lane chip, \
+	  ROUTING_ODB=$(ROUTING_ODB_$(level)) ROUTING_TOP_LAYER=$(ROUTING_TOP_LAYER) \
+	    openroad -no_splash -exit $(PROJECT_ROOT)/scripts/routing_layers.tcl > $(OWN_OUT)/routing_layers_$(level).log 2>&1 || status=1; \
+	  grep '^routing_layers' $(OWN_OUT)/routing_layers_$(level).log || tail -3 $(OWN_OUT)/routing_layers_$(level).log;) \
+	exit $$status
+
 # Each own check must fail on its bad input in tests/cases, for every reason listed beside it.
 CASES_OUT = $(OWN_OUT)/cases
 CASES = $(PROJECT_ROOT)/tests/cases
@@ -186,7 +199,7 @@ SCAN_CASE_ODB ?= $(LANE_FINAL_ODB)
 
 signoff-cases:
 	@status=0; \
-	for step in clock-tree flat-timing reset-sim scan-flush utilization electromigration; do \
+	for step in clock-tree flat-timing reset-sim scan-flush utilization electromigration routing-layers; do \
 	  $(MAKE) --no-print-directory signoff-cases-$$step || { status=1; echo "bad case not seen failing: $$step"; }; \
 	done; exit $$status
 
@@ -242,3 +255,12 @@ signoff-cases-electromigration:
 	  > $(CASES_OUT)/electromigration.log 2>&1
 	grep '^electromigration' $(CASES_OUT)/electromigration.log
 	@$(call expect_failure,$(CASES_OUT)/electromigration.log,$(CASES)/electromigration_fast_clock.expected)
+
+signoff-cases-routing-layers:
+	mkdir -p $(CASES_OUT)
+	SOURCE_ODB=$(TOP_FINAL_ODB) DAMAGED_ODB=$(CASES_OUT)/routing_topmetal2.odb \
+	  openroad -no_splash -exit $(CASES)/routing_layers_topmetal2.tcl > $(CASES_OUT)/routing_layers_damage.log 2>&1
+	! ROUTING_ODB=$(CASES_OUT)/routing_topmetal2.odb ROUTING_TOP_LAYER=$(ROUTING_TOP_LAYER) \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/routing_layers.tcl > $(CASES_OUT)/routing_layers.log 2>&1
+	grep '^routing_layers' $(CASES_OUT)/routing_layers.log
+	@$(call expect_failure,$(CASES_OUT)/routing_layers.log,$(CASES)/routing_layers_topmetal2.expected)

@@ -35,6 +35,7 @@ section RTL freeze).
 | coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | `signoff --only coverage`, c5a1a81 (in CI) |
 | mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 29/30 and 19/20 | `signoff --only mutants`, c5a1a81 (in CI) |
 | scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 flops: pass | `make signoff-scan-flush`, lane 5 and top 13 |
+| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, lane 5 and top 13 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 Every run of the testbench passes at both levels, with fit results compared
@@ -52,17 +53,21 @@ finishing (seal ring and fill, document "GDS finishing"), and the project's
 own sign-off scripts (document "Anticosti-MCB sign-off scripts").
 
 The chip's first sign-off run (top 13) passes LVS, the grid, IR drop,
-antennas, equivalence, gate-level simulation, coverage and mutants. Open,
+antennas, equivalence, gate-level simulation, coverage and mutants, and its
+crossings pass with the entries added after it. Open,
 each listed in signoff/pending with its figure: the chip's timing (flat
 setup -12.472 ns, hold -2.281 ns in shift mode), clock insertion and skew,
 slew and capacitance after routing, since the nets detoured around the
 crossing got no repair after global routing and the clock groups were not
 balanced again there; the port budgets, which count from a clock arrival of
-about 6 ns; 42 pad nets that reach TopMetal2 through the bond pads; two scan
-outputs unknown after reset, since two chains end on flops without a reset;
-electromigration on the lane's Metal1 rails; two Metal2 density rules over
-the lanes in the chip's DRC; the top's cell
-count; and the utilization at freeze.
+about 6 ns; two scan outputs unknown after reset, since two chains end on
+flops without a reset; electromigration on the lane's Metal1 rails; two Metal2
+density rules over the lanes in the chip's DRC; the top's cell count; and the
+utilization at freeze. The command's routing check counts the TopMetal2 bond
+pads and pad pins of the 42 signal and clock pads, which the kit's cells draw
+there by design, as routing above TopMetal1, so its row is a tool row and the
+own check `make signoff-routing-layers` stands in, finding no wire or via of
+either level above TopMetal1 on top 13 and lane 5.
 
 ## Building and testing
 
