@@ -137,3 +137,14 @@ if {$mode ne "shift"} {
   set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 }
+if {$mode eq "flow"} {
+  # Scan data passes between the domains only in shift mode, where all of them run on core_clk,
+  # so the flow, which times the functional clocks with scan_en free, leaves those hops untimed
+  # for setup instead of repairing them against the 7.299 ns crossing bounds.
+  # The scan flops replace the plain ones after the floorplan, so before that there is no hop.
+  set scan_data [get_pins -quiet */SCD]
+  if {[llength $scan_data]} {
+    set_false_path -setup -from [get_clocks core_clk] -through $scan_data -to [get_clocks {sample_clk host_clk}]
+    set_false_path -setup -from [get_clocks {sample_clk host_clk}] -through $scan_data -to [get_clocks core_clk]
+  }
+}
