@@ -170,6 +170,57 @@ foreach point [lrange $points 0 end-1] {
   incr stage
 }
 
+# lane branch
+# The lanes' clock pins get a branch of their own from the trunk's last stage, built here and
+# kept from the tree builder, which clusters macro sinks up to 1.7 mm apart behind one buffer
+# and reached the lane pins 2 to 4 ns after the crossing (top 14). A buffer at the crossing's
+# centre drives one buffer on the spine's centre line level with each lane row's clock pins,
+# and each of those drives the two pins of its row.
+set lane_pins {}
+foreach iterm [$net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "corr_lane"} {
+    lappend lane_pins $iterm
+  }
+}
+if {[llength $lane_pins] != 4} {
+  utl::error FLW 935 "the trunk reaches [llength $lane_pins] lane clock pins, not 4"
+}
+set buffer_master [[ord::get_db] findMaster $trunk_cell]
+proc ::place_clock_buffer {block master name input_net x y} {
+  lassign [free_site $block $master $x $y] sx sy orient
+  set inst [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  $inst setOrient $orient
+  $inst setLocation $sx $sy
+  $inst setPlacementStatus FIRM
+  puts [format "clock trunk: %s at (%.2f, %.2f) um" $name [um $sx] [um $sy]]
+  return $output_net
+}
+set spine_centre [expr {($core_left + $core_right) / 2}]
+lassign [lindex $points end] x y
+set lanes_net [place_clock_buffer $block $buffer_master clock_lanes $net [expr {$x + 20.0}] $y]
+foreach row {north south} {
+  set row_pins [lmap iterm $lane_pins {
+    lassign [$iterm getAvgXY] ok px py
+    if {($row eq "north") != ([um $py] > $crossing_y)} continue
+    set iterm
+  }]
+  set sum_y 0.0
+  foreach iterm $row_pins {
+    lassign [$iterm getAvgXY] ok px py
+    set sum_y [expr {$sum_y + [um $py]}]
+  }
+  set row_net [place_clock_buffer $block $buffer_master clock_lanes_$row $lanes_net $spine_centre \
+    [expr {$sum_y / [llength $row_pins]}]]
+  foreach iterm $row_pins {
+    $iterm disconnect
+    $iterm connect $row_net
+  }
+}
+
 # The tree builder skips a root net that any buffer drives (CTS-0105), so the trunk ends in an
 # AND gate held open by a tie cell, which times as a buffer.
 lassign [lindex $points end] x y
@@ -179,7 +230,7 @@ lassign [free_site $block $and_master $x $y] sx sy orient
 set tree_net [odb::dbNet_create $block clock_trunk_root]
 $tree_net setSigType CLOCK
 foreach iterm [$net getITerms] {
-  if {[$iterm getIoType] eq "INPUT"} {
+  if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne "clock_lanes"} {
     $iterm disconnect
     $iterm connect $tree_net
   }
@@ -258,6 +309,8 @@ proc ::clock_nets_below {net} {
 }
 set tree_nets [clock_nets_below $net]
 puts "clock trunk: [llength $tree_nets] clock nets for the tree builder: [lmap n $tree_nets {$n getName}]"
+# Macro sinks (the SRAMs and the clock gates) are clustered as registers are, within 50 um, since
+# by default the builder put up to four of them 1.7 mm apart behind one leaf buffer.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-  -balance_levels -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 50 -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -clk_nets [join [lmap n $tree_nets {$n getName}] " "]]
