@@ -109,6 +109,12 @@ for {set round 0} {$round < 3} {incr round} {
     }
     puts [format "clock balance round %d: %s, %d sinks, median %.3f ns, %d buffers" $round $root \
       [llength [dict get $group_times $root]] $median $count]
+    # A clock gate's chain goes ahead of its clock pin, so that the gate's enable check moves
+    # with its registers.
+    set root_inst [$block findInst $root]
+    if {[string match *lgcp* [[$root_inst getMaster] getName]]} {
+      set branches [list [$root_inst findITerm CLK]]
+    }
     set pins [lmap branch $branches {sta::find_pin [$branch getName]}]
     lassign [[lindex $branches 0] getAvgXY] ok x y
     for {set k 0} {$k < $count} {incr k} {
