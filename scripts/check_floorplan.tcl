@@ -1,6 +1,7 @@
 # targets
-# the band holds the cells at global placement with room for tree and repair to reach about 60%
-set row_utilization_pct {45 58}
+# the band holds the cells with scan flops at global placement (62.5% in lane 6) with room for
+# tree and repair to reach about 68%
+set row_utilization_pct {55 66}
 set signal_layers {Metal3 Metal5}
 set supply_layer TopMetal1
 set supply_pitch_um 80
