@@ -61,10 +61,9 @@ export LANE_CLOCK_LATENCY ?= 1.57
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
-# Global routing is the chip's own script (global_route.tcl), since a few edges around the
-# crossing stay over capacity (67 of 2.6 million in top 13), which detailed routing can take.
-# Design repair on global-route parasitics put 122 repeaters on long top-level nets where
-# the legalizer could not reach a row (DPL-0036, top 13), so that script repairs nothing.
+# Global routing is the chip's own script (global_route.tcl), which routes with leave to stay
+# congested and then repairs design and timing on the routed wires, with the pad wires in the
+# blocked core margin kept from repeaters (DPL-0036 in top 13).
 
 # finish
 # the lane with its own fill, which the chip's fill cannot reach
