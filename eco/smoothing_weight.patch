@@ -1,0 +1,389 @@
+diff --git a/model/anticosti_model_channel.svh b/model/anticosti_model_channel.svh
+index 7796a80..41a5c2e 100644
+--- a/model/anticosti_model_channel.svh
++++ b/model/anticosti_model_channel.svh
+@@ -61,6 +61,16 @@ function automatic void compute_shape(epoch_array_t sum_i, epoch_array_t sum_q,
+   shape[PROMPT_TAP] = 16'(SHAPE_ONE);
+ endfunction
+ 
++// smoothing weight field of CHAN_CTRL as a right shift: 0 is 1/8, 1 is 1/4, 2 is 1/16, 3 is 1/32
++function automatic int smooth_shift(logic [1:0] weight);
++  case (weight)
++    2'd1: return 2;
++    2'd2: return 4;
++    2'd3: return 5;
++    default: return 3;
++  endcase
++endfunction
++
+ function automatic logic [63:0] shape_word(shape_vector_t shape, int word);
+   logic [63:0] data;
+   for (int i = 0; i < 4; i++) data[16 * i +: 16] = shape[4 * word + i];
+@@ -118,9 +128,10 @@ class anticosti_channel;
+     reset();
+   endfunction
+ 
+-  // reset leaves the SRAM words (sums, contexts, shapes) and the band as they were
++  // reset clears the enable and the weight, and leaves the SRAM words (sums, contexts, shapes) and the band as they were
+   function void reset();
+     control[0] = 1'b0;
++    control[3:2] = 2'd0;
+     restart = 1'b1;
+     block_restart = 1'b0;
+     epoch_partial = 1'b0;
+@@ -135,6 +146,10 @@ class anticosti_channel;
+     return control[1];
+   endfunction
+ 
++  function logic [1:0] weight();
++    return control[3:2];
++  endfunction
++
+   // configuration writes
+ 
+   function void write_control(logic [7:0] value);
+@@ -284,8 +299,10 @@ class anticosti_channel;
+     return dump_block(tap_i, tap_q, first_of_epoch, last_of_epoch, epoch, prompt_floor, prompt);
+   endfunction
+ 
++  // the weight is the one in force when the lane started the epoch's last block
+   function void update_history(shape_vector_t shape);
+     int difference;
++    int shift;
+ 
+     if (!history_filled) begin
+       history[0] = shape;
+@@ -299,9 +316,10 @@ class anticosti_channel;
+ 
+     newest_slot = 1 - newest_slot;
+     history[newest_slot] = shape;
++    shift = smooth_shift(weight());
+     for (int k = 0; k < TAPS; k++) begin
+       difference = int'(shape[k]) - int'(history[2][k]);
+-      history[2][k] = 16'(int'(history[2][k]) + (difference >>> SMOOTH_SHIFT));
++      history[2][k] = 16'(int'(history[2][k]) + (difference >>> shift));
+     end
+   endfunction
+ 
+diff --git a/model/anticosti_model_pkg.sv b/model/anticosti_model_pkg.sv
+index d87bb10..b78f08c 100644
+--- a/model/anticosti_model_pkg.sv
++++ b/model/anticosti_model_pkg.sv
+@@ -14,7 +14,6 @@ package anticosti_model_pkg;
+   localparam int SHAPE_WORDS = TAPS / 4;
+   localparam int CHANNEL_HIST_WORDS = 3 * SHAPE_WORDS;
+   localparam int LANE_HIST_WORDS = CHANNELS_PER_LANE * CHANNEL_HIST_WORDS;
+-  localparam int SMOOTH_SHIFT = 3;
+   localparam int SHAPE_ONE = 16384;
+ 
+   localparam int CM_TAPS[11] = '{3, 4, 5, 6, 9, 11, 13, 16, 19, 21, 24};
+diff --git a/rtl/corr_lane.sv b/rtl/corr_lane.sv
+index 326bb3a..845870b 100644
+--- a/rtl/corr_lane.sv
++++ b/rtl/corr_lane.sv
+@@ -102,6 +102,7 @@ module corr_lane
+   logic [CHANNELS_HERE-1:0] restart_set;
+   logic [CHANNELS_HERE-1:0] begin_mask;
+   logic [CHANNELS_HERE-1:0] update_mask;
++  logic [CHANNELS_HERE-1:0][1:0] weight;
+ 
+   // configuration buffer
+   logic        cfg_held;
+@@ -130,6 +131,7 @@ module corr_lane
+   logic        dump_odd;
+   logic        work_restart;
+   logic        work_band;
++  logic [1:0]  work_weight;
+   logic        write_only;
+   logic        dump_partial;
+   logic        shape_owned;
+@@ -370,10 +372,12 @@ module corr_lane
+       partial <= '0;
+       hist_empty <= '1;
+       newest <= '0;
++      weight <= '0;
+     end else begin
+       if (cfg_done && cfg_channel_ok && cfg_held_kind == 3'd1) begin
+         enable[cfg_held_chan] <= cfg_held_data[0];
+         band[cfg_held_chan] <= cfg_held_data[1];
++        weight[cfg_held_chan] <= cfg_held_data[3:2];
+       end
+ 
+       restart <= (restart & ~begin_mask) | restart_set;
+@@ -431,6 +435,7 @@ module corr_lane
+       dump_odd <= 1'b0;
+       work_restart <= 1'b0;
+       work_band <= 1'b0;
++      work_weight <= 2'd0;
+       write_only <= 1'b0;
+       dump_partial <= 1'b0;
+       shape_owned <= 1'b0;
+@@ -449,9 +454,11 @@ module corr_lane
+ 
+       tap_clear <= begin_channel;
+ 
++      // the weight is taken with the block, so that a write during the update waits for the next epoch
+       if (begin_channel) begin
+         work_restart <= restart[chan];
+         work_band <= band[chan];
++        work_weight <= weight[chan];
+       end
+ 
+       if (state == LOAD)
+@@ -695,6 +702,7 @@ module corr_lane
+     .start_partial    (dump_partial),
+     .start_empty      (hist_empty[chan]),
+     .start_newest     (newest[chan]),
++    .start_weight     (work_weight),
+     .floor_level      (cfg_floor),
+     .abort            (abandon && shape_owned),
+     .busy             (shape_busy),
+diff --git a/rtl/lane_shape.sv b/rtl/lane_shape.sv
+index 227be34..67dadde 100644
+--- a/rtl/lane_shape.sv
++++ b/rtl/lane_shape.sv
+@@ -13,6 +13,7 @@ module lane_shape
+   input  logic        start_partial,
+   input  logic        start_empty,
+   input  logic        start_newest,
++  input  logic [1:0]  start_weight,
+   input  logic [23:0] floor_level,
+   input  logic        abort,
+ 
+@@ -69,6 +70,7 @@ module lane_shape
+   logic        partial;
+   logic        empty;
+   logic        newest;
++  logic [1:0]  weight;
+   logic        weak_epoch;
+   logic [7:0]  base;
+ 
+@@ -129,6 +131,7 @@ module lane_shape
+   logic signed [15:0] shape_next;
+   logic signed [15:0] old_smooth;
+   logic signed [16:0] difference;
++  logic signed [15:0] smooth_step;
+   logic signed [15:0] smooth_next;
+ 
+   logic        read_now;
+@@ -210,6 +213,7 @@ module lane_shape
+       partial <= start_partial;
+       empty <= start_empty;
+       newest <= start_newest;
++      weight <= start_weight;
+       base <= 8'(start_chan) * 8'(3 * WORDS);
+     end
+   end
+@@ -336,7 +340,18 @@ module lane_shape
+ 
+   assign old_smooth = hist_rdata[16 * lane +: 16];
+   assign difference = 17'(shape) - 17'(old_smooth);
+-  assign smooth_next = old_smooth + 16'(difference >>> 3);
++
++  // smoothing weight: 0 is 1/8, 1 is 1/4, 2 is 1/16, 3 is 1/32
++  always_comb begin
++    case (weight)
++      2'd1:    smooth_step = 16'(difference >>> 2);
++      2'd2:    smooth_step = 16'(difference >>> 4);
++      2'd3:    smooth_step = 16'(difference >>> 5);
++      default: smooth_step = 16'(difference >>> 3);
++    endcase
++  end
++
++  assign smooth_next = old_smooth + smooth_step;
+ 
+   // n times r in two halves of r, the low half first and kept shifted right by 9 bits
+   assign r_source = (stream_now && !phase) ? r[17:9] : r[8:0];
+diff --git a/tb/anticosti_tb_runs.svh b/tb/anticosti_tb_runs.svh
+index 0abf0ca..e8a1ce2 100644
+--- a/tb/anticosti_tb_runs.svh
++++ b/tb/anticosti_tb_runs.svh
+@@ -919,6 +919,179 @@
+       end
+     endtask
+ 
++    // weights: every smoothing weight, with saturated taps
++
++    task automatic enable_weighted(int channel, bit band, logic [1:0] weight);
++      write_config(chan_ctrl_packet(channel, {4'd0, weight, band, 1'b1}));
++    endtask
++
++    task automatic start_weighted(int channels[$], logic [1:0] weights[$], real code_offset, output int first_block);
++      first_block = current_block() + 3 + int'($floor(3300.0 * channels.size() / (512.0 * sample_period)));
++      foreach (channels[n]) start_channel(channels[n], first_block, code_offset);
++      if ($realtime > block_done_time(first_block - 1) + 3000.0)
++        bench_log::miss($sformatf("setup ran past block %0d, the channels will start a block late", first_block - 1));
++      wait_until(block_done_time(first_block - 1) + 3000.0);
++      foreach (channels[n]) enable_weighted(channels[n], channel_signal[channels[n]].band, weights[n]);
++    endtask
++
++    task automatic read_smoothed(int channel);
++      for (int w = 2 * SHAPE_WORDS; w < CHANNEL_HIST_WORDS; w++)
++        read_history(channel / CHANNELS_PER_LANE, (channel % CHANNELS_PER_LANE) * CHANNEL_HIST_WORDS + w);
++    endtask
++
++    // tap values of the replies to reads of one u_hist word, in the order of the reads
++    function automatic void word_taps(int lane, int word, int tap, output int values[$]);
++      values.delete();
++      foreach (record.received[n])
++        if (record.received[n].era == era && record.received[n].packet.kind == PKT_HIST_DATA
++            && int'(record.received[n].packet.hist_data.lane) == lane
++            && int'(record.received[n].packet.hist_data.word) == word)
++          values.push_back(int'($signed(record.received[n].packet.hist_data.data[16 * tap +: 16])));
++    endfunction
++
++    task automatic run_weights();
++      int channels[$];
++      logic [1:0] weights[$];
++      int first;
++      satellite_signal direct;
++      satellite_signal copy;
++      modulated_satellite echo;
++      longint boundary;
++      int values[$];
++      int expected[2][3] = '{'{32767, 16383, 4095}, '{32767, 30719, 28735}};
++
++      // Channels 4 and 5 track one satellite whose echo, four times as strong and one chip late,
++      // saturates taps 17 to 19 at +2.0 and turns over at the start of epoch 2 to saturate them
++      // at -2.0, the largest step that the smoothing can take.
++      build_scene(64'h3e1, 1.5);
++      full_sky(0.45);
++      scene[BAND_L1].satellites.delete();
++      scene[BAND_L2].satellites.delete();
++      direct = make_satellite(BAND_L1, 31, 600.0, 2200.0, 0.35, 0.5);
++      copy = new(BAND_L1, direct.code_select, direct.code_phase - 1.0, direct.code_rate, direct.carrier_frequency,
++                 direct.carrier_phase, 4.0 * direct.amplitude);
++      channel_signal[4] = direct;
++      channel_signal[5] = direct;
++      for (int c = 0; c < 10; c++) if (c != 5) void'(scene[channel_signal[c].band].add(channel_signal[c]));
++      echo = scene[BAND_L1].add(copy);
++      power_on(24'd256);
++      load_reference(triangle_reference());
++
++      // neighbours in a lane differ in weight in both directions; channel 0 uses enable(), and
++      // channel 9 sets the reserved bits 7:4 with a weight field of 0
++      channels = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
++      weights = '{2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd3, 2'd3, 2'd2, 2'd1, 2'd0};
++      start_weighted(channels, weights, 0.0, first);
++      write_config(chan_ctrl_packet(0, {6'd0, channel_signal[0].band, 1'b1}));
++      write_config(chan_ctrl_packet(9, {4'hf, 2'd0, channel_signal[9].band, 1'b1}));
++
++      boundary = sample0() + longint'(epoch_first_block(2)) * 512;
++      echo.add_step(boundary, 0.5);
++
++      for (int e = 1; e <= 3; e++) begin
++        wait_epoch_end(e);
++        foreach (channels[n]) read_smoothed(channels[n]);
++      end
++      wait_history_replies();
++      wait_fits(3, channels.size(), 100000.0);
++      record.eras[era].final_epoch = 3;
++
++      // tap 18 of the smoothed shape after epochs 1 to 3, at weights 1/4 and 1/32
++      for (int n = 0; n < 2; n++) begin
++        word_taps(0, (4 + n) * CHANNEL_HIST_WORDS + 2 * SHAPE_WORDS + 4, 2, values);
++        if (values.size() != 3) bench_log::miss($sformatf("weights: %0d reads of channel %0d tap 18", values.size(), 4 + n));
++        else for (int e = 0; e < 3; e++)
++          if (values[e] != expected[n][e])
++            bench_log::miss($sformatf("weights: channel %0d smoothed tap 18 after epoch %0d is %0d, worked out as %0d",
++                                      4 + n, e + 1, values[e], expected[n][e]));
++      end
++    endtask
++
++    // weightchange: weights written in mid-track, at a restart, in a weak epoch and at the update
++
++    task automatic run_weightchange();
++      int channels[$];
++      logic [1:0] weights[$];
++      int first;
++      modulated_satellite data_1;
++      longint middle;
++      realtime update;
++      int block;
++      int sent;
++      logic [1:0] update_weights[3] = '{2'd1, 2'd3, 2'd2};
++      int update_cycles[3] = '{25, 45, 65};
++      received_packet prompt;
++      channel_words_t words;
++
++      sent = 0;
++      build_scene(64'hc4a, 2.0);
++      channel_signal[0] = make_satellite(BAND_L1, 3, 211.0, 1200.0, 0.15, 1.1);
++      channel_signal[0].set_reflection(0.45, 0.35, 0.0);
++      channel_signal[1] = make_satellite(BAND_L1, 5, 777.0, -2100.0, 0.3, 1.0);
++      channel_signal[2] = make_satellite(BAND_L2, 2, 4009.0, -800.0, 0.6, 1.1);
++      channel_signal[6] = make_satellite(BAND_L1, 6, 505.0, 1700.0, 0.5, 1.0);
++      channel_signal[6].set_reflection(0.3, 0.4, 0.1);
++      channel_signal[7] = make_satellite(BAND_L2, 5, 16200.0, 2600.0, 0.9, 1.1);
++      void'(scene[BAND_L1].add(channel_signal[0]));
++      data_1 = scene[BAND_L1].add(channel_signal[1]);
++      void'(scene[BAND_L2].add(channel_signal[2]));
++      void'(scene[BAND_L1].add(channel_signal[6]));
++      void'(scene[BAND_L2].add(channel_signal[7]));
++      power_on(24'd16384);
++      load_reference(triangle_reference());
++      channels = '{0, 1, 2, 6, 7};
++      weights = '{2'd0, 2'd0, 2'd3, 2'd0, 2'd3};
++      start_weighted(channels, weights, 0.03, first);
++
++      // a data bit edge in the middle of epoch 2 makes it weak for channel 1
++      middle = sample0() + longint'(epoch_first_block(2) + EPOCH_BLOCKS / 2) * 512;
++      data_1.add_flip(middle);
++
++      for (int e = 1; e <= 4; e++) begin
++        // mid-epoch writes of channels 0 and 1
++        wait_block_done(epoch_first_block(e) + 4);
++        case (e)
++          2: begin
++            enable_weighted(0, BAND_L1, 2'd3);
++            enable_weighted(1, BAND_L1, 2'd2);
++          end
++          3: enable_weighted(0, BAND_L1, 2'd1);
++          4: enable_weighted(0, BAND_L1, 2'd0);
++          default: ;
++        endcase
++
++        // channel 2 restarts in epoch 2 by a code select write, and takes a new weight with it
++        if (e == 2) begin
++          words = channel_words(2, first, 0.03);
++          write_config(code_sel_packet(2, words.code_select));
++          enable_weighted(2, BAND_L2, 2'd1);
++        end
++
++        // Channel 6 is first in lane 1, so its dump starts about 542 cycles after the block is
++        // done. Each write lands a few cycles into the shape update of the epoch's last block.
++        if (e <= 3) begin
++          block = epoch_first_block(e + 1) - 1;
++          update = block_done_time(block) + real'(30 + SAMPLES_PER_BLOCK + update_cycles[e - 1]) * core_period;
++          timed_write(chan_ctrl_packet(6, {4'd0, update_weights[e - 1], channel_signal[6].band, 1'b1}), update, sent);
++        end
++
++        wait_epoch_end(e);
++        if (e >= 2) foreach (channels[n]) read_smoothed(channels[n]);
++      end
++      wait_history_replies();
++      wait_fits(4, channels.size(), 100000.0);
++      record.eras[era].final_epoch = 4;
++      $display("weightchange: %0d of 3 writes timed for the update sent", sent);
++      if (sent != 3) bench_log::miss("weightchange: a write timed for the update was not sent");
++
++      prompt = find_prompt(era, 1, 2);
++      if (prompt == null || !prompt.packet.prompt.flags[FLAG_WEAK])
++        bench_log::miss("weightchange: channel 1 epoch 2 was meant to be weak");
++      prompt = find_prompt(era, 2, 2);
++      if (prompt == null || !prompt.packet.prompt.flags[FLAG_PARTIAL])
++        bench_log::miss("weightchange: channel 2 epoch 2 was meant to be partial");
++    endtask
++
+     task automatic run();
+       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+       $display("run %s, core clock %0.3f ns", test_name, core_period);
+@@ -932,6 +1105,8 @@
+         "timemark": run_timemark();
+         "framing": run_framing();
+         "reftable": run_reftable();
++        "weights": run_weights();
++        "weightchange": run_weightchange();
+         default: begin
+           enable_scene();
+           bench_log::miss($sformatf("no run named %s", test_name));
