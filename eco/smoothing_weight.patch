@@ -387,3 +387,63 @@ index 0abf0ca..e8a1ce2 100644
          default: begin
            enable_scene();
            bench_log::miss($sformatf("no run named %s", test_name));
+diff --git a/tests/model/anticosti_model_test.sv b/tests/model/anticosti_model_test.sv
+index 2eafa9a..4dfc225 100644
+--- a/tests/model/anticosti_model_test.sv
++++ b/tests/model/anticosti_model_test.sv
+@@ -408,6 +408,47 @@ module anticosti_model_test;
+     check(channels[2].newest_slot == 1, "weak epoch leaves the history");
+   endfunction
+ 
++  // smoothing weights at full scale, in both directions, and the dead band below the shape
++  function automatic void check_smoothing_weights();
++    anticosti_channel channel;
++    shape_vector_t high;
++    shape_vector_t low;
++    shape_vector_t near;
++    int fall[4] = '{24575, 16383, 28671, 30719};
++    int rise[4] = '{-24577, -16385, -28673, -30721};
++    int creep[4] = '{103, 107, 101, 100};
++
++    foreach (high[k]) begin
++      high[k] = 16'sd32767;
++      low[k] = -16'sd32768;
++      near[k] = 16'sd131;
++    end
++    for (int w = 0; w < 4; w++) begin
++      channel = new(w);
++      channel.write_control({4'd0, 2'(w), 2'b01});
++      check(channel.weight() == 2'(w), "weight field in control bits 3:2");
++      channel.update_history(high);
++      check(channel.history[2][0] == 16'sd32767, "first shape fills the history whatever the weight");
++      channel.update_history(low);
++      check(int'(channel.history[2][0]) == fall[w], $sformatf("weight %0d from +32767 to -32768: %0d", w, channel.history[2][0]));
++
++      channel.history_filled = 1'b0;
++      channel.update_history(low);
++      channel.update_history(high);
++      check(int'(channel.history[2][0]) == rise[w], $sformatf("weight %0d from -32768 to +32767: %0d", w, channel.history[2][0]));
++
++      channel.history_filled = 1'b0;
++      foreach (low[k]) low[k] = 16'sd100;
++      channel.update_history(low);
++      channel.update_history(near);
++      check(int'(channel.history[2][0]) == creep[w], $sformatf("weight %0d from 100 towards 131: %0d", w, channel.history[2][0]));
++      foreach (low[k]) low[k] = -16'sd32768;
++
++      channel.reset();
++      check(channel.weight() == 2'd0, "reset takes the weight back to 1/8");
++    end
++  endfunction
++
+   // estimator
+ 
+   function automatic shape_vector_t two_path_shape(real tau, real reflection, real delay);
+@@ -706,6 +747,7 @@ module anticosti_model_test;
+     check_correlation_triangle();
+     check_shape_arithmetic();
+     check_epoch_and_history();
++    check_smoothing_weights();
+     check_fit();
+     check_packets();
+     check_signal();
