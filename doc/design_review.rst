@@ -183,3 +183,104 @@ and R18 was found by the testbench.
        The model's self-check holds the fixed-point fit to a double-precision
        fit on converged shapes.
      - ``restart``, ``inflight``, ``overrun``, ``reftable``, model self-check
+
+Late change
+-----------
+
+The late change (Anticosti-MCB late change) was worked through the cases
+below against its RTL and the patched model by the change's author. No
+separate reviewer took part. R19 and R20 were shown failing in simulation on
+the first form of the patch, in which the shape unit read the channel's
+weight flops directly, through the sequencer's channel number, all through
+the update. Figures from that form come from ``make eco-bench`` on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R19
+     - The shape unit writes the last word of a shape after the sequencer
+       has saved the channel and started the next one. Read through the
+       sequencer's channel number, taps 18 and 19 of a shape were smoothed
+       with the next channel's weight: channel 4 at 1/4 read 30719 at tap 18
+       after epoch 2, where 16383 was worked out, because channel 5 runs at
+       1/32. After channel 5 of a lane the number reaches 6, past the weights,
+       so with every field at 0 the ``workload``, ``inflight`` and
+       ``overrun`` runs failed on the ``FIT`` of channels 11 and 5.
+     - serious
+     - The shape unit copies the weight with the channel's other flags when
+       the prompt word arrives and uses the copy to the end of the update.
+     - ``weights``, the frozen runs
+   * - R20
+     - A ``CHAN_CTRL`` that changes the weight lands between the shape unit's
+       read of a smoothed word and its write. The words before it were
+       updated with the old weight and the rest with the new one: channel 6
+       after epoch 2, word 12 differed at tap 11 only (``3d40`` for
+       ``3d37``), and words 13 and 14 at every tap.
+     - serious
+     - As R19: one copy of the weight for the whole update, so the update in
+       progress keeps the old weight.
+     - ``weightchange`` (writes 25, 45 and 65 cycles into the update)
+   * - R21
+     - With only the shape unit's copy, a weight written after the lane has
+       started the channel's last block of an epoch, but before the prompt
+       word (more than 500 cycles later), would reach that epoch's update, while
+       the band, rates and restarts written then apply from the next block.
+       The host could not tell from the block timing which epoch a weight
+       reaches, and the bench's model, which applies every setting at a block
+       start, would not match. Worked on paper, not simulated.
+     - minor
+     - The sequencer takes the weight with the band when it starts the
+       channel's block (``work_weight``), and the shape unit copies it. A
+       weight then follows the rule of every other channel setting.
+     - ``weightchange``
+   * - R22
+     - Full scale at the shortest and longest weight: a smoothed +32767 and a
+       new -32768 give a difference of -65535, which needs 17 bits. The step
+       is -16384 at 1/4 and -2048 at 1/32, giving 16383 and 30719, then 4095
+       and 28735 one epoch later. In the other direction -32768 becomes
+       -16385 and -30721. The step never exceeds the difference, so the sum
+       stays between the two values and cannot overflow.
+     - none
+     - None needed: no saturation and no wider adder.
+     - ``weights`` (saturated taps 17 to 19, tap 18 read after epochs 1 to
+       3), model self-check
+   * - R23
+     - The arithmetic shift rounds every step down. A shape held 31 above
+       the smoothed value never moves it at 1/32 (100 stays 100 against a
+       shape of 131), while from above the value reaches the shape exactly.
+       With noise that spreads the fraction evenly, the smoothed shape sits
+       about (2\ :sup:`k` - 1)/2 below the mean shape: 15.5 LSB at 1/32
+       against 3.5 at 1/8, or 0.09% of the prompt, on every tap but the
+       prompt.
+     - minor
+     - None. Rounding would change the result at 1/8, which the field of 0
+       must keep exactly. The offset's effect on the fit was not measured.
+     - model self-check
+   * - R24
+     - Restart: a weight written with a restart, or before the channel's
+       first complete epoch. The first good epoch fills all three slots, so
+       no weight applies, and the next good epoch uses the new weight. A
+       restart does not touch the weight flops.
+     - none
+     - None needed.
+     - ``weightchange`` (channel 2), ``weights``
+   * - R25
+     - A weight written during a weak epoch: the weak epoch leaves the
+       history and the weight has no effect there. The next good epoch uses
+       the weight taken for its own last block.
+     - none
+     - None needed.
+     - ``weightchange`` (channel 1)
+   * - R26
+     - Spare cells: the RTL needs 16 two-way load muxes and two more for the
+       select, against 14 ``sg13g2_mux2_1`` in the spare group.
+     - minor
+     - None in the RTL. The spare scan flops are off the chain, so their
+       scan input and enable can serve as the load mux.
+     - layout ECO, not run here

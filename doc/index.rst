@@ -8,5 +8,6 @@ Anticosti-MCB
    interface
    pads
    design_review
+   late_change
    signoff_scripts
    gds_finishing

@@ -1,3 +1,188 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 2757dba..fc6f54a 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -161,8 +161,9 @@ What reset does in each domain:
+      - Not cleared
+    * - ``core_clk``
+      - channel enables (all 24 channels disabled), restart bits (all set),
+-       history state of each channel (empty), lane schedules and pending
+-       blocks, sample-buffer write pointer, slot wheel, epoch timer (block 0,
++       history state of each channel (empty), smoothing weights (all 1/8),
++       lane schedules and pending blocks, sample-buffer write pointer, slot
++       wheel, epoch timer (block 0,
+        epoch 0), epoch length (32 blocks), prompt floor (256), packet decoder,
+        measurement queue, estimator, status flags, both FIFO pointers on the
+        core side
+@@ -298,8 +299,8 @@ channel ``c mod 6`` there.
+      - band
+      - 0 for L1 C/A, 1 for L2 CM
+    * - 3:2
+-     - reserved
+-     - carried to the lane, ignored (reserved for the smoothing weight)
++     - weight
++     - smoothing weight: 0 for 1/8, 1 for 1/4, 2 for 1/16, 3 for 1/32
+    * - 7:4
+      - reserved
+      - carried to the lane, ignored
+@@ -478,10 +479,10 @@ never overflows it.
+ Configuration rules
+ -------------------
+ 
+-Host-owned words (rates, code select, enable, band) can be written at any
+-time. A rate or code select write reaches ``u_acc`` at once and takes effect at
+-the channel's next context load. Enable and band are held in flops in the
+-lane.
++Host-owned words (rates, code select, enable, band, weight) can be written at
++any time. A rate or code select write reaches ``u_acc`` at once and takes
++effect at the channel's next context load. Enable, band and weight are held
++in flops in the lane.
+ 
+ Lane-owned words (carrier phase, code phase with generator state) are
+ accepted only while the channel is disabled. A write to an enabled channel is
+@@ -506,11 +507,22 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
+   all three history slots, and later shapes by the smoothing rule.
+ 
+ A ``CHAN_CTRL`` that leaves enable and band as they were does not restart the
+-channel, and a dropped write restarts nothing. A restart that arrives while
++channel, whatever its weight, and a dropped write restarts nothing. A restart that arrives while
+ the channel's block is in flight applies from the channel's next block. The
+ restart bit is cleared when the channel's first block is dumped. Reset leaves
+ the band as it was.
+ 
++Weight. The lane takes a channel's smoothing weight, like its band, when it
++starts the channel's block, and the update at the end of an epoch uses the
++weight taken for the epoch's last block. A weight written before the lane
++starts the channel's last block of an epoch applies to that epoch's update.
++One written later, while that block or its shape update is in progress,
++applies from the next epoch's update. The first good epoch after a restart
++fills all three slots whatever the weight, so a weight written with the
++restart acts first on the next good epoch. A partial or weak epoch updates
++nothing, and the next good epoch uses the weight taken for its own last
++block. Reset sets every weight to 0 (1/8).
++
+ Channel scheduling
+ ------------------
+ 
+@@ -593,9 +605,12 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
+ 4. For each tap ``n = ti*pi + tq*pq`` and
+    ``shape = sat16((n * r) >>> 23)``, where sat16 saturates to
+    [-32768, 32767]. The prompt tap's shape is forced to 16384 (1.0).
+-5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> 3)`` in 16 bits, once
+-   the history is filled. On the first good epoch after a restart, newest,
+-   previous and smoothed shapes are all set to the new shape.
++5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> k)`` in 16 bits, once
++   the history is filled, where k is 3, 2, 4 or 5 for a weight field of 0, 1,
++   2 or 3. The difference takes 17 bits, and the result needs no saturation,
++   because it lies between the old smoothed value and the shape. On the first
++   good epoch after a restart, newest, previous and smoothed shapes are all
++   set to the new shape.
+ 
+ A shape is 16 bits signed with 1.0 at 16384.
+ 
+@@ -831,6 +846,9 @@ Where two requests can meet on one resource, the outcome is:
+      - dropped, dropped-write bit set
+    * - disable of the channel in flight
+      - the block is abandoned at once (see Configuration rules)
++   * - weight write to a channel during its shape update
++     - the update keeps the weight taken with the block; the new weight applies
++       from the next epoch's update (see Configuration rules)
+    * - ``est_`` read against a shape update of the same lane
+      - one ``u_hist`` access per cycle, the shape unit first; the read waits
+        (``est_rd_ready`` low). A fit's burst reads a channel's words within
+diff --git a/doc/specification.rst b/doc/specification.rst
+index a7677f5..0bd2e6f 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -181,9 +181,14 @@ path.
+ Four 16-bit shapes make one ``u_hist`` word. For each word the unit reads the
+ smoothed shape, writes the new shape over the older of slots 0 and 1, and
+ writes the smoothed shape updated by
+-``smooth + ((shape - smooth) >>> 3)``, the fixed weight of 1/8. That is three
+-``u_hist`` accesses per four taps, well within the eight cycles that the dump
+-takes for four taps. The first complete shape that is not weak after a
++``smooth + ((shape - smooth) >>> k)``, where 2\ :sup:`-k` is the channel's
++smoothing weight, from 1/4 to 1/32. That is three ``u_hist`` accesses per four
++taps, well within the eight cycles that the dump takes for four taps. The
++sequencer takes the channel's weight with its band when it starts the
++channel's block, and the shape unit holds it from the prompt word to the end
++of the update, so that every word of a shape is updated with one weight. The
++unit still writes the last word of a shape after the sequencer has started
++the next channel. The first complete shape that is not weak after a
+ restart is written into all three slots. A weak or partial epoch leaves the
+ history unchanged.
+ 
+@@ -211,9 +216,8 @@ longest such stretch is a dump followed by the next context load, at most 80
+ core cycles. When the dump waits for the shape unit's reciprocal or for a full
+ measurement queue, ``u_acc`` is free and writes are taken. A lane-owned word
+ is written only while its channel is disabled, and otherwise is dropped with a
+-pulse on ``stat_cfg_drop``. A ``CHAN_CTRL`` updates the enable and band flops
+-and the restart bit. The frozen lane ignores control bits 7:2, but bits 3:2
+-reach the shape unit's spare cells for the late change.
++pulse on ``stat_cfg_drop``. A ``CHAN_CTRL`` updates the enable, band and
++weight flops and the restart bit. Control bits 7:4 are ignored.
+ 
+ Scan and clock gates
+ ~~~~~~~~~~~~~~~~~~~~
+@@ -1026,6 +1030,13 @@ is tested where it stands, in all four places, by the chip testbench.
+    * - ``reftable``
+      - fits with and without a reflected path, the fallback and no-fit
+        statuses, and ``REF_WRITE`` during a fit
++   * - ``weights``
++     - every smoothing weight, neighbours in a lane with different weights,
++       a weight field of 0 with bits 7:4 set, and taps saturated at +2.0 that
++       turn over to -2.0
++   * - ``weightchange``
++     - weights written in mid-epoch, in a weak epoch, with a restart, and
++       during the shape update of an epoch's last block
+ 
+ The sign-off command runs the testbench on the RTL and on both netlists, from
+ random starts, and measures coverage and mutants. The bench cannot change
+@@ -1038,22 +1049,28 @@ simulation through every chain in shift mode, a four-state simulation
+ holding X, and flat timing of the chip with both levels' final netlists and
+ parasitics, at both corners and in both modes.
+ 
+-Late change provisions
+-----------------------
+-
+-The late change turns the smoothing weight into a per-channel 2-bit field,
+-from 1/4 to 1/32, in control bits 3:2 of ``CHAN_CTRL``. A field of 0 must keep
+-the weight of 1/8, so that a host that writes the bits as zero sees no change.
+-The frozen top already carries these bits through the packet decoder and
+-``cfg_data`` into the lane, so neither the top nor the lane pins change.
+-
+-The frozen lane places a group of spare cells beside the shape unit. The
+-change needs twelve weight flops (2 bits for each of six channels), a load
+-mux for each because the library has no flop with an enable, a six-way write
+-decode from ``cfg_chan`` and ``cfg_kind``, the per-channel select of the
+-weight during the update, and a four-way shift mux across the 16-bit update
+-datapath. That is
+-about 16 flops and 60 gates, and the group is sized to hold them.
++The ``weights`` and ``weightchange`` runs and the weight arithmetic of the
++model were written with the late change's RTL, by its author.
++
++Late change
++-----------
++
++The smoothing weight is a per-channel 2-bit field in control bits 3:2 of
++``CHAN_CTRL`` (interface, sections Packets from the host and Configuration
++rules). A field of 0 keeps the weight of 1/8, so that a host that writes the
++bits as zero sees no change. The top already carries these bits through the
++packet decoder and ``cfg_data`` into the lane, so neither the top nor the
++lane pins change.
++
++The lane gains 16 flops: 12 for the weights of its six channels, written with
++the enable and band, two for the working weight that the sequencer takes when
++it starts a channel's block, and two for the shape unit's copy, taken with
++the prompt word. With them come a load mux for each flop, because the library has no
++flop with an enable, the six-way write decode from ``cfg_chan`` and
++``cfg_kind``, the per-channel select of the weight, and a four-way shift mux
++across the 16-bit update datapath. The group of spare cells that the frozen
++lane places beside the shape unit holds 16 flops and about 60 gates, so the
++change takes all of its flops.
+ 
+ The change is made as an ECO of the signed-off lane database with a separate
+ sign-off variant and the same limits. Outline, pads, macro placement and pin
 diff --git a/model/anticosti_model_channel.svh b/model/anticosti_model_channel.svh
 index 7796a80..41a5c2e 100644
 --- a/model/anticosti_model_channel.svh

@@ -1,0 +1,212 @@
+Anticosti-MCB late change
+=========================
+
+Field data call for slower shape smoothing than the fixed weight of 1/8 of the
+signed-off design. The late change makes the smoothing weight a per-channel
+field in the ``CHAN_CTRL`` control byte, which the lane already receives
+whole on ``cfg_``. The top is unchanged, and the lane changes only in its
+channel flags, its sequencer and its shape unit. The RTL, the reference model
+and the testbench of the frozen design stay as they are, and the change is
+kept as a patch that the make flow applies to a copy of them.
+
+Weight field
+------------
+
+The weight is held in control bits 3:2 of ``CHAN_CTRL``. A field of 0 keeps
+the weight of 1/8, so a host that writes these bits as zero sees exactly the
+behaviour of the frozen design. Bits 7:4 stay reserved and are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 3:2
+     - Weight
+     - Shift k
+   * - 0
+     - 1/8
+     - 3
+   * - 1
+     - 1/4
+     - 2
+   * - 2
+     - 1/16
+     - 4
+   * - 3
+     - 1/32
+     - 5
+
+The smoothed shape is updated by ``smooth + ((shape - smooth) >>> k)`` in 16
+bits. The difference takes 17 bits, and the result lies between the old
+smoothed value and the new shape, so it needs no saturation at any weight.
+
+When a new weight takes effect
+------------------------------
+
+The lane takes a channel's weight when it starts the channel's block, as it
+does the band, and the update at an epoch end uses the weight taken for the
+epoch's last block. The shape unit keeps its own copy from the prompt word to
+the end of the update, so every word of a shape is updated with one weight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weight written
+     - Update that uses it
+   * - in mid-epoch, before the lane starts the channel's last block of the
+       epoch
+     - that epoch's update
+   * - while the lane runs the channel's last block of an epoch, or while its
+       shape unit updates that channel's shape
+     - the next epoch's update, the update in progress keeping the old weight
+       in every word
+   * - around the moment the lane starts the channel's last block, which
+       follows the slots of the enabled channels ahead of it in the lane
+     - either of the two above
+   * - together with a restart, or before the channel's first complete epoch
+     - the first good epoch after the restart fills all three history slots
+       with the new shape and uses no weight, so the weight acts first on the
+       next good epoch
+   * - during a weak or partial epoch
+     - nothing is updated at that epoch's end, and the next good epoch uses the
+       weight taken for its own last block
+
+A weight write that leaves enable and band as they were restarts nothing and
+leaves the history as it is. Reset sets every weight to 0 (1/8). The rules
+are stated for the host in Anticosti-MCB interface, section Configuration
+rules, of the patched copy.
+
+Design
+------
+
+The top's packet decoder passes the control byte of a ``CHAN_CTRL`` to
+``cfg_data`` bits 7:0 unchanged, reserved bits included, so the top needs no
+change and the lane pins stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Module
+     - Loaded
+   * - ``weight``
+     - 12
+     - ``corr_lane``
+     - from ``cfg_data`` bits 3:2 by a ``CHAN_CTRL`` to the channel, with the
+       enable and band; cleared by reset
+   * - ``work_weight``
+     - 2
+     - ``corr_lane``
+     - with ``work_band`` when the sequencer starts a channel's block;
+       cleared by reset
+   * - ``weight``
+     - 2
+     - ``lane_shape``
+     - with the channel's other flags when the prompt word arrives
+
+The remaining logic is the six-way write decode (the enable flops' own
+decode), the per-channel select of the weight at the block start, and a
+four-way mux of the shifted difference ahead of the 16-bit adder. Counted
+from the RTL, not from a synthesis, the change needs the cells below. The
+spare group is the one that the lane's placement script places beside the
+shape unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells needed
+     - Spare group
+   * - flops with reset
+     - 16
+     - 16 ``sg13g2_sdfrbpq_1``
+   * - load muxes
+     - 16 two-way
+     - 14 ``sg13g2_mux2_1``
+   * - select of 2 bits from 6 channels
+     - 2 four-way and 2 two-way
+     - 18 ``sg13g2_mux4_1``
+   * - shift mux of the 16-bit step
+     - 16 four-way
+     -
+   * - write decode and load enables
+     - about 10 gates
+     - 8 NAND2, 6 NOR2, 6 AND3, 4 AOI21, 4 inverters
+
+The two-way muxes are four short. The spare flops stay off the scan chain, so
+their scan input and scan enable can serve as the load mux (the flop's own
+output fed back to D), which frees 16 two-way muxes. That choice belongs to
+the layout ECO, which is not part of this change.
+
+Patch and targets
+-----------------
+
+``eco/smoothing_weight.patch`` changes ``rtl/corr_lane.sv``,
+``rtl/lane_shape.sv``, the model's channel class and package, the testbench
+runs, the model's self-check, and the specification and interface. The
+targets below work on the copy in ``build/eco/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-rtl``
+     - copies ``rtl``, ``model``, ``tb``, ``doc`` and the model's self-check
+       into ``build/eco/src`` and applies the patch, and fails if any hunk
+       needs an offset or fuzz
+   * - ``make eco-rtl-case``
+     - the same on sources moved by one line (``tests/cases``), where it must
+       fail
+   * - ``make eco-model-check``
+     - the patched model's self-check
+   * - ``make eco-bench``
+     - ``signoff run`` on the ECO configuration with lock, design and bench
+   * - ``make eco-bench-frozen``
+     - the frozen testbench and model on the patched RTL, through the same
+       configuration with ``-D design=corr_lane_eco_frozen_bench``
+   * - ``make eco-function``
+     - lock, design, bench, coverage and mutants on the patched RTL
+
+The ECO's sign-off configuration (``corr_lane-eco``) includes the lane's
+locked limits and names the patched copy through its design file. It holds
+the parts that the RTL, the bench, coverage and mutants need. Its layout
+files, the ``[frozen]`` table, the modes and the port budgets are added by
+the layout ECO.
+
+Results
+-------
+
+All runs were made on the patch of the commit that adds this section, on the
+build machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make eco-model-check``
+     - PASS, 175 checks
+   * - ``make eco-bench``
+     - 11 of 11 runs pass (the nine frozen runs, ``weights``,
+       ``weightchange``), 60 s of runs; ``weights`` checked 40 ``PROMPT``,
+       30 ``FIT`` and 150 ``HIST_DATA`` packets, ``weightchange`` 25, 18
+       and 70
+   * - ``make eco-bench-frozen``
+     - 9 of 9 frozen runs pass on the patched RTL with every weight field at
+       0, 61 s of runs
+   * - ``make eco-rtl-case``
+     - the patch stops on the moved source (``Hunk #5 succeeded at 341
+       (offset 1 line)``)
+   * - ``make eco-function``, coverage
+     - pass; see below
+   * - ``make eco-function``, mutants
+     - see below
+
+The cases that were worked through the change, and the two faults that they
+showed in its first form, are listed in Anticosti-MCB design review, section
+Late change.
+
+Not run here: synthesis of the patched lane, the layout ECO, equivalence,
+gate-level simulation, timing of the update path through the new shift mux,
+and the effect of the coarser dead band at 1/32 on the fit.
