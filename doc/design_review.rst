@@ -192,7 +192,9 @@ below against its RTL and the patched model by the change's author. No
 separate reviewer took part. R19 and R20 were shown failing in simulation on
 the first form of the patch, in which the shape unit read the channel's
 weight flops directly, through the sequencer's channel number, all through
-the update. Figures from that form come from ``make eco-bench`` on it.
+the update. Figures from that form come from ``make eco-bench`` on it. R19
+and R21 are also planted as faults in the patched copy, and the sign-off
+command's fault check shows the bench failing on each.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +217,7 @@ the update. Figures from that form come from ``make eco-bench`` on it.
      - serious
      - The shape unit copies the weight with the channel's other flags when
        the prompt word arrives and uses the copy to the end of the update.
-     - ``weights``, the frozen runs
+     - ``weights``, the frozen runs, fault ``eco_fault_live_weight``
    * - R20
      - A ``CHAN_CTRL`` that changes the weight lands between the shape unit's
        read of a smoothed word and its write. The words before it were
@@ -225,7 +227,7 @@ the update. Figures from that form come from ``make eco-bench`` on it.
      - serious
      - As R19: one copy of the weight for the whole update, so the update in
        progress keeps the old weight.
-     - ``weightchange`` (writes 25, 45 and 65 cycles into the update)
+     - ``weightchange`` (writes 25 and 55 cycles into the update)
    * - R21
      - With only the shape unit's copy, a weight written after the lane has
        started the channel's last block of an epoch, but before the prompt
@@ -233,12 +235,14 @@ the update. Figures from that form come from ``make eco-bench`` on it.
        the band, rates and restarts written then apply from the next block.
        The host could not tell from the block timing which epoch a weight
        reaches, and the bench's model, which applies every setting at a block
-       start, would not match. Worked on paper, not simulated.
+       start, does not match: planted as a fault, a write 250 cycles into
+       channel 6's last block of epoch 3 changed that epoch's ``FIT`` (b 495
+       where the model gives 5013).
      - minor
      - The sequencer takes the weight with the band when it starts the
        channel's block (``work_weight``), and the shape unit copies it. A
        weight then follows the rule of every other channel setting.
-     - ``weightchange``
+     - ``weightchange``, fault ``eco_fault_weight_at_prompt``
    * - R22
      - Full scale at the shortest and longest weight: a smoothed +32767 and a
        new -32768 give a difference of -65535, which needs 17 bits. The step

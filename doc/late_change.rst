@@ -106,10 +106,12 @@ change and the lane pins stay as they are.
 
 The remaining logic is the six-way write decode (the enable flops' own
 decode), the per-channel select of the weight at the block start, and a
-four-way mux of the shifted difference ahead of the 16-bit adder. Counted
-from the RTL, not from a synthesis, the change needs the cells below. The
-spare group is the one that the lane's placement script places beside the
-shape unit.
+four-way mux of the shifted difference ahead of the 16-bit adder. The flow's
+synthesis of the patched lane (``make eco-synth``) has 2,372 flops against
+2,356 for the frozen lane. Its cell count, 19,548 against 19,641, does not
+measure the added gates, because ABC restructures the whole lane on every
+run. Counted from the RTL, the change needs the cells below. The spare group
+is the one that the lane's placement script places beside the shape unit.
 
 .. list-table::
    :header-rows: 1
@@ -167,10 +169,16 @@ targets below work on the copy in ``build/eco/src``.
        configuration with ``-D design=corr_lane_eco_frozen_bench``
    * - ``make eco-function``
      - lock, design, bench, coverage and mutants on the patched RTL
+   * - ``make eco-synth``
+     - the flow's synthesis of the patched lane, in ``build/eco/flow_lane``
 
 The ECO's sign-off configuration (``corr_lane-eco``) includes the lane's
 locked limits and names the patched copy through its design file. It holds
-the parts that the RTL, the bench, coverage and mutants need. Its layout
+the parts that the RTL, the bench, coverage and mutants need, and three
+faults of the change, each a patch in ``tests/cases`` that the bench must
+catch: the codes of 1/16 and 1/32 swapped, the shape unit reading the
+sequencer's weight through the update (R19), and the weight taken at the
+prompt word (R21). Its layout
 files, the ``[frozen]`` table, the modes and the port budgets are added by
 the layout ECO.
 

@@ -91,7 +91,7 @@ index 2757dba..fc6f54a 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index a7677f5..0bd2e6f 100644
+index a7677f5..58bf6e0 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -181,9 +181,14 @@ path.
@@ -124,7 +124,7 @@ index a7677f5..0bd2e6f 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1026,6 +1030,13 @@ is tested where it stands, in all four places, by the chip testbench.
+@@ -1026,6 +1030,14 @@ is tested where it stands, in all four places, by the chip testbench.
     * - ``reftable``
       - fits with and without a reflected path, the fallback and no-fit
         statuses, and ``REF_WRITE`` during a fit
@@ -133,12 +133,13 @@ index a7677f5..0bd2e6f 100644
 +       a weight field of 0 with bits 7:4 set, and taps saturated at +2.0 that
 +       turn over to -2.0
 +   * - ``weightchange``
-+     - weights written in mid-epoch, in a weak epoch, with a restart, and
-+       during the shape update of an epoch's last block
++     - weights written in mid-epoch, in a weak epoch, with a restart, and in
++       an epoch's last block, before its prompt word and during its shape
++       update
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1038,22 +1049,28 @@ simulation through every chain in shift mode, a four-state simulation
+@@ -1038,22 +1050,28 @@ simulation through every chain in shift mode, a four-state simulation
  holding X, and flat timing of the chip with both levels' final netlists and
  parasitics, at both corners and in both modes.
  
@@ -380,10 +381,10 @@ index 227be34..67dadde 100644
    // n times r in two halves of r, the low half first and kept shifted right by 9 bits
    assign r_source = (stream_now && !phase) ? r[17:9] : r[8:0];
 diff --git a/tb/anticosti_tb_runs.svh b/tb/anticosti_tb_runs.svh
-index 0abf0ca..e8a1ce2 100644
+index 0abf0ca..89c238c 100644
 --- a/tb/anticosti_tb_runs.svh
 +++ b/tb/anticosti_tb_runs.svh
-@@ -919,6 +919,179 @@
+@@ -919,6 +919,182 @@
        end
      endtask
  
@@ -445,8 +446,9 @@ index 0abf0ca..e8a1ce2 100644
 +      power_on(24'd256);
 +      load_reference(triangle_reference());
 +
-+      // neighbours in a lane differ in weight in both directions; channel 0 uses enable(), and
-+      // channel 9 sets the reserved bits 7:4 with a weight field of 0
++      // Neighbours in a lane differ in weight in both directions. Channels 0 and 9 are written
++      // again with a field of 0, as enable() writes it and with the reserved bits 7:4 set, and
++      // neither write may restart the channel.
 +      channels = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
 +      weights = '{2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd3, 2'd3, 2'd2, 2'd1, 2'd0};
 +      start_weighted(channels, weights, 0.0, first);
@@ -483,11 +485,11 @@ index 0abf0ca..e8a1ce2 100644
 +      int first;
 +      modulated_satellite data_1;
 +      longint middle;
-+      realtime update;
++      realtime landing;
 +      int block;
 +      int sent;
-+      logic [1:0] update_weights[3] = '{2'd1, 2'd3, 2'd2};
-+      int update_cycles[3] = '{25, 45, 65};
++      logic [1:0] new_weights[3] = '{2'd1, 2'd3, 2'd2};
++      int write_cycles[3] = '{30 + SAMPLES_PER_BLOCK + 25, 30 + SAMPLES_PER_BLOCK + 55, 30 + 250};
 +      received_packet prompt;
 +      channel_words_t words;
 +
@@ -535,12 +537,14 @@ index 0abf0ca..e8a1ce2 100644
 +          enable_weighted(2, BAND_L2, 2'd1);
 +        end
 +
-+        // Channel 6 is first in lane 1, so its dump starts about 542 cycles after the block is
-+        // done. Each write lands a few cycles into the shape update of the epoch's last block.
++        // Channel 6 is first in lane 1, so the lane starts it 30 cycles after the block is done
++        // and its dump about 512 cycles later. In epochs 1 and 2 the write lands a few cycles
++        // into the shape update of the epoch's last block, in epoch 3 between the start of
++        // that block and its prompt word.
 +        if (e <= 3) begin
 +          block = epoch_first_block(e + 1) - 1;
-+          update = block_done_time(block) + real'(30 + SAMPLES_PER_BLOCK + update_cycles[e - 1]) * core_period;
-+          timed_write(chan_ctrl_packet(6, {4'd0, update_weights[e - 1], channel_signal[6].band, 1'b1}), update, sent);
++          landing = block_done_time(block) + real'(write_cycles[e - 1]) * core_period;
++          timed_write(chan_ctrl_packet(6, {4'd0, new_weights[e - 1], channel_signal[6].band, 1'b1}), landing, sent);
 +        end
 +
 +        wait_epoch_end(e);
@@ -549,8 +553,8 @@ index 0abf0ca..e8a1ce2 100644
 +      wait_history_replies();
 +      wait_fits(4, channels.size(), 100000.0);
 +      record.eras[era].final_epoch = 4;
-+      $display("weightchange: %0d of 3 writes timed for the update sent", sent);
-+      if (sent != 3) bench_log::miss("weightchange: a write timed for the update was not sent");
++      $display("weightchange: %0d of 3 timed writes sent", sent);
++      if (sent != 3) bench_log::miss("weightchange: a timed write was not sent");
 +
 +      prompt = find_prompt(era, 1, 2);
 +      if (prompt == null || !prompt.packet.prompt.flags[FLAG_WEAK])
@@ -563,7 +567,7 @@ index 0abf0ca..e8a1ce2 100644
      task automatic run();
        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
        $display("run %s, core clock %0.3f ns", test_name, core_period);
-@@ -932,6 +1105,8 @@
+@@ -932,6 +1108,8 @@
          "timemark": run_timemark();
          "framing": run_framing();
          "reftable": run_reftable();

@@ -2,7 +2,7 @@ ECO_OUT = $(BUILD)/eco
 ECO_SRC = $(ECO_OUT)/src
 ECO_PATCH = $(PROJECT_ROOT)/eco/smoothing_weight.patch
 
-.PHONY: eco-rtl eco-rtl-case eco-bench eco-bench-frozen eco-function eco-model-check
+.PHONY: eco-rtl eco-rtl-case eco-bench eco-bench-frozen eco-function eco-model-check eco-synth
 
 # $(call eco_copy,SOURCE TREE)
 eco_copy = mkdir -p $(1)/tests && cd $(PROJECT_ROOT) && cp -r rtl model tb doc $(1)/ && cp -r tests/model $(1)/tests/
@@ -50,3 +50,8 @@ eco-model-check: eco-rtl
 	  $(ECO_SRC)/tests/model/anticosti_model_test.sv > $(ECO_OUT)/model.log 2>&1 || { tail -20 $(ECO_OUT)/model.log; exit 1; }
 	$(ECO_OUT)/model/Vanticosti_model_test | tee $(ECO_OUT)/model_run.log | tail -3
 	grep -q "^PASS" $(ECO_OUT)/model_run.log
+
+# the flow's synthesis of the patched lane, in a work folder of its own
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory lane-synth LANE_WORK=$(ECO_OUT)/flow_lane \
+	  LANE_VERILOG="$(ECO_SRC)/rtl/corr_lane.sv $$(echo $(ECO_SRC)/rtl/lane_*.sv)"

@@ -47,3 +47,16 @@ reason = "the sequencer state is only ever assigned one of the named states that
 module = "lane_shape"
 text = ["default: state_next = IDLE"]
 reason = "the shape unit state is only ever assigned one of the named states that the case lists, so its default arm cannot be reached"
+
+# faults of the late change, each planted in the patched copy
+[[fault]]
+patch = "tests/cases/eco_fault_weight_codes.patch"
+fails = "bench:run/test=weights"
+
+[[fault]]
+patch = "tests/cases/eco_fault_live_weight.patch"
+fails = "bench:run/test=weights"
+
+[[fault]]
+patch = "tests/cases/eco_fault_weight_at_prompt.patch"
+fails = "bench:run/test=weightchange"
