@@ -185,8 +185,10 @@ the layout ECO.
 Results
 -------
 
-All runs were made on the patch of the commit that adds this section, on the
-build machine.
+Every run below was made on the build machine with the patch as committed
+with this section, except the coverage, mutant and fault figures, which come
+from the same RTL, model and testbench with an earlier wording of one row of
+the patched specification.
 
 .. list-table::
    :header-rows: 1
@@ -197,24 +199,43 @@ build machine.
      - PASS, 175 checks
    * - ``make eco-bench``
      - 11 of 11 runs pass (the nine frozen runs, ``weights``,
-       ``weightchange``), 60 s of runs; ``weights`` checked 40 ``PROMPT``,
-       30 ``FIT`` and 150 ``HIST_DATA`` packets, ``weightchange`` 25, 18
-       and 70
+       ``weightchange``), 57 s of runs. ``weights`` checked 40 ``PROMPT``,
+       30 ``FIT`` and 150 ``HIST_DATA`` packets, ``weightchange`` 25, 18 and
+       70, all exactly against the patched model
    * - ``make eco-bench-frozen``
      - 9 of 9 frozen runs pass on the patched RTL with every weight field at
-       0, 61 s of runs
+       0, 50 s of runs
+   * - ``make eco-function``, coverage
+     - lines 99.846% (647 of 648), branches 99.733% (374 of 375); the one
+       point missed is the shape unit's abort, as in the frozen lane
+   * - ``make eco-function``, mutants
+     - 29 of 30 and 18 of 20 in control logic caught, the same three
+       survivors as the frozen lane; none of the 50 mutants fell in the new
+       weight logic
+   * - ``signoff run signoff/corr_lane_eco.toml --only faults``
+     - 3 of 3 faults caught, two by ``weights`` and one by ``weightchange``
    * - ``make eco-rtl-case``
      - the patch stops on the moved source (``Hunk #5 succeeded at 341
        (offset 1 line)``)
-   * - ``make eco-function``, coverage
-     - pass; see below
-   * - ``make eco-function``, mutants
-     - see below
+   * - ``make eco-synth``
+     - 2,372 flops (2,356 frozen), 19,548 cells
 
-The cases that were worked through the change, and the two faults that they
+Because no mutant fell in the new logic, the faults above stand in for it.
+An estimate of the update path's timing comes from a one-off OpenSTA run,
+which is not part of the repository, on the synthesized netlists of both
+lanes at the slow corner with the lane's SDC, an ideal clock and no wires.
+The worst path into the smoothed word register runs from the tap slot count
+through the subtractor, the new shift mux and the adder. Its slack fell from
+1.724 ns to 1.202 ns. The layout ECO adds the wires to and from the spare
+group.
+
+The cases that were worked through the change, and the faults that they
 showed in its first form, are listed in Anticosti-MCB design review, section
 Late change.
 
-Not run here: synthesis of the patched lane, the layout ECO, equivalence,
-gate-level simulation, timing of the update path through the new shift mux,
-and the effect of the coarser dead band at 1/32 on the fit.
+Not run here: the layout ECO and everything that follows from it
+(equivalence, gate-level simulation, timing and the ``[frozen]`` check), the
+lock check, which has no locked copy to compare with in this checkout, and
+the effect of the coarser dead band at 1/32 on the fit. The specification's
+late change section gives the 3% of moved cells as about 180 at 6,000, a
+figure older than the lane's synthesis (19,641 cells).
