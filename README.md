@@ -51,6 +51,11 @@ its four scan chains, its clock trunk and group-balanced tree, the chip GDS
 finishing (seal ring and fill, document "GDS finishing"), and the project's
 own sign-off scripts (document "Anticosti-MCB sign-off scripts").
 
+The late change (a per-channel smoothing weight) is written as a patch on the
+frozen RTL, model, testbench and documents, with two bench runs of its own:
+all 11 runs pass on the patched RTL, and the 9 frozen runs pass on it with the
+field at zero (document "Anticosti-MCB late change"). Its layout ECO is open.
+
 The chip's first sign-off run (top 13) passes LVS, the grid, IR drop,
 antennas, equivalence, gate-level simulation, coverage and mutants. Open,
 each listed in signoff/pending with its figure: the chip's timing (flat
