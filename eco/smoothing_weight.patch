@@ -1,20 +1,25 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 2757dba..fc6f54a 100644
+index 2757dba..c91d965 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -161,8 +161,9 @@ What reset does in each domain:
+@@ -161,11 +161,11 @@ What reset does in each domain:
       - Not cleared
     * - ``core_clk``
       - channel enables (all 24 channels disabled), restart bits (all set),
 -       history state of each channel (empty), lane schedules and pending
 -       blocks, sample-buffer write pointer, slot wheel, epoch timer (block 0,
+-       epoch 0), epoch length (32 blocks), prompt floor (256), packet decoder,
+-       measurement queue, estimator, status flags, both FIFO pointers on the
+-       core side
 +       history state of each channel (empty), smoothing weights (all 1/8),
 +       lane schedules and pending blocks, sample-buffer write pointer, slot
-+       wheel, epoch timer (block 0,
-        epoch 0), epoch length (32 blocks), prompt floor (256), packet decoder,
-        measurement queue, estimator, status flags, both FIFO pointers on the
-        core side
-@@ -298,8 +299,8 @@ channel ``c mod 6`` there.
++       wheel, epoch timer (block 0, epoch 0), epoch length (32 blocks), prompt
++       floor (256), packet decoder, measurement queue, estimator, status
++       flags, both FIFO pointers on the core side
+      - contents of all SRAMs: sample buffers, ``u_acc``, ``u_hist``, ``u_ref``
+    * - ``sample_clk``
+      - sample packing counter, sample count, held-word toggle, time-mark
+@@ -298,8 +298,8 @@ channel ``c mod 6`` there.
       - band
       - 0 for L1 C/A, 1 for L2 CM
     * - 3:2
@@ -25,7 +30,7 @@ index 2757dba..fc6f54a 100644
     * - 7:4
       - reserved
       - carried to the lane, ignored
-@@ -478,10 +479,10 @@ never overflows it.
+@@ -478,10 +478,10 @@ never overflows it.
  Configuration rules
  -------------------
  
@@ -40,16 +45,19 @@ index 2757dba..fc6f54a 100644
  
  Lane-owned words (carrier phase, code phase with generator state) are
  accepted only while the channel is disabled. A write to an enabled channel is
-@@ -506,11 +507,22 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
+@@ -506,10 +506,21 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
    all three history slots, and later shapes by the smoothing rule.
  
  A ``CHAN_CTRL`` that leaves enable and band as they were does not restart the
 -channel, and a dropped write restarts nothing. A restart that arrives while
-+channel, whatever its weight, and a dropped write restarts nothing. A restart that arrives while
- the channel's block is in flight applies from the channel's next block. The
- restart bit is cleared when the channel's first block is dumped. Reset leaves
- the band as it was.
- 
+-the channel's block is in flight applies from the channel's next block. The
+-restart bit is cleared when the channel's first block is dumped. Reset leaves
+-the band as it was.
++channel, whatever its weight, and a dropped write restarts nothing. A restart
++that arrives while the channel's block is in flight applies from the
++channel's next block. The restart bit is cleared when the channel's first
++block is dumped. Reset leaves the band as it was.
++
 +Weight. The lane takes a channel's smoothing weight, like its band, when it
 +starts the channel's block, and the update at the end of an epoch uses the
 +weight taken for the epoch's last block. A weight written before the lane
@@ -60,11 +68,10 @@ index 2757dba..fc6f54a 100644
 +restart acts first on the next good epoch. A partial or weak epoch updates
 +nothing, and the next good epoch uses the weight taken for its own last
 +block. Reset sets every weight to 0 (1/8).
-+
+ 
  Channel scheduling
  ------------------
- 
-@@ -593,9 +605,12 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
+@@ -593,9 +604,12 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
  4. For each tap ``n = ti*pi + tq*pq`` and
     ``shape = sat16((n * r) >>> 23)``, where sat16 saturates to
     [-32768, 32767]. The prompt tap's shape is forced to 16384 (1.0).
@@ -80,7 +87,7 @@ index 2757dba..fc6f54a 100644
  
  A shape is 16 bits signed with 1.0 at 16384.
  
-@@ -831,6 +846,9 @@ Where two requests can meet on one resource, the outcome is:
+@@ -831,6 +845,9 @@ Where two requests can meet on one resource, the outcome is:
       - dropped, dropped-write bit set
     * - disable of the channel in flight
       - the block is abandoned at once (see Configuration rules)
