@@ -185,10 +185,9 @@ the layout ECO.
 Results
 -------
 
-Every run below was made on the build machine with the patch as committed
-with this section, except the coverage, mutant and fault figures, which come
-from the same RTL, model and testbench with an earlier wording of one row of
-the patched specification.
+Every run below was made on the build machine, on the RTL, model and
+testbench of the patch as committed with this section. Some runs predate the
+last rewording of the patch's documents.
 
 .. list-table::
    :header-rows: 1
