@@ -174,7 +174,8 @@ targets below work on the copy in ``build/eco/src``.
 
 The ECO's sign-off configuration (``corr_lane-eco``) includes the lane's
 locked limits and names the patched copy through its design file. It holds
-the parts that the RTL, the bench, coverage and mutants need, and three
+the parts that the RTL, the bench, coverage and mutants need, the synthesized
+netlist of ``make eco-synth``, and three
 faults of the change, each a patch in ``tests/cases`` that the bench must
 catch: the codes of 1/16 and 1/32 swapped, the shape unit reading the
 sequencer's weight through the update (R19), and the weight taken at the
@@ -218,6 +219,10 @@ last rewording of the patch's documents.
        (offset 1 line)``)
    * - ``make eco-synth``
      - 2,372 flops (2,356 frozen), 19,548 cells
+   * - ``signoff run signoff/corr_lane_eco.toml --only size``, on that
+       synthesis
+     - pass, 17,698 logic cells of the 36,000 allowed (``synth_cells``
+       19,546)
 
 Because no mutant fell in the new logic, the faults above stand in for it.
 An estimate of the update path's timing comes from a one-off OpenSTA run,

@@ -6,6 +6,11 @@ design = "designs/$design.json"
 [vars]
 design = "corr_lane_eco"
 
+# the patched lane as the flow synthesizes it (make eco-synth); the layout ECO adds its
+# database and GDS
+[files]
+synth = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/base/1_2_yosys.v"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
