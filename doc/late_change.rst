@@ -175,13 +175,12 @@ targets below work on the copy in ``build/eco/src``.
 The ECO's sign-off configuration (``corr_lane-eco``) includes the lane's
 locked limits and names the patched copy through its design file. It holds
 the parts that the RTL, the bench, coverage and mutants need, the synthesized
-netlist of ``make eco-synth``, and three
-faults of the change, each a patch in ``tests/cases`` that the bench must
-catch: the codes of 1/16 and 1/32 swapped, the shape unit reading the
-sequencer's weight through the update (R19), and the weight taken at the
-prompt word (R21). Its layout
-files, the ``[frozen]`` table, the modes and the port budgets are added by
-the layout ECO.
+netlist of ``make eco-synth``, and three faults of the change, each a patch in
+``tests/cases`` that the bench must catch: the codes of 1/16 and 1/32
+swapped, the shape unit reading the sequencer's weight through the update
+(R19), and the weight taken at the prompt word (R21). Its layout files, the
+``[frozen]`` table, the modes and the port budgets are added by the layout
+ECO.
 
 Results
 -------
