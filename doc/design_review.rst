@@ -222,8 +222,8 @@ command's fault check shows the bench failing on each.
      - A ``CHAN_CTRL`` that changes the weight lands between the shape unit's
        read of a smoothed word and its write. The words before it were
        updated with the old weight and the rest with the new one: channel 6
-       after epoch 2, word 12 differed at tap 11 only (``3d40`` for
-       ``3d37``), and words 13 and 14 at every tap.
+       after epoch 2, ``u_hist`` word 12 (taps 8 to 11) differed at tap 11
+       only (``3d40`` for ``3d37``), and words 13 and 14 at every tap.
      - serious
      - As R19: one copy of the weight for the whole update, so the update in
        progress keeps the old weight.
