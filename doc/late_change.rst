@@ -222,6 +222,11 @@ last rewording of the patch's documents.
        synthesis
      - pass, 17,698 logic cells of the 36,000 allowed (``synth_cells``
        19,546)
+   * - ``signoff run signoff/corr_lane_eco.toml --only gatesim``, on that
+       synthesis
+     - all 11 runs pass on the synthesized lane from three random starts and
+       from all ones (44 runs); the check itself fails, since the final
+       netlist needs the layout ECO's database
 
 Because no mutant fell in the new logic, the faults above stand in for it.
 An estimate of the update path's timing comes from a one-off OpenSTA run,
@@ -237,7 +242,8 @@ showed in its first form, are listed in Anticosti-MCB design review, section
 Late change.
 
 Not run here: the layout ECO and everything that follows from it
-(equivalence, gate-level simulation, timing and the ``[frozen]`` check), the
+(equivalence, gate-level simulation of the final netlist, timing and the
+``[frozen]`` check), the
 lock check, which has no locked copy to compare with in this checkout, and
 the effect of the coarser dead band at 1/32 on the fit. The specification's
 late change section gives the 3% of moved cells as about 180 at 6,000, a
