@@ -1,0 +1,645 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 2757dba..c91d965 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -161,11 +161,11 @@ What reset does in each domain:
+      - Not cleared
+    * - ``core_clk``
+      - channel enables (all 24 channels disabled), restart bits (all set),
+-       history state of each channel (empty), lane schedules and pending
+-       blocks, sample-buffer write pointer, slot wheel, epoch timer (block 0,
+-       epoch 0), epoch length (32 blocks), prompt floor (256), packet decoder,
+-       measurement queue, estimator, status flags, both FIFO pointers on the
+-       core side
++       history state of each channel (empty), smoothing weights (all 1/8),
++       lane schedules and pending blocks, sample-buffer write pointer, slot
++       wheel, epoch timer (block 0, epoch 0), epoch length (32 blocks), prompt
++       floor (256), packet decoder, measurement queue, estimator, status
++       flags, both FIFO pointers on the core side
+      - contents of all SRAMs: sample buffers, ``u_acc``, ``u_hist``, ``u_ref``
+    * - ``sample_clk``
+      - sample packing counter, sample count, held-word toggle, time-mark
+@@ -298,8 +298,8 @@ channel ``c mod 6`` there.
+      - band
+      - 0 for L1 C/A, 1 for L2 CM
+    * - 3:2
+-     - reserved
+-     - carried to the lane, ignored (reserved for the smoothing weight)
++     - weight
++     - smoothing weight: 0 for 1/8, 1 for 1/4, 2 for 1/16, 3 for 1/32
+    * - 7:4
+      - reserved
+      - carried to the lane, ignored
+@@ -478,10 +478,10 @@ never overflows it.
+ Configuration rules
+ -------------------
+ 
+-Host-owned words (rates, code select, enable, band) can be written at any
+-time. A rate or code select write reaches ``u_acc`` at once and takes effect at
+-the channel's next context load. Enable and band are held in flops in the
+-lane.
++Host-owned words (rates, code select, enable, band, weight) can be written at
++any time. A rate or code select write reaches ``u_acc`` at once and takes
++effect at the channel's next context load. Enable, band and weight are held
++in flops in the lane.
+ 
+ Lane-owned words (carrier phase, code phase with generator state) are
+ accepted only while the channel is disabled. A write to an enabled channel is
+@@ -506,10 +506,21 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
+   all three history slots, and later shapes by the smoothing rule.
+ 
+ A ``CHAN_CTRL`` that leaves enable and band as they were does not restart the
+-channel, and a dropped write restarts nothing. A restart that arrives while
+-the channel's block is in flight applies from the channel's next block. The
+-restart bit is cleared when the channel's first block is dumped. Reset leaves
+-the band as it was.
++channel, whatever its weight, and a dropped write restarts nothing. A restart
++that arrives while the channel's block is in flight applies from the
++channel's next block. The restart bit is cleared when the channel's first
++block is dumped. Reset leaves the band as it was.
++
++Weight. The lane takes a channel's smoothing weight, like its band, when it
++starts the channel's block, and the update at the end of an epoch uses the
++weight taken for the epoch's last block. A weight written before the lane
++starts the channel's last block of an epoch applies to that epoch's update.
++One written later, while that block or its shape update is in progress,
++applies from the next epoch's update. The first good epoch after a restart
++fills all three slots whatever the weight, so a weight written with the
++restart acts first on the next good epoch. A partial or weak epoch updates
++nothing, and the next good epoch uses the weight taken for its own last
++block. Reset sets every weight to 0 (1/8).
+ 
+ Channel scheduling
+ ------------------
+@@ -593,9 +604,12 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
+ 4. For each tap ``n = ti*pi + tq*pq`` and
+    ``shape = sat16((n * r) >>> 23)``, where sat16 saturates to
+    [-32768, 32767]. The prompt tap's shape is forced to 16384 (1.0).
+-5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> 3)`` in 16 bits, once
+-   the history is filled. On the first good epoch after a restart, newest,
+-   previous and smoothed shapes are all set to the new shape.
++5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> k)`` in 16 bits, once
++   the history is filled, where k is 3, 2, 4 or 5 for a weight field of 0, 1,
++   2 or 3. The difference takes 17 bits, and the result needs no saturation,
++   because it lies between the old smoothed value and the shape. On the first
++   good epoch after a restart, newest, previous and smoothed shapes are all
++   set to the new shape.
+ 
+ A shape is 16 bits signed with 1.0 at 16384.
+ 
+@@ -831,6 +845,9 @@ Where two requests can meet on one resource, the outcome is:
+      - dropped, dropped-write bit set
+    * - disable of the channel in flight
+      - the block is abandoned at once (see Configuration rules)
++   * - weight write to a channel during its shape update
++     - the update keeps the weight taken with the block; the new weight applies
++       from the next epoch's update (see Configuration rules)
+    * - ``est_`` read against a shape update of the same lane
+      - one ``u_hist`` access per cycle, the shape unit first; the read waits
+        (``est_rd_ready`` low). A fit's burst reads a channel's words within
+diff --git a/doc/specification.rst b/doc/specification.rst
+index a7677f5..58bf6e0 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -181,9 +181,14 @@ path.
+ Four 16-bit shapes make one ``u_hist`` word. For each word the unit reads the
+ smoothed shape, writes the new shape over the older of slots 0 and 1, and
+ writes the smoothed shape updated by
+-``smooth + ((shape - smooth) >>> 3)``, the fixed weight of 1/8. That is three
+-``u_hist`` accesses per four taps, well within the eight cycles that the dump
+-takes for four taps. The first complete shape that is not weak after a
++``smooth + ((shape - smooth) >>> k)``, where 2\ :sup:`-k` is the channel's
++smoothing weight, from 1/4 to 1/32. That is three ``u_hist`` accesses per four
++taps, well within the eight cycles that the dump takes for four taps. The
++sequencer takes the channel's weight with its band when it starts the
++channel's block, and the shape unit holds it from the prompt word to the end
++of the update, so that every word of a shape is updated with one weight. The
++unit still writes the last word of a shape after the sequencer has started
++the next channel. The first complete shape that is not weak after a
+ restart is written into all three slots. A weak or partial epoch leaves the
+ history unchanged.
+ 
+@@ -211,9 +216,8 @@ longest such stretch is a dump followed by the next context load, at most 80
+ core cycles. When the dump waits for the shape unit's reciprocal or for a full
+ measurement queue, ``u_acc`` is free and writes are taken. A lane-owned word
+ is written only while its channel is disabled, and otherwise is dropped with a
+-pulse on ``stat_cfg_drop``. A ``CHAN_CTRL`` updates the enable and band flops
+-and the restart bit. The frozen lane ignores control bits 7:2, but bits 3:2
+-reach the shape unit's spare cells for the late change.
++pulse on ``stat_cfg_drop``. A ``CHAN_CTRL`` updates the enable, band and
++weight flops and the restart bit. Control bits 7:4 are ignored.
+ 
+ Scan and clock gates
+ ~~~~~~~~~~~~~~~~~~~~
+@@ -1026,6 +1030,14 @@ is tested where it stands, in all four places, by the chip testbench.
+    * - ``reftable``
+      - fits with and without a reflected path, the fallback and no-fit
+        statuses, and ``REF_WRITE`` during a fit
++   * - ``weights``
++     - every smoothing weight, neighbours in a lane with different weights,
++       a weight field of 0 with bits 7:4 set, and taps saturated at +2.0 that
++       turn over to -2.0
++   * - ``weightchange``
++     - weights written in mid-epoch, in a weak epoch, with a restart, and in
++       an epoch's last block, before its prompt word and during its shape
++       update
+ 
+ The sign-off command runs the testbench on the RTL and on both netlists, from
+ random starts, and measures coverage and mutants. The bench cannot change
+@@ -1038,22 +1050,28 @@ simulation through every chain in shift mode, a four-state simulation
+ holding X, and flat timing of the chip with both levels' final netlists and
+ parasitics, at both corners and in both modes.
+ 
+-Late change provisions
+-----------------------
+-
+-The late change turns the smoothing weight into a per-channel 2-bit field,
+-from 1/4 to 1/32, in control bits 3:2 of ``CHAN_CTRL``. A field of 0 must keep
+-the weight of 1/8, so that a host that writes the bits as zero sees no change.
+-The frozen top already carries these bits through the packet decoder and
+-``cfg_data`` into the lane, so neither the top nor the lane pins change.
+-
+-The frozen lane places a group of spare cells beside the shape unit. The
+-change needs twelve weight flops (2 bits for each of six channels), a load
+-mux for each because the library has no flop with an enable, a six-way write
+-decode from ``cfg_chan`` and ``cfg_kind``, the per-channel select of the
+-weight during the update, and a four-way shift mux across the 16-bit update
+-datapath. That is
+-about 16 flops and 60 gates, and the group is sized to hold them.
++The ``weights`` and ``weightchange`` runs and the weight arithmetic of the
++model were written with the late change's RTL, by its author.
++
++Late change
++-----------
++
++The smoothing weight is a per-channel 2-bit field in control bits 3:2 of
++``CHAN_CTRL`` (interface, sections Packets from the host and Configuration
++rules). A field of 0 keeps the weight of 1/8, so that a host that writes the
++bits as zero sees no change. The top already carries these bits through the
++packet decoder and ``cfg_data`` into the lane, so neither the top nor the
++lane pins change.
++
++The lane gains 16 flops: 12 for the weights of its six channels, written with
++the enable and band, two for the working weight that the sequencer takes when
++it starts a channel's block, and two for the shape unit's copy, taken with
++the prompt word. With them come a load mux for each flop, because the library has no
++flop with an enable, the six-way write decode from ``cfg_chan`` and
++``cfg_kind``, the per-channel select of the weight, and a four-way shift mux
++across the 16-bit update datapath. The group of spare cells that the frozen
++lane places beside the shape unit holds 16 flops and about 60 gates, so the
++change takes all of its flops.
+ 
+ The change is made as an ECO of the signed-off lane database with a separate
+ sign-off variant and the same limits. Outline, pads, macro placement and pin
+diff --git a/model/anticosti_model_channel.svh b/model/anticosti_model_channel.svh
+index 7796a80..41a5c2e 100644
+--- a/model/anticosti_model_channel.svh
++++ b/model/anticosti_model_channel.svh
+@@ -61,6 +61,16 @@ function automatic void compute_shape(epoch_array_t sum_i, epoch_array_t sum_q,
+   shape[PROMPT_TAP] = 16'(SHAPE_ONE);
+ endfunction
+ 
++// smoothing weight field of CHAN_CTRL as a right shift: 0 is 1/8, 1 is 1/4, 2 is 1/16, 3 is 1/32
++function automatic int smooth_shift(logic [1:0] weight);
++  case (weight)
++    2'd1: return 2;
++    2'd2: return 4;
++    2'd3: return 5;
++    default: return 3;
++  endcase
++endfunction
++
+ function automatic logic [63:0] shape_word(shape_vector_t shape, int word);
+   logic [63:0] data;
+   for (int i = 0; i < 4; i++) data[16 * i +: 16] = shape[4 * word + i];
+@@ -118,9 +128,10 @@ class anticosti_channel;
+     reset();
+   endfunction
+ 
+-  // reset leaves the SRAM words (sums, contexts, shapes) and the band as they were
++  // reset clears the enable and the weight, and leaves the SRAM words (sums, contexts, shapes) and the band as they were
+   function void reset();
+     control[0] = 1'b0;
++    control[3:2] = 2'd0;
+     restart = 1'b1;
+     block_restart = 1'b0;
+     epoch_partial = 1'b0;
+@@ -135,6 +146,10 @@ class anticosti_channel;
+     return control[1];
+   endfunction
+ 
++  function logic [1:0] weight();
++    return control[3:2];
++  endfunction
++
+   // configuration writes
+ 
+   function void write_control(logic [7:0] value);
+@@ -284,8 +299,10 @@ class anticosti_channel;
+     return dump_block(tap_i, tap_q, first_of_epoch, last_of_epoch, epoch, prompt_floor, prompt);
+   endfunction
+ 
++  // the weight is the one in force when the lane started the epoch's last block
+   function void update_history(shape_vector_t shape);
+     int difference;
++    int shift;
+ 
+     if (!history_filled) begin
+       history[0] = shape;
+@@ -299,9 +316,10 @@ class anticosti_channel;
+ 
+     newest_slot = 1 - newest_slot;
+     history[newest_slot] = shape;
++    shift = smooth_shift(weight());
+     for (int k = 0; k < TAPS; k++) begin
+       difference = int'(shape[k]) - int'(history[2][k]);
+-      history[2][k] = 16'(int'(history[2][k]) + (difference >>> SMOOTH_SHIFT));
++      history[2][k] = 16'(int'(history[2][k]) + (difference >>> shift));
+     end
+   endfunction
+ 
+diff --git a/model/anticosti_model_pkg.sv b/model/anticosti_model_pkg.sv
+index d87bb10..b78f08c 100644
+--- a/model/anticosti_model_pkg.sv
++++ b/model/anticosti_model_pkg.sv
+@@ -14,7 +14,6 @@ package anticosti_model_pkg;
+   localparam int SHAPE_WORDS = TAPS / 4;
+   localparam int CHANNEL_HIST_WORDS = 3 * SHAPE_WORDS;
+   localparam int LANE_HIST_WORDS = CHANNELS_PER_LANE * CHANNEL_HIST_WORDS;
+-  localparam int SMOOTH_SHIFT = 3;
+   localparam int SHAPE_ONE = 16384;
+ 
+   localparam int CM_TAPS[11] = '{3, 4, 5, 6, 9, 11, 13, 16, 19, 21, 24};
+diff --git a/rtl/corr_lane.sv b/rtl/corr_lane.sv
+index 326bb3a..845870b 100644
+--- a/rtl/corr_lane.sv
++++ b/rtl/corr_lane.sv
+@@ -102,6 +102,7 @@ module corr_lane
+   logic [CHANNELS_HERE-1:0] restart_set;
+   logic [CHANNELS_HERE-1:0] begin_mask;
+   logic [CHANNELS_HERE-1:0] update_mask;
++  logic [CHANNELS_HERE-1:0][1:0] weight;
+ 
+   // configuration buffer
+   logic        cfg_held;
+@@ -130,6 +131,7 @@ module corr_lane
+   logic        dump_odd;
+   logic        work_restart;
+   logic        work_band;
++  logic [1:0]  work_weight;
+   logic        write_only;
+   logic        dump_partial;
+   logic        shape_owned;
+@@ -370,10 +372,12 @@ module corr_lane
+       partial <= '0;
+       hist_empty <= '1;
+       newest <= '0;
++      weight <= '0;
+     end else begin
+       if (cfg_done && cfg_channel_ok && cfg_held_kind == 3'd1) begin
+         enable[cfg_held_chan] <= cfg_held_data[0];
+         band[cfg_held_chan] <= cfg_held_data[1];
++        weight[cfg_held_chan] <= cfg_held_data[3:2];
+       end
+ 
+       restart <= (restart & ~begin_mask) | restart_set;
+@@ -431,6 +435,7 @@ module corr_lane
+       dump_odd <= 1'b0;
+       work_restart <= 1'b0;
+       work_band <= 1'b0;
++      work_weight <= 2'd0;
+       write_only <= 1'b0;
+       dump_partial <= 1'b0;
+       shape_owned <= 1'b0;
+@@ -449,9 +454,11 @@ module corr_lane
+ 
+       tap_clear <= begin_channel;
+ 
++      // the weight is taken with the block, so that a write during the update waits for the next epoch
+       if (begin_channel) begin
+         work_restart <= restart[chan];
+         work_band <= band[chan];
++        work_weight <= weight[chan];
+       end
+ 
+       if (state == LOAD)
+@@ -695,6 +702,7 @@ module corr_lane
+     .start_partial    (dump_partial),
+     .start_empty      (hist_empty[chan]),
+     .start_newest     (newest[chan]),
++    .start_weight     (work_weight),
+     .floor_level      (cfg_floor),
+     .abort            (abandon && shape_owned),
+     .busy             (shape_busy),
+diff --git a/rtl/lane_shape.sv b/rtl/lane_shape.sv
+index 227be34..67dadde 100644
+--- a/rtl/lane_shape.sv
++++ b/rtl/lane_shape.sv
+@@ -13,6 +13,7 @@ module lane_shape
+   input  logic        start_partial,
+   input  logic        start_empty,
+   input  logic        start_newest,
++  input  logic [1:0]  start_weight,
+   input  logic [23:0] floor_level,
+   input  logic        abort,
+ 
+@@ -69,6 +70,7 @@ module lane_shape
+   logic        partial;
+   logic        empty;
+   logic        newest;
++  logic [1:0]  weight;
+   logic        weak_epoch;
+   logic [7:0]  base;
+ 
+@@ -129,6 +131,7 @@ module lane_shape
+   logic signed [15:0] shape_next;
+   logic signed [15:0] old_smooth;
+   logic signed [16:0] difference;
++  logic signed [15:0] smooth_step;
+   logic signed [15:0] smooth_next;
+ 
+   logic        read_now;
+@@ -210,6 +213,7 @@ module lane_shape
+       partial <= start_partial;
+       empty <= start_empty;
+       newest <= start_newest;
++      weight <= start_weight;
+       base <= 8'(start_chan) * 8'(3 * WORDS);
+     end
+   end
+@@ -336,7 +340,18 @@ module lane_shape
+ 
+   assign old_smooth = hist_rdata[16 * lane +: 16];
+   assign difference = 17'(shape) - 17'(old_smooth);
+-  assign smooth_next = old_smooth + 16'(difference >>> 3);
++
++  // smoothing weight: 0 is 1/8, 1 is 1/4, 2 is 1/16, 3 is 1/32
++  always_comb begin
++    case (weight)
++      2'd1:    smooth_step = 16'(difference >>> 2);
++      2'd2:    smooth_step = 16'(difference >>> 4);
++      2'd3:    smooth_step = 16'(difference >>> 5);
++      default: smooth_step = 16'(difference >>> 3);
++    endcase
++  end
++
++  assign smooth_next = old_smooth + smooth_step;
+ 
+   // n times r in two halves of r, the low half first and kept shifted right by 9 bits
+   assign r_source = (stream_now && !phase) ? r[17:9] : r[8:0];
+diff --git a/tb/anticosti_tb_runs.svh b/tb/anticosti_tb_runs.svh
+index 0abf0ca..89c238c 100644
+--- a/tb/anticosti_tb_runs.svh
++++ b/tb/anticosti_tb_runs.svh
+@@ -919,6 +919,182 @@
+       end
+     endtask
+ 
++    // weights: every smoothing weight, with saturated taps
++
++    task automatic enable_weighted(int channel, bit band, logic [1:0] weight);
++      write_config(chan_ctrl_packet(channel, {4'd0, weight, band, 1'b1}));
++    endtask
++
++    task automatic start_weighted(int channels[$], logic [1:0] weights[$], real code_offset, output int first_block);
++      first_block = current_block() + 3 + int'($floor(3300.0 * channels.size() / (512.0 * sample_period)));
++      foreach (channels[n]) start_channel(channels[n], first_block, code_offset);
++      if ($realtime > block_done_time(first_block - 1) + 3000.0)
++        bench_log::miss($sformatf("setup ran past block %0d, the channels will start a block late", first_block - 1));
++      wait_until(block_done_time(first_block - 1) + 3000.0);
++      foreach (channels[n]) enable_weighted(channels[n], channel_signal[channels[n]].band, weights[n]);
++    endtask
++
++    task automatic read_smoothed(int channel);
++      for (int w = 2 * SHAPE_WORDS; w < CHANNEL_HIST_WORDS; w++)
++        read_history(channel / CHANNELS_PER_LANE, (channel % CHANNELS_PER_LANE) * CHANNEL_HIST_WORDS + w);
++    endtask
++
++    // tap values of the replies to reads of one u_hist word, in the order of the reads
++    function automatic void word_taps(int lane, int word, int tap, output int values[$]);
++      values.delete();
++      foreach (record.received[n])
++        if (record.received[n].era == era && record.received[n].packet.kind == PKT_HIST_DATA
++            && int'(record.received[n].packet.hist_data.lane) == lane
++            && int'(record.received[n].packet.hist_data.word) == word)
++          values.push_back(int'($signed(record.received[n].packet.hist_data.data[16 * tap +: 16])));
++    endfunction
++
++    task automatic run_weights();
++      int channels[$];
++      logic [1:0] weights[$];
++      int first;
++      satellite_signal direct;
++      satellite_signal copy;
++      modulated_satellite echo;
++      longint boundary;
++      int values[$];
++      int expected[2][3] = '{'{32767, 16383, 4095}, '{32767, 30719, 28735}};
++
++      // Channels 4 and 5 track one satellite whose echo, four times as strong and one chip late,
++      // saturates taps 17 to 19 at +2.0 and turns over at the start of epoch 2 to saturate them
++      // at -2.0, the largest step that the smoothing can take.
++      build_scene(64'h3e1, 1.5);
++      full_sky(0.45);
++      scene[BAND_L1].satellites.delete();
++      scene[BAND_L2].satellites.delete();
++      direct = make_satellite(BAND_L1, 31, 600.0, 2200.0, 0.35, 0.5);
++      copy = new(BAND_L1, direct.code_select, direct.code_phase - 1.0, direct.code_rate, direct.carrier_frequency,
++                 direct.carrier_phase, 4.0 * direct.amplitude);
++      channel_signal[4] = direct;
++      channel_signal[5] = direct;
++      for (int c = 0; c < 10; c++) if (c != 5) void'(scene[channel_signal[c].band].add(channel_signal[c]));
++      echo = scene[BAND_L1].add(copy);
++      power_on(24'd256);
++      load_reference(triangle_reference());
++
++      // Neighbours in a lane differ in weight in both directions. Channels 0 and 9 are written
++      // again with a field of 0, as enable() writes it and with the reserved bits 7:4 set, and
++      // neither write may restart the channel.
++      channels = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
++      weights = '{2'd0, 2'd1, 2'd2, 2'd3, 2'd1, 2'd3, 2'd3, 2'd2, 2'd1, 2'd0};
++      start_weighted(channels, weights, 0.0, first);
++      write_config(chan_ctrl_packet(0, {6'd0, channel_signal[0].band, 1'b1}));
++      write_config(chan_ctrl_packet(9, {4'hf, 2'd0, channel_signal[9].band, 1'b1}));
++
++      boundary = sample0() + longint'(epoch_first_block(2)) * 512;
++      echo.add_step(boundary, 0.5);
++
++      for (int e = 1; e <= 3; e++) begin
++        wait_epoch_end(e);
++        foreach (channels[n]) read_smoothed(channels[n]);
++      end
++      wait_history_replies();
++      wait_fits(3, channels.size(), 100000.0);
++      record.eras[era].final_epoch = 3;
++
++      // tap 18 of the smoothed shape after epochs 1 to 3, at weights 1/4 and 1/32
++      for (int n = 0; n < 2; n++) begin
++        word_taps(0, (4 + n) * CHANNEL_HIST_WORDS + 2 * SHAPE_WORDS + 4, 2, values);
++        if (values.size() != 3) bench_log::miss($sformatf("weights: %0d reads of channel %0d tap 18", values.size(), 4 + n));
++        else for (int e = 0; e < 3; e++)
++          if (values[e] != expected[n][e])
++            bench_log::miss($sformatf("weights: channel %0d smoothed tap 18 after epoch %0d is %0d, worked out as %0d",
++                                      4 + n, e + 1, values[e], expected[n][e]));
++      end
++    endtask
++
++    // weightchange: weights written in mid-track, at a restart, in a weak epoch and at the update
++
++    task automatic run_weightchange();
++      int channels[$];
++      logic [1:0] weights[$];
++      int first;
++      modulated_satellite data_1;
++      longint middle;
++      realtime landing;
++      int block;
++      int sent;
++      logic [1:0] new_weights[3] = '{2'd1, 2'd3, 2'd2};
++      int write_cycles[3] = '{30 + SAMPLES_PER_BLOCK + 25, 30 + SAMPLES_PER_BLOCK + 55, 30 + 250};
++      received_packet prompt;
++      channel_words_t words;
++
++      sent = 0;
++      build_scene(64'hc4a, 2.0);
++      channel_signal[0] = make_satellite(BAND_L1, 3, 211.0, 1200.0, 0.15, 1.1);
++      channel_signal[0].set_reflection(0.45, 0.35, 0.0);
++      channel_signal[1] = make_satellite(BAND_L1, 5, 777.0, -2100.0, 0.3, 1.0);
++      channel_signal[2] = make_satellite(BAND_L2, 2, 4009.0, -800.0, 0.6, 1.1);
++      channel_signal[6] = make_satellite(BAND_L1, 6, 505.0, 1700.0, 0.5, 1.0);
++      channel_signal[6].set_reflection(0.3, 0.4, 0.1);
++      channel_signal[7] = make_satellite(BAND_L2, 5, 16200.0, 2600.0, 0.9, 1.1);
++      void'(scene[BAND_L1].add(channel_signal[0]));
++      data_1 = scene[BAND_L1].add(channel_signal[1]);
++      void'(scene[BAND_L2].add(channel_signal[2]));
++      void'(scene[BAND_L1].add(channel_signal[6]));
++      void'(scene[BAND_L2].add(channel_signal[7]));
++      power_on(24'd16384);
++      load_reference(triangle_reference());
++      channels = '{0, 1, 2, 6, 7};
++      weights = '{2'd0, 2'd0, 2'd3, 2'd0, 2'd3};
++      start_weighted(channels, weights, 0.03, first);
++
++      // a data bit edge in the middle of epoch 2 makes it weak for channel 1
++      middle = sample0() + longint'(epoch_first_block(2) + EPOCH_BLOCKS / 2) * 512;
++      data_1.add_flip(middle);
++
++      for (int e = 1; e <= 4; e++) begin
++        // mid-epoch writes of channels 0 and 1
++        wait_block_done(epoch_first_block(e) + 4);
++        case (e)
++          2: begin
++            enable_weighted(0, BAND_L1, 2'd3);
++            enable_weighted(1, BAND_L1, 2'd2);
++          end
++          3: enable_weighted(0, BAND_L1, 2'd1);
++          4: enable_weighted(0, BAND_L1, 2'd0);
++          default: ;
++        endcase
++
++        // channel 2 restarts in epoch 2 by a code select write, and takes a new weight with it
++        if (e == 2) begin
++          words = channel_words(2, first, 0.03);
++          write_config(code_sel_packet(2, words.code_select));
++          enable_weighted(2, BAND_L2, 2'd1);
++        end
++
++        // Channel 6 is first in lane 1, so the lane starts it 30 cycles after the block is done
++        // and its dump about 512 cycles later. In epochs 1 and 2 the write lands a few cycles
++        // into the shape update of the epoch's last block, in epoch 3 between the start of
++        // that block and its prompt word.
++        if (e <= 3) begin
++          block = epoch_first_block(e + 1) - 1;
++          landing = block_done_time(block) + real'(write_cycles[e - 1]) * core_period;
++          timed_write(chan_ctrl_packet(6, {4'd0, new_weights[e - 1], channel_signal[6].band, 1'b1}), landing, sent);
++        end
++
++        wait_epoch_end(e);
++        if (e >= 2) foreach (channels[n]) read_smoothed(channels[n]);
++      end
++      wait_history_replies();
++      wait_fits(4, channels.size(), 100000.0);
++      record.eras[era].final_epoch = 4;
++      $display("weightchange: %0d of 3 timed writes sent", sent);
++      if (sent != 3) bench_log::miss("weightchange: a timed write was not sent");
++
++      prompt = find_prompt(era, 1, 2);
++      if (prompt == null || !prompt.packet.prompt.flags[FLAG_WEAK])
++        bench_log::miss("weightchange: channel 1 epoch 2 was meant to be weak");
++      prompt = find_prompt(era, 2, 2);
++      if (prompt == null || !prompt.packet.prompt.flags[FLAG_PARTIAL])
++        bench_log::miss("weightchange: channel 2 epoch 2 was meant to be partial");
++    endtask
++
+     task automatic run();
+       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+       $display("run %s, core clock %0.3f ns", test_name, core_period);
+@@ -932,6 +1108,8 @@
+         "timemark": run_timemark();
+         "framing": run_framing();
+         "reftable": run_reftable();
++        "weights": run_weights();
++        "weightchange": run_weightchange();
+         default: begin
+           enable_scene();
+           bench_log::miss($sformatf("no run named %s", test_name));
+diff --git a/tests/model/anticosti_model_test.sv b/tests/model/anticosti_model_test.sv
+index 2eafa9a..4dfc225 100644
+--- a/tests/model/anticosti_model_test.sv
++++ b/tests/model/anticosti_model_test.sv
+@@ -408,6 +408,47 @@ module anticosti_model_test;
+     check(channels[2].newest_slot == 1, "weak epoch leaves the history");
+   endfunction
+ 
++  // smoothing weights at full scale, in both directions, and the dead band below the shape
++  function automatic void check_smoothing_weights();
++    anticosti_channel channel;
++    shape_vector_t high;
++    shape_vector_t low;
++    shape_vector_t near;
++    int fall[4] = '{24575, 16383, 28671, 30719};
++    int rise[4] = '{-24577, -16385, -28673, -30721};
++    int creep[4] = '{103, 107, 101, 100};
++
++    foreach (high[k]) begin
++      high[k] = 16'sd32767;
++      low[k] = -16'sd32768;
++      near[k] = 16'sd131;
++    end
++    for (int w = 0; w < 4; w++) begin
++      channel = new(w);
++      channel.write_control({4'd0, 2'(w), 2'b01});
++      check(channel.weight() == 2'(w), "weight field in control bits 3:2");
++      channel.update_history(high);
++      check(channel.history[2][0] == 16'sd32767, "first shape fills the history whatever the weight");
++      channel.update_history(low);
++      check(int'(channel.history[2][0]) == fall[w], $sformatf("weight %0d from +32767 to -32768: %0d", w, channel.history[2][0]));
++
++      channel.history_filled = 1'b0;
++      channel.update_history(low);
++      channel.update_history(high);
++      check(int'(channel.history[2][0]) == rise[w], $sformatf("weight %0d from -32768 to +32767: %0d", w, channel.history[2][0]));
++
++      channel.history_filled = 1'b0;
++      foreach (low[k]) low[k] = 16'sd100;
++      channel.update_history(low);
++      channel.update_history(near);
++      check(int'(channel.history[2][0]) == creep[w], $sformatf("weight %0d from 100 towards 131: %0d", w, channel.history[2][0]));
++      foreach (low[k]) low[k] = -16'sd32768;
++
++      channel.reset();
++      check(channel.weight() == 2'd0, "reset takes the weight back to 1/8");
++    end
++  endfunction
++
+   // estimator
+ 
+   function automatic shape_vector_t two_path_shape(real tau, real reflection, real delay);
+@@ -706,6 +747,7 @@ module anticosti_model_test;
+     check_correlation_triangle();
+     check_shape_arithmetic();
+     check_epoch_and_history();
++    check_smoothing_weights();
+     check_fit();
+     check_packets();
+     check_signal();
