@@ -8,7 +8,7 @@ TOP_GDS_TARGETS ?= top-final
 ECO_GDS_TARGETS ?=
 SIGNOFF_CONFIGS ?= corr_lane anticosti
 LANE_FINAL_ODB ?= $(LANE_FINAL)
-TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP_FINAL)
 LANE_SYNTH_ODB ?= $(LANE_RESULTS)/1_synth.odb
 TOP_SYNTH_ODB ?= $(TOP_RESULTS)/1_synth.odb
 
@@ -174,7 +174,7 @@ signoff-electromigration:
 	grep '^electromigration' $(EM_OUT)/corr_lane.log || tail -3 $(EM_OUT)/corr_lane.log; \
 	lane_power=$$(awk '/^electromigration corr_lane power_w/ { print $$4 }' $(EM_OUT)/corr_lane.log); \
 	if [ -z "$$lane_power" ]; then echo "no lane power in $(EM_OUT)/corr_lane.log"; exit 1; fi; \
-	$(call top_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(TOP_FINAL_ODB)) EM_SDC=$(basename $(notdir $(TOP_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/anticosti LANE_POWER=$$lane_power POWER_TABLE=$(TOP_POWER_TABLE)) \
+	$(call top_eco_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(TOP_FINAL_ODB)) EM_SDC=$(basename $(notdir $(TOP_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/anticosti LANE_POWER=$$lane_power POWER_TABLE=$(TOP_POWER_TABLE)) \
 	  > $(EM_OUT)/anticosti.log 2>&1 || status=1; \
 	grep '^electromigration' $(EM_OUT)/anticosti.log || tail -3 $(EM_OUT)/anticosti.log; \
 	exit $$status

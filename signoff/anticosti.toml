@@ -5,12 +5,13 @@ patience = 3
 
 [vars]
 top = "build/flow_top/results/ihp-sg13g2/anticosti/base"
+eco = "build/flow_top/results/ihp-sg13g2/anticosti/eco"
 lane = "build/flow_lane/views"
 
 [files]
 synth = "$top/1_2_yosys.v"
-odb = "$top/6_final.odb"
-gds = "$top/6_finished.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_finished.gds"
 
 # one SDC, which takes its mode from SIGNOFF_MODE
 [[mode]]

@@ -1,13 +1,19 @@
 TOP_WORK = $(BUILD)/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/anticosti/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/anticosti/base
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/anticosti/eco
+TOP_ROUTED = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL = $(TOP_ECO_RESULTS)/6_final.odb
+TOP_GDS = $(TOP_ECO_RESULTS)/6_final.gds
 TOP_SDC = $(PROJECT_ROOT)/constraints/anticosti.sdc
 # the top runs on eight threads, beside the lane's four
 TOP_CORES = 8
 top = $(call orfs,anticosti,$(TOP_WORK),NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(LANE_VIEWS) $(1))
 top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(LANE_VIEWS) $(3))
+top_eco = $(call top,FLOW_VARIANT=eco $(1))
+top_eco_script = $(call top_script,$(1),$(2),FLOW_VARIANT=eco $(3))
 
-.PHONY: top-signoff top-route-picture top-cts top-grt top-route top-final top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
+.PHONY: top-signoff top-route-picture top-cts top-grt top-route top-eco top-final top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
 
 top-synth:
 	$(call top,synth)
@@ -36,11 +42,24 @@ $(TOP_RESULTS)/4_cts.odb:
 top-route: $(TOP_RESULTS)/5_1_grt.odb
 	$(call top,route)
 
+# The routed chip is repaired on its own extracted wiring in the eco variant, which then
+# gives the final database, its report and the GDS.
+top-eco: $(TOP_ECO_RESULTS)/6_1_fill.odb
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ROUTED) $(PROJECT_ROOT)/flow/anticosti/eco.tcl
+	$(call top_eco_script,$(PROJECT_ROOT)/flow/anticosti/eco.tcl,5_4_eco,ECO_SOURCE=$(TOP_RESULTS))
+
 # the final report draws its own pictures, which needs a display
+$(TOP_FINAL) $(TOP_GDS) &: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	QT_QPA_PLATFORM=offscreen $(call top_eco,do-6_final.sdc do-6_report do-gds)
+	$(call top_eco_script,$(FLOW_LIB)/report_timing.tcl,6_report_timing,REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef)
+
+$(TOP_ROUTED):
+	$(MAKE) --no-print-directory top-route
+
+# The base flow decides for itself which stages are out of date, and the eco variant follows it.
 top-final: top-route
-	QT_QPA_PLATFORM=offscreen $(call top,finish)
-	$(call top_script,$(FLOW_LIB)/report_timing.tcl,6_report_timing,REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef)
-	$(MAKE) --no-print-directory top-finish-gds
+	$(MAKE) --no-print-directory $(TOP_GDS) top-finish-gds
 
 top-signoff:
 	cd $(PROJECT_ROOT) && signoff run signoff/anticosti.toml --record -j $(TOP_CORES) --out $(BUILD)/signoff/anticosti
@@ -59,8 +78,8 @@ top-picture:
 	$(call top_script,$(PROJECT_ROOT)/flow/anticosti/picture.tcl,3_picture,PICTURE_ODB=3_place.odb PICTURE=$(TOP_WORK)/anticosti_placed.png)
 
 # routed chip at 4 um a pixel, for runs/
-top-route-picture:
-	QT_QPA_PLATFORM=offscreen $(call top_script,$(FLOW_LIB)/picture.tcl,6_picture,PICTURE_ODB=6_final.odb PICTURE=$(PROJECT_ROOT)/runs/anticosti_routed.png PICTURE_RESOLUTION=4.0 PICTURE_ROUTING=1)
+top-route-picture: $(TOP_FINAL)
+	QT_QPA_PLATFORM=offscreen $(call top_eco_script,$(FLOW_LIB)/picture.tcl,6_picture,PICTURE_ODB=6_final.odb PICTURE=$(PROJECT_ROOT)/runs/anticosti_routed.png PICTURE_RESOLUTION=4.0 PICTURE_ROUTING=1)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/early

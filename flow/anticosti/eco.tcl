@@ -1,0 +1,217 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_SOURCE)/5_route.odb
+read_sdc $::env(ECO_SOURCE)/5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc eco_figures {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  # counted from the reports, since sta::max_fanout_violation_count crashes on this chip
+  set counts {}
+  foreach check {-max_slew -max_capacitance -max_fanout} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    lappend counts [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+  }
+  puts [format "eco %s: %d slew, %d capacitance and %d fanout violations" $label {*}$counts]
+}
+
+# Extracted parasitics reach the timer only through a SPEF, which is written and read back.
+proc extract_wires {spef} {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd write_spef $spef
+  log_cmd read_spef $spef
+}
+
+# parasitics of the routed chip
+define_process_corner -ext_model_index 0 X
+extract_wires $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_figures before
+
+# cells and connections before any edit
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental -allow_congestion
+
+# design repair
+# Sign-off reads the slow corner with about 12% more wire capacitance than this extraction,
+# so slew and capacitance are repaired with 20% in hand, as in the lane.
+set ::env(CAP_MARGIN) 20
+set ::env(SLEW_MARGIN) 20
+repair_design_helper
+eco_figures "after design repair"
+
+# setup, then hold with the flow's margin
+repair_timing_helper -setup
+eco_figures "after setup repair"
+repair_timing_helper -hold
+eco_figures "after hold repair"
+
+# lane antenna diodes
+# The diodes that the chip's global route put at the lane pins must stay on the pins' nets.
+# A lane input whose net lost its diode gets one beside the pin, and each gate newly driven
+# by a lane output gets one beside it, as in the chip's route hook.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc ::has_diode {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc ::place_diode {block master net x y name} {
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "corr_lane"} {
+    continue
+  }
+  set lane_box [$lane getBBox]
+  set lane_centre [expr {([$lane_box xMin] + [$lane_box xMax]) / 2}]
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm getIoType] eq "INPUT" && ![has_diode $net]} {
+      lassign [$iterm getAvgXY] ok x y
+      set x [expr {$x < $lane_centre ? [$lane_box xMin] - 20 * $dbu : [$lane_box xMax] + 20 * $dbu}]
+      place_diode $block $diode_master $net $x $y diode_eco_$diodes
+      incr diodes
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      set old_pins [expr {[dict exists $pins_before [$net getName]] ? [dict get $pins_before [$net getName]] : {}}]
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {$load eq $iterm || ![$load isInputSignal] || [$master isBlock] ||
+            [$master getName] eq "sg13g2_antennanp" || [$load getName] in $old_pins} {
+          continue
+        }
+        lassign [[$load getInst] getLocation] x y
+        place_diode $block $diode_master $net $x $y diode_eco_$diodes
+        incr diodes
+      }
+    }
+  }
+}
+puts "eco: $diodes lane antenna diodes added"
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of changed nets
+# A net is changed when its pins differ from before the repair, or when one of its cells is
+# new, resized or moved.
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set changed_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] ||
+      [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+    dict set changed_nets $name 1
+  }
+}
+set destroyed 0
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $changed_nets] nets changed, $destroyed wires destroyed"
+
+log_cmd global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed route as in the flow's route stage
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5 \
+  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log
+log_cmd detailed_route {*}$route_args
+
+# antennas
+if {[repair_antennas]} {
+  log_cmd detailed_route {*}$route_args
+}
+for {set round 1} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# The database is written first, since extraction drops the router's patches.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+extract_wires $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_figures after

@@ -82,7 +82,8 @@ Other targets:
 |---|---|
 | `make lane-final lane-views lane-signoff` | lane to GDS with its own fill, its LEF and Liberty (one session a corner), its full sign-off run |
 | `make top-synth top-floorplan top-place top-groute top-picture top-early` | chip through placement and a global route, with the lane's views |
-| `make top-cts top-grt top-final top-route-picture` | chip clock trunk and tree, global and detailed route, GDS with seal ring and fill |
+| `make top-cts top-grt top-final top-route-picture` | chip clock trunk and tree, global and detailed route, repair of the routed chip in its eco variant, GDS with seal ring and fill |
+| `make top-eco` | repair of the routed chip alone, on its extracted wiring (eco variant, up to `6_1_fill.odb`) |
 | `make top-check-chains top-check-chain-cases` | chip scan chain check, and its bad case |
 | `make signoff` | every level from a clean build to GDS, `signoff run` at each level, then the own checks |
 | `make signoff-cases` | each own check failing on its bad input |
