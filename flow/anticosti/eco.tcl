@@ -51,7 +51,10 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# The base run's guides give the incremental router the routes of every net, so that only
+# the changed nets are routed again, around the others.
 source $::env(FASTROUTE_TCL)
+log_cmd read_guides $::env(ECO_SOURCE)/route.guide
 log_cmd global_route -start_incremental -allow_congestion
 
 # design repair
@@ -74,6 +77,7 @@ eco_figures "after hold repair"
 # by a lane output gets one beside it, as in the chip's route hook.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
+set input_diodes 0
 proc ::has_diode {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
@@ -104,6 +108,7 @@ foreach lane [$block getInsts] {
       set x [expr {$x < $lane_centre ? [$lane_box xMin] - 20 * $dbu : [$lane_box xMax] + 20 * $dbu}]
       place_diode $block $diode_master $net $x $y diode_eco_$diodes
       incr diodes
+      incr input_diodes
     } elseif {[$iterm getIoType] eq "OUTPUT"} {
       set old_pins [expr {[dict exists $pins_before [$net getName]] ? [dict get $pins_before [$net getName]] : {}}]
       foreach load [$net getITerms] {
@@ -119,7 +124,7 @@ foreach lane [$block getInsts] {
     }
   }
 }
-puts "eco: $diodes lane antenna diodes added"
+puts "eco: $diodes lane antenna diodes added, $input_diodes of them at lane inputs"
 
 # legalize new and resized cells only
 set locked {}
