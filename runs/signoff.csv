@@ -18,15 +18,15 @@ anticosti,wire_length_um,3.67993e+06
 corr_lane,bench_channel_msps,461.4
 corr_lane,bench_est_busy_cycles,25042
 corr_lane,bench_fit_cycles_max,1126
-corr_lane,cell_area_um2,364791
-corr_lane,core_area_um2,1.02884e+06
-corr_lane,die_area_um2,1.04695e+06
+corr_lane,cell_area_um2,363194
+corr_lane,core_area_um2,733047
+corr_lane,die_area_um2,747823
 corr_lane,excepted_endpoints,0
 corr_lane,exceptions,4
-corr_lane,hold_slack_ns,0.026153
+corr_lane,hold_slack_ns,0.043342
 corr_lane,period_ns,7.299
-corr_lane,power_mw,23.1926
-corr_lane,setup_slack_ns,0.100593
+corr_lane,power_mw,23.229
+corr_lane,setup_slack_ns,0.067933
 corr_lane,synth_cells,19639
 corr_lane,timed_endpoints,10510
-corr_lane,wire_length_um,982348
+corr_lane,wire_length_um,919210

@@ -1,7 +1,17 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-log_cmd read_db $::env(ECO_SOURCE)/5_route.odb
-read_sdc $::env(ECO_SOURCE)/5_route.sdc
+# Two passes: the flow's constraints first, then shift mode, whose hold checks at the pad
+# registers, the lane scan pins and the scan hops between domains the flow's own mode cannot
+# see, since there the clock muxes select the pad clocks. The shift pass repairs hold only.
+set mode $::env(ECO_MODE)
+log_cmd read_db $::env(ECO_INPUT)
+if {$mode eq "shift"} {
+  set ::env(SIGNOFF_MODE) shift
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+} else {
+  read_sdc $::env(ECO_SOURCE)/5_route.sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -37,7 +47,7 @@ proc extract_wires {spef} {
 
 # parasitics of the routed chip
 define_process_corner -ext_model_index 0 X
-extract_wires $::env(RESULTS_DIR)/5_4_eco_before.spef
+extract_wires $::env(RESULTS_DIR)/5_4_eco_${mode}_before.spef
 eco_figures before
 
 # cells and connections before any edit
@@ -54,7 +64,7 @@ foreach net [$block getNets] {
 # The base run's guides give the incremental router the routes of every net, so that only
 # the changed nets are routed again, around the others.
 source $::env(FASTROUTE_TCL)
-log_cmd read_guides $::env(ECO_SOURCE)/route.guide
+log_cmd read_guides $::env(ECO_GUIDES)
 log_cmd global_route -start_incremental -allow_congestion
 
 # design repair
@@ -62,12 +72,14 @@ log_cmd global_route -start_incremental -allow_congestion
 # so slew and capacitance are repaired with 20% in hand, as in the lane.
 set ::env(CAP_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
-repair_design_helper
-eco_figures "after design repair"
+if {$mode ne "shift"} {
+  repair_design_helper
+  eco_figures "after design repair"
 
-# setup, then hold with the flow's margin
-repair_timing_helper -setup
-eco_figures "after setup repair"
+  # setup, then hold with the flow's margin
+  repair_timing_helper -setup
+  eco_figures "after setup repair"
+}
 repair_timing_helper -hold
 eco_figures "after hold repair"
 
@@ -181,6 +193,7 @@ puts "eco: [dict size $changed_nets] nets changed, $destroyed wires destroyed"
 
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+write_guides $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).guide
 
 # detailed route as in the flow's route stage
 set route_args {}
@@ -193,7 +206,7 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1 -drc_report_iter_step 5 \
-  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log
+  -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco_${mode}.log
 log_cmd detailed_route {*}$route_args
 
 # antennas
@@ -215,8 +228,8 @@ check_placement
 global_connect
 
 # The database is written first, since extraction drops the router's patches.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
-file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-extract_wires $::env(RESULTS_DIR)/5_4_eco_after.spef
+file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+extract_wires $::env(RESULTS_DIR)/5_4_eco_${mode}_after.spef
 eco_figures after
