@@ -8,10 +8,15 @@ TOP_FINISH_LOG = $(TOP_WORK)/logs/ihp-sg13g2/anticosti/base/6_finish_gds.log
 TOP_FINISHED_GDS = $(TOP_RESULTS)/6_finished.gds
 
 # The lane's abstract leaves its west 4.8 um open up to TopMetal1, and the chip's TopMetal2
-# stripes cross the lanes, so the lane is filled 5 um inside its edge and below TopMetal2.
+# stripes cross the lanes, so the lane's metal fill stays 5 um inside its edge and below
+# TopMetal2. Its device fill comes within 0.5 um of the edge, since the chip's cells keep
+# their 4 um halo from the lanes.
 LANE_FINISH_LOG = $(LANE_WORK)/logs/ihp-sg13g2/corr_lane/eco/6_finish_gds.log
-LANE_FINISH_SETTINGS = -rd topcell=corr_lane -rd seal=0 -rd margin=5 \
+LANE_FINISH_SETTINGS = -rd topcell=corr_lane -rd seal=0 -rd margin=5 -rd device_margin=0.5 \
   -rd layers=Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+
+# the lanes hold nothing on TopMetal2, which the chip fills over them
+TOP_FINISH_SETTINGS = -rd topcell=anticosti -rd open=corr_lane:TopMetal2
 
 .PHONY: top-finish-gds lane-finish-gds
 
@@ -20,7 +25,7 @@ top-finish-gds: $(TOP_FINISHED_GDS)
 
 $(TOP_FINISHED_GDS): $(TOP_RESULTS)/6_final.gds $(FINISH_SCRIPT)
 	mkdir -p $(dir $(TOP_FINISH_LOG))
-	$(call finish_gds,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_finishing.gds,-rd topcell=anticosti) \
+	$(call finish_gds,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_finishing.gds,$(TOP_FINISH_SETTINGS)) \
 	  > $(TOP_FINISH_LOG) 2>&1 || { tail -n 20 $(TOP_FINISH_LOG); exit 1; }
 	mv $(TOP_RESULTS)/6_finishing.gds $@
 

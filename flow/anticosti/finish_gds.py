@@ -24,9 +24,12 @@ def um(value):
 # fill shapes
 # device fill: an Activ square with a GatPoly bar across it, ends 0.3 um over its sides
 # The clearance is the largest of the kit's device fill spacings (Activ:filler to PWell:block).
+# Sliced Activ keeps the kit's 1.1 um from GatPoly and a gap of 0.6 um to other Activ fill.
 DEVICE_FRAME = (4.0, 3.4)
 DEVICE_PITCH = (5.0, 5.0)
 DEVICE_CLEARANCE = 1.5
+DEVICE_SPACING = 1.1
+DEVICE_GAP = 0.6
 DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21)]
 
 # metal fill: each pass fills what the ones before it left, the later passes on grids
@@ -51,6 +54,17 @@ METALS = {
 }
 SHIFTS = [(0.0, 0.0), (0.5, 0.5), (0.5, 0.0), (0.0, 0.5)]
 
+# sliced fill: the free area itself, cut into cells and opened to the minimum width
+# Routed Metal1 to Metal3 leave mostly strips between wires, which the grid passes miss, so
+# these layers are first filled with the free area cut into cells. Activ takes what the device
+# fill leaves. name: cell size, pitch, minimum width
+SLICES = {
+    "Activ": (5.0, 5.6, 1.0),
+    "Metal1": (4.4, 5.6, 1.0),
+    "Metal2": (4.4, 5.6, 1.0),
+    "Metal3": (4.4, 5.6, 1.0),
+}
+
 # run settings
 input_path = setting("input")
 output_path = setting("output")
@@ -58,12 +72,22 @@ if not input_path or not output_path:
     raise RuntimeError("finish_gds.py needs -rd input=IN.gds -rd output=OUT.gds")
 seal = setting("seal", "1") not in ("0", "no", "false")
 margin = um(float(setting("margin", "0")))
+device_margin = um(float(setting("device_margin", setting("margin", "0"))))
 tile_size = um(float(setting("tile", "400")))
 block_size = um(float(setting("block_size", "30")))
 fill_layers = setting("layers", ",".join(["Activ", "GatPoly", *METALS])).split(",")
-unknown = set(fill_layers) - {"Activ", "GatPoly", *METALS}
+sliced_layers = setting("sliced", ",".join(SLICES)).split(",")
+unknown = set(fill_layers) - {"Activ", "GatPoly", *METALS} | set(filter(None, sliced_layers)) - set(SLICES)
 if unknown:
     raise RuntimeError(f"finish_gds.py has no fill for {', '.join(sorted(unknown))}")
+
+# macros open to the chip's fill on a layer they leave empty, as CELL:LAYER,...
+open_layers = {}
+for entry in filter(None, setting("open", "").split(",")):
+    cell_name, name = entry.split(":")
+    if name not in METALS:
+        raise RuntimeError(f"finish_gds.py opens only metal layers, not {name}")
+    open_layers.setdefault(cell_name, set()).add(name)
 
 layout = pya.Layout()
 layout.read(input_path)
@@ -132,21 +156,36 @@ if seal:
         raise RuntimeError("the seal ring has no single inner edge")
     # Seal.b keeps Activ 4.9 um from the ring, and fill on every layer is kept 5 um from it.
     fill_area = inner.sized(-um(5.0), 4)
+    device_area = fill_area
     log("seal ring drawn into the top cell")
 else:
     fill_area = pya.Region(die).sized(-margin, 4)
+    device_area = pya.Region(die).sized(-device_margin, 4)
 
 # macros and pads
 # Instances at least block_size across, other than vias, are macros and pads. They keep fill
-# off every layer, and their contents are not searched.
+# off every layer but those they are opened on, and their contents are not searched.
 block_cells = set()
 blocks = pya.Region()
+open_blocks = {name: pya.Region() for name in METALS}
 for instance in top.each_inst():
     box = instance.bbox()
     if not instance.cell.name.startswith("VIA_") and max(box.width(), box.height()) >= block_size:
         block_cells.add(instance.cell_index)
         blocks.insert(box)
+        for name in open_layers.get(instance.cell.name, ()):
+            open_blocks[name].insert(box)
 log(f"{blocks.count()} macro and pad instances of {len(block_cells)} cells")
+
+# An open macro must hold nothing on its open layer, since its contents are not searched.
+for cell_name, names in open_layers.items():
+    cell = layout.cell(cell_name)
+    if cell is None:
+        raise RuntimeError(f"{input_path}: no cell {cell_name} to open")
+    for name in names:
+        for index in layout.layer_indexes():
+            if layout.get_info(index).layer == METALS[name][0] and not cell.begin_shapes_rec(index).at_end():
+                raise RuntimeError(f"{cell_name} holds shapes on {name}, so it cannot be opened to fill")
 
 top_devices = pya.Region()
 for number, datatype in DEVICE_LAYERS:
@@ -167,10 +206,11 @@ def flat_shapes(number, datatype, area):
 
 
 def outlines(area):
-    region = raw(pya.Region())
+    cells = raw(pya.Region())
+    vias = raw(pya.Region())
     for instance in top.each_overlapping_inst(area):
-        region.insert(instance.bbox())
-    return region
+        (vias if instance.cell.name.startswith("VIA_") else cells).insert(instance.bbox())
+    return cells, vias
 
 
 # fill grid
@@ -200,6 +240,19 @@ def fit(tile, size, pitch, keep_out, shift=(0, 0)):
     return placed
 
 
+# sliced fill
+# The free area is cut by the cells of a grid, and each piece is opened to the minimum width.
+# Opening can leave two pieces of a cell, or the sides of a notch, closer than the fill gap,
+# and a neck between two inner corners narrower than the width measured across the corners.
+# Such pieces are dropped for the grid passes to fill.
+def slice_free(tile, size, pitch, width, gap, keep_out):
+    cells = fit(tile, (size, size), (pitch, pitch), raw(pya.Region()))
+    half = um(width) // 2
+    pieces = (cells - keep_out).sized(-half, 4).sized(half, 4)
+    faults = pieces.space_check(um(gap)).polygons(1) + pieces.width_check(um(width)).polygons(1)
+    return raw(pieces.not_interacting(faults))
+
+
 filled = {name: [0, 0] for name in fill_layers}
 drawn = {}
 
@@ -226,7 +279,7 @@ tiles = [((column, row), pya.Box(x, y, min(x + tile_size, die.right), min(y + ti
          for column, x in enumerate(range(die.left, die.right, tile_size))]
 tiles = [(place, tile) for place, tile in tiles if tile.overlaps(area_box)]
 log(f"{len(tiles)} tiles of {tile_size / 1000:g} um")
-block_keep_out = {name: raw(blocks.sized(um(max(METALS[name][2], METALS[name][3])), 4))
+block_keep_out = {name: raw((blocks - open_blocks[name]).sized(um(max(METALS[name][2], METALS[name][3])), 4))
                   for name in fill_layers if name in METALS}
 
 for count, (place, tile) in enumerate(tiles, 1):
@@ -236,16 +289,28 @@ for count, (place, tile) in enumerate(tiles, 1):
         continue
     outside = raw(pya.Region(search) - area)
 
-    # Activ and GatPoly, off every instance outline, vias included
+    # Activ and GatPoly, off every instance outline
+    # Via cells hold no device layer, so device fill only stays off their outlines. Sliced
+    # Activ from the tiles before reaches into this one, and the frames keep the kit's
+    # Activ:filler to GatPoly spacing from it, as the slices do from every GatPoly bar.
     if "Activ" in fill_layers or "GatPoly" in fill_layers:
-        keep_out = raw(outlines(search) + top_devices.interacting(pya.Region(search)))
-        keep_out = raw(keep_out.sized(um(DEVICE_CLEARANCE), 4))
-        keep_out += flat_shapes(1, 23, search) + flat_shapes(5, 23, search) + outside
-        frames_placed = fit(tile, DEVICE_FRAME, DEVICE_PITCH, keep_out)
+        cells, vias = outlines(search)
+        keep_out = raw(cells + top_devices.interacting(pya.Region(search)))
+        keep_out = raw(keep_out.sized(um(DEVICE_CLEARANCE), 4)) + vias
+        keep_out += flat_shapes(1, 23, search) + flat_shapes(5, 23, search)
+        keep_out += raw(pya.Region(search) - (device_area & pya.Region(search)))
+        frame_keep_out = keep_out + raw(drawn_near(1, place, search).sized(um(DEVICE_SPACING), 4))
+        frames_placed = fit(tile, DEVICE_FRAME, DEVICE_PITCH, frame_keep_out)
         if "Activ" in fill_layers:
             draw("Activ", 1, place, frames_placed.sized(-um(0.3), 0, 4))
         if "GatPoly" in fill_layers:
             draw("GatPoly", 5, place, frames_placed.sized(0, -um(1.0), 4))
+        if "Activ" in fill_layers and "Activ" in sliced_layers:
+            size, pitch, width = SLICES["Activ"]
+            keep_out += raw(flat_shapes(5, 22, search) + drawn_near(5, place, search)).sized(um(DEVICE_SPACING), 4)
+            keep_out += frames_placed.sized(um(DEVICE_SPACING), 4)
+            keep_out += raw(flat_shapes(1, 22, search) + drawn_near(1, place, search)).sized(um(DEVICE_GAP), 4)
+            draw("Activ", 1, place, slice_free(tile, size, pitch, width, DEVICE_GAP, keep_out))
 
     # metals
     trans = flat_shapes(26, 0, search)
@@ -259,6 +324,11 @@ for count, (place, tile) in enumerate(tiles, 1):
         keep_out += raw(flat_shapes(number, 22, search) + drawn_near(number, place, search)).sized(um(gap), 4)
         keep_out += flat_shapes(number, 23, search) + flat_shapes(number, 24, search) + no_fill
         keep_out += trans.sized(um(trans_clearance), 4) + outside
+        if name in sliced_layers:
+            size, pitch, width = SLICES[name]
+            placed = slice_free(tile, size, pitch, width, gap, keep_out)
+            draw(name, number, place, placed)
+            keep_out += placed.sized(um(gap), 4)
         for size, pitch, grids in passes:
             for shift in SHIFTS[:grids]:
                 placed = fit(tile, size, pitch, keep_out, (um(shift[0] * pitch[0]), um(shift[1] * pitch[1])))
