@@ -196,8 +196,12 @@ drawn shapes, to TRANS and to the wells, and its largest size) found nothing on
 the new lane (210 s) or on the chip (2,599 s). Fill width, fill-to-fill
 spacing and the largest fill size, which the kit checks among its extra rules,
 were measured by KLayout's width and space checks on the fill of both top
-cells. No fill
-shape is narrower than 1.0 um, closer than 0.6 um to other fill or larger than
-5.0 um (10.0 um on the top metals), and no Activ fill lies within 1.1 um of
-GatPoly fill. The kit's extra rules themselves, the rest of its main deck, LVS
-and the sign-off have not been run on these GDS files.
+cells. No fill shape is narrower than 1.0 um, closer than 0.6 um to other fill
+or larger than 5.0 um (10.0 um on the top metals), and no Activ fill lies
+within 1.1 um of GatPoly fill.
+
+The kit's extra rule deck ran on the new lane with two threads and was stopped
+after 50 minutes, unfinished. By then it had reported 235 rules, each
+with no error, among them all 30 fill rules (AFil, GFil, M1Fil to M5Fil,
+TM1Fil and TM2Fil). The extra rules on the chip, the rest of the kit's main
+deck, LVS and the sign-off have not been run on these GDS files.
