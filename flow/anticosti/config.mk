@@ -65,6 +65,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
 # congested and then repairs design and timing on the routed wires, with the pad wires in the
 # blocked core margin kept from repeaters (DPL-0036 in top 13).
 
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/detail_route.tcl
+
 # finish
 # the lane with its own fill, which the chip's fill cannot reach
 LANE_FILLED_GDS ?= $(PROJECT_ROOT)/build/flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final_filled.gds
