@@ -67,6 +67,23 @@ source $::env(FASTROUTE_TCL)
 log_cmd read_guides $::env(ECO_GUIDES)
 log_cmd global_route -start_incremental -allow_congestion
 
+# pad wires
+# The pad wires cross the core margin, which holds no rows, so they are kept from repeaters
+# here as in the global route, and released again for the antenna repair.
+set pad_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isPad]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend pad_nets $net
+    }
+  }
+}
+
 # design repair
 # Sign-off reads the slow corner with about 12% more wire capacitance than this extraction,
 # so slew and capacitance are repaired with 20% in hand, as in the lane.
@@ -210,6 +227,9 @@ lappend route_args -verbose 1 -drc_report_iter_step 5 \
 log_cmd detailed_route {*}$route_args
 
 # antennas
+foreach net $pad_nets {
+  $net setDoNotTouch 0
+}
 if {[repair_antennas]} {
   log_cmd detailed_route {*}$route_args
 }
