@@ -1,8 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# Two passes: the flow's constraints first, then shift mode, whose hold checks at the pad
-# registers, the lane scan pins and the scan hops between domains the flow's own mode cannot
-# see, since there the clock muxes select the pad clocks. The shift pass repairs hold only.
+# Two passes in sessions of their own: the flow's constraints first, on the routed wires, and
+# then shift mode, whose hold checks at the pad registers, the lane scan pins and the scan hops
+# between domains the flow's own mode cannot see, since there the clock muxes select the pad
+# clocks. The shift pass repairs hold only, on placement parasitics, and routes the chip.
 set mode $::env(ECO_MODE)
 log_cmd read_db $::env(ECO_INPUT)
 if {$mode eq "shift"} {
@@ -47,7 +48,11 @@ proc extract_wires {spef} {
 
 # parasitics of the routed chip
 define_process_corner -ext_model_index 0 X
-extract_wires $::env(RESULTS_DIR)/5_4_eco_${mode}_before.spef
+if {$mode eq "shift"} {
+  estimate_parasitics -placement
+} else {
+  extract_wires $::env(RESULTS_DIR)/5_4_eco_${mode}_before.spef
+}
 eco_figures before
 
 # cells and connections before any edit
@@ -61,11 +66,6 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
-# The base run's guides give the incremental router the routes of every net, so that only
-# the changed nets are routed again, around the others.
-source $::env(FASTROUTE_TCL)
-log_cmd read_guides $::env(ECO_GUIDES)
-log_cmd global_route -start_incremental -allow_congestion
 
 # pad wires
 # The pad wires cross the core margin, which holds no rows, so they are kept from repeaters
@@ -97,6 +97,8 @@ if {$mode ne "shift"} {
   repair_timing_helper -setup
   eco_figures "after setup repair"
 }
+# The hold margin is twice the flow's, since every net is routed again afterwards.
+set ::env(HOLD_SLACK_MARGIN) 0.1
 repair_timing_helper -hold
 eco_figures "after hold repair"
 
@@ -171,32 +173,22 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires of changed nets
-# A net is changed when its pins differ from before the repair, or when one of its cells is
-# new, resized or moved.
-set changed_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
+# The first pass ends here, unrouted, and the shift pass takes its placement.
+if {$mode ne "shift"} {
+  foreach net $pad_nets {
+    $net setDoNotTouch 0
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      dict set changed_nets [[$iterm getNet] getName] 1
-    }
-  }
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  exit
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] ||
-      [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-    dict set changed_nets $name 1
-  }
-}
+
+# routing
+# The changed nets alone could not be routed again on the routed chip: the router read its own
+# wires at pins and pads back skewed (DRT-1010), and with the rest fixed its first round on top
+# 13 grew to 294,000 violations. Every signal wire is routed again instead, as in the lane's
+# stage, which on the chip takes about a minute of global and 26 of detailed routing.
 set destroyed 0
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
+foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
@@ -206,11 +198,10 @@ foreach name [dict keys $changed_nets] {
     incr destroyed
   }
 }
-puts "eco: [dict size $changed_nets] nets changed, $destroyed wires destroyed"
-
-log_cmd global_route -end_incremental -allow_congestion \
+puts "eco: $destroyed signal nets to route again"
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-write_guides $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).guide
 
 # detailed route as in the flow's route stage
 set route_args {}
