@@ -58,8 +58,8 @@ log_cmd read_guides $::env(ECO_SOURCE)/route.guide
 log_cmd global_route -start_incremental -allow_congestion
 
 # design repair
-# Sign-off reads the slow corner with about 12% more wire capacitance than this extraction,
-# so slew and capacitance are repaired with 20% in hand, as in the lane.
+# Slew and capacitance keep 20% in hand, as in the lane's ECO stage, where sign-off read the
+# slow corner with about 12% more wire capacitance than this extraction.
 set ::env(CAP_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
 repair_design_helper
@@ -165,6 +165,31 @@ foreach net [$block getNets] {
     dict set changed_nets $name 1
   }
 }
+# The router reads its own wires back wrongly where a path begins on a point with an
+# extension, as it does at lane and SRAM pins and pads, and stops on the skewed segment
+# (DRT-1010 on top 13), so those nets are routed again too.
+proc ::has_extension {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set found 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      set found 1
+      break
+    }
+  }
+  rename $decoder ""
+  return $found
+}
+set extended 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![dict exists $changed_nets [$net getName]] && [has_extension [$net getWire]]} {
+    dict set changed_nets [$net getName] 1
+    incr extended
+  }
+}
+puts "eco: $extended nets with extended wire ends"
+
 set destroyed 0
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
@@ -179,7 +204,8 @@ foreach name [dict keys $changed_nets] {
 }
 puts "eco: [dict size $changed_nets] nets changed, $destroyed wires destroyed"
 
-log_cmd global_route -end_incremental -allow_congestion \
+# rip-up rounds as in the chip's global route, since the overflow at the crossing stays
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed route as in the flow's route stage
