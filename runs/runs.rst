@@ -302,3 +302,7 @@ ended with no violation and no antenna, but its timing is far off, because
 the nets around the crossing were detoured and nothing repaired them after
 global routing (anticosti_route.rst).
 
+The chip's ECO stage was tried on top 13's routed database with three
+threads (Chip ECO stage, first trial). On the extracted wires its repair took
+setup from -10.588 to -3.709 ns at the slow corner and hold from -1.352 to
+-0.197 ns at the fast corner, before the changed nets were routed again.
