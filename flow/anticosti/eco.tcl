@@ -165,9 +165,9 @@ foreach net [$block getNets] {
     dict set changed_nets $name 1
   }
 }
-# The router reads its own wires back wrongly where a path begins on a point with an
-# extension, as it does at lane and SRAM pins and pads, and stops on the skewed segment
-# (DRT-1010 on top 13), so those nets are routed again too.
+# The router reads its own wires back wrongly next to a point with an extension, which it
+# leaves at lane and SRAM pins and pads, and stops on the skewed segment (DRT-1010 on
+# top 13), so those nets are routed again too.
 proc ::has_extension {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
