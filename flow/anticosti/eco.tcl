@@ -69,9 +69,11 @@ foreach net [$block getNets] {
 
 # pad wires
 # The pad wires cross the core margin, which holds no rows, so they are kept from repeaters
-# here as in the global route, and released again for the antenna repair.
+# here as in the global route, and released again for the antenna repair. The shift pass
+# leaves them free, since the 2 ns minimum at the input pins needs delay on them, which hold
+# repair puts beside the register at the wire's core end (top 15: -2.542 ns with them kept).
 set pad_nets {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
   if {![[$inst getMaster] isPad]} {
     continue
   }
@@ -137,7 +139,7 @@ foreach lane [$block getInsts] {
     if {[$iterm getIoType] eq "INPUT" && ![has_diode $net]} {
       lassign [$iterm getAvgXY] ok x y
       set x [expr {$x < $lane_centre ? [$lane_box xMin] - 20 * $dbu : [$lane_box xMax] + 20 * $dbu}]
-      place_diode $block $diode_master $net $x $y diode_eco_$diodes
+      place_diode $block $diode_master $net $x $y diode_eco_${mode}_$diodes
       incr diodes
       incr input_diodes
     } elseif {[$iterm getIoType] eq "OUTPUT"} {
@@ -149,7 +151,7 @@ foreach lane [$block getInsts] {
           continue
         }
         lassign [[$load getInst] getLocation] x y
-        place_diode $block $diode_master $net $x $y diode_eco_$diodes
+        place_diode $block $diode_master $net $x $y diode_eco_${mode}_$diodes
         incr diodes
       }
     }
