@@ -49,10 +49,11 @@ if {$mode eq "func"} {
   # along a shared path, so its early-late spread is credited back (common path pessimism
   # removal). The shared path ends at the last pin before the tree first fans out.
   set common [get_ports core_clk]
+  set net [get_nets core_clk]
   set entry ""
   while 1 {
     set loads {}
-    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $common]] {
+    foreach load [get_pins -quiet -of_objects $net] {
       if {[get_property $load direction] eq "input"} {
         lappend loads $load
       }
@@ -69,6 +70,7 @@ if {$mode eq "func"} {
     }
     if {[llength $outputs] != 1} break
     set common [lindex $outputs 0]
+    set net [get_nets -of_objects $common]
   }
   if {[get_full_name $common] eq "core_clk"} {
     set credit 0.0
