@@ -7,6 +7,7 @@ Anticosti-MCB
    specification
    interface
    pads
+   integration
    design_review
    late_change
    signoff_scripts

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(VIEW_ODB)
+read_db [file join $::env(RESULTS_DIR) $::env(VIEW_ODB)]
 
 # The views are read from the level's own SDC without the clock port's driver, which
 # write_timing_model would otherwise add to every arc.
@@ -13,7 +13,7 @@ if {[info exists ::env(VIEW_SPEF)]} {
   read_sdc $::env(LEVEL_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/$::env(VIEW_SPEF)
+  read_spef [file join $::env(RESULTS_DIR) $::env(VIEW_SPEF)]
 } else {
   read_sdc $::env(LEVEL_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl

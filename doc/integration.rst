@@ -1,0 +1,262 @@
+Anticosti-MCB integration
+=========================
+
+Anticosti-MCB is handed off at two levels. The lane ``corr_lane`` is a hard
+block that the chip ``anticosti`` places four times, and the chip is the
+padded die of 3062 x 2790 um. Each level is delivered as a set of views made
+from its final routed database, together with its timing and IR-drop reports.
+``make handoff`` writes the views of every level under
+``build/handoff/<level>/``, and ``make handoff-reports`` adds the reports and
+a summary of them. Neither target runs the flow. Both read the flow's final
+results and stop with the name of the first input that is missing.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made from
+   * - ``<level>.gds``
+     - layout with the level's own fill (the chip's also with its seal ring)
+     - the lane's filled GDS and the chip's finished GDS (document GDS
+       finishing)
+   * - ``<level>.lef``
+     - abstract with pins and blockages
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+     - ``write_timing_model``, one corner to a session
+   * - ``<level>.v``
+     - netlist without physical-only cells
+     - the flow's final netlist
+   * - ``<level>_slow.spef``, ``<level>_fast.spef``
+     - parasitics of the level's own nets
+     - ``extract_parasitics`` with the platform's RC rules, in the flow's
+       final stage
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode as the timer reads them
+     - ``write_sdc`` after the level's own SDC is read in that mode
+   * - ``sources.txt``
+     - every input file with its SHA-256 checksum
+     - the inputs when the views were made
+
+The Liberty views are written from the routed level, timed on its own clock
+tree with its extracted wires, so each arc includes the level's clock
+insertion delay, which the parent must balance. Every corner is written in a
+session of its own, because a session with several corners gives the fast view
+the slow corner's clock-to-output delays. The views carry no clock uncertainty
+and no derate, since the parent applies its own to the instance, and the clock
+port has no driver, which the model would otherwise add to every arc. They are
+written with both test inputs free, in the mode that the flow times, so one
+view serves both modes. The lane's views are the ones that the chip's flow
+read, copied unchanged. The chip's are written by the same script.
+
+The platform's RC rules hold a single process corner, so the slow and fast
+parasitics are one extraction, given once under each corner's name. A parent
+that needs parasitics that follow the corner can take those of the sign-off
+run instead (``HANDOFF_SPEF_<level>_<corner>``). The chip's parasitics stop at
+the lane pins. The lane's internal wires are in the lane's own file, which a
+flat analysis reads once under the path of each lane instance.
+
+The SDC views are written on the slow corner's parasitics after the level's
+own SDC has been read with the clock tree built. The lane's port budgets are
+set against the register nearest to the lane's mean clock arrival (below),
+which the written SDC names as the reference pin of each port delay.
+
+Clocks and modes
+----------------
+
+The clocks are those of the Anticosti-MCB specification, section Clocks,
+resets and modes. The lane has one clock, ``core_clk``, at 7.299 ns in
+functional mode and 40.0 ns in shift mode, and every lane port is synchronous
+to it. The chip adds ``sample_clk`` (61.09 ns) and ``host_clk`` (40.0 ns),
+which the test clock muxes replace with ``core_clk`` in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timed clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` at 137 MHz, ``sample_clk`` and ``host_clk``, mutually
+       asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - ``core_clk`` at 25 MHz on every flop of both levels
+
+Each SDC takes its mode from ``SIGNOFF_MODE``. Without it, the SDC gives the
+flow's own mode, which times the functional clocks with ``scan_en`` free. Setup
+uncertainty is 3% of each period, hold uncertainty 0.05 ns, and both levels
+derate cell and wire delays by 5% early and late. Before the clock tree is
+built, the flow adds 0.4 ns of setup uncertainty to ``core_clk``, and the
+views and reports are made without it.
+
+The lane's own insertion delay, from its ``core_clk`` pin to its registers,
+is budgeted at 1.2 ns (specification, section Clock tree). The chip's clock
+tree counts it as a setting, ``LANE_CLOCK_LATENCY`` in the chip's flow
+configuration, when it balances its own registers and SRAMs against the lane
+registers. The insertion of the handed-off lane is the ``clock_latency`` line
+of its timing reports, and when it differs from the setting, the setting must
+be changed before the chip's clock tree is built again.
+
+Port timing budgets
+-------------------
+
+The chip's pin budgets are given in Anticosti-MCB interface, section Port
+timing, and the specification, section Timing budgets, derives the time that
+each leaves inside the chip. The chip's SDC counts each budget from the clock
+edge at the clock pin, so the clock's arrival at the port registers is part of
+every port path. Every input is driven by an ``sg13g2_IOPadOut16mA`` of the
+board, and every output drives 10 pF. The asynchronous pins are bounded alone:
+``time_mark`` and ``rst_n`` reach their first flops within 10 ns, and
+``epoch_strobe`` reaches its pad within 20 ns.
+
+The lane's budgets leave about a third of the period to the chip on each side,
+since the chip's registers stand up to about 1 mm from the lane pins in the
+spine. They count from the clock arrival at the lane register nearest to the
+lane's mean arrival, so the chip's paths to and from the lane pins are timed
+against the lane's own insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Direction
+     - Delay outside the lane (min, max)
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 0.2 ns, 2.5 ns
+   * - ``smp_take_*``, ``smp_rsp_*``
+     - in
+     - 0.2 ns, 2.5 ns
+   * - ``cfg_valid``, ``cfg_chan``, ``cfg_kind``, ``cfg_data``, ``cfg_floor``
+     - in
+     - 0.2 ns, 2.5 ns
+   * - ``est_evt_ready``, ``est_rd_valid``, ``est_rd_addr``
+     - in
+     - 0.2 ns, 2.5 ns
+   * - ``blk_*``
+     - in
+     - 0.2 ns, 2.5 ns
+   * - ``smp_req_*``, ``cfg_ready``, ``est_evt_*``, ``est_rd_ready``,
+       ``est_rd_data_valid``, ``est_rd_data``, ``stat_*``, ``scan_out``
+     - out
+     - 0.0 ns, 2.5 ns
+
+Lane inputs are driven by an ``sg13g2_buf_4``, and lane outputs drive 5 fF.
+The 382 signal pins are on Metal3, 0.84 um apart, 396 to 736 um up the lane's
+east edge in groups from the north end: sample port, clock and reset,
+estimator, configuration, epoch timer, status and scan. The chip places the
+lanes as listed in Anticosti-MCB pad ring, section Die and core, keeps its
+cells 4 um from them, and routes no signal over them, since the abstract
+blocks every layer that the chip's signals use.
+
+Supplies and power grid
+-----------------------
+
+The lane has two supply pins, ``VDD`` and ``VSS``, each made of full-height
+TopMetal1 stripes 2.2 um wide at a 50.4 um pitch, the two nets alternating
+25.2 um apart. Inside the lane the stripes meet the Metal1 rails of every
+row, and Metal5 straps 2 um wide at an 8 um pitch join the SRAMs' Metal4
+supply pins to them. The lane draws nothing on TopMetal2, and its fill stays
+below TopMetal2 and 5 um inside its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the chip grid
+     - Layer
+     - Width, pitch (um)
+     - Connects to
+   * - core ring, two rings 3 um apart, 4 um off the core
+     - TopMetal1 and TopMetal2
+     - 8.0
+     - core-side ``vdd`` and ``vss`` pins of the 10 VDD and 10 VSS pads
+   * - horizontal stripes over the whole core, lanes included, from 28 um
+     - TopMetal2
+     - 8.0, 75.6
+     - the ring, the chip's TopMetal1 stripes and every lane's TopMetal1
+       supply pins where they cross
+   * - vertical stripes in the spine, the band and the margins, from 10 um
+     - TopMetal1
+     - 4.0, 50.4
+     - the Metal1 rails of the chip's rows
+   * - straps over the band's SRAMs
+     - Metal5
+     - 4.0, 20.0
+     - the SRAMs' Metal4 supply pins and the TopMetal1 stripes
+
+The I/O supplies ``iovdd`` and ``iovss`` run through the pad ring by
+abutment and do not reach the core. The four lanes are fed only through the
+chip's TopMetal2 stripes, so a lane placed elsewhere must keep its TopMetal1
+stripes under them.
+
+IR drop
+-------
+
+The static IR-drop limit of 3% per rail is shared between the levels
+(specification, section Power grid), because the drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Path
+     - Report
+   * - ``corr_lane``
+     - 1.0%
+     - from the lane's TopMetal1 supply pins to its cells
+     - ``build/handoff/corr_lane/reports/ir_<corner>.rpt``
+   * - ``anticosti``
+     - 2.0%
+     - from the supply pads to the lane pins and the chip's own cells
+     - ``build/handoff/anticosti/reports/ir_<corner>.rpt``
+
+Each report gives the worst drop of ``VDD`` and ``VSS`` at one corner (slow or
+fast) from ``analyze_power_grid``, with the cell power that the functional
+mode's SDC activity gives at that corner. The lane is fed at a grid of points
+76 um apart, which stands for the crossings of the chip's TopMetal2 stripes.
+The chip is fed at its supply pads, and each lane instance draws the power
+that the lane's own report gives at the same corner, since its abstract
+carries none. The figures of a run, with the databases they were read from,
+are in the hand-off summary that ``make handoff-reports`` writes
+(``build/handoff/handoff_summary.rst``).
+
+Timing reports
+--------------
+
+``build/handoff/<level>/reports/timing_<mode>_<corner>.rpt`` holds, for one
+mode and one corner (slow or fast), the worst setup and hold slack with their
+total negative slack and failing endpoints, the slew and capacitance
+violations, the ten worst paths of each clock group for setup and hold, and
+the worst paths from the inputs and to the outputs. Each level is timed alone
+on its own parasitics, and the chip with the lanes' Liberty views. Flat timing
+of both levels together is a sign-off script (document Anticosti-MCB sign-off
+scripts) and is not repeated here.
+
+Open points
+-----------
+
+* The chip's timing, its clock insertion and skew and its port budgets are not
+  met in the runs recorded so far. The views and reports of a run show where
+  it stands, and the hand-off summary lists its figures.
+* The late change of the lane is made as a layout ECO that keeps the lane's
+  outline, pins and macro places (specification, section Late change
+  provisions). Its database is handed off as a further level
+  (``HANDOFF_EXTRA_LEVELS`` with its own ``HANDOFF_*_<level>`` inputs), and
+  the chip must then be built again on its views.
+* The typical corner is delivered as Liberty but is not timed, and no timing
+  includes crosstalk.
+* The IR-drop reports use the SDC's activity. The workload's power, which the
+  sign-off run computes, is not applied.
+* Electromigration is checked by its own sign-off script, and the lane's
+  Metal1 rails are still over their limit there.

@@ -1,0 +1,162 @@
+HANDOFF_OUT = $(BUILD)/handoff
+HANDOFF_CORES = 3
+HANDOFF_LIB_CORNERS = slow typ fast
+HANDOFF_SPEF_CORNERS = slow fast
+HANDOFF_MODES = func shift
+HANDOFF_COMMIT = $(shell cd $(PROJECT_ROOT) && git describe --always --dirty --abbrev=7)
+
+# A further level (the lane after its layout ECO) is named in HANDOFF_EXTRA_LEVELS and given
+# its own HANDOFF_*_<level> variables, as the two levels below are. Its views come from
+# HANDOFF_VIEWS_<level>, or are written here when that is empty.
+HANDOFF_EXTRA_LEVELS ?=
+HANDOFF_LEVELS = corr_lane anticosti $(HANDOFF_EXTRA_LEVELS)
+
+# lane
+HANDOFF_DESIGN_corr_lane ?= corr_lane
+HANDOFF_FLOW_corr_lane ?= corr_lane
+HANDOFF_ODB_corr_lane ?= $(LANE_FINAL)
+HANDOFF_GDS_corr_lane ?= $(LANE_FILLED_GDS)
+HANDOFF_NETLIST_corr_lane ?= $(LANE_ECO_RESULTS)/6_final.v
+HANDOFF_SPEF_corr_lane ?= $(LANE_ECO_RESULTS)/6_final.spef
+HANDOFF_SDC_corr_lane ?= $(LANE_SDC)
+HANDOFF_VIEWS_corr_lane ?= $(LANE_VIEWS)
+HANDOFF_INPUTS_corr_lane ?=
+HANDOFF_SETTINGS_corr_lane ?=
+HANDOFF_LANE_corr_lane ?=
+
+# chip, timed on the lane's views and fed the lane's power from the lane's own IR report
+HANDOFF_DESIGN_anticosti ?= anticosti
+HANDOFF_FLOW_anticosti ?= anticosti
+HANDOFF_ODB_anticosti ?= $(TOP_FINAL)
+HANDOFF_GDS_anticosti ?= $(TOP_FINISHED_GDS)
+HANDOFF_NETLIST_anticosti ?= $(TOP_ECO_RESULTS)/6_final.v
+HANDOFF_SPEF_anticosti ?= $(TOP_ECO_RESULTS)/6_final.spef
+HANDOFF_SDC_anticosti ?= $(TOP_SDC)
+HANDOFF_VIEWS_anticosti ?=
+HANDOFF_INPUTS_anticosti ?= $(LANE_VIEW_FILES)
+HANDOFF_SETTINGS_anticosti ?= LANE_VIEWS=$(LANE_VIEWS)
+HANDOFF_LANE_anticosti ?= corr_lane
+
+# $(call handoff_session,LEVEL,SCRIPT,LOG NAME,SETTINGS): a script in the level's flow setting,
+# with its logs under the level's hand-off folder
+handoff_session = $(call orfs_script,$(HANDOFF_FLOW_$(1)),$(HANDOFF_OUT)/$(1)/work,$(2),$(3),\
+  NUM_CORES=$(HANDOFF_CORES) LEVEL_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
+  HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(HANDOFF_SETTINGS_$(1)) $(4))
+
+# $(call handoff_inputs,LEVEL): every input of the level, one a line
+handoff_inputs = $(sort $(HANDOFF_ODB_$(1)) $(HANDOFF_GDS_$(1)) $(HANDOFF_NETLIST_$(1)) $(HANDOFF_SDC_$(1)) \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_SPEF_$(1)_$(corner))) \
+  $(if $(HANDOFF_VIEWS_$(1)),$(HANDOFF_VIEWS_$(1))/$(HANDOFF_DESIGN_$(1)).lef \
+    $(foreach corner,$(HANDOFF_LIB_CORNERS),$(HANDOFF_VIEWS_$(1))/$(HANDOFF_DESIGN_$(1))_$(corner).lib),\
+    $(HANDOFF_SPEF_$(1))) \
+  $(HANDOFF_INPUTS_$(1)))
+
+.PHONY: handoff handoff-reports handoff-summary handoff-case handoff-clean handoff-force
+
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+handoff-reports: $(addprefix handoff-reports-,$(HANDOFF_LEVELS))
+	$(MAKE) --no-print-directory handoff-summary
+
+handoff-summary:
+	mkdir -p $(HANDOFF_OUT)
+	python3 $(PROJECT_ROOT)/scripts/handoff_summary.py --out $(HANDOFF_OUT) \
+	  --levels "$(HANDOFF_LEVELS)" --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_SPEF_CORNERS)" \
+	  --root $(PROJECT_ROOT) > $(HANDOFF_OUT)/handoff_summary.rst
+
+handoff-clean:
+	rm -rf $(HANDOFF_OUT)
+
+handoff-force:
+
+# The inputs are listed with their checksums, and the file is replaced only when one of them
+# changed, so that the views and reports behind it are made again exactly then. The flow's
+# own targets are never prerequisites here, since make would run the flow to refresh them.
+define handoff_level
+HANDOFF_DIR_$(1) = $(HANDOFF_OUT)/$(1)
+HANDOFF_STEM_$(1) = $(HANDOFF_OUT)/$(1)/$(HANDOFF_DESIGN_$(1))
+$(foreach corner,$(HANDOFF_SPEF_CORNERS),HANDOFF_SPEF_$(1)_$(corner) ?= $$(HANDOFF_SPEF_$(1))
+)
+
+.PHONY: handoff-$(1) handoff-reports-$(1)
+
+handoff-$(1): $$(HANDOFF_STEM_$(1)).gds $$(HANDOFF_STEM_$(1)).v $$(HANDOFF_STEM_$(1)).lef \
+  $(foreach corner,$(HANDOFF_LIB_CORNERS),$$(HANDOFF_STEM_$(1))_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),$$(HANDOFF_STEM_$(1))_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$$(HANDOFF_STEM_$(1))_$(mode).sdc)
+
+handoff-reports-$(1): \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),$$(HANDOFF_DIR_$(1))/reports/timing_$(mode)_$(corner).rpt)) \
+  $(foreach corner,$(HANDOFF_SPEF_CORNERS),$$(HANDOFF_DIR_$(1))/reports/ir_$(corner).rpt)
+
+$$(HANDOFF_DIR_$(1))/sources.txt: handoff-force
+	@mkdir -p $$(HANDOFF_DIR_$(1))/reports
+	@missing=0; for file in $$(call handoff_inputs,$(1)); do \
+	  test -f $$$$file || { echo "handoff: $(1) has no $$$$file" >&2; missing=1; }; \
+	done; exit $$$$missing
+	@sha256sum $$(call handoff_inputs,$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "handoff: $(1) inputs listed in $$@"; fi
+
+$$(HANDOFF_STEM_$(1)).gds: $$(HANDOFF_DIR_$(1))/sources.txt
+	cp $$(HANDOFF_GDS_$(1)) $$@
+
+$$(HANDOFF_STEM_$(1)).v: $$(HANDOFF_DIR_$(1))/sources.txt
+	cp $$(HANDOFF_NETLIST_$(1)) $$@
+
+$(foreach corner,$(HANDOFF_SPEF_CORNERS),
+$$(HANDOFF_STEM_$(1))_$(corner).spef: $$(HANDOFF_DIR_$(1))/sources.txt
+	cp $$(HANDOFF_SPEF_$(1)_$(corner)) $$@
+)
+
+# views from the level's own view sessions, or written here one corner to a session as the
+# lane's are, on the flow's final extraction
+ifneq ($(HANDOFF_VIEWS_$(1)),)
+$$(HANDOFF_STEM_$(1)).lef $(foreach corner,$(HANDOFF_LIB_CORNERS),$$(HANDOFF_STEM_$(1))_$(corner).lib) &: \
+  $$(HANDOFF_DIR_$(1))/sources.txt
+	cp $$(HANDOFF_VIEWS_$(1))/$(HANDOFF_DESIGN_$(1)).lef \
+	  $(foreach corner,$(HANDOFF_LIB_CORNERS),$$(HANDOFF_VIEWS_$(1))/$(HANDOFF_DESIGN_$(1))_$(corner).lib) \
+	  $$(HANDOFF_DIR_$(1))/
+else
+$$(HANDOFF_STEM_$(1)).lef $(foreach corner,$(HANDOFF_LIB_CORNERS),$$(HANDOFF_STEM_$(1))_$(corner).lib) &: \
+  $$(HANDOFF_DIR_$(1))/sources.txt $(FLOW_LIB)/write_views.tcl
+	$(foreach corner,$(HANDOFF_LIB_CORNERS),$$(call handoff_session,$(1),$(FLOW_LIB)/write_views.tcl,views_$(corner),\
+	  VIEW_ODB=$$(HANDOFF_ODB_$(1)) VIEW_SPEF=$$(HANDOFF_SPEF_$(1)) VIEWS_DIR=$$(HANDOFF_DIR_$(1)) CORNERS=$(corner))$$(newline))
+endif
+
+# each mode's constraints as the tool reads them, on the slow corner's parasitics
+$(foreach mode,$(HANDOFF_MODES),
+$$(HANDOFF_STEM_$(1))_$(mode).sdc: $$(HANDOFF_STEM_$(1))_slow.spef $(FLOW_LIB)/handoff_sdc.tcl $(FLOW_LIB)/handoff_load.tcl
+	$$(call handoff_session,$(1),$(FLOW_LIB)/handoff_sdc.tcl,sdc_$(mode),\
+	  CORNERS=slow SIGNOFF_MODE=$(mode) HANDOFF_SPEF=$$< HANDOFF_SDC_OUT=$$@)
+)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),
+$$(HANDOFF_DIR_$(1))/reports/timing_$(mode)_$(corner).rpt: $$(HANDOFF_STEM_$(1))_$(corner).spef \
+  $(FLOW_LIB)/handoff_timing.tcl $(FLOW_LIB)/handoff_load.tcl
+	$$(call handoff_session,$(1),$(FLOW_LIB)/handoff_timing.tcl,timing_$(mode)_$(corner),\
+	  CORNERS=$(corner) SIGNOFF_MODE=$(mode) HANDOFF_SPEF=$$< HANDOFF_REPORT=$$@)
+))
+
+# IR drop on the functional mode's activity
+$(foreach corner,$(HANDOFF_SPEF_CORNERS),
+$$(HANDOFF_DIR_$(1))/reports/ir_$(corner).rpt: $$(HANDOFF_STEM_$(1))_$(corner).spef \
+  $(FLOW_LIB)/handoff_ir.tcl $(FLOW_LIB)/handoff_load.tcl \
+  $(if $(HANDOFF_LANE_$(1)),$(HANDOFF_OUT)/$(HANDOFF_LANE_$(1))/reports/ir_$(corner).rpt)
+	$$(call handoff_session,$(1),$(FLOW_LIB)/handoff_ir.tcl,ir_$(corner),\
+	  CORNERS=$(corner) SIGNOFF_MODE=func HANDOFF_SPEF=$$< HANDOFF_REPORT=$$@ \
+	  $(if $(HANDOFF_LANE_$(1)),LANE_REPORT=$(HANDOFF_OUT)/$(HANDOFF_LANE_$(1))/reports/ir_$(corner).rpt))
+)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_DESIGN_$(level)),,$(error no HANDOFF_DESIGN_$(level) for hand-off level $(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The hand-off must stop when an input is missing, here a lane database that does not exist.
+handoff-case:
+	rm -rf $(HANDOFF_OUT)/case
+	mkdir -p $(HANDOFF_OUT)/case
+	! $(MAKE) --no-print-directory handoff-corr_lane HANDOFF_OUT=$(HANDOFF_OUT)/case \
+	  HANDOFF_ODB_corr_lane=$(HANDOFF_OUT)/case/missing.odb > $(HANDOFF_OUT)/case/make.log 2>&1
+	grep "handoff: corr_lane has no $(HANDOFF_OUT)/case/missing.odb" $(HANDOFF_OUT)/case/make.log
+	test ! -e $(HANDOFF_OUT)/case/corr_lane/corr_lane.gds
+	@echo "handoff-case: the hand-off stops on the missing database"

@@ -97,6 +97,9 @@ Other targets:
 | `make top-check-chains top-check-chain-cases` | chip scan chain check, and its bad case |
 | `make signoff` | every level from a clean build to GDS, `signoff run` at each level, then the own checks |
 | `make signoff-cases` | each own check failing on its bad input |
+| `make handoff handoff-reports` | views of each level under build/handoff (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode), then its timing and IR-drop reports and their summary (document "Anticosti-MCB integration") |
+| `make handoff-case` | the hand-off stopping on a missing database |
+| `make top-pad-list` | lane places, pad rows and pad list of the placed chip, written into the pad ring document |
 | `make eco-rtl eco-rtl-case eco-model-check eco-bench eco-bench-frozen eco-function` | the late change (smoothing weight) applied to a copy of the frozen sources and its bad case, its model self-check, its bench, the frozen bench on it, and coverage and mutants (document "Anticosti-MCB late change") |
 
 Tools the project needs, as installed on the build machine: the `signoff`
@@ -116,6 +119,6 @@ under `$PDK_ROOT`.
 | flow/ | make fragments and Tcl of the flow, per level, and the shared library |
 | designs/, signoff/ | sign-off configuration of both levels and the specification's limits |
 | scripts/, tests/ | own sign-off checks, floorplan and scan target check, their bad cases, the model's self-check |
-| doc/ | specification, interface, design review, late change, pad list, sign-off scripts, GDS finishing |
+| doc/ | specification, interface, design review, late change, pad list, integration, sign-off scripts, GDS finishing |
 | eco/ | the late change as a patch on the frozen RTL, model, testbench and documents |
 | runs/ | run records, report excerpts and pictures |
