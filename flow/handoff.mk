@@ -43,7 +43,7 @@ handoff_session = $(call orfs_script,$(HANDOFF_FLOW_$(1)),$(HANDOFF_OUT)/$(1)/wo
   NUM_CORES=$(HANDOFF_CORES) LEVEL_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_ODB=$(HANDOFF_ODB_$(1)) \
   HANDOFF_COMMIT=$(HANDOFF_COMMIT) $(HANDOFF_SETTINGS_$(1)) $(4))
 
-# $(call handoff_inputs,LEVEL): every input of the level, one a line
+# $(call handoff_inputs,LEVEL): every input of the level, each once
 handoff_inputs = $(sort $(HANDOFF_ODB_$(1)) $(HANDOFF_GDS_$(1)) $(HANDOFF_NETLIST_$(1)) $(HANDOFF_SDC_$(1)) \
   $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_SPEF_$(1)_$(corner))) \
   $(if $(HANDOFF_VIEWS_$(1)),$(HANDOFF_VIEWS_$(1))/$(HANDOFF_DESIGN_$(1)).lef \
