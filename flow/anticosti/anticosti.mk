@@ -13,7 +13,7 @@ top_script = $(call orfs_script,anticosti,$(TOP_WORK),$(1),$(2),NUM_CORES=$(TOP_
 top_eco = $(call top,FLOW_VARIANT=eco $(1))
 top_eco_script = $(call top_script,$(1),$(2),FLOW_VARIANT=eco $(3))
 
-.PHONY: top-signoff top-route-picture top-cts top-grt top-route top-eco top-final top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
+.PHONY: top-pad-list top-signoff top-route-picture top-cts top-grt top-route top-eco top-final top-synth top-floorplan top-place top-groute top-early top-check-design top-check-cases top-check-chains top-check-chain-cases top-picture top-clean
 
 top-synth:
 	$(call top,synth)
@@ -115,3 +115,12 @@ top-check-chain-cases:
 	@echo "top-check-chain-cases: the chain check fails on the damaged chains for every listed reason"
 
 include $(PROJECT_ROOT)/flow/anticosti/finish.mk
+
+# lane places, pad rows and pad list of the placed chip, written into the pad ring document,
+# whose own change does not count as a change of the checkout
+TOP_PAD_ODB ?= $(TOP_RESULTS)/2_floorplan.odb
+top-pad-list:
+	PAD_ODB=$(TOP_PAD_ODB) PAD_DOC=$(PROJECT_ROOT)/doc/pads.rst \
+	  PAD_COMMIT=$$(cd $(PROJECT_ROOT) && git rev-parse --short=7 HEAD)$$(cd $(PROJECT_ROOT) && \
+	    git diff --quiet HEAD -- . ':!doc/pads.rst' || echo -dirty) \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/flow/anticosti/pad_list.tcl
