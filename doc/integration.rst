@@ -156,8 +156,9 @@ The 382 signal pins are on Metal3, 0.84 um apart, 396 to 736 um up the lane's
 east edge in groups from the north end: sample port, clock and reset,
 estimator, configuration, epoch timer, status and scan. The chip places the
 lanes as listed in Anticosti-MCB pad ring, section Die and core, keeps its
-cells 4 um from them, and routes no signal over them, since the abstract
-blocks every layer that the chip's signals use.
+cells 4 um from them, and routes no signal over them. The abstract blocks
+Metal1 to TopMetal1 over the whole lane apart from a strip 4.8 um wide along
+its west edge, and it holds nothing on TopMetal2.
 
 Supplies and power grid
 -----------------------
@@ -227,7 +228,9 @@ mode's SDC activity gives at that corner. The lane is fed at a grid of points
 76 um apart, which stands for the crossings of the chip's TopMetal2 stripes.
 The chip is fed at its supply pads, and each lane instance draws the power
 that the lane's own report gives at the same corner, since its abstract
-carries none. The figures of a run, with the databases they were read from,
+carries none. Note that the analysis draws the whole current of a lane at one
+node of its supply pins, so the chip's drop near each lane is pessimistic. The
+figures of a run, with the databases they were read from,
 are in the hand-off summary that ``make handoff-reports`` writes
 (``build/handoff/handoff_summary.rst``).
 
