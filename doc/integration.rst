@@ -8,7 +8,7 @@ from its final routed database, together with its timing and IR-drop reports.
 ``make handoff`` writes the views of every level under
 ``build/handoff/<level>/``, and ``make handoff-reports`` adds the reports and
 a summary of them. Neither target runs the flow. Both read the flow's final
-results and stop with the name of the first input that is missing.
+results, and they stop and name every input that is missing.
 
 Views
 -----
@@ -55,9 +55,9 @@ view serves both modes. The lane's views are the ones that the chip's flow
 read, copied unchanged. The chip's are written by the same script.
 
 The platform's RC rules hold a single process corner, so the slow and fast
-parasitics are one extraction, given once under each corner's name. A parent
-that needs parasitics that follow the corner can take those of the sign-off
-run instead (``HANDOFF_SPEF_<level>_<corner>``). The chip's parasitics stop at
+parasitics are one extraction, given once under each corner's name. When
+``HANDOFF_SPEF_<level>_<corner>`` names the sign-off run's parasitics of a
+corner, the hand-off takes those instead. The chip's parasitics stop at
 the lane pins. The lane's internal wires are in the lane's own file, which a
 flat analysis reads once under the path of each lane instance.
 
@@ -117,7 +117,7 @@ edge at the clock pin, so the clock's arrival at the port registers is part of
 every port path. Every input is driven by an ``sg13g2_IOPadOut16mA`` of the
 board, and every output drives 10 pF. The asynchronous pins are bounded alone:
 ``time_mark`` and ``rst_n`` reach their first flops within 10 ns, and
-``epoch_strobe`` reaches its pad within 20 ns.
+``epoch_strobe`` reaches its pin within 20 ns.
 
 The lane's budgets leave about a third of the period to the chip on each side,
 since the chip's registers stand up to about 1 mm from the lane pins in the
