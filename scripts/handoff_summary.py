@@ -90,9 +90,9 @@ def main():
                 match = re.match(r"handoff_ir (\S+) \S+ power_w (\S+)", line)
                 if match:
                     design, power = match[1], match[2]
-                match = re.match(r"handoff_ir \S+ \S+ (VDD|VSS) supply_v (\S+) worst_drop_mv (\S+) drop_pct (\S+)", line)
+                match = re.match(r"handoff_ir \S+ \S+ (VDD|VSS) supply_v (\S+) worst_drop_mv (\S+) drop_pct (\S+) at (\S+) (\S+)", line)
                 if match:
-                    nets[match[1]] = match.groups()[1:]
+                    nets[match[1]] = (*match.groups()[1:4], f"{match[5]}, {match[6]}")
             if set(nets) != {"VDD", "VSS"} or not power:
                 missing.append(f"{level}: IR drop, {corner} corner (report incomplete)")
                 continue
@@ -100,7 +100,7 @@ def main():
             with open(limits, "rb") as file:
                 limit = tomllib.load(file)["limits"]["ir_drop_pct"]
             for net in ("VDD", "VSS"):
-                drops.append((level, corner, net, f"{1000 * float(power):.2f}", *nets[net], f"{limit:.1f}"))
+                drops.append((level, corner, net, f"{1000 * float(power):.2f}", *nets[net][:3], f"{limit:.1f}", nets[net][3]))
 
     lines = ["Hand-off summary", "================", ""]
     lines += [
@@ -116,7 +116,8 @@ def main():
         "Each level alone, with its own SDC in each mode and its own extracted parasitics, one",
         "corner to a session. The chip is timed on the lane's Liberty views. Slack in ns with the",
         "number of endpoints that fail, and the insertion delay of ``core_clk`` (earliest to latest",
-        "register or macro clock pin, without derates) with its skew, in ns.",
+        "register or macro clock pin, without derates) with its skew, in ns. At the chip a lane",
+        "counts at its clock pin, without its own insertion.",
         "",
     ]
     if timing:
@@ -132,7 +133,7 @@ def main():
         "",
     ]
     if drops:
-        lines += table(("Level", "Corner", "Net", "Power (mW)", "Supply (V)", "Worst drop (mV)", "Drop (%)", "Limit (%)"), drops)
+        lines += table(("Level", "Corner", "Net", "Power (mW)", "Supply (V)", "Worst drop (mV)", "Drop (%)", "Limit (%)", "Worst at (um)"), drops)
     else:
         lines.append("No IR drop report was found.")
     lines += ["", "Not run", "-------", ""]

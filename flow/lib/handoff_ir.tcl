@@ -49,16 +49,31 @@ set summary [list \
   [format "handoff_ir %s %s power_w %.5f" $level $corner $power]]
 set details {}
 foreach net {VDD VSS} {
+  set voltages [file rootname $::env(HANDOFF_REPORT)]_$net.csv
   utl::teeStringBegin
-  analyze_power_grid -net $net -corner $corner -source_type $source_type
+  analyze_power_grid -net $net -corner $corner -source_type $source_type -voltage_file $voltages
   set log [utl::teeStringEnd]
   if {![regexp {Supply voltage\s*:\s*(\S+)} $log -> supply] ||
       ![regexp {Worstcase IR drop\s*:\s*(\S+)} $log -> drop] ||
       ![regexp {Percentage drop\s*:\s*(\S+)} $log -> percent]} {
     error "no IR drop figures for $net in the analysis log"
   }
-  lappend summary [format "handoff_ir %s %s %s supply_v %.3f worst_drop_mv %.3f drop_pct %.3f" \
-    $level $corner $net $supply [expr {1000.0 * $drop}] $percent]
+
+  # the cell terminal furthest from the supply
+  set worst ""
+  set file [open $voltages]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] inst terminal layer x y voltage
+    set distance [expr {abs($voltage - $supply)}]
+    if {$worst eq "" || $distance > [lindex $worst 0]} {
+      set worst [list $distance $inst $x $y]
+    }
+  }
+  close $file
+  lassign $worst distance inst x y
+  lappend summary [format "handoff_ir %s %s %s supply_v %.3f worst_drop_mv %.3f drop_pct %.3f at %.1f %.1f %s" \
+    $level $corner $net $supply [expr {1000.0 * $drop}] $percent $x $y $inst]
   append details $log
 }
 
