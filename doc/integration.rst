@@ -251,7 +251,13 @@ Open points
 
 * The chip's timing, its clock insertion and skew and its port budgets are not
   met in the runs recorded so far. The views and reports of a run show where
-  it stands, and the hand-off summary lists its figures.
+  it stands, and the hand-off summary lists its figures. In the run that the
+  summary records, the chip misses setup in functional mode at the slow
+  corner, and its ``VDD`` drop exceeds the chip's 2.0% share at both corners,
+  worst in the north arm of the spine.
+* In the same run the lane's own insertion delay, timed on its extracted
+  wires, is below the ``LANE_CLOCK_LATENCY`` setting that the chip's clock
+  tree used.
 * The late change of the lane is made as a layout ECO that keeps the lane's
   outline, pins and macro places (specification, section Late change
   provisions). Its database is handed off as a further level
