@@ -33,9 +33,8 @@ Views
      - netlist without physical-only cells
      - the flow's final netlist
    * - ``<level>_slow.spef``, ``<level>_fast.spef``
-     - parasitics of the level's own nets
-     - ``extract_parasitics`` with the platform's RC rules, in the flow's
-       final stage
+     - parasitics of the level's own nets at each corner
+     - the sign-off run's extraction of each corner
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - constraints of each mode as the timer reads them
      - ``write_sdc`` after the level's own SDC is read in that mode
@@ -54,11 +53,14 @@ written with both test inputs free, in the mode that the flow times, so one
 view serves both modes. The lane's views are the ones that the chip's flow
 read, copied unchanged. The chip's are written by the same script.
 
-The platform's RC rules hold a single process corner, so the slow and fast
-parasitics are one extraction, given once under each corner's name. When
-``HANDOFF_SPEF_<level>_<corner>`` names the sign-off run's parasitics of a
-corner, the hand-off takes those instead. The chip's parasitics stop at
-the lane pins. The lane's internal wires are in the lane's own file, which a
+The parasitics are those that the sign-off run extracted for each corner,
+and they differ between corners. The flow's own final extraction, with
+``extract_parasitics`` and the platform's RC rules, has a single process
+corner. The Liberty views are written on it, as the flow writes the lane's,
+and ``HANDOFF_SPEF_<level>_<corner>`` can name it in place of the sign-off
+run's files. The timing reports are made on whichever is handed off, and
+setup slack at the slow corner is smaller on the sign-off run's parasitics.
+The chip's parasitics stop at the lane pins. The lane's internal wires are in the lane's own file, which a
 flat analysis reads once under the path of each lane instance.
 
 The SDC views are written on the slow corner's parasitics after the level's

@@ -8,6 +8,10 @@ HANDOFF_COMMIT = $(shell cd $(PROJECT_ROOT) && git describe --always --dirty --a
 # A further level (the lane after its layout ECO) is named in HANDOFF_EXTRA_LEVELS and given
 # its own HANDOFF_*_<level> variables, as the two levels below are. Its views come from
 # HANDOFF_VIEWS_<level>, or are written here when that is empty.
+# The SPEF of each corner is the sign-off run's, which differs between corners. The flow's own
+# final extraction (HANDOFF_SPEF_<level>) has the platform's single RC corner. The Liberty views
+# are written on it, as the flow writes the lane's, and it stands for every corner of a level
+# that names no parasitics of its own.
 HANDOFF_EXTRA_LEVELS ?=
 HANDOFF_LEVELS = corr_lane anticosti $(HANDOFF_EXTRA_LEVELS)
 
@@ -18,6 +22,8 @@ HANDOFF_ODB_corr_lane ?= $(LANE_FINAL)
 HANDOFF_GDS_corr_lane ?= $(LANE_FILLED_GDS)
 HANDOFF_NETLIST_corr_lane ?= $(LANE_ECO_RESULTS)/6_final.v
 HANDOFF_SPEF_corr_lane ?= $(LANE_ECO_RESULTS)/6_final.spef
+HANDOFF_SPEF_corr_lane_slow ?= $(LANE_SPEF_slow)
+HANDOFF_SPEF_corr_lane_fast ?= $(LANE_SPEF_fast)
 HANDOFF_SDC_corr_lane ?= $(LANE_SDC)
 HANDOFF_VIEWS_corr_lane ?= $(LANE_VIEWS)
 HANDOFF_INPUTS_corr_lane ?=
@@ -31,6 +37,8 @@ HANDOFF_ODB_anticosti ?= $(TOP_FINAL)
 HANDOFF_GDS_anticosti ?= $(TOP_FINISHED_GDS)
 HANDOFF_NETLIST_anticosti ?= $(TOP_ECO_RESULTS)/6_final.v
 HANDOFF_SPEF_anticosti ?= $(TOP_ECO_RESULTS)/6_final.spef
+HANDOFF_SPEF_anticosti_slow ?= $(TOP_SPEF_slow)
+HANDOFF_SPEF_anticosti_fast ?= $(TOP_SPEF_fast)
 HANDOFF_SDC_anticosti ?= $(TOP_SDC)
 HANDOFF_VIEWS_anticosti ?=
 HANDOFF_INPUTS_anticosti ?= $(LANE_VIEW_FILES)
