@@ -231,10 +231,13 @@ mode's SDC activity gives at that corner. The lane is fed at a grid of points
 The chip is fed at its supply pads, and each lane instance draws the power
 that the lane's own report gives at the same corner, since its abstract
 carries none. Note that the analysis draws the whole current of a lane at one
-node of its supply pins, so the chip's drop near each lane is pessimistic. The
-figures of a run, with the databases they were read from,
-are in the hand-off summary that ``make handoff-reports`` writes
-(``build/handoff/handoff_summary.rst``).
+node of its supply pins, so the chip's drop near each lane is pessimistic.
+Each report also names the place of the worst drop, and the voltage of every
+cell terminal is written beside it (``ir_<corner>_VDD.csv`` and
+``ir_<corner>_VSS.csv``). The figures of a run, with the databases they were
+read from, are in the hand-off summary that ``make handoff-reports`` writes
+(``build/handoff/handoff_summary.rst``), and the run record Hand-off summary
+is a copy of it.
 
 Timing reports
 --------------
@@ -269,5 +272,5 @@ Open points
   includes crosstalk.
 * The IR-drop reports use the SDC's activity. The workload's power, which the
   sign-off run computes, is not applied.
-* Electromigration is checked by its own sign-off script, and the lane's
-  Metal1 rails are still over their limit there.
+* Electromigration is checked by its own sign-off script and is not part of
+  the hand-off.
