@@ -99,3 +99,66 @@ stopped in antenna repair, since the pad nets that the global route keeps
 from repeaters were still dont_touch (ODB-0373). They are released before
 detailed routing now, and the second detailed route ended with no violation
 in 26 minutes and no antenna after one round of diodes.
+
+Top 16
+------
+
+Top 16 is ``make signoff`` from an empty build folder at 4cafe8b, on a new
+build machine. It was stopped once, by hand, while the chip's final report
+ran, and started again with the same build folder, so the record is of two
+invocations. Every stage that both runs reached gave the same figures to the
+last digit: lane 6's flow (+0.397 ns before its ECO, +0.326 ns after) and top
+15's placement, tree, global route and chip ECO passes. Lane and chip took
+about 1 h 50 min from synthesis to sign-off together, against about 4 hours
+on the machine before.
+
+The shift pass of the chip ECO, which stopped on a diode name in top 15,
+ran through: hold in shift mode went from -2.542 ns to +0.101 ns at the
+slow corner on placement parasitics, and the full route of every signal net
+took 12 minutes with no violation and no antenna left. The route cost the
+functional mode what the first pass had gained. The flow's report of the
+final database reads -0.294 ns at the slow corner, against +0.026 ns after
+the first pass, and sign-off, with its own extraction, -0.655 ns on
+``u_rx_fifo.rd_bin[1]`` to ``u_decoder.entry[4]``, whose nets had slews of
+1.1 to 1.7 ns, within their 2.5 ns limit.
+
+``corr_lane`` gave SIGNOFF PASS, 29 checks, as lane 6 did. ``anticosti``
+gave SIGNOFF FAIL with 24 checks passed:
+
+==============  ===================================  ===================================
+Check           Top 13                               Top 16
+==============  ===================================  ===================================
+slack           setup -12.282 ns, hold -2.220 ns     setup -0.655 ns (121 endpoints, TNS
+                                                     -31.37 ns), hold +0.027 ns
+clocks          clock slew 399 ps, port skew 2.08    clock slew 149 ps, port skew 1.295
+                ns in shift mode                     ns in shift mode (16 of 30 registers)
+electrical      469 slew, 106 capacitance pins       82 slew (``test_mode`` net, 3.78 ns),
+                                                     9 capacitance, 2 fanout pins
+sdc             port windows missed                  passes (its pending row is stale)
+drc             Metal2 density (M2.j, M2Fil.h)       GatPoly global density 14.72% (15%)
+routing         tool row (bond pads)                 tool row (bond pads), unchanged
+record          -                                    figures differ from top 13's
+==============  ===================================  ===================================
+
+The own checks on top 16's sign-off netlists and parasitics:
+
+====================  =============================================
+Check                 Top 16
+====================  =============================================
+clock tree            insertion 3.805 ns, skew 1.346 ns slow (0.614
+                      fast), lane skew 0.09 ns, top skew 1.012 ns;
+                      1,091 sinks over 3.5 ns (fail)
+flat timing           func setup -0.802 ns slow, shift hold -0.006 ns
+                      slow (fail)
+reset simulation      pass at both levels (chains end on reset flops)
+scan flush            lane chain of 2,356 and four chip chains of 3,655
+                      and 3,656 flops (pass)
+utilization           51.7% of the chip core at the start (pass)
+electromigration      lane VDD Metal1 136.7% (fail), chip pass
+routing layers        no wire above TopMetal1 at either level (pass)
+====================  =============================================
+
+The clock tree check stopped in its first run on top 16, since it asked for
+the net of the ``core_clk`` port with a command that takes only pins. It was
+fixed and run again on the same netlists. That run gave the figures above,
+and the late-clock bad case still fails it for all three reasons.
