@@ -215,6 +215,51 @@ fillers.
      - 67
      - 0 (router)
      - 707,177
+   * - lane 6
+     - ``corr_lane``
+     - ee66971 (c5a1a81)
+     - GDS, sign-off run
+     - +0.068
+     - 0.000
+     - +0.043
+     - 0
+     - 0 (deck)
+     - 363,194
+   * - top 14
+     - ``anticosti``
+     - ee66971 (c5a1a81)
+     - clock tree (failed)
+     - -0.037
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - top 15
+     - ``anticosti``
+     - 8f05620 to 95f7ba0 (c5a1a81)
+     - chip ECO, shift pass (stopped)
+     - -0.414
+     - -23.967
+     - -0.030
+     - 0
+     - 0 (router)
+     - not recorded
+   * - top 16
+     - ``anticosti``
+     - 4cafe8b (c5a1a81)
+     - GDS, sign-off run
+     - -0.655
+     - -31.37
+     - +0.027
+     - 0
+     - 1 (deck)
+     - 712,306
+
+Lane 6 and top 14 to top 17 are recorded in closure_outline.rst. Top 15's
+WNS and TNS are the routed chip's on the flow's extraction before its ECO,
+and its hold the fast corner's there. Top 16 is the full run from an empty
+build folder; its lane is lane 6 rebuilt, with the same figures.
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
