@@ -55,3 +55,60 @@ eco-model-check: eco-rtl
 eco-synth: eco-rtl
 	$(MAKE) --no-print-directory lane-synth LANE_WORK=$(ECO_OUT)/flow_lane \
 	  LANE_VERILOG="$(ECO_SRC)/rtl/corr_lane.sv $$(echo $(ECO_SRC)/rtl/lane_*.sv)"
+
+# layout ECO of the lane
+# The signed-off lane is copied as the start database, and the patched synthesis gives the
+# cones that the ECO copies into it. LANE_START can name another copy of the lane's final
+# results.
+LANE_START ?= $(LANE_ECO_RESULTS)
+LATE_WORK = $(ECO_OUT)/flow_lane
+LATE_LANE = $(LATE_WORK)/results/ihp-sg13g2/corr_lane
+LATE_START = $(LATE_LANE)/start
+LATE_RESULTS = $(LATE_LANE)/late
+LATE_CONE = $(LATE_WORK)/late_cone.v
+LATE_MAPPED = $(LATE_WORK)/late_cone_mapped.v
+LATE_EDITS = $(LATE_WORK)/late_edits.tcl
+LATE_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LATE_FINISH_LOG = $(LATE_WORK)/logs/ihp-sg13g2/corr_lane/late/6_finish_gds.log
+late = $(call orfs,corr_lane,$(LATE_WORK),FLOW_VARIANT=late $(1))
+
+.PHONY: eco-lane-start eco-lane-layout
+
+LATE_START_FILES = $(addprefix $(LATE_START)/6_final,.odb .sdc .v .spef)
+eco-lane-start: $(LATE_START_FILES)
+
+$(LATE_START_FILES) &: $(addprefix $(LANE_START)/6_final,.odb .sdc .v .spef)
+	mkdir -p $(LATE_START)
+	cp $^ $(LATE_START)/
+
+LATE_CONES = python3 $(PROJECT_ROOT)/flow/corr_lane/late_change_cones.py
+
+$(LATE_CONE): $(LATE_LANE)/base/1_2_yosys.v $(LATE_START)/6_final.v $(PROJECT_ROOT)/flow/corr_lane/late_change_cones.py
+	$(LATE_CONES) cone $< $(LATE_START)/6_final.v $@
+
+# The synthesis maps for area, and its cones run 43 gates deep from the history word to the
+# smoothed word, which missed the period by 1.3 ns once placed. ABC maps them again for
+# delay (24 gates) ahead of the edit.
+$(LATE_MAPPED): $(LATE_CONE)
+	yosys -q -l $(LATE_WORK)/late_cone.log -p "read_liberty -ignore_miss_func $(LATE_LIB); read_verilog $<; \
+	  hierarchy -top late_cone; flatten; opt -purge; abc -D 3000 -liberty $(LATE_LIB); opt_clean -purge; \
+	  stat -liberty $(LATE_LIB); write_verilog -noattr $@"
+	cp $<.ports $@.ports
+
+$(LATE_EDITS): $(LATE_MAPPED)
+	$(LATE_CONES) edits $(LATE_LANE)/base/1_2_yosys.v $(LATE_START)/6_final.v $< $@
+
+$(LATE_RESULTS)/6_1_fill.odb: $(LATE_EDITS) $(PROJECT_ROOT)/flow/corr_lane/late_change.tcl
+	$(call orfs_script,corr_lane,$(LATE_WORK),$(PROJECT_ROOT)/flow/corr_lane/late_change.tcl,5_4_late,\
+	  FLOW_VARIANT=late ECO_SOURCE=$(LATE_START) LATE_EDITS=$(LATE_EDITS))
+
+$(LATE_RESULTS)/6_final.odb $(LATE_RESULTS)/6_final.gds &: $(LATE_RESULTS)/6_1_fill.odb
+	QT_QPA_PLATFORM=offscreen $(call late,do-6_final.sdc do-6_report do-gds)
+
+$(LATE_RESULTS)/6_final_filled.gds: $(LATE_RESULTS)/6_final.gds $(FINISH_SCRIPT)
+	mkdir -p $(dir $(LATE_FINISH_LOG))
+	$(call finish_gds,$<,$(LATE_RESULTS)/6_final_filling.gds,$(LANE_FINISH_SETTINGS)) \
+	  > $(LATE_FINISH_LOG) 2>&1 || { tail -n 20 $(LATE_FINISH_LOG); exit 1; }
+	mv $(LATE_RESULTS)/6_final_filling.gds $@
+
+eco-lane-layout: $(LATE_RESULTS)/6_final.odb $(LATE_RESULTS)/6_final_filled.gds
