@@ -84,14 +84,14 @@ $(LATE_START_FILES) &: $(addprefix $(LANE_START)/6_final,.odb .sdc .v .spef)
 LATE_CONES = python3 $(PROJECT_ROOT)/flow/corr_lane/late_change_cones.py
 
 $(LATE_CONE): $(LATE_LANE)/base/1_2_yosys.v $(LATE_START)/6_final.v $(PROJECT_ROOT)/flow/corr_lane/late_change_cones.py
-	$(LATE_CONES) cone $< $(LATE_START)/6_final.v $@
+	$(LATE_CONES) cone $< $(LATE_START)/6_final.v $(LATE_LIB) $@
 
 # The synthesis maps for area, and its cones run 43 gates deep from the history word to the
 # smoothed word, which missed the period by 1.3 ns once placed. ABC maps them again for
 # delay (24 gates) ahead of the edit.
 $(LATE_MAPPED): $(LATE_CONE)
 	yosys -q -l $(LATE_WORK)/late_cone.log -p "read_liberty -ignore_miss_func $(LATE_LIB); read_verilog $<; \
-	  hierarchy -top late_cone; flatten; opt -purge; abc -D 3000 -liberty $(LATE_LIB); opt_clean -purge; \
+	  hierarchy -top late_cone; flatten; techmap; opt -purge; abc -D 3000 -liberty $(LATE_LIB); opt_clean -purge; \
 	  stat -liberty $(LATE_LIB); write_verilog -noattr $@"
 	cp $<.ports $@.ports
 

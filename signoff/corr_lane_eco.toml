@@ -2,14 +2,45 @@ include = "signoff/corr_lane.limits.toml"
 name = "corr_lane-eco"
 design = "designs/$design.json"
 
-# the late change on a copy of the frozen sources, made by make eco-rtl
+# the late change on a copy of the frozen sources, made by make eco-rtl, and its layout ECO
+# on the signed-off lane (make eco-lane-layout)
 [vars]
 design = "corr_lane_eco"
+late = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/late"
 
-# the patched lane as the flow synthesizes it (make eco-synth); the layout ECO adds its
-# database and GDS
+# the patched lane as the flow synthesizes it (make eco-synth), against which the ECO's
+# netlist is proved
 [files]
 synth = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/base/1_2_yosys.v"
+odb = "$late/6_final.odb"
+gds = "$late/6_final_filled.gds"
+
+[frozen]
+start = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = []
+reason = "none"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corr_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corr_lane.sdc"]
+
+# The top's registers sit at the spine, so each side of a lane-to-top hop gets about a third
+# of the 7.299 ns period.
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 5
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

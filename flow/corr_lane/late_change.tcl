@@ -8,7 +8,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 
@@ -22,16 +21,24 @@ proc late_slacks {label} {
     $label $setup $tns $hold_slow $hold_fast]
 }
 
+proc late_smooth_paths {} {
+  report_checks -path_delay max -group_path_count 1 -format end -fields {slew cap} \
+    -to [get_pins -quiet {u_shape.word_smooth*/D}]
+  report_checks -path_delay max -fields {slew cap} -digits 3 \
+    -to [get_pins -quiet {u_shape.word_smooth*/D}]
+}
+
 # signed-off timing
 define_process_corner -ext_model_index 0 X
-read_spef $::env(ECO_SOURCE)/6_final.spef
+if {[file exists $::env(ECO_SOURCE)/6_final.spef]} {
+  read_spef $::env(ECO_SOURCE)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 late_slacks before
-report_checks -path_delay max -group_path_count 1 -format end -fields {slew cap} \
-  -through [get_pins u_shape.word_smooth*/D]
+late_smooth_paths
 
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # spare group
 # Spares are taken in the order that place.tcl made them. Each one that is used leaves its
@@ -53,6 +60,8 @@ foreach master [array names late_spares] {
 
 set late_new {}
 set late_used {}
+set late_moved {}
+set late_ours [dict create]
 set late_touched [dict create]
 array set late_inst {}
 array set late_reset_loads {}
@@ -88,6 +97,7 @@ proc late_take_spare {inst} {
     }
   }
   lappend ::late_used $inst
+  dict set ::late_ours $inst 1
 }
 
 # The net of the nearest register that resets with rst_n, with at most eight loads in all.
@@ -160,9 +170,28 @@ proc late_connect {name pin reference} {
   late_touch $net
 }
 
-# a copied cell, on a spare of its kind while the group has one
-proc late_cell {name master} {
-  if {[info exists ::late_spares($master)] && [llength $::late_spares($master)] > 0} {
+# every load of a net of the lane, taken over by a net of the new logic
+proc late_move {name pin reference} {
+  set driver [[late_find $name] findITerm $pin]
+  set old [$driver getNet]
+  set net [late_net $reference [late_find $name]]
+  if {[llength [$old getBTerms]] > 0} {
+    error "late change: [$old getName] drives a port"
+  }
+  foreach iterm [$old getITerms] {
+    if {$iterm ne $driver && ![dict exists $::late_ours [$iterm getInst]]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  late_touch $old
+  late_touch $net
+  lappend ::late_moved [[$driver getInst] getName]
+}
+
+# a copied cell, on a spare of its kind while the group has one and the cell may take it
+proc late_cell {name master source} {
+  if {$source eq "spare" && [info exists ::late_spares($master)] && [llength $::late_spares($master)] > 0} {
     set inst [lindex $::late_spares($master) 0]
     set ::late_spares($master) [lrange $::late_spares($master) 1 end]
     late_take_spare $inst
@@ -172,6 +201,7 @@ proc late_cell {name master} {
       error "late change: cannot create $name"
     }
     lappend ::late_new $inst
+    dict set ::late_ours $inst 1
   }
   set ::late_inst($name) $inst
 }
@@ -187,9 +217,6 @@ proc late_shape_clock {inst} {
       continue
     }
     set net [[$sink findITerm CLK] getNet]
-    if {![string match *u_shape.gclk* [$net getName]]} {
-      continue
-    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [[$iterm getInst] getBBox]
@@ -200,6 +227,9 @@ proc late_shape_clock {inst} {
         }
       }
     }
+  }
+  if {$best eq ""} {
+    error "late change: no leaf of the shape unit's clock"
   }
   return $best
 }
@@ -226,7 +256,7 @@ proc late_flop {spare register qnet clock} {
 # a tie cell of its own for a register without reset, as synthesis gives one
 proc late_tie_high {name pin} {
   set inst [late_find $name]
-  set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tiehi] ${name}_high]
+  set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tiehi] ${name}_tie_high]
   set net [odb::dbNet_create $::block ${name}_high]
   [$tie findITerm L_HI] connect $net
   set iterm [$inst findITerm $pin]
@@ -242,6 +272,84 @@ if {[catch {source $::env(LATE_EDITS)} message]} {
   puts $::errorInfo
   error $message
 }
+
+# logic left without load
+# The lane's cells whose every output lost its loads to the new logic are removed, and so
+# is whatever then drives nothing else. Antenna diodes on their nets go with them.
+proc late_is_diode {inst} {
+  return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
+proc late_loaded {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && ![late_is_diode [$load getInst]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set late_removed {}
+set front $late_moved
+# The front holds names, since a cell can be queued twice and removed in between.
+while {[llength $front] > 0} {
+  set inst [$block findInst [late_escaped [lindex $front 0]]]
+  set front [lrange $front 1 end]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch] || [late_loaded $inst]} {
+    continue
+  }
+  set dead_nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend dead_nets $net
+    } else {
+      late_touch $net
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [$other getInst] ne $inst} {
+          lappend front [[$other getInst] getName]
+        }
+      }
+    }
+  }
+  foreach net $dead_nets {
+    foreach load [$net getITerms] {
+      set diode [$load getInst]
+      if {[late_is_diode $diode]} {
+        lappend late_removed [$diode getName]
+        odb::dbInst_destroy $diode
+      }
+    }
+  }
+  lappend late_removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net $dead_nets {
+    dict unset late_touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+set removed_file [open $::env(RESULTS_DIR)/late_removed.txt w]
+puts $removed_file [join [lsort $late_removed] \n]
+close $removed_file
 
 # tie nets of used spares
 set ties_freed 0
@@ -275,15 +383,49 @@ foreach inst $late_used {
   dict incr used_report [[$inst getMaster] getName]
 }
 puts "late change: [llength $late_new] cells added, [llength $late_used] spares used ($used_report),\
-  $ties_freed tie cells freed, [dict size $late_touched] nets touched"
+  [llength $late_removed] cells removed, $ties_freed tie cells freed, [dict size $late_touched] nets touched"
 
 # placement of the new cells
-# The global placer spreads the new cells among their own pins with every other cell locked,
-# so that only new cells move, and the legalizer then puts them on free sites. Every locked
-# cell is placed again afterwards.
+# Each new cell starts at the centre of the pins that it joins, a few rounds over, so that
+# the cells of the new logic pull together. Every other cell is locked while the legalizer
+# puts them on free sites, and placed again afterwards.
+set dbu [$block getDbUnitsPerMicron]
+set late_new_set [dict create]
+set start [[lindex $late_used 0] getBBox]
+foreach inst $late_new {
+  dict set late_new_set $inst 1
+  $inst setLocation [$start xMin] [$start yMin]
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $late_new {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {$owner eq $inst} {
+          continue
+        }
+        set box [$owner getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $late_new $inst] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $late_new_set $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -291,37 +433,72 @@ foreach inst [$block getInsts] {
 foreach inst $late_new {
   $inst setPlacementStatus PLACED
 }
-global_placement -density 0.9 -pad_left 0 -pad_right 0
+if {[info exists ::env(LATE_GPL)]} {
+  global_placement -density 0.9 -pad_left 0 -pad_right 0
+}
 detailed_placement
 estimate_parasitics -placement
 late_slacks placed
 
-# Only the new cells are free for sizing, and the repair only sizes, so that no other cell
-# or net changes.
+# timing repair
+# The new logic runs a subtractor, the shift mux and an adder in series, and its cells
+# land wherever the legalizer finds room, so the repair may size and buffer along the whole
+# path, the lane's cells included. Resized cells of the lane are unlocked, so that the
+# legalizer can move them off their neighbours. These are the moved cells of the ECO.
+set masters [dict create]
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $late_new $inst] < 0} {
-    $inst setDoNotTouch 1
-  }
-}
-repair_timing -setup -sequence "sizeup" -setup_margin 0.1 -repair_tns 100 -verbose
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $late_new $inst] < 0} {
-    $inst setDoNotTouch 0
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set ::env(CAP_MARGIN) 20
+set ::env(SLEW_MARGIN) 20
+repair_design_helper
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    if {![dict exists $late_new_set $inst]} {
+      dict set late_new_set $inst 1
+      lappend late_new $inst
+    }
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+}
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach name $resized {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+puts "late change: [llength $late_new] cells added in all, [llength $resized] cells of the lane resized"
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
 estimate_parasitics -placement
 late_slacks sized
+late_smooth_paths
 
-# wires of every net whose pins changed
+if {[info exists ::env(LATE_PLACE_ONLY)]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_late_placed.odb
+  exit
+}
+
+# Every signal wire is routed again, as in the lane's ECO stage: the router reads its own
+# wires to ports and SRAM pins back as non-orthogonal (DRT-1010), and the database carries
+# no guides for an incremental global route.
 set destroyed 0
-dict for {name flag} $late_touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
@@ -330,9 +507,10 @@ dict for {name flag} $late_touched {
     incr destroyed
   }
 }
-puts "late change: $destroyed wires destroyed"
+puts "late change: $destroyed signal nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_late.rpt
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_late.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_late_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_late.log \
   -droute_end_iter 64 -verbose 1
 
@@ -354,8 +532,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
 late_slacks after
-report_checks -path_delay max -group_path_count 1 -format end -fields {slew cap} \
-  -through [get_pins u_shape.word_smooth*/D]
+late_smooth_paths
 
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

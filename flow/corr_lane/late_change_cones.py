@@ -2,13 +2,15 @@
 """Writes the Tcl edit list of the lane's layout ECO from two gate netlists.
 
 The patched lane's synthesis gives the fan-in cones of the registers that the late change
-alters or adds. Each cone is copied cell for cell into the signed-off lane, its leaves
-joined to the registers of the same name there. The list is generated for each run and
-is not committed.
+alters or adds. A net of those cones that has the function of a net of the signed-off
+lane is taken from the lane as it stands, and the rest of each cone is copied cell for cell
+into it. The list is generated for each run and is not committed.
 
-usage: late_change_cones.py PATCHED_SYNTH.v FROZEN_FINAL.v OUTPUT.tcl
+usage: late_change_cones.py cone PATCHED_SYNTH.v FROZEN_FINAL.v LIBERTY CONE.v
+       late_change_cones.py edits PATCHED_SYNTH.v FROZEN_FINAL.v CONE_MAPPED.v EDITS.tcl
 """
 
+import random
 import re
 import sys
 from collections import defaultdict
@@ -18,6 +20,12 @@ OUTPUTS = {"Q", "Q_N", "Y", "X", "L_HI", "L_LO", "GCLK"}
 # registers whose next state the change alters, and those that it adds
 CHANGED = [r"u_shape\.word_smooth\[\d+\]\$"]
 ADDED = [r"weight\[\d+\]\$", r"work_weight\[\d+\]\$", r"u_shape\.weight\[\d+\]\$"]
+
+# Random simulation finds the nets of equal function. A net that is nearly constant over
+# the patterns can agree with a different function by chance, so it is never taken.
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+RARE = 64
 
 
 
@@ -54,15 +62,177 @@ def tcl_name(text):
     return "{" + text + "}"
 
 
+def load_functions(path):
+    """output functions of the combinational cells, as Python expressions"""
+    functions = {}
+    cell = pin = None
+    for line in open(path):
+        match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            cell, pin = match.group(1), None
+            continue
+        match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r"\s*function\s*:\s*\"(.*)\"", line)
+        if match and cell and pin:
+            text = match.group(1)
+            if re.search(r"\bI?QN?\b|int_", text):
+                continue
+            expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b0\b", "0", re.sub(r"\b1\b", "MASK", expression))
+            functions[(cell, pin)] = expression
+    return functions
+
+
+def leaf_value(key):
+    """random patterns of one leaf, in chunks of differing kind
+
+    The first half of the patterns are independent bits, plain or biased. In the second
+    half every bus is a small signed number, its low bits random and the rest a copy of its
+    sign, so that carries run the whole length of the update's adders. A sign and a length
+    are drawn for each pattern, shared by every bus or drawn for each one.
+    """
+    generator = random.Random(repr(key))
+    chunk = PATTERNS // 8
+    name, _ = key
+    match = re.match(r"(.*?)\[(\d+)\]", name)
+    bus, bit = (match.group(1), int(match.group(2))) if match else (name, 0)
+    value = 0
+    for k in range(8):
+        bits = generator.getrandbits(chunk)
+        if k in (2, 3):
+            other = generator.getrandbits(chunk)
+            bits = bits & other if k == 2 else bits | other
+        elif k >= 4:
+            sign_scope = "all" if k in (4, 6) else bus
+            length_scope = "all" if k in (4, 7) else bus
+            sign = random.Random(f"sign {k} {sign_scope}").getrandbits(chunk)
+            lengths = random.Random(f"length {k} {length_scope}")
+            low = 0
+            for pattern in range(chunk):
+                if bit < lengths.randrange(18):
+                    low |= 1 << pattern
+            bits = (bits & low) | (sign & ~low & ((1 << chunk) - 1))
+        value |= bits << (k * chunk)
+    return value
+
+
+class Netlist:
+    """a gate netlist with its driver map, simulated on random patterns"""
+
+    def __init__(self, path, functions):
+        self.cells, self.drivers = load(path)
+        self.functions = functions
+        self.compiled = {key: compile(text, str(key), "eval") for key, text in functions.items()}
+        self.outputs = load_outputs(path)
+        self.loads = defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if pin not in OUTPUTS:
+                    self.loads[net].append((name, pin))
+        self.order = []
+        self.values = self.simulate({})
+
+    def is_logic(self, net):
+        if net not in self.drivers:
+            return False
+        name, pin = self.drivers[net]
+        return (self.cells[name][0], pin) in self.functions
+
+    def leaf_key(self, net):
+        if net not in self.drivers:
+            return ("port", net)
+        return self.drivers[net]
+
+    def inputs(self, net):
+        name, _ = self.drivers[net]
+        return [source for pin, source in self.cells[name][1].items() if pin not in OUTPUTS]
+
+    def evaluate(self, net, values):
+        name, pin = self.drivers[net]
+        scope = {other: values[source] for other, source in self.cells[name][1].items() if other not in OUTPUTS}
+        scope["MASK"] = MASK
+        return eval(self.compiled[(self.cells[name][0], pin)], {}, scope) & MASK
+
+    def simulate(self, overrides):
+        """every net from its leaves, which overrides can set by leaf key; the first run
+        records the order of evaluation"""
+        values = {}
+        record = not self.order
+        open_nets = set()
+        nets = set(self.drivers)
+        for _, pins in self.cells.values():
+            nets.update(pins.values())
+        for start in sorted(nets):
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in values:
+                    stack.pop()
+                    continue
+                if not self.is_logic(net):
+                    key = self.leaf_key(net)
+                    values[net] = overrides[key] if key in overrides else leaf_value(key)
+                    stack.pop()
+                    continue
+                if net not in open_nets:
+                    open_nets.add(net)
+                    for source in self.inputs(net):
+                        if source in open_nets and source not in values:
+                            # a loop through logic is cut where it closes
+                            values[source] = leaf_value(("loop", source))
+                        elif source not in values:
+                            stack.append(source)
+                    continue
+                values[net] = self.evaluate(net, values)
+                if record:
+                    self.order.append(net)
+                open_nets.discard(net)
+                stack.pop()
+        return values
+
+    def resimulate(self, changed):
+        """values with some nets forced, and the logic after them evaluated again"""
+        values = dict(self.values)
+        values.update(changed)
+        dirty = set(changed)
+        for net in self.order:
+            if net in changed:
+                continue
+            if any(source in dirty for source in self.inputs(net)):
+                value = self.evaluate(net, values)
+                if value != values[net]:
+                    values[net] = value
+                    dirty.add(net)
+        return values
+
+
+def load_outputs(path):
+    nets = []
+    for match in re.finditer(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", open(path).read(), re.M):
+        high, low, name = match.groups()
+        if high is None:
+            nets.append(name.lstrip("\\"))
+        else:
+            nets += [f"{name.lstrip(chr(92))}[{k}]" for k in range(int(low), int(high) + 1)]
+    return nets
+
+
 def main():
     mode = sys.argv[1]
-    if mode == "cone":
-        synth_path, final_path, out_path = sys.argv[2:5]
-        mapped_path = None
+    synth_path, final_path = sys.argv[2:4]
+    if mode == "edits":
+        mapped_path, out_path = sys.argv[4:6]
+        synth, synth_drivers = load(synth_path)
+        final, _ = load(final_path)
     else:
-        synth_path, final_path, mapped_path, out_path = sys.argv[2:6]
-    synth, synth_drivers = load(synth_path)
-    final, _ = load(final_path)
+        liberty_path, out_path = sys.argv[4:6]
+        functions = load_functions(liberty_path)
+        patched = Netlist(synth_path, functions)
+        frozen = Netlist(final_path, functions)
+        synth, synth_drivers, final = patched.cells, patched.drivers, frozen.cells
 
     changed = sorted(k for k, (m, _) in synth.items() if "df" in m and any(re.match(p, k) for p in CHANGED))
     added = sorted(k for k, (m, _) in synth.items() if "df" in m and any(re.match(p, k) for p in ADDED))
@@ -80,96 +250,188 @@ def main():
         sys.exit("not enough spare flops")
     flop_of = dict(zip(added, spare_flops))
 
-    # cones, from each register input back to registers, macros, ports and ties
+    if mode == "edits":
+        write_edits(synth, synth_drivers, final, load_mapped(mapped_path), added, flop_of, out_path, synth_path)
+    else:
+        write_cone(patched, frozen, changed, added, flop_of, out_path)
+
+
+def write_cone(patched, frozen, changed, added, flop_of, out_path):
+    synth, synth_drivers = patched.cells, patched.drivers
+
+    # the patched lane with every new register at 0, which is the frozen lane's function
+    zero = {}
+    for name in added:
+        for pin in ("Q", "Q_N"):
+            if pin in synth[name][1]:
+                zero[(name, pin)] = 0 if pin == "Q" else MASK
+    plain = patched.simulate(zero)
+    weighted = {net for net in patched.values if patched.values[net] != plain[net]}
+
+    # nets of the signed-off lane by function, logic outputs only and never a tie or spare
+    by_value = {}
+    for net, (name, pin) in frozen.drivers.items():
+        master = frozen.cells[name][0]
+        if not frozen.is_logic(net) or name.startswith("spare_") or "tie" in master:
+            continue
+        value = frozen.values[net]
+        ones = bin(value).count("1")
+        if ones < RARE or ones > PATTERNS - RARE:
+            continue
+        # logic ahead of buffers, then the lightest load
+        rank = ("buf" in master, len(frozen.loads[net]), net)
+        if value not in by_value or rank < by_value[value][0]:
+            by_value[value] = (rank, net)
+
+    def counterpart(value):
+        """the lane's net of this function, or of its inverse, as (net, inverted)"""
+        for inverted, wanted in ((False, value), (True, ~value & MASK)):
+            if wanted in by_value:
+                return by_value[wanted][1], inverted
+        return None
+
+    # The change reaches the smoothed word through nets that exist in both lanes. Every net
+    # of the patched cones that the weight alters, and whose function at weight 0 the lane
+    # already has, is a place where the new logic could take over the lane's loads. Those
+    # furthest from the weight are dropped first, as long as the lane's own logic then
+    # still gives every register, macro and port its patched function.
+    cone = set()
+    stack = [synth[name][1]["D"] for name in changed]
+    while stack:
+        net = stack.pop()
+        if net in cone or not patched.is_logic(net):
+            continue
+        cone.add(net)
+        stack += patched.inputs(net)
+    candidates = {}
+    for net in sorted(cone & weighted):
+        found = counterpart(plain[net])
+        if found and found[0] not in candidates:
+            candidates[found[0]] = (net, found[1])
+
+    observed = set(frozen.outputs)
+    for name, (master, pins) in frozen.cells.items():
+        if not any((master, pin) in frozen.functions for pin in pins):
+            observed.update(net for pin, net in pins.items() if pin not in OUTPUTS)
+    expected = {net: frozen.values[net] for net in observed}
+    for name in changed:
+        expected[frozen.cells[name][1]["D"]] = patched.values[synth[name][1]["D"]]
+
+    def valid(chosen):
+        forced = {}
+        for lane_net in chosen:
+            net, inverted = candidates[lane_net]
+            forced[lane_net] = ~patched.values[net] & MASK if inverted else patched.values[net]
+        values = frozen.resimulate(forced)
+        return all(values[net] == value for net, value in expected.items())
+
+    def depth(net):
+        seen, stack = set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or current not in weighted or not patched.is_logic(current):
+                continue
+            seen.add(current)
+            stack += patched.inputs(current)
+        return len(seen)
+
+    chosen = set(candidates)
+    if not valid(chosen):
+        sys.exit("the lane's logic does not give the patched function even with every candidate net replaced")
+    for lane_net in sorted(candidates, key=lambda k: (-depth(candidates[k][0]), k)):
+        if valid(chosen - {lane_net}):
+            chosen.discard(lane_net)
+
+    # cones of the chosen nets and of the new registers, back to registers and lane nets
     copied = []
     seen = set()
-    leaves = set()
+    leaves = {}
+    ports = []
 
     def walk(net):
         stack = [net]
         while stack:
             net = stack.pop()
-            if net in seen or net not in synth_drivers:
-                if net not in synth_drivers:
-                    leaves.add(("port", net))
+            if net in seen:
                 continue
             seen.add(net)
-            name, pin = synth_drivers[net]
-            master, pins = synth[name]
-            if is_register(master):
-                leaves.add((name, pin))
+            if net not in synth_drivers:
+                ports.append(net)
                 continue
-            if name not in copied:
-                copied.append(name)
-            for other, source in pins.items():
-                if other not in OUTPUTS:
-                    stack.append(source)
+            name, pin = synth_drivers[net]
+            if not patched.is_logic(net):
+                source = flop_of.get(name, name)
+                if source not in frozen.cells:
+                    sys.exit(f"cone leaf {name} is not in the frozen lane")
+                leaves[net] = (source, pin, False)
+                continue
+            if net not in weighted:
+                found = counterpart(patched.values[net])
+                if found:
+                    lane_name, lane_pin = frozen.drivers[found[0]]
+                    leaves[net] = (lane_name, lane_pin, found[1])
+                    continue
+            copied.append(name)
+            stack += patched.inputs(net)
 
-    for name in changed:
-        walk(synth[name][1]["D"])
+    outputs = []
+    for lane_net in sorted(chosen):
+        net, inverted = candidates[lane_net]
+        walk(net)
+        lane_name, lane_pin = frozen.drivers[lane_net]
+        outputs.append((net, inverted, f"move {tcl_name(lane_name)} {lane_pin}"))
     for name in added:
-        walk(synth[name][1]["D"])
-
-    ports = sorted(net for kind, net in leaves if kind == "port")
+        net = synth[name][1]["D"]
+        walk(net)
+        outputs.append((net, False, f"register {tcl_name(name)} D"))
     if ports:
-        sys.exit(f"cone leaves at ports, which the edit does not join: {ports}")
+        sys.exit(f"cone leaves at ports, which the edit does not join: {sorted(ports)}")
 
-    def reference(net):
-        """the lane's net for a cone leaf of the synthesis"""
-        name, pin = synth_drivers[net]
-        if name in flop_of:
-            return f"pin {tcl_name(flop_of[name])} {pin}"
-        if name not in final:
-            sys.exit(f"cone leaf {name} is not in the frozen lane")
-        return f"pin {tcl_name(name)} {pin}"
-
-    leaf_nets = sorted({synth[name][1][pin] for name, pin in leaves})
-    targets = [(name, "D") for name in changed + added]
-
-    if mode == "cone":
-        write_cone(synth, copied, leaf_nets, targets, reference, out_path)
-        return
-
-    mapped = load_mapped(mapped_path)
-    write_edits(synth, final, mapped, added, flop_of, out_path, synth_path)
+    write_module(synth, copied, leaves, outputs, out_path)
+    reused = sum(1 for leaf in leaves.values() if frozen.is_logic(frozen.cells[leaf[0]][1].get(leaf[1], "")))
+    print(f"late_change_cones: {len(chosen)} nets of the lane taken over by new logic, "
+          f"{len(copied)} cells copied, {len(leaves)} leaves, {reused} of them nets of the lane's logic")
 
 
 def verilog_name(net):
     return "\\" + net + " " if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", net) else net
 
 
-def write_cone(synth, copied, leaf_nets, targets, reference, out_path):
-    """the cones as one module, leaves as inputs and register inputs as outputs"""
-    inputs = {net: f"leaf_{k}" for k, net in enumerate(leaf_nets)}
-    outputs = {f"next_{k}": synth[name][1][pin] for k, (name, pin) in enumerate(targets)}
-    lines = ["module late_cone (" + ", ".join(list(inputs.values()) + list(outputs)) + ");"]
+def write_module(synth, copied, leaves, outputs, out_path):
+    """the cones as one module, leaves as inputs and the nets to join as outputs"""
+    inputs = {}
+    for net, (name, pin, inverted) in sorted(leaves.items()):
+        inputs.setdefault((name, pin), f"leaf_{len(inputs)}")
+    names = [f"next_{k}" for k in range(len(outputs))]
+    lines = ["module late_cone (" + ", ".join(list(inputs.values()) + names) + ");"]
     lines += [f"  input {port};" for port in inputs.values()]
-    lines += [f"  output {port};" for port in outputs]
+    lines += [f"  output {port};" for port in names]
 
     def local(net):
-        return inputs.get(net) or verilog_name("n" + net)
+        return verilog_name("n" + net)
 
-    nets = set()
+    nets = set(leaves)
     for name in copied:
-        nets.update(net for net in synth[name][1].values() if net not in inputs)
-    lines += [f"  wire {verilog_name('n' + net)};" for net in sorted(nets)]
+        nets.update(synth[name][1].values())
+    lines += [f"  wire {local(net)};" for net in sorted(nets)]
+    for net, (name, pin, inverted) in sorted(leaves.items()):
+        lines.append(f"  assign {local(net)} = {'~' if inverted else ''}{inputs[(name, pin)]};")
     for name in copied:
         master, pins = synth[name]
         connections = ", ".join(f".{pin}({local(net)})" for pin, net in sorted(pins.items()))
         lines.append(f"  {master} {verilog_name('c' + name)} ({connections});")
-    for port, net in outputs.items():
-        lines.append(f"  assign {port} = {local(net)};")
+    for port, (net, inverted, _) in zip(names, outputs):
+        lines.append(f"  assign {port} = {'~' if inverted else ''}{local(net)};")
     lines.append("endmodule")
     with open(out_path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
     # the meaning of each port, for the edit list
     with open(out_path + ".ports", "w") as out:
-        for net, port in inputs.items():
-            out.write(f"{port} {reference(net)}\n")
-        for k, (name, pin) in enumerate(targets):
-            out.write(f"next_{k} {tcl_name(name)} {pin}\n")
-    print(f"late_change_cones: {len(copied)} cells in the cones of {len(targets)} registers, {len(inputs)} leaves")
+        for (name, pin), port in inputs.items():
+            out.write(f"{port} pin {tcl_name(name)} {pin}\n")
+        for port, (_, _, target) in zip(names, outputs):
+            out.write(f"{port} {target}\n")
 
 
 def load_mapped(path):
@@ -192,7 +454,7 @@ def load_mapped(path):
     return cells, aliases, ports
 
 
-def write_edits(synth, final, mapped, added, flop_of, out_path, synth_path):
+def write_edits(synth, synth_drivers, final, mapped, added, flop_of, out_path, synth_path):
     cells, aliases, ports = mapped
 
     def resolve(net):
@@ -208,7 +470,7 @@ def write_edits(synth, final, mapped, added, flop_of, out_path, synth_path):
             sys.exit(f"constant {net} in the remapped cone")
         if net.startswith("leaf_"):
             return ports[net]
-        return f"net {tcl_name('late_' + re.sub(r'[^A-Za-z0-9_]', '_', net).strip('_'))}"
+        return f"net {tcl_name('late_net_' + re.sub(r'[^A-Za-z0-9_]', '_', net).strip('_'))}"
 
     # Registers that reset with rst_n in both netlists. The ECO takes the reset net of the
     # nearest one, since the port reaches the flops only through its buffer tree.
@@ -221,26 +483,46 @@ def write_edits(synth, final, mapped, added, flop_of, out_path, synth_path):
         clock = "core" if pins["CLK"] == "core_clk" else "shape"
         lines.append(f"late_flop {tcl_name(flop_of[name])} {tcl_name(name)} {tcl_name(pins['Q'])} {clock}")
 
+    # Cells ahead of the lane's smoothed word are timed against the whole update, so they
+    # take a spare only where it is a shift mux. Those of the new registers' inputs may take
+    # any spare.
+    driver_of = {}
+    for k, (master, pins) in enumerate(cells):
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                driver_of[resolve(net)] = k
+    critical = set()
+    stack = [resolve(port) for port, target in ports.items() if port.startswith("next_") and target.startswith("move")]
+    while stack:
+        net = stack.pop()
+        k = driver_of.get(net)
+        if k is None or k in critical:
+            continue
+        critical.add(k)
+        stack += [resolve(net) for pin, net in cells[k][1].items() if pin not in OUTPUTS]
+
     counts = defaultdict(int)
     for k, (master, pins) in enumerate(cells):
         counts[master] += 1
         cell = f"late_{k}"
-        lines.append(f"late_cell {cell} {master}")
+        spare = "spare" if k not in critical or "mux4" in master else "new"
+        lines.append(f"late_cell {cell} {master} {spare}")
         for pin, net in sorted(pins.items()):
             lines.append(f"late_connect {cell} {pin} {{{reference(net)}}}")
 
-    # register inputs, and the resets of the new registers
-    for port, target in sorted(ports.items()):
+    # the lane's nets that the new logic takes over, then the new registers' inputs
+    for port, target in sorted(ports.items(), key=lambda item: item[0]):
         if port.startswith("next_"):
-            name, pin = target.rsplit(" ", 1)
-            name = name.strip("{}")
-            flop = tcl_name(flop_of.get(name, name))
-            lines.append(f"late_connect {flop} {pin} {{{reference(port)}}}")
+            kind, name, pin = target.split(" ")
+            if kind == "move":
+                lines.append(f"late_move {name} {pin} {{{reference(port)}}}")
+            else:
+                lines.append(f"late_connect {tcl_name(flop_of[name.strip('{}')])} {pin} {{{reference(port)}}}")
     for name in added:
         reset = synth[name][1]["RESET_B"]
         if reset == "rst_n":
             lines.append(f"late_connect {tcl_name(flop_of[name])} RESET_B reset")
-        elif synth[synth_drivers_of(synth, reset)][0] == "sg13g2_tiehi":
+        elif synth[synth_drivers[reset][0]][0] == "sg13g2_tiehi":
             lines.append(f"late_tie_high {tcl_name(flop_of[name])} RESET_B")
         else:
             sys.exit(f"{name}: reset from {reset}, which the edit does not join")
@@ -251,14 +533,6 @@ def write_edits(synth, final, mapped, added, flop_of, out_path, synth_path):
     print(f"late_change_cones: {len(cells)} cells in the remapped cones")
     for master, count in sorted(counts.items()):
         print(f"  {master} {count}")
-
-
-def synth_drivers_of(synth, net):
-    for name, (master, pins) in synth.items():
-        for pin, value in pins.items():
-            if value == net and pin in OUTPUTS:
-                return name
-    sys.exit(f"no driver of {net}")
 
 
 if __name__ == "__main__":
