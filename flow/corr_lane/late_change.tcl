@@ -22,6 +22,9 @@ proc late_slacks {label} {
 }
 
 proc late_smooth_paths {} {
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_checks -path_delay max -fields {slew cap} -digits 3
   report_checks -path_delay max -group_path_count 1 -format end -fields {slew cap} \
     -to [get_pins -quiet {u_shape.word_smooth*/D}]
   report_checks -path_delay max -fields {slew cap} -digits 3 \

@@ -483,29 +483,15 @@ def write_edits(synth, synth_drivers, final, mapped, added, flop_of, out_path, s
         clock = "core" if pins["CLK"] == "core_clk" else "shape"
         lines.append(f"late_flop {tcl_name(flop_of[name])} {tcl_name(name)} {tcl_name(pins['Q'])} {clock}")
 
-    # Cells ahead of the lane's smoothed word are timed against the whole update, so they
-    # take a spare only where it is a shift mux. Those of the new registers' inputs may take
-    # any spare.
-    driver_of = {}
-    for k, (master, pins) in enumerate(cells):
-        for pin, net in pins.items():
-            if pin in OUTPUTS:
-                driver_of[resolve(net)] = k
-    critical = set()
-    stack = [resolve(port) for port, target in ports.items() if port.startswith("next_") and target.startswith("move")]
-    while stack:
-        net = stack.pop()
-        k = driver_of.get(net)
-        if k is None or k in critical:
-            continue
-        critical.add(k)
-        stack += [resolve(net) for pin, net in cells[k][1].items() if pin not in OUTPUTS]
+    # A spare is taken only for a mux. The group lies beside the shape unit, and the write
+    # decode of the weights starts at the configuration registers, where spare gates put
+    # 0.1 pF wires on the decode (-0.07 ns on the weight registers, current run's placement).
 
     counts = defaultdict(int)
     for k, (master, pins) in enumerate(cells):
         counts[master] += 1
         cell = f"late_{k}"
-        spare = "spare" if k not in critical or "mux4" in master else "new"
+        spare = "spare" if "mux" in master else "new"
         lines.append(f"late_cell {cell} {master} {spare}")
         for pin, net in sorted(pins.items()):
             lines.append(f"late_connect {cell} {pin} {{{reference(net)}}}")
