@@ -41,6 +41,19 @@ if {[file exists $::env(ECO_SOURCE)/6_final.spef]} {
 late_slacks before
 late_smooth_paths
 
+# start places, for the count of moved cells
+proc late_is_fill {inst} {
+  return [string match sg13g2_fill* [[$inst getMaster] getName]]
+}
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![late_is_fill $inst]} {
+    dict set start_places [$inst getName] [$inst getLocation]
+  }
+}
+puts "late change: [dict size $start_places] standard cells at the start, 3% of them is\
+  [expr {[dict size $start_places] * 3 / 100}]"
+
 remove_fillers
 
 # spare group
@@ -308,7 +321,7 @@ set late_removed {}
 set front $late_moved
 # The front holds names, since a cell can be queued twice and removed in between.
 while {[llength $front] > 0} {
-  set inst [$block findInst [late_escaped [lindex $front 0]]]
+  set inst [$block findInst [lindex $front 0]]
   set front [lrange $front 1 end]
   if {$inst eq "NULL"} {
     continue
@@ -527,6 +540,18 @@ check_antennas -report_file $::env(REPORTS_DIR)/late_antennas.log
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+set moved {}
+dict for {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+    lappend moved $name
+  }
+}
+set moved_file [open $::env(RESULTS_DIR)/late_moved.txt w]
+puts $moved_file [join [lsort $moved] \n]
+close $moved_file
+puts "late change: [llength $moved] cells of the lane moved"
 
 # The database is written first, since extraction drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
