@@ -178,9 +178,72 @@ the parts that the RTL, the bench, coverage and mutants need, the synthesized
 netlist of ``make eco-synth``, and three faults of the change, each a patch in
 ``tests/cases`` that the bench must catch: the codes of 1/16 and 1/32
 swapped, the shape unit reading the sequencer's weight through the update
-(R19), and the weight taken at the prompt word (R21). Its layout files, the
-``[frozen]`` table, the modes and the port budgets are added by the layout
-ECO.
+(R19), and the weight taken at the prompt word (R21). The layout ECO adds its
+database and GDS, the lane's modes and port budgets, and the ``[frozen]``
+table below.
+
+Layout ECO
+----------
+
+The change is taken into the signed-off lane by a script on its final
+database (``flow/corr_lane/late_change.tcl``). The frozen RTL and the lane's
+flow scripts stay as they are. The logic comes from the patched synthesis of
+``make eco-synth``, and ``flow/corr_lane/late_change_cones.py`` decides how
+much of it must be copied.
+
+With every new register at 0, the patched lane computes the frozen lane's
+function. The script simulates both netlists on the same random register and
+port values and finds, for each net of the patched cones, a net of the frozen
+lane of the same function or its inverse. Copying stops at such nets where
+the weight has no effect on them. Where it has, the frozen net is a place at
+which the new logic can take over the frozen net's loads. Of those places,
+the ones furthest from the weight are dropped as long as the frozen lane's
+logic, simulated again with the remaining places driven by the new logic,
+still gives every register input, macro pin and output its patched function.
+The patterns include signed buses of random length, since the update's carries
+run the whole width of its adders. Independent random bits alone once let a
+place through that the equivalence check then failed on the top two bits of
+every smoothed word.
+
+The copied logic is mapped again by ABC with a delay target, and the edit
+list is generated from it for each run. The script then:
+
+* takes the 16 spare flops for the new registers, with their scan input and
+  enable left tied, and moves the shape unit's two weight flops to a leaf of
+  the shape unit's gated clock;
+* takes mux spares for the shift muxes and load muxes, and places every other
+  new cell at the centre of the pins that it joins. Spare gates are not used,
+  because the group lies beside the shape unit while the weights' write
+  decode starts at the configuration registers;
+* removes the frozen cells whose loads all moved to the new logic, with their
+  antenna diodes;
+* legalizes the new cells with every other cell locked, repairs setup along
+  the update path, unlocks only the frozen cells that the repair resized, and
+  legalizes again;
+* routes every signal net again, as the lane's own ECO stage does, and adds
+  antenna diodes and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-lane-start LANE_START=DIR``
+     - copies the lane's final database, SDC, netlist and SPEF into
+       ``build/eco/flow_lane/results/ihp-sg13g2/corr_lane/start``
+   * - ``make eco-lane-layout LANE_START=DIR``
+     - the edit list, the ECO script, the final report, the GDS and its fill,
+       in the flow variant ``late``
+   * - ``make eco-lane-signoff LANE_START=DIR``
+     - ``signoff run signoff/corr_lane_eco.toml`` on that layout
+
+``LANE_START`` must be given on every call, or the lane is first built from
+scratch in the worktree's own build folder. The ``[frozen]`` table of the
+configuration keeps the ports, pins, pin order, outline and placement of the
+start database. Its exceptions are the frozen cells that the ECO removed or
+moved, as the run lists them in ``late_removed.txt`` and ``late_moved.txt``,
+and the goal ``cells_moved`` holds the moved cells to 3% of the 24,318
+standard cells of the start database (729).
 
 Results
 -------

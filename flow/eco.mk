@@ -58,8 +58,9 @@ eco-synth: eco-rtl
 
 # layout ECO of the lane
 # The signed-off lane is copied as the start database, and the patched synthesis gives the
-# cones that the ECO copies into it. LANE_START can name another copy of the lane's final
-# results.
+# logic that the ECO copies into it. LANE_START can name another copy of the lane's final
+# results, and must be given on every call that reaches the start database, or the lane is
+# built here first.
 LANE_START ?= $(LANE_ECO_RESULTS)
 LATE_WORK = $(ECO_OUT)/flow_lane
 LATE_LANE = $(LATE_WORK)/results/ihp-sg13g2/corr_lane
@@ -72,7 +73,7 @@ LATE_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.
 LATE_FINISH_LOG = $(LATE_WORK)/logs/ihp-sg13g2/corr_lane/late/6_finish_gds.log
 late = $(call orfs,corr_lane,$(LATE_WORK),FLOW_VARIANT=late $(1))
 
-.PHONY: eco-lane-start eco-lane-layout
+.PHONY: eco-lane-start eco-lane-layout eco-lane-signoff eco-lane-cones-case
 
 LATE_START_FILES = $(addprefix $(LATE_START)/6_final,.odb .sdc .v .spef)
 eco-lane-start: $(LATE_START_FILES)
@@ -86,9 +87,8 @@ LATE_CONES = python3 $(PROJECT_ROOT)/flow/corr_lane/late_change_cones.py
 $(LATE_CONE): $(LATE_LANE)/base/1_2_yosys.v $(LATE_START)/6_final.v $(PROJECT_ROOT)/flow/corr_lane/late_change_cones.py
 	$(LATE_CONES) cone $< $(LATE_START)/6_final.v $(LATE_LIB) $@
 
-# The synthesis maps for area, and its cones run 43 gates deep from the history word to the
-# smoothed word, which missed the period by 1.3 ns once placed. ABC maps them again for
-# delay (24 gates) ahead of the edit.
+# The synthesis maps for area, and ABC maps the copied logic again with a delay target
+# ahead of the edit.
 $(LATE_MAPPED): $(LATE_CONE)
 	yosys -q -l $(LATE_WORK)/late_cone.log -p "read_liberty -ignore_miss_func $(LATE_LIB); read_verilog $<; \
 	  hierarchy -top late_cone; flatten; techmap; opt -purge; abc -D 3000 -liberty $(LATE_LIB); opt_clean -purge; \
@@ -112,3 +112,16 @@ $(LATE_RESULTS)/6_final_filled.gds: $(LATE_RESULTS)/6_final.gds $(FINISH_SCRIPT)
 	mv $(LATE_RESULTS)/6_final_filling.gds $@
 
 eco-lane-layout: $(LATE_RESULTS)/6_final.odb $(LATE_RESULTS)/6_final_filled.gds
+
+eco-lane-signoff: eco-lane-layout
+	cd $(PROJECT_ROOT) && signoff run signoff/corr_lane_eco.toml --record -j $(NUM_CORES) --out $(ECO_OUT)/signoff_layout
+
+# The edit list must stop on a start database that is not the frozen design: here one
+# gate of the lane's netlist is swapped for another.
+eco-lane-cones-case: $(LATE_START)/6_final.v
+	mkdir -p $(LATE_WORK)/case
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $< > $(LATE_WORK)/case/6_final.v
+	! $(LATE_CONES) cone $(LATE_LANE)/base/1_2_yosys.v $(LATE_WORK)/case/6_final.v $(LATE_LIB) \
+	  $(LATE_WORK)/case/late_cone.v > $(LATE_WORK)/case/cones.log 2>&1
+	cat $(LATE_WORK)/case/cones.log
+	grep -q "registers differ between the lanes" $(LATE_WORK)/case/cones.log

@@ -309,6 +309,18 @@ def write_cone(patched, frozen, changed, added, flop_of, out_path):
         if found and found[0] not in candidates:
             candidates[found[0]] = (net, found[1])
 
+    # Apart from the registers that the change alters, both lanes must give every register
+    # that they share the same next state, or the start database is not the frozen design.
+    differing = []
+    for name, (master, pins) in synth.items():
+        if name in changed or "df" not in master or name not in frozen.cells:
+            continue
+        lane_pins = frozen.cells[name][1]
+        if "D" in lane_pins and frozen.values[lane_pins["D"]] != patched.values[pins["D"]]:
+            differing.append(name)
+    if differing:
+        sys.exit(f"{len(differing)} registers differ between the lanes ahead of the change: {sorted(differing)[:8]}")
+
     observed = set(frozen.outputs)
     for name, (master, pins) in frozen.cells.items():
         if not any((master, pin) in frozen.functions for pin in pins):
