@@ -98,9 +98,16 @@ $(LATE_MAPPED): $(LATE_CONE)
 $(LATE_EDITS): $(LATE_MAPPED)
 	$(LATE_CONES) edits $(LATE_LANE)/base/1_2_yosys.v $(LATE_START)/6_final.v $< $@
 
-$(LATE_RESULTS)/6_1_fill.odb: $(LATE_EDITS) $(PROJECT_ROOT)/flow/corr_lane/late_change.tcl
-	$(call orfs_script,corr_lane,$(LATE_WORK),$(PROJECT_ROOT)/flow/corr_lane/late_change.tcl,5_4_late,\
-	  FLOW_VARIANT=late ECO_SOURCE=$(LATE_START) LATE_EDITS=$(LATE_EDITS))
+# the edit, placement, repair and route, then a second repair on the extracted wires in a
+# session of its own
+LATE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/corr_lane/late_change,.tcl _procs.tcl _repair.tcl)
+late_script = $(call orfs_script,corr_lane,$(LATE_WORK),$(PROJECT_ROOT)/flow/corr_lane/$(1),$(2),\
+  FLOW_VARIANT=late ECO_SOURCE=$(LATE_START) LATE_EDITS=$(LATE_EDITS) \
+  LATE_PROCS=$(PROJECT_ROOT)/flow/corr_lane/late_change_procs.tcl)
+
+$(LATE_RESULTS)/6_1_fill.odb: $(LATE_EDITS) $(LATE_SCRIPTS)
+	$(call late_script,late_change.tcl,5_4_late)
+	$(call late_script,late_change_repair.tcl,5_5_late_repair)
 
 $(LATE_RESULTS)/6_final.odb $(LATE_RESULTS)/6_final.gds &: $(LATE_RESULTS)/6_1_fill.odb
 	QT_QPA_PLATFORM=offscreen $(call late,do-6_final.sdc do-6_report do-gds)

@@ -10,26 +10,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
-
-proc late_slacks {label} {
-  global slow fast
-  set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
-  set hold_slow [sta::time_sta_ui [sta::worst_slack_scene $slow min]]
-  set hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
-  puts [format "late change %s: setup %.3f ns (TNS %.3f), hold slow %.3f ns, hold fast %.3f ns" \
-    $label $setup $tns $hold_slow $hold_fast]
-}
-
-proc late_smooth_paths {} {
-  report_checks -path_delay max -group_path_count 5 -format end
-  report_checks -path_delay min -group_path_count 5 -format end
-  report_checks -path_delay max -fields {slew cap} -digits 3
-  report_checks -path_delay max -group_path_count 1 -format end -fields {slew cap} \
-    -to [get_pins -quiet {u_shape.word_smooth*/D}]
-  report_checks -path_delay max -fields {slew cap} -digits 3 \
-    -to [get_pins -quiet {u_shape.word_smooth*/D}]
-}
+source $::env(LATE_PROCS)
 
 # signed-off timing
 define_process_corner -ext_model_index 0 X
@@ -223,7 +204,8 @@ proc late_cell {name master source} {
 }
 
 # The shape unit's weight is clocked by the unit's gated clock, as in the RTL. Its flop
-# moves from the lane clock to the nearest leaf of that clock's tree.
+# moves from the lane clock to the nearest leaf of that clock's tree that drives fewer than
+# eight pins, since the kit's fanout limit of 8 holds on clocks too.
 proc late_shape_clock {inst} {
   set box [$inst getBBox]
   set best ""
@@ -233,6 +215,9 @@ proc late_shape_clock {inst} {
       continue
     }
     set net [[$sink findITerm CLK] getNet]
+    if {[llength [$net getITerms]] > 8} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [[$iterm getInst] getBBox]
@@ -402,14 +387,10 @@ puts "late change: [llength $late_new] cells added, [llength $late_used] spares 
   [llength $late_removed] cells removed, $ties_freed tie cells freed, [dict size $late_touched] nets touched"
 
 # placement of the new cells
-# Each new cell starts at the centre of the pins that it joins, a few rounds over, so that
-# the cells of the new logic pull together. Every other cell is locked while the legalizer
-# puts them on free sites, and placed again afterwards.
-set dbu [$block getDbUnitsPerMicron]
-set late_new_set [dict create]
+# Each new cell starts at the centre of the pins that it joins, over forty rounds, so that
+# the cells of the new logic pull together between the lane's cells that they join.
 set start [[lindex $late_used 0] getBBox]
 foreach inst $late_new {
-  dict set late_new_set $inst 1
   $inst setLocation [$start xMin] [$start yMin]
 }
 for {set round 0} {$round < 40} {incr round} {
@@ -439,66 +420,17 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $late_new_set $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set free [dict create]
 foreach inst $late_new {
   $inst setPlacementStatus PLACED
+  dict set free [$inst getName] 1
 }
-if {[info exists ::env(LATE_GPL)]} {
-  global_placement -density 0.9 -pad_left 0 -pad_right 0
-}
-detailed_placement
+late_legalize $free
 estimate_parasitics -placement
 late_slacks placed
 
-# timing repair
-# The new logic runs a subtractor, the shift mux and an adder in series, and its cells
-# land wherever the legalizer finds room, so the repair may size and buffer along the whole
-# path, the lane's cells included. Resized cells of the lane are unlocked, so that the
-# legalizer can move them off their neighbours. These are the moved cells of the ECO.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set ::env(CAP_MARGIN) 20
-set ::env(SLEW_MARGIN) 20
-repair_design_helper
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    if {![dict exists $late_new_set $inst]} {
-      dict set late_new_set $inst 1
-      lappend late_new $inst
-    }
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized $name
-  }
-}
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-foreach name $resized {
-  [$block findInst $name] setPlacementStatus PLACED
-}
-puts "late change: [llength $late_new] cells added in all, [llength $resized] cells of the lane resized"
-detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+set late_resized {}
+late_repair 0.3
 check_placement -verbose
 estimate_parasitics -placement
 late_slacks sized
@@ -509,58 +441,12 @@ if {[info exists ::env(LATE_PLACE_ONLY)]} {
   exit
 }
 
-# Every signal wire is routed again, as in the lane's ECO stage: the router reads its own
-# wires to ports and SRAM pins back as non-orthogonal (DRT-1010), and the database carries
-# no guides for an incremental global route.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "late change: $destroyed signal nets to route again"
-
 source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_late.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_late_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_late.log \
-  -droute_end_iter 64 -verbose 1
+late_route
 
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_late_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_late.log \
-    -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/late_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-set moved {}
+set places_file [open $::env(RESULTS_DIR)/late_start_places.txt w]
 dict for {name place} $start_places {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getLocation] ne $place} {
-    lappend moved $name
-  }
+  puts $places_file [list $name {*}$place]
 }
-set moved_file [open $::env(RESULTS_DIR)/late_moved.txt w]
-puts $moved_file [join [lsort $moved] \n]
-close $moved_file
-puts "late change: [llength $moved] cells of the lane moved"
-
-# The database is written first, since extraction drops the router's patches.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-set spef $::env(RESULTS_DIR)/5_4_late.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
-late_slacks after
-late_smooth_paths
-
-file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/5_route.sdc
-file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+close $places_file
+orfs_write_db $::env(RESULTS_DIR)/5_4_late_routed.odb

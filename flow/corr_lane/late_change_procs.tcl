@@ -1,0 +1,107 @@
+proc late_slacks {label} {
+  global slow fast
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+  set hold_slow [sta::time_sta_ui [sta::worst_slack_scene $slow min]]
+  set hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+  puts [format "late change %s: setup %.3f ns (TNS %.3f), hold slow %.3f ns, hold fast %.3f ns" \
+    $label $setup $tns $hold_slow $hold_fast]
+}
+
+proc late_smooth_paths {} {
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_checks -path_delay max -fields {slew cap} -digits 3
+  report_checks -path_delay max -group_path_count 1 -format end -fields {slew cap} \
+    -to [get_pins -quiet {u_shape.word_smooth*/D}]
+  report_checks -path_delay max -fields {slew cap} -digits 3 \
+    -to [get_pins -quiet {u_shape.word_smooth*/D}]
+}
+
+# Only unlocked cells move in legalization: the new cells, and cells of the lane that a
+# repair resized.
+proc late_legalize {free} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  detailed_placement
+  foreach name $locked {
+    [$::block findInst $name] setPlacementStatus PLACED
+  }
+}
+
+# timing repair
+# The new logic runs a subtractor, the shift mux and an adder in series behind the lane's
+# history mux, and its cells land wherever the legalizer finds room, so the repair may size
+# and buffer along the whole path, the lane's cells included. The margin stays below the
+# lane's own slack (+0.326 ns), since at 0.5 ns the repair strung 14 rebuffers on an
+# accumulator path and left it at -0.18 ns. Sign-off read the update path 0.255 ns worse
+# than the flow's extraction in the first run of the ECO, so the repair is run once more on
+# the extracted wires.
+proc late_repair {setup_margin} {
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set ::env(CAP_MARGIN) 20
+  set ::env(SLEW_MARGIN) 20
+  repair_design_helper
+  # no buffer of the lane may be removed, since placement keeps every start cell
+  repair_timing -setup -sequence "sizeup,swap,buffer" -setup_margin $setup_margin -repair_tns 100 -verbose
+  set changed 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend ::late_new $inst
+      dict set ::free $name 1
+      incr changed
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      if {![dict exists $::free $name]} {
+        lappend ::late_resized $name
+      }
+      dict set ::free $name 1
+      incr changed
+    }
+  }
+  late_legalize $::free
+  puts "late change: repair changed $changed cells, [llength $::late_new] cells added in all,\
+    [llength $::late_resized] cells of the lane resized"
+  return $changed
+}
+
+# Every signal wire is routed again, as in the lane's ECO stage: the router reads its own
+# wires to ports and SRAM pins back as non-orthogonal (DRT-1010), and the database carries
+# no guides for an incremental global route.
+proc late_route {} {
+  set destroyed 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "late change: $destroyed signal nets to route again"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_late.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_late_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_late.log -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/late_antennas.log
+}
+
+proc late_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
