@@ -211,17 +211,24 @@ list is generated from it for each run. The script then:
 * takes the 16 spare flops for the new registers, with their scan input and
   enable left tied, and moves the shape unit's two weight flops to a leaf of
   the shape unit's gated clock;
-* takes mux spares for the shift muxes and load muxes, and places every other
-  new cell at the centre of the pins that it joins. Spare gates are not used,
-  because the group lies beside the shape unit while the weights' write
-  decode starts at the configuration registers;
+* takes a spare of the same kind for every mux of the mapped logic, and
+  places every other new cell at the centre of the pins that it joins. Spare
+  gates are not used, because the group lies beside the shape unit while the
+  weights' write decode starts at the configuration registers;
 * removes the frozen cells whose loads all moved to the new logic, with their
   antenna diodes;
 * legalizes the new cells with every other cell locked, repairs setup along
   the update path, unlocks only the frozen cells that the repair resized, and
   legalizes again;
 * routes every signal net again, as the lane's own ECO stage does, and adds
-  antenna diodes and fill.
+  antenna diodes;
+* in a second session (``flow/corr_lane/late_change_repair.tcl``), repairs
+  design rules and setup once more on the extracted wires of that route,
+  routes again if the repair changed anything, and adds fill.
+
+Setup is repaired with a margin of 0.3 ns on the flow's timing, which reads
+the update path about 0.2 ns better than sign-off. The margin stays below the
+lane's own slack, so that the repair leaves the rest of the lane alone.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +297,16 @@ last rewording of the patch's documents.
      - all 11 runs pass on the synthesized lane from three random starts and
        from all ones (44 runs); the check itself fails, since the final
        netlist needs the layout ECO's database
+   * - ``make eco-lane-layout``, run late 1
+     - 177 cells added (23 spares used), 41 removed, 18 resized, 9 moved of
+       the 729 allowed; routed with no violation and no antenna
+   * - ``make eco-lane-signoff``, run late 1
+     - SIGNOFF PASS, setup +0.044 ns (update path, slow corner), hold
+       +0.039 ns (fast corner), equivalence with the patched synthesis and
+       gate-level simulation of the final netlist included
+   * - ``make eco-lane-cones-case``
+     - the edit list stops on a start netlist with one gate swapped (140
+       registers differ)
 
 Because no mutant fell in the new logic, the faults above stand in for it.
 An estimate of the update path's timing comes from a one-off OpenSTA run,
@@ -304,9 +321,8 @@ The cases that were worked through the change, and the faults that they
 showed in its first form, are listed in Anticosti-MCB design review, section
 Late change.
 
-Not run here: the layout ECO and everything that follows from it
-(equivalence, gate-level simulation of the final netlist, timing and the
-``[frozen]`` check), the
+Run late 1 is recorded in full in runs/corr_lane_late_eco.rst. Not run here:
+the chip with the new lane's views, the
 lock check, which has no locked copy to compare with in this checkout, and
 the effect of the coarser dead band at 1/32 on the fit. The specification's
 late change section gives the 3% of moved cells as about 180 at 6,000, a
