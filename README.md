@@ -55,7 +55,10 @@ own sign-off scripts (document "Anticosti-MCB sign-off scripts").
 The late change (a per-channel smoothing weight) is written as a patch on the
 frozen RTL, model, testbench and documents, with two bench runs of its own:
 all 11 runs pass on the patched RTL, and the 9 frozen runs pass on it with the
-field at zero (document "Anticosti-MCB late change"). Its layout ECO is open.
+field at zero (document "Anticosti-MCB late change"). Its layout ECO on the
+signed-off lane gives SIGNOFF PASS on its filled GDS (late 1, setup +0.044 ns,
+hold +0.039 ns, 9 cells moved, runs/corr_lane_late_eco.rst); the chip has not
+yet taken the new lane's views.
 
 The chip's first sign-off run (top 13) passes LVS, the grid, IR drop,
 antennas, equivalence, gate-level simulation, coverage and mutants, and its
@@ -98,6 +101,7 @@ Other targets:
 | `make signoff` | every level from a clean build to GDS, `signoff run` at each level, then the own checks |
 | `make signoff-cases` | each own check failing on its bad input |
 | `make eco-rtl eco-rtl-case eco-model-check eco-bench eco-bench-frozen eco-function` | the late change (smoothing weight) applied to a copy of the frozen sources and its bad case, its model self-check, its bench, the frozen bench on it, and coverage and mutants (document "Anticosti-MCB late change") |
+| `make eco-lane-layout eco-lane-signoff eco-lane-cones-case LANE_START=DIR` | the late change's layout ECO on the lane's final database in DIR, its sign-off run, and the bad case of its edit list |
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and its
