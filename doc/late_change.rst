@@ -321,7 +321,7 @@ The cases that were worked through the change, and the faults that they
 showed in its first form, are listed in Anticosti-MCB design review, section
 Late change.
 
-Run late 1 is recorded in full in runs/corr_lane_late_eco.rst. Not run here:
+Run late 1 has a run record of its own. Not run here:
 the chip with the new lane's views, the
 lock check, which has no locked copy to compare with in this checkout, and
 the effect of the coarser dead band at 1/32 on the fit. The specification's
