@@ -2,14 +2,56 @@ include = "signoff/corr_lane.limits.toml"
 name = "corr_lane-eco"
 design = "designs/$design.json"
 
-# the late change on a copy of the frozen sources, made by make eco-rtl
+# the late change on a copy of the frozen sources, made by make eco-rtl, and its layout ECO
+# on the signed-off lane (make eco-lane-layout)
 [vars]
 design = "corr_lane_eco"
+late = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/late"
 
-# the patched lane as the flow synthesizes it (make eco-synth); the layout ECO adds its
-# database and GDS
+# the patched lane as the flow synthesizes it (make eco-synth), against which the ECO's
+# netlist is proved
 [files]
 synth = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/base/1_2_yosys.v"
+odb = "$late/6_final.odb"
+gds = "$late/6_final_filled.gds"
+
+# The exceptions are those of the ECO on the lane of the current flow, as its run lists them
+# (late_removed.txt, late_moved.txt): first the cells removed, then the cells moved.
+[frozen]
+start = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+  "_30040_", "_30041_", "_30046_", "_30047_", "_30057_", "_30060_", "_30064_", "_30068_",
+  "_30071_", "_30072_", "_30075_", "_30078_", "_30079_", "_30080_", "_30088_", "_30092_",
+  "_30094_", "_30095_", "_30097_", "_30100_", "_30102_", "_30105_", "_30115_", "_30118_",
+  "_30132_", "_30138_", "_30139_", "_30143_", "_30144_", "_30148_", "_34189_", "_34191_",
+  "_34243_", "_34254_",
+  "_19337_", "_19484_", "_29900_", "_29934_", "_29982_", "_30077_", "_34195_",
+  "acc_rdata[1]$_DFF_P_", "place7719",
+]
+reason = "the removed cells drove only logic that the late change replaced, and the moved cells were resized by the setup repair of the new update path and legalized again"
+
+# 3% of the 24,318 standard cells of the start database
+[[goal]]
+figure = "cells_moved"
+max = 729
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corr_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corr_lane.sdc"]
+
+# The top's registers sit at the spine, so each side of a lane-to-top hop gets about a third
+# of the 7.299 ns period.
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 5
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
