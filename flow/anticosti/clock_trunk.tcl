@@ -221,35 +221,78 @@ foreach row {north south} {
   }
 }
 
-# The tree builder skips a root net that any buffer drives (CTS-0105), so the trunk ends in an
-# AND gate held open by a tie cell, which times as a buffer.
-lassign [lindex $points end] x y
-set and_master [[ord::get_db] findMaster sg13g2_and2_2]
-set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
-lassign [free_site $block $and_master $x $y] sx sy orient
-set tree_net [odb::dbNet_create $block clock_trunk_root]
-$tree_net setSigType CLOCK
+# gate branches
+# The estimator's largest clock gates each get a buffer of their own at the crossing. In the
+# builder's tree they sat five levels below the crossing, as macro sinks, and with seven more
+# levels under each gate their registers arrived up to 0.75 ns after the lane registers (top
+# 15), where the balance can only add delay.
+set gate_branch_sinks 300
+set gate_nets {}
+set gate_count 0
 foreach iterm [$net getITerms] {
-  if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne "clock_lanes"} {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] ne "INPUT" || ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [llength [$gated getITerms]] < $gate_branch_sinks + 1} {
+    continue
+  }
+  set branch_net [place_clock_buffer $block $buffer_master clock_gate_$gate_count $net [expr {$x + 20.0}] $y]
+  $iterm disconnect
+  $iterm connect $branch_net
+  lappend gate_nets $gated
+  puts "clock trunk: [$inst getName] ([expr {[llength [$gated getITerms]] - 1}] sinks) on clock_gate_$gate_count"
+  incr gate_count
+}
+
+# The tree builder skips a root net that any buffer drives (CTS-0105), so each tree that it
+# builds below the trunk starts at an AND gate held open by a tie cell, which times as a buffer.
+proc ::root_gate {block prefix input_net loads x y} {
+  set and_master [[ord::get_db] findMaster sg13g2_and2_2]
+  set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+  lassign [free_site $block $and_master $x $y] sx sy orient
+  set root_net [odb::dbNet_create $block ${prefix}_root]
+  $root_net setSigType CLOCK
+  foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $tree_net
+    $iterm connect $root_net
+  }
+  set gate [odb::dbInst_create $block $and_master ${prefix}_gate]
+  [$gate findITerm A] connect $input_net
+  [$gate findITerm X] connect $root_net
+  $gate setOrient $orient
+  $gate setLocation $sx $sy
+  $gate setPlacementStatus FIRM
+  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_enable]
+  [$tie findITerm L_HI] connect $tie_net
+  [$gate findITerm B] connect $tie_net
+  $tie setOrient $orient
+  $tie setLocation [expr {$sx - [$tie_master getWidth]}] $sy
+  $tie setPlacementStatus PLACED
+  puts [format "clock trunk: %s at (%.2f, %.2f) um, %d loads" ${prefix}_gate [um $sx] [um $sy] [llength $loads]]
+  return $root_net
+}
+
+# The other clock gates get a small tree of their own from the crossing. In the register tree
+# they hung at its leaves, and their registers came 0.2 to 0.3 ns after the lane registers.
+lassign [lindex $points end] x y
+set gate_loads {}
+set register_loads {}
+foreach iterm [$net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] ne "INPUT" || [regexp {^clock_(lanes|gate_[0-9]+)$} [$inst getName]]} {
+    continue
+  }
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend gate_loads $iterm
+  } else {
+    lappend register_loads $iterm
   }
 }
-set root_gate [odb::dbInst_create $block $and_master clock_trunk_gate]
-[$root_gate findITerm A] connect $net
-[$root_gate findITerm X] connect $tree_net
-$root_gate setOrient $orient
-$root_gate setLocation $sx $sy
-$root_gate setPlacementStatus FIRM
-set tie [odb::dbInst_create $block $tie_master clock_trunk_tie]
-set tie_net [odb::dbNet_create $block clock_trunk_enable]
-[$tie findITerm L_HI] connect $tie_net
-[$root_gate findITerm B] connect $tie_net
-$tie setOrient $orient
-$tie setLocation [expr {$sx - [$tie_master getWidth]}] $sy
-$tie setPlacementStatus PLACED
-set net $tree_net
-puts [format "clock trunk: gate at (%.2f, %.2f) um" [um $sx] [um $sy]]
+set gates_net [root_gate $block clock_gates $net $gate_loads [expr {$x - 20.0}] $y]
+set net [root_gate $block clock_trunk $net $register_loads $x $y]
 
 # The legalizer counts a site under a placement blockage as outside the rows, so each margin
 # blockage that holds a trunk buffer is cut around that buffer's row.
@@ -308,6 +351,9 @@ proc ::clock_nets_below {net} {
   return $nets
 }
 set tree_nets [clock_nets_below $net]
+foreach gated [concat $gate_nets [list $gates_net]] {
+  lappend tree_nets {*}[clock_nets_below $gated]
+}
 puts "clock trunk: [llength $tree_nets] clock nets for the tree builder: [lmap n $tree_nets {$n getName}]"
 # Macro sinks (the SRAMs and the clock gates) are clustered as registers are, within 50 um, since
 # by default the builder put up to four of them 1.7 mm apart behind one leaf buffer.
