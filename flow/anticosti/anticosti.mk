@@ -50,9 +50,13 @@ $(TOP_ECO_RESULTS)/5_4_eco_func.odb: $(TOP_ROUTED) $(PROJECT_ROOT)/flow/anticost
 	$(call top_eco_script,$(PROJECT_ROOT)/flow/anticosti/eco.tcl,5_4_eco_func,ECO_SOURCE=$(TOP_RESULTS) \
 	  ECO_MODE=func ECO_INPUT=$(TOP_ROUTED) ECO_OUTPUT=5_4_eco_func)
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/5_4_eco_func.odb $(PROJECT_ROOT)/flow/anticosti/eco.tcl
-	$(call top_eco_script,$(PROJECT_ROOT)/flow/anticosti/eco.tcl,5_4_eco_shift,ECO_SOURCE=$(TOP_RESULTS) \
-	  ECO_MODE=shift ECO_INPUT=$< ECO_OUTPUT=6_1_fill)
+$(TOP_ECO_RESULTS)/5_5_eco_shift.odb: $(TOP_ECO_RESULTS)/5_4_eco_func.odb $(PROJECT_ROOT)/flow/anticosti/eco.tcl
+	$(call top_eco_script,$(PROJECT_ROOT)/flow/anticosti/eco.tcl,5_5_eco_shift,ECO_SOURCE=$(TOP_RESULTS) \
+	  ECO_MODE=shift ECO_INPUT=$< ECO_OUTPUT=5_5_eco_shift)
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/5_5_eco_shift.odb $(PROJECT_ROOT)/flow/anticosti/eco.tcl
+	$(call top_eco_script,$(PROJECT_ROOT)/flow/anticosti/eco.tcl,5_6_eco_final,ECO_SOURCE=$(TOP_RESULTS) \
+	  ECO_MODE=final ECO_INPUT=$< ECO_OUTPUT=6_1_fill)
 
 # the final report draws its own pictures, which needs a display
 $(TOP_FINAL) $(TOP_GDS) &: $(TOP_ECO_RESULTS)/6_1_fill.odb

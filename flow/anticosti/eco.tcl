@@ -1,9 +1,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# Two passes in sessions of their own: the flow's constraints first, on the routed wires, and
+# Three passes in sessions of their own: the flow's constraints first, on the routed wires, and
 # then shift mode, whose hold checks at the pad registers, the lane scan pins and the scan hops
 # between domains the flow's own mode cannot see, since there the clock muxes select the pad
-# clocks. The shift pass repairs hold only, on placement parasitics, and routes the chip.
+# clocks. The shift pass repairs hold only, on placement parasitics, and routes the chip. The
+# last pass repairs the flow's constraints again on the wires of that route, and routes again.
 set mode $::env(ECO_MODE)
 log_cmd read_db $::env(ECO_INPUT)
 if {$mode eq "shift"} {
@@ -91,6 +92,14 @@ foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
 # so slew and capacitance are repaired with 20% in hand, as in the lane.
 set ::env(CAP_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
+# The full route of the shift pass cost top 16 0.32 ns of setup (+0.026 to -0.294 ns), and
+# sign-off's extraction another 0.36 ns, most of it on nets whose slew was 1.1 to 1.7 ns, within
+# the 2.5 ns limit. The last pass therefore repairs slews above 1.25 ns and keeps 0.3 ns of setup
+# in hand.
+if {$mode eq "final"} {
+  set ::env(SLEW_MARGIN) 50
+  set ::env(SETUP_SLACK_MARGIN) 0.3
+}
 if {$mode ne "shift"} {
   repair_design_helper
   eco_figures "after design repair"
@@ -176,7 +185,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # The first pass ends here, unrouted, and the shift pass takes its placement.
-if {$mode ne "shift"} {
+if {$mode eq "func"} {
   foreach net $pad_nets {
     $net setDoNotTouch 0
   }
