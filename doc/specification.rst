@@ -860,6 +860,14 @@ is needed because the tree builder skips a root net that a buffer drives. The
 builder is then given only the gate's output and the nets behind the clock
 gates and the test clock muxes, so that it does not buffer the trunk again.
 
+The clock gates do not hang at the leaves of the register tree, where the
+builder puts them as macro sinks five levels below the crossing. Each of the
+estimator's three largest gates (more than 300 registers) gets a
+``sg13g2_buf_16`` of its own at the crossing, and the other gates share a small
+tree that the builder grows from a second AND gate there. The trunk's last
+stage then drives the lane branch, the three gate buffers and the two AND
+gates, within the fanout limit of 8.
+
 The builder balances neither the branches behind the estimator's clock gates
 against the free register tree nor the lane pins against the lane latency.
 After it has run, every ``core_clk`` sink is traced back to its group root
