@@ -87,6 +87,46 @@ foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
   }
 }
 
+# pad input buffers
+# A pad input with more loads than the fanout limit gets a buffer just inside the core, and the
+# buffer's net is then free for design repair. In top 16 the test_mode pad drove the 24 clock
+# gates' test enables and their diodes over the whole spine, at a slew of 3.78 ns.
+if {$mode eq "final"} {
+  set core [$block getCoreArea]
+  set pad_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set pad_buffers 0
+  foreach net $pad_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isPad]} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} continue
+      set iterm
+    }]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    set x [expr {min(max($x, [$core xMin] + 10 * $dbu), [$core xMax] - 10 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
+    set name pad_buffer_[string map {/ _} [[$driver getInst] getName]]
+    set buffer [odb::dbInst_create $block $pad_buffer_master $name]
+    set buffered [odb::dbNet_create $block ${name}_out]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name drives the [llength $loads] loads of [$net getName]"
+    incr pad_buffers
+  }
+  puts "eco: $pad_buffers pad input buffers"
+}
+
 # design repair
 # Sign-off reads the slow corner with about 12% more wire capacitance than this extraction,
 # so slew and capacitance are repaired with 20% in hand, as in the lane.

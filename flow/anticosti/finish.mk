@@ -15,8 +15,10 @@ LANE_FINISH_LOG = $(LANE_WORK)/logs/ihp-sg13g2/corr_lane/eco/6_finish_gds.log
 LANE_FINISH_SETTINGS = -rd topcell=corr_lane -rd seal=0 -rd margin=5 -rd device_margin=0.5 \
   -rd layers=Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
 
-# the lanes hold nothing on TopMetal2, which the chip fills over them
-TOP_FINISH_SETTINGS = -rd topcell=anticosti -rd open=corr_lane:TopMetal2
+# The lanes hold nothing on TopMetal2, which the chip fills over them. The chip's GatPoly bars
+# are 2.0 um wide, since with the lane's 1.4 um the die's GatPoly came to 14.72% against the
+# kit's global minimum of 15% (top 16).
+TOP_FINISH_SETTINGS = -rd topcell=anticosti -rd open=corr_lane:TopMetal2 -rd poly_width=2.0
 
 .PHONY: top-finish-gds lane-finish-gds
 

@@ -73,6 +73,8 @@ if not input_path or not output_path:
 seal = setting("seal", "1") not in ("0", "no", "false")
 margin = um(float(setting("margin", "0")))
 device_margin = um(float(setting("device_margin", setting("margin", "0"))))
+# width of the GatPoly bar across each device fill square
+poly_width = float(setting("poly_width", "1.4"))
 tile_size = um(float(setting("tile", "400")))
 block_size = um(float(setting("block_size", "30")))
 fill_layers = setting("layers", ",".join(["Activ", "GatPoly", *METALS])).split(",")
@@ -304,7 +306,7 @@ for count, (place, tile) in enumerate(tiles, 1):
         if "Activ" in fill_layers:
             draw("Activ", 1, place, frames_placed.sized(-um(0.3), 0, 4))
         if "GatPoly" in fill_layers:
-            draw("GatPoly", 5, place, frames_placed.sized(0, -um(1.0), 4))
+            draw("GatPoly", 5, place, frames_placed.sized(0, -um((DEVICE_FRAME[1] - poly_width) / 2), 4))
         if "Activ" in fill_layers and "Activ" in sliced_layers:
             size, pitch, width = SLICES["Activ"]
             keep_out += raw(flat_shapes(5, 22, search) + drawn_near(5, place, search)).sized(um(DEVICE_SPACING), 4)
