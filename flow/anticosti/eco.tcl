@@ -113,11 +113,13 @@ if {$mode eq "final"} {
     set name pad_buffer_[string map {/ _} [[$driver getInst] getName]]
     set buffer [odb::dbInst_create $block $pad_buffer_master $name]
     set buffered [odb::dbNet_create $block ${name}_out]
+    $net setDoNotTouch 0
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $buffered
     }
     [$buffer findITerm A] connect $net
+    $net setDoNotTouch 1
     [$buffer findITerm X] connect $buffered
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
