@@ -1,9 +1,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# Two passes in sessions of their own: the flow's constraints first, on the routed wires, and
+# Three passes in sessions of their own: the flow's constraints first, on the routed wires, and
 # then shift mode, whose hold checks at the pad registers, the lane scan pins and the scan hops
 # between domains the flow's own mode cannot see, since there the clock muxes select the pad
-# clocks. The shift pass repairs hold only, on placement parasitics, and routes the chip.
+# clocks. The shift pass repairs hold only, on placement parasitics, and routes the chip. The
+# last pass repairs the flow's constraints again on the wires of that route, and routes again.
 set mode $::env(ECO_MODE)
 log_cmd read_db $::env(ECO_INPUT)
 if {$mode eq "shift"} {
@@ -86,11 +87,61 @@ foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
   }
 }
 
+# pad input buffers
+# A pad input with more loads than the fanout limit gets a buffer just inside the core, and the
+# buffer's net is then free for design repair. In top 16 the test_mode pad drove the 24 clock
+# gates' test enables and their diodes over the whole spine, at a slew of 3.78 ns.
+if {$mode eq "final"} {
+  set core [$block getCoreArea]
+  set pad_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set pad_buffers 0
+  foreach net $pad_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isPad]} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} continue
+      set iterm
+    }]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    set x [expr {min(max($x, [$core xMin] + 10 * $dbu), [$core xMax] - 10 * $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
+    set name pad_buffer_[string map {/ _} [[$driver getInst] getName]]
+    set buffer [odb::dbInst_create $block $pad_buffer_master $name]
+    set buffered [odb::dbNet_create $block ${name}_out]
+    $net setDoNotTouch 0
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    $net setDoNotTouch 1
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name drives the [llength $loads] loads of [$net getName]"
+    incr pad_buffers
+  }
+  puts "eco: $pad_buffers pad input buffers"
+}
+
 # design repair
 # Sign-off reads the slow corner with about 12% more wire capacitance than this extraction,
 # so slew and capacitance are repaired with 20% in hand, as in the lane.
 set ::env(CAP_MARGIN) 20
 set ::env(SLEW_MARGIN) 20
+# The full route of the shift pass cost top 16 0.32 ns of setup (+0.026 to -0.294 ns), and
+# sign-off's extraction another 0.36 ns, most of it on nets whose slew was 1.1 to 1.7 ns, within
+# the 2.5 ns limit. The last pass therefore repairs slews above 1.25 ns and keeps 0.3 ns of setup
+# in hand.
+if {$mode eq "final"} {
+  set ::env(SLEW_MARGIN) 50
+  set ::env(SETUP_SLACK_MARGIN) 0.3
+}
 if {$mode ne "shift"} {
   repair_design_helper
   eco_figures "after design repair"
@@ -176,7 +227,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # The first pass ends here, unrouted, and the shift pass takes its placement.
-if {$mode ne "shift"} {
+if {$mode eq "func"} {
   foreach net $pad_nets {
     $net setDoNotTouch 0
   }
