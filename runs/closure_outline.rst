@@ -162,3 +162,121 @@ The clock tree check stopped in its first run on top 16, since it asked for
 the net of the ``core_clk`` port with a command that takes only pins. It was
 fixed and run again on the same netlists. That run gave the figures above,
 and the late-clock bad case still fails it for all three reasons.
+
+Top 17
+------
+
+Top 17 takes top 16's placement (the same synthesis and placement, from
+the same commits of those stages) through a changed clock trunk and a
+changed chip ECO. Its flow is commit a7ded7a.
+
+Clock gates. In top 16 every clock gate hung at the leaves of the register
+tree, five buffer levels below the crossing, with up to seven more levels
+under it. The estimator's main gate reached its 645 registers at a median of
+3.94 ns, 0.75 ns after the lane registers, where the balance can only add
+delay. Its clock path at the slow corner, from the report of a probe on the
+tree database::
+
+  0.925  ^ clock_trunk_gate/X (sg13g2_and2_2)       trunk end, 1.32 ns after the pad
+  1.497  ^ clkbuf_2_0_0_clock_trunk_root/X          four levels of the register tree
+  2.590  ^ u_est.u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+  3.583  ^ u_est.u_normalize.value_held[29]/CLK     seven levels below the gate
+
+The trunk's last stage now drives one ``sg13g2_buf_16`` at the crossing for
+each gate of more than 300 registers (three), and a second AND gate from
+which the tree builder grows a small tree for the other 22 gates. Two trials
+of the tree stage alone, on top 16's placement, decided it: the three
+buffers alone brought those gates ahead of the lane registers but left the
+small gates 0.13 to 0.31 ns behind, and the first trial put the buffers back
+into the register tree, since the trunk's AND gate took every load but the
+lane branch.
+
+============================  ===============  ===============
+After the tree (slow)         Top 16           Top 17
+============================  ===============  ===============
+lane registers (target)       3.194 ns         3.283 ns
+latest gated group            3.942 ns         balanced
+register tree (2,352 flops)   3.353 ns         3.532 ns
+setup after repair            -0.187 ns        +0.029 ns
+hold buffers                  950              508
+global route, repaired        -0.93 ns         -0.59 ns
+============================  ===============  ===============
+
+Chip ECO. A third pass repairs the functional mode again on the extracted
+wires of the shift pass's full route and routes every signal net once more.
+It repairs slews above 1.25 ns and keeps 0.3 ns of setup in hand, and a pad
+input with more loads than the fanout limit gets a buffer inside the core,
+whose net design repair is then free to buffer (``scan_en`` with 43 loads,
+``test_mode`` with 53). The pass first stopped on the pad nets' dont_touch
+(ODB-0372), which is now lifted while their loads move. The chip's GatPoly
+fill bars are 2.0 um wide instead of 1.4 um, which takes the chip's own
+GatPoly fill from 2.2% to 3.2% of the die.
+
+==============================  ==============  ==============  ==============
+Chip ECO (flow's extraction)    First pass      Shift pass      Last pass
+==============================  ==============  ==============  ==============
+func setup before               -0.238 ns                       -0.286 ns
+func setup after repair         +0.079 ns                       +0.186 ns
+shift hold before (slow)                        -2.382 ns
+shift hold after repair                         +0.109 ns
+after its full route                            func -0.286 ns  -0.014 ns
+slew / capacitance / fanout     63 / 22 / 3     67 / 15 / 3     15 / 15 / 2
+==============================  ==============  ==============  ==============
+
+Each full route of the chip took about 12 minutes with no violation left
+and no antenna after one round of diodes.
+
+Top 17 was signed off alone, with the lane of top 16 (``make top-signoff``,
+then the own checks). ``anticosti`` gave SIGNOFF FAIL with 24 checks passed.
+The only failure is the pending row of DRC, since the kit's decks now pass:
+GatPoly at 15.66% of the die.
+
+==============  ==============================  ==============================
+Check           Top 16                          Top 17
+==============  ==============================  ==============================
+slack           setup -0.655 ns (121            setup -0.437 ns (20 endpoints,
+                endpoints), hold +0.027 ns      TNS -1.618 ns), hold +0.004 ns
+clocks          port skew 1.295 ns (shift)      port skew 1.233 ns (shift),
+                                                clock slew 165 ps at one pin
+electrical      82 slew, 9 capacitance,         16 slew (sample buffer data
+                2 fanout pins                   inputs), 9 capacitance (SRAM
+                                                outputs), 2 fanout pins
+drc             GatPoly 14.72%                  passes
+routing         tool row                        tool row
+==============  ==============================  ==============================
+
+====================  ==================================  ==================================
+Own check             Top 16                              Top 17
+====================  ==================================  ==================================
+clock tree            insertion 3.805 ns, skew 1.346 ns   insertion 3.598 ns (47 sinks
+                                                          over), skew 1.069 ns slow,
+                                                          0.487 ns fast (fail)
+flat timing           func setup -0.802 ns, shift hold    func setup -0.560 ns, shift hold
+                      -0.006 ns                           -0.041 ns (fail)
+reset simulation      pass                                pass
+scan flush            pass                                pass
+utilization           51.7%                               51.7% (pass)
+electromigration      lane 136.7% (fail), chip pass       lane 136.7% (fail), chip VSS
+                                                          98.8% (pass)
+routing layers        pass                                pass
+====================  ==================================  ==================================
+
+What is left, and its cause as read from the reports:
+
+- Setup. Each ECO pass ends in a full route of the signal nets, which moves
+  the worst slack by 0.2 to 0.3 ns after its repair, and sign-off's
+  extraction reads the receive FIFO to decoder path 0.46 ns worse than the
+  flow's (+0.025 ns there). That path crosses the band from its east end.
+- Port skew in shift mode. The sample clock mux takes ``core_clk`` from a
+  leaf of the register tree, so the capture registers behind it are clocked
+  at 4.43 ns against a mean of 3.20 ns. The clock muxes can join the clock
+  gates' own tree at the crossing, as the gates did in top 17.
+- Electrical. The sample buffer's data inputs carry 1.2 ns of slew against
+  its 0.595 ns limit, two root buffers of gated clocks drive 16 loads, and
+  nine SRAM outputs drive more than 64 fF.
+- Clock tree. The register tree's median arrives 0.25 ns after the lane
+  registers, and its far leaves over 3.5 ns.
+
+The figures of lanes and chip in top 17 rest on the SRAMs' own Liberty
+views at each corner and on the lane's Liberty views; flat timing, the own
+check, reads the lane's netlist and parasitics instead.
