@@ -255,8 +255,29 @@ fillers.
      - 0
      - 1 (deck)
      - 712,306
+   * - top 17
+     - ``anticosti``
+     - a7ded7a (c5a1a81)
+     - GDS, sign-off run
+     - -0.437
+     - -1.618
+     - +0.004
+     - 0
+     - 0 (deck)
+     - 711,319
+   * - late 1
+     - ``corr_lane``
+     - 5c4b1c2 (c5a1a81 with the late change)
+     - layout ECO, GDS, sign-off run
+     - +0.044
+     - 0.000
+     - +0.039
+     - not recorded
+     - 0
+     - 364,611
 
-Lane 6 and top 14 to top 17 are recorded in closure_outline.rst. Top 15's
+Lane 6 and top 14 to top 17 are recorded in closure_outline.rst, late 1
+(the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
 WNS and TNS are the routed chip's on the flow's extraction before its ECO,
 and its hold the fast corner's there. Top 16 is the full run from an empty
 build folder; its lane is lane 6 rebuilt, with the same figures.
