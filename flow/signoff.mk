@@ -5,8 +5,9 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # targets that take each level to GDS, and what they leave
 LANE_GDS_TARGETS ?= lane-final lane-views
 TOP_GDS_TARGETS ?= top-final
-ECO_GDS_TARGETS ?=
-SIGNOFF_CONFIGS ?= corr_lane anticosti
+# the late change: its patched synthesis, then its layout ECO on the final lane
+ECO_GDS_TARGETS ?= eco-synth eco-lane-layout
+SIGNOFF_CONFIGS ?= corr_lane corr_lane_eco anticosti
 LANE_FINAL_ODB ?= $(LANE_FINAL)
 TOP_FINAL_ODB ?= $(TOP_FINAL)
 LANE_SYNTH_ODB ?= $(LANE_RESULTS)/1_synth.odb

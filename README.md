@@ -6,76 +6,97 @@ Anticosti-MCB is a multipath-mitigating GNSS correlator in IHP SG13G2 with a
 placed four times), normalizes and smooths each channel's correlation shape,
 and fits a line-of-sight path and one reflected path to it in a shared
 estimator. Configuration comes in and measurements go out over a 4-bit host
-link. The chip has 11 SRAMs and an 80-pad ring.
+link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
-![corr_lane routed](runs/corr_lane_routed.png)
+![anticosti routed](runs/anticosti_routed.png)
 
-The design is not signed off. The lane (`corr_lane`) is signed off on its
-current RTL: `signoff run` gives SIGNOFF PASS on its filled GDS (lane 5,
-commit 3034579 for the flow, RTL c5a1a81). The chip (`anticosti`) has been taken once from synthesis to a
-finished GDS with seal ring and fill (top 13, commit 5bca94f): detailed
-routing ended with no violation and no antenna, but its timing is far from
-met, because nets detoured around the crossing were not repaired after
-global routing (runs/anticosti_route.rst). The RTL is frozen at c5a1a81 (specification,
-section RTL freeze).
+The chip (top 17, commit a7ded7a) with its four lanes, the spine and the band.
+
+**The design is not signed off.** The lane (`corr_lane`) is: `signoff run`
+gives SIGNOFF PASS on its filled GDS, and `signoff run --release` passes too
+(lane 6 as rebuilt in the full run top 16, commit 4cafe8b, RTL c5a1a81). The
+late change's layout ECO of the lane also gives SIGNOFF PASS (late 1). The
+chip (`anticosti`) gives SIGNOFF FAIL on its best routed database (top 17):
+setup misses by 0.437 ns on 20 endpoints at the slow corner, and slew,
+capacitance and fanout, clock slew and port skew in shift mode, and the
+command's routing check (a tool row, see below) stay open, each in
+signoff/pending with its figure and cause. Of the project's own checks, the
+clock tree (insertion and skew), flat timing and the lane's electromigration
+fail. The RTL is frozen at c5a1a81 (specification, section RTL freeze).
+
+`make signoff` has been run once from an empty build folder (top 16, commit
+4cafe8b), in two invocations since it was stopped by hand once; top 17 took
+that run's placement through a changed clock trunk and chip ECO, and was
+signed off alone. At this commit `make signoff` also builds the late
+change's lane ECO and signs it off (configuration `corr_lane_eco`); it has not
+been run as one invocation at this commit, so no single `make signoff` has
+yet given the figures of top 17 and late 1.
 
 ## Targets and results
 
+Figures are sign-off's (`signoff run`) unless an own check is named. Top 16
+is the full run from an empty build folder at 4cafe8b, which rebuilt lane 6
+with lane 6's figures; top 17 is the chip at a7ded7a on the same placement.
+
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.101 ns at sign-off (met) | lane 5, 3034579 (RTL c5a1a81), runs/corr_lane_signoff.txt |
-| same, `anticosti` | -12.282 ns at sign-off, 386 endpoints (missed) | top 13, 5bca94f (RTL c5a1a81), runs/anticosti_route.txt |
-| hold at the slow and fast corners | `corr_lane` +0.026 ns at sign-off, worst corner (met); `anticosti` -2.220 ns at sign-off, worst mode and corner (missed) | lane 5; top 13 |
-| core clock insertion 3.5 ns, skew 0.6 ns | lane alone: port-register skew 0.107 ns at the slow corner in sign-off, latency about 1.5 ns; both levels: insertion 7.666 ns, skew 2.649 ns at the slow corner (missed) | lane 5; `make signoff-clock-tree` on top 13 |
-| starting utilization 52% | 41.6% of the chip core as synthesized (missed, see RTL freeze) | `make signoff-utilization`, c5a1a81 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09% at sign-off; chip passes (ir check) | lane 5; top 13 |
-| electromigration | workload power: lane Metal1 rails up to 122.8% of the limit, chip VSS one segment at 104.0%, supply pads at most 71.6 of 2,730 mA (missed) | `make signoff-electromigration`, lane 5 and top 13 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.068 ns (met); `anticosti` -0.437 ns, 20 of 11,454 endpoints (missed) | lane 6 in top 16, 4cafe8b; top 17, a7ded7a |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.043 ns (met); `anticosti` +0.004 ns (met) | lane 6; top 17 |
+| flat timing across both levels | func setup -0.560 ns slow, shift hold -0.041 ns slow (missed) | `make signoff-flat-timing`, top 17 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 3.598 ns, 47 sinks over; skew 1.069 ns slow, 0.487 ns fast (missed) | `make signoff-clock-tree`, top 17 |
+| clock slew 150 ps at the typical corner; port-register skew | 165 ps at one of 5,206 pins; 1.233 ns in shift mode against 1.2 ns (missed) | top 17 |
+| slew, capacitance and fanout | 16 slew, 9 capacitance and 2 fanout pins over (missed) | top 17 |
+| starting utilization 52% | 51.7% of the chip core (met) | `make signoff-utilization`, top 16 and 17 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 17 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.13%, chip 0.75% (met) | lane 6; top 17 |
+| electromigration | chip met (VSS Metal1 98.8% of the limit); lane Metal1 VDD 136.7% (missed, figure not trusted, see signoff/pending) | `make signoff-electromigration`, top 17 |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean | lane 6; top 17 |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
-| synthesized size, at most 1.5 times the planned cells | lane 19,639 cells with buffers (passes, at most 18,000 logic cells); top 26,819 logic cells against at most 21,000 (missed) | `signoff --only size`, c5a1a81 |
-| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | `signoff --only coverage`, c5a1a81 (in CI) |
-| mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 29/30 and 19/20 | `signoff --only mutants`, c5a1a81 (in CI) |
-| scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 flops: pass | `make signoff-scan-flush`, lane 5 and top 13 |
-| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, lane 5 and top 13 |
+| synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
+| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | sign-off runs of top 16 on c5a1a81 (also in CI) |
+| mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 30/30 and 18/20 | sign-off runs of top 16 on c5a1a81 (also in CI) |
+| scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush`, top 16 and 17 |
+| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, top 16 and 17 |
+| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, top 17 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.044 ns, hold +0.039 ns, 9 of 24,318 cells moved; the chip on the new lane views is not built | late 1, 5c4b1c2 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 Every run of the testbench passes at both levels, with fit results compared
-exactly against the model, and at the lane's gate level in its sign-off run.
+exactly against the model, and at each level's gate level in its sign-off
+run.
 
 ## What is closed and open
 
 Closed: the specification, the interface, the design review table, the pad
-list, the reference model and its self-check, the RTL of both levels (frozen
-at c5a1a81), the testbench with coverage and mutants at both levels in CI,
-the constraints of both modes, the lane to a signed-off GDS with its ECO
-stage, its own fill and its views, the chip's flow through placement with
-its four scan chains, its clock trunk and group-balanced tree, the chip GDS
-finishing (seal ring and fill, document "GDS finishing"), and the project's
-own sign-off scripts (document "Anticosti-MCB sign-off scripts").
+list as built, the reference model and its self-check, the RTL of both
+levels (frozen at c5a1a81), the testbench with coverage and mutants at both
+levels in CI, the constraints of both modes, the lane at its 860 x 869 um
+outline to a signed-off GDS with its own fill and views, the chip's floorplan
+at 51.7% starting utilization with `u_ref` out of the crossing, its clock
+trunk with branches of its own for the lanes and the clock gates, its global
+route with repair (no overflow), its detailed route and three-pass ECO (no
+violation, no antenna), its GDS with seal ring and fill that passes the kit's
+decks, the late change's layout ECO of the lane (document "Anticosti-MCB late
+change", runs/corr_lane_late_eco.rst), and the hand-off views and reports
+(document "Anticosti-MCB integration").
 
-The late change (a per-channel smoothing weight) is written as a patch on the
-frozen RTL, model, testbench and documents, with two bench runs of its own:
-all 11 runs pass on the patched RTL, and the 9 frozen runs pass on it with the
-field at zero (document "Anticosti-MCB late change"). Its layout ECO on the
-signed-off lane gives SIGNOFF PASS on its filled GDS (late 1, setup +0.044 ns,
-hold +0.039 ns, 9 cells moved, runs/corr_lane_late_eco.rst); the chip has not
-yet taken the new lane's views.
+Open, each in signoff/pending with its figure, cause and attempts: the chip's
+setup (-0.437 ns), port skew in shift mode, clock slew at one pin and the
+electrical misses, the clock tree's insertion and skew, flat timing, and the
+lane's electromigration figure. The run records (runs/closure_outline.rst)
+give the cause of each as read from the reports and the fix that is next. The
+command's routing check counts the TopMetal2 bond pads and pad pins of the 42
+signal and clock pads, which the kit's cells draw there by design, as routing
+above TopMetal1, so its row is a tool row and the own check
+`make signoff-routing-layers` stands in, finding no wire or via of either
+level above TopMetal1. The chip has not been rebuilt on the late change's
+lane views, so the chip ECO of the late change is open.
 
-The chip's first sign-off run (top 13) passes LVS, the grid, IR drop,
-antennas, equivalence, gate-level simulation, coverage and mutants, and its
-crossings pass with the entries added after it. Open,
-each listed in signoff/pending with its figure: the chip's timing (flat
-setup -12.472 ns, hold -2.281 ns in shift mode), clock insertion and skew,
-slew and capacitance after routing, since the nets detoured around the
-crossing got no repair after global routing and the clock groups were not
-balanced again there; the port budgets, which count from a clock arrival of
-about 6 ns; two scan outputs unknown after reset, since two chains end on
-flops without a reset; electromigration on the lane's Metal1 rails; two Metal2
-density rules over the lanes in the chip's DRC; the top's cell count; and the
-utilization at freeze. The command's routing check counts the TopMetal2 bond
-pads and pad pins of the 42 signal and clock pads, which the kit's cells draw
-there by design, as routing above TopMetal1, so its row is a tool row and the
-own check `make signoff-routing-layers` stands in, finding no wire or via of
-either level above TopMetal1 on top 13 and lane 5.
+Release 1.0 is the commit that carries this README: its figures come from
+top 16 (4cafe8b) and top 17 (a7ded7a), with late 1 (5c4b1c2) for the late
+change. `signoff run --release` passes for the lane and for the lane's late
+change; the chip is released from its best routed database, top 17, without
+sign-off (document "Anticosti-MCB release notes").
 
 ## Building and testing
 
