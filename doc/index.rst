@@ -10,5 +10,6 @@ Anticosti-MCB
    integration
    design_review
    late_change
+   release_notes
    signoff_scripts
    gds_finishing
