@@ -271,6 +271,9 @@ Open points
 * The typical corner is delivered as Liberty but is not timed, and no timing
   includes crosstalk.
 * The IR-drop reports use the SDC's activity. The workload's power, which the
-  sign-off run computes, is not applied.
+  sign-off run computes, is not applied. In top 17 the SDC's activity gives
+  the chip 351 mW at the slow corner and a ``VDD`` drop of 3.55% in the north
+  arm, where sign-off, with the workload's 133 mW and the supply pads as
+  sources, reads 0.75%.
 * Electromigration is checked by its own sign-off script and is not part of
   the hand-off.
