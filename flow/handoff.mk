@@ -12,7 +12,7 @@ HANDOFF_COMMIT = $(shell cd $(PROJECT_ROOT) && git describe --always --dirty --a
 # final extraction (HANDOFF_SPEF_<level>) has the platform's single RC corner. The Liberty views
 # are written on it, as the flow writes the lane's, and it stands for every corner of a level
 # that names no parasitics of its own.
-HANDOFF_EXTRA_LEVELS ?=
+HANDOFF_EXTRA_LEVELS ?= corr_lane_eco
 HANDOFF_LEVELS = corr_lane anticosti $(HANDOFF_EXTRA_LEVELS)
 
 # lane
@@ -29,6 +29,21 @@ HANDOFF_VIEWS_corr_lane ?= $(LANE_VIEWS)
 HANDOFF_INPUTS_corr_lane ?=
 HANDOFF_SETTINGS_corr_lane ?=
 HANDOFF_LANE_corr_lane ?=
+
+# lane after the late change's layout ECO, with views written here
+HANDOFF_DESIGN_corr_lane_eco ?= corr_lane
+HANDOFF_FLOW_corr_lane_eco ?= corr_lane
+HANDOFF_ODB_corr_lane_eco ?= $(LATE_RESULTS)/6_final.odb
+HANDOFF_GDS_corr_lane_eco ?= $(LATE_RESULTS)/6_final_filled.gds
+HANDOFF_NETLIST_corr_lane_eco ?= $(LATE_RESULTS)/6_final.v
+HANDOFF_SPEF_corr_lane_eco ?= $(LATE_RESULTS)/6_final.spef
+HANDOFF_SPEF_corr_lane_eco_slow ?= $(SIGNOFF_OUT)/corr_lane_eco/parasitics/slow_1p08V_125C.spef
+HANDOFF_SPEF_corr_lane_eco_fast ?= $(SIGNOFF_OUT)/corr_lane_eco/parasitics/fast_1p32V_m40C.spef
+HANDOFF_SDC_corr_lane_eco ?= $(LANE_SDC)
+HANDOFF_VIEWS_corr_lane_eco ?=
+HANDOFF_INPUTS_corr_lane_eco ?=
+HANDOFF_SETTINGS_corr_lane_eco ?=
+HANDOFF_LANE_corr_lane_eco ?=
 
 # chip, timed on the lane's views and fed the lane's power from the lane's own IR report
 HANDOFF_DESIGN_anticosti ?= anticosti
