@@ -145,7 +145,101 @@ if {$mode eq "final"} {
 if {$mode ne "shift"} {
   repair_design_helper
   eco_figures "after design repair"
+}
 
+# macro pins and clock fanout
+# The kit's SRAM Liberty, which the flow reads, gives the macro pins no capacitance or slew
+# limit, and sign-off holds them to their tables' range (64 fF at the outputs, 0.595 ns at the
+# data inputs at the slow corner; top 17: 78 fF and 1.24 ns). Each SRAM output whose load lies
+# further than 150 um gets a buffer halfway, as in the lane, and each SRAM input with a single
+# load and more than 0.45 ns of slew a buffer beside its pin. A clock buffer that the tree
+# builder gave more loads than the fanout limit (16 at two gated roots in top 17) gets a twin
+# that takes the eastern half of its loads.
+if {$mode eq "final"} {
+  set sram_outputs 0
+  set sram_inputs 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok px py
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set far 0
+        set far_xy [list $px $py]
+        foreach load [$net getITerms] {
+          lassign [$load getAvgXY] ok x y
+          set d [expr {abs($x - $px) + abs($y - $py)}]
+          if {$d > $far} {
+            set far $d
+            set far_xy [list $x $y]
+          }
+        }
+        if {$far <= 150 * $dbu} {
+          continue
+        }
+        lassign $far_xy lx ly
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+          -location [list [expr {($px + $lx) / 2.0 / $dbu}] [expr {($py + $ly) / 2.0 / $dbu}]] \
+          -buffer_name eco_sram_out_ -net_name eco_sram_out_net_
+        incr sram_outputs
+      } elseif {[$iterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 2} {
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL" || [get_property $pin slew_max] <= 0.45} {
+          continue
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+          -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+          -buffer_name eco_sram_in_ -net_name eco_sram_in_net_
+        incr sram_inputs
+      }
+    }
+  }
+  puts "eco: $sram_outputs SRAM outputs and $sram_inputs SRAM inputs buffered"
+
+  set twins 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [$out getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      lassign [$iterm getAvgXY] ok x y
+      list $x $iterm
+    }]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set twin [odb::dbInst_create $block $master eco_clock_twin_$twins]
+    set twin_net [odb::dbNet_create $block eco_clock_twin_${twins}_out]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    set sorted [lsort -integer -index 0 $loads]
+    foreach entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    lassign [$inst getLocation] x y
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    puts "eco: [$inst getName] drove [llength $loads] clock loads, half of them now on eco_clock_twin_$twins"
+    incr twins
+  }
+  eco_figures "after macro pins and clock fanout"
+}
+
+if {$mode ne "shift"} {
   # setup, then hold with the flow's margin
   repair_timing_helper -setup
   eco_figures "after setup repair"
