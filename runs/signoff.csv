@@ -2,19 +2,19 @@ name,figure,value
 anticosti,bench_channel_msps,461.4
 anticosti,bench_est_busy_cycles,25042
 anticosti,bench_fit_cycles_max,1126
-anticosti,cell_area_um2,711319
+anticosti,cell_area_um2,712328
 anticosti,core_area_um2,4.92562e+06
 anticosti,die_area_um2,8.54298e+06
-anticosti,excepted_endpoints,1974
+anticosti,excepted_endpoints,1978
 anticosti,exceptions,23
-anticosti,hold_slack_ns,0.004416
+anticosti,hold_slack_ns,0.034203
 anticosti,max_delays_ns,37.299
 anticosti,period_ns,7.299
-anticosti,power_mw,133.157
-anticosti,setup_slack_ns,-0.437378
+anticosti,power_mw,133.16
+anticosti,setup_slack_ns,-0.22434
 anticosti,synth_cells,34221
-anticosti,timed_endpoints,24387
-anticosti,wire_length_um,2.87782e+06
+anticosti,timed_endpoints,24389
+anticosti,wire_length_um,2.86783e+06
 corr_lane,bench_channel_msps,461.4
 corr_lane,bench_est_busy_cycles,25042
 corr_lane,bench_fit_cycles_max,1126
