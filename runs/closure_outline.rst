@@ -280,3 +280,55 @@ What is left, and its cause as read from the reports:
 The figures of lanes and chip in top 17 rest on the SRAMs' own Liberty
 views at each corner and on the lane's Liberty views; flat timing, the own
 check, reads the lane's netlist and parasitics instead.
+
+Top 18
+------
+
+Top 18 is top 17's database taken again through the chip ECO's last pass
+only, from the shift pass's database, since the first two passes did not
+change. The last pass now also buffers each SRAM output whose load lies
+further than 150 um halfway along its net, as the lane's ECO does, buffers
+each SRAM input with a single load and more than 0.45 ns of slew beside its
+pin, and gives each clock buffer that drives more than eight loads a twin for
+the eastern half of them. It buffered 47 SRAM outputs, no SRAM input (the
+flow's extraction read every sample buffer data input under 0.45 ns, where
+sign-off reads up to 1.24 ns), and split the two gated clock roots of fanout
+16. Its flow is commit 1119f86.
+
+The flow's report of the final database reads -0.021 ns of setup at the slow
+corner and +0.094 ns of hold at the fast corner.
+
+Top 18 was signed off alone as top 17 was. ``anticosti`` gave SIGNOFF OPEN
+with 25 checks passed: nothing fails outside its pending rows.
+
+==============  ==============================  ==============================
+Check           Top 17                          Top 18
+==============  ==============================  ==============================
+slack           setup -0.437 ns (20             setup -0.224 ns (8 endpoints,
+                endpoints), hold +0.004 ns      TNS -0.568 ns), hold +0.034 ns
+clocks          port skew 1.233 ns, clock       port skew 1.232 ns, clock
+                slew 165 ps                     slew 158 ps
+electrical      16 slew, 9 capacitance,         14 slew (sample buffer data
+                2 fanout pins                   inputs), 3 capacitance, no
+                                                fanout miss
+drc             passes                          passes
+==============  ==============================  ==============================
+
+====================  ==================================  ==================================
+Own check             Top 17                              Top 18
+====================  ==================================  ==================================
+clock tree            insertion 3.598 ns, skew 1.069 ns   insertion 3.568 ns (39 sinks
+                                                          over), skew 1.062 ns slow,
+                                                          0.481 ns fast (fail)
+flat timing           func setup -0.560 ns, shift hold    func setup -0.446 ns, shift hold
+                      -0.041 ns                           -0.010 ns (fail)
+others                as top 17 above                     reset simulation, scan flush,
+                                                          utilization (51.7%), routing
+                                                          layers and the chip's
+                                                          electromigration pass; the
+                                                          lane's electromigration fails
+====================  ==================================  ==================================
+
+Top 18 is the best routed database of the chip. The sample buffer's data
+inputs are the one electrical class that the last pass cannot see, since the
+flow's extraction reads their slew at under half of sign-off's.

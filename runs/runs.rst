@@ -265,6 +265,16 @@ fillers.
      - 0
      - 0 (deck)
      - 711,319
+   * - top 18
+     - ``anticosti``
+     - 1119f86 (c5a1a81)
+     - GDS, sign-off run
+     - -0.224
+     - -0.568
+     - +0.034
+     - 0
+     - 0 (deck)
+     - 712,328
    * - late 1
      - ``corr_lane``
      - 5c4b1c2 (c5a1a81 with the late change)
@@ -276,7 +286,7 @@ fillers.
      - 0
      - 364,611
 
-Lane 6 and top 14 to top 17 are recorded in closure_outline.rst, late 1
+Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
 WNS and TNS are the routed chip's on the flow's extraction before its ECO,
 and its hold the fast corner's there. Top 16 is the full run from an empty
