@@ -7,7 +7,7 @@ Release 1.0
 Release 1.0 holds the frozen design (RTL c5a1a81) with both levels taken to a
 finished GDS, and the late change (a per-channel smoothing weight) as a patch
 and a layout ECO of the lane. Its figures come from the full run top 16
-(commit 4cafe8b), the chip run top 17 (commit a7ded7a) and the lane ECO late 1
+(commit 4cafe8b), the chip run top 18 (commit 1119f86) and the lane ECO late 1
 (commit 5c4b1c2). The chip is not signed off.
 
 Contents
@@ -39,8 +39,8 @@ Sign-off verdicts
      - late 1 (5c4b1c2)
      - SIGNOFF PASS, 30 checks; ``signoff run --release`` passes, 31 checks
    * - ``anticosti``, frozen
-     - top 17 (a7ded7a)
-     - SIGNOFF FAIL, 24 checks passed; slack, clocks, electrical and the
+     - top 18 (1119f86)
+     - SIGNOFF OPEN, 25 checks passed; slack, clocks, electrical and the
        routing check's tool row open
    * - ``anticosti``, late change ECO
      - not built
@@ -55,16 +55,16 @@ Open items
 ~~~~~~~~~~
 
 Each item stands in signoff/pending with its figure, its cause and the
-attempts made (top 17 unless named):
+attempts made (top 18 unless named):
 
-- Setup at the slow corner in functional mode, -0.437 ns on 20 endpoints.
-- Port-register skew in shift mode, 1.233 ns against 1.2 ns, and clock slew
-  of 165 ps against 150 ps at one register at the typical corner.
-- Slew at the sample buffer's data inputs, capacitance at nine SRAM outputs,
-  and fanout 16 at two root buffers of gated clocks.
-- Clock insertion of 3.598 ns against 3.5 ns and skew of 1.069 ns against
+- Setup at the slow corner in functional mode, -0.224 ns on 8 endpoints.
+- Port-register skew in shift mode, 1.232 ns against 1.2 ns, and clock slew
+  of 158 ps against 150 ps at one register at the typical corner.
+- Slew at the sample buffer's data inputs (14 pins) and capacitance at three
+  SRAM outputs.
+- Clock insertion of 3.568 ns against 3.5 ns and skew of 1.062 ns against
   0.6 ns at the slow corner (own check).
-- Flat timing across both levels: func setup -0.560 ns, shift hold -0.041 ns
+- Flat timing across both levels: func setup -0.446 ns, shift hold -0.010 ns
   at the slow corner (own check).
 - Electromigration on the lane's Metal1 rails, 136.7% of the limit by the own
   check, whose source currents do not match the lane's power.

@@ -10,54 +10,56 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 17, commit a7ded7a) with its four lanes, the spine and the band.
+The chip (top 18, commit 1119f86) with its four lanes, the spine and the band.
 
 **The design is not signed off.** The lane (`corr_lane`) is: `signoff run`
 gives SIGNOFF PASS on its filled GDS, and `signoff run --release` passes too
 (lane 6 as rebuilt in the full run top 16, commit 4cafe8b, RTL c5a1a81). The
 late change's layout ECO of the lane also gives SIGNOFF PASS (late 1). The
-chip (`anticosti`) gives SIGNOFF FAIL on its best routed database (top 17):
-setup misses by 0.437 ns on 20 endpoints at the slow corner, and slew,
-capacitance and fanout, clock slew and port skew in shift mode, and the
-command's routing check (a tool row, see below) stay open, each in
-signoff/pending with its figure and cause. Of the project's own checks, the
+chip (`anticosti`) gives SIGNOFF OPEN on its best routed database (top 18):
+nothing fails outside signoff/pending, where setup (0.224 ns short on 8
+endpoints at the slow corner), slew and capacitance at SRAM pins, clock slew
+and port skew in shift mode, and the command's routing check (a tool row, see
+below) stand with their figures and causes. Of the project's own checks, the
 clock tree (insertion and skew), flat timing and the lane's electromigration
 fail. The RTL is frozen at c5a1a81 (specification, section RTL freeze).
 
 `make signoff` has been run once from an empty build folder (top 16, commit
 4cafe8b), in two invocations since it was stopped by hand once; top 17 took
-that run's placement through a changed clock trunk and chip ECO, and was
+that run's placement through a changed clock trunk and chip ECO, top 18
+took top 17's database through the chip ECO's last pass again, and both were
 signed off alone. At this commit `make signoff` also builds the late
 change's lane ECO and signs it off (configuration `corr_lane_eco`); it has not
 been run as one invocation at this commit, so no single `make signoff` has
-yet given the figures of top 17 and late 1.
+yet given the figures of top 18 and late 1.
 
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless an own check is named. Top 16
 is the full run from an empty build folder at 4cafe8b, which rebuilt lane 6
-with lane 6's figures; top 17 is the chip at a7ded7a on the same placement.
+with lane 6's figures; top 17 (a7ded7a) and top 18 (1119f86) are the chip on
+the same placement.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.068 ns (met); `anticosti` -0.437 ns, 20 of 11,454 endpoints (missed) | lane 6 in top 16, 4cafe8b; top 17, a7ded7a |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.043 ns (met); `anticosti` +0.004 ns (met) | lane 6; top 17 |
-| flat timing across both levels | func setup -0.560 ns slow, shift hold -0.041 ns slow (missed) | `make signoff-flat-timing`, top 17 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 3.598 ns, 47 sinks over; skew 1.069 ns slow, 0.487 ns fast (missed) | `make signoff-clock-tree`, top 17 |
-| clock slew 150 ps at the typical corner; port-register skew | 165 ps at one of 5,206 pins; 1.233 ns in shift mode against 1.2 ns (missed) | top 17 |
-| slew, capacitance and fanout | 16 slew, 9 capacitance and 2 fanout pins over (missed) | top 17 |
-| starting utilization 52% | 51.7% of the chip core (met) | `make signoff-utilization`, top 16 and 17 |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 17 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.13%, chip 0.75% (met) | lane 6; top 17 |
-| electromigration | chip met (VSS Metal1 98.8% of the limit); lane Metal1 VDD 136.7% (missed, figure not trusted, see signoff/pending) | `make signoff-electromigration`, top 17 |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean | lane 6; top 17 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.068 ns (met); `anticosti` -0.224 ns, 8 of 11,455 endpoints (missed) | lane 6 in top 16, 4cafe8b; top 18, 1119f86 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.043 ns (met); `anticosti` +0.034 ns (met) | lane 6; top 18 |
+| flat timing across both levels | func setup -0.446 ns slow, shift hold -0.010 ns slow (missed) | `make signoff-flat-timing`, top 18 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 3.568 ns, 39 sinks over; skew 1.062 ns slow, 0.481 ns fast (missed) | `make signoff-clock-tree`, top 18 |
+| clock slew 150 ps at the typical corner; port-register skew | 158 ps at one of 5,206 pins; 1.232 ns in shift mode against 1.2 ns (missed) | top 18 |
+| slew, capacitance and fanout | 14 slew pins (sample buffer data inputs) and 3 SRAM outputs over, no fanout miss (missed) | top 18 |
+| starting utilization 52% | 51.7% of the chip core (met) | `make signoff-utilization`, top 16 to 18 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 18 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.13%, chip 0.75% (met) | lane 6; top 18 |
+| electromigration | chip met (VSS Metal1 98.8% of the limit); lane Metal1 VDD 136.7% (missed, figure not trusted, see signoff/pending) | `make signoff-electromigration`, top 18 |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean | lane 6; top 18 |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
 | coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | sign-off runs of top 16 on c5a1a81 (also in CI) |
 | mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 30/30 and 18/20 | sign-off runs of top 16 on c5a1a81 (also in CI) |
-| scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush`, top 16 and 17 |
-| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, top 16 and 17 |
-| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, top 17 |
+| scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush`, top 16 to 18 |
+| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, top 16 to 18 |
+| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, top 18 |
 | late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.044 ns, hold +0.039 ns, 9 of 24,318 cells moved; the chip on the new lane views is not built | late 1, 5c4b1c2 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
@@ -81,8 +83,8 @@ change", runs/corr_lane_late_eco.rst), and the hand-off views and reports
 (document "Anticosti-MCB integration").
 
 Open, each in signoff/pending with its figure, cause and attempts: the chip's
-setup (-0.437 ns), port skew in shift mode, clock slew at one pin and the
-electrical misses, the clock tree's insertion and skew, flat timing, and the
+setup (-0.224 ns), port skew in shift mode, clock slew at one pin and the
+electrical misses at SRAM pins, the clock tree's insertion and skew, flat timing, and the
 lane's electromigration figure. The run records (runs/closure_outline.rst)
 give the cause of each as read from the reports and the fix that is next. The
 command's routing check counts the TopMetal2 bond pads and pad pins of the 42
@@ -93,9 +95,9 @@ level above TopMetal1. The chip has not been rebuilt on the late change's
 lane views, so the chip ECO of the late change is open.
 
 Release 1.0 is the commit that carries this README: its figures come from
-top 16 (4cafe8b) and top 17 (a7ded7a), with late 1 (5c4b1c2) for the late
+top 16 (4cafe8b) and top 18 (1119f86), with late 1 (5c4b1c2) for the late
 change. `signoff run --release` passes for the lane and for the lane's late
-change; the chip is released from its best routed database, top 17, without
+change; the chip is released from its best routed database, top 18, without
 sign-off (document "Anticosti-MCB release notes").
 
 ## Building and testing
