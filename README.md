@@ -80,7 +80,8 @@ route with repair (no overflow), its detailed route and three-pass ECO (no
 violation, no antenna), its GDS with seal ring and fill that passes the kit's
 decks, the late change's layout ECO of the lane (document "Anticosti-MCB late
 change", runs/corr_lane_late_eco.rst), and the hand-off views and reports
-(document "Anticosti-MCB integration").
+(document "Anticosti-MCB integration"; their summaries in runs/ are of top 17
+and late 1, and were not made again on top 18).
 
 Open, each in signoff/pending with its figure, cause and attempts: the chip's
 setup (-0.224 ns), port skew in shift mode, clock slew at one pin and the
