@@ -121,7 +121,7 @@ $(LATE_RESULTS)/6_final_filled.gds: $(LATE_RESULTS)/6_final.gds $(FINISH_SCRIPT)
 eco-lane-layout: $(LATE_RESULTS)/6_final.odb $(LATE_RESULTS)/6_final_filled.gds
 
 eco-lane-signoff: eco-lane-layout
-	cd $(PROJECT_ROOT) && signoff run signoff/corr_lane_eco.toml --record -j $(NUM_CORES) --out $(ECO_OUT)/signoff_layout
+	cd $(PROJECT_ROOT) && signoff run signoff/corr_lane_eco.toml --record -j $(NUM_CORES) --out $(SIGNOFF_OUT)/corr_lane_eco
 
 # The edit list must stop on a start database that is not the frozen design: here one
 # gate of the lane's netlist is swapped for another.
@@ -132,3 +132,59 @@ eco-lane-cones-case: $(LATE_START)/6_final.v
 	  $(LATE_WORK)/case/late_cone.v > $(LATE_WORK)/case/cones.log 2>&1
 	cat $(LATE_WORK)/case/cones.log
 	grep -q "registers differ between the lanes" $(LATE_WORK)/case/cones.log
+
+# the lane ECO's views, each corner in a session of its own as for the frozen lane
+LATE_VIEWS = $(LATE_WORK)/views
+LATE_VIEW_FILES = $(addprefix $(LATE_VIEWS)/corr_lane,.lef _fast.lib _typ.lib _slow.lib)
+
+.PHONY: eco-lane-views eco-chip-layout eco-chip-signoff
+
+eco-lane-views: $(LATE_VIEW_FILES)
+
+$(LATE_VIEW_FILES) &: $(LATE_RESULTS)/6_final.odb
+	$(foreach corner,fast typ slow,$(call late_view_script,$(corner))$(newline))
+
+late_view_script = $(call orfs_script,corr_lane,$(LATE_WORK),$(FLOW_LIB)/write_views.tcl,views_$(1),\
+  FLOW_VARIANT=late VIEW_ODB=6_final.odb VIEW_SPEF=6_final.spef VIEWS_DIR=$(LATE_VIEWS) CORNERS=$(1))
+
+# layout ECO of the chip
+# The chip's final results are copied as the start database, and the chip is timed again in
+# both modes on the lane ECO's views. The lane's abstract must be the frozen one, since the
+# chip keeps its floorplan, pins and wiring.
+CHIP_START ?= $(TOP_ECO_RESULTS)
+CHIP_LATE_WORK = $(ECO_OUT)/flow_top
+CHIP_LATE_CHIP = $(CHIP_LATE_WORK)/results/ihp-sg13g2/anticosti
+CHIP_LATE_START = $(CHIP_LATE_CHIP)/start
+CHIP_LATE_RESULTS = $(CHIP_LATE_CHIP)/late
+CHIP_LATE_FINISH_LOG = $(CHIP_LATE_WORK)/logs/ihp-sg13g2/anticosti/late/6_finish_gds.log
+chip_late = $(call orfs,anticosti,$(CHIP_LATE_WORK),NUM_CORES=$(TOP_CORES) FLOW_VARIANT=late \
+  LANE_VIEWS=$(LATE_VIEWS) LANE_FILLED_GDS=$(LATE_RESULTS)/6_final_filled.gds $(1))
+CHIP_LATE_SCRIPT = $(PROJECT_ROOT)/flow/anticosti/late_change.tcl
+chip_late_script = $(call orfs_script,anticosti,$(CHIP_LATE_WORK),$(CHIP_LATE_SCRIPT),5_4_late_$(1),\
+  NUM_CORES=$(TOP_CORES) FLOW_VARIANT=late LANE_VIEWS=$(LATE_VIEWS) ECO_SOURCE=$(CHIP_LATE_START) LATE_MODE=$(1))
+
+CHIP_START_FILES = $(addprefix $(CHIP_LATE_START)/6_final,.odb .sdc .v .spef)
+$(CHIP_START_FILES) &: $(addprefix $(CHIP_START)/6_final,.odb .sdc .v .spef)
+	mkdir -p $(CHIP_LATE_START)
+	cp $^ $(CHIP_LATE_START)/
+
+$(CHIP_LATE_RESULTS)/6_1_fill.odb: $(CHIP_START_FILES) $(LATE_VIEW_FILES) $(LANE_VIEWS)/corr_lane.lef \
+  $(CHIP_LATE_SCRIPT)
+	@cmp $(LANE_VIEWS)/corr_lane.lef $(LATE_VIEWS)/corr_lane.lef || \
+	  { echo "the lane ECO's abstract differs from the frozen lane's"; exit 1; }
+	$(call chip_late_script,shift)
+	$(call chip_late_script,func)
+
+$(CHIP_LATE_RESULTS)/6_final.odb $(CHIP_LATE_RESULTS)/6_final.gds &: $(CHIP_LATE_RESULTS)/6_1_fill.odb
+	QT_QPA_PLATFORM=offscreen $(call chip_late,do-6_final.sdc do-6_report do-gds)
+
+$(CHIP_LATE_RESULTS)/6_finished.gds: $(CHIP_LATE_RESULTS)/6_final.gds $(FINISH_SCRIPT)
+	mkdir -p $(dir $(CHIP_LATE_FINISH_LOG))
+	$(call finish_gds,$<,$(CHIP_LATE_RESULTS)/6_finishing.gds,$(TOP_FINISH_SETTINGS)) \
+	  > $(CHIP_LATE_FINISH_LOG) 2>&1 || { tail -n 20 $(CHIP_LATE_FINISH_LOG); exit 1; }
+	mv $(CHIP_LATE_RESULTS)/6_finishing.gds $@
+
+eco-chip-layout: $(CHIP_LATE_RESULTS)/6_final.odb $(CHIP_LATE_RESULTS)/6_finished.gds
+
+eco-chip-signoff: eco-chip-layout
+	cd $(PROJECT_ROOT) && signoff run signoff/anticosti_eco.toml --record -j $(TOP_CORES) --out $(SIGNOFF_OUT)/anticosti_eco

@@ -5,14 +5,14 @@ HANDOFF_SPEF_CORNERS = slow fast
 HANDOFF_MODES = func shift
 HANDOFF_COMMIT = $(shell cd $(PROJECT_ROOT) && git describe --always --dirty --abbrev=7)
 
-# A further level (the lane after its layout ECO) is named in HANDOFF_EXTRA_LEVELS and given
-# its own HANDOFF_*_<level> variables, as the two levels below are. Its views come from
+# Further levels (the lane and the chip after the late change) are named in HANDOFF_EXTRA_LEVELS, each
+# with its own HANDOFF_*_<level> variables, as the two levels below are. Their views come from
 # HANDOFF_VIEWS_<level>, or are written here when that is empty.
 # The SPEF of each corner is the sign-off run's, which differs between corners. The flow's own
 # final extraction (HANDOFF_SPEF_<level>) has the platform's single RC corner. The Liberty views
 # are written on it, as the flow writes the lane's, and it stands for every corner of a level
 # that names no parasitics of its own.
-HANDOFF_EXTRA_LEVELS ?= corr_lane_eco
+HANDOFF_EXTRA_LEVELS ?= corr_lane_eco anticosti_eco
 HANDOFF_LEVELS = corr_lane anticosti $(HANDOFF_EXTRA_LEVELS)
 
 # lane
@@ -30,7 +30,7 @@ HANDOFF_INPUTS_corr_lane ?=
 HANDOFF_SETTINGS_corr_lane ?=
 HANDOFF_LANE_corr_lane ?=
 
-# lane after the late change's layout ECO, with views written here
+# lane after the late change's layout ECO, with the views that the chip ECO reads
 HANDOFF_DESIGN_corr_lane_eco ?= corr_lane
 HANDOFF_FLOW_corr_lane_eco ?= corr_lane
 HANDOFF_ODB_corr_lane_eco ?= $(LATE_RESULTS)/6_final.odb
@@ -40,7 +40,7 @@ HANDOFF_SPEF_corr_lane_eco ?= $(LATE_RESULTS)/6_final.spef
 HANDOFF_SPEF_corr_lane_eco_slow ?= $(SIGNOFF_OUT)/corr_lane_eco/parasitics/slow_1p08V_125C.spef
 HANDOFF_SPEF_corr_lane_eco_fast ?= $(SIGNOFF_OUT)/corr_lane_eco/parasitics/fast_1p32V_m40C.spef
 HANDOFF_SDC_corr_lane_eco ?= $(LANE_SDC)
-HANDOFF_VIEWS_corr_lane_eco ?=
+HANDOFF_VIEWS_corr_lane_eco ?= $(LATE_VIEWS)
 HANDOFF_INPUTS_corr_lane_eco ?=
 HANDOFF_SETTINGS_corr_lane_eco ?=
 HANDOFF_LANE_corr_lane_eco ?=
@@ -59,6 +59,21 @@ HANDOFF_VIEWS_anticosti ?=
 HANDOFF_INPUTS_anticosti ?= $(LANE_VIEW_FILES)
 HANDOFF_SETTINGS_anticosti ?= LANE_VIEWS=$(LANE_VIEWS)
 HANDOFF_LANE_anticosti ?= corr_lane
+
+# chip on the lane ECO's views, fed the lane's power from the ECO lane's own IR report
+HANDOFF_DESIGN_anticosti_eco ?= anticosti
+HANDOFF_FLOW_anticosti_eco ?= anticosti
+HANDOFF_ODB_anticosti_eco ?= $(CHIP_LATE_RESULTS)/6_final.odb
+HANDOFF_GDS_anticosti_eco ?= $(CHIP_LATE_RESULTS)/6_finished.gds
+HANDOFF_NETLIST_anticosti_eco ?= $(CHIP_LATE_RESULTS)/6_final.v
+HANDOFF_SPEF_anticosti_eco ?= $(CHIP_LATE_RESULTS)/6_final.spef
+HANDOFF_SPEF_anticosti_eco_slow ?= $(SIGNOFF_OUT)/anticosti_eco/parasitics/slow_1p08V_125C.spef
+HANDOFF_SPEF_anticosti_eco_fast ?= $(SIGNOFF_OUT)/anticosti_eco/parasitics/fast_1p32V_m40C.spef
+HANDOFF_SDC_anticosti_eco ?= $(TOP_SDC)
+HANDOFF_VIEWS_anticosti_eco ?=
+HANDOFF_INPUTS_anticosti_eco ?= $(LATE_VIEW_FILES)
+HANDOFF_SETTINGS_anticosti_eco ?= LANE_VIEWS=$(LATE_VIEWS)
+HANDOFF_LANE_anticosti_eco ?= corr_lane_eco
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG NAME,SETTINGS): a script in the level's flow setting,
 # with its logs under the level's hand-off folder

@@ -5,9 +5,11 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # targets that take each level to GDS, and what they leave
 LANE_GDS_TARGETS ?= lane-final lane-views
 TOP_GDS_TARGETS ?= top-final
-# the late change: its patched synthesis, then its layout ECO on the final lane
-ECO_GDS_TARGETS ?= eco-synth eco-lane-layout
-SIGNOFF_CONFIGS ?= corr_lane corr_lane_eco anticosti
+# the late change: its patched synthesis, its layout ECO on the final lane, then the chip on
+# the ECO lane's views
+ECO_GDS_TARGETS ?= eco-synth eco-lane-layout eco-lane-views
+CHIP_ECO_TARGETS ?= eco-chip-layout
+SIGNOFF_CONFIGS ?= corr_lane corr_lane_eco anticosti anticosti_eco
 LANE_FINAL_ODB ?= $(LANE_FINAL)
 TOP_FINAL_ODB ?= $(TOP_FINAL)
 LANE_SYNTH_ODB ?= $(LANE_RESULTS)/1_synth.odb
@@ -40,15 +42,60 @@ OWN_CHECKS = signoff-clock-tree signoff-flat-timing signoff-reset-sim signoff-sc
   signoff-cases-scan-flush signoff-cases-utilization signoff-cases-electromigration \
   signoff-cases-routing-layers signoff-scan-flush-lane signoff-scan-flush-chip
 
-# From a clean checkout: both levels to GDS, the command at each level, then the own checks.
-# Every step runs, so that one run shows every miss.
+# From a clean checkout: both levels to GDS, the late change at both levels, the command on
+# every configuration, then the own checks. Every step runs, so that one run shows every miss,
+# and the steps that wait for nothing else run side by side: the chip beside the lane's ECO and
+# the lane's sign-off, each sign-off once its level is built. Each chip configuration waits for
+# its lane's run, which its levels check reads. The peak is 15 threads.
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed.txt
+SIGNOFF_LANE_JOBS = 3
+SIGNOFF_TOP_JOBS = 4
+SIGNOFF_JOBS_corr_lane = $(SIGNOFF_LANE_JOBS)
+SIGNOFF_JOBS_corr_lane_eco = $(SIGNOFF_LANE_JOBS)
+SIGNOFF_JOBS_anticosti = $(SIGNOFF_TOP_JOBS)
+SIGNOFF_JOBS_anticosti_eco = $(SIGNOFF_TOP_JOBS)
+SIGNOFF_STEPS = signoff-build-lane signoff-build-top signoff-build-eco-lane signoff-build-eco-chip \
+  $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) signoff-own-checks
+
+.PHONY: $(SIGNOFF_STEPS)
+
 signoff:
-	$(foreach target,$(LANE_GDS_TARGETS) $(TOP_GDS_TARGETS) $(ECO_GDS_TARGETS),$(MAKE) --no-print-directory $(target)$(newline))
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_FAILED)
 	@status=0; \
-	for step in signoff-levels $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step || { status=1; echo "signoff step failed: $$step"; }; \
-	done; \
+	$(MAKE) --no-print-directory -j 4 -k -Otarget $(SIGNOFF_STEPS) || status=1; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff steps that failed:"; cat $(SIGNOFF_FAILED); status=1; fi; \
 	echo "own checks in $(OWN_OUT)"; exit $$status
+
+# Builds run one stage at a time inside, so that each keeps its own thread count.
+signoff-build-lane:
+	$(MAKE) --no-print-directory -j1 $(LANE_GDS_TARGETS)
+
+signoff-build-top: signoff-build-lane
+	$(MAKE) --no-print-directory -j1 $(TOP_GDS_TARGETS)
+
+signoff-build-eco-lane: signoff-build-lane
+	$(MAKE) --no-print-directory -j1 $(ECO_GDS_TARGETS)
+
+signoff-build-eco-chip: signoff-build-top signoff-build-eco-lane
+	$(MAKE) --no-print-directory -j1 $(CHIP_ECO_TARGETS)
+
+# A configuration that fails is listed, and the steps after it still run. Each run records its
+# figures in runs/signoff.csv, and SIGNOFF_RECORD= leaves the file as it is.
+SIGNOFF_RECORD ?= --record
+signoff-config-corr_lane: signoff-build-lane
+signoff-config-corr_lane_eco: signoff-build-eco-lane
+signoff-config-anticosti: signoff-build-top signoff-config-corr_lane
+signoff-config-anticosti_eco: signoff-build-eco-chip signoff-config-corr_lane_eco
+$(addprefix signoff-config-,$(SIGNOFF_CONFIGS)):
+	cd $(PROJECT_ROOT) && signoff run signoff/$(@:signoff-config-%=%).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_$(@:signoff-config-%=%)) \
+	  --out $(SIGNOFF_OUT)/$(@:signoff-config-%=%) || echo "$@" >> $(SIGNOFF_FAILED)
+
+# the own checks read the frozen levels' sign-off netlists, parasitics and power
+signoff-own-checks: signoff-config-corr_lane signoff-config-anticosti
+	@for step in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -j1 $$step || echo "$$step" >> $(SIGNOFF_FAILED); \
+	done
 
 signoff-levels:
 	@cd $(PROJECT_ROOT) && status=0; \
