@@ -15,6 +15,22 @@ anticosti,setup_slack_ns,-0.22434
 anticosti,synth_cells,34221
 anticosti,timed_endpoints,24389
 anticosti,wire_length_um,2.86783e+06
+anticosti-eco,bench_channel_msps,461.4
+anticosti-eco,bench_est_busy_cycles,25042
+anticosti-eco,bench_fit_cycles_max,1126
+anticosti-eco,cell_area_um2,712328
+anticosti-eco,core_area_um2,4.92562e+06
+anticosti-eco,die_area_um2,8.54298e+06
+anticosti-eco,excepted_endpoints,1978
+anticosti-eco,exceptions,23
+anticosti-eco,hold_slack_ns,0.034208
+anticosti-eco,max_delays_ns,37.299
+anticosti-eco,period_ns,7.299
+anticosti-eco,power_mw,133.138
+anticosti-eco,setup_slack_ns,-0.22434
+anticosti-eco,synth_cells,34221
+anticosti-eco,timed_endpoints,24389
+anticosti-eco,wire_length_um,2.86783e+06
 corr_lane,bench_channel_msps,461.4
 corr_lane,bench_est_busy_cycles,25042
 corr_lane,bench_fit_cycles_max,1126
