@@ -137,7 +137,7 @@ eco-lane-cones-case: $(LATE_START)/6_final.v
 LATE_VIEWS = $(LATE_WORK)/views
 LATE_VIEW_FILES = $(addprefix $(LATE_VIEWS)/corr_lane,.lef _fast.lib _typ.lib _slow.lib)
 
-.PHONY: eco-lane-views eco-chip-layout eco-chip-signoff
+.PHONY: eco-lane-views eco-chip-layout eco-chip-signoff eco-chip-case
 
 eco-lane-views: $(LATE_VIEW_FILES)
 
@@ -188,3 +188,19 @@ eco-chip-layout: $(CHIP_LATE_RESULTS)/6_final.odb $(CHIP_LATE_RESULTS)/6_finishe
 
 eco-chip-signoff: eco-chip-layout
 	cd $(PROJECT_ROOT) && signoff run signoff/anticosti_eco.toml --record -j $(TOP_CORES) --out $(SIGNOFF_OUT)/anticosti_eco
+
+# The chip stage must stop on new views that fail a path through the lanes, here a core clock
+# of 5.5 ns in place of 7.299 ns, and on a lane abstract that is not the frozen one.
+CHIP_CASE = $(CHIP_LATE_WORK)/case
+eco-chip-case: $(CHIP_START_FILES) $(LATE_VIEW_FILES)
+	rm -rf $(CHIP_CASE)
+	mkdir -p $(CHIP_CASE)
+	ln -s $(CHIP_LATE_START)/6_final.odb $(CHIP_LATE_START)/6_final.spef $(CHIP_CASE)/
+	sed '/create_clock -name core_clk/s/-period 7.2990/-period 5.5000/' $(CHIP_LATE_START)/6_final.sdc > $(CHIP_CASE)/6_final.sdc
+	! $(call orfs_script,anticosti,$(CHIP_LATE_WORK),$(CHIP_LATE_SCRIPT),5_4_late_case,NUM_CORES=$(TOP_CORES) \
+	  FLOW_VARIANT=late_case LANE_VIEWS=$(LATE_VIEWS) ECO_SOURCE=$(CHIP_CASE) LATE_MODE=func) > $(CHIP_CASE)/func.log 2>&1
+	grep "paths through the lanes miss with the new views" $(CHIP_CASE)/func.log
+	test ! -e $(CHIP_LATE_WORK)/results/ihp-sg13g2/anticosti/late_case/6_1_fill.odb
+	sed '0,/PIN /s/PIN /PIN moved_/' $(LATE_VIEWS)/corr_lane.lef > $(CHIP_CASE)/corr_lane.lef
+	! cmp -s $(LANE_VIEWS)/corr_lane.lef $(CHIP_CASE)/corr_lane.lef
+	@echo "eco-chip-case: the chip stage stops on the failing views and on the changed abstract"
