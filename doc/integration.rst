@@ -258,22 +258,26 @@ Open points
   met in the runs recorded so far. The views and reports of a run show where
   it stands, and the hand-off summary lists its figures. In the run that the
   summary records, the chip misses setup in functional mode at the slow
-  corner, and its ``VDD`` drop exceeds the chip's 2.0% share at both corners,
-  worst in the north arm of the spine.
+  corner, and its ``VDD`` and ``VSS`` drops exceed the chip's 2.0% share at
+  both corners, worst in the north arm of the spine.
 * In the same run the lane's own insertion delay, timed on its extracted
   wires, is below the ``LANE_CLOCK_LATENCY`` setting that the chip's clock
   tree used.
 * The late change of the lane is made as a layout ECO that keeps the lane's
   outline, pins and macro places (specification, section Late change
-  provisions). Its database is handed off as a further level
-  (``HANDOFF_EXTRA_LEVELS`` with its own ``HANDOFF_*_<level>`` inputs), and
-  the chip must then be built again on its views.
+  provisions). The ECO lane and the chip on its views are handed off as two
+  further levels, ``corr_lane_eco`` and ``anticosti_eco``
+  (``HANDOFF_EXTRA_LEVELS``, each with its own ``HANDOFF_*_<level>`` inputs).
+  The ECO lane's LEF equals the frozen lane's, and its Liberty views are the
+  ones that the chip's ECO stage read. The chip needs no edit for the change,
+  so ``anticosti_eco`` is the frozen chip's database with the ECO lane's
+  views and GDS (document Anticosti-MCB late change, section Chip).
 * The typical corner is delivered as Liberty but is not timed, and no timing
   includes crosstalk.
 * The IR-drop reports use the SDC's activity. The workload's power, which the
-  sign-off run computes, is not applied. In top 17 the SDC's activity gives
-  the chip 351 mW at the slow corner and a ``VDD`` drop of 3.55% in the north
-  arm, where sign-off, with the workload's 133 mW and the supply pads as
-  sources, reads 0.75%.
+  sign-off run computes, is not applied. In the full run at c371667 the SDC's
+  activity gives the chip 351 mW at the slow corner and a ``VDD`` drop of
+  3.56% in the north arm, where sign-off, with the workload's 133 mW and the
+  supply pads as sources, reads 0.75%.
 * Electromigration is checked by its own sign-off script and is not part of
   the hand-off.

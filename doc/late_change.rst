@@ -252,6 +252,56 @@ moved, as the run lists them in ``late_removed.txt`` and ``late_moved.txt``,
 and the goal ``cells_moved`` holds the moved cells to 3% of the 24,318
 standard cells of the start database (729).
 
+Chip
+----
+
+The top is unchanged, so the chip takes the late change as new lane views
+and nothing else. ``make eco-lane-views`` writes the ECO lane's LEF and
+Liberty from its final database and extraction, one corner to a session as
+for the frozen lane. ``make eco-chip-layout`` then copies the chip's final
+database, SDC, netlist and SPEF into
+``build/eco/flow_top/results/ihp-sg13g2/anticosti/start`` and runs
+``flow/anticosti/late_change.tcl`` in the flow variant ``late``:
+
+* make compares the ECO lane's LEF with the frozen lane's, and stops if they
+  differ, since the chip keeps its floorplan, pins and wiring;
+* the chip is timed on the start's extraction with the ECO lane's Liberty, in
+  a session for each mode (``shift`` first, then ``func``), and every path
+  through a lane pin that misses at either corner is listed;
+* a miss on such a path stops the stage, because the chip would then need
+  edits. Paths that do not touch a lane are timed exactly as before, so the
+  start's own misses (the rows of ``anticosti`` in signoff/pending) stay as
+  they are;
+* with no miss, the database is written unchanged as ``6_1_fill.odb``, and
+  the flow's final report and GDS follow, with the ECO lane's filled GDS in
+  place of the frozen lane's. The GDS is finished (seal ring and fill) as the
+  chip's is.
+
+The chip's configuration ``signoff/anticosti_eco.toml`` shares the chip's
+settings (``signoff/anticosti.common.toml``) and names the patched RTL
+(``designs/anticosti_eco.json``, whose bench adds the ``weights`` and
+``weightchange`` runs), the ECO lane's views and its sign-off report, which
+the levels check reads. Its ``[frozen]`` table keeps the ports, pins, pin
+order, outline and placement of the start database with no exception, and
+the goal ``cells_moved`` holds the moved cells to 3% of the chip's 42,923
+standard cells (1,287).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-lane-views``
+     - the ECO lane's LEF and Liberty of each corner, in
+       ``build/eco/flow_lane/views``
+   * - ``make eco-chip-layout``
+     - the chip's start copy, the timing of both modes on the new views, the
+       final report, the GDS and its finishing
+   * - ``make eco-chip-signoff``
+     - ``signoff run signoff/anticosti_eco.toml`` on that layout
+
+``make signoff`` builds and signs off both ECO levels after the frozen ones.
+
 Results
 -------
 
@@ -321,8 +371,7 @@ The cases that were worked through the change, and the faults that they
 showed in its first form, are listed in Anticosti-MCB design review, section
 Late change.
 
-Run late 1 has a run record of its own. Not run here:
-the chip with the new lane's views, the
+Runs late 1 and chip late 1 have run records of their own. Not run here: the
 lock check, which has no locked copy to compare with in this checkout, and
 the effect of the coarser dead band at 1/32 on the fit. The specification's
 late change section gives the 3% of moved cells as about 180 at 6,000, a

@@ -5,10 +5,12 @@ Release 1.0
 -----------
 
 Release 1.0 holds the frozen design (RTL c5a1a81) with both levels taken to a
-finished GDS, and the late change (a per-channel smoothing weight) as a patch
-and a layout ECO of the lane. Its figures come from the full run top 16
-(commit 4cafe8b), the chip run top 18 (commit 1119f86) and the lane ECO late 1
-(commit 5c4b1c2). The chip is not signed off.
+finished GDS, and the late change (a per-channel smoothing weight) as a patch,
+a layout ECO of the lane and the chip on the ECO lane's views. Its figures
+come from one ``make signoff`` from an empty build folder at commit c371667
+(the full run: lane 7, top 19, late 2 and chip late 2), which rebuilt the
+databases of lane 6, top 18, late 1 and chip late 1 exactly. The chip is not
+signed off.
 
 Contents
 ~~~~~~~~
@@ -17,8 +19,9 @@ Contents
   and the constraints of both modes (``func`` and ``shift``).
 - The flow of both levels from synthesis to a finished GDS, the chip's
   three-pass ECO stage, and the GDS finishing (seal ring and fill).
-- The late change as a patch in eco/ with its bench, model and its layout ECO
-  of the lane, with a sign-off configuration of its own.
+- The late change as a patch in eco/ with its bench and model, the layout ECO
+  of the lane and the chip's ECO stage on the ECO lane's views, each level
+  with a sign-off configuration of its own.
 - The hand-off targets (``make handoff handoff-reports``), which write each
   level's GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of each mode
   and the timing and IR-drop reports (Anticosti-MCB integration).
@@ -31,31 +34,35 @@ Sign-off verdicts
 
    * - Level
      - Run
-     - Verdict
+     - Verdict of the full run
    * - ``corr_lane``, frozen
-     - lane 6 in top 16 (4cafe8b)
-     - SIGNOFF PASS, 29 checks; ``signoff run --release`` passes
+     - lane 7 (c371667), as lane 6
+     - SIGNOFF PASS, 28 checks; ``signoff run --release`` passes
    * - ``corr_lane``, late change ECO
-     - late 1 (5c4b1c2)
-     - SIGNOFF PASS, 30 checks; ``signoff run --release`` passes, 31 checks
+     - late 2 (c371667), as late 1
+     - SIGNOFF PASS, 31 checks; ``signoff run --release`` passes; 9 of 24,318
+       standard cells moved (goal 729)
    * - ``anticosti``, frozen
-     - top 18 (1119f86)
-     - SIGNOFF OPEN, 25 checks passed; slack, clocks, electrical and the
+     - top 19 (c371667), as top 18
+     - SIGNOFF OPEN, 26 checks passed; slack, clocks, electrical and the
        routing check's tool row open
    * - ``anticosti``, late change ECO
-     - not built
-     - the chip has not been rebuilt on the ECO lane's views
+     - chip late 2 (c371667), as chip late 1
+     - SIGNOFF OPEN, 27 checks passed (frozen, levels and goals among
+       them); the same four rows open with the same figures
 
-These verdicts come from runs of ``signoff run`` on each level, not from one
-``make signoff``. The only invocation of ``make signoff`` from an empty build
-folder is top 16, on 4cafe8b, which gave SIGNOFF PASS for the lane and
-SIGNOFF FAIL for the chip (setup -0.655 ns).
+The chip needs no edit for the late change: every path through a lane pin
+passes on the ECO lane's views (worst +1.415 ns setup and +0.159 ns hold at
+the flow's view), so no standard cell of the chip moved (goal 1,287, 3% of
+42,923). Its open rows are the frozen chip's. ``signoff run --release`` was
+run on the lane and on the lane's ECO, whose runs pass it; it cannot pass on
+either chip configuration while rows stay open.
 
 Open items
 ~~~~~~~~~~
 
 Each item stands in signoff/pending with its figure, its cause and the
-attempts made (top 18 unless named):
+attempts made, with the full run's figures (top 19, equal to top 18):
 
 - Setup at the slow corner in functional mode, -0.224 ns on 8 endpoints.
 - Port-register skew in shift mode, 1.232 ns against 1.2 ns, and clock slew

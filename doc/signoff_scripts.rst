@@ -61,11 +61,17 @@ pins of the chip's pad cells (see Routing layers).
 Running the checks
 ------------------
 
-``make signoff`` builds both levels to GDS from a clean checkout, runs
-``signoff run`` on ``signoff/corr_lane.toml`` and ``signoff/anticosti.toml``
-(each into ``build/signoff/NAME``), and then every own check into
-``build/signoff/own``. Every step runs even when an earlier one fails, and the
-target fails if any did. ``make signoff-own`` runs the own checks alone on what
+``make signoff`` builds both levels to GDS from a clean checkout, with the
+late change's ECO of the lane and of the chip, runs ``signoff run --record``
+on ``signoff/corr_lane.toml``, ``signoff/corr_lane_eco.toml``,
+``signoff/anticosti.toml`` and ``signoff/anticosti_eco.toml`` (each into
+``build/signoff/NAME``), and then every own check into ``build/signoff/own``.
+Steps that wait for nothing else run side by side: the chip is built beside
+the lane's ECO and the lane's sign-off run, and each sign-off run starts once
+its level is built and its lane's run has ended. Every step runs even when an
+earlier one fails, the failed ones are listed in
+``build/signoff/failed.txt``, and the target fails if any did. The own checks
+are run on the frozen levels only. ``make signoff-own`` runs the own checks alone on what
 is built. The flat checks take their netlists from ``layout/final.v`` and
 their parasitics from ``parasitics/CORNER.spef`` of the sign-off runs, so the
 two levels are timed with the same extraction as the sign-off itself. The

@@ -332,3 +332,63 @@ others                as top 17 above                     reset simulation, scan
 Top 18 is the best routed database of the chip. The sample buffer's data
 inputs are the one electrical class that the last pass cannot see, since the
 flow's extraction reads their slew at under half of sign-off's.
+
+Full run at c371667
+-------------------
+
+``make signoff`` ran once from an empty build folder at commit c371667
+(``build/`` a link to an empty folder, working tree clean), from 07:06 to
+09:35, with every step in one invocation. It now also builds the late
+change's ECO of the lane and of the chip and signs off all four
+configurations, and runs the steps that wait for nothing else side by side.
+Its levels are named lane 7, top 19, late 2 and chip late 2.
+
+==========================================  ===========  ==============
+Step                                        Minutes      Threads
+==========================================  ===========  ==============
+lane, synthesis to filled GDS and views     31           4
+chip, synthesis to finished GDS             64           8
+lane ECO, patched synthesis to views        28           4
+chip ECO, both modes, report and GDS        5            8
+sign-off ``corr_lane``                      21           3
+sign-off ``corr_lane_eco``                  22           3
+sign-off ``anticosti``                      39           4
+sign-off ``anticosti_eco``                  41           4
+own checks                                  15           1
+==========================================  ===========  ==============
+
+Every database came out as before: the lane's final netlist and views equal
+lane 6's, the chip's tree database and final netlist equal top 18's, and the
+ECO lane's views equal late 1's, so every figure below is also that of the
+earlier run. The flow reads -0.021 ns of setup at the slow corner and
++0.094 ns of hold at the fast corner on the chip's final database, as for
+top 18.
+
+================  ====================================================
+Configuration     Verdict (full run)
+================  ====================================================
+corr_lane         SIGNOFF PASS, 28 passed, setup +0.068 ns, hold
+                  +0.043 ns
+corr_lane_eco     SIGNOFF PASS, 31 passed, setup +0.044 ns, hold
+                  +0.039 ns, 9 cells moved
+anticosti         SIGNOFF OPEN, 26 passed; open: routing (tool row),
+                  slack (setup -0.224 ns, 8 endpoints), clocks (port
+                  skew 1.232 ns in shift mode, clock slew 158 ps),
+                  electrical (14 slew, 3 capacitance pins)
+anticosti_eco     SIGNOFF OPEN, 27 passed (frozen and goals among them,
+                  no cell moved); open: the same four checks with the
+                  same figures
+================  ====================================================
+
+The own checks failed on the clock tree (insertion 3.568 ns with 39 sinks
+over 3.5 ns, skew 1.062 ns at the slow corner), flat timing (func setup
+-0.446 ns, shift hold -0.010 ns at the slow corner) and the lane's
+electromigration (Metal1 VDD 136.7%), and passed reset simulation, scan flush
+(a lane chain of 2,356 flops and chip chains of 3,655 and 3,656), utilization
+(51.7% at the start) and routing layers. The target therefore ended with an
+error, listing those three steps in ``build/signoff/failed.txt``. The own
+checks were not run on the ECO levels.
+
+``signoff run --release`` was run on the full run's lane and lane ECO
+afterwards; the chip's configurations cannot pass it with rows open, and it
+was not run on them.

@@ -285,12 +285,67 @@ fillers.
      - not recorded
      - 0
      - 364,611
+   * - lane 7
+     - ``corr_lane``
+     - c371667 (c5a1a81)
+     - full run, sign-off run
+     - +0.068
+     - 0.000
+     - +0.043
+     - 0
+     - 0 (deck)
+     - 363,194
+   * - top 19
+     - ``anticosti``
+     - c371667 (c5a1a81)
+     - full run, sign-off run
+     - -0.224
+     - -0.568
+     - +0.034
+     - 0
+     - 0 (deck)
+     - 712,328
+   * - late 2
+     - ``corr_lane``
+     - c371667 (c5a1a81 with the late change)
+     - full run, layout ECO, sign-off run
+     - +0.044
+     - 0.000
+     - +0.039
+     - not recorded
+     - 0
+     - 364,611
+   * - chip late 1
+     - ``anticosti``
+     - c371667 (c5a1a81 with the late change)
+     - chip ECO on top 18 and late 1, sign-off run
+     - -0.224
+     - -0.568
+     - +0.034
+     - 0
+     - 0 (deck)
+     - 712,328
+   * - chip late 2
+     - ``anticosti``
+     - c371667 (c5a1a81 with the late change)
+     - full run, chip ECO, sign-off run
+     - -0.224
+     - -0.568
+     - +0.034
+     - 0
+     - 0 (deck)
+     - 712,328
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
 WNS and TNS are the routed chip's on the flow's extraction before its ECO,
 and its hold the fast corner's there. Top 16 is the full run from an empty
-build folder; its lane is lane 6 rebuilt, with the same figures.
+build folder; its lane is lane 6 rebuilt, with the same figures. Lane 7,
+top 19, late 2 and chip late 2 are the full run at c371667, one ``make
+signoff`` from an empty build folder, which rebuilt lane 6, top 18, late 1 and
+chip late 1 with identical netlists (closure_outline.rst, section Full run at
+c371667). Chip late 1 and 2, the chip on the lane ECO's views, are recorded
+in anticosti_late_eco.rst.
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),

@@ -10,57 +10,58 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 18, commit 1119f86) with its four lanes, the spine and the band.
+The chip (top 19, the full run at commit c371667) with its four lanes, the
+spine and the band.
 
-**The design is not signed off.** The lane (`corr_lane`) is: `signoff run`
-gives SIGNOFF PASS on its filled GDS, and `signoff run --release` passes too
-(lane 6 as rebuilt in the full run top 16, commit 4cafe8b, RTL c5a1a81). The
-late change's layout ECO of the lane also gives SIGNOFF PASS (late 1). The
-chip (`anticosti`) gives SIGNOFF OPEN on its best routed database (top 18):
-nothing fails outside signoff/pending, where setup (0.224 ns short on 8
-endpoints at the slow corner), slew and capacitance at SRAM pins, clock slew
-and port skew in shift mode, and the command's routing check (a tool row, see
-below) stand with their figures and causes. Of the project's own checks, the
-clock tree (insertion and skew), flat timing and the lane's electromigration
-fail. The RTL is frozen at c5a1a81 (specification, section RTL freeze).
+**The design is not signed off.** One `make signoff` from an empty build
+folder at commit c371667 (the full run: lane 7, top 19, late 2 and chip late
+2) built both levels and the late change's ECO of each, and ran `signoff run`
+on all four configurations and the project's own checks. The lane
+(`corr_lane`) gives SIGNOFF PASS, and so does the late change's layout ECO of
+the lane (`corr_lane_eco`). The chip (`anticosti`) gives SIGNOFF OPEN: nothing
+fails outside signoff/pending, where setup (0.224 ns short on 8 endpoints at
+the slow corner), slew and capacitance at SRAM pins, clock slew and port
+skew in shift mode, and the command's routing check (a tool row, see below)
+stand with their figures and causes. The chip on the late change's lane views
+(`anticosti_eco`) needs no edit and gives SIGNOFF OPEN with the same rows. Of
+the project's own checks, the clock tree (insertion and skew), flat timing
+and the lane's electromigration fail. The RTL is frozen at c5a1a81
+(specification, section RTL freeze).
 
-`make signoff` has been run once from an empty build folder (top 16, commit
-4cafe8b), in two invocations since it was stopped by hand once; top 17 took
-that run's placement through a changed clock trunk and chip ECO, top 18
-took top 17's database through the chip ECO's last pass again, and both were
-signed off alone. At this commit `make signoff` also builds the late
-change's lane ECO and signs it off (configuration `corr_lane_eco`); it has not
-been run as one invocation at this commit, so no single `make signoff` has
-yet given the figures of top 18 and late 1.
+The full run rebuilt the earlier best databases exactly: lane 7 has lane 6's
+netlist, top 19 top 18's, and the two ECOs those of late 1 and chip late 1,
+so the figures below are the full run's and equal those of the earlier runs.
+Later commits change only documents, records and a bad case of the chip's
+ECO stage (`make eco-chip-case`).
 
 ## Targets and results
 
-Figures are sign-off's (`signoff run`) unless an own check is named. Top 16
-is the full run from an empty build folder at 4cafe8b, which rebuilt lane 6
-with lane 6's figures; top 17 (a7ded7a) and top 18 (1119f86) are the chip on
-the same placement.
+Figures are sign-off's (`signoff run`) unless an own check is named, all
+from the full run at c371667 (lane 7, top 19, late 2, chip late 2), unless
+another run is named. Each of its databases equals that of the earlier run
+in brackets (lane 6, top 18, late 1, chip late 1).
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.068 ns (met); `anticosti` -0.224 ns, 8 of 11,455 endpoints (missed) | lane 6 in top 16, 4cafe8b; top 18, 1119f86 |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.043 ns (met); `anticosti` +0.034 ns (met) | lane 6; top 18 |
-| flat timing across both levels | func setup -0.446 ns slow, shift hold -0.010 ns slow (missed) | `make signoff-flat-timing`, top 18 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 3.568 ns, 39 sinks over; skew 1.062 ns slow, 0.481 ns fast (missed) | `make signoff-clock-tree`, top 18 |
-| clock slew 150 ps at the typical corner; port-register skew | 158 ps at one of 5,206 pins; 1.232 ns in shift mode against 1.2 ns (missed) | top 18 |
-| slew, capacitance and fanout | 14 slew pins (sample buffer data inputs) and 3 SRAM outputs over, no fanout miss (missed) | top 18 |
-| starting utilization 52% | 51.7% of the chip core (met) | `make signoff-utilization`, top 16 to 18 |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 18 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.13%, chip 0.75% (met) | lane 6; top 18 |
-| electromigration | chip met (VSS Metal1 98.8% of the limit); lane Metal1 VDD 136.7% (missed, figure not trusted, see signoff/pending) | `make signoff-electromigration`, top 18 |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean | lane 6; top 18 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.068 ns (met); `anticosti` -0.224 ns, 8 of 11,455 endpoints (missed) | lane 7 and top 19, c371667 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.043 ns (met); `anticosti` +0.034 ns (met) | lane 7; top 19 |
+| flat timing across both levels | func setup -0.446 ns slow, shift hold -0.010 ns slow (missed) | `make signoff-flat-timing`, top 19 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 3.568 ns, 39 sinks over; skew 1.062 ns slow, 0.481 ns fast (missed) | `make signoff-clock-tree`, top 19 |
+| clock slew 150 ps at the typical corner; port-register skew | 158 ps at one of 5,206 pins; 1.232 ns in shift mode against 1.2 ns (missed) | top 19 |
+| slew, capacitance and fanout | 14 slew pins (sample buffer data inputs) and 3 SRAM outputs over, no fanout miss (missed) | top 19 |
+| starting utilization 52% | 51.7% of the chip core (met) | `make signoff-utilization`, top 19 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 19 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.13%, chip 0.75% (met) | lane 7; top 19 |
+| electromigration | chip met (VSS Metal1 98.8% of the limit); lane Metal1 VDD 136.7% (missed, figure not trusted, see signoff/pending) | `make signoff-electromigration`, lane 7 and top 19 |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean | lane 7; top 19 |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
-| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | sign-off runs of top 16 on c5a1a81 (also in CI) |
-| mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 30/30 and 18/20 | sign-off runs of top 16 on c5a1a81 (also in CI) |
-| scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush`, top 16 to 18 |
-| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, top 16 to 18 |
-| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, top 18 |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.044 ns, hold +0.039 ns, 9 of 24,318 cells moved; the chip on the new lane views is not built | late 1, 5c4b1c2 |
+| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | sign-off runs of the full run on c5a1a81 (also in CI) |
+| mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 30/30 and 18/20 | sign-off runs of the full run on c5a1a81 (also in CI) |
+| scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush`, lane 7 and top 19 |
+| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, lane 7 and top 19 |
+| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, lane 7 and top 19 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.044 ns, hold +0.039 ns, 9 of 24,318 cells moved; chip: no edit needed, 0 of 42,923 cells moved, SIGNOFF OPEN on the frozen chip's rows | late 2 and chip late 2, c371667 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 Every run of the testbench passes at both levels, with fit results compared
@@ -78,10 +79,12 @@ at 51.7% starting utilization with `u_ref` out of the crossing, its clock
 trunk with branches of its own for the lanes and the clock gates, its global
 route with repair (no overflow), its detailed route and three-pass ECO (no
 violation, no antenna), its GDS with seal ring and fill that passes the kit's
-decks, the late change's layout ECO of the lane (document "Anticosti-MCB late
-change", runs/corr_lane_late_eco.rst), and the hand-off views and reports
-(document "Anticosti-MCB integration"; their summaries in runs/ are of top 17
-and late 1, and were not made again on top 18).
+decks, the late change's layout ECO of the lane and the chip's ECO stage on
+its views (document "Anticosti-MCB late change", runs/corr_lane_late_eco.rst,
+runs/anticosti_late_eco.rst), one `make signoff` from an empty build folder
+at c371667 that builds and signs off all four configurations, and the
+hand-off views and reports of all four (document "Anticosti-MCB
+integration", runs/handoff_summary.rst).
 
 Open, each in signoff/pending with its figure, cause and attempts: the chip's
 setup (-0.224 ns), port skew in shift mode, clock slew at one pin and the
@@ -92,14 +95,15 @@ command's routing check counts the TopMetal2 bond pads and pad pins of the 42
 signal and clock pads, which the kit's cells draw there by design, as routing
 above TopMetal1, so its row is a tool row and the own check
 `make signoff-routing-layers` stands in, finding no wire or via of either
-level above TopMetal1. The chip has not been rebuilt on the late change's
-lane views, so the chip ECO of the late change is open.
+level above TopMetal1. The chip on the late change's lane views needs no
+edit and carries the frozen chip's open rows (`anticosti-eco` in
+signoff/pending).
 
 Release 1.0 is the commit that carries this README: its figures come from
-top 16 (4cafe8b) and top 18 (1119f86), with late 1 (5c4b1c2) for the late
-change. `signoff run --release` passes for the lane and for the lane's late
-change; the chip is released from its best routed database, top 18, without
-sign-off (document "Anticosti-MCB release notes").
+the full run at c371667. `signoff run --release` passes for the full run's
+lane and lane ECO; the chip, frozen and ECO, is released from its best routed
+database (top 19, equal to top 18) without sign-off (document
+"Anticosti-MCB release notes").
 
 ## Building and testing
 
@@ -122,13 +126,14 @@ Other targets:
 | `make top-cts top-grt top-final top-route-picture` | chip clock trunk and tree, global and detailed route, repair of the routed chip in its eco variant, GDS with seal ring and fill |
 | `make top-eco` | repair of the routed chip alone, on its extracted wiring (eco variant, up to `6_1_fill.odb`) |
 | `make top-check-chains top-check-chain-cases` | chip scan chain check, and its bad case |
-| `make signoff` | every level from a clean build to GDS, `signoff run` at each level, then the own checks |
+| `make signoff` | every level and the late change's ECO of each from a clean build to GDS, `signoff run --record` on each of the four configurations, then the own checks, with independent steps side by side |
 | `make signoff-cases` | each own check failing on its bad input |
 | `make handoff handoff-reports` | views of each level under build/handoff (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode), then its timing and IR-drop reports and their summary (document "Anticosti-MCB integration") |
 | `make handoff-case` | the hand-off stopping on a missing database |
 | `make top-pad-list` | lane places, pad rows and pad list of the placed chip, written into the pad ring document |
 | `make eco-rtl eco-rtl-case eco-model-check eco-bench eco-bench-frozen eco-function` | the late change (smoothing weight) applied to a copy of the frozen sources and its bad case, its model self-check, its bench, the frozen bench on it, and coverage and mutants (document "Anticosti-MCB late change") |
 | `make eco-lane-layout eco-lane-signoff eco-lane-cones-case LANE_START=DIR` | the late change's layout ECO on the lane's final database in DIR, its sign-off run, and the bad case of its edit list |
+| `make eco-lane-views eco-chip-layout eco-chip-signoff eco-chip-case` | the ECO lane's views, the chip timed on them in both modes with its report and finished GDS, its sign-off run, and the stage stopping on a bad case |
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and its
