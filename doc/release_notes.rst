@@ -37,10 +37,10 @@ Sign-off verdicts
      - Verdict of the full run
    * - ``corr_lane``, frozen
      - lane 7 (c371667), as lane 6
-     - SIGNOFF PASS, 28 checks; ``signoff run --release`` passes
+     - SIGNOFF PASS, 28 checks; ``signoff run --release`` passes (29 checks)
    * - ``corr_lane``, late change ECO
      - late 2 (c371667), as late 1
-     - SIGNOFF PASS, 31 checks; ``signoff run --release`` passes; 9 of 24,318
+     - SIGNOFF PASS, 31 checks; ``signoff run --release`` passes (32 checks); 9 of 24,318
        standard cells moved (goal 729)
    * - ``anticosti``, frozen
      - top 19 (c371667), as top 18
