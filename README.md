@@ -31,8 +31,9 @@ and the lane's electromigration fail. The RTL is frozen at c5a1a81
 The full run rebuilt the earlier best databases exactly: lane 7 has lane 6's
 netlist, top 19 top 18's, and the two ECOs those of late 1 and chip late 1,
 so the figures below are the full run's and equal those of the earlier runs.
-Later commits change only documents, records and a bad case of the chip's
-ECO stage (`make eco-chip-case`).
+Later commits add the run's recorded figures (runs/signoff.csv), documents,
+records, the wording of the pending rows and a bad case of the chip's ECO
+stage (`make eco-chip-case`), and change nothing that the run built from.
 
 ## Targets and results
 
