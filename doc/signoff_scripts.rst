@@ -65,18 +65,73 @@ Running the checks
 late change's ECO of the lane and of the chip, runs ``signoff run --record``
 on ``signoff/corr_lane.toml``, ``signoff/corr_lane_eco.toml``,
 ``signoff/anticosti.toml`` and ``signoff/anticosti_eco.toml`` (each into
-``build/signoff/NAME``), and then every own check into ``build/signoff/own``.
+``build/signoff/NAME``), and then every own check on two pairs of levels. The
+frozen lane and chip are checked into ``build/signoff/own``, and the lane ECO
+and chip ECO into ``build/signoff/own_eco``.
 Steps that wait for nothing else run side by side: the chip is built beside
 the lane's ECO and the lane's sign-off run, and each sign-off run starts once
-its level is built and its lane's run has ended. Every step runs even when an
-earlier one fails, the failed ones are listed in
-``build/signoff/failed.txt``, and the target fails if any did. The own checks
-are run on the frozen levels only. ``make signoff-own`` runs the own checks alone on what
-is built. The flat checks take their netlists from ``layout/final.v`` and
-their parasitics from ``parasitics/CORNER.spef`` of the sign-off runs, so the
-two levels are timed with the same extraction as the sign-off itself. The
-paths of the databases, netlists and parasitics, and the targets that build
-the levels, are variables at the top of ``flow/signoff.mk``.
+its level is built and its lane's run has ended. The own checks of a pair
+start once both sign-off runs of that pair have ended, since they read their
+outputs, so the ECO pair waits for ``corr_lane_eco`` and ``anticosti_eco``.
+It also waits for the frozen pair's checks, because the chip's
+electromigration session takes eight threads and two at once would exceed
+the run's peak of 15.
+Every step runs even when an earlier one fails, the failed ones are listed in
+``build/signoff/failed.txt``, and the target fails if any did. An own check
+is listed under its make target, whose name ends in ``-eco`` for the ECO pair
+(``signoff-flat-timing-eco``). ``make signoff-own`` and ``make
+signoff-own-eco`` run the own checks of one pair alone on what is built. The
+flat checks take their netlists from ``layout/final.v`` and their parasitics
+from ``parasitics/CORNER.spef`` of the sign-off runs, so the two levels are
+timed with the same extraction as the sign-off itself. The paths of the
+databases, netlists and parasitics, and the targets that build the levels,
+are variables at the top of ``flow/signoff.mk``.
+
+The late change's levels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each own check has a twin target with ``-eco`` appended, which runs the same
+recipe with the inputs of the ECO pair (``OWN_ECO_SETTINGS`` in
+``flow/signoff.mk``). Paths below are under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Input
+     - Frozen pair
+     - ECO pair
+   * - lane database
+     - ``flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.odb``
+     - ``eco/flow_lane/results/ihp-sg13g2/corr_lane/late/6_final.odb``
+   * - chip database
+     - ``flow_top/results/ihp-sg13g2/anticosti/eco/6_final.odb``
+     - ``eco/flow_top/results/ihp-sg13g2/anticosti/late/6_final.odb``
+   * - lane as synthesized
+     - ``flow_lane/results/ihp-sg13g2/corr_lane/base/1_synth.odb``
+     - ``eco/flow_lane/results/ihp-sg13g2/corr_lane/base/1_synth.odb``
+   * - chip as synthesized
+     - ``flow_top/results/ihp-sg13g2/anticosti/base/1_synth.odb``
+     - the same
+   * - netlists, parasitics and workload power
+     - ``signoff/corr_lane`` and ``signoff/anticosti``
+     - ``signoff/corr_lane_eco`` and ``signoff/anticosti_eco``
+   * - lane views for the chip's power grid
+     - ``flow_lane/views``
+     - ``eco/flow_lane/views``
+
+The chip's synthesis holds the lanes as black boxes, and the late change
+leaves it as it is, so both pairs count the chip's own cells from the same
+netlist. The starting utilization of the ECO pair adds the patched lane as
+the flow synthesizes it (``make eco-synth``) and is held to the same range,
+because the outline stays as frozen. The reset simulation and the scan flush
+read the netlists that the ECO sign-off runs exported, which hold the patched
+logic as it was placed, rather than the patched sources under
+``build/eco/src``, which the sign-off command's testbench reads. The chains
+are traced in the ECO databases, the lane ECO's first, since the chip's chains
+pass through the lanes. Electromigration loads each ECO database in the flow
+setting of the stage that wrote it (variant ``late``), and the chip ECO draws
+for each lane the power of the lane ECO's own run.
 
 ``make signoff-cases`` shows each check failing on a bad input kept in
 ``tests/cases``. A case passes only if its check fails and the log shows every
@@ -368,3 +423,14 @@ Not yet proved: every check on the routed databases and on the sign-off
 runs' netlists and parasitics, and the chip flush on chains that the flow
 stitches. The scripts assume the sign-off runs' file names given in
 ``flow/signoff.mk``.
+
+The ECO pair's targets were first run on the databases and sign-off outputs
+of the full run at c371667, which were linked into a separate build folder
+and read without being rebuilt. The frozen pair's checks were run in the same
+way after the targets were added, and gave that run's figures exactly. ``make
+signoff-cases`` was run on the same inputs before and after the change. The
+electromigration case now loads the lane's final database from the flow
+variant that holds it, and fails for its listed reason, where before it
+stopped on a missing file. The scan flush case fails without showing its
+listed reason both times, because the flop without scan enable returns
+unknown bits rather than wrong ones.

@@ -1,5 +1,6 @@
 SIGNOFF_OUT = $(BUILD)/signoff
 OWN_OUT = $(SIGNOFF_OUT)/own
+OWN_ECO_OUT = $(SIGNOFF_OUT)/own_eco
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # targets that take each level to GDS, and what they leave
@@ -16,17 +17,36 @@ LANE_SYNTH_ODB ?= $(LANE_RESULTS)/1_synth.odb
 TOP_SYNTH_ODB ?= $(TOP_RESULTS)/1_synth.odb
 
 # netlists and parasitics as the sign-off runs exported and extracted them
-LANE_NETLIST ?= $(SIGNOFF_OUT)/corr_lane/layout/final.v
-TOP_NETLIST ?= $(SIGNOFF_OUT)/anticosti/layout/final.v
-LANE_SPEF_slow ?= $(SIGNOFF_OUT)/corr_lane/parasitics/slow_1p08V_125C.spef
-LANE_SPEF_fast ?= $(SIGNOFF_OUT)/corr_lane/parasitics/fast_1p32V_m40C.spef
-TOP_SPEF_slow ?= $(SIGNOFF_OUT)/anticosti/parasitics/slow_1p08V_125C.spef
-TOP_SPEF_fast ?= $(SIGNOFF_OUT)/anticosti/parasitics/fast_1p32V_m40C.spef
+LANE_CONFIG ?= corr_lane
+TOP_CONFIG ?= anticosti
+LANE_NETLIST ?= $(SIGNOFF_OUT)/$(LANE_CONFIG)/layout/final.v
+TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v
+LANE_SPEF_slow ?= $(SIGNOFF_OUT)/$(LANE_CONFIG)/parasitics/slow_1p08V_125C.spef
+LANE_SPEF_fast ?= $(SIGNOFF_OUT)/$(LANE_CONFIG)/parasitics/fast_1p32V_m40C.spef
+TOP_SPEF_slow ?= $(SIGNOFF_OUT)/$(TOP_CONFIG)/parasitics/slow_1p08V_125C.spef
+TOP_SPEF_fast ?= $(SIGNOFF_OUT)/$(TOP_CONFIG)/parasitics/fast_1p32V_m40C.spef
 
 # power of each instance in the workload, as the sign-off runs computed it; empty for the
 # power of the SDC's activity
-LANE_POWER_TABLE ?= $(SIGNOFF_OUT)/corr_lane/power/instances.tsv
-TOP_POWER_TABLE ?= $(SIGNOFF_OUT)/anticosti/power/instances.tsv
+LANE_POWER_TABLE ?= $(SIGNOFF_OUT)/$(LANE_CONFIG)/power/instances.tsv
+TOP_POWER_TABLE ?= $(SIGNOFF_OUT)/$(TOP_CONFIG)/power/instances.tsv
+
+# flow work folder and variant whose results hold each final database
+LANE_FLOW_WORK ?= $(LANE_WORK)
+LANE_FLOW_VARIANT ?= eco
+TOP_FLOW_WORK ?= $(TOP_WORK)
+TOP_FLOW_VARIANT ?= eco
+TOP_FLOW_LANE_VIEWS ?= $(LANE_VIEWS)
+
+# the late change's levels
+# Every own check has a twin with -eco appended, which runs the same recipe on the lane ECO and
+# chip ECO with the outputs of their own sign-off runs. The chip's synthesis holds the lanes as
+# black boxes and the late change leaves it as it is, so both pairs start from the same one.
+OWN_ECO_SETTINGS = OWN_OUT=$(OWN_ECO_OUT) LANE_CONFIG=corr_lane_eco TOP_CONFIG=anticosti_eco \
+  LANE_SYNTH_ODB=$(LATE_LANE)/base/1_synth.odb LANE_FINAL_ODB=$(LATE_RESULTS)/6_final.odb \
+  TOP_FINAL_ODB=$(CHIP_LATE_RESULTS)/6_final.odb \
+  LANE_FLOW_WORK=$(LATE_WORK) LANE_FLOW_VARIANT=late \
+  TOP_FLOW_WORK=$(CHIP_LATE_WORK) TOP_FLOW_VARIANT=late TOP_FLOW_LANE_VIEWS=$(LATE_VIEWS)
 
 # Neither SDC sets a clock-path slew limit. One that does must give its value here, or the clock
 # tree check stops.
@@ -36,17 +56,19 @@ SIGNOFF_MODES = func shift
 SIGNOFF_CORNERS = slow fast
 OWN_CHECKS = signoff-clock-tree signoff-flat-timing signoff-reset-sim signoff-scan-flush \
   signoff-utilization signoff-electromigration signoff-routing-layers
+OWN_ECO_CHECKS = $(addsuffix -eco,$(OWN_CHECKS))
 
-.PHONY: signoff signoff-levels signoff-own signoff-cases $(OWN_CHECKS) \
+.PHONY: signoff signoff-levels signoff-own signoff-own-eco signoff-cases $(OWN_CHECKS) $(OWN_ECO_CHECKS) \
   signoff-cases-clock-tree signoff-cases-flat-timing signoff-cases-reset-sim \
   signoff-cases-scan-flush signoff-cases-utilization signoff-cases-electromigration \
   signoff-cases-routing-layers signoff-scan-flush-lane signoff-scan-flush-chip
 
 # From a clean checkout: both levels to GDS, the late change at both levels, the command on
-# every configuration, then the own checks. Every step runs, so that one run shows every miss,
-# and the steps that wait for nothing else run side by side: the chip beside the lane's ECO and
-# the lane's sign-off, each sign-off once its level is built. Each chip configuration waits for
-# its lane's run, which its levels check reads. The peak is 15 threads.
+# every configuration, then the own checks of the frozen levels and of the late change's levels.
+# Every step runs, so that one run shows every miss, and the steps that wait for nothing else
+# run side by side: the chip beside the lane's ECO and the lane's sign-off, each sign-off once
+# its level is built. Each chip configuration waits for its lane's run, which its levels check
+# reads. The peak is 15 threads.
 SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed.txt
 SIGNOFF_LANE_JOBS = 3
 SIGNOFF_TOP_JOBS = 4
@@ -55,7 +77,7 @@ SIGNOFF_JOBS_corr_lane_eco = $(SIGNOFF_LANE_JOBS)
 SIGNOFF_JOBS_anticosti = $(SIGNOFF_TOP_JOBS)
 SIGNOFF_JOBS_anticosti_eco = $(SIGNOFF_TOP_JOBS)
 SIGNOFF_STEPS = signoff-build-lane signoff-build-top signoff-build-eco-lane signoff-build-eco-chip \
-  $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) signoff-own-checks
+  $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) signoff-own-checks signoff-own-checks-eco
 
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -65,7 +87,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j 4 -k -Otarget $(SIGNOFF_STEPS) || status=1; \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff steps that failed:"; cat $(SIGNOFF_FAILED); status=1; fi; \
-	echo "own checks in $(OWN_OUT)"; exit $$status
+	echo "own checks in $(OWN_OUT) and $(OWN_ECO_OUT)"; exit $$status
 
 # Builds run one stage at a time inside, so that each keeps its own thread count.
 signoff-build-lane:
@@ -91,9 +113,13 @@ $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)):
 	cd $(PROJECT_ROOT) && signoff run signoff/$(@:signoff-config-%=%).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_$(@:signoff-config-%=%)) \
 	  --out $(SIGNOFF_OUT)/$(@:signoff-config-%=%) || echo "$@" >> $(SIGNOFF_FAILED)
 
-# the own checks read the frozen levels' sign-off netlists, parasitics and power
+# Each pair's own checks read the netlists, parasitics and power of that pair's sign-off runs.
+# The ECO pair also waits for the frozen pair, because the chip's electromigration session takes
+# eight threads, and two at once would pass the peak.
 signoff-own-checks: signoff-config-corr_lane signoff-config-anticosti
-	@for step in $(OWN_CHECKS); do \
+signoff-own-checks-eco: signoff-config-corr_lane_eco signoff-config-anticosti_eco signoff-own-checks
+signoff-own-checks signoff-own-checks-eco:
+	@for step in $(addsuffix $(@:signoff-own-checks%=%),$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory -j1 $$step || echo "$$step" >> $(SIGNOFF_FAILED); \
 	done
 
@@ -103,11 +129,14 @@ signoff-levels:
 	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; exit $$status
 
-signoff-own:
+signoff-own signoff-own-eco:
 	@status=0; \
-	for step in $(OWN_CHECKS); do \
+	for step in $(addsuffix $(@:signoff-own%=%),$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$step || { status=1; echo "own check failed: $$step"; }; \
 	done; exit $$status
+
+$(OWN_ECO_CHECKS):
+	@$(MAKE) --no-print-directory $(@:-eco=) $(OWN_ECO_SETTINGS)
 
 # $(call flat_sta,SCRIPT,MODE,CORNER,LOG,SETTINGS)
 flat_sta = SIGNOFF_MODE=$(2) CORNER=$(3) TOP_SDC=$(PROJECT_ROOT)/constraints/anticosti.sdc \
@@ -214,15 +243,23 @@ signoff-utilization:
 # grid and supply pad currents against the technology LEF's DC limits, the lane first, since the
 # top draws each lane's power from the lane's own figure
 EM_OUT = $(OWN_OUT)/electromigration
+# $(call em_lane,LOG NAME,SETTINGS) and $(call em_top,LOG NAME,SETTINGS): the script in the flow
+# setting of the level's final database
+em_lane = $(call orfs_script,corr_lane,$(LANE_FLOW_WORK),$(PROJECT_ROOT)/scripts/electromigration.tcl,$(1),\
+  FLOW_VARIANT=$(LANE_FLOW_VARIANT) EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc $(2))
+em_top = $(call orfs_script,anticosti,$(TOP_FLOW_WORK),$(PROJECT_ROOT)/scripts/electromigration.tcl,$(1),\
+  NUM_CORES=$(TOP_CORES) LANE_VIEWS=$(TOP_FLOW_LANE_VIEWS) FLOW_VARIANT=$(TOP_FLOW_VARIANT) \
+  EM_ODB=$(notdir $(TOP_FINAL_ODB)) EM_SDC=$(basename $(notdir $(TOP_FINAL_ODB))).sdc $(2))
+
 signoff-electromigration:
 	mkdir -p $(EM_OUT)
 	@status=0; \
-	$(call lane_eco_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/corr_lane POWER_TABLE=$(LANE_POWER_TABLE)) \
+	$(call em_lane,signoff_electromigration,EM_OUT=$(EM_OUT)/corr_lane POWER_TABLE=$(LANE_POWER_TABLE)) \
 	  > $(EM_OUT)/corr_lane.log 2>&1 || status=1; \
 	grep '^electromigration' $(EM_OUT)/corr_lane.log || tail -3 $(EM_OUT)/corr_lane.log; \
 	lane_power=$$(awk '/^electromigration corr_lane power_w/ { print $$4 }' $(EM_OUT)/corr_lane.log); \
 	if [ -z "$$lane_power" ]; then echo "no lane power in $(EM_OUT)/corr_lane.log"; exit 1; fi; \
-	$(call top_eco_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,signoff_electromigration,EM_ODB=$(notdir $(TOP_FINAL_ODB)) EM_SDC=$(basename $(notdir $(TOP_FINAL_ODB))).sdc EM_OUT=$(EM_OUT)/anticosti LANE_POWER=$$lane_power POWER_TABLE=$(TOP_POWER_TABLE)) \
+	$(call em_top,signoff_electromigration,EM_OUT=$(EM_OUT)/anticosti LANE_POWER=$$lane_power POWER_TABLE=$(TOP_POWER_TABLE)) \
 	  > $(EM_OUT)/anticosti.log 2>&1 || status=1; \
 	grep '^electromigration' $(EM_OUT)/anticosti.log || tail -3 $(EM_OUT)/anticosti.log; \
 	exit $$status
@@ -299,7 +336,7 @@ signoff-cases-utilization:
 
 signoff-cases-electromigration:
 	mkdir -p $(CASES_OUT)
-	! $(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,case_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(CASES_OUT)/electromigration LEVEL_SDC=$(CASES)/electromigration_fast_clock.sdc POWER_TABLE=) \
+	! $(call em_lane,case_electromigration,EM_OUT=$(CASES_OUT)/electromigration LEVEL_SDC=$(CASES)/electromigration_fast_clock.sdc POWER_TABLE=) \
 	  > $(CASES_OUT)/electromigration.log 2>&1
 	grep '^electromigration' $(CASES_OUT)/electromigration.log
 	@$(call expect_failure,$(CASES_OUT)/electromigration.log,$(CASES)/electromigration_fast_clock.expected)
