@@ -158,7 +158,7 @@ reason listed in the case's ``.expected`` file.
    * - scan flush
      - ``scan_flush_break.tcl`` on a copy of the stitched lane: the middle
        flop shifting its own output (cut), or with its scan enable tied low
-     - the trace ends inside the chain, the flush returns wrong bits
+     - the trace ends inside the chain, the flush returns wrong or unknown bits
    * - utilization
      - ``utilization_extra_cells.tcl``: unplaced cells of 600,000 um\ :sup:`2`
        (about a tenth of the chip core) added to a copy of the synthesized top
@@ -431,6 +431,8 @@ way after the targets were added, and gave that run's figures exactly. ``make
 signoff-cases`` was run on the same inputs before and after the change. The
 electromigration case now loads the lane's final database from the flow
 variant that holds it, and fails for its listed reason, where before it
-stopped on a missing file. The scan flush case fails without showing its
-listed reason both times, because the flop without scan enable returns
-unknown bits rather than wrong ones.
+stopped on a missing file. The scan flush case failed both times without
+showing its listed reason, because on these databases the flop with its scan
+enable tied low returns unknown bits rather than wrong ones. The check itself
+failed on that input (256 of 256 bits unknown), so the listed reason now
+takes either wrong or unknown bits.
