@@ -221,15 +221,24 @@ Electromigration
 ----------------
 
 OpenROAD's ``analyze_power_grid -enable_em`` gives the current in every
-segment and via of VDD and VSS at the fast corner. Each instance draws the
-power that the sign-off run computed for it in the workload
-(``power/instances.tsv``), which the specification's section Power grid asks
-for. With ``LANE_POWER_TABLE`` and ``TOP_POWER_TABLE`` set empty, the power of
-the SDC's activity is used instead, as in the trial runs below. Pads are left
-out in both cases, since their current is not on the core grid. The lane is fed on a grid of about
-76 um over its TopMetal1 supply pins, which stands for the crossings of the
-top's TopMetal2 stripes (75.6 um apart). The top is fed at its bond pads, and
-each lane instance draws the power of the lane's own run.
+segment and via of VDD and VSS. Each instance draws the power that the
+sign-off run computed for it in the workload (``power/instances.tsv``), which
+the specification's section Power grid asks for, at the 1.20 V of the typical
+corner at which that run computes it. With ``LANE_POWER_TABLE`` and
+``TOP_POWER_TABLE`` set empty, the power of the SDC's activity at the fast
+corner is used instead, at 1.32 V. Pads draw nothing in both cases, since
+their current is not on the core grid. The lane is fed over the whole of its
+TopMetal1 supply pins and the top at its bond pads, and each lane instance at
+the top draws the power of the lane's own run.
+
+PSM adds the timer's own power of each instance to the power that it is
+given, so the script gives each instance its power less the timer's. PSM
+also takes its resistances from ``set_layer_rc``, which the flow sets per
+micron for timing, so the script sets the resistances of the PDK's
+technology LEF again before the analysis (Metal1 0.135 ohm a square, each cut
+of Via1 to Via4 20 ohm). The current that enters at the sources, through the
+lane's TopVia1 cuts or the top's supply pads, must equal the power over the
+supply within 2%, or the check fails.
 
 Each segment is held to ``DCCURRENTDENSITY`` of the PDK's technology LEF
 (in mA per um of width, or per cut). A wire segment whose current is under

@@ -299,7 +299,7 @@ signoff-cases-utilization:
 
 signoff-cases-electromigration:
 	mkdir -p $(CASES_OUT)
-	! $(call lane_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,case_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(CASES_OUT)/electromigration LEVEL_SDC=$(CASES)/electromigration_fast_clock.sdc POWER_TABLE=) \
+	! $(call lane_eco_script,$(PROJECT_ROOT)/scripts/electromigration.tcl,case_electromigration,EM_ODB=$(notdir $(LANE_FINAL_ODB)) EM_SDC=$(basename $(notdir $(LANE_FINAL_ODB))).sdc EM_OUT=$(CASES_OUT)/electromigration LEVEL_SDC=$(CASES)/electromigration_fast_clock.sdc POWER_TABLE=) \
 	  > $(CASES_OUT)/electromigration.log 2>&1
 	grep '^electromigration' $(CASES_OUT)/electromigration.log
 	@$(call expect_failure,$(CASES_OUT)/electromigration.log,$(CASES)/electromigration_fast_clock.expected)

@@ -21,69 +21,101 @@ proc inside {x y box} {
   expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
 
-# DC limits of the kit's technology LEF, in mA per um of width or per cut
+# DC limits and resistances of the kit's technology LEF, in mA per um of width or per cut, and
+# in ohm a square or a cut
 set limits {}
+set resistances {}
+set layer ""
 set file [open $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef]
 foreach line [split [read $file] \n] {
-  regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
-  if {[regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)} $line -> density]} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  } elseif {$layer eq ""} {
+    continue
+  } elseif {[regexp {^\s*DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)} $line -> density]} {
     dict set limits $layer $density
+  } elseif {[regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
+    dict set resistances $layer $ohms
   }
 }
 close $file
 
-# Currents are taken at the fast corner, where the supply is highest. Each cell draws the
-# workload's power from the sign-off run's table when one is given, and otherwise the power of
-# the SDC's activity, pads left out in both. Each lane instance at the top draws its own level's power, which its
-# abstract does not carry.
+# power
+# Each cell draws the workload's power from the sign-off run's table when one is given, and
+# otherwise the power of the SDC's activity at the fast corner. Pads draw nothing, and each lane
+# instance at the top draws its own level's power, which its abstract does not carry. A current
+# is that power over the supply of the corner that gave it: sign-off's power check writes the
+# table at the typical corner (1.20 V), and the SDC's activity is taken at the fast one (1.32 V).
 set corner fast
 set scene [sta::find_scene $corner]
+set table {}
 if {$::env(POWER_TABLE) ne ""} {
-  set names {}
-  foreach inst [$block getInsts] {
-    dict set names [string map {\\ {}} [$inst getName]] $inst
-  }
   set file [open $::env(POWER_TABLE)]
   gets $file
-  set power 0.0
-  set found 0
-  set rows 0
   while {[gets $file line] >= 0} {
     lassign [split $line \t] name cell internal switching leakage total
-    incr rows
-    if {![dict exists $names $name]} continue
-    incr found
-    set inst [dict get $names $name]
-    if {[[$inst getMaster] isPad] || [[$inst getMaster] getName] eq "corr_lane"} continue
-    psm::set_inst_power $inst $scene $total
-    set power [expr {$power + $total}]
+    dict set table $name $total
   }
   close $file
-  if {$rows == 0 || $found < $rows} {
-    error "[expr {$rows - $found}] of $rows instances in $::env(POWER_TABLE) are not in the layout"
-  }
   set source "the workload"
+  set supply 1.20
 } else {
-  set groups [sta::design_power $scene]
-  set power [expr {[lindex $groups 3] - [lindex $groups 23]}]
   set source "the SDC's activity"
+  set supply 1.32
 }
-if {$level eq "anticosti"} {
-  foreach lane [get_cells -filter "ref_name == corr_lane" *] {
-    set_pdnsim_inst_power -inst [get_full_name $lane] -power $::env(LANE_POWER) -corner $corner
-  }
-  set power [expr {$power + 4 * $::env(LANE_POWER)}]
-}
-puts [format "electromigration %s power_w %.4f from %s" $level $power $source]
 
-# sources
-# The top is fed at its supply pads. A lane is fed where the top's TopMetal2 stripes, 75.6 um
-# apart, cross its TopMetal1 supply pins, which a bump grid of about that pitch stands for.
-if {$level eq "corr_lane"} {
-  set_pdnsim_source_settings -bump_dx 76 -bump_dy 76 -bump_size 8
-  set source_type BUMPS
-} else {
-  set source_type FULL
+# PSM adds the timer's own power of each instance to what set_inst_power gives it, which put the
+# SDC's activity on top of the workload. So each instance is given its power less the timer's,
+# and PSM's own line of total power shows that difference, not the power drawn.
+set power 0.0
+set found 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set master [$inst getMaster]
+  set timed [sta::find_instance [$inst getName]]
+  set own [expr {$timed eq "NULL" ? 0.0 : [lindex [sta::instance_power $timed $scene] 3]}]
+  if {[dict exists $table $name]} {
+    incr found
+  }
+  if {[$master isPad]} {
+    set drawn 0.0
+  } elseif {[$master getName] eq "corr_lane"} {
+    set drawn $::env(LANE_POWER)
+  } elseif {$::env(POWER_TABLE) eq ""} {
+    set drawn $own
+  } elseif {[dict exists $table $name]} {
+    set drawn [dict get $table $name]
+  } else {
+    set drawn 0.0
+  }
+  if {$drawn != $own} {
+    psm::set_inst_power $inst $scene [expr {$drawn - $own}]
+  }
+  set power [expr {$power + $drawn}]
+}
+if {$::env(POWER_TABLE) ne "" && ([dict size $table] == 0 || $found < [dict size $table])} {
+  error "[expr {[dict size $table] - $found}] of [dict size $table] instances in $::env(POWER_TABLE) are not in the layout"
+}
+puts [format "electromigration %s power_w %.4f from %s at %.2f V" $level $power $source $supply]
+set_pdnsim_net_voltage -net VDD -voltage $supply -corner $corner
+set_pdnsim_net_voltage -net VSS -voltage 0 -corner $corner
+
+# PSM takes its resistances from set_layer_rc, which the flow's setRC.tcl gives per micron for
+# timing (Metal1 1.37 ohm a square at its 0.16 um width, each cut 2 ohm). So they are set to the
+# kit's here, in the liberty's kilo-ohms, and read back from the database to catch another unit.
+set tech [ord::get_db_tech]
+dict for {layer ohms} $resistances {
+  set tech_layer [$tech findLayer $layer]
+  if {[$tech_layer getType] eq "CUT"} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  } else {
+    set_layer_rc -layer $layer -resistance [expr {$ohms / ([$tech_layer getWidth] / double($dbu)) / 1000.0}]
+  }
+  if {abs([$tech_layer getResistance] - $ohms) > 1e-3 * $ohms} {
+    error "$layer has [$tech_layer getResistance] ohm after set_layer_rc, not the kit's $ohms"
+  }
 }
 
 # PSM draws the whole current of a macro at one node of its pins, while the real current spreads
@@ -121,12 +153,14 @@ proc pad_rating {master net_name} {
 }
 
 lassign [microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-set tech [ord::get_db_tech]
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set em_file $out/$net_name.em.csv
-  analyze_power_grid -net $net_name -corner $corner -source_type $source_type -enable_em \
+
+  # The top is fed at its supply pads and a lane over the whole of its TopMetal1 supply pins.
+  # PSM takes a net's block pins as its sources, so a bump grid would change nothing.
+  analyze_power_grid -net $net_name -corner $corner -source_type FULL -enable_em \
     -em_outfile $em_file -voltage_file $out/$net_name.voltage.csv
 
   # shapes of the net, its vias with their cuts, and the fewest cuts between two layers
@@ -194,11 +228,15 @@ foreach net_name {VDD VSS} {
   set over {}
   set segments 0
   set skipped 0
+  set fed 0.0
   set file [open $em_file]
   gets $file
   while {[gets $file line] >= 0} {
     lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 current
     set milliamps [expr {1000.0 * abs($current)}]
+    if {$level eq "corr_lane" && $layer1 eq "TopMetal1" && $layer0 ne "TopMetal1"} {
+      set fed [expr {$fed + $milliamps}]
+    }
 
     # a segment across a supply pad's outer edge carries that pad's current
     if {$x0 < $core_x0 || $x0 > $core_x1 || $y0 < $core_y0 || $y0 > $core_y1} {
@@ -293,11 +331,21 @@ foreach net_name {VDD VSS} {
   dict for {pad entry} $pads {
     set current [dict get $entry current]
     set rating [dict get $entry rating]
+    set fed [expr {$fed + $current}]
     if {$current == 0 && $rating == 0} continue
     puts [format "electromigration %s %s pad %s %.1f mA of %.0f mA" $level $net_name $pad $current $rating]
     if {$current > $rating} {
       lappend failures [format "%s pad %s carries %.1f mA, over %.0f mA" $net_name $pad $current $rating]
     }
+  }
+
+  # The current that enters at the sources (the lane's TopVia1 cuts or the top's pads) must be
+  # the power over the supply, or the analysis drew another power than the one stated.
+  set drawn [expr {1000.0 * $power / $supply}]
+  puts [format "electromigration %s %s %.2f mA at its sources against %.2f mA of the power" $level $net_name $fed $drawn]
+  if {abs($fed - $drawn) > 0.02 * $drawn} {
+    lappend failures [format "%s draws %.2f mA at its sources, not the %.2f mA of %.4f W at %.2f V" \
+      $net_name $fed $drawn $power $supply]
   }
 }
 
