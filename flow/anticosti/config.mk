@@ -56,8 +56,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 600}
 export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
-# the lane's insertion from its clock pin to its registers at the slow corner (lane 6 after its tree)
-export LANE_CLOCK_LATENCY ?= 1.57
+# the lane's insertion from its clock pin to its registers at the slow corner, sign-off's
+# clock_latency_ns of lane 7 (full run at c371667)
+export LANE_CLOCK_LATENCY ?= 1.44
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
