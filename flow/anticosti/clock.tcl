@@ -5,21 +5,61 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
-# group balance
-# Each clock gate of the estimator, the trunk's own register tree and each SRAM come out of the
-# builder internally tight but apart, since the builder does not balance gated branches. Every
-# core_clk sink is traced back through the tree's buffers to its group's root: a clock gate,
-# the trunk gate, or a macro's own clock pin. The target is the lane registers' arrival, the
-# lanes' clock pins plus the lane's own insertion (LANE_CLOCK_LATENCY, from the lane's routed
-# run), and every group whose median lies ahead of it gets a chain of buffers at its branch
-# pins. A group behind the target is reported and left, since buffers only add delay.
+# SRAM clock pins
+# Each SRAM's clock pin goes onto the nearest leaf net of its region's register tree that
+# drives fewer than eight pins, so that the SRAM is clocked with the registers around it.
 set block [ord::get_db_block]
+foreach iterm $::sram_clock_pins {
+  lassign [$iterm getAvgXY] ok px py
+  set best "NULL"
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*clock_registers_* [$inst getName]]} {
+      continue
+    }
+    set leaf_net [[$inst findITerm X] getNet]
+    set loads [lmap load [$leaf_net getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      set load
+    }]
+    if {[llength $loads] >= 8 || [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 941 "no leaf of a register tree for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "clock tree: %s on %s, %.0f um away" [[$iterm getInst] getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+estimate_parasitics -placement
+
+# group balance
+# The builder balances neither the register regions, the branches behind the estimator's
+# clock gates and the SRAMs against each other nor any of them against the lane registers.
+# Every core_clk sink is traced back through the tree's buffers to its group's root: a clock
+# gate or a region's chain, and from there to the branch of clock_top that it hangs on. The
+# target is the lane registers' arrival, the lanes' clock pins plus the lane's own insertion
+# (LANE_CLOCK_LATENCY). Delay is added from the top down, so that as many sinks as possible
+# share it: first ahead of clock_top, as much as the latest branch allows, then ahead of each
+# branch as much as its latest group allows, and last ahead of a group that still lies more
+# than a stage ahead.
+# A group behind the target is reported and left, since buffers only add delay.
 set balance_cell sg13g2_buf_4
 set lane_latency $::env(LANE_CLOCK_LATENCY)
 set stage_delay 0.12
 
+# the builder's buffers and the balance chains, up to the first buffer of the trunk's own
 proc ::clock_buffer {inst} {
-  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match clock_trunk_* [$inst getName]]}
+  set name [$inst getName]
+  expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+    (![string match clock_* $name] || [string match clock_balance_* $name])}
 }
 
 proc ::late_rise {iterm} {
@@ -47,12 +87,9 @@ proc ::clock_groups {block lane_latency} {
       if {$time eq ""} {
         continue
       }
-      if {[$master isBlock]} {
-        if {[$master getName] eq "corr_lane"} {
-          set time [expr {$time + $lane_latency}]
-        }
+      if {[$master getName] eq "corr_lane"} {
         dict set branches [$inst getName] [list $iterm]
-        dict lappend times [$inst getName] $time
+        dict lappend times [$inst getName] [expr {$time + $lane_latency}]
         continue
       }
       set branch $iterm
@@ -79,7 +116,25 @@ proc ::clock_groups {block lane_latency} {
   return [list $times $branches]
 }
 
-for {set round 0} {$round < 3} {incr round} {
+# the branch of clock_top that an instance hangs on
+proc ::top_branch {block inst} {
+  while 1 {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {[$driver getName] eq "clock_top"} {
+      return $inst
+    }
+    set inst $driver
+  }
+}
+
+for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   lassign [clock_groups $block $lane_latency] group_times group_branches
@@ -99,12 +154,55 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set lane_times [lsort -real $lane_times]
     set target [lindex $lane_times [expr {[llength $lane_times] / 2}]]
+
+    # the latest group of each branch of clock_top
+    set branch_latest {}
+    set branch_sinks {}
+    dict for {root median} $medians {
+      set branch [top_branch $block [$block findInst $root]]
+      if {$branch eq ""} {
+        continue
+      }
+      set branch [$branch getName]
+      if {![dict exists $branch_latest $branch] || $median > [dict get $branch_latest $branch]} {
+        dict set branch_latest $branch $median
+      }
+      dict incr branch_sinks $branch [llength [dict get $group_times $root]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $branch_latest]]
+    set shared [expr {max(0, int(($target - $latest) / $stage_delay))}]
+    set top_input [[$block findInst clock_top] findITerm A]
+    lassign [$top_input getAvgXY] ok x y
+    for {set k 0} {$k < $shared} {incr k} {
+      insert_buffer -buffer_cell $balance_cell -net [[$top_input getNet] getName] \
+        -load_pins [list [sta::find_pin [$top_input getName]]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_balance_top_ -net_name clock_balance_top
+    }
+    puts [format "clock balance: target %.3f ns, latest branch %.3f ns, %d buffers ahead of clock_top" \
+      $target $latest $shared]
+
+    # each branch to its latest group
+    dict for {branch median} $branch_latest {
+      set count [expr {max(0, int(($target - $median) / $stage_delay + 0.5) - $shared)}]
+      set input [[$block findInst $branch] findITerm A]
+      lassign [$input getAvgXY] ok x y
+      for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell $balance_cell -net [[$input getNet] getName] \
+          -load_pins [list [sta::find_pin [$input getName]]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_balance_branch_ -net_name clock_balance_branch
+      }
+      puts [format "clock balance: branch %s, %d sinks, latest group %.3f ns, %d buffers" $branch \
+        [dict get $branch_sinks $branch] $median $count]
+    }
+    continue
   }
   set inserted 0
   dict for {root median} $medians {
     set branches [dict get $group_branches $root]
-    set count [expr {max(0, int(($target - $median) / $stage_delay + 0.5))}]
-    if {$round == 0 && $median > $target + $stage_delay} {
+    set count [expr {max(0, int(($target - $median) / $stage_delay))}]
+    if {$median > $target + $stage_delay} {
       puts [format "clock balance: %s lies %.3f ns behind the lane registers" $root [expr {$median - $target}]]
     }
     puts [format "clock balance round %d: %s, %d sinks, median %.3f ns, %d buffers" $round $root \

@@ -8,9 +8,9 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_cell sg13g2_buf_16
+set ::trunk_cell sg13g2_buf_16
 # about 0.15 ns a stage at the slow corner, so that the 2.3 mm trunk stays near its 1.0 ns budget
-set trunk_step 450.0
+set ::trunk_step 450.0
 
 proc ::um {value} {
   ord::dbu_to_microns $value
@@ -73,7 +73,7 @@ foreach corner [lrange $path 1 end] {
   set length [expr {$length + abs([lindex $corner 0] - [lindex $previous 0]) + abs([lindex $corner 1] - [lindex $previous 1])}]
   set previous $corner
 }
-set stages [expr {int(ceil($length / $trunk_step))}]
+set stages [expr {int(ceil($length / $::trunk_step))}]
 set step [expr {$length / $stages}]
 set points {}
 for {set k 0} {$k <= $stages} {incr k} {
@@ -145,7 +145,7 @@ set net $root_net
 set stage 0
 foreach point [lrange $points 0 end-1] {
   lassign $point x y
-  set cell $trunk_cell
+  set cell $::trunk_cell
   set master [[ord::get_db] findMaster $cell]
   lassign [free_site $block $master $x $y] sx sy orient
   insert_buffer -buffer_cell $cell -net [$net getName] -location [list [um $sx] [um $sy]] \
@@ -185,9 +185,9 @@ foreach iterm [$net getITerms] {
 if {[llength $lane_pins] != 4} {
   utl::error FLW 935 "the trunk reaches [llength $lane_pins] lane clock pins, not 4"
 }
-set buffer_master [[ord::get_db] findMaster $trunk_cell]
-proc ::place_clock_buffer {block master name input_net x y} {
-  lassign [free_site $block $master $x $y] sx sy orient
+set buffer_master [[ord::get_db] findMaster $::trunk_cell]
+proc ::place_clock_buffer {block master name input_net x y {finder free_site}} {
+  lassign [$finder $block $master $x $y] sx sy orient
   set inst [odb::dbInst_create $block $master $name]
   set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
@@ -221,15 +221,31 @@ foreach row {north south} {
   }
 }
 
+# top root
+# Every sink of the top hangs below one buffer at the crossing, so that the delay that brings
+# the top to the lane registers' arrival is added once, ahead of it, and is shared by them all.
+# Each tree that the builder grows starts at a buffer. The builder takes a root net that a
+# buffer drives, since it is given its nets by name, and the AND gates that stood here before
+# drove up to 107.6 fF at 0.35 ns of slew (top 18).
+lassign [lindex $points end] x y
+set top_net [place_clock_buffer $block $buffer_master clock_top $net [expr {$x - 20.0}] $y]
+foreach iterm [$net getITerms] {
+  if {[$iterm getIoType] ne "INPUT" || [[$iterm getInst] getName] in {clock_lanes clock_top}} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $top_net
+}
+
 # gate branches
 # The estimator's largest clock gates each get a buffer of their own at the crossing. In the
 # builder's tree they sat five levels below the crossing, as macro sinks, and with seven more
 # levels under each gate their registers arrived up to 0.75 ns after the lane registers (top
-# 15), where the balance can only add delay.
+# 15).
 set gate_branch_sinks 300
 set gate_nets {}
 set gate_count 0
-foreach iterm [$net getITerms] {
+foreach iterm [$top_net getITerms] {
   set inst [$iterm getInst]
   if {[$iterm getIoType] ne "INPUT" || ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
     continue
@@ -238,7 +254,7 @@ foreach iterm [$net getITerms] {
   if {$gated eq "NULL" || [llength [$gated getITerms]] < $gate_branch_sinks + 1} {
     continue
   }
-  set branch_net [place_clock_buffer $block $buffer_master clock_gate_$gate_count $net [expr {$x + 20.0}] $y]
+  set branch_net [place_clock_buffer $block $buffer_master clock_gate_$gate_count $top_net [expr {$x + 20.0}] $y]
   $iterm disconnect
   $iterm connect $branch_net
   lappend gate_nets $gated
@@ -246,53 +262,170 @@ foreach iterm [$net getITerms] {
   incr gate_count
 }
 
-# The tree builder skips a root net that any buffer drives (CTS-0105), so each tree that it
-# builds below the trunk starts at an AND gate held open by a tie cell, which times as a buffer.
-proc ::root_gate {block prefix input_net loads x y} {
-  set and_master [[ord::get_db] findMaster sg13g2_and2_2]
-  set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
-  lassign [free_site $block $and_master $x $y] sx sy orient
-  set root_net [odb::dbNet_create $block ${prefix}_root]
-  $root_net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $root_net
-  }
-  set gate [odb::dbInst_create $block $and_master ${prefix}_gate]
-  [$gate findITerm A] connect $input_net
-  [$gate findITerm X] connect $root_net
-  $gate setOrient $orient
-  $gate setLocation $sx $sy
-  $gate setPlacementStatus FIRM
-  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_enable]
-  [$tie findITerm L_HI] connect $tie_net
-  [$gate findITerm B] connect $tie_net
-  $tie setOrient $orient
-  $tie setLocation [expr {$sx - [$tie_master getWidth]}] $sy
-  $tie setPlacementStatus PLACED
-  puts [format "clock trunk: %s at (%.2f, %.2f) um, %d loads" ${prefix}_gate [um $sx] [um $sy] [llength $loads]]
-  return $root_net
-}
-
-# The other clock gates get a small tree of their own from the crossing. In the register tree
-# they hung at its leaves, and their registers came 0.2 to 0.3 ns after the lane registers.
-lassign [lindex $points end] x y
+# The other clock gates share a small tree from the crossing.
 set gate_loads {}
+set mux_loads {}
 set register_loads {}
-foreach iterm [$net getITerms] {
+foreach iterm [$top_net getITerms] {
   set inst [$iterm getInst]
-  if {[$iterm getIoType] ne "INPUT" || [regexp {^clock_(lanes|gate_[0-9]+)$} [$inst getName]]} {
+  if {[$iterm getIoType] ne "INPUT" || [string match clock_gate_* [$inst getName]]} {
     continue
   }
-  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+  set cell [[$inst getMaster] getName]
+  if {[string match sg13g2_*lgcp* $cell]} {
     lappend gate_loads $iterm
+  } elseif {[string match sg13g2_mux2* $cell]} {
+    lappend mux_loads $iterm
   } else {
     lappend register_loads $iterm
   }
 }
-set gates_net [root_gate $block clock_gates $net $gate_loads [expr {$x - 20.0}] $y]
-set net [root_gate $block clock_trunk $net $register_loads $x $y]
+set gates_net [place_clock_buffer $block $buffer_master clock_gates $top_net $x [expr {$y - 10.0}]]
+foreach iterm $gate_loads {
+  $iterm disconnect
+  $iterm connect $gates_net
+}
+puts "clock trunk: [llength $gate_loads] clock gates on clock_gates"
+
+# register branches
+# The free registers and SRAMs lie over both spine arms and the band. Each of the four
+# regions gets a chain of buf_16 from the crossing to the middle of its sinks, in even steps of
+# at most trunk_step, and the builder grows a tree of its own from each chain's end. One tree
+# over the whole cross spread its branch points over the lanes and took 13 stages (top 18).
+set spine_left 0.0
+set spine_right $core_right
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "corr_lane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[um [$box xMax]] < $spine_centre} {
+    set spine_left [expr {max($spine_left, [um [$box xMax]])}]
+  } else {
+    set spine_right [expr {min($spine_right, [um [$box xMin]])}]
+  }
+}
+set region_loads [dict create north {} south {} west {} east {}]
+foreach iterm $register_loads {
+  lassign [$iterm getAvgXY] ok px py
+  set px [um $px]
+  set py [um $py]
+  if {$px < $spine_left} {
+    dict lappend region_loads west $iterm
+  } elseif {$px > $spine_right} {
+    dict lappend region_loads east $iterm
+  } elseif {$py > $crossing_y} {
+    dict lappend region_loads north $iterm
+  } else {
+    dict lappend region_loads south $iterm
+  }
+}
+
+# the nearest free site in any row, since the band's SRAMs cut its rows
+proc ::near_site {block master x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set right [expr {[$box xMax] - [$master getWidth]}]
+    if {$right < [$box xMin]} {
+      continue
+    }
+    set row_x [expr {min(max($px, [$box xMin]), $right)}]
+    set row_x [expr {[$box xMin] + ($row_x - [$box xMin]) / $site_width * $site_width}]
+    set distance [expr {abs($row_x - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    lappend candidates [list $distance $row_x [$box yMin] [$row getOrient]]
+  }
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 49] {
+    lassign $candidate distance sx sy orient
+    if {[site_is_free $block $master $sx $sy]} {
+      return [list $sx $sy $orient]
+    }
+  }
+  utl::error FLW 936 "no free site near clock point ($x, $y) um"
+}
+
+# a chain of buf_16 from (x, y) to the target in even steps of at most trunk_step, along the
+# spine first or along the band first
+proc ::clock_chain {block name input_net x y target_x target_y spine_first} {
+  set master [[ord::get_db] findMaster $::trunk_cell]
+  set length [expr {abs($target_x - $x) + abs($target_y - $y)}]
+  set steps [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  set net $input_net
+  for {set k 1} {$k <= $steps} {incr k} {
+    set at [expr {$k * $length / $steps}]
+    if {$spine_first} {
+      set leg [expr {abs($target_y - $y)}]
+      set px [expr {$at <= $leg ? $x : $x + ($target_x > $x ? 1 : -1) * ($at - $leg)}]
+      set py [expr {$at <= $leg ? $y + ($target_y > $y ? 1 : -1) * $at : $target_y}]
+    } else {
+      set leg [expr {abs($target_x - $x)}]
+      set px [expr {$at <= $leg ? $x + ($target_x > $x ? 1 : -1) * $at : $target_x}]
+      set py [expr {$at <= $leg ? $y : $y + ($target_y > $y ? 1 : -1) * ($at - $leg)}]
+    }
+    set net [place_clock_buffer $block $master ${name}_$k $net $px $py near_site]
+  }
+  return [list $net $steps]
+}
+
+set region_nets {}
+dict for {region loads} $region_loads {
+  if {![llength $loads]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok px py
+    lappend xs [um $px]
+    lappend ys [um $py]
+  }
+  set middle [expr {[llength $loads] / 2}]
+  set target_x [lindex [lsort -real $xs] $middle]
+  set target_y [lindex [lsort -real $ys] $middle]
+  lassign [clock_chain $block clock_registers_$region $top_net $x $y $target_x $target_y \
+    [expr {$region in {north south}}]] branch_net steps
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  lappend region_nets $branch_net
+  puts [format "clock trunk: %s region, %d sinks, %d stages to (%.0f, %.0f) um" $region [llength $loads] \
+    $steps $target_x $target_y]
+}
+
+# The SRAMs' clock pins join their region's register tree at a leaf once it is built (clock.tcl).
+# As macro sinks of the builder they got a tree of their own, 0.6 to 1.0 ns ahead of the
+# registers around them.
+set ::sram_clock_pins {}
+foreach branch_net $region_nets {
+  foreach iterm [$branch_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+      $iterm disconnect
+      lappend ::sram_clock_pins $iterm
+    }
+  }
+}
+
+# The test clock muxes get a buffer of their own at the crossing on the trunk's end, and from
+# it a chain to each end of the band. They hung at a leaf of the register tree before, and shift mode clocked the
+# sample port registers 1.23 ns after the mean of the port registers (top 18). As sinks of the
+# gates' tree they came three levels deeper still, about 2.4 ns after the core registers.
+set muxes_net [place_clock_buffer $block $buffer_master clock_muxes $net $x [expr {$y + 10.0}]]
+foreach iterm $mux_loads {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] ok px py
+  set name [string map {u_ "" _clock_mux.u_cell "" . _} [$inst getName]]
+  # the last stage stays clear of the fixed input registers beside the mux
+  set px [expr {[um $px] < $x ? [um $px] + 20.0 : [um $px] - 20.0}]
+  lassign [clock_chain $block clock_mux_$name $muxes_net $x $y $px [um $py] 0] mux_net steps
+  $iterm disconnect
+  $iterm connect $mux_net
+  puts "clock trunk: [$inst getName] at the end of $steps stages from clock_muxes"
+}
 
 # The legalizer counts a site under a placement blockage as outside the rows, so each margin
 # blockage that holds a trunk buffer is cut around that buffer's row.
@@ -319,11 +452,10 @@ foreach buffer [lmap inst [$block getInsts] {
   }
 }
 
-set ::trunk_end_net [$net getName]
-puts "clock trunk: $stage stages, the tree grows from $::trunk_end_net"
+puts "clock trunk: $stage stages, the top's tree grows from clock_top"
 
-# The tree builder is given the trunk's end and every clock net below it: the outputs of the
-# clock gates and of the test clock muxes, which also carry the sample and host clocks.
+# The tree builder is given the regions' nets and every clock net below the trunk: the outputs
+# of the clock gates and of the test clock muxes, which also carry the sample and host clocks.
 proc ::clock_nets_below {net} {
   set nets [list $net]
   set todo [list $net]
@@ -350,9 +482,10 @@ proc ::clock_nets_below {net} {
   }
   return $nets
 }
-set tree_nets [clock_nets_below $net]
-foreach gated [concat $gate_nets [list $gates_net]] {
-  lappend tree_nets {*}[clock_nets_below $gated]
+set tree_nets {}
+set mux_nets [lmap iterm $mux_loads {[[$iterm getInst] findITerm X] getNet}]
+foreach root [concat $region_nets $gate_nets [list $gates_net] $mux_nets] {
+  lappend tree_nets {*}[clock_nets_below $root]
 }
 puts "clock trunk: [llength $tree_nets] clock nets for the tree builder: [lmap n $tree_nets {$n getName}]"
 # Macro sinks (the SRAMs and the clock gates) are clustered as registers are, within 50 um, since
