@@ -826,7 +826,7 @@ ends of the band.
      - Insertion delay budget
    * - pad and input buffer
      - 0.35 ns
-   * - trunk to the crossing, with its AND gate
+   * - trunk to the crossing
      - 0.85 ns
    * - crossing to the lane clock pins
      - 0.6 ns
@@ -837,10 +837,10 @@ ends of the band.
 
 The top's own registers and SRAMs are balanced to the lane registers'
 arrival, the lane clock pins plus the lane's own insertion, and never to the
-latest group, so that the whole tree stays inside the 3.0 ns. The lane's own
-insertion came out at 1.57 ns after its tree (lane 6), since 2,372 flops
-behind a fanout limit of 8 take about eight buffer levels, so the chip's
-total is about 3.4 ns against the limit of 3.5 ns.
+latest group, so that the whole tree stays inside the 3.0 ns. The routed
+lane's own insertion is 1.44 ns at the slow corner (lane 7), since 2,372
+flops behind a fanout limit of 8 take about eight buffer levels, so the
+chip's total is about 3.3 ns against the limit of 3.5 ns.
 
 Skew is measured as the spread of clock arrival over every ``core_clk`` flop
 and SRAM clock pin of both levels, with the sign-off derates applied. Below
@@ -854,36 +854,56 @@ back when the skew is measured, as common path pessimism removal does.
 
 The trunk is built before the tree builder runs. Buffers of the largest
 size (``sg13g2_buf_16``) stand at even steps of at most 450 um along the path,
-fixed in the trunk row of the north margin and in the spine, and the trunk
-ends at the crossing in an AND gate whose other input is tied high. The gate
-is needed because the tree builder skips a root net that a buffer drives. The
-builder is then given only the gate's output and the nets behind the clock
-gates and the test clock muxes, so that it does not buffer the trunk again.
+fixed in the trunk row of the north margin and in the spine. At the crossing
+the trunk's last stage drives three ``sg13g2_buf_16``: the lane branch, the
+root of the top (``clock_top``) and the buffer of the two test clock muxes.
+No gate stands on the trunk. The builder is given the nets below these
+buffers by name, and it builds below a net that a buffer drives.
 
-The clock gates do not hang at the leaves of the register tree, where the
-builder puts them as macro sinks five levels below the crossing. Each of the
-estimator's three largest gates (more than 300 registers) gets a
-``sg13g2_buf_16`` of its own at the crossing, and the other gates share a small
-tree that the builder grows from a second AND gate there. The trunk's last
-stage then drives the lane branch, the three gate buffers and the two AND
-gates, within the fanout limit of 8.
+.. list-table::
+   :header-rows: 1
 
-The builder balances neither the branches behind the estimator's clock gates
-against the free register tree nor the lane pins against the lane latency.
-After it has run, every ``core_clk`` sink is traced back to its group root
-(a clock gate, the trunk gate, or a macro clock pin), a lane pin counting
-the lane's own insertion later. The target is the median arrival of the lane
-registers so counted. Each group whose median arrival lies ahead of it gets a
-chain of ``sg13g2_buf_4`` at its root, one buffer for each 0.12 ns, and a
-group that lies behind it is reported.
+   * - Branch of ``clock_top``
+     - Sinks
+     - Built by
+   * - register regions (north arm, south arm, west band, east band)
+     - free registers and SRAMs of the region
+     - a chain of ``sg13g2_buf_16`` to the middle of the region's sinks, in
+       steps of at most 450 um, then the builder
+   * - three gate buffers
+     - the estimator's clock gates of more than 300 registers
+     - the builder, below each gate
+   * - ``clock_gates``
+     - the other 22 clock gates
+     - the builder, and below each gate
+   * - ``clock_muxes`` (on the trunk, beside ``clock_top``)
+     - the two test clock muxes
+     - a chain of ``sg13g2_buf_16`` to each end of the band, then the
+       builder below each mux
+
+Each SRAM clock pin joins the nearest leaf net of its region's register tree
+that drives fewer than eight pins, so that it is clocked with the registers
+around it. As a macro sink of the builder it gets a tree of its own, about
+1 ns ahead of the registers.
+
+The builder balances neither the branches of ``clock_top`` against each
+other nor any of them against the lane registers. After it has run, every
+``core_clk`` sink is traced back to its group root (a clock gate or a region
+chain) and from there to its branch of ``clock_top``. The target is the median
+arrival of the lane registers, the lane pin plus ``LANE_CLOCK_LATENCY``.
+Delay is added from the top down with ``sg13g2_buf_4``, one for each 0.12 ns,
+so that as many sinks as possible share it: ahead of ``clock_top`` as much as
+the latest branch allows, ahead of each branch as much as its latest group
+allows, and ahead of a group only where it still lies more than 0.12 ns
+ahead. A group that lies behind the target is reported.
 
 Port registers. The port budgets count from the clock edge at the clock pin
 (interface, section Port timing), so the clock's arrival at the port
 registers is part of each port path. In functional mode the sample and host
 registers sit on the short local trees of their own clocks. In shift mode
-the clock muxes put them on ``core_clk``, whose tree reaches them at about
-the lane registers' arrival, so the 2 ns minimum input delays need delay on
-those input paths, which hold repair in shift mode adds.
+the clock muxes put them on ``core_clk``, which reaches the muxes from the
+crossing through their own chains, so the 2 ns minimum input delays need
+delay on those input paths, which hold repair in shift mode adds.
 
 Before the clock tree is built, the flow adds 0.4 ns to the setup uncertainty
 of ``core_clk``. It stands for the physical skew that a path between the two
