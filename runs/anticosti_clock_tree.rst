@@ -112,6 +112,19 @@ against 5.21 and 4.33 to 4.45 ns before, while the core registers on scan
 ports arrive at 3.10 to 3.17 ns. The sample clock's own tree behind its mux
 spans the whole band and takes about 1.2 ns.
 
+Global route
+------------
+
+The chip's global route script (``global_route.tcl``, with its repair) ran on
+the tree of clktop 1. Read the same way with global-route parasitics, the
+check gives an insertion of 3.107 ns and a skew of 0.567 ns at the slow
+corner (1.470 and 0.270 ns at the fast corner), and the top's physical skew
+is 0.323 ns. The lane registers arrive at 2.848 ns (median), the free
+registers at 2.966 ns, the gated registers at 3.005 ns and the SRAMs at
+3.013 ns. The trunk takes 0.835 ns and the crossing to the lane pins
+0.431 ns. After the stage's repair the flow reads -0.40 ns of setup and
++0.05 ns of hold, against -0.59 and +0.03 ns at top 19's global route.
+
 What was not run
 ----------------
 
