@@ -66,6 +66,36 @@ $(TOP_FINAL) $(TOP_GDS) &: $(TOP_ECO_RESULTS)/6_1_fill.odb
 $(TOP_ROUTED):
 	$(MAKE) --no-print-directory top-route
 
+# sign-off ECO
+# The eco variant's chip is repaired again on sign-off's parasitics and constraints, func mode
+# first and then shift, with only the changed nets routed again (close variant).
+TOP_CLOSE_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/anticosti/close
+TOP_CLOSE_FINAL = $(TOP_CLOSE_RESULTS)/6_final.odb
+CLOSE_CORES = 6
+CLOSE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/anticosti/signoff_eco,.tcl _parasitics.tcl)
+top_close = $(call top,NUM_CORES=$(CLOSE_CORES) FLOW_VARIANT=close $(1))
+top_close_script = $(call orfs_script,anticosti,$(TOP_WORK),$(PROJECT_ROOT)/flow/anticosti/$(1),$(2),\
+  NUM_CORES=$(CLOSE_CORES) LANE_VIEWS=$(LANE_VIEWS) FLOW_VARIANT=close "CORNERS=slow typ fast" $(3))
+
+# $(call close_pass,MODE,INPUT,OUTPUT)
+close_pass = $(call top_close_script,signoff_eco_parasitics.tcl,$(3)_parasitics,\
+    PARASITICS_ODB=$(2) PARASITICS_STEM=$(TOP_CLOSE_RESULTS)/$(3)_before)$(newline)\
+  $(call top_close_script,signoff_eco.tcl,$(3),ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
+    ECO_PARASITICS=$(TOP_CLOSE_RESULTS)/$(3)_before ECO_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc)
+
+.PHONY: top-close
+top-close: $(TOP_CLOSE_FINAL)
+
+$(TOP_CLOSE_RESULTS)/5_6_close_func.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(CLOSE_SCRIPTS)
+	$(call close_pass,func,$<,5_6_close_func)
+
+$(TOP_CLOSE_RESULTS)/6_1_fill.odb: $(TOP_CLOSE_RESULTS)/5_6_close_func.odb $(CLOSE_SCRIPTS)
+	$(call close_pass,shift,$<,6_1_fill)
+
+$(TOP_CLOSE_FINAL) &: $(TOP_CLOSE_RESULTS)/6_1_fill.odb
+	QT_QPA_PLATFORM=offscreen $(call top_close,do-6_final.sdc do-6_report do-gds)
+
+
 # The base flow decides for itself which stages are out of date, and the eco variant follows it.
 top-final: top-route
 	$(MAKE) --no-print-directory $(TOP_GDS) top-finish-gds

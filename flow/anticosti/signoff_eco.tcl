@@ -1,0 +1,450 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Each mode is repaired in a session of its own, on sign-off's constraints for that mode and
+# on parasitics extracted as sign-off extracts them (signoff_eco_parasitics.tcl), and only the
+# nets that the session changes are routed again.
+set mode $::env(ECO_MODE)
+log_cmd read_db $::env(ECO_INPUT)
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stem $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+proc violators {check corner} {
+  sta::redirect_string_begin
+  report_check_types $check -violators -scenes [sta::find_scene $corner] -no_line_splits -max_count 100000
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc figures {label} {
+  foreach corner {slow typ fast} {
+    set scene [sta::find_scene $corner]
+    set counts {}
+    foreach check {-max_slew -max_capacitance -max_fanout} {
+      lappend counts [llength [violators $check $corner]]
+    }
+    puts [format "signoff eco %s %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f), %d slew, %d capacitance, %d fanout" \
+      $::mode $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]] {*}$counts]
+  }
+  lassign [clock_slew] worst worst_pin
+  puts [format "signoff eco %s %s: worst register clock slew at the typical corner %.1f ps at %s" $::mode $label \
+    [expr {$worst * 1000}] $worst_pin]
+}
+
+# register clock pins by their slew at the typical corner, worst first
+proc clock_slews {} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -scenes typ -digits 4 [get_full_name $pin]
+    set text [sta::redirect_string_end]
+    set slew 0
+    foreach value [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+      if {[string first : $value] < 0 && $value > $slew} {
+        set slew $value
+      }
+    }
+    lappend slews [list $slew [get_full_name $pin]]
+  }
+  return [lsort -real -decreasing -index 0 $slews]
+}
+
+proc clock_slew {} {
+  return [lindex [clock_slews] 0]
+}
+
+# reports for the comparison with sign-off
+proc reports {label} {
+  set prefix $::env(REPORTS_DIR)/signoff_eco_${::mode}_$label
+  foreach corner {slow typ fast} {
+    set scene [sta::find_scene $corner]
+    report_checks -path_delay max -scenes $scene -group_path_count 20 -endpoint_path_count 1 \
+      -format end -digits 4 > ${prefix}_${corner}_setup.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 20 -endpoint_path_count 1 \
+      -format end -digits 4 > ${prefix}_${corner}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene \
+      -no_line_splits -digits 4 > ${prefix}_${corner}_electrical.rpt
+  }
+  report_checks -path_delay max -scenes [sta::find_scene slow] -fields {slew cap fanout} -digits 4 \
+    > ${prefix}_slow_path.rpt
+  foreach corner {slow typ} {
+    set slews [open ${prefix}_${corner}_sram_inputs.rpt w]
+    foreach pin [get_pins {u_sbuf_l1.u_macro/A_DIN* u_sbuf_l2.u_macro/A_DIN*}] {
+      sta::redirect_string_begin
+      report_slews -scenes $corner -digits 4 [get_full_name $pin]
+      puts -nonewline $slews [sta::redirect_string_end]
+    }
+    close $slews
+  }
+}
+
+# sign-off's parasitics of the input, one SPEF a corner
+foreach corner {slow typ fast} {
+  log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)_$corner.spef
+}
+figures before
+reports before
+
+# cells and connections before any edit
+remove_fillers
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$iterm getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+
+# pad wires
+# The pad wires cross the core margin, which has no rows, so in functional mode they are kept
+# from repeaters. Shift mode leaves them free, since hold at the input pads may need delay there.
+set pad_nets {}
+foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
+  if {![[$inst getMaster] isPad]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend pad_nets $net
+    }
+  }
+}
+
+# setup by sizing in place
+# Only cells change, so every wire but those at the resized pins keeps its extracted parasitics.
+# The platform keeps every size change to the cell's own footprint, which left the product
+# path at -0.147 ns, so any size may be taken and the resized cells are legalized.
+set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(MATCH_CELL_FOOTPRINT) 0
+set ::env(SKIP_GATE_CLONING) 1
+set ::env(SKIP_BUFFER_REMOVAL) 1
+repair_timing_helper -setup -skip_buffering
+figures "after sizing"
+
+# macro pins
+# An SRAM input over its slew limit gets a buffer beside the pin, which then sees only a short
+# stub, and an SRAM output over its capacitance limit a buffer beside the pin that drives the
+# rest of the net.
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+proc is_macro_pin {name} {
+  set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+  return [string match RM_IHPSG13_* [[$inst getMaster] getName]]
+}
+set over_slew {}
+set over_capacitance {}
+foreach corner {slow typ fast} {
+  lappend over_slew {*}[violators -max_slew $corner]
+  lappend over_capacitance {*}[violators -max_capacitance $corner]
+}
+set over_slew [lsort -unique $over_slew]
+set over_capacitance [lsort -unique $over_capacitance]
+set macro_buffers 0
+foreach name $over_slew {
+  set pin [get_pins $name]
+  if {![is_macro_pin $name] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [pin_xy $pin] \
+    -buffer_name eco_close_in_ -net_name eco_close_in_net_
+  incr macro_buffers
+}
+foreach name $over_capacitance {
+  set pin [get_pins $name]
+  if {![is_macro_pin $name] || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] \
+    -location [pin_xy $pin] -buffer_name eco_close_out_ -net_name eco_close_out_net_
+  incr macro_buffers
+}
+puts "signoff eco: $macro_buffers SRAM pins buffered"
+
+# far loads
+# A gate's pin over its slew limit is far from its driver, since sign-off's vias add to every
+# long wire. A buffer or inverter that drives it is sized up to the largest of its kind, and a
+# driver already at that size gets a buffer at the centre of the far loads.
+set drivers {}
+foreach name [concat $over_slew $over_capacitance] {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict lappend drivers [get_full_name $driver] $pin
+  }
+}
+set far_buffers 0
+set sized 0
+dict for {driver loads} $drivers {
+  set inst [sta::sta_to_db_inst [[get_pins $driver] instance]]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
+  if {[regexp {^(sg13g2_(buf|inv))_(\d+)$} $master -> family kind strength] && $strength < 16} {
+    puts "signoff eco: $driver drives [llength $loads] pins over their limit, [$inst getName] $master to ${family}_16"
+    replace_cell [$inst getName] ${family}_16
+    incr sized
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set load_pins {}
+  foreach load [lsort -unique $loads] {
+    lassign [pin_xy $load] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend load_pins $load
+  }
+  set count [llength $load_pins]
+  puts "signoff eco: $driver ($master) drives $count pins over their limit, a buffer at their centre"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    -buffer_name eco_close_far_ -net_name eco_close_far_net_
+  incr far_buffers
+}
+puts "signoff eco: $sized drivers sized up, $far_buffers far-load buffers"
+
+# clock slew
+# Sign-off holds every register clock pin to 150 ps at the typical corner. The clock buffer
+# that drives a pin over 140 ps is sized up, and at the largest size it gets a twin beside
+# the half of its loads furthest from it.
+set clock_sized 0
+set clock_twins {}
+foreach entry [clock_slews] {
+  lassign $entry slew name
+  if {$slew <= 0.140} {
+    break
+  }
+  set net [get_nets -of_objects [get_pins $name]]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(sg13g2_buf)_(\d+)$} $master -> family strength] && $strength < 16} {
+    puts "signoff eco: $name at [expr {$slew * 1000}] ps, [$inst getName] $master to ${family}_16"
+    replace_cell [$inst getName] ${family}_16
+    incr clock_sized
+  } elseif {[regexp {^sg13g2_buf_16$} $master] && ![dict exists $clock_twins [$inst getName]]} {
+    set output [[$inst findITerm X] getNet]
+    lassign [[$inst findITerm X] getAvgXY] ok driver_x driver_y
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+      }
+    }
+    set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set twin_name eco_close_clock_twin_[dict size $clock_twins]
+    set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+    set twin_net [odb::dbNet_create $block ${twin_name}_out]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      lassign $entry distance iterm x y
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    dict set clock_twins [$inst getName] $twin_name
+    puts "signoff eco: $name at [expr {$slew * 1000}] ps, [llength $far] of the [llength $loads] loads of\
+      [$inst getName] ($master) on $twin_name"
+  }
+}
+puts "signoff eco: $clock_sized clock buffers sized up, [dict size $clock_twins] twins"
+figures "after macro pins, far loads and clock"
+
+# setup again, then a buffer beside each slow driver on a path still short of the margin
+repair_timing_helper -setup -skip_buffering
+set slow_drivers {}
+foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.05 \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.35} {
+      continue
+    }
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master getName] eq "sg13g2_buf_16"} {
+      continue
+    }
+    dict set slow_drivers [get_full_name $pin] [list [$master getName] [get_property $pin slew_max]]
+  }
+}
+set path_buffers 0
+dict for {name details} $slow_drivers {
+  set pin [get_pins $name]
+  puts "signoff eco: $name ([lindex $details 0]) at [lindex $details 1] ns, a buffer beside it"
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
+    -location [pin_xy $pin] -buffer_name eco_close_path_ -net_name eco_close_path_net_
+  incr path_buffers
+}
+puts "signoff eco: $path_buffers drivers on short paths buffered"
+repair_timing_helper -setup -skip_buffering
+
+# hold on the same parasitics
+set ::env(HOLD_SLACK_MARGIN) 0.05
+set hold_worst 1e9
+foreach corner {slow typ fast} {
+  set hold_worst [expr {min($hold_worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+}
+if {$hold_worst < 0.05} {
+  repair_timing_helper -hold
+}
+figures "after setup and hold"
+
+# lane antenna diodes
+# Each gate newly driven by a lane output gets a diode beside it, as in the chip's route.
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "corr_lane"} {
+        set diode [odb::dbInst_create $block $diode_master eco_close_diode_$diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        incr diodes
+      }
+    }
+  }
+}
+puts "signoff eco: $diodes lane antenna diodes"
+
+# legalize new and resized cells only
+set locked {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed_cells
+  }
+}
+puts "signoff eco: $changed_cells cells new or resized"
+log_cmd detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach net $pad_nets {
+  $net setDoNotTouch 0
+}
+
+# changed nets
+# A net is routed again when its pins changed or a cell on it moved or changed its size, and
+# every other wire is kept.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "signoff eco: $destroyed wires destroyed, $unrouted nets without a wire"
+
+if {$changed_cells > 0} {
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
+
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_$::env(ECO_OUTPUT).log
+  log_cmd detailed_route {*}$route_args
+
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    log_cmd detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.log
+  if {![design_is_routed]} {
+    error "signoff eco: the design has unrouted nets"
+  }
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $stem.odb
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(ECO_SDC) $stem.sdc
