@@ -89,7 +89,15 @@ top-close: $(TOP_CLOSE_FINAL)
 $(TOP_CLOSE_RESULTS)/5_6_close_func.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(CLOSE_SCRIPTS)
 	$(call close_pass,func,$<,5_6_close_func)
 
-$(TOP_CLOSE_RESULTS)/6_1_fill.odb: $(TOP_CLOSE_RESULTS)/5_6_close_func.odb $(CLOSE_SCRIPTS)
+$(TOP_CLOSE_RESULTS)/5_7_close_shift.odb: $(TOP_CLOSE_RESULTS)/5_6_close_func.odb $(CLOSE_SCRIPTS)
+	$(call close_pass,shift,$<,5_7_close_shift)
+
+# The first pass's new wires read slower at sign-off than the repair saw them, so each mode
+# gets a second pass on the extraction of the first.
+$(TOP_CLOSE_RESULTS)/5_8_close_func.odb: $(TOP_CLOSE_RESULTS)/5_7_close_shift.odb $(CLOSE_SCRIPTS)
+	$(call close_pass,func,$<,5_8_close_func)
+
+$(TOP_CLOSE_RESULTS)/6_1_fill.odb: $(TOP_CLOSE_RESULTS)/5_8_close_func.odb $(CLOSE_SCRIPTS)
 	$(call close_pass,shift,$<,6_1_fill)
 
 $(TOP_CLOSE_FINAL) &: $(TOP_CLOSE_RESULTS)/6_1_fill.odb

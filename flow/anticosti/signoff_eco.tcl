@@ -73,6 +73,14 @@ proc clock_slew {} {
   return [lindex [clock_slews] 0]
 }
 
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+proc is_macro_pin {name} {
+  set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+  return [string match RM_IHPSG13_* [[$inst getMaster] getName]]
+}
 # reports for the comparison with sign-off
 proc reports {label} {
   set prefix $::env(REPORTS_DIR)/signoff_eco_${::mode}_$label
@@ -146,6 +154,44 @@ foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
   }
 }
 
+# slow drivers on short paths
+# On a path short of the margin, a buffer that drives its net at more than 0.35 ns of slew is
+# sized to sg13g2_buf_8 in place, and any other such driver gets a sg13g2_buf_8 beside it.
+set slow_drivers {}
+foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.05 \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.35} {
+      continue
+    }
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master getName] eq "sg13g2_buf_16"} {
+      continue
+    }
+    dict set slow_drivers [get_full_name $pin] [list [$master getName] [get_property $pin slew_max]]
+  }
+}
+set path_buffers 0
+set path_sized 0
+dict for {name details} $slow_drivers {
+  set pin [get_pins $name]
+  lassign $details master slew
+  if {[regexp {^sg13g2_buf_[124]$} $master]} {
+    puts "signoff eco: $name ($master) at $slew ns, sized to sg13g2_buf_8"
+    replace_cell [get_full_name [$pin instance]] sg13g2_buf_8
+    incr path_sized
+    continue
+  }
+  puts "signoff eco: $name ($master) at $slew ns, a buffer beside it"
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
+    -location [pin_xy $pin] -buffer_name eco_close_path_ -net_name eco_close_path_net_
+  incr path_buffers
+}
+puts "signoff eco: $path_sized drivers on short paths sized, $path_buffers buffered"
+figures "after slow drivers"
+
+
 # setup by sizing in place
 # Only cells change, so every wire but those at the resized pins keeps its extracted parasitics.
 # The platform keeps every size change to the cell's own footprint, which left the product
@@ -161,14 +207,6 @@ figures "after sizing"
 # An SRAM input over its slew limit gets a buffer beside the pin, which then sees only a short
 # stub, and an SRAM output over its capacitance limit a buffer beside the pin that drives the
 # rest of the net.
-proc pin_xy {pin} {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-}
-proc is_macro_pin {name} {
-  set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
-  return [string match RM_IHPSG13_* [[$inst getMaster] getName]]
-}
 set over_slew {}
 set over_capacitance {}
 foreach corner {slow typ fast} {
@@ -301,43 +339,35 @@ foreach entry [clock_slews] {
 puts "signoff eco: $clock_sized clock buffers sized up, [dict size $clock_twins] twins"
 figures "after macro pins, far loads and clock"
 
-# setup again, then a buffer beside each slow driver on a path still short of the margin
-repair_timing_helper -setup -skip_buffering
-set slow_drivers {}
-foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.05 \
-                    -group_path_count 100 -endpoint_path_count 1] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.35} {
+# hold on the same parasitics
+# The resizer's hold repair estimates the wires of the paths that it looks at, and on a shift
+# mode pad path it then saw the miss go without any edit. A register input short of the hold
+# margin gets a delay cell beside it instead, where its setup slack leaves room for one.
+set hold_pins {}
+foreach corner {slow typ fast} {
+  foreach path_end [find_timing_paths -path_delay min -scenes [sta::find_scene $corner] -slack_max 0.03 \
+                      -group_path_count 100 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port] || [is_macro_pin [get_full_name $pin]]} {
       continue
     }
-    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {[$master isBlock] || [$master isPad] || [$master getName] eq "sg13g2_buf_16"} {
-      continue
-    }
-    dict set slow_drivers [get_full_name $pin] [list [$master getName] [get_property $pin slew_max]]
+    dict set hold_pins [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]
   }
 }
-set path_buffers 0
-dict for {name details} $slow_drivers {
+set delay_cells 0
+dict for {name slack} $hold_pins {
   set pin [get_pins $name]
-  puts "signoff eco: $name ([lindex $details 0]) at [lindex $details 1] ns, a buffer beside it"
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
-    -location [pin_xy $pin] -buffer_name eco_close_path_ -net_name eco_close_path_net_
-  incr path_buffers
+  set setup [sta::time_sta_ui [get_property $pin slack_max]]
+  if {$setup < 1.0} {
+    puts "signoff eco: $name short of hold by $slack ns, but only $setup ns of setup, left as it is"
+    continue
+  }
+  puts "signoff eco: $name at $slack ns of hold, a delay cell beside it"
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [pin_xy $pin] \
+    -buffer_name eco_close_hold_ -net_name eco_close_hold_net_
+  incr delay_cells
 }
-puts "signoff eco: $path_buffers drivers on short paths buffered"
-repair_timing_helper -setup -skip_buffering
-
-# hold on the same parasitics
-set ::env(HOLD_SLACK_MARGIN) 0.05
-set hold_worst 1e9
-foreach corner {slow typ fast} {
-  set hold_worst [expr {min($hold_worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
-}
-if {$hold_worst < 0.05} {
-  repair_timing_helper -hold
-}
+puts "signoff eco: $delay_cells delay cells for hold"
 figures "after setup and hold"
 
 # lane antenna diodes
