@@ -97,17 +97,17 @@ Results
 Each figure is from ``signoff run signoff/anticosti.toml --only timing`` on the
 database named in the first row.
 
-=================================  ==================  ==================
-Check                              top 19 (timing_0)   first pass (timing_1)
-=================================  ==================  ==================
-database                           eco/6_1_fill.odb    close/5_6_close_func.odb
-setup, func slow                   -0.2243 ns (8)      -0.0938 ns (3)
-hold, shift slow                   +0.0342 ns          -0.0139 ns (1)
-slew, slow                         14 pins over        0
-capacitance, slow                  3 pins over         0
-clock slew, typical                157.65 ps           pass
-port skew, shift slow              1.2315 ns           1.2738 ns
-=================================  ==================  ==================
+=========================  ================  ========================  ========================
+Check                      top 19 (timing_0)  first pass (timing_1)     second func pass (timing_2)
+=========================  ================  ========================  ========================
+database                   eco/6_1_fill.odb  close/5_6_close_func.odb  close/5_8_close_func.odb
+setup, func slow           -0.2243 ns (8)    -0.0938 ns (3)            -0.1327 ns (3)
+hold, shift slow           +0.0342 ns        -0.0139 ns (1)            -0.0134 ns (1)
+slew, slow                 14 pins over      0                         0
+capacitance, slow          3 pins over       0                         0
+clock slew, typical        157.65 ps         pass                      see below
+port skew, shift slow      1.2315 ns         1.2738 ns                 see below
+=========================  ================  ========================  ========================
 
 The first pass left the product sum's ``u_est.a_product[2]`` path at
 -0.094 ns, where a chain of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` placement
@@ -116,6 +116,16 @@ shift mode sample pad path ``sample_l2_i[1]`` to ``u_capture.pin_l2[5]``.
 ``repair_timing -hold`` estimated that path's wires and saw the miss go
 without an edit, so the stage now puts a delay cell there itself.
 
+The second func pass (shift pass between them unchanged) read -0.094 ns as
+sign-off did, put a ``sg13g2_buf_8`` beside six ``a22oi`` and ``o21ai`` drivers
+at 0.45 to 0.60 ns of slew and routed 31 nets with no violation in 5.6
+minutes, but sign-off then read -0.1327 ns on the same endpoint. It did not
+pick the ``sg13g2_buf_1`` placement buffers of that path (``place15767``,
+0.92 ns), whose slew is over its 0.35 ns threshold, and the cause was not
+found. The buffer insertion is therefore the wrong move for this path, and
+this pass is one failed attempt. The second shift pass adds the delay cell at
+``u_capture.pin_l2[5]`` and was still routing when this record was written.
+
 Open
 ----
 
@@ -123,5 +133,8 @@ Open
   ``clkbuf_3_3_0_sample_clock`` loads the sample clock branch, and the
   latest port register moved from ``u_capture.pin_l1[4]`` at 4.398 ns to
   ``u_capture.pin_l2[4]`` at 4.441 ns (mean 3.167 ns).
+* Setup at the slow corner in func mode stays open (-0.094 ns at best). The
+  next attempt should size the ``place*`` buffers of the product path in place
+  and judge the buffer step by sign-off before it stays in the stage.
 * Routing, antenna, DRC and LVS checks of sign-off were not run on the close
   variant, nor the final report, GDS and own checks.

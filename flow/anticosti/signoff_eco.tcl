@@ -191,10 +191,9 @@ dict for {name details} $slow_drivers {
 puts "signoff eco: $path_sized drivers on short paths sized, $path_buffers buffered"
 figures "after slow drivers"
 
-
 # setup by sizing in place
-# Only cells change, so every wire but those at the resized pins keeps its extracted parasitics.
-# The platform keeps every size change to the cell's own footprint, which left the product
+# The resizer estimates the wires of the nets that it changes, so its figures from here on are
+# a guide only, and the next pass's extraction judges them. The platform keeps every size change to the cell's own footprint, which left the product
 # path at -0.147 ns, so any size may be taken and the resized cells are legalized.
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(MATCH_CELL_FOOTPRINT) 0
