@@ -105,8 +105,8 @@ setup, func slow           -0.2243 ns (8)    -0.0938 ns (3)            -0.1327 n
 hold, shift slow           +0.0342 ns        -0.0139 ns (1)            -0.0134 ns (1)
 slew, slow                 14 pins over      0                         0
 capacitance, slow          3 pins over       0                         0
-clock slew, typical        157.65 ps         pass                      see below
-port skew, shift slow      1.2315 ns         1.2738 ns                 see below
+clock slew, typical        157.65 ps         pass                      pass
+port skew, shift slow      1.2315 ns         1.2738 ns                 1.2738 ns
 =========================  ================  ========================  ========================
 
 The first pass left the product sum's ``u_est.a_product[2]`` path at
