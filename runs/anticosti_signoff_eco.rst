@@ -123,8 +123,9 @@ minutes, but sign-off then read -0.1327 ns on the same endpoint. It did not
 pick the ``sg13g2_buf_1`` placement buffers of that path (``place15767``,
 0.92 ns), whose slew is over its 0.35 ns threshold, and the cause was not
 found. The buffer insertion is therefore the wrong move for this path, and
-this pass is one failed attempt. The second shift pass adds the delay cell at
-``u_capture.pin_l2[5]`` and was still routing when this record was written.
+this pass is one failed attempt. The second shift pass added a ``sg13g2_dlygate4sd1_1`` at
+``u_capture.pin_l2[5]`` and wrote ``close/6_1_fill.odb`` with no routing
+violation in 6.5 minutes. Sign-off has not timed that database.
 
 Open
 ----
