@@ -32,6 +32,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7299
 # request inputs, so state registers keep their encoding and their names.
 export SYNTH_ARGS = -nofsm
 
+# wire and via RC of every stage, with the kit's cut resistances
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/layer_rc.tcl
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/setup.tcl
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl

@@ -14,7 +14,7 @@ if {$mode eq "shift"} {
 } else {
   read_sdc $::env(ECO_SOURCE)/5_route.sdc
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -15,7 +15,7 @@ if {$mode eq "shift"} {
 } else {
   read_sdc $::env(ECO_SOURCE)/6_final.sdc
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -9,28 +9,8 @@ set stem $::env(PARASITICS_STEM)
 # cut resistances
 # The platform's RC script sets every via to a tenth of the kit's resistance, and the database
 # keeps that value. Sign-off extracts with the technology LEF's own, so they are read from it.
-set cut_resistances {}
-set lef_file [open $::env(TECH_LEF)]
-set layer ""
-set cut 0
-foreach line [split [read $lef_file] \n] {
-  set line [string trim [regsub {#.*} $line {}]]
-  if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
-    set layer $name
-    set cut 0
-  } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\M} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)} $line -> ohms]} {
-    dict set cut_resistances $layer $ohms
-  } elseif {[regexp {^END\s+(\S+)$} $line -> name] && $name eq $layer} {
-    set layer ""
-    set cut 0
-  }
-}
-close $lef_file
-if {[dict size $cut_resistances] < 6} {
-  error "signoff eco: [dict size $cut_resistances] cut layers with a resistance in $::env(TECH_LEF)"
-}
+source $::env(FLOW_LIB)/cut_resistances.tcl
+set cut_resistances [cut_resistances $::env(TECH_LEF)]
 puts "signoff eco: cut resistances $cut_resistances"
 foreach {layer ohms} $cut_resistances {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
