@@ -151,7 +151,7 @@ late_view_script = $(call orfs_script,corr_lane,$(LATE_WORK),$(FLOW_LIB)/write_v
 # The chip's final results are copied as the start database, and the chip is timed again in
 # both modes on the lane ECO's views. The lane's abstract must be the frozen one, since the
 # chip keeps its floorplan, pins and wiring.
-CHIP_START ?= $(TOP_ECO_RESULTS)
+CHIP_START ?= $(TOP_FINAL_RESULTS)
 CHIP_LATE_WORK = $(ECO_OUT)/flow_top
 CHIP_LATE_CHIP = $(CHIP_LATE_WORK)/results/ihp-sg13g2/anticosti
 CHIP_LATE_START = $(CHIP_LATE_CHIP)/start

@@ -3,13 +3,13 @@ design = "designs/anticosti.json"
 
 [vars]
 top = "build/flow_top/results/ihp-sg13g2/anticosti/base"
-eco = "build/flow_top/results/ihp-sg13g2/anticosti/eco"
+final = "build/flow_top/results/ihp-sg13g2/anticosti/close"
 lane = "build/flow_lane/views"
 
 [files]
 synth = "$top/1_2_yosys.v"
-odb = "$eco/6_final.odb"
-gds = "$eco/6_finished.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_finished.gds"
 
 [[macro]]
 name = "corr_lane"

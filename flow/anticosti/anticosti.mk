@@ -2,9 +2,13 @@ TOP_WORK = $(BUILD)/flow_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/anticosti/base
 TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/anticosti/base
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/anticosti/eco
+TOP_CLOSE_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/anticosti/close
 TOP_ROUTED = $(TOP_RESULTS)/5_route.odb
-TOP_FINAL = $(TOP_ECO_RESULTS)/6_final.odb
-TOP_GDS = $(TOP_ECO_RESULTS)/6_final.gds
+# the chip's final database is the sign-off ECO's (close variant)
+TOP_FINAL_VARIANT = close
+TOP_FINAL_RESULTS = $(TOP_CLOSE_RESULTS)
+TOP_FINAL = $(TOP_FINAL_RESULTS)/6_final.odb
+TOP_GDS = $(TOP_FINAL_RESULTS)/6_final.gds
 TOP_SDC = $(PROJECT_ROOT)/constraints/anticosti.sdc
 # the top runs on eight threads, beside the lane's four
 TOP_CORES = 8
@@ -42,8 +46,8 @@ $(TOP_RESULTS)/4_cts.odb:
 top-route: $(TOP_RESULTS)/5_1_grt.odb
 	$(call top,route)
 
-# The routed chip is repaired on its own extracted wiring in the eco variant, which then
-# gives the final database, its report and the GDS.
+# The routed chip is repaired on its own extracted wiring in the eco variant, whose filled
+# database the sign-off ECO below takes.
 top-eco: $(TOP_ECO_RESULTS)/6_1_fill.odb
 
 $(TOP_ECO_RESULTS)/5_4_eco_func.odb: $(TOP_ROUTED) $(PROJECT_ROOT)/flow/anticosti/eco.tcl
@@ -58,19 +62,12 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/5_5_eco_shift.odb $(PROJECT_
 	$(call top_eco_script,$(PROJECT_ROOT)/flow/anticosti/eco.tcl,5_6_eco_final,ECO_SOURCE=$(TOP_RESULTS) \
 	  ECO_MODE=final ECO_INPUT=$< ECO_OUTPUT=6_1_fill)
 
-# the final report draws its own pictures, which needs a display
-$(TOP_FINAL) $(TOP_GDS) &: $(TOP_ECO_RESULTS)/6_1_fill.odb
-	QT_QPA_PLATFORM=offscreen $(call top_eco,do-6_final.sdc do-6_report do-gds)
-	$(call top_eco_script,$(FLOW_LIB)/report_timing.tcl,6_report_timing,REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef)
-
 $(TOP_ROUTED):
 	$(MAKE) --no-print-directory top-route
 
 # sign-off ECO
 # The eco variant's chip is repaired again on sign-off's parasitics and constraints, func mode
 # first and then shift, with only the changed nets routed again (close variant).
-TOP_CLOSE_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/anticosti/close
-TOP_CLOSE_FINAL = $(TOP_CLOSE_RESULTS)/6_final.odb
 CLOSE_CORES = 6
 CLOSE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/anticosti/signoff_eco,.tcl _parasitics.tcl)
 top_close = $(call top,NUM_CORES=$(CLOSE_CORES) FLOW_VARIANT=close $(1))
@@ -84,7 +81,7 @@ close_pass = $(call top_close_script,signoff_eco_parasitics.tcl,$(3)_parasitics,
     ECO_PARASITICS=$(TOP_CLOSE_RESULTS)/$(3)_before ECO_SDC=$(TOP_ECO_RESULTS)/6_1_fill.sdc)
 
 .PHONY: top-close
-top-close: $(TOP_CLOSE_FINAL)
+top-close: $(TOP_FINAL)
 
 $(TOP_CLOSE_RESULTS)/5_6_close_func.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(CLOSE_SCRIPTS)
 	$(call close_pass,func,$<,5_6_close_func)
@@ -100,11 +97,14 @@ $(TOP_CLOSE_RESULTS)/5_8_close_func.odb: $(TOP_CLOSE_RESULTS)/5_7_close_shift.od
 $(TOP_CLOSE_RESULTS)/6_1_fill.odb: $(TOP_CLOSE_RESULTS)/5_8_close_func.odb $(CLOSE_SCRIPTS)
 	$(call close_pass,shift,$<,6_1_fill)
 
-$(TOP_CLOSE_FINAL) &: $(TOP_CLOSE_RESULTS)/6_1_fill.odb
+# the final report draws its own pictures, which needs a display
+$(TOP_FINAL) $(TOP_GDS) &: $(TOP_CLOSE_RESULTS)/6_1_fill.odb
 	QT_QPA_PLATFORM=offscreen $(call top_close,do-6_final.sdc do-6_report do-gds)
+	$(call top_script,$(FLOW_LIB)/report_timing.tcl,6_report_timing,FLOW_VARIANT=close REPORT_ODB=6_final.odb REPORT_SPEF=6_final.spef)
 
 
-# The base flow decides for itself which stages are out of date, and the eco variant follows it.
+# The base flow decides for itself which stages are out of date, and the eco and close variants
+# follow it.
 top-final: top-route
 	$(MAKE) --no-print-directory $(TOP_GDS) top-finish-gds
 
@@ -126,7 +126,7 @@ top-picture:
 
 # routed chip at 4 um a pixel, for runs/
 top-route-picture: $(TOP_FINAL)
-	QT_QPA_PLATFORM=offscreen $(call top_eco_script,$(FLOW_LIB)/picture.tcl,6_picture,PICTURE_ODB=6_final.odb PICTURE=$(PROJECT_ROOT)/runs/anticosti_routed.png PICTURE_RESOLUTION=4.0 PICTURE_ROUTING=1)
+	QT_QPA_PLATFORM=offscreen $(call top_script,$(FLOW_LIB)/picture.tcl,6_picture,FLOW_VARIANT=$(TOP_FINAL_VARIANT) PICTURE_ODB=6_final.odb PICTURE=$(PROJECT_ROOT)/runs/anticosti_routed.png PICTURE_RESOLUTION=4.0 PICTURE_ROUTING=1)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_WORK)/early

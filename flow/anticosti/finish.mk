@@ -4,8 +4,8 @@ FINISH_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/kl
 # $(call finish_gds,IN,OUT,SETTINGS): seal ring and fill drawn into the top cell of IN
 finish_gds = $(FINISH_KLAYOUT) -r $(FINISH_SCRIPT) -rd input=$(1) -rd output=$(2) $(3)
 
-TOP_FINISH_LOG = $(TOP_WORK)/logs/ihp-sg13g2/anticosti/eco/6_finish_gds.log
-TOP_FINISHED_GDS = $(TOP_ECO_RESULTS)/6_finished.gds
+TOP_FINISH_LOG = $(TOP_WORK)/logs/ihp-sg13g2/anticosti/$(TOP_FINAL_VARIANT)/6_finish_gds.log
+TOP_FINISHED_GDS = $(TOP_FINAL_RESULTS)/6_finished.gds
 
 # The lane's abstract leaves its west 4.8 um open up to TopMetal1, and the chip's TopMetal2
 # stripes cross the lanes, so the lane's metal fill stays 5 um inside its edge and below
@@ -27,9 +27,9 @@ top-finish-gds: $(TOP_FINISHED_GDS)
 
 $(TOP_FINISHED_GDS): $(TOP_GDS) $(FINISH_SCRIPT)
 	mkdir -p $(dir $(TOP_FINISH_LOG))
-	$(call finish_gds,$(TOP_GDS),$(TOP_ECO_RESULTS)/6_finishing.gds,$(TOP_FINISH_SETTINGS)) \
+	$(call finish_gds,$(TOP_GDS),$(TOP_FINAL_RESULTS)/6_finishing.gds,$(TOP_FINISH_SETTINGS)) \
 	  > $(TOP_FINISH_LOG) 2>&1 || { tail -n 20 $(TOP_FINISH_LOG); exit 1; }
-	mv $(TOP_ECO_RESULTS)/6_finishing.gds $@
+	mv $(TOP_FINAL_RESULTS)/6_finishing.gds $@
 
 lane-finish-gds: $(LANE_FILLED_GDS)
 
