@@ -15,7 +15,10 @@ switch $::env(CORNER) {
     error "unknown corner $::env(CORNER)"
   }
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# The standard cells are read from the flow's platform, as the flow, the lane's views and sign-off
+# read them. The kit's libs.ref holds a later revision, which reads the estimator's worst path
+# 0.236 ns later and would hide what the hierarchy alone changes.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_corner.lib
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
