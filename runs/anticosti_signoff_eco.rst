@@ -14,23 +14,25 @@ copy of top 19's databases, so that nothing of the base flow was rebuilt.
 Parasitics
 ----------
 
-Two settings made the flow read the chip faster than sign-off:
+Sign-off extracts the final database once with the kit's nominal rules and
+scales the capacitance to 1.12 at the slow corner and 0.88 at the fast corner
+(``C_UNIT`` in its SPEF), and times the typical corner as well. The flow's
+final extraction is the same file with ``C_UNIT`` 1 (Timer correlation of
+the chip), so the flow read top 19 about 0.2 ns kinder than sign-off on its
+worst path. The stage writes one SPEF a corner with sign-off's scale and reads
+each with ``read_spef -corner``.
 
-* The platform's RC script sets the via resistances of the database to a
-  tenth of the kit's (Via1 to Via4 2.0 ohm, TopVia1 0.4, TopVia2 0.22), and
-  the database keeps them, so every extraction of the flow used them. The
-  technology LEF gives 20, 20, 20, 20, 4.0 and 2.2 ohm, and sign-off sets those
-  before it extracts. The stage reads them from the LEF.
-* Sign-off scales the capacitance of its one nominal extraction to 1.12 at the
-  slow corner and 0.88 at the fast corner (``C_UNIT`` in its SPEF), and times
-  the typical corner as well. The stage writes one SPEF a corner the same way
-  and reads each with ``read_spef -corner``.
+The platform's RC script also sets the via layers to a tenth of the
+technology LEF's resistance (2.0 ohm for 20), and sign-off sets the LEF's
+values before it extracts. The stage does the same, but this setting does not
+change the extraction: the lane's final database extracted with either value
+gave the same SPEF, apart from its date. It changes only the parasitics that
+the flow estimates from placement and global routes, which the chip's flow
+now takes with the LEF's values (``flow/lib/layer_rc.tcl``).
 
 The Liberty lists were already the same as sign-off's (the platform's cells,
 the pads' own Liberty at each corner, the kit's SRAM views and the lane
-views). Top 19's sample buffer inputs, for example, read under 0.45 ns in the
-flow and 1.097 ns at sign-off mainly because of the via resistance along their
-long wires.
+views).
 
 On top 19's database the stage's own timer (func mode, first pass, before any
 edit) and ``signoff run signoff/anticosti.toml --only timing`` (``timing_0``)

@@ -6,9 +6,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 log_cmd read_db $::env(PARASITICS_ODB)
 set stem $::env(PARASITICS_STEM)
 
-# cut resistances
-# The platform's RC script sets every via to a tenth of the kit's resistance, and the database
-# keeps that value. Sign-off extracts with the technology LEF's own, so they are read from it.
+# cut resistances as sign-off sets them, from the technology LEF
 source $::env(FLOW_LIB)/cut_resistances.tcl
 set cut_resistances [cut_resistances $::env(TECH_LEF)]
 puts "signoff eco: cut resistances $cut_resistances"

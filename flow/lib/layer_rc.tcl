@@ -1,8 +1,8 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform's RC script sets every via to a tenth of the technology LEF's resistance, and
-# extraction then read slow nets of the chip faster than sign-off does. The LEF's own values
-# are set again, as sign-off extracts with them.
+# The platform's RC script sets every via to a tenth of the technology LEF's resistance.
+# Extraction gives the same result either way, but the parasitics estimated from placement and
+# global routes take this value, so the LEF's own is set again.
 source $::env(FLOW_LIB)/cut_resistances.tcl
 foreach {layer ohms} [cut_resistances $::env(TECH_LEF)] {
   if {$layer ne "Cont"} {
