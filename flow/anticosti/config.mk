@@ -31,6 +31,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 7299
 # Yosys's FSM extraction ran for an hour on the estimator's round-robin pointer, which has 24
 # request inputs, so state registers keep their encoding and their names.
 export SYNTH_ARGS = -nofsm
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/arithmetic.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_DIR)/setup.tcl
