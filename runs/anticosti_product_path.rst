@@ -65,11 +65,14 @@ elaboration before the hook. The same proof fails on a copy in which one
 Results
 -------
 
-Synthesis and placement were run with ``make top-synth top-floorplan
-top-place`` at 60497f9 (three threads), with the lane views of lane 7. The
-figures before the change are the full run's own synthesis, which a fresh
-``make top-synth`` of cef9c48 reproduced bit for bit, and its placed database
-``3_place.odb``, reported again with ``flow/lib/report_timing.tcl``.
+Synthesis, placement and the clock tree were run with ``make top-synth
+top-floorplan top-place top-cts`` at 60497f9 (three threads), with the lane
+views of lane 7. The figures before the change are the full run's own
+synthesis, which a fresh ``make top-synth`` of cef9c48 reproduced bit for
+bit, and its databases ``3_place.odb`` and ``4_cts.odb``, reported again with
+``flow/lib/report_timing.tcl``. Slack at placement is on ideal clocks with the
+0.4 ns pre-tree allowance, and after the tree on propagated clocks, both on
+the placement's wire estimate.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +98,12 @@ figures before the change are the full run's own synthesis, which a fresh
    * - top WNS and TNS at placement
      - -0.275 ns, -2.402 ns
      - -0.041 ns, -0.084 ns
+   * - ``partial_*`` to ``a_product`` after the clock tree
+     - +0.022 ns
+     - +0.489 ns
+   * - top WNS after the clock tree, hold at the fast corner
+     - +0.022 ns, +0.050 ns
+     - +0.090 ns, +0.050 ns
    * - top cells and area, synthesized, without ABC's buffers
      - 26,825, 451,588 um\ :sup:`2`
      - 27,072, 454,021 um\ :sup:`2`
@@ -104,13 +113,19 @@ figures before the change are the full run's own synthesis, which a fresh
    * - top cells and area at placement
      - 37,392, 610,386 um\ :sup:`2`
      - 36,909, 605,061 um\ :sup:`2`
+   * - top cells and area after the clock tree
+     - 39,942, 687,336 um\ :sup:`2`
+     - 39,420, 681,106 um\ :sup:`2`
    * - starting utilization, ``scripts/utilization.tcl``
      - 51.7%, pass
      - 50.9%, fail
 
 The placed top's worst path is now ``u_est.u_requests.pending`` to
 ``u_est.res_epoch`` (-0.041 ns, 16 endpoints), followed by the read data of
-``u_sbuf_l1`` (-0.002 ns). The product path at placement::
+``u_sbuf_l1`` (-0.002 ns). After the tree the worst is the read data of
+``u_sbuf_l1`` (+0.090 ns), and the product path is no longer among the five
+worst groups. In the full run it was the worst group after the tree (+0.022
+ns) and read 0.25 ns worse at sign-off. The product path at placement::
 
      6    0.070    0.658    0.572    3.252 v u_est.a_raw_product[29]\\sg13g2_nand2_1/Y (sg13g2_nand2_1)
      1    0.013    0.243    0.128    6.033 ^ u_est.a_scaled[18]\\sg13g2_o21ai_1/Y (sg13g2_o21ai_1)
@@ -154,8 +169,8 @@ No region was tried.
 Not run
 -------
 
-The clock tree, routing and sign-off were not run on this change, so the
-routed slack of the path, the equivalence of the final netlist with the RTL
+Routing and sign-off were not run on this change, so the routed slack of
+the path, the equivalence of the final netlist with the RTL
 and the gate-level benches are open. The lane's synthesis is untouched (its
 configuration does not set the hook) and was not run again. The synthesized
 netlist passes the sign-off size check (29,167 cells) and the early check on
