@@ -31,6 +31,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 7299
 # Yosys's FSM extraction ran for an hour on the estimator's round-robin pointer, which has 24
 # request inputs, so state registers keep their encoding and their names.
 export SYNTH_ARGS = -nofsm
+# The estimator's product sum and scale can be mapped on their own, which met the path at
+# placement with 0.25 ns to spare, but it also leaves ABC about 5,300 fewer buffers in the rest
+# of the top and the starting utilization at 50.9%, outside its window. It stays off until the
+# utilization count is settled.
+ESTIMATOR_ARITHMETIC ?= 0
+ifeq ($(ESTIMATOR_ARITHMETIC),1)
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/arithmetic.tcl
+endif
 
 # wire and via RC of every stage, with the kit's cut resistances
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/layer_rc.tcl
