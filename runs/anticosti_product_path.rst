@@ -176,3 +176,16 @@ configuration does not set the hook) and was not run again. The synthesized
 netlist passes the sign-off size check (29,167 cells) and the early check on
 ``sdc`` and ``constrained``, with the two scan-output exceptions open as
 before.
+
+Decision
+--------
+
+The separate mapping stays out of the flow for now (``ESTIMATOR_ARITHMETIC``
+defaults to 0 in ``flow/anticosti/config.mk``). With it, the utilization check
+fails at 50.9% against its window of 51 to 52%, and no check may fail outside
+the pending list. Counted without ABC's buffers, as the specification's
+section RTL freeze describes the figure, the frozen synthesis itself reads
+49.2% (top 451,588 um\ :sup:`2`, each lane 252,895 um\ :sup:`2`), so the
+window and that section's wording must be settled together before the
+mapping can be used. The chip's setup is closed meanwhile by the sign-off ECO
+stage and the clock tree.
