@@ -107,9 +107,12 @@ proc reports {label} {
 }
 
 # sign-off's parasitics of the input, one SPEF a corner
-foreach corner {slow typ fast} {
-  log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)_$corner.spef
+proc read_parasitics {} {
+  foreach corner {slow typ fast} {
+    log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)_$corner.spef
+  }
 }
+read_parasitics
 figures before
 reports before
 
@@ -154,10 +157,11 @@ foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
   }
 }
 
-# slow drivers on short paths
-# On a path short of the margin, a buffer that drives its net at more than 0.35 ns of slew is
-# sized to sg13g2_buf_8 in place, and any other such driver gets a sg13g2_buf_8 beside it.
-set slow_drivers {}
+# slow placement buffers
+# A placement buffer on a path short of the margin that drives its net at more than 0.35 ns of
+# slew is sized to sg13g2_buf_8 in place. Other slow drivers are left to the resizer, since a
+# buffer beside them made the product path 0.04 ns worse at sign-off (second func pass).
+set slow_buffers {}
 foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.05 \
                     -group_path_count 100 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
@@ -166,41 +170,119 @@ foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slo
       continue
     }
     set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {[$master isBlock] || [$master isPad] || [$master getName] eq "sg13g2_buf_16"} {
-      continue
+    if {[regexp {^sg13g2_buf_[124]$} [$master getName]]} {
+      dict set slow_buffers [get_full_name [$pin instance]] [list [$master getName] [get_property $pin slew_max]]
     }
-    dict set slow_drivers [get_full_name $pin] [list [$master getName] [get_property $pin slew_max]]
   }
 }
-set path_buffers 0
-set path_sized 0
-dict for {name details} $slow_drivers {
-  set pin [get_pins $name]
+dict for {name details} $slow_buffers {
   lassign $details master slew
-  if {[regexp {^sg13g2_buf_[124]$} $master]} {
-    puts "signoff eco: $name ($master) at $slew ns, sized to sg13g2_buf_8"
-    replace_cell [get_full_name [$pin instance]] sg13g2_buf_8
-    incr path_sized
-    continue
-  }
-  puts "signoff eco: $name ($master) at $slew ns, a buffer beside it"
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
-    -location [pin_xy $pin] -buffer_name eco_close_path_ -net_name eco_close_path_net_
-  incr path_buffers
+  puts "signoff eco: $name ($master) at $slew ns, sized to sg13g2_buf_8"
+  replace_cell $name sg13g2_buf_8
 }
-puts "signoff eco: $path_sized drivers on short paths sized, $path_buffers buffered"
+puts "signoff eco: [dict size $slow_buffers] placement buffers on short paths sized"
+
+# A net that an edit changes loses its SPEF parasitics. Without an estimate the resizer then
+# times it by wire load, which reads zero wire here and claimed 0.2 ns of pin swaps that sign-off
+# never saw. Placement estimates are set up first, so that changed nets get those instead, and
+# the SPEF is read again over them. The buffers sized above keep their extracted wires.
+estimate_parasitics -placement
+read_parasitics
 figures "after slow drivers"
 
 # setup by sizing in place
-# The resizer estimates the wires of the nets that it changes, so its figures from here on are
-# a guide only, and the next pass's extraction judges them. The platform keeps every size change to the cell's own footprint, which left the product
-# path at -0.147 ns, so any size may be taken and the resized cells are legalized.
-set ::env(SETUP_SLACK_MARGIN) 0.05
+# Estimated wires read faster than sign-off's extraction, and the first func pass lost 0.17 ns
+# on the product path between the resizer's figure and sign-off's. The margin asks for that much.
+# The platform keeps every size change to the cell's own footprint, which left the product
+# path at -0.147 ns, so any size may be taken and the resized cells are legalized. Buffering is
+# off, since its moves stop on the routed database (RSZ-0074), and so is buffer removal, which
+# crashes on its slew estimate.
+set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(SETUP_MOVE_SEQUENCE) sizeup,swap
 set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SKIP_GATE_CLONING) 1
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup -skip_buffering
 figures "after sizing"
+
+# useful skew
+# A register still short of setup after sizing gets a cell of its own ahead of its clock pin,
+# the shortest that brings it to the margin, where the paths that it launches and the hold
+# checks at its inputs leave room. The product registers are clocked 0.3 ns before the
+# multiplier's registers that launch into them, and launch paths with about 1 ns to spare.
+set skew_margin 0.1
+set skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc register_slacks {inst} {
+  set setup 1e3
+  set hold 1e3
+  set launch 1e3
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    } elseif {$direction eq "output"} {
+      set launch [expr {min($launch, [get_property $pin slack_max])}]
+    }
+  }
+  return [list $setup $launch $hold]
+}
+set skew_registers {}
+foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.05 \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port] || [is_macro_pin [get_full_name $pin]]} {
+    continue
+  }
+  set inst [$pin instance]
+  if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock] &&
+      [llength [get_pins -of_objects $inst -filter "is_register_clock == 1"]] == 1} {
+    dict set skew_registers [get_full_name $inst] 1
+  }
+}
+set skew_buffers 0
+foreach name [dict keys $skew_registers] {
+  set inst [get_cells $name]
+  set clock_pin [get_pins -of_objects $inst -filter "is_register_clock == 1"]
+  lassign [register_slacks $inst] setup launch hold
+  if {$launch < $skew_margin + 0.03 || $hold < 0.08} {
+    puts [format "signoff eco: %s at %.3f ns of setup, launch %.3f ns and hold %.3f ns leave no room" $name $setup $launch $hold]
+    continue
+  }
+  set clock_net [get_full_name [get_nets -of_objects $clock_pin]]
+  insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $clock_pin -location [pin_xy $clock_pin] \
+    -buffer_name eco_close_skew_ -net_name eco_close_skew_net_
+  set skew_net [get_nets -of_objects $clock_pin]
+  set buffer [get_full_name [[lindex [get_pins -of_objects $skew_net -filter "direction == output"] 0] instance]]
+  [sta::sta_to_db_net $skew_net] setSigType CLOCK
+  set chosen ""
+  foreach cell $skew_cells {
+    replace_cell $buffer $cell
+    lassign [register_slacks $inst] new_setup new_launch new_hold
+    if {$new_launch < $skew_margin || $new_hold < 0.05} {
+      break
+    }
+    set chosen $cell
+    if {$new_setup >= $skew_margin} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    remove_buffers [get_cells $buffer]
+    puts [format "signoff eco: %s at %.3f ns of setup, no clock delay fits" $name $setup]
+    continue
+  }
+  replace_cell $buffer $chosen
+  lassign [register_slacks $inst] new_setup new_launch new_hold
+  puts [format "signoff eco: %s clocked through %s (%s): setup %.3f to %.3f ns, launch %.3f to %.3f ns, hold %.3f to %.3f ns" \
+    $name $buffer $chosen $setup $new_setup $launch $new_launch $hold $new_hold]
+  incr skew_buffers
+}
+puts "signoff eco: $skew_buffers registers given clock delay"
+figures "after useful skew"
 
 # macro pins
 # An SRAM input over its slew limit gets a buffer beside the pin, which then sees only a short
@@ -284,58 +366,55 @@ dict for {driver loads} $drivers {
 puts "signoff eco: $sized drivers sized up, $far_buffers far-load buffers"
 
 # clock slew
-# Sign-off holds every register clock pin to 150 ps at the typical corner. The clock buffer
-# that drives a pin over 140 ps is sized up, and at the largest size it gets a twin beside
-# the half of its loads furthest from it.
+# Sign-off holds every register clock pin to 150 ps at the typical corner. A register pin over
+# 140 ps that hangs on a long net beside clock buffers is moved to the nearest of those buffers'
+# outputs that has room under the fanout limit of 8. A twin of the driver served as well, but it
+# loaded the sample clock branch and moved the latest port register in shift mode 0.043 ns later.
+# A driver with no such neighbour is sized up.
 set clock_sized 0
-set clock_twins {}
+set clock_moved 0
 foreach entry [clock_slews] {
   lassign $entry slew name
   if {$slew <= 0.140} {
     break
   }
-  set net [get_nets -of_objects [get_pins $name]]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set net [$iterm getNet]
+  set nearest ""
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    set output [$inst findITerm X]
+    if {![$load isInputSignal] || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] || $output eq "NULL" ||
+        [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] > 8} {
+      continue
+    }
+    lassign [$load getAvgXY] ok x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $inst]
+    }
+  }
+  if {$nearest ne ""} {
+    lassign $nearest distance inst
+    set leaf [[$inst findITerm X] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    puts [format "signoff eco: %s at %.1f ps moved from %s to %s, %.1f um away" $name [expr {$slew * 1000}] \
+      [$net getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+    incr clock_moved
+    continue
+  }
+  set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
   set inst [sta::sta_to_db_inst [$driver instance]]
   set master [[$inst getMaster] getName]
   if {[regexp {^(sg13g2_buf)_(\d+)$} $master -> family strength] && $strength < 16} {
-    puts "signoff eco: $name at [expr {$slew * 1000}] ps, [$inst getName] $master to ${family}_16"
+    puts [format "signoff eco: %s at %.1f ps, %s %s to %s_16" $name [expr {$slew * 1000}] [$inst getName] $master $family]
     replace_cell [$inst getName] ${family}_16
     incr clock_sized
-  } elseif {[regexp {^sg13g2_buf_16$} $master] && ![dict exists $clock_twins [$inst getName]]} {
-    set output [[$inst findITerm X] getNet]
-    lassign [[$inst findITerm X] getAvgXY] ok driver_x driver_y
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] ok x y
-        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
-      }
-    }
-    set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
-    set twin_name eco_close_clock_twin_[dict size $clock_twins]
-    set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
-    set twin_net [odb::dbNet_create $block ${twin_name}_out]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      lassign $entry distance iterm x y
-      $iterm disconnect
-      $iterm connect $twin_net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $twin setPlacementStatus PLACED
-    dict set clock_twins [$inst getName] $twin_name
-    puts "signoff eco: $name at [expr {$slew * 1000}] ps, [llength $far] of the [llength $loads] loads of\
-      [$inst getName] ($master) on $twin_name"
   }
 }
-puts "signoff eco: $clock_sized clock buffers sized up, [dict size $clock_twins] twins"
+puts "signoff eco: $clock_moved register clock pins moved, $clock_sized clock buffers sized up"
 figures "after macro pins, far loads and clock"
 
 # hold on the same parasitics
@@ -356,7 +435,7 @@ foreach corner {slow typ fast} {
 set delay_cells 0
 dict for {name slack} $hold_pins {
   set pin [get_pins $name]
-  set setup [sta::time_sta_ui [get_property $pin slack_max]]
+  set setup [get_property $pin slack_max]
   if {$setup < 1.0} {
     puts "signoff eco: $name short of hold by $slack ns, but only $setup ns of setup, left as it is"
     continue
