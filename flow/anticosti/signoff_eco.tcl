@@ -191,25 +191,33 @@ read_parasitics
 figures "after slow drivers"
 
 # setup by sizing in place
-# Estimated wires read faster than sign-off's extraction, and the first func pass lost 0.17 ns
-# on the product path between the resizer's figure and sign-off's. The margin asks for that much.
-# The platform keeps every size change to the cell's own footprint, which left the product
-# path at -0.147 ns, so any size may be taken and the resized cells are legalized. Buffering is
-# off, since its moves stop on the routed database (RSZ-0074), and so is buffer removal, which
-# crashes on its slew estimate.
+# The resizer estimates the nets of every cell that it resizes, and reads them faster than
+# sign-off does (one pass claimed 0.215 ns, of which sign-off saw 0.07). A resized cell keeps
+# its nets and pin names, so the SPEF is read again after each round. Pin swaps would leave the
+# SPEF naming the wrong pins, so they are off. Any footprint may be taken, since the platform's
+# own left the product path at -0.147 ns. Buffering stops on the routed database (RSZ-0074)
+# and buffer removal crashes on its slew estimate, so both are off. The margin of 0.2 ns covers
+# the 0.17 ns that an earlier pass lost between the resizer's figure and sign-off's.
 set ::env(SETUP_SLACK_MARGIN) 0.2
-set ::env(SETUP_MOVE_SEQUENCE) sizeup,swap
+set ::env(SETUP_MOVE_SEQUENCE) sizeup
+set ::env(SKIP_PIN_SWAP) 1
 set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SKIP_GATE_CLONING) 1
 set ::env(SKIP_BUFFER_REMOVAL) 1
-repair_timing_helper -setup -skip_buffering
-figures "after sizing"
+for {set round 1} {$round <= 3} {incr round} {
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] >= $::env(SETUP_SLACK_MARGIN)} {
+    break
+  }
+  repair_timing_helper -setup -skip_buffering
+  read_parasitics
+  figures "after sizing round $round"
+}
 
 # useful skew
 # A register still short of setup after sizing gets a cell of its own ahead of its clock pin,
 # the shortest that brings it to the margin, where the paths that it launches and the hold
-# checks at its inputs leave room. The product registers are clocked 0.3 ns before the
-# multiplier's registers that launch into them, and launch paths with about 1 ns to spare.
+# checks at its inputs in this mode leave room. The product registers are clocked 0.3 ns
+# before the multiplier registers that launch into them, and launch with about 1 ns to spare.
 set skew_margin 0.1
 set skew_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 proc register_slacks {inst} {
