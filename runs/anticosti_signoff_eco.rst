@@ -110,8 +110,8 @@ fast: on top 19 the ``u_est.a_product[2]`` path has +0.067 ns estimated
 against -0.089 ns extracted. A resized cell keeps its nets and pin names, so
 after each sizing round the SPEF is read again over the estimates, and pin
 swaps, which would leave the SPEF naming the wrong pins, are off. The setup
-margin of the sizing is 0.2 ns, the 0.17 ns that the first pass lost between
-the resizer and sign-off with some room.
+margin of the sizing is 0.2 ns, the 0.17 ns that the first version's first
+pass lost between the resizer and sign-off, with some room.
 
 ``repair_timing`` can neither buffer nor remove buffers on this routed
 database. Buffering stops with::
@@ -153,7 +153,7 @@ Useful skew
 The product registers are clocked about 0.3 ns before the multiplier's
 registers that launch into them (2.78 against 3.07 ns at the slow corner), and
 the paths that they launch have about 1 ns to spare. Hold at their inputs
-has at least 0.2 ns. A register still within 0.05 ns of failing setup after
+has at least 0.2 ns. A register with less than 0.05 ns of setup slack after
 sizing therefore gets a cell of its own between its clock net and its clock
 pin. The shortest of ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd1_1`` to
 ``sg13g2_dlygate4sd3_1`` that brings it to 0.1 ns is taken, provided the paths
@@ -172,8 +172,8 @@ Clock slew
 ~~~~~~~~~~
 
 ``u_capture.word_l1[52]`` hangs directly on ``clknet_3_3_0_sample_clock``,
-whose driver stands at (1140, 1257) um and whose other loads, five leaf
-buffers, lie 400 to 700 um to the west. Its clock pin read 157.7 ps at the
+whose driver stands at (1140, 1257) um. Its other loads are a load inverter
+beside the driver and five leaf buffers 400 to 700 um to the west. Its clock pin read 157.7 ps at the
 typical corner. The twin of the driver hung on the sample clock branch and
 moved the latest port register in shift mode 0.043 ns later. The stage now
 moves such a pin to the nearest leaf buffer on the same net that has room
@@ -182,7 +182,8 @@ under the fanout limit of 8::
   signoff eco: u_capture.word_l1[52]$_DFFE_PP_/CLK at 157.7 ps moved from clknet_3_3_0_sample_clock to clknet_leaf_17_sample_clock, 108.4 um away
 
 The sample clock branch then carries less wire, and the latest port register
-in shift mode (``u_capture.pin_l1[4]``) moved from 4.398 to 4.333 ns. The
+in shift mode (``u_capture.pin_l1[4]``) is clocked at 4.314 ns after the last
+pass, against 4.398 ns on top 19. The
 clock tree is being rebuilt with the clock muxes on chains from the crossing,
 and the stage will run on that database as it stands.
 
