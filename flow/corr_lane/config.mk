@@ -27,9 +27,10 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/place.tcl
 
 # clock tree
-# Repeaters every 100 um put two buffers on each of the upper branches of the tree, about
-# 0.2 ns of insertion delay that the lane's 1.2 ns budget cannot spare.
-export CTS_BUF_DISTANCE = 200
+# The lane's tree is built ahead of the stock builder, which is then given only the pin's net
+# and skips it, since that net drives a single buffer.
+export PRE_CTS_TCL = $(LANE_DIR)/clock_tree.tcl
+export CTS_ARGS = -clk_nets core_clk
 export POST_CTS_TCL = $(LANE_DIR)/clock.tcl
 
 # route
