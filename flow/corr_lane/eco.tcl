@@ -87,6 +87,12 @@ puts "eco: $sram_buffers SRAM outputs buffered halfway to loads further than $sr
 # Setup first, then hold, on the extracted wires. The hold margin is twice the flow's, since
 # every net is routed again afterwards and sign-off reads the fast corner with minimum RC.
 set ::env(HOLD_SLACK_MARGIN) 0.1
+
+# Hold repair keeps 0.5 ns of setup slack on the paths that it delays, about what routing
+# every net again and sign-off's parasitics can take. Without it, a 0.64 ns delay cell for an
+# SRAM data input went on a start net shared with the shape unit, and that path missed setup
+# at sign-off by 0.027 ns (lane 8, acc_wdata[43] to u_shape.prompt_two[4]).
+set ::env(SETUP_SLACK_MARGIN) 0.5
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
