@@ -838,9 +838,8 @@ ends of the band.
 The top's own registers and SRAMs are balanced to the lane registers'
 arrival, the lane clock pins plus the lane's own insertion, and never to the
 latest group, so that the whole tree stays inside the 3.0 ns. The lane's own
-insertion came out at 1.57 ns after its tree (lane 6), since 2,372 flops
-behind a fanout limit of 8 take about eight buffer levels, so the chip's
-total is about 3.4 ns against the limit of 3.5 ns.
+insertion is 1.07 ns at the slow corner in its timing view, or 1.13 ns with
+the 5% derate (lane 8), and its tree is described below.
 
 Skew is measured as the spread of clock arrival over every ``core_clk`` flop
 and SRAM clock pin of both levels, with the sign-off derates applied. Below
@@ -876,6 +875,23 @@ the lane's own insertion later. The target is the median arrival of the lane
 registers so counted. Each group whose median arrival lies ahead of it gets a
 chain of ``sg13g2_buf_4`` at its root, one buffer for each 0.12 ns, and a
 group that lies behind it is reported.
+
+Inside the lane the tree is built by the flow's own script, ahead of the stock
+builder. A root ``sg13g2_buf_16`` stands at the lane's clock pin and drives
+the two clock gates and the top buffer of the free branch, which holds the
+ungated flops and both SRAMs. Each clock gate is placed at the centre of its
+flops and drives one ``sg13g2_buf_16`` beside it. Below that the sinks are
+clustered by place. A leaf (``sg13g2_buf_8``) takes at most seven sinks, so
+that every leaf keeps a place for a flop of the late change, and every level
+above takes at most eight. The tap bank's 680 flops, the shape unit's 565 and
+the free branch's 1,129 sinks each need three levels below their top buffer.
+Nets that drive buffers or gates are routed on Metal5 and TopMetal1, because
+on the thin layers a hop of 300 to 800 um across the band costs up to 0.17 ns
+at the slow corner in the placement estimate. A gate is slower than a buffer,
+so the free branch is delayed by whole buffers at its top until its median
+arrival lies within half a buffer of the latest branch. This takes two
+buffers, and no other balancing is done. A gated flop is therefore six cells
+below the pin and a free sink seven.
 
 Port registers. The port budgets count from the clock edge at the clock pin
 (interface, section Port timing), so the clock's arrival at the port

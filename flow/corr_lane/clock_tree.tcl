@@ -9,9 +9,10 @@ set buffer_master [$db findMaster sg13g2_buf_16]
 # speeds up the level above.
 set leaf_master [$db findMaster sg13g2_buf_8]
 
-# upper levels on thick metal
+# upper levels on the top layers
 # Nets that drive buffers or clock gates run on Metal5 and TopMetal1. On the thin layers the
-# hops of 300 to 800 um across the band cost up to 0.17 ns each at the slow corner.
+# hops of 300 to 800 um across the band cost up to 0.17 ns each at the slow corner in the
+# placement estimate.
 set_routing_layers -clock Metal5-TopMetal1
 
 proc location {iterm} {
