@@ -131,7 +131,7 @@ index a7677f5..58bf6e0 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1057,6 +1061,14 @@
+@@ -1073,6 +1077,14 @@
     * - ``reftable``
       - fits with and without a reflected path, the fallback and no-fit
         statuses, and ``REF_WRITE`` during a fit
@@ -146,7 +146,7 @@ index a7677f5..58bf6e0 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1069,22 +1081,28 @@
+@@ -1085,22 +1097,28 @@
  holding X, and flat timing of the chip with both levels' final netlists and
  parasitics, at both corners and in both modes.
  
