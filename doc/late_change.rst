@@ -249,8 +249,8 @@ scratch in the worktree's own build folder. The ``[frozen]`` table of the
 configuration keeps the ports, pins, pin order, outline and placement of the
 start database. Its exceptions are the frozen cells that the ECO removed or
 moved, as the run lists them in ``late_removed.txt`` and ``late_moved.txt``,
-and the goal ``cells_moved`` holds the moved cells to 3% of the 24,318
-standard cells of the start database (729).
+and the goal ``cells_moved`` holds the moved cells to 3% of the 23,839
+standard cells of the start database (715).
 
 Chip
 ----

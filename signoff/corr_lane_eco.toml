@@ -26,15 +26,15 @@ except = [
   "_30094_", "_30095_", "_30097_", "_30100_", "_30102_", "_30105_", "_30115_", "_30118_",
   "_30132_", "_30138_", "_30139_", "_30143_", "_30144_", "_30148_", "_34189_", "_34191_",
   "_34243_", "_34254_",
-  "_19337_", "_19484_", "_29900_", "_29934_", "_29982_", "_30077_", "_34195_",
+  "_19337_", "_19484_", "_29900_", "_29934_", "_29982_", "_34195_",
   "acc_rdata[1]$_DFF_P_", "place7719",
 ]
 reason = "the removed cells drove only logic that the late change replaced, and the moved cells were resized by the setup repair of the new update path and legalized again"
 
-# 3% of the 24,318 standard cells of the start database
+# 3% of the 23,839 standard cells of the start database
 [[goal]]
 figure = "cells_moved"
-max = 729
+max = 715
 
 [[mode]]
 name = "func"
