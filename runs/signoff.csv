@@ -34,30 +34,30 @@ anticosti-eco,wire_length_um,2.86783e+06
 corr_lane,bench_channel_msps,461.4
 corr_lane,bench_est_busy_cycles,25042
 corr_lane,bench_fit_cycles_max,1126
-corr_lane,cell_area_um2,363194
+corr_lane,cell_area_um2,343353
 corr_lane,core_area_um2,733047
 corr_lane,die_area_um2,747823
 corr_lane,excepted_endpoints,0
 corr_lane,exceptions,4
-corr_lane,hold_slack_ns,0.043342
+corr_lane,hold_slack_ns,0.08053
 corr_lane,period_ns,7.299
-corr_lane,power_mw,23.229
-corr_lane,setup_slack_ns,0.067933
+corr_lane,power_mw,15.8912
+corr_lane,setup_slack_ns,0.243904
 corr_lane,synth_cells,19639
 corr_lane,timed_endpoints,10510
-corr_lane,wire_length_um,919210
+corr_lane,wire_length_um,911163
 corr_lane-eco,bench_channel_msps,461.4
 corr_lane-eco,bench_est_busy_cycles,25042
 corr_lane-eco,bench_fit_cycles_max,1126
-corr_lane-eco,cell_area_um2,364611
+corr_lane-eco,cell_area_um2,344770
 corr_lane-eco,core_area_um2,733047
 corr_lane-eco,die_area_um2,747823
 corr_lane-eco,excepted_endpoints,0
 corr_lane-eco,exceptions,4
-corr_lane-eco,hold_slack_ns,0.039138
+corr_lane-eco,hold_slack_ns,0.069809
 corr_lane-eco,period_ns,7.299
-corr_lane-eco,power_mw,23.2233
-corr_lane-eco,setup_slack_ns,0.043605
+corr_lane-eco,power_mw,15.901
+corr_lane-eco,setup_slack_ns,0.057861
 corr_lane-eco,synth_cells,19546
 corr_lane-eco,timed_endpoints,10570
-corr_lane-eco,wire_length_um,944861
+corr_lane-eco,wire_length_um,935848
