@@ -68,8 +68,8 @@ export CTS_BUF_DISTANCE = 200
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_DIR)/clock.tcl
 # the lane's insertion from its clock pin to its registers at the slow corner, sign-off's
-# clock_latency_ns of lane 7 (full run at c371667)
-export LANE_CLOCK_LATENCY ?= 1.44
+# clock_latency_ns of lane 8 (the lane's own clock tree)
+export LANE_CLOCK_LATENCY ?= 1.11
 
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
