@@ -98,10 +98,10 @@ index 2757dba..c91d965 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index a7677f5..58bf6e0 100644
+index 983cf6b..6b76470 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -181,9 +181,14 @@
+@@ -181,9 +181,14 @@ path.
  Four 16-bit shapes make one ``u_hist`` word. For each word the unit reads the
  smoothed shape, writes the new shape over the older of slots 0 and 1, and
  writes the smoothed shape updated by
@@ -119,7 +119,7 @@ index a7677f5..58bf6e0 100644
  restart is written into all three slots. A weak or partial epoch leaves the
  history unchanged.
  
-@@ -211,9 +216,8 @@
+@@ -211,9 +216,8 @@ longest such stretch is a dump followed by the next context load, at most 80
  core cycles. When the dump waits for the shape unit's reciprocal or for a full
  measurement queue, ``u_acc`` is free and writes are taken. A lane-owned word
  is written only while its channel is disabled, and otherwise is dropped with a
@@ -131,7 +131,7 @@ index a7677f5..58bf6e0 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1073,6 +1077,14 @@
+@@ -1093,6 +1097,14 @@ is tested where it stands, in all four places, by the chip testbench.
     * - ``reftable``
       - fits with and without a reflected path, the fallback and no-fit
         statuses, and ``REF_WRITE`` during a fit
@@ -146,15 +146,13 @@ index a7677f5..58bf6e0 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1085,22 +1097,28 @@
+@@ -1105,22 +1117,28 @@ simulation through every chain in shift mode, a four-state simulation
  holding X, and flat timing of the chip with both levels' final netlists and
  parasitics, at both corners and in both modes.
  
 -Late change provisions
 -----------------------
-+The ``weights`` and ``weightchange`` runs and the weight arithmetic of the
-+model were written with the late change's RTL, by its author.
- 
+-
 -The late change turns the smoothing weight into a per-channel 2-bit field,
 -from 1/4 to 1/32, in control bits 3:2 of ``CHAN_CTRL``. A field of 0 must keep
 -the weight of 1/8, so that a host that writes the bits as zero sees no change.
@@ -168,6 +166,9 @@ index a7677f5..58bf6e0 100644
 -weight during the update, and a four-way shift mux across the 16-bit update
 -datapath. That is
 -about 16 flops and 60 gates, and the group is sized to hold them.
++The ``weights`` and ``weightchange`` runs and the weight arithmetic of the
++model were written with the late change's RTL, by its author.
++
 +Late change
 +-----------
 +
