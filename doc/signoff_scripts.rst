@@ -105,7 +105,7 @@ recipe with the inputs of the ECO pair (``OWN_ECO_SETTINGS`` in
      - ``flow_lane/results/ihp-sg13g2/corr_lane/eco/6_final.odb``
      - ``eco/flow_lane/results/ihp-sg13g2/corr_lane/late/6_final.odb``
    * - chip database
-     - ``flow_top/results/ihp-sg13g2/anticosti/eco/6_final.odb``
+     - ``flow_top/results/ihp-sg13g2/anticosti/close/6_final.odb``
      - ``eco/flow_top/results/ihp-sg13g2/anticosti/late/6_final.odb``
    * - lane as synthesized
      - ``flow_lane/results/ihp-sg13g2/corr_lane/base/1_synth.odb``

@@ -392,3 +392,83 @@ checks were not run on the ECO levels.
 ``signoff run --release`` was run on the full run's lane and lane ECO
 afterwards; the chip's configurations cannot pass it with rows open, and it
 was not run on them.
+
+Release 1.1 trials
+------------------
+
+The chip's open classes were worked again with methods of other kinds than
+the ECO passes of top 16 to top 18, each in a build folder of its own on the
+full run's databases. None of the runs below is a full run, and none of
+their figures stands for the release until one ``make signoff`` from an empty
+build folder repeats it.
+
+Timer correlation (anticosti_correlation.rst). The flow's final extraction
+and sign-off's slow SPEF are the same file apart from ``C_UNIT`` (1.12 at the
+slow corner, 0.88 at the fast one), and the Liberty lists and derates are the
+same, so sign-off read top 19's worst path 0.203 ns worse than the flow on
+capacitance alone. The five sample buffer inputs over their limit were driven
+by ``sg13g2_buf_1`` repeaters that the last ECO pass had sized with no wire,
+and the full route after that pass cost ``a_product[8]`` another 0.205 ns. The
+flat check read the kit's later cell Liberty, which neither the flow nor
+sign-off reads; with the platform's it gives sign-off's figures within 7 ps.
+
+Sign-off ECO (anticosti_signoff_eco.rst). A new stage (``make top-close``,
+close variant) repairs the routed chip on parasitics extracted and scaled as
+sign-off does, in func and shift mode in turn, sizing first, then clock delay
+cells for registers that are still short, buffers beside SRAM pins and hold
+cells, and routes only the nets that it changed. The DRT-1010 stop of top 13
+came from extraction, which orders every wire of the database again: the
+stage extracts in a session of its own and never routes an extracted
+database. On top 19 (close 1) the stage's timer agreed with sign-off to 0.1
+ps on the 20 worst endpoints, and ``signoff run --only timing`` passed slack,
+electrical and clocks in both modes at every corner.
+
+Clock tree (anticosti_clock_tree.rst, corr_lane_clock_tree.rst). The earliest
+sink of the own check was no second clock path: the top had been balanced to
+a lane latency of 1.57 ns (lane 6 at placement) where the routed lane's
+registers arrive after 1.44 ns. The trunk now ends in three ``sg13g2_buf_16``
+with no gate, the free registers hang on four regional chains, SRAM clock
+pins join their region's leaves, the test clock muxes take chains of their
+own from the crossing, and delay is added from the top down. The lane builds
+its own tree (six cells from pin to a gated flop, 1.110 ns of sign-off
+latency against 1.439 ns).
+
+Top 20 is top 19's placement taken through the new chip tree, the three-pass
+ECO and the sign-off ECO stage, on lane 7's views. Its sign-off run passed
+every check but the routing tool row, the record of the full run's figures,
+and the three pending rows under which nothing failed any more.
+
+=========================  ======================  ==========================
+Class                      Full run at c371667     Top 20 (own build)
+=========================  ======================  ==========================
+setup, func slow           -0.224 ns, 8 endpoints  +0.062 ns
+hold, worst                +0.034 ns               +0.084 ns (fast)
+electrical                 14 slew, 3 capacitance  none
+clock slew, typical        158 ps                  123 ps
+port skew, shift           1.232 ns                0.756 ns
+clock tree insertion       3.536 ns                3.010 ns
+clock tree skew, slow      1.006 ns                0.528 ns
+top skew, slow (0.25)      0.730 ns                0.327 ns
+flat timing, func slow     -0.224 ns               +0.062 ns
+flat timing, shift hold    +0.034 ns               +0.242 ns
+=========================  ======================  ==========================
+
+The full run's column gives the own checks as the corrected flat reader
+reads that run's databases. The top's physical skew is still over its 0.25 ns
+budget, most of it inside the estimator's main gate, whose 645 registers
+spread over 1.45 mm of the spine. Top 20 was built on lane 7's views, and the
+chip's tree is now set for lane 8's latency, so the next full run builds a
+chip that no trial has timed.
+
+Lane electromigration (corr_lane_electromigration.rst). The via-stack
+argument was wrong: each cut level carried the whole current, 116.4 mA,
+because the analysis added the timer's own power of each instance to the
+workload's, took the fast corner's supply and the platform's via resistances.
+With the script fixed, the lane reads 13.2% of its Metal1 limit and the chip
+53.6%, on the full run's databases and on the late change's.
+
+Product path (anticosti_product_path.rst). Mapped on its own as a carry-save
+tree with a prefix adder, the estimator's product sum met placement with 0.25
+ns to spare where the flat mapping gave a ripple carry 0.28 ns short. It
+lowers the starting utilization to 50.9%, outside the check's window, and
+stays off.

@@ -6,7 +6,7 @@ CTS to GDS and views (``make lane-final lane-views``, four threads), and
 signs it off with ``signoff run signoff/corr_lane.toml -j 3``. Its
 synthesis, floorplan and placement are lane 7's (the full run at c371667),
 copied into the build folder, since the flow of those stages is unchanged.
-Run late 3 takes the late change onto lane 8 (``make eco-synth
+Run lane 8 ECO takes the late change onto lane 8 (``make eco-synth
 eco-lane-layout eco-lane-views``) and signs it off with ``signoff run
 signoff/corr_lane_eco.toml -j 3``.
 
@@ -154,7 +154,7 @@ A second full run with ``--record`` gave the same figures, renewed lane
 
   SIGNOFF PASS corr_lane: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
 
-Late 3 ran the late change's layout ECO on lane 8 unchanged. It used 23
+Lane 8 ECO ran the late change's layout ECO on lane 8 unchanged. It used 23
 spares, put both weight flops of the shape unit on leaves of its gated tree
 (``clknet_u_shape_1_29`` and ``clknet_u_shape_1_51``) and moved 8 cells of
 the lane. It removed the same 34 cells as late 2 and moved the same cells
@@ -175,7 +175,7 @@ beside it.
      - Lane 7
      - Lane 8
      - Late 2
-     - Late 3
+     - Lane 8 ECO
    * - setup slack (ns)
      - +0.068
      - +0.244

@@ -335,6 +335,56 @@ fillers.
      - 0
      - 0 (deck)
      - 712,328
+   * - product 1
+     - ``anticosti``
+     - 60497f9 (c5a1a81)
+     - clock tree, estimator arithmetic mapped on its own
+     - +0.090
+     - 0.000
+     - +0.050
+     - not recorded
+     - not run
+     - 681,106
+   * - close 1
+     - ``anticosti``
+     - 349ae70 (c5a1a81)
+     - sign-off ECO on top 19, sign-off timing run
+     - +0.051
+     - 0.000
+     - +0.071
+     - not recorded
+     - 0
+     - not recorded
+   * - lane 8
+     - ``corr_lane``
+     - 265a1a5 (c5a1a81)
+     - lane clock tree, sign-off run
+     - +0.244
+     - 0.000
+     - +0.081
+     - not recorded
+     - 0 (deck)
+     - 343,353
+   * - lane 8 ECO
+     - ``corr_lane``
+     - 265a1a5 (c5a1a81 with the late change)
+     - layout ECO on lane 8, sign-off run
+     - +0.058
+     - 0.000
+     - +0.070
+     - not recorded
+     - 0 (deck)
+     - 344,770
+   * - top 20
+     - ``anticosti``
+     - bd6c6b3 to 76f1bc3 (c5a1a81)
+     - chip clock tree, ECO, sign-off ECO, sign-off run
+     - +0.062
+     - 0.000
+     - +0.084
+     - 0
+     - 0 (deck)
+     - 701,681
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -345,7 +395,17 @@ top 19, late 2 and chip late 2 are the full run at c371667, one ``make
 signoff`` from an empty build folder, which rebuilt lane 6, top 18, late 1 and
 chip late 1 with identical netlists (closure_outline.rst, section Full run at
 c371667). Chip late 1 and 2, the chip on the lane ECO's views, are recorded
-in anticosti_late_eco.rst.
+in anticosti_late_eco.rst. Product 1 (anticosti_product_path.rst) is top 19's
+synthesis with the estimator's arithmetic mapped on its own, placed and taken
+through the clock tree on lane 7's views; the mapping is off in the flow.
+Close 1 is the sign-off ECO stage on top 19's routed database, judged by
+``signoff run --only timing`` (anticosti_signoff_eco.rst). Lane 8 is lane 7's
+placement with the lane's own clock tree, and lane 8 ECO the late change's
+layout ECO on it (corr_lane_clock_tree.rst). Top 20 is top 19's placement
+with the chip's new clock tree, kit via resistances in the estimates, the
+three-pass ECO at bd6c6b3 and the sign-off ECO stage at 76f1bc3, on lane 7's
+views, signed off in full (closure_outline.rst, section Release 1.1 trials).
+None of these is a full run.
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),

@@ -13,47 +13,61 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 The chip (top 19, the full run at commit c371667) with its four lanes, the
 spine and the band.
 
-**The design is not signed off.** One `make signoff` from an empty build
-folder at commit c371667 (the full run: lane 7, top 19, late 2 and chip late
-2) built both levels and the late change's ECO of each, and ran `signoff run`
-on all four configurations and the project's own checks. The lane
-(`corr_lane`) gives SIGNOFF PASS, and so does the late change's layout ECO of
-the lane (`corr_lane_eco`). The chip (`anticosti`) gives SIGNOFF OPEN: nothing
-fails outside signoff/pending, where setup (0.224 ns short on 8 endpoints at
-the slow corner), slew and capacitance at SRAM pins, clock slew and port
-skew in shift mode, and the command's routing check (a tool row, see below)
-stand with their figures and causes. The chip on the late change's lane views
-(`anticosti_eco`) needs no edit and gives SIGNOFF OPEN with the same rows. Of
-the project's own checks, the clock tree (insertion and skew), flat timing
-and the lane's electromigration fail. The RTL is frozen at c5a1a81
+**The design is not signed off.** Release 1.0 is the full run at commit
+c371667: one `make signoff` from an empty build folder (lane 7, top 19, late 2
+and chip late 2) built both levels and the late change's ECO of each, and ran
+`signoff run` on all four configurations and the project's own checks. The
+lane (`corr_lane`) gives SIGNOFF PASS, and so does the late change's layout
+ECO of the lane (`corr_lane_eco`). The chip (`anticosti`) gives SIGNOFF OPEN:
+nothing fails outside signoff/pending, where setup (0.224 ns short on 8
+endpoints at the slow corner), slew and capacitance at SRAM pins and on the
+test-mode net, clock slew and port skew in shift mode, and the command's
+routing check (a tool row, see below) stand with their figures and causes.
+The chip on the late change's lane views (`anticosti_eco`) needs no edit and
+gives SIGNOFF OPEN with the same rows. The RTL is frozen at c5a1a81
 (specification, section RTL freeze).
 
-The full run rebuilt the earlier best databases exactly: lane 7 has lane 6's
-netlist, top 19 top 18's, and the two ECOs those of late 1 and chip late 1,
-so the figures below are the full run's and equal those of the earlier runs.
-Later commits add the run's recorded figures (runs/signoff.csv), documents,
-records, the wording of the pending rows and a bad case of the chip's ECO
-stage (`make eco-chip-case`), and change nothing that the run built from.
+**Since release 1.0** the flow has changed, and no full run has been made
+with it yet. The chip's clock tree has no gate on its trunk, regional chains
+for the free registers and chains of their own for the test clock muxes; the
+lane builds its own clock tree (1.110 ns of latency against 1.439 ns); a
+sign-off ECO stage (`make top-close`) repairs the routed chip on sign-off's
+own parasitics and routes only the nets it changed; the electromigration
+script and the flat timing reader were corrected; and `make signoff` runs
+every own check on the late change's levels too. In a build of its own, top
+19's placement taken through the new chip tree and both ECO stages (top 20,
+on lane 7's views) passed every check of `signoff run` except the routing
+tool row, the record of release 1.0's figures, and the three pending rows
+(slack, clocks, electrical) that now match nothing and must go, with setup
++0.062 ns and hold +0.084 ns, and it passed the own clock tree check (insertion 3.010 ns,
+skew 0.528 ns) and flat timing. Lane 8, the lane with its own tree, and the
+late change's ECO on it pass their sign-off runs. Their figures are in
+runs/closure_outline.rst (section Release 1.1 trials); they are not release
+figures until a full run repeats them.
 
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless an own check is named, all
 from the full run at c371667 (lane 7, top 19, late 2, chip late 2), unless
 another run is named. Each of its databases equals that of the earlier run
-in brackets (lane 6, top 18, late 1, chip late 1).
+in brackets (lane 6, top 18, late 1, chip late 1). The clock tree, flat
+timing and electromigration figures were read again from the full run's
+databases with the corrected scripts; release 1.0's own scripts gave
+3.568 ns and 1.062 ns, -0.446 ns and -0.010 ns, and 136.7% of the lane's
+Metal1 limit.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
 | 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.068 ns (met); `anticosti` -0.224 ns, 8 of 11,455 endpoints (missed) | lane 7 and top 19, c371667 |
 | hold at the slow and fast corners, both modes | `corr_lane` +0.043 ns (met); `anticosti` +0.034 ns (met) | lane 7; top 19 |
-| flat timing across both levels | func setup -0.446 ns slow, shift hold -0.010 ns slow (missed) | `make signoff-flat-timing`, top 19 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 3.568 ns, 39 sinks over; skew 1.062 ns slow, 0.481 ns fast (missed) | `make signoff-clock-tree`, top 19 |
+| flat timing across both levels | func setup -0.224 ns slow (missed); shift met (hold +0.034 ns slow) | `make signoff-flat-timing` with the corrected reader (7d911ce) on top 19 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 3.536 ns, 34 sinks over; skew 1.006 ns slow, 0.440 ns fast (missed) | `make signoff-clock-tree` with the corrected reader (7d911ce) on top 19 |
 | clock slew 150 ps at the typical corner; port-register skew | 158 ps at one of 5,206 pins; 1.232 ns in shift mode against 1.2 ns (missed) | top 19 |
 | slew, capacitance and fanout | 14 slew pins (sample buffer data inputs) and 3 SRAM outputs over, no fanout miss (missed) | top 19 |
 | starting utilization 52% | 51.7% of the chip core (met) | `make signoff-utilization`, top 19 |
 | die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 19 |
 | static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.13%, chip 0.75% (met) | lane 7; top 19 |
-| electromigration | chip met (VSS Metal1 98.8% of the limit); lane Metal1 VDD 136.7% (missed, figure not trusted, see signoff/pending) | `make signoff-electromigration`, lane 7 and top 19 |
+| electromigration | lane 13.2% (VDD) and 15.6% (VSS), chip 53.6% and 50.0% of the limit (met); the late change's levels alike | `make signoff-electromigration` and `-eco` with the corrected script (fba7b99) on lane 7, top 19, late 2 and chip late 2 |
 | DRC (IHP, no waiver), LVS, antennas | both levels clean | lane 7; top 19 |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
@@ -76,33 +90,58 @@ list as built, the reference model and its self-check, the RTL of both
 levels (frozen at c5a1a81), the testbench with coverage and mutants at both
 levels in CI, the constraints of both modes, the lane at its 860 x 869 um
 outline to a signed-off GDS with its own fill and views, the chip's floorplan
-at 51.7% starting utilization with `u_ref` out of the crossing, its clock
-trunk with branches of its own for the lanes and the clock gates, its global
-route with repair (no overflow), its detailed route and three-pass ECO (no
-violation, no antenna), its GDS with seal ring and fill that passes the kit's
-decks, the late change's layout ECO of the lane and the chip's ECO stage on
-its views (document "Anticosti-MCB late change", runs/corr_lane_late_eco.rst,
-runs/anticosti_late_eco.rst), one `make signoff` from an empty build folder
-at c371667 that builds and signs off all four configurations, and the
-hand-off views and reports of all four (document "Anticosti-MCB
-integration", runs/handoff_summary.rst).
+at 51.7% starting utilization, its global route with repair (no overflow),
+its detailed route and ECO passes (no violation, no antenna), its GDS with
+seal ring and fill that passes the kit's decks, the late change's layout ECO
+of the lane and the chip's ECO stage on its views (document "Anticosti-MCB
+late change", runs/corr_lane_late_eco.rst, runs/anticosti_late_eco.rst), one
+`make signoff` from an empty build folder at c371667 that builds and signs
+off all four configurations, and the hand-off views and reports of all four
+(document "Anticosti-MCB integration", runs/handoff_summary.rst). The
+electromigration check passes at all four levels on the full run's databases
+with the corrected script (lane 13.2% and chip 53.6% of the Metal1 limit on
+VDD), and its pending row is gone.
 
-Open, each in signoff/pending with its figure, cause and attempts: the chip's
-setup (-0.224 ns), port skew in shift mode, clock slew at one pin and the
-electrical misses at SRAM pins, the clock tree's insertion and skew, flat timing, and the
-lane's electromigration figure. The run records (runs/closure_outline.rst)
-give the cause of each as read from the reports and the fix that is next. The
-command's routing check counts the TopMetal2 bond pads and pad pins of the 42
-signal and clock pads, which the kit's cells draw there by design, as routing
-above TopMetal1, so its row is a tool row and the own check
+Open, each in signoff/pending with its figure, cause and attempts, as release
+1.0 left them: the chip's setup, port skew in shift mode, clock slew at one
+pin, the electrical misses, the clock tree's insertion and skew, and flat
+timing. Top 20 and close 1 closed each of them in trial builds (above); the
+rows stay until a full run on this flow confirms it. The command's routing
+check counts the TopMetal2 bond pads and pad pins of the 42 signal and clock
+pads, which the kit's cells draw there by design, as routing above
+TopMetal1, so its row is a tool row (tried again with signoff 1.6d on the
+full run's chip and on top 20, with the same 42 nets) and the own check
 `make signoff-routing-layers` stands in, finding no wire or via of either
-level above TopMetal1. The chip on the late change's lane views needs no
-edit and carries the frozen chip's open rows (`anticosti-eco` in
-signoff/pending).
+level above TopMetal1. The chip on the late change's lane views carries the
+frozen chip's open rows (`anticosti-eco` in signoff/pending).
 
-Release 1.0 is the commit that carries this README: its figures come from
-the full run at c371667. `signoff run --release` passes for the full run's
-lane and lane ECO; the chip, frozen and ECO, is released from its best routed
+Also open:
+
+- The next full run. The chip's tree is now balanced to lane 8's latency,
+  and no trial has built the chip on lane 8's views.
+- The top's physical skew, 0.327 ns in top 20 against its 0.25 ns budget, most
+  of it inside the estimator's main gate.
+- The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`) met
+  its path at placement with 0.25 ns to spare, but lowers the starting
+  utilization to 50.9%, outside the utilization check's window; it is off.
+  Counted without ABC's buffers, as the specification's section RTL freeze
+  describes the figure, the frozen synthesis reads 49.2%, so that section
+  and the check disagree.
+- The lane views' input side: their scalar setup and hold ignore the chip's
+  derates and the input slew at the pin, and read inputs kinder than the
+  flat lane (median 0.19 ns at the slow corner, runs/anticosti_correlation.rst).
+  The output side now takes sign-off's capacitance scale.
+- The kit's later cell Liberty (0.1.4), which neither the flow nor sign-off
+  reads, times top 19 0.22 ns worse than the platform's copy.
+- The late change after its review (rows R23 on in the design review table):
+  see the late change section below.
+- The lane's clock tree is 0.024 ns over its 1.2 ns budget at its latest
+  sink under the lane's own sign-off conditions (lane 8), though its mean and
+  its timing view are inside it.
+
+Release 1.0 is the commit cef9c48 and its README: its figures come from the
+full run at c371667. `signoff run --release` passes for the full run's lane
+and lane ECO; the chip, frozen and ECO, is released from its best routed
 database (top 19, equal to top 18) without sign-off (document
 "Anticosti-MCB release notes").
 
@@ -124,10 +163,11 @@ Other targets:
 |---|---|
 | `make lane-final lane-views lane-signoff` | lane to GDS with its own fill, its LEF and Liberty (one session a corner), its full sign-off run |
 | `make top-synth top-floorplan top-place top-groute top-picture top-early` | chip through placement and a global route, with the lane's views |
-| `make top-cts top-grt top-final top-route-picture` | chip clock trunk and tree, global and detailed route, repair of the routed chip in its eco variant, GDS with seal ring and fill |
+| `make top-cts top-grt top-final top-route-picture` | chip clock trunk and tree, global and detailed route, repair of the routed chip in its eco and close variants, GDS with seal ring and fill |
 | `make top-eco` | repair of the routed chip alone, on its extracted wiring (eco variant, up to `6_1_fill.odb`) |
+| `make top-close` | the sign-off ECO: the eco variant's chip repaired on sign-off's parasitics in func and shift mode, only the changed nets routed again, then the final report and GDS (close variant, the chip's final database) |
 | `make top-check-chains top-check-chain-cases` | chip scan chain check, and its bad case |
-| `make signoff` | every level and the late change's ECO of each from a clean build to GDS, `signoff run --record` on each of the four configurations, then the own checks, with independent steps side by side |
+| `make signoff` | every level and the late change's ECO of each from a clean build to GDS, `signoff run --record` on each of the four configurations, then the own checks of the frozen levels (build/signoff/own) and of the late change's levels (build/signoff/own_eco), with independent steps side by side |
 | `make signoff-cases` | each own check failing on its bad input |
 | `make handoff handoff-reports` | views of each level under build/handoff (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode), then its timing and IR-drop reports and their summary (document "Anticosti-MCB integration") |
 | `make handoff-case` | the hand-off stopping on a missing database |
