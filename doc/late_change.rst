@@ -245,7 +245,7 @@ lane's own slack, so that the repair leaves the rest of the lane alone.
      - ``signoff run signoff/corr_lane_eco.toml`` on that layout
 
 ``LANE_START`` must be given on every call, or the lane is first built from
-scratch in the worktree's own build folder. The ``[frozen]`` table of the
+scratch in the checkout's own build folder. The ``[frozen]`` table of the
 configuration keeps the ports, pins, pin order, outline and placement of the
 start database. Its exceptions are the frozen cells that the ECO removed or
 moved, as the run lists them in ``late_removed.txt`` and ``late_moved.txt``,

@@ -165,8 +165,8 @@ now 715, 3% of lane 8's 23,839 standard cells. Its sign-off with
 
   SIGNOFF PASS corr_lane-eco: 30 passed; not applicable: lock, rebuilt, levels, record
 
-Neither run compared the lock, since the worktree has no ``../shared/lock``
-beside it.
+Neither run compared the lock, which the build folder of these runs did not
+reach.
 
 .. list-table::
    :header-rows: 1

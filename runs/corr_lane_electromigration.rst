@@ -280,7 +280,7 @@ links to the full run's ``6_final.odb`` and ``6_final.sdc``, for example::
        of lane late 2's run, ``LANE_VIEWS=build/eco/flow_lane/views``
 
 ``make signoff-electromigration`` and ``make signoff-cases-electromigration``
-ran in the worktree on links to lane 7 and top 19. The case target called
+ran in a separate build folder on links to lane 7 and top 19. The case target called
 the lane's base variant, whose ``6_final.odb`` no full run writes, and now
 calls its ``eco`` variant. The hand calculation, the instance and SRAM
 tables and the smallest case came from OpenROAD sessions on the lane 7
