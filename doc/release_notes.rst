@@ -1,6 +1,39 @@
 Anticosti-MCB release notes
 ===========================
 
+Changes after release 1.0
+-------------------------
+
+These changes are on the main line and have not yet been through a full run,
+so release 1.0's figures stand until one ``make signoff`` from an empty build
+folder repeats the trial figures below (runs/closure_outline.rst, section
+Release 1.1 trials).
+
+- The chip's clock tree ends its trunk in three ``sg13g2_buf_16`` with no
+  gate, hangs the free registers on four regional chains and the test clock
+  muxes on chains of their own, and balances to the lane's sign-off latency.
+- The lane builds its own clock tree: 1.110 ns of sign-off latency at the slow
+  corner against 1.439 ns (lane 8), and both lane configurations pass their
+  sign-off runs on it.
+- A sign-off ECO stage (``make top-close``, the close variant, now the chip's
+  final database) repairs the routed chip on parasitics extracted and scaled
+  as sign-off does, in both modes, and routes only the nets it changed.
+- The chip's flow estimates wires with the kit's via resistances, and the
+  lane's views are written from extractions with each corner's capacitance
+  scale.
+- The own checks run on the late change's levels too, the flat timing reader
+  takes the cell Liberty that the flow and sign-off read, and the
+  electromigration script counts each instance's power once, at the supply of
+  its corner, with the kit's resistances.
+
+On top 19's placement with the new chip tree and both ECO stages (top 20, lane
+7's views), sign-off passed every check but the routing tool row and the
+record of release 1.0's figures, with setup +0.062 ns, hold +0.084 ns, port
+skew 0.756 ns and clock slew 123 ps; the own clock tree check passed with
+3.010 ns of insertion and 0.528 ns of skew, and flat timing with +0.062 ns.
+With the corrected script, electromigration passes on release 1.0's databases
+at all four levels.
+
 Release 1.0
 -----------
 
