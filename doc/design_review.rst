@@ -272,9 +272,12 @@ by one delay cell, and the host outputs into 10 pF (about 10.5 ns of 20 ns).
 Late change
 -----------
 
-The late change (Anticosti-MCB late change) was worked through the cases
-below against its RTL and the patched model by the change's author. No
-separate reviewer took part. R19 and R20 were shown failing in simulation on
+Rows R19 to R26 of the late change (Anticosti-MCB late change) were worked
+against its RTL and the patched model. Rows R27 to R35 come from a review by
+one that took no part in the change, worked from the requirements' Late
+change section and the document Anticosti-MCB late change alone, commonest
+cases first, for about ten minutes; it found one serious fault and eight
+minor ones, and its serious fault is R23's. R19 and R20 were shown failing in simulation on
 the first form of the patch, in which the shape unit read the channel's
 weight flops directly, through the sequencer's channel number, all through
 the update. Figures from that form come from ``make eco-bench`` on it. R19
@@ -346,11 +349,18 @@ command's fault check shows the bench failing on each.
        With noise that spreads the fraction evenly, the smoothed shape sits
        about (2\ :sup:`k` - 1)/2 below the mean shape: 15.5 LSB at 1/32
        against 3.5 at 1/8, or 0.09% of the prompt, on every tap but the
-       prompt.
-     - minor
-     - None. Rounding would change the result at 1/8, which the field of 0
-       must keep exactly. The offset's effect on the fit was not measured.
-     - model self-check
+       prompt. On a shape with a reflection of 0.3 at 0.4 chip, the model's
+       fit moves tau by +1.75/4096 chip at -15.5 LSB, against +0.33 at the
+       frozen -3.5 (R27 raised it to serious).
+     - serious
+     - Open. Setting the step's lowest bit whenever a bit shifted out is set
+       (codes 1 to 3, with code 0 still truncating so that a field of 0 keeps
+       the frozen results) leaves no mean error at the new weights in the
+       model. Rounding to nearest missed setup by 0.264 ns in its layout ECO
+       (late 3), and the lowest-bit form by 0.155 ns on the update path
+       (late 6), with every other check of the late change's sign-off
+       passing. The patch therefore still truncates.
+     - model self-check; runs late 3 to late 8 (corr_lane_late_eco.rst)
    * - R24
      - Restart: a weight written with a restart, or before the channel's
        first complete epoch. The first good epoch fills all three slots, so
@@ -373,3 +383,78 @@ command's fault check shows the bench failing on each.
      - None in the RTL. The spare scan flops are off the chain, so their
        scan input and enable can serve as the load mux.
      - layout ECO, not run here
+   * - R27
+     - Review, full scale and dead band at 1/32: the case of R23, worked from
+       the document alone, which states neither the one-sided dead band nor
+       its effect on the fit.
+     - serious
+     - As R23.
+     - as R23
+   * - R28
+     - Review, spare cells: a select of 2 bits from 6 channels needs one
+       four-way and two two-way muxes for each bit, so the select and the 16
+       load muxes need 20 two-way muxes against 14 spares, six short and not
+       four as the document counts.
+     - minor
+     - Open in the document. The layout is not affected: the ECO maps the
+       copied logic and takes a spare only where one of the mapped kind is
+       left (late 2: 23 spares used).
+     - run late 2
+   * - R29
+     - Review: the document loads the shape unit's copy of the weight "when
+       the prompt word arrives" without its source or reset, and describes
+       R21 as the weight taken at the prompt word, which is also when the
+       fixed design takes its copy.
+     - minor
+     - Open in the document. The copy is loaded from ``work_weight``; R21's
+       fault took it from the channel's own weight flops.
+     - ``weightchange``, fault ``eco_fault_weight_at_prompt``
+   * - R30
+     - Review: a weight written around the start of the channel's last block
+       reaches "either of the two" updates, with no window in cycles.
+     - minor
+     - Open in the document. A ``CHAN_CTRL`` taken two or more cycles before
+       the sequencer starts the channel's block reaches it (probe
+       simulation, not kept).
+     - ``weightchange``
+   * - R31
+     - Review: a repair margin of 0.3 ns on a flow said to read about 0.2 ns
+       better than sign-off should leave about +0.1 ns, where late 1 read
+       +0.044 ns.
+     - minor
+     - The margin is a target that the repair does not reach, and sign-off
+       times the slow corner at 1.12 times the extracted capacitance
+       (Timer correlation of the chip). Late 6 found the lane ECO's second
+       extraction unscaled by a repeated ``adjust_rc``.
+     - runs late 1, late 4 to late 6
+   * - R32
+     - Review: ``make eco-synth`` reports 19,548 cells and the size check
+       19,546.
+     - none
+     - None needed: the synthesis count includes the lane's two SRAMs.
+     - ``signoff run --only size``
+   * - R33
+     - Review: the patched specification was thought to give the 3% bound as
+       about 180 of 6,000 cells.
+     - none
+     - None needed: the specification gives 729 and 1,287; the older
+       sentence was in the late change document.
+     - goal ``cells_moved`` of both ECO configurations
+   * - R34
+     - Review: none of the 50 mutants fell in the new logic, and no planted
+       fault covers a wrong decode of code 1 or a logical shift in place of
+       the arithmetic one.
+     - minor
+     - Open. Both faults were written and failed the bench on the
+       lowest-bit patch of late 6, which is not the shipped patch.
+     - not covered on the shipped patch
+   * - R35
+     - Review: the spare flops come from the group that the document
+       rejected for spare gates, the clock of the 14 flops outside the shape
+       unit and the test cost of keeping all 16 off the scan chain are not
+       stated, and ``make eco-lane-cones-case`` is in no target table.
+     - minor
+     - Open in the document. The flops hang on the ``core_clk`` leaves that
+       placement gave the spares and stay off the chain, so no scan pattern
+       reaches the paths of codes 1 to 3. No ATPG is run.
+     - run late 2, ``make eco-lane-cones-case``

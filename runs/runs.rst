@@ -375,6 +375,66 @@ fillers.
      - not recorded
      - 0 (deck)
      - 344,770
+   * - late 3
+     - ``corr_lane``
+     - 9fe3b63 (late change rounded to nearest)
+     - layout ECO on lane 7, sign-off run, stopped
+     - -0.264
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - late 4
+     - ``corr_lane``
+     - e947973 (late change, lowest bit set)
+     - layout ECO on lane 7, sign-off run, stopped
+     - -0.058
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - late 5
+     - ``corr_lane``
+     - dfa27fc (late change, lowest bit set)
+     - layout ECO on lane 7, sign-off run
+     - -0.005
+     - not recorded
+     - +0.039
+     - not recorded
+     - 0 (deck)
+     - not recorded
+   * - late 6
+     - ``corr_lane``
+     - 634a267 (late change, lowest bit set)
+     - layout ECO on lane 7, sign-off run
+     - -0.155
+     - not recorded
+     - +0.038
+     - not recorded
+     - 0 (deck)
+     - not recorded
+   * - late 7
+     - ``corr_lane``
+     - 634a267 (late change, lowest bit set)
+     - layout ECO, stopped in its second repair
+     - -0.126 (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+   * - late 8
+     - ``corr_lane``
+     - not committed (late change, lowest bit set)
+     - layout ECO, changed nets routed alone, stopped
+     - not reached
+     - not recorded
+     - not recorded
+     - not recorded
+     - 144,441 (router)
+     - not recorded
    * - top 20
      - ``anticosti``
      - bd6c6b3 to 76f1bc3 (c5a1a81)
@@ -405,7 +465,10 @@ layout ECO on it (corr_lane_clock_tree.rst). Top 20 is top 19's placement
 with the chip's new clock tree, kit via resistances in the estimates, the
 three-pass ECO at bd6c6b3 and the sign-off ECO stage at 76f1bc3, on lane 7's
 views, signed off in full (closure_outline.rst, section Release 1.1 trials).
-None of these is a full run.
+None of these is a full run. Late 3 to late 8 tried the late change without
+the step's offset (design review, R23) on lane 7 and are recorded in
+corr_lane_late_eco.rst; none passed sign-off, and their patch and scripts
+are not in the main line.
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
