@@ -423,9 +423,9 @@ command's fault check shows the bench failing on each.
        +0.044 ns.
      - minor
      - The margin is a target that the repair does not reach, and sign-off
-       times the slow corner at 1.12 times the extracted capacitance
-       (Timer correlation of the chip). Late 6 found the lane ECO's second
-       extraction unscaled by a repeated ``adjust_rc``.
+       times the slow corner at 1.12 times the extracted capacitance, which
+       the shipped lane ECO does not apply (Timer correlation of the chip).
+       Late 4 to late 6 scaled the ECO's extraction alike.
      - runs late 1, late 4 to late 6
    * - R32
      - Review: ``make eco-synth`` reports 19,548 cells and the size check
