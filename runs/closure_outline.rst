@@ -456,9 +456,13 @@ flat timing, shift hold    +0.034 ns               +0.242 ns
 The full run's column gives the own checks as the corrected flat reader
 reads that run's databases. The top's physical skew is still over its 0.25 ns
 budget, most of it inside the estimator's main gate, whose 645 registers
-spread over 1.45 mm of the spine. Top 20 was built on lane 7's views, and the
-chip's tree is now set for lane 8's latency, so the next full run builds a
-chip that no trial has timed.
+spread over 1.45 mm of the spine. Top 20 was built on lane 7's views. Top 21 is
+the same placement on lane 8's views with the tree balanced to lane 8's
+latency (1.11 ns), taken to global route only: no overflow, the flow's repair
+ended at -0.369 ns on ``u_est.a_product[1]`` where top 20's ended at -0.370 ns
+at the same stage, and the clock arrived at 2.39 to 2.91 ns at the slow
+corner after the tree (top 20: 1.58 to 3.10 ns). No trial has routed or
+signed off the chip on lane 8's views, which the next full run does.
 
 Lane electromigration (corr_lane_electromigration.rst). The via-stack
 argument was wrong: each cut level carried the whole current, 116.4 mA,

@@ -445,6 +445,16 @@ fillers.
      - 0
      - 0 (deck)
      - 701,681
+   * - top 21
+     - ``anticosti``
+     - b755dbc (c5a1a81)
+     - global route on lane 8's views
+     - -0.369 (flow)
+     - -2.6 (flow)
+     - not recorded
+     - 0
+     - not run
+     - not recorded
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -464,7 +474,8 @@ placement with the lane's own clock tree, and lane 8 ECO the late change's
 layout ECO on it (corr_lane_clock_tree.rst). Top 20 is top 19's placement
 with the chip's new clock tree, kit via resistances in the estimates, the
 three-pass ECO at bd6c6b3 and the sign-off ECO stage at 76f1bc3, on lane 7's
-views, signed off in full (closure_outline.rst, section Release 1.1 trials).
+views, signed off in full (closure_outline.rst, section Release 1.1 trials). Top 21
+is that placement on lane 8's views, taken to global route.
 None of these is a full run. Late 3 to late 8 tried the late change without
 the step's offset (design review, R23) on lane 7 and are recorded in
 corr_lane_late_eco.rst; none passed sign-off, and their patch and scripts
