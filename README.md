@@ -118,7 +118,8 @@ frozen chip's open rows (`anticosti-eco` in signoff/pending).
 Also open:
 
 - The next full run. The chip's tree is now balanced to lane 8's latency,
-  and no trial has built the chip on lane 8's views.
+  and no trial has routed or signed off the chip on lane 8's views (top 21
+  reached global route with no overflow).
 - The top's physical skew, 0.327 ns in top 20 against its 0.25 ns budget, most
   of it inside the estimator's main gate.
 - The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`) met
