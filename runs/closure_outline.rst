@@ -462,7 +462,11 @@ latency (1.11 ns), taken to global route only: no overflow, the flow's repair
 ended at -0.369 ns on ``u_est.a_product[1]`` where top 20's ended at -0.370 ns
 at the same stage, and the clock arrived at 2.39 to 2.91 ns at the slow
 corner after the tree (top 20: 1.58 to 3.10 ns). No trial has routed or
-signed off the chip on lane 8's views, which the next full run does.
+signed off the chip on lane 8's views, which the next full run does. Lane 9,
+the lane built from synthesis in an empty build folder at 689d1db, gave lane
+8's sign-off figures exactly (setup +0.244 ns, hold +0.081 ns, latency
+1.110 ns, 343,353 um\ :sup:`2`): every check passed but the record of
+release 1.0's figures (cell area, power and setup moved).
 
 Lane electromigration (corr_lane_electromigration.rst). The via-stack
 argument was wrong: each cut level carried the whole current, 116.4 mA,

@@ -455,6 +455,16 @@ fillers.
      - 0
      - not run
      - not recorded
+   * - lane 9
+     - ``corr_lane``
+     - 689d1db (c5a1a81)
+     - synthesis to views, sign-off run
+     - +0.244
+     - 0.000
+     - +0.081
+     - not recorded
+     - 0 (deck)
+     - 343,353
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -475,7 +485,9 @@ layout ECO on it (corr_lane_clock_tree.rst). Top 20 is top 19's placement
 with the chip's new clock tree, kit via resistances in the estimates, the
 three-pass ECO at bd6c6b3 and the sign-off ECO stage at 76f1bc3, on lane 7's
 views, signed off in full (closure_outline.rst, section Release 1.1 trials). Top 21
-is that placement on lane 8's views, taken to global route.
+is that placement on lane 8's views, taken to global route. Lane 9 is
+``make lane-final lane-views`` from an empty build folder at 689d1db, which
+rebuilt lane 8's figures exactly.
 None of these is a full run. Late 3 to late 8 tried the late change without
 the step's offset (design review, R23) on lane 7 and are recorded in
 corr_lane_late_eco.rst; none passed sign-off, and their patch and scripts

@@ -41,7 +41,8 @@ tool row, the record of release 1.0's figures, and the three pending rows
 (slack, clocks, electrical) that now match nothing and must go, with setup
 +0.062 ns and hold +0.084 ns, and it passed the own clock tree check (insertion 3.010 ns,
 skew 0.528 ns) and flat timing. Lane 8, the lane with its own tree, and the
-late change's ECO on it pass their sign-off runs. Their figures are in
+late change's ECO on it pass their sign-off runs, and the lane built from
+synthesis on the main line (lane 9) gave lane 8's figures exactly. Their figures are in
 runs/closure_outline.rst (section Release 1.1 trials); they are not release
 figures until a full run repeats them.
 
