@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 2757dba..c91d965 100644
+index 2757dba..9a019bc 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -161,11 +161,11 @@ What reset does in each domain:
@@ -71,23 +71,26 @@ index 2757dba..c91d965 100644
  
  Channel scheduling
  ------------------
-@@ -593,9 +604,12 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
+@@ -593,9 +604,15 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
  4. For each tap ``n = ti*pi + tq*pq`` and
     ``shape = sat16((n * r) >>> 23)``, where sat16 saturates to
     [-32768, 32767]. The prompt tap's shape is forced to 16384 (1.0).
 -5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> 3)`` in 16 bits, once
 -   the history is filled. On the first good epoch after a restart, newest,
 -   previous and smoothed shapes are all set to the new shape.
-+5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> k)`` in 16 bits, once
-+   the history is filled, where k is 3, 2, 4 or 5 for a weight field of 0, 1,
-+   2 or 3. The difference takes 17 bits, and the result needs no saturation,
-+   because it lies between the old smoothed value and the shape. On the first
-+   good epoch after a restart, newest, previous and smoothed shapes are all
-+   set to the new shape.
++5. Smoothing. ``smooth = smooth + (((shape - smooth) >>> k) | s)`` in 16
++   bits, once the history is filled, where k is 3, 2, 4 or 5 for a weight
++   field of 0, 1, 2 or 3. For a field of 0, s is 0, so the step is truncated
++   as before. For the others, s is 1 when any of the k bits shifted out of the
++   difference is 1 (von Neumann rounding), so the smoothed shape reaches a
++   steady shape exactly and has no mean offset under noise. The difference
++   takes 17 bits, and the result needs no saturation, because it lies between
++   the old smoothed value and the shape. On the first good epoch after a
++   restart, newest, previous and smoothed shapes are all set to the new shape.
  
  A shape is 16 bits signed with 1.0 at 16384.
  
-@@ -831,6 +845,9 @@ Where two requests can meet on one resource, the outcome is:
+@@ -831,6 +848,9 @@ Where two requests can meet on one resource, the outcome is:
       - dropped, dropped-write bit set
     * - disable of the channel in flight
       - the block is abandoned at once (see Configuration rules)
@@ -98,28 +101,34 @@ index 2757dba..c91d965 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 983cf6b..6b76470 100644
+index 983cf6b..90ff49d 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -181,9 +181,14 @@ path.
+@@ -181,11 +181,18 @@ path.
  Four 16-bit shapes make one ``u_hist`` word. For each word the unit reads the
  smoothed shape, writes the new shape over the older of slots 0 and 1, and
  writes the smoothed shape updated by
 -``smooth + ((shape - smooth) >>> 3)``, the fixed weight of 1/8. That is three
 -``u_hist`` accesses per four taps, well within the eight cycles that the dump
 -takes for four taps. The first complete shape that is not weak after a
+-restart is written into all three slots. A weak or partial epoch leaves the
+-history unchanged.
 +``smooth + ((shape - smooth) >>> k)``, where 2\ :sup:`-k` is the channel's
-+smoothing weight, from 1/4 to 1/32. That is three ``u_hist`` accesses per four
-+taps, well within the eight cycles that the dump takes for four taps. The
-+sequencer takes the channel's weight with its band when it starts the
-+channel's block, and the shape unit holds it from the prompt word to the end
-+of the update, so that every word of a shape is updated with one weight. The
-+unit still writes the last word of a shape after the sequencer has started
-+the next channel. The first complete shape that is not weak after a
- restart is written into all three slots. A weak or partial epoch leaves the
- history unchanged.
++smoothing weight, from 1/4 to 1/32. At the weights other than 1/8 the step's
++lowest bit is set when a bit shifted out is set, which leaves the adder as it
++is. That is
++three ``u_hist`` accesses per four taps, well within the eight cycles that the
++dump takes for four taps. The sequencer takes the channel's weight with its
++band when it starts the channel's block, and the shape unit holds it from the
++prompt word to the end of the update, so that every word of a shape is
++updated with one weight. The unit still writes the last word of a shape after
++the sequencer has started the next channel. The first complete shape that is
++not weak after a restart is written into all three slots. A weak or partial
++epoch leaves the history unchanged.
  
-@@ -211,9 +216,8 @@ longest such stretch is a dump followed by the next context load, at most 80
+ When the channel is done, the unit raises ``est_evt_valid`` with the channel,
+ the epoch, the flags and the raw prompt sums, which become a ``PROMPT`` packet
+@@ -211,9 +218,8 @@ longest such stretch is a dump followed by the next context load, at most 80
  core cycles. When the dump waits for the shape unit's reciprocal or for a full
  measurement queue, ``u_acc`` is free and writes are taken. A lane-owned word
  is written only while its channel is disabled, and otherwise is dropped with a
@@ -131,7 +140,7 @@ index 983cf6b..6b76470 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1093,6 +1097,14 @@ is tested where it stands, in all four places, by the chip testbench.
+@@ -1093,6 +1099,14 @@ is tested where it stands, in all four places, by the chip testbench.
     * - ``reftable``
       - fits with and without a reflected path, the fallback and no-fit
         statuses, and ``REF_WRITE`` during a fit
@@ -146,7 +155,7 @@ index 983cf6b..6b76470 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1105,22 +1117,28 @@ simulation through every chain in shift mode, a four-state simulation
+@@ -1105,22 +1119,29 @@ simulation through every chain in shift mode, a four-state simulation
  holding X, and flat timing of the chip with both levels' final netlists and
  parasitics, at both corners and in both modes.
  
@@ -167,7 +176,8 @@ index 983cf6b..6b76470 100644
 -datapath. That is
 -about 16 flops and 60 gates, and the group is sized to hold them.
 +The ``weights`` and ``weightchange`` runs and the weight arithmetic of the
-+model were written with the late change's RTL, by its author.
++model were written together with the late change's RTL, not independently of
++it.
 +
 +Late change
 +-----------
@@ -192,7 +202,7 @@ index 983cf6b..6b76470 100644
  The change is made as an ECO of the signed-off lane database with a separate
  sign-off variant and the same limits. Outline, pads, macro placement and pin
 diff --git a/model/anticosti_model_channel.svh b/model/anticosti_model_channel.svh
-index 7796a80..41a5c2e 100644
+index 7796a80..2cce4f7 100644
 --- a/model/anticosti_model_channel.svh
 +++ b/model/anticosti_model_channel.svh
 @@ -61,6 +61,16 @@ function automatic void compute_shape(epoch_array_t sum_i, epoch_array_t sum_q,
@@ -235,18 +245,21 @@ index 7796a80..41a5c2e 100644
    // configuration writes
  
    function void write_control(logic [7:0] value);
-@@ -284,8 +299,10 @@ class anticosti_channel;
+@@ -284,8 +299,13 @@ class anticosti_channel;
      return dump_block(tap_i, tap_q, first_of_epoch, last_of_epoch, epoch, prompt_floor, prompt);
    endfunction
  
-+  // the weight is the one in force when the lane started the epoch's last block
++  // The weight is the one in force when the lane started the epoch's last block. Weights
++  // 1/4 to 1/32 set the step's lowest bit when the shift drops a nonzero remainder, and 1/8
++  // truncates the step as the frozen design does.
    function void update_history(shape_vector_t shape);
      int difference;
 +    int shift;
++    int step;
  
      if (!history_filled) begin
        history[0] = shape;
-@@ -299,9 +316,10 @@ class anticosti_channel;
+@@ -299,9 +319,12 @@ class anticosti_channel;
  
      newest_slot = 1 - newest_slot;
      history[newest_slot] = shape;
@@ -254,7 +267,9 @@ index 7796a80..41a5c2e 100644
      for (int k = 0; k < TAPS; k++) begin
        difference = int'(shape[k]) - int'(history[2][k]);
 -      history[2][k] = 16'(int'(history[2][k]) + (difference >>> SMOOTH_SHIFT));
-+      history[2][k] = 16'(int'(history[2][k]) + (difference >>> shift));
++      step = difference >>> shift;
++      if (weight() != 2'd0 && difference % (1 << shift) != 0) step = step | 1;
++      history[2][k] = 16'(int'(history[2][k]) + step);
      end
    endfunction
  
@@ -332,7 +347,7 @@ index 326bb3a..845870b 100644
      .abort            (abandon && shape_owned),
      .busy             (shape_busy),
 diff --git a/rtl/lane_shape.sv b/rtl/lane_shape.sv
-index 227be34..67dadde 100644
+index 227be34..2a2042e 100644
 --- a/rtl/lane_shape.sv
 +++ b/rtl/lane_shape.sv
 @@ -13,6 +13,7 @@ module lane_shape
@@ -351,15 +366,16 @@ index 227be34..67dadde 100644
    logic        weak_epoch;
    logic [7:0]  base;
  
-@@ -129,6 +131,7 @@ module lane_shape
+@@ -129,6 +131,8 @@ module lane_shape
    logic signed [15:0] shape_next;
    logic signed [15:0] old_smooth;
    logic signed [16:0] difference;
 +  logic signed [15:0] smooth_step;
++  logic        smooth_sticky;
    logic signed [15:0] smooth_next;
  
    logic        read_now;
-@@ -210,6 +213,7 @@ module lane_shape
+@@ -210,6 +214,7 @@ module lane_shape
        partial <= start_partial;
        empty <= start_empty;
        newest <= start_newest;
@@ -367,7 +383,7 @@ index 227be34..67dadde 100644
        base <= 8'(start_chan) * 8'(3 * WORDS);
      end
    end
-@@ -336,7 +340,18 @@ module lane_shape
+@@ -336,7 +341,30 @@ module lane_shape
  
    assign old_smooth = hist_rdata[16 * lane +: 16];
    assign difference = 17'(shape) - 17'(old_smooth);
@@ -383,15 +399,27 @@ index 227be34..67dadde 100644
 +    endcase
 +  end
 +
-+  assign smooth_next = old_smooth + smooth_step;
++  // Codes 1 to 3 set the step's lowest bit when a bit shifted out is set (von Neumann rounding),
++  // which removes the bias of truncation without a carry into the adder. Code 0 truncates, as the
++  // frozen lane does, so that a field of 0 keeps its results.
++  always_comb begin
++    case (weight)
++      2'd1:    smooth_sticky = |difference[1:0];
++      2'd2:    smooth_sticky = |difference[3:0];
++      2'd3:    smooth_sticky = |difference[4:0];
++      default: smooth_sticky = 1'b0;
++    endcase
++  end
++
++  assign smooth_next = old_smooth + {smooth_step[15:1], smooth_step[0] | smooth_sticky};
  
    // n times r in two halves of r, the low half first and kept shifted right by 9 bits
    assign r_source = (stream_now && !phase) ? r[17:9] : r[8:0];
 diff --git a/tb/anticosti_tb_runs.svh b/tb/anticosti_tb_runs.svh
-index 0abf0ca..89c238c 100644
+index 0abf0ca..07e469f 100644
 --- a/tb/anticosti_tb_runs.svh
 +++ b/tb/anticosti_tb_runs.svh
-@@ -919,6 +919,182 @@
+@@ -919,6 +919,183 @@
        end
      endtask
  
@@ -434,11 +462,12 @@ index 0abf0ca..89c238c 100644
 +      modulated_satellite echo;
 +      longint boundary;
 +      int values[$];
-+      int expected[2][3] = '{'{32767, 16383, 4095}, '{32767, 30719, 28735}};
++      int expected[2][3] = '{'{32767, 16384, 4096}, '{32767, 30720, 28736}};
 +
 +      // Channels 4 and 5 track one satellite whose echo, four times as strong and one chip late,
 +      // saturates taps 17 to 19 at +2.0 and turns over at the start of epoch 2 to saturate them
-+      // at -2.0, the largest step that the smoothing can take.
++      // at -2.0. That is the largest step that the smoothing can take, and its sticky lowest bit
++      // at 1/4 and 1/32 makes it differ from a truncated step.
 +      build_scene(64'h3e1, 1.5);
 +      full_sky(0.45);
 +      scene[BAND_L1].satellites.delete();
@@ -574,7 +603,7 @@ index 0abf0ca..89c238c 100644
      task automatic run();
        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
        $display("run %s, core clock %0.3f ns", test_name, core_period);
-@@ -932,6 +1108,8 @@
+@@ -932,6 +1109,8 @@
          "timemark": run_timemark();
          "framing": run_framing();
          "reftable": run_reftable();
@@ -584,22 +613,23 @@ index 0abf0ca..89c238c 100644
            enable_scene();
            bench_log::miss($sformatf("no run named %s", test_name));
 diff --git a/tests/model/anticosti_model_test.sv b/tests/model/anticosti_model_test.sv
-index 2eafa9a..4dfc225 100644
+index 2eafa9a..a7cacfb 100644
 --- a/tests/model/anticosti_model_test.sv
 +++ b/tests/model/anticosti_model_test.sv
-@@ -408,6 +408,47 @@ module anticosti_model_test;
+@@ -408,6 +408,82 @@ module anticosti_model_test;
      check(channels[2].newest_slot == 1, "weak epoch leaves the history");
    endfunction
  
-+  // smoothing weights at full scale, in both directions, and the dead band below the shape
++  // smoothing weights at full scale, in both directions, and the dead band either side of the shape
 +  function automatic void check_smoothing_weights();
 +    anticosti_channel channel;
 +    shape_vector_t high;
 +    shape_vector_t low;
 +    shape_vector_t near;
-+    int fall[4] = '{24575, 16383, 28671, 30719};
++    int fall[4] = '{24575, 16384, 28672, 30720};
 +    int rise[4] = '{-24577, -16385, -28673, -30721};
-+    int creep[4] = '{103, 107, 101, 100};
++    int creep[4] = '{103, 107, 101, 101};
++    int sink[4] = '{127, 124, 130, 130};
 +
 +    foreach (high[k]) begin
 +      high[k] = 16'sd32767;
@@ -625,6 +655,11 @@ index 2eafa9a..4dfc225 100644
 +      channel.update_history(low);
 +      channel.update_history(near);
 +      check(int'(channel.history[2][0]) == creep[w], $sformatf("weight %0d from 100 towards 131: %0d", w, channel.history[2][0]));
++
++      channel.history_filled = 1'b0;
++      channel.update_history(near);
++      channel.update_history(low);
++      check(int'(channel.history[2][0]) == sink[w], $sformatf("weight %0d from 131 towards 100: %0d", w, channel.history[2][0]));
 +      foreach (low[k]) low[k] = -16'sd32768;
 +
 +      channel.reset();
@@ -632,14 +667,44 @@ index 2eafa9a..4dfc225 100644
 +    end
 +  endfunction
 +
++  // Mean error of the smoothed shape against a steady shape under noise of +-64 LSB. Truncation
++  // gives -(2^k - 1)/2, and the weights with the sticky lowest bit none.
++  function automatic void check_smoothing_mean();
++    anticosti_channel channel;
++    shape_vector_t shape;
++    int unsigned state;
++    real error;
++    real expected[4] = '{-3.5, 0.0, 0.0, 0.0};
++
++    for (int w = 0; w < 4; w++) begin
++      channel = new(w);
++      channel.write_control({4'd0, 2'(w), 2'b01});
++      state = 32'd4099;
++      error = 0.0;
++      for (int epoch = 0; epoch < 20200; epoch++) begin
++        foreach (shape[k]) begin
++          state = state * 1664525 + 1013904223;
++          shape[k] = 16'(1000 + int'((state >> 8) % 129) - 64);
++        end
++        channel.update_history(shape);
++        if (epoch >= 200) foreach (shape[k]) error += real'(int'(channel.history[2][k]) - 1000);
++      end
++      error = error / real'(20000 * TAPS);
++      check(error > expected[w] - 0.3 && error < expected[w] + 0.3,
++            $sformatf("weight %0d mean error %0.2f LSB under noise, %0.1f expected", w, error, expected[w]));
++      $display("smoothing weight %0d: mean error %0.2f LSB under noise", w, error);
++    end
++  endfunction
++
    // estimator
  
    function automatic shape_vector_t two_path_shape(real tau, real reflection, real delay);
-@@ -706,6 +747,7 @@ module anticosti_model_test;
+@@ -706,6 +782,8 @@ module anticosti_model_test;
      check_correlation_triangle();
      check_shape_arithmetic();
      check_epoch_and_history();
 +    check_smoothing_weights();
++    check_smoothing_mean();
      check_fit();
      check_packets();
      check_signal();
