@@ -4,15 +4,20 @@
 The patched lane's synthesis gives the fan-in cones of the registers that the late change
 alters or adds. A net of those cones that has the function of a net of the signed-off
 lane is taken from the lane as it stands, and the rest of each cone is copied cell for cell
-into it. The list is generated for each run and is not committed.
+into it. Random simulation proposes each such net, and a SAT proof (z3) must confirm it
+before it is used. The list is generated for each run and is not committed.
 
 usage: late_change_cones.py cone PATCHED_SYNTH.v FROZEN_FINAL.v LIBERTY CONE.v
        late_change_cones.py edits PATCHED_SYNTH.v FROZEN_FINAL.v CONE_MAPPED.v EDITS.tcl
 """
 
+import ast
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 OUTPUTS = {"Q", "Q_N", "Y", "X", "L_HI", "L_LO", "GCLK"}
@@ -209,6 +214,139 @@ class Netlist:
         return values
 
 
+class Proof:
+    """one SAT problem over the logic of both lanes, whose leaves are shared by key"""
+
+    def __init__(self):
+        self.count = 1
+        self.clauses = [[1]]
+        self.leaves = {}
+        self.trees = {}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = self.variable()
+        return self.leaves[key]
+
+    def both(self, a, b):
+        if a == -1 or b == -1 or a == -b:
+            return -1
+        if a == 1 or a == b:
+            return b
+        if b == 1:
+            return a
+        out = self.variable()
+        self.clauses += [[-out, a], [-out, b], [out, -a, -b]]
+        return out
+
+    def differ(self, a, b):
+        if a == b:
+            return -1
+        if a == -b:
+            return 1
+        if abs(a) == 1:
+            return -b if a == 1 else b
+        if abs(b) == 1:
+            return -a if b == 1 else a
+        out = self.variable()
+        self.clauses += [[-out, a, b], [-out, -a, -b], [out, -a, b], [out, a, -b]]
+        return out
+
+    def expression(self, node, pins):
+        if isinstance(node, ast.Expression):
+            return self.expression(node.body, pins)
+        if isinstance(node, ast.Name):
+            return 1 if node.id == "MASK" else pins[node.id]
+        if isinstance(node, ast.Constant):
+            return 1 if node.value else -1
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return -self.expression(node.operand, pins)
+        left = self.expression(node.left, pins)
+        right = self.expression(node.right, pins)
+        if isinstance(node.op, ast.BitAnd):
+            return self.both(left, right)
+        if isinstance(node.op, ast.BitOr):
+            return -self.both(-left, -right)
+        return self.differ(left, right)
+
+    def encode(self, netlist, net, cache, forced=None, base=None, reach=()):
+        """the literal of a net; forced nets take the given literals, and every net outside
+        their fan-out (reach) is taken from the base cache"""
+        stack = [net]
+        open_nets = set()
+        while stack:
+            current = stack[-1]
+            if current in cache:
+                stack.pop()
+                continue
+            if forced and current in forced:
+                cache[current] = forced[current]
+            elif base is not None and current not in reach:
+                cache[current] = self.encode(netlist, current, base)
+            elif not netlist.is_logic(current):
+                cache[current] = self.leaf(netlist.leaf_key(current))
+            elif current not in open_nets:
+                open_nets.add(current)
+                for source in netlist.inputs(current):
+                    if source in open_nets and source not in cache:
+                        cache[source] = self.leaf(("loop", source))
+                    elif source not in cache:
+                        stack.append(source)
+                continue
+            else:
+                name, pin = netlist.drivers[current]
+                master, pins = netlist.cells[name]
+                key = (master, pin)
+                if key not in self.trees:
+                    self.trees[key] = ast.parse(netlist.functions[key], mode="eval")
+                scope = {other: cache[source] for other, source in pins.items() if other not in OUTPUTS}
+                cache[current] = self.expression(self.trees[key], scope)
+                open_nets.discard(current)
+            stack.pop()
+        return cache[net]
+
+    def equal(self, pairs):
+        """whether every pair of literals is equal for every value of the leaves"""
+        misses = [self.differ(a, b) for a, b in pairs]
+        misses = [miss for miss in misses if miss != -1]
+        if not misses:
+            return True
+        if 1 in misses:
+            return False
+        self.clauses.append(misses)
+        with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as cnf:
+            cnf.write(f"p cnf {self.count} {len(self.clauses)}\n")
+            cnf.write("".join(" ".join(map(str, clause)) + " 0\n" for clause in self.clauses))
+        try:
+            result = subprocess.run(["z3", "-dimacs", cnf.name], capture_output=True, text=True)
+        finally:
+            os.unlink(cnf.name)
+        if result.stdout.startswith("s UNSATISFIABLE"):
+            return True
+        if result.stdout.startswith("s SATISFIABLE"):
+            return False
+        sys.exit(f"z3 gave no answer: {result.stdout[:200]} {result.stderr[:200]}")
+
+
+def fanout(netlist, nets):
+    """nets that the logic after the given nets drives"""
+    reached = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        for name, _ in netlist.loads[net]:
+            master, pins = netlist.cells[name]
+            for pin, out in pins.items():
+                if pin in OUTPUTS and (master, pin) in netlist.functions and out not in reached:
+                    reached.add(out)
+                    stack.append(out)
+    return reached
+
+
 def load_outputs(path):
     nets = []
     for match in re.finditer(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", open(path).read(), re.M):
@@ -290,6 +428,21 @@ def write_cone(patched, frozen, changed, added, flop_of, out_path):
                 return by_value[wanted][1], inverted
         return None
 
+    # A place must be proved to have its lane net's function with every new register at 0.
+    place_misses = []
+
+    def at_rest(net, lane_net, inverted):
+        proof = Proof()
+        literal = proof.encode(patched, net, {})
+        for key, value in zero.items():
+            if key in proof.leaves:
+                proof.clauses.append([proof.leaves[key] if value else -proof.leaves[key]])
+        lane_literal = proof.encode(frozen, lane_net, {})
+        if proof.equal([(literal, -lane_literal if inverted else lane_literal)]):
+            return True
+        place_misses.append(net)
+        return False
+
     # The change reaches the smoothed word through nets that exist in both lanes. Every net
     # of the patched cones that the weight alters, and whose function at weight 0 the lane
     # already has, is a place where the new logic could take over the lane's loads. Those
@@ -303,10 +456,19 @@ def write_cone(patched, frozen, changed, added, flop_of, out_path):
             continue
         cone.add(net)
         stack += patched.inputs(net)
+    # Several nets of the patched cones can share one lane net at rest, such as the sign of
+    # the difference, which fills the top bits of every step, so a lane net is given to the
+    # first of them only. The register inputs come first, so that the full set is always a
+    # valid one.
     candidates = {}
+    for name in changed:
+        net = synth[name][1]["D"]
+        lane_net = frozen.cells[name][1]["D"]
+        if at_rest(net, lane_net, False):
+            candidates[lane_net] = (net, False)
     for net in sorted(cone & weighted):
         found = counterpart(plain[net])
-        if found and found[0] not in candidates:
+        if found and found[0] not in candidates and at_rest(net, *found):
             candidates[found[0]] = (net, found[1])
 
     # Apart from the registers that the change alters, both lanes must give every register
@@ -329,13 +491,46 @@ def write_cone(patched, frozen, changed, added, flop_of, out_path):
     for name in changed:
         expected[frozen.cells[name][1]["D"]] = patched.values[synth[name][1]["D"]]
 
-    def valid(chosen):
+    def simulated(chosen):
         forced = {}
         for lane_net in chosen:
             net, inverted = candidates[lane_net]
             forced[lane_net] = ~patched.values[net] & MASK if inverted else patched.values[net]
         values = frozen.resimulate(forced)
         return all(values[net] == value for net, value in expected.items())
+
+    # The random patterns only screen a set of places. Every register input, macro pin and
+    # output after them must then be proved equal to the patched lane's, since patterns that
+    # let a carry run the adder's whole length are rare (runs late 3 to late 5).
+    rejected = []
+
+    def proved(chosen):
+        proof = Proof()
+        patched_cache, frozen_cache, edited_cache = {}, {}, {}
+        forced = {}
+        for lane_net in chosen:
+            net, inverted = candidates[lane_net]
+            literal = proof.encode(patched, net, patched_cache)
+            forced[lane_net] = -literal if inverted else literal
+        reach = fanout(frozen, forced)
+        points = {frozen.cells[name][1]["D"]: synth[name][1]["D"] for name in changed}
+        pairs = []
+        for point in sorted(observed & (reach | set(forced))):
+            if point not in points:
+                edited = proof.encode(frozen, point, edited_cache, forced, frozen_cache, reach)
+                pairs.append((edited, proof.encode(frozen, point, frozen_cache)))
+        for point, net in sorted(points.items()):
+            edited = proof.encode(frozen, point, edited_cache, forced, frozen_cache, reach)
+            pairs.append((edited, proof.encode(patched, net, patched_cache)))
+        return proof.equal(pairs)
+
+    def valid(chosen):
+        if not simulated(chosen):
+            return False
+        if proved(chosen):
+            return True
+        rejected.append(sorted(chosen))
+        return False
 
     def depth(net):
         seen, stack = set(), [net]
@@ -353,6 +548,18 @@ def write_cone(patched, frozen, changed, added, flop_of, out_path):
     for lane_net in sorted(candidates, key=lambda k: (-depth(candidates[k][0]), k)):
         if valid(chosen - {lane_net}):
             chosen.discard(lane_net)
+
+    # A net of the lane is taken as a leaf of the copied logic only once it is proved to have
+    # the function of the patched net, whatever the new registers hold.
+    leaf_misses = []
+
+    def same(net, lane_net, inverted):
+        proof = Proof()
+        literal = proof.encode(frozen, lane_net, {})
+        if proof.equal([(proof.encode(patched, net, {}), -literal if inverted else literal)]):
+            return True
+        leaf_misses.append(net)
+        return False
 
     # cones of the chosen nets and of the new registers, back to registers and lane nets
     copied = []
@@ -379,7 +586,7 @@ def write_cone(patched, frozen, changed, added, flop_of, out_path):
                 continue
             if net not in weighted:
                 found = counterpart(patched.values[net])
-                if found:
+                if found and same(net, *found):
                     lane_name, lane_pin = frozen.drivers[found[0]]
                     leaves[net] = (lane_name, lane_pin, found[1])
                     continue
@@ -403,6 +610,12 @@ def write_cone(patched, frozen, changed, added, flop_of, out_path):
     reused = sum(1 for leaf in leaves.values() if frozen.is_logic(frozen.cells[leaf[0]][1].get(leaf[1], "")))
     print(f"late_change_cones: {len(chosen)} nets of the lane taken over by new logic, "
           f"{len(copied)} cells copied, {len(leaves)} leaves, {reused} of them nets of the lane's logic")
+    print(f"late_change_cones: the proof refused {len(place_misses)} places, {len(rejected)} sets of places and "
+          f"{len(leaf_misses)} leaves that the random patterns passed")
+    for net in place_misses:
+        print(f"  place refused: {net}")
+    for net in leaf_misses:
+        print(f"  leaf refused: {net}")
 
 
 def verilog_name(net):
