@@ -100,8 +100,12 @@ proc late_route {} {
   check_antennas -report_file $::env(REPORTS_DIR)/late_antennas.log
 }
 
+# Sign-off times the slow corner at 1.12 times the extracted capacitance, since the kit's
+# extraction rules are nominal only, so the ECO scales its own extraction alike. On run late 4
+# the update path read +0.163 ns unscaled and -0.058 ns at sign-off, and -0.06 ns scaled.
 proc late_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $spef
   read_spef $spef
 }
