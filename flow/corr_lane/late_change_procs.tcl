@@ -39,9 +39,8 @@ proc late_legalize {free} {
 # history mux, and its cells land wherever the legalizer finds room, so the repair may size
 # and buffer along the whole path, the lane's cells included. The margin stays below the
 # lane's own slack (+0.326 ns), since at 0.5 ns the repair strung 14 rebuffers on an
-# accumulator path and left it at -0.18 ns. Sign-off read the update path 0.255 ns worse
-# than the flow's extraction in the first run of the ECO, so the repair is run once more on
-# the extracted wires.
+# accumulator path and left it at -0.18 ns. The repair is run once more on the extracted
+# wires of the ECO's route.
 proc late_repair {setup_margin} {
   set masters [dict create]
   foreach inst [$::block getInsts] {
@@ -89,22 +88,78 @@ proc late_route {} {
     }
   }
   puts "late change: $destroyed signal nets to route again"
+
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_late.rpt
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_late_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_late.log -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
+  late_detailed_route $route_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    late_detailed_route $route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/late_antennas.log
+}
+
+# The strip between the die's left edge and the core stays empty on every layer, as in the
+# frozen lane, whose abstract's obstruction starts at the core. Run late 5 put a via there,
+# and the lane's LEF then differed from the one that the chip was built with. The strip is
+# blocked for the detailed router only, since the global router takes the blocked strip out
+# of the edge gcells and then fails on congestion there.
+proc late_detailed_route {route_args} {
+  set die [$::block getDieArea]
+  set core [$::block getCoreArea]
+  set keepouts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0 || [$layer getType] eq "CUT"} {
+      lappend keepouts [odb::dbObstruction_create $::block $layer [$die xMin] [$die yMin] [$core xMin] [$die yMax]]
+    }
+  }
+  detailed_route {*}$route_args
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
 }
 
 # Sign-off times the slow corner at 1.12 times the extracted capacitance, since the kit's
 # extraction rules are nominal only, so the ECO scales its own extraction alike. On run late 4
 # the update path read +0.163 ns unscaled and -0.058 ns at sign-off, and -0.06 ns scaled.
+# The database carries the platform's via resistances of 2 ohm, a tenth of the technology
+# LEF's, and sign-off extracts with the LEF's. The extraction takes the LEF's values and puts
+# the database's back after it.
+proc late_cut_resistances {} {
+  set values [dict create]
+  set lef [open $::env(TECH_LEF)]
+  set layer ""
+  set type ""
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+      set type $kind
+    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    }
+  }
+  close $lef
+  if {[dict size $values] == 0} {
+    error "late change: no cut resistance in $::env(TECH_LEF)"
+  }
+  return $values
+}
+
 proc late_extract {spef} {
+  set tech [ord::get_db_tech]
+  set kept [dict create]
+  dict for {name ohms} [late_cut_resistances] {
+    set layer [$tech findLayer $name]
+    dict set kept $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  dict for {name ohms} $kept {
+    [$tech findLayer $name] setResistance $ohms
+  }
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $spef
   read_spef $spef

@@ -22,10 +22,13 @@ late_extract $::env(RESULTS_DIR)/5_4_late_routed.spef
 late_slacks routed
 late_smooth_paths
 
+# The extraction now reads what sign-off reads (late 5's acc_wdata[20] at -0.005 ns in both),
+# so the margin only covers the second route, and a larger one would rework lane paths that
+# sign-off passes.
 set free [dict create]
 set late_new {}
 set late_resized {}
-if {[late_repair 0.3] > 0} {
+if {[late_repair 0.1] > 0} {
   late_route
 }
 
