@@ -123,44 +123,14 @@ proc late_detailed_route {route_args} {
 # Sign-off times the slow corner at 1.12 times the extracted capacitance, since the kit's
 # extraction rules are nominal only, so the ECO scales its own extraction alike. On run late 4
 # the update path read +0.163 ns unscaled and -0.058 ns at sign-off, and -0.06 ns scaled.
-# The database carries the platform's via resistances of 2 ohm, a tenth of the technology
-# LEF's, and sign-off extracts with the LEF's. The extraction takes the LEF's values and puts
-# the database's back after it.
-proc late_cut_resistances {} {
-  set values [dict create]
-  set lef [open $::env(TECH_LEF)]
-  set layer ""
-  set type ""
-  while {[gets $lef line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set type ""
-    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
-      set type $kind
-    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      dict set values $layer $ohms
-    }
-  }
-  close $lef
-  if {[dict size $values] == 0} {
-    error "late change: no cut resistance in $::env(TECH_LEF)"
-  }
-  return $values
-}
-
 proc late_extract {spef} {
-  set tech [ord::get_db_tech]
-  set kept [dict create]
-  dict for {name ohms} [late_cut_resistances] {
-    set layer [$tech findLayer $name]
-    dict set kept $name [$layer getResistance]
-    $layer setResistance $ohms
-  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  dict for {name ohms} $kept {
-    [$tech findLayer $name] setResistance $ohms
-  }
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $spef
   read_spef $spef
+
+  # A second adjust_rc with the same factors leaves a session's second extraction unscaled,
+  # so the factors are set back to 1 after each use. Without that, late 6's update path read
+  # +0.060 ns at the end of its second session, where sign-off read -0.155 ns.
+  adjust_rc -cc_factor 1 -gndc_factor 1
 }

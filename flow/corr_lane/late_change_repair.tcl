@@ -22,14 +22,22 @@ late_extract $::env(RESULTS_DIR)/5_4_late_routed.spef
 late_slacks routed
 late_smooth_paths
 
-# The extraction now reads what sign-off reads (late 5's acc_wdata[20] at -0.005 ns in both),
-# so the margin only covers the second route, and a larger one would rework lane paths that
-# sign-off passes.
+# The extraction reads what sign-off reads (-0.155 ns on late 6's update path in both), but
+# every signal net is routed again after a repair, which moved that path by 0.26 ns in late 6.
+# Repair and route therefore take turns, at most three, until the extracted route meets setup.
 set free [dict create]
 set late_new {}
 set late_resized {}
-if {[late_repair 0.1] > 0} {
+for {set round 1} {$round <= 3} {incr round} {
+  if {[late_repair 0.2] == 0} {
+    break
+  }
   late_route
+  late_extract $::env(RESULTS_DIR)/5_5_late_round$round.spef
+  late_slacks "round $round"
+  if {[sta::time_sta_ui [sta::worst_slack_scene $slow max]] >= 0.0} {
+    break
+  }
 }
 
 filler_placement $::env(FILL_CELLS)
