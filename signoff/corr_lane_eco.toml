@@ -107,3 +107,15 @@ fails = "bench:run/test=weights"
 [[fault]]
 patch = "tests/cases/eco_fault_weight_at_prompt.patch"
 fails = "bench:run/test=weightchange"
+
+[[fault]]
+patch = "tests/cases/eco_fault_weight_one.patch"
+fails = "bench:run/test=weights"
+
+[[fault]]
+patch = "tests/cases/eco_fault_logical_shift.patch"
+fails = "bench:run/test=weights"
+
+[[fault]]
+patch = "tests/cases/eco_fault_weight_truncated.patch"
+fails = "bench:run/test=weights"
