@@ -98,15 +98,21 @@ $(LATE_MAPPED): $(LATE_CONE)
 $(LATE_EDITS): $(LATE_MAPPED)
 	$(LATE_CONES) edits $(LATE_LANE)/base/1_2_yosys.v $(LATE_START)/6_final.v $< $@
 
-# the edit, placement, repair and route, then a second repair on the extracted wires in a
-# session of its own
-LATE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/corr_lane/late_change,.tcl _procs.tcl _repair.tcl)
+# The edit, placement, repair and route, then a second repair on the first route's wires.
+# The first route is extracted in a session of its own, with the chip's sign-off ECO script,
+# so that the second repair can route only the nets that it changes.
+LATE_PARASITICS_SCRIPT = $(PROJECT_ROOT)/flow/anticosti/signoff_eco_parasitics.tcl
+LATE_SCRIPTS = $(addprefix $(PROJECT_ROOT)/flow/corr_lane/late_change,.tcl _procs.tcl _repair.tcl) \
+  $(LATE_PARASITICS_SCRIPT)
+LATE_PARASITICS = $(LATE_RESULTS)/5_4_late_routed
 late_script = $(call orfs_script,corr_lane,$(LATE_WORK),$(PROJECT_ROOT)/flow/corr_lane/$(1),$(2),\
-  FLOW_VARIANT=late ECO_SOURCE=$(LATE_START) LATE_EDITS=$(LATE_EDITS) \
+  FLOW_VARIANT=late ECO_SOURCE=$(LATE_START) LATE_EDITS=$(LATE_EDITS) LATE_PARASITICS=$(LATE_PARASITICS) \
   LATE_PROCS=$(PROJECT_ROOT)/flow/corr_lane/late_change_procs.tcl)
 
 $(LATE_RESULTS)/6_1_fill.odb: $(LATE_EDITS) $(LATE_SCRIPTS)
 	$(call late_script,late_change.tcl,5_4_late)
+	$(call orfs_script,corr_lane,$(LATE_WORK),$(LATE_PARASITICS_SCRIPT),5_5_late_parasitics,\
+	  FLOW_VARIANT=late PARASITICS_ODB=$(LATE_RESULTS)/5_4_late_routed.odb PARASITICS_STEM=$(LATE_PARASITICS))
 	$(call late_script,late_change_repair.tcl,5_5_late_repair)
 
 $(LATE_RESULTS)/6_final.odb $(LATE_RESULTS)/6_final.gds &: $(LATE_RESULTS)/6_1_fill.odb

@@ -72,9 +72,8 @@ proc late_repair {setup_margin} {
   return $changed
 }
 
-# Every signal wire is routed again, as in the lane's ECO stage: the router reads its own
-# wires to ports and SRAM pins back as non-orthogonal (DRT-1010), and the database carries
-# no guides for an incremental global route.
+# The first session routes every signal wire again, since the start database carries no
+# guides for an incremental global route.
 proc late_route {} {
   set destroyed 0
   foreach net [$::block getNets] {
@@ -90,14 +89,19 @@ proc late_route {} {
   puts "late change: $destroyed signal nets to route again"
 
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_late.rpt
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_late_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_late.log -droute_end_iter 64 -verbose 1]
+  late_detail 5_4_late
+}
+
+# detailed route and antennas
+proc late_detail {stem} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_$stem.log -droute_end_iter 64 -verbose 1]
   late_detailed_route $route_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     late_detailed_route $route_args
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/late_antennas.log
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 }
 
 # The strip between the die's left edge and the core stays empty on every layer, as in the
