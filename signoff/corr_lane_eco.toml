@@ -21,13 +21,13 @@ gds = "$late/6_final_filled.gds"
 start = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_30040_", "_30041_", "_30046_", "_30047_", "_30057_", "_30060_", "_30064_", "_30068_",
-  "_30071_", "_30072_", "_30075_", "_30078_", "_30079_", "_30080_", "_30088_", "_30092_",
-  "_30094_", "_30095_", "_30097_", "_30100_", "_30102_", "_30105_", "_30115_", "_30118_",
-  "_30132_", "_30138_", "_30139_", "_30143_", "_30144_", "_30148_", "_34189_", "_34191_",
-  "_34243_", "_34254_",
-  "_19337_", "_19484_", "_29900_", "_29934_", "_29982_", "_34195_",
-  "acc_rdata[1]$_DFF_P_", "place7719",
+  "_29894_", "_30040_", "_30041_", "_30046_", "_30047_", "_30057_", "_30060_", "_30064_",
+  "_30068_", "_30071_", "_30072_", "_30075_", "_30078_", "_30079_", "_30084_", "_30088_",
+  "_30089_", "_30090_", "_30092_", "_30094_", "_30095_", "_30097_", "_30100_", "_30102_",
+  "_30105_", "_30115_", "_30118_", "_30132_", "_30138_", "_30139_", "_30143_", "_30144_",
+  "_30148_", "_30151_", "_30152_", "_30158_", "_30159_", "_30161_", "_30162_", "_30164_",
+  "_30165_", "_34189_", "_34191_", "_34243_", "_34254_",
+  "_19337_", "_19484_", "_29900_", "_29982_", "_30083_", "acc_rdata[1]$_DFF_P_",
 ]
 reason = "the removed cells drove only logic that the late change replaced, and the moved cells were resized by the setup repair of the new update path and legalized again"
 
