@@ -280,9 +280,9 @@ cases first, for about ten minutes; it found one serious fault and eight
 minor ones, and its serious fault is R23's. R19 and R20 were shown failing in simulation on
 the first form of the patch, in which the shape unit read the channel's
 weight flops directly, through the sequencer's channel number, all through
-the update. Figures from that form come from ``make eco-bench`` on it. R19
-and R21 are also planted as faults in the patched copy, and the sign-off
-command's fault check shows the bench failing on each.
+the update. Figures from that form come from ``make eco-bench`` on it. R19,
+R21, R23 and both cases of R34 are also planted as faults in the patched
+copy, and the sign-off command's fault check shows the bench failing on each.
 
 .. list-table::
    :header-rows: 1
@@ -353,14 +353,16 @@ command's fault check shows the bench failing on each.
        fit moves tau by +1.75/4096 chip at -15.5 LSB, against +0.33 at the
        frozen -3.5 (R27 raised it to serious).
      - serious
-     - Open. Setting the step's lowest bit whenever a bit shifted out is set
-       (codes 1 to 3, with code 0 still truncating so that a field of 0 keeps
-       the frozen results) leaves no mean error at the new weights in the
-       model. Rounding to nearest missed setup by 0.264 ns in its layout ECO
-       (late 3), and the lowest-bit form by 0.155 ns on the update path
-       (late 6), with every other check of the late change's sign-off
-       passing. The patch therefore still truncates.
-     - model self-check; runs late 3 to late 8 (corr_lane_late_eco.rst)
+     - The step's lowest bit is set whenever a bit shifted out is set (codes
+       1 to 3). Code 0 still truncates, so that a field of 0 keeps the frozen
+       results. The model's mean error under noise is 0.00, -0.02 and
+       0.00 LSB at 1/4, 1/16 and 1/32. Rounding to nearest missed setup by
+       0.264 ns in its layout ECO (late 3), and the lowest-bit form on lane 7
+       by 0.155 ns (late 6). On lane 9, with the second repair routing only
+       the nets that it changed, it meets setup at sign-off with +0.204 ns
+       (late 9), every check passing but the record of release 1.0's figures.
+     - model self-check; fault ``eco_fault_weight_truncated``; run late 9
+       (sign-off of the lane ECO)
    * - R24
      - Restart: a weight written with a restart, or before the channel's
        first complete epoch. The first good epoch fills all three slots, so
@@ -388,7 +390,8 @@ command's fault check shows the bench failing on each.
        the document alone, which states neither the one-sided dead band nor
        its effect on the fit.
      - serious
-     - As R23.
+     - As R23. The document's section Rounding now gives the stop band and
+       mean error of each weight and the shift of tau that they cause.
      - as R23
    * - R28
      - Review, spare cells: a select of 2 bits from 6 channels needs one
@@ -396,26 +399,32 @@ command's fault check shows the bench failing on each.
        load muxes need 20 two-way muxes against 14 spares, six short and not
        four as the document counts.
      - minor
-     - Open in the document. The layout is not affected: the ECO maps the
-       copied logic and takes a spare only where one of the mapped kind is
-       left (late 2: 23 spares used).
-     - run late 2
+     - Fixed in the document (section Design), which counts one four-way and
+       two two-way muxes for each bit, 20 two-way muxes against 14 spares.
+       The layout is not affected: the ECO maps the copied logic and takes a
+       spare only where one of the mapped kind is left.
+     - run late 9 (18 spares used)
    * - R29
      - Review: the document loads the shape unit's copy of the weight "when
        the prompt word arrives" without its source or reset, and describes
        R21 as the weight taken at the prompt word, which is also when the
        fixed design takes its copy.
      - minor
-     - Open in the document. The copy is loaded from ``work_weight``; R21's
-       fault took it from the channel's own weight flops.
+     - Fixed in the document (section Design), whose register table gives
+       each weight register's clock, source and reset. The shape unit's copy
+       is loaded from ``work_weight`` in the cycle that the prompt word
+       arrives and has no reset, and R21's fault is described as the copy
+       taken from the channel's own weight flops.
      - ``weightchange``, fault ``eco_fault_weight_at_prompt``
    * - R30
      - Review: a weight written around the start of the channel's last block
        reaches "either of the two" updates, with no window in cycles.
      - minor
-     - Open in the document. A ``CHAN_CTRL`` taken two or more cycles before
-       the sequencer starts the channel's block reaches it (probe
-       simulation, not kept).
+     - Fixed in the document (section When a new weight takes effect): a
+       ``CHAN_CTRL`` taken two or more cycles before the sequencer starts the
+       channel's block reaches it, and the start of the k-th enabled channel's
+       last block lies between 3 + 543k and 3 + 608k cycles after
+       ``blk_valid`` (one-off simulation, not kept).
      - ``weightchange``
    * - R31
      - Review: a repair margin of 0.3 ns on a flow said to read about 0.2 ns
@@ -445,16 +454,23 @@ command's fault check shows the bench failing on each.
        fault covers a wrong decode of code 1 or a logical shift in place of
        the arithmetic one.
      - minor
-     - Open. Both faults were written and failed the bench on the
-       lowest-bit patch of late 6, which is not the shipped patch.
-     - not covered on the shipped patch
+     - Both are planted in the shipped patch: code 1 decoded as the shift of
+       1/8 (38 misses in ``weights``) and the step of 1/32 shifted logically
+       (29 misses). The step truncated at every weight (R23) is a third new
+       fault (91 misses).
+     - faults ``eco_fault_weight_one``, ``eco_fault_logical_shift`` and
+       ``eco_fault_weight_truncated`` (``signoff run --only faults``, 6 of 6)
    * - R35
      - Review: the spare flops come from the group that the document
        rejected for spare gates, the clock of the 14 flops outside the shape
        unit and the test cost of keeping all 16 off the scan chain are not
        stated, and ``make eco-lane-cones-case`` is in no target table.
      - minor
-     - Open in the document. The flops hang on the ``core_clk`` leaves that
-       placement gave the spares and stay off the chain, so no scan pattern
-       reaches the paths of codes 1 to 3. No ATPG is run.
-     - run late 2, ``make eco-lane-cones-case``
+     - Fixed in the document (sections Design and Layout ECO). The flops are
+       taken from the group because a new flop would need a new leaf of the
+       clock tree. The 14 flops of ``corr_lane`` hang on the ``core_clk``
+       leaves that placement gave the spares, and the shape unit's two move to
+       a leaf of its gated clock. All 16 stay off the chain, so no scan pattern
+       reaches the paths of codes 1 to 3 (about 200 cells). No ATPG is run.
+       ``make eco-lane-cones-case`` is in the layout ECO's target table.
+     - run late 9, ``make eco-lane-cones-case``

@@ -35,9 +35,80 @@ behaviour of the frozen design. Bits 7:4 stay reserved and are ignored.
      - 1/32
      - 5
 
-The smoothed shape is updated by ``smooth + ((shape - smooth) >>> k)`` in 16
-bits. The difference takes 17 bits, and the result lies between the old
+The smoothed shape is updated by ``smooth + (((shape - smooth) >>> k) | s)``
+in 16 bits. For a field of 0, s is 0 and the step is truncated exactly as in
+the frozen design. For the other fields, s is 1 when any of the k bits that
+the shift drops is 1, which sets the step's lowest bit (von Neumann
+rounding). The difference takes 17 bits, and the result lies between the old
 smoothed value and the new shape, so it needs no saturation at any weight.
+
+Rounding
+~~~~~~~~
+
+A truncated step never reaches a shape that lies less than 2\ :sup:`k` above
+the smoothed value, while from above it reaches the shape exactly. Under noise
+wider than 2\ :sup:`k` the smoothed shape therefore sits on average
+(2\ :sup:`k` - 1)/2 LSB below the mean shape, on every tap but the prompt,
+whose shape is always 1.0. With the sticky lowest bit, a difference smaller
+than 2\ :sup:`k` still moves the smoothed value by one LSB towards the shape,
+from either side, so a steady shape is reached exactly, and under noise the
+errors of odd and even steps cancel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weight
+     - Step
+     - Stop band, smoothed less a steady shape (LSB)
+     - Mean error under noise (LSB)
+     - Shift of tau (1/4096 chip)
+   * - 1/8
+     - truncated
+     - -7 to 0
+     - -3.5
+     - +0.33
+   * - 1/4, 1/16, 1/32
+     - sticky lowest bit
+     - 0
+     - 0
+     - 0
+   * - 1/32, truncated
+     - truncated
+     - -31 to 0
+     - -15.5
+     - +1.75
+   * - 1/32, rounded to nearest
+     - bit k-1 as carry-in
+     - -15 to +16
+     - +0.5
+     - -0.14
+
+The mean errors are those of the model's self-check, which smooths a steady
+shape under noise of +/-64 LSB for 20,000 epochs and reads -3.51 LSB at 1/8
+and 0.00, -0.02 and 0.00 LSB at 1/4, 1/16 and 1/32. The same check on a model
+that truncates at every weight reads -1.51, -7.50 and -15.51 LSB and fails.
+The shift of tau is that of the model's double-precision fit when the mean
+error is added to every tap but the prompt of a shape with the line of sight
+0.05 chip late and a reflection of 0.3 at 0.4 chip. On a line-of-sight shape
+alone every shift is below 0.3/4096 chip. Smoothing the two-path shape under
+Gaussian noise of 30 LSB for 4,000 epochs and fitting every epoch moved the
+mean tau at 1/32 by +1.97/4096 chip with truncation, +0.08 with rounding to
+nearest and +0.14 with the sticky bit, the last two within the run's
+scatter. These fit figures come from one-off runs of the patched model,
+which are not part of the repository.
+
+Truncated at 1/32, the step would move tau by about 1.75/4096 chip (13 cm of
+C/A code) when a channel's weight changes from 1/8 to 1/32, and the offset
+would be 4.4 times that of the frozen weight. Rounding to nearest, with bit
+k-1 of the difference as the adder's carry-in, leaves +0.5 LSB, but it puts a
+carry into the lane's adder, which the layout ECO then cannot reuse, and its
+layout (run late 3) missed setup at sign-off by 0.264 ns. The sticky bit is
+an OR of early bits of the difference into the adder's lowest step bit, and
+removes the offset altogether. Its layout on the lane's own clock tree
+(run late 9) meets setup at sign-off with +0.204 ns on the update path
+(section Results). The weight of 1/8 keeps its truncation, because a field of 0 must
+give the frozen results exactly, so moving a channel between 1/8 and another
+weight shifts tau by about 0.33/4096 chip on that shape.
 
 When a new weight takes effect
 ------------------------------
@@ -59,9 +130,6 @@ the end of the update, so every word of a shape is updated with one weight.
        shape unit updates that channel's shape
      - the next epoch's update, the update in progress keeping the old weight
        in every word
-   * - around the moment the lane starts the channel's last block, which
-       follows the slots of the enabled channels ahead of it in the lane
-     - either of the two above
    * - together with a restart, or before the channel's first complete epoch
      - the first good epoch after the restart fills all three history slots
        with the new shape and uses no weight, so the weight acts first on the
@@ -69,6 +137,24 @@ the end of the update, so every word of a shape is updated with one weight.
    * - during a weak or partial epoch
      - nothing is updated at that epoch's end, and the next good epoch uses the
        weight taken for its own last block
+
+The boundary between the first two rows is exact to a cycle. A ``CHAN_CTRL``
+that the lane takes on ``cfg_`` (``cfg_valid`` and ``cfg_ready`` high) two
+or more cycles before the cycle in which its sequencer starts the channel's
+block reaches that block, and one taken later does not. A lane that is idle
+when a block arrives on ``blk_`` starts its first enabled channel 3 cycles
+later, and each further enabled channel after the slot of the one ahead,
+which is 576 cycles. At an epoch's last block a slot can take up to 608
+cycles, because the dump waits for the shape unit, and a channel's first
+block after a restart takes 543. The k-th enabled channel of a lane (k from 0
+to 5) therefore starts the epoch's last block between 3 + 543k and 3 + 608k
+cycles after ``blk_valid``, and a weight written in that window, or held in
+front of ``cfg_`` while ``cfg_ready`` is low (at most 80 cycles), may reach
+either update. These slot lengths were counted in a one-off simulation of
+the ``workload`` and ``weightchange`` runs with the sequencer's starts
+printed, which is not part of the repository. It ran on the patch with
+rounding to nearest, whose sequencer and shape unit timing are those of the
+patch as committed.
 
 A weight write that leaves enable and band as they were restarts nothing and
 leaves the history as it is. Reset sets every weight to 0 (1/8). The rules
@@ -88,30 +174,44 @@ change and the lane pins stay as they are.
    * - Register
      - Flops
      - Module
+     - Clock
      - Loaded
+     - Reset
    * - ``weight``
      - 12
      - ``corr_lane``
+     - ``core_clk``
      - from ``cfg_data`` bits 3:2 by a ``CHAN_CTRL`` to the channel, with the
-       enable and band; cleared by reset
+       enable and band
+     - cleared (1/8)
    * - ``work_weight``
      - 2
      - ``corr_lane``
-     - with ``work_band`` when the sequencer starts a channel's block;
-       cleared by reset
+     - ``core_clk``
+     - from the channel's ``weight``, with ``work_band``, when the sequencer
+       starts the channel's block
+     - cleared
    * - ``weight``
      - 2
      - ``lane_shape``
-     - with the channel's other flags when the prompt word arrives
+     - the shape unit's gated clock
+     - from ``work_weight``, with the channel's other flags, in the cycle that
+       the prompt word arrives
+     - none, as for the unit's other flags
+
+The shape unit's copy cannot take the next channel's weight, because the
+sequencer waits for the unit's decision on the prompt word before it saves
+the channel and starts the next one.
 
 The remaining logic is the six-way write decode (the enable flops' own
-decode), the per-channel select of the weight at the block start, and a
-four-way mux of the shifted difference ahead of the 16-bit adder. The flow's
-synthesis of the patched lane (``make eco-synth``) has 2,372 flops against
-2,356 for the frozen lane. Its cell count, 19,548 against 19,641, does not
-measure the added gates, because ABC restructures the whole lane on every
-run. Counted from the RTL, the change needs the cells below. The spare group
-is the one that the lane's placement script places beside the shape unit.
+decode), the per-channel select of the weight at the block start, a four-way
+mux of the shifted difference ahead of the 16-bit adder, and the sticky
+bit, an OR of the dropped bits selected by the weight. The flow's synthesis of the patched lane (``make
+eco-synth``) has 2,372 flops against 2,356 for the frozen lane. Its cell
+count does not measure the added gates, because ABC restructures the whole
+lane on every run. Counted from the RTL, the change needs the cells below.
+The spare group is the one that the lane's placement script places beside
+the shape unit.
 
 .. list-table::
    :header-rows: 1
@@ -119,26 +219,42 @@ is the one that the lane's placement script places beside the shape unit.
    * - Function
      - Cells needed
      - Spare group
-   * - flops with reset
-     - 16
+   * - flops
+     - 16, of which 14 with reset
      - 16 ``sg13g2_sdfrbpq_1``
    * - load muxes
      - 16 two-way
      - 14 ``sg13g2_mux2_1``
    * - select of 2 bits from 6 channels
-     - 2 four-way and 2 two-way
+     - for each bit 1 four-way and 2 two-way
      - 18 ``sg13g2_mux4_1``
    * - shift mux of the 16-bit step
      - 16 four-way
+     -
+   * - sticky bit
+     - 3 OR gates of 2 to 5 inputs and 1 four-way
      -
    * - write decode and load enables
      - about 10 gates
      - 8 NAND2, 6 NOR2, 6 AND3, 4 AOI21, 4 inverters
 
-The two-way muxes are four short. The spare flops stay off the scan chain, so
-their scan input and scan enable can serve as the load mux (the flop's own
-output fed back to D), which frees 16 two-way muxes. That choice belongs to
-the layout ECO, which is not part of this change.
+Counted so, the change needs 20 two-way muxes against 14 spares and 19
+four-way muxes against 18. The count does not decide the layout, because the
+layout ECO maps the copied logic again with ABC and takes a spare only where
+a mapped cell is of a spare's kind and one is left. Every other cell is added
+new (section Layout ECO).
+
+The 14 flops in ``corr_lane`` are spare flops on leaves of the lane's
+``core_clk`` tree, where the lane's placement hung them, so the ECO adds no
+clock buffer. The two flops of the shape unit move to a leaf of the unit's
+gated clock, as the RTL clocks them. All 16 stay off the scan chain, as every
+spare flop does (Anticosti-MCB specification, section Scan), so that the
+chain and its length stay as signed off. Scan can then neither set nor read
+them, and since reset leaves every weight at 0, no scan pattern reaches the
+paths of codes 1 to 3 (the shift mux inputs of 1/4, 1/16 and 1/32, the
+sticky bit and the weight flops' write decode). That is about 200 cells of
+the lane's 24,500. The project runs no ATPG, so this is a count of cells and
+not a coverage figure.
 
 Patch and targets
 -----------------
@@ -175,12 +291,20 @@ targets below work on the copy in ``build/eco/src``.
 The ECO's sign-off configuration (``corr_lane-eco``) includes the lane's
 locked limits and names the patched copy through its design file. It holds
 the parts that the RTL, the bench, coverage and mutants need, the synthesized
-netlist of ``make eco-synth``, and three faults of the change, each a patch in
-``tests/cases`` that the bench must catch: the codes of 1/16 and 1/32
-swapped, the shape unit reading the sequencer's weight through the update
-(R19), and the weight taken at the prompt word (R21). The layout ECO adds its
-database and GDS, the lane's modes and port budgets, and the ``[frozen]``
-table below.
+netlist of ``make eco-synth``, and six faults of the change, each a patch in
+``tests/cases`` that the bench must catch:
+
+* the codes of 1/16 and 1/32 swapped;
+* code 1 decoded as the shift of 1/8;
+* the step of 1/32 shifted logically in place of arithmetically;
+* the step truncated at every weight (R23);
+* the shape unit reading the sequencer's ``work_weight`` through the update
+  (R19);
+* the shape unit copying the channel's ``weight`` flops in place of
+  ``work_weight`` (R21).
+
+The layout ECO adds its database and GDS, the lane's modes and port budgets,
+and the ``[frozen]`` table below.
 
 Layout ECO
 ----------
@@ -193,17 +317,28 @@ much of it must be copied.
 
 With every new register at 0, the patched lane computes the frozen lane's
 function. The script simulates both netlists on the same random register and
-port values and finds, for each net of the patched cones, a net of the frozen
-lane of the same function or its inverse. Copying stops at such nets where
-the weight has no effect on them. Where it has, the frozen net is a place at
-which the new logic can take over the frozen net's loads. Of those places,
-the ones furthest from the weight are dropped as long as the frozen lane's
-logic, simulated again with the remaining places driven by the new logic,
-still gives every register input, macro pin and output its patched function.
-The patterns include signed buses of random length, since the update's carries
-run the whole width of its adders. Independent random bits alone once let a
-place through that the equivalence check then failed on the top two bits of
-every smoothed word.
+port values, which proposes for each net of the patched cones a net of the
+frozen lane of the same function or its inverse. A proposal is used only
+once a SAT proof (``z3``) confirms it for every value of the registers, ports
+and macro outputs. Copying stops at a net that the proof shows equal to a
+frozen net whatever the new registers hold. A net that the weight does change
+gives a place, a frozen net whose loads the new logic can take over, where
+the proof shows the two nets equal with every new register at 0. The
+registers' own inputs are offered as places first, because several patched
+nets can share one frozen net at rest. The sign of the difference, for
+instance, fills the top three bits of the step at 1/8 but only the top two at
+1/4, so no single net of the patched step can take its place. Of the places,
+the ones furthest from the weight are dropped as long as random patterns and
+then the proof show that the frozen lane's logic, with the remaining places
+driven by the new logic, still gives every register input, macro pin and
+output its patched function.
+
+Random patterns alone passed a frozen net as the top bit of a smoothed word,
+which differs only when a carry runs the adder's whole width, and the
+equivalence check of runs late 3 to late 5 then failed on the top two bits of
+every smoothed word. On the same inputs the proof refuses that net and four
+sets of places that 4,096 patterns had passed, and the script then copies 253
+cells in place of 227. The script stops if ``z3`` gives no answer.
 
 The copied logic is mapped again by ABC with a delay target, and the edit
 list is generated from it for each run. The script then:
@@ -214,21 +349,42 @@ list is generated from it for each run. The script then:
 * takes a spare of the same kind for every mux of the mapped logic, and
   places every other new cell at the centre of the pins that it joins. Spare
   gates are not used, because the group lies beside the shape unit while the
-  weights' write decode starts at the configuration registers;
+  weights' write decode starts at the configuration registers. The flops are
+  taken from the group all the same, because a new flop would need a new leaf
+  of the clock tree;
 * removes the frozen cells whose loads all moved to the new logic, with their
   antenna diodes;
 * legalizes the new cells with every other cell locked, repairs setup along
   the update path, unlocks only the frozen cells that the repair resized, and
   legalizes again;
 * routes every signal net again, as the lane's own ECO stage does, and adds
-  antenna diodes;
-* in a second session (``flow/corr_lane/late_change_repair.tcl``), repairs
-  design rules and setup once more on the extracted wires of that route,
-  routes again if the repair changed anything, and adds fill.
+  antenna diodes. The strip between the die's left edge and the core is
+  blocked on every layer for the detailed router, so that the lane's
+  abstract keeps its obstruction from x = 4.8 um;
+* extracts that route in a session of its own, with the chip's sign-off ECO
+  script (``flow/anticosti/signoff_eco_parasitics.tcl``), which writes one
+  SPEF for each corner with sign-off's capacitance scale (1.12 at the slow
+  corner, 0.88 at the fast one);
+* in a third session (``flow/corr_lane/late_change_repair.tcl``), reads those
+  SPEF files on the routed database, repairs setup by sizing and then, if
+  sizing stops short of 0 ns, by buffers, destroys the wires of the nets
+  whose pins changed, routes only those nets, and adds fill.
 
-Setup is repaired with a margin of 0.3 ns on the flow's timing, which reads
-the update path about 0.2 ns better than sign-off. The margin stays below the
-lane's own slack, so that the repair leaves the rest of the lane alone.
+The repair session never extracts the database that it routes, because
+extraction orders the database's wires again and the detailed router then
+reads some of them as non-orthogonal (``DRT-1010``). Every other wire of the
+first route is kept, so the repair's own timing holds after its route. Each
+sizing round reads the SPEF again, because a resized cell keeps its nets, and
+pin swaps are off, because they would leave the SPEF naming the wrong pins.
+A net that the repair adds is timed on its placement estimate. Setup is
+repaired with a margin of 0.3 ns in the first session and of 0.2 ns in the
+repair session. The first margin stays below the lane's own slack, so that
+the repair leaves the rest of the lane alone.
+
+The ECO's own extraction in the repair session, made after the database is
+written, scales capacitance by 1.12 with ``adjust_rc`` and sets the factors
+back to 1 after each use, because a second call with the same factors leaves
+the next extraction unscaled.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +399,9 @@ lane's own slack, so that the repair leaves the rest of the lane alone.
        in the flow variant ``late``
    * - ``make eco-lane-signoff LANE_START=DIR``
      - ``signoff run signoff/corr_lane_eco.toml`` on that layout
+   * - ``make eco-lane-cones-case LANE_START=DIR``
+     - the edit list on a start netlist with one gate swapped, where it must
+       stop because registers differ between the lanes
 
 ``LANE_START`` must be given on every call, or the lane is first built from
 scratch in the checkout's own build folder. The ``[frozen]`` table of the
@@ -306,8 +465,11 @@ Results
 -------
 
 Every run below was made on the build machine, on the RTL, model and
-testbench of the patch as committed with this section. Some runs predate the
-last rewording of the patch's documents.
+testbench of the patch as committed with this section (the sticky lowest
+bit), with four threads for the flow and ``-j 3`` for sign-off. The layout
+runs start from lane 9, the lane with its own clock tree. Runs late 1 to
+late 8, on lane 7, are recorded in the lane's late change ECO record, and
+late 9 in the record of the late change on the lane's own clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -315,64 +477,50 @@ last rewording of the patch's documents.
    * - Run
      - Result
    * - ``make eco-model-check``
-     - PASS, 175 checks
+     - PASS, 183 checks
    * - ``make eco-bench``
-     - 11 of 11 runs pass (the nine frozen runs, ``weights``,
-       ``weightchange``), 57 s of runs. ``weights`` checked 40 ``PROMPT``,
-       30 ``FIT`` and 150 ``HIST_DATA`` packets, ``weightchange`` 25, 18 and
-       70, all exactly against the patched model
+     - 14 of 14 bench items pass, the nine frozen runs, ``weights`` and
+       ``weightchange`` among them, all exactly against the patched model
    * - ``make eco-bench-frozen``
-     - 9 of 9 frozen runs pass on the patched RTL with every weight field at
-       0, 50 s of runs
-   * - ``make eco-function``, coverage
-     - lines 99.846% (647 of 648), branches 99.733% (374 of 375); the one
-       point missed is the shape unit's abort, as in the frozen lane
-   * - ``make eco-function``, mutants
-     - 29 of 30 and 18 of 20 in control logic caught, the same three
-       survivors as the frozen lane; none of the 50 mutants fell in the new
-       weight logic
+     - 12 of 12 bench items pass on the patched RTL with every weight field
+       at 0
    * - ``signoff run signoff/corr_lane_eco.toml --only faults``
-     - 3 of 3 faults caught, two by ``weights`` and one by ``weightchange``
-   * - ``make eco-rtl-case``
-     - the patch stops on the moved source (``Hunk #5 succeeded at 341
-       (offset 1 line)``)
+     - 6 of 6 faults caught, the weight copied from the channel's flops by
+       ``weightchange`` and the other five by ``weights``
    * - ``make eco-synth``
-     - 2,372 flops (2,356 frozen), 19,548 cells
-   * - ``signoff run signoff/corr_lane_eco.toml --only size``, on that
-       synthesis
-     - pass, 17,698 logic cells of the 36,000 allowed (``synth_cells``
-       19,546)
-   * - ``signoff run signoff/corr_lane_eco.toml --only gatesim``, on that
-       synthesis
-     - all 11 runs pass on the synthesized lane from three random starts and
-       from all ones (44 runs); the check itself fails, since the final
-       netlist needs the layout ECO's database
-   * - ``make eco-lane-layout``, run late 1
-     - 177 cells added (23 spares used), 41 removed, 18 resized, 9 moved of
-       the 729 allowed; routed with no violation and no antenna
-   * - ``make eco-lane-signoff``, run late 1
-     - SIGNOFF PASS, setup +0.044 ns (update path, slow corner), hold
-       +0.039 ns (fast corner), equivalence with the patched synthesis and
-       gate-level simulation of the final netlist included
+     - 2,372 flops (2,356 frozen); the size check counts 17,826 logic cells
+       of the 36,000 planned (``synth_cells`` 19,676)
+   * - ``make eco-lane-layout``, run late 9
+     - 196 cells added, 18 spares used, 45 cells removed, 20 cells of the
+       lane resized by the two repairs and 6 moved of the 715 allowed; the
+       second repair routed 41 nets and kept every other wire, with no
+       violation and no antenna
+   * - ``signoff run signoff/corr_lane_eco.toml -j 3``, run late 9
+     - every check passes but ``record``, which holds release 1.0's figures
+       of lane 7 and fails for lane 9 alike. Setup +0.204 ns on
+       ``u_shape.slot[1]`` to ``u_shape.word_smooth[62]`` at the slow
+       corner, hold +0.043 ns at the fast corner, equivalence with the
+       patched synthesis and with the RTL on every register, gate-level
+       simulation of both netlists, frozen, DRC, LVS, IR drop (0.087%),
+       clocks, electrical, the goal and the six faults
+   * - the same sign-off, mutants
+     - 96.7% of all and 90% of control mutants caught; none of the 50 fell
+       in the new weight logic
+   * - ``make eco-lane-views``, run late 9
+     - the LEF equals lane 9's byte for byte, so ``make eco-chip-layout``
+       passes its comparison
+   * - ``make eco-rtl-case``
+     - the patch stops on the moved source (``Hunk #5 succeeded at 342
+       (offset 1 line)``)
    * - ``make eco-lane-cones-case``
      - the edit list stops on a start netlist with one gate swapped (140
        registers differ)
 
 Because no mutant fell in the new logic, the faults above stand in for it.
-An estimate of the update path's timing comes from a one-off OpenSTA run,
-which is not part of the repository, on the synthesized netlists of both
-lanes at the slow corner with the lane's SDC, an ideal clock and no wires.
-The worst path into the smoothed word register runs from the tap slot count
-through the subtractor, the new shift mux and the adder. Its slack fell from
-1.724 ns to 1.202 ns. The layout ECO adds the wires to and from the spare
-group.
 
 The cases that were worked through the change, and the faults that they
-showed in its first form, are listed in Anticosti-MCB design review, section
-Late change.
+showed, are listed in Anticosti-MCB design review, section Late change.
 
-Runs late 1 and chip late 1 have run records of their own. Not run here: the
-lock check, which has no locked copy to compare with in this checkout, and
-the effect of the coarser dead band at 1/32 on the fit. The specification's
-late change section gives the 3% of moved cells as about 180 at 6,000, a
-figure older than the lane's synthesis (19,641 cells).
+Not run here: the lock check, which has no locked copy to compare with in
+this checkout, the chip's ECO on the views of run late 9, and any ATPG of the
+lane.
