@@ -253,7 +253,7 @@ chain and its length stay as signed off. Scan can then neither set nor read
 them, and since reset leaves every weight at 0, no scan pattern reaches the
 paths of codes 1 to 3 (the shift mux inputs of 1/4, 1/16 and 1/32, the
 sticky bit and the weight flops' write decode). That is about 200 cells of
-the lane's 24,500. The project runs no ATPG, so this is a count of cells and
+the lane's 24,000. The project runs no ATPG, so this is a count of cells and
 not a coverage figure.
 
 Patch and targets

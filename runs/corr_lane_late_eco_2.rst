@@ -143,11 +143,33 @@ skew 0.037 ns, equivalence with the patched synthesis and with the RTL on
 every register, 29 of 30 mutants caught, and the six faults of the change
 each caught by the bench.
 
+Run late 10: the targets as committed
+-------------------------------------
+
+Run late 10 repeats late 9 with ``make eco-synth eco-lane-layout
+eco-lane-views`` on this record's commit, from the same copy of lane 9, after
+late 9's results, logs and views had been moved out of the build folder. The
+synthesis, edit list, both sessions of the ECO, the parasitics session and the
+views ran again, the first session now with the procedure file as committed.
+The final database (``6_final.odb``), its netlist, the routed database of the
+first session, the lists of removed and moved cells and the slow and fast
+Liberty views are byte for byte those of late 9, and the LEF again equals
+lane 9's. Only the GDS files differ, in the date of their header. Its
+sign-off, ``signoff run signoff/corr_lane_eco.toml -j 3 --out
+build/signoff/corr_lane_eco_10``, gave late 9's verdict and figures: 30
+checks passed, ``record`` failed on the same three figures, setup +0.20364 ns
+and hold +0.043314 ns.
+
+From an empty build, ``make lane-final lane-views`` builds the lane, as it
+built lane 9 at 689d1db, and ``make eco-synth eco-lane-layout
+eco-lane-views`` then runs the steps of late 10. ``make signoff`` runs both
+before it signs off ``corr_lane_eco`` with ``--record``.
+
 What failed or was not run
 --------------------------
 
-* ``record`` fails as above, as it does for lane 9 itself. The release run
-  must record the new rows.
+* ``record`` fails as above in late 9 and late 10, as it does for lane 9
+  itself. The release run must record the new rows.
 * The chip's ECO stage (``make eco-chip-layout``) was not run on late 9's
   views, and the chip's sign-off ECO configuration was not run.
 * The lane's electromigration script was not run on late 9's database.
