@@ -39,9 +39,8 @@ proc late_legalize {free} {
 # history mux, and its cells land wherever the legalizer finds room, so the repair may size
 # and buffer along the whole path, the lane's cells included. The margin stays below the
 # lane's own slack (+0.326 ns), since at 0.5 ns the repair strung 14 rebuffers on an
-# accumulator path and left it at -0.18 ns. Sign-off read the update path 0.255 ns worse
-# than the flow's extraction in the first run of the ECO, so the repair is run once more on
-# the extracted wires.
+# accumulator path and left it at -0.18 ns. The repair is run once more on the extracted
+# wires of the ECO's route.
 proc late_repair {setup_margin} {
   set masters [dict create]
   foreach inst [$::block getInsts] {
@@ -73,9 +72,8 @@ proc late_repair {setup_margin} {
   return $changed
 }
 
-# Every signal wire is routed again, as in the lane's ECO stage: the router reads its own
-# wires to ports and SRAM pins back as non-orthogonal (DRT-1010), and the database carries
-# no guides for an incremental global route.
+# The first session routes every signal wire again, since the start database carries no
+# guides for an incremental global route.
 proc late_route {} {
   set destroyed 0
   foreach net [$::block getNets] {
@@ -89,19 +87,54 @@ proc late_route {} {
     }
   }
   puts "late change: $destroyed signal nets to route again"
+
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_late.rpt
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_late_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_late.log -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/late_antennas.log
+  late_detail 5_4_late
 }
 
+# detailed route and antennas
+proc late_detail {stem} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_$stem.log -droute_end_iter 64 -verbose 1]
+  late_detailed_route $route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    late_detailed_route $route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+}
+
+# The strip between the die's left edge and the core stays empty on every layer, as in the
+# frozen lane, whose abstract's obstruction starts at the core. Run late 5 put a via there,
+# and the lane's LEF then differed from the one that the chip was built with. The strip is
+# blocked for the detailed router only, since the global router takes the blocked strip out
+# of the edge gcells and then fails on congestion there.
+proc late_detailed_route {route_args} {
+  set die [$::block getDieArea]
+  set core [$::block getCoreArea]
+  set keepouts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0 || [$layer getType] eq "CUT"} {
+      lappend keepouts [odb::dbObstruction_create $::block $layer [$die xMin] [$die yMin] [$core xMin] [$die yMax]]
+    }
+  }
+  detailed_route {*}$route_args
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}
+
+# Sign-off times the slow corner at 1.12 times the extracted capacitance, since the kit's
+# extraction rules are nominal only, so the ECO scales its own extraction alike. On run late 4
+# the update path read +0.163 ns unscaled and -0.058 ns at sign-off, and -0.06 ns scaled.
 proc late_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef $spef
   read_spef $spef
+
+  # A second adjust_rc with the same factors leaves a session's second extraction unscaled,
+  # so the factors are set back to 1 after each use. Without that, late 6's update path read
+  # +0.060 ns at the end of its second session, where sign-off read -0.155 ns.
+  adjust_rc -cc_factor 1 -gndc_factor 1
 }
