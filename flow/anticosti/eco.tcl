@@ -88,9 +88,12 @@ foreach inst [expr {$mode eq "shift" ? {} : [$block getInsts]}] {
 }
 
 # pad input buffers
-# A pad input with more loads than the fanout limit gets a buffer just inside the core, and the
-# buffer's net is then free for design repair. In top 16 the test_mode pad drove the 24 clock
-# gates' test enables and their diodes over the whole spine, at a slew of 3.78 ns.
+# A pad input with more loads than the fanout limit, or with a load more than 1.5 mm away, gets
+# a buffer just inside the core, and the buffer's net is then free for design repair. In top 16
+# the test_mode pad drove the 24 clock gates' test enables and their diodes over the whole
+# spine, at a slew of 3.78 ns. In top 22 the scan_in[3] pad drove a lane pin 2.34 mm away at
+# 1.382 ns against its limit of 1.2 ns at sign-off, and scan_in[2] one 2.12 mm away.
+set pad_reach [expr {1500 * $dbu}]
 if {$mode eq "final"} {
   set core [$block getCoreArea]
   set pad_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -104,10 +107,15 @@ if {$mode eq "final"} {
       if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} continue
       set iterm
     }]
-    if {[llength $loads] <= 8} {
+    lassign [$driver getAvgXY] ok x y
+    set reach 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {[llength $loads] <= 8 && $reach <= $pad_reach} {
       continue
     }
-    lassign [$driver getAvgXY] ok x y
     set x [expr {min(max($x, [$core xMin] + 10 * $dbu), [$core xMax] - 10 * $dbu)}]
     set y [expr {min(max($y, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
     set name pad_buffer_[string map {/ _} [[$driver getInst] getName]]
@@ -123,7 +131,8 @@ if {$mode eq "final"} {
     [$buffer findITerm X] connect $buffered
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "eco: $name drives the [llength $loads] loads of [$net getName]"
+    puts [format "eco: %s drives the %d loads of %s, the farthest %.0f um away" $name [llength $loads] \
+      [$net getName] [expr {$reach / double($dbu)}]]
     incr pad_buffers
   }
   puts "eco: $pad_buffers pad input buffers"
