@@ -134,6 +134,39 @@ proc ::top_branch {block inst} {
   }
 }
 
+# lanes behind the latest group
+# The estimator's main clock gate has 645 registers over a wide area, and its tree arrived
+# 0.24 ns after the lane registers (top 22), which the chains below cannot take back: the
+# top's skew was 0.699 ns against 0.6 ns. The lanes' branch is delayed to the latest group's
+# median first, and every other group is then balanced to the lanes as before, at the cost of
+# that much more insertion delay.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+lassign [clock_groups $block $lane_latency] group_times group_branches
+set lane_times {}
+set latest_group 0.0
+dict for {root times} $group_times {
+  set times [lsort -real $times]
+  if {[[[$block findInst $root] getMaster] getName] eq "corr_lane"} {
+    lappend lane_times {*}$times
+  } else {
+    set latest_group [expr {max($latest_group, [lindex $times [expr {[llength $times] / 2}]])}]
+  }
+}
+set lane_times [lsort -real $lane_times]
+set lane_median [lindex $lane_times [expr {[llength $lane_times] / 2}]]
+set lane_count [expr {max(0, int(($latest_group - $lane_median) / $stage_delay + 0.5))}]
+set lanes_input [[$block findInst clock_lanes] findITerm A]
+lassign [$lanes_input getAvgXY] ok x y
+for {set k 0} {$k < $lane_count} {incr k} {
+  insert_buffer -buffer_cell $balance_cell -net [[$lanes_input getNet] getName] \
+    -load_pins [list [sta::find_pin [$lanes_input getName]]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_balance_lanes_ -net_name clock_balance_lanes
+}
+puts [format "clock balance: lane registers at %.3f ns, latest group at %.3f ns, %d buffers ahead of clock_lanes" \
+  $lane_median $latest_group $lane_count]
+
 for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
