@@ -465,6 +465,76 @@ fillers.
      - not recorded
      - 0 (deck)
      - 343,353
+   * - late 9
+     - ``corr_lane_eco``
+     - 1d35722 (lowest-bit patch)
+     - layout ECO on lane 9, changed nets routed alone, sign-off run
+     - +0.204
+     - 0.000
+     - +0.043
+     - not recorded
+     - 0 (deck)
+     - 345,041
+   * - late 10
+     - ``corr_lane_eco``
+     - 5a56cfe (lowest-bit patch)
+     - late 9 again from the committed scripts, sign-off run
+     - +0.204
+     - 0.000
+     - +0.043
+     - not recorded
+     - 0 (deck)
+     - 345,041
+   * - lane 10
+     - ``corr_lane``
+     - c1e31e0 (c5a1a81)
+     - release run 1, sign-off run
+     - +0.244
+     - 0.000
+     - +0.081
+     - not recorded
+     - 0 (deck)
+     - 343,353
+   * - top 22
+     - ``anticosti``
+     - c1e31e0 (c5a1a81)
+     - release run 1, sign-off run
+     - +0.219
+     - 0.000
+     - +0.081
+     - 0
+     - 0 (deck)
+     - 695,674
+   * - late 11
+     - ``corr_lane_eco``
+     - c1e31e0 (truncating patch)
+     - release run 1, sign-off run
+     - +0.058
+     - 0.000
+     - +0.070
+     - not recorded
+     - 0 (deck)
+     - 344,770
+   * - chip late 3
+     - ``anticosti_eco``
+     - c1e31e0
+     - release run 1, sign-off run
+     - +0.219
+     - 0.000
+     - +0.081
+     - 0
+     - 0 (deck)
+     - 695,674
+   * - top 22 tree
+     - ``anticosti``
+     - 0bdeea1
+     - tree stage again on top 22's placement
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not reached
+     - not recorded
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -491,7 +561,14 @@ rebuilt lane 8's figures exactly.
 None of these is a full run. Late 3 to late 8 tried the late change without
 the step's offset (design review, R23) on lane 7 and are recorded in
 corr_lane_late_eco.rst; none passed sign-off, and their patch and scripts
-are not in the main line.
+are not in the main line. Late 9 took the step's sticky lowest bit through a
+layout ECO on lane 9 whose second repair routes only the nets it changed,
+and late 10 repeated it from the committed scripts (corr_lane_late_eco_2.rst);
+both passed every sign-off check but the record of release 1.0's figures.
+Lane 10, top 22, late 11 and chip late 3 are release run 1, one ``make
+signoff`` in a clone of c1e31e0 with an empty build folder, whose late change
+still truncated; top 22 tree is its placement through the tree stage of
+0bdeea1 (anticosti_release_1_1.rst).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),

@@ -1,0 +1,105 @@
+Release 1.1 runs
+================
+
+Each release run is one ``make signoff`` in a fresh clone of the main line,
+with build/ a link to an empty folder, four threads for each lane stage,
+eight for the chip's and the step counts of flow/signoff.mk. The run builds
+both levels and the late change's ECO of each to GDS, runs ``signoff run
+--record`` on the four configurations, and then the own checks of both pairs.
+The clones have no lock folder beside them, so the lock check reads N/A
+there; ``signoff run --only lock`` in the project's own checkout compares it.
+
+Run 1 (c1e31e0)
+---------------
+
+Run 1 built lane 10, top 22, late 11 (the truncating late change on lane 10)
+and chip late 3 in 2 h 43 min. Lane 10 is lane 9 again, figure for figure.
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          What failed
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS (27 checks)
+``corr_lane_eco``   SIGNOFF PASS (30 checks)
+``anticosti``       SIGNOFF FAIL (25 passed)         slack and clocks: their pending rows match
+                                                     nothing; electrical: one pad pin (open under
+                                                     its row); routing: the tool row
+``anticosti_eco``   SIGNOFF FAIL (26 passed)         as ``anticosti``
+==================  ===============================  ==========================================
+
+The own checks passed at all four levels but the clock tree's skew at the
+slow corner in func mode (both pairs)::
+
+  clock_tree func slow insertion_ns 2.790 at u_est.recip_pending_exponent[3]$_DFFE_PP_/CLK
+  clock_tree func slow earliest_ns 2.013 at u_est.u_ring.rest[2][29]$_DFF_P_/CLK
+  clock_tree func slow skew_ns 0.699 over 13970 sinks
+  clock_tree func slow top_skew_ns 0.528 (budget 0.25)
+  clock_tree func slow FAIL skew 0.699 ns over 0.6 ns
+
+Setup, hold and the clock checks passed with room: setup +0.219 ns and hold
++0.081 ns (flat timing gave the same), port skew 1.166 ns in shift mode
+against 1.2 ns, clock slew 93 ps. The sign-off ECO stage took setup from
+-0.144 ns to +0.220 ns on sign-off's parasitics in its first pass, with six
+cells new or resized and 18 nets routed again; its shift pass and second
+func pass changed nothing.
+
+Pad slew
+~~~~~~~~
+
+Sign-off read one pin over its slew limit in both modes::
+
+  fail slew/func/slow_1p08V_125C: 1 pins over; worst u_pad_scan_in_3/p2c 1.382 ns (at most 1.2)
+
+The ``scan_in[3]`` pad at the south edge drives the ``scan_in`` pin of
+``u_lane3`` and its antenna diode 2.34 mm away, with no buffer. The chip ECO
+keeps pad nets from repeaters in func mode, because their wires cross the
+core margin, which has no rows, and only pads with more than eight loads got a
+buffer inside the core (``scan_en`` and ``test_mode``). The sign-off ECO
+stage leaves pad drivers alone. Top 20 had the same net, short of the limit.
+Of the chip's pad inputs, ``scan_in[2]`` (2.12 mm) and ``scan_in[3]`` reach
+more than 1.2 mm; the sample inputs reach at most 1.14 mm.
+
+Fix (973ec7b): a pad input whose farthest load lies more than 1.5 mm away
+also gets a buffer inside the core in the ECO's final pass, and design repair
+then drives the long wire from it.
+
+Clock skew
+~~~~~~~~~~
+
+The latest sinks are the registers behind the estimator's main clock gate
+(645 registers): seven buffer levels under the gate, 2.534 to 2.790 ns late.
+The earliest are the ring's registers behind their own gate, from 2.236 ns
+late (2.013 ns early). Traced on sign-off's netlists and SPEF at the slow
+corner:
+
+==============================  ============  ====================
+Group                           Sinks         Late arrival (ns)
+==============================  ============  ====================
+lane registers                  9,496         2.421 to 2.554
+free registers                  2,347         2.267 to 2.539
+gated registers                 2,124         2.236 to 2.790
+behind the main gate            645           2.534 to 2.790
+behind the ring's gate          451           2.236 to 2.403
+top SRAMs                       3             2.413 to 2.522
+==============================  ============  ====================
+
+The tree stage had seen it coming::
+
+  clock balance: u_est.u_gate.u_cell lies 0.237 ns behind the lane registers
+  clock balance round 1: target 2.722 ns, 25 buffers
+
+The balance chains only add delay, and their target was the lane registers'
+arrival, so a group behind it stayed behind. Fix (0bdeea1): before the groups
+are balanced, buffers go ahead of ``clock_lanes`` until the lane registers
+reach the latest group's median, and every other group is then balanced to
+the lanes. The tree stage run again on top 22's placement put two buffers
+there (target 2.722 to 2.987 ns), and the spread of late arrivals over the
+top's sinks and lane registers at that stage, on placement parasitics, fell
+from 0.509 to 0.346 ns. Insertion grows by the same 0.27 ns, within the
+3.5 ns limit.
+
+Pending rows
+~~~~~~~~~~~~
+
+Nothing failed under ``anticosti:slack``, ``anticosti:clocks`` and their
+late change twins, and under ``anticosti:electrical`` only the pad pin above.
+The six rows were dropped at eb31536, before run 2 was started.
