@@ -446,7 +446,7 @@ copy, and the sign-off command's fault check shows the bench failing on each.
      - Review: the patched specification was thought to give the 3% bound as
        about 180 of 6,000 cells.
      - none
-     - None needed: the specification gives 729 and 1,287; the older
+     - None needed: the specification gives 715 (lane) and 1,287 (chip); the older
        sentence was in the late change document.
      - goal ``cells_moved`` of both ECO configurations
    * - R34

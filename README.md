@@ -27,24 +27,22 @@ The chip on the late change's lane views (`anticosti_eco`) needs no edit and
 gives SIGNOFF OPEN with the same rows. The RTL is frozen at c5a1a81
 (specification, section RTL freeze).
 
-**Since release 1.0** the flow has changed, and no full run has been made
-with it yet. The chip's clock tree has no gate on its trunk, regional chains
-for the free registers and chains of their own for the test clock muxes; the
-lane builds its own clock tree (1.110 ns of latency against 1.439 ns); a
-sign-off ECO stage (`make top-close`) repairs the routed chip on sign-off's
-own parasitics and routes only the nets it changed; the electromigration
-script and the flat timing reader were corrected; and `make signoff` runs
-every own check on the late change's levels too. In a build of its own, top
-19's placement taken through the new chip tree and both ECO stages (top 20,
-on lane 7's views) passed every check of `signoff run` except the routing
-tool row, the record of release 1.0's figures, and the three pending rows
-(slack, clocks, electrical) that now match nothing and must go, with setup
-+0.062 ns and hold +0.084 ns, and it passed the own clock tree check (insertion 3.010 ns,
-skew 0.528 ns) and flat timing. Lane 8, the lane with its own tree, and the
-late change's ECO on it pass their sign-off runs, and the lane built from
-synthesis on the main line (lane 9) gave lane 8's figures exactly. Their figures are in
-runs/closure_outline.rst (section Release 1.1 trials); they are not release
-figures until a full run repeats them.
+**Since release 1.0** the flow has changed. The chip's clock tree has no gate
+on its trunk, regional chains for the free registers and chains of their own
+for the test clock muxes; the lane builds its own clock tree (1.110 ns of
+latency against 1.439 ns); a sign-off ECO stage (`make top-close`) repairs
+the routed chip on sign-off's own parasitics and routes only the nets it
+changed; the late change's step no longer truncates (design review, R23);
+and `make signoff` runs every own check on the late change's levels too.
+Release run 1, one `make signoff` in a clone of c1e31e0 with an empty build
+folder (lane 10, top 22, late 11, chip late 3), gave SIGNOFF PASS for both
+lane configurations, and the chip passed setup (+0.219 ns), hold
+(+0.081 ns) and every clock check; it missed on one pad pin's slew
+(1.382 ns against 1.2 ns) and on the own clock tree check's skew (0.699 ns
+against 0.6 ns). Both causes are fixed in the flow (973ec7b, 0bdeea1), and
+release run 2 at 0bdeea1 is the run that decides release 1.1
+(runs/anticosti_release_1_1.rst). Until it is recorded here, the figures
+below are release 1.0's.
 
 ## Targets and results
 
