@@ -133,14 +133,12 @@ Also open:
   The output side now takes sign-off's capacitance scale.
 - The kit's later cell Liberty (0.1.4), which neither the flow nor sign-off
   reads, times top 19 0.22 ns worse than the platform's copy.
-- The late change's offset (design review, R23 and R27 to R35). An
-  independent review of the late change found one serious fault: the
-  truncating step leaves the smoothed shape 15.5 LSB low at 1/32 and moves
-  the fit's tau by +1.75/4096 chip. A step whose lowest bit is set when a
-  bit is shifted out removes the offset in the model, but its layout ECO on
-  lane 7 missed setup by 0.155 ns on the update path (late 6), so the
-  shipped patch still truncates. Most of the review's minor faults are
-  still open in the late change document.
+- The late change's offset (design review, R23 and R27 to R35) is fixed:
+  the step sets its lowest bit when the shift drops a set bit, and its
+  layout ECO on lane 9 (late 9, repeated as late 10) passed every sign-off
+  check but the record of release 1.0's figures, with setup +0.204 ns and 6
+  of 715 cells moved (runs/corr_lane_late_eco_2.rst). The review's minor
+  faults are fixed in the late change document.
 - The lane's clock tree is 0.024 ns over its 1.2 ns budget at its latest
   sink under the lane's own sign-off conditions (lane 8), though its mean and
   its timing view are inside it.
