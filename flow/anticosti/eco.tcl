@@ -374,8 +374,18 @@ lappend route_args -verbose 1 -drc_report_iter_step 5 \
 log_cmd detailed_route {*}$route_args
 
 # antennas
+# Nets held since placement (the output registers' pad wires and the scan chains' held nets) are
+# freed for the diodes too and held again after, since the repair stops on a held net (top 23:
+# ODB-0373 on pad_epoch_strobe).
 foreach net $pad_nets {
   $net setDoNotTouch 0
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
 }
 if {[repair_antennas]} {
   log_cmd detailed_route {*}$route_args
@@ -383,6 +393,9 @@ if {[repair_antennas]} {
 for {set round 1} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
   repair_antennas
   log_cmd detailed_route {*}$route_args
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
