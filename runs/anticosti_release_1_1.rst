@@ -103,3 +103,37 @@ Pending rows
 Nothing failed under ``anticosti:slack``, ``anticosti:clocks`` and their
 late change twins, and under ``anticosti:electrical`` only the pad pin above.
 The six rows were dropped at eb31536, before run 2 was started.
+
+Run 2 (0bdeea1)
+---------------
+
+Run 2 built lane 11 and late 12 (the lowest-bit late change on lane 11) and
+took top 23 to the chip ECO's final pass. Lane 11 is lane 10 again, and
+late 12 is late 9 figure for figure (setup +0.204 ns, hold +0.043 ns, 6 of
+715 cells moved). Both lane configurations passed, and so did
+``signoff run --release`` on each in the same clone (28 and 31 checks, the
+record check among them against the figures that run 2 had recorded).
+
+Top 23's tree stage placed the lanes' two buffers as the trial on top 22 had,
+and its global route ended with no overflow and the flow's repair at
+-0.08 ns (top 22: -0.25 ns). The new pad rule buffered ``scan_in[2]`` and
+``scan_in[3]`` besides ``scan_en`` and ``test_mode``::
+
+  eco: pad_buffer_u_pad_scan_in_3 drives the 2 loads of pin_scan_in\[3\], the farthest 2342 um away
+  eco: 4 pad input buffers
+
+The ECO's final pass then stopped in its antenna repair::
+
+  [INFO GRT-0012] Found 32 antenna violations.
+  [ERROR ODB-0373] Attempt to connect iterm to dont_touch net pad_epoch_strobe
+
+The output registers' pad wires are held from placement on, so that no
+repair buffer lands in the core margin, and the pass freed only the input pad
+nets that it had held itself. In top 22 no held net broke the antenna rule.
+Fix (8671282): the antenna repair frees every held signal net and holds them
+again after it.
+
+Run 2 was then continued in the same clone at 8671282 with ``make signoff``,
+which rebuilt only what the fix and the late change's copy step touch: the
+chip's ECO stage and everything after it, the late change's synthesis and
+layout ECO, and every sign-off run and own check.
