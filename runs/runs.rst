@@ -535,6 +535,26 @@ fillers.
      - not reached
      - not reached
      - not recorded
+   * - lane 11
+     - ``corr_lane``
+     - 0bdeea1 (c5a1a81)
+     - release run 2, sign-off and release runs
+     - +0.244
+     - 0.000
+     - +0.081
+     - not recorded
+     - 0 (deck)
+     - 343,353
+   * - late 12
+     - ``corr_lane_eco``
+     - 0bdeea1 (lowest-bit patch)
+     - release run 2, sign-off and release runs
+     - +0.204
+     - 0.000
+     - +0.043
+     - not recorded
+     - 0 (deck)
+     - 345,041
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -568,7 +588,7 @@ both passed every sign-off check but the record of release 1.0's figures.
 Lane 10, top 22, late 11 and chip late 3 are release run 1, one ``make
 signoff`` in a clone of c1e31e0 with an empty build folder, whose late change
 still truncated; top 22 tree is its placement through the tree stage of
-0bdeea1 (anticosti_release_1_1.rst).
+0bdeea1. Lane 11 and late 12 are release run 2 at 0bdeea1 (anticosti_release_1_1.rst).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
