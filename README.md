@@ -39,10 +39,13 @@ folder (lane 10, top 22, late 11, chip late 3), gave SIGNOFF PASS for both
 lane configurations, and the chip passed setup (+0.219 ns), hold
 (+0.081 ns) and every clock check; it missed on one pad pin's slew
 (1.382 ns against 1.2 ns) and on the own clock tree check's skew (0.699 ns
-against 0.6 ns). Both causes are fixed in the flow (973ec7b, 0bdeea1), and
-release run 2 at 0bdeea1 is the run that decides release 1.1
-(runs/anticosti_release_1_1.rst). Until it is recorded here, the figures
-below are release 1.0's.
+against 0.6 ns). Both causes are fixed in the flow (973ec7b, 0bdeea1).
+Release run 2 at 0bdeea1 gave SIGNOFF PASS for both lane configurations and
+passed `signoff run --release` on each (lane 11, and late 12 with the
+lowest-bit late change), but its chip ECO stopped in antenna repair on a held
+pad net; the fix (8671282) is being run in the same clone
+(runs/anticosti_release_1_1.rst). Until the chip's figures are recorded
+here, the figures below are release 1.0's.
 
 ## Targets and results
 
