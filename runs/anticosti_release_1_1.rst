@@ -137,3 +137,83 @@ Run 2 was then continued in the same clone at 8671282 with ``make signoff``,
 which rebuilt only what the fix and the late change's copy step touch: the
 chip's ECO stage and everything after it, the late change's synthesis and
 layout ECO, and every sign-off run and own check.
+
+The continued run rebuilt top 23 from its ECO stage and late 12 again (the
+same figures), and the antenna repair of the final pass inserted 50 diodes
+and ended with no violation. The sign-off ECO stage then read top 23 at
+-0.114 ns on sign-off's parasitics and took it to +0.221 ns in its first pass
+(nine cells new or resized, 25 nets routed); its shift pass and second func
+pass changed nothing.
+
+==================  =======================  ==========================================
+Configuration       Verdict                  Open
+==================  =======================  ==========================================
+``corr_lane``       SIGNOFF PASS (27)
+``corr_lane_eco``   SIGNOFF PASS (30)
+``anticosti``       SIGNOFF OPEN (28)        routing: top_layer, the tool row
+``anticosti_eco``   SIGNOFF OPEN (29)        routing: top_layer, the tool row
+==================  =======================  ==========================================
+
+::
+
+  OPEN  routing      5 of 6 items passed, 512 s
+        fail top_layer: 42 nets above TopMetal1: core_clk on TopMetal2 at 2686.000 2685.000 um, ...
+  SIGNOFF OPEN anticosti (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, faults, record
+
+Every own check passed at all four levels::
+
+  clock_tree func slow insertion_ns 2.839 at u_est.amp_refl[4]$_SDFF_PP0_/CLK
+  clock_tree func slow skew_ns 0.511 over 13970 sinks
+  clock_tree func slow top_skew_ns 0.326 (budget 0.25)
+  flat_timing func slow setup_slack_ns 0.220 tns_ns 0.000
+  flat_timing func fast hold_slack_ns 0.060 tns_ns 0.000
+  electromigration anticosti VDD worst 49.9% of its limit: 0.619 mA on Metal5 at (2773.0000, 1591.0000)
+
+``signoff run --release`` passed on ``corr_lane`` (28 checks) and
+``corr_lane_eco`` (31 checks) in the clone before the continuation, whose
+lane and late change databases the continuation rebuilt unchanged. It was not
+run on the chip configurations, which cannot pass it while the tool row is
+open.
+
+Clock arrival at the slow corner in func mode, on sign-off's netlists and
+SPEF of both levels (a one-off session, runs/anticosti_top23_signoff.txt),
+against the specification's budget:
+
+======================================  ========  ===============  ===============
+Segment                                 Budget    Top 22           Top 23
+======================================  ========  ===============  ===============
+pad and input buffer                    0.35 ns   0.191 ns         0.191 ns
+trunk to the crossing                   0.85 ns   0.692 ns         0.694 ns
+crossing to the lane pins               0.6 ns    0.447 ns         0.710 ns
+inside the lane (median, latest)        1.2 ns    1.153, 1.222 ns  1.152, 1.219 ns
+crossing to the free registers          \-        1.385 to 1.657   1.615 to 1.933
+crossing to the gated registers         \-        1.354 to 1.908   1.612 to 1.954
+all core_clk sinks, late                3.5 ns    2.236 to 2.790   2.497 to 2.839
+======================================  ========  ===============  ===============
+
+The two buffers ahead of ``clock_lanes`` put the crossing-to-lane segment
+0.11 ns over its budget, which the total leaves room for. The lanes' latest
+sink is 0.019 ns over the lane's 1.2 ns, and the top's physical skew is
+0.326 ns against 0.25 ns.
+
+Before and after
+----------------
+
+=========================  ======================  ==============  ==============
+Figure                     Full run at c371667     Top 22          Top 23
+=========================  ======================  ==============  ==============
+setup, func slow           -0.224 ns               +0.219 ns       +0.220 ns
+hold, worst                +0.034 ns               +0.081 ns       +0.060 ns
+electrical                 14 slew, 3 capacitance  1 slew (pad)    none
+clock slew, typical        158 ps                  93.1 ps         94.5 ps
+port skew, shift           1.232 ns                1.166 ns        0.977 ns
+clock tree insertion       3.536 ns                2.790 ns        2.839 ns
+clock tree skew, slow      1.006 ns                0.699 ns        0.511 ns
+flat timing, func slow     -0.224 ns               +0.219 ns       +0.220 ns
+power (workload)           133.2 mW                99.1 mW         99.1 mW
+IR drop, chip              0.75%                   0.57%           0.57%
+=========================  ======================  ==============  ==============
+
+What was not run: a release run from an empty build folder at 8671282; the
+strict antenna deck of the platform notes on top 23's GDS; ``signoff run
+--release`` on the chip configurations.

@@ -480,3 +480,16 @@ tree with a prefix adder, the estimator's product sum met placement with 0.25
 ns to spare where the flat mapping gave a ripple carry 0.28 ns short. It
 lowers the starting utilization to 50.9%, outside the check's window, and
 stays off.
+
+Release 1.1 runs
+----------------
+
+Release run 1 (c1e31e0) built the flow of the trials above from an empty
+build folder: both lane configurations passed sign-off, and the chip missed
+only one pad pin's slew and the own check's skew (0.699 ns), whose causes
+were a long unbuffered pad net and the estimator's main clock gate arriving
+0.24 ns after the lane registers. Release run 2 (0bdeea1, continued at
+8671282 after a stop in the chip ECO's antenna repair) passed every check of
+every configuration but the routing tool row, and every own check at all four
+levels: setup +0.220 ns, hold +0.060 ns, insertion 2.839 ns and skew
+0.511 ns at the slow corner (anticosti_release_1_1.rst).

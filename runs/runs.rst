@@ -555,6 +555,26 @@ fillers.
      - not recorded
      - 0 (deck)
      - 345,041
+   * - top 23
+     - ``anticosti``
+     - 0bdeea1, continued at 8671282 (c5a1a81)
+     - release run 2, sign-off run
+     - +0.220
+     - 0.000
+     - +0.060
+     - 0
+     - 0 (deck)
+     - 694,073
+   * - chip late 4
+     - ``anticosti_eco``
+     - 8671282
+     - release run 2, sign-off run
+     - +0.220
+     - 0.000
+     - +0.060
+     - 0
+     - 0 (deck)
+     - 694,073
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -588,7 +608,9 @@ both passed every sign-off check but the record of release 1.0's figures.
 Lane 10, top 22, late 11 and chip late 3 are release run 1, one ``make
 signoff`` in a clone of c1e31e0 with an empty build folder, whose late change
 still truncated; top 22 tree is its placement through the tree stage of
-0bdeea1. Lane 11 and late 12 are release run 2 at 0bdeea1 (anticosti_release_1_1.rst).
+0bdeea1. Lane 11, late 12, top 23 and chip late 4 are release run 2, started at
+0bdeea1 and continued in the same clone at 8671282 after the chip ECO's stop
+(anticosti_release_1_1.rst).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -596,8 +618,9 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 (lane 2), corr_lane_route.txt (lane 3), corr_lane_signoff.txt (lane 5),
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
-Pictures: corr_lane_placed.png, corr_lane_routed.png (lane 5),
-anticosti_placed.png (top 10), anticosti_routed.png (top 13).
+Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 11),
+anticosti_placed.png (top 10), anticosti_routed.png (top 23). Release run 2's
+chip sign-off excerpt: anticosti_top23_signoff.txt.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,
 the lane rows placed with every pin column next to the band, and the
