@@ -84,6 +84,7 @@
       "+test=timemark",
       "+test=framing",
       "+test=reftable",
+      "+test=fullscale",
       "+test=weights",
       "+test=weightchange"
     ]

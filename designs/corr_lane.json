@@ -77,7 +77,8 @@
       "+test=overrun",
       "+test=timemark",
       "+test=framing",
-      "+test=reftable"
+      "+test=reftable",
+      "+test=fullscale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1093,6 +1093,10 @@ is tested where it stands, in all four places, by the chip testbench.
    * - ``reftable``
      - fits with and without a reflected path, the fallback and no-fit
        statuses, and ``REF_WRITE`` during a fit
+   * - ``fullscale``
+     - a satellite that clips every sample, tracked 0.55 chip late, which
+       takes the sums of the taps around its path, tap 2 among them, down
+       through -16384, in Q on one channel and in I on the other
 
 The sign-off command runs the testbench on the RTL and on both netlists, from
 random starts, and measures coverage and mutants. The bench cannot change

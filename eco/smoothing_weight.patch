@@ -101,7 +101,7 @@ index 2757dba..9a019bc 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 983cf6b..90ff49d 100644
+index 34f8237..85c6873 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -181,11 +181,18 @@ path.
@@ -140,10 +140,10 @@ index 983cf6b..90ff49d 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1093,6 +1099,14 @@ is tested where it stands, in all four places, by the chip testbench.
-    * - ``reftable``
-      - fits with and without a reflected path, the fallback and no-fit
-        statuses, and ``REF_WRITE`` during a fit
+@@ -1097,6 +1103,14 @@ is tested where it stands, in all four places, by the chip testbench.
+      - a satellite that clips every sample, tracked 0.55 chip late, which
+        takes the sums of the taps around its path, tap 2 among them, down
+        through -16384, in Q on one channel and in I on the other
 +   * - ``weights``
 +     - every smoothing weight, neighbours in a lane with different weights,
 +       a weight field of 0 with bits 7:4 set, and taps saturated at +2.0 that
@@ -155,7 +155,7 @@ index 983cf6b..90ff49d 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1105,22 +1119,29 @@ simulation through every chain in shift mode, a four-state simulation
+@@ -1109,22 +1123,29 @@ simulation through every chain in shift mode, a four-state simulation
  holding X, and flat timing of the chip with both levels' final netlists and
  parasitics, at both corners and in both modes.
  
@@ -416,7 +416,7 @@ index 227be34..2a2042e 100644
    // n times r in two halves of r, the low half first and kept shifted right by 9 bits
    assign r_source = (stream_now && !phase) ? r[17:9] : r[8:0];
 diff --git a/tb/anticosti_tb_runs.svh b/tb/anticosti_tb_runs.svh
-index 0abf0ca..07e469f 100644
+index 942c364..59c931f 100644
 --- a/tb/anticosti_tb_runs.svh
 +++ b/tb/anticosti_tb_runs.svh
 @@ -919,6 +919,183 @@
@@ -603,10 +603,10 @@ index 0abf0ca..07e469f 100644
      task automatic run();
        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
        $display("run %s, core clock %0.3f ns", test_name, core_period);
-@@ -932,6 +1109,8 @@
-         "timemark": run_timemark();
+@@ -933,6 +1110,8 @@
          "framing": run_framing();
          "reftable": run_reftable();
+         "fullscale": run_fullscale();
 +        "weights": run_weights();
 +        "weightchange": run_weightchange();
          default: begin

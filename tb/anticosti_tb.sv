@@ -683,6 +683,7 @@ module anticosti_tb;
     endtask
 
     `include "anticosti_tb_runs.svh"
+    `include "anticosti_tb_fullscale.svh"
 
   endclass
 

@@ -932,6 +932,7 @@
         "timemark": run_timemark();
         "framing": run_framing();
         "reftable": run_reftable();
+        "fullscale": run_fullscale();
         default: begin
           enable_scene();
           bench_log::miss($sformatf("no run named %s", test_name));
