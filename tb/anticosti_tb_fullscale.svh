@@ -31,11 +31,12 @@
       return count;
     endfunction
 
-    // Channels 2 and 3 track the satellite 0.55 chips late, so that taps 2 to 9
-    // reach about 0.45 to 1 of full scale. Their carrier phase words are a quarter
-    // and a half cycle ahead of the signal, which turns its sums towards -Q on
-    // channel 2 and -I on channel 3. Every block then carries the upper bits of
-    // those tap sums down through -16384, where the tap adder borrows through bit 14.
+    // Channels 2 and 3 track the satellite 0.55 chip late, so that the path lies
+    // between taps 5 and 6 and tap 2 still sees about half of it. Their carrier
+    // phase words are a quarter and a half cycle ahead of the signal, which turns
+    // the sums towards -Q on channel 2 and -I on channel 3. The sums then fall
+    // through -16384, where the tap adder borrows through bit 14, tap 2's in about
+    // half of the blocks.
     task automatic run_fullscale();
       int channels[$];
       logic [31:0] turns[$];
