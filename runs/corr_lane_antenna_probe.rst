@@ -160,6 +160,36 @@ The control shows that a fresh route of lane 11 under the present ECO keeps
 two SRAM sites, so the fix and not the new route cleared them. The
 remaining 202.7 on ``hold9578/A`` is within the 220 that may stand.
 
+``signoff run signoff/corr_lane.toml`` on the diode run's database and filled
+GDS passed every check that it was given, in two runs (``--only
+antenna,drc,slack,electrical,clocks`` and ``--only lvs,routing,placement``). Its
+slacks against lane 11's release sign-off are below. The fast corner's hold
+lost 13 ps at sign-off, where OpenROAD's own extraction read 4 ps more. The
+control was not signed off, so the share of the new route and of the
+diodes was not separated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, mode func (ns)
+     - Lane 11
+     - SRAM diodes
+   * - setup, slow
+     - 0.244
+     - 0.414
+   * - setup, fast
+     - 3.205
+     - 3.198
+   * - hold, slow
+     - 0.283
+     - 0.267
+   * - hold, fast
+     - 0.081
+     - 0.068
+   * - clock skew
+     - 0.096
+     - 0.093
+
 Not run
 -------
 
@@ -167,4 +197,5 @@ The full lane flow and its ECO from ``5_route.odb`` were not run with the
 change, nor the late change or any chip level. The probe placed the diodes
 on lane 11's final placement, which already holds the ECO's buffers, rather
 than inside the ECO. The diode on ``A_CLK`` loads the SRAM's clock net, which
-only the timing above has seen.
+only the timing above has seen. Sign-off's other checks and the release bars
+were not run on the probe.
