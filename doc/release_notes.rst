@@ -6,12 +6,12 @@ Release 1.1
 
 Release 1.1 takes the chip through every sign-off check but the command's
 routing check, which stands as a tool row. Its figures come from release run
-2 (lane 11, top 23, late 12 and chip late 4): ``make signoff`` in a clone of
-commit 0bdeea1 with an empty build folder, which stopped in the chip's ECO
-stage, and the same command again in that clone after the fix at 8671282,
-which rebuilt the chip from that stage on and ran ``signoff run --record`` on
-all four configurations and the own checks of both pairs
-(runs/anticosti_release_1_1.rst). The RTL is still frozen at c5a1a81.
+3 (lane 12, late 13, top 24 and chip late 5): one ``make signoff`` in a clone
+of commit 1fd38a2 with an empty build folder, without a stop, which ran
+``signoff run --record`` on all four configurations and the own checks of
+both pairs, and repeated every figure of release run 2, whose chip ECO had
+stopped once (runs/anticosti_release_1_1.rst). The RTL is still frozen at
+c5a1a81.
 
 Changes
 ~~~~~~~
@@ -50,17 +50,17 @@ Sign-off verdicts
      - Run
      - Verdict
    * - ``corr_lane``, frozen
-     - lane 11
+     - lane 12
      - SIGNOFF PASS, 27 checks; ``signoff run --release`` passes (28 checks)
    * - ``corr_lane``, late change ECO
-     - late 12
+     - late 13
      - SIGNOFF PASS, 30 checks; ``signoff run --release`` passes (31 checks);
        6 of 715 standard cells moved
    * - ``anticosti``, frozen
-     - top 23
+     - top 24
      - SIGNOFF OPEN, 28 checks passed; the routing check's tool row open
    * - ``anticosti``, late change ECO
-     - chip late 4
+     - chip late 5
      - SIGNOFF OPEN, 29 checks passed (frozen, levels and goals among them);
        the same tool row open; no cell moved
 
@@ -92,8 +92,10 @@ Open items
 - The command's routing check counts the pad cells' TopMetal2 pins as
   routing (tool rows at both chip configurations); the own routing-layer
   check finds no wire above TopMetal1.
-- Release run 2 was continued after the chip ECO's fix, not run again from
-  an empty build folder.
+- The strict antenna deck of the sign-off tool's closing notes reads two of
+  the lane's SRAM inputs over 220 (245.5 and 228.6), which sign-off's
+  antenna check and OpenROAD pass. The diodes that clear them are in the
+  main line after this release, not in its GDS.
 - The top's physical skew (0.326 ns against 0.25 ns) and the crossing to the
   lane pins (0.710 ns against 0.6 ns) are over the plan's budget, within the
   limits of skew and insertion.

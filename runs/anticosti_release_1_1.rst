@@ -196,6 +196,47 @@ The two buffers ahead of ``clock_lanes`` put the crossing-to-lane segment
 sink is 0.019 ns over the lane's 1.2 ns, and the top's physical skew is
 0.326 ns against 0.25 ns.
 
+Run 3 (1fd38a2)
+---------------
+
+Run 3 is one ``make signoff`` in a fresh clone of 1fd38a2, the commit that
+carries run 2's fix, with an empty build folder. It ran without a stop in
+2 h 52 min and built lane 12, late 13, top 24 and chip late 5. Every figure
+of the four sign-off runs equals run 2's but the bench's simulation time,
+so ``--record`` left runs/signoff.csv unchanged, and every own check gave
+run 2's figures at all four levels.
+
+==================  =======================  ==========================================
+Configuration       Verdict                  Open
+==================  =======================  ==========================================
+``corr_lane``       SIGNOFF PASS (27)
+``corr_lane_eco``   SIGNOFF PASS (30)
+``anticosti``       SIGNOFF OPEN (28)        routing: top_layer, the tool row
+``anticosti_eco``   SIGNOFF OPEN (29)        routing: top_layer, the tool row
+==================  =======================  ==========================================
+
+``signoff run --release`` passed on ``corr_lane`` (28 checks) and
+``corr_lane_eco`` (31 checks) in the clone, each with its own output folder,
+after the lane sign-off runs had recorded their figures. The routing check
+read the same 42 pad nets on TopMetal2 at top 24 as at top 23, so its tool
+rows stand.
+
+Antennas, strict deck
+~~~~~~~~~~~~~~~~~~~~~
+
+The strict copy of the kit's antenna deck from the sign-off tool's closing
+notes (section ihp-sg13g2) was run once on top 23's finished GDS (13 min)
+and on lane 11's GDS (3 min), which run 3 rebuilt unchanged. Both give the
+same five gates over the cumulative limit of 200, all inside the lane, and
+none at the top's own level. Four lie inside the SRAMs, at 245.5
+(``u_acc`` ``A_ADDR[5]``), 228.6 (``u_hist`` ``A_ADDR[6]``), 214.1
+(``u_hist`` ``A_ADDR[1]``) and 203.8 (``u_acc`` ``A_DIN[39]``), and one on a
+hold buffer's input at 202.7. Sign-off's antenna check (the kit's deck) and
+OpenROAD's ``check_antennas`` pass all of them. The closing notes allow up to
+about 220, so two sites stand over it in release 1.1's GDS. The cause
+(OpenROAD leaves out the SRAM pin's own antenna ratio from its LEF) and a fix
+in the lane ECO are recorded in runs/corr_lane_antenna_probe.rst.
+
 Before and after
 ----------------
 
@@ -214,6 +255,6 @@ power (workload)           133.2 mW                99.1 mW         99.1 mW
 IR drop, chip              0.75%                   0.57%           0.57%
 =========================  ======================  ==============  ==============
 
-What was not run: a release run from an empty build folder at 8671282; the
-strict antenna deck of the platform notes on top 23's GDS; ``signoff run
---release`` on the chip configurations.
+Run 3 repeats every figure of the table's last column. What was not run:
+``signoff run --release`` on the chip configurations, which cannot pass it
+while the tool row is open.

@@ -575,6 +575,57 @@ fillers.
      - 0
      - 0 (deck)
      - 694,073
+   * - lane 12
+     - ``corr_lane``
+     - 1fd38a2 (c5a1a81)
+     - release run 3, sign-off and release runs
+     - +0.244
+     - 0.000
+     - +0.081
+     - not recorded
+     - 0 (deck)
+     - 343,353
+   * - late 13
+     - ``corr_lane_eco``
+     - 1fd38a2 (lowest-bit patch)
+     - release run 3, sign-off and release runs
+     - +0.204
+     - 0.000
+     - +0.043
+     - not recorded
+     - 0 (deck)
+     - 345,041
+   * - top 24
+     - ``anticosti``
+     - 1fd38a2 (c5a1a81)
+     - release run 3, sign-off run
+     - +0.220
+     - 0.000
+     - +0.060
+     - 0
+     - 0 (deck)
+     - 694,073
+   * - chip late 5
+     - ``anticosti_eco``
+     - 1fd38a2
+     - release run 3, sign-off run
+     - +0.220
+     - 0.000
+     - +0.060
+     - 0
+     - 0 (deck)
+     - 694,073
+   * - antenna probe
+     - ``corr_lane``
+     - 921ab3c (c5a1a81)
+     - lane 11's placement with SRAM input diodes, rerouted; sign-off's
+       layout, antenna and timing checks
+     - +0.414
+     - 0.000
+     - +0.068
+     - not recorded
+     - 0 (deck)
+     - not recorded
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -610,7 +661,13 @@ signoff`` in a clone of c1e31e0 with an empty build folder, whose late change
 still truncated; top 22 tree is its placement through the tree stage of
 0bdeea1. Lane 11, late 12, top 23 and chip late 4 are release run 2, started at
 0bdeea1 and continued in the same clone at 8671282 after the chip ECO's stop
-(anticosti_release_1_1.rst).
+(anticosti_release_1_1.rst). Lane 12, late 13, top 24 and chip late 5 are release run 3, one
+``make signoff`` from an empty build folder at 1fd38a2 without a stop, which
+repeated every sign-off figure of release run 2. The antenna probe is lane
+11's final placement with a diode in front of each SRAM input whose own
+antenna ratio exceeds 20, every signal net routed again, judged by the
+sign-off checks named in corr_lane_antenna_probe.rst; it is not a release
+run.
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),

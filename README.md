@@ -10,45 +10,54 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 23, release run 2) with its four lanes, the spine and the band.
+The chip (top 23, release run 2, which release run 3 rebuilt unchanged as top 24) with its four lanes, the spine and the band.
 
-Release 1.1 is release run 2: `make signoff` in a clone of 0bdeea1 with an
-empty build folder, which built lane 11 and the late change's lane ECO
-(late 12) and stopped in the chip's ECO stage on a held pad net; after the
-fix (8671282) the same command in the same clone rebuilt the chip from that
-stage on (top 23, chip late 4) and ran every sign-off run and own check
-again (runs/anticosti_release_1_1.rst). The lane (`corr_lane`) and the late
-change's lane ECO (`corr_lane_eco`) give SIGNOFF PASS and pass
-`signoff run --release`. The chip (`anticosti`) and the chip on the late
-change's lane views (`anticosti_eco`) give SIGNOFF OPEN: every check passes but the command's routing check, whose one item counts the TopMetal2 bond pads and pad pins of the 42 signal and clock pads as routing and stands in signoff/pending as a tool row; the own check `make signoff-routing-layers` stands in for it and finds no wire or via above TopMetal1. So the chip is signed off by every check but that one, and `signoff run --release` cannot pass on it while the row stands. The RTL is frozen at
-c5a1a81 (specification, section RTL freeze).
+Release 1.1 is release run 3: one `make signoff` in a clone of 1fd38a2 with
+an empty build folder, without a stop (2 h 52 min), which built the lane
+(lane 12), the late change's lane ECO (late 13), the chip (top 24) and the
+chip on the late change's lane views (chip late 5), and repeated every
+sign-off figure of release run 2 (runs/anticosti_release_1_1.rst). The lane
+(`corr_lane`) and the late change's lane ECO (`corr_lane_eco`) give SIGNOFF
+PASS and pass `signoff run --release`. The chip (`anticosti`) and the chip on
+the late change's lane views (`anticosti_eco`) give SIGNOFF OPEN: every check
+passes but the command's routing check, whose one item counts the TopMetal2
+bond pads and pad pins of the 42 signal and clock pads as routing and stands
+in signoff/pending as a tool row; the own check `make signoff-routing-layers`
+stands in for it and finds no wire or via above TopMetal1. So the chip is
+signed off by every check but that one, and `signoff run --release` cannot
+pass on it while the row stands. The RTL is frozen at c5a1a81
+(specification, section RTL freeze).
+
+The main line after 1fd38a2 adds the bench's `fullscale` run and diodes at
+the lane's SRAM inputs, which release run 3 does not contain (see Open).
 
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless an own check is named, all
-from release run 2 (lane 11, late 12, top 23, chip late 4).
+from release run 3 (lane 12, late 13, top 24, chip late 5), which gave release
+run 2's figures exactly.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.244 ns, `anticosti` +0.220 ns (met) | lane 11, top 23 |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.081 ns, `anticosti` +0.060 ns (met) | lane 11, top 23 |
-| flat timing across both levels | func setup +0.220 ns, shift hold +0.060 ns at the fast corner (met) | `make signoff-flat-timing`, top 23 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.839 ns, skew 0.511 ns slow, 0.236 ns fast (met) | `make signoff-clock-tree`, top 23 |
-| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 94.5 ps; port skew 0.977 ns in shift mode (met) | top 23 |
-| slew, capacitance and fanout | no pin over at any corner (met) | top 23 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.244 ns, `anticosti` +0.220 ns (met) | lane 12, top 24 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.081 ns, `anticosti` +0.060 ns (met) | lane 12, top 24 |
+| flat timing across both levels | func setup +0.220 ns, shift hold +0.060 ns at the fast corner (met) | `make signoff-flat-timing`, top 24 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.839 ns, skew 0.511 ns slow, 0.236 ns fast (met) | `make signoff-clock-tree`, top 24 |
+| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 94.5 ps; port skew 0.977 ns in shift mode (met) | top 24 |
+| slew, capacitance and fanout | no pin over at any corner (met) | top 24 |
 | starting utilization 52% | 51.7% of the chip core, 62.1% of the lane core (met) | `make signoff-utilization` |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 23 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09%, chip 0.57% (met) | lane 11, top 23 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 24 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09%, chip 0.57% (met) | lane 12, top 24 |
 | electromigration | lane 10.0% (VDD) and 14.1% (VSS), chip 49.9% and 49.8% of the limit (met); the late change's levels alike | `make signoff-electromigration` and `-eco` |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean | lane 11, top 23 |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean (the strict antenna deck of the closing notes reads two SRAM inputs of the lane over 220, see Open) | lane 12, top 24 |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
-| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | sign-off runs of release run 2 (also in CI) |
-| mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 30/30 and 18/20 | sign-off runs of release run 2 (also in CI) |
+| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | sign-off runs of release run 3 (also in CI) |
+| mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 30/30 and 18/20; at the main line with the `fullscale` run, lane 30/30 and 18/20 | sign-off runs of release run 3; `signoff run --only design,bench,coverage,mutants` at 714dfd2 (also in CI) |
 | scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush` |
 | no control output unknown after reset | both levels (met) | `make signoff-reset-sim` |
 | signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers` |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.204 ns, hold +0.043 ns, 6 of 715 cells moved; chip: no edit needed, 0 cells moved, SIGNOFF OPEN on the routing tool row alone | late 12, chip late 4 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.204 ns, hold +0.043 ns, 6 of 715 cells moved; chip: no edit needed, 0 cells moved, SIGNOFF OPEN on the routing tool row alone | late 13, chip late 5 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 Every run of the testbench passes at both levels, with fit results compared
@@ -78,13 +87,20 @@ Open:
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
   `anticosti-eco:routing:top_layer`) are tool rows, seen the same on every
-  chip run with signoff 1.6d up to top 23; the own check
+  chip run with signoff 1.6d up to top 24; the own check
   `make signoff-routing-layers` stands in and passes. The chip configurations
   therefore read SIGNOFF OPEN, not PASS.
-- Release run 2 is not one uninterrupted `make signoff`: its chip ECO stopped
-  on a held pad net in antenna repair, and the command was run again in the
-  same clone after the fix (8671282), which rebuilt the chip from its ECO
-  stage on. No run from an empty build folder has been made at 8671282.
+- The strict copy of the kit's antenna deck in the sign-off tool's closing
+  notes reads five gates of the lane over the cumulative limit of 200, four
+  of them SRAM inputs (245.5 on `u_acc` `A_ADDR[5]`, 228.6, 214.1 and
+  203.8) and one a hold buffer's input (202.7), in release 1.1's GDS at both
+  levels. Sign-off's antenna check and OpenROAD pass them; the notes let up
+  to about 220 stand. OpenROAD leaves out the SRAM pin's own antenna ratio
+  from its LEF. The main line's lane ECO places a diode in front of each SRAM
+  input whose own ratio exceeds 20 (18 diodes), which cleared the four SRAM
+  sites on a rerouted copy of lane 11 with sign-off's layout and timing
+  checks passing (runs/corr_lane_antenna_probe.rst); no release run holds it
+  yet.
 - The top's physical skew, 0.326 ns against its 0.25 ns budget, the crossing
   to the lane pins 0.710 ns against 0.6 ns (it now carries the delay that
   brings the lanes to the estimator's main gate), and the lane's latest sink
@@ -98,11 +114,17 @@ Open:
 - The lane views' input side: their scalar setup and hold ignore the chip's
   derates and the input slew at the pin, and read inputs kinder than the
   flat lane (median 0.19 ns at the slow corner, runs/anticosti_correlation.rst).
-  Flat timing across both levels gives sign-off's figures on top 23.
+  Flat timing across both levels gives sign-off's figures on top 24.
 - The chip ECO's moved-cell goal (1,287) is 3% of top 19's 42,923 cells;
-  top 23 has 41,771, whose 3% is 1,253. The chip needed no edit (0 moved).
-- Three mutants survive at the lane (a tap adder bit, a fetch request flag
-  that is never reset, a shape unit write condition), within the bar.
+  top 24 has 41,771, whose 3% is 1,253. The chip needed no edit (0 moved).
+- In release run 3, three mutants survive at the lane (a tap adder bit, a
+  fetch request flag that is never reset, a shape unit write condition) and
+  two at the chip (the shape unit's remainder load in lane 3, the
+  reciprocal's partial shift while idle), within the bars. The main line's
+  `fullscale` run (a clipping satellite that takes tap sums through -16384)
+  catches the tap adder bit. The other four change nothing that the chip
+  reads, as far as their RTL was read and module-level proofs outside the
+  project showed; the command still counts them as survivors.
 
 Release 1.0 is the commit cef9c48 and its README: its figures come from the
 full run at c371667. Release 1.1's account, with every figure before and
