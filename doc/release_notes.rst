@@ -94,8 +94,9 @@ Open items
   check finds no wire above TopMetal1.
 - The strict antenna deck of the sign-off tool's closing notes reads two of
   the lane's SRAM inputs over 220 (245.5 and 228.6), which sign-off's
-  antenna check and OpenROAD pass. The diodes that clear them are in the
-  main line after this release, not in its GDS.
+  antenna check and OpenROAD pass. Diodes in front of those inputs cleared
+  them on a copy of the lane, but stopped the chip's tree stage in a release
+  run, and are not in the flow.
 - The top's physical skew (0.326 ns against 0.25 ns) and the crossing to the
   lane pins (0.710 ns against 0.6 ns) are over the plan's budget, within the
   limits of skew and insertion.

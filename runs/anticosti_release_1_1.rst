@@ -237,6 +237,19 @@ about 220, so two sites stand over it in release 1.1's GDS. The cause
 (OpenROAD leaves out the SRAM pin's own antenna ratio from its LEF) and a fix
 in the lane ECO are recorded in runs/corr_lane_antenna_probe.rst.
 
+Run 4 (d5e09c5), stopped
+------------------------
+
+Run 4 was one ``make signoff`` from an empty build folder at d5e09c5, which
+added the bench's ``fullscale`` run and diodes at the lane's SRAM inputs
+(runs/corr_lane_antenna_probe.rst). Lane 13 passed sign-off (27 checks,
+setup +0.236 ns, hold +0.020 ns at the fast corner, mutants 30 of 30). The
+chip's tree stage stopped on a hold buffer that detailed placement could not
+place (DPL-0036), after its hold repair had inserted 372 buffers on the new
+lane views (395 in run 3). The diodes were taken out of the main line again,
+so that it builds run 3's layout; the bench's run stays, and changes no
+layout.
+
 Before and after
 ----------------
 

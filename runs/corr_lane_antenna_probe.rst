@@ -6,9 +6,11 @@ notes (section ihp-sg13g2) reads five gates over the cumulative limit of 200
 in the GDS of lane 11 (release run 2), while sign-off's antenna check and
 OpenROAD's ``check_antennas`` pass it. Four of them lie inside the SRAMs. The
 cause is the antenna ratio of the SRAM's own wiring, which OpenROAD leaves
-out. The fix places a diode in front of each SRAM input whose own ratio
-exceeds 20, in the lane ECO (``flow/corr_lane/sram_diodes.tcl``). On a
-rerouted copy of lane 11 no SRAM gate is left over the limit.
+out. A diode in front of each SRAM input whose own ratio exceeds 20, placed
+in the lane ECO (``flow/corr_lane/sram_diodes.tcl`` at commit deea7e5), left
+no SRAM gate over the limit on a rerouted copy of lane 11 and on the lane of
+release run 4. That run's chip then stopped in its tree stage, and the
+script was taken out of the flow again (section Release run 4).
 
 Cause
 -----
@@ -190,11 +192,58 @@ diodes was not separated.
      - 0.096
      - 0.093
 
+Release run 4
+-------------
+
+Release run 4 was one ``make signoff`` from an empty build folder at
+d5e09c5, which held the script and the bench's ``fullscale`` run. Its lane
+ECO placed the 18 diodes, and lane 13 passed sign-off (27 checks). Against
+lane 12 (release run 3) the lane gained 18 placed cells and 98 um2 of cell
+area, and its fast-corner hold fell from +0.081 ns to +0.020 ns::
+
+  sram diodes: 18 inputs with an own antenna ratio above 20
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off, mode func (ns)
+     - Lane 12
+     - Lane 13
+   * - setup, slow
+     - +0.244
+     - +0.236
+   * - hold, slow
+     - +0.283
+     - +0.229
+   * - hold, fast
+     - +0.081
+     - +0.020
+   * - clock skew
+     - 0.096
+     - 0.078
+
+The strict deck on lane 13's filled GDS (3 min) found no SRAM gate over 200.
+Two gates stand just over it, both under 220: ``hold9578/A`` at 202.7 and
+``u_acc`` ``A_DIN[39]`` at 202.0, whose own ratio of 9.84 gets no diode.
+
+The chip then stopped in its tree stage. With the lane's new views the tree
+stage's hold repair inserted 372 buffers (395 in release run 3), and
+detailed placement could not place one of them::
+
+  [INFO RSZ-0032] Inserted 372 hold buffers.
+  [INFO DPL-0035]  hold18237
+  [ERROR DPL-0036] Detailed placement failed.
+
+The cause of that placement failure was not traced. The script was taken
+out of the lane flow so that the main line builds release run 3's layout
+again, and stays here for the next release, together with the lane's lost
+hold margin.
+
 Not run
 -------
 
-The full lane flow and its ECO from ``5_route.odb`` were not run with the
-change, nor the late change or any chip level. The probe placed the diodes
+The probe itself ran neither the full lane flow nor its ECO from
+``5_route.odb``; release run 4 did, up to the chip's tree stage. The probe placed the diodes
 on lane 11's final placement, which already holds the ECO's buffers, rather
 than inside the ECO. The diode on ``A_CLK`` loads the SRAM's clock net, which
 only the timing above has seen. Sign-off's other checks and the release bars

@@ -626,6 +626,26 @@ fillers.
      - not recorded
      - 0 (deck)
      - not recorded
+   * - lane 13
+     - ``corr_lane``
+     - d5e09c5 (c5a1a81)
+     - release run 4, sign-off run, with SRAM input diodes
+     - +0.236
+     - 0.000
+     - +0.020
+     - not recorded
+     - 0 (deck)
+     - 343,451
+   * - top 25
+     - ``anticosti``
+     - d5e09c5 (c5a1a81)
+     - release run 4, stopped in the tree stage (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -667,7 +687,9 @@ repeated every sign-off figure of release run 2. The antenna probe is lane
 11's final placement with a diode in front of each SRAM input whose own
 antenna ratio exceeds 20, every signal net routed again, judged by the
 sign-off checks named in corr_lane_antenna_probe.rst; it is not a release
-run.
+run. Lane 13 and top 25 are release run 4 at d5e09c5, with those
+diodes in the lane ECO; its chip stopped in the tree stage, and the diodes
+were taken out of the flow again.
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),

@@ -95,7 +95,6 @@ set ::env(HOLD_SLACK_MARGIN) 0.1
 set ::env(SETUP_SLACK_MARGIN) 0.5
 repair_timing_helper -setup
 repair_timing_helper -hold
-source $::env(PROJECT_ROOT)/flow/corr_lane/sram_diodes.tcl
 detailed_placement
 check_placement -verbose
 

@@ -28,8 +28,8 @@ signed off by every check but that one, and `signoff run --release` cannot
 pass on it while the row stands. The RTL is frozen at c5a1a81
 (specification, section RTL freeze).
 
-The main line after 1fd38a2 adds the bench's `fullscale` run and diodes at
-the lane's SRAM inputs, which release run 3 does not contain (see Open).
+The main line after 1fd38a2 adds the bench's `fullscale` run, which release
+run 3 does not contain; it changes no RTL or layout (see Open).
 
 ## Targets and results
 
@@ -96,11 +96,14 @@ Open:
   203.8) and one a hold buffer's input (202.7), in release 1.1's GDS at both
   levels. Sign-off's antenna check and OpenROAD pass them; the notes let up
   to about 220 stand. OpenROAD leaves out the SRAM pin's own antenna ratio
-  from its LEF. The main line's lane ECO places a diode in front of each SRAM
-  input whose own ratio exceeds 20 (18 diodes), which cleared the four SRAM
-  sites on a rerouted copy of lane 11 with sign-off's layout and timing
-  checks passing (runs/corr_lane_antenna_probe.rst); no release run holds it
-  yet.
+  from its LEF. A diode in front of each SRAM input whose own ratio exceeds
+  20 (18 diodes, placed in the lane ECO) cleared the four SRAM sites on a
+  rerouted copy of lane 11 with sign-off's layout and timing checks passing.
+  In release run 4 (d5e09c5) the lane with them passed sign-off with its
+  fast-corner hold down from +0.081 ns to +0.020 ns, and the chip's tree
+  stage then stopped on one of its hold buffers that detailed placement
+  could not place (DPL-0036), so the change was taken out of the main line
+  again (runs/corr_lane_antenna_probe.rst).
 - The top's physical skew, 0.326 ns against its 0.25 ns budget, the crossing
   to the lane pins 0.710 ns against 0.6 ns (it now carries the delay that
   brings the lanes to the estimator's main gate), and the lane's latest sink
