@@ -35,6 +35,10 @@ Changes
   15.5 LSB below the mean (design review, R23). Its layout ECO extracts the
   first route in a session of its own and routes only the nets that its
   second repair changes. Three more planted faults cover the new step.
+- The testbench adds the ``fullscale`` run, a satellite that clips every
+  sample and takes the tap sums through -16384, which catches a tap adder
+  mutant that survived before (lane mutants 30 of 30). Its sign-off at
+  8980d98 on release run 3's databases gave the same verdicts.
 - The own checks run on the late change's levels too, the flat timing reader
   takes the cell Liberty that the flow and sign-off read, and the
   electromigration script counts each instance's power once, at the supply of

@@ -250,6 +250,20 @@ lane views (395 in run 3). The diodes were taken out of the main line again,
 so that it builds run 3's layout; the bench's run stays, and changes no
 layout.
 
+Sign-off at 8980d98
+-------------------
+
+8980d98 is 1fd38a2's flow with the bench's ``fullscale`` run, a satellite
+that clips every sample and takes the tap sums through -16384, and the
+late change's patch made again for the bench's new case line. ``make
+signoff`` in run 3's clone, moved to 8980d98, rebuilt no layout (the late
+change's copy step applied the new patch cleanly) and ran the four sign-off
+runs and the own checks of both pairs again. Verdicts and figures equal run
+3's, except the lane's mutants, now 30 of 30 at ``corr_lane`` and
+``corr_lane_eco`` (18 of 20 in control logic, as before), and the bench's
+simulation time. ``signoff run --release`` passed again on ``corr_lane`` (28
+checks) and ``corr_lane_eco`` (31 checks).
+
 Before and after
 ----------------
 

@@ -28,8 +28,11 @@ signed off by every check but that one, and `signoff run --release` cannot
 pass on it while the row stands. The RTL is frozen at c5a1a81
 (specification, section RTL freeze).
 
-The main line after 1fd38a2 adds the bench's `fullscale` run, which release
-run 3 does not contain; it changes no RTL or layout (see Open).
+The main line after 1fd38a2 adds the bench's `fullscale` run, which changes
+no RTL or layout. At 8980d98, `make signoff` in release run 3's clone rebuilt
+no layout and ran the four sign-off runs and both pairs' own checks again,
+with the same verdicts and figures but the lane's mutants (30 of 30), and
+`signoff run --release` passed again on both lane configurations.
 
 ## Targets and results
 
@@ -53,7 +56,7 @@ run 2's figures exactly.
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
 | coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | sign-off runs of release run 3 (also in CI) |
-| mutants (26 of 30, 14 of 20 in control logic) | lane 29/30 and 18/20, chip 30/30 and 18/20; at the main line with the `fullscale` run, lane 30/30 and 18/20 | sign-off runs of release run 3; `signoff run --only design,bench,coverage,mutants` at 714dfd2 (also in CI) |
+| mutants (26 of 30, 14 of 20 in control logic) | lane 30/30 and 18/20, chip 30/30 and 18/20 (release run 3 without the `fullscale` run: lane 29/30) | sign-off runs at 8980d98 on release run 3's databases (also in CI) |
 | scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush` |
 | no control output unknown after reset | both levels (met) | `make signoff-reset-sim` |
 | signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers` |
@@ -120,14 +123,14 @@ Open:
   Flat timing across both levels gives sign-off's figures on top 24.
 - The chip ECO's moved-cell goal (1,287) is 3% of top 19's 42,923 cells;
   top 24 has 41,771, whose 3% is 1,253. The chip needed no edit (0 moved).
-- In release run 3, three mutants survive at the lane (a tap adder bit, a
-  fetch request flag that is never reset, a shape unit write condition) and
-  two at the chip (the shape unit's remainder load in lane 3, the
-  reciprocal's partial shift while idle), within the bars. The main line's
-  `fullscale` run (a clipping satellite that takes tap sums through -16384)
-  catches the tap adder bit. The other four change nothing that the chip
-  reads, as far as their RTL was read and module-level proofs outside the
-  project showed; the command still counts them as survivors.
+- Two mutants survive at the lane (a fetch request flag that is never reset,
+  a shape unit write condition) and two at the chip (the shape unit's
+  remainder load in lane 3, the reciprocal's partial shift while idle),
+  within the bars. By their RTL, and by module-level proofs that were run
+  once outside the project, none changes anything that the chip reads; the
+  command still counts them as survivors. The `fullscale` run (a clipping
+  satellite that takes tap sums through -16384) caught the third lane
+  survivor of release run 3, a tap adder bit.
 
 Release 1.0 is the commit cef9c48 and its README: its figures come from the
 full run at c371667. Release 1.1's account, with every figure before and
