@@ -28,7 +28,8 @@ Views
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - timing model at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
-     - ``write_timing_model``, one corner to a session
+     - the lane's measured in its own timer, one corner to a session; the
+       chip's by ``write_timing_model``
    * - ``<level>.v``
      - netlist without physical-only cells
      - the flow's final netlist
@@ -46,12 +47,33 @@ The Liberty views are written from the routed level, timed on its own clock
 tree with its extracted wires, so each arc includes the level's clock
 insertion delay, which the parent must balance. Every corner is written in a
 session of its own, because a session with several corners gives the fast view
-the slow corner's clock-to-output delays. The views carry no clock uncertainty
-and no derate, since the parent applies its own to the instance, and the clock
-port has no driver, which the model would otherwise add to every arc. They are
-written with both test inputs free, in the mode that the flow times, so one
-view serves both modes. The lane's views are the ones that the chip's flow
-read, copied unchanged. The chip's are written by the same script.
+the slow corner's clock-to-output delays, and on the sign-off run's
+parasitics of that corner. They are written with both test inputs free, in
+the mode that the flow times, so one view serves both modes. The lane's views
+are the ones that the chip's flow read, copied unchanged.
+
+The lane's views are measured so that the chip reads every lane pin as the
+flat lane does (``flow/lib/write_views.tcl``, ``flow/lib/lane_view_tables.py``):
+
+* Output arcs are indexed by the clock slew at ``core_clk`` (0.05 to 0.5 ns)
+  and by the load at the pin. Each is measured at the pin with the lane's own
+  wire to it and the load put into a copy of the extraction at the pin's
+  node, so the pin itself adds no capacitance. ``write_timing_model`` instead
+  gives that wire as the pin's capacitance, which the parent lumps at the
+  driver. The arcs carry no uncertainty and no derate, since the chip applies
+  its own to the instance.
+* Setup and hold checks of the inputs are tables indexed by the clock slew
+  and by the slew at the input (0.05 to 2.6 ns), and they are measured with
+  the lane's 5% derates in place, because the chip derates the lane's arcs
+  but not a check value, which holds the lane's own data path and capture
+  clock. ``rst_n`` has recovery and removal checks instead, from its paths to
+  the asynchronous reset pins.
+* The clock port has no driver, which ``write_timing_model`` would add to
+  every arc, and the clock tree arcs that give the insertion delay are indexed
+  by the clock slew.
+
+The chip's views are plain ``write_timing_model`` models from the same
+script.
 
 The parasitics are those that the sign-off run extracted for each corner,
 and they differ between corners. The flow's own final extraction, with
@@ -60,8 +82,11 @@ corner. The Liberty views are written on it, as the flow writes the lane's,
 and ``HANDOFF_SPEF_<level>_<corner>`` can name it in place of the sign-off
 run's files. The timing reports are made on whichever is handed off, and
 setup slack at the slow corner is smaller on the sign-off run's parasitics.
-The chip's parasitics stop at the lane pins. The lane's internal wires are in the lane's own file, which a
-flat analysis reads once under the path of each lane instance.
+The chip's parasitics stop at the lane pins. The lane's internal wires are in
+the lane's own file. A flat analysis must join the two at each lane pin, as
+``scripts/flat_spef.py`` does (document Anticosti-MCB sign-off scripts,
+section Running the checks), since OpenSTA keeps one side of such a net when
+the lane's file is read under the path of each lane instance.
 
 The SDC views are written on the slow corner's parasitics after the level's
 own SDC has been read with the clock tree built. The lane's port budgets are
@@ -153,7 +178,12 @@ against the lane's own insertion.
      - out
      - 0.0 ns, 2.5 ns
 
-Lane inputs are driven by an ``sg13g2_buf_4``, and lane outputs drive 5 fF.
+Lane inputs are driven by an ``sg13g2_buf_4``. The lane is placed four times,
+mirrored, so each output is sized for its longest top-level wire: 0.3 pF on
+``est_*`` and ``smp_req_*``, 0.06 pF on ``stat_*`` and 0.01 pF on
+``cfg_ready`` and ``scan_out``. Release run 3 read up to 0.29 pF on the
+estimator and sample wheel nets at the slow corner, where the lane had been
+built for 5 fF and a lane ``sg13g2_buf_1`` drove 0.3 pF with 1.9 ns of slew.
 The 382 signal pins are on Metal3, 0.84 um apart, 396 to 736 um up the lane's
 east edge in groups from the north end: sample port, clock and reset,
 estimator, configuration, epoch timer, status and scan. The chip places the

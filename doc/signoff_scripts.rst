@@ -27,10 +27,16 @@ pins of the chip's pad cells (see Routing layers).
      - ``signoff-clock-tree``
    * - flat timing
      - setup and hold slack of the chip with each lane's netlist and
-       parasitics under its instance path, in ``func`` and ``shift`` at the
+       parasitics joined to the top's at the lane pins, in ``func`` and ``shift`` at the
        slow and fast corners
      - slack of at least 0
      - ``signoff-flat-timing``
+   * - lane views
+     - worst setup and hold slack through every lane pin, with the lanes as
+       their Liberty views as the sign-off command reads them and with the
+       flat lanes, in ``func`` and ``shift`` at the slow and fast corners
+     - no view more than 20 ps kinder than the flat lanes
+     - ``signoff-lane-views``
    * - reset simulation
      - the control outputs of the chip and of a lane for 2 us after ``rst_n``
        is held low for its minimum of 250 ns, with every flop and SRAM word
@@ -83,7 +89,16 @@ is listed under its make target, whose name ends in ``-eco`` for the ECO pair
 signoff-own-eco`` run the own checks of one pair alone on what is built. The
 flat checks take their netlists from ``layout/final.v`` and their parasitics
 from ``parasitics/CORNER.spef`` of the sign-off runs, so the two levels are
-timed with the same extraction as the sign-off itself. The paths of the
+timed with the same extraction as the sign-off itself. Each flat session
+first joins the two extractions into one file with ``scripts/flat_spef.py``.
+A net that crosses a lane pin is one net of the flat netlist but two in the
+extractions, the top's and the lane's, and OpenSTA keeps a single network for
+it, so reading the lane's file under its instance path kept one side of each
+such net and dropped the other (0.028 of the 0.042 pF of
+``u_lane0/est_evt_valid`` at the slow corner of release run 3, and none of the
+lane side of any top-driven input). The script joins the two networks at the
+lane pin under the top's net name, puts every lane net under its instance
+path, and grounds coupling capacitance, as the timers ground it. The paths of the
 databases, netlists and parasitics, and the targets that build the levels,
 are variables at the top of ``flow/signoff.mk``.
 
@@ -152,6 +167,11 @@ reason listed in the case's ``.expected`` file.
      - ``flat_timing_tight.sdc`` with 8 ns of setup and hold uncertainty, and
        ``flat_timing_empty.spef`` for the lanes
      - loaded nets without parasitics, negative setup and hold slack
+   * - lane views
+     - ``lane_views_kinder.sdc``: the chip's SDC with the lane views' checks
+       derated by 0.9 (late) and 1.1 (early), against the flat sessions of
+       the last ``signoff-lane-views`` run
+     - a lane pin read kinder in setup than flat
    * - reset simulation
      - ``reset_sim_none.args``: ``rst_n`` never asserted
      - an output unknown at the lane and at the chip
@@ -205,14 +225,44 @@ target stops.
 Flat timing
 -----------
 
-The script links the top's netlist with the lane's, reads the top's
-parasitics and each lane's under its instance path (``read_spef -path``), and
-reads the chip's SDC in the named mode with the clock tree built. It fails on
+The script links the top's netlist with the lane's, reads the parasitics of
+both levels joined into one file (see Running the checks), and reads the
+chip's SDC in the named mode with the clock tree built. It fails on
 negative setup or hold slack, on a design with no constrained path, and on any
 loaded net without parasitics. Nets with no load (dummy clock loads and spare
 cells) and the nets between ports and their pads, which end on the bond side,
 carry no parasitics and are not counted. The five worst paths of each check go
 to ``flat_timing_MODE_CORNER.rpt``.
+
+Lane views
+----------
+
+The chip's sign-off times each lane by its Liberty view, so the chip is
+signed off only as far as the views are true to the lane's layout.
+``scripts/lane_pins.tcl`` finds the worst setup and hold path through every
+lane pin twice in each mode and corner: in a session that loads what the
+sign-off command loads for the chip (its database, its parasitics read
+before and after the SDC, the lanes' views), and flat, with the lanes'
+netlists and the joined parasitics. A recovery or removal check counts as
+setup or hold. A path that a set_max_delay bound ends on a pin without a
+check, such as an antenna diode beside a lane input, is passed over, since no
+view holds such a pin. ``scripts/view_check.py`` fails on any pin that the
+view reads more than 20 ps kinder than the flat lanes, on a pin timed flat
+but not through the view, and on a table without pins, and it prints the
+median and the extremes of the difference for each check and pin direction,
+so that a view far too pessimistic shows as well.
+
+Sign-off asks that asynchronous inputs keep a bound by ``set_max_delay
+-ignore_clock_latency``. Such a bound counts only the data path, while a
+view's check is taken from the lane's clock pin and so subtracts the lane's
+own clock insertion. The scan inputs in ``func`` and ``rst_n`` in ``shift``
+are timed only by such bounds at the lane pins, and the views read them
+about 1 ns kinder there (0.5 ns at the fast corner). They carry no data in
+that mode, and the flat check times them, so the comparison lists them as
+waived with both figures and does not count them.
+
+The four flat sessions run side by side, then the four view sessions, on two
+threads each, in about ten minutes.
 
 Reset simulation
 ----------------

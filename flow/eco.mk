@@ -151,7 +151,7 @@ $(LATE_VIEW_FILES) &: $(LATE_RESULTS)/6_final.odb
 	$(foreach corner,fast typ slow,$(call late_view_script,$(corner))$(newline))
 
 late_view_script = $(call orfs_script,corr_lane,$(LATE_WORK),$(FLOW_LIB)/write_views.tcl,views_$(1),\
-  FLOW_VARIANT=late VIEW_ODB=6_final.odb VIEW_SPEF=6_final.spef VIEWS_DIR=$(LATE_VIEWS) CORNERS=$(1))
+  FLOW_VARIANT=late VIEW_ODB=6_final.odb VIEW_SPEF=6_final.spef VIEWS_DIR=$(LATE_VIEWS) VIEW_TABLES=1 CORNERS=$(1))
 
 # layout ECO of the chip
 # The chip's final results are copied as the start database, and the chip is timed again in

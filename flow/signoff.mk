@@ -54,7 +54,7 @@ CLOCK_SLEW_LIMIT ?=
 
 SIGNOFF_MODES = func shift
 SIGNOFF_CORNERS = slow fast
-OWN_CHECKS = signoff-clock-tree signoff-flat-timing signoff-reset-sim signoff-scan-flush \
+OWN_CHECKS = signoff-clock-tree signoff-flat-timing signoff-lane-views signoff-reset-sim signoff-scan-flush \
   signoff-utilization signoff-electromigration signoff-routing-layers
 OWN_ECO_CHECKS = $(addsuffix -eco,$(OWN_CHECKS))
 
@@ -139,10 +139,12 @@ $(OWN_ECO_CHECKS):
 	@$(MAKE) --no-print-directory $(@:-eco=) $(OWN_ECO_SETTINGS)
 
 # $(call flat_sta,SCRIPT,MODE,CORNER,LOG,SETTINGS)
-flat_sta = SIGNOFF_MODE=$(2) CORNER=$(3) TOP_SDC=$(PROJECT_ROOT)/constraints/anticosti.sdc \
-  LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
-  LANE_SPEF=$(LANE_SPEF_$(3)) TOP_SPEF=$(TOP_SPEF_$(3)) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
-  $(5) sta -no_splash -exit $(PROJECT_ROOT)/scripts/$(1) > $(4) 2>&1
+# Each session first joins the two levels' parasitics at the lane pins into one SPEF.
+flat_sta = python3 $(PROJECT_ROOT)/scripts/flat_spef.py --top $(TOP_SPEF_$(3)) --lane $(LANE_SPEF_$(3)) \
+  --output $(basename $(4)).spef > $(4) 2>&1 && \
+  SIGNOFF_MODE=$(2) CORNER=$(3) TOP_SDC=$(PROJECT_ROOT)/constraints/anticosti.sdc \
+  LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) FLAT_SPEF=$(basename $(4)).spef \
+  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(5) sta -no_splash -exit $(PROJECT_ROOT)/scripts/$(1) >> $(4) 2>&1
 
 # $(call expect_failure,LOG,EXPECTED): the log must show every listed reason
 expect_failure = missing=0; while read -r pattern; do \
@@ -167,6 +169,36 @@ signoff-flat-timing:
 	$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS), \
 	  $(call flat_sta,flat_timing.tcl,$(mode),$(corner),$(OWN_OUT)/flat_timing_$(mode)_$(corner).log,REPORT=$(OWN_OUT)/flat_timing_$(mode)_$(corner).rpt) || status=1; \
 	  grep '^flat_timing' $(OWN_OUT)/flat_timing_$(mode)_$(corner).log || grep -m3 Error $(OWN_OUT)/flat_timing_$(mode)_$(corner).log;)) \
+	exit $$status
+
+# lane views against the flat lanes, at every lane pin in both modes and at both corners
+# Sign-off bounds asynchronous inputs by set_max_delay -ignore_clock_latency, which leaves out
+# the clock insertion that a view's check holds, so the scan inputs in functional mode and the
+# reset in shift mode read about 1 ns kinder in the view. Neither carries data in that mode,
+# and the flat check times both.
+LANE_VIEW_WAIVERS_func = --waive scan_in:setup
+LANE_VIEW_WAIVERS_shift = --waive rst_n:setup
+TOP_SIGNOFF_ODB = $(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.odb
+
+# $(call view_pins,MODE,CORNER,PINS,LOG,SETTINGS)
+view_pins = SIGNOFF_MODE=$(1) CORNER=$(2) TOP_SDC=$(PROJECT_ROOT)/constraints/anticosti.sdc \
+  LANE_VIEW=$(TOP_FLOW_LANE_VIEWS)/corr_lane_$(2).lib TOP_ODB=$(TOP_SIGNOFF_ODB) TOP_SPEF=$(TOP_SPEF_$(2)) \
+  PINS=$(3) $(5) openroad -no_splash -threads 2 -exit $(PROJECT_ROOT)/scripts/lane_pins.tcl > $(4) 2>&1
+
+signoff-lane-views:
+	mkdir -p $(OWN_OUT)
+	@status=0; pids=""; \
+	$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS), \
+	  ( $(call flat_sta,lane_pins.tcl,$(mode),$(corner),$(OWN_OUT)/lane_pins_flat_$(mode)_$(corner).log,PINS=$(OWN_OUT)/lane_pins_flat_$(mode)_$(corner).tsv) ) & pids="$$pids $$!";)) \
+	for pid in $$pids; do wait $$pid || status=1; done; pids=""; \
+	$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS), \
+	  ( $(call view_pins,$(mode),$(corner),$(OWN_OUT)/lane_pins_view_$(mode)_$(corner).tsv,$(OWN_OUT)/lane_pins_view_$(mode)_$(corner).log) ) & pids="$$pids $$!";)) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS), \
+	  python3 $(PROJECT_ROOT)/scripts/view_check.py --label "$(mode) $(corner)" $(LANE_VIEW_WAIVERS_$(mode)) \
+	    --flat $(OWN_OUT)/lane_pins_flat_$(mode)_$(corner).tsv --view $(OWN_OUT)/lane_pins_view_$(mode)_$(corner).tsv \
+	    > $(OWN_OUT)/lane_views_$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep -v waived $(OWN_OUT)/lane_views_$(mode)_$(corner).log;)) \
 	exit $$status
 
 # four-state simulations
@@ -284,7 +316,7 @@ SCAN_CASE_ODB ?= $(LANE_FINAL_ODB)
 
 signoff-cases:
 	@status=0; \
-	for step in clock-tree flat-timing reset-sim scan-flush utilization electromigration routing-layers; do \
+	for step in clock-tree flat-timing lane-views reset-sim scan-flush utilization electromigration routing-layers; do \
 	  $(MAKE) --no-print-directory signoff-cases-$$step || { status=1; echo "bad case not seen failing: $$step"; }; \
 	done; exit $$status
 
@@ -294,11 +326,22 @@ signoff-cases-clock-tree:
 	grep FAIL $(CASES_OUT)/clock_tree.log
 	@$(call expect_failure,$(CASES_OUT)/clock_tree.log,$(CASES)/clock_tree_late.expected)
 
+signoff-cases-flat-timing: LANE_SPEF_slow = $(CASES)/flat_timing_empty.spef
 signoff-cases-flat-timing:
 	mkdir -p $(CASES_OUT)
-	! $(call flat_sta,flat_timing.tcl,func,slow,$(CASES_OUT)/flat_timing.log,TOP_SDC=$(CASES)/flat_timing_tight.sdc LANE_SPEF=$(CASES)/flat_timing_empty.spef REPORT=$(CASES_OUT)/flat_timing.rpt)
+	! $(call flat_sta,flat_timing.tcl,func,slow,$(CASES_OUT)/flat_timing.log,TOP_SDC=$(CASES)/flat_timing_tight.sdc REPORT=$(CASES_OUT)/flat_timing.rpt)
 	grep FAIL $(CASES_OUT)/flat_timing.log
 	@$(call expect_failure,$(CASES_OUT)/flat_timing.log,$(CASES)/flat_timing_tight.expected)
+
+# The case view session derates the lane views' checks by 0.9, so that they read kinder than
+# the flat lanes of the last signoff-lane-views run.
+signoff-cases-lane-views:
+	mkdir -p $(CASES_OUT)
+	test -s $(OWN_OUT)/lane_pins_flat_func_slow.tsv
+	$(call view_pins,func,slow,$(CASES_OUT)/lane_pins_view.tsv,$(CASES_OUT)/lane_pins_view.log,TOP_SDC=$(CASES)/lane_views_kinder.sdc)
+	! python3 $(PROJECT_ROOT)/scripts/view_check.py --label "func slow" $(LANE_VIEW_WAIVERS_func) \
+	  --flat $(OWN_OUT)/lane_pins_flat_func_slow.tsv --view $(CASES_OUT)/lane_pins_view.tsv > $(CASES_OUT)/lane_views.log 2>&1
+	@$(call expect_failure,$(CASES_OUT)/lane_views.log,$(CASES)/lane_views_kinder.expected)
 
 signoff-cases-reset-sim: $(SIM_CELLS)
 	mkdir -p $(CASES_OUT)

@@ -34,11 +34,8 @@ if {[llength $lanes] != 4} {
   error "expected four corr_lane instances, found [llength $lanes]"
 }
 
-# parasitics, each lane under its instance path
-read_spef $::env(TOP_SPEF)
-foreach lane $lanes {
-  read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
-}
+# parasitics of both levels in one file, joined at the lane pins by flat_spef.py
+read_spef $::env(FLAT_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -36,11 +36,11 @@ LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/corr_lane,.lef _fast.lib _typ.lib _s
 lane-views: $(LANE_VIEW_FILES)
 
 $(LANE_VIEW_FILES) &: $(LANE_FINAL)
-	$(foreach corner,fast typ slow,$(call lane_eco_script,$(FLOW_LIB)/write_views.tcl,views_$(corner),VIEW_ODB=6_final.odb VIEW_SPEF=6_final.spef VIEWS_DIR=$(LANE_VIEWS) CORNERS=$(corner))$(newline))
+	$(foreach corner,fast typ slow,$(call lane_eco_script,$(FLOW_LIB)/write_views.tcl,views_$(corner),VIEW_ODB=6_final.odb VIEW_SPEF=6_final.spef VIEWS_DIR=$(LANE_VIEWS) VIEW_TABLES=1 CORNERS=$(corner))$(newline))
 
 # views of the placed lane, for a top that starts before the lane is routed
 lane-views-placed: $(LANE_PLACED)
-	$(foreach corner,fast typ slow,$(call lane_script,$(FLOW_LIB)/write_views.tcl,views_$(corner),VIEW_ODB=3_place.odb VIEWS_DIR=$(LANE_VIEWS) CORNERS=$(corner))$(newline))
+	$(foreach corner,fast typ slow,$(call lane_script,$(FLOW_LIB)/write_views.tcl,views_$(corner),VIEW_ODB=3_place.odb VIEWS_DIR=$(LANE_VIEWS) VIEW_TABLES=1 CORNERS=$(corner))$(newline))
 
 lane-cts:
 	$(call lane,cts)

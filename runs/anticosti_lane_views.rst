@@ -1,0 +1,172 @@
+Lane views against the flat lanes
+=================================
+
+The chip is signed off on the lane's Liberty views, so its slack at every
+lane pin is only as true as the views. On release 1.1 (release run 3 at
+1fd38a2, lane 12 and top 24) the views read the lane pins kinder than the
+flat lanes in setup by a median of 0.21 ns on the inputs and 0.06 ns on the
+outputs at the slow corner. This record rebuilds the views and the flat
+reference and compares them at every lane pin, on release run 3's databases,
+extractions and SDC, which were read and not rebuilt. The comparison is the
+new own check ``make signoff-lane-views`` (document Anticosti-MCB sign-off
+scripts, section Lane views), and its figures below come from it, run on a
+folder that links release run 3's sign-off outputs.
+
+The flat reference
+------------------
+
+The flat check read the top's SPEF and then each lane's under its instance
+path. OpenSTA keeps one parasitic network for a net that crosses a lane pin,
+so the crossing nets lost one side. On ``u_lane0/est_evt_valid`` at the slow
+corner the lane side is 0.0209 pF and the top side 0.0211 pF, and the flat
+session drove 0.0280 pF of wire. Read with the top's file alone, a net driven
+from inside a lane had no wire at all, and an input net driven from the top
+had only the top side in every order of reading::
+
+  after top   Net u_lane0/est_evt_valid   Wire capacitance: 0.0000
+  after lane  Net u_lane0/est_evt_valid   Wire capacitance: 0.0280
+  after top   Net u_lane0/cfg_floor[0]    Wire capacitance: 0.3929-0.3930
+
+``scripts/flat_spef.py`` now joins the two extractions into one file, each
+crossing net under the top's name with its lane side joined at the pin
+(1,528 lane pins on top 24), and the flat checks read that file. With it the
+same net carries 0.0419 pF of wire, the sum of both sides. The joined file
+holds 134,168 nets and reads without a warning. Top-only paths keep their
+slack exactly (``func`` slow setup +0.220 ns, the sign-off figure).
+
+Causes in the views
+-------------------
+
+Each term below was found by timing the lane alone in the view session, and
+was measured away before the next was taken:
+
+* Clock slew. The arcs were indexed by load alone at an ideal clock edge,
+  and the chip brings 0.08 to 0.10 ns of slew to the lane clock pins. The
+  lane's insertion grows by about 0.5 ns for each nanosecond of slew at its
+  pin (1.038 ns at 0.05 ns, 1.089 ns at 0.15 ns, slow corner).
+* Derates. A check value holds the lane's own data path and capture clock,
+  and the chip derates the lane's arcs but not its checks. The checks are now
+  measured with the lane's 5% derates in place.
+* Input slew. The checks were scalars at the lane SDC's ``sg13g2_buf_4``
+  drive, and the chip brings a median of about 0.9 ns and up to 2.5 ns of
+  slew to the lane inputs. The checks are now tables over the input slew.
+* Reset. The views gave ``rst_n`` a setup check. It now has recovery and
+  removal checks, from its paths to the 2,372 asynchronous reset pins.
+* Output wire. ``write_timing_model`` drives an output's arc without the
+  lane's wire to the pin and gives that wire as the pin's capacitance, which
+  the chip lumps at the driver. OpenSTA times a ``set_load`` given after the
+  parasitics are read wrongly until they are read again (a lane output of
+  0.065 pF read the same slack at every load up to 0.0648 pF), so the arcs
+  are measured with each load put into a copy of the extraction at the
+  pin's node and the copy read again, and the pin's capacitance is 0. Without the output loads of the lane
+  SDC (5 fF), which the first measurement still carried, every output came
+  out 25 ps late. The latest and earliest paths to any output differ by at
+  most 0.4 ps, so one table serves setup and hold.
+
+The lane's output drive
+-----------------------
+
+Four outputs stayed 20 to 23 ps kinder in setup at the slow corner, all with
+long top-level wires: ``u_lane3/est_evt_pi[16]`` drives 0.30 pF of wire from
+an ``sg13g2_buf_1`` with 1.9 ns of slew, and the view reads the far end's slew
+0.07 ns lower than the distributed wire gives. The lane had been built for a
+5 fF load on every output, while the top's wires from the lane pins reach
+0.29 pF at the slow corner (release run 3's extraction, largest per group:
+``est_rd_data`` 0.289, ``est_evt_pi`` 0.255, ``smp_req_valid`` 0.200,
+``stat_busy`` 0.051, ``cfg_ready`` 0.006 pF). The lane SDC now loads
+``est_*`` and ``smp_req_*`` with 0.3 pF, ``stat_*`` with 0.06 pF, and
+``cfg_ready`` and ``scan_out`` with 0.01 pF, so that the lane sizes its
+output drivers for the longest wire over its four placements. That change
+needs a new lane, so its effect is measured only in the next release run.
+
+Results
+-------
+
+View minus flat slack at every lane pin, release run 3's databases; a
+positive figure means the view is kinder. Before: release 1.1's views.
+After: the new views of lane 12, written by the new script from lane 12's
+final database. Both against the joined flat reference.
+
+.. list-table:: Median, kindest and most pessimistic pin, ps
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Outputs before
+     - Outputs after
+     - Inputs before
+     - Inputs after
+   * - ``func`` slow setup
+     - +60 (+77, +48)
+     - +4.5 (+23.1, -1.1)
+     - +207 (+369, -17)
+     - +1.0 (+5.8, -5.1)
+   * - ``func`` slow hold
+     - -54 (-44, -63)
+     - -3.6 (+2.1, -21.4)
+     - -4.7 (+177, -121)
+     - -2.1 (+5.3, -6.4)
+   * - ``func`` fast setup
+     - +20 (+35, +16)
+     - +0.0 (+4.4, -7.0)
+     - +72 (+133, +3.5)
+     - +2.3 (+6.0, -0.6)
+   * - ``func`` fast hold
+     - -18 (-14, -27)
+     - +0.1 (+7.3, -5.3)
+     - +9.3 (+65, -24)
+     - -2.1 (+1.3, -5.6)
+   * - ``shift`` slow setup
+     - +60 (+77, +48)
+     - +4.5 (+23.1, -1.0)
+     - +206 (+369, -17)
+     - +1.0 (+5.8, -5.1)
+   * - ``shift`` slow hold
+     - -54 (-43, -63)
+     - -3.6 (+2.1, -21.4)
+     - -4.5 (+177, -121)
+     - -2.1 (+5.3, -6.4)
+   * - ``shift`` fast setup
+     - +20 (+35, +16)
+     - +0.0 (+4.4, -7.0)
+     - +71 (+133, +3.5)
+     - +2.3 (+6.0, -0.6)
+   * - ``shift`` fast hold
+     - -18 (-14, -27)
+     - +0.1 (+7.3, -5.4)
+     - +9.3 (+65, -24)
+     - -2.1 (+1.3, -5.6)
+
+Lane pin checks more than 20 ps kinder in the view: before, 1,454 to 1,780
+in each mode and corner; after, the four long outputs at the slow corner in
+each mode, and none at the fast corner. The check fails on those four::
+
+  lane_views func slow FAIL u_lane3/est_evt_pi[16] setup: view 1.4817 ns, flat 1.4586 ns, 23.1 ps kinder
+  lane_views func slow FAIL u_lane3/est_evt_pi[5] setup: view 2.0114 ns, flat 1.9884 ns, 23.0 ps kinder
+  lane_views func slow FAIL u_lane3/est_evt_epoch[14] setup: view 1.4715 ns, flat 1.4502 ns, 21.3 ps kinder
+  lane_views func slow FAIL u_lane2/est_evt_pi[9] setup: view 1.7108 ns, flat 1.6905 ns, 20.3 ps kinder
+
+Two pins of each lane are timed at the chip only by the bounds that
+sign-off asks of asynchronous inputs (``set_max_delay
+-ignore_clock_latency``): ``scan_in`` in ``func`` and ``rst_n`` in ``shift``.
+Such a bound counts the data path alone, while a view's check subtracts the
+lane's clock insertion, so the views read them 1.0 ns kinder at the slow
+corner and 0.47 ns at the fast corner (``u_lane0/scan_in``: view 18.938,
+flat 17.911 ns; ``u_lane0/rst_n`` in ``shift`` at the fast corner: view
+8.698, flat 8.230 ns). Neither carries data in that mode, and the flat check
+times both, so the comparison lists them as waived. A Liberty check cannot
+hold a bound that leaves the clock out, and replacing either bound by a
+clocked one is not what sign-off asks of such inputs.
+
+The bad case, the new views with every lane check derated by 0.9 in the
+view session, fails on 213 lane pins (``lane_views func slow FAIL
+u_lane2/cfg_floor[1] setup``, 253 ps kinder).
+
+What was not run
+----------------
+
+The new views were written from lane 12's database only, and the chip was
+not rebuilt on them: the chip's tree and repair stages, its sign-off and
+its own checks on the new views come with the next release run, as does the
+lane built for its new output loads. The typical corner's view is written
+but not compared, since nothing times it. The late change's views are
+written by the same script and were not compared here.
