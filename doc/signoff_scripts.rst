@@ -264,6 +264,23 @@ waived with both figures and does not count them.
 The four flat sessions run side by side, then the four view sessions, on two
 threads each, in about ten minutes.
 
+Strict antenna deck
+-------------------
+
+The PDK's antenna deck, which the sign-off command runs, counts an antenna
+diode that only a higher metal joins to the gate. The sign-off tool's closing
+notes give a stricter copy, and ``make signoff-antenna-strict`` makes it at run
+time from the PDK's own deck with the notes' substitutions, then runs it in
+KLayout on the four final GDS (lane, lane ECO, chip and chip ECO, one session
+each, side by side, about 12 minutes for a chip). ``scripts/antenna_strict.py``
+joins the report's items into one site for each gate, tells the sites inside
+an SRAM macro by its outline in the coordinates of the cell that the report
+names, and fails on an SRAM input over the PDK's 200 or any gate over the 220
+that the notes let stand. It prints the eight worst sites of each GDS.
+``make signoff`` runs it once the chip ECO is built. On release 1.1's GDS it
+fails on four SRAM inputs of the lane (245.5, 228.6, 214.1 and 203.8), at the
+lane and inside each lane of the chip, and on one of the lane ECO's (216.0).
+
 Reset simulation
 ----------------
 

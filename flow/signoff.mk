@@ -77,7 +77,7 @@ SIGNOFF_JOBS_corr_lane_eco = $(SIGNOFF_LANE_JOBS)
 SIGNOFF_JOBS_anticosti = $(SIGNOFF_TOP_JOBS)
 SIGNOFF_JOBS_anticosti_eco = $(SIGNOFF_TOP_JOBS)
 SIGNOFF_STEPS = signoff-build-lane signoff-build-top signoff-build-eco-lane signoff-build-eco-chip \
-  $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) signoff-own-checks signoff-own-checks-eco
+  $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) signoff-own-checks signoff-own-checks-eco signoff-antenna-deck
 
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -112,6 +112,11 @@ signoff-config-anticosti_eco: signoff-build-eco-chip signoff-config-corr_lane_ec
 $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)):
 	cd $(PROJECT_ROOT) && signoff run signoff/$(@:signoff-config-%=%).toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS_$(@:signoff-config-%=%)) \
 	  --out $(SIGNOFF_OUT)/$(@:signoff-config-%=%) || echo "$@" >> $(SIGNOFF_FAILED)
+
+# The strict antenna deck reads the four GDS once every level is built, one KLayout session
+# for each.
+signoff-antenna-deck: signoff-build-eco-chip
+	$(MAKE) --no-print-directory signoff-antenna-strict || echo "signoff-antenna-strict" >> $(SIGNOFF_FAILED)
 
 # Each pair's own checks read the netlists, parasitics and power of that pair's sign-off runs.
 # The ECO pair also waits for the frozen pair, because the chip's electromigration session takes
@@ -199,6 +204,41 @@ signoff-lane-views:
 	    --flat $(OWN_OUT)/lane_pins_flat_$(mode)_$(corner).tsv --view $(OWN_OUT)/lane_pins_view_$(mode)_$(corner).tsv \
 	    > $(OWN_OUT)/lane_views_$(mode)_$(corner).log 2>&1 || status=1; \
 	  grep -v waived $(OWN_OUT)/lane_views_$(mode)_$(corner).log;)) \
+	exit $$status
+
+# strict antenna deck
+# The kit's antenna deck counts a diode that only a higher metal joins, so the sign-off tool's
+# closing notes give a stricter copy, which is made here at run time from the kit's own deck.
+# The notes let a ratio up to 220 stand, and an SRAM input is held to the kit's 200.
+PYTHON_EXE ?= python3
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_OUT = $(SIGNOFF_OUT)/antenna_strict
+ANTENNA_LEVELS = corr_lane corr_lane_eco anticosti anticosti_eco
+ANTENNA_GDS_corr_lane = $(LANE_FILLED_GDS)
+ANTENNA_GDS_corr_lane_eco = $(LATE_RESULTS)/6_final_filled.gds
+ANTENNA_GDS_anticosti = $(TOP_FINISHED_GDS)
+ANTENNA_GDS_anticosti_eco = $(CHIP_LATE_RESULTS)/6_finished.gds
+ANTENNA_TOP_corr_lane = corr_lane
+ANTENNA_TOP_corr_lane_eco = corr_lane
+ANTENNA_TOP_anticosti = anticosti
+ANTENNA_TOP_anticosti_eco = anticosti
+
+$(ANTENNA_OUT)/antenna.drc: $(KIT_DECKS)/antenna.drc
+	mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@
+	grep -q '"d" => diode' $@
+
+signoff-antenna-strict: $(ANTENNA_OUT)/antenna.drc
+	@status=0; pids=""; \
+	$(foreach level,$(ANTENNA_LEVELS), \
+	  ( klayout -b -r $< -rd input=$(ANTENNA_GDS_$(level)) -rd topcell=$(ANTENNA_TOP_$(level)) \
+	    -rd report=$(ANTENNA_OUT)/$(level).lyrdb > $(ANTENNA_OUT)/$(level).log 2>&1 ) & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach level,$(ANTENNA_LEVELS), \
+	  $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/antenna_strict.py --label $(level) --gds $(ANTENNA_GDS_$(level)) \
+	    --report $(ANTENNA_OUT)/$(level).lyrdb > $(ANTENNA_OUT)/$(level)_sites.log 2>&1 || status=1; \
+	  cat $(ANTENNA_OUT)/$(level)_sites.log;) \
 	exit $$status
 
 # four-state simulations
