@@ -79,7 +79,7 @@
       "+test=databits",
       "+test=restart",
       "+test=inflight",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=overrun",
       "+test=timemark",
       "+test=framing",
