@@ -30,3 +30,4 @@ include $(PROJECT_ROOT)/flow/corr_lane/corr_lane.mk
 -include $(PROJECT_ROOT)/flow/signoff.mk
 -include $(PROJECT_ROOT)/flow/eco.mk
 -include $(PROJECT_ROOT)/flow/handoff.mk
+include $(PROJECT_ROOT)/tests/proofs/proofs.mk
