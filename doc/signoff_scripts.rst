@@ -260,7 +260,9 @@ Utilization
 The script reads the synthesized and the final database of each level. It
 counts standard cells without fill and decap cells by their outline, SRAMs by
 their outline, and each lane instance by the cells and SRAMs of the lane
-rather than by its outline. It reports the chip's figure over the chip core
+rather than by its outline. ABC's buffers, which the floorplan removes, count
+as synthesized, since the outline was fixed on that count (specification,
+section RTL freeze). It reports the chip's figure over the chip core
 and the lane's over the lane core, both as synthesized and as laid out.
 
 The starting utilization fixes the outline at RTL freeze (specification,

@@ -654,12 +654,13 @@ design.
 Floorplan
 ---------
 
-Core area. The chip's starting utilization is 52%, counted over every cell
-and SRAM of both levels on the chip core, and it fixes the outline at RTL
-freeze. At the freeze the chip holds 1,586,970 um\ :sup:`2` of cells (four
-lanes of 268,903 and the top's 511,358) and 959,932 um\ :sup:`2` of SRAM
-(section RTL freeze), so the core is about 4.90 mm\ :sup:`2`. With a pad
-ring about 350 um deep the die must stay within 8.6 mm\ :sup:`2`.
+Core area. The chip's starting utilization is 52%, counted over every
+synthesized cell, ABC's buffers included, and every SRAM of both levels on the
+chip core, and it fixes the outline at RTL freeze. At the freeze the chip
+holds 1,586,970 um\ :sup:`2` of cells (four lanes of 268,903 and the top's
+511,358) and 959,932 um\ :sup:`2` of SRAM (section RTL freeze), so the core is
+about 4.90 mm\ :sup:`2`. With a pad ring about 350 um deep the die must stay
+within 8.6 mm\ :sup:`2`.
 
 Arrangement. The four lanes fill the four quadrants of the core. Lanes 1 and
 3 are mirrored about the vertical axis and lanes 2 and 3 about the horizontal
@@ -994,9 +995,9 @@ Targets
    * - ``core_clk`` skew over the same pins, with derates
      - at most 0.6 ns
      - insertion delay and skew script
-   * - utilization, all cells and SRAMs over the chip core
+   * - utilization, all synthesized cells and SRAMs over the chip core
      - 52% at RTL freeze
-     - floorplan check script
+     - utilization script
    * - static IR drop per rail
      - 3% (1.0% lane, 2.0% top)
      - sign-off at each level
@@ -1016,9 +1017,12 @@ RTL freeze
 
 The RTL is frozen at commit c5a1a81. Later changes need a reason from a
 report, a review or a failing test. The areas below are the flow's
-synthesis of that commit (slow library, ABC area script, buffers removed),
-as the utilization script counts them, over the outline of section
-Floorplan.
+synthesis of that commit (slow library, ABC area script) as the utilization
+script counts them, over the outline of section Floorplan. Every synthesized
+standard cell counts by its outline, ABC's buffers included, and every SRAM
+by its outline. The floorplan removes ABC's buffers later, but the outline
+was fixed on this count, and the starting utilization is always counted
+this way.
 
 .. list-table::
    :header-rows: 1
@@ -1042,6 +1046,13 @@ Floorplan.
 The outline is fixed with the freeze: die 3062 x 2790 um (8.543
 mm\ :sup:`2`), core 2360.64 x 2086.56 um at (350.40, 351.54) um, lanes
 860.16 x 869.40 um.
+
+Without ABC's buffers the same synthesis holds 1,463,165 um\ :sup:`2` of cells
+(each lane 252,895 and the top 451,588, by the Liberty areas of release run
+3's synthesized netlists), which would read 49.2%. That figure is not the
+starting utilization. Note that ABC chooses its buffering by a wire-load model
+that the mapped area selects, so a small change in the logic can move the
+count by a point or more.
 
 Verification
 ------------

@@ -101,7 +101,7 @@ index 2757dba..9a019bc 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 34f8237..85c6873 100644
+index 8ec7d9c..d5f97f9 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -181,11 +181,18 @@ path.
@@ -140,7 +140,7 @@ index 34f8237..85c6873 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1097,6 +1103,14 @@ is tested where it stands, in all four places, by the chip testbench.
+@@ -1108,6 +1114,14 @@ is tested where it stands, in all four places, by the chip testbench.
       - a satellite that clips every sample, tracked 0.55 chip late, which
         takes the sums of the taps around its path, tap 2 among them, down
         through -16384, in Q on one channel and in I on the other
@@ -155,7 +155,7 @@ index 34f8237..85c6873 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1109,22 +1123,29 @@ simulation through every chain in shift mode, a four-state simulation
+@@ -1120,22 +1134,29 @@ simulation through every chain in shift mode, a four-state simulation
  holding X, and flat timing of the chip with both levels' final netlists and
  parasitics, at both corners and in both modes.
  
