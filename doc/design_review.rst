@@ -447,7 +447,8 @@ copy, and the sign-off command's fault check shows the bench failing on each.
        about 180 of 6,000 cells.
      - none
      - None needed: the specification gives 715 (lane) and 1,287 (chip); the older
-       sentence was in the late change document.
+       sentence was in the late change document. Release 1.2 takes the
+       chip's bound from top 24, 1,253 of 41,771 cells.
      - goal ``cells_moved`` of both ECO configurations
    * - R34
      - Review: none of the 50 mutants fell in the new logic, and no planted

@@ -1142,8 +1142,8 @@ sign-off variant and the same limits. Outline, pads, macro placement and pin
 order are kept, and at most 3% of the lane's standard-cell instances, 715 of
 the 23,839 in the signed-off lane, may move. The chip then takes the new lane views unchanged in
 size and pins. Its own ECO edits the chip only where a path through the lanes misses on the new
-views, and at most 3% of its standard-cell instances, 1,287 of the 42,923 in the signed-off chip,
-may move.
+views, and at most 3% of its standard-cell instances may move, 1,253 of the 41,771 that the
+sign-off frozen check counts in top 24, the chip of release run 3.
 
 Decisions fixed by the interface
 --------------------------------

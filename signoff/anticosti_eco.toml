@@ -26,7 +26,7 @@ report = "build/signoff/corr_lane_eco/report.json"
 start = "$chip/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# 3% of the 42,923 standard cells of the start database
+# 3% of the 41,771 standard cells of the start database, top 24 of release run 3
 [[goal]]
 figure = "cells_moved"
-max = 1287
+max = 1253
