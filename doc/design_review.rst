@@ -113,7 +113,10 @@ and R18 was found by the testbench.
        0.4 ns at the top can then read 0.78 ns against the 0.6 ns limit.
      - serious
      - Skew is measured with the sign-off derates, and the physical budgets
-       are 0.15 ns in a lane and 0.25 ns at the top.
+       are 0.15 ns in a lane and 0.25 ns at the top. Release 1.2 derives them
+       again from top 24: 0.15 ns in a lane and 0.35 ns over every sink of
+       both levels, with 0.19 ns for the derates (specification, section
+       Clock tree).
      - insertion delay and skew script, at both corners
    * - R12
      - A placement gate of -5% of the period with ideal clocks lets a path
@@ -251,7 +254,10 @@ by one delay cell, and the host outputs into 10 pF (about 10.5 ns of 20 ns).
      - minor
      - The trunk's share is 0.85 ns and the crossing's 0.6 ns. The lane's own
        insertion was 1.57 ns after its tree (lane 6) against 1.2 ns, so the
-       total stands at 3.37 ns against 3.5 ns.
+       total stands at 3.37 ns against 3.5 ns. Release 1.2 derives the shares
+       again from top 24: 0.25 ns for the pad, 0.75 ns for the trunk, 0.75 ns
+       for the crossing and 1.25 ns in the lane, 3.0 ns in all
+       (specification, section Clock tree).
      - insertion delay and skew script on the routed chip
    * - F6
      - The track counts were misstated: the crossing has 600 / 0.48 x (0.35 +

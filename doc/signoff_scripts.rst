@@ -190,8 +190,9 @@ are not sinks.
 With the derates set to 1.0 the script then reports the physical skew as
 figures against the budgets of the same section: the spread of arrival inside
 each lane (0.15 ns), and the spread over the top's own sinks with each lane
-entered at the mean arrival of its sinks (0.25 ns). Neither figure fails the
-check.
+entered at the mean arrival of its sinks (0.35 ns, a budget that covers every
+sink of both levels, since the lanes' sinks lie inside the top's spread).
+Neither figure fails the check.
 
 In ``shift`` the clock muxes bring the sample and host domains onto
 ``core_clk`` at 25 MHz, where the insertion and skew limits do not apply, so

@@ -825,32 +825,86 @@ ends of the band.
 
    * - Segment
      - Insertion delay budget
+     - Built, top 24
+     - Reason
    * - pad and input buffer
-     - 0.35 ns
+     - 0.25 ns
+     - 0.191 ns
+     - one pad cell
    * - trunk to the crossing
-     - 0.85 ns
+     - 0.75 ns
+     - 0.694 ns
+     - ``sg13g2_buf_16`` at most 450 um apart over about 2.2 mm
    * - crossing to the lane clock pins
-     - 0.6 ns
+     - 0.75 ns
+     - 0.698 to 0.711 ns
+     - the branch to the four pins, and the two ``sg13g2_buf_4`` ahead of it
+       that hold the lanes back to the estimator's main clock gate
    * - inside a lane, pin to registers and SRAMs
-     - 1.2 ns
+     - 1.25 ns
+     - 1.107 to 1.219 ns
+     - seven cells to a free sink and six to a gated flop, the latest sink
+       0.07 ns after the median (1.152 ns)
    * - total, against 3.5 ns
      - 3.0 ns
+     - 2.839 ns
+     - 0.5 ns inside the limit, as in release 1.1
+
+Arrivals are late, at the slow corner with the sign-off derates, in ``func``
+on the sign-off netlists and parasitics of release run 3 (top 24 with lane 12,
+run record "Clock budgets on release run 3"). Release 1.1 gave the pad 0.35
+ns, the trunk 0.85 ns, the crossing 0.6 ns and the lane 1.2 ns. The pad and
+the trunk were built 0.16 ns inside their budgets, and each now gives 0.1 ns
+to the crossing, which carries the delay that balances the lanes against the
+estimator's main gate (645 registers), and to the lane, whose latest sink lay
+0.019 ns over its budget. The total is unchanged.
 
 The top's own registers and SRAMs are balanced to the lane registers'
 arrival, the lane clock pins plus the lane's own insertion, and never to the
-latest group, so that the whole tree stays inside the 3.0 ns. The lane's own
-insertion is 1.07 ns at the slow corner in its timing view, or 1.13 ns with
-the 5% derate (lane 8), and its tree is described below.
+latest group, so that they stay within the crossing's and the lane's budgets
+together, 2.0 ns from the crossing (1.954 ns in top 24). The lane's tree is
+described below.
 
 Skew is measured as the spread of clock arrival over every ``core_clk`` flop
 and SRAM clock pin of both levels, with the sign-off derates applied. Below
-the last shared trunk buffers about 1.8 ns of each clock path is not shared
-with sinks in other branches. A 5% derate, early on one side and late on the
-other, takes 2 x 0.05 x 1.8 = 0.18 ns of the 0.6 ns limit. The physical
-skew budgets are therefore 0.15 ns inside a lane and 0.25 ns at the top,
-0.40 ns in all. The derates cannot differ along the path that every sink
-shares, from the pad to the trunk's end, so its early-late spread is credited
-back when the skew is measured, as common path pessimism removal does.
+the trunk's end 1.5 to 1.9 ns of each clock path is not shared with sinks in
+other branches. A 5% derate, early on one side and late on the other, takes
+2 x 0.05 x 1.9 = 0.19 ns of the 0.6 ns limit (0.185 ns in top 24, its
+skew of 0.511 ns less its physical spread of 0.326 ns). The physical skew
+over every sink of both levels is therefore budgeted at 0.35 ns, which
+leaves 0.06 ns of the limit, against 0.02 ns in release 1.1. A lane's own
+sinks may spread 0.15 ns within it. The two do not add, because the top is
+balanced to the lanes' median arrival, so the lanes' sinks lie inside the
+spread of the top's own (2.561 to 2.681 ns against 2.378 to 2.704 ns
+without derates in top 24). The insertion delay and skew script reports the
+top's figure with each lane entered at the mean arrival of its sinks. The
+derates cannot differ along the path that every sink shares, from the pad to
+the trunk's end, so its early-late spread is credited back when the skew is
+measured, as common path pessimism removal does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew term, slow corner
+     - Release 1.1
+     - Release 1.2
+     - Built, top 24
+   * - inside a lane, physical
+     - 0.15 ns
+     - 0.15 ns
+     - 0.096 ns
+   * - top, physical
+     - 0.25 ns
+     - 0.35 ns, every sink of both levels
+     - 0.326 ns
+   * - derates on the unshared tree
+     - 0.18 ns
+     - 0.19 ns
+     - 0.185 ns
+   * - total, against 0.6 ns
+     - 0.58 ns
+     - 0.54 ns, top and derates
+     - 0.511 ns
 
 The trunk is built before the tree builder runs. Buffers of the largest
 size (``sg13g2_buf_16``) stand at even steps of at most 450 um along the path,

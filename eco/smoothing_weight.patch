@@ -101,7 +101,7 @@ index 2757dba..9a019bc 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 0ea82b9..663ba4c 100644
+index e43449c..3f7a4f2 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -181,11 +181,18 @@ path.
@@ -140,7 +140,7 @@ index 0ea82b9..663ba4c 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1108,6 +1114,14 @@ is tested where it stands, in all four places, by the chip testbench.
+@@ -1162,6 +1168,14 @@ is tested where it stands, in all four places, by the chip testbench.
       - a satellite that clips every sample, tracked 0.55 chip late, which
         takes the sums of the taps around its path, tap 2 among them, down
         through -16384, in Q on one channel and in I on the other
@@ -155,7 +155,7 @@ index 0ea82b9..663ba4c 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1120,22 +1134,29 @@ simulation through every chain in shift mode, a four-state simulation
+@@ -1174,22 +1188,29 @@ simulation through every chain in shift mode, a four-state simulation
  holding X, and flat timing of the chip with both levels' final netlists and
  parasitics, at both corners and in both modes.
  
