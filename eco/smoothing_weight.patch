@@ -101,7 +101,7 @@ index 2757dba..9a019bc 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index e43449c..3f7a4f2 100644
+index ead7826..c55a200 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -181,11 +181,18 @@ path.
@@ -155,9 +155,9 @@ index e43449c..3f7a4f2 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1174,22 +1188,29 @@ simulation through every chain in shift mode, a four-state simulation
- holding X, and flat timing of the chip with both levels' final netlists and
- parasitics, at both corners and in both modes.
+@@ -1212,22 +1226,29 @@ change a value where it is read.
+      - with ``done``, by the estimator's reciprocal register
+      - the partial quotient never shifts
  
 -Late change provisions
 -----------------------
