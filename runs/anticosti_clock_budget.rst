@@ -18,8 +18,8 @@ hold the lanes back to the median arrival of the estimator's main clock gate
 tree puts a free sink seven cells below the pin, and its latest sink lies
 0.07 ns after the median. The top's spread is set by its own registers (2.378
 to 2.704 ns without derates), and the lane sinks (2.561 to 2.681 ns) lie inside
-it, so the lane and top budgets never add up on the built tree as the old
-derivation assumed. The pad and the trunk came out about 0.16 ns inside their
+it, so on the built tree the lane's spread does not add to the top's, as
+the old derivation assumed. The pad and the trunk came out about 0.16 ns inside their
 budgets.
 
 Measurement
@@ -37,7 +37,7 @@ the derates at 1.0. A lane's pin is read at the input of its root buffer
 ::
 
   source $::env(READ_FLAT)
-  
+
   proc spread {name values} {
     set values [lsort -real $values]
     set count [llength $values]
@@ -45,7 +45,7 @@ the derates at 1.0. A lane's pin is read at the input of its root buffer
       [lindex $values 0] [lindex $values [expr {$count / 2}]] [lindex $values end] \
       [expr {[lindex $values end] - [lindex $values 0]}]]
   }
-  
+
   set sinks [all_registers -clock core_clk -clock_pins -edge_triggered]
   foreach derate {sign-off none} {
     if {$derate eq "none"} {
