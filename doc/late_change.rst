@@ -285,6 +285,9 @@ targets below work on the copy in ``build/eco/src``.
        configuration with ``-D design=corr_lane_eco_frozen_bench``
    * - ``make eco-function``
      - lock, design, bench, coverage and mutants on the patched RTL
+   * - ``make eco-proofs``
+     - the proofs of the surviving mutants (specification, section
+       Verification) on the patched RTL
    * - ``make eco-synth``
      - the flow's synthesis of the patched lane, in ``build/eco/flow_lane``
 
