@@ -854,10 +854,10 @@ Arrivals are late, at the slow corner with the sign-off derates, in ``func``
 on the sign-off netlists and parasitics of release run 3 (top 24 with lane 12,
 run record "Clock budgets on release run 3"). Release 1.1 gave the pad 0.35
 ns, the trunk 0.85 ns, the crossing 0.6 ns and the lane 1.2 ns. The pad and
-the trunk were built 0.16 ns inside their budgets, and each now gives 0.1 ns
-to the crossing, which carries the delay that balances the lanes against the
-estimator's main gate (645 registers), and to the lane, whose latest sink lay
-0.019 ns over its budget. The total is unchanged.
+the trunk were built 0.16 ns inside their budgets and give up 0.1 ns each,
+0.15 ns to the crossing, which carries the delay that balances the lanes
+against the estimator's main gate (645 registers), and 0.05 ns to the lane,
+whose latest sink lay 0.019 ns over its budget. The total is unchanged.
 
 The top's own registers and SRAMs are balanced to the lane registers'
 arrival, the lane clock pins plus the lane's own insertion, and never to the
