@@ -210,8 +210,9 @@ are not sinks.
 With the derates set to 1.0 the script then reports the physical skew as
 figures against the budgets of the same section: the spread of arrival inside
 each lane (0.15 ns), and the spread over the top's own sinks with each lane
-entered at the mean arrival of its sinks (0.25 ns). Neither figure fails the
-check.
+entered at the mean arrival of its sinks (0.35 ns, a budget that covers every
+sink of both levels, since the lanes' sinks lie inside the top's spread).
+Neither figure fails the check.
 
 In ``shift`` the clock muxes bring the sample and host domains onto
 ``core_clk`` at 25 MHz, where the insertion and skew limits do not apply, so
@@ -327,7 +328,9 @@ Utilization
 The script reads the synthesized and the final database of each level. It
 counts standard cells without fill and decap cells by their outline, SRAMs by
 their outline, and each lane instance by the cells and SRAMs of the lane
-rather than by its outline. It reports the chip's figure over the chip core
+rather than by its outline. ABC's buffers, which the floorplan removes, count
+as synthesized, since the outline was fixed on that count (specification,
+section RTL freeze). It reports the chip's figure over the chip core
 and the lane's over the lane core, both as synthesized and as laid out.
 
 The starting utilization fixes the outline at RTL freeze (specification,

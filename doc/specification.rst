@@ -654,12 +654,13 @@ design.
 Floorplan
 ---------
 
-Core area. The chip's starting utilization is 52%, counted over every cell
-and SRAM of both levels on the chip core, and it fixes the outline at RTL
-freeze. At the freeze the chip holds 1,586,970 um\ :sup:`2` of cells (four
-lanes of 268,903 and the top's 511,358) and 959,932 um\ :sup:`2` of SRAM
-(section RTL freeze), so the core is about 4.90 mm\ :sup:`2`. With a pad
-ring about 350 um deep the die must stay within 8.6 mm\ :sup:`2`.
+Core area. The chip's starting utilization is 52%, counted over every
+synthesized cell, ABC's buffers included, and every SRAM of both levels on the
+chip core, and it fixes the outline at RTL freeze. At the freeze the chip
+holds 1,586,970 um\ :sup:`2` of cells (four lanes of 268,903 and the top's
+511,358) and 959,932 um\ :sup:`2` of SRAM (section RTL freeze), so the core is
+about 4.90 mm\ :sup:`2`. With a pad ring about 350 um deep the die must stay
+within 8.6 mm\ :sup:`2`.
 
 Arrangement. The four lanes fill the four quadrants of the core. Lanes 1 and
 3 are mirrored about the vertical axis and lanes 2 and 3 about the horizontal
@@ -824,32 +825,86 @@ ends of the band.
 
    * - Segment
      - Insertion delay budget
+     - Built, top 24
+     - Reason
    * - pad and input buffer
-     - 0.35 ns
+     - 0.25 ns
+     - 0.191 ns
+     - one pad cell
    * - trunk to the crossing
-     - 0.85 ns
+     - 0.75 ns
+     - 0.694 ns
+     - ``sg13g2_buf_16`` at most 450 um apart over about 2.2 mm
    * - crossing to the lane clock pins
-     - 0.6 ns
+     - 0.75 ns
+     - 0.698 to 0.711 ns
+     - the branch to the four pins, and the two ``sg13g2_buf_4`` ahead of it
+       that hold the lanes back to the estimator's main clock gate
    * - inside a lane, pin to registers and SRAMs
-     - 1.2 ns
+     - 1.25 ns
+     - 1.107 to 1.219 ns
+     - seven cells to a free sink and six to a gated flop, the latest sink
+       0.07 ns after the median (1.152 ns)
    * - total, against 3.5 ns
      - 3.0 ns
+     - 2.839 ns
+     - 0.5 ns inside the limit, as in release 1.1
+
+Arrivals are late, at the slow corner with the sign-off derates, in ``func``
+on the sign-off netlists and parasitics of release run 3 (top 24 with lane 12,
+run record "Clock budgets on release run 3"). Release 1.1 gave the pad 0.35
+ns, the trunk 0.85 ns, the crossing 0.6 ns and the lane 1.2 ns. The pad and
+the trunk were built 0.16 ns inside their budgets and give up 0.1 ns each,
+0.15 ns to the crossing, which carries the delay that balances the lanes
+against the estimator's main gate (645 registers), and 0.05 ns to the lane,
+whose latest sink lay 0.019 ns over its budget. The total is unchanged.
 
 The top's own registers and SRAMs are balanced to the lane registers'
 arrival, the lane clock pins plus the lane's own insertion, and never to the
-latest group, so that the whole tree stays inside the 3.0 ns. The lane's own
-insertion is 1.07 ns at the slow corner in its timing view, or 1.13 ns with
-the 5% derate (lane 8), and its tree is described below.
+latest group, so that they stay within the crossing's and the lane's budgets
+together, 2.0 ns from the crossing (1.954 ns in top 24). The lane's tree is
+described below.
 
 Skew is measured as the spread of clock arrival over every ``core_clk`` flop
 and SRAM clock pin of both levels, with the sign-off derates applied. Below
-the last shared trunk buffers about 1.8 ns of each clock path is not shared
-with sinks in other branches. A 5% derate, early on one side and late on the
-other, takes 2 x 0.05 x 1.8 = 0.18 ns of the 0.6 ns limit. The physical
-skew budgets are therefore 0.15 ns inside a lane and 0.25 ns at the top,
-0.40 ns in all. The derates cannot differ along the path that every sink
-shares, from the pad to the trunk's end, so its early-late spread is credited
-back when the skew is measured, as common path pessimism removal does.
+the trunk's end 1.5 to 1.9 ns of each clock path is not shared with sinks in
+other branches. A 5% derate, early on one side and late on the other, takes
+2 x 0.05 x 1.9 = 0.19 ns of the 0.6 ns limit (0.185 ns in top 24, its
+skew of 0.511 ns less its physical spread of 0.326 ns). The physical skew
+over every sink of both levels is therefore budgeted at 0.35 ns, which
+leaves 0.06 ns of the limit, against 0.02 ns in release 1.1. A lane's own
+sinks may spread 0.15 ns within it. The two do not add, because the top is
+balanced to the lanes' median arrival, so the lanes' sinks lie inside the
+spread of the top's own (2.561 to 2.681 ns against 2.378 to 2.704 ns
+without derates in top 24). The insertion delay and skew script reports the
+top's figure with each lane entered at the mean arrival of its sinks. The
+derates cannot differ along the path that every sink shares, from the pad to
+the trunk's end, so its early-late spread is credited back when the skew is
+measured, as common path pessimism removal does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew term, slow corner
+     - Release 1.1
+     - Release 1.2
+     - Built, top 24
+   * - inside a lane, physical
+     - 0.15 ns
+     - 0.15 ns
+     - 0.096 ns
+   * - top, physical
+     - 0.25 ns
+     - 0.35 ns, every sink of both levels
+     - 0.326 ns
+   * - derates on the unshared tree
+     - 0.18 ns
+     - 0.19 ns
+     - 0.185 ns
+   * - total, against 0.6 ns
+     - 0.58 ns
+     - 0.54 ns, top and derates
+     - 0.511 ns
 
 The trunk is built before the tree builder runs. Buffers of the largest
 size (``sg13g2_buf_16``) stand at even steps of at most 450 um along the path,
@@ -994,9 +1049,9 @@ Targets
    * - ``core_clk`` skew over the same pins, with derates
      - at most 0.6 ns
      - insertion delay and skew script
-   * - utilization, all cells and SRAMs over the chip core
+   * - utilization, all synthesized cells and SRAMs over the chip core
      - 52% at RTL freeze
-     - floorplan check script
+     - utilization script
    * - static IR drop per rail
      - 3% (1.0% lane, 2.0% top)
      - sign-off at each level
@@ -1016,9 +1071,12 @@ RTL freeze
 
 The RTL is frozen at commit c5a1a81. Later changes need a reason from a
 report, a review or a failing test. The areas below are the flow's
-synthesis of that commit (slow library, ABC area script, buffers removed),
-as the utilization script counts them, over the outline of section
-Floorplan.
+synthesis of that commit (slow library, ABC area script) as the utilization
+script counts them, over the outline of section Floorplan. Every synthesized
+standard cell counts by its outline, ABC's buffers included, and every SRAM
+by its outline. The floorplan removes ABC's buffers later, but the outline
+was fixed on this count, and the starting utilization is always counted
+this way.
 
 .. list-table::
    :header-rows: 1
@@ -1042,6 +1100,13 @@ Floorplan.
 The outline is fixed with the freeze: die 3062 x 2790 um (8.543
 mm\ :sup:`2`), core 2360.64 x 2086.56 um at (350.40, 351.54) um, lanes
 860.16 x 869.40 um.
+
+Without ABC's buffers the same synthesis holds 1,463,165 um\ :sup:`2` of cells
+(each lane 252,895 and the top 451,588, by the Liberty areas of release run
+3's synthesized netlists), which would read 49.2%. That figure is not the
+starting utilization. Note that ABC chooses its buffering by a wire-load model
+that the mapped area selects, so a small change in the logic can move the
+count by a point or more.
 
 Verification
 ------------
@@ -1109,6 +1174,44 @@ simulation through every chain in shift mode, a four-state simulation
 holding X, and flat timing of the chip with both levels' final netlists and
 parasitics, at both corners and in both modes.
 
+Four mutants of the sign-off draw survive the bench (lane 97 and 104, chip
+94 and 106, at 8980d98), and no test can catch them, because none changes a
+value where it is read. Each is proved instead by ``make proofs``, which CI
+does not run. The proof places the mutated register beside the original in
+the same module and shows that the two agree wherever the register is read,
+for every input sequence from any state after a reset (sby, ``abc pdr``,
+counterexamples by z3). In the shape unit the clock gate is modelled by its
+latch, and the words and divisor that both registers load are left free. The
+same proof must fail, by bounded model checking, on a planted fault that does
+change a value where it is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Read only
+     - Planted fault
+   * - lane 97, ``u_fetch.smp_req_band``
+     - the request's band flag is never reset
+     - with the request's valid flag, in the lane and in the sample buffer
+       wheel
+     - the flag never takes band 1
+   * - lane 104, ``u_shape.hist_wdata``
+     - the smoothed word is loaded into the write data in every cycle
+       without a new-shape write, unless the history is empty
+     - by the history SRAM, in the cycle after a write request
+     - the load also while the history is empty
+   * - chip 94, ``u_lane3.u_shape.remainder``
+     - the remainder takes its start value in every state but
+       ``SQUARE_SUM``
+     - through the trial subtraction, in ``DIVIDE``
+     - the division step taken outside ``DIVIDE`` instead
+   * - chip 106, ``u_est.u_reciprocal.partial``
+     - the partial quotient keeps shifting after the division
+     - with ``done``, by the estimator's reciprocal register
+     - the partial quotient never shifts
+
 Late change provisions
 ----------------------
 
@@ -1131,8 +1234,8 @@ sign-off variant and the same limits. Outline, pads, macro placement and pin
 order are kept, and at most 3% of the lane's standard-cell instances, 715 of
 the 23,839 in the signed-off lane, may move. The chip then takes the new lane views unchanged in
 size and pins. Its own ECO edits the chip only where a path through the lanes misses on the new
-views, and at most 3% of its standard-cell instances, 1,287 of the 42,923 in the signed-off chip,
-may move.
+views, and at most 3% of its standard-cell instances may move, 1,253 of the 41,771 that the
+sign-off frozen check counts in top 24, the chip of release run 3.
 
 Decisions fixed by the interface
 --------------------------------
