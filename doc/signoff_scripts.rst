@@ -208,11 +208,11 @@ pessimism removal does in the sign-off timer. Lockup latches and clock gates
 are not sinks.
 
 With the derates set to 1.0 the script then reports the physical skew as
-figures against the budgets of the same section: the spread of arrival inside
-each lane (0.15 ns), and the spread over the top's own sinks with each lane
-entered at the mean arrival of its sinks (0.35 ns, a budget that covers every
-sink of both levels, since the lanes' sinks lie inside the top's spread).
-Neither figure fails the check.
+figures against the budgets of the same section: the spread of arrival over
+every sink of both levels (0.35 ns) and inside each lane (0.15 ns). It also
+prints the spread over the top's own sinks with each lane entered at the mean
+arrival of its sinks, without a budget. None of these figures fails the
+check.
 
 In ``shift`` the clock muxes bring the sample and host domains onto
 ``core_clk`` at 25 MHz, where the insertion and skew limits do not apply, so
