@@ -161,12 +161,23 @@ The bad case, the new views with every lane check derated by 0.9 in the
 view session, fails on 213 lane pins (``lane_views func slow FAIL
 u_lane2/cfg_floor[1] setup``, 253 ps kinder).
 
+The chip's tree stage on the new views
+-----------------------------------------
+
+Top 24's placement was taken through the chip's tree stage (``make do-cts``
+in a scratch copy, four threads) on the new views of lane 12. The stage ran
+as in release run 3: the same trunk and balance lines (``lane registers at
+2.722 ns``), 261 hold endpoints and 395 hold buffers, and detailed placement
+with no failure (largest displacement 379.2 um, as before). The clock tree
+arcs of the views, now indexed by the clock slew, did not change what the
+tree builder balances.
+
 What was not run
 ----------------
 
 The new views were written from lane 12's database only, and the chip was
-not rebuilt on them: the chip's tree and repair stages, its sign-off and
-its own checks on the new views come with the next release run, as does the
-lane built for its new output loads. The typical corner's view is written
+not rebuilt past its tree stage on them: its route, repair, sign-off and own
+checks on the new views come with the next release run, as does the lane
+built for its new output loads. The typical corner's view is written
 but not compared, since nothing times it. The late change's views are
 written by the same script and were not compared here.
