@@ -172,6 +172,29 @@ with no failure (largest displacement 379.2 um, as before). The clock tree
 arcs of the views, now indexed by the clock slew, did not change what the
 tree builder balances.
 
+Clock tree arcs before the tree
+-------------------------------
+
+Release run 5 (8c4ad71) wrote the views' clock tree arcs as tables over the
+clock slew. Before the tree is built, the chip's timer subtracts a macro's
+clock tree delay from its checks, and it reads that table at the slew of the
+unbuffered clock net, so the chip's placement repair saw the lanes' inputs
+fail by up to 1.80 ns (107 endpoints, ``u_lane2/est_rd_valid`` worst) where
+release run 3 saw 26 endpoints and no lane pin::
+
+  0* |  0 |  0 |  0 | 0 | 0 | +0.0% | -1.802 | -25.3 | -40.4 | 107 | u_lane2/est_rd_valid
+  final |  7 | 154 | 65 | 0 | 29 | +0.0% | -1.540 | -15.2 | -24.0 | 57 | u_lane2/est_rd_valid
+
+  -4.137    2.543   macro clock tree delay
+
+The repair resized 154 gates and inserted 65 buffers for it, against 68 and
+19 in release run 3. After the tree the clocks are propagated and these arcs
+are not read, so the chip's later stages and its sign-off are not affected.
+The arcs are scalars again at the first clock slew (0.05 ns), as
+``write_timing_model`` writes them, and on run 5's placement the same path
+then reads +1.858 ns (``macro clock tree delay`` 1.038 ns). That change came
+after run 5 and has not been through a release run.
+
 What was not run
 ----------------
 

@@ -152,9 +152,7 @@ def main():
     check_template = Group("lu_table_template", "view_check")
     check_template.items = ["variable_1 : related_pin_transition;", "variable_2 : constrained_pin_transition;",
                             f"index_1({clock_index});", f"index_2({input_index});"]
-    clock_template = Group("lu_table_template", "view_clock")
-    clock_template.items = ["variable_1 : input_net_transition;", f"index_1({clock_index});"]
-    library.items[position:position] = [arc_template, check_template, clock_template]
+    library.items[position:position] = [arc_template, check_template]
 
     used = set()
     for name, pin in model_pins[0].items():
@@ -213,9 +211,10 @@ def main():
                             sys.exit(f"{name}: {table.name} of {key} not found once in every model")
                         rows.append(table_values(same[0]))
                     if table.args == "scalar":
-                        table.args = "view_clock"
-                        table.items = [f"index_1({clock_index});",
-                                       "values(" + row_text([row[0] for row in rows]) + ");"]
+                        # Before the tree is built the timer reads a macro's clock tree arcs at
+                        # the slew of the unbuffered clock net, so they stay scalars, at the
+                        # first clock slew.
+                        table.items = [f'values("{rows[0][0]:.5f}");']
                     else:
                         model_loads = table.complex("index_1")
                         table.args = "view_arc"
