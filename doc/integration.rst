@@ -69,8 +69,9 @@ flat lane does (``flow/lib/write_views.tcl``, ``flow/lib/lane_view_tables.py``):
   clock. ``rst_n`` has recovery and removal checks instead, from its paths to
   the asynchronous reset pins.
 * The clock port has no driver, which ``write_timing_model`` would add to
-  every arc, and the clock tree arcs that give the insertion delay are indexed
-  by the clock slew.
+  every arc. The clock tree arcs that give the insertion delay are scalars at
+  0.05 ns of clock slew, because before the tree is built the parent reads
+  them at the slew of its unbuffered clock net.
 
 The chip's views are plain ``write_timing_model`` models from the same
 script.
