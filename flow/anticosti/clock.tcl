@@ -268,6 +268,74 @@ foreach net [$block getNets] {
 }
 detailed_placement
 estimate_parasitics -placement
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] 1
+}
 repair_timing_helper
+
+# hold buffers off the pad wires
+# Hold repair puts its buffer halfway between driver and load. On the pad wires of the west
+# and east input pads that point lies in the blocked core margin, beyond the core or over a
+# lane, up to 114 rows from the band's end where the pad registers stand, and the legalizer
+# reaches 100 (DPL-0036 on hold18237 in top 25). Such a buffer is moved to the input of the
+# register at the end of its chain.
+set core [$block getCoreArea]
+set closed_boxes [lmap blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0.0} continue
+  $blockage getBBox
+}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend closed_boxes [$inst getBBox]
+  }
+}
+proc ::off_the_rows {core closed_boxes x y} {
+  if {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]} {
+    return 1
+  }
+  foreach box $closed_boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]] || ![string match hold* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {![off_the_rows $core $closed_boxes $x $y]} {
+    continue
+  }
+  set target [$inst findITerm X]
+  while 1 {
+    set loads [lmap iterm [[$target getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set iterm
+    }]
+    if {![llength $loads]} {
+      break
+    }
+    set load [lindex $loads 0]
+    set load_name [[$load getInst] getName]
+    if {![string match hold* $load_name] || [dict exists $placed_before $load_name]} {
+      set target $load
+      break
+    }
+    set target [[$load getInst] findITerm X]
+  }
+  if {[$target getIoType] ne "INPUT"} {
+    continue
+  }
+  lassign [$target getAvgXY] ok tx ty
+  $inst setLocation $tx $ty
+  puts [format "hold buffer %s moved from (%.2f, %.2f) to (%.2f, %.2f) um, at %s" [$inst getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $tx] [ord::dbu_to_microns $ty] [$target getName]]
+  incr moved
+}
+puts "hold buffers: $moved moved off the margin, the lanes and the macros"
 detailed_placement
 check_placement -verbose
