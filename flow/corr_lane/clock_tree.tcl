@@ -167,4 +167,5 @@ set free_top [clock_buffer free_top $buffer_master [centre $tops]]
 drive $free_top $tops
 [$free_top findITerm A] connect $root_net
 
-global_connect
+source $::env(PROJECT_ROOT)/flow/corr_lane/sram_diodes.tcl
+place_sram_diodes clock

@@ -57,7 +57,8 @@ lane-route:
 # variant, which then gives the final database, its report and the GDS.
 lane-eco: $(LANE_ECO_RESULTS)/6_1_fill.odb
 
-$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ROUTED) $(PROJECT_ROOT)/flow/corr_lane/eco.tcl
+$(LANE_ECO_RESULTS)/6_1_fill.odb: $(LANE_ROUTED) $(PROJECT_ROOT)/flow/corr_lane/eco.tcl \
+  $(PROJECT_ROOT)/flow/corr_lane/sram_diodes.tcl
 	$(call lane_eco_script,$(PROJECT_ROOT)/flow/corr_lane/eco.tcl,5_4_eco,ECO_SOURCE=$(LANE_RESULTS))
 
 # the final report draws its own pictures, which needs a display

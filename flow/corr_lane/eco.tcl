@@ -95,6 +95,9 @@ set ::env(HOLD_SLACK_MARGIN) 0.1
 set ::env(SETUP_SLACK_MARGIN) 0.5
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+source $::env(PROJECT_ROOT)/flow/corr_lane/sram_diodes.tcl
+place_sram_diodes data
 detailed_placement
 check_placement -verbose
 
@@ -126,6 +129,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_sram_diodes
 
 filler_placement $::env(FILL_CELLS)
 check_placement
