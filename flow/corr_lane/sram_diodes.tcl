@@ -64,11 +64,15 @@ proc ::sram_diode_inputs {kind} {
   return $inputs
 }
 
-# the first row beyond the macro's halo on its pin side, since not every stage has the halo
-proc ::sram_diode_row {block macro_box above} {
+# the first row beyond the macro's halo that runs in front of the pin, since not every stage
+# has the halo setting; the rows nearest the edge run only beside the macro
+proc ::sram_diode_row {block macro_box pin_x above} {
   set best "NULL"
   foreach row [$block getRows] {
     set box [$row getBBox]
+    if {$pin_x < [$box xMin] || $pin_x >= [$box xMax]} {
+      continue
+    }
     if {$above && [$box yMin] >= [$macro_box yMax]} {
       if {$best eq "NULL" || [$box yMin] < [[$best getBBox] yMin]} {
         set best $row
@@ -80,7 +84,7 @@ proc ::sram_diode_row {block macro_box above} {
     }
   }
   if {$best eq "NULL"} {
-    error "sram_diodes: no row beside the macro at [$macro_box yMin] to [$macro_box yMax]"
+    error "sram_diodes: no row in front of the pin at x $pin_x"
   }
   return $best
 }
@@ -93,10 +97,10 @@ proc ::place_sram_diodes {kind} {
     set inst [$iterm getInst]
     set macro_box [$inst getBBox]
     set pin_box [$iterm getBBox]
-    set row [sram_diode_row $block $macro_box [expr {[$pin_box yMax] >= [$macro_box yMax]}]]
+    set row [sram_diode_row $block $macro_box [$pin_box xMin] [expr {[$pin_box yMax] >= [$macro_box yMax]}]]
     set row_box [$row getBBox]
     set site_width [[$row getSite] getWidth]
-    set x [expr {max([$pin_box xMin], [$row_box xMin])}]
+    set x [expr {min([$pin_box xMin], [$row_box xMax] - [$diode_master getWidth])}]
     set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
     set name diode_[string map {. _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]"]
     set diode [odb::dbInst_create $block $diode_master $name]
