@@ -94,7 +94,35 @@ set ::env(HOLD_SLACK_MARGIN) 0.1
 # at sign-off by 0.027 ns (lane 8, acc_wdata[43] to u_shape.prompt_two[4]).
 set ::env(SETUP_SLACK_MARGIN) 0.5
 repair_timing_helper -setup
+
+# SRAM inputs
+# The wires from the band to the SRAM pins are up to 600 um long, and routing every net again
+# moved their hold slack by up to 84 ps between lane 12 and lane 13 (acc_wdata[1] to u_acc
+# A_DIN[1], +0.104 and +0.020 ns at sign-off). A lighter wire costs twice there, because the
+# SRAM's hold time grows as the data edge gets sharper. Hold repair keeps 0.1 ns more on the
+# SRAM inputs, as hold uncertainty on their clock pins, which is taken off after the repair.
+set sram_hold_extra 0.1
+set route_sdc [open $::env(ECO_SOURCE)/5_route.sdc]
+set route_constraints [read $route_sdc]
+close $route_sdc
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $route_constraints -> clock_setup_uncertainty] ||
+    ![regexp {set_clock_uncertainty -hold ([0-9.]+)} $route_constraints -> clock_hold_uncertainty]} {
+  error "eco: no clock uncertainty in $::env(ECO_SOURCE)/5_route.sdc"
+}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clock_pins [get_pins [$inst getName]/A_CLK]
+  }
+}
+if {![llength $sram_clock_pins]} {
+  error "eco: no SRAM clock pin"
+}
+# a pin's uncertainty replaces the clock's for both checks, so setup keeps the clock's value
+set_clock_uncertainty -setup $clock_setup_uncertainty $sram_clock_pins
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
 repair_timing_helper -hold
+unset_clock_uncertainty -setup -hold $sram_clock_pins
 
 source $::env(PROJECT_ROOT)/flow/corr_lane/sram_diodes.tcl
 place_sram_diodes data
