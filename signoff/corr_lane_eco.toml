@@ -51,7 +51,16 @@ name = "*"
 input_ns = [0.2, 2.5]
 output_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
-load_ff = 5
+load_ff = 10
+
+# each output sized for its longest top-level wire over the four placements
+[[timing.port]]
+name = ["est_*", "smp_req_*"]
+load_ff = 300
+
+[[timing.port]]
+name = ["stat_*"]
+load_ff = 60
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
