@@ -646,6 +646,56 @@ fillers.
      - not reached
      - not reached
      - not recorded
+   * - lane 14
+     - ``corr_lane``
+     - 8c4ad71 (c5a1a81)
+     - release run 5, sign-off run, outputs loaded for the top's wires
+     - +0.076
+     - 0.000
+     - +0.069
+     - not recorded
+     - 0 (deck)
+     - 345,690
+   * - late 14
+     - ``corr_lane_eco``
+     - 8c4ad71
+     - release run 5, sign-off run (FAIL: slack, frozen)
+     - -0.096
+     - -0.177
+     - not recorded
+     - not recorded
+     - 0 (deck)
+     - 347,440
+   * - top 26
+     - ``anticosti``
+     - 8c4ad71 (c5a1a81)
+     - release run 5, stopped in the tree stage (DPL-0036)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+   * - lane 15
+     - ``corr_lane``
+     - 719266c (c5a1a81)
+     - SRAM input diodes, clock pin's at the tree; sign-off run
+     - +0.269
+     - 0.000
+     - +0.112
+     - not recorded
+     - 0 (deck)
+     - 345,520
+   * - top 27
+     - ``anticosti``
+     - 719266c (c5a1a81)
+     - lane 15's views, global route with repair (three or four threads)
+     - -0.10
+     - not recorded
+     - +0.05
+     - 0
+     - not run
+     - not recorded
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -689,7 +739,17 @@ antenna ratio exceeds 20, every signal net routed again, judged by the
 sign-off checks named in corr_lane_antenna_probe.rst; it is not a release
 run. Lane 13 and top 25 are release run 4 at d5e09c5, with those
 diodes in the lane ECO; its chip stopped in the tree stage, and the diodes
-were taken out of the flow again.
+were taken out of the flow again. Lane 14, late 14 and top 26 are release run
+5 at 8c4ad71 (anticosti_release_1_2.rst), with the new lane views and the
+lane's outputs loaded for the top's wires; its chip stopped in the tree stage
+and was continued in the same clone at f56e1fc, which is not a release run.
+Lane 15 is the lane with the SRAM input diodes as the main line now places
+them, built from an empty folder and signed off, and top 27 the chip on its
+views through global route, neither in a release run
+(corr_lane_antenna_probe.rst, section Release 1.2). The lane views were
+compared with the flat lanes on release run 3's databases without a build
+(anticosti_lane_views.rst), and the clock budgets were derived on them
+(anticosti_clock_budget.rst).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),

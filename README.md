@@ -34,6 +34,42 @@ no layout and ran the four sign-off runs and both pairs' own checks again,
 with the same verdicts and figures but the lane's mutants (30 of 30), and
 `signoff run --release` passed again on both lane configurations.
 
+Release 1.2 is not made yet. The main line now holds its work, and none of
+it has been through a release run whole:
+
+- Lane views measured so that the chip reads every lane pin as the flat lane
+  does: output arcs with the lane's own wire, checks as tables over clock and
+  input slew with the lane's derates, recovery and removal on `rst_n`
+  (runs/anticosti_lane_views.rst). On release run 3's databases no lane pin
+  reads more than 7 ps kinder than flat at the fast corner, and four long
+  outputs 20 to 23 ps kinder at the slow corner, where release 1.1's views
+  read 1,454 to 1,780 pin checks over 20 ps kinder in each mode and corner.
+  The new own check `make signoff-lane-views` judges this, and the flat
+  checks now read both levels' parasitics joined at the lane pins, since the
+  lane's file read under each instance path had kept one side of every net
+  that crosses a lane pin.
+- The lane's outputs are loaded for their longest top-level wire (0.3 pF on
+  the estimator and sample wheel pins), since a lane `sg13g2_buf_1` drove up
+  to 0.3 pF with 1.9 ns of slew.
+- The lane's SRAM input diodes are back, with the chip's tree stage fixed for
+  the hold buffer that it could not place (DPL-0036) and the lane's hold
+  margin on the SRAM inputs restored; lane 15 passes sign-off at +0.269 ns
+  setup and +0.112 ns hold with no gate over 200 in the strict antenna deck
+  (runs/corr_lane_antenna_probe.rst, section Release 1.2).
+- The strict antenna deck runs on the four GDS in `make signoff`
+  (`make signoff-antenna-strict`).
+- Starting utilization is defined by every synthesized cell (51.7%), the
+  chip ECO's goal is 1,253 moved cells (3% of top 24's 41,771), the four
+  surviving mutants are proved by `make proofs` and `make eco-proofs`, the
+  reset run starts from random initial values, and the clock budgets are
+  derived again from what is built (runs/anticosti_clock_budget.rst).
+
+Release run 5 (8c4ad71, without the diodes) built and signed off lane 14
+(SIGNOFF PASS, `--release` PASS, setup +0.076 ns, hold +0.069 ns) and
+stopped in the chip's tree stage on the same DPL-0036, whose fix came in
+later. Its lane ECO failed sign-off on lane 14 (setup -0.096 ns, and a frozen
+list that names lane 12's cells). See runs/anticosti_release_1_2.rst.
+
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless an own check is named, all
@@ -93,44 +129,33 @@ Open:
   chip run with signoff 1.6d up to top 24; the own check
   `make signoff-routing-layers` stands in and passes. The chip configurations
   therefore read SIGNOFF OPEN, not PASS.
-- The strict copy of the kit's antenna deck in the sign-off tool's closing
-  notes reads five gates of the lane over the cumulative limit of 200, four
-  of them SRAM inputs (245.5 on `u_acc` `A_ADDR[5]`, 228.6, 214.1 and
-  203.8) and one a hold buffer's input (202.7), in release 1.1's GDS at both
-  levels. Sign-off's antenna check and OpenROAD pass them; the notes let up
-  to about 220 stand. OpenROAD leaves out the SRAM pin's own antenna ratio
-  from its LEF. A diode in front of each SRAM input whose own ratio exceeds
-  20 (18 diodes, placed in the lane ECO) cleared the four SRAM sites on a
-  rerouted copy of lane 11 with sign-off's layout and timing checks passing.
-  In release run 4 (d5e09c5) the lane with them passed sign-off with its
-  fast-corner hold down from +0.081 ns to +0.020 ns, and the chip's tree
-  stage then stopped on one of its hold buffers that detailed placement
-  could not place (DPL-0036), so the change was taken out of the main line
-  again (runs/corr_lane_antenna_probe.rst).
-- The top's physical skew, 0.326 ns against its 0.25 ns budget, the crossing
-  to the lane pins 0.710 ns against 0.6 ns (it now carries the delay that
-  brings the lanes to the estimator's main gate), and the lane's latest sink
-  0.019 ns over its 1.2 ns budget. The skew and insertion limits are met.
+- Release 1.2 has no release run yet. Release run 5 (8c4ad71) stopped in the
+  chip's tree stage, and the main line has since taken the fix for that stop,
+  the SRAM diodes and the lane views' scalar clock tree arcs (the chip's
+  placement repair read the tables at the unbuffered clock net's slew). The
+  next release run must keep release 1.1's timing as its floor: lane 14's
+  setup fell to +0.076 ns on a placement change in the accumulator's
+  read-add-write path, and the late change's frozen list names lane 12's
+  cells, so it must be taken again from the ECO's own lists on the lane that
+  release 1.2 freezes, and its setup repair looked at again (-0.096 ns on
+  lane 14).
+- The strict antenna deck reads four SRAM inputs of release 1.1's lane over
+  200 (245.5 on `u_acc` `A_ADDR[5]`, 228.6, 214.1 and 203.8), at the lane and
+  in every lane of the chip, and 216.0 in the lane ECO. Lane 15, with the
+  diodes as the main line now places them, reads none over 200; the chip and
+  the late change have not yet been built on it.
+- The lane views on release run 3's databases leave four long lane outputs
+  20 to 23 ps kinder than flat at the slow corner, where a lane
+  `sg13g2_buf_1` drives about 0.3 pF; the lane's new output loads are meant
+  to size those drivers, which only a chip built on the new lane can show.
+  Two pins of each lane are bounded at the chip only by sign-off's
+  `set_max_delay -ignore_clock_latency` for asynchronous inputs (`scan_in`
+  in func, `rst_n` in shift), which no view can carry; the own check lists
+  them as waived with both figures and the flat check times them.
 - The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`)
   met its path at placement with 0.25 ns to spare, but lowers the starting
   utilization to 50.9%, outside the utilization check's window; it is off,
-  and the chip meets setup without it. Counted without ABC's buffers, as the
-  specification's section RTL freeze describes the figure, the frozen
-  synthesis reads 49.2%, so that section and the check disagree.
-- The lane views' input side: their scalar setup and hold ignore the chip's
-  derates and the input slew at the pin, and read inputs kinder than the
-  flat lane (median 0.19 ns at the slow corner, runs/anticosti_correlation.rst).
-  Flat timing across both levels gives sign-off's figures on top 24.
-- The chip ECO's moved-cell goal (1,287) is 3% of top 19's 42,923 cells;
-  top 24 has 41,771, whose 3% is 1,253. The chip needed no edit (0 moved).
-- Two mutants survive at the lane (a fetch request flag that is never reset,
-  a shape unit write condition) and two at the chip (the shape unit's
-  remainder load in lane 3, the reciprocal's partial shift while idle),
-  within the bars. By their RTL, and by module-level proofs that were run
-  once outside the project, none changes anything that the chip reads; the
-  command still counts them as survivors. The `fullscale` run (a clipping
-  satellite that takes tap sums through -16384) caught the third lane
-  survivor of release run 3, a tap adder bit.
+  and the chip meets setup without it.
 
 Release 1.0 is the commit cef9c48 and its README: its figures come from the
 full run at c371667. Release 1.1's account, with every figure before and
@@ -161,6 +186,9 @@ Other targets:
 | `make top-check-chains top-check-chain-cases` | chip scan chain check, and its bad case |
 | `make signoff` | every level and the late change's ECO of each from a clean build to GDS, `signoff run --record` on each of the four configurations, then the own checks of the frozen levels (build/signoff/own) and of the late change's levels (build/signoff/own_eco), with independent steps side by side |
 | `make signoff-cases` | each own check failing on its bad input |
+| `make signoff-lane-views` | slack through every lane pin with the lanes as their views against the flat lanes, both modes and corners (`-eco` for the late change's pair) |
+| `make signoff-antenna-strict` | the strict antenna deck of the sign-off tool's closing notes, made from the kit's deck at run time, on the four final GDS |
+| `make proofs eco-proofs` | the proofs that the four surviving mutants change nothing that is read, on the frozen sources and on the late change's (outside CI) |
 | `make handoff handoff-reports` | views of each level under build/handoff (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode), then its timing and IR-drop reports and their summary (document "Anticosti-MCB integration") |
 | `make handoff-case` | the hand-off stopping on a missing database |
 | `make top-pad-list` | lane places, pad rows and pad list of the placed chip, written into the pad ring document |
