@@ -195,6 +195,59 @@ The arcs are scalars again at the first clock slew (0.05 ns), as
 then reads +1.858 ns (``macro clock tree delay`` 1.038 ns). That change came
 after run 5 and has not been through a release run.
 
+The chip built on the new lane
+------------------------------
+
+Release run 5 built lane 14 with its outputs loaded for the top's wires,
+wrote its views with the new script (clock tree arcs still as tables), and
+the same clone, continued at f56e1fc, built the chip on them (top 26). The
+own check on that pair, run beside the run's own checks::
+
+  lane_views func slow setup outputs 672 pins, view minus flat median +3.2 ps, kindest +57.3 ps at u_lane2/est_rd_data[25], most pessimistic -2.1 ps
+  lane_views func slow setup inputs 840 pins, view minus flat median +0.1 ps, kindest +5.7 ps at u_lane2/blk_epoch[13], most pessimistic -7.2 ps
+  lane_views func slow hold outputs 672 pins, view minus flat median -2.9 ps, kindest +0.2 ps at u_lane2/est_rd_data[56], most pessimistic -53.5 ps
+  lane_views func slow hold inputs 840 pins, view minus flat median -0.2 ps, kindest +5.9 ps at u_lane0/blk_epoch[4], most pessimistic -5.2 ps
+  lane_views func fast setup outputs 672 pins, view minus flat median +0.6 ps, kindest +39.0 ps at u_lane2/est_rd_data[25], most pessimistic -0.6 ps
+
+The inputs stay within 7.2 ps both ways. The outputs got worse: 81 lane
+output checks read more than 20 ps kinder in setup at the slow corner and 94
+at the fast corner, all on ``u_lane2`` and ``u_lane3`` and all on the long
+wires to the estimator (``est_rd_data`` 62, ``est_evt_pi`` 12), up to
+57.3 ps; in hold the same pins read up to 53.5 ps more pessimistic. The view
+brings the data to the far end early in both checks. The output arcs are
+measured with the load lumped at the pin, while the chip drives its own wire
+from the pin with the effective capacitance that it reduces that wire to, so
+the lane's own wire resistance between driver and pin never sees the part of
+the top's wire that the effective capacitance leaves out. With the larger
+drivers that the new loads gave, that part is a larger share of the delay.
+The fix to try next is physical: output buffers placed at the lane pins, so
+that no lane wire stands between a driver and its pin, or arcs measured into
+a resistive load of the top's kind. The output loads stay, since they keep
+the lane's output slews within a sensible range; the comparison fails on
+them until the arcs follow.
+
+Attempts at the output arcs, each against the joined flat reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Lane outputs
+     - Output checks over 20 ps kinder (slow, fast)
+     - Kindest
+   * - ``write_timing_model``, load index only (release 1.1)
+     - 5 fF
+     - 672, 382
+     - +76.6 ps
+   * - measured at the pin, lane 12
+     - 5 fF
+     - 4, 0
+     - +23.1 ps
+   * - measured at the pin, lane 14
+     - 0.3 pF on the estimator and sample wheel pins
+     - 81, 94
+     - +57.3 ps
+
 What was not run
 ----------------
 

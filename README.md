@@ -144,10 +144,16 @@ Open:
   in every lane of the chip, and 216.0 in the lane ECO. Lane 15, with the
   diodes as the main line now places them, reads none over 200; the chip and
   the late change have not yet been built on it.
-- The lane views on release run 3's databases leave four long lane outputs
-  20 to 23 ps kinder than flat at the slow corner, where a lane
-  `sg13g2_buf_1` drives about 0.3 pF; the lane's new output loads are meant
-  to size those drivers, which only a chip built on the new lane can show.
+- The lane views' output arcs. On release run 3's databases the new views
+  leave four long lane outputs 20 to 23 ps kinder than flat at the slow
+  corner. On release run 5's lane, whose outputs are now loaded for the
+  top's wires and so have larger drivers, the chip built on its views (run 5
+  continued, not a release run) reads 81 output checks over 20 ps kinder at
+  the slow corner and 94 at the fast corner, up to 57.3 ps, all on the long
+  estimator wires of lanes 2 and 3, while every input stays within 7.2 ps.
+  The arcs are measured with the load lumped at the pin, and the chip drives
+  its wire with an effective capacitance, so the lane's wire between driver
+  and pin misses part of the top's wire (runs/anticosti_lane_views.rst).
   Two pins of each lane are bounded at the chip only by sign-off's
   `set_max_delay -ignore_clock_latency` for asynchronous inputs (`scan_in`
   in func, `rst_n` in shift), which no view can carry; the own check lists
