@@ -38,8 +38,8 @@ The chip (top 26) stopped in its tree stage, as top 25 of run 4 had::
 The cause is the one traced on top 25 (corr_lane_antenna_probe.rst, section
 Release 1.2): hold repair puts a buffer halfway along a west pad's net, which
 can fall in the blocked core margin beside the pads, more rows away from a
-free row than the legalizer reaches. Release run 3 had happened not to
-buffer those nets that far out. The fix (a42bfa6) moves such a buffer to the
+free row than the legalizer reaches. In release run 3 no such buffer lay more
+than 100 rows from a free row. The fix (a42bfa6) moves such a buffer to the
 input of the register at the end of its chain before legalization.
 
 Lane setup
@@ -76,3 +76,47 @@ Run 5 continued (f56e1fc)
 To see the chip on the new views, the same clone was moved to f56e1fc, which
 is 8c4ad71 with a42bfa6 alone, and ``make signoff`` was run again in the same
 build folder. This is not a release run.
+The tree stage then moved the hold buffers that had landed in the blocked
+margin to their registers' inputs and placed the rest::
+
+  hold buffer hold18702 moved from (370.99, 1599.39) to (427.61, 1536.80) um, at u_capture.pin_l1\[0\]$_DFF_P_/D
+
+Global routing had no overflow. The chip (top 26 continued) read as release
+1.1's chip did, open only on the routing check's tool row:
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``anticosti``       SIGNOFF OPEN (28 passed)         setup +0.216 ns (slow, func: ``u_sbuf_l1``
+                                                     to ``u_wheel.read_l1[5]``), hold +0.047 ns
+                                                     (fast: ``u_wheel.l2_write`` to
+                                                     ``u_sbuf_l2``), port skew 0.614 ns, clock
+                                                     slew 133.0 ps, power 101.4 mW, IR 0.60%,
+                                                     42,086 placed cells
+==================  ===============================  ==========================================
+
+Against release 1.1's chip (+0.220 ns setup, +0.060 ns hold, clock slew
+94.5 ps) setup is 4 ps and hold 13 ps smaller, both on top-only paths at the
+sample buffers, and the clock slew is 38.5 ps larger, within the 150 ps limit.
+All three are below release 1.1's figures, which release 1.2 must keep, and
+none has been traced yet.
+
+The own check of the lane views on this pair failed on 81 to 94 long lane
+outputs (anticosti_lane_views.rst, section The chip built on the new lane).
+The strict antenna deck read one SRAM input over 200 on lane 14 and inside
+each lane of the chip (204.1 at (482.8, 117.0) um, lane coordinates), and two
+on the lane ECO and the chip ECO (220.2 and 205.2), since run 5 has no SRAM
+diodes. The late change's lane failed sign-off again on the same two checks.
+The run was stopped at 13:1x, before the rest of the own checks and the chip
+ECO's sign-off had ended.
+
+What the next release run needs
+-------------------------------
+
+* The main line as it stands (SRAM diodes, the tree stage fix, scalar clock
+  tree arcs), from an empty build folder.
+* The late change's frozen list taken again from the ECO's own lists on the
+  new frozen lane, and its setup repair looked at again.
+* The lane's setup back to release 1.1's +0.244 ns, the chip's hold to
+  +0.060 ns, and the clock slew traced.
+* The lane views' output arcs on long wires (anticosti_lane_views.rst).

@@ -676,6 +676,16 @@ fillers.
      - not reached
      - not reached
      - not recorded
+   * - top 26 continued
+     - ``anticosti``
+     - f56e1fc (c5a1a81)
+     - run 5 continued in its clone, sign-off run (OPEN: routing tool row)
+     - +0.216
+     - 0.000
+     - +0.047
+     - 0
+     - 0 (deck)
+     - 706,170
    * - lane 15
      - ``corr_lane``
      - 719266c (c5a1a81)

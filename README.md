@@ -119,6 +119,12 @@ all four levels, the late change with its offset fixed (design review, R23)
 through the lane's layout ECO and the chip on its views (document
 "Anticosti-MCB late change", runs/corr_lane_late_eco_2.rst), and the
 hand-off targets of all four levels (document "Anticosti-MCB integration").
+Since release 1.1 the main line also closes the definition of starting
+utilization (every synthesized cell, as the outline was fixed), the chip
+ECO's goal (1,253, 3% of top 24), the four surviving mutants (proved by
+`make proofs` and `make eco-proofs`, outside CI), and the clock budget table,
+derived again from what is built with no term over and the 3.5 ns and 0.6 ns
+limits kept with at least release 1.1's margins.
 
 Open:
 
