@@ -101,6 +101,19 @@ sample buffers, and the clock slew is 38.5 ps larger, within the 150 ps limit.
 All three are below release 1.1's figures, which release 1.2 must keep, and
 none has been traced yet.
 
+The own checks of the pair that ran before the stop::
+
+  clock_tree func slow insertion_ns 2.877 at u_est.amp_los[3]$_SDFFE_PP0N_/CLK
+  clock_tree func slow skew_ns 0.504 over 13970 sinks
+  clock_tree func slow physical_skew_ns 0.315 over every sink (budget 0.35)
+  flat_timing func slow setup_slack_ns 0.076 tns_ns 0.000
+  flat_timing func fast hold_slack_ns 0.048 tns_ns 0.000
+  flat_timing shift fast hold_slack_ns 0.047 tns_ns 0.000
+
+The clock tree check passes (insertion 2.877 ns, skew 0.504 ns, against
+release 1.1's 2.839 and 0.511 ns), and so does flat timing on the joined
+parasitics, whose worst setup is lane 14's own accumulator path.
+
 The own check of the lane views on this pair failed on 81 to 94 long lane
 outputs (anticosti_lane_views.rst, section The chip built on the new lane).
 The strict antenna deck read one SRAM input over 200 on lane 14 and inside

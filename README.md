@@ -68,7 +68,11 @@ Release run 5 (8c4ad71, without the diodes) built and signed off lane 14
 (SIGNOFF PASS, `--release` PASS, setup +0.076 ns, hold +0.069 ns) and
 stopped in the chip's tree stage on the same DPL-0036, whose fix came in
 later. Its lane ECO failed sign-off on lane 14 (setup -0.096 ns, and a frozen
-list that names lane 12's cells). See runs/anticosti_release_1_2.rst.
+list that names lane 12's cells). Continued in the same clone with the tree
+stage's fix alone (f56e1fc, not a release run), the chip on lane 14's views
+read as release 1.1's did, SIGNOFF OPEN on the routing tool row alone, with
+setup +0.216 ns, hold +0.047 ns and clock slew 133.0 ps, and its clock tree
+and flat timing checks passed. See runs/anticosti_release_1_2.rst.
 
 ## Targets and results
 
