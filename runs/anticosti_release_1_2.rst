@@ -119,9 +119,14 @@ outputs (anticosti_lane_views.rst, section The chip built on the new lane).
 The strict antenna deck read one SRAM input over 200 on lane 14 and inside
 each lane of the chip (204.1 at (482.8, 117.0) um, lane coordinates), and two
 on the lane ECO and the chip ECO (220.2 and 205.2), since run 5 has no SRAM
-diodes. The late change's lane failed sign-off again on the same two checks.
-The run was stopped at 13:1x, before the rest of the own checks and the chip
-ECO's sign-off had ended.
+diodes. The reset simulation passed at both levels and the lane's scan flush passed
+(chain of 2,356 flops). The late change's lane failed sign-off again on the
+same two checks, and the chip on its views (``anticosti_eco``, no edit, 0
+cells moved, setup +0.216 ns, hold +0.047 ns) read SIGNOFF FAIL on the levels
+check, which needs the lane ECO's run to pass, beside the routing tool row.
+The run was stopped at 13:05, during the chip's scan flush, so utilization,
+electromigration, routing layers and the own checks of the late change's pair
+did not run.
 
 What the next release run needs
 -------------------------------
