@@ -427,14 +427,17 @@ figures "after macro pins, far loads and clock"
 
 # hold on the same parasitics
 # The resizer's hold repair estimates the wires of the paths that it looks at, and on a shift
-# mode pad path it then saw the miss go without any edit. A register input short of the hold
-# margin gets a delay cell beside it instead, where its setup slack leaves room for one.
+# mode pad path it then saw the miss go without any edit. A register or SRAM input short of
+# the hold margin gets a delay cell beside it instead, where its setup slack leaves room for
+# one. The margin is 0.07 ns, 10 ps over the chip's hold at release 1.1; an SRAM input was the
+# chip's worst hold in release run 5 (u_sbuf_l2 A_REN at +0.047 ns, fast corner, both modes),
+# which a margin of 0.03 ns and a filter on macro pins had left.
 set hold_pins {}
 foreach corner {slow typ fast} {
-  foreach path_end [find_timing_paths -path_delay min -scenes [sta::find_scene $corner] -slack_max 0.03 \
+  foreach path_end [find_timing_paths -path_delay min -scenes [sta::find_scene $corner] -slack_max 0.07 \
                       -group_path_count 100 -endpoint_path_count 1] {
     set pin [$path_end pin]
-    if {[$pin is_top_level_port] || [is_macro_pin [get_full_name $pin]]} {
+    if {[$pin is_top_level_port]} {
       continue
     }
     dict set hold_pins [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]

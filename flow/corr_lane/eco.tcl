@@ -34,6 +34,117 @@ eco_slacks before
 
 remove_fillers
 
+# Output buffers at the lane's pins
+# The port buffers of global placement end wherever timing pulls them, and repair then drives
+# the port from a repeater up to 300 um inside the lane (lane 14: u_lane2 est_rd_data[25] from
+# wire4317, sg13g2_buf_8, with 58 fF of the lane's wire before the pin). A view measures that
+# output with the chip's load lumped at the pin, but the chip's timer drives its own wire
+# through the lane's wire resistance, and its slew at the far end came out 0.10 ns sharper
+# than flat timing's (0.373 against 0.469 ns at the slow corner), 57 ps kinder in setup. A
+# buffer at each output pin leaves no lane wire between the driver and the chip's wire, so
+# that the view's arc is one cell's, as flat timing sees it. Each goes in at its pin's
+# location and is legalized into the nearest free sites.
+# They are kept from the repairs below, whose buffer removal would take them out again.
+set insts_before [dict create]
+foreach inst [$block getInsts] {
+  dict set insts_before [$inst getName] 1
+}
+buffer_ports -outputs -buffer_cell sg13g2_buf_8
+set port_buffer_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $insts_before [$inst getName]]} {
+    lappend port_buffer_insts $inst
+    $inst setDoNotTouch 1
+  }
+}
+set port_buffers [llength $port_buffer_insts]
+set output_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    incr output_ports
+  }
+}
+if {$port_buffers != $output_ports} {
+  error "eco: $port_buffers output buffers for $output_ports output ports"
+}
+
+# The legalizer alone put lane 14's buffers 8 to 75 um from their pins (median 63 um), since
+# the sites beside the pins are taken. Each buffer therefore gets a site of the row nearest its
+# pin, packed from the core's edge inward, and stays locked while the legalizer moves the cells
+# that it lands on.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set edge_tolerance [expr {2 * $dbu}]
+set row_ends [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {![dict exists $row_ends $y]} {
+    dict set row_ends $y [list [$box xMin] [$box xMax] [$box yMax] [$row getOrient] 0 0]
+  } else {
+    lassign [dict get $row_ends $y] x0 x1 y1 orient
+    dict set row_ends $y [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}] $y1 $orient 0 0]
+  }
+}
+foreach inst $port_buffer_insts {
+  set bterm [lindex [[[$inst findITerm X] getNet] getBTerms] 0]
+  set pin [$bterm getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  if {$px >= [$core xMax] - $edge_tolerance} {
+    set side east
+  } elseif {$px <= [$core xMin] + $edge_tolerance} {
+    set side west
+  } else {
+    error "eco: output [$bterm getName] is not on the lane's east or west edge"
+  }
+  set best {}
+  dict for {y row} $row_ends {
+    lassign $row x0 x1 y1 orient east_used west_used
+    set used [expr {$side eq "east" ? $east_used : $west_used}]
+    set cost [expr {abs(($y + $y1) / 2 - $py) + ($used + 0.5) * $width + \
+      ($side eq "east" ? [$core xMax] - $x1 : $x0 - [$core xMin])}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $y]
+    }
+  }
+  set y [lindex $best 1]
+  lassign [dict get $row_ends $y] x0 x1 y1 orient east_used west_used
+  if {$side eq "east"} {
+    incr east_used
+    set x [expr {$x1 - $east_used * $width}]
+  } else {
+    set x [expr {$x0 + $west_used * $width}]
+    incr west_used
+  }
+  dict set row_ends $y [list $x0 $x1 $y1 $orient $east_used $west_used]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $port_buffer_insts {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: $port_buffers output buffers at the lane pins"
+
+# the furthest output buffer from its pin, once legalized
+proc port_buffer_reach {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set far 0
+  foreach inst $insts {
+    set bterm [lindex [[[$inst findITerm X] getNet] getBTerms] 0]
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set d [expr {abs(([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) / 2.0) +
+                 abs(([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax]) / 2.0)}]
+    set far [expr {max($far, $d / $dbu)}]
+  }
+  return $far
+}
+puts [format "eco: output buffers at most %.1f um from their pins" [port_buffer_reach $port_buffer_insts]]
+
 # Sign-off reads the slow corner with 12% more wire capacitance than this extraction, which
 # put an SRAM output over its 64 fF limit (69.7 fF on u_hist A_DOUT[22]), so design repair
 # keeps 20% in hand.
@@ -88,12 +199,20 @@ puts "eco: $sram_buffers SRAM outputs buffered halfway to loads further than $sr
 # every net is routed again afterwards and sign-off reads the fast corner with minimum RC.
 set ::env(HOLD_SLACK_MARGIN) 0.1
 
+# Setup repair aims at 0.7 ns. Routing every net again and sign-off's parasitics took lane 14
+# from 0.458 ns here to +0.339 ns at this stage's end and +0.076 ns at sign-off (accumulator
+# read to write data, an o21ai_1 whose load grew from 25.5 to 36.6 fF when it moved), where
+# the lane must keep +0.244 ns; lane 15 came out at +0.269 ns from 0.5 to 0.615 ns here. On
+# lane 14's database this repair sized up 6 cells on the 3 endpoints under 0.7 ns and left
+# them there (RSZ-0062), so the margin does not by itself close the loss of the route.
+set ::env(SETUP_SLACK_MARGIN) 0.7
+repair_timing_helper -setup
+
 # Hold repair keeps 0.5 ns of setup slack on the paths that it delays, about what routing
 # every net again and sign-off's parasitics can take. Without it, a 0.64 ns delay cell for an
 # SRAM data input went on a start net shared with the shape unit, and that path missed setup
 # at sign-off by 0.027 ns (lane 8, acc_wdata[43] to u_shape.prompt_two[4]).
 set ::env(SETUP_SLACK_MARGIN) 0.5
-repair_timing_helper -setup
 
 # SRAM inputs
 # The wires from the band to the SRAM pins are up to 600 um long, and routing every net again
@@ -123,11 +242,15 @@ set_clock_uncertainty -setup $clock_setup_uncertainty $sram_clock_pins
 set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_extra}] $sram_clock_pins
 repair_timing_helper -hold
 unset_clock_uncertainty -setup -hold $sram_clock_pins
+foreach inst $port_buffer_insts {
+  $inst setDoNotTouch 0
+}
 
 source $::env(PROJECT_ROOT)/flow/corr_lane/sram_diodes.tcl
 place_sram_diodes data
 detailed_placement
 check_placement -verbose
+puts [format "eco: output buffers at most %.1f um from their pins after the repairs" [port_buffer_reach $port_buffer_insts]]
 
 # A routed database read from disk cannot be routed incrementally here: the router took its
 # own wires to ports and SRAM pins for non-orthogonal ones (DRT-1010), and with guides for
