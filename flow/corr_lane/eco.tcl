@@ -21,13 +21,35 @@ proc eco_slacks {label} {
 }
 
 # Extracted parasitics reach the timer only through a SPEF, which is written and read back.
+# The kit's extraction rules are nominal, and sign-off times the slow corner with 1.12 times
+# their capacitance and the fast corner with 0.88 times (C_UNIT), so each corner reads a copy
+# scaled alike. Read unscaled, lane 15 (release run 6) left this stage at +0.345 ns and came
+# to +0.086 ns at sign-off on the accumulator path, whose weak drivers carry 38 to 73 fF of
+# wire (acc_rdata[2] Q, _31360_ o21ai_1, _31368_ nand3_1), which the repair had not sized.
 proc extract_wires {} {
   set spef $::env(RESULTS_DIR)/5_4_eco.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  set spef_file [open $spef]
+  set text [read $spef_file]
+  close $spef_file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "eco: $spef has no C_UNIT of 1 PF"
+    }
+    set corner_spef [file rootname $spef]_$corner.spef
+    set corner_file [open $corner_spef w]
+    puts -nonewline $corner_file $scaled
+    close $corner_file
+    read_spef -corner $corner $corner_spef
+  }
 }
 
+# A net that the repairs below change loses its SPEF parasitics and would then be timed with no
+# wire at all: in a trial on lane 15, sizing four cells of the accumulator path took its slack
+# from 0.208 to 0.447 ns here. Placement estimates are set up first, and the SPEF is read over
+# them, so that only the changed nets take the estimate.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_wires
 eco_slacks before
