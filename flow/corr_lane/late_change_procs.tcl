@@ -19,14 +19,51 @@ proc late_smooth_paths {} {
 }
 
 # Only unlocked cells move in legalization: the new cells, and cells of the lane that a
-# repair resized.
-proc late_legalize {free} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked [$inst getName]
+# repair resized. With a window (um), the cells beside a resized cell of the lane, up to the
+# window away in its row and the rows above and below, may move as well. With every neighbour
+# locked, a resized cell went to the nearest free site instead: on lane 15 the second repair's
+# cells moved up to 32 um (_30131_ 32.3, acc_rdata[2] 29.7, late_32 28.5 um), and routing their
+# nets again cost the update path 0.16 ns (+0.059 to -0.104 ns).
+proc late_legalize {free {window 0}} {
+  set boxes {}
+  if {$window > 0} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set dx [expr {round($window * $dbu)}]
+    foreach name $::late_resized {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} continue
+      set box [$inst getBBox]
+      set dy [expr {[$box yMax] - [$box yMin]}]
+      lappend boxes [list [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
     }
+  }
+  set locked {}
+  set neighbours 0
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} {
+      continue
+    }
+    set near 0
+    if {[llength $boxes]} {
+      set box [$inst getBBox]
+      foreach window_box $boxes {
+        lassign $window_box x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      incr neighbours
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+  if {$window > 0} {
+    puts "late change: $neighbours cells beside [llength $boxes] resized cells may move in legalization"
   }
   detailed_placement
   foreach name $locked {
@@ -66,7 +103,7 @@ proc late_repair {setup_margin} {
       incr changed
     }
   }
-  late_legalize $::free
+  late_legalize $::free 10
   puts "late change: repair changed $changed cells, [llength $::late_new] cells added in all,\
     [llength $::late_resized] cells of the lane resized"
   return $changed

@@ -108,7 +108,7 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
-late_legalize $free
+late_legalize $free 10
 check_placement -verbose
 puts "late change: second repair resized [llength $late_resized] cells of the lane, [llength $late_new] cells added"
 
