@@ -411,8 +411,10 @@ scratch in the checkout's own build folder. The ``[frozen]`` table of the
 configuration keeps the ports, pins, pin order, outline and placement of the
 start database. Its exceptions are the frozen cells that the ECO removed or
 moved, as the run lists them in ``late_removed.txt`` and ``late_moved.txt``,
-and the goal ``cells_moved`` holds the moved cells to 3% of the 23,839
-standard cells of the start database (715).
+and the goal ``cells_moved`` holds the moved cells to 3% of the 24,234
+standard cells of the start database (727, lane 17 of release 1.2).
+``scripts/frozen_except.py`` writes both from the run's lists and the start
+database's count, since both follow the lane that a release freezes.
 
 Chip
 ----

@@ -1231,8 +1231,8 @@ about 16 flops and 60 gates, and the group is sized to hold them.
 
 The change is made as an ECO of the signed-off lane database with a separate
 sign-off variant and the same limits. Outline, pads, macro placement and pin
-order are kept, and at most 3% of the lane's standard-cell instances, 715 of
-the 23,839 in the signed-off lane, may move. The chip then takes the new lane views unchanged in
+order are kept, and at most 3% of the lane's standard-cell instances, 727 of
+the 24,234 in the lane of release 1.2 (lane 17), may move. The chip then takes the new lane views unchanged in
 size and pins. Its own ECO edits the chip only where a path through the lanes misses on the new
 views, and at most 3% of its standard-cell instances may move, 1,253 of the 41,771 that the
 sign-off frozen check counts in top 24, the chip of release run 3.

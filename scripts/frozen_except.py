@@ -7,6 +7,7 @@
 import argparse
 import re
 import sys
+import textwrap
 
 
 def names(path):
@@ -49,10 +50,12 @@ def main():
     block = re.search(r"(?ms)^# The exceptions are .*?^except = \[\n.*?^\]\n", text)
     if not block:
         sys.exit(f"{options.toml}: no exception block")
+    comment = textwrap.wrap(
+        f"The exceptions are those of the ECO on the frozen lane of {options.run}, as its run "
+        "lists them (late_removed.txt, late_moved.txt): first the cells removed, then the cells "
+        "moved. Written by scripts/frozen_except.py.", width=94)
     new_block = "\n".join([
-        f"# The exceptions are those of the ECO on the frozen lane of {options.run}, as its run lists",
-        "# them (late_removed.txt, late_moved.txt): first the cells removed, then the cells moved.",
-        "# Written by scripts/frozen_except.py.",
+        *[f"# {line}" for line in comment],
         "[frozen]",
         'start = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/start/6_final.odb"',
         'keep = ["ports", "pins", "pin_order", "outline", "placement"]',

@@ -15,8 +15,9 @@ synth = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/base/1_2_yosys.v"
 odb = "$late/6_final.odb"
 gds = "$late/6_final_filled.gds"
 
-# The exceptions are those of the ECO on the lane of the current flow, as its run lists them
-# (late_removed.txt, late_moved.txt): first the cells removed, then the cells moved.
+# The exceptions are those of the ECO on the frozen lane of release run 7 (lane 17, late 16), as
+# its run lists them (late_removed.txt, late_moved.txt): first the cells removed, then the cells
+# moved. Written by scripts/frozen_except.py.
 [frozen]
 start = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -26,15 +27,24 @@ except = [
   "_30089_", "_30090_", "_30092_", "_30094_", "_30095_", "_30097_", "_30100_", "_30102_",
   "_30105_", "_30115_", "_30118_", "_30132_", "_30138_", "_30139_", "_30143_", "_30144_",
   "_30148_", "_30151_", "_30152_", "_30158_", "_30159_", "_30161_", "_30162_", "_30164_",
-  "_30165_", "_34189_", "_34191_", "_34243_", "_34254_",
-  "_19337_", "_19484_", "_29900_", "_29982_", "_30083_", "acc_rdata[1]$_DFF_P_",
+  "_30165_", "_34189_", "_34191_", "_34243_", "_34254_", "rebuffer9716",
+  "_19337_", "_20000_", "_20072_", "_20120_", "_29917_", "_29926_", "_29938_", "_29965_",
+  "_29966_", "_29972_", "_29973_", "_29980_", "_29981_", "_29987_", "_29988_", "_29989_",
+  "_29999_", "_30002_", "_30003_", "_30014_", "_30026_", "_30049_", "_30050_", "_30052_",
+  "_30081_", "_30083_", "_30086_", "_30093_", "_30110_", "_30129_", "_30131_", "_30133_",
+  "_30135_", "_30146_", "_30147_", "_30160_", "_31724_", "_31725_", "_31727_", "_33815_",
+  "_33880_", "_33883_", "_34188_", "_34199_", "_34200_", "_34201_", "_34202_", "_34230_",
+  "_34234_", "_34337_", "_34388_", "_34425_", "hist_address[4]$_DFFE_PP__594", "place7670",
+  "place9381", "rebuffer9715", "spare_mux4_1_0_tie", "u_shape.slot[3]$_DFFE_PN0P_",
+  "u_shape.word_new[31]$_DFFE_PP__1729", "u_shape.word_new[35]$_DFFE_PP__1733",
+  "u_shape.word_new[48]$_DFFE_PP__1747", "u_shape.word_smooth[14]$_DFFE_PP__1774",
 ]
-reason = "the removed cells drove only logic that the late change replaced, and the moved cells were resized by the setup repair of the new update path and legalized again"
+reason = "the removed cells drove only logic that the late change replaced; the moved cells were resized by the setup repair of the new update path and legalized again, or stood within 10 um of such a cell in its row or the rows beside it and moved in its legalization"
 
-# 3% of the 23,839 standard cells of the start database
+# 3% of the 24,234 standard cells of the start database
 [[goal]]
 figure = "cells_moved"
-max = 715
+max = 727
 
 [[mode]]
 name = "func"
