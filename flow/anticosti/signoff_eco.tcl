@@ -182,6 +182,40 @@ dict for {name details} $slow_buffers {
 }
 puts "signoff eco: [dict size $slow_buffers] placement buffers on short paths sized"
 
+# slow logic drivers
+# A logic gate on a path short of the margin that drives its net at 0.8 ns of slew or more
+# gets an sg13g2_buf_8 at its output pin, which then drives the net. In release run 7 the
+# chip's worst path came to the stage at -0.58 ns through _31295_ (sg13g2_xnor2_1, which has no
+# larger size), driving 113 fF of wire at 1.46 ns of slew; sizing cannot reach such a driver,
+# and buffering is off on the routed database. The threshold lies far above the slews of the
+# product path, whose buffer beside a driver had cost 0.04 ns at sign-off.
+set slow_gates {}
+foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.05 \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.8} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    set net [sta::sta_to_db_pin $pin]
+    if {[$master isPad] || [$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]] ||
+        [[$net getNet] isDoNotTouch]} {
+      continue
+    }
+    dict set slow_gates [get_full_name $pin] [list [$master getName] [get_property $pin slew_max]]
+  }
+}
+dict for {name details} $slow_gates {
+  lassign $details master slew
+  set pin [get_pins $name]
+  puts "signoff eco: $name ($master) at $slew ns, an sg13g2_buf_8 beside it drives its net"
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
+    -location [pin_xy $pin] -buffer_name eco_close_drive_ -net_name eco_close_drive_net_
+}
+puts "signoff eco: [dict size $slow_gates] slow logic drivers on short paths buffered"
+
 # A net that an edit changes loses its SPEF parasitics. Without an estimate the resizer then
 # times it by wire load, which reads zero wire here and claimed 0.2 ns of pin swaps that sign-off
 # never saw. Placement estimates are set up first, so that changed nets get those instead, and
