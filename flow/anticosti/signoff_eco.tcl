@@ -183,14 +183,16 @@ dict for {name details} $slow_buffers {
 puts "signoff eco: [dict size $slow_buffers] placement buffers on short paths sized"
 
 # slow logic drivers
-# A logic gate on a path short of the margin that drives its net at 0.8 ns of slew or more
-# gets an sg13g2_buf_8 at its output pin, which then drives the net. In release run 7 the
-# chip's worst path came to the stage at -0.58 ns through _31295_ (sg13g2_xnor2_1, which has no
-# larger size), driving 113 fF of wire at 1.46 ns of slew; sizing cannot reach such a driver,
-# and buffering is off on the routed database. The threshold lies far above the slews of the
-# product path, whose buffer beside a driver had cost 0.04 ns at sign-off.
+# A logic gate on a path short of the stage's setup margin (0.2 ns, below) that drives its net
+# at 0.8 ns of slew or more gets an sg13g2_buf_8 at its output pin, which then drives the net.
+# In release run 7 the chip's worst path came to the stage at -0.58 ns through _31295_
+# (sg13g2_xnor2_1, which has no larger size), driving 113 fF of wire at 1.46 ns of slew; sizing
+# cannot reach such a driver, and buffering is off on the routed database. With the paths
+# within 0.05 ns of zero only, the next path of the same shape stayed at +0.113 ns (_31312_,
+# sg13g2_xor2_1, 64.7 fF at 0.85 ns). The threshold lies far above the slews of the product
+# path, whose buffer beside a driver had cost 0.04 ns at sign-off.
 set slow_gates {}
-foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.05 \
+foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.2 \
                     -group_path_count 100 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
