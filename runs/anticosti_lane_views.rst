@@ -247,13 +247,74 @@ Attempts at the output arcs, each against the joined flat reference:
      - 0.3 pF on the estimator and sample wheel pins
      - 81, 94
      - +57.3 ps
+   * - an ``sg13g2_buf_8`` at each output pin, lane 16 (release run 6, top 28)
+     - 0.3 pF on the estimator and sample wheel pins
+     - 0, 1
+     - +21.7 ps (fast), +17.9 ps (slow)
+
+Output buffers at the lane pins
+-------------------------------
+
+The kindest output of top 26, ``u_lane2/est_rd_data[25]``, was traced in one
+session of each kind on release run 5's databases (flat on the joined
+parasitics, and the chip on lane 14's views), slow corner, ``func``::
+
+  flat  u_lane2/wire4317/X (sg13g2_buf_8)  0.3064 pF  slew 0.2097  arrival 3.4740
+        _35909_/B  wire 0.2232  slew 0.4691  arrival 3.6972;  _35909_/Y 0.6051
+  view  u_lane2/est_rd_data[25] (corr_lane)  0.2480 pF  slew 0.2418  arrival 3.5401
+        _35909_/B  wire 0.1466  slew 0.3734  arrival 3.6867;  _35909_/Y 0.5626
+
+The lane drove the pin from ``wire4317``, a repeater that design repair had
+put in about 300 um inside the lane, with 58 fF of the lane's wire before the
+pin. The view brings the far end only 10 ps early, but with a slew of 0.373 ns
+where the distributed net gives 0.469 ns, and the first gate of the top then
+runs 42 ps faster: 57 ps in all. A view measures the lane's wire with the
+chip's load lumped at the pin, and the chip's timer then degrades the pin's
+slew over its own wire alone, so the lane wire's resistance never meets the
+top's capacitance in the slew at the far end. No table at the pin can carry
+that, since it depends on the top's wire.
+
+The fix is the usual one for a hardened block: a driver at each output pin,
+so that no lane wire stands between it and the top's wire, and the view's
+arc is one cell's arc, as flat timing sees it. The lane ECO stage
+(``flow/corr_lane/eco.tcl``) now buffers every output with an
+``sg13g2_buf_8`` at its pin before its repairs, packs the buffers from the
+core's edge inward in the row nearest each pin, locks them while the
+legalizer moves the cells under them, and keeps them from the repairs'
+buffer removal. On lane 14's database the legalizer alone had left them 8 to
+75 um from their pins (median 63 um), since the sites beside the pins were
+taken; packed, they stand 8 to 35 um away (median 25 um), 4 um of it the
+core margin. The outputs' new loads stay, and the buffers are sized for them.
+
+On top 28 (release run 6, on lane 16's views) the own check passes at the
+slow corner in both modes and fails at the fast corner on one pin,
+``u_lane2/est_evt_pi[19]``, 21.7 ps kinder in setup, 1.7 ps over; 42 output
+checks at the fast corner and 22 at the slow corner read between 10 and
+20 ps kinder, all on the event payload pins (``est_evt_pi``,
+``est_evt_pq``) of lanes 2 and 3. Traced at the fast corner::
+
+  flat  u_lane2/output9770/X (sg13g2_buf_8)  0.1799 pF  slew 0.0449  arrival 1.6727
+        _50488_/B  wire 0.0719  slew 0.1447  arrival 1.7446;  _50488_/Y 0.1691
+  view  u_lane2/est_evt_pi[19] (corr_lane)  0.1748 pF  slew 0.0504  arrival 1.6824
+        _50488_/B  wire 0.0554  slew 0.1184  arrival 1.7379;  _50488_/Y 0.1570
+
+The driver is now the pin's buffer, with 5 fF of lane wire before the pin,
+and the residue is the same effect on a much smaller scale: the far end's
+slew is taken from the pin's in the view (0.118 ns) and from the driver's in
+flat timing (0.145 ns), which with the 7 ps of wire makes 19 ps plus the
+gate's 12 ps. The miss is 1.7 ps on one of 2,688 output setup checks; the
+median stays within 2.6 ps and the most pessimistic pin at -5.4 ps. Three
+attempts at the output arcs are recorded above, each with a different cause
+removed; the class stays listed with this best figure.
 
 What was not run
 ----------------
 
-The new views were written from lane 12's database only, and the chip was
-not rebuilt past its tree stage on them: its route, repair, sign-off and own
-checks on the new views come with the next release run, as does the lane
-built for its new output loads. The typical corner's view is written
-but not compared, since nothing times it. The late change's views are
-written by the same script and were not compared here.
+The comparison on the pair of release 1.2's run (lane 17 and the chip built
+on its views) is in anticosti_release_1_2.rst with that run. The typical
+corner's view is written but not compared, since nothing times it. The late
+change's views are written by the same script and compared by
+``make signoff-lane-views-eco`` on the late change's pair. On run 6's ECO
+pair (late 15, whose own sign-off failed, and the chip on its views) that
+check passed in both modes and at both corners, kindest +18.5 ps
+(``u_lane2/est_evt_pi[17]``, fast).

@@ -128,6 +128,177 @@ The run was stopped at 13:05, during the chip's scan flush, so utilization,
 electromigration, routing layers and the own checks of the late change's pair
 did not run.
 
+Run 6 (aa503a8)
+---------------
+
+Run 6 started at 13:28 from an empty build folder at aa503a8: the main line
+of run 5 continued with the SRAM diodes, the tree stage's fix and scalar
+clock tree arcs, and two new changes, an output buffer at each lane pin
+(anticosti_lane_views.rst, section Output buffers at the lane pins) and, in
+the chip's sign-off ECO stage, delay cells for hold on SRAM inputs as well as
+register inputs under 0.07 ns (run 5's worst hold was ``u_wheel.l2_write``
+to ``u_sbuf_l2`` ``A_REN`` at +0.047 ns, which the old 0.03 ns margin and a
+filter on macro pins had left alone).
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS                     setup +0.086 ns (slow), hold +0.106 ns
+(lane 16)                                            (fast)
+``corr_lane_eco``   SIGNOFF FAIL (frozen, slack)     setup -0.104 ns; 22 cells moved, the list
+(late 15)                                            still lane 12's
+==================  ===============================  ==========================================
+
+The lane ECO stage's output buffers went in as planned (168, at most
+35.2 um from their pins), but the lane's setup was again far below release
+1.1's +0.244 ns, on the same accumulator path as lane 14
+(``acc_rdata[2]`` to ``acc_wdata[20]``), with ``_31360_``
+(``sg13g2_o21ai_1``) driving 38.3 fF and ``_31368_`` (``sg13g2_nand3_1``)
+37.5 fF. Its ECO stage had read the path at +0.452 ns before and +0.345 ns
+after its repairs, where sign-off read +0.086 ns.
+
+Two causes were found in the lane ECO stage, both in how it times the wires:
+
+* It read its extraction unscaled, while sign-off times the slow corner with
+  1.12 times the kit's nominal capacitance. On lane 16's routed database the
+  stage's start figure drops from +0.452 to +0.208 ns when each corner reads
+  a copy scaled as sign-off scales it.
+* A net that the repair changed lost its SPEF parasitics and was timed with
+  no wire at all: with the scaled copies, four resizes on the accumulator
+  path read +0.447 ns. With placement estimates set up under the SPEF, the
+  same repair sized 8 cells and inserted 9 buffers and reached +0.590 ns.
+
+Both are fixed at f67bdac. The lane ECO's update path had the same kind of
+loss after its second repair (+0.059 ns sized, -0.104 ns after routing the
+changed nets): with every unchanged cell locked, the legalizer moved each
+resized cell to the nearest free site, up to 32.3 um away (``_30131_``
+32.3, ``acc_rdata[2]`` 29.7, ``late_32`` 28.5 um), and its nets were
+routed again over that distance. The repairs' legalization now lets the
+cells within 10 um of a resized lane cell, in its row and the rows beside
+it, move too (5461a34); on run 6's first route that second repair ended at
+-0.038 ns instead of -0.104 ns. Buffers in the second repair, tried too,
+stop the resizer while the incremental global route is open (RSZ-0074 on
+``_29944_/Y``), and were left out.
+
+The chip of run 6
+~~~~~~~~~~~~~~~~~
+
+The run went on while the next lane was built, at the lowest scheduling
+priority once release run 7 had started, and its chip (top 28, on lane 16's
+views) read as release 1.1's chip does, open on the routing tool row alone:
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``anticosti``       SIGNOFF OPEN (28 passed)         setup +0.179 ns (slow, func:
+(top 28)                                             ``u_est.use_step[4]`` to
+                                                     ``u_est.u_multiplier_a.partial_low[18]``),
+                                                     hold +0.084 ns (fast), port skew 0.745 ns,
+                                                     clock slew 134.1 ps, power 101.7 mW, IR
+                                                     0.61%, 42,001 placed cells
+``anticosti_eco``   SIGNOFF FAIL (levels; routing    0 cells moved; the levels check needs the
+(chip late 6)       open)                            lane ECO's run to pass
+==================  ===============================  ==========================================
+
+The chip's sign-off ECO stage put no delay cell in for hold; its hold came
+out at +0.084 ns without one. The own check of the lane views on this pair
+is the first on lanes with an output buffer at each pin::
+
+  lane_views func slow setup outputs 672 pins, view minus flat median +2.6 ps, kindest +17.9 ps at u_lane3/est_evt_pi[19], most pessimistic -5.4 ps
+  lane_views func fast setup outputs 672 pins, view minus flat median +0.4 ps, kindest +21.7 ps at u_lane2/est_evt_pi[19], most pessimistic -4.9 ps
+  lane_views func fast FAIL u_lane2/est_evt_pi[19] setup: view 5.5409 ns, flat 5.5192 ns, 21.7 ps kinder
+
+Where run 5's chip read 81 (slow) and 94 (fast) output checks over 20 ps,
+up to 57.3 ps, top 28 reads none at the slow corner and one at the fast
+corner, 1.7 ps over (anticosti_lane_views.rst). Its flat timing passed (func
+setup +0.086 ns, lane 16's own path; hold +0.084 ns), and so did
+utilization and the routing layers. Its clock tree check passed on the
+limits (insertion 2.866 ns, skew 0.541 ns), but the physical skew over every
+sink, 0.357 ns, is 7 ps over the plan's new budget of 0.35 ns, and the skew
+leaves 0.059 ns of the 0.6 ns limit where release 1.1 left 0.089 ns. The
+strict antenna deck reported no item on any of run 6's four GDS. Of the own
+checks, two failed: the lane views on the frozen pair (the one pin above) and
+flat timing on the late change's pair (late 15's own -0.104 ns path); the
+clock tree, reset simulation, scan flush, utilization, electromigration and
+routing layer checks passed at both pairs, and the lane views check passed on
+the late change's pair (kindest +18.5 ps).
+
+Lane 17 and late 16
+~~~~~~~~~~~~~~~~~~~
+
+The late change's frozen list and moved-cell goal follow the lane that the
+release freezes, so the new lane and its ECO were built first in a clone of
+their own (f67bdac; the ECO at 5461a34, whose change touches only the ECO's
+scripts), four threads a stage as in a release run:
+
+* Lane 17: the ECO stage reads +0.208 ns before and +0.351 ns after its
+  repairs; sign-off +0.351 ns setup (slow) and +0.093 ns hold (fast), every
+  check passing but the record, since the output buffers and repairs moved
+  the cell area 2.5% from release 1.1's (352,070 against 343,350 um2), which
+  a release run records.
+* Late 16: the first repair's route read -0.388 ns, the second repair
+  +0.126 ns on that route and +0.095 ns after routing its changed nets; 46
+  cells removed, 62 moved, of 24,234 standard cells at the start.
+
+``scripts/frozen_except.py`` wrote the exceptions and the goal (727) into
+``signoff/corr_lane_eco.toml`` from late 16's lists (2a019a6), and release
+run 7 started from that commit.
+
+Run 7 (2a019a6)
+---------------
+
+Run 7 started at 15:02 from an empty build folder at 2a019a6. Its lane and
+lane ECO are the prebuilt lane 17 and late 16 exactly (the lane's final
+netlist and DEF have the same checksums), and both passed sign-off with
+``--record``:
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS (27 checks)         setup +0.351 ns (slow), hold +0.093 ns
+(lane 17)                                            (fast), IR 0.08%, clock slew 50.0 ps,
+                                                     cell area 352,073 um2
+``corr_lane_eco``   SIGNOFF PASS (30 checks)         setup +0.095 ns, hold +0.107 ns, 61 of 727
+(late 16)                                            standard cells moved
+==================  ===============================  ==========================================
+
+The lane is back above release 1.1's +0.244 ns and +0.081 ns. The lane ECO's
+setup, +0.095 ns, is below release 1.1's late 13 (+0.204 ns): the new
+update path's cells land wherever the legalizer finds room in a lane that now
+has 168 output buffers and more repair, and the second repair stops at
++0.126 ns with sizing alone on the first route's wires.
+
+The chip (top 29, on lane 17's views) came to its sign-off ECO stage at
+-0.577 ns, and the stage left it at -0.262 ns on one endpoint::
+
+  signoff eco func before slow: setup -0.577 ns (TNS -1.154), hold 0.253 ns (TNS 0.000), 13 slew, 12 capacitance, 1 fanout
+  signoff eco func after useful skew slow: setup -0.274 ns (TNS -0.274), hold 0.253 ns (TNS 0.000), 13 slew, 11 capacitance, 1 fanout
+  signoff eco func after setup and hold slow: setup -0.262 ns (TNS -0.262), hold 0.252 ns (TNS 0.000), 10 slew, 10 capacitance, 1 fanout
+
+The path runs from ``u_est.use_step[4]`` to
+``u_est.u_multiplier_a.partial_low[20]`` and loses 1.15 ns in one gate::
+
+  1    0.1134    1.4644    1.1465    9.4223 ^ _31295_/Y (sg13g2_xnor2_1)
+  1    0.0369    0.1021    0.4814    9.9037 ^ place13295/X (sg13g2_buf_8)
+
+``_31295_`` drives 113 fF of wire to a placement buffer at 1.46 ns of slew,
+under the slew limit, so neither the far-load step nor the slow-driver step
+(which sized placement buffers only) touched it, the kit has no larger
+``xnor2``, and the resizer cannot buffer on the routed database (RSZ-0074).
+The stage now puts an ``sg13g2_buf_8`` beside the output of a logic gate on
+a path short of the margin that drives its net at 0.8 ns of slew or more
+(d2324d3). On run 7's database the first pass then read +0.064 ns after the
+slow drivers (``_31295_`` and ``_41673_``) and +0.121 ns after sizing, in the
+stage's own timer, which matches sign-off's.
+
+Run 7 was stopped at 17:15, while the chip's sign-off runs were under way.
+Release run 8 started at 17:17 from an empty build folder at d2324d3. To have
+the chip's figures before run 8 ends, run 7's clone was also moved to
+d2324d3 and the chip's stages from the sign-off ECO on, its two sign-off
+runs, both pairs' own checks and the strict deck were made again there at
+the lowest scheduling priority, without running the lane's sign-offs again
+(run 7 continued; not a release run).
+
 What the next release run needs
 -------------------------------
 

@@ -706,6 +706,76 @@ fillers.
      - 0
      - not run
      - not recorded
+   * - lane 16
+     - ``corr_lane``
+     - aa503a8 (c5a1a81)
+     - release run 6, sign-off run, an output buffer at each lane pin
+     - +0.086
+     - 0.000
+     - +0.106
+     - not recorded
+     - 0 (deck)
+     - 351,923
+   * - late 15
+     - ``corr_lane_eco``
+     - aa503a8
+     - release run 6, sign-off run (FAIL: frozen, slack)
+     - -0.104
+     - -0.299
+     - +0.109
+     - not recorded
+     - 0 (deck)
+     - 353,752
+   * - top 28
+     - ``anticosti``
+     - aa503a8 (c5a1a81)
+     - release run 6, sign-off run (OPEN: routing tool row)
+     - +0.179
+     - 0.000
+     - +0.084
+     - 0
+     - 0 (deck)
+     - 703,432
+   * - chip late 6
+     - ``anticosti_eco``
+     - aa503a8
+     - release run 6, sign-off run (FAIL: levels; OPEN: routing tool row), 0 cells moved
+     - +0.179
+     - 0.000
+     - +0.084
+     - 0
+     - 0 (deck)
+     - 703,432
+   * - lane 17
+     - ``corr_lane``
+     - f67bdac (c5a1a81)
+     - lane ECO stage on scaled extraction, built in a clone of its own; sign-off run (FAIL: record only); rebuilt identically by release run 7 at 2a019a6, SIGNOFF PASS
+     - +0.351
+     - 0.000
+     - +0.093
+     - not recorded
+     - 0 (deck)
+     - 352,073
+   * - late 16
+     - ``corr_lane_eco``
+     - 5461a34
+     - neighbours move in the ECO's legalization, built on lane 17; frozen, goals and slack; rebuilt identically by release run 7, SIGNOFF PASS
+     - +0.095
+     - 0.000
+     - +0.107
+     - not recorded
+     - 0 (deck)
+     - 353,866
+   * - top 29
+     - ``anticosti``
+     - 2a019a6 (c5a1a81)
+     - release run 7, stopped in its sign-off after the sign-off ECO stage left one path
+     - -0.262 (stage)
+     - -0.262 (stage)
+     - +0.075 (stage)
+     - 0
+     - not run
+     - not recorded
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -759,7 +829,13 @@ views through global route, neither in a release run
 (corr_lane_antenna_probe.rst, section Release 1.2). The lane views were
 compared with the flat lanes on release run 3's databases without a build
 (anticosti_lane_views.rst), and the clock budgets were derived on them
-(anticosti_clock_budget.rst).
+(anticosti_clock_budget.rst). Lane 16, late 15, top 28 and chip late 6 are
+release run 6 at aa503a8, the first with an output buffer at each lane pin;
+lane 17 and late 16 were built in a clone of their own to take the late
+change's frozen list from them, and release run 7 at 2a019a6 rebuilt both
+identically before its chip (top 29) stopped on the sign-off ECO stage's last
+path (anticosti_release_1_2.rst). Top 29's figures are the stage's own, whose
+timer matches sign-off's.
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -767,7 +843,7 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 (lane 2), corr_lane_route.txt (lane 3), corr_lane_signoff.txt (lane 5),
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
-Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 11),
+Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 17, release run 7),
 anticosti_placed.png (top 10), anticosti_routed.png (top 23). Release run 2's
 chip sign-off excerpt: anticosti_top23_signoff.txt.
 
