@@ -61,7 +61,12 @@ flat lane does (``flow/lib/write_views.tcl``, ``flow/lib/lane_view_tables.py``):
   node, so the pin itself adds no capacitance. ``write_timing_model`` instead
   gives that wire as the pin's capacitance, which the parent lumps at the
   driver. The arcs carry no uncertainty and no derate, since the chip applies
-  its own to the instance.
+  its own to the instance. Every output is driven by an ``sg13g2_buf_8``
+  placed by the lane ECO stage within about 35 um of its pin, so that the
+  arc is one cell's with a short stub of lane wire: the chip's timer
+  degrades a pin's slew over its own wire only, and a lane wire of 300 um
+  before the pin had made the far end's slew up to 0.1 ns sharper than flat
+  timing gives.
 * Setup and hold checks of the inputs are tables indexed by the clock slew
   and by the slew at the input (0.05 to 2.6 ns), and they are measured with
   the lane's 5% derates in place, because the chip derates the lane's arcs

@@ -299,6 +299,27 @@ runs, both pairs' own checks and the strict deck were made again there at
 the lowest scheduling priority, without running the lane's sign-offs again
 (run 7 continued; not a release run).
 
+Clock slew and the routing tool row
+-----------------------------------
+
+The chip's clock slew at the typical corner rose from release 1.1's 94.5 ps
+to 133.0 ps on top 26 and 134.1 ps on top 28, under the 150 ps limit. On top
+26 the pin is ``u_capture.sample_index[21]`` on the sample clock: its leaf
+net ``clknet_3_1_0_sample_clock`` has eight sinks spread over a 415 x 582 um
+box, and the pin lies 514 um from the net's ``sg13g2_buf_16``. On top 28 it
+is ``u_capture.pack_l1[54]``, also on the sample clock, and on top 29 the host
+clock's ``u_rx_fifo.storage`` registers (141.6 ps, one moved by the sign-off
+ECO stage to a nearer leaf, leaving 138.7 ps). The sample and host clock
+trees are the stock tree builder's, clustered by eight under the kit's fanout
+limit over registers that placement spreads across the die, so their leaf
+nets are long. Not changed in this release; the sign-off ECO stage moves a
+register clock pin over 140 ps to a nearer leaf.
+
+The routing check's tool row was tried again on top 26 with
+``signoff run --only routing`` (signoff 1.6d, the version that the rows
+were first seen with), as the tool's notes ask for every tool row: the same
+42 pad nets on TopMetal2, and the row stands.
+
 What the next release run needs
 -------------------------------
 

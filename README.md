@@ -34,45 +34,49 @@ no layout and ran the four sign-off runs and both pairs' own checks again,
 with the same verdicts and figures but the lane's mutants (30 of 30), and
 `signoff run --release` passed again on both lane configurations.
 
-Release 1.2 is not made yet. The main line now holds its work, and none of
-it has been through a release run whole:
+Release 1.2 is not made yet. Its release run, release run 8 (one `make
+signoff` from an empty build folder at 5a660cf), is under way; the figures
+below come from the runs before it, each named. What the main line holds
+since release 1.1:
 
 - Lane views measured so that the chip reads every lane pin as the flat lane
   does: output arcs with the lane's own wire, checks as tables over clock and
-  input slew with the lane's derates, recovery and removal on `rst_n`
-  (runs/anticosti_lane_views.rst). On release run 3's databases no lane pin
-  reads more than 7 ps kinder than flat at the fast corner, and four long
-  outputs 20 to 23 ps kinder at the slow corner, where release 1.1's views
-  read 1,454 to 1,780 pin checks over 20 ps kinder in each mode and corner.
-  The new own check `make signoff-lane-views` judges this, and the flat
-  checks now read both levels' parasitics joined at the lane pins, since the
-  lane's file read under each instance path had kept one side of every net
-  that crosses a lane pin.
+  input slew with the lane's derates, recovery and removal on `rst_n`, and an
+  `sg13g2_buf_8` at each lane output pin, placed by the lane ECO stage, so
+  that the arc is one cell's (runs/anticosti_lane_views.rst). On the chip of
+  release run 6 (top 28) no lane output reads more than 20 ps kinder than
+  flat at the slow corner and one pin at the fast corner reads 21.7 ps
+  kinder (`u_lane2/est_evt_pi[19]`), where the chip of release run 5 read 81
+  and 94 output checks over 20 ps, up to 57.3 ps; no input reads more than
+  10.7 ps kinder. The own check `make signoff-lane-views` judges this.
 - The lane's outputs are loaded for their longest top-level wire (0.3 pF on
-  the estimator and sample wheel pins), since a lane `sg13g2_buf_1` drove up
-  to 0.3 pF with 1.9 ns of slew.
-- The lane's SRAM input diodes are back, with the chip's tree stage fixed for
-  the hold buffer that it could not place (DPL-0036) and the lane's hold
-  margin on the SRAM inputs restored; lane 15 passes sign-off at +0.269 ns
-  setup and +0.112 ns hold with no gate over 200 in the strict antenna deck
-  (runs/corr_lane_antenna_probe.rst, section Release 1.2).
-- The strict antenna deck runs on the four GDS in `make signoff`
-  (`make signoff-antenna-strict`).
+  the estimator and sample wheel pins).
+- The lane ECO stage times each corner on its own copy of the extraction,
+  scaled as sign-off scales it, with placement estimates under the SPEF for
+  the nets that its repairs change: lane 17 (release run 7) signs off at
+  +0.351 ns setup and +0.093 ns hold, where lanes 14 and 16 had +0.076 and
+  +0.086 ns.
+- The late change's repairs let the neighbours of a resized cell move in
+  legalization, instead of sending the cell to the nearest free site; its
+  frozen list and goal (727 of 24,234) are taken from the ECO's own lists on
+  lane 17 by `scripts/frozen_except.py`. Late 16 signs off at +0.095 ns setup
+  and +0.107 ns hold with 61 cells moved (release run 7).
+- The chip's sign-off ECO stage puts a buffer beside a logic gate that drives
+  its net at 0.8 ns of slew or more on a path under its margin, and delay
+  cells for hold on SRAM inputs too. Release run 7's chip came to the stage
+  at -0.577 ns through such a gate and left it at -0.262 ns; with the change
+  the stage's first pass reads +0.209 ns on that database.
+- The lane's SRAM input diodes, with the chip's tree stage fixed for the hold
+  buffer that it could not place (DPL-0036): the strict antenna deck
+  (`make signoff-antenna-strict`, in `make signoff`) reports no item on any
+  of release run 6's four GDS.
 - Starting utilization is defined by every synthesized cell (51.7%), the
-  chip ECO's goal is 1,253 moved cells (3% of top 24's 41,771), the four
-  surviving mutants are proved by `make proofs` and `make eco-proofs`, the
-  reset run starts from random initial values, and the clock budgets are
+  four surviving mutants are proved by `make proofs` and `make eco-proofs`,
+  the reset run starts from random initial values, and the clock budgets are
   derived again from what is built (runs/anticosti_clock_budget.rst).
 
-Release run 5 (8c4ad71, without the diodes) built and signed off lane 14
-(SIGNOFF PASS, `--release` PASS, setup +0.076 ns, hold +0.069 ns) and
-stopped in the chip's tree stage on the same DPL-0036, whose fix came in
-later. Its lane ECO failed sign-off on lane 14 (setup -0.096 ns, and a frozen
-list that names lane 12's cells). Continued in the same clone with the tree
-stage's fix alone (f56e1fc, not a release run), the chip on lane 14's views
-read as release 1.1's did, SIGNOFF OPEN on the routing tool row alone, with
-setup +0.216 ns, hold +0.047 ns and clock slew 133.0 ps, and its clock tree
-and flat timing checks passed. See runs/anticosti_release_1_2.rst.
+Release runs 5 to 7 and the causes found in each are in
+runs/anticosti_release_1_2.rst.
 
 ## Targets and results
 
@@ -136,38 +140,37 @@ Open:
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
   `anticosti-eco:routing:top_layer`) are tool rows, seen the same on every
-  chip run with signoff 1.6d up to top 24; the own check
+  chip run with signoff 1.6d up to top 28 (release run 6), and again when
+  the check was tried on its own on top 26 (`--only routing`); the own check
   `make signoff-routing-layers` stands in and passes. The chip configurations
   therefore read SIGNOFF OPEN, not PASS.
-- Release 1.2 has no release run yet. Release run 5 (8c4ad71) stopped in the
-  chip's tree stage, and the main line has since taken the fix for that stop,
-  the SRAM diodes and the lane views' scalar clock tree arcs (the chip's
-  placement repair read the tables at the unbuffered clock net's slew). The
-  next release run must keep release 1.1's timing as its floor: lane 14's
-  setup fell to +0.076 ns on a placement change in the accumulator's
-  read-add-write path, and the late change's frozen list names lane 12's
-  cells, so it must be taken again from the ECO's own lists on the lane that
-  release 1.2 freezes, and its setup repair looked at again (-0.096 ns on
-  lane 14).
-- The strict antenna deck reads four SRAM inputs of release 1.1's lane over
-  200 (245.5 on `u_acc` `A_ADDR[5]`, 228.6, 214.1 and 203.8), at the lane and
-  in every lane of the chip, and 216.0 in the lane ECO. Lane 15, with the
-  diodes as the main line now places them, reads none over 200; the chip and
-  the late change have not yet been built on it.
-- The lane views' output arcs. On release run 3's databases the new views
-  leave four long lane outputs 20 to 23 ps kinder than flat at the slow
-  corner. On release run 5's lane, whose outputs are now loaded for the
-  top's wires and so have larger drivers, the chip built on its views (run 5
-  continued, not a release run) reads 81 output checks over 20 ps kinder at
-  the slow corner and 94 at the fast corner, up to 57.3 ps, all on the long
-  estimator wires of lanes 2 and 3, while every input stays within 7.2 ps.
-  The arcs are measured with the load lumped at the pin, and the chip drives
-  its wire with an effective capacitance, so the lane's wire between driver
-  and pin misses part of the top's wire (runs/anticosti_lane_views.rst).
-  Two pins of each lane are bounded at the chip only by sign-off's
+- Release 1.2 has no release run that has finished yet: release run 8
+  (5a660cf) is under way. Release run 7 signed off the lane (+0.351 ns) and
+  the late change's lane (+0.095 ns), and stopped on the chip, whose
+  sign-off ECO stage left one path at -0.262 ns; the fix is in run 8.
+- Figures below release 1.1's, which release 1.2 keeps as its floor: the
+  late change's lane at +0.095 ns setup (release 1.1: +0.204 ns), since its
+  new cells land wherever the legalizer finds room and sizing alone stops
+  there; the chip's setup on release run 6 at +0.179 ns (+0.220 ns), at the
+  sign-off ECO stage's sizing margin, and its clock slew at 134.1 ps
+  (94.5 ps), on long leaf nets of the sample and host clock trees built by
+  the stock tree builder (runs/anticosti_release_1_2.rst); on release run 6
+  the chip's physical skew read 0.357 ns against the plan's new 0.35 ns
+  budget, and the skew 0.541 ns against the 0.6 ns limit, with less margin
+  than release 1.1's 0.511 ns.
+- The lane views' output arcs: one pin 1.7 ps over the 20 ps limit at the
+  fast corner on release run 6's chip (`u_lane2/est_evt_pi[19]`, 21.7 ps),
+  where the far end's slew is taken from the pin's in the view and from the
+  driver's in flat timing over the buffer's 5 fF stub. Three attempts with
+  different causes removed are in runs/anticosti_lane_views.rst. Two pins of
+  each lane are bounded at the chip only by sign-off's
   `set_max_delay -ignore_clock_latency` for asynchronous inputs (`scan_in`
   in func, `rst_n` in shift), which no view can carry; the own check lists
   them as waived with both figures and the flat check times them.
+- The chip ECO's goal stays 1,253 moved cells, 3% of release 1.1's chip (top
+  24, 41,771 cells): the chip that release 1.2 freezes is built in its
+  release run, and its goal follows once that run has counted it (top 28
+  has 42,001 cells, 3% of which is 1,260, so the goal is the stricter).
 - The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`)
   met its path at placement with 0.25 ns to spare, but lowers the starting
   utilization to 50.9%, outside the utilization check's window; it is off,
