@@ -299,6 +299,36 @@ runs, both pairs' own checks and the strict deck were made again there at
 the lowest scheduling priority, without running the lane's sign-offs again
 (run 7 continued; not a release run).
 
+Run 7 continued (d2324d3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 7's clone at d2324d3, the sign-off ECO stage's first change (slow
+logic drivers on paths within 0.05 ns of zero only) took the chip (top 29
+continued) to sign-off, open on the routing tool row alone:
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``anticosti``       SIGNOFF OPEN (28 passed)         setup +0.113 ns (slow, func:
+(top 29 continued)                                   ``u_est.use_step[4]`` to
+                                                     ``u_est.u_multiplier_a.partial_low[16]``),
+                                                     hold +0.075 ns (fast), port skew 0.786 ns,
+                                                     clock slew 138.7 ps, power 101.1 mW, IR
+                                                     0.59%, 41,586 placed cells
+==================  ===============================  ==========================================
+
+Its worst path is the next one of the same shape, ``_31312_``
+(``sg13g2_xor2_1``) driving 64.7 fF at 0.85 ns of slew, which the stage
+had left because the path lay at +0.113 ns; 5a660cf takes the step to every
+path under the stage's 0.2 ns margin, and release run 8 starts from it.
+
+Run 8 (5a660cf)
+---------------
+
+Release run 8 started at 17:34 from an empty build folder at 5a660cf. Its
+lane is lane 17 again (SIGNOFF PASS, 27 checks, with ``--record``); the rest
+of the run was still under way when these records were written.
+
 Clock slew and the routing tool row
 -----------------------------------
 
@@ -320,13 +350,13 @@ The routing check's tool row was tried again on top 26 with
 were first seen with), as the tool's notes ask for every tool row: the same
 42 pad nets on TopMetal2, and the row stands.
 
-What the next release run needs
--------------------------------
+Open after these runs
+---------------------
 
-* The main line as it stands (SRAM diodes, the tree stage fix, scalar clock
-  tree arcs), from an empty build folder.
-* The late change's frozen list taken again from the ECO's own lists on the
-  new frozen lane, and its setup repair looked at again.
-* The lane's setup back to release 1.1's +0.244 ns, the chip's hold to
-  +0.060 ns, and the clock slew traced.
-* The lane views' output arcs on long wires (anticosti_lane_views.rst).
+* Release run 8's chip, its late change and both pairs' own checks.
+* The late change's lane setup (+0.095 ns against release 1.1's +0.204 ns).
+* The lane views' output arcs: one pin 1.7 ps over the 20 ps limit on run 6's
+  chip (anticosti_lane_views.rst).
+* The chip's clock slew (134 to 139 ps against release 1.1's 94.5 ps), on the
+  sample and host clock trees' leaf nets.
+* The routing check's tool row.

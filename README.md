@@ -145,14 +145,19 @@ Open:
   `make signoff-routing-layers` stands in and passes. The chip configurations
   therefore read SIGNOFF OPEN, not PASS.
 - Release 1.2 has no release run that has finished yet: release run 8
-  (5a660cf) is under way. Release run 7 signed off the lane (+0.351 ns) and
-  the late change's lane (+0.095 ns), and stopped on the chip, whose
-  sign-off ECO stage left one path at -0.262 ns; the fix is in run 8.
+  (5a660cf) is under way and has signed off lane 17 again. Release run 7
+  signed off the lane (+0.351 ns) and the late change's lane (+0.095 ns),
+  and stopped on the chip, whose sign-off ECO stage left one path at
+  -0.262 ns. Continued in its clone with the stage's first fix (d2324d3, not
+  a release run), that chip read SIGNOFF OPEN on the routing tool row alone,
+  with setup +0.113 ns and hold +0.075 ns; run 8 carries the second fix,
+  which on the same database took the stage's first pass to +0.209 ns.
 - Figures below release 1.1's, which release 1.2 keeps as its floor: the
   late change's lane at +0.095 ns setup (release 1.1: +0.204 ns), since its
   new cells land wherever the legalizer finds room and sizing alone stops
   there; the chip's setup on release run 6 at +0.179 ns (+0.220 ns), at the
-  sign-off ECO stage's sizing margin, and its clock slew at 134.1 ps
+  sign-off ECO stage's sizing margin (+0.113 ns on run 7 continued, on a
+  slow driver that run 8's stage buffers), and its clock slew at 134.1 ps
   (94.5 ps), on long leaf nets of the sample and host clock trees built by
   the stock tree builder (runs/anticosti_release_1_2.rst); on release run 6
   the chip's physical skew read 0.357 ns against the plan's new 0.35 ns
