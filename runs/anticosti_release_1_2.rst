@@ -322,6 +322,31 @@ Its worst path is the next one of the same shape, ``_31312_``
 had left because the path lay at +0.113 ns; 5a660cf takes the step to every
 path under the stage's 0.2 ns margin, and release run 8 starts from it.
 
+The own checks of this pair are the first on lane 17 with the chip built on
+its views::
+
+  clock_tree func slow insertion_ns 2.875, skew_ns 0.519 over 13970 sinks, physical_skew_ns 0.331 (budget 0.35)
+  flat_timing func slow setup_slack_ns 0.113; func and shift fast hold_slack_ns 0.075
+  lane_views func slow setup outputs 672 pins, view minus flat median +2.5 ps, kindest +18.9 ps at u_lane3/est_evt_pi[19], most pessimistic -4.2 ps
+  lane_views func fast setup outputs 672 pins, view minus flat median +0.5 ps, kindest +22.8 ps at u_lane3/est_evt_pi[19], most pessimistic -2.3 ps
+  lane_views func fast FAIL u_lane2/est_evt_pi[17] setup: view 5.5360 ns, flat 5.5144 ns, 21.6 ps kinder
+  lane_views func fast FAIL u_lane2/est_evt_pi[19] setup: view 5.4723 ns, flat 5.4497 ns, 22.6 ps kinder
+  lane_views func fast FAIL u_lane3/est_evt_pi[19] setup: view 5.4195 ns, flat 5.3967 ns, 22.8 ps kinder
+
+The clock tree is back within the plan's physical skew budget (0.331 ns),
+and its skew (0.519 ns) close to release 1.1's 0.511 ns. The lane views pass
+at the slow corner in both modes and miss at the fast corner on three
+``est_evt_pi`` pins by 1.6 to 2.8 ps, the residue traced on top 28; on the
+late change's pair one pin (21.5 ps). The inputs stay within 6.0 ps kinder.
+Flat timing, reset simulation (both levels), scan flush (lane chain of
+2,356 flops, the chip's chains of 3,656), utilization and routing layers
+passed; electromigration passed on the frozen pair. The strict antenna deck
+reported no item on any of the four GDS (lane 17, late 16, top 29 continued
+and its late change chip). The late change chip's sign-off run did not
+finish: with release run 8 building beside it, the machine ran out of memory
+and the kernel ended the run's process, so that pair's electromigration
+check, which reads its power, failed for want of it. Run 8 gives both.
+
 Run 8 (5a660cf)
 ---------------
 
