@@ -165,7 +165,8 @@ Open:
   than release 1.1's 0.511 ns.
 - The lane views' output arcs: one pin 1.7 ps over the 20 ps limit at the
   fast corner on release run 6's chip (`u_lane2/est_evt_pi[19]`, 21.7 ps),
-  where the far end's slew is taken from the pin's in the view and from the
+  and three `est_evt_pi` pins 1.6 to 2.8 ps over on lane 17's pair (run 7
+  continued), while the slow corner passes on both, where the far end's slew is taken from the pin's in the view and from the
   driver's in flat timing over the buffer's 5 fF stub. Three attempts with
   different causes removed are in runs/anticosti_lane_views.rst. Two pins of
   each lane are bounded at the chip only by sign-off's
