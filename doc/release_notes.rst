@@ -1,6 +1,102 @@
 Anticosti-MCB release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 makes the lane's timing views agree with the flat lanes, clears
+the lane's SRAM antennas, and brings the documents and configurations into
+line with the checks. Its figures come from release run 8: one ``make
+signoff`` in a clone of commit 5a660cf with an empty build folder, without a
+stop, which ran ``signoff run --record`` on all four configurations and the
+own checks of both pairs (runs/anticosti_release_1_2.rst). The RTL is still
+frozen at c5a1a81.
+
+Changes
+~~~~~~~
+
+- Lane views: output arcs measured at the pin with the lane's own wire and
+  tables over clock slew and load; input checks as tables over clock and
+  input slew, with the lane's derates; recovery and removal on ``rst_n``;
+  clock tree arcs as scalars. The flat checks read both levels' parasitics
+  joined at the lane pins. New own check ``make signoff-lane-views``.
+- The lane ECO stage puts an ``sg13g2_buf_8`` at each output pin, times each
+  corner on a copy of its extraction scaled as sign-off scales it, and keeps
+  placement estimates under the SPEF for the nets that its repairs change.
+- The lane's outputs are loaded for their longest top-level wire.
+- SRAM input diodes in the lane, the clock pin's at the tree and the others
+  after the lane ECO's hold repair; the chip's tree stage moves a hold buffer
+  that lands in the blocked core margin to its register's input.
+- The late change's repairs let the neighbours of a resized cell move in
+  legalization; its frozen list and goal come from the ECO's own lists
+  (``scripts/frozen_except.py``).
+- The chip's sign-off ECO stage buffers a slow logic driver on a path under
+  its margin, and puts delay cells for hold on SRAM inputs as well.
+- The strict antenna deck of the sign-off tool's closing notes runs on the
+  four GDS in ``make signoff``.
+- Starting utilization is defined by every synthesized cell; the four
+  surviving mutants are proved by ``make proofs`` and ``make eco-proofs``;
+  the reset run starts from random values; the clock budgets are derived
+  again from what is built.
+
+Sign-off verdicts
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``corr_lane``, frozen
+     - lane 17
+     - SIGNOFF PASS, 27 checks; ``signoff run --release`` passes (28 checks)
+   * - ``corr_lane``, late change ECO
+     - late 16
+     - SIGNOFF PASS, 30 checks; ``signoff run --release`` passes (31 checks);
+       61 of 727 standard cells moved
+   * - ``anticosti``, frozen
+     - top 30
+     - SIGNOFF OPEN, 28 checks passed; the routing check's tool row open
+   * - ``anticosti``, late change ECO
+     - chip late 7
+     - SIGNOFF OPEN, 29 checks passed (frozen, levels and goals among them);
+       the same tool row open; no cell moved
+
+Against release 1.1 (release run 3):
+
+=========================  ======================  ======================
+Figure                     Release 1.1             Release 1.2
+=========================  ======================  ======================
+lane setup                 +0.244 ns               +0.351 ns
+lane hold                  +0.081 ns               +0.093 ns
+lane ECO setup             +0.204 ns               +0.095 ns
+chip setup, func slow      +0.220 ns               +0.229 ns
+chip hold, worst           +0.060 ns               +0.075 ns
+clock slew, typical        94.5 ps                 138.7 ps
+port skew                  0.977 ns                0.786 ns
+clock insertion, slow      2.839 ns                2.875 ns
+clock skew, slow           0.511 ns                0.519 ns
+strict antenna deck        4 SRAM inputs over 200  no item
+lane view pins over 20 ps  672 slow, 382 fast      0 slow, 3 fast (22.8 ps)
+=========================  ======================  ======================
+
+Open items
+~~~~~~~~~~
+
+- The command's routing check counts the pad cells' TopMetal2 pins as
+  routing (tool rows at both chip configurations, tried again this release);
+  the own routing-layer check finds no wire above TopMetal1.
+- The lane views' output arcs miss the 20 ps limit at the fast corner on a
+  few ``est_evt_pi`` pins by under 3 ps (runs/anticosti_lane_views.rst); the
+  slow corner and every input pass.
+- The late change's lane keeps +0.095 ns of setup, less than release 1.1's
+  +0.204 ns, and the chip's clock slew is 138.7 ps against 94.5 ps, within
+  the 150 ps limit, on the sample and host clock trees' leaf nets.
+- The chip ECO's goal was set from top 30's count (1,247 of 41,592) after
+  the run; ``signoff run --only goals`` passes on it (no cell moved), while
+  the run's full sign-off of ``anticosti_eco`` judged the old 1,253.
+
 Release 1.1
 -----------
 

@@ -350,9 +350,76 @@ check, which reads its power, failed for want of it. Run 8 gives both.
 Run 8 (5a660cf)
 ---------------
 
-Release run 8 started at 17:34 from an empty build folder at 5a660cf. Its
-lane is lane 17 again (SIGNOFF PASS, 27 checks, with ``--record``); the rest
-of the run was still under way when these records were written.
+Release run 8 started at 17:34 from an empty build folder at 5a660cf, and
+ran without a stop. It built lane 17 and late 16 a third time, the chip (top
+30) on lane 17's views, and the chip on late 16's views (chip late 7), and
+ran ``signoff run --record`` on all four configurations:
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS (27 checks);        setup +0.351 ns (slow), hold +0.093 ns
+(lane 17)           ``--release`` PASS (28)          (fast), IR 0.08%, clock slew 50.0 ps,
+                                                     mutants 100% and 90% (control)
+``corr_lane_eco``   SIGNOFF PASS (30 checks);        setup +0.095 ns, hold +0.107 ns, 61 of 727
+(late 16)           ``--release`` PASS (31)          standard cells moved
+``anticosti``       SIGNOFF OPEN (28 passed)         setup +0.229 ns (slow, func: ``u_sbuf_l1``
+(top 30)                                             to ``u_wheel.read_l1[5]``), hold +0.075 ns
+                                                     (fast), port skew 0.786 ns, clock slew
+                                                     138.7 ps, power 101.1 mW, IR 0.59%, 41,592
+                                                     placed cells
+==================  ===============================  ==========================================
+
+The chip's sign-off ECO stage buffered the eight slow logic drivers of the
+trial on run 7's database and reached +0.209 ns in its first pass; sign-off
+reads +0.229 ns, above release 1.1's +0.220 ns, with the worst path back on
+the sample buffer's read (``u_sbuf_l1`` to ``u_wheel.read_l1[5]``), as in
+release 1.1. Hold is +0.075 ns against release 1.1's +0.060 ns. The chip is
+open on the routing tool row alone, as before, so ``--release`` was run on
+the two lane configurations only, in the run's clone, and both passed.
+
+Own checks of the frozen pair::
+
+  clock_tree func slow insertion_ns 2.875, skew_ns 0.519 over 13970 sinks, physical_skew_ns 0.331 (budget 0.35)
+  clock_tree func fast skew_ns 0.255, physical_skew_ns 0.169
+  flat_timing func slow setup_slack_ns 0.229; func and shift fast hold_slack_ns 0.075
+  lane_views func slow setup outputs 672 pins, view minus flat median +2.5 ps, kindest +19.0 ps at u_lane3/est_evt_pi[19], most pessimistic -4.2 ps
+  lane_views func fast setup outputs 672 pins, view minus flat median +0.4 ps, kindest +22.8 ps at u_lane3/est_evt_pi[19], most pessimistic -2.3 ps
+  lane_views func fast FAIL u_lane2/est_evt_pi[17] setup: view 5.5346 ns, flat 5.5130 ns, 21.5 ps kinder
+  lane_views func fast FAIL u_lane2/est_evt_pi[19] setup: view 5.4708 ns, flat 5.4482 ns, 22.6 ps kinder
+  lane_views func fast FAIL u_lane3/est_evt_pi[19] setup: view 5.4181 ns, flat 5.3952 ns, 22.8 ps kinder
+  electromigration corr_lane VDD worst 9.8%, VSS 10.7%; anticosti VDD worst 49.9%, VSS 49.8% of the limit
+  utilization start chip_pct 51.7, lane_pct 62.1; final chip_pct 62.2, lane_pct 73.5
+
+Every own check of the frozen pair passed but the lane views, which pass at
+the slow corner in both modes (kindest +19.0 ps) and miss at the fast corner
+on the same three ``est_evt_pi`` pins as run 7 continued, by 1.5 to 2.8 ps
+(shift mode the same). The clock tree is within its budgets (physical skew
+0.331 ns of 0.35 ns), the reset simulation passes at both levels, the scan
+flush passes on the lane's chain of 2,356 flops and the chip's four chains
+(3,656 and 3,655 flops), and the routing layers check finds nothing above
+TopMetal1 at either level. The strict antenna deck reported no item on any
+of the four GDS. ``signoff run --release`` was run on the two lane
+configurations in the run's clone at 5a660cf, beside the chip's stages, once
+their own sign-off runs had passed; both passed (28 and 31 checks). The
+clone was moved afterwards to 479ca44 and then cb275b0 (records and the chip
+ECO's goal; no flow file changed) while the own checks were still running.
+
+Own checks of the late change's pair (late 16, chip late 7): clock tree
+(insertion 2.879 ns, skew 0.522 ns, physical skew 0.334 ns), flat timing
+(setup +0.095 ns, the lane ECO's own path; hold +0.075 ns) and the reset
+simulation passed; the lane views passed at the slow corner (kindest
++18.5 ps) and missed at the fast corner on one pin,
+``u_lane2/est_evt_pi[17]``, 21.5 ps kinder in func and 21.4 ps in shift.
+
+After the run, the chip ECO's goal was set from top 30's own count, 1,247
+of 41,592 cells (cb275b0), since release 1.2 freezes this chip; the run's
+sign-off of ``anticosti_eco`` had judged the goal of release 1.1's chip
+(1,253). ``signoff run signoff/anticosti_eco.toml --only
+frozen,placement,goals`` at cb275b0 on run 8's databases passed the frozen
+and placement checks and the goal (``cells_moved`` 0, at most 1,247); its
+throughput goal read no figure, since that partial run has no bench, and
+the full run's bench had passed it.
 
 Clock slew and the routing tool row
 -----------------------------------
@@ -378,10 +445,12 @@ were first seen with), as the tool's notes ask for every tool row: the same
 Open after these runs
 ---------------------
 
-* Release run 8's chip, its late change and both pairs' own checks.
+* The lane views' output arcs: three ``est_evt_pi`` pins 1.5 to 2.8 ps over
+  the 20 ps limit at the fast corner on top 30, one on the late change's
+  pair (anticosti_lane_views.rst); the slow corner and every input pass.
 * The late change's lane setup (+0.095 ns against release 1.1's +0.204 ns).
-* The lane views' output arcs: one pin 1.7 ps over the 20 ps limit on run 6's
-  chip (anticosti_lane_views.rst).
-* The chip's clock slew (134 to 139 ps against release 1.1's 94.5 ps), on the
-  sample and host clock trees' leaf nets.
+* The chip's clock slew (138.7 ps against release 1.1's 94.5 ps), on the
+  sample and host clock trees' leaf nets, and the clock margins a little
+  below release 1.1's (insertion 0.625 against 0.661 ns, skew 0.081 against
+  0.089 ns).
 * The routing check's tool row.

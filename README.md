@@ -10,7 +10,20 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 23, release run 2, which release run 3 rebuilt unchanged as top 24) with its four lanes, the spine and the band.
+The chip (top 30, release run 8) with its four lanes, the spine and the band.
+
+Release 1.2 is release run 8: one `make signoff` in a clone of 5a660cf with
+an empty build folder, without a stop, which built the lane (lane 17), the
+late change's lane ECO (late 16), the chip (top 30) and the chip on the late
+change's lane views (chip late 7), ran `signoff run --record` on all four
+configurations and the own checks of both pairs (runs/anticosti_release_1_2.rst).
+The lane and the late change's lane give SIGNOFF PASS and pass
+`signoff run --release`; the chip and the chip on the late change's views
+give SIGNOFF OPEN on the routing check's tool row alone, as in release 1.1.
+Every own check passes but the lane views' comparison, which misses its
+20 ps limit at the fast corner on three lane output pins by 1.5 to 2.8 ps
+(see Open). After the run, the chip ECO's goal was set from top 30's count
+(cb275b0), and `signoff run --only frozen,placement,goals` passed it.
 
 Release 1.1 is release run 3: one `make signoff` in a clone of 1fd38a2 with
 an empty build folder, without a stop (2 h 52 min), which built the lane
@@ -34,10 +47,7 @@ no layout and ran the four sign-off runs and both pairs' own checks again,
 with the same verdicts and figures but the lane's mutants (30 of 30), and
 `signoff run --release` passed again on both lane configurations.
 
-Release 1.2 is not made yet. Its release run, release run 8 (one `make
-signoff` from an empty build folder at 5a660cf), is under way; the figures
-below come from the runs before it, each named. What the main line holds
-since release 1.1:
+What release 1.2 changes since release 1.1:
 
 - Lane views measured so that the chip reads every lane pin as the flat lane
   does: output arcs with the lane's own wire, checks as tables over clock and
@@ -75,36 +85,36 @@ since release 1.1:
   the reset run starts from random initial values, and the clock budgets are
   derived again from what is built (runs/anticosti_clock_budget.rst).
 
-Release runs 5 to 7 and the causes found in each are in
-runs/anticosti_release_1_2.rst.
+Release runs 5 to 8 and the causes found in each are in
+runs/anticosti_release_1_2.rst, and the release notes are the document
+"Anticosti-MCB release notes".
 
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless an own check is named, all
-from release run 3 (lane 12, late 13, top 24, chip late 5), which gave release
-run 2's figures exactly.
+from release run 8 (lane 17, late 16, top 30, chip late 7) at 5a660cf.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.244 ns, `anticosti` +0.220 ns (met) | lane 12, top 24 |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.081 ns, `anticosti` +0.060 ns (met) | lane 12, top 24 |
-| flat timing across both levels | func setup +0.220 ns, shift hold +0.060 ns at the fast corner (met) | `make signoff-flat-timing`, top 24 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.839 ns, skew 0.511 ns slow, 0.236 ns fast (met) | `make signoff-clock-tree`, top 24 |
-| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 94.5 ps; port skew 0.977 ns in shift mode (met) | top 24 |
-| slew, capacitance and fanout | no pin over at any corner (met) | top 24 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.351 ns, `anticosti` +0.229 ns (met) | lane 17, top 30 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.093 ns, `anticosti` +0.075 ns (met) | lane 17, top 30 |
+| flat timing across both levels | func setup +0.229 ns, hold +0.075 ns at the fast corner in both modes (met) | `make signoff-flat-timing`, top 30 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.875 ns, skew 0.519 ns slow, 0.255 ns fast (met) | `make signoff-clock-tree`, top 30 |
+| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 138.7 ps; port skew 0.786 ns (met) | top 30 |
+| slew, capacitance and fanout | no pin over at any corner (met) | top 30 |
 | starting utilization 52% | 51.7% of the chip core, 62.1% of the lane core (met) | `make signoff-utilization` |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 24 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.09%, chip 0.57% (met) | lane 12, top 24 |
-| electromigration | lane 10.0% (VDD) and 14.1% (VSS), chip 49.9% and 49.8% of the limit (met); the late change's levels alike | `make signoff-electromigration` and `-eco` |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean (the strict antenna deck of the closing notes reads two SRAM inputs of the lane over 220, see Open) | lane 12, top 24 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 30 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.08%, chip 0.59% (met) | lane 17, top 30 |
+| electromigration | lane 9.8% (VDD) and 10.7% (VSS), chip 49.9% and 49.8% of the limit (met) | `make signoff-electromigration` and `-eco` |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck of the closing notes reports no item on the four GDS | lane 17, top 30, `make signoff-antenna-strict` |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
-| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.4% | sign-off runs of release run 3 (also in CI) |
-| mutants (26 of 30, 14 of 20 in control logic) | lane 30/30 and 18/20, chip 30/30 and 18/20 (release run 3 without the `fullscale` run: lane 29/30) | sign-off runs at 8980d98 on release run 3's databases (also in CI) |
+| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.6% | sign-off runs of release run 8 (also in CI) |
+| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | sign-off runs of release run 8 (also in CI) |
 | scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush` |
 | no control output unknown after reset | both levels (met) | `make signoff-reset-sim` |
 | signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers` |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.204 ns, hold +0.043 ns, 6 of 715 cells moved; chip: no edit needed, 0 cells moved, SIGNOFF OPEN on the routing tool row alone | late 13, chip late 5 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.095 ns, hold +0.107 ns, 61 of 727 cells moved; chip: no edit needed, 0 cells moved, SIGNOFF OPEN on the routing tool row alone | late 16, chip late 7 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 Every run of the testbench passes at both levels, with fit results compared
@@ -123,16 +133,19 @@ balanced to the lanes, its global route with repair (no overflow), its
 detailed route and ECO passes, the sign-off ECO stage on sign-off's own
 parasitics, its GDS with seal ring and fill that passes the kit's decks, the
 chip's timing, clock and electrical checks at sign-off, every own check at
-all four levels, the late change with its offset fixed (design review, R23)
+all four levels but the lane views' comparison, the late change with its offset fixed (design review, R23)
 through the lane's layout ECO and the chip on its views (document
 "Anticosti-MCB late change", runs/corr_lane_late_eco_2.rst), and the
 hand-off targets of all four levels (document "Anticosti-MCB integration").
-Since release 1.1 the main line also closes the definition of starting
-utilization (every synthesized cell, as the outline was fixed), the chip
-ECO's goal (1,253, 3% of top 24), the four surviving mutants (proved by
-`make proofs` and `make eco-proofs`, outside CI), and the clock budget table,
-derived again from what is built with no term over and the 3.5 ns and 0.6 ns
-limits kept with at least release 1.1's margins.
+Release 1.2 also closes the lane's SRAM antennas (the strict deck reports
+no item on the four GDS of release run 8), the lane's and the chip's timing
+floors of release 1.1 (lane +0.351 against +0.244 ns, chip +0.229 against
++0.220 ns setup; hold +0.093 and +0.075 against +0.081 and +0.060 ns), the
+definition of starting utilization (every synthesized cell, as the outline
+was fixed), the chip ECO's goal (1,247, 3% of top 30), the four surviving
+mutants (proved by `make proofs` and `make eco-proofs`, outside CI), and the
+clock budget table, derived again from what is built (on top 30 the physical
+skew is 0.331 ns of its 0.35 ns budget).
 
 Open:
 
@@ -140,43 +153,37 @@ Open:
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
   `anticosti-eco:routing:top_layer`) are tool rows, seen the same on every
-  chip run with signoff 1.6d up to top 28 (release run 6), and again when
+  chip run with signoff 1.6d up to top 30 (release run 8), and again when
   the check was tried on its own on top 26 (`--only routing`); the own check
   `make signoff-routing-layers` stands in and passes. The chip configurations
   therefore read SIGNOFF OPEN, not PASS.
-- Release 1.2 has no release run that has finished yet: release run 8
-  (5a660cf) is under way and has signed off lane 17 again. Release run 7
-  signed off the lane (+0.351 ns) and the late change's lane (+0.095 ns),
-  and stopped on the chip, whose sign-off ECO stage left one path at
-  -0.262 ns. Continued in its clone with the stage's first fix (d2324d3, not
-  a release run), that chip read SIGNOFF OPEN on the routing tool row alone,
-  with setup +0.113 ns and hold +0.075 ns; run 8 carries the second fix,
-  which on the same database took the stage's first pass to +0.209 ns.
-- Figures below release 1.1's, which release 1.2 keeps as its floor: the
-  late change's lane at +0.095 ns setup (release 1.1: +0.204 ns), since its
-  new cells land wherever the legalizer finds room and sizing alone stops
-  there; the chip's setup on release run 6 at +0.179 ns (+0.220 ns), at the
-  sign-off ECO stage's sizing margin (+0.113 ns on run 7 continued, on a
-  slow driver that run 8's stage buffers), and its clock slew at 134.1 ps
-  (94.5 ps), on long leaf nets of the sample and host clock trees built by
-  the stock tree builder (runs/anticosti_release_1_2.rst); on release run 6
-  the chip's physical skew read 0.357 ns against the plan's new 0.35 ns
-  budget, and the skew 0.541 ns against the 0.6 ns limit, with less margin
-  than release 1.1's 0.511 ns.
-- The lane views' output arcs: one pin 1.7 ps over the 20 ps limit at the
-  fast corner on release run 6's chip (`u_lane2/est_evt_pi[19]`, 21.7 ps),
-  and three `est_evt_pi` pins 1.6 to 2.8 ps over on lane 17's pair (run 7
-  continued), while the slow corner passes on both, where the far end's slew is taken from the pin's in the view and from the
-  driver's in flat timing over the buffer's 5 fF stub. Three attempts with
-  different causes removed are in runs/anticosti_lane_views.rst. Two pins of
-  each lane are bounded at the chip only by sign-off's
+- The lane views' output arcs miss the own check's 20 ps limit at the fast
+  corner on three `est_evt_pi` pins of lanes 2 and 3 (21.5 to 22.8 ps
+  kinder than flat on top 30), and on one pin of the late change's pair;
+  the slow corner passes in both modes (at most 19.0 ps) and no input reads
+  more than 6 ps kinder. With a buffer at each lane output pin, the residue
+  is that the chip takes the far end's slew from the pin's in the view and
+  from the driver's in flat timing over the buffer's stub of lane wire.
+  Three attempts with different causes removed are recorded in
+  runs/anticosti_lane_views.rst (release 1.1's views: 672 and 382 pins
+  over). Two pins of each lane are bounded at the chip only by sign-off's
   `set_max_delay -ignore_clock_latency` for asynchronous inputs (`scan_in`
   in func, `rst_n` in shift), which no view can carry; the own check lists
   them as waived with both figures and the flat check times them.
-- The chip ECO's goal stays 1,253 moved cells, 3% of release 1.1's chip (top
-  24, 41,771 cells): the chip that release 1.2 freezes is built in its
-  release run, and its goal follows once that run has counted it (top 28
-  has 42,001 cells, 3% of which is 1,260, so the goal is the stricter).
+- Figures below release 1.1's, which release 1.2 keeps as its floor: the
+  late change's lane at +0.095 ns setup (release 1.1: +0.204 ns), since its
+  new cells land wherever the legalizer finds room in a fuller lane and its
+  second repair sizes only; the chip's clock slew at 138.7 ps (94.5 ps),
+  within the 150 ps limit, on long leaf nets of the sample and host clock
+  trees built by the stock tree builder (runs/anticosti_release_1_2.rst).
+- The clock margins are a little below release 1.1's: insertion 2.875 ns
+  and skew 0.519 ns keep 0.625 and 0.081 ns of the 3.5 and 0.6 ns limits,
+  where release 1.1 kept 0.661 and 0.089 ns (top 30 against top 24).
+- The chip ECO's goal was set from top 30's count after release run 8
+  (1,247 of 41,592, cb275b0); the run's own sign-off of `anticosti_eco`
+  judged the earlier 1,253, and the new goal passed in
+  `signoff run --only frozen,placement,goals` (0 cells moved); that partial
+  run's throughput goal reads no figure, since it runs no bench.
 - The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`)
   met its path at placement with 0.25 ns to spare, but lowers the starting
   utilization to 50.9%, outside the utilization check's window; it is off,
