@@ -2,62 +2,62 @@ name,figure,value
 anticosti,bench_channel_msps,461.4
 anticosti,bench_est_busy_cycles,25042
 anticosti,bench_fit_cycles_max,1126
-anticosti,cell_area_um2,694073
+anticosti,cell_area_um2,697601
 anticosti,core_area_um2,4.92562e+06
 anticosti,die_area_um2,8.54298e+06
-anticosti,excepted_endpoints,1984
+anticosti,excepted_endpoints,1988
 anticosti,exceptions,23
-anticosti,hold_slack_ns,0.059999
+anticosti,hold_slack_ns,0.075001
 anticosti,max_delays_ns,37.299
 anticosti,period_ns,7.299
-anticosti,power_mw,99.1421
-anticosti,setup_slack_ns,0.219887
+anticosti,power_mw,101.107
+anticosti,setup_slack_ns,0.22929
 anticosti,synth_cells,34221
-anticosti,timed_endpoints,24393
-anticosti,wire_length_um,2.79198e+06
+anticosti,timed_endpoints,24394
+anticosti,wire_length_um,2.73609e+06
 anticosti-eco,bench_channel_msps,461.4
 anticosti-eco,bench_est_busy_cycles,25042
 anticosti-eco,bench_fit_cycles_max,1126
-anticosti-eco,cell_area_um2,694073
+anticosti-eco,cell_area_um2,697601
 anticosti-eco,core_area_um2,4.92562e+06
 anticosti-eco,die_area_um2,8.54298e+06
-anticosti-eco,excepted_endpoints,1984
+anticosti-eco,excepted_endpoints,1988
 anticosti-eco,exceptions,23
-anticosti-eco,hold_slack_ns,0.06
+anticosti-eco,hold_slack_ns,0.075001
 anticosti-eco,max_delays_ns,37.299
 anticosti-eco,period_ns,7.299
-anticosti-eco,power_mw,99.2162
-anticosti-eco,setup_slack_ns,0.219887
+anticosti-eco,power_mw,101.04
+anticosti-eco,setup_slack_ns,0.22929
 anticosti-eco,synth_cells,34221
-anticosti-eco,timed_endpoints,24393
-anticosti-eco,wire_length_um,2.79198e+06
+anticosti-eco,timed_endpoints,24394
+anticosti-eco,wire_length_um,2.73609e+06
 corr_lane,bench_channel_msps,461.4
 corr_lane,bench_est_busy_cycles,25042
 corr_lane,bench_fit_cycles_max,1126
-corr_lane,cell_area_um2,343353
+corr_lane,cell_area_um2,352073
 corr_lane,core_area_um2,733047
 corr_lane,die_area_um2,747823
 corr_lane,excepted_endpoints,0
 corr_lane,exceptions,4
-corr_lane,hold_slack_ns,0.08053
+corr_lane,hold_slack_ns,0.09274
 corr_lane,period_ns,7.299
-corr_lane,power_mw,15.8912
-corr_lane,setup_slack_ns,0.243904
+corr_lane,power_mw,15.9094
+corr_lane,setup_slack_ns,0.350913
 corr_lane,synth_cells,19639
 corr_lane,timed_endpoints,10510
-corr_lane,wire_length_um,911163
+corr_lane,wire_length_um,924324
 corr_lane-eco,bench_channel_msps,461.4
 corr_lane-eco,bench_est_busy_cycles,25042
 corr_lane-eco,bench_fit_cycles_max,1126
-corr_lane-eco,cell_area_um2,345041
+corr_lane-eco,cell_area_um2,353866
 corr_lane-eco,core_area_um2,733047
 corr_lane-eco,die_area_um2,747823
 corr_lane-eco,excepted_endpoints,0
 corr_lane-eco,exceptions,4
-corr_lane-eco,hold_slack_ns,0.043314
+corr_lane-eco,hold_slack_ns,0.106503
 corr_lane-eco,period_ns,7.299
-corr_lane-eco,power_mw,15.9098
-corr_lane-eco,setup_slack_ns,0.203638
+corr_lane-eco,power_mw,15.893
+corr_lane-eco,setup_slack_ns,0.094863
 corr_lane-eco,synth_cells,19676
 corr_lane-eco,timed_endpoints,10570
-corr_lane-eco,wire_length_um,934665
+corr_lane-eco,wire_length_um,950293
