@@ -351,7 +351,8 @@ Run 8 (5a660cf)
 ---------------
 
 Release run 8 started at 17:34 from an empty build folder at 5a660cf, and
-ran without a stop. It built lane 17 and late 16 a third time, the chip (top
+ran without a stop until 20:32 (2 h 58 min); ``make signoff`` listed two
+failed steps, ``signoff-lane-views`` and ``signoff-lane-views-eco``. It built lane 17 and late 16 a third time, the chip (top
 30) on lane 17's views, and the chip on late 16's views (chip late 7), and
 ran ``signoff run --record`` on all four configurations:
 
@@ -408,7 +409,8 @@ ECO's goal; no flow file changed) while the own checks were still running.
 Own checks of the late change's pair (late 16, chip late 7): clock tree
 (insertion 2.879 ns, skew 0.522 ns, physical skew 0.334 ns), flat timing
 (setup +0.095 ns, the lane ECO's own path; hold +0.075 ns) and the reset
-simulation passed; the lane views passed at the slow corner (kindest
+simulation, scan flush, utilization, electromigration and routing layers
+passed; the lane views passed at the slow corner (kindest
 +18.5 ps) and missed at the fast corner on one pin,
 ``u_lane2/est_evt_pi[17]``, 21.5 ps kinder in func and 21.4 ps in shift.
 
