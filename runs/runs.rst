@@ -776,6 +776,26 @@ fillers.
      - 0
      - not run
      - not recorded
+   * - top 30
+     - ``anticosti``
+     - 5a660cf (c5a1a81)
+     - release run 8, sign-off run (OPEN: routing tool row)
+     - +0.229
+     - 0.000
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 697,601
+   * - chip late 7
+     - ``anticosti_eco``
+     - 5a660cf
+     - release run 8, sign-off run (OPEN: routing tool row), 0 cells moved
+     - +0.229
+     - 0.000
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 697,601
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -835,7 +855,9 @@ lane 17 and late 16 were built in a clone of their own to take the late
 change's frozen list from them, and release run 7 at 2a019a6 rebuilt both
 identically before its chip (top 29) stopped on the sign-off ECO stage's last
 path (anticosti_release_1_2.rst). Top 29's figures are the stage's own, whose
-timer matches sign-off's.
+timer matches sign-off's. Lane 17, late 16, top 30 and chip late 7 are
+release run 8, one ``make signoff`` from an empty build folder at 5a660cf
+without a stop, which rebuilt lane 17 and late 16 identically (release 1.2).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -844,7 +866,7 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
 Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 17, release run 7),
-anticosti_placed.png (top 10), anticosti_routed.png (top 23). Release run 2's
+anticosti_placed.png (top 10), anticosti_routed.png (top 30, release run 8). Release run 2's
 chip sign-off excerpt: anticosti_top23_signoff.txt.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,
