@@ -17,10 +17,11 @@ puts "detailed placement: $removed density blockages removed"
 # left out of the wire that the chip's load sees, so the far end comes out early and sharp: on
 # release run 8 the view minus flat setup slack of a lane output rose with that resistance times
 # the top wire's capacitance, a time constant: at the fast corner a median of 0.2 ps where it is
-# under 2 ps, 16 ps where it is over 13 ps, and 22.8 ps on u_lane3/est_evt_pi[19] (94 ohm into
-# 0.168 pF). A buffer beside the pin, outside the lane, leaves only a short top wire at the pin,
-# so that the view's load is about the lumped load that it was measured with. Outputs whose
-# loads lie within 100 um of the pin (about 0.02 pF of wire, under 2 ps) keep their wire.
+# under 2 ps (370 outputs) and 21.5 ps where it is over 15 ps (five outputs), up to 22.8 ps on
+# u_lane3/est_evt_pi[19] (94 ohm into 0.168 pF). A buffer beside the pin, outside the lane,
+# leaves only a short top wire at the pin, so that the view's load is about the lumped load
+# that it was measured with. Outputs whose loads lie within 100 um of the pin (about 0.02 pF of
+# wire, under 2 ps) keep their wire.
 set lane_buffer_reach 100.0
 set lane_buffer_master sg13g2_buf_8
 set block [ord::get_db_block]
