@@ -27,10 +27,12 @@ set lane_buffer_master sg13g2_buf_8
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lane_buffers {}
-foreach lane [lsort -dictionary [lmap inst [$block getInsts] {
+# The lanes are taken by name, so that the buffers are packed in the same order in every run.
+foreach lane_name [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "corr_lane"} continue
-  set inst
+  $inst getName
 }]] {
+  set lane [$block findInst $lane_name]
   set lane_box [$lane getBBox]
   set lane_centre [expr {([$lane_box xMin] + [$lane_box xMax]) / 2}]
   foreach iterm [$lane getITerms] {
