@@ -93,10 +93,21 @@ foreach entry $lane_buffers {
   $buffer setOrient $orient
   $buffer setLocation $x $y0
   $buffer setPlacementStatus LOCKED
-  # kept from the repairs' buffer removal and sizing, as the lane's own pin buffers are
+}
+# global_connect leaves the supply pins of a dont_touch cell on no net (release run 9: 678 pins
+# of these buffers, which failed sign-off's grid and IR checks), so the buffers are connected
+# before they are kept from the repairs' buffer removal and sizing, as the lane's own pin
+# buffers are.
+global_connect
+foreach entry $lane_buffers {
+  set buffer [lindex $entry 0]
+  foreach iterm [$buffer getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 912 "supply pin [$iterm getName] of a lane pin buffer is on no net"
+    }
+  }
   $buffer setDoNotTouch 1
 }
-global_connect
 detailed_placement
 set far 0
 foreach entry $lane_buffers {
