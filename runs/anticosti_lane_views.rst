@@ -251,6 +251,15 @@ Attempts at the output arcs, each against the joined flat reference:
      - 0.3 pF on the estimator and sample wheel pins
      - 0, 1
      - +21.7 ps (fast), +17.9 ps (slow)
+   * - the same on lane 17 (release run 8, top 30)
+     - 0.3 pF on the estimator and sample wheel pins
+     - 0, 3
+     - +22.8 ps (fast), +19.0 ps (slow)
+   * - the same on lane 18, and a chip buffer beside each lane output pin
+       whose loads lie over 100 um away (release run 9, top 31)
+     - 0.3 pF on the estimator and sample wheel pins
+     - 0, 0
+     - +3.3 ps (slow), +1.2 ps (fast)
 
 Output buffers at the lane pins
 -------------------------------
@@ -307,11 +316,134 @@ median stays within 2.6 ps and the most pessimistic pin at -5.4 ps. Three
 attempts at the output arcs are recorded above, each with a different cause
 removed; the class stays listed with this best figure.
 
+The lane pin wire and the chip's buffers at the lane pins
+--------------------------------------------------------
+
+Release run 8 (top 30 on lane 17's views, anticosti_release_1_2.rst) left
+three ``est_evt_pi`` outputs 21.5 to 22.8 ps kinder than flat at the fast
+corner. Traced on that run's databases and parasitics, in a flat session on
+the joined extraction and a session on the chip with lane 17's fast view,
+``func``, at ``u_lane3/est_evt_pi[19]``::
+
+  flat  u_lane3/output9770/X (sg13g2_buf_8)  0.1782 pF  slew 0.0362  arrival 1.6760
+        _50490_/B  wire 0.0821  slew 0.1621  arrival 1.7581;  _50490_/Y 0.2255
+  view  u_lane3/est_evt_pi[19] (corr_lane)   0.1725 pF  slew 0.0409  arrival 1.6842
+        _50490_/B  wire 0.0664  slew 0.1359  arrival 1.7506;  _50490_/Y 0.2118
+
+The delay calculator reduces the net to the same kind of model in both
+sessions, but from different points: in flat timing from the buffer's
+output, with C2 = 0.0181 pF, R = 480 ohm and C1 = 0.1604 pF (effective
+0.044 to 0.048 pF); on the view from the lane pin, with C2 = 0.0220 pF,
+R = 415 ohm and C1 = 0.1506 pF (effective 0.060 to 0.064 pF). The
+difference is the lane's own wire from the buffer to its pin. In the lane's
+fast extraction it is two resistors of 48.1 and 45.5 ohm and 6.5 fF: the
+routed wire (lane DEF) climbs from the buffer's Metal1 output through Via1
+and Via2 to Metal3, drops to Metal2 for an 11 um jog and climbs to the Metal3
+pin again, four cuts of 20 ohm and about 30 um of wire. The view's arcs are
+measured with the load lumped at the pin, where that resistance only meets the load that the
+chip's timer gives the view, which the top wire's resistance shields down to
+about 0.06 pF; in flat timing it meets the whole top wire. The far end then
+arrives 7.5 ps early with a slew 26 ps sharper, and the first gate of the
+top runs 13.7 ps faster.
+
+Over all 672 lane outputs of top 30, the resistance from each output's
+buffer to its pin (lane extraction, 42.4 to 94.2 ohm: 652 outputs from 42 to
+55 ohm, 20 near 94 ohm as ``est_evt_pi[19]``) times the capacitance of the
+top wire from that pin (the chip's extraction at the corner's scale) orders
+the pins by how much kinder the view reads them:
+
+.. list-table:: View minus flat at the lane outputs of top 30, ``func``, ps
+   :header-rows: 1
+
+   * - Lane wire resistance times top wire capacitance
+     - Outputs, fast
+     - Setup, fast: median (kindest)
+     - Hold, fast: median (most pessimistic)
+     - Outputs, slow
+     - Setup, slow: median (kindest)
+   * - under 2 ps
+     - 370
+     - +0.2 (+1.9)
+     - -0.1 (-1.7)
+     - 360
+     - +2.2 (+5.2)
+   * - 2 to 5 ps
+     - 37
+     - +1.8 (+6.3)
+     - -1.6 (-5.5)
+     - 38
+     - +4.5 (+7.3)
+   * - 5 to 10 ps
+     - 241
+     - +6.9 (+13.5)
+     - -6.0 (-12.1)
+     - 121
+     - +5.7 (+13.1)
+   * - 10 to 15 ps
+     - 19
+     - +7.6 (+16.4)
+     - -7.0 (-14.0)
+     - 142
+     - +6.7 (+11.9)
+   * - over 15 ps
+     - 5
+     - +21.5 (+22.8)
+     - -14.5 (-15.9)
+     - 11
+     - +12.8 (+19.0)
+
+The view is kinder in setup and more pessimistic in hold by about the same
+amount, as a far end that arrives early and sharp makes it. No table at the
+pin can hold the term, since it depends on the chip's wire. The lane side
+cannot remove it either: a Metal3 pin behind a Metal1 output needs two cuts
+(40 ohm), which alone keep the long estimator wires' product near 7 ps.
+
+The fix is on the chip's side, where the load is: the chip's placement
+stage (``flow/anticosti/detail_place.tcl``, 1d1a117 and 7d51270) puts an
+``sg13g2_buf_8`` beside every lane output pin whose loads lie more than
+100 um from it, packed outward from the lane's edge in the spine rows
+nearest the pin, locked while the legalizer moves the cells that it lands
+on, and kept from the repairs' sizing and buffer removal. The lane pin then
+drives only the short wire to that buffer, so that the load that the chip's
+timer gives the view is about the load that the view was measured with. On
+release run 8's resized placement the stage put 339 buffers in, with their
+inputs at most 56.1 um from their pins (about 12 fF of wire with the
+buffer's input, about 1 ps with 94 ohm), and setup repair after detailed
+placement ran as before (42 endpoints, against 44, final +0.001 ns). The
+outputs whose loads lie within 100 um keep their wire (about 0.02 pF,
+under 2 ps). The first version took the lanes in the order of their object
+handles, which differ from session to session, so that the packing order
+and the database changed from run to run (1d1a117: 52.0 um in one session,
+56.1 um in another); 7d51270 takes them by name, and two sessions on the
+same placement then wrote the same database.
+
+Release run 9 (top 31 on lane 18's views, anticosti_release_1_2.rst) is
+the first chip with those buffers (339, the same count and places as on run
+8's placement). The own check passed in both modes and at both corners on
+both pairs::
+
+  lane_views func slow setup outputs 672 pins, view minus flat median +2.0 ps, kindest +3.3 ps at u_lane1/est_evt_pq[31], most pessimistic +1.7 ps
+  lane_views func slow setup inputs 840 pins, view minus flat median +0.9 ps, kindest +5.6 ps at u_lane1/cfg_floor[1], most pessimistic -5.6 ps
+  lane_views func slow hold outputs 672 pins, view minus flat median -1.8 ps, kindest -1.1 ps at u_lane0/est_evt_pi[15], most pessimistic -3.0 ps
+  lane_views func slow hold inputs 840 pins, view minus flat median -2.2 ps, kindest +5.0 ps at u_lane1/est_rd_addr[3], most pessimistic -7.2 ps
+  lane_views func fast setup outputs 672 pins, view minus flat median +0.1 ps, kindest +1.2 ps at u_lane0/est_evt_pi[7], most pessimistic -0.8 ps
+  lane_views func fast setup inputs 840 pins, view minus flat median +1.9 ps, kindest +5.8 ps at u_lane3/cfg_floor[3], most pessimistic -2.1 ps
+  lane_views func fast hold outputs 672 pins, view minus flat median -0.1 ps, kindest +0.8 ps at u_lane3/est_rd_data[15], most pessimistic -1.1 ps
+  lane_views func fast hold inputs 840 pins, view minus flat median -1.6 ps, kindest +2.6 ps at u_lane0/cfg_data[66], most pessimistic -5.4 ps
+
+``shift`` reads the same to 0.2 ps. Against release run 8 the kindest
+output fell from +22.8 to +1.2 ps at the fast corner and from +19.0 to
++3.3 ps at the slow corner, and the outputs' most pessimistic hold from
+-15.9 to -1.1 ps: the outputs now agree with flat timing within 3.3 ps both
+ways, and no pin of either kind reads more than 5.8 ps kinder or 7.2 ps more
+pessimistic. The late change's pair is given with the run.
+
 What was not run
 ----------------
 
-The comparison on the pair of release 1.2's run (lane 17 and the chip built
-on its views) is in anticosti_release_1_2.rst with that run. The typical
+The comparisons on the pairs of release runs 8 and 9 (lane 17 and lane 18
+and the chips built on their views) are in anticosti_release_1_2.rst with
+those runs. The typical
 corner's view is written but not compared, since nothing times it. The late
 change's views are written by the same script and compared by
 ``make signoff-lane-views-eco`` on the late change's pair. On run 6's ECO

@@ -423,6 +423,110 @@ and placement checks and the goal (``cells_moved`` 0, at most 1,247); its
 throughput goal read no figure, since that partial run has no bench, and
 the full run's bench had passed it.
 
+Run 9 (1d1a117, continued at 7d51270)
+-------------------------------------
+
+Run 8's three fast-corner misses of the lane views came from the lane's own
+wire between each output buffer and its pin (40 to 94 ohm), which a view
+leaves out of the wire that the chip's load sees; the view read an output
+kinder the larger that resistance times the top wire's capacitance
+(anticosti_lane_views.rst, section The lane pin wire and the chip's buffers
+at the lane pins). The chip's placement stage now puts an
+``sg13g2_buf_8`` beside every lane output pin whose loads lie over 100 um
+away (339 pins), so that each such pin drives only a short wire.
+
+A trial took run 8's resized placement (same synthesis and floorplan) with
+the buffers through the tree stage, global route (no overflow; -0.552 ns
+after its repair, against -0.336 ns on run 8), detailed route (no
+violation) and the chip's ECO stage (-0.613 ns after its last pass, against
+-0.299 ns), beside the run below; its placement is not the run's, for the
+reason that follows.
+
+Release run 9 started at 21:05 from an empty build folder at 1d1a117. The
+lane (lane 18) and the late change's lane (late 17) rebuilt lane 17 and late
+16 exactly, and both signed off (SIGNOFF PASS, 27 and 30 checks) with the
+same figures. When the chip had reached its ECO stage, its ``eco before``
+slack (-0.354 ns) differed from the trial's on the same inputs (-0.266 ns):
+the buffers' stage took the lanes in the order of their object handles,
+which change from session to session, so that the packing order and the
+database changed from run to run. The run was stopped at 22:28, the order
+fixed (7d51270: by name; two sessions then wrote the same database), the
+clone moved to 7d51270 and the chip's results from detailed placement on
+deleted, and ``make signoff`` continued at 22:31 in the same build folder;
+the chip's synthesis, floorplan and placement up to repair are the empty
+build's, unchanged by the fix. The continued run ended at 01:44.
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS (27 checks)         setup +0.351 ns, hold +0.093 ns (lane 17's)
+(lane 18)
+``corr_lane_eco``   SIGNOFF PASS (30 checks)         setup +0.095 ns, hold +0.107 ns, 61 of 727
+(late 17)                                            cells moved (late 16's)
+``anticosti``       SIGNOFF FAIL (26 passed;         setup +0.209 ns (slow), hold +0.079 ns
+(top 31)            failed: grid, ir; open:          (fast), port skew 0.944 ns, clock slew
+                    routing)                         113.5 ps, power 101.2 mW, 42,300 placed
+                                                     cells
+``anticosti_eco``   SIGNOFF FAIL (27 passed;         the same, 0 cells moved
+(chip late 8)       failed: grid, ir; open:
+                    routing)
+==================  ===============================  ==========================================
+
+The chip failed two checks, on one cause::
+
+  FAIL  grid  fail pins: 678 supply pins are on no net of their kind (global_connect ties cells that were added late): lane_pin_buffer_33818125/VDD, ...
+  ERROR ir    error run: the current of lane_pin_buffer_33818125, lane_pin_buffer_33718124, lane_pin_buffer_33618123 and 336 more cannot be counted, since their supply pins are on no supply net
+
+The stage made each buffer dont_touch before its ``global_connect``, which
+leaves a dont_touch cell's supply pins on no net. The buffers sit on the
+rows' rails, so the layout joins them (LVS and DRC passed); only the
+database lacks the connection. cff212f connects them before the buffers are
+made dont_touch, and the stage now stops if any buffer's supply pin is on no
+net (seen to stop with the old order on run 8's placement, FLW-0912). That
+fix has not been through a run. As a probe, not a flow stage, top 31's final
+database with the supply pins of its 339 dont_touch cells connected by
+``global_connect`` (no shape changed) was given to ``signoff run --only
+grid,ir``: grid passed 11 of 11 items and IR passed (VDD 0.27%, VSS 0.24%;
+that partial run has no power check, so the figure is not comparable with a
+full run's 0.59%).
+
+Every other sign-off check of the chip passed, at +0.209 ns setup and
++0.079 ns hold, and its clock slew fell to 113.5 ps (run 8: 138.7 ps), on a
+register of the host clock's read synchronizer. Setup is 20 ps below run 8's
+and 11 ps below release 1.1's; the port skew in shift mode rose to 0.944 ns
+(limit 1.2 ns) on ``u_capture.pin_l1[3]``.
+
+Own checks of the frozen pair::
+
+  lane_views func slow setup outputs 672 pins, view minus flat median +2.0 ps, kindest +3.3 ps at u_lane1/est_evt_pq[31], most pessimistic +1.7 ps
+  lane_views func fast setup outputs 672 pins, view minus flat median +0.1 ps, kindest +1.2 ps at u_lane0/est_evt_pi[7], most pessimistic -0.8 ps
+  lane_views func fast hold outputs 672 pins, view minus flat median -0.1 ps, kindest +0.8 ps at u_lane3/est_rd_data[15], most pessimistic -1.1 ps
+  clock_tree func slow insertion_ns 2.864, skew_ns 0.545 over 13970 sinks, physical_skew_ns 0.361 (budget 0.35)
+  clock_tree func fast skew_ns 0.254, physical_skew_ns 0.172
+  flat_timing func slow setup_slack_ns 0.209; func and shift fast hold_slack_ns 0.079
+  electromigration corr_lane VDD worst 9.8%, VSS 10.7%; anticosti VDD worst 49.9%, VSS 49.8% of the limit
+  utilization start chip_pct 51.7, lane_pct 62.1; final chip_pct 62.5, lane_pct 73.5
+
+The lane views passed in both modes and at both corners: every lane output
+within 3.3 ps of flat timing both ways, every input within 5.8 ps kinder and
+7.2 ps more pessimistic (anticosti_lane_views.rst). The clock tree check,
+flat timing, the reset simulation of both levels, the scan flush (lane chain
+of 2,356 flops, chip chains of 3,656 and 3,655), utilization,
+electromigration and the routing layers passed; the strict antenna deck
+reported no item on the four GDS. The electromigration check reads the
+chip's power, in which the 339 buffers carried no supply current. The
+chip's skew (0.545 ns) leaves 0.055 ns of the 0.6 ns limit and its physical
+skew is 11 ps over the plan's budget of 0.35 ns, both worse than run 8's
+(0.519 and 0.331 ns).
+Own checks of the late change's pair (late 17, chip late 8): the lane views
+passed in both modes and at both corners (outputs: kindest +3.2 ps slow,
++1.2 ps fast; inputs at most 6.0 ps kinder), as did the clock tree
+(insertion 2.868 ns, skew 0.550 ns, physical skew 0.365 ns) and flat timing
+(setup +0.095 ns, the lane ECO's own path; hold +0.079 ns). The reset simulation, scan flush,
+utilization, electromigration and routing layers passed on that pair too.
+``make signoff`` listed two failed steps, the two chip configurations'
+sign-off runs; every own check of both pairs passed.
+
 Clock slew and the routing tool row
 -----------------------------------
 
@@ -437,12 +541,19 @@ ECO stage to a nearer leaf, leaving 138.7 ps). The sample and host clock
 trees are the stock tree builder's, clustered by eight under the kit's fanout
 limit over registers that placement spreads across the die, so their leaf
 nets are long. Not changed in this release; the sign-off ECO stage moves a
-register clock pin over 140 ps to a nearer leaf.
+register clock pin over 140 ps to a nearer leaf. On run 9's chip (top 31)
+the clock slew is 113.5 ps, at
+``u_rx_fifo.g_sync[6].u_rd_gray.stage1`` on the host clock, with the same
+trees; what lowered it has not been traced.
 
 The routing check's tool row was tried again on top 26 with
 ``signoff run --only routing`` (signoff 1.6d, the version that the rows
 were first seen with), as the tool's notes ask for every tool row: the same
-42 pad nets on TopMetal2, and the row stands.
+42 pad nets on TopMetal2, and the row stands. It was tried once more on top
+30 (release run 8's databases, ``--only routing``, signoff 1.6d), after the
+tool's notes asked again for every tool row to be tried: the same 42 nets
+(``core_clk`` on TopMetal2 at 2686, 2685 um first), so the row stands; run
+9's own sign-off runs read the same.
 
 Open after these runs
 ---------------------
@@ -450,6 +561,13 @@ Open after these runs
 * The lane views' output arcs: three ``est_evt_pi`` pins 1.5 to 2.8 ps over
   the 20 ps limit at the fast corner on top 30, one on the late change's
   pair (anticosti_lane_views.rst); the slow corner and every input pass.
+  Run 9's chip buffers at the lane pins bring every pin within the limit
+  (outputs within 3.3 ps), but that chip failed sign-off's grid and IR
+  checks on the buffers' supply pins; the fix (cff212f) needs one release
+  run from an empty build folder.
+* Run 9's chip: setup +0.209 ns (below release 1.1's +0.220 ns), skew
+  0.545 ns (0.055 ns of margin), physical skew 0.361 ns (budget 0.35 ns),
+  shift-mode port skew 0.944 ns (limit 1.2 ns); not traced.
 * The late change's lane setup (+0.095 ns against release 1.1's +0.204 ns).
 * The chip's clock slew (138.7 ps against release 1.1's 94.5 ps), on the
   sample and host clock trees' leaf nets, and the clock margins a little

@@ -796,6 +796,46 @@ fillers.
      - 0
      - 0 (deck)
      - 697,601
+   * - lane 18
+     - ``corr_lane``
+     - 1d1a117 (c5a1a81)
+     - release run 9, sign-off run, SIGNOFF PASS; lane 17 rebuilt identically
+     - +0.351
+     - 0.000
+     - +0.093
+     - not recorded
+     - 0 (deck)
+     - 352,073
+   * - late 17
+     - ``corr_lane_eco``
+     - 1d1a117
+     - release run 9, sign-off run, SIGNOFF PASS; late 16 rebuilt identically
+     - +0.095
+     - 0.000
+     - +0.107
+     - not recorded
+     - 0 (deck)
+     - 353,866
+   * - top 31
+     - ``anticosti``
+     - 7d51270 (c5a1a81)
+     - release run 9, a buffer beside each far-loaded lane output pin; sign-off run (FAIL: grid and IR, the 339 buffers' supply pins on no net; OPEN: routing tool row)
+     - +0.209
+     - 0.000
+     - +0.079
+     - 0
+     - 0 (deck)
+     - 709,293
+   * - chip late 8
+     - ``anticosti_eco``
+     - 7d51270
+     - release run 9, sign-off run (FAIL: grid and IR as top 31; OPEN: routing tool row), 0 cells moved
+     - +0.209
+     - 0.000
+     - +0.079
+     - 0
+     - 0 (deck)
+     - 709,293
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -858,6 +898,13 @@ path (anticosti_release_1_2.rst). Top 29's figures are the stage's own, whose
 timer matches sign-off's. Lane 17, late 16, top 30 and chip late 7 are
 release run 8, one ``make signoff`` from an empty build folder at 5a660cf
 without a stop, which rebuilt lane 17 and late 16 identically (release 1.2).
+Lane 18, late 17, top 31 and chip late 8 are release run 9, started from an
+empty build folder at 1d1a117 and continued in the same clone at 7d51270
+with the chip's results from detailed placement on deleted, after the chip's
+placement was found to pack its new lane pin buffers in an order that
+changed from session to session; lane 18 and late 17 are lane 17 and late
+16 again. Top 31's sign-off failed on the buffers' supply pins, which the
+placement left on no net (cff212f fixes it; not yet through a run).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),

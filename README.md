@@ -85,9 +85,20 @@ What release 1.2 changes since release 1.1:
   the reset run starts from random initial values, and the clock budgets are
   derived again from what is built (runs/anticosti_clock_budget.rst).
 
-Release runs 5 to 8 and the causes found in each are in
+Release runs 5 to 9 and the causes found in each are in
 runs/anticosti_release_1_2.rst, and the release notes are the document
 "Anticosti-MCB release notes".
+
+After release 1.2 (release run 9, 1d1a117 continued at 7d51270; not a
+release): the chip's placement puts an `sg13g2_buf_8` beside each lane
+output pin whose loads lie over 100 um away (339 pins), since the views
+leave out the lane's own wire between its output buffer and its pin. On that
+run's chip (top 31) the lane views' comparison passes in both modes and at
+both corners on both pairs, every lane output within 3.3 ps of flat timing
+(run 8: up to 22.8 ps kinder), and the chip reads +0.209 ns setup, +0.079 ns
+hold and 113.5 ps of clock slew; but its sign-off failed the grid and IR
+checks, since the stage left the 339 buffers' supply pins on no net. cff212f
+fixes that and has not been through a run (see Open).
 
 ## Targets and results
 
@@ -157,16 +168,17 @@ Open:
   the check was tried on its own on top 26 (`--only routing`); the own check
   `make signoff-routing-layers` stands in and passes. The chip configurations
   therefore read SIGNOFF OPEN, not PASS.
-- The lane views' output arcs miss the own check's 20 ps limit at the fast
+- Release 1.2's lane views miss the own check's 20 ps limit at the fast
   corner on three `est_evt_pi` pins of lanes 2 and 3 (21.5 to 22.8 ps
-  kinder than flat on top 30), and on one pin of the late change's pair;
-  the slow corner passes in both modes (at most 19.0 ps) and no input reads
-  more than 6 ps kinder. With a buffer at each lane output pin, the residue
-  is that the chip takes the far end's slew from the pin's in the view and
-  from the driver's in flat timing over the buffer's stub of lane wire.
-  Three attempts with different causes removed are recorded in
-  runs/anticosti_lane_views.rst (release 1.1's views: 672 and 382 pins
-  over). Two pins of each lane are bounded at the chip only by sign-off's
+  kinder than flat on top 30), and on one pin of the late change's pair.
+  The cause, the lane's own wire from its output buffer to its pin, is found
+  and fixed by the chip's buffers beside the lane pins: on release run 9
+  every lane pin passes (outputs within 3.3 ps, inputs within 5.8 ps kinder),
+  but that run's chip failed sign-off's grid and IR checks on those
+  buffers' supply pins, left on no net by the placement stage (fixed in
+  cff212f). One `make signoff` from an empty build folder at cff212f or
+  later is needed before the fix can stand as a release
+  (runs/anticosti_release_1_2.rst, runs/anticosti_lane_views.rst). Two pins of each lane are bounded at the chip only by sign-off's
   `set_max_delay -ignore_clock_latency` for asynchronous inputs (`scan_in`
   in func, `rst_n` in shift), which no view can carry; the own check lists
   them as waived with both figures and the flat check times them.
@@ -179,6 +191,13 @@ Open:
 - The clock margins are a little below release 1.1's: insertion 2.875 ns
   and skew 0.519 ns keep 0.625 and 0.081 ns of the 3.5 and 0.6 ns limits,
   where release 1.1 kept 0.661 and 0.089 ns (top 30 against top 24).
+- On release run 9's chip with the lane pin buffers (top 31), setup
+  (+0.209 ns) is below release 1.1's +0.220 ns, the skew (0.545 ns) keeps
+  only 0.055 ns of its limit, the physical skew (0.361 ns) is 11 ps over the
+  plan's 0.35 ns budget, and the port skew in shift mode rose to 0.944 ns
+  (limit 1.2 ns); the clock slew fell to 113.5 ps. None has been traced
+  yet. That chip has 42,300 cells, so the chip ECO goal of 1,247 is below
+  3% of it.
 - The chip ECO's goal was set from top 30's count after release run 8
   (1,247 of 41,592, cb275b0); the run's own sign-off of `anticosti_eco`
   judged the earlier 1,253, and the new goal passed in
