@@ -67,6 +67,13 @@ flat lane does (``flow/lib/write_views.tcl``, ``flow/lib/lane_view_tables.py``):
   degrades a pin's slew over its own wire only, and a lane wire of 300 um
   before the pin had made the far end's slew up to 0.1 ns sharper than flat
   timing gives.
+  That stub still holds 40 to 94 ohm (two to four cuts), which the view
+  cannot hold either, since it meets the whole of the parent's wire in flat
+  timing and only the load that the parent's wire shields in the view. A
+  parent therefore keeps the wire at each lane output short: the chip's
+  placement puts an ``sg13g2_buf_8`` beside every lane output pin whose
+  loads lie more than 100 um away (339 pins), and the views then agree
+  with flat timing within 3.3 ps at every output (release run 9).
 * Setup and hold checks of the inputs are tables indexed by the clock slew
   and by the slew at the input (0.05 to 2.6 ns), and they are measured with
   the lane's 5% derates in place, because the chip derates the lane's arcs
