@@ -183,20 +183,25 @@ dict for {name details} $slow_buffers {
 puts "signoff eco: [dict size $slow_buffers] placement buffers on short paths sized"
 
 # slow logic drivers
-# A logic gate on a path short of the stage's setup margin (0.2 ns, below) that drives its net
-# at 0.8 ns of slew or more gets an sg13g2_buf_8 at its output pin, which then drives the net.
+# A logic gate on a path short of the stage's setup margin (0.25 ns, below) that drives its net
+# at 0.7 ns of slew or more gets an sg13g2_buf_8 at its output pin, which then drives the net.
 # In release run 7 the chip's worst path came to the stage at -0.58 ns through _31295_
 # (sg13g2_xnor2_1, which has no larger size), driving 113 fF of wire at 1.46 ns of slew; sizing
 # cannot reach such a driver, and buffering is off on the routed database. With the paths
 # within 0.05 ns of zero only, the next path of the same shape stayed at +0.113 ns (_31312_,
-# sg13g2_xor2_1, 64.7 fF at 0.85 ns). The threshold lies far above the slews of the product
+# sg13g2_xor2_1, 64.7 fF at 0.85 ns). With 0.8 ns, release run 9's chip came to the stage at
+# +0.209 ns, below release 1.1's +0.220 ns, through _41576_ (sg13g2_a22oi_1, which has no larger
+# size) driving 54.0 fF to u_est.a_product[6] at 0.73 ns, whose setup time then read 0.52 ns;
+# the stage left it, since the path lay above the old margin. On that database, 0.7 ns and the
+# 0.25 ns margin buffer that gate, sizing follows, and the next extraction reads +0.295 ns; the
+# margin alone, by sizing, +0.226 ns. The threshold stays above the other slews of the product
 # path, whose buffer beside a driver had cost 0.04 ns at sign-off.
 set slow_gates {}
-foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.2 \
+foreach path_end [find_timing_paths -path_delay max -scenes [sta::find_scene slow] -slack_max 0.25 \
                     -group_path_count 100 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.8} {
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < 0.7} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -232,9 +237,10 @@ figures "after slow drivers"
 # its nets and pin names, so the SPEF is read again after each round. Pin swaps would leave the
 # SPEF naming the wrong pins, so they are off. Any footprint may be taken, since the platform's
 # own left the product path at -0.147 ns. Buffering stops on the routed database (RSZ-0074)
-# and buffer removal crashes on its slew estimate, so both are off. The margin of 0.2 ns covers
-# the 0.17 ns that an earlier pass lost between the resizer's figure and sign-off's.
-set ::env(SETUP_SLACK_MARGIN) 0.2
+# and buffer removal crashes on its slew estimate, so both are off. The margin of 0.25 ns covers
+# the 0.17 ns that an earlier pass lost between the resizer's figure and sign-off's, and lies
+# above release 1.1's chip setup (+0.220 ns), which later releases keep.
+set ::env(SETUP_SLACK_MARGIN) 0.25
 set ::env(SETUP_MOVE_SEQUENCE) sizeup
 set ::env(SKIP_PIN_SWAP) 1
 set ::env(MATCH_CELL_FOOTPRINT) 0
