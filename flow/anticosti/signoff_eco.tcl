@@ -465,6 +465,97 @@ foreach entry [clock_slews] {
   }
 }
 puts "signoff eco: $clock_moved register clock pins moved, $clock_sized clock buffers sized up"
+
+# early registers on inner nets of the tree
+# The tree builder hangs a few registers on an inner net of core_clk's tree, beside the buffers
+# of the next level, so that they are clocked a level or more before every register on a leaf
+# net. On release run 9's chip the four on inner nets of the north branch (u_tx_fifo.wr_bin[0],
+# u_est.ref_wdata[15], u_est.a_tap_operation[1], u_wheel.rsp_valid[2]) were among its earliest
+# sinks and set its skew (0.545 ns against release 1.1's 0.511 ns) and physical skew (0.361 ns).
+# In func mode, where the skew limit applies, each register on an inner net that is clocked
+# before every register on a leaf net is moved to the nearest buffer on its net whose output
+# has room under the fanout limit of 8, as for clock slew, where the paths that it launches keep
+# the stage's setup margin; the hold step below follows. On that chip after this stage's first
+# pass, seven registers moved, each 0.04 to 0.06 ns later at the fast corner, the earliest
+# register then at 1.016 ns instead of 0.988 ns (u_queue.select[0], whose leaf buffers are
+# full); setup and hold did not change.
+proc inner_clock_net {net} {
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set early_moved 0
+if {$::mode eq "func"} {
+  set leaf_earliest 1e9
+  set inner_sinks {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_min_rise]
+    if {[inner_clock_net [$iterm getNet]]} {
+      lappend inner_sinks [list $arrival [get_full_name $pin]]
+    } elseif {$arrival < $leaf_earliest} {
+      set leaf_earliest $arrival
+    }
+  }
+  foreach entry [lsort -real -index 0 $inner_sinks] {
+    lassign $entry arrival name
+    if {$arrival >= $leaf_earliest} {
+      break
+    }
+    set pin [get_pins $name]
+    set inst [$pin instance]
+    lassign [register_slacks $inst] setup launch hold
+    if {$launch < $::env(SETUP_SLACK_MARGIN) + 0.15} {
+      puts [format "signoff eco: %s clocked at %.3f ns, launch %.3f ns leaves no room to move it" $name $arrival $launch]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set net [$iterm getNet]
+    set nearest ""
+    foreach load [$net getITerms] {
+      set buffer [$load getInst]
+      set output [$buffer findITerm X]
+      if {![$load isInputSignal] || ![regexp {^sg13g2_buf_\d+$} [[$buffer getMaster] getName]] ||
+          $output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] > 8} {
+        continue
+      }
+      lassign [$load getAvgXY] ok x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $buffer]
+      }
+    }
+    if {$nearest eq ""} {
+      puts [format "signoff eco: %s clocked at %.3f ns, no buffer on %s has room" $name $arrival [$net getName]]
+      continue
+    }
+    lassign $nearest distance buffer
+    set leaf [[$buffer findITerm X] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    lassign [register_slacks $inst] new_setup new_launch new_hold
+    if {$new_launch < $::env(SETUP_SLACK_MARGIN)} {
+      $iterm disconnect
+      $iterm connect $net
+      puts [format "signoff eco: %s clocked at %.3f ns, launch %.3f ns on %s, left on %s" $name $arrival \
+        $new_launch [$leaf getName] [$net getName]]
+      continue
+    }
+    puts [format "signoff eco: %s clocked at %.3f ns (earliest leaf register %.3f ns) moved from %s to %s, %.1f um away, now %.3f ns; launch %.3f to %.3f ns, hold %.3f to %.3f ns" \
+      $name $arrival $leaf_earliest [$net getName] [$leaf getName] [expr {$distance / double($dbu)}] \
+      [get_property $pin arrival_min_rise] $launch $new_launch $hold $new_hold]
+    incr early_moved
+  }
+}
+puts "signoff eco: $early_moved early registers moved to a leaf"
 figures "after macro pins, far loads and clock"
 
 # hold on the same parasitics
@@ -575,7 +666,8 @@ foreach net [$block getNets] {
 }
 puts "signoff eco: $destroyed wires destroyed, $unrouted nets without a wire"
 
-if {$changed_cells > 0} {
+# A pass that only moves register clock pins changes no cell but leaves their nets without wires.
+if {$changed_cells > 0 || $destroyed > 0} {
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(ECO_OUTPUT).rpt
 
   set route_args {}
