@@ -201,3 +201,17 @@ budgets as 0.15 ns and 0.25 ns, since ``scripts/clock_tree.tcl`` is not
 changed here. Its top figure enters each lane at its mean and is now judged
 against 0.35 ns. The setup uncertainty of 0.4 ns that the flow adds before
 the tree, which stands for the physical skew, is unchanged.
+
+Release 1.2's chip
+------------------
+
+The session above, run on release run 9's sign-off netlists and SPEF (top
+31), read the pad and input buffer at 0.191 ns, the trunk to the crossing at
+0.717 ns, the crossing to the lane pins at 0.713 to 0.732 ns and the lanes'
+latest sink at 1.224 ns, each inside its budget above; that chip's skew
+(0.545 ns) and physical skew (0.361 ns) were over theirs, set by registers
+that the tree hangs on inner nets. With the sign-off ECO stage moving those
+to a leaf, release run 10's chip (top 32) reads insertion 2.866 ns, skew
+0.513 ns and physical skew 0.326 ns in ``make signoff-clock-tree``, inside
+every budget (anticosti_release_1_2.rst, sections Before run 10 and Run 10).
+The session itself was not run on top 32.

@@ -438,6 +438,13 @@ output fell from +22.8 to +1.2 ps at the fast corner and from +19.0 to
 ways, and no pin of either kind reads more than 5.8 ps kinder or 7.2 ps more
 pessimistic. The late change's pair is given with the run.
 
+Release run 10 (top 32, release 1.2) repeats this with the buffers' supply
+pins connected and the chip's sign-off ECO stage changed: every lane output
+within 3.6 ps of flat timing (kindest +3.6 ps at ``u_lane0/est_evt_epoch[3]``,
+shift slow), every input within 5.7 ps kinder and 6.4 ps more pessimistic,
+in both modes and at both corners (anticosti_release_1_2.rst, section Run
+10).
+
 What was not run
 ----------------
 

@@ -527,6 +527,178 @@ utilization, electromigration and routing layers passed on that pair too.
 ``make signoff`` listed two failed steps, the two chip configurations'
 sign-off runs; every own check of both pairs passed.
 
+Before run 10: the chip's setup and skew on run 9
+--------------------------------------------------
+
+Run 9's chip read two figures below release 1.1's: setup +0.209 ns (release
+1.1: +0.220 ns) and skew 0.545 ns (0.511 ns), with a physical skew of
+0.361 ns over the 0.35 ns budget of the clock budget table. Both were traced
+on run 9's databases (clone ``rel18``, build folder of run 9).
+
+Setup. The worst path, ``u_est.u_multiplier_a.partial_middle[0]`` to
+``u_est.a_product[6]``, ends on a gate with no larger size driving a long
+wire to the register::
+
+     1   54.0097    0.7311    0.6311    9.0263 ^ _41576_/Y (sg13g2_a22oi_1)
+                    0.7311    0.0067    9.0330 ^ u_est.a_product[6]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                             -0.5199    9.2417   library setup time
+                                        0.2088   slack (MET)
+
+The slow input slew alone costs the register 0.52 ns of setup time. The
+sign-off ECO stage read the chip at +0.209 ns before its first pass, which
+lay above its 0.2 ns margin, so that neither its sizing nor its slow-driver
+step (from 0.8 ns of slew) touched the path; its log reads
+``signoff eco: 0 slow logic drivers on short paths buffered`` and no sizing
+round. Two trials on run 9's database ran the stage's four passes:
+
+==============================================  =============================
+Trial (stage's four passes on run 9's chip)     Next extraction, func slow
+==============================================  =============================
+margin 0.25 ns, slow drivers from 0.8 ns        +0.226 ns (sizing only)
+margin 0.25 ns, slow drivers from 0.7 ns        +0.295 ns (``_41576_``
+                                                buffered, then sizing); hold
+                                                +0.079 ns unchanged
+==============================================  =============================
+
+The second is in the flow (83f377e): the margin lies above release 1.1's
++0.220 ns, which later releases keep.
+
+Skew. The earliest sinks were registers that the tree builder hangs on an
+inner net of core_clk's tree, beside the buffers of the next level, and so
+clocked a level before any register on a leaf net (early arrival at the slow
+corner with sign-off's derates)::
+
+  run 8 (top 30)  u_tx_fifo.wr_bin[0]  2.293 ns on clknet_4_11_0_clock_registers_north_2_out (earliest 2.276, a leaf register)
+  run 9 (top 31)  u_tx_fifo.wr_bin[0]  2.237 ns on clknet_4_11_0_clock_registers_north_2_out (the earliest)
+                  u_est.ref_wdata[15]  2.239 ns on clknet_4_6_0_clock_registers_north_2_out
+                  u_est.a_tap_operation[1]  2.264 ns on clknet_4_3_0_clock_registers_north_2_out
+
+The same four registers hang on inner nets of the north branch in both runs;
+on run 9 that branch came 0.05 ns earlier, and they set the skew. The
+sign-off ECO stage now moves, in func mode, each register on an inner net
+that is clocked before every register on a leaf net to the nearest buffer
+on its net with room under the fanout limit, where the paths that it
+launches keep the stage's margin (be72ada). On run 9's chip after the
+second trial above, one more func pass moved seven registers, each 0.04 to
+0.06 ns later at the fast corner, and the earliest register came to 1.016 ns
+instead of 0.988 ns at the fast corner (``u_queue.select[0]``, whose leaf
+buffers have no room); setup and hold did not change, and the changed nets
+routed without a violation.
+
+Insertion. Run 9's latest sink (2.864 ns, a lane register) is 25 ps later
+than release 1.1's (2.839 ns, a top register). The budget table's session
+(runs/anticosti_clock_budget.rst), run on run 9's sign-off netlists and
+SPEF, splits it:
+
+===============================  ==============  ==============  =========
+Term (slow, sign-off derates)    top 24 (1.1)    top 31 (run 9)  budget
+===============================  ==============  ==============  =========
+pad and input buffer             0.191 ns        0.191 ns        0.25 ns
+trunk to the crossing            0.694 ns        0.717 ns        0.75 ns
+crossing to the lane pins        0.698-0.711 ns  0.713-0.732 ns  0.75 ns
+inside the lanes, latest sink    1.219 ns        1.224 ns        1.25 ns
+latest sink                      2.839 ns        2.864 ns        3.0 ns
+===============================  ==============  ==============  =========
+
+The trunk's last buffer (``clock_trunk_4``) drives 144 fF in run 9 and the
+crossing follows the latest group of the top's tree, to which the lanes'
+branch is delayed; every term is inside its budget, and the sum keeps
+0.636 ns of the 3.5 ns limit against release 1.1's 0.661 ns. No change was
+made for it.
+
+Two runs were started and stopped before run 10, neither a release run:
+one at b447320 (cff212f's flow) at 02:24, stopped at 02:44 in the lane's
+stages once the setup cause above was found, and one at 83f377e at 02:45,
+stopped at 02:58 in the lane's stages once the skew cause was found.
+
+Run 10 (be72ada)
+----------------
+
+Release run 10 started at 02:58 from an empty build folder at be72ada, and
+ran without a stop. It
+built the lane (lane 19) and the late change's lane (late 18), the chip (top
+32) on lane 19's views with the lane pin buffers (their supply pins now
+connected) and both sign-off ECO changes above, and the chip on late 18's
+views (chip late 9), and ran ``signoff run --record`` on all four
+configurations:
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS (27 checks);        setup +0.351 ns (slow), hold +0.093 ns
+(lane 19)           ``--release`` PASS (28)          (fast), IR 0.08%, clock slew 50.0 ps,
+                                                     mutants 100% and 90% (control); lane 17's
+``corr_lane_eco``   SIGNOFF PASS (30 checks);        setup +0.095 ns, hold +0.107 ns, 61 of 727
+(late 18)           ``--release`` PASS (31)          standard cells moved (late 16's)
+``anticosti``       SIGNOFF OPEN (28 passed)         setup +0.306 ns (slow, func:
+(top 32)                                             ``u_est.u_ring.first_b[32]``), hold
+                                                     +0.070 ns (fast, both modes), port skew
+                                                     0.698 ns (shift), clock slew 111.2 ps,
+                                                     power 101.2 mW, IR 0.59%, 42,313 placed
+                                                     cells
+``anticosti_eco``   SIGNOFF OPEN (29 passed)         the same figures, 0 cells moved (at most
+(chip late 9)                                        1,247, the goal then committed)
+==================  ===============================  ==========================================
+
+Both chip configurations are open on the routing check's tool row alone,
+tried again in this run: the same 42 pad nets on TopMetal2 (``core_clk`` at
+2686, 2685 um first). The lane pin buffers' supply pins are on their nets
+(grid 11 of 11 items, IR 0.59%, as top 30's).
+
+The chip differs from run 9's from its detailed placement on, since the
+lane pin buffers' supplies are now connected before the buffers are made
+dont_touch; the eco variant left it at -0.300 ns by its own extraction (run
+9: +0.281 ns), and the sign-off ECO stage's first pass read -0.579 ns on
+sign-off's parasitics through the four slow logic drivers of release run 7
+(``_31295_``, ``_31312_``, ``_29616_``, ``_31316_``, 1.14 to 1.55 ns of
+slew), buffered them, sized to +0.251 ns, and moved ten early registers to a
+leaf; its second func pass read +0.306 ns on the new extraction and changed
+nothing, and sign-off reads +0.306 ns (worst path
+``u_est.u_ring.first_b[32]``), above release 1.1's +0.220 ns. Hold is
++0.070 ns at the fast corner in both modes (release 1.1: +0.060 ns).
+
+Own checks of the frozen pair::
+
+  clock_tree func slow insertion_ns 2.866 at u_est.grad_refl[15], earliest_ns 2.273 at u_queue.select[0], skew_ns 0.513 over 13970 sinks, physical_skew_ns 0.326 (budget 0.35)
+  clock_tree func fast skew_ns 0.247, physical_skew_ns 0.161
+  flat_timing func slow setup_slack_ns 0.306; func and shift fast hold_slack_ns 0.070
+  lane_views func slow setup outputs 672 pins, view minus flat median +2.3 ps, kindest +3.4 ps at u_lane0/est_evt_epoch[3], most pessimistic +1.8 ps
+  lane_views func fast setup outputs 672 pins, view minus flat median +0.1 ps, kindest +1.4 ps at u_lane0/est_evt_epoch[3], most pessimistic -0.5 ps
+  lane_views func slow hold inputs 840 pins, view minus flat median -1.8 ps, kindest +5.7 ps at u_lane3/est_rd_addr[3], most pessimistic -5.3 ps
+  lane_views func slow setup inputs 840 pins, view minus flat median +0.6 ps, kindest +5.2 ps at u_lane3/blk_epoch[8], most pessimistic -6.4 ps
+  electromigration corr_lane VDD worst 9.8%, VSS 10.7%; anticosti VDD worst 49.9%, VSS 49.8% of the limit
+  utilization start chip_pct 51.7, lane_pct 62.1; final chip_pct 62.5, lane_pct 73.5
+  scan_flush chip chains of 3,656, 3,655, 3,655 and 3,655 flops, 256 bits compared each, wrong 0, unknown 0
+
+Every own check of the frozen pair passed. The lane views passed in both
+modes and at both corners: every lane output within 3.6 ps of flat timing
+(shift slow, the kindest), every input within 5.7 ps kinder and 6.4 ps more
+pessimistic, where run 8 read three outputs 21.5 to 22.8 ps kinder. The
+four ``scan_in`` pins in func and the four ``rst_n`` pins in shift are
+listed as waived with both figures, as before. The clock tree is back within
+the budget table (skew 0.513 of 0.54 ns, physical skew 0.326 of 0.35 ns);
+the earliest sink is ``u_queue.select[0]``, which the stage could not move
+since the leaf buffers on its net are full, and the latest a register of
+the estimator's jacobian gate (2.866 ns). Against release 1.1 (top 24) the
+tree keeps 0.634 ns of the insertion limit (0.661 ns) and 0.087 ns of the
+skew limit (0.089 ns). The reset simulation passed at both levels, the scan
+flush on the lane's chain of 2,356 flops and the chip's four chains, and the
+routing layers check found nothing above TopMetal1 at either level. The
+strict antenna deck reported no item on any of the four GDS (lane 19, late
+18, top 32, chip late 9).
+
+``signoff run --release`` passed on both lane configurations in the run's
+clone once their sign-off runs had passed (28 and 31 checks). After the run
+the chip ECO's goal was set from top 32's count, 1,269 of 42,313 cells
+(8d0045f); ``signoff run signoff/anticosti_eco.toml --only
+frozen,placement,goals`` at 8d0045f on run 10's databases passed the frozen
+and placement checks and the goal (``cells_moved`` 0, at most 1,269); its
+throughput goal reads no figure, since that partial run has no bench, and
+the full run's bench had passed it.
+
+The own checks of the late change's pair (late 18, chip late 9) were still
+running when this was written.
+
 Clock slew and the routing tool row
 -----------------------------------
 
@@ -558,19 +730,15 @@ tool's notes asked again for every tool row to be tried: the same 42 nets
 Open after these runs
 ---------------------
 
-* The lane views' output arcs: three ``est_evt_pi`` pins 1.5 to 2.8 ps over
-  the 20 ps limit at the fast corner on top 30, one on the late change's
-  pair (anticosti_lane_views.rst); the slow corner and every input pass.
-  Run 9's chip buffers at the lane pins bring every pin within the limit
-  (outputs within 3.3 ps), but that chip failed sign-off's grid and IR
-  checks on the buffers' supply pins; the fix (cff212f) needs one release
-  run from an empty build folder.
-* Run 9's chip: setup +0.209 ns (below release 1.1's +0.220 ns), skew
-  0.545 ns (0.055 ns of margin), physical skew 0.361 ns (budget 0.35 ns),
-  shift-mode port skew 0.944 ns (limit 1.2 ns); not traced.
+* The routing check's tool row, at both chip configurations (tried again in
+  run 10).
+* The clock tree keeps less of its limits than release 1.1's: insertion
+  2.866 ns (0.634 ns of margin against 0.661 ns) and skew 0.513 ns (0.087
+  against 0.089 ns), within the budget table. The earliest sink,
+  ``u_queue.select[0]``, hangs on an inner net whose leaf buffers are full;
+  the insertion is later in the trunk's last stage and in the crossing.
+  Attempts on the skew so far: the lanes' branch delayed to the latest group
+  (0bdeea1, release 1.1) and the early registers moved to a leaf (be72ada).
 * The late change's lane setup (+0.095 ns against release 1.1's +0.204 ns).
-* The chip's clock slew (138.7 ps against release 1.1's 94.5 ps), on the
-  sample and host clock trees' leaf nets, and the clock margins a little
-  below release 1.1's (insertion 0.625 against 0.661 ns, skew 0.081 against
-  0.089 ns).
-* The routing check's tool row.
+* The chip's clock slew (111.2 ps against release 1.1's 94.5 ps), on the
+  sample and host clock trees' leaf nets.

@@ -836,6 +836,46 @@ fillers.
      - 0
      - 0 (deck)
      - 709,293
+   * - lane 19
+     - ``corr_lane``
+     - be72ada (c5a1a81)
+     - release run 10, sign-off run, SIGNOFF PASS; lane 17 rebuilt identically
+     - +0.351
+     - 0.000
+     - +0.093
+     - not recorded
+     - 0 (deck)
+     - 352,073
+   * - late 18
+     - ``corr_lane_eco``
+     - be72ada
+     - release run 10, sign-off run, SIGNOFF PASS; late 16 rebuilt identically
+     - +0.095
+     - 0.000
+     - +0.107
+     - not recorded
+     - 0 (deck)
+     - 353,866
+   * - top 32
+     - ``anticosti``
+     - be72ada (c5a1a81)
+     - release run 10 (release 1.2), lane pin buffers with their supplies, sign-off ECO stage with the 0.25 ns margin and early registers moved to a leaf; sign-off run (OPEN: routing tool row)
+     - +0.306
+     - 0.000
+     - +0.070
+     - 0
+     - 0 (deck)
+     - 709,528
+   * - chip late 9
+     - ``anticosti_eco``
+     - be72ada
+     - release run 10, sign-off run (OPEN: routing tool row), 0 cells moved
+     - +0.306
+     - 0.000
+     - +0.070
+     - 0
+     - 0 (deck)
+     - 709,528
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -904,7 +944,12 @@ with the chip's results from detailed placement on deleted, after the chip's
 placement was found to pack its new lane pin buffers in an order that
 changed from session to session; lane 18 and late 17 are lane 17 and late
 16 again. Top 31's sign-off failed on the buffers' supply pins, which the
-placement left on no net (cff212f fixes it; not yet through a run).
+placement left on no net (fixed in cff212f). Lane 19, late 18, top 32 and
+chip late 9 are release run 10 (release 1.2), one ``make signoff`` from an
+empty build folder at be72ada without a stop; lane 19 and late 18 are lane
+17 and late 16 again, and top 32 carries the lane pin buffers with their
+supplies connected and the sign-off ECO stage's new margin and early
+register step (anticosti_release_1_2.rst, section Run 10).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -913,7 +958,7 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
 Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 17, release run 7),
-anticosti_placed.png (top 10), anticosti_routed.png (top 30, release run 8). Release run 2's
+anticosti_placed.png (top 10), anticosti_routed.png (top 32, release run 10). Release run 2's
 chip sign-off excerpt: anticosti_top23_signoff.txt.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,

@@ -10,20 +10,22 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 30, release run 8) with its four lanes, the spine and the band.
+The chip (top 32, release run 10) with its four lanes, the spine and the band.
 
-Release 1.2 is release run 8: one `make signoff` in a clone of 5a660cf with
-an empty build folder, without a stop, which built the lane (lane 17), the
-late change's lane ECO (late 16), the chip (top 30) and the chip on the late
-change's lane views (chip late 7), ran `signoff run --record` on all four
-configurations and the own checks of both pairs (runs/anticosti_release_1_2.rst).
-The lane and the late change's lane give SIGNOFF PASS and pass
-`signoff run --release`; the chip and the chip on the late change's views
-give SIGNOFF OPEN on the routing check's tool row alone, as in release 1.1.
-Every own check passes but the lane views' comparison, which misses its
-20 ps limit at the fast corner on three lane output pins by 1.5 to 2.8 ps
-(see Open). After the run, the chip ECO's goal was set from top 30's count
-(cb275b0), and `signoff run --only frozen,placement,goals` passed it.
+Release 1.2 is release run 10: one `make signoff` in a clone of be72ada
+with an empty build folder, without a stop, which built the lane (lane 19),
+the late change's lane ECO (late 18), the chip (top 32) and the chip on the
+late change's lane views (chip late 9), ran `signoff run --record` on all
+four configurations and the own checks of both pairs
+(runs/anticosti_release_1_2.rst). The lane and the late change's lane give
+SIGNOFF PASS and pass `signoff run --release`; the chip and the chip on the
+late change's views give SIGNOFF OPEN on the routing check's tool row alone,
+as in release 1.1. Every own check passes on both pairs, the lane views'
+comparison among them (every lane pin within its 20 ps limit), and the
+strict antenna deck reports no item on the four GDS. After the run, the
+chip ECO's goal was set from top 32's count (8d0045f), and `signoff run
+--only frozen,placement,goals` passed it. The clock tree keeps slightly less
+of its insertion and skew limits than release 1.1's (see Open).
 
 Release 1.1 is release run 3: one `make signoff` in a clone of 1fd38a2 with
 an empty build folder, without a stop (2 h 52 min), which built the lane
@@ -53,12 +55,14 @@ What release 1.2 changes since release 1.1:
   does: output arcs with the lane's own wire, checks as tables over clock and
   input slew with the lane's derates, recovery and removal on `rst_n`, and an
   `sg13g2_buf_8` at each lane output pin, placed by the lane ECO stage, so
-  that the arc is one cell's (runs/anticosti_lane_views.rst). On the chip of
-  release run 6 (top 28) no lane output reads more than 20 ps kinder than
-  flat at the slow corner and one pin at the fast corner reads 21.7 ps
-  kinder (`u_lane2/est_evt_pi[19]`), where the chip of release run 5 read 81
-  and 94 output checks over 20 ps, up to 57.3 ps; no input reads more than
-  10.7 ps kinder. The own check `make signoff-lane-views` judges this.
+  that the arc is one cell's (runs/anticosti_lane_views.rst). The chip's
+  placement puts an `sg13g2_buf_8` beside each lane output pin whose loads
+  lie over 100 um away (339 pins), since a view leaves out the lane's own
+  wire between its output buffer and its pin. On top 32 every lane output
+  reads within 3.6 ps of flat timing and every input within 5.7 ps kinder,
+  in both modes and at both corners, where release run 5's chip read 81 and
+  94 output checks over 20 ps, up to 57.3 ps. The own check
+  `make signoff-lane-views` judges this.
 - The lane's outputs are loaded for their longest top-level wire (0.3 pF on
   the estimator and sample wheel pins).
 - The lane ECO stage times each corner on its own copy of the extraction,
@@ -72,60 +76,51 @@ What release 1.2 changes since release 1.1:
   lane 17 by `scripts/frozen_except.py`. Late 16 signs off at +0.095 ns setup
   and +0.107 ns hold with 61 cells moved (release run 7).
 - The chip's sign-off ECO stage puts a buffer beside a logic gate that drives
-  its net at 0.8 ns of slew or more on a path under its margin, and delay
-  cells for hold on SRAM inputs too. Release run 7's chip came to the stage
-  at -0.577 ns through such a gate and left it at -0.262 ns; with the change
-  the stage's first pass reads +0.209 ns on that database.
+  its net at 0.7 ns of slew or more on a path under its 0.25 ns margin, puts
+  delay cells for hold on SRAM inputs too, and moves a register that the
+  tree hangs on an inner net, clocked before every register on a leaf net,
+  to a leaf. Top 32 came to the stage at -0.579 ns through four such gates
+  and signs off at +0.306 ns; ten early registers moved, and the skew is
+  0.513 ns (release run 9: 0.545 ns).
 - The lane's SRAM input diodes, with the chip's tree stage fixed for the hold
   buffer that it could not place (DPL-0036): the strict antenna deck
   (`make signoff-antenna-strict`, in `make signoff`) reports no item on any
-  of release run 6's four GDS.
+  of release run 10's four GDS.
 - Starting utilization is defined by every synthesized cell (51.7%), the
   four surviving mutants are proved by `make proofs` and `make eco-proofs`,
   the reset run starts from random initial values, and the clock budgets are
   derived again from what is built (runs/anticosti_clock_budget.rst).
 
-Release runs 5 to 9 and the causes found in each are in
+Release runs 5 to 10 and the causes found in each are in
 runs/anticosti_release_1_2.rst, and the release notes are the document
 "Anticosti-MCB release notes".
-
-After release 1.2 (release run 9, 1d1a117 continued at 7d51270; not a
-release): the chip's placement puts an `sg13g2_buf_8` beside each lane
-output pin whose loads lie over 100 um away (339 pins), since the views
-leave out the lane's own wire between its output buffer and its pin. On that
-run's chip (top 31) the lane views' comparison passes in both modes and at
-both corners on both pairs, every lane output within 3.3 ps of flat timing
-(run 8: up to 22.8 ps kinder), and the chip reads +0.209 ns setup, +0.079 ns
-hold and 113.5 ps of clock slew; but its sign-off failed the grid and IR
-checks, since the stage left the 339 buffers' supply pins on no net. cff212f
-fixes that and has not been through a run (see Open).
 
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless an own check is named, all
-from release run 8 (lane 17, late 16, top 30, chip late 7) at 5a660cf.
+from release run 10 (lane 19, late 18, top 32, chip late 9) at be72ada.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.351 ns, `anticosti` +0.229 ns (met) | lane 17, top 30 |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.093 ns, `anticosti` +0.075 ns (met) | lane 17, top 30 |
-| flat timing across both levels | func setup +0.229 ns, hold +0.075 ns at the fast corner in both modes (met) | `make signoff-flat-timing`, top 30 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.875 ns, skew 0.519 ns slow, 0.255 ns fast (met) | `make signoff-clock-tree`, top 30 |
-| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 138.7 ps; port skew 0.786 ns (met) | top 30 |
-| slew, capacitance and fanout | no pin over at any corner (met) | top 30 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.351 ns, `anticosti` +0.306 ns (met) | lane 19, top 32 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.093 ns, `anticosti` +0.070 ns (met) | lane 19, top 32 |
+| flat timing across both levels | func setup +0.306 ns, hold +0.070 ns at the fast corner in both modes (met) | `make signoff-flat-timing`, top 32 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.866 ns, skew 0.513 ns slow, 0.247 ns fast (met) | `make signoff-clock-tree`, top 32 |
+| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 111.2 ps; port skew 0.698 ns (met) | top 32 |
+| slew, capacitance and fanout | no pin over at any corner (met) | top 32 |
 | starting utilization 52% | 51.7% of the chip core, 62.1% of the lane core (met) | `make signoff-utilization` |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 30 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.08%, chip 0.59% (met) | lane 17, top 30 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 32 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.08%, chip 0.59% (met) | lane 19, top 32 |
 | electromigration | lane 9.8% (VDD) and 10.7% (VSS), chip 49.9% and 49.8% of the limit (met) | `make signoff-electromigration` and `-eco` |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck of the closing notes reports no item on the four GDS | lane 17, top 30, `make signoff-antenna-strict` |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck of the closing notes reports no item on the four GDS | lane 19, top 32, `make signoff-antenna-strict` |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
-| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.6% | sign-off runs of release run 8 (also in CI) |
-| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | sign-off runs of release run 8 (also in CI) |
+| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.6% | sign-off runs of release run 10 (also in CI) |
+| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | sign-off runs of release run 10 (also in CI) |
 | scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush` |
 | no control output unknown after reset | both levels (met) | `make signoff-reset-sim` |
 | signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers` |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.095 ns, hold +0.107 ns, 61 of 727 cells moved; chip: no edit needed, 0 cells moved, SIGNOFF OPEN on the routing tool row alone | late 16, chip late 7 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.095 ns, hold +0.107 ns, 61 of 727 cells moved; chip: no edit needed, 0 cells moved (goal 1,269 of 42,313), SIGNOFF OPEN on the routing tool row alone | late 18, chip late 9 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 Every run of the testbench passes at both levels, with fit results compared
@@ -144,19 +139,22 @@ balanced to the lanes, its global route with repair (no overflow), its
 detailed route and ECO passes, the sign-off ECO stage on sign-off's own
 parasitics, its GDS with seal ring and fill that passes the kit's decks, the
 chip's timing, clock and electrical checks at sign-off, every own check at
-all four levels but the lane views' comparison, the late change with its offset fixed (design review, R23)
+all four levels, the late change with its offset fixed (design review, R23)
 through the lane's layout ECO and the chip on its views (document
 "Anticosti-MCB late change", runs/corr_lane_late_eco_2.rst), and the
 hand-off targets of all four levels (document "Anticosti-MCB integration").
-Release 1.2 also closes the lane's SRAM antennas (the strict deck reports
-no item on the four GDS of release run 8), the lane's and the chip's timing
-floors of release 1.1 (lane +0.351 against +0.244 ns, chip +0.229 against
-+0.220 ns setup; hold +0.093 and +0.075 against +0.081 and +0.060 ns), the
+Release 1.2 also closes the lane views' comparison (every lane pin within
+the 20 ps limit in both modes and at both corners on both pairs of release
+run 10), the lane's SRAM antennas (the strict deck reports no item on the
+four GDS of release run 10), the lane's and the chip's timing floors of
+release 1.1 (lane +0.351 against +0.244 ns, chip +0.306 against +0.220 ns
+setup; hold +0.093 and +0.070 against +0.081 and +0.060 ns), the
 definition of starting utilization (every synthesized cell, as the outline
-was fixed), the chip ECO's goal (1,247, 3% of top 30), the four surviving
+was fixed), the chip ECO's goal (1,269, 3% of top 32), the four surviving
 mutants (proved by `make proofs` and `make eco-proofs`, outside CI), and the
-clock budget table, derived again from what is built (on top 30 the physical
-skew is 0.331 ns of its 0.35 ns budget).
+clock budget table, derived again from what is built (on top 32 the physical
+skew is 0.326 ns of its 0.35 ns budget and the skew 0.513 ns of its 0.54 ns
+budget).
 
 Open:
 
@@ -164,43 +162,33 @@ Open:
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
   `anticosti-eco:routing:top_layer`) are tool rows, seen the same on every
-  chip run with signoff 1.6d up to top 30 (release run 8), and again when
-  the check was tried on its own on top 26 (`--only routing`); the own check
+  chip run with signoff 1.6d up to top 32 (release run 10), and again when
+  the check was tried on its own on top 26 and top 30 (`--only routing`); the own check
   `make signoff-routing-layers` stands in and passes. The chip configurations
   therefore read SIGNOFF OPEN, not PASS.
-- Release 1.2's lane views miss the own check's 20 ps limit at the fast
-  corner on three `est_evt_pi` pins of lanes 2 and 3 (21.5 to 22.8 ps
-  kinder than flat on top 30), and on one pin of the late change's pair.
-  The cause, the lane's own wire from its output buffer to its pin, is found
-  and fixed by the chip's buffers beside the lane pins: on release run 9
-  every lane pin passes (outputs within 3.3 ps, inputs within 5.8 ps kinder),
-  but that run's chip failed sign-off's grid and IR checks on those
-  buffers' supply pins, left on no net by the placement stage (fixed in
-  cff212f). One `make signoff` from an empty build folder at cff212f or
-  later is needed before the fix can stand as a release
-  (runs/anticosti_release_1_2.rst, runs/anticosti_lane_views.rst). Two pins of each lane are bounded at the chip only by sign-off's
+- Two pins of each lane are bounded at the chip only by sign-off's
   `set_max_delay -ignore_clock_latency` for asynchronous inputs (`scan_in`
-  in func, `rst_n` in shift), which no view can carry; the own check lists
-  them as waived with both figures and the flat check times them.
+  in func, `rst_n` in shift), which no view can carry; the lane views' own
+  check lists them as waived with both figures and the flat check times
+  them.
 - Figures below release 1.1's, which release 1.2 keeps as its floor: the
   late change's lane at +0.095 ns setup (release 1.1: +0.204 ns), since its
   new cells land wherever the legalizer finds room in a fuller lane and its
-  second repair sizes only; the chip's clock slew at 138.7 ps (94.5 ps),
+  second repair sizes only; the chip's clock slew at 111.2 ps (94.5 ps),
   within the 150 ps limit, on long leaf nets of the sample and host clock
   trees built by the stock tree builder (runs/anticosti_release_1_2.rst).
-- The clock margins are a little below release 1.1's: insertion 2.875 ns
-  and skew 0.519 ns keep 0.625 and 0.081 ns of the 3.5 and 0.6 ns limits,
-  where release 1.1 kept 0.661 and 0.089 ns (top 30 against top 24).
-- On release run 9's chip with the lane pin buffers (top 31), setup
-  (+0.209 ns) is below release 1.1's +0.220 ns, the skew (0.545 ns) keeps
-  only 0.055 ns of its limit, the physical skew (0.361 ns) is 11 ps over the
-  plan's 0.35 ns budget, and the port skew in shift mode rose to 0.944 ns
-  (limit 1.2 ns); the clock slew fell to 113.5 ps. None has been traced
-  yet. That chip has 42,300 cells, so the chip ECO goal of 1,247 is below
-  3% of it.
-- The chip ECO's goal was set from top 30's count after release run 8
-  (1,247 of 41,592, cb275b0); the run's own sign-off of `anticosti_eco`
-  judged the earlier 1,253, and the new goal passed in
+- The clock margins are below release 1.1's: insertion 2.866 ns and skew
+  0.513 ns keep 0.634 and 0.087 ns of the 3.5 and 0.6 ns limits, where
+  release 1.1 kept 0.661 and 0.089 ns (top 32 against top 24). Both lie
+  inside the budget table derived again for release 1.2. The insertion is
+  later in the trunk's last stage (+0.023 ns, measured on top 31) and in
+  the crossing to the lanes, which follows the top's latest group; the
+  earliest sink, `u_queue.select[0]`, hangs on an inner net whose leaf
+  buffers are full, so the sign-off ECO stage could not move it
+  (runs/anticosti_release_1_2.rst, sections Before run 10 and Run 10).
+- The chip ECO's goal was set from top 32's count after release run 10
+  (1,269 of 42,313, 8d0045f); the run's own sign-off of `anticosti_eco`
+  judged the earlier 1,247, and the new goal passed in
   `signoff run --only frozen,placement,goals` (0 cells moved); that partial
   run's throughput goal reads no figure, since it runs no bench.
 - The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`)
