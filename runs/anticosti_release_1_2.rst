@@ -615,7 +615,8 @@ Run 10 (be72ada)
 ----------------
 
 Release run 10 started at 02:58 from an empty build folder at be72ada, and
-ran without a stop. It
+ran without a stop until 07:27 (4 h 29 min); ``make signoff`` ended with
+exit status 0 and listed no failed step. It
 built the lane (lane 19) and the late change's lane (late 18), the chip (top
 32) on lane 19's views with the lane pin buffers (their supply pins now
 connected) and both sign-off ECO changes above, and the chip on late 18's
@@ -696,8 +697,14 @@ and placement checks and the goal (``cells_moved`` 0, at most 1,269); its
 throughput goal reads no figure, since that partial run has no bench, and
 the full run's bench had passed it.
 
-The own checks of the late change's pair (late 18, chip late 9) were still
-running when this was written.
+Own checks of the late change's pair (late 18, chip late 9): the lane views
+passed in both modes and at both corners (outputs: kindest +3.5 ps at
+``u_lane0/est_evt_epoch[3]``, shift slow; inputs at most 5.3 ps kinder and
+6.2 ps more pessimistic), as did the clock tree (insertion 2.866 ns, skew
+0.513 ns, physical skew 0.326 ns), flat timing (setup +0.095 ns, the lane
+ECO's own path; hold +0.070 ns), the reset simulation, scan flush,
+utilization (final 62.6% and 73.7%), electromigration (chip 49.9% and
+49.8%, lane 9.7% and 10.7% of the limit) and routing layers.
 
 Clock slew and the routing tool row
 -----------------------------------
