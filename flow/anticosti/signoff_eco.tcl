@@ -534,7 +534,25 @@ if {$::mode eq "func"} {
       }
     }
     if {$nearest eq ""} {
-      puts [format "signoff eco: %s clocked at %.3f ns, no buffer on %s has room" $name $arrival [$net getName]]
+      # Where every buffer on the net is full, the register gets an sg13g2_buf_1 of its own
+      # ahead of its clock pin, which stands for the missing leaf level (u_queue.select[0] in
+      # release run 10, the chip's earliest sink at 2.273 ns against 2.327 ns for the next).
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [pin_xy $pin] \
+        -buffer_name eco_close_early_ -net_name eco_close_early_net_
+      set early_net [get_nets -of_objects $pin]
+      [sta::sta_to_db_net $early_net] setSigType CLOCK
+      set buffer [get_full_name [[lindex [get_pins -of_objects $early_net -filter "direction == output"] 0] instance]]
+      lassign [register_slacks $inst] new_setup new_launch new_hold
+      if {$new_launch < $::env(SETUP_SLACK_MARGIN) || $new_hold < 0.05} {
+        remove_buffers [get_cells $buffer]
+        puts [format "signoff eco: %s clocked at %.3f ns, no buffer on %s has room, and a buffer of its own leaves launch %.3f ns and hold %.3f ns" \
+          $name $arrival [$net getName] $new_launch $new_hold]
+        continue
+      }
+      puts [format "signoff eco: %s clocked at %.3f ns (earliest leaf register %.3f ns), no buffer on %s has room, clocked through %s, now %.3f ns; launch %.3f to %.3f ns, hold %.3f to %.3f ns" \
+        $name $arrival $leaf_earliest [$net getName] $buffer [get_property $pin arrival_min_rise] \
+        $launch $new_launch $hold $new_hold]
+      incr early_moved
       continue
     }
     lassign $nearest distance buffer
@@ -555,7 +573,125 @@ if {$::mode eq "func"} {
     incr early_moved
   }
 }
-puts "signoff eco: $early_moved early registers moved to a leaf"
+puts "signoff eco: $early_moved early registers moved to a leaf or given a buffer"
+
+# latest sinks
+# The tree stage balances its groups with chains of sg13g2_buf_4 counted in steps of 0.12 ns,
+# and each stage reads 0.13 to 0.17 ns at sign-off, so that a chain overshoots by up to half a
+# stage. In release run 10 the lanes' chain of two (0.318 ns) set the target 0.064 ns past the
+# latest group, and the groups behind the clock_gates branch's chain of three came out latest:
+# insertion 2.866 ns (u_est.grad_refl[15], jacobian gate) against release 1.1's 2.839 ns, with
+# the lane registers at 2.854 ns. In func mode, the latest sink's path is searched for a chain
+# buffer (clock_balance*, sg13g2_buf_4), which is sized to sg13g2_buf_8, about 0.035 ns faster
+# with the same input load on its driver. A change stands where it makes the latest sink
+# earlier, leaves the earliest sink where it was, so that skew only falls, and keeps setup and
+# hold; the search then goes on from the new latest sink. A lane's sinks are its clock pin plus
+# the view's clock tree path times the SDC's derates (1.05 late, 0.95 early).
+proc lane_tree_path {corner kind} {
+  set env_name [dict get {slow ADDITIONAL_SLOW_LIBS fast ADDITIONAL_FAST_LIBS} $corner]
+  foreach lib $::env($env_name) {
+    if {![string match *corr_lane_$corner.lib $lib]} {
+      continue
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set at [string first {pin("core_clk")} $text]
+    if {$at < 0 || ![regexp -start $at "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+        $text -> value]} {
+      error "signoff eco: no ${kind}_clock_tree_path at core_clk in $lib"
+    }
+    return $value
+  }
+  error "signoff eco: no corr_lane view of the $corner corner in $env_name"
+}
+proc sink_span {} {
+  set latest -1e9
+  set latest_pin ""
+  set earliest 1e9
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] eq "corr_lane"} {
+      set late [expr {$late + 1.05 * $::lane_late}]
+      set early [expr {$early + 0.95 * $::lane_early}]
+    }
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin $pin
+    }
+    set earliest [expr {min($earliest, $early)}]
+  }
+  return [list $latest $latest_pin $earliest]
+}
+proc worst_slacks {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set hold 1e3
+  foreach corner {slow typ fast} {
+    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+  }
+  return [list $setup $hold]
+}
+proc chain_buffers {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set chain {}
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match clock_balance* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_4"} {
+      lappend chain [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+  }
+  return $chain
+}
+set chain_sized 0
+if {$::mode eq "func"} {
+  set ::lane_late [lane_tree_path slow max]
+  set ::lane_early [lane_tree_path fast min]
+  lassign [sink_span] latest latest_pin earliest
+  lassign [worst_slacks] setup hold
+  puts [format "signoff eco: latest sink %.3f ns at %s, earliest %.3f ns, setup %.3f ns, hold %.3f ns" \
+    $latest [get_full_name $latest_pin] $earliest $setup $hold]
+  for {set step 0} {$step < 12} {incr step} {
+    set sized_here 0
+    foreach buffer [chain_buffers $latest_pin] {
+      replace_cell $buffer sg13g2_buf_8
+      lassign [sink_span] new_latest new_pin new_earliest
+      lassign [worst_slacks] new_setup new_hold
+      if {$new_latest < $latest - 0.002 && $new_earliest >= $earliest - 0.001 &&
+          $new_setup >= min($setup, $::env(SETUP_SLACK_MARGIN)) && $new_hold >= min($hold, 0.05)} {
+        puts [format "signoff eco: %s sized to sg13g2_buf_8 on the path to %s: latest sink %.3f to %.3f ns (%s), earliest %.3f to %.3f ns, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+          $buffer [get_full_name $latest_pin] $latest $new_latest [get_full_name $new_pin] $earliest $new_earliest \
+          $setup $new_setup $hold $new_hold]
+        set latest $new_latest
+        set latest_pin $new_pin
+        set earliest $new_earliest
+        set setup $new_setup
+        set hold $new_hold
+        incr chain_sized
+        set sized_here 1
+        break
+      }
+      replace_cell $buffer sg13g2_buf_4
+      puts [format "signoff eco: %s left as sg13g2_buf_4: latest sink %.3f ns would be %.3f, earliest %.3f ns %.3f, setup %.3f ns %.3f, hold %.3f ns %.3f" \
+        $buffer $latest $new_latest $earliest $new_earliest $setup $new_setup $hold $new_hold]
+    }
+    if {!$sized_here} {
+      break
+    }
+  }
+}
+puts "signoff eco: $chain_sized balance chain buffers sized to sg13g2_buf_8"
 figures "after macro pins, far loads and clock"
 
 # hold on the same parasitics
