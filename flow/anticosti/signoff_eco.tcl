@@ -231,6 +231,168 @@ estimate_parasitics -placement
 read_parasitics
 figures "after slow drivers"
 
+# latest sinks
+# The tree stage balances its groups with chains of sg13g2_buf_4 counted in steps of 0.12 ns,
+# and each stage reads 0.13 to 0.17 ns at sign-off, so that a chain overshoots by up to half a
+# stage. In release run 10 the lanes' chain of two (0.318 ns) set the target 0.064 ns past the
+# latest group, and the groups behind the clock_gates branch's chain of three came out latest:
+# insertion 2.866 ns (u_est.grad_refl[15], jacobian gate) against release 1.1's 2.839 ns, with
+# the lane registers at 2.854 ns. In func mode, the latest sink's path is searched for a chain
+# buffer (clock_balance*, sg13g2_buf_4), which is sized to sg13g2_buf_8, about 0.035 ns faster
+# with the same input load on its driver. A change stands where it makes the latest sink
+# earlier, leaves the earliest sink where it was, so that skew only falls, and keeps hold; the
+# search then goes on from the new latest sink. The step comes ahead of the sizing, which then
+# repairs the paths into the earlier sinks: on run 10's chip, each of the clock_gates branch's
+# three chain buffers cost 0.023 to 0.035 ns of setup at this point (0.184 ns), which the sizing
+# had raised to 0.251 ns in one round. The worst setup slack may therefore fall by 0.05 ns from
+# the lower of its value at the start of the step and the sizing margin (0.25 ns). A lane's
+# sinks are its clock pin plus the lane's clock tree path times the SDC's derates (1.05 late,
+# 0.95 early), read at the pin's slew between the view's models of each clock slew: the view
+# itself gives it at the first clock slew (0.05 ns), 0.03 ns short of the 0.1 ns at the chip's
+# lane pins (run 10: the lanes' latest sink 1.223 ns behind the pin in the flat check).
+proc lane_tree_path {corner kind} {
+  set env_name [dict get {slow ADDITIONAL_SLOW_LIBS fast ADDITIONAL_FAST_LIBS} $corner]
+  foreach lib $::env($env_name) {
+    if {![string match *corr_lane_$corner.lib $lib]} {
+      continue
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set at [string first {lu_table_template(view_check)} $text]
+    if {$at < 0 || ![regexp -start $at {index_1\("([0-9., ]+)"\)} $text -> slews]} {
+      error "signoff eco: no clock slews in the view_check template of $lib"
+    }
+    set table {}
+    set index 0
+    foreach slew [split [string map {" " ""} $slews] ,] {
+      set model [file rootname $lib]/arcs_$index.lib
+      set file [open $model]
+      set text [read $file]
+      close $file
+      set at [string first {pin("core_clk")} $text]
+      if {$at < 0 || ![regexp -start $at "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+          $text -> value]} {
+        error "signoff eco: no ${kind}_clock_tree_path at core_clk in $model"
+      }
+      lappend table $slew $value
+      incr index
+    }
+    return $table
+  }
+  error "signoff eco: no corr_lane view of the $corner corner in $env_name"
+}
+# a lane's clock tree path at the slew at its clock pin, between the models' clock slews
+proc lane_path_at {table slew} {
+  if {$slew eq ""} {
+    error "signoff eco: no slew at a lane clock pin"
+  }
+  set last [expr {[llength $table] - 2}]
+  for {set i 0} {$i < $last} {incr i 2} {
+    lassign [lrange $table $i [expr {$i + 3}]] s0 v0 s1 v1
+    if {$slew <= $s1 || $i + 2 == $last} {
+      set f [expr {max(0.0, ($slew - $s0) / ($s1 - $s0))}]
+      return [expr {$v0 + $f * ($v1 - $v0)}]
+    }
+  }
+  return [lindex $table 1]
+}
+proc sink_span {} {
+  set latest -1e9
+  set latest_pin ""
+  set earliest 1e9
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] eq "corr_lane"} {
+      set late [expr {$late + 1.05 * [lane_path_at $::lane_late [get_property $pin slew_max_rise]]}]
+      set early [expr {$early + 0.95 * [lane_path_at $::lane_early [get_property $pin slew_min_rise]]}]
+    }
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin $pin
+    }
+    set earliest [expr {min($earliest, $early)}]
+  }
+  return [list $latest $latest_pin $earliest]
+}
+proc worst_slacks {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set hold 1e3
+  foreach corner {slow typ fast} {
+    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
+  }
+  return [list $setup $hold]
+}
+proc chain_buffers {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set chain {}
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match clock_balance* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_4"} {
+      lappend chain [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+  }
+  return $chain
+}
+set chain_sized 0
+if {$::mode eq "func"} {
+  set ::lane_late [lane_tree_path slow max]
+  set ::lane_early [lane_tree_path fast min]
+  lassign [sink_span] latest latest_pin earliest
+  lassign [worst_slacks] setup hold
+  set setup_floor [expr {min($setup, 0.25) - 0.05}]
+  puts [format "signoff eco: latest sink %.3f ns at %s, earliest %.3f ns, setup %.3f ns, hold %.3f ns" \
+    $latest [get_full_name $latest_pin] $earliest $setup $hold]
+  for {set step 0} {$step < 12} {incr step} {
+    set sized_here 0
+    foreach buffer [chain_buffers $latest_pin] {
+      replace_cell $buffer sg13g2_buf_8
+      lassign [sink_span] new_latest new_pin new_earliest
+      lassign [worst_slacks] new_setup new_hold
+      if {$new_latest < $latest - 0.002 && $new_earliest >= $earliest - 0.001 &&
+          $new_setup >= $setup_floor && $new_hold >= min($hold, 0.05)} {
+        puts [format "signoff eco: %s sized to sg13g2_buf_8 on the path to %s: latest sink %.3f to %.3f ns (%s), earliest %.3f to %.3f ns, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+          $buffer [get_full_name $latest_pin] $latest $new_latest [get_full_name $new_pin] $earliest $new_earliest \
+          $setup $new_setup $hold $new_hold]
+        set latest $new_latest
+        set latest_pin $new_pin
+        set earliest $new_earliest
+        set setup $new_setup
+        set hold $new_hold
+        incr chain_sized
+        set sized_here 1
+        break
+      }
+      replace_cell $buffer sg13g2_buf_4
+      puts [format "signoff eco: %s left as sg13g2_buf_4: latest sink %.3f ns would be %.3f, earliest %.3f ns %.3f, setup %.3f ns %.3f, hold %.3f ns %.3f" \
+        $buffer $latest $new_latest $earliest $new_earliest $setup $new_setup $hold $new_hold]
+    }
+    if {!$sized_here} {
+      break
+    }
+  }
+}
+puts "signoff eco: $chain_sized balance chain buffers sized to sg13g2_buf_8"
+# A cell that was swapped, even back, leaves its nets' parasitics marked for estimation, and
+# the resizer then stops (EST-0104), so the estimates and the SPEF are set up again as above.
+if {$::mode eq "func"} {
+  estimate_parasitics -placement
+  read_parasitics
+  figures "after balance chains"
+}
+
 # setup by sizing in place
 # The resizer estimates the nets of every cell that it resizes, and reads them faster than
 # sign-off does (one pass claimed 0.215 ns, of which sign-off saw 0.07). A resized cell keeps
@@ -575,123 +737,6 @@ if {$::mode eq "func"} {
 }
 puts "signoff eco: $early_moved early registers moved to a leaf or given a buffer"
 
-# latest sinks
-# The tree stage balances its groups with chains of sg13g2_buf_4 counted in steps of 0.12 ns,
-# and each stage reads 0.13 to 0.17 ns at sign-off, so that a chain overshoots by up to half a
-# stage. In release run 10 the lanes' chain of two (0.318 ns) set the target 0.064 ns past the
-# latest group, and the groups behind the clock_gates branch's chain of three came out latest:
-# insertion 2.866 ns (u_est.grad_refl[15], jacobian gate) against release 1.1's 2.839 ns, with
-# the lane registers at 2.854 ns. In func mode, the latest sink's path is searched for a chain
-# buffer (clock_balance*, sg13g2_buf_4), which is sized to sg13g2_buf_8, about 0.035 ns faster
-# with the same input load on its driver. A change stands where it makes the latest sink
-# earlier, leaves the earliest sink where it was, so that skew only falls, and keeps setup and
-# hold; the search then goes on from the new latest sink. A lane's sinks are its clock pin plus
-# the view's clock tree path times the SDC's derates (1.05 late, 0.95 early).
-proc lane_tree_path {corner kind} {
-  set env_name [dict get {slow ADDITIONAL_SLOW_LIBS fast ADDITIONAL_FAST_LIBS} $corner]
-  foreach lib $::env($env_name) {
-    if {![string match *corr_lane_$corner.lib $lib]} {
-      continue
-    }
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    set at [string first {pin("core_clk")} $text]
-    if {$at < 0 || ![regexp -start $at "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-        $text -> value]} {
-      error "signoff eco: no ${kind}_clock_tree_path at core_clk in $lib"
-    }
-    return $value
-  }
-  error "signoff eco: no corr_lane view of the $corner corner in $env_name"
-}
-proc sink_span {} {
-  set latest -1e9
-  set latest_pin ""
-  set earliest 1e9
-  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} {
-      continue
-    }
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] eq "corr_lane"} {
-      set late [expr {$late + 1.05 * $::lane_late}]
-      set early [expr {$early + 0.95 * $::lane_early}]
-    }
-    if {$late > $latest} {
-      set latest $late
-      set latest_pin $pin
-    }
-    set earliest [expr {min($earliest, $early)}]
-  }
-  return [list $latest $latest_pin $earliest]
-}
-proc worst_slacks {} {
-  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-  set hold 1e3
-  foreach corner {slow typ fast} {
-    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]])}]
-  }
-  return [list $setup $hold]
-}
-proc chain_buffers {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  set chain {}
-  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[string match clock_balance* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_4"} {
-      lappend chain [$inst getName]
-    }
-    set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} {
-      set iterm [$inst findITerm CLK]
-    }
-  }
-  return $chain
-}
-set chain_sized 0
-if {$::mode eq "func"} {
-  set ::lane_late [lane_tree_path slow max]
-  set ::lane_early [lane_tree_path fast min]
-  lassign [sink_span] latest latest_pin earliest
-  lassign [worst_slacks] setup hold
-  puts [format "signoff eco: latest sink %.3f ns at %s, earliest %.3f ns, setup %.3f ns, hold %.3f ns" \
-    $latest [get_full_name $latest_pin] $earliest $setup $hold]
-  for {set step 0} {$step < 12} {incr step} {
-    set sized_here 0
-    foreach buffer [chain_buffers $latest_pin] {
-      replace_cell $buffer sg13g2_buf_8
-      lassign [sink_span] new_latest new_pin new_earliest
-      lassign [worst_slacks] new_setup new_hold
-      if {$new_latest < $latest - 0.002 && $new_earliest >= $earliest - 0.001 &&
-          $new_setup >= min($setup, $::env(SETUP_SLACK_MARGIN)) && $new_hold >= min($hold, 0.05)} {
-        puts [format "signoff eco: %s sized to sg13g2_buf_8 on the path to %s: latest sink %.3f to %.3f ns (%s), earliest %.3f to %.3f ns, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
-          $buffer [get_full_name $latest_pin] $latest $new_latest [get_full_name $new_pin] $earliest $new_earliest \
-          $setup $new_setup $hold $new_hold]
-        set latest $new_latest
-        set latest_pin $new_pin
-        set earliest $new_earliest
-        set setup $new_setup
-        set hold $new_hold
-        incr chain_sized
-        set sized_here 1
-        break
-      }
-      replace_cell $buffer sg13g2_buf_4
-      puts [format "signoff eco: %s left as sg13g2_buf_4: latest sink %.3f ns would be %.3f, earliest %.3f ns %.3f, setup %.3f ns %.3f, hold %.3f ns %.3f" \
-        $buffer $latest $new_latest $earliest $new_earliest $setup $new_setup $hold $new_hold]
-    }
-    if {!$sized_here} {
-      break
-    }
-  }
-}
-puts "signoff eco: $chain_sized balance chain buffers sized to sg13g2_buf_8"
 figures "after macro pins, far loads and clock"
 
 # hold on the same parasitics
