@@ -454,7 +454,7 @@ copy, and the sign-off command's fault check shows the bench failing on each.
      - none
      - None needed: the specification gives 715 (lane) and 1,287 (chip); the older
        sentence was in the late change document. Release 1.2 takes the
-       chip's bound from its own chip, top 32, 1,269 of 42,313 cells.
+       chip's bound from its own chip, top 33, 1,269 of 42,314 cells.
      - goal ``cells_moved`` of both ECO configurations
    * - R34
      - Review: none of the 50 mutants fell in the new logic, and no planted

@@ -448,8 +448,8 @@ settings (``signoff/anticosti.common.toml``) and names the patched RTL
 the levels check reads. Its ``[frozen]`` table keeps the ports, pins, pin
 order, outline and placement of the start database with no exception, and
 the goal ``cells_moved`` holds the moved cells to 3% of the chip's standard
-cells. The base is the frozen chip of the release, top 32 of release run 10
-(release 1.2), whose start database holds 42,313 standard cells as the
+cells. The base is the frozen chip of the release, top 33 of release run 11
+(release 1.2), whose start database holds 42,314 standard cells as the
 sign-off frozen check counts them (every placed instance but fill, pad and
 corner cells, SRAMs and lanes, with antenna diodes and tie cells), so the
 goal is 1,269 (release 1.1's top 24 held 41,771, goal 1,253).

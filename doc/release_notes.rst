@@ -6,8 +6,8 @@ Release 1.2
 
 Release 1.2 makes the lane's timing views agree with the flat lanes, clears
 the lane's SRAM antennas, and brings the documents and configurations into
-line with the checks. Its figures come from release run 10: one ``make
-signoff`` in a clone of commit be72ada with an empty build folder, without a
+line with the checks. Its figures come from release run 11: one ``make
+signoff`` in a clone of commit 6c1953a with an empty build folder, without a
 stop, which ran ``signoff run --record`` on all four configurations and the
 own checks of both pairs (runs/anticosti_release_1_2.rst). The RTL is still
 frozen at c5a1a81.
@@ -38,7 +38,10 @@ Changes
 - The chip's sign-off ECO stage buffers a logic driver at 0.7 ns of slew or
   more on a path under its margin (now 0.25 ns), moves a register that the
   tree hangs on an inner net, clocked before every register on a leaf net,
-  to a leaf, and puts delay cells for hold on SRAM inputs as well.
+  to a leaf, and puts delay cells for hold on SRAM inputs as well. In func
+  mode it gives an early register whose tree net has no buffer with room a
+  buffer of its own, and sizes balance chain buffers on the latest sinks'
+  paths from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` ahead of its setup sizing.
 - The strict antenna deck of the sign-off tool's closing notes runs on the
   four GDS in ``make signoff``.
 - Starting utilization is defined by every synthesized cell; the four
@@ -56,19 +59,19 @@ Sign-off verdicts
      - Run
      - Verdict
    * - ``corr_lane``, frozen
-     - lane 19
+     - lane 20
      - SIGNOFF PASS, 27 checks; ``signoff run --release`` passes (28 checks)
    * - ``corr_lane``, late change ECO
-     - late 18
+     - late 19
      - SIGNOFF PASS, 30 checks; ``signoff run --release`` passes (31 checks);
        61 of 727 standard cells moved
    * - ``anticosti``, frozen
-     - top 32
+     - top 33
      - SIGNOFF OPEN, 28 checks passed; the routing check's tool row open
    * - ``anticosti``, late change ECO
-     - chip late 9
+     - chip late 10
      - SIGNOFF OPEN, 29 checks passed (frozen, levels and goals among them);
-       the same tool row open; no cell moved
+       the same tool row open; no cell moved (at most 1,269)
 
 Against release 1.1 (release run 3):
 
@@ -78,12 +81,12 @@ Figure                     Release 1.1             Release 1.2
 lane setup                 +0.244 ns               +0.351 ns
 lane hold                  +0.081 ns               +0.093 ns
 lane ECO setup             +0.204 ns               +0.095 ns
-chip setup, func slow      +0.220 ns               +0.306 ns
+chip setup, func slow      +0.220 ns               +0.278 ns
 chip hold, worst           +0.060 ns               +0.070 ns
 clock slew, typical        94.5 ps                 111.2 ps
-port skew                  0.977 ns                0.698 ns
-clock insertion, slow      2.839 ns                2.866 ns
-clock skew, slow           0.511 ns                0.513 ns
+port skew                  0.977 ns                0.699 ns
+clock insertion, slow      2.839 ns                2.831 ns
+clock skew, slow           0.511 ns                0.421 ns
 strict antenna deck        4 SRAM inputs over 200  no item
 lane view pins over 20 ps  672 slow, 382 fast      none (kindest 3.6 ps)
 =========================  ======================  ======================
@@ -93,18 +96,14 @@ Open items
 
 - The command's routing check counts the pad cells' TopMetal2 pins as
   routing (tool rows at both chip configurations, tried again in release
-  run 10); the own routing-layer check finds no wire above TopMetal1.
+  run 11); the own routing-layer check finds no wire above TopMetal1.
 - The late change's lane keeps +0.095 ns of setup, less than release 1.1's
   +0.204 ns, and the chip's clock slew is 111.2 ps against 94.5 ps, within
   the 150 ps limit, on the sample and host clock trees' leaf nets.
-- The clock tree keeps 0.634 ns of the 3.5 ns insertion limit and 0.087 ns
-  of the 0.6 ns skew limit, where release 1.1 kept 0.661 and 0.089 ns; both
-  lie within the budget table derived again for this release
-  (runs/anticosti_clock_budget.rst).
-- The chip ECO's goal was set from top 32's count (1,269 of 42,313) after
-  the run; ``signoff run --only frozen,placement,goals`` passes on it (no
-  cell moved), while the run's full sign-off of ``anticosti_eco`` judged the
-  old 1,247.
+- The chip's setup (+0.278 ns) is 0.028 ns below release run 10's on the
+  same path, whose launch now comes 0.032 ns earlier and whose data path
+  0.053 ns later after the sign-off ECO stage's sizing and routing, which was
+  not traced further; it stays above release 1.1's +0.220 ns.
 
 Release 1.1
 -----------

@@ -1234,8 +1234,8 @@ sign-off variant and the same limits. Outline, pads, macro placement and pin
 order are kept, and at most 3% of the lane's standard-cell instances, 727 of
 the 24,234 in the lane of release 1.2 (lane 17), may move. The chip then takes the new lane views unchanged in
 size and pins. Its own ECO edits the chip only where a path through the lanes misses on the new
-views, and at most 3% of its standard-cell instances may move, 1,269 of the 42,313 that the
-sign-off frozen check counts in top 32, the chip of release 1.2 (release run 10).
+views, and at most 3% of its standard-cell instances may move, 1,269 of the 42,314 that the
+sign-off frozen check counts in top 33, the chip of release 1.2 (release run 11).
 
 Decisions fixed by the interface
 --------------------------------

@@ -101,7 +101,7 @@ index 2757dba..9a019bc 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 3f9e0ac..1b80b40 100644
+index 66fd324..897884f 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -181,11 +181,18 @@ path.

@@ -215,3 +215,30 @@ to a leaf, release run 10's chip (top 32) reads insertion 2.866 ns, skew
 0.513 ns and physical skew 0.326 ns in ``make signoff-clock-tree``, inside
 every budget (anticosti_release_1_2.rst, sections Before run 10 and Run 10).
 The session itself was not run on top 32.
+
+Run 10's margins were below release 1.1's (0.634 ns of the insertion limit
+against 0.661 ns, 0.087 ns of the skew limit against 0.089 ns). The tree
+stage's balance chains of ``sg13g2_buf_4`` overshoot by up to half a stage,
+and the earliest sink hung on a net whose buffers were full; the sign-off ECO
+stage now sizes chain buffers on the latest sinks' paths and gives such a
+register a buffer of its own (anticosti_release_1_2.rst, section Before run
+11). Release run 11's chip (top 33) reads insertion 2.831 ns (0.669 ns of
+margin), skew 0.421 ns (0.179 ns) and physical skew 0.232 ns in ``make
+signoff-clock-tree``, inside every budget of the table and every margin of
+release 1.1. The session above, run on release run 11's sign-off netlists and
+the own check's joined SPEF (slow corner, ``func``, sign-off's derates),
+reads::
+
+  segment pad and input buffer  0.191
+  segment trunk to the crossing 0.702 (0.893 at clock_trunk_4_18145/X)
+  crossing to the lane pins    n     4  min 0.693  median 0.699  max 0.702  spread 0.009
+  inside the lanes             n  9496  min 1.077  median 1.170  max 1.223  spread 0.145
+  crossing to the top's sinks  n  4474  min 1.694  median 1.811  max 1.938  spread 0.244
+  lane sinks from the pad      n  9496  min 2.663  median 2.758  max 2.818  spread 0.155
+  top sinks from the pad       n  4474  min 2.587  median 2.704  max 2.831  spread 0.244
+  all sinks from the pad       n 13970  min 2.587  median 2.750  max 2.831  spread 0.244
+
+The crossing to the lane pins is back under release 1.1's (0.698 to 0.711
+ns), and the physical skew (0.232 ns) is under the first table's 0.25 ns as
+well; the lanes' latest sink (1.223 ns behind the pin) stays over the first
+table's 1.2 ns and inside the 1.25 ns of the table above.

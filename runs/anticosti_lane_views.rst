@@ -443,7 +443,9 @@ pins connected and the chip's sign-off ECO stage changed: every lane output
 within 3.6 ps of flat timing (kindest +3.6 ps at ``u_lane0/est_evt_epoch[3]``,
 shift slow), every input within 5.7 ps kinder and 6.4 ps more pessimistic,
 in both modes and at both corners (anticosti_release_1_2.rst, section Run
-10).
+10). Release run 11 (top 33, whose sign-off ECO stage also sized three clock
+balance buffers) reads the same extremes: every output within 3.6 ps, every
+input within 5.7 ps kinder and 6.4 ps more pessimistic (section Run 11).
 
 What was not run
 ----------------

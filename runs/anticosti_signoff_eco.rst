@@ -260,6 +260,17 @@ disk while it ran and stopped on the changed text after writing its
 database, so the passes above were run again from top 19 with the script as
 committed.
 
+Later steps
+-----------
+
+Release 1.2 added, in func mode: a register on an inner net of core_clk's
+tree that is clocked before every leaf register moves to a buffer on its net
+with room, or gets an ``sg13g2_buf_1`` of its own where none has room; and
+the tree stage's balance chain buffers on the latest sinks' paths are sized
+from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` ahead of the setup sizing. Their
+causes, trials and results are in anticosti_release_1_2.rst (sections Before
+run 10, Before run 11 and Run 11).
+
 Open
 ----
 

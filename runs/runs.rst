@@ -876,6 +876,46 @@ fillers.
      - 0
      - 0 (deck)
      - 709,528
+   * - lane 20
+     - ``corr_lane``
+     - 6c1953a (c5a1a81)
+     - release run 11, sign-off run, SIGNOFF PASS; lane 19 rebuilt identically
+     - +0.351
+     - 0.000
+     - +0.093
+     - not recorded
+     - 0 (deck)
+     - 352,073
+   * - late 19
+     - ``corr_lane_eco``
+     - 6c1953a
+     - release run 11, sign-off run, SIGNOFF PASS; late 18 rebuilt identically
+     - +0.095
+     - 0.000
+     - +0.107
+     - not recorded
+     - 0 (deck)
+     - 353,866
+   * - top 33
+     - ``anticosti``
+     - 6c1953a (c5a1a81)
+     - release run 11 (release 1.2), top 32 up to the sign-off ECO stage, which gave the earliest register a buffer and sized three balance chain buffers; sign-off run (OPEN: routing tool row)
+     - +0.278
+     - 0.000
+     - +0.070
+     - 0
+     - 0 (deck)
+     - 709,559
+   * - chip late 10
+     - ``anticosti_eco``
+     - 6c1953a
+     - release run 11, sign-off run (OPEN: routing tool row), 0 cells moved (goal 1,269)
+     - +0.278
+     - 0.000
+     - +0.070
+     - 0
+     - 0 (deck)
+     - 709,559
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -949,7 +989,12 @@ chip late 9 are release run 10 (release 1.2), one ``make signoff`` from an
 empty build folder at be72ada without a stop; lane 19 and late 18 are lane
 17 and late 16 again, and top 32 carries the lane pin buffers with their
 supplies connected and the sign-off ECO stage's new margin and early
-register step (anticosti_release_1_2.rst, section Run 10).
+register step (anticosti_release_1_2.rst, section Run 10). Lane 20, late 19,
+top 33 and chip late 10 are release run 11, one ``make signoff`` from an
+empty build folder at 6c1953a without a stop, the release that release 1.2
+is: lane 20 and late 19 are lane 19 and late 18 again, and top 33 is top 32
+up to the sign-off ECO stage, whose two clock steps set its insertion and
+skew (anticosti_release_1_2.rst, sections Before run 11 and Run 11).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -958,7 +1003,7 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
 Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 17, release run 7),
-anticosti_placed.png (top 10), anticosti_routed.png (top 32, release run 10). Release run 2's
+anticosti_placed.png (top 10), anticosti_routed.png (top 33, release run 11). Release run 2's
 chip sign-off excerpt: anticosti_top23_signoff.txt.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,

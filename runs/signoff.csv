@@ -2,7 +2,7 @@ name,figure,value
 anticosti,bench_channel_msps,461.4
 anticosti,bench_est_busy_cycles,25042
 anticosti,bench_fit_cycles_max,1126
-anticosti,cell_area_um2,709528
+anticosti,cell_area_um2,709559
 anticosti,core_area_um2,4.92562e+06
 anticosti,die_area_um2,8.54298e+06
 anticosti,excepted_endpoints,2000
@@ -10,15 +10,15 @@ anticosti,exceptions,23
 anticosti,hold_slack_ns,0.070422
 anticosti,max_delays_ns,37.299
 anticosti,period_ns,7.299
-anticosti,power_mw,101.192
-anticosti,setup_slack_ns,0.306311
+anticosti,power_mw,101.216
+anticosti,setup_slack_ns,0.277964
 anticosti,synth_cells,34221
 anticosti,timed_endpoints,24400
-anticosti,wire_length_um,2.74254e+06
+anticosti,wire_length_um,2.74267e+06
 anticosti-eco,bench_channel_msps,461.4
 anticosti-eco,bench_est_busy_cycles,25042
 anticosti-eco,bench_fit_cycles_max,1126
-anticosti-eco,cell_area_um2,709528
+anticosti-eco,cell_area_um2,709559
 anticosti-eco,core_area_um2,4.92562e+06
 anticosti-eco,die_area_um2,8.54298e+06
 anticosti-eco,excepted_endpoints,2000
@@ -26,11 +26,11 @@ anticosti-eco,exceptions,23
 anticosti-eco,hold_slack_ns,0.070422
 anticosti-eco,max_delays_ns,37.299
 anticosti-eco,period_ns,7.299
-anticosti-eco,power_mw,101.126
-anticosti-eco,setup_slack_ns,0.306311
+anticosti-eco,power_mw,101.15
+anticosti-eco,setup_slack_ns,0.277964
 anticosti-eco,synth_cells,34221
 anticosti-eco,timed_endpoints,24400
-anticosti-eco,wire_length_um,2.74254e+06
+anticosti-eco,wire_length_um,2.74267e+06
 corr_lane,bench_channel_msps,461.4
 corr_lane,bench_est_busy_cycles,25042
 corr_lane,bench_fit_cycles_max,1126

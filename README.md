@@ -10,22 +10,22 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 32, release run 10) with its four lanes, the spine and the band.
+The chip (top 33, release run 11) with its four lanes, the spine and the band.
 
-Release 1.2 is release run 10: one `make signoff` in a clone of be72ada
-with an empty build folder, without a stop, which built the lane (lane 19),
-the late change's lane ECO (late 18), the chip (top 32) and the chip on the
-late change's lane views (chip late 9), ran `signoff run --record` on all
+Release 1.2 is release run 11: one `make signoff` in a clone of 6c1953a
+with an empty build folder, without a stop, which built the lane (lane 20),
+the late change's lane ECO (late 19), the chip (top 33) and the chip on the
+late change's lane views (chip late 10), ran `signoff run --record` on all
 four configurations and the own checks of both pairs
 (runs/anticosti_release_1_2.rst). The lane and the late change's lane give
 SIGNOFF PASS and pass `signoff run --release`; the chip and the chip on the
 late change's views give SIGNOFF OPEN on the routing check's tool row alone,
 as in release 1.1. Every own check passes on both pairs, the lane views'
 comparison among them (every lane pin within its 20 ps limit), and the
-strict antenna deck reports no item on the four GDS. After the run, the
-chip ECO's goal was set from top 32's count (8d0045f), and `signoff run
---only frozen,placement,goals` passed it. The clock tree keeps slightly less
-of its insertion and skew limits than release 1.1's (see Open).
+strict antenna deck reports no item on the four GDS. The run's own sign-off
+of the chip on the late change's views judged the chip ECO's goal of 1,269
+(3% of the frozen chip's 42,314 cells), with no cell moved, and the clock
+tree keeps more of its insertion and skew limits than release 1.1's.
 
 Release 1.1 is release run 3: one `make signoff` in a clone of 1fd38a2 with
 an empty build folder, without a stop (2 h 52 min), which built the lane
@@ -58,7 +58,7 @@ What release 1.2 changes since release 1.1:
   that the arc is one cell's (runs/anticosti_lane_views.rst). The chip's
   placement puts an `sg13g2_buf_8` beside each lane output pin whose loads
   lie over 100 um away (339 pins), since a view leaves out the lane's own
-  wire between its output buffer and its pin. On top 32 every lane output
+  wire between its output buffer and its pin. On top 33 every lane output
   reads within 3.6 ps of flat timing and every input within 5.7 ps kinder,
   in both modes and at both corners, where release run 5's chip read 81 and
   94 output checks over 20 ps, up to 57.3 ps. The own check
@@ -82,45 +82,51 @@ What release 1.2 changes since release 1.1:
   to a leaf. Top 32 came to the stage at -0.579 ns through four such gates
   and signs off at +0.306 ns; ten early registers moved, and the skew is
   0.513 ns (release run 9: 0.545 ns).
+- In func mode the same stage gives an early register whose tree net has no
+  buffer with room a buffer of its own, and sizes the tree stage's balance
+  chain buffers on the latest sinks' paths from `sg13g2_buf_4` to
+  `sg13g2_buf_8`, ahead of its setup sizing. Top 33 (release run 11) reads
+  insertion 2.831 ns and skew 0.421 ns (top 32: 2.866 and 0.513 ns, release
+  1.1: 2.839 and 0.511 ns) and signs off at +0.278 ns of setup.
 - The lane's SRAM input diodes, with the chip's tree stage fixed for the hold
   buffer that it could not place (DPL-0036): the strict antenna deck
   (`make signoff-antenna-strict`, in `make signoff`) reports no item on any
-  of release run 10's four GDS.
+  of release run 11's four GDS.
 - Starting utilization is defined by every synthesized cell (51.7%), the
   four surviving mutants are proved by `make proofs` and `make eco-proofs`,
   the reset run starts from random initial values, and the clock budgets are
   derived again from what is built (runs/anticosti_clock_budget.rst).
 
-Release runs 5 to 10 and the causes found in each are in
+Release runs 5 to 11 and the causes found in each are in
 runs/anticosti_release_1_2.rst, and the release notes are the document
 "Anticosti-MCB release notes".
 
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless an own check is named, all
-from release run 10 (lane 19, late 18, top 32, chip late 9) at be72ada.
+from release run 11 (lane 20, late 19, top 33, chip late 10) at 6c1953a.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.351 ns, `anticosti` +0.306 ns (met) | lane 19, top 32 |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.093 ns, `anticosti` +0.070 ns (met) | lane 19, top 32 |
-| flat timing across both levels | func setup +0.306 ns, hold +0.070 ns at the fast corner in both modes (met) | `make signoff-flat-timing`, top 32 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.866 ns, skew 0.513 ns slow, 0.247 ns fast (met) | `make signoff-clock-tree`, top 32 |
-| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 111.2 ps; port skew 0.698 ns (met) | top 32 |
-| slew, capacitance and fanout | no pin over at any corner (met) | top 32 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.351 ns, `anticosti` +0.278 ns (met) | lane 20, top 33 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.093 ns, `anticosti` +0.070 ns (met) | lane 20, top 33 |
+| flat timing across both levels | func setup +0.278 ns, hold +0.070 ns at the fast corner in both modes (met) | `make signoff-flat-timing`, top 33 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.831 ns, skew 0.421 ns slow, 0.218 ns fast (met) | `make signoff-clock-tree`, top 33 |
+| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 111.2 ps; port skew 0.699 ns (met) | top 33 |
+| slew, capacitance and fanout | no pin over at any corner (met) | top 33 |
 | starting utilization 52% | 51.7% of the chip core, 62.1% of the lane core (met) | `make signoff-utilization` |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 32 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.08%, chip 0.59% (met) | lane 19, top 32 |
-| electromigration | lane 9.8% (VDD) and 10.7% (VSS), chip 49.9% and 49.8% of the limit (met) | `make signoff-electromigration` and `-eco` |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck of the closing notes reports no item on the four GDS | lane 19, top 32, `make signoff-antenna-strict` |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 33 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.08%, chip 0.59% (met) | lane 20, top 33 |
+| electromigration | lane 9.8% (VDD) and 10.7% (VSS), chip 49.9% and 49.9% of the limit (met) | `make signoff-electromigration` and `-eco` |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck of the closing notes reports no item on the four GDS | lane 20, top 33, `make signoff-antenna-strict` |
 | throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
 | synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
-| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.6% | sign-off runs of release run 10 (also in CI) |
-| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | sign-off runs of release run 10 (also in CI) |
+| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.6% | sign-off runs of release run 11 (also in CI) |
+| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | sign-off runs of release run 11 (also in CI) |
 | scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush` |
 | no control output unknown after reset | both levels (met) | `make signoff-reset-sim` |
 | signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers` |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.095 ns, hold +0.107 ns, 61 of 727 cells moved; chip: no edit needed, 0 cells moved (goal 1,269 of 42,313), SIGNOFF OPEN on the routing tool row alone | late 18, chip late 9 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.095 ns, hold +0.107 ns, 61 of 727 cells moved; chip: no edit needed, 0 cells moved (goal 1,269 of 42,314), SIGNOFF OPEN on the routing tool row alone | late 19, chip late 10 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 Every run of the testbench passes at both levels, with fit results compared
@@ -145,16 +151,18 @@ through the lane's layout ECO and the chip on its views (document
 hand-off targets of all four levels (document "Anticosti-MCB integration").
 Release 1.2 also closes the lane views' comparison (every lane pin within
 the 20 ps limit in both modes and at both corners on both pairs of release
-run 10), the lane's SRAM antennas (the strict deck reports no item on the
-four GDS of release run 10), the lane's and the chip's timing floors of
-release 1.1 (lane +0.351 against +0.244 ns, chip +0.306 against +0.220 ns
+run 11), the lane's SRAM antennas (the strict deck reports no item on the
+four GDS of release run 11), the lane's and the chip's timing floors of
+release 1.1 (lane +0.351 against +0.244 ns, chip +0.278 against +0.220 ns
 setup; hold +0.093 and +0.070 against +0.081 and +0.060 ns), the
 definition of starting utilization (every synthesized cell, as the outline
-was fixed), the chip ECO's goal (1,269, 3% of top 32), the four surviving
-mutants (proved by `make proofs` and `make eco-proofs`, outside CI), and the
-clock budget table, derived again from what is built (on top 32 the physical
-skew is 0.326 ns of its 0.35 ns budget and the skew 0.513 ns of its 0.54 ns
-budget).
+was fixed), the chip ECO's goal (1,269, 3% of top 33, judged in the run's
+own sign-off), the four surviving mutants (proved by `make proofs` and
+`make eco-proofs`, outside CI), the clock budget table, derived again from
+what is built, and the clock margins of release 1.1: on top 33 the
+insertion is 2.831 ns and the skew 0.421 ns (0.669 and 0.179 ns of the 3.5
+and 0.6 ns limits, release 1.1: 0.661 and 0.089 ns), and the physical skew
+0.232 ns of its 0.35 ns budget.
 
 Open:
 
@@ -162,7 +170,7 @@ Open:
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
   `anticosti-eco:routing:top_layer`) are tool rows, seen the same on every
-  chip run with signoff 1.6d up to top 32 (release run 10), and again when
+  chip run with signoff 1.6d up to top 33 (release run 11), and again when
   the check was tried on its own on top 26 and top 30 (`--only routing`); the own check
   `make signoff-routing-layers` stands in and passes. The chip configurations
   therefore read SIGNOFF OPEN, not PASS.
@@ -177,20 +185,6 @@ Open:
   second repair sizes only; the chip's clock slew at 111.2 ps (94.5 ps),
   within the 150 ps limit, on long leaf nets of the sample and host clock
   trees built by the stock tree builder (runs/anticosti_release_1_2.rst).
-- The clock margins are below release 1.1's: insertion 2.866 ns and skew
-  0.513 ns keep 0.634 and 0.087 ns of the 3.5 and 0.6 ns limits, where
-  release 1.1 kept 0.661 and 0.089 ns (top 32 against top 24). Both lie
-  inside the budget table derived again for release 1.2. The insertion is
-  later in the trunk's last stage (+0.023 ns, measured on top 31) and in
-  the crossing to the lanes, which follows the top's latest group; the
-  earliest sink, `u_queue.select[0]`, hangs on an inner net whose leaf
-  buffers are full, so the sign-off ECO stage could not move it
-  (runs/anticosti_release_1_2.rst, sections Before run 10 and Run 10).
-- The chip ECO's goal was set from top 32's count after release run 10
-  (1,269 of 42,313, 8d0045f); the run's own sign-off of `anticosti_eco`
-  judged the earlier 1,247, and the new goal passed in
-  `signoff run --only frozen,placement,goals` (0 cells moved); that partial
-  run's throughput goal reads no figure, since it runs no bench.
 - The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`)
   met its path at placement with 0.25 ns to spare, but lowers the starting
   utilization to 50.9%, outside the utilization check's window; it is off,
