@@ -79,9 +79,9 @@ What release 1.2 changes since release 1.1:
   its net at 0.7 ns of slew or more on a path under its 0.25 ns margin, puts
   delay cells for hold on SRAM inputs too, and moves a register that the
   tree hangs on an inner net, clocked before every register on a leaf net,
-  to a leaf. Top 32 came to the stage at -0.579 ns through four such gates
-  and signs off at +0.306 ns; ten early registers moved, and the skew is
-  0.513 ns (release run 9: 0.545 ns).
+  to a leaf. Top 32 (release run 10) came to the stage at -0.579 ns through
+  four such gates and signed off at +0.306 ns; ten early registers moved, and
+  the skew was 0.513 ns (release run 9: 0.545 ns).
 - In func mode the same stage gives an early register whose tree net has no
   buffer with room a buffer of its own, and sizes the tree stage's balance
   chain buffers on the latest sinks' paths from `sg13g2_buf_4` to
