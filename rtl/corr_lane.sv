@@ -91,6 +91,9 @@ module corr_lane
   logic        active_last;
   logic [15:0] active_epoch;
   logic        active_tainted;
+  logic        active_fresh;
+  logic        active_reused;
+  logic [1:0]  blocks_since;
 
   // channel flags
   logic [CHANNELS_HERE-1:0] enable;
@@ -115,6 +118,7 @@ module corr_lane
   logic        cfg_drop;
   logic        cfg_want_port;
   logic        cfg_grant;
+  logic        cfg_after_save;
   logic        cfg_done;
   logic        cfg_held_next;
   logic [2:0]  cfg_word;
@@ -132,9 +136,9 @@ module corr_lane
   logic        work_band;
   logic        write_only;
   logic        dump_partial;
-  logic        shape_owned;
   logic        abandon;
-  logic        in_channel;
+  logic        dump_ahead;
+  logic        dump_begun;
   logic        begin_channel;
   logic        end_correlation;
   logic        partial_now;
@@ -281,12 +285,31 @@ module corr_lane
       active_last <= 1'b0;
       active_epoch <= '0;
       active_tainted <= 1'b0;
+      active_fresh <= 1'b0;
     end else if (pending_take) begin
       active_ring <= pending_ring;
       active_first <= pending_first;
       active_last <= pending_last;
       active_epoch <= pending_epoch;
       active_tainted <= taint_valid && (taint_epoch == pending_epoch);
+      active_fresh <= pending_first || (pending_epoch != active_epoch);
+    end
+  end
+
+  // The writer fills a block's ring position again once three later blocks are announced,
+  // so channels that end their correlation after that have read words of a later block.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocks_since <= '0;
+      active_reused <= 1'b0;
+    end else if (pending_take) begin
+      blocks_since <= 2'(block_valid);
+      active_reused <= 1'b0;
+    end else if (block_valid) begin
+      if (blocks_since == 2'd2)
+        active_reused <= 1'b1;
+      else
+        blocks_since <= blocks_since + 2'd1;
     end
   end
 
@@ -297,7 +320,9 @@ module corr_lane
   assign cfg_drop = cfg_held && cfg_channel_ok && cfg_owned_by_lane && enable[cfg_held_chan[2:0]];
   assign cfg_want_port = cfg_held && cfg_channel_ok && !cfg_drop
                          && cfg_held_kind >= 3'd2 && cfg_held_kind <= 3'd6;
-  assign cfg_grant = cfg_want_port && !port_hold;
+  // a lane-owned word of a channel disabled during its dump waits for that block's save
+  assign cfg_after_save = cfg_owned_by_lane && cfg_held_chan == chan && dump_begun;
+  assign cfg_grant = cfg_want_port && !port_hold && !cfg_after_save;
   assign cfg_done = cfg_held && (!cfg_want_port || (cfg_grant && (cfg_held_kind != 3'd6 || cfg_second)));
   assign cfg_held_next = cfg_accept || (cfg_held && !cfg_done);
 
@@ -377,7 +402,7 @@ module corr_lane
       end
 
       restart <= (restart & ~begin_mask) | restart_set;
-      hist_empty <= (hist_empty & ~update_mask) | restart_set;
+      hist_empty <= (hist_empty & ~update_mask) | (begin_mask & restart);
 
       if (update_valid)
         newest[update_chan] <= update_newest;
@@ -388,15 +413,19 @@ module corr_lane
   end
 
   // sequencer
-  assign in_channel = (state == LOAD) || (state == LOAD_WAIT) || (state == CORRELATE)
-                      || (state == DUMP_WAIT) || (state == DUMP_PROMPT) || (state == DUMP_DECIDE)
-                      || (state == DUMP_TAPS) || (state == DUMP_DRAIN) || (state == SAVE);
-  assign abandon = in_channel && !enable[chan];
+  // A disable abandons the block only until its dump starts. From the prompt read or the
+  // first tap read on, the block runs to the end of its save, so that its dump, shape update
+  // and context save are either all made or none.
+  assign dump_ahead = (state == LOAD) || (state == LOAD_WAIT) || (state == CORRELATE)
+                      || (state == DUMP_WAIT);
+  assign dump_begun = (state == DUMP_PROMPT) || (state == DUMP_DECIDE) || (state == DUMP_TAPS)
+                      || (state == DUMP_DRAIN) || (state == SAVE);
+  assign abandon = dump_ahead && !enable[chan];
   assign begin_channel = (state == PICK) && chan < 3'(CHANNELS_HERE) && enable[chan];
   assign tags_empty = !tag1_valid && !tag2_valid && !tag3_valid;
   assign end_correlation = (state == CORRELATE) && !abandon && samples_done && !sample_valid
                            && !wiped_valid && !held_sample;
-  assign partial_now = (active_first ? 1'b0 : partial[chan]) | work_restart | active_tainted;
+  assign partial_now = (active_fresh ? 1'b0 : partial[chan]) | work_restart | active_tainted | active_reused;
 
   always_comb begin
     state_next = state;
@@ -433,7 +462,6 @@ module corr_lane
       work_band <= 1'b0;
       write_only <= 1'b0;
       dump_partial <= 1'b0;
-      shape_owned <= 1'b0;
       stat_busy <= 1'b0;
       tap_clear <= 1'b0;
     end else begin
@@ -465,7 +493,7 @@ module corr_lane
         save_count <= '0;
 
       if (end_correlation) begin
-        write_only <= active_first | work_restart;
+        write_only <= active_fresh | work_restart;
         dump_partial <= partial_now;
       end
 
@@ -477,11 +505,6 @@ module corr_lane
         dump_odd <= 1'b0;
         dump_index <= '0;
       end
-
-      if (state == DUMP_PROMPT)
-        shape_owned <= 1'b1;
-      else if (state != DUMP_DECIDE && state != DUMP_TAPS && state != DUMP_DRAIN)
-        shape_owned <= 1'b0;
     end
   end
 
@@ -517,7 +540,7 @@ module corr_lane
       acc_enable <= 1'b0;
       acc_write <= 1'b0;
     end else if (tag3_valid && tag3_dump) begin
-      acc_enable <= !active_last && state != FLUSH;
+      acc_enable <= !active_last;
       acc_write <= 1'b1;
     end else if (issue_context || issue_dump) begin
       acc_enable <= !(issue_dump && write_only && !active_last);
@@ -575,7 +598,7 @@ module corr_lane
       tag1_valid <= issue_context || issue_dump;
       tag2_valid <= tag1_valid;
       tag3_valid <= tag2_valid;
-      shape_word_valid <= tag3_valid && tag3_dump && active_last && state != FLUSH;
+      shape_word_valid <= tag3_valid && tag3_dump && active_last;
     end
   end
 
@@ -696,7 +719,6 @@ module corr_lane
     .start_empty      (hist_empty[chan]),
     .start_newest     (newest[chan]),
     .floor_level      (cfg_floor),
-    .abort            (abandon && shape_owned),
     .busy             (shape_busy),
     .go               (shape_go),
     .skip             (shape_skip),

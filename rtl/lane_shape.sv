@@ -14,7 +14,6 @@ module lane_shape
   input  logic        start_empty,
   input  logic        start_newest,
   input  logic [23:0] floor_level,
-  input  logic        abort,
 
   output logic        busy,
   output logic        go,
@@ -166,7 +165,6 @@ module lane_shape
       REPORT:    state_next = IDLE;
       default:   state_next = IDLE;
     endcase
-    if (abort) state_next = IDLE;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

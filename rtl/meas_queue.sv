@@ -67,6 +67,7 @@ module meas_queue
   logic [7:0]  select;
   logic [7:0]  select_next;
   logic        room;
+  logic        room_other;
   logic        push;
   logic        take_mark;
   logic        take_status;
@@ -169,6 +170,10 @@ module meas_queue
   assign dump_taken = take_dump;
 
   assign room = !count[3] && !(count == 4'd7 && push);
+
+  // Sources other than the time mark keep to three entries, so that a train of marks at
+  // the closest spacing always finds room while longer packets ahead of it drain.
+  assign room_other = count + 4'(push) < 4'd3;
   assign lanes_waiting = evt_valid & ~select[7:4];
 
   // lanes in turn after the lane last chosen
@@ -187,10 +192,10 @@ module meas_queue
   // source priority: time mark, reports, fit result, lanes
   always_comb begin
     select_next = 8'd0;
-    if (room) begin
-      if (mark_valid && !take_mark) begin
-        select_next[0] = 1'b1;
-      end else if (status_pending && !take_status) begin
+    if (room && mark_valid && !take_mark) begin
+      select_next[0] = 1'b1;
+    end else if (room_other) begin
+      if (status_pending && !take_status) begin
         select_next[1] = 1'b1;
       end else if (dump_valid && !take_dump) begin
         select_next[2] = 1'b1;

@@ -13,7 +13,12 @@ module time_mark_stamp (
   logic       mark_seen;
   logic [2:0] spacing;
 
-  sync_2ff u_mark (
+  // A mark that is high as the domain leaves reset or as counting starts is no rise,
+  // so the synchronizer and the last value start high, and the last value stays
+  // high until the count runs.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_mark (
     .clk   (sample_clk),
     .rst_n (rst_n),
     .d     (time_mark),
@@ -23,12 +28,12 @@ module time_mark_stamp (
   // spacing counts samples since the last stamp and saturates at 7, so a mark at 7 is eight samples later
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mark_seen    <= 1'b0;
+      mark_seen    <= 1'b1;
       spacing      <= 3'd7;
       stamp_toggle <= 1'b0;
       lost_toggle  <= 1'b0;
     end else begin
-      mark_seen <= mark_sync;
+      mark_seen <= mark_sync | ~live;
       if (live && spacing != 3'd7) begin
         spacing <= spacing + 3'd1;
       end
