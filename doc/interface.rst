@@ -488,11 +488,19 @@ accepted only while the channel is disabled. A write to an enabled channel is
 dropped and sets the lane's dropped-write bit.
 
 Disable. A ``CHAN_CTRL`` with enable 0 for a channel that the lane is running
-stops that channel at once. The block in progress for it is abandoned with no
-dump and no context save, and the lane goes on with the next channel. The
-lane-owned words then hold what the host last wrote, or what the last
-completed block saved. Lane-owned writes are accepted from the cycle after
-the disable is accepted on ``cfg_``.
+takes effect at once, and the block in progress for it is either abandoned or
+completed whole. While the block loads its context, correlates, or waits for
+the shape unit at the end of an epoch, it is abandoned with no dump, no shape
+update, no ``PROMPT`` and no context save. Once its dump has begun (the first
+tap read, or at the end of an epoch the prompt read for the shape unit), the
+block is completed, with its dump, its shape update and ``PROMPT`` and the
+save of all five lane-owned words, within 90 core cycles. In both cases the
+lane then goes on with the next channel, and the disabled channel is not run
+again until it is enabled. The lane-owned words hold what the host last
+wrote, or what the last completed block saved. Lane-owned writes are accepted
+from the cycle after the disable is accepted on ``cfg_``. A lane-owned write
+that arrives while the channel's block is being completed waits until its
+save is written.
 
 Restart. A channel's restart bit is set by reset, by a ``CHAN_CTRL`` that
 enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
@@ -507,9 +515,10 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
 
 A ``CHAN_CTRL`` that leaves enable and band as they were does not restart the
 channel, and a dropped write restarts nothing. A restart that arrives while
-the channel's block is in flight applies from the channel's next block. The
-restart bit is cleared when the channel's first block is dumped. Reset leaves
-the band as it was.
+the channel's block is in flight applies from the channel's next block, so
+the epoch of the block in flight updates the history as usual, and the
+history is taken as empty from the next block on. The restart bit is cleared
+when the channel's next block starts. Reset leaves the band as it was.
 
 Channel scheduling
 ------------------
@@ -522,7 +531,11 @@ block is skipped, the newer one takes its place, the lane's overrun bit is
 set, and the epoch that contains the skipped block is reported partial for
 every enabled channel of the lane. If the skipped block is the last of its
 epoch, that epoch ends without a ``PROMPT`` on any channel of the lane, and
-the next epoch starts afresh. A channel whose enable is 0 when the lane
+the next epoch starts afresh. A lane that is held at a dump, waiting for the
+measurement queue, until the third block after the one in progress is
+announced reads words that the writer is refilling. Every channel that ends
+its correlation of that block after this announcement reports the block's
+epoch partial. A channel whose enable is 0 when the lane
 reaches it is skipped with no context load. A channel that is enabled while
 its lane runs a block takes part in that block if the lane has not yet
 reached it.
@@ -572,8 +585,9 @@ word. The chip count counts CM shifts since the last reload, and the reload
 takes the place of the shift at the end of CM chip 10229.
 
 Epoch sums. At the end of each block the lane adds the tap accumulators into
-32-bit signed epoch sums in ``u_acc``, or writes them if the block is the first
-of its epoch or the channel's first after a restart.
+32-bit signed epoch sums in ``u_acc``, or writes them if the block is the
+first that the lane runs in its epoch (the first of the epoch, or the first
+after blocks skipped by an overrun) or the channel's first after a restart.
 
 Shapes
 ------
@@ -792,7 +806,16 @@ The stamp is held and passed to
 ``core_clk`` with a toggle, and a ``TIME_MARK`` packet is queued. A mark that
 arrives within 8 samples of the previous stamped mark is lost and sets its
 status bit, and a lost mark does not restart that window. Marks before sample
-0 are ignored, and the stamp wraps modulo 2\ :sup:`32`.
+0 are ignored, and so is a level that is already high when the sample count
+starts. The next rise after it is stamped. The stamp wraps modulo
+2\ :sup:`32`.
+
+The chip holds one mark that waits for the measurement queue, and the queue
+keeps five of its eight entries for marks. A ``TIME_MARK`` packet takes 11
+``host_clk`` cycles (0.44 us), so marks at the closest spacing of 8 samples
+(0.49 us) take 90% of the host link. The other reports then share the rest of
+the link and wait, and so do the lanes at their epoch-end dumps, but no report
+is dropped.
 
 Epoch timer
 -----------
@@ -819,18 +842,23 @@ Where two requests can meet on one resource, the outcome is:
        in its own slot (L1 slot 4, L2 slot 0) and lane k reading in slot k
        (L1) or ``4 + k`` (L2)
    * - lane reading a block that the writer is overwriting
-     - cannot happen without an overrun: the writer reuses a block's words
-       four blocks later, and a lane more than one block behind skips a
-       block
-   * - ``cfg_`` write against a context load or dump
+     - the writer reuses a block's words four blocks later, and a lane more
+       than one block behind skips a block. A lane held at a dump while three
+       later blocks are announced reports the block's epoch partial for the
+       channels that end their correlation after that (see Channel
+       scheduling)
+   * - ``cfg_`` write of a ``u_acc`` word against a context load, dump or
+       save
      - the write waits (``cfg_ready`` low, at most 80 core cycles) and is then
-       written; a host-owned word takes effect at the next load
+       written; a host-owned word takes effect at the next load. A
+       ``CHAN_CTRL`` does not use ``u_acc`` and is taken at once
    * - host-owned write to the channel in flight
      - written at once, used from the channel's next block
    * - lane-owned write to the channel in flight (or any enabled channel)
      - dropped, dropped-write bit set
    * - disable of the channel in flight
-     - the block is abandoned at once (see Configuration rules)
+     - the block is abandoned before its dump begins, and completed whole
+       after that (see Configuration rules)
    * - ``est_`` read against a shape update of the same lane
      - one ``u_hist`` access per cycle, the shape unit first; the read waits
        (``est_rd_ready`` low). A fit's burst reads a channel's words within
@@ -839,8 +867,10 @@ Where two requests can meet on one resource, the outcome is:
    * - full receive FIFO
      - nibble lost, packet discarded, overflow bit set
    * - full measurement queue
-     - the lanes' shape-ready events and the estimator's results wait; no
-       report is dropped. A lane that waits stops its dump.
+     - the lanes' shape-ready events, the estimator's results and the status
+       and history reports wait; no report is dropped. They enter only while
+       at most two entries are taken, so five are left for time marks. A
+       lane that waits stops its dump.
    * - sources of the measurement queue in one cycle
      - time mark, then status and history data, then fit result, then the
        lanes' events in turn starting after the lane last served

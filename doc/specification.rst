@@ -91,7 +91,13 @@ The sequencer keeps one pending block. When a second block is announced while
 one is pending, the older pending block is skipped and ``stat_overrun`` pulses
 for one cycle (interface, section Channel scheduling). The ring buffers keep
 four blocks, so a lane that starts a block no more than two block periods after
-it is complete always reads it before the writer reuses its words.
+it is complete always reads it before the writer reuses its words. A lane held
+longer inside a block, at a dump that waits for the measurement queue, counts
+the blocks announced since it took the block. At the third the writer starts
+to refill the block's words, and every channel that ends its correlation after
+that reports the epoch partial. The first block that the lane runs in an epoch
+writes its sums, so an epoch whose first block was skipped does not add to the
+previous epoch's sums.
 
 Sample fetch
 ~~~~~~~~~~~~
@@ -206,13 +212,17 @@ shape update is given in the interface, section Ordering.
 
 ``cfg_`` delivers whole packet words, reserved bits included. A host-owned
 word is written into ``u_acc`` in the first cycle that the SRAM is free, and
-``cfg_ready`` is low only while a context load or a dump holds ``u_acc``. The
-longest such stretch is a dump followed by the next context load, at most 80
-core cycles. When the dump waits for the shape unit's reciprocal or for a full
-measurement queue, ``u_acc`` is free and writes are taken. A lane-owned word
-is written only while its channel is disabled, and otherwise is dropped with a
-pulse on ``stat_cfg_drop``. A ``CHAN_CTRL`` updates the enable and band flops
-and the restart bit. The frozen lane ignores control bits 7:2, but bits 3:2
+``cfg_ready`` is low while a write waits for ``u_acc``, which a context load, a
+dump or a save holds. The longest such stretch is a dump followed by the next
+context load, at most 80 core cycles. When the dump waits for the shape unit's
+reciprocal or for a full measurement queue, ``u_acc`` is free and writes are
+taken. A lane-owned word is written only while its channel is disabled, and
+otherwise is dropped with a pulse on ``stat_cfg_drop``. A lane-owned word of a
+channel that was disabled after its block's dump began waits until that block's
+save is written. A ``CHAN_CTRL`` uses no ``u_acc`` cycle and is taken at once.
+It updates the enable and band flops and the restart bit. A disable abandons
+the channel's block only before its dump begins (interface, section
+Configuration rules), so the shape unit never stops in the middle of an epoch. The frozen lane ignores control bits 7:2, but bits 3:2
 reach the shape unit's spare cells for the late change.
 
 Scan and clock gates
@@ -324,8 +334,17 @@ dropped. In a 0.5 ms epoch 24 ``PROMPT`` and 24 ``FIT`` packets take 1,200
 host cycles with their gaps, 10% of the link. The lanes' events arrive about
 four per 600 core cycles at an epoch end, while the link sends four
 ``PROMPT`` packets in 92 host cycles (3.7 us, 504 core cycles). The queue
-therefore needs only a few entries. It holds at least eight reports, enough
-for a fit result and a time mark to wait behind a burst of events.
+therefore needs only a few entries. It holds eight reports.
+
+Sources other than the time mark enter only while at most two entries are
+taken, so they hold at most three and five stay free for marks. Marks come at
+most every 8 samples (0.49 us), and a ``TIME_MARK`` packet takes 11 host
+cycles (0.44 us). While the three longest packets ahead of them leave (a
+``FIT`` takes 27 host cycles with its gap, so 3.24 us for three), at most
+seven marks arrive, and the five free entries, the mark register and the three
+entries freed take them. Once those packets are gone, marks leave faster than
+they arrive. Entries are freed when a packet enters the transmit FIFO, and the
+first leaves within one packet time.
 
 The eight entries move one place towards the head in each cycle in which the
 place ahead is free or is being freed. A report enters at the tail and reaches
@@ -1250,7 +1269,8 @@ interface:
 * The fit falls back to the line of sight alone, or to no fit, when its
   system is near singular, and reports this in its status (interface,
   section Estimator).
-* A disable abandons the channel's block in flight at once, with no dump and
-  no context save (interface, section Configuration rules).
+* A disable abandons the channel's block in flight with no dump and no
+  context save while its dump has not begun, and completes it whole after
+  that (interface, section Configuration rules).
 * Time marks are stamped in the sample domain with the sample count
   (interface, section Time marks).
