@@ -222,8 +222,9 @@ channel that was disabled after its block's dump began waits until that block's
 save is written. A ``CHAN_CTRL`` uses no ``u_acc`` cycle and is taken at once.
 It updates the enable and band flops and the restart bit. A disable abandons
 the channel's block only before its dump begins (interface, section
-Configuration rules), so the shape unit never stops in the middle of an epoch. The frozen lane ignores control bits 7:2, but bits 3:2
-reach the shape unit's spare cells for the late change.
+Configuration rules), so the shape unit never stops in the middle of an
+epoch. The frozen lane ignores control bits 7:2, but bits 3:2 reach the shape
+unit's spare cells for the late change.
 
 Scan and clock gates
 ~~~~~~~~~~~~~~~~~~~~
