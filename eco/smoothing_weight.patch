@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 2757dba..9a019bc 100644
+index 14cb247..1be61e6 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -161,11 +161,11 @@ What reset does in each domain:
@@ -45,18 +45,21 @@ index 2757dba..9a019bc 100644
  
  Lane-owned words (carrier phase, code phase with generator state) are
  accepted only while the channel is disabled. A write to an enabled channel is
-@@ -506,10 +506,21 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
+@@ -514,11 +514,23 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
    all three history slots, and later shapes by the smoothing rule.
  
  A ``CHAN_CTRL`` that leaves enable and band as they were does not restart the
 -channel, and a dropped write restarts nothing. A restart that arrives while
--the channel's block is in flight applies from the channel's next block. The
--restart bit is cleared when the channel's first block is dumped. Reset leaves
--the band as it was.
+-the channel's block is in flight applies from the channel's next block, so
+-the epoch of the block in flight updates the history as usual, and the
+-history is taken as empty from the next block on. The restart bit is cleared
+-when the channel's next block starts. Reset leaves the band as it was.
 +channel, whatever its weight, and a dropped write restarts nothing. A restart
 +that arrives while the channel's block is in flight applies from the
-+channel's next block. The restart bit is cleared when the channel's first
-+block is dumped. Reset leaves the band as it was.
++channel's next block, so the epoch of the block in flight updates the
++history as usual, and the history is taken as empty from the next block on.
++The restart bit is cleared when the channel's next block starts. Reset leaves
++the band as it was.
 +
 +Weight. The lane takes a channel's smoothing weight, like its band, when it
 +starts the channel's block, and the update at the end of an epoch uses the
@@ -71,7 +74,7 @@ index 2757dba..9a019bc 100644
  
  Channel scheduling
  ------------------
-@@ -593,9 +604,15 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
+@@ -607,9 +619,15 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
  4. For each tap ``n = ti*pi + tq*pq`` and
     ``shape = sat16((n * r) >>> 23)``, where sat16 saturates to
     [-32768, 32767]. The prompt tap's shape is forced to 16384 (1.0).
@@ -90,10 +93,10 @@ index 2757dba..9a019bc 100644
  
  A shape is 16 bits signed with 1.0 at 16384.
  
-@@ -831,6 +848,9 @@ Where two requests can meet on one resource, the outcome is:
-      - dropped, dropped-write bit set
+@@ -859,6 +877,9 @@ Where two requests can meet on one resource, the outcome is:
     * - disable of the channel in flight
-      - the block is abandoned at once (see Configuration rules)
+      - the block is abandoned before its dump begins, and completed whole
+        after that (see Configuration rules)
 +   * - weight write to a channel during its shape update
 +     - the update keeps the weight taken with the block; the new weight applies
 +       from the next epoch's update (see Configuration rules)
@@ -101,10 +104,10 @@ index 2757dba..9a019bc 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 66fd324..897884f 100644
+index 122bc3e..10f3ded 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -181,11 +181,18 @@ path.
+@@ -187,11 +187,18 @@ path.
  Four 16-bit shapes make one ``u_hist`` word. For each word the unit reads the
  smoothed shape, writes the new shape over the older of slots 0 and 1, and
  writes the smoothed shape updated by
@@ -128,19 +131,22 @@ index 66fd324..897884f 100644
  
  When the channel is done, the unit raises ``est_evt_valid`` with the channel,
  the epoch, the flags and the raw prompt sums, which become a ``PROMPT`` packet
-@@ -211,9 +218,8 @@ longest such stretch is a dump followed by the next context load, at most 80
- core cycles. When the dump waits for the shape unit's reciprocal or for a full
- measurement queue, ``u_acc`` is free and writes are taken. A lane-owned word
- is written only while its channel is disabled, and otherwise is dropped with a
--pulse on ``stat_cfg_drop``. A ``CHAN_CTRL`` updates the enable and band flops
--and the restart bit. The frozen lane ignores control bits 7:2, but bits 3:2
--reach the shape unit's spare cells for the late change.
-+pulse on ``stat_cfg_drop``. A ``CHAN_CTRL`` updates the enable, band and
-+weight flops and the restart bit. Control bits 7:4 are ignored.
+@@ -220,11 +227,10 @@ taken. A lane-owned word is written only while its channel is disabled, and
+ otherwise is dropped with a pulse on ``stat_cfg_drop``. A lane-owned word of a
+ channel that was disabled after its block's dump began waits until that block's
+ save is written. A ``CHAN_CTRL`` uses no ``u_acc`` cycle and is taken at once.
+-It updates the enable and band flops and the restart bit. A disable abandons
+-the channel's block only before its dump begins (interface, section
++It updates the enable, band and weight flops and the restart bit. A disable
++abandons the channel's block only before its dump begins (interface, section
+ Configuration rules), so the shape unit never stops in the middle of an
+-epoch. The frozen lane ignores control bits 7:2, but bits 3:2 reach the shape
+-unit's spare cells for the late change.
++epoch. Control bits 7:4 are ignored.
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1162,6 +1168,14 @@ is tested where it stands, in all four places, by the chip testbench.
+@@ -1182,6 +1188,14 @@ is tested where it stands, in all four places, by the chip testbench.
       - a satellite that clips every sample, tracked 0.55 chip late, which
         takes the sums of the taps around its path, tap 2 among them, down
         through -16384, in Q on one channel and in I on the other
@@ -155,7 +161,7 @@ index 66fd324..897884f 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1212,22 +1226,29 @@ change a value where it is read.
+@@ -1232,22 +1246,29 @@ change a value where it is read.
       - with ``done``, by the estimator's reciprocal register
       - the partial quotient never shifts
  
@@ -286,10 +292,10 @@ index d87bb10..b78f08c 100644
  
    localparam int CM_TAPS[11] = '{3, 4, 5, 6, 9, 11, 13, 16, 19, 21, 24};
 diff --git a/rtl/corr_lane.sv b/rtl/corr_lane.sv
-index 326bb3a..845870b 100644
+index 8c2b4eb..2dc397f 100644
 --- a/rtl/corr_lane.sv
 +++ b/rtl/corr_lane.sv
-@@ -102,6 +102,7 @@ module corr_lane
+@@ -105,6 +105,7 @@ module corr_lane
    logic [CHANNELS_HERE-1:0] restart_set;
    logic [CHANNELS_HERE-1:0] begin_mask;
    logic [CHANNELS_HERE-1:0] update_mask;
@@ -297,15 +303,15 @@ index 326bb3a..845870b 100644
  
    // configuration buffer
    logic        cfg_held;
-@@ -130,6 +131,7 @@ module corr_lane
+@@ -134,6 +135,7 @@ module corr_lane
    logic        dump_odd;
    logic        work_restart;
    logic        work_band;
 +  logic [1:0]  work_weight;
    logic        write_only;
    logic        dump_partial;
-   logic        shape_owned;
-@@ -370,10 +372,12 @@ module corr_lane
+   logic        abandon;
+@@ -395,10 +397,12 @@ module corr_lane
        partial <= '0;
        hist_empty <= '1;
        newest <= '0;
@@ -318,15 +324,15 @@ index 326bb3a..845870b 100644
        end
  
        restart <= (restart & ~begin_mask) | restart_set;
-@@ -431,6 +435,7 @@ module corr_lane
+@@ -460,6 +464,7 @@ module corr_lane
        dump_odd <= 1'b0;
        work_restart <= 1'b0;
        work_band <= 1'b0;
 +      work_weight <= 2'd0;
        write_only <= 1'b0;
        dump_partial <= 1'b0;
-       shape_owned <= 1'b0;
-@@ -449,9 +454,11 @@ module corr_lane
+       stat_busy <= 1'b0;
+@@ -477,9 +482,11 @@ module corr_lane
  
        tap_clear <= begin_channel;
  
@@ -338,16 +344,16 @@ index 326bb3a..845870b 100644
        end
  
        if (state == LOAD)
-@@ -695,6 +702,7 @@ module corr_lane
+@@ -718,6 +725,7 @@ module corr_lane
      .start_partial    (dump_partial),
      .start_empty      (hist_empty[chan]),
      .start_newest     (newest[chan]),
 +    .start_weight     (work_weight),
      .floor_level      (cfg_floor),
-     .abort            (abandon && shape_owned),
      .busy             (shape_busy),
+     .go               (shape_go),
 diff --git a/rtl/lane_shape.sv b/rtl/lane_shape.sv
-index 227be34..2a2042e 100644
+index 99c83e9..5eacbf3 100644
 --- a/rtl/lane_shape.sv
 +++ b/rtl/lane_shape.sv
 @@ -13,6 +13,7 @@ module lane_shape
@@ -356,9 +362,9 @@ index 227be34..2a2042e 100644
    input  logic        start_newest,
 +  input  logic [1:0]  start_weight,
    input  logic [23:0] floor_level,
-   input  logic        abort,
  
-@@ -69,6 +70,7 @@ module lane_shape
+   output logic        busy,
+@@ -68,6 +69,7 @@ module lane_shape
    logic        partial;
    logic        empty;
    logic        newest;
@@ -366,7 +372,7 @@ index 227be34..2a2042e 100644
    logic        weak_epoch;
    logic [7:0]  base;
  
-@@ -129,6 +131,8 @@ module lane_shape
+@@ -128,6 +130,8 @@ module lane_shape
    logic signed [15:0] shape_next;
    logic signed [15:0] old_smooth;
    logic signed [16:0] difference;
@@ -375,7 +381,7 @@ index 227be34..2a2042e 100644
    logic signed [15:0] smooth_next;
  
    logic        read_now;
-@@ -210,6 +214,7 @@ module lane_shape
+@@ -208,6 +212,7 @@ module lane_shape
        partial <= start_partial;
        empty <= start_empty;
        newest <= start_newest;
@@ -383,7 +389,7 @@ index 227be34..2a2042e 100644
        base <= 8'(start_chan) * 8'(3 * WORDS);
      end
    end
-@@ -336,7 +341,30 @@ module lane_shape
+@@ -334,7 +339,30 @@ module lane_shape
  
    assign old_smooth = hist_rdata[16 * lane +: 16];
    assign difference = 17'(shape) - 17'(old_smooth);
