@@ -150,8 +150,10 @@ and R18 was found by the testbench.
        within its own block loses the new phase, because the save at the end
        of that block overwrites it.
      - serious
-     - A disable abandons the block in flight at once, with no dump and no
-       context save.
+     - A disable abandons the block in flight with no dump and no context
+       save until its dump begins, and completes it whole after that. A
+       lane-owned write for that channel waits until the block's save is
+       written.
      - ``inflight``
    * - R16
      - Reset does not disable channels whose enables are kept in SRAM, so
