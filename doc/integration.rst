@@ -8,7 +8,18 @@ from its final routed database, together with its timing and IR-drop reports.
 ``make handoff`` writes the views of every level under
 ``build/handoff/<level>/``, and ``make handoff-reports`` adds the reports and
 a summary of them. Neither target runs the flow. Both read the flow's final
-results, and they stop and name every input that is missing.
+results and the outputs of the level's sign-off run, and they stop and name
+every input that is missing. They also stop when a level's database, GDS or
+block views are not the files that its sign-off configuration reads
+(``signoff/<name>.toml``, where ``HANDOFF_CONFIG_<level>`` gives the name and
+defaults to the level's), so the views and reports always describe the
+databases that sign off.
+
+``make signoff`` runs both targets as its last step (``signoff-handoff``),
+from an emptied ``build/handoff``, once the four sign-off runs and the own
+checks have ended. The step runs one session of three threads at a time,
+since a chip session takes several GB, and a failure is listed in
+``build/signoff/failed.txt`` as for the other steps.
 
 Views
 -----
@@ -91,10 +102,11 @@ script.
 The parasitics are those that the sign-off run extracted for each corner,
 and they differ between corners. The flow's own final extraction, with
 ``extract_parasitics`` and the platform's RC rules, has a single process
-corner. The Liberty views are written on it, as the flow writes the lane's,
-and ``HANDOFF_SPEF_<level>_<corner>`` can name it in place of the sign-off
-run's files. The timing reports are made on whichever is handed off, and
-setup slack at the slow corner is smaller on the sign-off run's parasitics.
+corner. The Liberty views are written on it, as the flow writes the lane's.
+The SPEF files and the timing reports are the sign-off run's parasitics of
+each corner, on which setup slack at the slow corner is smaller, and the
+hand-off stops when a corner's parasitics (``HANDOFF_SPEF_<level>_<corner>``)
+are not an output of the level's own sign-off run.
 The chip's parasitics stop at the lane pins. The lane's internal wires are in
 the lane's own file. A flat analysis must join the two at each lane pin, as
 ``scripts/flat_spef.py`` does (document Anticosti-MCB sign-off scripts,
@@ -268,19 +280,44 @@ The static IR-drop limit of 3% per rail is shared between the levels
      - ``build/handoff/anticosti/reports/ir_<corner>.rpt``
 
 Each report gives the worst drop of ``VDD`` and ``VSS`` at one corner (slow or
-fast) from ``analyze_power_grid``, with the cell power that the functional
-mode's SDC activity gives at that corner. The lane is fed at a grid of points
-76 um apart, which stands for the crossings of the chip's TopMetal2 stripes.
-The chip is fed at its supply pads, and each lane instance draws the power
-that the lane's own report gives at the same corner, since its abstract
-carries none. Note that the analysis draws the whole current of a lane at one
-node of its supply pins, so the chip's drop near each lane is pessimistic.
+fast) from ``analyze_power_grid``, with the cell power of the workload at that
+corner. The activity is the one that the level's sign-off run annotated for
+its power check (``activity/activity.tcl`` in its output folder), and it is
+read as that check reads it. Only the ports' drivers and loads come from the
+SDC (``power/ports.sdc``), because a clock of the SDC would run at its full
+rate where the workload gates or stops it. A report is not written when fewer
+than 95% of the pins receive an activity, which means that the names of the
+workload do not fit the database. The layers have the PDK's resistances, since
+the database holds the per-micron values that the flow sets for timing. Pads
+draw nothing, because their current does not flow in the core grid.
+
+Each net is fed at its block pins, which PSM takes as its sources whatever
+source type it is given, and a net without block pins stops the report. The
+lane is therefore fed over the whole of its TopMetal1 supply pins, although
+the chip feeds them only where its TopMetal2 stripes cross them, 75.6 um
+apart, so the lane's figure leaves out the drop along its stripes between the
+crossings. The chip is fed at its supply pads, and each lane instance draws
+the power that the lane's own report gives at the same corner, since its
+abstract carries none. Note that the analysis draws the whole current of a
+lane at one node of its supply pins, so the chip's drop near each lane is
+pessimistic. The sign-off run judges the drop of each level at the typical
+corner with its own feed, and the hand-off reports do not replace that check.
 Each report also names the place of the worst drop, and the voltage of every
 cell terminal is written beside it (``ir_<corner>_VDD.csv`` and
-``ir_<corner>_VSS.csv``). The figures of a run, with the databases they were
-read from, are in the hand-off summary that ``make handoff-reports`` writes
-(``build/handoff/handoff_summary.rst``), and the run record Hand-off summary
-is a copy of it.
+``ir_<corner>_VSS.csv``).
+
+Hand-off summary
+----------------
+
+``make handoff-reports`` ends by writing ``build/handoff/handoff_summary.rst``.
+It names the commit of the checkout, and for every level the database, the
+sign-off configuration with the verdict, power and IR drop of its run, and
+each input with its SHA-256 checksum. It then gives the timing and IR-drop
+figures of every report, each drop with its limit, and lists every drop over
+its limit. The summary fails, and lists the cause, when a report is missing
+or incomplete, when a report was written at another commit, when a level's
+reports name more than one database, or when a level has no sign-off run. A
+release run copies the summary to the run record Hand-off summary.
 
 Timing reports
 --------------
@@ -297,30 +334,23 @@ scripts) and is not repeated here.
 Open points
 -----------
 
-* The chip's timing, its clock insertion and skew and its port budgets are not
-  met in the runs recorded so far. The views and reports of a run show where
-  it stands, and the hand-off summary lists its figures. In the run that the
-  summary records, the chip misses setup in functional mode at the slow
-  corner, and its ``VDD`` and ``VSS`` drops exceed the chip's 2.0% share at
-  both corners, worst in the north arm of the spine.
-* In the same run the lane's own insertion delay, timed on its extracted
-  wires, is below the ``LANE_CLOCK_LATENCY`` setting that the chip's clock
-  tree used.
+* Whether each level meets its timing, insertion delay, skew and IR-drop
+  limits is read from the summary that the hand-off step of ``make signoff``
+  writes (``build/handoff/handoff_summary.rst``, section Hand-off summary),
+  which holds only the figures of that run's own databases and reports. The
+  lane's insertion delay there must be compared with ``LANE_CLOCK_LATENCY``,
+  as the section Clocks and modes describes.
 * The late change of the lane is made as a layout ECO that keeps the lane's
   outline, pins and macro places (specification, section Late change
   provisions). The ECO lane and the chip on its views are handed off as two
   further levels, ``corr_lane_eco`` and ``anticosti_eco``
   (``HANDOFF_EXTRA_LEVELS``, each with its own ``HANDOFF_*_<level>`` inputs).
-  The ECO lane's LEF equals the frozen lane's, and its Liberty views are the
-  ones that the chip's ECO stage read. The chip needs no edit for the change,
-  so ``anticosti_eco`` is the frozen chip's database with the ECO lane's
-  views and GDS (document Anticosti-MCB late change, section Chip).
+  The chip's ECO stage stops when the ECO lane's LEF differs from the frozen
+  lane's, and the ECO lane's Liberty views are the ones that the chip's ECO
+  stage read (document Anticosti-MCB late change, section Chip).
 * The typical corner is delivered as Liberty but is not timed, and no timing
   includes crosstalk.
-* The IR-drop reports use the SDC's activity. The workload's power, which the
-  sign-off run computes, is not applied. In the full run at c371667 the SDC's
-  activity gives the chip 351 mW at the slow corner and a ``VDD`` drop of
-  3.56% in the north arm, where sign-off, with the workload's 133 mW and the
-  supply pads as sources, reads 0.75%.
+* The IR-drop reports are at the slow and fast corners, while the sign-off
+  run computes the workload's power and drop at the typical corner only.
 * Electromigration is checked by its own sign-off script and is not part of
   the hand-off.

@@ -73,7 +73,10 @@ on ``signoff/corr_lane.toml``, ``signoff/corr_lane_eco.toml``,
 ``signoff/anticosti.toml`` and ``signoff/anticosti_eco.toml`` (each into
 ``build/signoff/NAME``), and then every own check on two pairs of levels. The
 frozen lane and chip are checked into ``build/signoff/own``, and the lane ECO
-and chip ECO into ``build/signoff/own_eco``.
+and chip ECO into ``build/signoff/own_eco``. The last step makes the hand-off
+views and reports of the four levels from the sign-off runs' parasitics and
+workload activity (document Anticosti-MCB integration, section Hand-off
+summary).
 Steps that wait for nothing else run side by side: the chip is built beside
 the lane's ECO and the lane's sign-off run, and each sign-off run starts once
 its level is built and its lane's run has ended. The own checks of a pair
@@ -81,7 +84,8 @@ start once both sign-off runs of that pair have ended, since they read their
 outputs, so the ECO pair waits for ``corr_lane_eco`` and ``anticosti_eco``.
 It also waits for the frozen pair's checks, because the chip's
 electromigration session takes eight threads and two at once would exceed
-the run's peak of 15.
+the run's peak of 15. The hand-off waits for the ECO pair's checks for the
+same reason, and runs one session of three threads at a time.
 Every step runs even when an earlier one fails, the failed ones are listed in
 ``build/signoff/failed.txt``, and the target fails if any did. An own check
 is listed under its make target, whose name ends in ``-eco`` for the ECO pair

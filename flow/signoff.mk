@@ -64,7 +64,8 @@ OWN_ECO_CHECKS = $(addsuffix -eco,$(OWN_CHECKS))
   signoff-cases-routing-layers signoff-scan-flush-lane signoff-scan-flush-chip
 
 # From a clean checkout: both levels to GDS, the late change at both levels, the command on
-# every configuration, then the own checks of the frozen levels and of the late change's levels.
+# every configuration, the own checks of the frozen levels and of the late change's levels, then
+# the hand-off of all four levels.
 # Every step runs, so that one run shows every miss, and the steps that wait for nothing else
 # run side by side: the chip beside the lane's ECO and the lane's sign-off, each sign-off once
 # its level is built. Each chip configuration waits for its lane's run, which its levels check
@@ -77,7 +78,8 @@ SIGNOFF_JOBS_corr_lane_eco = $(SIGNOFF_LANE_JOBS)
 SIGNOFF_JOBS_anticosti = $(SIGNOFF_TOP_JOBS)
 SIGNOFF_JOBS_anticosti_eco = $(SIGNOFF_TOP_JOBS)
 SIGNOFF_STEPS = signoff-build-lane signoff-build-top signoff-build-eco-lane signoff-build-eco-chip \
-  $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) signoff-own-checks signoff-own-checks-eco signoff-antenna-deck
+  $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) signoff-own-checks signoff-own-checks-eco signoff-antenna-deck \
+  signoff-handoff
 
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -87,7 +89,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j 4 -k -Otarget $(SIGNOFF_STEPS) || status=1; \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff steps that failed:"; cat $(SIGNOFF_FAILED); status=1; fi; \
-	echo "own checks in $(OWN_OUT) and $(OWN_ECO_OUT)"; exit $$status
+	echo "own checks in $(OWN_OUT) and $(OWN_ECO_OUT), hand-off summary in $(HANDOFF_OUT)/handoff_summary.rst"; \
+	exit $$status
 
 # Builds run one stage at a time inside, so that each keeps its own thread count.
 signoff-build-lane:
@@ -127,6 +130,15 @@ signoff-own-checks signoff-own-checks-eco:
 	@for step in $(addsuffix $(@:signoff-own-checks%=%),$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory -j1 $$step || echo "$$step" >> $(SIGNOFF_FAILED); \
 	done
+
+# The hand-off copies the parasitics and reads the workload activity of every sign-off run, and
+# makes each view and report afresh. It runs after the own checks, one session of three threads
+# at a time, because a chip session takes several GB and the own checks reach the run's peak.
+signoff-handoff: $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) signoff-own-checks-eco
+	rm -rf $(HANDOFF_OUT)
+	$(MAKE) --no-print-directory -j1 -k handoff $(addprefix handoff-reports-,$(HANDOFF_LEVELS)) \
+	  || echo "$@" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory handoff-summary || echo "handoff-summary" >> $(SIGNOFF_FAILED)
 
 signoff-levels:
 	@cd $(PROJECT_ROOT) && status=0; \

@@ -1,4 +1,5 @@
 import argparse
+import json
 import os
 import re
 import sys
@@ -28,25 +29,34 @@ def read_lines(path):
         return file.read().splitlines()
 
 
+def stamp(lines):
+    """The commit and the database that a report names."""
+    heads = dict(line.split(None, 1) for line in lines if line.startswith(("commit ", "database ")))
+    return heads.get("commit", "none"), heads.get("database", "none")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--levels", required=True)
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--levels", required=True, help="LEVEL:CONFIGURATION pairs")
     parser.add_argument("--modes", required=True)
     parser.add_argument("--corners", required=True)
+    parser.add_argument("--signoff", required=True)
     parser.add_argument("--root", required=True)
     args = parser.parse_args()
     root = os.path.normpath(args.root)
-    levels = args.levels.split()
+    levels = [pair.split(":", 1) for pair in args.levels.split()]
     modes = args.modes.split()
     corners = args.corners.split()
 
-    commits = set()
     inputs = []
+    databases = []
     timing = []
     drops = []
+    over = []
     missing = []
-    for level in levels:
+    for level, config in levels:
         folder = os.path.join(args.out, level)
         sources = os.path.join(folder, "sources.txt")
         if not os.path.exists(sources):
@@ -56,6 +66,9 @@ def main():
                 digest, path = line.split(None, 1)
                 inputs.append((level, shown(path, root), digest[:16]))
 
+        # Every report of the level must name this checkout and the same database.
+        read = set()
+        stale = []
         for mode in modes:
             for corner in corners:
                 report = os.path.join(folder, "reports", f"timing_{mode}_{corner}.rpt")
@@ -63,9 +76,12 @@ def main():
                     missing.append(f"{level}: timing, mode {mode}, {corner} corner")
                     continue
                 found = {}
-                for line in read_lines(report):
-                    if line.startswith("commit "):
-                        commits.add(line.split()[1])
+                report_lines = read_lines(report)
+                commit, database = stamp(report_lines)
+                read.add(database)
+                if commit != args.commit:
+                    stale.append(f"{level}: {shown(report, root)} (written at {commit})")
+                for line in report_lines:
                     match = re.match(r"handoff_timing \S+ \S+ \S+ (setup|hold)_ns (\S+) tns_ns (\S+) endpoints (\d+)", line)
                     if match:
                         found[match[1]] = match.groups()[1:]
@@ -82,34 +98,71 @@ def main():
             if not os.path.exists(report):
                 missing.append(f"{level}: IR drop, {corner} corner")
                 continue
-            power = ""
+            power = annotated = ""
             nets = {}
-            for line in read_lines(report):
-                if line.startswith("commit "):
-                    commits.add(line.split()[1])
+            report_lines = read_lines(report)
+            commit, database = stamp(report_lines)
+            read.add(database)
+            if commit != args.commit:
+                stale.append(f"{level}: {shown(report, root)} (written at {commit})")
+            for line in report_lines:
                 match = re.match(r"handoff_ir (\S+) \S+ power_w (\S+)", line)
                 if match:
                     design, power = match[1], match[2]
+                match = re.match(r"handoff_ir \S+ \S+ annotated_pct (\S+) of", line)
+                if match:
+                    annotated = match[1]
                 match = re.match(r"handoff_ir \S+ \S+ (VDD|VSS) supply_v (\S+) worst_drop_mv (\S+) drop_pct (\S+) at (\S+) (\S+)", line)
                 if match:
                     nets[match[1]] = (*match.groups()[1:4], f"{match[5]}, {match[6]}")
-            if set(nets) != {"VDD", "VSS"} or not power:
+            if set(nets) != {"VDD", "VSS"} or not power or not annotated:
                 missing.append(f"{level}: IR drop, {corner} corner (report incomplete)")
                 continue
             limits = os.path.join(root, "signoff", f"{design}.limits.toml")
             with open(limits, "rb") as file:
                 limit = tomllib.load(file)["limits"]["ir_drop_pct"]
             for net in ("VDD", "VSS"):
-                drops.append((level, corner, net, f"{1000 * float(power):.2f}", *nets[net][:3], f"{limit:.1f}", nets[net][3]))
+                supply, drop_mv, drop_pct, place = nets[net]
+                within = float(drop_pct) <= limit
+                drops.append((level, corner, net, f"{1000 * float(power):.2f}", annotated, supply, drop_mv, drop_pct,
+                               f"{limit:.1f}", "yes" if within else "no", place))
+                if not within:
+                    over.append((level, corner, net, drop_pct, limit))
+
+        # the sign-off run whose parasitics and workload the level's reports read
+        run = os.path.join(args.signoff, config, "report.json")
+        if not os.path.exists(run):
+            missing.append(f"{level}: the sign-off run of signoff/{config}.toml (no {shown(run, root)})")
+            verdict, figures = "none", {}
+        else:
+            with open(run) as file:
+                result = json.load(file)
+            verdict, figures = result.get("verdict", "none"), result.get("figures", {})
+        missing += stale
+        if len(read) > 1:
+            missing.append(f"{level}: one database in its reports, not {len(read)}")
+        signed = [f"{figures[name]:.2f}" if isinstance(figures.get(name), (int, float)) else "none"
+                  for name in ("power_mw", "ir_drop_pct")]
+        databases.append((level, f"signoff/{config}.toml", verdict, *signed, ", ".join(shown(path, root) for path in sorted(read))))
 
     lines = ["Hand-off summary", "================", ""]
     lines += [
         "This file is generated by ``make handoff-reports`` (scripts/handoff_summary.py) from the",
-        f"reports under build/handoff. The reports were written by the checkout at commit {', '.join(sorted(commits)) or 'unknown'}",
-        "from the databases listed below, which are named by their SHA-256 checksums.",
+        f"reports under build/handoff. It was written by the checkout at commit {args.commit}, which",
+        "also wrote every report that it lists. Each level's database, GDS and block views are those",
+        "that its sign-off configuration reads, and its parasitics and workload activity those of that",
+        "configuration's sign-off run. The inputs are named by their SHA-256 checksums.",
         "",
     ]
-    lines += ["Inputs", "------", ""]
+    lines += ["Databases", "---------", ""]
+    lines += [
+        "The database of each level, with the verdict of its sign-off run and that run's own power",
+        "and IR drop, which it computes at the typical corner.",
+        "",
+    ]
+    header_row = ("Level", "Configuration", "Sign-off", "Power (mW)", "IR drop (%)", "Database")
+    lines += table(header_row, databases) if databases else ["No level was handed off."]
+    lines += ["", "Inputs", "------", ""]
     lines += table(("Level", "Input", "SHA-256 (first 16)"), inputs) if inputs else ["No level was handed off."]
     lines += ["", "Timing", "------", ""]
     lines += [
@@ -126,28 +179,35 @@ def main():
         lines.append("No timing report was found.")
     lines += ["", "IR drop", "-------", ""]
     lines += [
-        "Static IR drop of each supply net with the cell power of the SDC's activity in functional",
-        "mode. The chip draws each lane's power from the lane's own report at the same corner, and",
-        "the lane is fed at a 76 um grid of points standing for the chip's TopMetal2 stripes. The",
-        "limit is the level's share of the 3% per rail.",
+        "Static IR drop of each supply net at the slow and fast corners, with the cell power of the",
+        "workload's activity as the sign-off run annotated it (the share of pins that it covers is",
+        "given) and the PDK's layer resistances. Pads draw nothing. The chip draws each lane's power",
+        "from the lane's own report at the same corner. Each net is fed at its block pins, the chip",
+        "at its supply pads and the lane over the whole of its TopMetal1 supply pins. The limit is",
+        "the level's share of the 3% per rail.",
         "",
     ]
     if drops:
-        lines += table(("Level", "Corner", "Net", "Power (mW)", "Supply (V)", "Worst drop (mV)", "Drop (%)", "Limit (%)", "Worst at (um)"), drops)
+        lines += table(("Level", "Corner", "Net", "Power (mW)", "Pins (%)", "Supply (V)", "Worst drop (mV)",
+                        "Drop (%)", "Limit (%)", "Within", "Worst at (um)"), drops)
     else:
         lines.append("No IR drop report was found.")
+    if over:
+        lines += ["", "These drops exceed the level's limit:", ""]
+        lines += [f"* {level}, {net} at the {corner} corner: {drop}% against {limit:.1f}%" for level, corner, net, drop, limit in over]
     lines += ["", "Not run", "-------", ""]
     lines += [
         "The typical corner is handed off as Liberty but is not timed, no timing includes crosstalk,",
-        "and neither level's IR drop uses the workload's activity. Flat timing of both levels",
-        "together is the sign-off script's (``make signoff-flat-timing``) and is not repeated here.",
+        "and the IR drop is static. Flat timing of both levels together and electromigration are",
+        "sign-off scripts (``make signoff-flat-timing`` and ``make signoff-electromigration``) and",
+        "are not repeated here.",
     ]
     if missing:
-        lines += ["", "These reports were not found when the summary was written:", ""]
+        lines += ["", f"These reports were missing, or written at another commit than {args.commit}:", ""]
         lines += [f"* {item}" for item in missing]
     print("\n".join(lines))
     if missing:
-        print(f"handoff_summary: {len(missing)} reports missing", file=sys.stderr)
+        print(f"handoff_summary: {len(missing)} reports missing or from another commit", file=sys.stderr)
         sys.exit(1)
 
 

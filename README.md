@@ -147,8 +147,7 @@ parasitics, its GDS with seal ring and fill that passes the kit's decks, the
 chip's timing, clock and electrical checks at sign-off, every own check at
 all four levels, the late change with its offset fixed (design review, R23)
 through the lane's layout ECO and the chip on its views (document
-"Anticosti-MCB late change", runs/corr_lane_late_eco_2.rst), and the
-hand-off targets of all four levels (document "Anticosti-MCB integration").
+"Anticosti-MCB late change", runs/corr_lane_late_eco_2.rst).
 Release 1.2 also closes the lane views' comparison (every lane pin within
 the 20 ps limit in both modes and at both corners on both pairs of release
 run 11), the lane's SRAM antennas (the strict deck reports no item on the
@@ -166,6 +165,12 @@ and 0.6 ns limits, release 1.1: 0.661 and 0.089 ns), and the physical skew
 
 Open:
 
+- The hand-off views and reports of the four levels (document
+  "Anticosti-MCB integration") are made by `make signoff` in its last step,
+  on the databases that sign off and the workload activity of their sign-off
+  runs, and no release run has made them yet. The run record
+  runs/handoff_summary.rst is that of the checkout at 2b2c685, which read the
+  chip's eco variant and the SDC's activity.
 - The command's routing check counts the TopMetal2 bond pads and pad pins of
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
@@ -217,13 +222,13 @@ Other targets:
 | `make top-eco` | repair of the routed chip alone, on its extracted wiring (eco variant, up to `6_1_fill.odb`) |
 | `make top-close` | the sign-off ECO: the eco variant's chip repaired on sign-off's parasitics in func and shift mode, only the changed nets routed again, then the final report and GDS (close variant, the chip's final database) |
 | `make top-check-chains top-check-chain-cases` | chip scan chain check, and its bad case |
-| `make signoff` | every level and the late change's ECO of each from a clean build to GDS, `signoff run --record` on each of the four configurations, then the own checks of the frozen levels (build/signoff/own) and of the late change's levels (build/signoff/own_eco), with independent steps side by side |
+| `make signoff` | every level and the late change's ECO of each from a clean build to GDS, `signoff run --record` on each of the four configurations, the own checks of the frozen levels (build/signoff/own) and of the late change's levels (build/signoff/own_eco), then the hand-off of the four levels (build/handoff), with independent steps side by side |
 | `make signoff-cases` | each own check failing on its bad input |
 | `make signoff-lane-views` | slack through every lane pin with the lanes as their views against the flat lanes, both modes and corners (`-eco` for the late change's pair) |
 | `make signoff-antenna-strict` | the strict antenna deck of the sign-off tool's closing notes, made from the kit's deck at run time, on the four final GDS |
 | `make proofs eco-proofs` | the proofs that the four surviving mutants change nothing that is read, on the frozen sources and on the late change's (outside CI) |
-| `make handoff handoff-reports` | views of each level under build/handoff (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode), then its timing and IR-drop reports and their summary (document "Anticosti-MCB integration") |
-| `make handoff-case` | the hand-off stopping on a missing database |
+| `make handoff handoff-reports` | views of each level under build/handoff (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode), then its timing and IR-drop reports, the IR drop on the workload activity of its sign-off run, and their summary (document "Anticosti-MCB integration") |
+| `make handoff-case` | the hand-off stopping on a missing database and on views that the sign-off configuration does not read, and its summary failing on missing reports |
 | `make top-pad-list` | lane places, pad rows and pad list of the placed chip, written into the pad ring document |
 | `make eco-rtl eco-rtl-case eco-model-check eco-bench eco-bench-frozen eco-function` | the late change (smoothing weight) applied to a copy of the frozen sources and its bad case, its model self-check, its bench, the frozen bench on it, and coverage and mutants (document "Anticosti-MCB late change") |
 | `make eco-lane-layout eco-lane-signoff eco-lane-cones-case LANE_START=DIR` | the late change's layout ECO on the lane's final database in DIR, its sign-off run, and the bad case of its edit list |
