@@ -451,6 +451,65 @@
                                   reply.packet.status.errors, reply.packet.status.epoch));
     endtask
 
+    // A time_mark level that is high as the chip leaves reset is no rise. With rise_edge 0 the mark rises
+    // during reset and falls fall_ns after rst_n rises. Otherwise it rises half a sample period before
+    // that sample edge after rst_n rises, and stays high for 2.2 sample periods. rst_n rises phase_ns
+    // after a sample edge.
+    task automatic mark_across_release(real low_ns, real phase_ns, int rise_edge, real fall_ns);
+      string purpose;
+      int after;
+      longint stamped_edge;
+      status_packet_t status;
+      longint expected;
+      bit found;
+
+      purpose = rise_edge == 0 ? $sformatf("high through a reset of %0.0f ns until %0.0f ns after it", low_ns, fall_ns)
+                               : $sformatf("rising half a period before sample edge %0d after a reset of %0.0f ns",
+                                           rise_edge, low_ns);
+      while (mark_high || $realtime < mark_low_since + 2.0 * sample_period) @(sample_tick);
+      @(posedge sample_clk);
+      #(sample_period * $ceil((low_ns - phase_ns) / sample_period) + phase_ns - low_ns);
+      after = last_order();
+      fork
+        apply_reset(low_ns);
+        begin
+          if (rise_edge == 0) #(low_ns / 2.0);
+          else #(low_ns + sample_period * (real'(rise_edge) - 0.5) - phase_ns);
+          time_mark = 1'b1;
+          mark_high = 1'b1;
+          if (rise_edge == 0) #(low_ns / 2.0 + fall_ns);
+          else #(2.2 * sample_period);
+          time_mark = 1'b0;
+          mark_high = 1'b0;
+          mark_low_since = $realtime;
+        end
+      join
+
+      // sample 0 by the reset rule, so that the next mark's stamp is known
+      if (first_sample_after[era] == core_ready_at[era])
+        bench_log::miss($sformatf("reset: the first sample edge meets the core-ready edge, sample 0 is not known (%s)",
+                                  purpose));
+      record.eras[era].sample0_edge = release_edge[era] + (first_sample_after[era] > core_ready_at[era] ? 3 : 4);
+      record.eras[era].aligned = 1'b1;
+
+      // After a short level this mark comes within 8 samples of a stamp of the level, so it is lost as well if
+      // the level was stamped.
+      raise_mark(10.0, 1'b0, stamped_edge);
+      expected = stamped_edge - sample0();
+      wait_edge(stamped_edge + 40);
+      found = 1'b0;
+      foreach (record.received[n]) begin
+        if (record.received[n].order <= after || record.received[n].packet.kind != PKT_TIME_MARK) continue;
+        if (longint'(record.received[n].packet.time_mark.sample_count) == expected) found = 1'b1;
+        else bench_log::miss($sformatf("reset: TIME_MARK %0d for a mark %s",
+                                       record.received[n].packet.time_mark.sample_count, purpose));
+      end
+      if (!found) bench_log::miss($sformatf("reset: no TIME_MARK %0d for the first rise after a mark %s", expected, purpose));
+      request_status(status, purpose);
+      if (status.errors != 0)
+        bench_log::miss($sformatf("reset: STATUS errors %h after a mark %s", status.errors, purpose));
+    endtask
+
     task automatic run_reset();
       int channels[$];
       int first;
@@ -507,6 +566,17 @@
         if (replies != 1) bench_log::miss($sformatf("%0d STATUS packets after a reset at nibble %0d of a packet", replies, nibble));
         align();
       end
+
+      // time_mark high as the chip leaves reset
+      mark_across_release(260.0, 5.0, 0, 200.0);
+      mark_across_release(330.0, 40.0, 0, 420.0);
+      mark_across_release(400.0, 23.0, 0, 600.0);
+      mark_across_release(290.0, 8.0, 1, 0.0);
+      mark_across_release(370.0, 27.0, 1, 0.0);
+      mark_across_release(310.0, 45.0, 2, 0.0);
+      mark_across_release(390.0, 15.0, 2, 0.0);
+      mark_across_release(280.0, 52.0, 3, 0.0);
+      mark_across_release(350.0, 3.0, 3, 0.0);
 
       // inside a packet from the chip
       send_now(status_req_packet());
@@ -614,6 +684,128 @@
       enable(5, BAND_L2);
     endtask
 
+    // marks 8 samples apart against a queue of long packets
+
+    bit train_over = 1'b0;
+
+    task automatic mark_train(int count);
+      mark_record item;
+      while (mark_high || $realtime < mark_low_since + 2.0 * sample_period) @(sample_tick);
+      for (int n = 0; n < count; n++) begin
+        @(posedge sample_clk);
+        #20.0;
+        time_mark = 1'b1;
+        mark_high = 1'b1;
+        item = new();
+        item.era = era;
+        item.stamped = sample_edge + 1;
+        item.lost = 1'b0;
+        item.defines_alignment = 1'b0;
+        marks.push_back(item);
+        repeat (3) @(posedge sample_clk);
+        #20.0;
+        time_mark = 1'b0;
+        mark_high = 1'b0;
+        mark_low_since = $realtime;
+        repeat (4) @(posedge sample_clk);
+      end
+    endtask
+
+    function automatic void take_status_replies(inout int next, inout int answered, inout int flagged,
+                                                inout logic [15:0] errors);
+      for (; next < record.received.size(); next++) begin
+        if (record.received[next].packet.kind != PKT_STATUS) continue;
+        record.received[next].used = 1'b1;
+        answered++;
+        if (record.received[next].packet.status.errors != 0) flagged++;
+        errors |= record.received[next].packet.status.errors;
+      end
+    endfunction
+
+    // The host keeps depth STATUS_REQ outstanding until the train is over, a new one as each STATUS
+    // arrives, and then waits for the last replies.
+    task automatic status_stream(int depth, string purpose);
+      int next;
+      int sent;
+      int answered;
+      int flagged;
+      logic [15:0] errors;
+      realtime limit;
+
+      next = record.received.size();
+      sent = 0;
+      answered = 0;
+      flagged = 0;
+      errors = '0;
+      while (!train_over) begin
+        take_status_replies(next, answered, flagged, errors);
+        if (sent - answered < depth) begin
+          send_now(status_req_packet());
+          sent++;
+        end else @(negedge host_clk);
+      end
+      limit = $realtime + 100000.0;
+      while (answered < sent && $realtime < limit) begin
+        @(negedge host_clk);
+        take_status_replies(next, answered, flagged, errors);
+      end
+      $display("[%0t] timemark: %0d STATUS %s", $realtime, answered, purpose);
+      if (answered != sent) bench_log::miss($sformatf("timemark: %0d of %0d STATUS_REQ answered %s", answered, sent, purpose));
+      if (flagged > 0)
+        bench_log::miss($sformatf("timemark: %0d of %0d STATUS with errors, together %h, %s", flagged, answered, errors,
+                                  purpose));
+    endtask
+
+    function automatic void check_train(int first_mark, int after, string purpose);
+      longint got[$];
+      longint due;
+      int next;
+      int missing;
+
+      foreach (record.received[n])
+        if (record.received[n].order > after && record.received[n].packet.kind == PKT_TIME_MARK)
+          got.push_back(longint'(record.received[n].packet.time_mark.sample_count));
+      next = 0;
+      missing = 0;
+      for (int m = first_mark; m < marks.size(); m++) begin
+        due = marks[m].stamped - sample0();
+        if (next < got.size() && got[next] == due) begin
+          next++;
+          continue;
+        end
+        missing++;
+        if (missing > 3) continue;
+        if (next < got.size())
+          bench_log::miss($sformatf("timemark: TIME_MARK %0d where %0d was due %s", got[next], due, purpose));
+        else bench_log::miss($sformatf("timemark: no TIME_MARK where %0d was due %s", due, purpose));
+      end
+      if (missing > 0)
+        bench_log::miss($sformatf("timemark: %0d of %0d marks 8 samples apart not reported %s", missing,
+                                  marks.size() - first_mark, purpose));
+      if (next < got.size())
+        bench_log::miss($sformatf("timemark: %0d TIME_MARK beyond the marks %s", got.size() - next, purpose));
+    endfunction
+
+    task automatic train_behind_status(int count, int lead_cycles, string purpose);
+      int first_mark;
+      int after;
+
+      first_mark = marks.size();
+      after = last_order();
+      train_over = 1'b0;
+      fork
+        status_stream(4, purpose);
+        begin
+          repeat (lead_cycles) @(posedge host_clk);
+          mark_train(count);
+          train_over = 1'b1;
+        end
+      join
+      wait_quiet(40);
+      check_train(first_mark, after, purpose);
+      expect_errors(16'h0000, $sformatf("after marks 8 samples apart %s", purpose));
+    endtask
+
     // timemark: stamps at every sample phase, near epoch ends, and lost marks
 
     task automatic run_timemark();
@@ -683,7 +875,14 @@
         else if (mark.order > first_prompt)
           bench_log::miss($sformatf("timemark: TIME_MARK came after a PROMPT of epoch %0d", e));
       end
-      record.eras[era].final_epoch = 1;
+
+      // Marks 8 samples apart while the host keeps four STATUS_REQ outstanding, first from a queue of
+      // STATUS packets, then from the first PROMPT packet of epoch 2 with the next one waiting.
+      train_behind_status(150, 24, "behind STATUS packets");
+      wait_epoch_end(2);
+      while (!(rx_nibbles.size() == 2 && rx_nibbles[0] == 4'h8 && rx_nibbles[1] == 4'h1)) @(negedge host_clk);
+      train_behind_status(100, 0, "from the first PROMPT of epoch 2 on");
+      record.eras[era].final_epoch = 2;
       record.eras[era].optional_fit_from_epoch = 1;
     endtask
 
