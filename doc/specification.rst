@@ -1164,14 +1164,17 @@ is tested where it stands, in all four places, by the chip testbench.
        of its slot, and a disable, rephase and enable within one block
    * - ``reset``
      - ``rst_n`` at its minimum length in mid-traffic, from random states, in
-       each cycle of each crossing, and a packet in the first cycle after
-       reset
+       each cycle of each crossing, a packet in the first cycle after reset,
+       and a ``time_mark`` level high through the release of reset or rising
+       at the first sample edges after it, which must not be stamped
    * - ``overrun``
      - a lane held two blocks behind, the skipped block, the partial flag and
        the overrun bit
    * - ``timemark``
      - marks at every phase against ``sample_clk``, the stamp's value and
-       latency, and marks closer than 8 samples
+       latency, marks closer than 8 samples, and trains of marks 8 samples
+       apart behind a queue of ``STATUS`` packets and behind an epoch's
+       ``PROMPT`` packets, every one of which must be reported
    * - ``framing``
      - short, long and unknown packets, field errors, a full receive FIFO, and
        packets during a long ``cfg_ready`` low
