@@ -184,6 +184,18 @@ package anticosti_bench_pkg;
     reference_table_t entries;
   endclass
 
+  // A lane that waits at a dump of an epoch's last block while the measurement
+  // queue is full. From the third block announcement in that block, the
+  // writer overwrites the block's words, so channels from reuse_from onwards
+  // may report the epoch partial. Up to skip_most blocks that follow are
+  // skipped.
+  class held_dump;
+    int lane;
+    int last_block;
+    int reuse_from;
+    int skip_most;
+  endclass
+
   class era_record;
     longint sample0_edge;
     bit aligned;
@@ -199,6 +211,7 @@ package anticosti_bench_pkg;
     int skip_last_block[LANES];
     int skip_most[LANES];
     int unchecked_sums_epoch[LANES];
+    held_dump holds[$];
 
     function new();
       aligned = 1'b0;
@@ -304,8 +317,35 @@ package anticosti_bench_pkg;
     anticosti_channel model;
     config_event deferred[$];
     int skips;
+    int skip_until;
+    int ran_epoch;
+    int reused_epoch;
     prompt_packet_t prompt;
     bit reported;
+
+    function new();
+      skips = 0;
+      skip_until = -1;
+      ran_epoch = -1;
+      reused_epoch = -1;
+    endfunction
+
+    function replay_branch copy();
+      replay_branch twin;
+      twin = new();
+      twin.model = new model;
+      twin.deferred = deferred;
+      twin.skips = skips;
+      twin.skip_until = skip_until;
+      twin.ran_epoch = ran_epoch;
+      twin.reused_epoch = reused_epoch;
+      return twin;
+    endfunction
+
+    // a PROMPT correlated from reused words has sums that nothing predicts
+    function bit reused();
+      return reported && reused_epoch == int'(prompt.epoch);
+    endfunction
   endclass
 
   function automatic string describe_prompt(prompt_packet_t prompt);
@@ -329,7 +369,9 @@ package anticosti_bench_pkg;
       endcase
     endfunction
 
-    static function automatic bit same_prompt(prompt_packet_t expected, prompt_packet_t actual, bit sums);
+    static function automatic bit same_prompt(prompt_packet_t expected, prompt_packet_t actual, bit sums, bit reused);
+      if (reused)
+        return actual.flags[FLAG_PARTIAL] && !actual.flags[FLAG_UPDATED] && actual.flags[7:3] == '0;
       if (expected.flags != actual.flags) return 1'b0;
       if (!sums) return 1'b1;
       return expected.prompt_i == actual.prompt_i && expected.prompt_q == actual.prompt_q;
@@ -337,7 +379,7 @@ package anticosti_bench_pkg;
 
     static function automatic bit agrees(replay_branch branch, received_packet actual, bit sums);
       if (actual == null) return !branch.reported;
-      return branch.reported && same_prompt(branch.prompt, actual.packet.prompt, sums);
+      return branch.reported && same_prompt(branch.prompt, actual.packet.prompt, sums, branch.reused());
     endfunction
 
     static function automatic void replay_channel(bench_record record, int channel);
@@ -361,7 +403,6 @@ package anticosti_bench_pkg;
       lane = channel / CHANNELS_PER_LANE;
       start = new();
       start.model = new(channel);
-      start.skips = 0;
       branches.push_back(start);
 
       foreach (record.eras[r]) begin
@@ -369,6 +410,9 @@ package anticosti_bench_pkg;
         if (r > 0) foreach (branches[n]) begin
           branches[n].model.reset();
           branches[n].deferred.delete();
+          branches[n].skip_until = -1;
+          branches[n].ran_epoch = -1;
+          branches[n].reused_epoch = -1;
         end
         if (!era.aligned || era.final_epoch < 0) continue;
 
@@ -395,11 +439,8 @@ package anticosti_bench_pkg;
             end
             survivors.delete();
             foreach (branches[n]) begin
-              copy = new();
-              copy.model = new branches[n].model;
-              copy.deferred = branches[n].deferred;
+              copy = branches[n].copy();
               copy.deferred.push_back(record.events[v]);
-              copy.skips = branches[n].skips;
               apply_event(branches[n].model, record.events[v]);
               survivors.push_back(branches[n]);
               survivors.push_back(copy);
@@ -412,9 +453,7 @@ package anticosti_bench_pkg;
             survivors.delete();
             foreach (branches[n]) begin
               for (int k = 0; k <= era.skip_most[lane]; k++) begin
-                copy = new();
-                copy.model = new branches[n].model;
-                copy.deferred = branches[n].deferred;
+                copy = branches[n].copy();
                 copy.skips = k;
                 survivors.push_back(copy);
               end
@@ -422,18 +461,47 @@ package anticosti_bench_pkg;
             branches = survivors;
           end
 
-          // the block itself
+          // held dumps: a reused last block, then the blocks skipped after it
+          foreach (era.holds[h]) begin
+            if (era.holds[h].lane != lane) continue;
+            if (b == era.holds[h].last_block && channel % CHANNELS_PER_LANE >= era.holds[h].reuse_from) begin
+              survivors.delete();
+              foreach (branches[n]) begin
+                copy = branches[n].copy();
+                copy.reused_epoch = epoch;
+                survivors.push_back(branches[n]);
+                survivors.push_back(copy);
+              end
+              branches = survivors;
+            end
+            if (b == era.holds[h].last_block + 1) begin
+              survivors.delete();
+              foreach (branches[n]) begin
+                for (int k = 0; k <= era.holds[h].skip_most; k++) begin
+                  copy = branches[n].copy();
+                  copy.skip_until = b + k - 1;
+                  survivors.push_back(copy);
+                end
+              end
+              branches = survivors;
+            end
+          end
+
+          // The block itself. The first block that the lane runs in an epoch
+          // writes its sums, also when the blocks ahead of it were skipped.
           foreach (branches[n]) begin
             branches[n].reported = 1'b0;
             if (!branches[n].model.enabled()) continue;
-            if (era.skip_first_block[lane] >= 0 && b <= era.skip_last_block[lane]
-                && b > era.skip_last_block[lane] - branches[n].skips) begin
+            if ((era.skip_first_block[lane] >= 0 && b <= era.skip_last_block[lane]
+                 && b > era.skip_last_block[lane] - branches[n].skips) || b <= branches[n].skip_until) begin
               branches[n].model.mark_skipped();
               continue;
             end
+            if (branches[n].reused_epoch == epoch) branches[n].model.mark_skipped();
             record.block_samples(r, branches[n].model.band(), b, data);
-            branches[n].reported = branches[n].model.run_block(data, era.first_of_epoch(b), last, 16'(epoch),
-                                                                era.prompt_floor, branches[n].prompt);
+            branches[n].reported = branches[n].model.run_block(data, era.first_of_epoch(b) || branches[n].ran_epoch != epoch,
+                                                                last, 16'(epoch), era.prompt_floor, branches[n].prompt);
+            branches[n].ran_epoch = epoch;
           end
           if (!last) continue;
 
@@ -450,7 +518,9 @@ package anticosti_bench_pkg;
                 if (branches[n].reported) $display("  candidate %0d: %s", n, describe_prompt(branches[n].prompt));
                 else $display("  candidate %0d: no PROMPT", n);
               end
-              survivors.push_back(branches[0]);
+              // the first branch whose flags agree, else the first branch
+              foreach (branches[n]) if (survivors.size() == 0 && agrees(branches[n], actual, 1'b0)) survivors.push_back(branches[n]);
+              if (survivors.size() == 0) survivors.push_back(branches[0]);
             end
             while (survivors.size() > 8) void'(survivors.pop_back());
             if (survivors.size() < branches.size()) record.narrowed++;
@@ -463,7 +533,7 @@ package anticosti_bench_pkg;
             bench_log::miss($sformatf("era %0d: unexpected PROMPT %s", r, describe_prompt(actual.packet.prompt)));
           else if (actual != null) begin
             record.prompts_checked++;
-            if (!same_prompt(branches[0].prompt, actual.packet.prompt, sums))
+            if (!same_prompt(branches[0].prompt, actual.packet.prompt, sums, branches[0].reused()))
               bench_log::miss($sformatf("era %0d: PROMPT expected %s, got %s at %0t", r,
                                         describe_prompt(branches[0].prompt),
                                         describe_prompt(actual.packet.prompt), actual.arrival));

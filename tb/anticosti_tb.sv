@@ -183,6 +183,7 @@ module anticosti_tb;
     longint stamped;
     bit lost;
     bit defines_alignment;
+    bit crowded;
   endclass
 
   mark_record marks[$];
@@ -527,6 +528,7 @@ module anticosti_tb;
       item.stamped = stamped_edge;
       item.lost = lost;
       item.defines_alignment = 1'b0;
+      item.crowded = 1'b0;
       marks.push_back(item);
       fork
         begin
@@ -567,9 +569,14 @@ module anticosti_tb;
       current.aligned = 1'b1;
     endtask
 
+    // A mark with no packet leaves the packets to the marks after it. Marks
+    // raised while the measurement queue is held full are counted together.
     function automatic void check_marks();
       received_packet got[$];
       int next;
+      int found;
+      int crowded_lost;
+      longint first_lost;
       longint expected;
 
       for (int r = 0; r < record.eras.size(); r++) begin
@@ -577,20 +584,30 @@ module anticosti_tb;
         foreach (record.received[n])
           if (record.received[n].era == r && record.received[n].packet.kind == PKT_TIME_MARK) got.push_back(record.received[n]);
         next = 0;
+        crowded_lost = 0;
+        first_lost = 0;
         foreach (marks[m]) begin
           if (marks[m].era != r) continue;
           expected = marks[m].stamped - record.eras[r].sample0_edge;
           if (marks[m].lost) continue;
-          if (next >= got.size()) begin
-            bench_log::miss($sformatf("era %0d: no TIME_MARK for the mark stamped at sample %0d", r, expected));
+          found = next;
+          if (!marks[m].defines_alignment)
+            while (found < got.size() && longint'(got[found].packet.time_mark.sample_count) != expected) found++;
+          if (found >= got.size()) begin
+            if (!marks[m].crowded)
+              bench_log::miss($sformatf("era %0d: no TIME_MARK for the mark stamped at sample %0d", r, expected));
+            else if (crowded_lost++ == 0) first_lost = expected;
             continue;
           end
+          for (; next < found; next++)
+            bench_log::miss($sformatf("era %0d: unexpected TIME_MARK %0d at %0t", r,
+                                      got[next].packet.time_mark.sample_count, got[next].arrival));
           got[next].used = 1'b1;
-          if (!marks[m].defines_alignment && longint'(got[next].packet.time_mark.sample_count) != expected)
-            bench_log::miss($sformatf("era %0d: TIME_MARK %0d, expected %0d", r,
-                                      got[next].packet.time_mark.sample_count, expected));
           next++;
         end
+        if (crowded_lost > 0)
+          bench_log::miss($sformatf("era %0d: %0d marks raised while the measurement queue was full got no TIME_MARK, the first stamped at sample %0d",
+                                    r, crowded_lost, first_lost));
         for (; next < got.size(); next++)
           bench_log::miss($sformatf("era %0d: unexpected TIME_MARK %0d at %0t", r,
                                     got[next].packet.time_mark.sample_count, got[next].arrival));
@@ -684,6 +701,7 @@ module anticosti_tb;
 
     `include "anticosti_tb_runs.svh"
     `include "anticosti_tb_fullscale.svh"
+    `include "anticosti_tb_held_dumps.svh"
 
   endclass
 

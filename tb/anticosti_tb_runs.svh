@@ -564,10 +564,10 @@
       wait_epoch_end(2);
       read_channel_history(0);
       read_channel_history(1);
-      wait_epoch_end(3);
-      wait_fits(3, 7, 100000.0);
       wait_history_replies();
-      record.eras[era].final_epoch = 3;
+      hold_reused_block();
+      hold_skipped_first_block();
+      record.eras[era].final_epoch = 5;
       for (int c = 0; c < CHANNELS_PER_LANE; c++) begin
         prompt = find_prompt(era, c, 2);
         if (prompt != null && !prompt.packet.prompt.flags[FLAG_PARTIAL])
