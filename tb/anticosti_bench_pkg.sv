@@ -185,10 +185,9 @@ package anticosti_bench_pkg;
   endclass
 
   // A lane that waits at a dump of an epoch's last block while the measurement
-  // queue is full. From the third block announcement in that block, the
-  // writer overwrites the block's words, so channels from reuse_from onwards
-  // may report the epoch partial. Up to skip_most blocks that follow are
-  // skipped.
+  // queue is full. Once three more blocks are complete, the writer refills
+  // the block's ring position, so channels from reuse_from onwards may report
+  // the epoch partial, and up to skip_most of the blocks after it are skipped.
   class held_dump;
     int lane;
     int last_block;
@@ -397,6 +396,7 @@ package anticosti_bench_pkg;
       int lane;
       int epoch;
       bit last;
+      bit fresh;
       bit sums;
       bit optional;
 
@@ -499,8 +499,9 @@ package anticosti_bench_pkg;
             end
             if (branches[n].reused_epoch == epoch) branches[n].model.mark_skipped();
             record.block_samples(r, branches[n].model.band(), b, data);
-            branches[n].reported = branches[n].model.run_block(data, era.first_of_epoch(b) || branches[n].ran_epoch != epoch,
-                                                                last, 16'(epoch), era.prompt_floor, branches[n].prompt);
+            fresh = era.first_of_epoch(b) || branches[n].ran_epoch != epoch;
+            branches[n].reported = branches[n].model.run_block(data, fresh, last, 16'(epoch), era.prompt_floor,
+                                                                branches[n].prompt);
             branches[n].ran_epoch = epoch;
           end
           if (!last) continue;
@@ -519,7 +520,8 @@ package anticosti_bench_pkg;
                 else $display("  candidate %0d: no PROMPT", n);
               end
               // the first branch whose flags agree, else the first branch
-              foreach (branches[n]) if (survivors.size() == 0 && agrees(branches[n], actual, 1'b0)) survivors.push_back(branches[n]);
+              foreach (branches[n])
+                if (survivors.size() == 0 && agrees(branches[n], actual, 1'b0)) survivors.push_back(branches[n]);
               if (survivors.size() == 0) survivors.push_back(branches[0]);
             end
             while (survivors.size() > 8) void'(survivors.pop_back());

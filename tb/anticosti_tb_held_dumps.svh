@@ -11,7 +11,8 @@
     // Time marks every 9 samples and four STATUS_REQ outstanding keep the
     // measurement queue full from 40 us before the end of an epoch until a
     // number of block periods after it. The lanes' shape-ready events wait
-    // meanwhile, so a lane with more than one channel stops at its second dump.
+    // meanwhile, so a lane with more than one channel stops at the dump of its
+    // second channel.
     task automatic hold_queue(int epoch, real periods, output logic [15:0] errors);
       realtime epoch_end;
       realtime hold_end;
@@ -90,11 +91,11 @@
       return (moment - block_done_time(block)) / (real'(SAMPLES_PER_BLOCK) * sample_period);
     endfunction
 
-    // Lane 0 stays in the last block of epoch 3 past the third block after it,
-    // when the writer starts to fill that block's ring position with block
-    // L + 4. Channels 0 and 1 finish correlating before the wait, so their
-    // sums must be exact. The channels after the wait may report the epoch
-    // partial, and the first three or four blocks of epoch 4 are skipped.
+    // Lane 0 stays in block 79, the last of epoch 3, until after block 82 is
+    // complete, from which the writer refills its ring position with block 83.
+    // Channels 0 and 1 finish correlating before the wait and must report
+    // exact sums. The channels after the wait may report the epoch partial,
+    // and the first three or four blocks of epoch 4 are skipped.
     task automatic hold_reused_block();
       held_dump hold;
       logic [15:0] errors;
@@ -145,9 +146,9 @@
       read_channel_history(5);
     endtask
 
-    // Lane 0 waits at the last block of epoch 4 until blocks L + 1 and L + 2
-    // are complete, and leaves it before L + 3. The first block of epoch 5 is
-    // skipped, and the epoch's sums must be those of the blocks run in it.
+    // Lane 0 waits in block 95, the last of epoch 4, until blocks 96 and 97
+    // are complete, and leaves it before block 98 is. Block 96 is skipped,
+    // and the sums of epoch 5 must be those of the blocks run in it.
     task automatic hold_skipped_first_block();
       held_dump hold;
       logic [15:0] errors;
