@@ -919,11 +919,17 @@
       int replies;
       int overflow_reports;
       status_packet_t status;
+      int last;
+      channel_words_t words;
+      config_event phase_write;
+      config_event enable_write;
 
       build_scene(64'hf4, 1.8);
       channel_signal[0] = make_satellite(BAND_L1, 2, 123.0, 300.0, 0.0, 0.9);
+      channel_signal[1] = make_satellite(BAND_L1, 5, 456.0, -900.0, 0.3, 0.9);
       channel_signal[3] = make_satellite(BAND_L2, 4, 3210.0, -300.0, 0.0, 0.9);
       void'(scene[BAND_L1].add(channel_signal[0]));
+      void'(scene[BAND_L1].add(channel_signal[1]));
       void'(scene[BAND_L2].add(channel_signal[3]));
       power_on(24'd256);
       channels = '{0};
@@ -999,7 +1005,32 @@
                                     record.received[n].packet.status.errors));
       end
       if (replies != 24) bench_log::miss($sformatf("framing: %0d of 24 status requests answered at the epoch end", replies));
-      record.eras[era].final_epoch = 0;
+
+      // a table for the fits of epoch 1, and every word of channel 1 except its carrier phase
+      load_reference(triangle_reference());
+      last = epoch_first_block(2) - 1;
+      words = channel_words(1, last, 0.0);
+      write_config(carr_rate_packet(1, words.carrier_rate));
+      write_config(code_rate_packet(1, words.code_rate));
+      write_config(code_sel_packet(1, words.code_select));
+      write_config(code_phase_packet(1, words.code_phase, words.generator_state));
+      wait_epoch_end(1);
+
+      // Channel 1's carrier phase reaches lane 0 while channel 0 waits for its shape decision at the end
+      // of epoch 1 (cycles 535 to 563 after the strobe), with the enable right behind it. Its frame ends
+      // about 534 cycles after the strobe and 14 cycles before the lane takes it. The word is not channel
+      // 0's, so it is written at once and the enable lands about 25 cycles before the lane reaches channel
+      // 1, which then takes part in the epoch's last block. Both tags are set here, because that lead is
+      // well inside the margins of tag_event.
+      wait_until(record.eras[era].epoch_end_time[1] + 534.0 * core_period - 13.0 * host_period);
+      send_config(carr_phase_packet(1, words.carrier_phase), phase_write);
+      phase_write.block = last;
+      phase_write.alternative = -1;
+      send_config(chan_ctrl_packet(1, {6'd0, BAND_L1, 1'b1}), enable_write);
+      enable_write.block = last;
+      enable_write.alternative = -1;
+      wait_fits(1, 2, 100000.0);
+      record.eras[era].final_epoch = 1;
     endtask
 
     // reftable: two tables, a shape equal to the entries, a shape of noise
