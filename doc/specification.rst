@@ -1179,8 +1179,10 @@ is tested where it stands, in all four places, by the chip testbench.
        apart behind a queue of ``STATUS`` packets and behind an epoch's
        ``PROMPT`` packets, every one of which must be reported
    * - ``framing``
-     - short, long and unknown packets, field errors, a full receive FIFO, and
-       packets during a long ``cfg_ready`` low
+     - short, long and unknown packets, field errors, a full receive FIFO,
+       packets during a long ``cfg_ready`` low, and a lane-owned write to a
+       disabled channel during another channel's epoch-end dump, which must
+       not wait, so that the channel enabled next takes part in the block
    * - ``reftable``
      - fits with and without a reflected path, the fallback and no-fit
        statuses, and ``REF_WRITE`` during a fit
