@@ -1158,10 +1158,15 @@ is tested where it stands, in all four places, by the chip testbench.
        mid-epoch, the weak flag and an unchanged history
    * - ``restart``
      - channels enabled after reset and in mid-epoch, partial flags, the first
-       complete shape in all three slots
+       complete shape in all three slots, and restarts in the last block of an
+       epoch and during its shape update, after which that epoch updates the
+       history as usual and the next complete epoch fills all three slots
    * - ``inflight``
      - host-owned and lane-owned writes to the channel in flight in each phase
-       of its slot, and a disable, rephase and enable within one block
+       of its slot, a disable, rephase and enable within one block, and
+       disables at the prompt read, the shape unit's history writes and the
+       context save of an epoch's last block and at the save of other blocks,
+       each block abandoned or completed whole and every lane going on
    * - ``reset``
      - ``rst_n`` at its minimum length in mid-traffic, from random states, in
        each cycle of each crossing, a packet in the first cycle after reset,

@@ -137,6 +137,7 @@ module anticosti_tb;
   // channel configuration and where it takes effect
   bit bench_enabled[CHANNELS];
   realtime enabled_since[CHANNELS];
+  realtime disabled_since[CHANNELS];
   real slot_ns = 600.0 * 7.299;
 
   // host link, from the chip
@@ -321,16 +322,23 @@ module anticosti_tb;
     endtask
 
     function automatic void clear_enables();
-      foreach (bench_enabled[c]) bench_enabled[c] = 1'b0;
+      foreach (bench_enabled[c]) begin
+        bench_enabled[c] = 1'b0;
+        disabled_since[c] = 0.0;
+      end
     endfunction
 
     // Block from which the lane sees a write that lands at a given time. The
     // lane reaches a channel after the slots of the channels before it that
-    // were enabled when the block became available.
+    // were enabled when the block became available and not disabled before
+    // it. A disable abandons the channel's block until its dump begins, about
+    // 490 cycles after the lane reaches it, and lets the block complete once
+    // the dump has begun.
     function automatic void tag_event(config_event item);
       int lane;
       int local_channel;
       int neighbour;
+      bit stopping;
       real lead;
       real margin_before;
       real margin_after;
@@ -340,6 +348,7 @@ module anticosti_tb;
 
       lane = item.channel / CHANNELS_PER_LANE;
       local_channel = item.channel % CHANNELS_PER_LANE;
+      stopping = item.kind == PKT_CHAN_CTRL && !item.fields[0] && bench_enabled[item.channel];
       block = 0;
       while (block_done_time(block) <= item.landed) block++;
       block = block > 0 ? block - 1 : 0;
@@ -351,10 +360,12 @@ module anticosti_tb;
         lead = 30.0 * core_period;
         for (int j = 0; j < local_channel; j++) begin
           neighbour = lane * CHANNELS_PER_LANE + j;
-          if (bench_enabled[neighbour] && enabled_since[neighbour] < block_done_time(block)) lead += slot_ns;
+          if ((bench_enabled[neighbour] || disabled_since[neighbour] > block_done_time(block))
+              && enabled_since[neighbour] < block_done_time(block)) lead += slot_ns;
         end
+        if (stopping) lead += 490.0 * core_period;
         margin_before = 300.0 + 0.05 * lead;
-        margin_after = 900.0 + 0.05 * lead;
+        margin_after = (stopping ? 300.0 : 900.0) + 0.05 * lead;
         reach = block_done_time(block) + lead;
         if (item.landed < reach - margin_before) break;
         if (item.landed <= reach + margin_after) begin
@@ -397,6 +408,7 @@ module anticosti_tb;
       record.events.push_back(item);
       if (kind == PKT_CHAN_CTRL) begin
         if (item.fields[0] && !bench_enabled[item.channel]) enabled_since[item.channel] = item.landed;
+        if (!item.fields[0] && bench_enabled[item.channel]) disabled_since[item.channel] = item.landed;
         bench_enabled[item.channel] = item.fields[0];
       end
     endtask

@@ -241,6 +241,8 @@
       status_packet_t status;
       channel_words_t words;
       channel_words_t late_words;
+      realtime strobe;
+      int sent;
 
       build_scene(64'h4e, 1.8);
       channel_signal[0] = make_satellite(BAND_L1, 2, 400.0, 900.0, 0.0, 0.9);
@@ -262,14 +264,29 @@
       wait_until(block_done_time(11) + 12000.0);
       enable(1, BAND_L2);
 
+      // Channel 1 restarts during its shape update at the end of epoch 1, which
+      // runs from about 1,144 to 1,227 cycles after epoch_strobe.
       wait_epoch_end(1);
+      sent = 0;
+      strobe = record.eras[era].epoch_end_time[1];
+      timed_write(code_sel_packet(1, channel_signal[1].code_select), strobe + 1160.0 * core_period, sent);
       read_channel_history(0);
       read_channel_history(1);
+
+      // channel 0 changes band while its last block of epoch 2 correlates
+      wait_epoch_end(2);
+      strobe = record.eras[era].epoch_end_time[2];
+      timed_write(chan_ctrl_packet(0, {6'd0, BAND_L2, 1'b1}), strobe + 250.0 * core_period, sent);
+      read_channel_history(0);
+
+      wait_epoch_end(3);
+      read_channel_history(1);
       wait_history_replies();
-      record.eras[era].final_epoch = 1;
+      record.eras[era].final_epoch = 3;
+      if (sent != 2) bench_log::miss($sformatf("restart: %0d of 2 restarts in the last block sent", sent));
 
       // reset while lane 0 runs its block
-      wait_until(block_done_time(epoch_first_block(2) + 5) + 2000.0);
+      wait_until(block_done_time(epoch_first_block(4) + 5) + 2000.0);
       apply_reset(RESET_LOW_NS);
       wait_edge(release_edge[era] + 1);
       #1.0;
@@ -318,6 +335,42 @@
       count++;
     endtask
 
+    // The lane takes a packet six core cycles after the first core edge that
+    // follows the receive FIFO's write of the packet's end, which is one host
+    // cycle after host_rx_frame is seen low. This finds the FIFO write, at
+    // least a packet's length ahead, that brings a packet to the lane nearest
+    // to a given cycle after a core edge.
+    task automatic aim(int nibbles, realtime origin, real cycle, output realtime write_edge, output int taken);
+      realtime core_edge;
+      real core_tick;
+      int later;
+
+      while (host_busy) @(posedge host_clk);
+      @(posedge core_clk) core_edge = $realtime;
+      @(posedge core_clk) core_tick = $realtime - core_edge;
+      origin = core_edge + core_tick * $floor((origin - core_edge) / core_tick + 0.5);
+      @(posedge host_clk) write_edge = $realtime + real'(nibbles + 3) * host_period;
+
+      taken = int'($floor((write_edge - origin) / core_tick + 1.0e-6)) + 7;
+      while (real'(taken) < cycle) begin
+        later = int'($floor((write_edge + host_period - origin) / core_tick + 1.0e-6)) + 7;
+        if (real'(later) - cycle > cycle - real'(taken)) break;
+        write_edge += host_period;
+        taken = later;
+      end
+    endtask
+
+    task automatic write_before(nibble_queue_t nibbles, realtime write_edge);
+      wait_until(write_edge - (real'(nibbles.size()) + 2.5) * host_period);
+      write_config(nibbles);
+    endtask
+
+    // a disable taken well after the block's dump began completes the block
+    function automatic void expect_completed(config_event item);
+      if (item.alternative >= 0) item.block = item.alternative;
+      item.alternative = -1;
+    endfunction
+
     task automatic run_inflight();
       status_packet_t status;
       int channels[$];
@@ -338,6 +391,15 @@
       int exact;
       int near;
       received_packet prompt;
+      realtime strobe;
+      realtime complete;
+      realtime write_edge;
+      real core_tick;
+      int stopped[$];
+      int resting[$];
+      int stop_cycle[$];
+      int taken;
+      int block_cycles;
 
       build_scene(64'h1f, 1.8);
       full_sky(0.45);
@@ -405,11 +467,73 @@
         if (block == epoch_first_block(2) - 2) expect_errors(16'h00f0, "phases written to enabled channels");
       end
 
+      // One disable for each lane in the last block of epoch 2, for the lane's
+      // channel in slot n. With every epoch of the lane updated, the lane reads
+      // that channel's prompt for the shape unit 532 + 608 n core cycles after
+      // epoch_strobe rises. A disable 3 cycles after the read meets the prompt
+      // word on its way to the shape unit, 60 cycles after it meets the shape
+      // unit's history writes, and 75 cycles after it meets the context save
+      // between the code phase and the generator state. The block may be
+      // abandoned or completed next to the read, and must be completed after.
       wait_epoch_end(2);
+      strobe = record.eras[era].epoch_end_time[2];
+      stopped = '{0, 7, 14, 21};
+      stop_cycle = '{3, 60, 75, 3};
+      foreach (stopped[n]) begin
+        aim(packet_nibbles(PKT_CHAN_CTRL), strobe, real'(532 + 608 * n + stop_cycle[n]), write_edge, taken);
+        write_before(chan_ctrl_packet(stopped[n], {6'd0, channel_signal[stopped[n]].band, 1'b0}), write_edge);
+        $display("inflight: disable of channel %0d taken %0d cycles after the prompt read", stopped[n],
+                 taken - 532 - 608 * n);
+        if (taken - 532 - 608 * n >= 10) expect_completed(record.events[record.events.size() - 1]);
+      end
       expect_errors(16'h00f0, "phases written to enabled channels");
-      wait_fits(2, CHANNELS, 100000.0);
-      record.eras[era].final_epoch = 2;
-      record.eras[era].optional_fit_from_epoch = 2;
+      foreach (stopped[n]) read_channel_history(stopped[n]);
+      wait_history_replies();
+
+      // Channel 0 of lanes 1 to 3 in turn is disabled at the context save of a
+      // block within epoch 3 and enabled a block later. The save of channel 0
+      // runs from 574 to 578 cycles after its block is complete, 43 cycles
+      // after its first tap read, so a disable in its first two cycles must
+      // still complete the block, which would otherwise leave the generator
+      // state unsaved. Blocks become complete on a four-cycle grid, so their
+      // times are estimated from epoch 2's strobe, and a block whose save the
+      // host clock cannot meet is passed over.
+      @(posedge core_clk) complete = $realtime;
+      @(posedge core_clk) core_tick = $realtime - complete;
+      for (block = current_block() + 1; block < epoch_first_block(4) - 2; block++) begin
+        channel = CHANNELS_PER_LANE * (1 + block % 3);
+        complete = strobe + 4.0 * core_tick * $floor((block_done_time(block)
+                   - block_done_time(epoch_first_block(3) - 1)) / (4.0 * core_tick) + 0.5);
+        aim(packet_nibbles(PKT_CHAN_CTRL), complete, 574.5, write_edge, taken);
+        if (taken == 574 || taken == 575) begin
+          write_before(chan_ctrl_packet(channel, {6'd0, channel_signal[channel].band, 1'b0}), write_edge);
+          expect_completed(record.events[record.events.size() - 1]);
+          $display("inflight: disable of channel %0d taken %0d cycles after block %0d", channel, taken, block);
+        end
+        wait_until(block_done_time(block) + 10000.0);
+        foreach (resting[n]) enable(resting[n], channel_signal[resting[n]].band);
+        resting.delete();
+        if (taken == 574 || taken == 575) resting.push_back(channel);
+        if ($realtime < strobe + 140000.0) continue;
+        foreach (stopped[n]) enable(stopped[n], channel_signal[stopped[n]].band);
+        stopped.delete();
+      end
+      wait_until(block_done_time(block) + 10000.0);
+      foreach (resting[n]) enable(resting[n], channel_signal[resting[n]].band);
+      foreach (stopped[n]) enable(stopped[n], channel_signal[stopped[n]].band);
+
+      // every lane goes on after the disables
+      wait_epoch_end(3);
+      wait_fits(3, CHANNELS, 100000.0);
+      request_status(status, "after the disables");
+      block_cycles = int'(real'(SAMPLES_PER_BLOCK) * sample_period / core_period);
+      if (status.errors != 0)
+        bench_log::miss($sformatf("inflight: STATUS errors %h after the disables", status.errors));
+      if (int'(status.longest_round) > block_cycles)
+        bench_log::miss($sformatf("inflight: STATUS longest lane round %0d after the disables, expected at most %0d",
+                                  status.longest_round, block_cycles));
+      record.eras[era].final_epoch = 3;
+      record.eras[era].optional_fit_from_epoch = 3;
       $display("inflight: %0d of %0d timed writes sent", sent, count + restarted.size());
       exact = 0;
       near = 0;
@@ -420,6 +544,13 @@
         else near++;
       end
       $display("inflight: rate writes %0d with a known first block, %0d near a context load", exact, near);
+      foreach (stop_cycle[n])
+        for (int k = 0; k < n; k++) begin
+          prompt = find_prompt(era, n * CHANNELS_PER_LANE + k, 2);
+          if (prompt == null || !prompt.packet.prompt.flags[FLAG_UPDATED])
+            $display("inflight: channel %0d was not updated in epoch 2, so the disable in lane %0d missed its cycle",
+                     n * CHANNELS_PER_LANE + k, n);
+        end
       foreach (restarted[n]) begin
         prompt = find_prompt(era, restarted[n], 1);
         if (prompt != null && !prompt.packet.prompt.flags[FLAG_PARTIAL])
