@@ -104,7 +104,7 @@ index 14cb247..1be61e6 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 122bc3e..10f3ded 100644
+index b39be27..b37de60 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -187,11 +187,18 @@ path.
@@ -146,7 +146,7 @@ index 122bc3e..10f3ded 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1182,6 +1188,14 @@ is tested where it stands, in all four places, by the chip testbench.
+@@ -1195,6 +1201,14 @@ is tested where it stands, in all four places, by the chip testbench.
       - a satellite that clips every sample, tracked 0.55 chip late, which
         takes the sums of the taps around its path, tap 2 among them, down
         through -16384, in Q on one channel and in I on the other
@@ -161,7 +161,7 @@ index 122bc3e..10f3ded 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1232,22 +1246,29 @@ change a value where it is read.
+@@ -1245,22 +1259,29 @@ change a value where it is read.
       - with ``done``, by the estimator's reciprocal register
       - the partial quotient never shifts
  
@@ -422,10 +422,10 @@ index 99c83e9..5eacbf3 100644
    // n times r in two halves of r, the low half first and kept shifted right by 9 bits
    assign r_source = (stream_now && !phase) ? r[17:9] : r[8:0];
 diff --git a/tb/anticosti_tb_runs.svh b/tb/anticosti_tb_runs.svh
-index 942c364..59c931f 100644
+index 92fd3ea..3aa9f9f 100644
 --- a/tb/anticosti_tb_runs.svh
 +++ b/tb/anticosti_tb_runs.svh
-@@ -919,6 +919,183 @@
+@@ -1280,6 +1280,183 @@
        end
      endtask
  
@@ -609,7 +609,7 @@ index 942c364..59c931f 100644
      task automatic run();
        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
        $display("run %s, core clock %0.3f ns", test_name, core_period);
-@@ -933,6 +1110,8 @@
+@@ -1294,6 +1471,8 @@
          "framing": run_framing();
          "reftable": run_reftable();
          "fullscale": run_fullscale();
