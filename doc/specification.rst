@@ -676,10 +676,10 @@ Floorplan
 
 Core area. The chip's starting utilization is 52%, counted over every
 synthesized cell, ABC's buffers included, and every SRAM of both levels on the
-chip core, and it fixes the outline at RTL freeze. At the freeze the chip
-holds 1,586,970 um\ :sup:`2` of cells (four lanes of 268,903 and the top's
-511,358) and 959,932 um\ :sup:`2` of SRAM (section RTL freeze), so the core is
-about 4.90 mm\ :sup:`2`. With a pad ring about 350 um deep the die must stay
+chip core, and it fixed the outline at the first RTL freeze (c5a1a81). There
+the chip held 1,586,970 um\ :sup:`2` of cells (four lanes of 268,903 and the
+top's 511,358) and 959,932 um\ :sup:`2` of SRAM, so the core is about
+4.90 mm\ :sup:`2`. With a pad ring about 350 um deep the die must stay
 within 8.6 mm\ :sup:`2`.
 
 Arrangement. The four lanes fill the four quadrants of the core. Lanes 1 and
@@ -732,8 +732,8 @@ signals route only in the spine, the band and the core margin.
        180 um pad and 30 um for the core supply ring), rounded up to even
        microns
 
-The chip's starting utilization on this core is 2,546,902 / 4,925,651 =
-51.7%.
+The outline was sized on 2,546,902 / 4,925,651 = 51.7%. The frozen RTL of
+section RTL freeze reads 51.5% on it.
 
 Lane height. A square core of 4.90 mm\ :sup:`2` (2,213 um) with a 350 um
 band would leave lanes of about 860 x 930 um (57%) and a 400 um spine. The
@@ -1089,14 +1089,14 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at commit c5a1a81. Later changes need a reason from a
+The RTL is frozen at commit e8ef5e3. Later changes need a reason from a
 report, a review or a failing test. The areas below are the flow's
 synthesis of that commit (slow library, ABC area script) as the utilization
 script counts them, over the outline of section Floorplan. Every synthesized
 standard cell counts by its outline, ABC's buffers included, and every SRAM
-by its outline. The floorplan removes ABC's buffers later, but the outline
-was fixed on this count, and the starting utilization is always counted
-this way.
+by its outline. The floorplan removes ABC's buffers later, but the starting
+utilization is always counted this way, as it was when the outline was fixed
+(section Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -1107,23 +1107,24 @@ this way.
      - Core
      - Utilization
    * - ``corr_lane``
-     - 19,639 cells, 268,903 um\ :sup:`2`
+     - 19,474 cells, 266,004 um\ :sup:`2`
      - 2, 186,361 um\ :sup:`2`
      - 850.56 x 861.84 um
-     - 62.1%
+     - 61.7%
    * - ``anticosti``, each lane by its contents
-     - 1,586,970 um\ :sup:`2`
+     - 1,575,306 um\ :sup:`2`
      - 11, 959,932 um\ :sup:`2`
      - 2360.64 x 2086.56 um
-     - 51.7%
+     - 51.5%
 
 The outline is fixed with the freeze: die 3062 x 2790 um (8.543
 mm\ :sup:`2`), core 2360.64 x 2086.56 um at (350.40, 351.54) um, lanes
 860.16 x 869.40 um.
 
-Without ABC's buffers the same synthesis holds 1,463,165 um\ :sup:`2` of cells
-(each lane 252,895 and the top 451,588, by the Liberty areas of release run
-3's synthesized netlists), which would read 49.2%. That figure is not the
+Without ABC's buffers the synthesis of the first freeze held
+1,463,165 um\ :sup:`2` of cells (each lane 252,895 and the top 451,588, by the
+Liberty areas of release run 3's synthesized netlists), which would read
+49.2%. That figure is not the
 starting utilization. Note that ABC chooses its buffering by a wire-load model
 that the mapped area selects, so a small change in the logic can move the
 count by a point or more.
