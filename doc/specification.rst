@@ -1208,8 +1208,8 @@ simulation through every chain in shift mode, a four-state simulation
 holding X, and flat timing of the chip with both levels' final netlists and
 parasitics, at both corners and in both modes.
 
-Four mutants of the sign-off draw survive the bench (lane 97 and 104, chip
-94 and 106, at 8980d98), and no test can catch them, because none changes a
+Four mutants of the sign-off draw survive the bench (lane 98 and 106, chip
+94 and 107, at e8ef5e3), and no test can catch them, because none changes a
 value where it is read. Each is proved instead by ``make proofs``, which CI
 does not run. The proof places the mutated register beside the original in
 the same module and shows that the two agree wherever the register is read,
@@ -1226,12 +1226,12 @@ change a value where it is read.
      - Change
      - Read only
      - Planted fault
-   * - lane 97, ``u_fetch.smp_req_band``
+   * - lane 98, ``u_fetch.smp_req_band``
      - the request's band flag is never reset
      - with the request's valid flag, in the lane and in the sample buffer
        wheel
      - the flag never takes band 1
-   * - lane 104, ``u_shape.hist_wdata``
+   * - lane 106, ``u_shape.hist_wdata``
      - the smoothed word is loaded into the write data in every cycle
        without a new-shape write, unless the history is empty
      - by the history SRAM, in the cycle after a write request
@@ -1241,7 +1241,7 @@ change a value where it is read.
        ``SQUARE_SUM``
      - through the trial subtraction, in ``DIVIDE``
      - the division step taken outside ``DIVIDE`` instead
-   * - chip 106, ``u_est.u_reciprocal.partial``
+   * - chip 107, ``u_est.u_reciprocal.partial``
      - the partial quotient keeps shifting after the division
      - with ``done``, by the estimator's reciprocal register
      - the partial quotient never shifts
