@@ -550,8 +550,11 @@ def write_cone(patched, frozen, changed, added, flop_of, out_path):
             chosen.discard(lane_net)
 
     # A net of the lane is taken as a leaf of the copied logic only once it is proved to have
-    # the function of the patched net, whatever the new registers hold.
+    # the function of the patched net, whatever the new registers hold. A net after a place
+    # takes the new logic's value once the edit is made, which the proof of the leaf does not
+    # see, so such a net is never a leaf and its logic is copied instead.
     leaf_misses = []
+    edited_reach = fanout(frozen, chosen) | set(chosen)
 
     def same(net, lane_net, inverted):
         proof = Proof()
@@ -586,7 +589,7 @@ def write_cone(patched, frozen, changed, added, flop_of, out_path):
                 continue
             if net not in weighted:
                 found = counterpart(patched.values[net])
-                if found and same(net, *found):
+                if found and found[0] not in edited_reach and same(net, *found):
                     lane_name, lane_pin = frozen.drivers[found[0]]
                     leaves[net] = (lane_name, lane_pin, found[1])
                     continue
