@@ -104,7 +104,7 @@ index 14cb247..1be61e6 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b39be27..b37de60 100644
+index c05dc34..87cdc1c 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -187,11 +187,18 @@ path.
@@ -146,7 +146,7 @@ index b39be27..b37de60 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1195,6 +1201,14 @@ is tested where it stands, in all four places, by the chip testbench.
+@@ -1196,6 +1202,14 @@ is tested where it stands, in all four places, by the chip testbench.
       - a satellite that clips every sample, tracked 0.55 chip late, which
         takes the sums of the taps around its path, tap 2 among them, down
         through -16384, in Q on one channel and in I on the other
@@ -161,7 +161,7 @@ index b39be27..b37de60 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1245,22 +1259,29 @@ change a value where it is read.
+@@ -1246,22 +1260,29 @@ change a value where it is read.
       - with ``done``, by the estimator's reciprocal register
       - the partial quotient never shifts
  
