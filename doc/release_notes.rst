@@ -1,6 +1,45 @@
 Anticosti-MCB release notes
 ===========================
 
+Repairs after release 1.2
+-------------------------
+
+The RTL of both levels is frozen again at e8ef5e3, with seven repairs that a
+host can see. No release has been made on them yet. The databases of release
+1.2 do not match this RTL, and its sign-off figures stand only for the RTL of
+c5a1a81.
+
+- A ``time_mark`` level that is high when the sample domain leaves reset, or
+  when sample counting starts, is no longer stamped (it gave ``TIME_MARK`` 0
+  or 0xFFFFFFFF). The next rise is stamped as before.
+- The measurement queue lets sources other than the time mark take at most
+  three of its eight entries. Marks 8 samples apart behind longer packets are
+  no longer lost, and the lost-mark bit is set only by marks closer than 8
+  samples. At one mark every 8 samples the marks take 90% of the host link.
+- A restart that arrives during a channel's block (a ``CODE_SEL``, a band
+  change, a lane-owned write) now empties the history only from the
+  channel's next block, so the epoch in flight is smoothed as usual and the
+  first good epoch after the restart fills all three slots.
+- A disable abandons the channel's block only before its dump begins. Once
+  the dump has begun the block completes whole, with its ``PROMPT``, history
+  update and the save of all lane-owned words, and a lane-owned write for
+  that channel waits for the save. A disable can no longer leave a
+  half-written history or context, or stop the lane until reset.
+- A lane held at a dump by a full queue until the writer refills its block's
+  words reports the channels that end their correlation after that as
+  partial, instead of reporting sums of reused sample words as good.
+- The first block that a lane runs in an epoch writes its sums, so an epoch
+  whose first block an overrun skipped no longer starts from the previous
+  epoch's sums.
+- ``cfg_ready`` is low only while a write waits for ``u_acc``. ``CHAN_CTRL`` is
+  taken at once.
+
+The late change's patch, its ECO fault patches and its layout ECO follow the
+new frozen sources. The layout ECO's cone script no longer takes a net that
+lies after a place of the new logic as a leaf of the copied logic. The hand-off
+of all four levels is the last step of ``make signoff``, on the databases that
+sign off and the workload activity of their sign-off runs.
+
 Release 1.2
 -----------
 

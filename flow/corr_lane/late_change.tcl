@@ -430,7 +430,7 @@ estimate_parasitics -placement
 late_slacks placed
 
 set late_resized {}
-late_repair 0.3
+late_repair 0.2
 check_placement -verbose
 estimate_parasitics -placement
 late_slacks sized

@@ -75,9 +75,9 @@ proc late_legalize {free {window 0}} {
 # The new logic runs a subtractor, the shift mux and an adder in series behind the lane's
 # history mux, and its cells land wherever the legalizer finds room, so the repair may size
 # and buffer along the whole path, the lane's cells included. The margin stays below the
-# lane's own slack (+0.326 ns), since at 0.5 ns the repair strung 14 rebuffers on an
-# accumulator path and left it at -0.18 ns. The repair is run once more on the extracted
-# wires of the ECO's route.
+# lane's own slack (+0.251 ns), since at 0.5 ns the repair strung 14 rebuffers on an
+# accumulator path and left it at -0.18 ns, and at 0.3 ns 20 on an update path that it left
+# at -0.13 ns. The repair is run once more on the extracted wires of the ECO's route.
 proc late_repair {setup_margin} {
   set masters [dict create]
   foreach inst [$::block getInsts] {
