@@ -455,8 +455,9 @@ copy, and the sign-off command's fault check shows the bench failing on each.
        about 180 of 6,000 cells.
      - none
      - None needed: the specification gives 715 (lane) and 1,287 (chip); the older
-       sentence was in the late change document. Release 1.2 takes the
-       chip's bound from its own chip, top 33, 1,269 of 42,314 cells.
+       sentence was in the late change document. The bounds follow the
+       frozen lane and chip, 722 of lane 21's 24,095 cells and 1,304 of top
+       34's 43,491 (run 12).
      - goal ``cells_moved`` of both ECO configurations
    * - R34
      - Review: none of the 50 mutants fell in the new logic, and no planted

@@ -411,8 +411,8 @@ scratch in the checkout's own build folder. The ``[frozen]`` table of the
 configuration keeps the ports, pins, pin order, outline and placement of the
 start database. Its exceptions are the frozen cells that the ECO removed or
 moved, as the run lists them in ``late_removed.txt`` and ``late_moved.txt``,
-and the goal ``cells_moved`` holds the moved cells to 3% of the 24,234
-standard cells of the start database (727, lane 17 of release 1.2).
+and the goal ``cells_moved`` holds the moved cells to 3% of the 24,095
+standard cells of the start database (722, lane 21 of run 12).
 ``scripts/frozen_except.py`` writes both from the run's lists and the start
 database's count, since both follow the lane that a release freezes.
 
@@ -448,11 +448,10 @@ settings (``signoff/anticosti.common.toml``) and names the patched RTL
 the levels check reads. Its ``[frozen]`` table keeps the ports, pins, pin
 order, outline and placement of the start database with no exception, and
 the goal ``cells_moved`` holds the moved cells to 3% of the chip's standard
-cells. The base is the frozen chip of the release, top 33 of release run 11
-(release 1.2), whose start database holds 42,314 standard cells as the
-sign-off frozen check counts them (every placed instance but fill, pad and
-corner cells, SRAMs and lanes, with antenna diodes and tie cells), so the
-goal is 1,269 (release 1.1's top 24 held 41,771, goal 1,253).
+cells. The base is the chip of the frozen RTL, top 34 of run 12, whose start
+database holds 43,491 standard cells as the sign-off frozen check counts them
+(every placed instance but fill, pad and corner cells, SRAMs and lanes, with
+antenna diodes and tie cells), so the goal is 1,304.
 The chip ECO stage prints the same count and its 3% in its log, and a
 new frozen chip takes its goal from that line.
 

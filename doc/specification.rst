@@ -1265,11 +1265,12 @@ about 16 flops and 60 gates, and the group is sized to hold them.
 
 The change is made as an ECO of the signed-off lane database with a separate
 sign-off variant and the same limits. Outline, pads, macro placement and pin
-order are kept, and at most 3% of the lane's standard-cell instances, 727 of
-the 24,234 in the lane of release 1.2 (lane 17), may move. The chip then takes the new lane views unchanged in
-size and pins. Its own ECO edits the chip only where a path through the lanes misses on the new
-views, and at most 3% of its standard-cell instances may move, 1,269 of the 42,314 that the
-sign-off frozen check counts in top 33, the chip of release 1.2 (release run 11).
+order are kept, and at most 3% of the lane's standard-cell instances, 722 of
+the 24,095 in the lane of the frozen RTL (lane 21, run 12), may move. The chip
+then takes the new lane views unchanged in size and pins. Its own ECO edits
+the chip only where a path through the lanes misses on the new views, and at
+most 3% of its standard-cell instances may move, 1,304 of the 43,491 that the
+sign-off frozen check counts in top 34, the chip of the frozen RTL (run 12).
 
 Decisions fixed by the interface
 --------------------------------

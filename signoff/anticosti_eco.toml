@@ -26,7 +26,7 @@ report = "build/signoff/corr_lane_eco/report.json"
 start = "$chip/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# 3% of the 42,314 standard cells of the start database, top 33 of release run 11
+# 3% of the 43,491 standard cells of the start database, top 34 of run 12
 [[goal]]
 figure = "cells_moved"
-max = 1269
+max = 1304

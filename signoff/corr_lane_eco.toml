@@ -15,36 +15,34 @@ synth = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/base/1_2_yosys.v"
 odb = "$late/6_final.odb"
 gds = "$late/6_final_filled.gds"
 
-# The exceptions are those of the ECO on the frozen lane of release run 7 (lane 17, late 16), as
-# its run lists them (late_removed.txt, late_moved.txt): first the cells removed, then the cells
-# moved. Written by scripts/frozen_except.py.
+# The exceptions are those of the ECO on the frozen lane of run 12 (lane 21), made as late 21,
+# as its run lists them (late_removed.txt, late_moved.txt): first the cells removed, then the
+# cells moved. Written by scripts/frozen_except.py.
 [frozen]
 start = "build/eco/flow_lane/results/ihp-sg13g2/corr_lane/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_29894_", "_30040_", "_30041_", "_30046_", "_30047_", "_30057_", "_30060_", "_30064_",
-  "_30068_", "_30071_", "_30072_", "_30075_", "_30078_", "_30079_", "_30084_", "_30088_",
-  "_30089_", "_30090_", "_30092_", "_30094_", "_30095_", "_30097_", "_30100_", "_30102_",
-  "_30105_", "_30115_", "_30118_", "_30132_", "_30138_", "_30139_", "_30143_", "_30144_",
-  "_30148_", "_30151_", "_30152_", "_30158_", "_30159_", "_30161_", "_30162_", "_30164_",
-  "_30165_", "_34189_", "_34191_", "_34243_", "_34254_", "rebuffer9716",
-  "_19337_", "_20000_", "_20072_", "_20120_", "_29917_", "_29926_", "_29938_", "_29965_",
-  "_29966_", "_29972_", "_29973_", "_29980_", "_29981_", "_29987_", "_29988_", "_29989_",
-  "_29999_", "_30002_", "_30003_", "_30014_", "_30026_", "_30049_", "_30050_", "_30052_",
-  "_30081_", "_30083_", "_30086_", "_30093_", "_30110_", "_30129_", "_30131_", "_30133_",
-  "_30135_", "_30146_", "_30147_", "_30160_", "_31724_", "_31725_", "_31727_", "_33815_",
-  "_33880_", "_33883_", "_34188_", "_34199_", "_34200_", "_34201_", "_34202_", "_34230_",
-  "_34234_", "_34337_", "_34388_", "_34425_", "hist_address[4]$_DFFE_PP__594", "place7670",
-  "place9381", "rebuffer9715", "spare_mux4_1_0_tie", "u_shape.slot[3]$_DFFE_PN0P_",
-  "u_shape.word_new[31]$_DFFE_PP__1729", "u_shape.word_new[35]$_DFFE_PP__1733",
-  "u_shape.word_new[48]$_DFFE_PP__1747", "u_shape.word_smooth[14]$_DFFE_PP__1774",
+  "_29675_", "_29678_", "_29682_", "_29686_", "_29687_", "_29693_", "_29694_", "_29698_",
+  "_29699_", "_29700_", "_29704_", "_29708_", "_29709_", "_29711_", "_29715_", "_29717_",
+  "_29721_", "_29723_", "_29727_", "_29731_", "_29733_", "_29735_", "_29741_", "_29742_",
+  "_29745_", "_29748_", "_29750_", "_29754_", "_29756_", "_29759_", "_29760_", "_29761_",
+  "_29762_", "_29764_", "_29765_", "_29766_", "_29769_", "_29773_", "_29776_", "_29780_",
+  "_29783_", "_29787_", "_29788_", "_29791_", "_33788_", "_33800_",
+  "_19114_", "_19115_", "_19290_", "_19736_", "_19759_", "_29554_", "_29566_", "_29606_",
+  "_29621_", "_29624_", "_29625_", "_29626_", "_29641_", "_29642_", "_29643_", "_29655_",
+  "_29674_", "_29679_", "_29683_", "_29691_", "_29702_", "_29706_", "_29713_", "_29716_",
+  "_29718_", "_29722_", "_29732_", "_29744_", "_29749_", "_29751_", "_29755_", "_29767_",
+  "_29781_", "_29789_", "_29790_", "_33143_", "_33145_", "_33392_", "_33757_", "_33762_",
+  "_33770_", "_33779_", "_33792_", "_33796_", "_33891_", "place7442", "place7596", "place7665",
+  "place7868", "place7870", "u_shape.slot[2]$_DFFE_PN0P_", "u_shape.word_new[4]$_DFFE_PP__1749",
+  "u_shape.word_smooth[15]$_DFFE_PP__1775", "u_shape.word_smooth[31]$_DFFE_PP__1793",
 ]
 reason = "the removed cells drove only logic that the late change replaced; the moved cells were resized by the setup repair of the new update path and legalized again, or stood within 10 um of such a cell in its row or the rows beside it and moved in its legalization"
 
-# 3% of the 24,234 standard cells of the start database
+# 3% of the 24,095 standard cells of the start database
 [[goal]]
 figure = "cells_moved"
-max = 727
+max = 722
 
 [[mode]]
 name = "func"
