@@ -582,9 +582,14 @@ puts "signoff eco: $sized drivers sized up, $far_buffers far-load buffers"
 # 140 ps that hangs on a long net beside clock buffers is moved to the nearest of those buffers'
 # outputs that has room under the fanout limit of 8. A twin of the driver served as well, but it
 # loaded the sample clock branch and moved the latest port register in shift mode 0.043 ns later.
-# A driver with no such neighbour is sized up.
+# A driver with no such neighbour is sized up. Where the driver is already an sg13g2_buf_16, the
+# register gets an sg13g2_buf_2 of its own beside its clock pin, so that the long net ends at
+# the buffer's input (u_tx_fifo.g_sync[0].u_wr_gray.q at 190.5 ps on an inner net of the host
+# clock tree, whose leaf buffers were all full, in run 12), unless its setup or hold then drop
+# below their margins.
 set clock_sized 0
 set clock_moved 0
+set clock_buffered 0
 foreach entry [clock_slews] {
   lassign $entry slew name
   if {$slew <= 0.140} {
@@ -624,9 +629,28 @@ foreach entry [clock_slews] {
     puts [format "signoff eco: %s at %.1f ps, %s %s to %s_16" $name [expr {$slew * 1000}] [$inst getName] $master $family]
     replace_cell [$inst getName] ${family}_16
     incr clock_sized
+    continue
   }
+  set pin [get_pins $name]
+  set register [$pin instance]
+  lassign [register_slacks $register] setup launch hold
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [pin_xy $pin] \
+    -buffer_name eco_close_slew_ -net_name eco_close_slew_net_
+  set slew_net [get_nets -of_objects $pin]
+  [sta::sta_to_db_net $slew_net] setSigType CLOCK
+  set buffer [get_full_name [[lindex [get_pins -of_objects $slew_net -filter "direction == output"] 0] instance]]
+  lassign [register_slacks $register] new_setup new_launch new_hold
+  if {min($new_setup, $new_launch) < min(min($setup, $launch), $::env(SETUP_SLACK_MARGIN)) || $new_hold < min($hold, 0.05)} {
+    remove_buffers [get_cells $buffer]
+    puts [format "signoff eco: %s at %.1f ps, a buffer of its own leaves setup %.3f ns, launch %.3f ns and hold %.3f ns" \
+      $name [expr {$slew * 1000}] $new_setup $new_launch $new_hold]
+    continue
+  }
+  puts [format "signoff eco: %s at %.1f ps on %s, clocked through %s; setup %.3f to %.3f ns, launch %.3f to %.3f ns, hold %.3f to %.3f ns" \
+    $name [expr {$slew * 1000}] [$net getName] $buffer $setup $new_setup $launch $new_launch $hold $new_hold]
+  incr clock_buffered
 }
-puts "signoff eco: $clock_moved register clock pins moved, $clock_sized clock buffers sized up"
+puts "signoff eco: $clock_moved register clock pins moved, $clock_sized clock buffers sized up, $clock_buffered registers given a clock buffer"
 
 # early registers on inner nets of the tree
 # The tree builder hangs a few registers on an inner net of core_clk's tree, beside the buffers
