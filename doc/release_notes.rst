@@ -36,9 +36,14 @@ c5a1a81.
 
 The late change's patch, its ECO fault patches and its layout ECO follow the
 new frozen sources. The layout ECO's cone script no longer takes a net that
-lies after a place of the new logic as a leaf of the copied logic. The hand-off
-of all four levels is the last step of ``make signoff``, on the databases that
-sign off and the workload activity of their sign-off runs.
+lies after a place of the new logic as a leaf of the copied logic, and its
+first repair keeps a setup margin of 0.2 ns, below the new lane's slack. The
+chip's sign-off ECO stage gives a register whose clock pin is over 140 ps, on
+a net with no buffer that has room and a driver at its largest size, a clock
+buffer of its own. The hand-off of all four levels is the last step of
+``make signoff``, on the databases that sign off and the workload activity of
+their sign-off runs. Run 12 (runs/anticosti_release_1_3.rst) is the one
+layout of the repaired RTL so far, and a trial.
 
 Release 1.2
 -----------

@@ -916,6 +916,66 @@ fillers.
      - 0
      - 0 (deck)
      - 709,559
+   * - lane 21
+     - ``corr_lane``
+     - 01e44b4 (e8ef5e3)
+     - run 12 (repaired RTL, trial), sign-off run, SIGNOFF PASS
+     - +0.251
+     - 0.000
+     - +0.117
+     - not recorded
+     - 0 (deck)
+     - 350,640
+   * - late 20
+     - ``corr_lane_eco``
+     - 01e44b4
+     - run 12, sign-off run, FAIL (equiv, rtl, frozen): the cone script's wrong edit
+     - +0.135
+     - 0.000
+     - +0.115
+     - not recorded
+     - 0 (deck)
+     - 352,202
+   * - top 34
+     - ``anticosti``
+     - 01e44b4 (e8ef5e3)
+     - run 12, sign-off run, FAIL (clocks: slew 190.5 ps at one host clock register; routing tool row open)
+     - +0.262
+     - 0.000
+     - +0.070
+     - 0
+     - 0 (deck)
+     - 720,406
+   * - chip late 11
+     - ``anticosti_eco``
+     - 01e44b4
+     - run 12, sign-off run, FAIL (clocks, levels), 0 cells moved
+     - +0.262
+     - 0.000
+     - +0.070
+     - 0
+     - 0 (deck)
+     - 720,406
+   * - late 21
+     - ``corr_lane_eco``
+     - 2cae2d6
+     - layout ECO on lane 21 with the fixed cone script and 0.2 ns margin, sign-off run, SIGNOFF PASS, 54 cells moved (goal 722)
+     - +0.082
+     - 0.000
+     - +0.115
+     - not recorded
+     - 0 (deck)
+     - 352,157
+   * - close trial
+     - ``anticosti``
+     - e77382b
+     - top 34's sign-off ECO stage again with the clock slew buffer, judged by ``--only clocks,slack`` (both pass, slew 102.9 ps)
+     - +0.262
+     - not recorded
+     - +0.070
+     - not recorded
+     - not run
+     - not recorded
 
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
@@ -994,7 +1054,12 @@ top 33 and chip late 10 are release run 11, one ``make signoff`` from an
 empty build folder at 6c1953a without a stop, the release that release 1.2
 is: lane 20 and late 19 are lane 19 and late 18 again, and top 33 is top 32
 up to the sign-off ECO stage, whose two clock steps set its insertion and
-skew (anticosti_release_1_2.rst, sections Before run 11 and Run 11).
+skew (anticosti_release_1_2.rst, sections Before run 11 and Run 11). Lane
+21, late 20, top 34 and chip late 11 are run 12, one ``make signoff`` from an
+empty build folder at 01e44b4, the first of the repaired RTL and a trial, not
+a release; late 21 is the late change's ECO made again on lane 21 in a clone
+of its own, and the close trial top 34's sign-off ECO stage made again on run
+12's eco database (anticosti_release_1_3.rst).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -1003,7 +1068,7 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
 Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 17, release run 7),
-anticosti_placed.png (top 10), anticosti_routed.png (top 33, release run 11). Release run 2's
+anticosti_placed.png (top 10), anticosti_routed.png (top 34, run 12). Release run 2's
 chip sign-off excerpt: anticosti_top23_signoff.txt.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,

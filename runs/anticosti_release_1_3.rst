@@ -1,0 +1,179 @@
+Runs of the repaired RTL
+========================
+
+The RTL of both levels was repaired at e8ef5e3 (release notes, section
+Repairs after release 1.2), so every layout is made again from it. Runs are
+made as for release 1.2 (runs/anticosti_release_1_2.rst): one ``make
+signoff`` in a fresh clone of the main line, with build/ a link to an empty
+folder. No release run of the repaired RTL has been made yet.
+
+Run 12 (01e44b4)
+----------------
+
+Run 12 started at 21:48 from an empty build folder at 01e44b4 and ended at
+about 02:10 without a stop. 01e44b4 holds the repaired RTL, its documents and
+the late change's patch made again on it, but not the bench's new cases, the
+hand-off step or the three flow fixes below. It is a trial: it shows what the
+repaired RTL does to the layout, and the ECO configurations take their lists
+and counts from its frozen databases.
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS (27 checks)         setup +0.251 ns (slow), hold +0.117 ns
+(lane 21)                                            (fast), IR 0.06%, clock slew 59.4 ps,
+                                                     24,095 placed cells, mutants 100% and 85%
+                                                     (control, the bench of 01e44b4)
+``corr_lane_eco``   SIGNOFF FAIL (27 passed):        setup +0.135 ns, hold +0.115 ns, 61 cells
+(late 20)           equiv, rtl, frozen               moved
+``anticosti``       SIGNOFF FAIL (27 passed):        setup +0.262 ns (slow), hold +0.070 ns
+(top 34)            clocks; routing open (tool       (fast), port skew 0.974 ns, clock slew
+                    row)                             190.5 ps, power 101.3 mW, IR 0.60%,
+                                                     43,491 placed cells, 34,393 synthesized
+``anticosti_eco``   SIGNOFF FAIL (27 passed):        top 34's figures, 0 cells moved
+(chip late 11)      clocks, levels; routing open
+==================  ===============================  ==========================================
+
+The synthesis of the repaired RTL, as the utilization script counts it::
+
+  utilization start chip_pct 51.5 cells_um2 1575306 srams_um2 959932 core_um2 4925617
+  utilization start lane_pct 61.7 cells_um2 266004 srams_um2 186361 core_um2 733047
+
+The lane holds 19,474 synthesized cells (19,639 at c5a1a81), since the shape
+unit's abort and ownership flag are gone, while the epoch compare, the reuse
+count and the lane-owned write's wait are new. Lane 21 signs off at +0.251 ns
+of setup, below lane 20's +0.351 ns and above release 1.1's +0.244 ns floor.
+
+Own checks of the frozen pair, all passing::
+
+  clock_tree func slow insertion_ns 2.814 at u_wheel.l1_wdata[62]$_DFFE_PP_/CLK
+  clock_tree func slow skew_ns 0.408 over 13978 sinks
+  clock_tree func slow physical_skew_ns 0.221 over every sink (budget 0.35)
+  clock_tree func fast skew_ns 0.212 over 13978 sinks
+  flat_timing func slow setup_slack_ns 0.251; func fast hold_slack_ns 0.070
+  lane_views: outputs within 3.1 ps kinder, inputs within 10.7 ps kinder and 8.3 ps more pessimistic
+  utilization final chip_pct 62.6, lane_pct 73.3
+  electromigration corr_lane VDD 11.4%, VSS 8.9%; anticosti VDD 49.4%, VSS 49.5% of the limit
+  scan_flush: lane chain of 2,358 flops, chip chains of 3,658, 3,657, 3,657 and 3,657
+  reset_sim lane PASS, chip PASS; routing_layers: none above TopMetal1 at either level
+
+The strict antenna deck reports nothing on the lane and on late 20, and two
+gates of the chip at 200.6 and 200.5 (14 report items, none at an SRAM
+input), under the deck's 220 for logic gates. Release run 11 had no item.
+
+Late change: a wrong edit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Late 20, the layout ECO on lane 21, failed three checks::
+
+  FAIL  frozen       4 of 6 items passed, 66 s
+        fail placement: 105 changes: _19114_ (was 487.2 593.46 R0, is 486.72 593.46 R0), ...
+        fail listed: 108 frozen.except names that match no change: _29894_, _30040_, ...
+  FAIL  equiv        5 of 6 items passed, 146 s
+        fail registers: 4 of 2374 registers' next states differ from the synthesised netlist: u_shape.word_smooth[15], u_shape.word_smooth[31], u_shape.word_smooth[47], u_shape.word_smooth[63]
+  FAIL  rtl          5 of 6 items passed, 799 s
+        fail registers: 1251 of 2345 registers' next states differ from the RTL: ...
+
+The frozen check failed as it had to, since its exceptions were lane 17's
+cell names. ``signoff run --only equiv`` on a database written right after
+the edit, before any placement or repair, failed on the same four registers,
+so the edit itself was wrong. Two leaves of the copied logic
+(``_29754_/Y`` and ``_29764_/Y``) lie in the fan-out of nets whose loads the
+new logic takes over. The cone script proves each leaf against the frozen
+lane, but once the edit is made such a leaf carries the new logic's value,
+which the proof does not see. The script now copies the logic of such a net
+instead (896890c). On the same inputs the edit alone then passes ``equiv``
+(6 of 6) and ``rtl`` (6 of 6)::
+
+  late_change_cones: 33 nets of the lane taken over by new logic, 219 cells copied, 102 leaves, 83 of them nets of the lane's logic
+
+The correct edit is slower. With the first repair's margin of 0.3 ns the
+repair strung 20 ``sg13g2_buf_1`` rebuffers on an update path and left setup
+at -0.132 ns, and the second repair's buffer round then stopped::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_shape.slot\[0\]$_DFFE_PN0P_/Q' and net 'u_shape.slot\[0\]' at grid (493200, 594000): found route to 1 pins, expected 5
+
+The margin's own rule is to stay below the lane's slack, which is +0.251 ns
+on lane 21 (+0.326 ns when the margin was set), so it is now 0.2 ns
+(2cae2d6). Late 21 is the ECO with both fixes on lane 21, made in a clone of
+its own at 2cae2d6 from run 12's lane (``LANE_START``) and signed off there
+with the exceptions taken from its own lists (``scripts/frozen_except.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Late 20 (wrong edit, 0.3 ns)
+     - Late 21 (0.2 ns)
+   * - cells added, spares used, cells removed (edit)
+     - 139, 28, 44
+     - 150, 26, 46
+   * - setup after the first repair, routed (ns)
+     - +0.137, -0.041
+     - +0.048, -0.206
+   * - setup after the second repair, flow (ns)
+     - +0.135
+     - +0.082
+   * - setup, hold at sign-off (ns)
+     - +0.135, +0.115
+     - +0.082, +0.115
+   * - cells moved (goal at most 722)
+     - 61
+     - 54
+   * - verdict
+     - FAIL (equiv, rtl, frozen)
+     - SIGNOFF PASS (31 checks)
+
+Late 21's setup of +0.082 ns is below late 19's +0.095 ns of release 1.2.
+
+Chip: one clock pin over the slew limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 34 failed sign-off's clock slew limit at one register::
+
+  FAIL  clocks       11 of 13 items passed, 705 s
+        fail slew/func/typ_1p20V_25C: 190.49 ps (at most 150), u_tx_fifo.g_sync[0].u_wr_gray.q$_DFF_PN0_/CLK; 1 of 5207 pins over
+
+The register sits at (1795, 2219) um in the north arm of the spine, on the
+inner net ``clknet_4_11_0_host_clock`` of the host clock tree, whose driver
+``clkbuf_4_11_0_host_clock`` (``sg13g2_buf_16``) is 800 um away. The sign-off
+ECO stage's clock slew step moves such a pin to a buffer on its net with room
+under the fanout limit, or sizes the driver, and here could do neither,
+since the three leaf buffers on the net were full and the driver was at its
+largest. The step now gives such a register an ``sg13g2_buf_2`` of its own
+beside its clock pin, kept only if its setup and hold stay above their
+margins (e77382b). The close stage made again on run 12's eco database, in a
+clone of its own with the new step (close trial), reads::
+
+  signoff eco: u_tx_fifo.g_sync[0].u_wr_gray.q$_DFF_PN0_/CLK at 190.5 ps on clknet_4_11_0_host_clock, clocked through eco_close_slew_20447; setup 34.264 to 34.458 ns, launch 37.502 to 37.390 ns, hold 0.231 to 0.156 ns
+  signoff eco func after macro pins, far loads and clock: worst register clock slew at the typical corner 103.1 ps at u_capture.word_l1[22]$_DFFE_PP_/CLK
+
+and ``signoff run signoff/anticosti.toml --only clocks,slack`` on its final
+database passes both (13 of 13 and 39 of 39), with clock slew 102.9 ps,
+setup +0.262 ns and hold +0.070 ns. The rest of that chip's sign-off was not
+run.
+
+The port skew is 0.974 ns (limit 1.2 ns), against 0.699 ns on top 33.
+
+Hand-off
+~~~~~~~~
+
+The hand-off step was not part of 01e44b4. ``make handoff-corr_lane
+handoff-reports-corr_lane`` and the same for ``anticosti``, run from a clone
+of a later main line on run 12's databases, wrote every view and report. The
+lane's timing reads +0.251 ns (func, slow) as sign-off does, and its drop is
+0.05% at both corners; the chip reads +0.262 ns (func, slow), and its VDD drop
+at the workload activity is 0.60% (slow) and 0.61% (fast) of the supply, with
+97.1% of its pins annotated. The summary of these two levels failed on the
+lane's reports, written at another commit, which is the summary's own check.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Late 20 and chip late 11 failed as above. The chip on late 21's views was
+  not made, and late 21 was not taken through ``make signoff``.
+* The close trial's chip was judged only by the clocks and slack checks.
+* Run 12's bench is that of 01e44b4, without the new cases; its mutants
+  leave the lane's survivor 101, which the framing run's new case catches
+  (CI, at the head).
+* ``signoff run --release`` was not run on any configuration of run 12.

@@ -10,195 +10,134 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 33, release run 11) with its four lanes, the spine and the band.
+The chip (top 34, run 12) with its four lanes, the spine and the band.
 
-Release 1.2 is release run 11: one `make signoff` in a clone of 6c1953a
-with an empty build folder, without a stop, which built the lane (lane 20),
-the late change's lane ECO (late 19), the chip (top 33) and the chip on the
-late change's lane views (chip late 10), ran `signoff run --record` on all
-four configurations and the own checks of both pairs
-(runs/anticosti_release_1_2.rst). The lane and the late change's lane give
-SIGNOFF PASS and pass `signoff run --release`; the chip and the chip on the
-late change's views give SIGNOFF OPEN on the routing check's tool row alone,
-as in release 1.1. Every own check passes on both pairs, the lane views'
-comparison among them (every lane pin within its 20 ps limit), and the
-strict antenna deck reports no item on the four GDS. The run's own sign-off
-of the chip on the late change's views judged the chip ECO's goal of 1,269
-(3% of the frozen chip's 42,314 cells), with no cell moved, and the clock
-tree keeps more of its insertion and skew limits than release 1.1's.
+The RTL of both levels is frozen at e8ef5e3. It repairs seven defects of the
+RTL of releases 1.0 to 1.2 (c5a1a81): a time mark high across the release of
+reset, time marks lost behind a full measurement queue, a restart during a
+channel's last block of an epoch, a disable that meets a block's dump, shape
+update or save (two defects, one of which stopped the lane until reset), a
+lane held at a dump past the writer's reuse of its block, and an epoch whose
+first block an overrun skipped (document "Anticosti-MCB release notes",
+section Repairs after release 1.2). Each defect has a case in the testbench
+that failed on the old RTL and passes on the new one.
 
-Release 1.1 is release run 3: one `make signoff` in a clone of 1fd38a2 with
-an empty build folder, without a stop (2 h 52 min), which built the lane
-(lane 12), the late change's lane ECO (late 13), the chip (top 24) and the
-chip on the late change's lane views (chip late 5), and repeated every
-sign-off figure of release run 2 (runs/anticosti_release_1_1.rst). The lane
-(`corr_lane`) and the late change's lane ECO (`corr_lane_eco`) give SIGNOFF
-PASS and pass `signoff run --release`. The chip (`anticosti`) and the chip on
-the late change's lane views (`anticosti_eco`) give SIGNOFF OPEN: every check
-passes but the command's routing check, whose one item counts the TopMetal2
-bond pads and pad pins of the 42 signal and clock pads as routing and stands
-in signoff/pending as a tool row; the own check `make signoff-routing-layers`
-stands in for it and finds no wire or via above TopMetal1. So the chip is
-signed off by every check but that one, and `signoff run --release` cannot
-pass on it while the row stands. The RTL is frozen at c5a1a81
-(specification, section RTL freeze).
+The repaired design is not signed off. Release 1.2 (release run 11 at
+6c1953a, runs/anticosti_release_1_2.rst) signed off the RTL of c5a1a81 only,
+and its databases do not match the frozen RTL. The repaired RTL has been laid
+out once, in run 12, one `make signoff` from an empty build folder at 01e44b4
+(the repaired RTL and documents, without the bench's new cases, the hand-off
+step and the three flow fixes below), recorded in
+runs/anticosti_release_1_3.rst:
 
-The main line after 1fd38a2 adds the bench's `fullscale` run, which changes
-no RTL or layout. At 8980d98, `make signoff` in release run 3's clone rebuilt
-no layout and ran the four sign-off runs and both pairs' own checks again,
-with the same verdicts and figures but the lane's mutants (30 of 30), and
-`signoff run --release` passed again on both lane configurations.
+- lane 21 (`corr_lane`) gives SIGNOFF PASS (27 checks), setup +0.251 ns and
+  hold +0.117 ns;
+- late 20 (`corr_lane_eco`) failed the equivalence checks, because the late
+  change's cone script took two nets that lie after a place of the new logic
+  as leaves of the copied logic (fixed at 896890c), and its frozen check,
+  whose exceptions were still lane 17's cell names;
+- top 34 (`anticosti`) failed sign-off's clock slew limit at one register of
+  the host clock tree (190.5 ps against 150 ps; the sign-off ECO stage's new
+  clock buffer step, e77382b) besides the routing check's tool row, at setup
+  +0.262 ns and hold +0.070 ns; chip late 11 (`anticosti_eco`) failed the same
+  check and its levels check on late 20. Every own check of the frozen pair
+  passed.
 
-What release 1.2 changes since release 1.1:
-
-- Lane views measured so that the chip reads every lane pin as the flat lane
-  does: output arcs with the lane's own wire, checks as tables over clock and
-  input slew with the lane's derates, recovery and removal on `rst_n`, and an
-  `sg13g2_buf_8` at each lane output pin, placed by the lane ECO stage, so
-  that the arc is one cell's (runs/anticosti_lane_views.rst). The chip's
-  placement puts an `sg13g2_buf_8` beside each lane output pin whose loads
-  lie over 100 um away (339 pins), since a view leaves out the lane's own
-  wire between its output buffer and its pin. On top 33 every lane output
-  reads within 3.6 ps of flat timing and every input within 5.7 ps kinder,
-  in both modes and at both corners, where release run 5's chip read 81 and
-  94 output checks over 20 ps, up to 57.3 ps. The own check
-  `make signoff-lane-views` judges this.
-- The lane's outputs are loaded for their longest top-level wire (0.3 pF on
-  the estimator and sample wheel pins).
-- The lane ECO stage times each corner on its own copy of the extraction,
-  scaled as sign-off scales it, with placement estimates under the SPEF for
-  the nets that its repairs change: lane 17 (release run 7) signs off at
-  +0.351 ns setup and +0.093 ns hold, where lanes 14 and 16 had +0.076 and
-  +0.086 ns.
-- The late change's repairs let the neighbours of a resized cell move in
-  legalization, instead of sending the cell to the nearest free site; its
-  frozen list and goal (727 of 24,234) are taken from the ECO's own lists on
-  lane 17 by `scripts/frozen_except.py`. Late 16 signs off at +0.095 ns setup
-  and +0.107 ns hold with 61 cells moved (release run 7).
-- The chip's sign-off ECO stage puts a buffer beside a logic gate that drives
-  its net at 0.7 ns of slew or more on a path under its 0.25 ns margin, puts
-  delay cells for hold on SRAM inputs too, and moves a register that the
-  tree hangs on an inner net, clocked before every register on a leaf net,
-  to a leaf. Top 32 (release run 10) came to the stage at -0.579 ns through
-  four such gates and signed off at +0.306 ns; ten early registers moved, and
-  the skew was 0.513 ns (release run 9: 0.545 ns).
-- In func mode the same stage gives an early register whose tree net has no
-  buffer with room a buffer of its own, and sizes the tree stage's balance
-  chain buffers on the latest sinks' paths from `sg13g2_buf_4` to
-  `sg13g2_buf_8`, ahead of its setup sizing. Top 33 (release run 11) reads
-  insertion 2.831 ns and skew 0.421 ns (top 32: 2.866 and 0.513 ns, release
-  1.1: 2.839 and 0.511 ns) and signs off at +0.278 ns of setup.
-- The lane's SRAM input diodes, with the chip's tree stage fixed for the hold
-  buffer that it could not place (DPL-0036): the strict antenna deck
-  (`make signoff-antenna-strict`, in `make signoff`) reports no item on any
-  of release run 11's four GDS.
-- Starting utilization is defined by every synthesized cell (51.7%), the
-  four surviving mutants are proved by `make proofs` and `make eco-proofs`,
-  the reset run starts from random initial values, and the clock budgets are
-  derived again from what is built (runs/anticosti_clock_budget.rst).
-
-Release runs 5 to 11 and the causes found in each are in
-runs/anticosti_release_1_2.rst, and the release notes are the document
-"Anticosti-MCB release notes".
+After run 12, late 21, the late change's ECO with the fixed cone script and
+the first repair's margin at 0.2 ns (2cae2d6), made on lane 21 in a clone of
+its own, gives SIGNOFF PASS (31 checks) at setup +0.082 ns and hold
++0.115 ns with 54 of 722 cells moved, and its lists are the frozen exceptions
+now committed. Top 34's sign-off ECO stage made again on run 12's eco
+database with the clock buffer step passes sign-off's clocks and slack
+checks (clock slew 102.9 ps). The hand-off step made the lane's and the
+chip's views and reports on run 12's databases. The sign-off of the repaired
+design is the next `make signoff` from an empty build folder at the head.
 
 ## Targets and results
 
-Figures are sign-off's (`signoff run`) unless an own check is named, all
-from release run 11 (lane 20, late 19, top 33, chip late 10) at 6c1953a.
+Figures are sign-off's (`signoff run`) unless an own check is named. Lane 21,
+top 34 and chip late 11 are run 12 at 01e44b4, late 21 the late change's ECO
+at 2cae2d6; the bench figures are the head's.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.351 ns, `anticosti` +0.278 ns (met) | lane 20, top 33 |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.093 ns, `anticosti` +0.070 ns (met) | lane 20, top 33 |
-| flat timing across both levels | func setup +0.278 ns, hold +0.070 ns at the fast corner in both modes (met) | `make signoff-flat-timing`, top 33 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.831 ns, skew 0.421 ns slow, 0.218 ns fast (met) | `make signoff-clock-tree`, top 33 |
-| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 111.2 ps; port skew 0.699 ns (met) | top 33 |
-| slew, capacitance and fanout | no pin over at any corner (met) | top 33 |
-| starting utilization 52% | 51.7% of the chip core, 62.1% of the lane core (met) | `make signoff-utilization` |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 33 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.08%, chip 0.59% (met) | lane 20, top 33 |
-| electromigration | lane 9.8% (VDD) and 10.7% (VSS), chip 49.9% and 49.9% of the limit (met) | `make signoff-electromigration` and `-eco` |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck of the closing notes reports no item on the four GDS | lane 20, top 33, `make signoff-antenna-strict` |
-| throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`) | workload run, c5a1a81 |
-| synthesized size (54,000 and 36,000 cells) | chip 34,221, lane 19,639 (met) | `signoff --only size`, c5a1a81 |
-| coverage, 90% of lines and branches | lane 99.8% / 99.7%, chip 99.6% / 98.6% | sign-off runs of release run 11 (also in CI) |
-| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | sign-off runs of release run 11 (also in CI) |
-| scan flush through every chain | lane chain of 2,356 flops and four chip chains of 3,655 and 3,656 flops (met) | `make signoff-scan-flush` |
-| no control output unknown after reset | both levels (met) | `make signoff-reset-sim` |
-| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers` |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.095 ns, hold +0.107 ns, 61 of 727 cells moved; chip: no edit needed, 0 cells moved (goal 1,269 of 42,314), SIGNOFF OPEN on the routing tool row alone | late 19, chip late 10 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.251 ns, `anticosti` +0.262 ns (met) | lane 21, top 34 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.117 ns, `anticosti` +0.070 ns (met) | lane 21, top 34 |
+| flat timing across both levels | func setup +0.251 ns, hold +0.070 ns at the fast corner (met) | `make signoff-flat-timing`, top 34 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.814 ns, skew 0.408 ns slow, 0.212 ns fast (met) | `make signoff-clock-tree`, top 34 |
+| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 190.5 ps on top 34 (not met), 102.9 ps after the new clock buffer step (close trial); port skew 0.974 ns (met) | top 34, close trial |
+| slew, capacitance and fanout | no pin over at any corner (met) | top 34 |
+| starting utilization 52% | 51.5% of the chip core, 61.7% of the lane core (met) | `make signoff-utilization`, run 12 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 34 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.06%, chip 0.60% (met) | lane 21, top 34 |
+| electromigration | lane 11.4% (VDD) and 8.9% (VSS), chip 49.4% and 49.5% of the limit (met) | `make signoff-electromigration`, run 12 |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck reports nothing on the lane and two chip gates at 200.6 and 200.5, under its 220 | lane 21, top 34, `make signoff-antenna-strict` |
+| throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`), longest lane round 3,649 core cycles in the workload, as before | workload run, head |
+| synthesized size (54,000 and 36,000 cells) | chip 34,393, lane 19,472 (met) | `signoff --only size`, run 12 |
+| coverage, 90% of lines and branches | lane 99.7% / 99.7%, chip 99.6% / 98.6% | run 12's sign-off (the bench of 01e44b4) |
+| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | CI at the head |
+| scan flush through every chain | lane chain of 2,358 flops and four chip chains of 3,658 and 3,657 flops (met) | `make signoff-scan-flush`, run 12 |
+| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, run 12 |
+| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, run 12 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved (late 21); chip on late 21's views not made (goal 1,304 of 43,491) | late 21 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
-Every run of the testbench passes at both levels, with fit results compared
-exactly against the model, and at each level's gate level in its sign-off
-run.
+runs/signoff.csv holds the figures that release run 11's `signoff run
+--record` wrote (release 1.2), and the next release run replaces them.
 
 ## What is closed and open
 
 Closed: the specification, the interface, the design review table, the pad
 list as built, the reference model and its self-check, the RTL of both
-levels (frozen at c5a1a81), the testbench with coverage and mutants at both
-levels in CI, the constraints of both modes, the lane at its 860 x 869 um
-outline to a signed-off GDS with its own clock tree, fill and views, the
-chip's floorplan at 51.7% starting utilization, its clock trunk and tree
-balanced to the lanes, its global route with repair (no overflow), its
-detailed route and ECO passes, the sign-off ECO stage on sign-off's own
-parasitics, its GDS with seal ring and fill that passes the kit's decks, the
-chip's timing, clock and electrical checks at sign-off, every own check at
-all four levels, the late change with its offset fixed (design review, R23)
-through the lane's layout ECO and the chip on its views (document
-"Anticosti-MCB late change", runs/corr_lane_late_eco_2.rst).
-Release 1.2 also closes the lane views' comparison (every lane pin within
-the 20 ps limit in both modes and at both corners on both pairs of release
-run 11), the lane's SRAM antennas (the strict deck reports no item on the
-four GDS of release run 11), the lane's and the chip's timing floors of
-release 1.1 (lane +0.351 against +0.244 ns, chip +0.278 against +0.220 ns
-setup; hold +0.093 and +0.070 against +0.081 and +0.060 ns), the
-definition of starting utilization (every synthesized cell, as the outline
-was fixed), the chip ECO's goal (1,269, 3% of top 33, judged in the run's
-own sign-off), the four surviving mutants (proved by `make proofs` and
-`make eco-proofs`, outside CI), the clock budget table, derived again from
-what is built, and the clock margins of release 1.1: on top 33 the
-insertion is 2.831 ns and the skew 0.421 ns (0.669 and 0.179 ns of the 3.5
-and 0.6 ns limits, release 1.1: 0.661 and 0.089 ns), and the physical skew
-0.232 ns of its 0.35 ns budget.
+levels (frozen at e8ef5e3), the testbench with coverage and mutants at both
+levels in CI, the constraints of both modes, the flow of both levels from
+synthesis to GDS with seal ring and fill, the own checks of every level, the
+hand-off step of `make signoff` (tried on run 12's lane and chip), and the
+late change's patch and layout ECO on the repaired lane (late 21).
 
 Open:
 
-- The hand-off views and reports of the four levels (document
-  "Anticosti-MCB integration") are made by `make signoff` in its last step,
-  on the databases that sign off and the workload activity of their sign-off
-  runs, and no release run has made them yet. The run record
-  runs/handoff_summary.rst is that of the checkout at 2b2c685, which read the
-  chip's eco variant and the SDC's activity.
+- The sign-off of the repaired design: one `make signoff` from an empty
+  build folder at the head, with the chip and the chip on late 21's views at
+  SIGNOFF OPEN on the routing tool row alone, every own check passing and
+  the hand-off summary written. Until then the chip's clock slew fix is seen
+  only on the close trial, and the chip on late 21's views has not been made.
 - The command's routing check counts the TopMetal2 bond pads and pad pins of
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
   `anticosti-eco:routing:top_layer`) are tool rows, seen the same on every
-  chip run with signoff 1.6d up to top 33 (release run 11), and again when
-  the check was tried on its own on top 26 and top 30 (`--only routing`); the own check
+  chip run with signoff 1.6d up to top 34 (run 12), and again when the check
+  was tried on its own on top 26 and top 30 (`--only routing`); the own check
   `make signoff-routing-layers` stands in and passes. The chip configurations
-  therefore read SIGNOFF OPEN, not PASS.
+  therefore read SIGNOFF OPEN at best, not PASS.
 - Two pins of each lane are bounded at the chip only by sign-off's
   `set_max_delay -ignore_clock_latency` for asynchronous inputs (`scan_in`
   in func, `rst_n` in shift), which no view can carry; the lane views' own
   check lists them as waived with both figures and the flat check times
   them.
-- Figures below release 1.1's, which release 1.2 keeps as its floor: the
-  late change's lane at +0.095 ns setup (release 1.1: +0.204 ns), since its
-  new cells land wherever the legalizer finds room in a fuller lane and its
-  second repair sizes only; the chip's clock slew at 111.2 ps (94.5 ps),
-  within the 150 ps limit, on long leaf nets of the sample and host clock
-  trees built by the stock tree builder (runs/anticosti_release_1_2.rst).
+- Figures below release 1.2's: the lane at +0.251 ns setup (lane 20:
+  +0.351 ns), the late change's lane at +0.082 ns (late 19: +0.095 ns), whose
+  correct edit copies more logic onto the update path, the chip's port skew
+  at 0.974 ns (top 33: 0.699 ns), and two chip gates in the strict antenna
+  deck (none on top 33).
+- Test cases that hit their window by the present timing, and would pass
+  without testing anything if the timing moved: the disable at the prompt
+  word's way to the shape unit (`inflight`) and the lane-owned write during
+  another channel's decision (`framing`). The `timemark` run has no `FIT`
+  packet queued ahead of its train of marks, so the worst case of the
+  queue's bound is covered by its derivation in the specification, not by a
+  case. A `PROMPT` made from refilled sample words (`overrun`) is checked for
+  its flags only.
 - The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`)
   met its path at placement with 0.25 ns to spare, but lowers the starting
   utilization to 50.9%, outside the utilization check's window; it is off,
   and the chip meets setup without it.
 
-Release 1.0 is the commit cef9c48 and its README: its figures come from the
-full run at c371667. Release 1.1's account, with every figure before and
-after, is runs/anticosti_release_1_1.rst and the document "Anticosti-MCB
-release notes".
+Release 1.2 is release run 11 at 6c1953a, release 1.1 release run 3 at
+1fd38a2, and release 1.0 the commit cef9c48; their accounts are
+runs/anticosti_release_1_2.rst, runs/anticosti_release_1_1.rst and the
+document "Anticosti-MCB release notes". Every ECO script and patch of
+release 1.2 is still used by the flow of the repaired RTL.
 
 ## Building and testing
 
