@@ -155,6 +155,17 @@ run.
 
 The port skew is 0.974 ns (limit 1.2 ns), against 0.699 ns on top 33.
 
+The chip ECO stage (``flow/anticosti/late_change.tcl``, both modes) on the
+close trial's database with late 21's views, whose LEF equals lane 21's,
+needs no edit::
+
+  late change func slow: setup 0.315 ns (TNS 0.000), hold 0.193 ns (TNS 0.000)
+  late change func: worst max slack through the lanes 0.445 ns at u_queue.payload_store[1][336]$_DFFE_PP_/D
+  late change shift: worst min slack through the lanes 0.236 ns at u_status.overrun_in[3]$_DFF_PN0_/D
+  late change: no edit, 43493 standard cells at the start, 3% of them is 1304
+
+The chip ECO's goal is taken from this count. That chip was not signed off.
+
 Hand-off
 ~~~~~~~~
 
@@ -171,7 +182,8 @@ What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Late 20 and chip late 11 failed as above. The chip on late 21's views was
-  not made, and late 21 was not taken through ``make signoff``.
+  only timed by the chip ECO stage, and late 21 was not taken through
+  ``make signoff``.
 * The close trial's chip was judged only by the clocks and slack checks.
 * Run 12's bench is that of 01e44b4, without the new cases; its mutants
   leave the lane's survivor 101, which the framing run's new case catches

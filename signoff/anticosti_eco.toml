@@ -26,7 +26,8 @@ report = "build/signoff/corr_lane_eco/report.json"
 start = "$chip/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# 3% of the 43,491 standard cells of the start database, top 34 of run 12
+# 3% of the 43,493 standard cells of the start database, top 34 of run 12 with the sign-off
+# ECO stage's clock buffer step (the chip ECO stage's count on the close trial)
 [[goal]]
 figure = "cells_moved"
 max = 1304

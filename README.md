@@ -49,7 +49,8 @@ its own, gives SIGNOFF PASS (31 checks) at setup +0.082 ns and hold
 +0.115 ns with 54 of 722 cells moved, and its lists are the frozen exceptions
 now committed. Top 34's sign-off ECO stage made again on run 12's eco
 database with the clock buffer step passes sign-off's clocks and slack
-checks (clock slew 102.9 ps). The hand-off step made the lane's and the
+checks (clock slew 102.9 ps), and the chip ECO stage on that database with
+late 21's views needs no edit. The hand-off step made the lane's and the
 chip's views and reports on run 12's databases. The sign-off of the repaired
 design is the next `make signoff` from an empty build folder at the head.
 
@@ -79,7 +80,7 @@ at 2cae2d6; the bench figures are the head's.
 | scan flush through every chain | lane chain of 2,358 flops and four chip chains of 3,658 and 3,657 flops (met) | `make signoff-scan-flush`, run 12 |
 | no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, run 12 |
 | signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, run 12 |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved (late 21); chip on late 21's views not made (goal 1,304 of 43,491) | late 21 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved (late 21); chip on late 21's views needs no edit, 0 cells moved (goal 1,304 of 43,493), judged by its ECO stage only | late 21 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 runs/signoff.csv holds the figures that release run 11's `signoff run
@@ -101,7 +102,9 @@ Open:
   build folder at the head, with the chip and the chip on late 21's views at
   SIGNOFF OPEN on the routing tool row alone, every own check passing and
   the hand-off summary written. Until then the chip's clock slew fix is seen
-  only on the close trial, and the chip on late 21's views has not been made.
+  only on the close trial, and the chip on late 21's views only in the chip
+  ECO stage's timing (no edit needed, func setup +0.445 ns through the lanes),
+  not in a sign-off run.
 - The command's routing check counts the TopMetal2 bond pads and pad pins of
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
