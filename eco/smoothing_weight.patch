@@ -104,7 +104,7 @@ index 14cb247..1be61e6 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5cbc2a8..d29eccc 100644
+index d826839..4f29d09 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -187,11 +187,18 @@ path.
