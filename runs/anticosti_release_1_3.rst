@@ -10,8 +10,11 @@ folder. No release run of the repaired RTL has been made yet.
 Run 12 (01e44b4)
 ----------------
 
-Run 12 started at 21:48 from an empty build folder at 01e44b4 and ended at
-about 02:10 without a stop. 01e44b4 holds the repaired RTL, its documents and
+Run 12 started at 21:48 from an empty build folder at 01e44b4 and ran
+without a stop until 01:49 (4 h 1 min). ``make signoff`` ended with exit
+status 2 and listed the three failed sign-off runs below
+(``signoff-config-corr_lane_eco``, ``-anticosti``, ``-anticosti_eco``); no own
+check failed in either pair, the ECO pair's on late 20. 01e44b4 holds the repaired RTL, its documents and
 the late change's patch made again on it, but not the bench's new cases, the
 hand-off step or the three flow fixes below. It is a trial: it shows what the
 repaired RTL does to the layout, and the ECO configurations take their lists
