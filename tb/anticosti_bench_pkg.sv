@@ -211,6 +211,7 @@ package anticosti_bench_pkg;
     int skip_most[LANES];
     int unchecked_sums_epoch[LANES];
     held_dump holds[$];
+    bit replaced_request[string];
 
     function new();
       aligned = 1'b0;
@@ -549,7 +550,8 @@ package anticosti_bench_pkg;
             expected_fit.channel = 8'(channel);
             expected_fit.epoch = 16'(epoch);
             if (actual_fit == null) begin
-              if (!optional && epoch < era.optional_fit_from_epoch)
+              if (!optional && epoch < era.optional_fit_from_epoch
+                  && !era.replaced_request.exists($sformatf("%0d/%0d", channel, epoch)))
                 bench_log::miss($sformatf("era %0d: no FIT for %s", r, describe_fit(expected_fit)));
             end else begin
               record.fits_checked++;

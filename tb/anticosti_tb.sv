@@ -714,6 +714,7 @@ module anticosti_tb;
     `include "anticosti_tb_runs.svh"
     `include "anticosti_tb_fullscale.svh"
     `include "anticosti_tb_held_dumps.svh"
+    `include "anticosti_tb_request_order.svh"
 
   endclass
 

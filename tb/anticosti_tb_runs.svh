@@ -768,7 +768,7 @@
       wait_history_replies();
       hold_reused_block();
       hold_skipped_first_block();
-      record.eras[era].final_epoch = 5;
+      requests_out_of_order();
       for (int c = 0; c < CHANNELS_PER_LANE; c++) begin
         prompt = find_prompt(era, c, 2);
         if (prompt != null && !prompt.packet.prompt.flags[FLAG_PARTIAL])
