@@ -811,7 +811,9 @@ starts. The next rise after it is stamped. The stamp wraps modulo
 2\ :sup:`32`.
 
 The chip holds one mark that waits for the measurement queue, and the queue
-keeps five of its eight entries for marks. A ``TIME_MARK`` packet takes 11
+keeps five of its eight entries for marks. Status and history replies take
+at most two of the other three, and fit results and the lanes' events the
+third whenever two are taken. A ``TIME_MARK`` packet takes 11
 ``host_clk`` cycles (0.44 us), so marks at the closest spacing of 8 samples
 (0.49 us) take 90% of the host link. The other reports then share the rest of
 the link and wait, and so do the lanes at their epoch-end dumps, but no report
@@ -868,12 +870,15 @@ Where two requests can meet on one resource, the outcome is:
      - nibble lost, packet discarded, overflow bit set
    * - full measurement queue
      - the lanes' shape-ready events, the estimator's results and the status
-       and history reports wait; no report is dropped. They enter only while
-       at most two entries are taken, so five are left for time marks. A
-       lane that waits stops its dump.
+       and history reports wait; no report is dropped. Status and history
+       reports enter only while at most one entry is taken, fit results and
+       the lanes' events while at most two are, so five are left for time
+       marks and a host that keeps requests outstanding leaves the lanes
+       their share. A lane that waits stops its dump.
    * - sources of the measurement queue in one cycle
      - time mark, then status and history data, then fit result, then the
-       lanes' events in turn starting after the lane last served
+       lanes' events in turn starting after the lane last served, each
+       within its share of the measurement queue
    * - ring buffer overrun (a lane two blocks behind)
      - the older pending block is skipped (see Channel scheduling)
    * - channel restart

@@ -272,7 +272,8 @@ epoch timer when the block's last word is written.
 Estimator
 ~~~~~~~~~
 
-The estimator keeps one pending request per channel and serves them in
+The estimator keeps one pending request per channel, with its whole epoch
+number, and serves them in
 channel order, starting after the channel last served. For each fit it reads
 the smoothed shape through the lane's ``est_`` port and runs up to four
 Gauss-Newton iterations on the line-of-sight delay and amplitude and the
@@ -337,10 +338,15 @@ four per 600 core cycles at an epoch end, while the link sends four
 ``PROMPT`` packets in 92 host cycles (3.7 us, 504 core cycles). The queue
 therefore needs only a few entries. It holds eight reports.
 
-Sources other than the time mark enter only while at most two entries are
-taken, so they hold at most three and five stay free for marks. Marks come at
-most every 8 samples (0.49 us), and a ``TIME_MARK`` packet takes 11 host
-cycles (0.44 us). While the three longest packets ahead of them leave (a
+Status and history replies enter only while at most one entry is taken, and
+fit results and the lanes' events only while at most two are. Sources other
+than the time mark therefore hold at most three entries, and five stay free
+for marks. Once two entries are taken, a waiting fit or lane event enters
+ahead of a pending reply. A host that keeps four requests outstanding
+therefore gets the link between the lanes' bursts, and a lane's event waits
+behind at most two replies besides the fit results and the other lanes'
+events. Marks come at most every 8 samples (0.49 us), and a ``TIME_MARK``
+packet takes 11 host cycles (0.44 us). While the three longest packets ahead of them leave (a
 ``FIT`` takes 27 host cycles with its gap, so 3.24 us for three), at most
 seven marks arrive, and the five free entries, the mark register and the three
 entries freed take them. Once those packets are gone, marks leave faster than

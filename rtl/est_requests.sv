@@ -13,9 +13,7 @@ module est_requests (
   localparam int CHANNELS = anticosti_pkg::CHANNELS;
 
   logic [CHANNELS-1:0] pending;
-  logic [1:0]          epoch_low [CHANNELS];
-  logic [15:0]         latest;
-  logic [1:0]          age;
+  logic [15:0]         epoch_of [CHANNELS];
   logic [CHANNELS-1:0] after_served;
   logic                found_after;
   logic                found_any;
@@ -44,12 +42,9 @@ module est_requests (
     any_pending = found_any;
   end
 
-  // Only the two low bits of each request's epoch are kept and the rest comes from the newest request,
-  // which is exact while a request waits fewer than four epochs. The fit queue drains within one.
   assign accept     = req_valid && (req_chan < 5'(CHANNELS));
   assign merge      = req_valid && (req_chan == pick_chan);
-  assign age        = latest[1:0] - epoch_low[pick_chan];
-  assign pick_epoch = merge ? req_epoch : latest - 16'(age);
+  assign pick_epoch = merge ? req_epoch : epoch_of[pick_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -70,8 +65,7 @@ module est_requests (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      latest              <= req_epoch;
-      epoch_low[req_chan] <= req_epoch[1:0];
+      epoch_of[req_chan] <= req_epoch;
     end
   end
 

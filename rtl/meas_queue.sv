@@ -67,6 +67,7 @@ module meas_queue
   logic [7:0]  select;
   logic [7:0]  select_next;
   logic        room;
+  logic        room_reply;
   logic        room_other;
   logic        push;
   logic        take_mark;
@@ -171,8 +172,10 @@ module meas_queue
 
   assign room = !count[3] && !(count == 4'd7 && push);
 
-  // Sources other than the time mark keep to three entries, so that a train of marks at
-  // the closest spacing always finds room while longer packets ahead of it drain.
+  // Replies enter only while at most one entry is taken and fits and lanes while at most two are,
+  // so that a host polling hard leaves the lanes their share and a train of marks at the
+  // closest spacing always finds room while the longer packets ahead of it drain.
+  assign room_reply = count + 4'(push) < 4'd2;
   assign room_other = count + 4'(push) < 4'd3;
   assign lanes_waiting = evt_valid & ~select[7:4];
 
@@ -195,9 +198,9 @@ module meas_queue
     if (room && mark_valid && !take_mark) begin
       select_next[0] = 1'b1;
     end else if (room_other) begin
-      if (status_pending && !take_status) begin
+      if (room_reply && status_pending && !take_status) begin
         select_next[1] = 1'b1;
-      end else if (dump_valid && !take_dump) begin
+      end else if (room_reply && dump_valid && !take_dump) begin
         select_next[2] = 1'b1;
       end else if (res_valid && !take_fit) begin
         select_next[3] = 1'b1;
