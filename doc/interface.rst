@@ -321,8 +321,8 @@ Channel words:
        1.023 Mchip/s)
    * - code select
      - host
-     - L1 C/A: G2 initial state in bits 9:0. L2 CM: initial state of the
-       27-stage register in bits 26:0. Other bits are ignored.
+     - L1 C/A: not used. L2 CM: initial state of the 27-stage register in
+       bits 26:0. Other bits are ignored.
    * - carrier phase
      - lane
      - unsigned, cycles times 2\ :sup:`32`
@@ -333,11 +333,14 @@ Channel words:
      - lane
      - L1 C/A: G1 in bits 9:0, G2 in bits 19:10. L2 CM: register in bits
        26:0, chip count (0 to 10229) in bits 40:27, CL slot flag in bit 41.
+       The bits up to 41 that the band does not use are kept through each
+       save, and bits 47:42 are saved as 0.
 
 ``EPOCH_CFG`` sets the epoch length, 16 or 32 blocks (0.5 or 1 ms), and the
 prompt floor. Any other length is a field error and the packet is ignored. A
-new length takes effect at the next epoch start. A prompt floor of 0 is taken
-as 1.
+new length takes effect at the next epoch start. A new prompt floor applies
+at once, to every weak test made after the packet. A prompt floor of 0 is
+taken as 1.
 
 ``REF_WRITE`` writes one entry of the reference correlation table.
 
@@ -382,7 +385,8 @@ Packets to the host
      - 22
 
 ``PROMPT`` is sent for every enabled channel at every epoch end that the
-channel took part in. Prompt I and Q are the raw epoch sums of the prompt tap,
+channel took part in. The epoch field of a ``PROMPT`` or ``FIT`` is the number
+of the epoch that ended, 0 for the first epoch after reset. Prompt I and Q are the raw epoch sums of the prompt tap,
 saturated to 24 bits. Flags:
 
 .. list-table::
@@ -418,7 +422,8 @@ delay and amplitude are 0. With status 2, every field after the result byte is
 ``TIME_MARK`` carries the sample count S of the mark (see Time marks).
 
 ``STATUS`` error bits are sticky and cleared by the ``STATUS`` packet that
-reports them:
+reports them. A ``STATUS`` reports the errors of every packet that the host
+sent before its ``STATUS_REQ``. The bits are:
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +465,9 @@ number of nibbles that its type gives. A packet that ends early or runs long
 is discarded whole and sets the framing error. A packet of unknown type is
 discarded and sets its own error bit only, whatever its length. A packet of
 fewer than two nibbles is a framing error. If the receive FIFO is full when a nibble
-arrives, the nibble is lost, the packet in progress is discarded and the
-overflow bit is set when that packet's end is decoded. The receive FIFO, with
+arrives, the nibble is lost, the packet in progress is discarded, and the
+overflow bit, not the framing bit, is set when that packet's end is
+decoded. The receive FIFO, with
 the decoder's entry register behind it, holds 65 entries. The FIFO holds 64 entries, one for each nibble and
 one for each packet end, which is one longest packet (25 entries) and more than
 the 16 nibbles that can arrive while the lane holds ``cfg_ready`` low.
@@ -518,7 +524,8 @@ channel, and a dropped write restarts nothing. A restart that arrives while
 the channel's block is in flight applies from the channel's next block, so
 the epoch of the block in flight updates the history as usual, and the
 history is taken as empty from the next block on. The restart bit is cleared
-when the channel's next block starts. Reset leaves the band as it was.
+when the lane starts the channel's first block. Reset leaves the band as it
+was.
 
 Channel scheduling
 ------------------
@@ -535,7 +542,9 @@ the next epoch starts afresh. A lane that is held at a dump, waiting for the
 measurement queue, until the third block after the one in progress is
 announced reads words that the writer is refilling. Every channel that ends
 its correlation of that block after this announcement reports the block's
-epoch partial. A channel whose enable is 0 when the lane
+epoch partial. The lane reaches local channel 0 when it starts the block,
+and each later channel once the channel before it has saved its context or,
+being disabled, been passed over. A channel whose enable is 0 when the lane
 reaches it is skipped with no context load. A channel that is enabled while
 its lane runs a block takes part in that block if the lane has not yet
 reached it.
@@ -566,8 +575,9 @@ samples earlier, and after a restart tap k is empty for ``2k + 1`` samples.
 
 L1 C/A generator: G1 with feedback ``x^10 + x^3 + 1`` and G2 with
 ``x^10 + x^9 + x^8 + x^6 + x^3 + x^2 + 1``, each shifting towards bit 9, the
-output chip being ``G1[9] xor G2[9]``. The host chooses the satellite through
-the G2 initial state (code select). G1 starts at all ones.
+output chip being ``G1[9] xor G2[9]``. The host sets the satellite through
+G2 in the generator state, with G1 at all ones and G2 at the satellite's
+initial state for the code's first chip.
 
 L2 CM generator: the 27-stage modular shift register of the GPS L2C
 definition. Bit ``n - 1`` of the register holds stage n, and the code select
@@ -607,8 +617,9 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
 4. For each tap ``n = ti*pi + tq*pq`` and
    ``shape = sat16((n * r) >>> 23)``, where sat16 saturates to
    [-32768, 32767]. The prompt tap's shape is forced to 16384 (1.0).
-5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> 3)`` in 16 bits, once
-   the history is filled. On the first good epoch after a restart, newest,
+5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> 3)`` in 16 bits, the
+   difference taking 17 bits, so that the result lies between the old
+   smoothed value and the shape, once the history is filled. On the first good epoch after a restart, newest,
    previous and smoothed shapes are all set to the new shape.
 
 A shape is 16 bits signed with 1.0 at 16384.
@@ -619,7 +630,8 @@ A shape is 16 bits signed with 1.0 at 16384.
 With W = ``TAPS/4`` words per shape, channel c (local, 0 to 5) has slot 0 at
 word ``3Wc``, slot 1 at ``3Wc + W`` and the smoothed shape at ``3Wc + 2W``.
 Word j of a shape holds taps ``4j`` to ``4j+3``, tap ``4j+i`` in bits
-``16i+15`` to ``16i``. Slots 0 and 1 alternate as the newest shape. Words
+``16i+15`` to ``16i``. Slots 0 and 1 alternate as the newest shape, and the
+first shape after a fill goes into slot 1. Words
 above ``18W - 1`` are unused.
 
 ``u_acc`` word map
@@ -811,9 +823,10 @@ starts. The next rise after it is stamped. The stamp wraps modulo
 2\ :sup:`32`.
 
 The chip holds one mark that waits for the measurement queue, and the queue
-keeps five of its eight entries for marks. Status and history replies take
-at most two of the other three, and fit results and the lanes' events the
-third whenever two are taken. A ``TIME_MARK`` packet takes 11
+keeps five of its eight entries for marks. Status and history replies enter
+only while at most one entry is taken and fit results and the lanes' events
+while at most two are, so together they hold at most three. A ``TIME_MARK``
+packet takes 11
 ``host_clk`` cycles (0.44 us), so marks at the closest spacing of 8 samples
 (0.49 us) take 90% of the host link. The other reports then share the rest of
 the link and wait, and so do the lanes at their epoch-end dumps, but no report
@@ -823,7 +836,8 @@ Epoch timer
 -----------
 
 Epoch 0 starts with block 0 and always has the reset length of 32 blocks.
-Each later epoch takes the length in force when it starts, so an
+Each later epoch takes the length in force when the last block of the epoch
+before it is complete, so an
 ``EPOCH_CFG`` applies from the next epoch start. The epoch number counts epoch
 ends since reset, in 16 bits, and wraps.
 ``epoch_strobe`` rises in the core cycle after the epoch's last block is

@@ -462,9 +462,11 @@ cycles. The figures below are counted in core cycles of 7.299 ns.
      - about 3,480
      - six channels, 81% of the block period
    * - shape unit at an epoch end
-     - at most 24 per channel
-     - the reciprocal of ``m`` (18 quotient bits) and the pipeline drain,
-       at most 144 in a round, which is then at most 3,624 (85%)
+     - about 32 per channel
+     - the dump waits for the shape unit (the reciprocal of ``m``, 18
+       quotient bits, and the pipeline drain), so a channel's slot at an
+       epoch's last block takes up to 608 cycles against 576 otherwise.
+       About 192 in a round, which is then at most 3,651 (85%)
    * - fit
      - at most about 1,400
      - 28 taps, four iterations, 9 cycles per tap and iteration, the solves
@@ -475,7 +477,7 @@ cycles. The figures below are counted in core cycles of 7.299 ns.
 
 Capacity. Four lanes of six channels process 4 x 6 x 512 channel-samples
 per round. At a round of 3,480 cycles this is 484 M channel-samples/s, and
-at the epoch-end round of 3,624 cycles it is 465 M. The 24 channels need
+at the epoch-end round of 3,651 cycles it is about 461 M. The 24 channels need
 24 x 16.368 = 393 M, which is what a round of one block period (4,285 cycles)
 would give. At 28 taps the dump grows by eight cycles per channel and the
 round by 48, and throughput hardly depends on ``TAPS``.
