@@ -619,8 +619,9 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
    [-32768, 32767]. The prompt tap's shape is forced to 16384 (1.0).
 5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> 3)`` in 16 bits, the
    difference taking 17 bits, so that the result lies between the old
-   smoothed value and the shape, once the history is filled. On the first good epoch after a restart, newest,
-   previous and smoothed shapes are all set to the new shape.
+   smoothed value and the shape, once the history is filled. On the first
+   good epoch after a restart, newest, previous and smoothed shapes are all
+   set to the new shape.
 
 A shape is 16 bits signed with 1.0 at 16384.
 
