@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 14cb247..1be61e6 100644
+index fa8b144..824364d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -161,11 +161,11 @@ What reset does in each domain:
@@ -30,7 +30,7 @@ index 14cb247..1be61e6 100644
     * - 7:4
       - reserved
       - carried to the lane, ignored
-@@ -478,10 +478,10 @@ never overflows it.
+@@ -484,10 +484,10 @@ never overflows it.
  Configuration rules
  -------------------
  
@@ -45,7 +45,7 @@ index 14cb247..1be61e6 100644
  
  Lane-owned words (carrier phase, code phase with generator state) are
  accepted only while the channel is disabled. A write to an enabled channel is
-@@ -514,11 +514,23 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
+@@ -520,12 +520,23 @@ enables it or changes its band, and by every ``CODE_SEL``, ``CARR_PHASE`` and
    all three history slots, and later shapes by the smoothing rule.
  
  A ``CHAN_CTRL`` that leaves enable and band as they were does not restart the
@@ -53,13 +53,14 @@ index 14cb247..1be61e6 100644
 -the channel's block is in flight applies from the channel's next block, so
 -the epoch of the block in flight updates the history as usual, and the
 -history is taken as empty from the next block on. The restart bit is cleared
--when the channel's next block starts. Reset leaves the band as it was.
+-when the lane starts the channel's first block. Reset leaves the band as it
+-was.
 +channel, whatever its weight, and a dropped write restarts nothing. A restart
 +that arrives while the channel's block is in flight applies from the
 +channel's next block, so the epoch of the block in flight updates the
 +history as usual, and the history is taken as empty from the next block on.
-+The restart bit is cleared when the channel's next block starts. Reset leaves
-+the band as it was.
++The restart bit is cleared when the lane starts the channel's first block.
++Reset leaves the band as it was.
 +
 +Weight. The lane takes a channel's smoothing weight, like its band, when it
 +starts the channel's block, and the update at the end of an epoch uses the
@@ -74,13 +75,15 @@ index 14cb247..1be61e6 100644
  
  Channel scheduling
  ------------------
-@@ -607,9 +619,15 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
+@@ -617,11 +628,15 @@ lane's shape unit. With prompt sums ``(PI, PQ)`` and tap sums ``(TI, TQ)``:
  4. For each tap ``n = ti*pi + tq*pq`` and
     ``shape = sat16((n * r) >>> 23)``, where sat16 saturates to
     [-32768, 32767]. The prompt tap's shape is forced to 16384 (1.0).
--5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> 3)`` in 16 bits, once
--   the history is filled. On the first good epoch after a restart, newest,
--   previous and smoothed shapes are all set to the new shape.
+-5. Smoothing. ``smooth = smooth + ((shape - smooth) >>> 3)`` in 16 bits, the
+-   difference taking 17 bits, so that the result lies between the old
+-   smoothed value and the shape, once the history is filled. On the first
+-   good epoch after a restart, newest, previous and smoothed shapes are all
+-   set to the new shape.
 +5. Smoothing. ``smooth = smooth + (((shape - smooth) >>> k) | s)`` in 16
 +   bits, once the history is filled, where k is 3, 2, 4 or 5 for a weight
 +   field of 0, 1, 2 or 3. For a field of 0, s is 0, so the step is truncated
@@ -93,7 +96,7 @@ index 14cb247..1be61e6 100644
  
  A shape is 16 bits signed with 1.0 at 16384.
  
-@@ -859,6 +877,9 @@ Where two requests can meet on one resource, the outcome is:
+@@ -876,6 +891,9 @@ Where two requests can meet on one resource, the outcome is:
     * - disable of the channel in flight
       - the block is abandoned before its dump begins, and completed whole
         after that (see Configuration rules)
@@ -104,7 +107,7 @@ index 14cb247..1be61e6 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index d826839..4f29d09 100644
+index af70ac6..0acb140 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -187,11 +187,18 @@ path.
@@ -146,7 +149,7 @@ index d826839..4f29d09 100644
  
  Scan and clock gates
  ~~~~~~~~~~~~~~~~~~~~
-@@ -1196,6 +1202,14 @@ is tested where it stands, in all four places, by the chip testbench.
+@@ -1204,6 +1210,14 @@ is tested where it stands, in all four places, by the chip testbench.
       - a satellite that clips every sample, tracked 0.55 chip late, which
         takes the sums of the taps around its path, tap 2 among them, down
         through -16384, in Q on one channel and in I on the other
@@ -161,7 +164,7 @@ index d826839..4f29d09 100644
  
  The sign-off command runs the testbench on the RTL and on both netlists, from
  random starts, and measures coverage and mutants. The bench cannot change
-@@ -1246,22 +1260,29 @@ change a value where it is read.
+@@ -1254,22 +1268,29 @@ change a value where it is read.
       - with ``done``, by the estimator's reciprocal register
       - the partial quotient never shifts
  
