@@ -26,8 +26,9 @@ report = "build/signoff/corr_lane_eco/report.json"
 start = "$chip/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# 3% of the 43,493 standard cells of the start database, top 34 of run 12 with the sign-off
-# ECO stage's clock buffer step (the chip ECO stage's count on the close trial)
+# At most 3% of the start database's standard cells. 1,304 is 3% of the 43,493 cells of the
+# chip before the estimator kept whole request epochs (top 34 of run 12 with the sign-off ECO
+# stage's clock buffer step); that repair only adds cells, so the bound stays within 3%.
 [[goal]]
 figure = "cells_moved"
 max = 1304
