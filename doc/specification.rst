@@ -741,7 +741,7 @@ signals route only in the spine, the band and the core margin.
        microns
 
 The outline was sized on 2,546,902 / 4,925,651 = 51.7%. The frozen RTL of
-section RTL freeze reads 51.5% on it.
+section RTL freeze reads 52.0% on it (51.999%).
 
 Lane height. A square core of 4.90 mm\ :sup:`2` (2,213 um) with a 350 um
 band would leave lanes of about 860 x 930 um (57%) and a 400 um spine. The
@@ -1097,7 +1097,7 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at commit e8ef5e3. Later changes need a reason from a
+The RTL is frozen at commit 99e9562. Later changes need a reason from a
 report, a review or a failing test. The areas below are the flow's
 synthesis of that commit (slow library, ABC area script) as the utilization
 script counts them, over the outline of section Floorplan. Every synthesized
@@ -1120,10 +1120,10 @@ utilization is always counted this way, as it was when the outline was fixed
      - 850.56 x 861.84 um
      - 61.7%
    * - ``anticosti``, each lane by its contents
-     - 1,575,306 um\ :sup:`2`
+     - 1,601,330 um\ :sup:`2`
      - 11, 959,932 um\ :sup:`2`
      - 2360.64 x 2086.56 um
-     - 51.5%
+     - 52.0%
 
 The outline is fixed with the freeze: die 3062 x 2790 um (8.543
 mm\ :sup:`2`), core 2360.64 x 2086.56 um at (350.40, 351.54) um, lanes
