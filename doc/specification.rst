@@ -1158,10 +1158,10 @@ is tested where it stands, in all four places, by the chip testbench.
    * - Run
      - Checks
    * - ``workload``
-     - 24 channels for several epochs at 0.5 ms, a ``PROMPT`` for each channel
-       in each epoch, throughput from the longest lane round
-       (``FIGURE channel_msps``), the longest fit and the estimator's busy
-       cycles, and the activity for power
+     - 24 channels for five epochs, a ``PROMPT`` and ``FIT`` for each channel,
+       also with three and four ``STATUS_REQ`` outstanding at the last two
+       epoch ends, throughput from the longest lane round (``FIGURE
+       channel_msps``), the longest fit, busy cycles and the activity for power
    * - ``databits``
      - data-bit flips and carrier phase steps between epochs, a bit edge near
        mid-epoch, the weak flag and an unchanged history

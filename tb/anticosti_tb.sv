@@ -51,6 +51,7 @@ module anticosti_tb;
   localparam real RESET_LOW_NS = 250.0;
   localparam int EPOCH_BLOCKS = 16;
   localparam int RESET_EPOCH_BLOCKS = 32;
+  localparam int EPOCH_END_ROUND = 3651;
 
   string test_name;
   bench_record record = new();
@@ -714,6 +715,7 @@ module anticosti_tb;
     `include "anticosti_tb_runs.svh"
     `include "anticosti_tb_fullscale.svh"
     `include "anticosti_tb_held_dumps.svh"
+    `include "anticosti_tb_polling.svh"
 
   endclass
 

@@ -8,11 +8,11 @@
       return count;
     endfunction
 
-    // Time marks every 9 samples and four STATUS_REQ outstanding keep the
-    // measurement queue full from 40 us before the end of an epoch until a
-    // number of block periods after it. The lanes' shape-ready events wait
-    // meanwhile, so a lane with more than one channel stops at the dump of its
-    // second channel.
+    // Time marks at the closest spacing of 8 samples take 90% of the host
+    // link, and four STATUS_REQ outstanding share the rest with the other
+    // reports, from 40 us before the end of an epoch until a number of block
+    // periods after it. The lanes' shape-ready events wait meanwhile, so a
+    // lane with more than one channel stops at the dump of its second channel.
     task automatic hold_queue(int epoch, real periods, output logic [15:0] errors);
       realtime epoch_end;
       realtime hold_end;
@@ -30,8 +30,8 @@
         begin
           raise_mark(10.0, 1'b0, stamped_edge);
           marks[marks.size() - 1].crowded = 1'b1;
-          while (time_of_edge(stamped_edge + 9) < hold_end) begin
-            wait_edge(stamped_edge + 7);
+          while (time_of_edge(stamped_edge + 8) < hold_end) begin
+            wait_edge(stamped_edge + 6);
             raise_mark(10.0, 1'b0, stamped_edge);
             marks[marks.size() - 1].crowded = 1'b1;
           end
@@ -164,7 +164,7 @@
       hold.reuse_from = CHANNELS_PER_LANE;
       hold.skip_most = 3;
       record.eras[era].holds.push_back(hold);
-      hold_queue(4, 1.8, errors);
+      hold_queue(4, 2.3, errors);
       wait_lane_prompts(0, 4, latest);
       request_status(status, "after the hold at the end of epoch 4");
       errors |= status.errors;
