@@ -93,7 +93,7 @@
       return record.find(PKT_FIT, era_number, channel, epoch);
     endfunction
 
-    // workload: 24 channels for three epochs
+    // workload: 24 channels for five epochs, the last two polled by the host
 
     task automatic run_workload();
       status_packet_t status;
@@ -121,7 +121,7 @@
       $display("FIGURE est_busy_cycles %0d", status.busy_cycles);
       $display("longest lane round %0d core cycles", status.longest_round);
       check_status_figures(status, 3, 1, CHANNELS_PER_LANE);
-      record.eras[era].final_epoch = 2;
+      poll_across_epoch_ends();
     endtask
 
     // STATUS figures against the work that the packets show. Each channel of
