@@ -272,7 +272,8 @@ epoch timer when the block's last word is written.
 Estimator
 ~~~~~~~~~
 
-The estimator keeps one pending request per channel and serves them in
+The estimator keeps one pending request per channel, with its whole epoch
+number, and serves them in
 channel order, starting after the channel last served. For each fit it reads
 the smoothed shape through the lane's ``est_`` port and runs up to four
 Gauss-Newton iterations on the line-of-sight delay and amplitude and the
@@ -337,10 +338,15 @@ four per 600 core cycles at an epoch end, while the link sends four
 ``PROMPT`` packets in 92 host cycles (3.7 us, 504 core cycles). The queue
 therefore needs only a few entries. It holds eight reports.
 
-Sources other than the time mark enter only while at most two entries are
-taken, so they hold at most three and five stay free for marks. Marks come at
-most every 8 samples (0.49 us), and a ``TIME_MARK`` packet takes 11 host
-cycles (0.44 us). While the three longest packets ahead of them leave (a
+Status and history replies enter only while at most one entry is taken, and
+fit results and the lanes' events only while at most two are. Sources other
+than the time mark therefore hold at most three entries, and five stay free
+for marks. Once two entries are taken, a waiting fit or lane event enters
+ahead of a pending reply. A host that keeps four requests outstanding
+therefore gets the link between the lanes' bursts, and a lane's event waits
+behind at most two replies besides the fit results and the other lanes'
+events. Marks come at most every 8 samples (0.49 us), and a ``TIME_MARK``
+packet takes 11 host cycles (0.44 us). While the three longest packets ahead of them leave (a
 ``FIT`` takes 27 host cycles with its gap, so 3.24 us for three), at most
 seven marks arrive, and the five free entries, the mark register and the three
 entries freed take them. Once those packets are gone, marks leave faster than
@@ -456,9 +462,11 @@ cycles. The figures below are counted in core cycles of 7.299 ns.
      - about 3,480
      - six channels, 81% of the block period
    * - shape unit at an epoch end
-     - at most 24 per channel
-     - the reciprocal of ``m`` (18 quotient bits) and the pipeline drain,
-       at most 144 in a round, which is then at most 3,624 (85%)
+     - about 32 per channel
+     - the dump waits for the shape unit (the reciprocal of ``m``, 18
+       quotient bits, and the pipeline drain), so a channel's slot at an
+       epoch's last block takes up to 608 cycles against 576 otherwise.
+       About 192 in a round, which is then at most 3,651 (85%)
    * - fit
      - at most about 1,400
      - 28 taps, four iterations, 9 cycles per tap and iteration, the solves
@@ -469,7 +477,7 @@ cycles. The figures below are counted in core cycles of 7.299 ns.
 
 Capacity. Four lanes of six channels process 4 x 6 x 512 channel-samples
 per round. At a round of 3,480 cycles this is 484 M channel-samples/s, and
-at the epoch-end round of 3,624 cycles it is 465 M. The 24 channels need
+at the epoch-end round of 3,651 cycles it is about 461 M. The 24 channels need
 24 x 16.368 = 393 M, which is what a round of one block period (4,285 cycles)
 would give. At 28 taps the dump grows by eight cycles per channel and the
 round by 48, and throughput hardly depends on ``TAPS``.
@@ -733,7 +741,7 @@ signals route only in the spine, the band and the core margin.
        microns
 
 The outline was sized on 2,546,902 / 4,925,651 = 51.7%. The frozen RTL of
-section RTL freeze reads 51.5% on it.
+section RTL freeze reads 52.0% on it (51.999%).
 
 Lane height. A square core of 4.90 mm\ :sup:`2` (2,213 um) with a 350 um
 band would leave lanes of about 860 x 930 um (57%) and a 400 um spine. The
@@ -1089,7 +1097,7 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen at commit e8ef5e3. Later changes need a reason from a
+The RTL is frozen at commit 99e9562. Later changes need a reason from a
 report, a review or a failing test. The areas below are the flow's
 synthesis of that commit (slow library, ABC area script) as the utilization
 script counts them, over the outline of section Floorplan. Every synthesized
@@ -1112,10 +1120,10 @@ utilization is always counted this way, as it was when the outline was fixed
      - 850.56 x 861.84 um
      - 61.7%
    * - ``anticosti``, each lane by its contents
-     - 1,575,306 um\ :sup:`2`
+     - 1,601,330 um\ :sup:`2`
      - 11, 959,932 um\ :sup:`2`
      - 2360.64 x 2086.56 um
-     - 51.5%
+     - 52.0%
 
 The outline is fixed with the freeze: die 3062 x 2790 um (8.543
 mm\ :sup:`2`), core 2360.64 x 2086.56 um at (350.40, 351.54) um, lanes
@@ -1150,10 +1158,10 @@ is tested where it stands, in all four places, by the chip testbench.
    * - Run
      - Checks
    * - ``workload``
-     - 24 channels for several epochs at 0.5 ms, a ``PROMPT`` for each channel
-       in each epoch, throughput from the longest lane round
-       (``FIGURE channel_msps``), the longest fit and the estimator's busy
-       cycles, and the activity for power
+     - 24 channels for five epochs, a ``PROMPT`` and ``FIT`` for each channel,
+       also with three and four ``STATUS_REQ`` outstanding at the last two
+       epoch ends, throughput from the longest lane round (``FIGURE
+       channel_msps``), the longest fit, busy cycles and the activity for power
    * - ``databits``
      - data-bit flips and carrier phase steps between epochs, a bit edge near
        mid-epoch, the weak flag and an unchanged history
