@@ -1185,8 +1185,8 @@ is tested where it stands, in all four places, by the chip testbench.
      - a lane held two blocks behind, the skipped block, the partial flag and
        the overrun bit, a lane held at an epoch-end dump by a full queue until
        its block's words are refilled (the channels after the wait exact or
-       partial), and until the next epoch's first block is skipped (that
-       epoch's sums from its own blocks alone)
+       partial) and until the next epoch's first block is skipped (its sums
+       from its own blocks alone), and fits of requests out of epoch order
    * - ``timemark``
      - marks at every phase against ``sample_clk``, the stamp's value and
        latency, marks closer than 8 samples, and trains of marks 8 samples
