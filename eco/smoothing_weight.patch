@@ -107,7 +107,7 @@ index fa8b144..824364d 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index af70ac6..0acb140 100644
+index 5e105de..94dc714 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -187,11 +187,18 @@ path.
@@ -425,7 +425,7 @@ index 99c83e9..5eacbf3 100644
    // n times r in two halves of r, the low half first and kept shifted right by 9 bits
    assign r_source = (stream_now && !phase) ? r[17:9] : r[8:0];
 diff --git a/tb/anticosti_tb_runs.svh b/tb/anticosti_tb_runs.svh
-index 92fd3ea..3aa9f9f 100644
+index 8edef4d..36c30bf 100644
 --- a/tb/anticosti_tb_runs.svh
 +++ b/tb/anticosti_tb_runs.svh
 @@ -1280,6 +1280,183 @@
