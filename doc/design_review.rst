@@ -457,7 +457,8 @@ copy, and the sign-off command's fault check shows the bench failing on each.
      - None needed: the specification gives 715 (lane) and 1,287 (chip); the older
        sentence was in the late change document. The bounds follow the
        frozen lane and chip, 722 of lane 21's 24,095 cells and 1,304 of the
-       43,493 of top 34 with the clock buffer step (run 12).
+       43,493 of top 34 with the clock buffer step (run 12), which the chip
+       of 99e9562 only adds to.
      - goal ``cells_moved`` of both ECO configurations
    * - R34
      - Review: none of the 50 mutants fell in the new logic, and no planted

@@ -4,7 +4,7 @@ Anticosti-MCB release notes
 Repairs after release 1.2
 -------------------------
 
-The RTL of both levels is frozen again at e8ef5e3, with seven repairs that a
+The RTL of both levels is frozen again at 99e9562, with nine repairs that a
 host can see. No release has been made on them yet. The databases of release
 1.2 do not match this RTL, and its sign-off figures stand only for the RTL of
 c5a1a81.
@@ -12,10 +12,17 @@ c5a1a81.
 - A ``time_mark`` level that is high when the sample domain leaves reset, or
   when sample counting starts, is no longer stamped (it gave ``TIME_MARK`` 0
   or 0xFFFFFFFF). The next rise is stamped as before.
-- The measurement queue lets sources other than the time mark take at most
-  three of its eight entries. Marks 8 samples apart behind longer packets are
-  no longer lost, and the lost-mark bit is set only by marks closer than 8
-  samples. At one mark every 8 samples the marks take 90% of the host link.
+- The measurement queue lets status and history replies enter only while at
+  most one of its eight entries is taken, and fit results and the lanes'
+  events only while at most two are. Marks 8 samples apart behind longer
+  packets are no longer lost, and the lost-mark bit is set only by marks
+  closer than 8 samples. At one mark every 8 samples the marks take 90% of
+  the host link. A host that keeps three or four requests outstanding no
+  longer holds the lanes' events out of the queue, which had set every lane's
+  overrun bit and left the polled epochs partial with no ``FIT``.
+- A ``FIT`` reports the epoch of the request that it answers also when lanes
+  deliver an epoch end out of epoch order. The estimator keeps each pending
+  request's whole epoch (it had reported that epoch minus four).
 - A restart that arrives during a channel's block (a ``CODE_SEL``, a band
   change, a lane-owned write) now empties the history only from the
   channel's next block, so the epoch in flight is smoothed as usual and the
