@@ -1217,7 +1217,7 @@ holding X, and flat timing of the chip with both levels' final netlists and
 parasitics, at both corners and in both modes.
 
 Four mutants of the sign-off draw survive the bench (lane 98 and 106, chip
-94 and 107, at e8ef5e3), and no test can catch them, because none changes a
+94 and 107, at 99e9562), and no test can catch them, because none changes a
 value where it is read. Each is proved instead by ``make proofs``, which CI
 does not run. The proof places the mutated register beside the original in
 the same module and shows that the two agree wherever the register is read,
