@@ -1,11 +1,115 @@
 Runs of the repaired RTL
 ========================
 
-The RTL of both levels was repaired at e8ef5e3 (release notes, section
-Repairs after release 1.2), so every layout is made again from it. Runs are
-made as for release 1.2 (runs/anticosti_release_1_2.rst): one ``make
-signoff`` in a fresh clone of the main line, with build/ a link to an empty
-folder. No release run of the repaired RTL has been made yet.
+The RTL of both levels was repaired at e8ef5e3, and the top's again at
+99e9562 (release notes, section Repairs after release 1.2), so every layout
+is made again from it. Runs are made as for release 1.2
+(runs/anticosti_release_1_2.rst): one ``make signoff`` in a fresh clone of
+the main line, with build/ a link to an empty folder. Run 12 was a trial on
+the RTL of e8ef5e3, and run 13 is the release run of the RTL of 99e9562.
+
+Run 13 (3e6657b)
+----------------
+
+Run 13 started at 03:52 from an empty build folder at 3e6657b, which holds
+the RTL frozen at 99e9562, the bench's cases for the top's two repairs, the
+documents' corrections and the late change's patch made again on all of
+these. It ran without a stop; its sign-off runs ended at 07:44 and the own
+checks and the hand-off step after them. It was meant as the release run of
+the repaired design, and is not one: both chip configurations failed
+sign-off's parasitics check on one net.
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS (27 checks),        setup +0.251 ns (slow), hold +0.117 ns
+(lane 22)           ``--release`` PASS (28)          (fast), power 16.06 mW, 24,095 placed
+                                                     cells, 19,472 synthesized
+``corr_lane_eco``   SIGNOFF PASS (30 checks),        setup +0.082 ns, hold +0.115 ns, 54 of
+(late 22)           ``--release`` PASS (31)          722 cells moved, 19,884 synthesized
+``anticosti``       SIGNOFF FAIL (27 passed):        setup +0.092 ns (slow), hold +0.076 ns
+(top 35)            parasitics; routing open (tool   (fast), port skew 0.843 ns, clock slew
+                    row)                             134.0 ps, power 107.1 mW, IR 0.64%,
+                                                     44,340 placed cells, 35,909 synthesized
+``anticosti_eco``   SIGNOFF FAIL (28 passed):        top 35's figures, 0 cells moved (goal
+(chip late 12)      parasitics; routing open         1,304); levels and goals pass
+==================  ===============================  ==========================================
+
+Lane 22 and late 22 are lane 21 and late 21 made again: every stage
+database of the lane's flow has the checksum of run 12's, and the late
+change's ECO makes the same edit (150 cells added, 26 spares, 46 removed),
+the same repairs and the same 54 moved cells, which its frozen exceptions
+list. The routing check's tool row was tried again on top 35 and fails as
+before, on the same 42 pad nets at their TopMetal2 bond pads.
+
+One net split in the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  FAIL  parasitics   0 of 3 items passed, 434 s
+        fail slow_1p08V_125C: 1 of 42558 loaded nets have no or partial parasitics (unrouted or open?): _18509_
+
+The net runs from ``_45965_`` (``sg13g2_xor2_1``) to four gates. In
+sign-off's SPEF its resistors join the driver and three loads, and the input
+``_46028_/B`` lies on a part of its own. LVS and DRC of the chip pass, so the
+layout connects it. Its wire is the detailed router's, unchanged from
+5_route.odb to 6_final.odb, written as paths that touch without a junction.
+The own flat timing check fails on the same net in all four of its runs
+(``2 loaded nets without parasitics, such as the one from _45965_/X``), at
+setup +0.092 ns and hold +0.076 ns.
+
+Each pass of the sign-off ECO stage now lists the nets whose extracted
+resistors do not join all their pins and routes them again with its changed
+nets (44c7191). On run 13's sign-off SPEF the list is exactly ``_18509_``,
+and on run 12's it is empty. The stage's last pass made again with the fix
+on top 35's databases, in a clone of its own, reads::
+
+  signoff eco: 1 nets split in the extraction: _18509_
+  signoff eco: _18509_ split in the extraction, routed again
+@FIXRESULT@
+
+Chip figures
+~~~~~~~~~~~~
+
+The chip's synthesis holds 1,601,330 um\ :sup:`2` of standard cells, 384
+flops more in the estimator's request store, and reads 52.0% (51.999%) of
+the core, inside the utilization check's window. Its placement is
+different, and the sign-off ECO stage's passes end at setup +0.092 ns
+(top 34: +0.262 ns), on the estimator's multiplier. To reach it the stage's
+useful skew step delays the multiplier's registers, and the own clock tree
+check reads::
+
+  clock_tree func slow insertion_ns 2.970 at u_est.u_multiplier_a.partial_high[22]$_DFF_P_/CLK
+  clock_tree func slow skew_ns 0.562 over 14298 sinks
+  clock_tree func slow physical_skew_ns 0.368 over every sink (budget 0.35)
+  clock_tree func fast skew_ns 0.244 over 14298 sinks
+
+The skew is inside the specification's 0.6 ns and the check passes, but the
+physical skew is over the clock budget's 0.35 ns (top 34: 0.221 ns).
+
+Other own checks of the frozen pair, all passing::
+
+  lane_views: every mode and corner PASS, outputs within 3.5 ps kinder, inputs within 6.2 ps kinder
+  utilization final chip_pct 63.1, lane_pct 73.3
+  electromigration corr_lane VDD 11.4%, VSS 8.9%; anticosti VDD 49.8% of the limit
+  scan_flush: lane chain of 2,358 flops, chip chains of 3,738, 3,737, 3,737 and 3,737
+  reset_sim lane PASS, chip PASS
+
+The strict antenna deck reports nothing on the lane and late 22, and one
+chip gate at 202.8 (8 report items, none at an SRAM input), under the deck's
+220 for logic gates.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both chip configurations failed the parasitics check, and the own flat
+  timing check failed on the same net. The fix is tried only on the stage's
+  last pass, and the chip with it is not signed off.
+* The chip's physical skew is over its budget and its setup is below top
+  34's; neither was worked on in this run.
+* The release run of the repaired design is still to be made: one ``make
+  signoff`` from an empty build folder at a commit with the fix.
 
 Run 12 (01e44b4)
 ----------------

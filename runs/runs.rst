@@ -976,7 +976,46 @@ fillers.
      - not recorded
      - not run
      - not recorded
-
+   * - lane 22
+     - ``corr_lane``
+     - 3e6657b (99e9562)
+     - release run 13, lane 21 again (same stage databases), sign-off run, SIGNOFF PASS, ``--release`` PASS
+     - +0.251
+     - 0.000
+     - +0.117
+     - not recorded
+     - 0 (deck)
+     - 350,640
+   * - late 22
+     - ``corr_lane_eco``
+     - 3e6657b
+     - release run 13, late 21 again, sign-off run, SIGNOFF PASS, ``--release`` PASS, 54 cells moved (goal 722)
+     - +0.082
+     - 0.000
+     - +0.115
+     - not recorded
+     - 0 (deck)
+     - 352,157
+   * - top 35
+     - ``anticosti``
+     - 3e6657b (99e9562)
+     - release run 13, sign-off run, FAIL (parasitics: one net split in the extraction; routing tool row open)
+     - +0.092
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (deck)
+     - 745,000
+   * - chip late 12
+     - ``anticosti_eco``
+     - 3e6657b
+     - release run 13, sign-off run, FAIL (parasitics; routing open), 0 cells moved (goal 1,304)
+     - +0.092
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (deck)
+     - 745,000
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
 WNS and TNS are the routed chip's on the flow's extraction before its ECO,
@@ -1059,7 +1098,12 @@ skew (anticosti_release_1_2.rst, sections Before run 11 and Run 11). Lane
 empty build folder at 01e44b4, the first of the repaired RTL and a trial, not
 a release; late 21 is the late change's ECO made again on lane 21 in a clone
 of its own, and the close trial top 34's sign-off ECO stage made again on run
-12's eco database (anticosti_release_1_3.rst).
+12's eco database (anticosti_release_1_3.rst). Lane 22, late 22, top 35 and
+chip late 12 are release run 13, one ``make signoff`` from an empty build
+folder at 3e6657b without a stop, on the RTL frozen at 99e9562: lane 22 and
+late 22 are lane 21 and late 21 again, and top 35 and chip late 12 failed
+sign-off on one net's parasitics, so run 13 is not a release
+(anticosti_release_1_3.rst, section Run 13).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -1068,7 +1112,7 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
 Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 17, release run 7),
-anticosti_placed.png (top 10), anticosti_routed.png (top 34, run 12). Release run 2's
+anticosti_placed.png (top 10), anticosti_routed.png (top 35, release run 13). Release run 2's
 chip sign-off excerpt: anticosti_top23_signoff.txt.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,

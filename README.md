@@ -10,109 +10,104 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 34, run 12) with its four lanes, the spine and the band.
+The chip (top 35, run 13) with its four lanes, the spine and the band.
 
-The RTL of both levels is frozen at e8ef5e3. It repairs seven defects of the
+The RTL of both levels is frozen at 99e9562. It repairs nine defects of the
 RTL of releases 1.0 to 1.2 (c5a1a81): a time mark high across the release of
 reset, time marks lost behind a full measurement queue, a restart during a
 channel's last block of an epoch, a disable that meets a block's dump, shape
 update or save (two defects, one of which stopped the lane until reset), a
-lane held at a dump past the writer's reuse of its block, and an epoch whose
-first block an overrun skipped (document "Anticosti-MCB release notes",
-section Repairs after release 1.2). Each defect has a case in the testbench
-that failed on the old RTL and passes on the new one.
+lane held at a dump past the writer's reuse of its block and an epoch whose
+first block an overrun skipped (e8ef5e3), and lanes starved by a host that
+keeps three or four requests outstanding and a `FIT` epoch off by four when
+lanes deliver an epoch end out of epoch order (99e9562). The release notes
+(document "Anticosti-MCB release notes", section Repairs after release 1.2)
+list them. Each defect has a case in the testbench that failed on the old
+RTL and passes on the new one.
 
-The repaired design is not signed off. Release 1.2 (release run 11 at
-6c1953a, runs/anticosti_release_1_2.rst) signed off the RTL of c5a1a81 only,
-and its databases do not match the frozen RTL. The repaired RTL has been laid
-out once, in run 12, one `make signoff` from an empty build folder at 01e44b4
-(the repaired RTL and documents, without the bench's new cases, the hand-off
-step and the three flow fixes below), recorded in
+The repaired design is not signed off. Run 13, one `make signoff` from an
+empty build folder in a clone of 3e6657b (the frozen RTL with every bench
+case and document of the repairs), ran without a stop and is recorded in
 runs/anticosti_release_1_3.rst:
 
-- lane 21 (`corr_lane`) gives SIGNOFF PASS (27 checks), setup +0.251 ns and
-  hold +0.117 ns;
-- late 20 (`corr_lane_eco`) failed the equivalence checks, because the late
-  change's cone script took two nets that lie after a place of the new logic
-  as leaves of the copied logic (fixed at 896890c), and its frozen check,
-  whose exceptions were still lane 17's cell names;
-- top 34 (`anticosti`) failed sign-off's clock slew limit at one register of
-  the host clock tree (190.5 ps against 150 ps; the sign-off ECO stage's new
-  clock buffer step, e77382b) besides the routing check's tool row, at setup
-  +0.262 ns and hold +0.070 ns; chip late 11 (`anticosti_eco`) failed the same
-  check and its levels check on late 20. Every own check of the frozen pair
-  passed.
+- lane 22 (`corr_lane`): SIGNOFF PASS (27 checks), and `signoff run
+  --release` on its databases PASS (28), setup +0.251 ns and hold +0.117 ns;
+- late 22 (`corr_lane_eco`, the late change's layout ECO on lane 22): SIGNOFF
+  PASS (30 checks), `--release` PASS (31), setup +0.082 ns, hold +0.115 ns,
+  54 of 722 cells moved;
+- top 35 (`anticosti`): SIGNOFF FAIL on the parasitics check alone, besides
+  the routing check's tool row: one net (`_18509_`) whose extracted
+  resistors leave one of its four loads unjoined, although LVS and DRC pass;
+  setup +0.092 ns, hold +0.076 ns, clock slew 134.0 ps, port skew 0.843 ns;
+- chip late 12 (`anticosti_eco`): the same, with 0 cells moved.
 
-After run 12, late 21, the late change's ECO with the fixed cone script and
-the first repair's margin at 0.2 ns (2cae2d6), made on lane 21 in a clone of
-its own, gives SIGNOFF PASS (31 checks) at setup +0.082 ns and hold
-+0.115 ns with 54 of 722 cells moved, and its lists are the frozen exceptions
-now committed. Top 34's sign-off ECO stage made again on run 12's eco
-database with the clock buffer step passes sign-off's clocks and slack
-checks (clock slew 102.9 ps), and the chip ECO stage on that database with
-late 21's views needs no edit. The hand-off step made the lane's and the
-chip's views and reports on run 12's databases. The sign-off of the repaired
-design is the next `make signoff` from an empty build folder at the head.
+The sign-off ECO stage now routes such a net again (44c7191), tried on run
+13's databases in a clone of its own. The release run of the repaired design
+is the next `make signoff` from an empty build folder at the head.
+
+Run 12, the trial layout of the RTL of e8ef5e3, and the flow fixes that it
+led to are recorded in the same file.
 
 ## Targets and results
 
-Figures are sign-off's (`signoff run`) unless an own check is named. Lane 21,
-top 34 and chip late 11 are run 12 at 01e44b4, late 21 the late change's ECO
-at 2cae2d6; the bench figures are the head's.
+Figures are sign-off's (`signoff run`) unless an own check is named. Lane
+22, late 22, top 35 and chip late 12 are run 13 at 3e6657b; the bench
+figures are the head's. Top 35 failed sign-off on one net's parasitics, so
+its figures stand for a chip that is not signed off.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.251 ns, `anticosti` +0.262 ns (met) | lane 21, top 34 |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.117 ns, `anticosti` +0.070 ns (met) | lane 21, top 34 |
-| flat timing across both levels | func setup +0.251 ns, hold +0.070 ns at the fast corner (met) | `make signoff-flat-timing`, top 34 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.814 ns, skew 0.408 ns slow, 0.212 ns fast (met) | `make signoff-clock-tree`, top 34 |
-| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 190.5 ps on top 34 (not met), 102.9 ps after the new clock buffer step (close trial); port skew 0.974 ns (met) | top 34, close trial |
-| slew, capacitance and fanout | no pin over at any corner (met) | top 34 |
-| starting utilization 52% | 51.5% of the chip core, 61.7% of the lane core (met) | `make signoff-utilization`, run 12 |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 34 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.06%, chip 0.60% (met) | lane 21, top 34 |
-| electromigration | lane 11.4% (VDD) and 8.9% (VSS), chip 49.4% and 49.5% of the limit (met) | `make signoff-electromigration`, run 12 |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck reports nothing on the lane and two chip gates at 200.6 and 200.5, under its 220 | lane 21, top 34, `make signoff-antenna-strict` |
-| throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`), longest lane round 3,649 core cycles in the workload, as before | workload run, head |
-| synthesized size (54,000 and 36,000 cells) | chip 34,393, lane 19,472 (met) | `signoff --only size`, run 12 |
-| coverage, 90% of lines and branches | lane 99.7% / 99.7%, chip 99.6% / 98.6% | run 12's sign-off (the bench of 01e44b4) |
-| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | CI at the head |
-| scan flush through every chain | lane chain of 2,358 flops and four chip chains of 3,658 and 3,657 flops (met) | `make signoff-scan-flush`, run 12 |
-| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, run 12 |
-| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, run 12 |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved (late 21); chip on late 21's views needs no edit, 0 cells moved (goal 1,304 of 43,493), judged by its ECO stage only | late 21 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.251 ns, `anticosti` +0.092 ns (met) | lane 22, top 35 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.117 ns, `anticosti` +0.076 ns (met) | lane 22, top 35 |
+| flat timing across both levels | func setup +0.092 ns, hold +0.076 ns at the fast corner; the check fails on the net without full parasitics (not met) | `make signoff-flat-timing`, top 35 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.970 ns, skew 0.562 ns slow, 0.244 ns fast (met); physical skew 0.368 ns against the clock budget's 0.35 ns (not met) | `make signoff-clock-tree`, top 35 |
+| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 134.0 ps, port skew 0.843 ns (met) | top 35 |
+| slew, capacitance and fanout | no pin over at any corner (met) | top 35 |
+| starting utilization 52% | 52.0% (51.999%) of the chip core, 61.7% of the lane core (met) | `make signoff-utilization`, run 13 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 35 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.06%, chip 0.64% (met) | lane 22, top 35 |
+| electromigration | lane 11.4% (VDD) and 8.9% (VSS), chip 49.8% (VDD) of the limit (met) | `make signoff-electromigration`, run 13 |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck reports nothing on the lane and one chip gate at 202.8, under its 220 | lane 22, top 35, `make signoff-antenna-strict` |
+| throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`), longest lane round 3,649 core cycles in the workload, also with three and four `STATUS_REQ` outstanding | workload run, head |
+| synthesized size (54,000 and 36,000 cells) | chip 35,909, lane 19,472 (met) | `signoff --only size`, run 13 |
+| coverage, 90% of lines and branches | lane 100% / 100%, chip 99.7% / 98.8% | run 13's sign-off |
+| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | run 13's sign-off, CI at the head |
+| scan flush through every chain | lane chain of 2,358 flops and four chip chains of 3,738 and 3,737 flops (met) | `make signoff-scan-flush`, run 13 |
+| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, run 13 |
+| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, run 13 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved; chip on late 22's views: no edit, 0 cells moved (goal 1,304, under 3% of its 44,340), sign-off FAIL on the same net | late 22, chip late 12 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 runs/signoff.csv holds the figures that release run 11's `signoff run
---record` wrote (release 1.2), and the next release run replaces them.
+--record` wrote (release 1.2). Run 13 is not a release, so its figures are
+not copied there.
 
 ## What is closed and open
 
 Closed: the specification, the interface, the design review table, the pad
 list as built, the reference model and its self-check, the RTL of both
-levels (frozen at e8ef5e3), the testbench with coverage and mutants at both
+levels (frozen at 99e9562), the testbench with coverage and mutants at both
 levels in CI, the constraints of both modes, the flow of both levels from
 synthesis to GDS with seal ring and fill, the own checks of every level, the
-hand-off step of `make signoff` (tried on run 12's lane and chip), and the
-late change's patch and layout ECO on the repaired lane (late 21).
+late change's patch and layout ECO on the repaired lane (late 22, SIGNOFF
+PASS), and the lane's sign-off (lane 22).
 
 Open:
 
-- The sign-off of the repaired design: one `make signoff` from an empty
-  build folder at the head, with the chip and the chip on late 21's views at
+- The sign-off of the repaired chip: one `make signoff` from an empty build
+  folder at the head, with the chip and the chip on late 22's views at
   SIGNOFF OPEN on the routing tool row alone, every own check passing and
-  the hand-off summary written. Until then the chip's clock slew fix is seen
-  only on the close trial, and the chip on late 21's views only in the chip
-  ECO stage's timing (no edit needed, func setup +0.445 ns through the lanes),
-  not in a sign-off run.
+  the hand-off summary written. Run 13 failed on one net's parasitics; the
+  sign-off ECO stage's fix (44c7191) is tried only on its last pass on run
+  13's databases.
 - The command's routing check counts the TopMetal2 bond pads and pad pins of
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
   `anticosti-eco:routing:top_layer`) are tool rows, seen the same on every
-  chip run with signoff 1.6d up to top 34 (run 12), and again when the check
-  was tried on its own on top 26 and top 30 (`--only routing`); the own check
-  `make signoff-routing-layers` stands in and passes. The chip configurations
-  therefore read SIGNOFF OPEN at best, not PASS.
+  chip run with signoff 1.6d up to top 35 (run 13, tried again there), and
+  when the check was tried on its own on top 26 and top 30 (`--only
+  routing`); the own check `make signoff-routing-layers` stands in and passes.
+  The chip configurations therefore read SIGNOFF OPEN at best, not PASS.
 - Two pins of each lane are bounded at the chip only by sign-off's
   `set_max_delay -ignore_clock_latency` for asynchronous inputs (`scan_in`
   in func, `rst_n` in shift), which no view can carry; the lane views' own
@@ -120,9 +115,11 @@ Open:
   them.
 - Figures below release 1.2's: the lane at +0.251 ns setup (lane 20:
   +0.351 ns), the late change's lane at +0.082 ns (late 19: +0.095 ns), whose
-  correct edit copies more logic onto the update path, the chip's port skew
-  at 0.974 ns (top 33: 0.699 ns), and two chip gates in the strict antenna
-  deck (none on top 33).
+  correct edit copies more logic onto the update path, the chip at
+  +0.092 ns (top 33: +0.278 ns), reached by delaying the multiplier's
+  registers, so that the chip's physical skew of 0.368 ns is over the clock
+  budget's 0.35 ns, the chip's port skew at 0.843 ns (top 33: 0.699 ns), and
+  one chip gate in the strict antenna deck (none on top 33).
 - Test cases that hit their window by the present timing, and would pass
   without testing anything if the timing moved: the disable at the prompt
   word's way to the shape unit (`inflight`) and the lane-owned write during
@@ -131,10 +128,29 @@ Open:
   queue's bound is covered by its derivation in the specification, not by a
   case. A `PROMPT` made from refilled sample words (`overrun`) is checked for
   its flags only.
+- The `overrun` run's case of fit requests out of epoch order holds the link
+  with time marks 8 samples apart on a sample clock of 55 ns, above the
+  specification's 16.368 MHz, since at 61.09 ns the marks leave the lanes a
+  tenth of the link and the repaired queue lets their events through. A
+  request replaced by a newer one of its channel before its fit starts does
+  not occur in that case. The held-dump cases of the same run need the lane
+  held 3.9 block periods and reach a round of 13,585 cycles against the
+  12,855 they need.
+- The `workload` run's polling case covers `STATUS_REQ` only, not
+  `HIST_READ`, and checks the longest lane round against the specification's
+  3,651 cycles, 2 cycles above the 3,649 that every run measures.
+- The interface, section Ordering, gives one epoch less the fit queue
+  (34,000 cycles) between a fit's shape read and the channel's next update.
+  That does not hold when a lane waits at an epoch-end dump: in the
+  out-of-order case the channel's next update follows its fit's start
+  closely. The `FIT` there equals the model, and whether a fit's read can
+  meet that update was not checked.
+- The chip's synthesis reads 52.0% (51.999%) of the chip core, at the upper
+  edge of the utilization check's window of 51 to 52%, since the estimator's
+  whole request epochs add 384 flops.
 - The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`)
   met its path at placement with 0.25 ns to spare, but lowers the starting
-  utilization to 50.9%, outside the utilization check's window; it is off,
-  and the chip meets setup without it.
+  utilization to 50.9%, outside the utilization check's window; it is off.
 
 Release 1.2 is release run 11 at 6c1953a, release 1.1 release run 3 at
 1fd38a2, and release 1.0 the commit cef9c48; their accounts are
