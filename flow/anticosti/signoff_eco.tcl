@@ -848,17 +848,8 @@ foreach net $pad_nets {
 }
 
 # changed nets
-# A net is routed again when its pins changed or a cell on it moved or changed its size, or
-# when the extraction of the input left it split (the parasitics step lists them), and every
-# other wire is kept.
-set split_nets {}
-set split_file [open $::env(ECO_PARASITICS)_split_nets.txt]
-foreach name [split [string trim [read $split_file]] "\n"] {
-  if {$name ne ""} {
-    dict set split_nets $name 1
-  }
-}
-close $split_file
+# A net is routed again when its pins changed or a cell on it moved or changed its size, and
+# every other wire is kept.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -866,11 +857,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set wire [$net getWire]
-  if {$wire ne "NULL" && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] ||
-                          [dict exists $split_nets $name])} {
-    if {[dict exists $split_nets $name]} {
-      puts "signoff eco: $name split in the extraction, routed again"
-    }
+  if {$wire ne "NULL" && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
