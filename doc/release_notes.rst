@@ -49,8 +49,7 @@ chip's sign-off ECO stage gives a register whose clock pin is over 140 ps, on
 a net with no buffer that has room and a driver at its largest size, a clock
 buffer of its own. The hand-off of all four levels is the last step of
 ``make signoff``, on the databases that sign off and the workload activity of
-their sign-off runs. The sign-off ECO stage routes again a net that the
-extraction leaves split. Run 12 laid out the RTL of e8ef5e3 as a trial, and
+their sign-off runs. Run 12 laid out the RTL of e8ef5e3 as a trial, and
 run 13 the RTL of 99e9562, whose chip failed sign-off on one such net
 (runs/anticosti_release_1_3.rst).
 

@@ -59,15 +59,20 @@ The own flat timing check fails on the same net in all four of its runs
 (``2 loaded nets without parasitics, such as the one from _45965_/X``), at
 setup +0.092 ns and hold +0.076 ns.
 
-Each pass of the sign-off ECO stage now lists the nets whose extracted
-resistors do not join all their pins and routes them again with its changed
-nets (44c7191). On run 13's sign-off SPEF the list is exactly ``_18509_``,
-and on run 12's it is empty. The stage's last pass made again with the fix
-on top 35's databases, in a clone of its own, reads::
+A step that lists the nets whose extracted resistors do not join all their
+pins found exactly ``_18509_`` on run 13's sign-off SPEF and none on run
+12's. The sign-off ECO stage's last pass, made again on top 35's databases
+with that step destroying the net's wire, routed it again, but the router
+wrote the same paths, and sign-off's parasitics check on the result still
+failed on the net (slack passed, 39 of 39)::
 
   signoff eco: 1 nets split in the extraction: _18509_
   signoff eco: _18509_ split in the extraction, routed again
-@FIXRESULT@
+  FAIL  parasitics   0 of 3 items passed, 46 s
+        fail slow_1p08V_125C: 1 of 42558 loaded nets have no or partial parasitics (unrouted or open?): _18509_
+
+The step was taken out again (44c7191, reverted at 7df945a). A cure that
+changes the net's paths, or the way they are written, is still to be found.
 
 Chip figures
 ~~~~~~~~~~~~
@@ -104,12 +109,12 @@ What failed or went unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Both chip configurations failed the parasitics check, and the own flat
-  timing check failed on the same net. The fix is tried only on the stage's
-  last pass, and the chip with it is not signed off.
+  timing check failed on the same net. Routing the net again did not cure
+  it.
 * The chip's physical skew is over its budget and its setup is below top
   34's; neither was worked on in this run.
-* The release run of the repaired design is still to be made: one ``make
-  signoff`` from an empty build folder at a commit with the fix.
+* The release run of the repaired design is still to be made, once the
+  split net is cured. The hand-off step's end was not waited for.
 
 Run 12 (01e44b4)
 ----------------

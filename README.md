@@ -41,9 +41,9 @@ runs/anticosti_release_1_3.rst:
   setup +0.092 ns, hold +0.076 ns, clock slew 134.0 ps, port skew 0.843 ns;
 - chip late 12 (`anticosti_eco`): the same, with 0 cells moved.
 
-The sign-off ECO stage now routes such a net again (44c7191), tried on run
-13's databases in a clone of its own. The release run of the repaired design
-is the next `make signoff` from an empty build folder at the head.
+Routing the net again in the sign-off ECO stage, tried on run 13's
+databases, gave the same paths and the same failure, so that step was taken
+out (7df945a). The release run of the repaired design waits for a cure.
 
 Run 12, the trial layout of the RTL of e8ef5e3, and the flow fixes that it
 led to are recorded in the same file.
@@ -97,9 +97,10 @@ Open:
 - The sign-off of the repaired chip: one `make signoff` from an empty build
   folder at the head, with the chip and the chip on late 22's views at
   SIGNOFF OPEN on the routing tool row alone, every own check passing and
-  the hand-off summary written. Run 13 failed on one net's parasitics; the
-  sign-off ECO stage's fix (44c7191) is tried only on its last pass on run
-  13's databases.
+  the hand-off summary written. Run 13 failed on one net's parasitics
+  (`_18509_`, whose router-written paths the extraction leaves split while
+  LVS passes); routing it again wrote the same paths, and no cure is found
+  yet.
 - The command's routing check counts the TopMetal2 bond pads and pad pins of
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
