@@ -820,8 +820,10 @@ The stamp is held and passed to
 arrives within 8 samples of the previous stamped mark is lost and sets its
 status bit, and a lost mark does not restart that window. Marks before sample
 0 are ignored, and so is a level that is already high when the sample count
-starts. The next rise after it is stamped. The stamp wraps modulo
-2\ :sup:`32`.
+starts; the next rise after it is stamped. A mark that rises in the sample
+period before the edge that captures sample 0 is stamped 0 when that edge is
+the fourth after ``rst_n`` rises, and is ignored when it is the third. The
+stamp wraps modulo 2\ :sup:`32`.
 
 The chip holds one mark that waits for the measurement queue, and the queue
 keeps five of its eight entries for marks. Status and history replies enter
