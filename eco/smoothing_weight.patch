@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index fa8b144..824364d 100644
+index e4cda1a..9ad4e04 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -161,11 +161,11 @@ What reset does in each domain:
@@ -96,7 +96,7 @@ index fa8b144..824364d 100644
  
  A shape is 16 bits signed with 1.0 at 16384.
  
-@@ -876,6 +891,9 @@ Where two requests can meet on one resource, the outcome is:
+@@ -878,6 +893,9 @@ Where two requests can meet on one resource, the outcome is:
     * - disable of the channel in flight
       - the block is abandoned before its dump begins, and completed whole
         after that (see Configuration rules)
@@ -107,7 +107,7 @@ index fa8b144..824364d 100644
       - one ``u_hist`` access per cycle, the shape unit first; the read waits
         (``est_rd_ready`` low). A fit's burst reads a channel's words within
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5e105de..94dc714 100644
+index cfe4304..225fe4d 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -187,11 +187,18 @@ path.
