@@ -847,6 +847,72 @@ foreach net $pad_nets {
   $net setDoNotTouch 0
 }
 
+# pins apart from their driver
+# The parasitics step lists each pin that the extraction of the input joins to no resistor path
+# from its net's driver, although the layout connects it (release run 13: _46028_/B on _18509_,
+# a Metal2 path that ends on another without a junction; LVS passed, sign-off's parasitics check
+# failed). Routing the net again alone gave the same paths, so the pin is swapped with an
+# equivalent input of its cell (the first other pin of its group: A to D of a NAND, NOR, AND,
+# OR, XOR or XNOR, or A1 and A2, B1 and B2 of an AND-OR or OR-AND cell), which keeps the logic
+# and changes the pins of both nets, so that both are routed again below. A pin without an
+# equivalent stops the pass. The next pass's extraction lists any pin still apart.
+proc equivalent_pins {master pin} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT"} {
+      lappend pins [$mterm getName]
+    }
+  }
+  set name [$master getName]
+  if {[regexp {^sg13g2_(nand|nor|and|or|xor|xnor)[0-9]_} $name] && [regexp {^[A-D]$} $pin]} {
+    return [lsearch -all -inline -regexp [lsort $pins] {^[A-D]$}]
+  }
+  if {[regexp {^sg13g2_[ao][0-9]+[a-z]*_} $name] && [regexp {^([A-Z])[0-9]$} $pin -> letter]} {
+    return [lsearch -all -inline -regexp [lsort $pins] "^${letter}\[0-9\]\$"]
+  }
+  return {}
+}
+set split_file [open $::env(ECO_PARASITICS)_split_pins.txt]
+set split_lines [split [string trim [read $split_file]] "\n"]
+close $split_file
+foreach line $split_lines {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 3} {
+    error "signoff eco: unparsed line in the split pin list: $line"
+  }
+  lassign $line net_name inst_name pin
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "signoff eco: split pin $inst_name/$pin: no such instance"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+    error "signoff eco: split pin $inst_name/$pin is not on $net_name"
+  }
+  set partner ""
+  foreach other [equivalent_pins [$inst getMaster] $pin] {
+    set other_iterm [$inst findITerm $other]
+    if {$other ne $pin && [$other_iterm getNet] ne "NULL" && [$other_iterm getNet] ne [$iterm getNet]} {
+      set partner $other
+      break
+    }
+  }
+  if {$partner eq ""} {
+    error "signoff eco: split pin $inst_name/$pin ([[$inst getMaster] getName]) has no equivalent input"
+  }
+  set other_iterm [$inst findITerm $partner]
+  set other_net [$other_iterm getNet]
+  set net [$iterm getNet]
+  $iterm disconnect
+  $other_iterm disconnect
+  $iterm connect $other_net
+  $other_iterm connect $net
+  puts "signoff eco: $inst_name/$pin apart from the driver of $net_name, swapped with $partner\
+    ([$other_net getName])"
+}
+
 # changed nets
 # A net is routed again when its pins changed or a cell on it moved or changed its size, and
 # every other wire is kept.
