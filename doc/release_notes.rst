@@ -41,17 +41,24 @@ c5a1a81.
 - ``cfg_ready`` is low only while a write waits for ``u_acc``. ``CHAN_CTRL`` is
   taken at once.
 
+The interface, Time marks, now states the outcome for a mark that rises in
+the sample period before the edge that captures sample 0: it is stamped 0
+when that edge is the fourth after ``rst_n`` rises, and ignored when it is
+the third.
+
 The late change's patch, its ECO fault patches and its layout ECO follow the
 new frozen sources. The layout ECO's cone script no longer takes a net that
 lies after a place of the new logic as a leaf of the copied logic, and its
 first repair keeps a setup margin of 0.2 ns, below the new lane's slack. The
 chip's sign-off ECO stage gives a register whose clock pin is over 140 ps, on
 a net with no buffer that has room and a driver at its largest size, a clock
-buffer of its own. The hand-off of all four levels is the last step of
+buffer of its own, and swaps an input pin that the extraction leaves apart
+from its net's driver with an equivalent input of the same cell, so that
+both nets are routed again. The hand-off of all four levels is the last step of
 ``make signoff``, on the databases that sign off and the workload activity of
 their sign-off runs. Run 12 laid out the RTL of e8ef5e3 as a trial, and
-run 13 the RTL of 99e9562, whose chip failed sign-off on one such net
-(runs/anticosti_release_1_3.rst).
+run 13 the RTL of 99e9562, whose chip failed sign-off on one net split in
+the extraction (runs/anticosti_release_1_3.rst).
 
 Release 1.2
 -----------

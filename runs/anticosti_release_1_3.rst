@@ -71,8 +71,49 @@ failed on the net (slack passed, 39 of 39)::
   FAIL  parasitics   0 of 3 items passed, 46 s
         fail slow_1p08V_125C: 1 of 42558 loaded nets have no or partial parasitics (unrouted or open?): _18509_
 
-The step was taken out again (44c7191, reverted at 7df945a). A cure that
-changes the net's paths, or the way they are written, is still to be found.
+The step was taken out again (44c7191, reverted at 7df945a).
+
+Close trial on run 13's databases (8ff477a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each close pass's parasitics step now lists every pin whose extracted
+resistors do not reach its net's driver, and the pass swaps such a pin with
+an equivalent input of its cell, so that both nets are routed again
+(8ff477a). All four close passes and the final report were made again from
+top 35's ECO database (eco/6_1_fill.odb of run 13), in the run 13 clone with
+the two new scripts. The first pass found and swapped the pin, and the next
+pass's extraction found none::
+
+  signoff eco: 1 pins apart from their driver in the extraction: {_18509_ _46028_ B}
+  signoff eco: _46028_/B apart from the driver of _18509_, swapped with A (net14588)
+  signoff eco: 80 wires destroyed, 94 nets without a wire
+  signoff eco: 0 pins apart from their driver in the extraction:
+
+The flow's final report reads setup +0.241 ns and hold +0.066 ns (fast), as
+on top 35. ``signoff run signoff/anticosti.toml --only parasitics,slack`` on
+the result::
+
+  PASS  parasitics   3 of 3 items passed, 53 s
+  PASS  slack        39 of 39 items passed, 53 s
+  figures: period_ns=7.299 setup_slack_ns=0.092037 hold_slack_ns=0.076227
+
+The own flat timing check on that sign-off SPEF and netlist, with lane 22's,
+passes in all four runs (func slow setup +0.092 ns, func fast hold
++0.076 ns). The bench and gate-level simulation, with the sources of 8ff477a
+(``--only bench,gatesim`` on the trial's databases): bench 15 of 15, gatesim
+20 of 20. A full sign-off run of the trial chip was started in the run 13 clone
+(24a8ab8, whose bench is older than the overrun run's hold with marks 8
+samples apart, so that its bench and gatesim rows fail the overrun run with
+15 misses, as that bench does on the repaired queue). Its other rows read
+before the end of the session: design, size, placement, structure, antenna,
+crossings, grid, equiv, parasitics, electrical, slack, corners, clocks,
+constrained, sdc, exceptions, power, macros, ir and rtl passed, and routing
+was open on its tool row alone (the same 42 pad nets). Its DRC, LVS and the
+rows after them had not ended, and are not recorded.
+
+This is a trial, not the release run: the release run of the repaired
+design, one ``make signoff`` from an empty build folder at the head, is
+still to be made.
 
 Chip figures
 ~~~~~~~~~~~~
@@ -113,8 +154,9 @@ What failed or went unchecked
   it.
 * The chip's physical skew is over its budget and its setup is below top
   34's; neither was worked on in this run.
-* The release run of the repaired design is still to be made, once the
-  split net is cured. The hand-off step's end was not waited for.
+* The release run of the repaired design is still to be made. The split
+  net's cure (8ff477a) was tried on run 13's databases only (close trial
+  above). The hand-off step's end was not waited for.
 
 Run 12 (01e44b4)
 ----------------

@@ -43,7 +43,12 @@ runs/anticosti_release_1_3.rst:
 
 Routing the net again in the sign-off ECO stage, tried on run 13's
 databases, gave the same paths and the same failure, so that step was taken
-out (7df945a). The release run of the repaired design waits for a cure.
+out (7df945a). The stage now swaps a pin that the extraction leaves apart
+from its driver with an equivalent input of its cell (8ff477a). Made again
+on run 13's databases (close trial, same record), it swapped `_46028_/B`
+with `A`, and `signoff run --only parasitics,slack` passed (3 of 3, 39 of
+39; setup +0.092 ns, hold +0.076 ns), as did the own flat timing check. The
+release run of the repaired design, with that cure, is still to be made.
 
 Run 12, the trial layout of the RTL of e8ef5e3, and the flow fixes that it
 led to are recorded in the same file.
@@ -99,8 +104,8 @@ Open:
   SIGNOFF OPEN on the routing tool row alone, every own check passing and
   the hand-off summary written. Run 13 failed on one net's parasitics
   (`_18509_`, whose router-written paths the extraction leaves split while
-  LVS passes); routing it again wrote the same paths, and no cure is found
-  yet.
+  LVS passes); the pin swap of 8ff477a cured it in a trial on run 13's
+  databases, not yet in a release run.
 - The command's routing check counts the TopMetal2 bond pads and pad pins of
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
