@@ -1016,6 +1016,16 @@ fillers.
      - 0
      - 0 (deck)
      - 745,000
+   * - close trial 2
+     - ``anticosti``
+     - 8ff477a (99e9562)
+     - top 35's sign-off ECO stage again with the pin swap, judged by ``--only parasitics,slack`` (both pass) and the own flat timing check (passes)
+     - +0.092
+     - 0.000
+     - +0.076
+     - not recorded
+     - not run
+     - not recorded
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
 WNS and TNS are the routed chip's on the flow's extraction before its ECO,
@@ -1103,7 +1113,9 @@ chip late 12 are release run 13, one ``make signoff`` from an empty build
 folder at 3e6657b without a stop, on the RTL frozen at 99e9562: lane 22 and
 late 22 are lane 21 and late 21 again, and top 35 and chip late 12 failed
 sign-off on one net's parasitics, so run 13 is not a release
-(anticosti_release_1_3.rst, section Run 13).
+(anticosti_release_1_3.rst, section Run 13). Close trial 2 is top
+35's four close passes made again with the pin swap of 8ff477a on run 13's
+eco database (same file, Close trial on run 13's databases).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
