@@ -5,9 +5,17 @@ Repairs after release 1.2
 -------------------------
 
 The RTL of both levels is frozen again at 99e9562, with nine repairs that a
-host can see. No release has been made on them yet. The databases of release
-1.2 do not match this RTL, and its sign-off figures stand only for the RTL of
-c5a1a81.
+host can see. No release has been made on them yet. Run 14, one ``make
+signoff`` in a clone of commit bd06bb4 with an empty build folder, without a
+stop, ran ``signoff run --record`` on all four configurations, the own
+checks of both pairs and the hand-off of the four levels
+(runs/anticosti_release_1_3.rst), and gave the verdicts below; the own
+starting utilization check of the late change's pair failed in it. The
+databases of release 1.2 do not match this RTL, and its figures stand only
+for the RTL of c5a1a81.
+
+Repairs
+~~~~~~~
 
 - A ``time_mark`` level that is high when the sample domain leaves reset, or
   when sample counting starts, is no longer stamped (it gave ``TIME_MARK`` 0
@@ -41,6 +49,9 @@ c5a1a81.
 - ``cfg_ready`` is low only while a write waits for ``u_acc``. ``CHAN_CTRL`` is
   taken at once.
 
+Changes
+~~~~~~~
+
 The interface, Time marks, now states the outcome for a mark that rises in
 the sample period before the edge that captures sample 0: it is stamped 0
 when that edge is the fourth after ``rst_n`` rises, and ignored when it is
@@ -58,7 +69,77 @@ both nets are routed again. The hand-off of all four levels is the last step of
 ``make signoff``, on the databases that sign off and the workload activity of
 their sign-off runs. Run 12 laid out the RTL of e8ef5e3 as a trial, and
 run 13 the RTL of 99e9562, whose chip failed sign-off on one net split in
-the extraction (runs/anticosti_release_1_3.rst).
+the extraction (runs/anticosti_release_1_3.rst); run 14 swapped that pin.
+
+Sign-off verdicts of run 14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``corr_lane``, frozen
+     - lane 23
+     - SIGNOFF PASS, 27 checks; ``signoff run --release`` passes (28 checks)
+   * - ``corr_lane``, late change ECO
+     - late 23
+     - SIGNOFF PASS, 30 checks; ``signoff run --release`` passes (31 checks);
+       54 of 722 standard cells moved
+   * - ``anticosti``, frozen
+     - top 36
+     - SIGNOFF OPEN, 28 checks passed; the routing check's tool row open
+   * - ``anticosti``, late change ECO
+     - chip late 13
+     - SIGNOFF OPEN, 29 checks passed (frozen, levels and goals among them);
+       the same tool row open; no cell moved (at most 1,304)
+
+Every own check of the frozen pair passes: clock tree (insertion 2.970 ns,
+skew 0.562 ns at the slow corner), flat timing, lane views, utilization
+(52.0% at the start), electromigration, scan flush, reset simulation and
+routing layers. The late change's pair passes the same checks but starting
+utilization, which reads 52.3% with the patched lane, outside 51 to 52%. The
+strict antenna deck finds one chip gate at 202.8, under its 220,
+and nothing on the lanes. The bench reads 461.4 M channel-samples/s against
+the 393 M needed, and a longest lane round of 3,649 core cycles in the
+workload, also with three and four ``STATUS_REQ`` outstanding.
+
+Against release 1.2 (release run 11):
+
+=========================  ======================  ======================
+Figure                     Release 1.2             Run 14
+=========================  ======================  ======================
+lane setup                 +0.351 ns               +0.251 ns
+lane hold                  +0.093 ns               +0.117 ns
+lane ECO setup             +0.095 ns               +0.082 ns
+chip setup, func slow      +0.278 ns               +0.092 ns
+chip hold, worst           +0.070 ns               +0.076 ns
+clock slew, typical        111.2 ps                134.0 ps
+port skew                  0.699 ns                0.843 ns
+clock insertion, slow      2.831 ns                2.970 ns
+clock skew, slow           0.421 ns                0.562 ns
+physical skew, slow        0.232 ns                0.368 ns
+chip power, workload       101.2 mW                107.1 mW
+strict antenna deck        no item                 one gate at 202.8
+=========================  ======================  ======================
+
+Open items
+~~~~~~~~~~
+
+- The late change pair's starting utilization check fails (52.3%); until it
+  passes in a run like run 14, the repaired design is not released.
+- The command's routing check counts the pad cells' TopMetal2 pins as
+  routing (tool rows at both chip configurations, tried again in run 14);
+  the own routing-layer check finds no wire above TopMetal1.
+- The chip's setup (+0.092 ns) is reached by the sign-off ECO stage's useful
+  skew on five registers of the estimator's multiplier, which puts the
+  physical skew over every sink at 0.368 ns, over the clock budget's
+  0.35 ns (specification, section Clock tree); the skew, 0.562 ns, is inside the
+  specification's 0.6 ns.
+- Every figure in the table above that is worse than release 1.2's comes
+  from the repaired RTL's layout (the estimator's request store adds 384
+  flops); none was worked on after run 13.
 
 Release 1.2
 -----------

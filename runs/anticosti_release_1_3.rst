@@ -6,7 +6,196 @@ The RTL of both levels was repaired at e8ef5e3, and the top's again at
 is made again from it. Runs are made as for release 1.2
 (runs/anticosti_release_1_2.rst): one ``make signoff`` in a fresh clone of
 the main line, with build/ a link to an empty folder. Run 12 was a trial on
-the RTL of e8ef5e3, and run 13 is the release run of the RTL of 99e9562.
+the RTL of e8ef5e3. Run 13 laid out the RTL of 99e9562 and failed sign-off on
+one net split in the extraction. Run 14, with the cure for that net, was
+meant as the release run of the RTL of 99e9562 and is not one: the own
+starting utilization check of the late change's pair failed in it, as it had
+in run 13, where this record did not list it.
+
+Run 14 (bd06bb4)
+----------------
+
+Run 14 started at 16:43 from an empty build folder in a fresh clone of
+bd06bb4, which holds the RTL frozen at 99e9562, the sign-off ECO stage's pin
+swap (8ff477a) and the interface's Time marks sentence with the late
+change's patch made again on it. It ran without a stop and ended at 21:42
+with exit status 2, because one own check failed (``signoff-utilization-eco``,
+below); every other step passed. The lane's sign-off
+run ended at 17:57, the late change's lane's at 18:42, the chip's at 20:30
+and 20:38, and the own checks and the hand-off step after them (section
+Hand-off summary below).
+
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS (27 checks),        setup +0.251 ns (slow), hold +0.117 ns
+(lane 23)           ``--release`` PASS (28)          (fast), power 16.06 mW, IR 0.06%,
+                                                     24,095 placed cells, 19,472 synthesized
+``corr_lane_eco``   SIGNOFF PASS (30 checks),        setup +0.082 ns, hold +0.115 ns, 54 of
+(late 23)           ``--release`` PASS (31)          722 cells moved, 19,884 synthesized
+``anticosti``       SIGNOFF OPEN (28 passed):        setup +0.092 ns (slow), hold +0.076 ns
+(top 36)            routing open (tool row)          (fast), port skew 0.843 ns, clock slew
+                                                     134.0 ps, power 107.1 mW, IR 0.64%,
+                                                     44,340 placed cells, 35,909 synthesized
+``anticosti_eco``   SIGNOFF OPEN (29 passed):        top 36's figures, 0 cells moved (goal
+(chip late 13)      routing open (tool row)          1,304); levels, frozen and goals pass
+==================  ===============================  ==========================================
+
+``signoff run --release`` was run on the two lane configurations in the
+same clone after their sign-off runs, beside the chip's close passes. The
+lane's stage databases have the checksums of run 13's, and late 23 makes
+the same edit and moves the same 54 cells as late 22. The chip's flow
+repeats top 35 up to its close passes, and the first close pass swaps the
+same pin as the close trial::
+
+  signoff eco: 1 pins apart from their driver in the extraction: {_18509_ _46028_ B}
+  signoff eco: _46028_/B apart from the driver of _18509_, swapped with A (net14588)
+  signoff eco: 80 wires destroyed, 94 nets without a wire
+  signoff eco: 0 pins apart from their driver in the extraction:
+
+The chip's parasitics check passes (3 of 3), as does slack (39 of 39,
+setup +0.092037 ns, hold +0.076227 ns). The routing check's tool row was
+tried again and fails as before, on the same 42 pad nets at their
+TopMetal2 bond pads; it is the only row open at either chip configuration::
+
+  SIGNOFF PASS corr_lane: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS corr_lane-eco: 30 passed; not applicable: lock, rebuilt, levels, record
+  SIGNOFF OPEN anticosti (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, faults, record
+  SIGNOFF OPEN anticosti-eco (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, faults, record
+
+The bench passes 10 runs at the chip and reads 461.4 M channel-samples/s,
+against the 393 M that 24 channels need; gate-level simulation passes 20 of
+20 (synthesized and final netlists, four starting states each); coverage
+99.7% of lines and 98.8% of branches at the chip, 100% and 100% at the
+lane; mutants 30 of 30 and 18 of 20 in control logic at the chip.
+
+Own checks
+~~~~~~~~~~
+
+Every own check of the frozen pair passes (build/signoff/own)::
+
+  clock_tree func slow insertion_ns 2.970 at u_est.u_multiplier_a.partial_high[22]$_DFF_P_/CLK
+  clock_tree func slow skew_ns 0.562 over 14298 sinks
+  clock_tree func slow physical_skew_ns 0.368 over every sink (budget 0.35)
+  clock_tree func slow lane_skew_ns 0.116 in u_lane0 (budget 0.15)
+  clock_tree func fast skew_ns 0.244 over 14298 sinks
+  flat_timing: func and shift, slow and fast, PASS (func slow setup +0.092 ns, func fast hold +0.076 ns)
+  lane_views: every mode and corner PASS, outputs within 3.5 ps kinder, inputs within 6.2 ps kinder
+  utilization start chip_pct 52.0, lane_pct 61.7; final chip_pct 63.1, lane_pct 73.3
+  electromigration corr_lane VDD 11.4%, VSS 8.9%; anticosti VDD 49.8% of the limit
+  scan_flush: lane chain of 2,358 flops, chip chains of 3,738, 3,737, 3,737 and 3,737
+  reset_sim lane PASS, chip PASS
+
+The strict antenna deck reports nothing on the lane and late 23, and one chip
+gate at 202.8 (8 report items, none at an SRAM input) on top 36 and chip late
+13, under the deck's 220 for logic gates.
+
+The skew is inside the specification's 0.6 ns, but the physical skew over
+every sink is 0.368 ns, over the clock budget's 0.35 ns (specification,
+section Clock tree), because the sign-off ECO stage's useful skew step delays
+five registers of the estimator's multiplier (below). The own clock tree
+check reports the physical skew and does not judge it.
+
+The late change's pair (late 23 and chip late 13, build/signoff/own_eco)
+reads flat timing +0.082 ns setup (slow) and +0.076 ns hold (fast), the same
+clock tree figures, every lane output within 3.6 ps kinder than flat timing
+and every input within 6.7 ps kinder and 6.4 ps more pessimistic; its clock
+tree, flat timing, lane views, reset and scan flush checks pass. Its
+starting utilization check fails::
+
+  utilization start chip_pct 52.3 cells_um2 1617042 srams_um2 959932 core_um2 4925617
+  utilization start lane_pct 62.2 cells_um2 269932 srams_um2 186361 core_um2 733047
+  utilization FAIL starting utilization 52.3% of the chip core, outside 51 to 52%
+
+The check counts the late change's pair at the start with the patched lane
+as the flow synthesizes it (document Anticosti-MCB sign-off scripts, section
+Utilization), 19,884 cells against the frozen lane's 19,472, and holds it to
+the frozen pair's window of 51 to 52%. The frozen chip's synthesis reads
+51.999%, so the late change's 3,928 um\ :sup:`2` a lane, four times, puts the
+pair 0.3 points over. Run 13's log holds the same failure (52.3%). The
+pair's electromigration (lane 11.6% and 8.9%, chip 49.8% and 49.2% of the
+limit) and routing layers checks ran after it and pass.
+
+Chip timing
+~~~~~~~~~~~
+
+The chip's sign-off ECO stage starts from the routed chip at -0.088 ns
+(slow, func) on the estimator's multiplier; its sizing rounds reach
+-0.055 ns, and its useful skew step gives five registers a delay cell
+ahead of their clock pins::
+
+  signoff eco: u_est.u_multiplier_a.partial_high[22]$_DFF_P_ clocked through eco_close_skew_21238 (sg13g2_dlygate4sd1_1): setup -0.055 to 0.131 ns, launch 4.626 to 4.419 ns, hold 0.212 to 0.126 ns
+  signoff eco: u_est.u_multiplier_a.partial_high[21]$_DFF_P_ clocked through eco_close_skew_21239 (sg13g2_dlygate4sd1_1): setup -0.047 to 0.140 ns, launch 4.553 to 4.343 ns, hold 0.226 to 0.140 ns
+  signoff eco: u_est.u_multiplier_a.partial_high[20]$_DFF_P_ clocked through eco_close_skew_21240 (sg13g2_dlygate4sd1_1): setup -0.030 to 0.160 ns, launch 3.379 to 3.166 ns, hold 0.226 to 0.139 ns
+  signoff eco: u_est.u_multiplier_a.partial_middle[7]$_DFF_P_ clocked through eco_close_skew_21241 (sg13g2_buf_1): setup 0.027 to 0.110 ns, launch 0.940 to 0.846 ns, hold 0.188 to 0.148 ns
+  signoff eco: u_est.u_multiplier_a.partial_high[18]$_DFF_P_ clocked through eco_close_skew_21242 (sg13g2_dlygate4sd1_1): setup 0.027 to 0.195 ns, launch 3.316 to 3.137 ns, hold 0.236 to 0.145 ns
+
+The worst path after it runs from ``u_est.use_step[1]`` through 38 cells
+(6.40 ns) to ``u_est.u_multiplier_a.partial_high[19]``, whose clock comes
+0.35 ns before the launch's at the slow corner with the derates; it keeps
++0.092 ns. The latest sink is the delayed ``partial_high[22]`` (2.970 ns),
+and it sets the physical skew.
+
+Hand-off summary
+~~~~~~~~~~~~~~~~
+
+The hand-off step of ``make signoff`` wrote every view and report of the four
+levels and build/handoff/handoff_summary.rst (generated by
+scripts/handoff_summary.py). Its timing and IR-drop tables, copied from it::
+
+  Level          Mode   Corner  Setup   TNS    Failing  Hold   TNS    Failing  Latency         Skew
+  corr_lane      func   slow    0.251   0.000  0        0.365  0.000  0        1.055 to 1.171  0.116
+  corr_lane      func   fast    3.089   0.000  0        0.117  0.000  0        0.459 to 0.503  0.044
+  corr_lane      shift  slow    31.971  0.000  0        0.365  0.000  0        1.055 to 1.171  0.116
+  corr_lane      shift  fast    34.809  0.000  0        0.117  0.000  0        0.459 to 0.503  0.044
+  anticosti      func   slow    0.092   0.000  0        0.277  0.000  0        2.445 to 2.828  0.383
+  anticosti      func   fast    3.227   0.000  0        0.076  0.000  0        1.091 to 1.264  0.174
+  anticosti      shift  slow    3.836   0.000  0        0.277  0.000  0        2.445 to 3.508  1.063
+  anticosti      shift  fast    7.810   0.000  0        0.076  0.000  0        1.091 to 1.585  0.495
+  corr_lane_eco  func   slow    0.082   0.000  0        0.351  0.000  0        1.067 to 1.190  0.123
+  corr_lane_eco  func   fast    3.084   0.000  0        0.115  0.000  0        0.464 to 0.514  0.050
+  corr_lane_eco  shift  slow    31.802  0.000  0        0.351  0.000  0        1.067 to 1.190  0.123
+  corr_lane_eco  shift  fast    34.804  0.000  0        0.115  0.000  0        0.464 to 0.514  0.050
+  anticosti_eco  func   slow    0.092   0.000  0        0.277  0.000  0        2.445 to 2.828  0.383
+  anticosti_eco  func   fast    3.220   0.000  0        0.076  0.000  0        1.091 to 1.264  0.174
+  anticosti_eco  shift  slow    3.836   0.000  0        0.227  0.000  0        2.445 to 3.508  1.063
+  anticosti_eco  shift  fast    7.811   0.000  0        0.076  0.000  0        1.091 to 1.585  0.495
+
+  Level          Corner  Net  Power (mW)  Pins (%)  Worst drop (mV)  Drop (%)  Limit (%)  Within
+  corr_lane      slow    VDD  13.00       99.53     0.554            0.050     1.0        yes
+  corr_lane      fast    VDD  19.62       99.53     0.680            0.050     1.0        yes
+  anticosti      slow    VDD  85.90       97.16     6.860            0.640     2.0        yes
+  anticosti      slow    VSS  85.90       97.16     5.070            0.470     2.0        yes
+  anticosti      fast    VDD  130.36      97.16     8.550            0.650     2.0        yes
+  anticosti      fast    VSS  130.36      97.16     6.330            0.480     2.0        yes
+  corr_lane_eco  fast    VDD  19.62       99.53     0.686            0.050     1.0        yes
+  anticosti_eco  fast    VDD  130.36      97.16     8.550            0.650     2.0        yes
+
+Every drop of the summary's 32 rows is within its limit (the lane rows'
+VSS drops are 0.050 to 0.060%, the ECO chip's equal the frozen chip's but
+for 0.01 mV). The summary lists no missing report. The chip's skew in this
+table counts a lane at its clock pin, without its own insertion, and has no
+derates, so it differs from the own clock tree check's.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both chip configurations are SIGNOFF OPEN on the routing check's tool row
+  (pad pins on TopMetal2); the own routing layers check stands in.
+* The chip's physical skew (0.368 ns) is over the clock budget's 0.35 ns,
+  and its setup (+0.092 ns) is below release 1.2's +0.278 ns; the stage's
+  useful skew on the multiplier links the two. Neither was worked on in
+  this run.
+* The own starting utilization check of the late change's pair failed
+  (52.3%, outside 51 to 52%), as in run 13; no change was made for it in
+  this run, so run 14 is not a release.
+* The hand-off summary names its commit as ``bd06bb4-dirty``: the routed
+  picture (runs/anticosti_routed.png) was drawn in the run's clone by ``make
+  top-route-picture`` at 20:55, before the hand-off step read the clone's
+  state, and it is the only file that differed from bd06bb4 apart from
+  runs/signoff.csv, which the stamp leaves out.
+* The own flat timing check's log holds 856 warnings (``object 'NULL' not
+  found``), as run 13's logs do; their source in the check was not traced.
 
 Run 13 (3e6657b)
 ----------------
@@ -157,6 +346,9 @@ What failed or went unchecked
 * The release run of the repaired design is still to be made. The split
   net's cure (8ff477a) was tried on run 13's databases only (close trial
   above). The hand-off step's end was not waited for.
+* The own starting utilization check of the late change's pair failed
+  (52.3%, outside 51 to 52%; ``signoff-utilization-eco`` in the run's failed
+  steps). It was not listed here until run 14 showed the same failure.
 
 Run 12 (01e44b4)
 ----------------

@@ -1026,6 +1026,46 @@ fillers.
      - not recorded
      - not run
      - not recorded
+   * - lane 23
+     - ``corr_lane``
+     - bd06bb4 (99e9562)
+     - release run 14, lane 22 again (same stage databases), sign-off run, SIGNOFF PASS, ``--release`` PASS
+     - +0.251
+     - 0.000
+     - +0.117
+     - not recorded
+     - 0 (deck)
+     - 350,640
+   * - late 23
+     - ``corr_lane_eco``
+     - bd06bb4
+     - release run 14, late 22 again, sign-off run, SIGNOFF PASS, ``--release`` PASS, 54 cells moved (goal 722)
+     - +0.082
+     - 0.000
+     - +0.115
+     - not recorded
+     - 0 (deck)
+     - 352,157
+   * - top 36
+     - ``anticosti``
+     - bd06bb4 (99e9562)
+     - release run 14, top 35 with the pin swap in its first close pass, sign-off run, SIGNOFF OPEN (routing tool row alone)
+     - +0.092
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (deck)
+     - 745,000
+   * - chip late 13
+     - ``anticosti_eco``
+     - bd06bb4
+     - release run 14, sign-off run, SIGNOFF OPEN (routing tool row alone), 0 cells moved (goal 1,304)
+     - +0.092
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (deck)
+     - 745,000
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
 WNS and TNS are the routed chip's on the flow's extraction before its ECO,
@@ -1115,7 +1155,13 @@ late 22 are lane 21 and late 21 again, and top 35 and chip late 12 failed
 sign-off on one net's parasitics, so run 13 is not a release
 (anticosti_release_1_3.rst, section Run 13). Close trial 2 is top
 35's four close passes made again with the pin swap of 8ff477a on run 13's
-eco database (same file, Close trial on run 13's databases).
+eco database (same file, Close trial on run 13's databases). Lane 23, late
+23, top 36 and chip late 13 are release run 14, one ``make signoff`` from an
+empty build folder at bd06bb4 without a stop: the lane pair repeats run
+13's, and the chip's first close pass swaps the split pin, so both chip
+configurations are open on the routing tool row alone; the late change
+pair's own starting utilization check failed (52.3%), as in run 13, so run
+14 is not a release (same file, section Run 14).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -1124,7 +1170,7 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
 Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 17, release run 7),
-anticosti_placed.png (top 10), anticosti_routed.png (top 35, release run 13). Release run 2's
+anticosti_placed.png (top 10), anticosti_routed.png (top 36, release run 14). Release run 2's
 chip sign-off excerpt: anticosti_top23_signoff.txt.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,

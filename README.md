@@ -10,7 +10,7 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 35, run 13) with its four lanes, the spine and the band.
+The chip (top 36, run 14) with its four lanes, the spine and the band.
 
 The RTL of both levels is frozen at 99e9562. It repairs nine defects of the
 RTL of releases 1.0 to 1.2 (c5a1a81): a time mark high across the release of
@@ -25,30 +25,32 @@ lanes deliver an epoch end out of epoch order (99e9562). The release notes
 list them. Each defect has a case in the testbench that failed on the old
 RTL and passes on the new one.
 
-The repaired design is not signed off. Run 13, one `make signoff` from an
-empty build folder in a clone of 3e6657b (the frozen RTL with every bench
-case and document of the repairs), ran without a stop and is recorded in
-runs/anticosti_release_1_3.rst:
+The repaired design is not released. Run 14, one `make signoff` from an
+empty build folder in a clone of bd06bb4 (the frozen RTL with every bench
+case and document of the repairs, and the sign-off ECO stage's pin swap),
+ran without a stop and is recorded in runs/anticosti_release_1_3.rst:
 
-- lane 22 (`corr_lane`): SIGNOFF PASS (27 checks), and `signoff run
+- lane 23 (`corr_lane`): SIGNOFF PASS (27 checks), and `signoff run
   --release` on its databases PASS (28), setup +0.251 ns and hold +0.117 ns;
-- late 22 (`corr_lane_eco`, the late change's layout ECO on lane 22): SIGNOFF
+- late 23 (`corr_lane_eco`, the late change's layout ECO on lane 23): SIGNOFF
   PASS (30 checks), `--release` PASS (31), setup +0.082 ns, hold +0.115 ns,
   54 of 722 cells moved;
-- top 35 (`anticosti`): SIGNOFF FAIL on the parasitics check alone, besides
-  the routing check's tool row: one net (`_18509_`) whose extracted
-  resistors leave one of its four loads unjoined, although LVS and DRC pass;
-  setup +0.092 ns, hold +0.076 ns, clock slew 134.0 ps, port skew 0.843 ns;
-- chip late 12 (`anticosti_eco`): the same, with 0 cells moved.
+- top 36 (`anticosti`): SIGNOFF OPEN, 28 checks passed, on the routing
+  check's tool row alone; setup +0.092 ns, hold +0.076 ns, clock slew
+  134.0 ps, port skew 0.843 ns;
+- chip late 13 (`anticosti_eco`): SIGNOFF OPEN, 29 checks passed, on the
+  same tool row alone, with 0 cells moved (goal 1,304).
 
-Routing the net again in the sign-off ECO stage, tried on run 13's
-databases, gave the same paths and the same failure, so that step was taken
-out (7df945a). The stage now swaps a pin that the extraction leaves apart
-from its driver with an equivalent input of its cell (8ff477a). Made again
-on run 13's databases (close trial, same record), it swapped `_46028_/B`
-with `A`, and `signoff run --only parasitics,slack` passed (3 of 3, 39 of
-39; setup +0.092 ns, hold +0.076 ns), as did the own flat timing check. The
-release run of the repaired design, with that cure, is still to be made.
+Every own check of the frozen pair passes. Of the late change's pair, the
+starting utilization check fails: with the patched lane the chip's start
+reads 52.3% of the core, outside the window of 51 to 52% (the frozen pair
+reads 51.999%); its other own checks pass. That failure makes `make
+signoff` end with status 2, and run 13 had failed it the same way. The
+hand-off step wrote its summary from the databases that sign off
+(runs/anticosti_release_1_3.rst, section Hand-off summary). Run 13, at
+3e6657b, had failed on one net that the extraction left split (`_18509_`); the sign-off ECO stage now swaps such
+a pin with an equivalent input of its cell (8ff477a), and in run 14 it
+swapped `_46028_/B` with `A`.
 
 Run 12, the trial layout of the RTL of e8ef5e3, and the flow fixes that it
 led to are recorded in the same file.
@@ -56,36 +58,34 @@ led to are recorded in the same file.
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless an own check is named. Lane
-22, late 22, top 35 and chip late 12 are run 13 at 3e6657b; the bench
-figures are the head's. Top 35 failed sign-off on one net's parasitics, so
-its figures stand for a chip that is not signed off.
+23, late 23, top 36 and chip late 13 are run 14 at bd06bb4, and the bench
+figures are that run's.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.251 ns, `anticosti` +0.092 ns (met) | lane 22, top 35 |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.117 ns, `anticosti` +0.076 ns (met) | lane 22, top 35 |
-| flat timing across both levels | func setup +0.092 ns, hold +0.076 ns at the fast corner; the check fails on the net without full parasitics (not met) | `make signoff-flat-timing`, top 35 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.970 ns, skew 0.562 ns slow, 0.244 ns fast (met); physical skew 0.368 ns against the clock budget's 0.35 ns (not met) | `make signoff-clock-tree`, top 35 |
-| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 134.0 ps, port skew 0.843 ns (met) | top 35 |
-| slew, capacitance and fanout | no pin over at any corner (met) | top 35 |
-| starting utilization 52% | 52.0% (51.999%) of the chip core, 61.7% of the lane core (met) | `make signoff-utilization`, run 13 |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 35 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.06%, chip 0.64% (met) | lane 22, top 35 |
-| electromigration | lane 11.4% (VDD) and 8.9% (VSS), chip 49.8% (VDD) of the limit (met) | `make signoff-electromigration`, run 13 |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck reports nothing on the lane and one chip gate at 202.8, under its 220 | lane 22, top 35, `make signoff-antenna-strict` |
-| throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`), longest lane round 3,649 core cycles in the workload, also with three and four `STATUS_REQ` outstanding | workload run, head |
-| synthesized size (54,000 and 36,000 cells) | chip 35,909, lane 19,472 (met) | `signoff --only size`, run 13 |
-| coverage, 90% of lines and branches | lane 100% / 100%, chip 99.7% / 98.8% | run 13's sign-off |
-| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | run 13's sign-off, CI at the head |
-| scan flush through every chain | lane chain of 2,358 flops and four chip chains of 3,738 and 3,737 flops (met) | `make signoff-scan-flush`, run 13 |
-| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, run 13 |
-| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, run 13 |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved; chip on late 22's views: no edit, 0 cells moved (goal 1,304, under 3% of its 44,340), sign-off FAIL on the same net | late 22, chip late 12 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.251 ns, `anticosti` +0.092 ns (met) | lane 23, top 36 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.117 ns, `anticosti` +0.076 ns (met) | lane 23, top 36 |
+| flat timing across both levels | func setup +0.092 ns, hold +0.076 ns at the fast corner, both modes and corners passing (met) | `make signoff-flat-timing`, run 14 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.970 ns, skew 0.562 ns slow, 0.244 ns fast (met); physical skew 0.368 ns against the clock budget's 0.35 ns (not met) | `make signoff-clock-tree`, run 14 |
+| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 134.0 ps, port skew 0.843 ns (met) | top 36 |
+| slew, capacitance and fanout | no pin over at any corner (met) | top 36 |
+| starting utilization 52% | 52.0% (51.999%) of the chip core, 61.7% of the lane core (met); with the late change's lane 52.3%, outside the own check's window of 51 to 52% (not met) | `make signoff-utilization`, `-eco`, run 14 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 36 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.06%, chip 0.64% (met) | lane 23, top 36 |
+| electromigration | lane 11.4% (VDD) and 8.9% (VSS), chip 49.8% (VDD) of the limit (met) | `make signoff-electromigration`, run 14 |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck reports nothing on the lane and one chip gate at 202.8, under its 220 | lane 23, top 36, `make signoff-antenna-strict` |
+| throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`), longest lane round 3,649 core cycles in the workload, also with three and four `STATUS_REQ` outstanding | workload run, run 14 |
+| synthesized size (54,000 and 36,000 cells) | chip 35,909, lane 19,472 (met) | sign-off's size check, run 14 |
+| coverage, 90% of lines and branches | lane 100% / 100%, chip 99.7% / 98.8% | run 14's sign-off |
+| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | run 14's sign-off, CI |
+| scan flush through every chain | lane chain of 2,358 flops and four chip chains of 3,738 and 3,737 flops (met) | `make signoff-scan-flush`, run 14 |
+| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, run 14 |
+| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, run 14 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved; chip on late 23's views: no edit, 0 cells moved (goal 1,304, under 3% of its 44,340), SIGNOFF OPEN on the routing tool row alone | late 23, chip late 13 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
-runs/signoff.csv holds the figures that release run 11's `signoff run
---record` wrote (release 1.2). Run 13 is not a release, so its figures are
-not copied there.
+runs/signoff.csv holds the figures that run 14's `signoff run --record`
+wrote on the four configurations.
 
 ## What is closed and open
 
@@ -94,23 +94,24 @@ list as built, the reference model and its self-check, the RTL of both
 levels (frozen at 99e9562), the testbench with coverage and mutants at both
 levels in CI, the constraints of both modes, the flow of both levels from
 synthesis to GDS with seal ring and fill, the own checks of every level, the
-late change's patch and layout ECO on the repaired lane (late 22, SIGNOFF
-PASS), and the lane's sign-off (lane 22).
+late change's patch and layout ECO on the repaired lane (late 23, SIGNOFF
+PASS), the lane's sign-off (lane 23), and the hand-off of run 14's
+databases with its summary.
 
 Open:
 
-- The sign-off of the repaired chip: one `make signoff` from an empty build
-  folder at the head, with the chip and the chip on late 22's views at
-  SIGNOFF OPEN on the routing tool row alone, every own check passing and
-  the hand-off summary written. Run 13 failed on one net's parasitics
-  (`_18509_`, whose router-written paths the extraction leaves split while
-  LVS passes); the pin swap of 8ff477a cured it in a trial on run 13's
-  databases, not yet in a release run.
+- The release of the repaired design: one `make signoff` from an empty build
+  folder with every own check passing. Run 14 gave the sign-off verdicts
+  that it needs (lane pair SIGNOFF PASS, both chip configurations OPEN on
+  the routing tool row alone), and every own check passed but the late
+  change pair's starting utilization (52.3% against 51 to 52%). Either that check's window for the late change's pair or the
+  frozen chip's starting utilization has to change; neither was changed
+  after the run.
 - The command's routing check counts the TopMetal2 bond pads and pad pins of
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
   `anticosti-eco:routing:top_layer`) are tool rows, seen the same on every
-  chip run with signoff 1.6d up to top 35 (run 13, tried again there), and
+  chip run with signoff 1.6d up to top 36 (run 14, tried again there), and
   when the check was tried on its own on top 26 and top 30 (`--only
   routing`); the own check `make signoff-routing-layers` stands in and passes.
   The chip configurations therefore read SIGNOFF OPEN at best, not PASS.
@@ -153,7 +154,8 @@ Open:
   meet that update was not checked.
 - The chip's synthesis reads 52.0% (51.999%) of the chip core, at the upper
   edge of the utilization check's window of 51 to 52%, since the estimator's
-  whole request epochs add 384 flops.
+  whole request epochs add 384 flops; with the late change's lane the same
+  count reads 52.3%, and that check fails (above).
 - The estimator's arithmetic mapped on its own (`ESTIMATOR_ARITHMETIC=1`)
   met its path at placement with 0.25 ns to spare, but lowers the starting
   utilization to 50.9%, outside the utilization check's window; it is off.
@@ -161,8 +163,9 @@ Open:
 Release 1.2 is release run 11 at 6c1953a, release 1.1 release run 3 at
 1fd38a2, and release 1.0 the commit cef9c48; their accounts are
 runs/anticosti_release_1_2.rst, runs/anticosti_release_1_1.rst and the
-document "Anticosti-MCB release notes". Every ECO script and patch of
-release 1.2 is still used by the flow of the repaired RTL.
+document "Anticosti-MCB release notes". The runs of the repaired RTL are
+in runs/anticosti_release_1_3.rst. Every ECO script and patch of release
+1.2 is still used by the flow of the repaired RTL.
 
 ## Building and testing
 
