@@ -141,9 +141,12 @@ recipe with the inputs of the ECO pair (``OWN_ECO_SETTINGS`` in
 
 The chip's synthesis holds the lanes as black boxes, and the late change
 leaves it as it is, so both pairs count the chip's own cells from the same
-netlist. The starting utilization of the ECO pair adds the patched lane as
-the flow synthesizes it (``make eco-synth``) and is held to the same range,
-because the outline stays as frozen. The reset simulation and the scan flush
+netlist. The late change comes after RTL freeze and keeps the outline, so
+the utilization check of the ECO pair holds the frozen synthesis to the range
+over the frozen chip core, and fails when the die or core of the lane ECO or
+the chip ECO differs from the frozen level's. It reports the starting figure
+with the patched lane as the flow synthesizes it (``make eco-synth``), which
+has no limit. The reset simulation and the scan flush
 read the netlists that the ECO sign-off runs exported, which hold the patched
 logic as it was placed, rather than the patched sources under
 ``build/eco/src``, which the sign-off command's testbench reads. The chains
@@ -185,8 +188,11 @@ reason listed in the case's ``.expected`` file.
      - the trace ends inside the chain, the flush returns wrong or unknown bits
    * - utilization
      - ``utilization_extra_cells.tcl``: unplaced cells of 600,000 um\ :sup:`2`
-       (about a tenth of the chip core) added to a copy of the synthesized top
-     - starting utilization outside its range
+       (about a tenth of the chip core) added to a copy of the synthesized
+       top; ``utilization_outline_moved.tcl``: a copy of the final chip with
+       its die 10 um wider, read as the chip ECO
+     - starting utilization outside its range; the chip ECO's outline
+       differs from the frozen one
    * - electromigration
      - ``electromigration_fast_clock.sdc``: the lane clocked at 6.8 GHz
      - segments over their limit

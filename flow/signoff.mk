@@ -46,7 +46,9 @@ OWN_ECO_SETTINGS = OWN_OUT=$(OWN_ECO_OUT) LANE_CONFIG=corr_lane_eco TOP_CONFIG=a
   LANE_SYNTH_ODB=$(LATE_LANE)/base/1_synth.odb LANE_FINAL_ODB=$(LATE_RESULTS)/6_final.odb \
   TOP_FINAL_ODB=$(CHIP_LATE_RESULTS)/6_final.odb \
   LANE_FLOW_WORK=$(LATE_WORK) LANE_FLOW_VARIANT=late \
-  TOP_FLOW_WORK=$(CHIP_LATE_WORK) TOP_FLOW_VARIANT=late TOP_FLOW_LANE_VIEWS=$(LATE_VIEWS)
+  TOP_FLOW_WORK=$(CHIP_LATE_WORK) TOP_FLOW_VARIANT=late TOP_FLOW_LANE_VIEWS=$(LATE_VIEWS) \
+  FROZEN_LANE_SYNTH_ODB=$(LANE_RESULTS)/1_synth.odb FROZEN_LANE_FINAL_ODB=$(LANE_FINAL) \
+  FROZEN_TOP_FINAL_ODB=$(TOP_FINAL)
 
 # Neither SDC sets a clock-path slew limit. One that does must give its value here, or the clock
 # tree check stops.
@@ -316,11 +318,17 @@ signoff-scan-flush-chip: $(SIM_CELLS)
 	$(call icarus,$(SCAN_FLUSH)/chip.vvp,$(PROJECT_ROOT)/scripts/scan_flush.sv $(TOP_NETLIST) $(LANE_NETLIST),-DCHIP)
 	@$(call vvp_run,$(SCAN_FLUSH)/chip.vvp,$(SCAN_FLUSH)/chip_run.log,$(call scan_plusargs,$(SCAN_FLUSH)/chip_chains.txt),scan_flush)
 
-# all cells and SRAMs over the chip core, lanes counted by their contents
+# all cells and SRAMs over the chip core, lanes counted by their contents; the late change's pair
+# also reads the frozen pair, whose outline and synthesis it keeps
+FROZEN_LANE_SYNTH_ODB ?=
+FROZEN_LANE_FINAL_ODB ?=
+FROZEN_TOP_FINAL_ODB ?=
+utilization_frozen = $(if $(FROZEN_LANE_SYNTH_ODB),FROZEN_LANE_SYNTH_ODB=$(FROZEN_LANE_SYNTH_ODB) \
+  FROZEN_LANE_FINAL_ODB=$(FROZEN_LANE_FINAL_ODB) FROZEN_TOP_FINAL_ODB=$(FROZEN_TOP_FINAL_ODB))
 signoff-utilization:
 	mkdir -p $(OWN_OUT)
 	LANE_SYNTH_ODB=$(LANE_SYNTH_ODB) LANE_FINAL_ODB=$(LANE_FINAL_ODB) \
-	  TOP_SYNTH_ODB=$(TOP_SYNTH_ODB) TOP_FINAL_ODB=$(TOP_FINAL_ODB) \
+	  TOP_SYNTH_ODB=$(TOP_SYNTH_ODB) TOP_FINAL_ODB=$(TOP_FINAL_ODB) $(utilization_frozen) \
 	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/utilization.tcl > $(OWN_OUT)/utilization.log 2>&1; \
 	  status=$$?; grep '^utilization' $(OWN_OUT)/utilization.log || tail -3 $(OWN_OUT)/utilization.log; exit $$status
 
@@ -428,6 +436,14 @@ signoff-cases-utilization:
 	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/utilization.tcl > $(CASES_OUT)/utilization.log 2>&1
 	grep '^utilization' $(CASES_OUT)/utilization.log
 	@$(call expect_failure,$(CASES_OUT)/utilization.log,$(CASES)/utilization_extra_cells.expected)
+	SOURCE_ODB=$(TOP_FINAL_ODB) DAMAGED_ODB=$(CASES_OUT)/top_outline_moved.odb \
+	  openroad -no_splash -exit $(CASES)/utilization_outline_moved.tcl > $(CASES_OUT)/utilization_outline_damage.log 2>&1
+	! LANE_SYNTH_ODB=$(LATE_LANE)/base/1_synth.odb LANE_FINAL_ODB=$(LATE_RESULTS)/6_final.odb \
+	  TOP_SYNTH_ODB=$(TOP_SYNTH_ODB) TOP_FINAL_ODB=$(CASES_OUT)/top_outline_moved.odb \
+	  FROZEN_LANE_SYNTH_ODB=$(LANE_SYNTH_ODB) FROZEN_LANE_FINAL_ODB=$(LANE_FINAL_ODB) FROZEN_TOP_FINAL_ODB=$(TOP_FINAL_ODB) \
+	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/utilization.tcl > $(CASES_OUT)/utilization_outline.log 2>&1
+	grep '^utilization' $(CASES_OUT)/utilization_outline.log
+	@$(call expect_failure,$(CASES_OUT)/utilization_outline.log,$(CASES)/utilization_outline_moved.expected)
 
 signoff-cases-electromigration:
 	mkdir -p $(CASES_OUT)

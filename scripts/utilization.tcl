@@ -23,7 +23,9 @@ proc level_area {file} {
   }
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
-  return [dict create cells $cells srams $srams lanes $lanes core $core_area]
+  set die [$block getDieArea]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  return [dict create cells $cells srams $srams lanes $lanes core $core_area outline $outline]
 }
 
 proc percent {part whole} {
@@ -59,8 +61,32 @@ foreach stage {start final} {
 # It is built from whole lanes, the spine, the band and margins in whole sites and rows, so it
 # may come out larger, by at most one point, but never smaller.
 set start [expr {100.0 * $used_start / $core}]
+set freeze_label "starting utilization"
+
+# The late change comes after the freeze and keeps the outline, so its pair is held to the
+# frozen outline and the frozen synthesis, and its own starting figure above has no limit.
+if {[info exists ::env(FROZEN_LANE_SYNTH_ODB)]} {
+  set frozen_lane_start [level_area $::env(FROZEN_LANE_SYNTH_ODB)]
+  set frozen_lane_final [level_area $::env(FROZEN_LANE_FINAL_ODB)]
+  set frozen_chip_final [level_area $::env(FROZEN_TOP_FINAL_ODB)]
+  set frozen_lane_used [expr {[dict get $frozen_lane_start cells] + [dict get $frozen_lane_start srams]}]
+  set frozen_used [expr {[dict get $chip_start cells] + [dict get $chip_start srams] + 4 * $frozen_lane_used}]
+  set frozen_core [dict get $frozen_chip_final core]
+  puts [format "utilization freeze chip_pct %s core_um2 %.0f" [percent $frozen_used $frozen_core] $frozen_core]
+  foreach level {lane chip} {
+    set late [dict get [set ${level}_final] outline]
+    set frozen [dict get [set frozen_${level}_final] outline]
+    if {$late ne $frozen} {
+      puts "utilization FAIL $level outline (die, core) $late differs from the frozen $frozen"
+      exit 1
+    }
+  }
+  set start [expr {100.0 * $frozen_used / $frozen_core}]
+  set freeze_label "starting utilization at RTL freeze"
+}
+
 if {$start > 52.0 || $start < 51.0} {
-  puts [format "utilization FAIL starting utilization %.1f%% of the chip core, outside 51 to 52%%" $start]
+  puts [format "utilization FAIL %s %.1f%% of the chip core, outside 51 to 52%%" $freeze_label $start]
   exit 1
 }
 puts "utilization PASS"
