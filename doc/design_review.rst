@@ -456,9 +456,8 @@ copy, and the sign-off command's fault check shows the bench failing on each.
      - none
      - None needed: the specification gives 715 (lane) and 1,287 (chip); the older
        sentence was in the late change document. The bounds follow the
-       frozen lane and chip, 722 of lane 21's 24,095 cells and 1,304 of the
-       43,493 of top 34 with the clock buffer step (run 12), which the chip
-       of 99e9562 only adds to.
+       frozen lane and chip, 722 of lane 21's 24,095 cells and 1,330 of
+       the 44,340 of top 36 (run 14).
      - goal ``cells_moved`` of both ECO configurations
    * - R34
      - Review: none of the 50 mutants fell in the new logic, and no planted

@@ -448,14 +448,13 @@ settings (``signoff/anticosti.common.toml``) and names the patched RTL
 the levels check reads. Its ``[frozen]`` table keeps the ports, pins, pin
 order, outline and placement of the start database with no exception, and
 the goal ``cells_moved`` holds the moved cells to 3% of the chip's standard
-cells. The goal is 1,304, 3% of the 43,493 standard cells of top 34 of run
-12 with the sign-off ECO stage's clock buffer step
-(runs/anticosti_release_1_3.rst, close trial), as the sign-off frozen check
-counts them (every placed instance but fill, pad and corner cells, SRAMs and
-lanes, with antenna diodes and tie cells). The frozen RTL of 99e9562 only
-adds cells to the top (the estimator's request epochs), so 1,304 stays
-within 3% of its chip. The chip ECO stage prints its start database's count
-and 3% of it in its log.
+cells. The goal is 1,330, 3% of the 44,340 standard cells of the chip of
+the frozen RTL (top 36 of run 14, runs/anticosti_release_1_3.rst), as the
+sign-off frozen check counts them (every placed instance but fill, pad and
+corner cells, SRAMs and lanes, with antenna diodes and tie cells). The flow
+repeats exactly at its thread counts, so each release run starts from that
+count. The chip ECO stage prints its start database's count and 3% of it in
+its log.
 
 .. list-table::
    :header-rows: 1

@@ -1277,10 +1277,9 @@ order are kept, and at most 3% of the lane's standard-cell instances, 722 of
 the 24,095 in the lane of the frozen RTL (lane 21, run 12), may move. The chip
 then takes the new lane views unchanged in size and pins. Its own ECO edits
 the chip only where a path through the lanes misses on the new views, and at
-most 3% of its standard-cell instances may move. The goal is 1,304, 3% of
-the 43,493 that the sign-off frozen check counts in top 34 of run 12 with the
-sign-off ECO stage's clock buffer step, and the chip of the frozen RTL only
-adds cells to that count.
+most 3% of its standard-cell instances may move. The goal is 1,330, 3% of
+the 44,340 that the sign-off frozen check counts in the chip of the frozen
+RTL (top 36, run 14).
 
 Decisions fixed by the interface
 --------------------------------

@@ -26,9 +26,8 @@ report = "build/signoff/corr_lane_eco/report.json"
 start = "$chip/start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# At most 3% of the start database's standard cells. 1,304 is 3% of the 43,493 cells of the
-# chip before the estimator kept whole request epochs (top 34 of run 12 with the sign-off ECO
-# stage's clock buffer step); that repair only adds cells, so the bound stays within 3%.
+# At most 3% of the start database's standard cells. 1,330 is 3% of the 44,340 cells of the
+# chip of the frozen RTL (top 36 of run 14, the flow repeats exactly at its thread counts).
 [[goal]]
 figure = "cells_moved"
-max = 1304
+max = 1330

@@ -81,7 +81,7 @@ figures are that run's.
 | scan flush through every chain | lane chain of 2,358 flops and four chip chains of 3,738 and 3,737 flops (met) | `make signoff-scan-flush`, run 14 |
 | no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, run 14 |
 | signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, run 14 |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved; chip on late 23's views: no edit, 0 cells moved (goal 1,304, under 3% of its 44,340), SIGNOFF OPEN on the routing tool row alone | late 23, chip late 13 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved; chip on late 23's views: no edit, 0 cells moved (goal 1,330, 3% of top 36's 44,340), SIGNOFF OPEN on the routing tool row alone | late 23, chip late 13 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
 runs/signoff.csv holds the figures that run 14's `signoff run --record`
