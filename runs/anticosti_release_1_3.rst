@@ -10,7 +10,48 @@ the RTL of e8ef5e3. Run 13 laid out the RTL of 99e9562 and failed sign-off on
 one net split in the extraction. Run 14, with the cure for that net, was
 meant as the release run of the RTL of 99e9562 and is not one: the own
 starting utilization check of the late change's pair failed in it, as it had
-in run 13, where this record did not list it.
+in run 13, where this record did not list it. The utilization check of
+the late change's pair was then changed (ddce101) and the chip ECO's goal
+taken from top 36 (b5c419e). Run 15 at b5c419e was stopped after its lane's
+sign-off, and run 16 was started again from an empty build folder at the
+same commit.
+
+Run 16 (b5c419e)
+----------------
+
+Run 16 started at 02:55 from an empty build folder in a fresh clone of
+b5c419e, which holds everything of run 14's commit and the two changes made
+after it: the own utilization check holds the late change's pair to the
+frozen synthesis's window of 51 to 52% and to the frozen die and core, and
+reports the patched lane's starting figure without a limit (ddce101); the
+chip ECO's goal is 1,330 cells, 3% of top 36's 44,340 (b5c419e).
+
+This record was written while run 16 was still running, at 07:20. By then::
+
+  SIGNOFF PASS corr_lane: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS corr_lane-eco: 30 passed; not applicable: lock, rebuilt, levels, record
+
+``signoff run --release`` in the same clone after each lane sign-off run
+passed both (28 and 31 checks). Lane 25 reads setup +0.251437 ns, hold
++0.116761 ns, 24,095 placed and 19,472 synthesized cells, power 16.06 mW and
+IR 0.056%, as lane 23; late 24 reads setup +0.082 ns and hold +0.115 ns and
+moves 54 of 722 cells, as late 23. The chip's sign-off ECO stage ended at
+06:31, and its first close pass swapped the same pin as run 14's::
+
+  signoff eco: 1 pins apart from their driver in the extraction: {_18509_ _46028_ B}
+  signoff eco: _46028_/B apart from the driver of _18509_, swapped with A (net14588)
+
+The chip's sign-off runs, the own checks and the hand-off step had not
+ended when this record was written, and no figure of them is recorded here.
+
+Run 15 (b5c419e)
+----------------
+
+Run 15 started at 01:24 from an empty build folder in a fresh clone of
+b5c419e. Its lane sign-off run passed (SIGNOFF PASS, 27 checks, figures
+equal to lane 23's) at about 02:30; the run was stopped at about 03:00,
+when its machine was replaced, and its build folder was lost with it. No
+other result of it is recorded.
 
 Run 14 (bd06bb4)
 ----------------

@@ -1066,6 +1066,36 @@ fillers.
      - 0
      - 0 (deck)
      - 745,000
+   * - lane 24
+     - ``corr_lane``
+     - b5c419e (99e9562)
+     - release run 15, sign-off run, SIGNOFF PASS; the run was stopped after it
+     - +0.251
+     - 0.000
+     - +0.117
+     - not recorded
+     - 0 (deck)
+     - 350,640
+   * - lane 25
+     - ``corr_lane``
+     - b5c419e (99e9562)
+     - release run 16, lane 23 again, sign-off run, SIGNOFF PASS, ``--release`` PASS
+     - +0.251
+     - 0.000
+     - +0.117
+     - not recorded
+     - 0 (deck)
+     - 350,640
+   * - late 24
+     - ``corr_lane_eco``
+     - b5c419e
+     - release run 16, late 23 again, sign-off run, SIGNOFF PASS, ``--release`` PASS, 54 cells moved (goal 722)
+     - +0.082
+     - 0.000
+     - +0.115
+     - not recorded
+     - 0 (deck)
+     - 352,157
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
 WNS and TNS are the routed chip's on the flow's extraction before its ECO,
@@ -1161,7 +1191,11 @@ empty build folder at bd06bb4 without a stop: the lane pair repeats run
 13's, and the chip's first close pass swaps the split pin, so both chip
 configurations are open on the routing tool row alone; the late change
 pair's own starting utilization check failed (52.3%), as in run 13, so run
-14 is not a release (same file, section Run 14).
+14 is not a release (same file, section Run 14). Lane 24 is release run 15
+at b5c419e, which was stopped after its lane's sign-off. Lane 25 and late
+24 are release run 16, one ``make signoff`` from an empty build folder at
+b5c419e, and repeat lane 23 and late 23; its chip's results are recorded in
+the same file, section Run 16, as far as they had ended.
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),

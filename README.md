@@ -52,6 +52,14 @@ hand-off step wrote its summary from the databases that sign off
 a pin with an equivalent input of its cell (8ff477a), and in run 14 it
 swapped `_46028_/B` with `A`.
 
+Run 16, one `make signoff` from an empty build folder in a clone of b5c419e,
+which holds the own utilization check's rule for the late change's pair
+(below) and the chip ECO's goal from top 36, had signed off lane 25 and
+late 24 (SIGNOFF PASS, `--release` PASS, the figures of lane 23 and late 23)
+when this page was written; its chip results are recorded in
+runs/anticosti_release_1_3.rst, section Run 16, as far as they had ended.
+Run 15 at the same commit was stopped after its lane's sign-off.
+
 Run 12, the trial layout of the RTL of e8ef5e3, and the flow fixes that it
 led to are recorded in the same file.
 
@@ -108,8 +116,9 @@ Open:
   late change comes after RTL freeze and keeps the outline, that check now
   holds the late change's pair to the frozen synthesis's window and to the
   frozen die and core, and reports the patched lane's figure without a
-  limit (document Sign-off scripts, section Utilization). No release run
-  has been made with it yet.
+  limit (document Sign-off scripts, section Utilization). Run 16 is the
+  release run with it; its own checks had not ended when this page was
+  written.
 - The command's routing check counts the TopMetal2 bond pads and pad pins of
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
