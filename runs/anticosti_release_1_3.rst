@@ -23,26 +23,146 @@ Run 16 started at 02:55 from an empty build folder in a fresh clone of
 b5c419e, which holds everything of run 14's commit and the two changes made
 after it: the own utilization check holds the late change's pair to the
 frozen synthesis's window of 51 to 52% and to the frozen die and core, and
-reports the patched lane's starting figure without a limit (ddce101); the
-chip ECO's goal is 1,330 cells, 3% of top 36's 44,340 (b5c419e).
+reports the patched lane's starting figure without a limit (ddce101), and
+the chip ECO's goal is 1,330 cells, 3% of top 36's 44,340 (b5c419e). The lane's
+sign-off run ended at 04:48, the late change's lane's at 05:55, the chip's
+at 08:51 and 08:58, and the own checks of both pairs at 10:03, all passing.
+The hand-off step, the run's last, had not ended when this record was
+written (10:10), so the run's exit status is not recorded here.
 
-This record was written while run 16 was still running, at 07:20. By then::
+==================  ===============================  ==========================================
+Configuration       Verdict                          Figures
+==================  ===============================  ==========================================
+``corr_lane``       SIGNOFF PASS (27 checks),        setup +0.251 ns (slow), hold +0.117 ns
+(lane 25)           ``--release`` PASS (28)          (fast), power 16.06 mW, IR 0.06%,
+                                                     24,095 placed cells, 19,472 synthesized
+``corr_lane_eco``   SIGNOFF PASS (30 checks),        setup +0.082 ns, hold +0.115 ns, 54 of
+(late 24)           ``--release`` PASS (31)          722 cells moved, 19,884 synthesized
+``anticosti``       SIGNOFF OPEN (28 passed):        setup +0.092 ns (slow), hold +0.076 ns
+(top 37)            routing open (tool row)          (fast), port skew 0.843 ns, clock slew
+                                                     134.0 ps, power 107.1 mW, IR 0.64%,
+                                                     44,340 placed cells, 35,909 synthesized
+``anticosti_eco``   SIGNOFF OPEN (29 passed):        top 37's figures, 0 cells moved (goal
+(chip late 14)      routing open (tool row)          1,330); levels, frozen and goals pass
+==================  ===============================  ==========================================
+
+::
 
   SIGNOFF PASS corr_lane: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
   SIGNOFF PASS corr_lane-eco: 30 passed; not applicable: lock, rebuilt, levels, record
+  SIGNOFF OPEN anticosti (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, faults, record
+  SIGNOFF OPEN anticosti-eco (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, faults, record
 
-``signoff run --release`` in the same clone after each lane sign-off run
-passed both (28 and 31 checks). Lane 25 reads setup +0.251437 ns, hold
-+0.116761 ns, 24,095 placed and 19,472 synthesized cells, power 16.06 mW and
-IR 0.056%, as lane 23; late 24 reads setup +0.082 ns and hold +0.115 ns and
-moves 54 of 722 cells, as late 23. The chip's sign-off ECO stage ended at
-06:31, and its first close pass swapped the same pin as run 14's::
+``signoff run --release`` was run on the two lane configurations in the same
+clone after their sign-off runs (28 and 31 checks passed). Every figure of
+the four sign-off runs that this record names equals run 14's: the lane's
+flow, the late change's ECO (150 cells added, 26 spares used, 46 removed, 54
+moved) and the chip's flow repeat, and the chip's first close pass swaps the
+same pin::
 
   signoff eco: 1 pins apart from their driver in the extraction: {_18509_ _46028_ B}
   signoff eco: _46028_/B apart from the driver of _18509_, swapped with A (net14588)
 
-The chip's sign-off runs, the own checks and the hand-off step had not
-ended when this record was written, and no figure of them is recorded here.
+The chip's parasitics check passes (3 of 3), as does slack (39 of 39, setup
++0.092037 ns, hold +0.076227 ns). The routing check's tool row fails as
+before, on the same 42 pad nets at their TopMetal2 bond pads, and is the
+only row open at either chip configuration. The chip ECO stage reads the
+goal from the frozen chip::
+
+  late change: no edit, 44340 standard cells at the start, 3% of them is 1330
+
+The bench passes 15 of 15 at the chip and reads 461.4 M channel-samples/s,
+against the 393 M that 24 channels need; gate-level simulation passes 20 of
+20; coverage, mutants and the other rows pass as in run 14.
+
+Own checks
+~~~~~~~~~~
+
+Every own check of both pairs passes (build/signoff/own and
+build/signoff/own_eco), and no step is listed in build/signoff/failed.txt. The frozen pair::
+
+  clock_tree func slow insertion_ns 2.970 at u_est.u_multiplier_a.partial_high[22]$_DFF_P_/CLK
+  clock_tree func slow skew_ns 0.562 over 14298 sinks
+  clock_tree func slow physical_skew_ns 0.368 over every sink (budget 0.35)
+  clock_tree func slow lane_skew_ns 0.116 in u_lane0 (budget 0.15)
+  clock_tree func fast skew_ns 0.244 over 14298 sinks
+  flat_timing func slow setup_slack_ns 0.092 tns_ns 0.000
+  flat_timing func fast hold_slack_ns 0.076 tns_ns 0.000
+  utilization start chip_pct 52.0 cells_um2 1601330 srams_um2 959932 core_um2 4925617
+  utilization start lane_pct 61.7 cells_um2 266004 srams_um2 186361 core_um2 733047
+  utilization PASS
+  electromigration corr_lane VDD worst 11.4% of its limit: 0.050 mA on Metal1 at (553.3400, 438.4800), limit 0.440 mA, over 112410 segments (3888 on macro pins left out)
+  electromigration anticosti VDD worst 49.8% of its limit: 0.996 mA on Metal4 at (2774.1000, 1647.0000), limit 2.000 mA, over 272338 segments (19026 on macro pins left out)
+  routing_layers PASS anticosti 42653 signal and clock nets, 321730 segments and 279693 vias, highest layer TopMetal1, none above TopMetal1
+
+Flat timing passes in both modes at both corners, the lane views in every
+mode and corner (outputs within 3.5 ps kinder than flat timing, inputs
+within 6.2 ps), scan flush through the lane's chain of 2,358 flops and the
+chip's four of 3,738, 3,737, 3,737 and 3,737, and reset simulation at both
+levels.
+
+The late change's pair::
+
+  clock_tree func slow skew_ns 0.562 over 14298 sinks
+  flat_timing func slow setup_slack_ns 0.082 tns_ns 0.000
+  flat_timing func fast hold_slack_ns 0.076 tns_ns 0.000
+  utilization start chip_pct 52.3 cells_um2 1617042 srams_um2 959932 core_um2 4925617
+  utilization start lane_pct 62.2 cells_um2 269932 srams_um2 186361 core_um2 733047
+  utilization final chip_pct 63.2 cells_um2 2153627 srams_um2 959932 core_um2 4925617
+  utilization final lane_pct 73.5 cells_um2 352157 srams_um2 186361 core_um2 733047
+  utilization freeze chip_pct 52.0 core_um2 4925617
+  utilization PASS
+
+Its clock tree figures are the frozen chip's; every lane output is within
+3.6 ps kinder than flat timing and every input within 6.7 ps kinder and
+6.4 ps more pessimistic; its clock tree, flat timing, lane views, reset,
+scan flush, electromigration (lane 11.6% and 8.9%, chip 49.8% and 49.2% of the
+limit) and routing layers checks pass.
+
+The late change's pair's utilization is judged as the sign-off scripts
+document says (section Utilization): the frozen synthesis over the frozen
+core, at 52.0% (51.999%), inside 51 to 52%, with the die and core of late 24
+and chip late 14 equal to those of lane 25 and top 37; the patched lane's
+starting figure (52.3% of the chip core with four of it) is reported
+without a limit.
+
+Both bad cases of the utilization check were run on run 16's databases in
+the same clone after the chip's sign-off runs (``make
+signoff-cases-utilization``) and fail as they should::
+
+  utilization FAIL starting utilization 64.2% of the chip core, outside 51 to 52%
+  utilization freeze chip_pct 52.0 core_um2 4925617
+  utilization FAIL chip outline (die, core) 0 0 3072000 2790000 350400 351540 2711040 2438100 differs from the frozen 0 0 3062000 2790000 350400 351540 2711040 2438100
+
+The strict antenna deck reports nothing on lane 25 and late 24, and one chip
+gate at 202.8 (8 report items, none at an SRAM input) on top 37 and chip
+late 14, under the deck's 220 for logic gates. The physical skew over every
+sink, 0.368 ns, is over the clock budget's 0.35 ns, as in run 14 (section
+Chip timing there); the own clock tree check reports it and does not judge
+it.
+
+The own flat timing check's logs hold 856 warnings ``object 'NULL' not
+found`` each, as in runs 13 and 14. A copy of the check's first part, read
+on run 16's flat netlist and SPEF, shows their source: 856 driver pins that
+sign-off's timer lists as unannotated have no net (such as the clock tree's
+dummy loads ``clkload0/Y``), and the check's query for the loads of such a
+pin's net warns on the empty net. The check skips these pins, as it means
+to (drivers without a load), so the warnings change none of its figures.
+
+Hand-off summary
+~~~~~~~~~~~~~~~~
+
+The hand-off step had not ended when this record was written.
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both chip configurations are SIGNOFF OPEN on the routing check's tool row
+  (pad pins on TopMetal2); the own routing layers check stands in and
+  passes.
+* The chip's physical skew (0.368 ns) is over the clock budget's 0.35 ns,
+  and its setup (+0.092 ns) is below release 1.2's +0.278 ns; neither was
+  worked on after run 13.
 
 Run 15 (b5c419e)
 ----------------

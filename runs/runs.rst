@@ -1096,6 +1096,26 @@ fillers.
      - not recorded
      - 0 (deck)
      - 352,157
+   * - top 37
+     - ``anticosti``
+     - b5c419e (99e9562)
+     - release run 16, top 36 again with the same pin swap, sign-off run, SIGNOFF OPEN (routing tool row alone)
+     - +0.092
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (deck)
+     - 745,000
+   * - chip late 14
+     - ``anticosti_eco``
+     - b5c419e
+     - release run 16, sign-off run, SIGNOFF OPEN (routing tool row alone), 0 cells moved (goal 1,330)
+     - +0.092
+     - 0.000
+     - +0.076
+     - 0
+     - 0 (deck)
+     - 745,000
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
 WNS and TNS are the routed chip's on the flow's extraction before its ECO,
@@ -1192,10 +1212,12 @@ empty build folder at bd06bb4 without a stop: the lane pair repeats run
 configurations are open on the routing tool row alone; the late change
 pair's own starting utilization check failed (52.3%), as in run 13, so run
 14 is not a release (same file, section Run 14). Lane 24 is release run 15
-at b5c419e, which was stopped after its lane's sign-off. Lane 25 and late
-24 are release run 16, one ``make signoff`` from an empty build folder at
-b5c419e, and repeat lane 23 and late 23; its chip's results are recorded in
-the same file, section Run 16, as far as they had ended.
+at b5c419e, which was stopped after its lane's sign-off. Lane 25, late 24,
+top 37 and chip late 14 are release run 16, one ``make signoff`` from an
+empty build folder at b5c419e: they repeat lane 23, late 23, top 36 and chip
+late 13, and every own check passes, the late change pair's utilization now
+judged on the frozen synthesis and outline; its hand-off step had not ended
+when this was written (anticosti_release_1_3.rst, section Run 16).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -1204,7 +1226,7 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
 Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 17, release run 7),
-anticosti_placed.png (top 10), anticosti_routed.png (top 36, release run 14). Release run 2's
+anticosti_placed.png (top 10), anticosti_routed.png (top 37, release run 16). Release run 2's
 chip sign-off excerpt: anticosti_top23_signoff.txt.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,
