@@ -234,7 +234,7 @@ below TopMetal2 and 5 um inside its edge.
      - Layer
      - Width, pitch (um)
      - Connects to
-   * - core ring, two rings 3 um apart, 4 um off the core
+   * - core ring, two rings 5 um apart (the kit's rule TM2.bR), 4 um off the core
      - TopMetal1 and TopMetal2
      - 8.0
      - core-side ``vdd`` and ``vss`` pins of the 10 VDD and 10 VSS pads

@@ -15,9 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 stripe clear of the lanes' north and south edges. At a 75.6 um pitch from a 20 um
 # offset, a Metal1 rail at the band's west end, where the sample registers stand beside the
 # ring, carried 104% of its current limit into the ring, so TopMetal1 now meets the rails every
-# 50.4 um from 10 um inside the core.
+# 50.4 um from 10 um inside the core. The two rings stand 5 um apart, since the kit's rule
+# TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than
+# 50 um, and the rings' TopMetal2 sides are 8 um wide and as long as the core. Their outer edge
+# is then 25 um outside the core, 5.4 um inside the pads' inner edge at the west and east and
+# 6.5 um at the south and north.
 define_pdn_grid -name chip -voltage_domains CORE
-add_pdn_ring -grid chip -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 -core_offsets 4.0 \
+add_pdn_ring -grid chip -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 -core_offsets 4.0 \
   -connect_to_pads
 add_pdn_stripe -grid chip -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid chip -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 10.0 -extend_to_core_ring
