@@ -292,6 +292,25 @@ that the notes let stand. It prints the eight worst sites of each GDS.
 fails on four SRAM inputs of the lane (245.5, 228.6, 214.1 and 203.8), at the
 lane and inside each lane of the chip, and on one of the lane ECO's (216.0).
 
+TopMetal2 beside a wide line
+----------------------------
+
+The PDK's design rules ask for 5.0 um between TopMetal2 lines where at least
+one is wider than 5.0 um and they run side by side for more than 50.0 um
+(rule TM2.bR). The PDK's deck derives the wide lines from TopMetal2 itself and
+measures the separation with KLayout's default shielding, under which each
+wide line shields the gap in front of its own copy: on two 8 um lines 3 um
+apart over 200 um it reports nothing. ``scripts/topmetal2_wide_space.drc``
+measures the same separation with shielding off, with the rule's three figures
+read from the PDK's rule table, and prints each pair's centre (a gap between
+two wide lines is counted once from each side). ``make
+signoff-topmetal2-space`` runs it on the four final GDS, one KLayout session
+each, side by side, and fails on any pair, or where a file, the top cell or
+the rule table is missing. ``make signoff`` runs it once the chip ECO is built.
+Its bad case (``tests/cases/topmetal2_close_rings.py``, written at run time)
+holds the core ring's two 8 um sides 3 um apart over 400 um beside three pairs
+that the rule lets stand; the check fails on that one pair alone.
+
 Reset simulation
 ----------------
 

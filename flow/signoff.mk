@@ -63,7 +63,8 @@ OWN_ECO_CHECKS = $(addsuffix -eco,$(OWN_CHECKS))
 .PHONY: signoff signoff-levels signoff-own signoff-own-eco signoff-cases $(OWN_CHECKS) $(OWN_ECO_CHECKS) \
   signoff-cases-clock-tree signoff-cases-flat-timing signoff-cases-reset-sim \
   signoff-cases-scan-flush signoff-cases-utilization signoff-cases-electromigration \
-  signoff-cases-routing-layers signoff-scan-flush-lane signoff-scan-flush-chip
+  signoff-cases-routing-layers signoff-scan-flush-lane signoff-scan-flush-chip signoff-topmetal2-space \
+  signoff-cases-topmetal2-space
 
 # From a clean checkout: both levels to GDS, the late change at both levels, the command on
 # every configuration, the own checks of the frozen levels and of the late change's levels, then
@@ -81,7 +82,7 @@ SIGNOFF_JOBS_anticosti = $(SIGNOFF_TOP_JOBS)
 SIGNOFF_JOBS_anticosti_eco = $(SIGNOFF_TOP_JOBS)
 SIGNOFF_STEPS = signoff-build-lane signoff-build-top signoff-build-eco-lane signoff-build-eco-chip \
   $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)) signoff-own-checks signoff-own-checks-eco signoff-antenna-deck \
-  signoff-handoff
+  signoff-topmetal2-deck signoff-handoff
 
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -122,6 +123,10 @@ $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)):
 # for each.
 signoff-antenna-deck: signoff-build-eco-chip
 	$(MAKE) --no-print-directory signoff-antenna-strict || echo "signoff-antenna-strict" >> $(SIGNOFF_FAILED)
+
+# The own TopMetal2 spacing check reads the same four GDS.
+signoff-topmetal2-deck: signoff-build-eco-chip
+	$(MAKE) --no-print-directory signoff-topmetal2-space || echo "signoff-topmetal2-space" >> $(SIGNOFF_FAILED)
 
 # Each pair's own checks read the netlists, parasitics and power of that pair's sign-off runs.
 # The ECO pair also waits for the frozen pair, because the chip's electromigration session takes
@@ -255,6 +260,27 @@ signoff-antenna-strict: $(ANTENNA_OUT)/antenna.drc
 	  cat $(ANTENNA_OUT)/$(level)_sites.log;) \
 	exit $$status
 
+# TopMetal2 beside a wide line (the kit's rule TM2.bR) with shielding off, since the kit's deck
+# reports no pair under its default shielding; one KLayout session for each of the four GDS.
+# $(call topmetal2_space,LABEL,GDS,TOP CELL,OUTPUT STEM): passes only on its own line of no pairs
+TOPMETAL2_OUT = $(SIGNOFF_OUT)/topmetal2_space
+TOPMETAL2_RULES = $(KIT_DECKS)/sg13g2_tech_default.json
+topmetal2_space = klayout -b -r $(PROJECT_ROOT)/scripts/topmetal2_wide_space.drc -rd input=$(2) -rd topcell=$(3) \
+	  -rd report=$(4).lyrdb -rd rules=$(TOPMETAL2_RULES) > $(4).log 2>&1; \
+	grep '^topmetal2_wide_space' $(4).log; \
+	if grep -q '^topmetal2_wide_space PAIRS 0$$' $(4).log; then echo "topmetal2_wide_space $(1) PASS"; \
+	else echo "topmetal2_wide_space $(1) FAIL"; grep -m 3 ERROR $(4).log || tail -3 $(4).log; false; fi
+
+signoff-topmetal2-space:
+	mkdir -p $(TOPMETAL2_OUT)
+	@status=0; pids=""; \
+	$(foreach level,$(ANTENNA_LEVELS), \
+	  ( $(call topmetal2_space,$(level),$(ANTENNA_GDS_$(level)),$(ANTENNA_TOP_$(level)),$(TOPMETAL2_OUT)/$(level)) ) \
+	    > $(TOPMETAL2_OUT)/$(level)_result.log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(addprefix $(TOPMETAL2_OUT)/,$(addsuffix _result.log,$(ANTENNA_LEVELS))); \
+	exit $$status
+
 # four-state simulations
 # Flop and latch outputs get 0.1 ns in a run-time copy of the kit's models, because with
 # zero-delay cells Icarus can let a flop behind a clock buffer take its neighbour's new value.
@@ -376,7 +402,8 @@ SCAN_CASE_ODB ?= $(LANE_FINAL_ODB)
 
 signoff-cases:
 	@status=0; \
-	for step in clock-tree flat-timing lane-views reset-sim scan-flush utilization electromigration routing-layers; do \
+	for step in clock-tree flat-timing lane-views reset-sim scan-flush utilization electromigration routing-layers \
+	  topmetal2-space; do \
 	  $(MAKE) --no-print-directory signoff-cases-$$step || { status=1; echo "bad case not seen failing: $$step"; }; \
 	done; exit $$status
 
@@ -460,3 +487,12 @@ signoff-cases-routing-layers:
 	  openroad -no_splash -exit $(PROJECT_ROOT)/scripts/routing_layers.tcl > $(CASES_OUT)/routing_layers.log 2>&1
 	grep '^routing_layers' $(CASES_OUT)/routing_layers.log
 	@$(call expect_failure,$(CASES_OUT)/routing_layers.log,$(CASES)/routing_layers_topmetal2.expected)
+
+# the core ring's two sides 3 um apart, written at run time beside three pairs that may stand
+signoff-cases-topmetal2-space:
+	mkdir -p $(CASES_OUT)
+	$(PYTHON_EXE) $(CASES)/topmetal2_close_rings.py $(CASES_OUT)/topmetal2_close_rings.gds
+	! { $(call topmetal2_space,case,$(CASES_OUT)/topmetal2_close_rings.gds,topmetal2_close_rings,$(CASES_OUT)/topmetal2_close_rings); } \
+	  > $(CASES_OUT)/topmetal2_space.log 2>&1
+	cat $(CASES_OUT)/topmetal2_space.log
+	@$(call expect_failure,$(CASES_OUT)/topmetal2_space.log,$(CASES)/topmetal2_close_rings.expected)

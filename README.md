@@ -195,6 +195,7 @@ Other targets:
 | `make signoff-cases` | each own check failing on its bad input |
 | `make signoff-lane-views` | slack through every lane pin with the lanes as their views against the flat lanes, both modes and corners (`-eco` for the late change's pair) |
 | `make signoff-antenna-strict` | the strict antenna deck of the sign-off tool's closing notes, made from the kit's deck at run time, on the four final GDS |
+| `make signoff-topmetal2-space` | TopMetal2 beside a wide line (the kit's rule TM2.bR, with shielding off) on the four final GDS |
 | `make proofs eco-proofs` | the proofs that the four surviving mutants change nothing that is read, on the frozen sources and on the late change's (outside CI) |
 | `make handoff handoff-reports` | views of each level under build/handoff (GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode), then its timing and IR-drop reports, the IR drop on the workload activity of its sign-off run, and their summary (document "Anticosti-MCB integration") |
 | `make handoff-case` | the hand-off stopping on a missing database and on views that the sign-off configuration does not read, and its summary failing on missing reports |
