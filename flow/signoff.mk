@@ -265,8 +265,12 @@ signoff-antenna-strict: $(ANTENNA_OUT)/antenna.drc
 # $(call topmetal2_space,LABEL,GDS,TOP CELL,OUTPUT STEM): passes only on its own line of no pairs
 TOPMETAL2_OUT = $(SIGNOFF_OUT)/topmetal2_space
 TOPMETAL2_RULES = $(KIT_DECKS)/sg13g2_tech_default.json
+# A chip must show its wide lines (core ring and stripes); a lane draws no TopMetal2.
+TOPMETAL2_MIN_WIDE_anticosti = 1
+TOPMETAL2_MIN_WIDE_anticosti_eco = 1
+TOPMETAL2_MIN_WIDE_case = 1
 topmetal2_space = klayout -b -r $(PROJECT_ROOT)/scripts/topmetal2_wide_space.drc -rd input=$(2) -rd topcell=$(3) \
-	  -rd report=$(4).lyrdb -rd rules=$(TOPMETAL2_RULES) > $(4).log 2>&1; \
+	  -rd report=$(4).lyrdb -rd rules=$(TOPMETAL2_RULES) -rd min_wide=$(or $(TOPMETAL2_MIN_WIDE_$(1)),0) > $(4).log 2>&1; \
 	grep '^topmetal2_wide_space' $(4).log; \
 	if grep -q '^topmetal2_wide_space PAIRS 0$$' $(4).log; then echo "topmetal2_wide_space $(1) PASS"; \
 	else echo "topmetal2_wide_space $(1) FAIL"; grep -m 3 ERROR $(4).log || tail -3 $(4).log; false; fi

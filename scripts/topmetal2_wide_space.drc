@@ -10,8 +10,10 @@
 #
 # klayout -b -r topmetal2_wide_space.drc -rd input=GDS -rd topcell=NAME -rd report=LYRDB
 #   -rd rules=sg13g2_tech_default.json
+#   [-rd min_wide=N]
 # It prints 'topmetal2_wide_space PAIRS N' and ends with an error where a setting, the top cell
-# or the rule table is missing, so that it can't pass without having run.
+# or the rule table is missing, or where it finds fewer than min_wide wide lines (a chip's core
+# ring and stripes are wide lines, so that a layer read wrongly can't pass as clean).
 
 require 'json'
 
@@ -34,6 +36,9 @@ topmetal2 = input(134, 0)
 inductor = input(27, 0)
 lines = topmetal2.not(inductor)
 wide = lines.sized(-(width / 2).um).sized((width / 2).um)
+wide_count = wide.count
+puts "topmetal2_wide_space lines #{lines.count} wide #{wide_count}"
+raise "topmetal2_wide_space: #{wide_count} wide lines, fewer than #{$min_wide}" if wide_count < $min_wide.to_i
 pairs = lines.sep(wide, space.um, transparent, projection_limits((run + 0.001).um, nil))
 pairs.output("TM2.bR", "TopMetal2 space #{space} um beside a line wider than #{width} um over more than #{run} um")
 puts "topmetal2_wide_space TM2.bR space #{space} width #{width} run #{run}"
