@@ -303,10 +303,15 @@ wide line shields the gap in front of its own copy: on two 8 um lines 3 um
 apart over 200 um it reports nothing. ``scripts/topmetal2_wide_space.drc``
 measures the same separation with shielding off, with the rule's three figures
 read from the PDK's rule table, and prints each pair's centre (a gap between
-two wide lines is counted once from each side). ``make
+two wide lines is counted once from each side) and the number of TopMetal2
+shapes and wide lines that it read. A chip GDS must hold at least one wide
+line, its core ring and stripes being such lines, so that a layer read
+wrongly can't pass as clean; a lane draws no TopMetal2 and is not held to
+one. ``make
 signoff-topmetal2-space`` runs it on the four final GDS, one KLayout session
 each, side by side, and fails on any pair, or where a file, the top cell or
-the rule table is missing. ``make signoff`` runs it once the chip ECO is built.
+the rule table is missing. It takes a few seconds for a chip. ``make signoff``
+runs it once the chip ECO is built.
 Its bad case (``tests/cases/topmetal2_close_rings.py``, written at run time)
 holds the core ring's two 8 um sides 3 um apart over 400 um beside three pairs
 that the rule lets stand; the check fails on that one pair alone.
