@@ -1,17 +1,18 @@
 Anticosti-MCB release notes
 ===========================
 
-Repairs after release 1.2
--------------------------
+Release 1.3
+-----------
 
 The RTL of both levels is frozen again at 99e9562, with nine repairs that a
-host can see. Release run 16, one ``make signoff`` in a clone of commit
-b5c419e with an empty build folder, ran ``signoff run --record`` on all four
-configurations and the own checks of both pairs, with the verdicts below;
-its last step, the hand-off of the four levels, had not ended when these
-notes were written (runs/anticosti_release_1_3.rst, section Run 16). The
-databases of release 1.2 do not match this RTL, and its figures stand only
-for the RTL of c5a1a81.
+host can see, and the chip's core ring keeps the PDK's rule TM2.bR. Release
+run 17, one ``make signoff`` in a clone of commit 3522398 with an empty
+build folder, ran ``signoff run --record`` on all four configurations, the
+own checks of both pairs and the hand-off of the four levels, with the
+verdicts below, and ended with exit status 0
+(runs/anticosti_release_1_3.rst, section Run 17). The databases of release
+1.2 do not match this RTL, and its figures stand only for the RTL of
+c5a1a81.
 
 Repairs
 ~~~~~~~
@@ -76,7 +77,19 @@ split in the extraction (runs/anticosti_release_1_3.rst); runs 14 and 16
 swapped that pin, and run 14 failed the late change pair's utilization
 check as it then stood.
 
-Sign-off verdicts of release run 16
+The core ring's two rings stand 5 um apart, in place of 3 um. The PDK's
+rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um over a
+parallel run of more than 50 um, and the rings' 8 um TopMetal2 sides, as
+long as the core, broke it along the south and north edges in every
+earlier release. The PDK's deck, which the sign-off command runs, does not
+report that rule's pairs, so an own check measures it with shielding off
+on the four final GDS (``make signoff-topmetal2-space``) and finds no pair
+on release run 17's; it came after the run's commit and was run by hand
+on the run's GDS. The chip's layout changes from its supply grid on: setup
++0.059 ns in place of run 16's +0.092 ns, physical skew 0.261 ns in place
+of 0.368 ns.
+
+Sign-off verdicts of release run 17
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -86,62 +99,67 @@ Sign-off verdicts of release run 16
      - Run
      - Verdict
    * - ``corr_lane``, frozen
-     - lane 25
+     - lane 26
      - SIGNOFF PASS, 27 checks; ``signoff run --release`` passes (28 checks)
    * - ``corr_lane``, late change ECO
-     - late 24
+     - late 25
      - SIGNOFF PASS, 30 checks; ``signoff run --release`` passes (31 checks);
        54 of 722 standard cells moved
    * - ``anticosti``, frozen
-     - top 37
+     - top 38
      - SIGNOFF OPEN, 28 checks passed; the routing check's tool row open
    * - ``anticosti``, late change ECO
-     - chip late 14
+     - chip late 15
      - SIGNOFF OPEN, 29 checks passed (frozen, levels and goals among them);
        the same tool row open; no cell moved (at most 1,330)
 
-Every own check of both pairs passes: clock tree (insertion 2.970 ns, skew
-0.562 ns at the slow corner), flat timing, lane views, utilization (52.0% at
-the start, and the late change's pair on the frozen synthesis and outline),
-electromigration, scan flush, reset simulation and routing layers. The
-strict antenna deck finds one chip gate at 202.8, under its 220, and
-nothing on the lanes. The bench reads 461.4 M channel-samples/s against the
+Every own check of both pairs passes: clock tree (insertion 2.853 ns, skew
+0.450 ns and physical skew 0.261 ns at the slow corner), flat timing, lane
+views, utilization (52.0% at the start, and the late change's pair on the
+frozen synthesis and outline), electromigration, scan flush, reset
+simulation and routing layers. The strict antenna deck finds one chip gate
+at 202.1, under its 220, and nothing on the lanes; the TopMetal2 spacing
+check finds no pair at any level. The bench reads 461.4 M channel-samples/s against the
 393 M needed, and a longest lane round of 3,649 core cycles in the workload,
 also with three and four ``STATUS_REQ`` outstanding.
 
 Against release 1.2 (release run 11):
 
 =========================  ======================  ======================
-Figure                     Release 1.2             Run 16
+Figure                     Release 1.2             Release 1.3
 =========================  ======================  ======================
 lane setup                 +0.351 ns               +0.251 ns
 lane hold                  +0.093 ns               +0.117 ns
 lane ECO setup             +0.095 ns               +0.082 ns
-chip setup, func slow      +0.278 ns               +0.092 ns
-chip hold, worst           +0.070 ns               +0.076 ns
-clock slew, typical        111.2 ps                134.0 ps
-port skew                  0.699 ns                0.843 ns
-clock insertion, slow      2.831 ns                2.970 ns
-clock skew, slow           0.421 ns                0.562 ns
-physical skew, slow        0.232 ns                0.368 ns
+chip setup, func slow      +0.278 ns               +0.059 ns
+chip hold, worst           +0.070 ns               +0.071 ns
+clock slew, typical        111.2 ps                118.2 ps
+port skew                  0.699 ns                0.761 ns
+clock insertion, slow      2.831 ns                2.853 ns
+clock skew, slow           0.421 ns                0.450 ns
+physical skew, slow        0.232 ns                0.261 ns
 chip power, workload       101.2 mW                107.1 mW
-strict antenna deck        no item                 one gate at 202.8
+strict antenna deck        no item                 one gate at 202.1
 =========================  ======================  ======================
 
 Open items
 ~~~~~~~~~~
 
 - The command's routing check counts the pad cells' TopMetal2 pins as
-  routing (tool rows at both chip configurations, tried again in run 16);
+  routing (tool rows at both chip configurations, tried again in run 17);
   the own routing-layer check finds no wire above TopMetal1.
-- The chip's setup (+0.092 ns) is reached by the sign-off ECO stage's useful
-  skew on five registers of the estimator's multiplier, which puts the
-  physical skew over every sink at 0.368 ns, over the clock budget's
-  0.35 ns (specification, section Clock tree); the skew, 0.562 ns, is inside the
-  specification's 0.6 ns.
+- The chip's setup (+0.059 ns) is reached by the sign-off ECO stage's useful
+  skew on registers of the estimator's multiplier; the physical skew over
+  every sink, 0.261 ns, is within the clock budget's 0.35 ns, and the skew,
+  0.450 ns, inside the specification's 0.6 ns.
 - Every figure in the table above that is worse than release 1.2's comes
   from the repaired RTL's layout (the estimator's request store adds 384
-  flops); none was worked on after run 13.
+  flops) and, for the chip, from the core ring's new spacing; none was
+  worked on after run 13.
+- The sign-off command's DRC row can't show rule TM2.bR (the PDK's deck
+  reports no pair under its default shielding); the own TopMetal2 spacing
+  check stands in, and on release run 17 it was run by hand on the run's
+  GDS.
 
 Release 1.2
 -----------

@@ -1116,6 +1116,46 @@ fillers.
      - 0
      - 0 (deck)
      - 745,000
+   * - lane 26
+     - ``corr_lane``
+     - 3522398 (99e9562)
+     - release run 17, lane 25 again, sign-off run, SIGNOFF PASS, ``--release`` PASS
+     - +0.251
+     - 0.000
+     - +0.117
+     - not recorded
+     - 0 (deck)
+     - 350,640
+   * - late 25
+     - ``corr_lane_eco``
+     - 3522398
+     - release run 17, late 24 again, sign-off run, SIGNOFF PASS, ``--release`` PASS, 54 cells moved (goal 722)
+     - +0.082
+     - 0.000
+     - +0.115
+     - not recorded
+     - 0 (deck)
+     - 352,157
+   * - top 38
+     - ``anticosti``
+     - 3522398 (99e9562)
+     - release run 17, core ring's two rings 5 um apart (TM2.bR), same pin swap, sign-off run, SIGNOFF OPEN (routing tool row alone)
+     - +0.059
+     - 0.000
+     - +0.071
+     - 0
+     - 0 (deck)
+     - 745,258
+   * - chip late 15
+     - ``anticosti_eco``
+     - 3522398
+     - release run 17, sign-off run, SIGNOFF OPEN (routing tool row alone), 0 cells moved (goal 1,330)
+     - +0.059
+     - 0.000
+     - +0.071
+     - 0
+     - 0 (deck)
+     - 745,258
 Lane 6 and top 14 to top 18 are recorded in closure_outline.rst, late 1
 (the late change's layout ECO of the lane) in corr_lane_late_eco.rst. Top 15's
 WNS and TNS are the routed chip's on the flow's extraction before its ECO,
@@ -1216,8 +1256,15 @@ at b5c419e, which was stopped after its lane's sign-off. Lane 25, late 24,
 top 37 and chip late 14 are release run 16, one ``make signoff`` from an
 empty build folder at b5c419e: they repeat lane 23, late 23, top 36 and chip
 late 13, and every own check passes, the late change pair's utilization now
-judged on the frozen synthesis and outline; its hand-off step had not ended
-when this was written (anticosti_release_1_3.rst, section Run 16).
+judged on the frozen synthesis and outline; the run was stopped during its
+hand-off step (anticosti_release_1_3.rst, section Run 16). Lane 26, late
+25, top 38 and chip late 15 are release run 17, one ``make signoff`` from an
+empty build folder at 3522398, which ended with exit status 0: the core
+ring's two rings stand 5 um apart for the PDK's rule TM2.bR, lane 26 and
+late 25 repeat lane 25 and late 24, the chip's layout differs from its
+supply grid on (setup +0.059 ns, physical skew 0.261 ns), every own check
+passes, and the own TopMetal2 spacing check, run by hand on the run's GDS,
+finds no pair (same file, section Run 17).
 
 Records: lane_outline.rst (lane 1 and the outline), corr_lane_route.rst
 (lane 3), lane_size.rst (lane 4 and the lane's cell counts),
@@ -1226,7 +1273,7 @@ anticosti_floorplan.rst (top runs). Report excerpts: corr_lane_place.txt
 anticosti_place.txt (top 10), anticosti_route.txt (top 13), with its record
 anticosti_route.rst. Sign-off figures of each full run: signoff.csv.
 Pictures: corr_lane_placed.png (lane 5), corr_lane_routed.png (lane 17, release run 7),
-anticosti_placed.png (top 10), anticosti_routed.png (top 37, release run 16). Release run 2's
+anticosti_placed.png (top 10), anticosti_routed.png (top 38, release run 17). Release run 2's
 chip sign-off excerpt: anticosti_top23_signoff.txt.
 
 Lane 2 and the top runs after it use the pipelined shape unit and code NCO,

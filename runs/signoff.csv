@@ -2,35 +2,35 @@ name,figure,value
 anticosti,bench_channel_msps,461.4
 anticosti,bench_est_busy_cycles,25042
 anticosti,bench_fit_cycles_max,1126
-anticosti,cell_area_um2,745000
+anticosti,cell_area_um2,745258
 anticosti,core_area_um2,4.92562e+06
 anticosti,die_area_um2,8.54298e+06
-anticosti,excepted_endpoints,1988
+anticosti,excepted_endpoints,1980
 anticosti,exceptions,23
-anticosti,hold_slack_ns,0.076227
+anticosti,hold_slack_ns,0.071246
 anticosti,max_delays_ns,37.299
 anticosti,period_ns,7.299
-anticosti,power_mw,107.123
-anticosti,setup_slack_ns,0.092037
+anticosti,power_mw,107.134
+anticosti,setup_slack_ns,0.05943
 anticosti,synth_cells,35909
-anticosti,timed_endpoints,25674
-anticosti,wire_length_um,2.86893e+06
+anticosti,timed_endpoints,25670
+anticosti,wire_length_um,2.8732e+06
 anticosti-eco,bench_channel_msps,461.4
 anticosti-eco,bench_est_busy_cycles,25042
 anticosti-eco,bench_fit_cycles_max,1126
-anticosti-eco,cell_area_um2,745000
+anticosti-eco,cell_area_um2,745258
 anticosti-eco,core_area_um2,4.92562e+06
 anticosti-eco,die_area_um2,8.54298e+06
-anticosti-eco,excepted_endpoints,1988
+anticosti-eco,excepted_endpoints,1980
 anticosti-eco,exceptions,23
-anticosti-eco,hold_slack_ns,0.076227
+anticosti-eco,hold_slack_ns,0.071246
 anticosti-eco,max_delays_ns,37.299
 anticosti-eco,period_ns,7.299
-anticosti-eco,power_mw,107.136
-anticosti-eco,setup_slack_ns,0.092037
+anticosti-eco,power_mw,107.147
+anticosti-eco,setup_slack_ns,0.05943
 anticosti-eco,synth_cells,35909
-anticosti-eco,timed_endpoints,25674
-anticosti-eco,wire_length_um,2.86893e+06
+anticosti-eco,timed_endpoints,25670
+anticosti-eco,wire_length_um,2.8732e+06
 corr_lane,bench_channel_msps,461.4
 corr_lane,bench_est_busy_cycles,25042
 corr_lane,bench_fit_cycles_max,1126

@@ -10,7 +10,7 @@ link. The chip has 11 SRAMs and an 80-pad ring on a 3062 x 2790 um die.
 
 ![anticosti routed](runs/anticosti_routed.png)
 
-The chip (top 37, release run 16) with its four lanes, the spine and the band.
+The chip (top 38, release run 17) with its four lanes, the spine and the band.
 
 The RTL of both levels is frozen at 99e9562. It repairs nine defects of the
 RTL of releases 1.0 to 1.2 (c5a1a81): a time mark high across the release of
@@ -21,40 +21,50 @@ lane held at a dump past the writer's reuse of its block and an epoch whose
 first block an overrun skipped (e8ef5e3), and lanes starved by a host that
 keeps three or four requests outstanding and a `FIT` epoch off by four when
 lanes deliver an epoch end out of epoch order (99e9562). The release notes
-(document "Anticosti-MCB release notes", section Repairs after release 1.2)
+(document "Anticosti-MCB release notes", section Release 1.3)
 list them. Each defect has a case in the testbench that failed on the old
 RTL and passes on the new one.
 
-Run 16 is one `make signoff` from an empty build folder in a clone of
-b5c419e (the frozen RTL with every bench case and
+Release 1.3 is release run 17: one `make signoff` from an empty build
+folder in a clone of 3522398, which ended with exit status 0 after the
+hand-off of the four levels, recorded in runs/anticosti_release_1_3.rst,
+section Run 17. Its commit holds the frozen RTL with every bench case and
 document of the repairs, the sign-off ECO stage's pin swap, the own
-utilization check's rule for the late change's pair and the chip ECO's goal
-from the frozen chip), recorded in runs/anticosti_release_1_3.rst, section
-Run 16. Its last step, the hand-off, had not ended when this page was
-written; every step before it had ended:
+utilization check's rule for the late change's pair, the chip ECO's goal
+from the frozen chip, and the core ring's two rings 5 um apart, for the
+PDK's rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over more
+than 50 um), which the rings' TopMetal2 sides had broken at 3 um apart:
 
-- lane 25 (`corr_lane`): SIGNOFF PASS (27 checks), and `signoff run
+- lane 26 (`corr_lane`): SIGNOFF PASS (27 checks), and `signoff run
   --release` on its databases PASS (28), setup +0.251 ns and hold +0.117 ns;
-- late 24 (`corr_lane_eco`, the late change's layout ECO on lane 25): SIGNOFF
+- late 25 (`corr_lane_eco`, the late change's layout ECO on lane 26): SIGNOFF
   PASS (30 checks), `--release` PASS (31), setup +0.082 ns, hold +0.115 ns,
   54 of 722 cells moved;
-- top 37 (`anticosti`): SIGNOFF OPEN, 28 checks passed, on the routing
-  check's tool row alone; setup +0.092 ns, hold +0.076 ns, clock slew
-  134.0 ps, port skew 0.843 ns;
-- chip late 14 (`anticosti_eco`): SIGNOFF OPEN, 29 checks passed, on the
+- top 38 (`anticosti`): SIGNOFF OPEN, 28 checks passed, on the routing
+  check's tool row alone; setup +0.059 ns, hold +0.071 ns, clock slew
+  118.2 ps, port skew 0.761 ns;
+- chip late 15 (`anticosti_eco`): SIGNOFF OPEN, 29 checks passed, on the
   same tool row alone, with 0 cells moved (goal 1,330).
 
-Every own check of both pairs passes. The chip configurations read SIGNOFF OPEN, not PASS,
-because of the routing check's tool row (below).
+Every own check of both pairs passes. The chip configurations read SIGNOFF
+OPEN, not PASS, because of the routing check's tool row (below). The PDK's
+deck, which the sign-off command runs, reports no pair of TopMetal2 lines
+under rule TM2.bR even where two wide lines stand too close; the own check
+`make signoff-topmetal2-space` measures that rule with shielding off and
+finds no pair on run 17's four GDS. It came after 3522398, so it was run by
+hand on the run's GDS; `make signoff` runs it from 1ff2802 on.
 
-Run 14 at bd06bb4 gave the same sign-off figures, but its own starting
+Run 16 at b5c419e, with the old ring, gave top 37 (setup +0.092 ns,
+physical skew 0.368 ns over the clock budget's 0.35 ns) and was stopped
+during its hand-off step. Run 14 at bd06bb4 gave the same sign-off figures,
+but its own starting
 utilization check of the late change's pair failed (52.3% with the patched
 lane, outside 51 to 52%); the check now holds that pair to the frozen
 synthesis and outline, since the late change comes after RTL freeze
 (document Sign-off scripts, section Utilization). Run 13, at 3e6657b, had
 failed on one net that the extraction left split (`_18509_`); the sign-off
 ECO stage swaps such a pin with an equivalent input of its cell (8ff477a),
-and in runs 14 and 16 it swapped `_46028_/B` with `A`. Run 15 at b5c419e was
+and in runs 14, 16 and 17 it swapped `_46028_/B` with `A`. Run 15 at b5c419e was
 stopped after its lane's sign-off.
 
 Run 12, the trial layout of the RTL of e8ef5e3, and the flow fixes that it
@@ -63,33 +73,33 @@ led to are recorded in the same file.
 ## Targets and results
 
 Figures are sign-off's (`signoff run`) unless an own check is named. Lane
-25, late 24, top 37 and chip late 14 are release run 16 at b5c419e, and the
-bench figures are that run's.
+26, late 25, top 38 and chip late 15 are release run 17 at 3522398, and the
+bench figures and own checks are that run's.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.251 ns, `anticosti` +0.092 ns (met) | lane 25, top 37 |
-| hold at the slow and fast corners, both modes | `corr_lane` +0.117 ns, `anticosti` +0.076 ns (met) | lane 25, top 37 |
-| flat timing across both levels | func setup +0.092 ns, hold +0.076 ns at the fast corner, both modes and corners passing (met) | `make signoff-flat-timing`, run 16 |
-| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.970 ns, skew 0.562 ns slow, 0.244 ns fast (met); physical skew 0.368 ns against the clock budget's 0.35 ns (not met) | `make signoff-clock-tree`, run 16 |
-| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 134.0 ps, port skew 0.843 ns (met) | top 37 |
-| slew, capacitance and fanout | no pin over at any corner (met) | top 37 |
-| starting utilization 52% | 52.0% (51.999%) of the chip core, 61.7% of the lane core (met); the late change's pair is held to the frozen synthesis and outline (met), its patched lane reads 52.3% with no limit | `make signoff-utilization`, `-eco`, run 16 |
-| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 37 |
-| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.06%, chip 0.64% (met) | lane 25, top 37 |
-| electromigration | lane 11.4% (VDD) and 8.9% (VSS), chip 49.8% (VDD) of the limit (met) | `make signoff-electromigration`, run 16 |
-| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck reports nothing on the lane and one chip gate at 202.8, under its 220 | lane 25, top 37, `make signoff-antenna-strict` |
-| throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`), longest lane round 3,649 core cycles in the workload, also with three and four `STATUS_REQ` outstanding | workload run, run 16 |
-| synthesized size (54,000 and 36,000 cells) | chip 35,909, lane 19,472 (met) | sign-off's size check, run 16 |
-| coverage, 90% of lines and branches | lane 100% / 100%, chip 99.7% / 98.8% | run 16's sign-off |
-| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | run 16's sign-off, CI |
-| scan flush through every chain | lane chain of 2,358 flops and four chip chains of 3,738 and 3,737 flops (met) | `make signoff-scan-flush`, run 16 |
-| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, run 16 |
-| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, run 16 |
-| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved; chip on late 24's views: no edit, 0 cells moved (goal 1,330, 3% of top 36's 44,340), SIGNOFF OPEN on the routing tool row alone | late 24, chip late 14 |
+| 137 MHz, slow-corner setup with 5% OCV and 3% uncertainty | `corr_lane` +0.251 ns, `anticosti` +0.059 ns (met) | lane 26, top 38 |
+| hold at the slow and fast corners, both modes | `corr_lane` +0.117 ns, `anticosti` +0.071 ns (met) | lane 26, top 38 |
+| flat timing across both levels | func setup +0.059 ns, hold +0.071 ns at the fast corner, both modes and corners passing (met) | `make signoff-flat-timing`, run 17 |
+| core clock insertion 3.5 ns, skew 0.6 ns | insertion 2.853 ns, skew 0.450 ns slow, 0.206 ns fast (met); physical skew 0.261 ns within the clock budget's 0.35 ns | `make signoff-clock-tree`, run 17 |
+| clock slew 150 ps at the typical corner; port-register skew 1.2 ns | 118.2 ps, port skew 0.761 ns (met) | top 38 |
+| slew, capacitance and fanout | no pin over at any corner (met) | top 38 |
+| starting utilization 52% | 52.0% (51.999%) of the chip core, 61.7% of the lane core (met); the late change's pair is held to the frozen synthesis and outline (met), its patched lane reads 52.3% with no limit | `make signoff-utilization`, `-eco`, run 17 |
+| die area at most 8.6 mm2 | 8.543 mm2, 3062 x 2790 um (met) | top 38 |
+| static IR drop 3% (lane 1.0%, top 2.0%) | lane 0.06%, chip 0.64% (met) | lane 26, top 38 |
+| electromigration | lane 11.4% (VDD) and 8.9% (VSS), chip 49.7% (VDD) of the limit (met) | `make signoff-electromigration`, run 17 |
+| DRC (IHP, no waiver), LVS, antennas | both levels clean; the strict antenna deck reports nothing on the lane and one chip gate at 202.1, under its 220; TopMetal2 beside a wide line (rule TM2.bR, own check with shielding off): no pair at any of the four levels, 333 wide lines read at the chip | lane 26, top 38, `make signoff-antenna-strict`, `make signoff-topmetal2-space` (by hand on run 17's GDS) |
+| throughput of 24 channels, at least 393 M channel-samples/s | 461.4 (bench figure `channel_msps`), longest lane round 3,649 core cycles in the workload, also with three and four `STATUS_REQ` outstanding | workload run, run 17 |
+| synthesized size (54,000 and 36,000 cells) | chip 35,909, lane 19,472 (met) | sign-off's size check, run 17 |
+| coverage, 90% of lines and branches | lane 100% / 100%, chip 99.7% / 98.8% | run 17's sign-off |
+| mutants (26 of 30, 14 of 20 in control logic) | lane and chip 30/30 and 18/20 | run 17's sign-off, CI |
+| scan flush through every chain | lane chain of 2,358 flops and four chip chains of 3,738 and 3,737 flops (met) | `make signoff-scan-flush`, run 17 |
+| no control output unknown after reset | both levels (met) | `make signoff-reset-sim`, run 17 |
+| signal and clock routing on Metal1 to TopMetal1 | no wire or via above TopMetal1 at either level (met) | `make signoff-routing-layers`, run 17 |
+| late change as an ECO, at most 3% of cells moved | lane: SIGNOFF PASS, setup +0.082 ns, hold +0.115 ns, 54 of 722 cells moved; chip on late 25's views: no edit, 0 cells moved (goal 1,330, 3% of top 36's 44,340; top 38 has 44,341), SIGNOFF OPEN on the routing tool row alone | late 25, chip late 15 |
 | `TAPS` set from the first synthesis | 20 | Anticosti-MCB specification, section Levels |
 
-runs/signoff.csv holds the figures that run 16's `signoff run --record`
+runs/signoff.csv holds the figures that run 17's `signoff run --record`
 wrote on the four configurations.
 
 ## What is closed and open
@@ -99,12 +109,10 @@ list as built, the reference model and its self-check, the RTL of both
 levels (frozen at 99e9562), the testbench with coverage and mutants at both
 levels in CI, the constraints of both modes, the flow of both levels from
 synthesis to GDS with seal ring and fill, the own checks of every level, the
-late change's patch and layout ECO on the repaired lane (late 24, SIGNOFF
-PASS), the lane's sign-off (lane 25), and the hand-off of run 14's
-databases with its summary.
-
-Open: the release of the repaired design, until run 16's hand-off step
-ends.
+late change's patch and layout ECO on the repaired lane (late 25, SIGNOFF
+PASS), the lane's sign-off (lane 26), the core ring's spacing under the
+PDK's rule TM2.bR, and release 1.3 (release run 17) with the hand-off of its
+four levels and its summary.
 
 Open:
 
@@ -112,7 +120,7 @@ Open:
   the 42 signal and clock pads, which the kit's cells draw there by design,
   as routing above TopMetal1. Its rows (`anticosti:routing:top_layer` and
   `anticosti-eco:routing:top_layer`) are tool rows, seen the same on every
-  chip run with signoff 1.6d up to top 37 (run 16, tried again there), and
+  chip run with signoff 1.6d up to top 38 (run 17, tried again there), and
   when the check was tried on its own on top 26 and top 30 (`--only
   routing`); the own check `make signoff-routing-layers` stands in and passes.
   The chip configurations therefore read SIGNOFF OPEN at best, not PASS.
@@ -124,10 +132,21 @@ Open:
 - Figures below release 1.2's: the lane at +0.251 ns setup (lane 20:
   +0.351 ns), the late change's lane at +0.082 ns (late 19: +0.095 ns), whose
   correct edit copies more logic onto the update path, the chip at
-  +0.092 ns (top 33: +0.278 ns), reached by delaying the multiplier's
-  registers, so that the chip's physical skew of 0.368 ns is over the clock
-  budget's 0.35 ns, the chip's port skew at 0.843 ns (top 33: 0.699 ns), and
-  one chip gate in the strict antenna deck (none on top 33).
+  +0.059 ns (top 33: +0.278 ns), reached by delaying the multiplier's
+  registers, the chip's port skew at 0.761 ns (top 33: 0.699 ns), and one
+  chip gate in the strict antenna deck (none on top 33). The chip's setup
+  moved from +0.092 ns (top 37) to +0.059 ns with the core ring's new
+  spacing alone, which changes the layout from the supply grid on; its
+  physical skew moved from 0.368 ns, over the clock budget's 0.35 ns, to
+  0.261 ns.
+- The PDK's deck reports no pair under rule TM2.bR, since it measures
+  TopMetal2 against the wide lines derived from it with KLayout's default
+  shielding (two 8 um lines 3 um apart over 200 um pass it), so the sign-off
+  command's DRC row can't show that rule. The own check `make
+  signoff-topmetal2-space` stands in (document Sign-off scripts, section
+  TopMetal2 beside a wide line); on run 17 it was run by hand, since it came
+  after the run's commit, and it was never run on a chip GDS with the old
+  ring, whose GDS were not kept.
 - Test cases that hit their window by the present timing, and would pass
   without testing anything if the timing moved: the disable at the prompt
   word's way to the shape unit (`inflight`) and the lane-owned write during
